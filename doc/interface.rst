@@ -1,0 +1,413 @@
+Interface of the coherent-link speed adapter
+============================================
+
+The adapter ``csa`` terminates one port of a symmetric coherence link on its
+west edge and feeds the emulator transport on its east edge. A model of the
+device runs behind the emulator transport and caches lines of host memory.
+The adapter keeps a snoop filter of the lines that the model may hold, answers
+host snoops that miss the filter or hit a clean line itself, and forwards the
+rest to the model. This document gives everything that is seen at the ports and
+registers, fully enough to verify the block from.
+
+Ports
+-----
+
+Every input and output is registered inside the block, and no combinational
+path runs from an input to an output. Each data port moves one beat per clock
+when valid and ready are both high.
+
+West edge, link layer (``link_clk``)
+
+============== ===== ======= =====================================================
+Port           Dir   Width   Meaning
+============== ===== ======= =====================================================
+link_clk       in    1       link clock, 1.0 GHz
+link_rst_n     in    1       link domain reset, active low, asynchronous assert
+lrx_valid      in    1       a beat is offered on lrx_data
+lrx_ready      out   1       the adapter accepts the beat
+lrx_data       in    256     two slots: slot 0 in bits 127:0, slot 1 in 255:128
+lrx_slot       in    6       slot types: slot 0 in bits 2:0, slot 1 in 5:3
+lrx_first      in    1       the beat is the first of a flit
+lrx_crd        out   8       credits returned to the link partner
+ltx_valid      out   1       a beat is offered on ltx_data
+ltx_ready      in    1       the link partner accepts the beat
+ltx_data       out   256     two slots, as on lrx_data
+ltx_slot       out   6       slot types, as on lrx_slot
+ltx_first      out   1       the beat is the first of a flit
+ltx_crd        in    8       credits granted by the link partner
+============== ===== ======= =====================================================
+
+East edge, emulator transport (``emu_clk``)
+
+============== ===== ======= =====================================================
+Port           Dir   Width   Meaning
+============== ===== ======= =====================================================
+emu_clk        in    1       emulator clock, 250 MHz to 1.0 GHz
+emu_rst_n      in    1       emulator domain reset, active low, asynchronous assert
+erx_valid      in    1       a beat is offered by the emulator
+erx_ready      out   1       the adapter accepts the beat
+erx_data       in    256     two slots, as on lrx_data
+erx_slot       in    6       slot types, as on lrx_slot
+erx_crd        out   8       credits returned to the emulator
+etx_valid      out   1       a beat is offered to the emulator
+etx_ready      in    1       the emulator accepts the beat
+etx_data       out   256     two slots
+etx_slot       out   6       slot types
+etx_crd        in    8       credits granted by the emulator
+============== ===== ======= =====================================================
+
+North edge, configuration (``cfg_clk``, AXI4-Lite)
+
+============== ===== ======= =====================================================
+Port           Dir   Width   Meaning
+============== ===== ======= =====================================================
+cfg_clk        in    1       register clock, 500 MHz, link_clk divided by two
+cfg_rst_n      in    1       register domain reset, active low
+csr_awvalid    in    1       write address valid
+csr_awready    out   1       write address ready
+csr_awaddr     in    12      write byte address
+csr_wvalid     in    1       write data valid
+csr_wready     out   1       write data ready
+csr_wdata      in    32      write data
+csr_wstrb      in    4       write byte strobes
+csr_bvalid     out   1       write response valid
+csr_bready     in    1       write response ready
+csr_bresp      out   2       write response
+csr_arvalid    in    1       read address valid
+csr_arready    out   1       read address ready
+csr_araddr     in    12      read byte address
+csr_rvalid     out   1       read data valid
+csr_rready     in    1       read data ready
+csr_rdata      out   32      read data
+csr_rresp      out   2       read response
+csr_irq        out   1       interrupt, level, active high
+============== ===== ======= =====================================================
+
+South edge, test (``test_clk``)
+
+============== ===== ======= =====================================================
+Port           Dir   Width   Meaning
+============== ===== ======= =====================================================
+test_clk       in    1       tester clock, 100 MHz
+test_mode      in    1       0 in functional mode, 1 in shift and capture
+scan_en        in    1       scan shift enable
+scan_in        in    32      scan chain inputs
+scan_out       out   32      scan chain outputs, tied low until the chains are stitched
+============== ===== ======= =====================================================
+
+``test_mode`` and ``scan_en`` are held low in functional mode. In capture mode
+``test_mode`` is high and the fall of ``scan_en`` starts one launch and one
+capture pulse of ``link_clk`` and ``emu_clk`` (see the plan, Clocks).
+
+Slots and beats
+---------------
+
+A beat carries two 16-byte slots. A flit on the link is eight consecutive
+beats, and ``lrx_first`` and ``ltx_first`` mark its first beat. The east port
+carries beats without flits. Slot types are:
+
+===== ============ ===================================================
+Code  Type         Contents
+===== ============ ===================================================
+0     empty        nothing; the slot's data is ignored
+1     request      a header on the request channel
+2     snoop        a header on the snoop channel
+3     response     a header on the response channel
+4     data         one quarter of a 64-byte line
+5-7   reserved     dropped, and recorded in STATUS.bad_slot
+===== ============ ===================================================
+
+A header whose data flag is set is followed by exactly four data slots, in
+order (bytes 0 to 15 of the line first), in the slots directly after it. They
+may cross a beat or flit boundary, but no other slot comes between them. Slot 0
+of a beat comes before slot 1. A data slot that no header announces is
+dropped and recorded in STATUS.bad_slot.
+
+The three channels are named alike in both directions. On the link, the
+request channel carries the model's requests and evictions outwards and the
+host's requests to the model's memory inwards; the snoop channel carries host
+snoops inwards and snoop responses outwards; the response channel carries
+grants and completions inwards and the model's responses to host requests
+outwards. The east port carries the same channels, with the adapter's own
+back-invalidation and flush messages added on the snoop channel towards the
+model.
+
+Header format
+~~~~~~~~~~~~~
+
+========= ======= ===================================================
+Bits      Field   Meaning
+========= ======= ===================================================
+7:0       opcode  message, below
+19:8      txn     transaction identifier
+63:20     addr    physical address bits 43:0
+64        data    four data slots follow
+127:65    attr    attributes, carried unchanged
+========= ======= ===================================================
+
+The snoop filter indexes a set with addr bits 13:6 and compares addr bits 43:14
+as the tag. Address bits 5:0 are carried but not compared.
+
+Opcodes
+~~~~~~~
+
+=========== ====== ========= ======= =================================================
+Name        Code   Channel   From    Meaning
+=========== ====== ========= ======= =================================================
+RD_SHARED   0x01   request   model   read a line to hold it clean and shared
+RD_OWN      0x02   request   model   read a line to own it (it may then be written)
+CLEAN_EVICT 0x03   request   model   the model has dropped an unmodified line
+DIRTY_EVICT 0x04   request   model   the model writes back a modified line (data)
+FLUSH_ACK   0x05   request   model   the model has written back and dropped every line
+SNP_INV     0x41   snoop     host    give up the line; return it if modified
+SNP_DATA    0x42   snoop     host    keep at most a shared copy; return it if modified
+SNP_CUR     0x43   snoop     host    return the line if modified; keep its state
+BI_INV      0x48   snoop     adapter back-invalidation: give up the line
+FLUSH       0x49   snoop     adapter write back and drop every line
+RSP_I       0x51   snoop     model   snoop done, the model holds no copy
+RSP_S       0x52   snoop     model   snoop done, the model holds a shared copy
+RSP_O       0x53   snoop     model   snoop done, the model still owns the line
+BI_ACK      0x58   snoop     model   back-invalidation done (data if modified)
+GO_S        0x61   response  host    grant of a shared line (data)
+GO_O        0x62   response  host    grant of an owned line (data)
+GO_WB       0x63   response  host    completion of an eviction
+=========== ====== ========= ======= =================================================
+
+Any other opcode on the request or response channel is passed through
+unchanged in its direction, and the snoop filter takes no action on it. Any
+other opcode from the host on the snoop channel is treated as SNP_INV. A snoop
+response from the model carries the host snoop's txn and addr, and the data
+flag where the model returns the line. The adapter's own snoop answers (RSP_I
+and RSP_S) carry the snoop's txn and addr, attr zero and no data. FLUSH and
+BI_INV carry txn zero. BI_INV and FLUSH_ACK never leave on the link.
+
+Credits
+-------
+
+Each side sends a header or a line only against a credit from the other side.
+A header costs one credit of its channel, and a header with data costs one
+line credit as well. Credits are returned as counts in each cycle:
+
+======== ============ ========================================================
+Bits     Credit       Counts
+======== ============ ========================================================
+1:0      request      headers of the request channel, 0 to 2 this cycle
+3:2      snoop        headers of the snoop channel, 0 to 2 this cycle
+5:4      response     headers of the response channel, 0 to 2 this cycle
+7:6      line         lines, 0 to 2 this cycle
+======== ============ ========================================================
+
+The adapter's receive resources, advertised after each reset of the port's
+domain, are:
+
+=============== ======================= =====================================
+Port, credit    Places                  Returned when
+=============== ======================= =====================================
+lrx request     ``HDR_QUEUE_DEPTH``     the header leaves its queue on etx
+lrx snoop       16                      the filter answers the snoop, or the
+                                        model's response to it passes the
+                                        filter
+lrx response    ``HDR_QUEUE_DEPTH``     the header leaves its queue on etx
+lrx line        64                      the line's last slot has left on etx
+erx request     ``HDR_QUEUE_DEPTH``     the header passes the filter, or
+                                        leaves its queue for the packer
+erx snoop       ``HDR_QUEUE_DEPTH``     the response passes the filter
+erx response    ``HDR_QUEUE_DEPTH``     the header leaves its queue
+erx line        64                      the line's last slot has left on ltx
+=============== ======================= =====================================
+
+``HDR_QUEUE_DEPTH`` is 8 in the delivered design (see the plan, Sizes).
+
+Credit restart. When a domain's reset is asserted, both ends of that domain's
+port set their credit counts to zero. After the reset ends, the adapter
+returns every place of that port's resources on its credit output, at most two
+of each kind a cycle, and the partner returns every place of its own in the
+same way. Headers and lines that a reset of the other domain drops are credited
+back on the port that was not reset, so its counts stay exact. A partner must
+never send more than it has credits for, and the adapter never does.
+
+Snoop filter behaviour
+----------------------
+
+The filter holds, for each of 256 sets, four ways of a 30-bit tag and a state:
+
+===== ========== ===========================================================
+State Name       Meaning
+===== ========== ===========================================================
+I     invalid    the model does not hold the line
+S     shared     the model may hold a clean shared copy
+O     owned      the model may hold the line, clean or modified
+L     leaving    the line is being written back; the write-back is inside
+                 the adapter
+===== ========== ===========================================================
+
+Host snoops
+~~~~~~~~~~~
+
+==================== ================================================================
+Filter state         Action
+==================== ================================================================
+I                    answered RSP_I by the adapter (forwarded during recovery)
+S, SNP_CUR or        answered RSP_S by the adapter
+SNP_DATA
+S, SNP_INV           forwarded to the model
+O                    forwarded to the model
+L                    answered from the write-back: see below
+==================== ================================================================
+
+A snoop that hits an L line is answered RSP_I with the line's data, taken from
+the pending write-back, and that write-back is then sent without data as a
+CLEAN_EVICT. If the write-back has already started on ltx, the snoop is
+answered RSP_I without data after the write-back's last data slot has been
+sent. Such a snoop never waits for a request credit.
+
+A forwarded snoop is sent to the model unchanged, and the model's response is
+sent to the host unchanged, with its data if any. When the response passes the
+filter, the way takes the state that the response names (RSP_I to I, RSP_S to
+S, RSP_O to O), except where a model request for the same line was in the
+request tracker when the snoop was forwarded; the way then keeps its state.
+
+Model requests and evictions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= =========================== ===========================================
+Request       Line not in the filter      Line in the filter
+============= =========================== ===========================================
+RD_SHARED     allocate a way as S         S stays S, O stays O
+RD_OWN        allocate a way as O         becomes O
+CLEAN_EVICT   no change                   becomes I
+DIRTY_EVICT   allocate a way as L         becomes L
+FLUSH_ACK     ends recovery               ends recovery
+============= =========================== ===========================================
+
+Every request and eviction is sent to the host on the ltx request channel in
+the order in which the model sent it, except FLUSH_ACK, which is consumed.
+RD_SHARED and RD_OWN enter the request tracker (16 entries) when they pass the
+filter, and leave it when a GO_S or GO_O with the same line address arrives on
+lrx. A request for a line in state L waits until the line has become I.
+
+An allocation takes a way in state I. With none, the filter chooses a victim
+way that is neither L nor a line in the request tracker, marks it L, sends
+BI_INV for it to the model, and holds the request. The model answers with
+BI_ACK. With data, the line is sent to the host as a DIRTY_EVICT carrying the
+BI_ACK's txn, and stays L until that write-back has been sent; without data, it
+is sent as a CLEAN_EVICT and the way becomes I at once. The held request then
+takes the way. If every way is L or tracked, the request waits. Only one
+request is held at a time, and later requests wait behind it. Snoops and
+responses never wait behind a request.
+
+A DIRTY_EVICT stays L until its last data slot has been sent on ltx, and the
+way then becomes I.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+* A snoop or back-invalidation is delivered to the model only after every
+  response that the adapter received on lrx before it.
+* A model request for a line with a forwarded snoop outstanding waits until
+  the model's response to that snoop has passed the filter.
+* Requests and evictions leave on ltx in the order in which the model sent
+  them. Responses leave in the order in which the model sent them. The order
+  between channels is free.
+* The adapter's own answers to snoops leave in the order in which the snoops
+  arrived, among themselves. Forwarded snoops are answered in the order in
+  which the model answers them.
+* Requests and responses of the host leave on etx in their order of arrival,
+  each channel on its own. The order between channels on etx is free, apart
+  from the first rule.
+
+What the model must do
+~~~~~~~~~~~~~~~~~~~~~~
+
+The model answers every snoop, BI_INV and FLUSH without waiting for any of its
+own requests. It keeps at most one request outstanding for a line. On FLUSH it
+sends DIRTY_EVICT for each modified line, drops every other line, and then
+sends FLUSH_ACK on its request channel. A request that it sent before FLUSH
+arrived may still be granted, and that line is tracked as usual.
+
+Snoop responder and timer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A forwarded snoop holds one of 16 responder entries until its response passes
+the filter. Each entry counts link cycles from the cycle in which it was
+filled. When a forwarded snoop of an O line reaches the count in
+SNOOP_THRESHOLD, STATUS.snoop_timeout is set. The snoop stays outstanding until
+the model answers it.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously. No port
+accepts a transfer from the clock edge at which its domain's reset is asserted
+until the reset has ended, and the valid outputs of that port are low during
+the reset. Every port accepts a transfer in the first cycle after its reset
+ends, as far as credits allow.
+
+link_rst_n alone
+    Everything in the link domain returns to its reset state: the filter
+    table is cleared to I in 256 cycles, the request tracker and responder are
+    emptied, and every header and line that crosses from or to the emulator
+    domain is dropped. The emulator side drops its queue contents, returns the
+    credits of dropped egress headers and lines on erx_crd, and holds erx_ready
+    low until the link domain has been released and the queues are empty.
+    Headers already in the etx port register are completed. After the reset,
+    the adapter sends FLUSH to the model before any other snoop and enters
+    recovery: every host snoop is forwarded, until FLUSH_ACK passes the filter.
+    lrx and ltx credits restart.
+
+emu_rst_n alone
+    Everything in the emulator domain returns to its reset state. The link
+    side stays ready: the filter table is cleared to I, the request tracker
+    and any held request are dropped, outstanding forwarded snoops are
+    answered RSP_I, and every later snoop is answered RSP_I until the reset
+    ends. Ingress headers and lines for the model are dropped and their
+    credits returned on lrx_crd. Egress headers and write-backs that have not
+    started on ltx are dropped. erx and etx credits restart.
+
+cfg_rst_n alone
+    The registers return to their reset values, and the AXI4-Lite port
+    accepts nothing until the reset ends. Traffic continues, with the reset
+    value of SNOOP_THRESHOLD.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses aligned to four. Writes honour
+csr_wstrb. A read or write of an address not listed gets SLVERR (2); all
+others get OKAY (0). The block accepts one read and one write at a time.
+
+======== =================== ====== ============ ==========================================
+Address  Name                Access Reset        Contents
+======== =================== ====== ============ ==========================================
+0x000    ID                  RO     0x43534101   block identifier and version
+0x004    CTRL                RW     0x00000001   bit 0 irq_enable
+0x008    STATUS              see    0x00000000   bit 0 snoop_timeout (W1C), bit 1
+                             bits                bad_slot (W1C), bit 2 recovery (RO),
+                                                 bit 3 emu_reset (RO)
+0x00C    SNOOP_THRESHOLD     RW     0x00000F00   bits 15:0, link cycles
+0x010    LRX_FLITS           RO     0            flits received on lrx
+0x014    LTX_FLITS           RO     0            flits sent on ltx
+0x018    SNOOP_LOCAL         RO     0            host snoops answered by the adapter
+0x01C    SNOOP_FORWARDED     RO     0            host snoops forwarded to the model
+0x020    BACK_INVAL          RO     0            back-invalidations sent
+======== =================== ====== ============ ==========================================
+
+csr_irq is high while CTRL.irq_enable and STATUS.snoop_timeout are both set.
+The counters count in the link domain, wrap at 2^32, and are reset by
+link_rst_n. STATUS.recovery is high from the end of a link reset until
+FLUSH_ACK passes the filter. STATUS.emu_reset is high while the emulator
+domain is in reset or its reset handshake is in progress.
+
+Throughput and latency
+----------------------
+
+With credits available, the adapter accepts a beat on lrx and erx in every
+cycle, sends a flit every 8 link cycles on ltx while it has slots to send,
+and performs one filter port operation every link cycle while operations
+wait. A host snoop that misses the filter is answered in an outgoing flit
+within 24 link cycles of its flit's first beat on lrx, without contention.
+
+Filter port operations per message are: one for a host snoop that changes no
+state, and two (a lookup and a row write) for a host snoop that changes state,
+a model request or eviction, a snoop response, a back-invalidation's
+completion and the end of a write-back.
