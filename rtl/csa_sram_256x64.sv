@@ -1,0 +1,19 @@
+module csa_sram_256x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (en),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
