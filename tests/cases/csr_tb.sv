@@ -38,8 +38,13 @@ module csr_tb;
 
   csa_csr dut (.*);
 
+  // cfg_clk is link_clk divided by two, with aligned edges, both driven by
+  // blocking assignments so that neither samples the other's updates
   always #0.5 link_clk = ~link_clk;
-  always @(posedge link_clk) cfg_clk <= ~cfg_clk;
+  initial begin
+    #0.5;
+    forever #1.0 cfg_clk = ~cfg_clk;
+  end
 
   task automatic check(string what, logic [31:0] got, logic [31:0] want);
     if (got !== want) begin
