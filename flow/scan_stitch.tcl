@@ -157,8 +157,13 @@ set port 0
 foreach chain [lsort -integer -index 0 $chains] {
   lassign $chain middle domain order
 
-  # scan_out was tied low in the RTL; its driver goes
+  # scan_out was tied low in the RTL; its driver goes, and a port that shares
+  # its net with another gets a net of its own
   set out_net [scan_port_net $block "scan_out\[$port\]"]
+  if {[llength [$out_net getBTerms]] > 1} {
+    set out_net [odb::dbNet_create $block "scan_out_$port"]
+    [$block findBTerm "scan_out\[$port\]"] connect $out_net
+  }
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
