@@ -1,0 +1,235 @@
+module csa_hdr_queue #(
+  parameter  int DEPTH       = 8,
+  parameter  int WIDTH       = 134,
+  localparam int COUNT_WIDTH = $clog2(DEPTH) + 2,
+  localparam int FREE_WIDTH  = $clog2(DEPTH + 1)
+) (
+  input  logic                   wr_clk,
+  input  logic                   wr_rst,
+  input  logic                   wr_hold,
+  input  logic [1:0]             wr_valid,
+  input  logic [1:0][WIDTH-1:0]  wr_data,
+  output logic [FREE_WIDTH-1:0]  wr_free,
+  output logic [COUNT_WIDTH-1:0] wr_count,
+  output logic [COUNT_WIDTH-1:0] wr_read_count,
+  output logic [FREE_WIDTH-1:0]  wr_freed,
+
+  input  logic                   rd_clk,
+  input  logic                   rd_rst,
+  input  logic                   rd_hold,
+  output logic [1:0]             rd_avail,
+  output logic [1:0][WIDTH-1:0]  rd_data,
+  input  logic [1:0]             rd_take
+);
+
+  localparam int LANE_DEPTH = DEPTH / 2;
+  localparam int ADDR_WIDTH = $clog2(LANE_DEPTH);
+
+  function automatic logic [COUNT_WIDTH-1:0] to_gray(logic [COUNT_WIDTH-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [COUNT_WIDTH-1:0] from_gray(logic [COUNT_WIDTH-1:0] value);
+    logic [COUNT_WIDTH-1:0] result;
+    result[COUNT_WIDTH-1] = value[COUNT_WIDTH-1];
+    for (int i = COUNT_WIDTH - 2; i >= 0; i--)
+      result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  function automatic logic [ADDR_WIDTH-1:0] next_addr(logic [ADDR_WIDTH-1:0] addr);
+    return addr == ADDR_WIDTH'(LANE_DEPTH - 1) ? '0 : addr + ADDR_WIDTH'(1);
+  endfunction
+
+  // storage, two lanes written in turn
+  logic [WIDTH-1:0] lane_mem [2][LANE_DEPTH];
+
+  // write side
+  logic                   wr_rst_q;
+  logic [COUNT_WIDTH-1:0] write_total;
+  logic [COUNT_WIDTH-1:0] write_bin   [2];
+  logic [COUNT_WIDTH-1:0] write_gray  [2];
+  logic [ADDR_WIDTH-1:0]  write_addr  [2];
+  logic [COUNT_WIDTH-1:0] read_gray_sync [2];
+  logic [COUNT_WIDTH-1:0] read_bin_seen  [2];
+  logic [COUNT_WIDTH-1:0] read_total_seen;
+  logic [FREE_WIDTH-1:0]  freed_q;
+  logic [1:0]             write_take;
+  logic [1:0]             lane_write;
+  logic [WIDTH-1:0]       lane_write_data [2];
+  logic                   write_lane;
+  logic [COUNT_WIDTH-1:0] lane_free [2];
+  logic [COUNT_WIDTH:0]   free_here;
+  logic [COUNT_WIDTH:0]   free_other;
+  logic [COUNT_WIDTH-1:0] read_total_next;
+
+  // read side
+  logic                   rd_rst_q;
+  logic [COUNT_WIDTH-1:0] read_total;
+  logic [COUNT_WIDTH-1:0] read_bin   [2];
+  logic [COUNT_WIDTH-1:0] read_gray  [2];
+  logic [ADDR_WIDTH-1:0]  read_addr  [2];
+  logic [COUNT_WIDTH-1:0] write_gray_sync [2];
+  logic [1:0]             lane_ready;
+  logic                   read_lane;
+  logic [1:0]             read_take;
+  logic [1:0]             lane_read;
+
+  assign write_take = wr_hold ? 2'b00 : wr_valid;
+  assign write_lane = write_total[0];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane == int'(write_lane)) begin
+        lane_write[lane]      = write_take[0];
+        lane_write_data[lane] = wr_data[0];
+      end else begin
+        lane_write[lane]      = write_take[1];
+        lane_write_data[lane] = wr_data[1];
+      end
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    for (int lane = 0; lane < 2; lane++)
+      if (lane_write[lane])
+        lane_mem[lane][write_addr[lane]] <= lane_write_data[lane];
+  end
+
+  always_ff @(posedge wr_clk) begin
+    wr_rst_q <= wr_rst;
+    if (wr_rst_q) begin
+      write_total <= '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        write_bin[lane]  <= '0;
+        write_gray[lane] <= '0;
+        write_addr[lane] <= '0;
+      end
+    end else begin
+      write_total <= write_total + COUNT_WIDTH'(write_take[0]) + COUNT_WIDTH'(write_take[1]);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_write[lane]) begin
+          write_bin[lane]  <= write_bin[lane] + COUNT_WIDTH'(1);
+          write_gray[lane] <= to_gray(write_bin[lane] + COUNT_WIDTH'(1));
+          write_addr[lane] <= next_addr(write_addr[lane]);
+        end
+      end
+    end
+  end
+
+  // reader's pointers in the write domain
+  for (genvar lane = 0; lane < 2; lane++) begin : g_read_sync
+    csa_sync #(.WIDTH(COUNT_WIDTH)) u_sync (
+      .clk (wr_clk),
+      .d   (read_gray[lane]),
+      .q   (read_gray_sync[lane])
+    );
+  end
+
+  assign read_total_next = read_bin_seen[0] + read_bin_seen[1];
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst_q) begin
+      read_bin_seen[0] <= '0;
+      read_bin_seen[1] <= '0;
+      read_total_seen  <= '0;
+      freed_q          <= '0;
+    end else begin
+      read_bin_seen[0] <= from_gray(read_gray_sync[0]);
+      read_bin_seen[1] <= from_gray(read_gray_sync[1]);
+      read_total_seen  <= read_total_next;
+      freed_q          <= FREE_WIDTH'(read_total_next - read_total_seen);
+    end
+  end
+
+  // free places, with writes alternating from the next lane
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++)
+      lane_free[lane] = COUNT_WIDTH'(LANE_DEPTH) - (write_bin[lane] - read_bin_seen[lane]);
+    free_here  = {lane_free[write_lane], 1'b0};
+    free_other = {lane_free[!write_lane], 1'b1};
+  end
+
+  assign wr_free       = wr_hold ? '0 : FREE_WIDTH'(free_here < free_other ? free_here : free_other);
+  assign wr_count      = write_total;
+  assign wr_read_count = read_total_seen;
+  assign wr_freed      = wr_hold ? '0 : freed_q;
+
+  // read side
+  for (genvar lane = 0; lane < 2; lane++) begin : g_write_sync
+    csa_sync #(.WIDTH(COUNT_WIDTH)) u_sync (
+      .clk (rd_clk),
+      .d   (write_gray[lane]),
+      .q   (write_gray_sync[lane])
+    );
+  end
+
+  assign read_lane = read_total[0];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++)
+      lane_ready[lane] = write_gray_sync[lane] != read_gray[lane];
+  end
+
+  assign rd_avail[0] = !rd_hold && lane_ready[read_lane] && !lane_ready[!read_lane];
+  assign rd_avail[1] = !rd_hold && lane_ready[read_lane] && lane_ready[!read_lane];
+  assign rd_data[0]  = lane_mem[read_lane][read_addr[read_lane]];
+  assign rd_data[1]  = lane_mem[!read_lane][read_addr[!read_lane]];
+  assign read_take   = rd_hold ? 2'b00 : rd_take;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++)
+      lane_read[lane] = lane == int'(read_lane) ? read_take[0] : read_take[1];
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_rst_q <= rd_rst;
+    if (rd_rst_q) begin
+      read_total <= '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        read_bin[lane]  <= '0;
+        read_gray[lane] <= '0;
+        read_addr[lane] <= '0;
+      end
+    end else begin
+      read_total <= read_total + COUNT_WIDTH'(read_take[0]) + COUNT_WIDTH'(read_take[1]);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_read[lane]) begin
+          read_bin[lane]  <= read_bin[lane] + COUNT_WIDTH'(1);
+          read_gray[lane] <= to_gray(read_bin[lane] + COUNT_WIDTH'(1));
+          read_addr[lane] <= next_addr(read_addr[lane]);
+        end
+      end
+    end
+  end
+
+  // each Gray pointer steps at most one bit a clock
+  function automatic logic one_bit_step(logic [COUNT_WIDTH-1:0] current, logic [COUNT_WIDTH-1:0] upcoming);
+    logic [COUNT_WIDTH-1:0] change;
+    change = current ^ upcoming;
+    return (change & (change - COUNT_WIDTH'(1))) == '0;
+  endfunction
+
+  always_ff @(posedge wr_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!wr_rst_q) begin
+        assert (write_gray[lane] == to_gray(write_bin[lane]));
+        if (lane_write[lane])
+          assert (one_bit_step(write_gray[lane], to_gray(write_bin[lane] + COUNT_WIDTH'(1))));
+      end
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!rd_rst_q) begin
+        assert (read_gray[lane] == to_gray(read_bin[lane]));
+        if (lane_read[lane])
+          assert (one_bit_step(read_gray[lane], to_gray(read_bin[lane] + COUNT_WIDTH'(1))));
+      end
+    end
+    if (!rd_rst_q && !rd_hold)
+      assert (rd_take != 2'b10 && (!rd_take[0] || rd_avail != 2'b00) && (!rd_take[1] || rd_avail[1]));
+  end
+
+endmodule

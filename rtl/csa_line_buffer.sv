@@ -1,0 +1,170 @@
+module csa_line_buffer (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst,
+  input  logic                  wr_hold,
+  output logic                  wr_line_avail,
+  output logic [5:0]            wr_line,
+  input  logic                  wr_alloc,
+  input  logic [1:0]            wr_en,
+  input  logic [1:0][5:0]       wr_idx,
+  input  logic [1:0][1:0]       wr_quarter,
+  input  logic [1:0][127:0]     wr_slot_data,
+  output logic [6:0]            wr_lines_freed,
+  output logic [6:0]            wr_lines_held,
+
+  input  logic                  rd_clk,
+  input  logic                  rd_rst,
+  input  logic                  rd_hold,
+  input  logic [1:0]            rd_en,
+  input  logic [1:0][5:0]       rd_idx,
+  input  logic [1:0][1:0]       rd_quarter,
+  output logic [1:0][127:0]     rd_slot_data,
+  input  logic                  rd_free,
+  input  logic [5:0]            rd_free_line
+);
+
+  localparam int LINES = csa_pkg::LINES;
+
+  function automatic logic [6:0] to_gray(logic [6:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [6:0] from_gray(logic [6:0] value);
+    logic [6:0] result;
+    result[6] = value[6];
+    for (int i = 5; i >= 0; i--)
+      result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // macro pairs: pair 0 holds even quarters, pair 1 odd quarters, row = line * 2 + quarter / 2
+  logic [1:0]       pair_write;
+  logic [1:0][6:0]  pair_write_row;
+  logic [1:0][127:0] pair_write_data;
+  logic [1:0]       pair_read;
+  logic [1:0][6:0]  pair_read_row;
+  logic [1:0][127:0] pair_read_data;
+  logic [1:0]       read_pair_q;
+  logic [1:0][127:0] read_slot_q;
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      if (wr_en[0] && wr_quarter[0][0] == pair[0]) begin
+        pair_write[pair]      = 1'b1;
+        pair_write_row[pair]  = {wr_idx[0], wr_quarter[0][1]};
+        pair_write_data[pair] = wr_slot_data[0];
+      end else begin
+        pair_write[pair]      = wr_en[1] && wr_quarter[1][0] == pair[0];
+        pair_write_row[pair]  = {wr_idx[1], wr_quarter[1][1]};
+        pair_write_data[pair] = wr_slot_data[1];
+      end
+      if (rd_en[0] && rd_quarter[0][0] == pair[0]) begin
+        pair_read[pair]     = 1'b1;
+        pair_read_row[pair] = {rd_idx[0], rd_quarter[0][1]};
+      end else begin
+        pair_read[pair]     = rd_en[1] && rd_quarter[1][0] == pair[0];
+        pair_read_row[pair] = {rd_idx[1], rd_quarter[1][1]};
+      end
+    end
+  end
+
+  for (genvar macro = 0; macro < 4; macro++) begin : g_macro
+    csa_rf_128x64 u_rf (
+      .wclk       (wr_clk),
+      .write_en   (pair_write[macro / 2]),
+      .write_addr (pair_write_row[macro / 2]),
+      .write_data (pair_write_data[macro / 2][64 * (macro % 2) +: 64]),
+      .rclk       (rd_clk),
+      .read_en    (pair_read[macro / 2]),
+      .read_addr  (pair_read_row[macro / 2]),
+      .read_data  (pair_read_data[macro / 2][64 * (macro % 2) +: 64])
+    );
+  end
+
+  // read data registered at the macro pins
+  always_ff @(posedge rd_clk) begin
+    read_pair_q[0] <= rd_quarter[0][0];
+    read_pair_q[1] <= rd_quarter[1][0];
+    read_slot_q[0] <= pair_read_data[read_pair_q[0]];
+    read_slot_q[1] <= pair_read_data[read_pair_q[1]];
+  end
+
+  assign rd_slot_data = read_slot_q;
+
+  // Freed lines return through an asynchronous FIFO of indices, which is
+  // also the free pool: its reset fills it with every line.
+  logic [5:0] free_mem [LINES];
+  logic       rd_rst_q;
+  logic [6:0] push_bin;
+  logic [6:0] push_gray;
+
+  always_ff @(posedge rd_clk) begin
+    rd_rst_q <= rd_rst;
+    if (rd_rst_q) begin
+      push_bin  <= 7'(LINES);
+      push_gray <= to_gray(7'(LINES));
+      for (int line = 0; line < LINES; line++)
+        free_mem[line] <= 6'(line);
+    end else if (rd_free && !rd_hold) begin
+      push_bin  <= push_bin + 7'd1;
+      push_gray <= to_gray(push_bin + 7'd1);
+      free_mem[push_bin[5:0]] <= rd_free_line;
+    end
+  end
+
+  logic       wr_rst_q;
+  logic [6:0] pop_bin;
+  logic [6:0] pop_gray;
+  logic [6:0] push_gray_sync;
+  logic [6:0] push_bin_seen;
+  logic [6:0] freed_q;
+  logic       take_line;
+
+  csa_sync #(.WIDTH(7)) u_push_sync (
+    .clk (wr_clk),
+    .d   (push_gray),
+    .q   (push_gray_sync)
+  );
+
+  assign take_line = wr_alloc && !wr_hold;
+
+  always_ff @(posedge wr_clk) begin
+    wr_rst_q <= wr_rst;
+    if (wr_rst_q) begin
+      pop_bin       <= '0;
+      pop_gray      <= '0;
+      push_bin_seen <= 7'(LINES);
+      freed_q       <= '0;
+    end else begin
+      if (take_line) begin
+        pop_bin  <= pop_bin + 7'd1;
+        pop_gray <= to_gray(pop_bin + 7'd1);
+      end
+      push_bin_seen <= from_gray(push_gray_sync);
+      freed_q       <= from_gray(push_gray_sync) - push_bin_seen;
+    end
+  end
+
+  assign wr_line_avail  = !wr_hold && push_gray_sync != pop_gray;
+  assign wr_line        = free_mem[pop_bin[5:0]];
+  assign wr_lines_freed = wr_hold ? '0 : freed_q;
+  assign wr_lines_held  = 7'(LINES) - (push_bin_seen - pop_bin);
+
+  // each Gray pointer steps at most one bit a clock
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_q) begin
+      assert (push_gray == to_gray(push_bin));
+      if (rd_free && !rd_hold)
+        assert (((push_gray ^ to_gray(push_bin + 7'd1)) & ((push_gray ^ to_gray(push_bin + 7'd1)) - 7'd1)) == '0);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_q) begin
+      assert (pop_gray == to_gray(pop_bin));
+      if (take_line)
+        assert (wr_line_avail);
+    end
+  end
+
+endmodule
