@@ -1,0 +1,171 @@
+module csa_reset_ctrl (
+  input  logic link_clk,
+  input  logic link_rst,
+  input  logic link_busy,
+  output logic link_xrst,
+  output logic link_queue_rst,
+  output logic link_emu_reset,
+
+  input  logic emu_clk,
+  input  logic emu_rst,
+  input  logic emu_busy,
+  output logic emu_xrst,
+  output logic emu_queue_rst,
+  output logic emu_link_reset
+);
+
+  // link side states
+  localparam logic [1:0] LINK_RUN   = 2'd0;
+  localparam logic [1:0] LINK_HOLD  = 2'd1;
+  localparam logic [1:0] LINK_CLEAR = 2'd2;
+  localparam logic [1:0] LINK_DROP  = 2'd3;
+
+  // emulator side states
+  localparam logic [1:0] EMU_RUN     = 2'd0;
+  localparam logic [1:0] EMU_WAIT    = 2'd1;
+  localparam logic [1:0] EMU_CLEAR   = 2'd2;
+  localparam logic [1:0] EMU_RELEASE = 2'd3;
+
+  // The link side keeps its queue pointers cleared for at least this many
+  // cycles before it lets the emulator side go, and the emulator side waits
+  // as many cycles after that, so that each side's cleared pointers have
+  // passed the other side's synchronizers before either side runs again.
+  localparam int LINK_DWELL   = 4;
+  localparam int EMU_SETTLE   = 3;
+
+  logic       link_rst_q;
+  logic [1:0] link_state;
+  logic [1:0] link_state_next;
+  logic [2:0] link_dwell;
+  logic       link_req;
+  logic       emu_down_sync;
+  logic       emu_ack_sync;
+
+  logic       emu_rst_q;
+  logic [1:0] emu_state;
+  logic [1:0] emu_state_next;
+  logic [1:0] emu_settle;
+  logic       emu_down;
+  logic       emu_ack;
+  logic       link_req_sync;
+  logic       link_seen_sync;
+
+  // link side
+  csa_sync #(.WIDTH(2)) u_sync_to_link (
+    .clk (link_clk),
+    .d   ({emu_down, emu_ack}),
+    .q   ({emu_down_sync, emu_ack_sync})
+  );
+
+  always_comb begin
+    link_state_next = link_state;
+    case (link_state)
+      LINK_RUN: begin
+        if (emu_down_sync)
+          link_state_next = LINK_HOLD;
+      end
+      LINK_HOLD: begin
+        if (emu_ack_sync)
+          link_state_next = LINK_CLEAR;
+      end
+      LINK_CLEAR: begin
+        if (link_dwell == 3'(LINK_DWELL) && !emu_down_sync && !link_busy)
+          link_state_next = LINK_DROP;
+      end
+      default: begin
+        if (emu_down_sync)
+          link_state_next = LINK_HOLD;
+        else if (!emu_ack_sync)
+          link_state_next = LINK_RUN;
+      end
+    endcase
+  end
+
+  always_ff @(posedge link_clk) begin
+    link_rst_q <= link_rst;
+    if (link_rst_q) begin
+      link_state     <= LINK_HOLD;
+      link_dwell     <= '0;
+      link_req       <= 1'b1;
+      link_xrst      <= 1'b1;
+      link_queue_rst <= 1'b0;
+    end else begin
+      link_state     <= link_state_next;
+      link_req       <= link_state_next == LINK_HOLD || link_state_next == LINK_CLEAR;
+      link_xrst      <= link_state_next != LINK_RUN;
+      link_queue_rst <= link_state_next == LINK_CLEAR;
+      if (link_state_next != LINK_CLEAR)
+        link_dwell <= '0;
+      else if (link_dwell != 3'(LINK_DWELL))
+        link_dwell <= link_dwell + 3'd1;
+    end
+  end
+
+  // the emulator's reset is shown also while the link domain is in reset
+  always_ff @(posedge link_clk) begin
+    if (emu_down_sync)
+      link_emu_reset <= 1'b1;
+    else if (!link_rst_q && link_state_next == LINK_RUN)
+      link_emu_reset <= 1'b0;
+  end
+
+  // emulator side
+  csa_sync #(.WIDTH(2)) u_sync_to_emu (
+    .clk (emu_clk),
+    .d   ({link_req, link_emu_reset}),
+    .q   ({link_req_sync, link_seen_sync})
+  );
+
+  always_comb begin
+    emu_state_next = emu_state;
+    case (emu_state)
+      EMU_RUN: begin
+        if (link_req_sync)
+          emu_state_next = EMU_CLEAR;
+      end
+      // stay down until the link side has seen it, however short the reset
+      EMU_WAIT: begin
+        if (link_req_sync && link_seen_sync)
+          emu_state_next = EMU_CLEAR;
+      end
+      EMU_CLEAR: begin
+        if (!link_req_sync && !emu_busy)
+          emu_state_next = EMU_RELEASE;
+      end
+      default: begin
+        if (link_req_sync)
+          emu_state_next = EMU_CLEAR;
+        else if (emu_settle == 2'(EMU_SETTLE))
+          emu_state_next = EMU_RUN;
+      end
+    endcase
+  end
+
+  always_ff @(posedge emu_clk) begin
+    emu_rst_q <= emu_rst;
+    if (emu_rst_q) begin
+      emu_state      <= EMU_WAIT;
+      emu_settle     <= '0;
+      emu_down       <= 1'b1;
+      emu_ack        <= 1'b0;
+      emu_xrst       <= 1'b1;
+      emu_queue_rst  <= 1'b0;
+      emu_link_reset <= 1'b0;
+    end else begin
+      emu_state     <= emu_state_next;
+      emu_down      <= emu_state_next == EMU_WAIT;
+      emu_ack       <= emu_state_next == EMU_CLEAR || emu_state_next == EMU_RELEASE;
+      emu_xrst      <= emu_state_next != EMU_RUN;
+      emu_queue_rst <= emu_state_next == EMU_CLEAR;
+      if (emu_state_next != EMU_RELEASE)
+        emu_settle <= '0;
+      else
+        emu_settle <= emu_settle + 2'd1;
+      if (emu_state_next == EMU_RUN)
+        emu_link_reset <= 1'b0;
+      else if (emu_state == EMU_RUN && link_req_sync)
+        emu_link_reset <= 1'b1;
+    end
+  end
+
+endmodule
