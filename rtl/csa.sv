@@ -1,0 +1,597 @@
+module csa #(
+  parameter int HDR_QUEUE_DEPTH = 8
+) (
+  // west edge, link layer
+  input  logic         link_clk,
+  input  logic         link_rst_n,
+  input  logic         lrx_valid,
+  output logic         lrx_ready,
+  input  logic [255:0] lrx_data,
+  input  logic [5:0]   lrx_slot,
+  input  logic         lrx_first,
+  output logic [7:0]   lrx_crd,
+  output logic         ltx_valid,
+  input  logic         ltx_ready,
+  output logic [255:0] ltx_data,
+  output logic [5:0]   ltx_slot,
+  output logic         ltx_first,
+  input  logic [7:0]   ltx_crd,
+
+  // east edge, emulator transport
+  input  logic         emu_clk,
+  input  logic         emu_rst_n,
+  input  logic         erx_valid,
+  output logic         erx_ready,
+  input  logic [255:0] erx_data,
+  input  logic [5:0]   erx_slot,
+  output logic [7:0]   erx_crd,
+  output logic         etx_valid,
+  input  logic         etx_ready,
+  output logic [255:0] etx_data,
+  output logic [5:0]   etx_slot,
+  input  logic [7:0]   etx_crd,
+
+  // north edge, configuration
+  input  logic         cfg_clk,
+  input  logic         cfg_rst_n,
+  input  logic         csr_awvalid,
+  output logic         csr_awready,
+  input  logic [11:0]  csr_awaddr,
+  input  logic         csr_wvalid,
+  output logic         csr_wready,
+  input  logic [31:0]  csr_wdata,
+  input  logic [3:0]   csr_wstrb,
+  output logic         csr_bvalid,
+  input  logic         csr_bready,
+  output logic [1:0]   csr_bresp,
+  input  logic         csr_arvalid,
+  output logic         csr_arready,
+  input  logic [11:0]  csr_araddr,
+  output logic         csr_rvalid,
+  input  logic         csr_rready,
+  output logic [31:0]  csr_rdata,
+  output logic [1:0]   csr_rresp,
+  output logic         csr_irq,
+
+  // south edge, test
+  input  logic         test_clk,
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic [31:0]  scan_in,
+  output logic [31:0]  scan_out
+);
+
+  import csa_pkg::*;
+
+  localparam int COUNT_WIDTH = $clog2(HDR_QUEUE_DEPTH) + 2;
+  localparam int FREE_WIDTH  = $clog2(HDR_QUEUE_DEPTH + 1);
+
+  // chains are stitched by the flow
+  assign scan_out = '0;
+
+  // clocks
+  logic link_domain_clk;
+  logic emu_domain_clk;
+  logic cfg_domain_clk;
+
+  csa_occ u_link_occ (
+    .clk_in    (link_clk),
+    .test_clk  (test_clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .clk_out   (link_domain_clk)
+  );
+
+  csa_occ u_emu_occ (
+    .clk_in    (emu_clk),
+    .test_clk  (test_clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .clk_out   (emu_domain_clk)
+  );
+
+  csa_clock_mux u_cfg_clock_mux (
+    .clk_in    (cfg_clk),
+    .test_clk  (test_clk),
+    .test_mode (test_mode),
+    .clk_out   (cfg_domain_clk)
+  );
+
+  // resets
+  logic link_rst;
+  logic emu_rst;
+  logic cfg_rst;
+  logic link_xrst;
+  logic link_queue_rst;
+  logic link_emu_reset;
+  logic link_busy;
+  logic emu_xrst;
+  logic emu_queue_rst;
+  logic emu_link_reset;
+  logic emu_busy;
+
+  csa_reset_sync u_link_reset_sync (
+    .clk   (link_domain_clk),
+    .rst_n (link_rst_n),
+    .rst   (link_rst)
+  );
+
+  csa_reset_sync u_emu_reset_sync (
+    .clk   (emu_domain_clk),
+    .rst_n (emu_rst_n),
+    .rst   (emu_rst)
+  );
+
+  csa_reset_sync u_cfg_reset_sync (
+    .clk   (cfg_domain_clk),
+    .rst_n (cfg_rst_n),
+    .rst   (cfg_rst)
+  );
+
+  csa_reset_ctrl u_reset_ctrl (
+    .link_clk       (link_domain_clk),
+    .link_rst       (link_rst),
+    .link_busy      (link_busy),
+    .link_xrst      (link_xrst),
+    .link_queue_rst (link_queue_rst),
+    .link_emu_reset (link_emu_reset),
+    .emu_clk        (emu_domain_clk),
+    .emu_rst        (emu_rst),
+    .emu_busy       (emu_busy),
+    .emu_xrst       (emu_xrst),
+    .emu_queue_rst  (emu_queue_rst),
+    .emu_link_reset (emu_link_reset)
+  );
+
+  // ingress queues, link to emulator
+  logic [1:0]             ireq_wr_valid;
+  msg_t [1:0]             ireq_wr_data;
+  logic [FREE_WIDTH-1:0]  ireq_wr_freed;
+  logic [1:0]             ireq_rd_avail;
+  msg_t [1:0]             ireq_rd_data;
+  logic [1:0]             ireq_rd_take;
+  logic [1:0]             isnp_wr_valid;
+  msg_t [1:0]             isnp_wr_data;
+  logic [FREE_WIDTH-1:0]  isnp_wr_free;
+  logic [1:0]             isnp_rd_avail;
+  msg_t [1:0]             isnp_rd_data;
+  logic [1:0]             isnp_rd_take;
+  logic [1:0]             irsp_wr_valid;
+  msg_t [1:0]             irsp_wr_data;
+  logic [FREE_WIDTH-1:0]  irsp_wr_freed;
+  logic [COUNT_WIDTH-1:0] irsp_wr_count;
+  logic [COUNT_WIDTH-1:0] irsp_wr_read_count;
+  logic [1:0]             irsp_rd_avail;
+  msg_t [1:0]             irsp_rd_data;
+  logic [1:0]             irsp_rd_take;
+
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_ireq_queue (
+    .wr_clk        (link_domain_clk),
+    .wr_rst        (link_queue_rst),
+    .wr_hold       (link_xrst),
+    .wr_valid      (ireq_wr_valid),
+    .wr_data       (ireq_wr_data),
+    .wr_free       (),
+    .wr_count      (),
+    .wr_read_count (),
+    .wr_freed      (ireq_wr_freed),
+    .rd_clk        (emu_domain_clk),
+    .rd_rst        (emu_queue_rst),
+    .rd_hold       (emu_xrst),
+    .rd_avail      (ireq_rd_avail),
+    .rd_data       (ireq_rd_data),
+    .rd_take       (ireq_rd_take)
+  );
+
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_isnp_queue (
+    .wr_clk        (link_domain_clk),
+    .wr_rst        (link_queue_rst),
+    .wr_hold       (link_xrst),
+    .wr_valid      (isnp_wr_valid),
+    .wr_data       (isnp_wr_data),
+    .wr_free       (isnp_wr_free),
+    .wr_count      (),
+    .wr_read_count (),
+    .wr_freed      (),
+    .rd_clk        (emu_domain_clk),
+    .rd_rst        (emu_queue_rst),
+    .rd_hold       (emu_xrst),
+    .rd_avail      (isnp_rd_avail),
+    .rd_data       (isnp_rd_data),
+    .rd_take       (isnp_rd_take)
+  );
+
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_irsp_queue (
+    .wr_clk        (link_domain_clk),
+    .wr_rst        (link_queue_rst),
+    .wr_hold       (link_xrst),
+    .wr_valid      (irsp_wr_valid),
+    .wr_data       (irsp_wr_data),
+    .wr_free       (),
+    .wr_count      (irsp_wr_count),
+    .wr_read_count (irsp_wr_read_count),
+    .wr_freed      (irsp_wr_freed),
+    .rd_clk        (emu_domain_clk),
+    .rd_rst        (emu_queue_rst),
+    .rd_hold       (emu_xrst),
+    .rd_avail      (irsp_rd_avail),
+    .rd_data       (irsp_rd_data),
+    .rd_take       (irsp_rd_take)
+  );
+
+  // egress queues, emulator to link
+  logic [1:0]             ereq_wr_valid;
+  msg_t [1:0]             ereq_wr_data;
+  logic [FREE_WIDTH-1:0]  ereq_wr_freed;
+  logic [1:0]             ereq_rd_avail;
+  msg_t [1:0]             ereq_rd_data;
+  logic [1:0]             ereq_rd_take;
+  logic [1:0]             esnp_wr_valid;
+  msg_t [1:0]             esnp_wr_data;
+  logic [FREE_WIDTH-1:0]  esnp_wr_freed;
+  logic [1:0]             esnp_rd_avail;
+  msg_t [1:0]             esnp_rd_data;
+  logic [1:0]             esnp_rd_take;
+  logic [1:0]             ersp_wr_valid;
+  msg_t [1:0]             ersp_wr_data;
+  logic [FREE_WIDTH-1:0]  ersp_wr_freed;
+  logic [1:0]             ersp_rd_avail;
+  msg_t [1:0]             ersp_rd_data;
+  logic [1:0]             ersp_rd_take;
+
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_ereq_queue (
+    .wr_clk        (emu_domain_clk),
+    .wr_rst        (emu_queue_rst),
+    .wr_hold       (emu_xrst),
+    .wr_valid      (ereq_wr_valid),
+    .wr_data       (ereq_wr_data),
+    .wr_free       (),
+    .wr_count      (),
+    .wr_read_count (),
+    .wr_freed      (ereq_wr_freed),
+    .rd_clk        (link_domain_clk),
+    .rd_rst        (link_queue_rst),
+    .rd_hold       (link_xrst),
+    .rd_avail      (ereq_rd_avail),
+    .rd_data       (ereq_rd_data),
+    .rd_take       (ereq_rd_take)
+  );
+
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_esnp_queue (
+    .wr_clk        (emu_domain_clk),
+    .wr_rst        (emu_queue_rst),
+    .wr_hold       (emu_xrst),
+    .wr_valid      (esnp_wr_valid),
+    .wr_data       (esnp_wr_data),
+    .wr_free       (),
+    .wr_count      (),
+    .wr_read_count (),
+    .wr_freed      (esnp_wr_freed),
+    .rd_clk        (link_domain_clk),
+    .rd_rst        (link_queue_rst),
+    .rd_hold       (link_xrst),
+    .rd_avail      (esnp_rd_avail),
+    .rd_data       (esnp_rd_data),
+    .rd_take       (esnp_rd_take)
+  );
+
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_ersp_queue (
+    .wr_clk        (emu_domain_clk),
+    .wr_rst        (emu_queue_rst),
+    .wr_hold       (emu_xrst),
+    .wr_valid      (ersp_wr_valid),
+    .wr_data       (ersp_wr_data),
+    .wr_free       (),
+    .wr_count      (),
+    .wr_read_count (),
+    .wr_freed      (ersp_wr_freed),
+    .rd_clk        (link_domain_clk),
+    .rd_rst        (link_queue_rst),
+    .rd_hold       (link_xrst),
+    .rd_avail      (ersp_rd_avail),
+    .rd_data       (ersp_rd_data),
+    .rd_take       (ersp_rd_take)
+  );
+
+  // line buffers
+  logic [5:0]        ilb_wr_line;
+  logic              ilb_wr_alloc;
+  logic [1:0]        ilb_wr_en;
+  logic [1:0][5:0]   ilb_wr_idx;
+  logic [1:0][1:0]   ilb_wr_quarter;
+  logic [1:0][127:0] ilb_wr_slot_data;
+  logic [6:0]        ilb_wr_lines_freed;
+  logic [1:0]        ilb_rd_en;
+  logic [1:0][5:0]   ilb_rd_idx;
+  logic [1:0][1:0]   ilb_rd_quarter;
+  logic [1:0][127:0] ilb_rd_slot_data;
+  logic              ilb_rd_free;
+  logic [5:0]        ilb_rd_free_line;
+  logic [5:0]        elb_wr_line;
+  logic              elb_wr_alloc;
+  logic [1:0]        elb_wr_en;
+  logic [1:0][5:0]   elb_wr_idx;
+  logic [1:0][1:0]   elb_wr_quarter;
+  logic [1:0][127:0] elb_wr_slot_data;
+  logic [6:0]        elb_wr_lines_freed;
+  logic [1:0]        elb_rd_en;
+  logic [1:0][5:0]   elb_rd_idx;
+  logic [1:0][1:0]   elb_rd_quarter;
+  logic [1:0][127:0] elb_rd_slot_data;
+  logic              elb_rd_free;
+  logic [5:0]        elb_rd_free_line;
+
+  csa_line_buffer u_ingress_lines (
+    .wr_clk         (link_domain_clk),
+    .wr_rst         (link_queue_rst),
+    .wr_hold        (link_xrst),
+    .wr_line_avail  (),
+    .wr_line        (ilb_wr_line),
+    .wr_alloc       (ilb_wr_alloc),
+    .wr_en          (ilb_wr_en),
+    .wr_idx         (ilb_wr_idx),
+    .wr_quarter     (ilb_wr_quarter),
+    .wr_slot_data   (ilb_wr_slot_data),
+    .wr_lines_freed (ilb_wr_lines_freed),
+    .wr_lines_held  (),
+    .rd_clk         (emu_domain_clk),
+    .rd_rst         (emu_queue_rst),
+    .rd_hold        (emu_xrst),
+    .rd_en          (ilb_rd_en),
+    .rd_idx         (ilb_rd_idx),
+    .rd_quarter     (ilb_rd_quarter),
+    .rd_slot_data   (ilb_rd_slot_data),
+    .rd_free        (ilb_rd_free),
+    .rd_free_line   (ilb_rd_free_line)
+  );
+
+  csa_line_buffer u_egress_lines (
+    .wr_clk         (emu_domain_clk),
+    .wr_rst         (emu_queue_rst),
+    .wr_hold        (emu_xrst),
+    .wr_line_avail  (),
+    .wr_line        (elb_wr_line),
+    .wr_alloc       (elb_wr_alloc),
+    .wr_en          (elb_wr_en),
+    .wr_idx         (elb_wr_idx),
+    .wr_quarter     (elb_wr_quarter),
+    .wr_slot_data   (elb_wr_slot_data),
+    .wr_lines_freed (elb_wr_lines_freed),
+    .wr_lines_held  (),
+    .rd_clk         (link_domain_clk),
+    .rd_rst         (link_queue_rst),
+    .rd_hold        (link_xrst),
+    .rd_en          (elb_rd_en),
+    .rd_idx         (elb_rd_idx),
+    .rd_quarter     (elb_rd_quarter),
+    .rd_slot_data   (elb_rd_slot_data),
+    .rd_free        (elb_rd_free),
+    .rd_free_line   (elb_rd_free_line)
+  );
+
+  // link domain units
+  logic [1:0]                  snp_valid;
+  hdr_t [1:0]                  snp_hdr;
+  logic [1:0][COUNT_WIDTH-1:0] snp_rsp_mark;
+  logic [1:0]                  snp_credit;
+  logic [1:0]                  go_valid;
+  logic [1:0][37:0]            go_addr;
+  logic                        emu_bad_slot_toggle;
+  logic                        lrx_flit;
+  logic                        ltx_flit;
+  logic                        bad_slot;
+  logic                        ans_valid;
+  msg_t                        ans_msg;
+  logic                        ans_from_wb;
+  logic                        ans_credit;
+  logic                        rqo_valid;
+  msg_t                        rqo_msg;
+  logic                        rqo_track;
+  logic                        rqo_credit;
+  logic                        wb_done_valid;
+  logic [37:0]                 wb_done_addr;
+  logic                        snoop_local;
+  logic                        snoop_forwarded;
+  logic                        back_inval;
+  logic                        snoop_timeout;
+  logic                        recovery;
+  logic [15:0]                 snoop_threshold;
+
+  csa_link_rx #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_link_rx (
+    .clk                 (link_domain_clk),
+    .rst                 (link_rst),
+    .xrst                (link_xrst),
+    .lrx_valid           (lrx_valid),
+    .lrx_ready           (lrx_ready),
+    .lrx_data            (lrx_data),
+    .lrx_slot            (lrx_slot),
+    .lrx_first           (lrx_first),
+    .lrx_crd             (lrx_crd),
+    .ireq_wr_valid       (ireq_wr_valid),
+    .ireq_wr_data        (ireq_wr_data),
+    .ireq_wr_freed       (ireq_wr_freed),
+    .irsp_wr_valid       (irsp_wr_valid),
+    .irsp_wr_data        (irsp_wr_data),
+    .irsp_wr_freed       (irsp_wr_freed),
+    .ilb_wr_line         (ilb_wr_line),
+    .ilb_wr_alloc        (ilb_wr_alloc),
+    .ilb_wr_en           (ilb_wr_en),
+    .ilb_wr_idx          (ilb_wr_idx),
+    .ilb_wr_quarter      (ilb_wr_quarter),
+    .ilb_wr_slot_data    (ilb_wr_slot_data),
+    .ilb_wr_lines_freed  (ilb_wr_lines_freed),
+    .snp_valid           (snp_valid),
+    .snp_hdr             (snp_hdr),
+    .snp_rsp_mark        (snp_rsp_mark),
+    .snp_credit          (snp_credit),
+    .go_valid            (go_valid),
+    .go_addr             (go_addr),
+    .emu_bad_slot_toggle (emu_bad_slot_toggle),
+    .lrx_flit            (lrx_flit),
+    .bad_slot            (bad_slot)
+  );
+
+  csa_snoop_filter #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_snoop_filter (
+    .clk                (link_domain_clk),
+    .rst                (link_rst),
+    .emu_reset          (link_emu_reset),
+    .snoop_threshold    (snoop_threshold),
+    .snp_valid          (snp_valid),
+    .snp_hdr            (snp_hdr),
+    .snp_rsp_mark       (snp_rsp_mark),
+    .snp_credit         (snp_credit),
+    .go_valid           (go_valid),
+    .go_addr            (go_addr),
+    .ereq_rd_avail      (ereq_rd_avail),
+    .ereq_rd_data       (ereq_rd_data),
+    .ereq_rd_take       (ereq_rd_take),
+    .esnp_rd_avail      (esnp_rd_avail),
+    .esnp_rd_data       (esnp_rd_data),
+    .esnp_rd_take       (esnp_rd_take),
+    .irsp_wr_count      (irsp_wr_count),
+    .irsp_wr_read_count (irsp_wr_read_count),
+    .isnp_wr_valid      (isnp_wr_valid),
+    .isnp_wr_data       (isnp_wr_data),
+    .isnp_wr_free       (isnp_wr_free),
+    .ans_valid          (ans_valid),
+    .ans_msg            (ans_msg),
+    .ans_from_wb        (ans_from_wb),
+    .ans_credit         (ans_credit),
+    .rqo_valid          (rqo_valid),
+    .rqo_msg            (rqo_msg),
+    .rqo_track          (rqo_track),
+    .rqo_credit         (rqo_credit),
+    .wb_done_valid      (wb_done_valid),
+    .wb_done_addr       (wb_done_addr),
+    .snoop_local        (snoop_local),
+    .snoop_forwarded    (snoop_forwarded),
+    .back_inval         (back_inval),
+    .snoop_timeout      (snoop_timeout),
+    .recovery           (recovery)
+  );
+
+  csa_link_tx u_link_tx (
+    .clk              (link_domain_clk),
+    .rst              (link_rst),
+    .emu_reset        (link_emu_reset),
+    .ltx_valid        (ltx_valid),
+    .ltx_ready        (ltx_ready),
+    .ltx_data         (ltx_data),
+    .ltx_slot         (ltx_slot),
+    .ltx_first        (ltx_first),
+    .ltx_crd          (ltx_crd),
+    .ans_valid        (ans_valid),
+    .ans_msg          (ans_msg),
+    .ans_from_wb      (ans_from_wb),
+    .ans_credit       (ans_credit),
+    .rqo_valid        (rqo_valid),
+    .rqo_msg          (rqo_msg),
+    .rqo_track        (rqo_track),
+    .rqo_credit       (rqo_credit),
+    .wb_done_valid    (wb_done_valid),
+    .wb_done_addr     (wb_done_addr),
+    .ersp_rd_avail    (ersp_rd_avail),
+    .ersp_rd_data     (ersp_rd_data),
+    .ersp_rd_take     (ersp_rd_take),
+    .elb_rd_en        (elb_rd_en),
+    .elb_rd_idx       (elb_rd_idx),
+    .elb_rd_quarter   (elb_rd_quarter),
+    .elb_rd_slot_data (elb_rd_slot_data),
+    .elb_rd_free      (elb_rd_free),
+    .elb_rd_free_line (elb_rd_free_line),
+    .ltx_flit         (ltx_flit),
+    .link_busy        (link_busy)
+  );
+
+  // emulator domain units
+  csa_emu_tx u_emu_tx (
+    .clk              (emu_domain_clk),
+    .rst              (emu_rst),
+    .etx_valid        (etx_valid),
+    .etx_ready        (etx_ready),
+    .etx_data         (etx_data),
+    .etx_slot         (etx_slot),
+    .etx_crd          (etx_crd),
+    .ireq_rd_avail    (ireq_rd_avail),
+    .ireq_rd_data     (ireq_rd_data),
+    .ireq_rd_take     (ireq_rd_take),
+    .isnp_rd_avail    (isnp_rd_avail),
+    .isnp_rd_data     (isnp_rd_data),
+    .isnp_rd_take     (isnp_rd_take),
+    .irsp_rd_avail    (irsp_rd_avail),
+    .irsp_rd_data     (irsp_rd_data),
+    .irsp_rd_take     (irsp_rd_take),
+    .ilb_rd_en        (ilb_rd_en),
+    .ilb_rd_idx       (ilb_rd_idx),
+    .ilb_rd_quarter   (ilb_rd_quarter),
+    .ilb_rd_slot_data (ilb_rd_slot_data),
+    .ilb_rd_free      (ilb_rd_free),
+    .ilb_rd_free_line (ilb_rd_free_line),
+    .busy             (emu_busy)
+  );
+
+  csa_emu_rx #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_emu_rx (
+    .clk                (emu_domain_clk),
+    .rst                (emu_rst),
+    .xrst               (emu_xrst),
+    .erx_valid          (erx_valid),
+    .erx_ready          (erx_ready),
+    .erx_data           (erx_data),
+    .erx_slot           (erx_slot),
+    .erx_crd            (erx_crd),
+    .ereq_wr_valid      (ereq_wr_valid),
+    .ereq_wr_data       (ereq_wr_data),
+    .ereq_wr_freed      (ereq_wr_freed),
+    .esnp_wr_valid      (esnp_wr_valid),
+    .esnp_wr_data       (esnp_wr_data),
+    .esnp_wr_freed      (esnp_wr_freed),
+    .ersp_wr_valid      (ersp_wr_valid),
+    .ersp_wr_data       (ersp_wr_data),
+    .ersp_wr_freed      (ersp_wr_freed),
+    .elb_wr_line        (elb_wr_line),
+    .elb_wr_alloc       (elb_wr_alloc),
+    .elb_wr_en          (elb_wr_en),
+    .elb_wr_idx         (elb_wr_idx),
+    .elb_wr_quarter     (elb_wr_quarter),
+    .elb_wr_slot_data   (elb_wr_slot_data),
+    .elb_wr_lines_freed (elb_wr_lines_freed),
+    .bad_slot_toggle    (emu_bad_slot_toggle)
+  );
+
+  // registers
+  csa_csr u_csr (
+    .cfg_clk         (cfg_domain_clk),
+    .cfg_rst         (cfg_rst),
+    .link_clk        (link_domain_clk),
+    .link_rst        (link_rst),
+    .csr_awvalid     (csr_awvalid),
+    .csr_awready     (csr_awready),
+    .csr_awaddr      (csr_awaddr),
+    .csr_wvalid      (csr_wvalid),
+    .csr_wready      (csr_wready),
+    .csr_wdata       (csr_wdata),
+    .csr_wstrb       (csr_wstrb),
+    .csr_bvalid      (csr_bvalid),
+    .csr_bready      (csr_bready),
+    .csr_bresp       (csr_bresp),
+    .csr_arvalid     (csr_arvalid),
+    .csr_arready     (csr_arready),
+    .csr_araddr      (csr_araddr),
+    .csr_rvalid      (csr_rvalid),
+    .csr_rready      (csr_rready),
+    .csr_rdata       (csr_rdata),
+    .csr_rresp       (csr_rresp),
+    .csr_irq         (csr_irq),
+    .lrx_flit        (lrx_flit),
+    .ltx_flit        (ltx_flit),
+    .snoop_local     (snoop_local),
+    .snoop_forwarded (snoop_forwarded),
+    .back_inval      (back_inval),
+    .snoop_timeout   (snoop_timeout),
+    .bad_slot        (bad_slot),
+    .recovery        (recovery),
+    .emu_reset       (link_emu_reset),
+    .snoop_threshold (snoop_threshold)
+  );
+
+endmodule

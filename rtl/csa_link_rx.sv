@@ -1,0 +1,399 @@
+module csa_link_rx #(
+  parameter  int HDR_QUEUE_DEPTH = 8,
+  localparam int COUNT_WIDTH     = $clog2(HDR_QUEUE_DEPTH) + 2,
+  localparam int FREE_WIDTH      = $clog2(HDR_QUEUE_DEPTH + 1)
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        xrst,
+
+  // lrx port
+  input  logic                        lrx_valid,
+  output logic                        lrx_ready,
+  input  logic [255:0]                lrx_data,
+  input  logic [5:0]                  lrx_slot,
+  input  logic                        lrx_first,
+  output logic [7:0]                  lrx_crd,
+
+  // ingress request queue, write side
+  output logic [1:0]                  ireq_wr_valid,
+  output csa_pkg::msg_t [1:0]         ireq_wr_data,
+  input  logic [FREE_WIDTH-1:0]       ireq_wr_freed,
+
+  // ingress response queue, write side
+  output logic [1:0]                  irsp_wr_valid,
+  output csa_pkg::msg_t [1:0]         irsp_wr_data,
+  input  logic [FREE_WIDTH-1:0]       irsp_wr_freed,
+
+  // ingress line buffer, write side
+  input  logic [5:0]                  ilb_wr_line,
+  output logic                        ilb_wr_alloc,
+  output logic [1:0]                  ilb_wr_en,
+  output logic [1:0][5:0]             ilb_wr_idx,
+  output logic [1:0][1:0]             ilb_wr_quarter,
+  output logic [1:0][127:0]           ilb_wr_slot_data,
+  input  logic [6:0]                  ilb_wr_lines_freed,
+
+  // snoop filter
+  output logic [1:0]                  snp_valid,
+  output csa_pkg::hdr_t [1:0]         snp_hdr,
+  output logic [1:0][COUNT_WIDTH-1:0] snp_rsp_mark,
+  input  logic [1:0]                  snp_credit,
+  output logic [1:0]                  go_valid,
+  output logic [1:0][37:0]            go_addr,
+
+  // bad slots of the emulator receiver, as a toggle in the emulator domain
+  input  logic                        emu_bad_slot_toggle,
+
+  // counters and status
+  output logic                        lrx_flit,
+  output logic                        bad_slot
+);
+
+  import csa_pkg::*;
+
+  localparam logic [6:0] QUEUE_PLACES = 7'(HDR_QUEUE_DEPTH);
+  localparam logic [6:0] LINE_PLACES  = 7'(LINES);
+
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  // port registers
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic [5:0]   beat_slot;
+  logic         beat_first;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lrx_ready  <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      lrx_ready  <= !rst_q;
+      beat_valid <= lrx_valid && lrx_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data  <= lrx_data;
+    beat_slot  <= lrx_slot;
+    beat_first <= lrx_first;
+  end
+
+  // pending data header
+  logic [2:0]  pend_count;
+  logic        pend_keep;
+  logic        pend_rsp;
+  hdr_t        pend_hdr;
+  logic [5:0]  pend_line;
+
+  // slot decode, one queue entry at most from each slot
+  logic [2:0]        count;
+  logic              keep;
+  logic              to_rsp;
+  hdr_t              header;
+  logic [5:0]        line;
+  logic              alloc;
+  logic              bad;
+  logic [2:0]        slot_type;
+  hdr_t              content;
+  logic [1:0]        req_push;
+  logic [1:0]        rsp_push;
+  msg_t [1:0]        push_msg;
+  logic [1:0]        snp_push;
+  hdr_t [1:0]        snp_msg;
+  logic [1:0][COUNT_WIDTH-1:0] snp_mark;
+  logic [1:0]        lb_en;
+  logic [1:0][5:0]   lb_idx;
+  logic [1:0][1:0]   lb_quarter;
+  logic [1:0]        req_taken;
+  logic [1:0]        rsp_taken;
+  logic              line_taken;
+  logic [1:0]        req_dropped;
+  logic [1:0]        rsp_dropped;
+  logic [1:0]        line_dropped;
+  logic [COUNT_WIDTH-1:0] rsp_total;
+  logic [COUNT_WIDTH-1:0] rsp_seen;
+
+  always_comb begin
+    count        = pend_count;
+    keep         = pend_keep && !xrst;
+    to_rsp       = pend_rsp;
+    header       = pend_hdr;
+    line         = pend_line;
+    alloc        = 1'b0;
+    bad          = 1'b0;
+    req_push     = '0;
+    rsp_push     = '0;
+    push_msg     = '0;
+    snp_push     = '0;
+    snp_msg      = '0;
+    snp_mark     = '0;
+    lb_en        = '0;
+    lb_idx       = '0;
+    lb_quarter   = '0;
+    req_taken    = '0;
+    rsp_taken    = '0;
+    line_taken   = 1'b0;
+    req_dropped  = '0;
+    rsp_dropped  = '0;
+    line_dropped = '0;
+    rsp_seen     = rsp_total;
+
+    for (int s = 0; s < 2; s++) begin
+      slot_type = beat_slot[3*s +: 3];
+      content   = beat_data[128*s +: 128];
+      lb_idx[s] = line;
+
+      if (beat_valid) begin
+        case (slot_type)
+          SLOT_EMPTY: ;
+
+          SLOT_DATA: begin
+            if (count != 3'd0) begin
+              lb_en[s]      = keep;
+              lb_idx[s]     = line;
+              lb_quarter[s] = 2'(3'd4 - count);
+              count         = count - 3'd1;
+              if (count == 3'd0 && keep) begin
+                rsp_push[s] = to_rsp;
+                req_push[s] = !to_rsp;
+                push_msg[s] = {line, header};
+              end
+            end else begin
+              bad = 1'b1;
+            end
+          end
+
+          SLOT_REQ, SLOT_RSP: begin
+            if (count != 3'd0 || xrst) begin
+              // A header inside a line ends the pending header early and
+              // is itself dropped, so that a slot gives one entry at most.
+              if (count != 3'd0) begin
+                bad         = 1'b1;
+                rsp_push[s] = keep && to_rsp;
+                req_push[s] = keep && !to_rsp;
+                push_msg[s] = {line, header};
+                count       = 3'd0;
+              end
+              rsp_dropped[s] = slot_type == SLOT_RSP;
+              req_dropped[s] = slot_type == SLOT_REQ;
+              if (content[64]) begin
+                line_dropped[s] = 1'b1;
+                count           = 3'd4;
+                keep            = 1'b0;
+              end
+            end else begin
+              rsp_taken[s] = slot_type == SLOT_RSP;
+              req_taken[s] = slot_type == SLOT_REQ;
+              if (content[64]) begin
+                alloc      = 1'b1;
+                line_taken = 1'b1;
+                count      = 3'd4;
+                keep       = 1'b1;
+                to_rsp     = slot_type == SLOT_RSP;
+                header     = content;
+                line       = ilb_wr_line;
+              end else begin
+                rsp_push[s] = slot_type == SLOT_RSP;
+                req_push[s] = slot_type == SLOT_REQ;
+                push_msg[s] = {6'd0, content};
+              end
+            end
+          end
+
+          SLOT_SNP: begin
+            // host snoops carry no line: any data that follows is dropped
+            if (count != 3'd0) begin
+              bad         = 1'b1;
+              rsp_push[s] = keep && to_rsp;
+              req_push[s] = keep && !to_rsp;
+              push_msg[s] = {line, header};
+              count       = 3'd0;
+            end
+            if (rsp_push[s])
+              rsp_seen = rsp_seen + COUNT_WIDTH'(1);
+            snp_push[s]    = 1'b1;
+            snp_msg[s]     = content;
+            snp_msg[s][64] = 1'b0;
+            snp_mark[s]    = rsp_seen;
+            if (content[64]) begin
+              line_dropped[s] = 1'b1;
+              count           = 3'd4;
+              keep            = 1'b0;
+            end
+          end
+
+          default: bad = 1'b1;
+        endcase
+      end
+
+      if (slot_type != SLOT_SNP && rsp_push[s])
+        rsp_seen = rsp_seen + COUNT_WIDTH'(1);
+    end
+  end
+
+  assign ilb_wr_alloc = alloc;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      pend_count <= '0;
+      pend_keep  <= 1'b0;
+      pend_rsp   <= 1'b0;
+      pend_line  <= '0;
+      rsp_total  <= '0;
+    end else begin
+      pend_count <= count;
+      pend_keep  <= keep;
+      pend_rsp   <= to_rsp;
+      pend_line  <= line;
+      rsp_total  <= xrst ? '0 : rsp_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pend_hdr <= header;
+  end
+
+  // queue, line buffer and filter outputs
+  logic [1:0] go_found;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      ireq_wr_valid <= '0;
+      irsp_wr_valid <= '0;
+      ilb_wr_en     <= '0;
+      snp_valid     <= '0;
+      go_valid      <= '0;
+    end else begin
+      ireq_wr_valid <= {&req_push, |req_push};
+      irsp_wr_valid <= {&rsp_push, |rsp_push};
+      ilb_wr_en     <= lb_en;
+      snp_valid     <= {&snp_push, |snp_push};
+      go_valid      <= {&go_found, |go_found};
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++)
+      go_found[entry] = irsp_wr_valid[entry] && (hdr_opcode(irsp_wr_data[entry].hdr) == OP_GO_S ||
+                                                 hdr_opcode(irsp_wr_data[entry].hdr) == OP_GO_O);
+  end
+
+  always_ff @(posedge clk) begin
+    ireq_wr_data[0]  <= req_push[0] ? push_msg[0] : push_msg[1];
+    ireq_wr_data[1]  <= push_msg[1];
+    irsp_wr_data[0]  <= rsp_push[0] ? push_msg[0] : push_msg[1];
+    irsp_wr_data[1]  <= push_msg[1];
+    ilb_wr_idx       <= lb_idx;
+    ilb_wr_quarter   <= lb_quarter;
+    ilb_wr_slot_data <= beat_data;
+    snp_hdr[0]       <= snp_push[0] ? snp_msg[0] : snp_msg[1];
+    snp_hdr[1]       <= snp_msg[1];
+    snp_rsp_mark[0]  <= snp_push[0] ? snp_mark[0] : snp_mark[1];
+    snp_rsp_mark[1]  <= snp_mark[1];
+    go_addr[0]       <= go_found[0] ? irsp_wr_data[0].hdr[63:26] : irsp_wr_data[1].hdr[63:26];
+    go_addr[1]       <= irsp_wr_data[1].hdr[63:26];
+  end
+
+  // credits
+  logic       xrst_q;
+  logic       restart;
+  logic [6:0] req_held;
+  logic [6:0] rsp_held;
+  logic [6:0] line_held;
+  logic [6:0] req_owed;
+  logic [6:0] rsp_owed;
+  logic [6:0] line_owed;
+  logic [6:0] snp_owed;
+  logic [1:0] req_return;
+  logic [1:0] rsp_return;
+  logic [1:0] line_return;
+  logic [1:0] snp_return;
+  logic       xrst_rise;
+
+  function automatic logic [1:0] up_to_two(logic [6:0] owed);
+    return owed > 7'd2 ? 2'd2 : owed[1:0];
+  endfunction
+
+  function automatic logic [6:0] ones(logic [1:0] flags);
+    return 7'(flags[0]) + 7'(flags[1]);
+  endfunction
+
+  assign xrst_rise   = xrst && !xrst_q;
+  assign req_return  = restart ? 2'd0 : up_to_two(req_owed);
+  assign rsp_return  = restart ? 2'd0 : up_to_two(rsp_owed);
+  assign line_return = restart ? 2'd0 : up_to_two(line_owed);
+  assign snp_return  = up_to_two(snp_owed);
+
+  // Places held by the partner's traffic are all given back when the
+  // crossing reset rises, since the reset empties the queues and line buffer.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      xrst_q    <= 1'b1;
+      restart   <= 1'b1;
+      req_held  <= '0;
+      rsp_held  <= '0;
+      line_held <= '0;
+      req_owed  <= QUEUE_PLACES;
+      rsp_owed  <= QUEUE_PLACES;
+      line_owed <= LINE_PLACES;
+      snp_owed  <= 7'(SNOOP_CREDITS);
+    end else begin
+      xrst_q <= xrst;
+      if (!xrst)
+        restart <= 1'b0;
+      if (xrst) begin
+        req_held  <= '0;
+        rsp_held  <= '0;
+        line_held <= '0;
+      end else begin
+        req_held  <= req_held + ones(req_taken) - 7'(ireq_wr_freed);
+        rsp_held  <= rsp_held + ones(rsp_taken) - 7'(irsp_wr_freed);
+        line_held <= line_held + 7'(line_taken) - ilb_wr_lines_freed;
+      end
+      req_owed  <= req_owed - 7'(req_return) + 7'(ireq_wr_freed) + ones(req_dropped)
+                   + (xrst_rise ? req_held : 7'd0);
+      rsp_owed  <= rsp_owed - 7'(rsp_return) + 7'(irsp_wr_freed) + ones(rsp_dropped)
+                   + (xrst_rise ? rsp_held : 7'd0);
+      line_owed <= line_owed - 7'(line_return) + ilb_wr_lines_freed + ones(line_dropped)
+                   + (xrst_rise ? line_held : 7'd0);
+      snp_owed  <= snp_owed - 7'(snp_return) + 7'(snp_credit);
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      lrx_crd <= '0;
+    else if (rst_q)
+      lrx_crd <= '0;
+    else
+      lrx_crd <= {line_return, rsp_return, snp_return, req_return};
+  end
+
+  // flit count and bad slots
+  logic emu_bad_sync;
+  logic emu_bad_seen;
+
+  csa_sync #(.WIDTH(1)) u_bad_sync (
+    .clk (clk),
+    .d   (emu_bad_slot_toggle),
+    .q   (emu_bad_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      lrx_flit     <= 1'b0;
+      bad_slot     <= 1'b0;
+      emu_bad_seen <= emu_bad_sync;
+    end else begin
+      lrx_flit     <= beat_valid && beat_first;
+      bad_slot     <= bad || emu_bad_sync != emu_bad_seen;
+      emu_bad_seen <= emu_bad_sync;
+    end
+  end
+
+endmodule
