@@ -11,7 +11,7 @@ mkdir -p "$build"
 if [ -f design.json ]; then
   files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 else
-  files="rtl/csa_pkg.sv $(ls rtl/*.sv | grep -v csa_pkg.sv)"
+  files="rtl/csa_pkg.sv $(ls rtl/*.sv | grep -v csa_pkg.sv | tr '\n' ' ')"
 fi
 if [ ! -f rtl/csa.sv ]; then
   echo "FAIL reset_x_sim: rtl/csa.sv is missing"
@@ -39,6 +39,9 @@ read_verilog -lib models/fakeram_256x64.v models/fakeregfile_128x64.v
 read_slang -D SYNTHESIS --ignore-assertions --top csa $files
 hierarchy -top csa
 proc
+bwmuxmap
+bmuxmap
+demuxmap
 opt_clean
 write_verilog -noattr $build/csa_elaborated.v
 YOSYS

@@ -75,34 +75,33 @@ module csa_reset_x_tb;
   always #5 test_clk = ~test_clk;
 
   // control outputs
-  wire [63:0] control = {
-    lrx_ready, lrx_crd, ltx_valid, ltx_first,
-    erx_ready, erx_crd, etx_valid,
-    csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rresp, csr_irq,
-    scan_out
+  localparam int OUTPUTS = 16;
+  string names [OUTPUTS] = '{"lrx_ready", "lrx_crd", "ltx_valid", "ltx_first", "erx_ready", "erx_crd",
+                             "etx_valid", "csr_awready", "csr_wready", "csr_bvalid", "csr_bresp",
+                             "csr_arready", "csr_rvalid", "csr_rresp", "csr_irq", "scan_out"};
+  wire [OUTPUTS-1:0] unknown = {
+    $isunknown(scan_out), $isunknown(csr_irq), $isunknown(csr_rresp), $isunknown(csr_rvalid),
+    $isunknown(csr_arready), $isunknown(csr_bresp), $isunknown(csr_bvalid), $isunknown(csr_wready),
+    $isunknown(csr_awready), $isunknown(etx_valid), $isunknown(erx_crd), $isunknown(erx_ready),
+    $isunknown(ltx_first), $isunknown(ltx_valid), $isunknown(lrx_crd), $isunknown(lrx_ready)
   };
   wire [8:0] handshake = {
     lrx_ready, ltx_valid, erx_ready, etx_valid,
     csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid
   };
 
-  int  unknown_cycles;
+  int  unknown_cycles [OUTPUTS];
   int  busy_in_reset;
   int  checked;
   bit  checking;
   bit  in_reset;
+  int  failures;
 
   always @(posedge link_clk) begin
     if (checking) begin
       checked++;
-      if ($isunknown(control)) begin
-        if (unknown_cycles < 5)
-          $display("%0.1f ns: unknown control output: lrx_ready %b lrx_crd %b ltx_valid %b ltx_first %b erx_ready %b erx_crd %b etx_valid %b awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rresp %b irq %b scan_out %h",
-                   $realtime, lrx_ready, lrx_crd, ltx_valid, ltx_first, erx_ready, erx_crd, etx_valid,
-                   csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rresp,
-                   csr_irq, scan_out);
-        unknown_cycles++;
-      end
+      for (int index = 0; index < OUTPUTS; index++)
+        if (unknown[index]) unknown_cycles[index]++;
     end
     if (in_reset && handshake !== '0) begin
       if (busy_in_reset < 5)
@@ -135,7 +134,7 @@ module csa_reset_x_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    unknown_cycles = 0;
+    foreach (unknown_cycles[index]) unknown_cycles[index] = 0;
     busy_in_reset = 0;
     checked = 0;
     checking = 1'b0;
@@ -161,11 +160,18 @@ module csa_reset_x_tb;
     repeat (CHECK_CYCLES) @(posedge link_clk);
     checking = 1'b0;
 
-    if (unknown_cycles == 0 && busy_in_reset == 0 && checked > 0)
-      $display("RESET_X PASS %0d cycles checked", checked);
+    failures = 0;
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (unknown_cycles[index] != 0) begin
+        $display("%s unknown in %0d of %0d cycles after reset", names[index], unknown_cycles[index], checked);
+        failures++;
+      end
+    end
+    if (failures == 0 && busy_in_reset == 0 && checked > 0)
+      $display("RESET_X PASS %0d outputs known in %0d cycles after reset", OUTPUTS, checked);
     else
-      $display("RESET_X FAIL %0d cycles with an unknown control output, %0d reset cycles with valid or ready high",
-               unknown_cycles, busy_in_reset);
+      $display("RESET_X FAIL %0d outputs unknown after reset, %0d reset cycles with valid or ready high",
+               failures, busy_in_reset);
     $finish;
   end
 
