@@ -1,7 +1,23 @@
+array unset ::scan_clock_roots
+
 # clock root of a flop's clock pin: the top port or the clock multiplexer
 # that drives it, through buffers, inverters and clock gates
 proc scan_clock_root {iterm} {
   set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    return "none"
+  }
+
+  # a clock net has thousands of pins, so each is traced once
+  set key [$net getId]
+  if {[info exists ::scan_clock_roots($key)]} {
+    return $::scan_clock_roots($key)
+  }
+  set ::scan_clock_roots($key) [scan_trace_clock $net]
+  return $::scan_clock_roots($key)
+}
+
+proc scan_trace_clock {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL" || $net eq ""} {
       return "none"
