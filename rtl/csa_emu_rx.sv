@@ -49,23 +49,23 @@ module csa_emu_rx #(
   end
 
   // port registers, not ready while the link side is being reset
-  logic         beat_valid;
   logic [255:0] beat_data;
   logic [5:0]   beat_slot;
 
+  // The slot types stand for the beat's valid: they are cleared without a
+  // beat, so that the decode needs no valid.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      erx_ready  <= 1'b0;
-      beat_valid <= 1'b0;
+      erx_ready <= 1'b0;
+      beat_slot <= '0;
     end else begin
-      erx_ready  <= !rst_q && !xrst;
-      beat_valid <= erx_valid && erx_ready;
+      erx_ready <= !rst_q && !xrst;
+      beat_slot <= erx_valid && erx_ready ? erx_slot : 6'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     beat_data <= erx_data;
-    beat_slot <= erx_slot;
   end
 
   // pending data header
@@ -119,61 +119,59 @@ module csa_emu_rx #(
       content   = beat_data[128*s +: 128];
       lb_idx[s] = line;
 
-      if (beat_valid) begin
-        case (slot_type)
-          SLOT_EMPTY: ;
+      case (slot_type)
+        SLOT_EMPTY: ;
 
-          SLOT_DATA: begin
+        SLOT_DATA: begin
+          if (count != 3'd0) begin
+            lb_en[s]      = keep;
+            lb_idx[s]     = line;
+            lb_quarter[s] = 2'(3'd4 - count);
+            count         = count - 3'd1;
+            if (count == 3'd0 && keep) begin
+              push_channel[s] = channel;
+              push_msg[s]     = {line, header};
+            end
+          end else begin
+            bad = 1'b1;
+          end
+        end
+
+        SLOT_REQ, SLOT_SNP, SLOT_RSP: begin
+          if (count != 3'd0 || xrst) begin
+            // A header inside a line ends the pending header early and
+            // is itself dropped, so that a slot gives one entry at most.
             if (count != 3'd0) begin
-              lb_en[s]      = keep;
-              lb_idx[s]     = line;
-              lb_quarter[s] = 2'(3'd4 - count);
-              count         = count - 3'd1;
-              if (count == 3'd0 && keep) begin
-                push_channel[s] = channel;
-                push_msg[s]     = {line, header};
-              end
+              bad             = 1'b1;
+              push_channel[s] = keep ? channel : 2'd0;
+              push_msg[s]     = {line, header};
+              count           = 3'd0;
+            end
+            dropped[slot_type[1:0]][s] = 1'b1;
+            if (content[64]) begin
+              line_dropped[s] = 1'b1;
+              count           = 3'd4;
+              keep            = 1'b0;
+            end
+          end else begin
+            taken[slot_type[1:0]][s] = 1'b1;
+            if (content[64]) begin
+              alloc      = 1'b1;
+              line_taken = 1'b1;
+              count      = 3'd4;
+              keep       = 1'b1;
+              channel    = slot_type[1:0];
+              header     = content;
+              line       = elb_wr_line;
             end else begin
-              bad = 1'b1;
+              push_channel[s] = slot_type[1:0];
+              push_msg[s]     = {6'd0, content};
             end
           end
+        end
 
-          SLOT_REQ, SLOT_SNP, SLOT_RSP: begin
-            if (count != 3'd0 || xrst) begin
-              // A header inside a line ends the pending header early and
-              // is itself dropped, so that a slot gives one entry at most.
-              if (count != 3'd0) begin
-                bad             = 1'b1;
-                push_channel[s] = keep ? channel : 2'd0;
-                push_msg[s]     = {line, header};
-                count           = 3'd0;
-              end
-              dropped[slot_type[1:0]][s] = 1'b1;
-              if (content[64]) begin
-                line_dropped[s] = 1'b1;
-                count           = 3'd4;
-                keep            = 1'b0;
-              end
-            end else begin
-              taken[slot_type[1:0]][s] = 1'b1;
-              if (content[64]) begin
-                alloc      = 1'b1;
-                line_taken = 1'b1;
-                count      = 3'd4;
-                keep       = 1'b1;
-                channel    = slot_type[1:0];
-                header     = content;
-                line       = elb_wr_line;
-              end else begin
-                push_channel[s] = slot_type[1:0];
-                push_msg[s]     = {6'd0, content};
-              end
-            end
-          end
-
-          default: bad = 1'b1;
-        endcase
-      end
+        default: bad = 1'b1;
+      endcase
     end
   end
 

@@ -67,27 +67,66 @@ module csa_emu_tx (
   assign isnp_rd_take = take[2];
   assign irsp_rd_take = take[3];
 
-  // etx credits
-  logic [7:0]        credit_in;
-  logic [3:1][9:0]   hdr_credit;
-  logic [9:0]        line_credit;
-  logic [3:1]        hdr_used_one;
-  logic [3:1]        hdr_used_two;
-  logic              line_used;
+  // etx credits; the late spend only selects among counts prepared from registers
+  logic [7:0]      credit_in;
+  logic [3:1][9:0] hdr_credit;
+  logic [9:0]      line_credit;
+  logic [3:1]      hdr_ge1;
+  logic [3:1]      hdr_ge2;
+  logic            line_ge1;
+  logic [3:1]      hdr_used_one;
+  logic [3:1]      hdr_used_two;
+  logic            line_used;
+  logic [3:1][9:0] hdr_keep;
+  logic [3:1][9:0] hdr_less_one;
+  logic [3:1][9:0] hdr_less_two;
+  logic [9:0]      line_keep;
+  logic [9:0]      line_less_one;
 
   always_ff @(posedge clk) begin
     credit_in <= etx_crd;
   end
 
+  always_comb begin
+    for (int ch = 1; ch <= 3; ch++) begin
+      hdr_keep[ch]     = hdr_credit[ch] + 10'(credit_in[2*(ch-1) +: 2]);
+      hdr_less_one[ch] = hdr_keep[ch] - 10'd1;
+      hdr_less_two[ch] = hdr_keep[ch] - 10'd2;
+    end
+    line_keep     = line_credit + 10'(credit_in[7:6]);
+    line_less_one = line_keep - 10'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       hdr_credit  <= '0;
+      hdr_ge1     <= '0;
+      hdr_ge2     <= '0;
       line_credit <= '0;
+      line_ge1    <= 1'b0;
     end else begin
-      for (int ch = 1; ch <= 3; ch++)
-        hdr_credit[ch] <= hdr_credit[ch] + 10'(credit_in[2*(ch-1) +: 2])
-                          - 10'(hdr_used_one[ch]) - 10'({hdr_used_two[ch], 1'b0});
-      line_credit <= line_credit + 10'(credit_in[7:6]) - 10'(line_used);
+      for (int ch = 1; ch <= 3; ch++) begin
+        if (hdr_used_two[ch]) begin
+          hdr_credit[ch] <= hdr_less_two[ch];
+          hdr_ge1[ch]    <= hdr_less_two[ch] != 10'd0;
+          hdr_ge2[ch]    <= hdr_less_two[ch] > 10'd1;
+        end else if (hdr_used_one[ch]) begin
+          hdr_credit[ch] <= hdr_less_one[ch];
+          hdr_ge1[ch]    <= hdr_less_one[ch] != 10'd0;
+          hdr_ge2[ch]    <= hdr_less_one[ch] > 10'd1;
+        end else begin
+          hdr_credit[ch] <= hdr_keep[ch];
+          hdr_ge1[ch]    <= hdr_keep[ch] != 10'd0;
+          hdr_ge2[ch]    <= hdr_keep[ch] > 10'd1;
+        end
+      end
+      if (line_used) begin
+        line_credit <= line_less_one;
+        line_ge1    <= line_less_one != 10'd0;
+      end else begin
+        line_credit <= line_keep;
+        line_ge1    <= line_keep != 10'd0;
+      end
     end
   end
 
@@ -114,7 +153,6 @@ module csa_emu_tx (
   logic            can_send;
   logic [3:1]      first_ok;
   logic [3:1]      second_ok;
-  logic [3:1]      after_first_ok;
   logic [1:0]      first_pick;
   logic [1:0]      after_data_pick;
   logic [1:0]      after_header_pick;
@@ -131,18 +169,24 @@ module csa_emu_tx (
   logic [1:0][1:0] slot_quarter;
   logic            free_now;
 
+  // The second pick is prepared for every possible first pick in parallel,
+  // which keeps the scheduler within one cycle.
+  logic [3:1][1:0] pick_after;
+  logic [3:1][3:1] ready_after;
+
   always_comb begin
     for (int ch = 1; ch <= 3; ch++) begin
-      first_ok[ch]  = avail[ch] != 2'b00 && hdr_credit[ch] != 10'd0 &&
-                      (!hdr_data(head[ch][0].hdr) || line_credit != 10'd0);
-      second_ok[ch] = avail[ch][1] && hdr_credit[ch] > 10'd1 &&
-                      (!hdr_data(head[ch][1].hdr) || line_credit != 10'd0);
+      first_ok[ch]  = avail[ch] != 2'b00 && hdr_ge1[ch] && (!hdr_data(head[ch][0].hdr) || line_ge1);
+      second_ok[ch] = avail[ch][1] && hdr_ge2[ch] && (!hdr_data(head[ch][1].hdr) || line_ge1);
     end
-    first_pick = pick(first_ok, rr);
+    first_pick      = pick(first_ok, rr);
     after_data_pick = first_pick;
-    for (int ch = 1; ch <= 3; ch++)
-      after_first_ok[ch] = ch == int'(first_pick) ? second_ok[ch] : first_ok[ch];
-    after_header_pick = pick(after_first_ok, next_channel(first_pick));
+    for (int first = 1; first <= 3; first++) begin
+      for (int ch = 1; ch <= 3; ch++)
+        ready_after[first][ch] = ch == first ? second_ok[ch] : first_ok[ch];
+      pick_after[first] = pick(ready_after[first], next_channel(2'(first)));
+    end
+    after_header_pick = first_pick == 2'd0 ? 2'd0 : pick_after[first_pick];
   end
 
   always_comb begin
@@ -331,6 +375,12 @@ module csa_emu_tx (
   assign push      = s3_valid;
   assign fill_next = fill + 3'(push) - 3'(pop);
 
+  logic [2:0] inflight_more;
+  logic [2:0] inflight_same;
+
+  assign inflight_more = inflight + 3'd1 - 3'(pop);
+  assign inflight_same = inflight - 3'(pop);
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < BEATS; i++) begin
       if (pop) begin
@@ -350,7 +400,7 @@ module csa_emu_tx (
       inflight <= '0;
     end else begin
       fill     <= fill_next;
-      inflight <= inflight + 3'(sched) - 3'(pop);
+      inflight <= sched ? inflight_more : inflight_same;
     end
   end
 

@@ -62,25 +62,26 @@ module csa_link_rx #(
   end
 
   // port registers
-  logic         beat_valid;
   logic [255:0] beat_data;
   logic [5:0]   beat_slot;
   logic         beat_first;
 
+  // The slot types stand for the beat's valid: they are cleared without a
+  // beat, so that the decode needs no valid.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       lrx_ready  <= 1'b0;
-      beat_valid <= 1'b0;
+      beat_slot  <= '0;
+      beat_first <= 1'b0;
     end else begin
       lrx_ready  <= !rst_q;
-      beat_valid <= lrx_valid && lrx_ready;
+      beat_slot  <= lrx_valid && lrx_ready ? lrx_slot : 6'd0;
+      beat_first <= lrx_valid && lrx_ready && lrx_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    beat_data  <= lrx_data;
-    beat_slot  <= lrx_slot;
-    beat_first <= lrx_first;
+    beat_data <= lrx_data;
   end
 
   // pending data header
@@ -148,65 +149,29 @@ module csa_link_rx #(
       content   = beat_data[128*s +: 128];
       lb_idx[s] = line;
 
-      if (beat_valid) begin
-        case (slot_type)
-          SLOT_EMPTY: ;
+      case (slot_type)
+        SLOT_EMPTY: ;
 
-          SLOT_DATA: begin
-            if (count != 3'd0) begin
-              lb_en[s]      = keep;
-              lb_idx[s]     = line;
-              lb_quarter[s] = 2'(3'd4 - count);
-              count         = count - 3'd1;
-              if (count == 3'd0 && keep) begin
-                rsp_push[s] = to_rsp;
-                req_push[s] = !to_rsp;
-                push_msg[s] = {line, header};
-              end
-            end else begin
-              bad = 1'b1;
+        SLOT_DATA: begin
+          if (count != 3'd0) begin
+            lb_en[s]      = keep;
+            lb_idx[s]     = line;
+            lb_quarter[s] = 2'(3'd4 - count);
+            count         = count - 3'd1;
+            if (count == 3'd0 && keep) begin
+              rsp_push[s] = to_rsp;
+              req_push[s] = !to_rsp;
+              push_msg[s] = {line, header};
             end
+          end else begin
+            bad = 1'b1;
           end
+        end
 
-          SLOT_REQ, SLOT_RSP: begin
-            if (count != 3'd0 || xrst) begin
-              // A header inside a line ends the pending header early and
-              // is itself dropped, so that a slot gives one entry at most.
-              if (count != 3'd0) begin
-                bad         = 1'b1;
-                rsp_push[s] = keep && to_rsp;
-                req_push[s] = keep && !to_rsp;
-                push_msg[s] = {line, header};
-                count       = 3'd0;
-              end
-              rsp_dropped[s] = slot_type == SLOT_RSP;
-              req_dropped[s] = slot_type == SLOT_REQ;
-              if (content[64]) begin
-                line_dropped[s] = 1'b1;
-                count           = 3'd4;
-                keep            = 1'b0;
-              end
-            end else begin
-              rsp_taken[s] = slot_type == SLOT_RSP;
-              req_taken[s] = slot_type == SLOT_REQ;
-              if (content[64]) begin
-                alloc      = 1'b1;
-                line_taken = 1'b1;
-                count      = 3'd4;
-                keep       = 1'b1;
-                to_rsp     = slot_type == SLOT_RSP;
-                header     = content;
-                line       = ilb_wr_line;
-              end else begin
-                rsp_push[s] = slot_type == SLOT_RSP;
-                req_push[s] = slot_type == SLOT_REQ;
-                push_msg[s] = {6'd0, content};
-              end
-            end
-          end
-
-          SLOT_SNP: begin
-            // host snoops carry no line: any data that follows is dropped
+        SLOT_REQ, SLOT_RSP: begin
+          if (count != 3'd0 || xrst) begin
+            // A header inside a line ends the pending header early and
+            // is itself dropped, so that a slot gives one entry at most.
             if (count != 3'd0) begin
               bad         = 1'b1;
               rsp_push[s] = keep && to_rsp;
@@ -214,22 +179,56 @@ module csa_link_rx #(
               push_msg[s] = {line, header};
               count       = 3'd0;
             end
-            if (rsp_push[s])
-              rsp_seen = rsp_seen + COUNT_WIDTH'(1);
-            snp_push[s]    = 1'b1;
-            snp_msg[s]     = content;
-            snp_msg[s][64] = 1'b0;
-            snp_mark[s]    = rsp_seen;
+            rsp_dropped[s] = slot_type == SLOT_RSP;
+            req_dropped[s] = slot_type == SLOT_REQ;
             if (content[64]) begin
               line_dropped[s] = 1'b1;
               count           = 3'd4;
               keep            = 1'b0;
             end
+          end else begin
+            rsp_taken[s] = slot_type == SLOT_RSP;
+            req_taken[s] = slot_type == SLOT_REQ;
+            if (content[64]) begin
+              alloc      = 1'b1;
+              line_taken = 1'b1;
+              count      = 3'd4;
+              keep       = 1'b1;
+              to_rsp     = slot_type == SLOT_RSP;
+              header     = content;
+              line       = ilb_wr_line;
+            end else begin
+              rsp_push[s] = slot_type == SLOT_RSP;
+              req_push[s] = slot_type == SLOT_REQ;
+              push_msg[s] = {6'd0, content};
+            end
           end
+        end
 
-          default: bad = 1'b1;
-        endcase
-      end
+        SLOT_SNP: begin
+          // host snoops carry no line: any data that follows is dropped
+          if (count != 3'd0) begin
+            bad         = 1'b1;
+            rsp_push[s] = keep && to_rsp;
+            req_push[s] = keep && !to_rsp;
+            push_msg[s] = {line, header};
+            count       = 3'd0;
+          end
+          if (rsp_push[s])
+            rsp_seen = rsp_seen + COUNT_WIDTH'(1);
+          snp_push[s]    = 1'b1;
+          snp_msg[s]     = content;
+          snp_msg[s][64] = 1'b0;
+          snp_mark[s]    = rsp_seen;
+          if (content[64]) begin
+            line_dropped[s] = 1'b1;
+            count           = 3'd4;
+            keep            = 1'b0;
+          end
+        end
+
+        default: bad = 1'b1;
+      endcase
 
       if (slot_type != SLOT_SNP && rsp_push[s])
         rsp_seen = rsp_seen + COUNT_WIDTH'(1);
@@ -390,7 +389,7 @@ module csa_link_rx #(
       bad_slot     <= 1'b0;
       emu_bad_seen <= emu_bad_sync;
     end else begin
-      lrx_flit     <= beat_valid && beat_first;
+      lrx_flit     <= beat_first;
       bad_slot     <= bad || emu_bad_sync != emu_bad_seen;
       emu_bad_seen <= emu_bad_sync;
     end
