@@ -44,8 +44,14 @@ module csa_emu_rx #(
 
   logic rst_q;
 
+  // The decode and the credit count follow the crossing reset one cycle
+  // late: a header that the held queue ignores in that cycle is still
+  // counted as held, and is given back with the rest.
+  logic hold;
+
   always_ff @(posedge clk) begin
     rst_q <= rst;
+    hold  <= xrst;
   end
 
   // port registers, not ready while the link side is being reset
@@ -98,7 +104,7 @@ module csa_emu_rx #(
 
   always_comb begin
     count        = pend_count;
-    keep         = pend_keep && !xrst;
+    keep         = pend_keep && !hold;
     channel      = pend_channel;
     header       = pend_hdr;
     line         = pend_line;
@@ -138,7 +144,7 @@ module csa_emu_rx #(
         end
 
         SLOT_REQ, SLOT_SNP, SLOT_RSP: begin
-          if (count != 3'd0 || xrst) begin
+          if (count != 3'd0 || hold) begin
             // A header inside a line ends the pending header early and
             // is itself dropped, so that a slot gives one entry at most.
             if (count != 3'd0) begin
@@ -231,7 +237,7 @@ module csa_emu_rx #(
   end
 
   // credits
-  logic            xrst_q;
+  logic            hold_q;
   logic            restart;
   logic [3:1][6:0] held;
   logic [3:1][6:0] owed;
@@ -240,7 +246,7 @@ module csa_emu_rx #(
   logic [6:0]      line_held;
   logic [6:0]      line_owed;
   logic [1:0]      line_return;
-  logic            xrst_rise;
+  logic            hold_rise;
 
   function automatic logic [1:0] up_to_two(logic [6:0] value);
     return value > 7'd2 ? 2'd2 : value[1:0];
@@ -253,7 +259,7 @@ module csa_emu_rx #(
   assign freed[1]    = 7'(ereq_wr_freed);
   assign freed[2]    = 7'(esnp_wr_freed);
   assign freed[3]    = 7'(ersp_wr_freed);
-  assign xrst_rise   = xrst && !xrst_q;
+  assign hold_rise   = hold && !hold_q;
   assign line_return = restart ? 2'd0 : up_to_two(line_owed);
 
   always_comb begin
@@ -265,24 +271,24 @@ module csa_emu_rx #(
   // crossing reset rises, since the reset empties the queues and line buffer.
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      xrst_q    <= 1'b1;
+      hold_q    <= 1'b1;
       restart   <= 1'b1;
       held      <= '0;
       line_held <= '0;
       owed      <= {3{QUEUE_PLACES}};
       line_owed <= LINE_PLACES;
     end else begin
-      xrst_q <= xrst;
-      if (!xrst)
+      hold_q <= hold;
+      if (!hold)
         restart <= 1'b0;
       for (int ch = 1; ch <= 3; ch++) begin
-        held[ch] <= xrst ? 7'd0 : held[ch] + ones(taken[ch]) - freed[ch];
+        held[ch] <= hold ? 7'd0 : held[ch] + ones(taken[ch]) - freed[ch];
         owed[ch] <= owed[ch] - 7'(hdr_return[ch]) + freed[ch] + ones(dropped[ch])
-                    + (xrst_rise ? held[ch] : 7'd0);
+                    + (hold_rise ? held[ch] : 7'd0);
       end
-      line_held <= xrst ? 7'd0 : line_held + 7'(line_taken) - elb_wr_lines_freed;
+      line_held <= hold ? 7'd0 : line_held + 7'(line_taken) - elb_wr_lines_freed;
       line_owed <= line_owed - 7'(line_return) + elb_wr_lines_freed + ones(line_dropped)
-                   + (xrst_rise ? line_held : 7'd0);
+                   + (hold_rise ? line_held : 7'd0);
     end
   end
 

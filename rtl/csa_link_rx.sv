@@ -57,8 +57,14 @@ module csa_link_rx #(
 
   logic rst_q;
 
+  // The decode and the credit count follow the crossing reset one cycle
+  // late: a header that the held queue ignores in that cycle is still
+  // counted as held, and is given back with the rest.
+  logic hold;
+
   always_ff @(posedge clk) begin
     rst_q <= rst;
+    hold  <= xrst;
   end
 
   // port registers
@@ -121,7 +127,7 @@ module csa_link_rx #(
 
   always_comb begin
     count        = pend_count;
-    keep         = pend_keep && !xrst;
+    keep         = pend_keep && !hold;
     to_rsp       = pend_rsp;
     header       = pend_hdr;
     line         = pend_line;
@@ -169,7 +175,7 @@ module csa_link_rx #(
         end
 
         SLOT_REQ, SLOT_RSP: begin
-          if (count != 3'd0 || xrst) begin
+          if (count != 3'd0 || hold) begin
             // A header inside a line ends the pending header early and
             // is itself dropped, so that a slot gives one entry at most.
             if (count != 3'd0) begin
@@ -249,7 +255,7 @@ module csa_link_rx #(
       pend_keep  <= keep;
       pend_rsp   <= to_rsp;
       pend_line  <= line;
-      rsp_total  <= xrst ? '0 : rsp_seen;
+      rsp_total  <= hold ? '0 : rsp_seen;
     end
   end
 
@@ -299,7 +305,7 @@ module csa_link_rx #(
   end
 
   // credits
-  logic       xrst_q;
+  logic       hold_q;
   logic       restart;
   logic [6:0] req_held;
   logic [6:0] rsp_held;
@@ -312,7 +318,7 @@ module csa_link_rx #(
   logic [1:0] rsp_return;
   logic [1:0] line_return;
   logic [1:0] snp_return;
-  logic       xrst_rise;
+  logic       hold_rise;
 
   function automatic logic [1:0] up_to_two(logic [6:0] owed);
     return owed > 7'd2 ? 2'd2 : owed[1:0];
@@ -322,7 +328,7 @@ module csa_link_rx #(
     return 7'(flags[0]) + 7'(flags[1]);
   endfunction
 
-  assign xrst_rise   = xrst && !xrst_q;
+  assign hold_rise   = hold && !hold_q;
   assign req_return  = restart ? 2'd0 : up_to_two(req_owed);
   assign rsp_return  = restart ? 2'd0 : up_to_two(rsp_owed);
   assign line_return = restart ? 2'd0 : up_to_two(line_owed);
@@ -332,7 +338,7 @@ module csa_link_rx #(
   // crossing reset rises, since the reset empties the queues and line buffer.
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      xrst_q    <= 1'b1;
+      hold_q    <= 1'b1;
       restart   <= 1'b1;
       req_held  <= '0;
       rsp_held  <= '0;
@@ -342,10 +348,10 @@ module csa_link_rx #(
       line_owed <= LINE_PLACES;
       snp_owed  <= 7'(SNOOP_CREDITS);
     end else begin
-      xrst_q <= xrst;
-      if (!xrst)
+      hold_q <= hold;
+      if (!hold)
         restart <= 1'b0;
-      if (xrst) begin
+      if (hold) begin
         req_held  <= '0;
         rsp_held  <= '0;
         line_held <= '0;
@@ -355,11 +361,11 @@ module csa_link_rx #(
         line_held <= line_held + 7'(line_taken) - ilb_wr_lines_freed;
       end
       req_owed  <= req_owed - 7'(req_return) + 7'(ireq_wr_freed) + ones(req_dropped)
-                   + (xrst_rise ? req_held : 7'd0);
+                   + (hold_rise ? req_held : 7'd0);
       rsp_owed  <= rsp_owed - 7'(rsp_return) + 7'(irsp_wr_freed) + ones(rsp_dropped)
-                   + (xrst_rise ? rsp_held : 7'd0);
+                   + (hold_rise ? rsp_held : 7'd0);
       line_owed <= line_owed - 7'(line_return) + ilb_wr_lines_freed + ones(line_dropped)
-                   + (xrst_rise ? line_held : 7'd0);
+                   + (hold_rise ? line_held : 7'd0);
       snp_owed  <= snp_owed - 7'(snp_return) + 7'(snp_credit);
     end
   end
