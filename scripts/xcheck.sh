@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/reset_x_sim.sh [--broken-reset]
+# usage: scripts/xcheck.sh [--broken-reset]
 # --broken-reset runs a copy of the register block whose STATUS.snoop_timeout
 # flop has lost its reset, and is expected to fail.
 set -u
@@ -14,7 +14,7 @@ else
   files="rtl/csa_pkg.sv $(ls rtl/*.sv | grep -v csa_pkg.sv | tr '\n' ' ')"
 fi
 if [ ! -f rtl/csa.sv ]; then
-  echo "FAIL reset_x_sim: rtl/csa.sv is missing"
+  echo "FAIL xcheck: rtl/csa.sv is missing"
   exit 1
 fi
 
@@ -22,7 +22,7 @@ if [ "${1:-}" = "--broken-reset" ]; then
   broken=$build/csa_csr_no_reset.sv
   sed '/if (cfg_reset) begin/,/end else begin/{/status_timeout  <= 1.b0;/d}' rtl/csa_csr.sv > "$broken"
   if cmp -s rtl/csa_csr.sv "$broken"; then
-    echo "FAIL reset_x_sim: the broken copy is not different"
+    echo "FAIL xcheck: the broken copy is not different"
     exit 1
   fi
   files=${files/rtl\/csa_csr.sv/$broken}
@@ -47,26 +47,26 @@ write_verilog -noattr $build/csa_elaborated.v
 YOSYS
 if ! TMPDIR=/tmp yosys -q -s "$build/elaborate.ys" > "$build/elaborate.log" 2>&1; then
   tail -n 20 "$build/elaborate.log"
-  echo "FAIL reset_x_sim elaboration"
+  echo "FAIL xcheck elaboration"
   exit 1
 fi
 
 models=$(python3 scripts/asap7_sim_cells.py "$build/cells.v" "$build/csa_elaborated.v" --list-models) || {
-  echo "FAIL reset_x_sim cell models"
+  echo "FAIL xcheck cell models"
   exit 1
 }
 if ! iverilog -g2012 -o "$build/sim" -s csa_reset_x_tb tests/cases/csa_reset_x_tb.sv \
     "$build/csa_elaborated.v" "$build/cells.v" $models models/fakeram_256x64.v models/fakeregfile_128x64.v \
     2> "$build/compile.log"; then
   grep -v ifnone "$build/compile.log" | head -n 20
-  echo "FAIL reset_x_sim compile"
+  echo "FAIL xcheck compile"
   exit 1
 fi
 vvp -n "$build/sim" > "$build/sim.log" 2>&1
 grep -v 'finish called' "$build/sim.log" | tail -n 14
 if tail -n 3 "$build/sim.log" | grep -q "^RESET_X PASS"; then
-  echo "PASS reset_x_sim"
+  echo "PASS xcheck"
   exit 0
 fi
-echo "FAIL reset_x_sim"
+echo "FAIL xcheck"
 exit 1
