@@ -534,6 +534,7 @@ module csa #(
     .clk                (emu_domain_clk),
     .rst                (emu_rst),
     .xrst               (emu_xrst),
+    .link_reset         (emu_link_reset),
     .erx_valid          (erx_valid),
     .erx_ready          (erx_ready),
     .erx_data           (erx_data),

@@ -5,6 +5,7 @@ module csa_emu_rx #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  xrst,
+  input  logic                  link_reset,
 
   // erx port
   input  logic                  erx_valid,
@@ -54,7 +55,7 @@ module csa_emu_rx #(
     hold  <= xrst;
   end
 
-  // port registers, not ready while the link side is being reset
+  // port registers, closed while the link domain is in reset or in its handshake
   logic [255:0] beat_data;
   logic [5:0]   beat_slot;
 
@@ -65,7 +66,7 @@ module csa_emu_rx #(
       erx_ready <= 1'b0;
       beat_slot <= '0;
     end else begin
-      erx_ready <= !rst_q && !xrst;
+      erx_ready <= !rst_q && !link_reset;
       beat_slot <= erx_valid && erx_ready ? erx_slot : 6'd0;
     end
   end
@@ -283,11 +284,11 @@ module csa_emu_rx #(
         restart <= 1'b0;
       for (int ch = 1; ch <= 3; ch++) begin
         held[ch] <= hold ? 7'd0 : held[ch] + ones(taken[ch]) - freed[ch];
-        owed[ch] <= owed[ch] - 7'(hdr_return[ch]) + freed[ch] + ones(dropped[ch])
+        owed[ch] <= owed[ch] - 7'(hdr_return[ch]) + freed[ch] + (restart ? 7'd0 : ones(dropped[ch]))
                     + (hold_rise ? held[ch] : 7'd0);
       end
       line_held <= hold ? 7'd0 : line_held + 7'(line_taken) - elb_wr_lines_freed;
-      line_owed <= line_owed - 7'(line_return) + elb_wr_lines_freed + ones(line_dropped)
+      line_owed <= line_owed - 7'(line_return) + elb_wr_lines_freed + (restart ? 7'd0 : ones(line_dropped))
                    + (hold_rise ? line_held : 7'd0);
     end
   end

@@ -68,6 +68,7 @@ module csa_emu_tx (
   assign irsp_rd_take = take[3];
 
   // etx credits; the late spend only selects among counts prepared from registers
+  logic [7:0]      credit_port;
   logic [7:0]      credit_in;
   logic [3:1][9:0] hdr_credit;
   logic [9:0]      line_credit;
@@ -83,8 +84,13 @@ module csa_emu_tx (
   logic [9:0]      line_keep;
   logic [9:0]      line_less_one;
 
+  // The emulator may return credits from the first cycle after emu_rst_n
+  // rises, while the synchronized reset is still high. The counts are
+  // therefore cleared by the synchronizer output itself, and the credits
+  // reach them two registers later, after that output has fallen.
   always_ff @(posedge clk) begin
-    credit_in <= etx_crd;
+    credit_port <= etx_crd;
+    credit_in   <= credit_port;
   end
 
   always_comb begin
@@ -98,7 +104,7 @@ module csa_emu_tx (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       hdr_credit  <= '0;
       hdr_ge1     <= '0;
       hdr_ge2     <= '0;

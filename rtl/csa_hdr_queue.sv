@@ -173,8 +173,12 @@ module csa_hdr_queue #(
 
   assign rd_avail[0] = !rd_hold && lane_ready[read_lane] && !lane_ready[!read_lane];
   assign rd_avail[1] = !rd_hold && lane_ready[read_lane] && lane_ready[!read_lane];
-  assign rd_data[0]  = lane_mem[read_lane][read_addr[read_lane]];
-  assign rd_data[1]  = lane_mem[!read_lane][read_addr[!read_lane]];
+  logic [WIDTH-1:0] lane_head [2];
+
+  assign lane_head[0] = lane_mem[0][read_addr[0]];
+  assign lane_head[1] = lane_mem[1][read_addr[1]];
+  assign rd_data[0]   = read_lane ? lane_head[1] : lane_head[0];
+  assign rd_data[1]   = read_lane ? lane_head[0] : lane_head[1];
   assign read_take   = rd_hold ? 2'b00 : rd_take;
 
   always_comb begin

@@ -360,11 +360,11 @@ module csa_link_rx #(
         rsp_held  <= rsp_held + ones(rsp_taken) - 7'(irsp_wr_freed);
         line_held <= line_held + 7'(line_taken) - ilb_wr_lines_freed;
       end
-      req_owed  <= req_owed - 7'(req_return) + 7'(ireq_wr_freed) + ones(req_dropped)
+      req_owed  <= req_owed - 7'(req_return) + 7'(ireq_wr_freed) + (restart ? 7'd0 : ones(req_dropped))
                    + (hold_rise ? req_held : 7'd0);
-      rsp_owed  <= rsp_owed - 7'(rsp_return) + 7'(irsp_wr_freed) + ones(rsp_dropped)
+      rsp_owed  <= rsp_owed - 7'(rsp_return) + 7'(irsp_wr_freed) + (restart ? 7'd0 : ones(rsp_dropped))
                    + (hold_rise ? rsp_held : 7'd0);
-      line_owed <= line_owed - 7'(line_return) + ilb_wr_lines_freed + ones(line_dropped)
+      line_owed <= line_owed - 7'(line_return) + ilb_wr_lines_freed + (restart ? 7'd0 : ones(line_dropped))
                    + (hold_rise ? line_held : 7'd0);
       snp_owed  <= snp_owed - 7'(snp_return) + 7'(snp_credit);
     end

@@ -14,6 +14,7 @@ module csa_reset_ctrl (
   output logic emu_link_reset
 );
 
+
   // link side states
   localparam logic [1:0] LINK_RUN   = 2'd0;
   localparam logic [1:0] LINK_HOLD  = 2'd1;
@@ -38,6 +39,7 @@ module csa_reset_ctrl (
   logic [1:0] link_state_next;
   logic [2:0] link_dwell;
   logic       link_req;
+  logic       link_down;
   logic       emu_down_sync;
   logic       emu_ack_sync;
 
@@ -49,6 +51,7 @@ module csa_reset_ctrl (
   logic       emu_ack;
   logic       link_req_sync;
   logic       link_seen_sync;
+  logic       link_down_sync;
 
   // link side
   csa_sync #(.WIDTH(2)) u_sync_to_link (
@@ -81,17 +84,29 @@ module csa_reset_ctrl (
     endcase
   end
 
+  // The link side acts on the synchronizer output as well, one cycle ahead of
+  // the registered reset, so that the emulator side closes erx soon after
+  // link_rst_n falls.
   always_ff @(posedge link_clk) begin
     link_rst_q <= link_rst;
-    if (link_rst_q) begin
+    if (link_rst || link_rst_q) begin
+      link_req  <= 1'b1;
+      link_down <= 1'b1;
+    end else begin
+      link_req  <= link_state_next == LINK_HOLD || link_state_next == LINK_CLEAR;
+      if (link_state_next == LINK_RUN)
+        link_down <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (link_rst || link_rst_q) begin
       link_state     <= LINK_HOLD;
       link_dwell     <= '0;
-      link_req       <= 1'b1;
       link_xrst      <= 1'b1;
       link_queue_rst <= 1'b0;
     end else begin
       link_state     <= link_state_next;
-      link_req       <= link_state_next == LINK_HOLD || link_state_next == LINK_CLEAR;
       link_xrst      <= link_state_next != LINK_RUN;
       link_queue_rst <= link_state_next == LINK_CLEAR;
       if (link_state_next != LINK_CLEAR)
@@ -110,10 +125,10 @@ module csa_reset_ctrl (
   end
 
   // emulator side
-  csa_sync #(.WIDTH(2)) u_sync_to_emu (
+  csa_sync #(.WIDTH(3)) u_sync_to_emu (
     .clk (emu_clk),
-    .d   ({link_req, link_emu_reset}),
-    .q   ({link_req_sync, link_seen_sync})
+    .d   ({link_req, link_emu_reset, link_down}),
+    .q   ({link_req_sync, link_seen_sync, link_down_sync})
   );
 
   always_comb begin
@@ -150,7 +165,6 @@ module csa_reset_ctrl (
       emu_ack        <= 1'b0;
       emu_xrst       <= 1'b1;
       emu_queue_rst  <= 1'b0;
-      emu_link_reset <= 1'b0;
     end else begin
       emu_state     <= emu_state_next;
       emu_down      <= emu_state_next == EMU_WAIT;
@@ -161,11 +175,10 @@ module csa_reset_ctrl (
         emu_settle <= '0;
       else
         emu_settle <= emu_settle + 2'd1;
-      if (emu_state_next == EMU_RUN)
-        emu_link_reset <= 1'b0;
-      else if (emu_state == EMU_RUN && link_req_sync)
-        emu_link_reset <= 1'b1;
     end
   end
+
+  // the link domain is in reset or still in the handshake that its reset began
+  assign emu_link_reset = link_down_sync;
 
 endmodule
