@@ -34,10 +34,9 @@ module csa_emu_tx (
 
   import csa_pkg::*;
 
-  // Beats in flight from the scheduler to the port take four cycles with
-  // the line buffer's two-cycle read, so five places keep one beat a cycle
-  // with a registered count.
-  localparam int BEATS = 5;
+  // A beat waits three cycles in its place for the line buffer's two-cycle
+  // read, so four places keep one beat a cycle with a registered count.
+  localparam int PLACES = 4;
 
   typedef struct packed {
     logic [255:0] data;
@@ -155,7 +154,7 @@ module csa_emu_tx (
   logic [2:0]      rem;
   logic [5:0]      cur_line;
   logic [1:0]      rr;
-  logic [2:0]      inflight;
+  logic [2:0]      places_used;
   logic            can_send;
   logic [3:1]      first_ok;
   logic [3:1]      second_ok;
@@ -196,7 +195,7 @@ module csa_emu_tx (
   end
 
   always_comb begin
-    can_send     = inflight != 3'(BEATS);
+    can_send     = places_used != 3'(PLACES);
     take         = '0;
     hdr_used_one = '0;
     hdr_used_two = '0;
@@ -295,133 +294,134 @@ module csa_emu_tx (
     end
   end
 
-  // pipeline to the line buffer's read data
-  logic            s1_valid;
-  logic [1:0][2:0] s1_kind;
-  hdr_t [1:0]      s1_hdr;
-  logic            s1_free;
-  logic [1:0]      s1_read;
-  logic            s2_valid;
-  logic [1:0][2:0] s2_kind;
-  hdr_t [1:0]      s2_hdr;
-  logic            s2_free;
-  logic [5:0]      s2_free_line;
-  logic            s3_valid;
-  logic [1:0][2:0] s3_kind;
-  hdr_t [1:0]      s3_hdr;
-  logic            s3_free;
-  logic [5:0]      s3_free_line;
+  // Each scheduled beat takes a place at once, with its headers. Its data
+  // slots are filled when the line buffer returns them two cycles after the
+  // read, and the beat then moves to the port register.
+  beat_t [PLACES-1:0] place;
+  logic  [PLACES-1:0] place_full;
+  logic  [PLACES-1:0] place_done;
+  logic  [1:0]        out_place;
+  logic  [1:0]        in_place;
+  logic  [1:0]        s1_read;
+  logic  [1:0]        s1_place;
+  logic  [1:0]        s2_read;
+  logic  [1:0]        s2_place;
+  logic  [1:0]        s3_read;
+  logic  [1:0]        s3_place;
+  beat_t              scheduled;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      scheduled.slot[3*s +: 3]    = kind[s];
+      scheduled.data[128*s +: 128] = slot_hdr[s];
+    end
+    scheduled.free      = free_now;
+    scheduled.free_line = slot_line[slot_read[1] ? 1 : 0];
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       rem      <= '0;
       cur_line <= '0;
       rr       <= 2'd1;
-      s1_valid <= 1'b0;
       s1_read  <= '0;
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
+      s2_read  <= '0;
+      s3_read  <= '0;
     end else begin
       if (can_send) begin
         rem      <= rem_next;
         cur_line <= line_next;
         rr       <= rr_next;
       end
-      s1_valid <= sched;
-      s1_read  <= sched ? slot_read : 2'b00;
-      s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
+      s1_read <= sched ? slot_read : 2'b00;
+      s2_read <= s1_read;
+      s3_read <= s2_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_kind        <= kind;
-    s1_hdr         <= slot_hdr;
-    s1_free        <= free_now;
     ilb_rd_idx     <= slot_line;
     ilb_rd_quarter <= slot_quarter;
-    s2_kind        <= s1_kind;
-    s2_hdr         <= s1_hdr;
-    s2_free        <= s1_valid && s1_free;
-    s2_free_line   <= ilb_rd_idx[s1_read[1] ? 1 : 0];
-    s3_kind        <= s2_kind;
-    s3_hdr         <= s2_hdr;
-    s3_free        <= s2_free;
-    s3_free_line   <= s2_free_line;
+    s1_place       <= in_place;
+    s2_place       <= s1_place;
+    s3_place       <= s2_place;
   end
 
   assign ilb_rd_en = s1_read;
   assign busy      = rem != 3'd0 || s1_read != 2'b00;
 
-  // beat assembly
-  beat_t new_beat;
+  // the out_place beat, with the line data that arrives in this cycle
+  logic  filling_out;
+  logic  out_ready;
+  beat_t out_beat;
+  logic  move;
+  logic  pop;
+
+  assign filling_out = s3_read != 2'b00 && s3_place == out_place;
+  assign out_ready   = place_full[out_place] && (place_done[out_place] || filling_out);
+  assign pop          = etx_valid && etx_ready;
+  assign move         = out_ready && (!etx_valid || etx_ready);
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      new_beat.slot[3*s +: 3] = s3_kind[s];
-      if (s3_kind[s] == SLOT_DATA)
-        new_beat.data[128*s +: 128] = ilb_rd_slot_data[s];
-      else if (s3_kind[s] == SLOT_EMPTY)
-        new_beat.data[128*s +: 128] = '0;
-      else
-        new_beat.data[128*s +: 128] = s3_hdr[s];
-    end
-    new_beat.free      = s3_free;
-    new_beat.free_line = s3_free_line;
+    out_beat = place[out_place];
+    for (int s = 0; s < 2; s++)
+      if (filling_out && s3_read[s])
+        out_beat.data[128*s +: 128] = ilb_rd_slot_data[s];
   end
 
-  // output fifo, entry 0 is the port register
-  beat_t [BEATS-1:0] entry;
-  logic  [2:0]       fill;
-  logic  [2:0]       fill_next;
-  logic              pop;
-  logic              push;
-
-  assign pop       = etx_valid && etx_ready;
-  assign push      = s3_valid;
-  assign fill_next = fill + 3'(push) - 3'(pop);
-
-  logic [2:0] inflight_more;
-  logic [2:0] inflight_same;
-
-  assign inflight_more = inflight + 3'd1 - 3'(pop);
-  assign inflight_same = inflight - 3'(pop);
-
   always_ff @(posedge clk) begin
-    for (int i = 0; i < BEATS; i++) begin
-      if (pop) begin
-        if (i < BEATS - 1 && 3'(i + 1) < fill)
-          entry[i] <= entry[(i + 1) % BEATS];
-        else if (push && 3'(i + 1) == fill)
-          entry[i] <= new_beat;
-      end else if (push && 3'(i) == fill) begin
-        entry[i] <= new_beat;
-      end
-    end
+    if (sched)
+      place[in_place] <= scheduled;
+    for (int s = 0; s < 2; s++)
+      if (s3_read[s])
+        place[s3_place].data[128*s +: 128] <= ilb_rd_slot_data[s];
   end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      fill     <= '0;
-      inflight <= '0;
+      place_full  <= '0;
+      place_done  <= '0;
+      out_place        <= '0;
+      in_place        <= '0;
+      places_used <= '0;
     end else begin
-      fill     <= fill_next;
-      inflight <= sched ? inflight_more : inflight_same;
+      if (s3_read != 2'b00)
+        place_done[s3_place] <= 1'b1;
+      if (move) begin
+        place_full[out_place] <= 1'b0;
+        out_place             <= out_place + 2'd1;
+      end
+      if (sched) begin
+        place_full[in_place] <= 1'b1;
+        place_done[in_place] <= slot_read == 2'b00;
+        in_place             <= in_place + 2'd1;
+      end
+      places_used <= places_used + 3'(sched) - 3'(move);
     end
   end
+
+  // port register
+  beat_t port;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       etx_valid <= 1'b0;
     else if (rst_q)
       etx_valid <= 1'b0;
-    else
-      etx_valid <= fill_next != 3'd0;
+    else if (move)
+      etx_valid <= 1'b1;
+    else if (pop)
+      etx_valid <= 1'b0;
   end
 
-  assign etx_data         = entry[0].data;
-  assign etx_slot         = entry[0].slot;
-  assign ilb_rd_free      = pop && entry[0].free;
-  assign ilb_rd_free_line = entry[0].free_line;
+  always_ff @(posedge clk) begin
+    if (move)
+      port <= out_beat;
+  end
+
+  assign etx_data         = port.data;
+  assign etx_slot         = port.slot;
+  assign ilb_rd_free      = pop && port.free;
+  assign ilb_rd_free_line = port.free_line;
 
 endmodule
