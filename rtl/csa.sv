@@ -507,6 +507,7 @@ module csa #(
   csa_emu_tx u_emu_tx (
     .clk              (emu_domain_clk),
     .rst              (emu_rst),
+    .xrst             (emu_xrst),
     .etx_valid        (etx_valid),
     .etx_ready        (etx_ready),
     .etx_data         (etx_data),

@@ -1,6 +1,7 @@
 module csa_emu_tx (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  xrst,
 
   // etx port
   output logic                  etx_valid,
@@ -369,12 +370,17 @@ module csa_emu_tx (
         out_beat.data[128*s +: 128] = ilb_rd_slot_data[s];
   end
 
+  // The crossing reset returns every line to the pool, so beats still on
+  // their way out must not free their lines a second time.
   always_ff @(posedge clk) begin
     if (sched)
       place[in_place] <= scheduled;
     for (int s = 0; s < 2; s++)
       if (s3_read[s])
         place[s3_place].data[128*s +: 128] <= ilb_rd_slot_data[s];
+    if (xrst)
+      for (int i = 0; i < PLACES; i++)
+        place[i].free <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -417,6 +423,8 @@ module csa_emu_tx (
   always_ff @(posedge clk) begin
     if (move)
       port <= out_beat;
+    if (xrst)
+      port.free <= 1'b0;
   end
 
   assign etx_data         = port.data;
