@@ -1,0 +1,2618 @@
+`timescale 1ns/1ps
+
+module csa_tb;
+
+  import csa_ref_pkg::*;
+  import csa_tb_pkg::*;
+
+  localparam int HDR_QUEUE_DEPTH = 8;
+
+  // register map
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CTRL       = 12'h004;
+  localparam logic [11:0] REG_STATUS     = 12'h008;
+  localparam logic [11:0] REG_THRESHOLD  = 12'h00C;
+  localparam logic [11:0] REG_LRX_FLITS  = 12'h010;
+  localparam logic [11:0] REG_LTX_FLITS  = 12'h014;
+  localparam logic [11:0] REG_LOCAL      = 12'h018;
+  localparam logic [11:0] REG_FORWARDED  = 12'h01C;
+  localparam logic [11:0] REG_BACK_INVAL = 12'h020;
+
+  // opcodes of the host's and the model's own traffic, passed through unchanged
+  localparam logic [7:0] HOST_READ     = 8'h11;
+  localparam logic [7:0] HOST_WRITE    = 8'h12;
+  localparam logic [7:0] MODEL_DATA    = 8'h71;
+  localparam logic [7:0] MODEL_DONE    = 8'h72;
+  localparam logic [7:0] HOST_NOTE     = 8'h64;
+  localparam logic [7:0] SNP_OTHER     = 8'h44;
+
+  string test;
+  real   period_ns;
+  real   emu_ns;
+  int    seed;
+
+  // ports
+  logic         link_clk = 0;
+  logic         link_rst_n = 0;
+  logic         lrx_valid = 0;
+  logic         lrx_ready;
+  logic [255:0] lrx_data = '0;
+  logic [5:0]   lrx_slot = '0;
+  logic         lrx_first = 0;
+  logic [7:0]   lrx_crd;
+  logic         ltx_valid;
+  logic         ltx_ready = 0;
+  logic [255:0] ltx_data;
+  logic [5:0]   ltx_slot;
+  logic         ltx_first;
+  logic [7:0]   ltx_crd = '0;
+  logic         emu_clk = 0;
+  logic         emu_rst_n = 0;
+  logic         erx_valid = 0;
+  logic         erx_ready;
+  logic [255:0] erx_data = '0;
+  logic [5:0]   erx_slot = '0;
+  logic [7:0]   erx_crd;
+  logic         etx_valid;
+  logic         etx_ready = 0;
+  logic [255:0] etx_data;
+  logic [5:0]   etx_slot;
+  logic [7:0]   etx_crd = '0;
+  logic         cfg_clk = 0;
+  logic         cfg_rst_n = 0;
+  logic         csr_awvalid = 0;
+  logic         csr_awready;
+  logic [11:0]  csr_awaddr = '0;
+  logic         csr_wvalid = 0;
+  logic         csr_wready;
+  logic [31:0]  csr_wdata = '0;
+  logic [3:0]   csr_wstrb = '0;
+  logic         csr_bvalid;
+  logic         csr_bready = 0;
+  logic [1:0]   csr_bresp;
+  logic         csr_arvalid = 0;
+  logic         csr_arready;
+  logic [11:0]  csr_araddr = '0;
+  logic         csr_rvalid;
+  logic         csr_rready = 0;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+  logic         csr_irq;
+  logic         test_clk = 0;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+
+  csa dut (.*);
+
+  // run settings
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("emu_ns=%f", emu_ns)) emu_ns = 1.0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("trace=%h", trace_line));
+    void'($urandom(seed));
+  end
+
+  // clocks: cfg_clk is link_clk divided by two, rising with it
+  initial begin
+    #(0.25);
+    forever begin
+      link_clk = 1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns / 2.0);
+      link_clk = 0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #(0.61);
+    forever begin
+      emu_clk = 1;
+      #(emu_ns / 2.0);
+      emu_clk = 0;
+      #(emu_ns / 2.0);
+    end
+  end
+
+  // failures
+  int     errors = 0;
+  int     link_cycle = 0;
+  int     emu_cycle = 0;
+  int     cfg_cycle = 0;
+  longint stamp_count = 0;
+
+  function automatic longint stamp();
+    stamp_count++;
+    return stamp_count;
+  endfunction
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= 60) $display("BENCH FAIL at %.3f ns, link cycle %0d: %s", $realtime, link_cycle, what);
+    if (errors == 60) $display("further failures are only counted");
+  endfunction
+
+  line_t trace_line = '1;
+
+  function automatic void trace(line_t x, string what);
+    if (x == trace_line || (trace_line < 256 && x[7:0] == trace_line[7:0]))
+      $display("trace %.3f ns line %h [%s]: %s", $realtime, x, state_name(filter.closure(x)), what);
+  endfunction
+
+  function automatic void check(string err);
+    if (err != "") fail(err);
+  endfunction
+
+  // traffic knobs
+  bit host_gen = 0;
+  int host_backlog = 40;
+  int mix_snoop = 4;
+  int mix_write = 1;
+  int mix_read = 2;
+  int snoop_hit_pct = 50;
+  int host_grant_delay = 3;
+  int host_credit_delay = 1;
+  int ltx_ready_pct = 100;
+  int host_places[4] = '{8, 8, 8, 32};
+  bit ltx_withhold[4] = '{0, 0, 0, 0};
+  bit host_hold_grants = 0;
+  bit host_pairs = 0;
+  bit model_pairs = 0;
+
+  bit model_gen = 0;
+  int model_req_permille = 150;
+  int model_max_out = 12;
+  int model_cap = 24;
+  int model_delay = 1;
+  int model_places[4] = '{8, 8, 8, 32};
+  int etx_ready_pct = 100;
+  bit etx_withhold[4] = '{0, 0, 0, 0};
+  int stall_permille = 0;
+  int stall_min = 0;
+  int stall_max = 0;
+  bit model_stalled = 0;
+  int stall_left = 0;
+  bit model_hold_answers = 0;
+  int model_bi_delay = 0;
+  bit model_evict_all = 0;
+
+  // objects
+  csa_credit     lrx_pool;
+  csa_credit     ltx_pool;
+  csa_credit     erx_pool;
+  csa_credit     etx_pool;
+  slot_sender    host_tx;
+  slot_sender    model_tx;
+  slot_receiver  host_rx;
+  slot_receiver  model_rx;
+  csa_filter_ref filter;
+
+  // address pool
+  line_t pool[$];
+  line_t misses[$];
+  bit    pinned[line_t];
+
+  // scoreboards
+  typedef struct {
+    msg_t   m;
+    longint seq;
+    longint at;
+    bit     optional;
+    bit     converted;
+  } expect_t;
+
+  expect_t exp_etx_req[$];
+  expect_t exp_etx_rsp[$];
+  expect_t exp_ltx_req[$];
+  expect_t exp_ltx_rsp[$];
+  expect_t exp_bi_wb[$];
+  expect_t exp_answer[$];
+
+  typedef struct {
+    msg_t   m;
+    bit     sent;
+    longint seq;
+    longint at;
+    int     flit_cycle;
+    int     sent_cycle;
+    bit     fwd;
+    longint fwd_at;
+    int     fwd_cycle;
+    int     tracked;
+    bit     o_possible;
+    bit     o_certain;
+    bit     have_rsp;
+    msg_t   rsp;
+    int     rsp_cycle;
+    longint rsp_at;
+    bit     committed;
+    bit     emu_touched;
+    bit     rec_yes;
+    bit     rec_no;
+    bit     timer_checked;
+  } snoop_t;
+
+  snoop_t snoops[int];
+  int     snoop_of_line[line_t];
+  bit     abandoned[int];
+  int     answered[int];
+  int     snoop_txn = 0;
+
+  typedef struct {
+    int sent_cycle;
+    int done_cycle;
+  } finished_t;
+
+  finished_t finished_o[$];
+
+  typedef struct {
+    msg_t m;
+    int   due;
+  } job_t;
+
+  job_t grants[$];
+  job_t held_grants[$];
+  job_t go_wbs[$];
+  logic [7:0] host_req[int];
+  bit         host_req_abandoned[int];
+  int         host_txn = 0;
+
+  // model
+  typedef struct {
+    int           st;
+    bit           dirty;
+    logic [511:0] data;
+  } mline_t;
+
+  typedef struct {
+    line_t      line;
+    logic [7:0] op;
+    logic [43:0] addr;
+    bit         sent;
+    bit         flush;
+    mline_t     saved;
+  } mpend_t;
+
+  mline_t mcache[line_t];
+  mpend_t mpend[int];
+  int     mpend_line[line_t];
+  line_t  mbi[int];
+  int     mbi_line[line_t];
+  bit     stale[int];
+  int     model_txn = 0;
+  bit     model_quiet = 0;
+  bit     flushing = 0;
+  job_t   minbox[$];
+  job_t   bi_wait[$];
+  int     model_requests = 0;
+
+  // line data: bits 25:0 a version, 63:26 the line
+  logic [511:0] written[logic [63:0]];
+  int           latest[line_t];
+  int           top_ver[line_t];
+  bit           loss_ok[line_t];
+  int           host_ver[line_t];
+  logic [511:0] host_line[line_t];
+
+  // what the model certainly holds, from the grant's place on lrx
+  int     hold_state[line_t];
+  longint hold_go_seq[line_t];
+  longint go_seq[int];
+
+  // link partner state
+  longint lrx_seq = 0;
+  longint ltx_pos = 0;
+  bit     lrx_presented = 0;
+  int     lrx_flit_beat = 0;
+  int     lrx_flit_cycle = 0;
+  bit     lrx_force = 0;
+  bit     beat_started[2];
+  msg_t   beat_msg[2];
+  int     ltx_beat = 0;
+  int     ltx_owed[4] = '{0, 0, 0, 0};
+  typedef struct {
+    int due;
+    int chan;
+    bit data;
+  } credit_due_t;
+  credit_due_t ltx_due[$];
+  int     ltx_hdr_cycle = 0;
+  expect_t ltx_cur;
+  bit     ltx_cur_valid = 0;
+  bit     wb_active[line_t];
+  bit     flush_expected = 0;
+  bit     flush_allowed = 0;
+  bit     etx_grace = 0;
+  longint flush_ack_at = 0;
+  int     link_release_cycle = -1;
+  bit     first_lrx_pending = 0;
+
+  // model port state
+  bit     erx_presented = 0;
+  bit     erx_force = 0;
+  bit     erx_started[2];
+  msg_t   erx_msg[2];
+  int     etx_owed[4] = '{0, 0, 0, 0};
+  credit_due_t etx_due[$];
+  int     emu_release_cycle = -1;
+  bit     first_erx_pending = 0;
+  bit     erx_wait_link = 0;
+  int     erx_wait_from = 0;
+  bit     emu_window = 0;
+  int     emu_window_end = 0;
+
+  // counts
+  int     lrx_flits = 0;
+  int     ltx_flits = 0;
+  int     local_answers = 0;
+  int     forwarded = 0;
+  int     back_invals = 0;
+  longint last_local_seq = -1;
+  int     filter_ops = 0;
+  int     latency_max = 0;
+  int     latency_count = 0;
+  bit     latency_check = 0;
+  int     latency_limit = 24;
+  int     wb_latency_limit = 0;
+  bit     emu_reset_seen = 0;
+
+  logic [3:0] last_answer[line_t];
+  bit     bi_open[line_t];
+  longint bi_done_at[line_t];
+  longint last_request_at[line_t];
+  line_t  watch_line = '1;
+  longint watch_rd_at = 0;
+  longint watch_bi_ack_at = 0;
+  line_t  answer_then_request = '1;
+
+  // register shadows
+  int     threshold = 'hF00;
+  bit     irq_enable = 1;
+  int     cfg_write_cycle = -1000;
+  bit     irq_seen = 0;
+
+  function automatic logic [63:0] version_key(line_t x, int version);
+    return {x, 26'(version)};
+  endfunction
+
+  function automatic logic [511:0] new_data(line_t x, int version);
+    logic [511:0] d;
+    d = random_line();
+    d[63:0] = version_key(x, version);
+    written[version_key(x, version)] = d;
+    return d;
+  endfunction
+
+  function automatic void line_init(line_t x);
+    if (latest.exists(x)) return;
+    latest[x] = 0;
+    top_ver[x] = 0;
+    loss_ok[x] = 0;
+    host_ver[x] = 0;
+    host_line[x] = new_data(x, 0);
+  endfunction
+
+  // data of a coherent line reaching the host
+  function automatic void host_data_in(line_t x, logic [511:0] d, string what);
+    int version;
+    version = int'(d[25:0]);
+    line_init(x);
+    if (d[63:26] != x || !written.exists(version_key(x, version)) || written[version_key(x, version)] != d) begin
+      fail($sformatf("%s of line %h carries data that the model never wrote", what, x));
+      return;
+    end
+    if (version > host_ver[x]) begin
+      host_ver[x] = version;
+      host_line[x] = d;
+    end
+  endfunction
+
+  function automatic logic [43:0] line_addr(line_t x);
+    return {x, 6'($urandom)};
+  endfunction
+
+  function automatic int next_model_txn();
+    do model_txn = (model_txn + 1) % 4096;
+    while (mpend.exists(model_txn) || mbi.exists(model_txn) || stale.exists(model_txn) || model_txn == 0);
+    return model_txn;
+  endfunction
+
+  function automatic int next_snoop_txn();
+    do snoop_txn = (snoop_txn + 1) % 4096;
+    while (snoops.exists(snoop_txn) || abandoned.exists(snoop_txn) ||
+           (answered.exists(snoop_txn) && answered[snoop_txn] + 2000 > link_cycle));
+    return snoop_txn;
+  endfunction
+
+  function automatic int next_host_txn();
+    do host_txn = (host_txn + 1) % 4096;
+    while (host_req.exists(host_txn) || host_req_abandoned.exists(host_txn));
+    return host_txn;
+  endfunction
+
+  // reads of a struct-valued associative array sit behind an if of their own, because in
+  // exists(k) || a[k].field the simulator evaluates both sides and so creates the entry
+  function automatic bit snoop_sent(int t);
+    if (!snoops.exists(t)) return 0;
+    return snoops[t].sent;
+  endfunction
+
+  function automatic bit snoop_forwarded(int t);
+    if (!snoops.exists(t)) return 0;
+    return snoops[t].fwd;
+  endfunction
+
+  function automatic bit line_dirty(line_t x);
+    if (!mcache.exists(x)) return 0;
+    return mcache[x].dirty;
+  endfunction
+
+  function automatic int line_held(line_t x);
+    if (!mcache.exists(x)) return 0;
+    return mcache[x].st;
+  endfunction
+
+  // outstanding snoops take in every new possibility of recovery
+  function automatic void recovery_touch();
+    foreach (snoops[t]) begin
+      if (!snoops[t].sent) continue;
+      snoops[t].rec_yes |= filter.recovery_yes;
+      snoops[t].rec_no |= filter.recovery_no;
+    end
+  endfunction
+
+  // host
+  function automatic void host_new_snoop(line_t x, logic [7:0] op);
+    int txn;
+    msg_t m;
+    if (snoop_of_line.exists(x)) return;
+    txn = next_snoop_txn();
+    m = make_msg(CR_SNP, op, 12'(txn), line_addr(x), 0, random_attr(), '0);
+    snoops[txn] = '{m: m, default: 0};
+    answered.delete(txn);
+    snoop_of_line[x] = txn;
+    host_tx.push(m);
+    trace(x, {"queued ", msg_text(m)});
+  endfunction
+
+  function automatic logic [7:0] random_snoop_op();
+    int r;
+    r = $urandom_range(99);
+    if (r < 35) return SNP_INV;
+    if (r < 65) return SNP_DATA;
+    if (r < 95) return SNP_CUR;
+    return SNP_OTHER;
+  endfunction
+
+  function automatic void host_new_request(bit write);
+    int txn;
+    msg_t m;
+    txn = next_host_txn();
+    m = make_msg(CR_REQ, write ? HOST_WRITE : HOST_READ, 12'(txn), {$urandom, $urandom}, write, random_attr(),
+                 random_line());
+    host_req[txn] = hdr_op(m.hdr);
+    host_tx.push(m);
+  endfunction
+
+  function automatic void host_generate();
+    int total;
+    int r;
+    line_t x;
+    if (!host_gen || host_tx.queued >= host_backlog) return;
+    total = mix_snoop + mix_write + mix_read;
+    r = $urandom_range(total - 1);
+    if (r < mix_snoop) begin
+      x = pool[$urandom_range(pool.size() - 1)];
+      if ($urandom_range(99) < snoop_hit_pct) begin
+        if (!pinned.exists(x)) host_new_snoop(x, random_snoop_op());
+      end
+      else host_new_snoop(misses[$urandom_range(misses.size() - 1)], random_snoop_op());
+    end else begin
+      host_new_request(r < mix_snoop + mix_write);
+    end
+  endfunction
+
+  function automatic msg_t make_grant(msg_t request);
+    line_t x;
+    x = hdr_line(request.hdr);
+    line_init(x);
+    return make_msg(CR_RSP, hdr_op(request.hdr) == RD_OWN ? GO_O : GO_S, hdr_txn(request.hdr), hdr_addr(request.hdr),
+                    1, random_attr(), host_line[x]);
+  endfunction
+
+  function automatic void host_jobs();
+    int i;
+    i = 0;
+    while (i < grants.size()) begin
+      if (grants[i].due <= link_cycle && !snoop_of_line.exists(hdr_line(grants[i].m.hdr))) begin
+        if (host_hold_grants) held_grants.push_back(grants[i]);
+        else host_tx.push(make_grant(grants[i].m));
+        grants.delete(i);
+      end else begin
+        i++;
+      end
+    end
+    while (go_wbs.size() > 0 && go_wbs[0].due <= link_cycle) begin
+      host_tx.push(go_wbs[0].m);
+      void'(go_wbs.pop_front());
+    end
+  endfunction
+
+  function automatic void release_grants();
+    foreach (held_grants[i]) grants.push_back('{m: held_grants[i].m, due: link_cycle});
+    held_grants.delete();
+  endfunction
+
+  // a header accepted on lrx
+  function automatic void host_sent(msg_t m);
+    bit uncertain;
+    longint at;
+    int txn;
+    line_t x;
+    at = stamp();
+    lrx_seq++;
+    txn = int'(hdr_txn(m.hdr));
+    x = hdr_line(m.hdr);
+    trace(x, {"lrx ", msg_text(m)});
+    // what crosses while the emulator domain is in reset may be dropped
+    uncertain = emu_window || !emu_rst_n || link_cycle < emu_window_end;
+    case (int'(m.chan))
+      CR_REQ: begin
+        exp_etx_req.push_back('{m: m, seq: lrx_seq, at: at, optional: uncertain, converted: 0});
+        if (uncertain && host_req.exists(txn)) begin
+          host_req.delete(txn);
+          host_req_abandoned[txn] = 1;
+        end
+      end
+      CR_RSP: begin
+        exp_etx_rsp.push_back('{m: m, seq: lrx_seq, at: at, optional: uncertain, converted: 0});
+        if (hdr_op(m.hdr) == GO_S || hdr_op(m.hdr) == GO_O) begin
+          filter.grant(x, at);
+          go_seq[txn] = lrx_seq;
+        end
+      end
+      default: begin
+        if (!snoops.exists(txn)) begin
+          fail($sformatf("bench lost snoop %03h", txn));
+          return;
+        end
+        snoops[txn].sent = 1;
+        snoops[txn].seq = lrx_seq;
+        snoops[txn].at = at;
+        snoops[txn].flit_cycle = lrx_flit_cycle;
+        snoops[txn].sent_cycle = link_cycle;
+        snoops[txn].rec_yes = filter.recovery_yes;
+        snoops[txn].rec_no = filter.recovery_no;
+        snoops[txn].emu_touched = emu_window;
+        filter.open_window(x);
+      end
+    endcase
+  endfunction
+
+  task automatic host_transmit();
+    logic [2:0]   typ;
+    logic [127:0] bits;
+    bit           started;
+    msg_t         m;
+    string        err;
+    logic [255:0] data;
+    logic [5:0]   slots;
+    if (lrx_valid && lrx_ready && lrx_presented) begin
+      if (lrx_first) begin
+        lrx_flit_cycle = link_cycle;
+        lrx_flits++;
+        if (first_lrx_pending) begin
+          first_lrx_pending = 0;
+          $display("lrx took its first beat %0d cycles after link_rst_n rose", link_cycle - link_release_cycle);
+          if (link_cycle - link_release_cycle > 6)
+            fail($sformatf("lrx took its first beat %0d cycles after link_rst_n rose", link_cycle - link_release_cycle));
+        end
+      end
+      for (int s = 0; s < 2; s++)
+        if (beat_started[s]) host_sent(beat_msg[s]);
+      lrx_flit_beat = (lrx_flit_beat + 1) % 8;
+      lrx_presented = 0;
+    end
+    if (!lrx_presented) begin
+      if (lrx_flit_beat != 0 || host_tx.can_send() || lrx_force) begin
+        for (int s = 0; s < 2; s++) begin
+          host_tx.next_slot(typ, bits, started, m, err);
+          check(err);
+          data[128*s +: 128] = bits;
+          slots[3*s +: 3] = typ;
+          beat_started[s] = started;
+          beat_msg[s] = m;
+        end
+        lrx_data <= data;
+        lrx_slot <= slots;
+        lrx_first <= lrx_flit_beat == 0;
+        lrx_valid <= 1;
+        lrx_presented = 1;
+        lrx_force = 0;
+      end else begin
+        lrx_valid <= 0;
+      end
+    end
+  endtask
+
+  function automatic bit request_matches(expect_t e, msg_t m);
+    if (e.converted)
+      return hdr_op(m.hdr) == CLEAN_EVICT && hdr_txn(m.hdr) == hdr_txn(e.m.hdr) &&
+             hdr_addr(m.hdr) == hdr_addr(e.m.hdr) && !hdr_data(m.hdr);
+    return m.hdr == e.m.hdr;
+  endfunction
+
+  // a request-channel header on ltx: the model's requests in order, or a back-invalidation's write-back
+  function automatic void ltx_request_header(msg_t m);
+    line_t x;
+    logic [7:0] op;
+    bit found;
+    expect_t e;
+    x = hdr_line(m.hdr);
+    op = hdr_op(m.hdr);
+    ltx_cur_valid = 0;
+    trace(x, {"ltx ", msg_text(m)});
+    if (op inside {FLUSH_ACK, BI_INV, FLUSH, BI_ACK}) begin
+      fail($sformatf("%s left on the link", msg_text(m)));
+      return;
+    end
+    found = 0;
+    while (exp_ltx_req.size() > 0) begin
+      e = exp_ltx_req[0];
+      if (request_matches(e, m)) begin
+        found = 1;
+        void'(exp_ltx_req.pop_front());
+        break;
+      end
+      if (!e.optional) break;
+      void'(exp_ltx_req.pop_front());
+    end
+    if (found) begin
+      ltx_cur = e;
+      ltx_cur_valid = 1;
+      if (x == watch_line && op inside {RD_SHARED, RD_OWN}) watch_rd_at = stamp();
+
+      // a read waits for the model's earlier answer of a forwarded snoop of its line, so that
+      // answer has passed the filter even if it still waits for ltx credits
+      if (op inside {RD_SHARED, RD_OWN})
+        foreach (snoops[t])
+          if (snoops[t].have_rsp && !snoops[t].committed && hdr_line(snoops[t].m.hdr) == x && snoops[t].rsp_at < e.at) begin
+            filter.commit_response(snoops[t].rsp.hdr, snoops[t].tracked);
+            snoops[t].committed = 1;
+            filter_ops += 2;
+          end
+      last_request_at[x] = e.at;
+      check(filter.commit_request(e.m.hdr, hdr_op(e.m.hdr), e.optional, stamp()));
+      filter_ops += 2;
+      if (e.converted) filter.writeback_done(x);
+      if (flush_ack_at > 0 && e.at > flush_ack_at && filter.recovery_yes) begin
+        filter.recovery_over();
+        recovery_touch();
+      end
+    end else begin
+      foreach (exp_bi_wb[i]) begin
+        e = exp_bi_wb[i];
+        if (hdr_txn(e.m.hdr) == hdr_txn(m.hdr) && hdr_line(e.m.hdr) == x &&
+            op == (e.converted || !hdr_data(e.m.hdr) ? CLEAN_EVICT : DIRTY_EVICT) &&
+            hdr_data(m.hdr) == (hdr_data(e.m.hdr) && !e.converted)) begin
+          found = 1;
+          exp_bi_wb.delete(i);
+          break;
+        end
+      end
+      if (found) begin
+        ltx_cur = e;
+        ltx_cur_valid = 1;
+        bi_open.delete(x);
+        bi_done_at[x] = stamp();
+        filter.commit_bi(x, hdr_data(m.hdr));
+        filter_ops += 2;
+      end else begin
+        fail($sformatf("%s on ltx is not the model's next request (next %s)", msg_text(m),
+                       exp_ltx_req.size() > 0 ? msg_text(exp_ltx_req[0].m) : "none"));
+      end
+    end
+    if (hdr_data(m.hdr)) wb_active[x] = 1;
+  endfunction
+
+  function automatic void ltx_request(msg_t m);
+    line_t x;
+    logic [7:0] op;
+    x = hdr_line(m.hdr);
+    op = hdr_op(m.hdr);
+    if (hdr_data(m.hdr)) begin
+      wb_active.delete(x);
+      if (ltx_cur_valid && m.line != ltx_cur.m.line) fail($sformatf("%s on ltx carries changed data", msg_text(m)));
+      if (op == DIRTY_EVICT) begin
+        filter.writeback_done(x);
+        filter_ops += 2;
+        host_data_in(x, m.line, "write-back");
+      end
+    end
+    ltx_cur_valid = 0;
+    case (op)
+      RD_SHARED, RD_OWN: grants.push_back('{m: m, due: link_cycle + host_grant_delay + $urandom_range(host_grant_delay)});
+      CLEAN_EVICT, DIRTY_EVICT:
+        go_wbs.push_back('{m: make_msg(CR_RSP, GO_WB, hdr_txn(m.hdr), hdr_addr(m.hdr), 0, random_attr(), '0),
+                           due: link_cycle + host_grant_delay});
+      default: ;
+    endcase
+  endfunction
+
+  // a pending write-back gives its data to a snoop answer and leaves without it
+  function automatic void take_writeback(line_t x, logic [511:0] d);
+    foreach (exp_ltx_req[i])
+      if (hdr_line(exp_ltx_req[i].m.hdr) == x && hdr_op(exp_ltx_req[i].m.hdr) == DIRTY_EVICT) begin
+        if (exp_ltx_req[i].converted) return;
+        if (exp_ltx_req[i].m.line != d) fail($sformatf("answer from the write-back of line %h carries other data", x));
+        exp_ltx_req[i].converted = 1;
+        return;
+      end
+    foreach (exp_bi_wb[i])
+      if (hdr_line(exp_bi_wb[i].m.hdr) == x && hdr_data(exp_bi_wb[i].m.hdr)) begin
+        if (exp_bi_wb[i].converted) return;
+        if (exp_bi_wb[i].m.line != d) fail($sformatf("answer from the write-back of line %h carries other data", x));
+        exp_bi_wb[i].converted = 1;
+        return;
+      end
+    if (wb_active.exists(x)) fail($sformatf("snoop of line %h took the data of a write-back already on ltx", x));
+    else fail($sformatf("snoop of line %h answered with data but no write-back is pending", x));
+  endfunction
+
+  function automatic void host_answer(msg_t m);
+    int txn;
+    snoop_t s;
+    line_t x;
+    logic [3:0] answer;
+    logic [3:0] states;
+    logic [3:0] allowed;
+    bit touched;
+    int latency;
+    txn = int'(hdr_txn(m.hdr));
+    if (!snoop_sent(txn)) begin
+      if (answered.exists(txn)) begin
+        fail($sformatf("%s is a second answer to snoop %03h, answered at link cycle %0d", msg_text(m), txn, answered[txn]));
+        return;
+      end
+      if (abandoned.exists(txn)) begin
+        // an answer to a snoop from before a link reset
+        trace(hdr_line(m.hdr), {"ltx late answer ", msg_text(m)});
+        filter.unknown(hdr_line(m.hdr));
+        if (hdr_data(m.hdr)) host_data_in(hdr_line(m.hdr), m.line, "late snoop answer");
+        abandoned.delete(txn);
+        return;
+      end
+      fail($sformatf("%s answers no outstanding snoop", msg_text(m)));
+      return;
+    end
+    s = snoops[txn];
+    x = hdr_line(s.m.hdr);
+    trace(x, {"ltx answer ", msg_text(m)});
+    if (hdr_addr(m.hdr) != hdr_addr(s.m.hdr)) fail($sformatf("%s does not carry its snoop's address", msg_text(m)));
+    latency = ltx_hdr_cycle - s.flit_cycle;
+
+    if (s.fwd && s.have_rsp && m.hdr == s.rsp.hdr) begin
+      // the model's own response
+      if (hdr_data(m.hdr) && m.line != s.rsp.line) fail($sformatf("%s on ltx carries changed data", msg_text(m)));
+      while (exp_answer.size() > 0 && hdr_txn(exp_answer[0].m.hdr) != hdr_txn(m.hdr) && exp_answer[0].optional)
+        void'(exp_answer.pop_front());
+      if (exp_answer.size() == 0 || hdr_txn(exp_answer[0].m.hdr) != hdr_txn(m.hdr))
+        fail($sformatf("%s leaves out of the model's order", msg_text(m)));
+      else void'(exp_answer.pop_front());
+      if (!s.committed) begin
+        // an eviction sent after this answer may have passed the filter first
+        filter.commit_response(m.hdr, last_request_at.exists(x) && last_request_at[x] > s.rsp_at ? TRK_MAYBE : s.tracked);
+        filter_ops += 2;
+      end
+      if (hdr_data(m.hdr)) host_data_in(x, m.line, "snoop response");
+      if (s.o_possible) finished_o.push_back('{sent_cycle: s.sent_cycle, done_cycle: link_cycle});
+      last_answer[x] = ANS_FWD;
+    end else begin
+      // the adapter's own answer
+      if (hdr_attr(m.hdr) != 0 || hdr_txn(m.hdr) != hdr_txn(s.m.hdr))
+        fail($sformatf("%s: own answer must carry the snoop's txn and attr zero", msg_text(m)));
+      answer = 0;
+      if (hdr_op(m.hdr) == RSP_I) answer = hdr_data(m.hdr) ? ANS_WB : ANS_MISS;
+      if (hdr_op(m.hdr) == RSP_S && !hdr_data(m.hdr)) answer = ANS_SHARE;
+      if (answer == 0) fail($sformatf("%s is no answer the adapter gives", msg_text(m)));
+      if (s.fwd) begin
+        if (!(s.emu_touched && answer == ANS_MISS))
+          fail($sformatf("forwarded snoop %s answered by the adapter with %s", msg_text(s.m), msg_text(m)));
+        if (s.have_rsp) begin
+          foreach (exp_answer[i])
+            if (hdr_txn(exp_answer[i].m.hdr) == hdr_txn(m.hdr)) begin
+              exp_answer.delete(i);
+              break;
+            end
+        end
+      end else begin
+        states = filter.close_window(x, touched);
+        allowed = csa_filter_ref::answers(states, hdr_op(s.m.hdr), s.rec_yes, s.rec_no);
+        if (s.emu_touched) allowed |= ANS_MISS;
+        if ((allowed & answer) == 0)
+          fail($sformatf("snoop %s answered%s, expected%s (filter %s, recovery %0d)", msg_text(s.m), answer_name(answer),
+                         answer_name(allowed), state_name(states), s.rec_yes));
+        else if (!touched && !s.emu_touched) filter.learn(x, answer, hdr_op(s.m.hdr));
+        filter_ops += answer == ANS_WB ? 2 : 1;
+        local_answers++;
+
+        // the model holds the line since a grant that came before the snoop
+        if (hold_state.exists(x) && hold_go_seq[x] < s.seq) begin
+          if (answer == ANS_MISS || answer == ANS_WB)
+            fail($sformatf("snoop %s answered%s while the model holds the line", msg_text(s.m), answer_name(answer)));
+          if (answer == ANS_SHARE && (hold_state[x] == 2 || !(hdr_op(s.m.hdr) inside {SNP_DATA, SNP_CUR})))
+            fail($sformatf("snoop %s answered RSP_S while the model owns the line", msg_text(s.m)));
+        end
+
+        if (answer == ANS_WB) begin
+          take_writeback(x, m.line);
+          host_data_in(x, m.line, "answer from a write-back");
+        end
+        if (answer == ANS_MISS && wb_active.exists(x))
+          fail($sformatf("snoop %s answered before the write-back's last data slot", msg_text(s.m)));
+
+        // own answers keep the order of their snoops, apart from those held for a write-back
+        if (!states[3] && !s.emu_touched) begin
+          if (s.seq < last_local_seq)
+            fail($sformatf("own answer to snoop %s overtakes an answer to a later snoop", msg_text(s.m)));
+          last_local_seq = s.seq;
+        end
+        if (latency_check && answer == ANS_MISS && latency > latency_limit)
+          fail($sformatf("miss %s answered after %0d cycles", msg_text(s.m), latency));
+        if (wb_latency_limit > 0 && answer == ANS_WB && latency > wb_latency_limit)
+          fail($sformatf("snoop %s of a leaving line answered after %0d cycles", msg_text(s.m), latency));
+        last_answer[x] = answer;
+        if (answer == ANS_MISS) begin
+          latency_count++;
+          if (latency > latency_max) latency_max = latency;
+        end
+      end
+    end
+    snoops.delete(txn);
+    answered[txn] = link_cycle;
+    if (snoop_of_line.exists(x) && snoop_of_line[x] == txn) snoop_of_line.delete(x);
+  endfunction
+
+  function automatic void host_response(msg_t m);
+    int txn;
+    expect_t e;
+    bit found;
+    found = 0;
+    while (exp_ltx_rsp.size() > 0) begin
+      e = exp_ltx_rsp[0];
+      if (e.m.hdr == m.hdr) begin
+        found = 1;
+        void'(exp_ltx_rsp.pop_front());
+        break;
+      end
+      if (!e.optional) break;
+      void'(exp_ltx_rsp.pop_front());
+    end
+    if (!found) begin
+      fail($sformatf("%s on ltx is not the model's next response (next %s)", msg_text(m),
+                     exp_ltx_rsp.size() > 0 ? msg_text(exp_ltx_rsp[0].m) : "none"));
+      return;
+    end
+    if (hdr_data(m.hdr) && m.line != e.m.line) fail($sformatf("%s on ltx carries changed data", msg_text(m)));
+    txn = int'(hdr_txn(m.hdr));
+    if (host_req.exists(txn)) host_req.delete(txn);
+    else if (host_req_abandoned.exists(txn)) host_req_abandoned.delete(txn);
+    else if (!e.optional) fail($sformatf("%s answers no request of the host", msg_text(m)));
+  endfunction
+
+  task automatic host_receive();
+    msg_t  m;
+    string err;
+    int    r;
+    if (ltx_valid && ltx_ready) begin
+      if (ltx_first != (ltx_beat == 0))
+        fail($sformatf("ltx_first is %0d on beat %0d of a flit", ltx_first, ltx_beat));
+      if (ltx_beat == 0) ltx_flits++;
+      for (int s = 0; s < 2; s++) begin
+        ltx_pos++;
+        r = host_rx.take(ltx_slot[3*s +: 3], ltx_data[128*s +: 128], m, err);
+        check(err);
+        if (r[0]) begin
+          check(ltx_pool.take(int'(m.chan), hdr_data(m.hdr)));
+          ltx_hdr_cycle = link_cycle;
+          if (int'(m.chan) == CR_REQ) ltx_request_header(m);
+        end
+        if (r[1]) begin
+          case (int'(m.chan))
+            CR_REQ: ltx_request(m);
+            CR_SNP: begin
+              if (hdr_op(m.hdr) inside {RSP_I, RSP_S, RSP_O}) host_answer(m);
+              else fail($sformatf("%s left on the link", msg_text(m)));
+            end
+            default: host_response(m);
+          endcase
+          ltx_due.push_back('{due: link_cycle + host_credit_delay, chan: int'(m.chan), data: hdr_data(m.hdr)});
+        end
+      end
+      ltx_beat = (ltx_beat + 1) % 8;
+    end else if (ltx_beat != 0 && ltx_ready && !ltx_valid) begin
+      fail($sformatf("ltx_valid fell on beat %0d of a flit", ltx_beat));
+    end
+    ltx_ready <= $urandom_range(99) < ltx_ready_pct;
+  endtask
+
+  task automatic host_credits();
+    logic [7:0] crd;
+    int n;
+    while (ltx_due.size() > 0 && ltx_due[0].due <= link_cycle) begin
+      ltx_owed[ltx_due[0].chan]++;
+      if (ltx_due[0].data) ltx_owed[CR_LINE]++;
+      void'(ltx_due.pop_front());
+    end
+    check(ltx_pool.give(ltx_crd));
+    crd = 0;
+    for (int k = 0; k < 4; k++) begin
+      n = ltx_withhold[k] ? 0 : (ltx_owed[k] > 2 ? 2 : ltx_owed[k]);
+      ltx_owed[k] -= n;
+      crd[2*k +: 2] = 2'(n);
+    end
+    ltx_crd <= crd;
+    check(lrx_pool.give(lrx_crd));
+  endtask
+
+  // emulator model
+  function automatic void model_request(line_t x, logic [7:0] op);
+    int txn;
+    msg_t m;
+    mline_t saved;
+    bit data;
+    txn = next_model_txn();
+    saved = mcache.exists(x) ? mcache[x] : '{st: 0, dirty: 0, data: '0};
+    data = op == DIRTY_EVICT;
+    m = make_msg(CR_REQ, op, 12'(txn), line_addr(x), data, random_attr(), saved.data);
+    mpend[txn] = '{line: x, op: op, addr: hdr_addr(m.hdr), sent: 0, flush: flushing, saved: saved};
+    mpend_line[x] = txn;
+    if (op == CLEAN_EVICT || op == DIRTY_EVICT) mcache.delete(x);
+    if (op == RD_SHARED || op == RD_OWN) model_requests++;
+    model_tx.push(m);
+  endfunction
+
+  function automatic void model_modify(line_t x);
+    int version;
+    line_init(x);
+    version = top_ver[x] + 1;
+    top_ver[x] = version;
+    latest[x] = version;
+    mcache[x].data = new_data(x, version);
+    mcache[x].dirty = 1;
+  endfunction
+
+  function automatic int requests_out();
+    int n;
+    n = 0;
+    foreach (mpend[t])
+      if (mpend[t].op == RD_SHARED || mpend[t].op == RD_OWN) n++;
+    return n;
+  endfunction
+
+  function automatic bit line_free(line_t x);
+    return !mpend_line.exists(x) && !mbi_line.exists(x);
+  endfunction
+
+  function automatic void model_generate();
+    line_t x;
+    int k;
+    int r;
+    if (model_quiet || model_stalled) return;
+    if (model_evict_all) begin
+      foreach (mcache[y])
+        if (line_free(y)) begin
+          model_request(y, mcache[y].dirty ? DIRTY_EVICT : CLEAN_EVICT);
+          return;
+        end
+      return;
+    end
+    if (!model_gen || $urandom_range(999) >= model_req_permille) return;
+    if (mcache.num() > model_cap) begin
+      k = $urandom_range(mcache.num() - 1);
+      foreach (mcache[y]) begin
+        if (k == 0) begin
+          if (line_free(y) && !pinned.exists(y)) model_request(y, mcache[y].dirty ? DIRTY_EVICT : CLEAN_EVICT);
+          return;
+        end
+        k--;
+      end
+      return;
+    end
+    x = pool[$urandom_range(pool.size() - 1)];
+    if (!line_free(x) || pinned.exists(x)) return;
+    r = $urandom_range(99);
+    if (!mcache.exists(x)) begin
+      if (requests_out() < model_max_out) model_request(x, r < 40 ? RD_SHARED : RD_OWN);
+    end else if (mcache[x].st == 1) begin
+      if (r < 30 && requests_out() < model_max_out) model_request(x, RD_OWN);
+      else model_request(x, CLEAN_EVICT);
+    end else begin
+      if (r < 55) model_modify(x);
+      else model_request(x, mcache[x].dirty ? DIRTY_EVICT : CLEAN_EVICT);
+    end
+  endfunction
+
+  // a queued eviction that has not started goes back into the cache
+  function automatic void model_cancel_eviction(line_t x);
+    int t;
+    mpend_t p;
+    if (!mpend_line.exists(x)) return;
+    t = mpend_line[x];
+    if (!mpend.exists(t)) return;
+    p = mpend[t];
+    if (!(p.op inside {CLEAN_EVICT, DIRTY_EVICT}) || p.sent || p.flush) return;
+    if (model_tx.cancel(12'(t), p.op)) begin
+      mcache[x] = mpend[t].saved;
+      mpend.delete(t);
+      mpend_line.delete(x);
+    end
+  endfunction
+
+  function automatic void model_snoop(msg_t m);
+    line_t x;
+    logic [7:0] op;
+    logic [7:0] rsp;
+    bit data;
+    mline_t l;
+    x = hdr_line(m.hdr);
+    op = hdr_op(m.hdr);
+    model_cancel_eviction(x);
+    rsp = RSP_I;
+    data = 0;
+    l = '{st: 0, dirty: 0, data: '0};
+    if (mcache.exists(x)) begin
+      l = mcache[x];
+      data = l.dirty;
+      if (op == SNP_DATA) begin
+        rsp = RSP_S;
+        mcache[x].st = 1;
+        mcache[x].dirty = 0;
+      end else if (op == SNP_CUR) begin
+        rsp = l.st == 2 ? RSP_O : RSP_S;
+        mcache[x].dirty = 0;
+      end else begin
+        mcache.delete(x);
+      end
+    end
+    model_tx.push(make_msg(CR_SNP, rsp, hdr_txn(m.hdr), hdr_addr(m.hdr), data, random_attr(), l.data));
+    if (x == answer_then_request) begin
+      answer_then_request = '1;
+      model_request(x, RD_OWN);
+    end
+  endfunction
+
+  function automatic void model_back_invalidate(msg_t m);
+    line_t x;
+    int txn;
+    bit dirty;
+    logic [511:0] d;
+    x = hdr_line(m.hdr);
+    model_cancel_eviction(x);
+    dirty = line_dirty(x);
+    d = mcache.exists(x) ? mcache[x].data : '0;
+    mcache.delete(x);
+    txn = next_model_txn();
+    mbi[txn] = x;
+    mbi_line[x] = txn;
+    model_tx.push(make_msg(CR_SNP, BI_ACK, 12'(txn), hdr_addr(m.hdr), dirty, random_attr(), d));
+  endfunction
+
+  function automatic void model_flush();
+    line_t dirty[$];
+    foreach (mcache[x])
+      if (mcache[x].dirty && line_free(x)) dirty.push_back(x);
+    flushing = 1;
+    foreach (dirty[i]) model_request(dirty[i], DIRTY_EVICT);
+    flushing = 0;
+    mcache.delete();
+    hold_state.delete();
+    model_tx.push(make_msg(CR_REQ, FLUSH_ACK, 12'(next_model_txn()), '0, 0, random_attr(), '0));
+    model_quiet = 0;
+  endfunction
+
+  function automatic void model_grant(msg_t m);
+    int txn;
+    line_t x;
+    int version;
+    mpend_t p;
+    txn = int'(hdr_txn(m.hdr));
+    x = hdr_line(m.hdr);
+    p.op = 0;
+    if (mpend.exists(txn)) p = mpend[txn];
+    if (!(p.op inside {RD_SHARED, RD_OWN})) begin
+      if (stale.exists(txn)) stale.delete(txn);
+      else fail($sformatf("%s grants no request of the model", msg_text(m)));
+      return;
+    end
+    if (p.line != x || (hdr_op(m.hdr) == GO_O) != (p.op == RD_OWN))
+      fail($sformatf("%s does not match request %02h of line %h", msg_text(m), p.op, p.line));
+    line_init(x);
+    version = int'(m.line[25:0]);
+    if (m.line[63:26] != x || !written.exists(version_key(x, version)) || written[version_key(x, version)] != m.line)
+      fail($sformatf("%s carries data that was never written", msg_text(m)));
+    else if (!loss_ok[x] && version != latest[x])
+      fail($sformatf("%s carries version %0d of line %h, the model last wrote %0d", msg_text(m), version, x, latest[x]));
+    if (loss_ok[x]) begin
+      loss_ok[x] = 0;
+      latest[x] = version;
+    end
+    mcache[x] = '{st: hdr_op(m.hdr) == GO_O ? 2 : 1, dirty: 0, data: m.line};
+    hold_state[x] = hdr_op(m.hdr) == GO_O ? 2 : 1;
+    hold_go_seq[x] = go_seq.exists(txn) ? go_seq[txn] : 0;
+    mpend.delete(txn);
+    if (mpend_line.exists(x) && mpend_line[x] == txn) mpend_line.delete(x);
+  endfunction
+
+  function automatic void model_writeback_done(msg_t m);
+    int txn;
+    line_t x;
+    mpend_t p;
+    txn = int'(hdr_txn(m.hdr));
+    p.op = 0;
+    if (mpend.exists(txn)) p = mpend[txn];
+    if (p.op inside {CLEAN_EVICT, DIRTY_EVICT}) begin
+      x = mpend[txn].line;
+      mpend.delete(txn);
+      if (mpend_line.exists(x) && mpend_line[x] == txn) mpend_line.delete(x);
+    end else if (mbi.exists(txn)) begin
+      x = mbi[txn];
+      mbi.delete(txn);
+      if (mbi_line.exists(x) && mbi_line[x] == txn) mbi_line.delete(x);
+    end else if (stale.exists(txn)) begin
+      stale.delete(txn);
+    end else begin
+      fail($sformatf("%s completes no eviction of the model", msg_text(m)));
+    end
+  endfunction
+
+  function automatic void model_handle(msg_t m);
+    logic [7:0] op;
+    op = hdr_op(m.hdr);
+    case (int'(m.chan))
+      CR_REQ: model_tx.push(make_msg(CR_RSP, op == HOST_READ ? MODEL_DATA : MODEL_DONE, hdr_txn(m.hdr),
+                                     hdr_addr(m.hdr), op == HOST_READ, random_attr(), random_line()));
+      CR_RSP: begin
+        if (op == GO_S || op == GO_O) model_grant(m);
+        else if (op == GO_WB) model_writeback_done(m);
+      end
+      default: begin
+        if (op == FLUSH) model_flush();
+        else if (op == BI_INV) model_back_invalidate(m);
+        else model_snoop(m);
+      end
+    endcase
+  endfunction
+
+  function automatic void model_process();
+    int n;
+    n = 0;
+    while (bi_wait.size() > 0 && bi_wait[0].due <= emu_cycle && !model_stalled) begin
+      model_back_invalidate(bi_wait[0].m);
+      void'(bi_wait.pop_front());
+    end
+    while (minbox.size() > 0 && minbox[0].due <= emu_cycle && n < 4 && !model_stalled) begin
+      if (int'(minbox[0].m.chan) == CR_SNP && model_hold_answers && hdr_op(minbox[0].m.hdr) != FLUSH) break;
+      if (int'(minbox[0].m.chan) == CR_SNP && hdr_op(minbox[0].m.hdr) == BI_INV && model_bi_delay > 0)
+        bi_wait.push_back('{m: minbox[0].m, due: emu_cycle + model_bi_delay});
+      else model_handle(minbox[0].m);
+      etx_due.push_back('{due: emu_cycle, chan: int'(minbox[0].m.chan), data: hdr_data(minbox[0].m.hdr)});
+      void'(minbox.pop_front());
+      n++;
+    end
+  endfunction
+
+  // a message delivered on etx
+  function automatic void etx_message(msg_t m);
+    expect_t e;
+    bit found;
+    int txn;
+    line_t x;
+    logic [3:0] states;
+    logic [3:0] allowed;
+    bit touched;
+    txn = int'(hdr_txn(m.hdr));
+    x = hdr_line(m.hdr);
+    trace(x, {"etx ", msg_text(m)});
+    case (int'(m.chan))
+      CR_REQ, CR_RSP: begin
+        found = 0;
+        if (int'(m.chan) == CR_REQ) begin
+          while (exp_etx_req.size() > 0) begin
+            e = exp_etx_req[0];
+            void'(exp_etx_req.pop_front());
+            if (e.m == m) begin
+              found = 1;
+              break;
+            end
+            if (!e.optional) break;
+          end
+        end else begin
+          while (exp_etx_rsp.size() > 0) begin
+            e = exp_etx_rsp[0];
+            void'(exp_etx_rsp.pop_front());
+            if (e.m == m) begin
+              found = 1;
+              break;
+            end
+            if (!e.optional) break;
+          end
+        end
+        if (!found) fail($sformatf("%s on etx is not the host's next message on its channel (expected %s)",
+                                   msg_text(m), msg_text(e.m)));
+      end
+      default: begin
+        if (hdr_op(m.hdr) == FLUSH) begin
+          if (hdr_txn(m.hdr) != 0 || hdr_data(m.hdr)) fail($sformatf("%s must carry txn zero and no data", msg_text(m)));
+          if (!flush_expected && !flush_allowed) fail("FLUSH without a link reset");
+          flush_expected = 0;
+          flush_allowed = 0;
+        end else if (hdr_op(m.hdr) == BI_INV) begin
+          if (hdr_txn(m.hdr) != 0 || hdr_data(m.hdr)) fail($sformatf("%s must carry txn zero and no data", msg_text(m)));
+          if (flush_expected) fail($sformatf("%s before FLUSH after a link reset", msg_text(m)));
+          check(filter.back_invalidate(x, stamp()));
+          bi_open[x] = 1;
+          back_invals++;
+        end else begin
+          if (flush_expected && !etx_grace) fail($sformatf("snoop %s before FLUSH after a link reset", msg_text(m)));
+          if (!snoop_sent(txn)) begin
+            if (!abandoned.exists(txn)) fail($sformatf("%s on etx is no snoop of the host", msg_text(m)));
+          end else begin
+            if (snoops[txn].m != m) fail($sformatf("snoop %s changed on its way to etx", msg_text(snoops[txn].m)));
+            if (snoops[txn].fwd) fail($sformatf("snoop %s forwarded twice", msg_text(m)));
+            foreach (exp_etx_rsp[i])
+              if (!exp_etx_rsp[i].optional && exp_etx_rsp[i].seq < snoops[txn].seq) begin
+                fail($sformatf("snoop %s reached the model ahead of the older response %s", msg_text(m),
+                               msg_text(exp_etx_rsp[i].m)));
+                break;
+              end
+            states = filter.close_window(x, touched);
+            allowed = csa_filter_ref::answers(states, hdr_op(m.hdr), snoops[txn].rec_yes, snoops[txn].rec_no);
+            if ((allowed & ANS_FWD) == 0 && (bi_open.exists(x) || (bi_done_at.exists(x) && snoops[txn].at < bi_done_at[x])))
+              fail($sformatf("snoop %s of a line under back-invalidation forwarded to the model, expected%s (filter %s)",
+                             msg_text(m), answer_name(allowed), state_name(states)));
+            else if ((allowed & ANS_FWD) == 0)
+              fail($sformatf("snoop %s forwarded, expected%s (filter %s)", msg_text(m), answer_name(allowed),
+                             state_name(states)));
+            else if (!touched) filter.learn(x, ANS_FWD, hdr_op(m.hdr));
+            snoops[txn].fwd = 1;
+            snoops[txn].fwd_at = stamp();
+            snoops[txn].fwd_cycle = link_cycle;
+            snoops[txn].tracked = filter.tracked_at_forward(x, snoops[txn].at, snoops[txn].fwd_at);
+            snoops[txn].o_possible = states[2] || snoops[txn].rec_yes;
+            snoops[txn].o_certain = states == ST_O && !snoops[txn].rec_yes;
+            filter_ops++;
+            forwarded++;
+          end
+        end
+      end
+    endcase
+    minbox.push_back('{m: m, due: emu_cycle + (model_delay > 0 ? $urandom_range(model_delay) : 0)});
+  endfunction
+
+  task automatic model_receive();
+    msg_t  m;
+    string err;
+    int    r;
+    if (etx_valid && etx_ready) begin
+      for (int s = 0; s < 2; s++) begin
+        r = model_rx.take(etx_slot[3*s +: 3], etx_data[128*s +: 128], m, err);
+        check(err);
+        if (r[0]) check(etx_pool.take(int'(m.chan), hdr_data(m.hdr)));
+        if (r[1]) etx_message(m);
+      end
+      etx_grace = 0;
+    end
+    etx_ready <= !model_stalled && $urandom_range(99) < etx_ready_pct;
+  endtask
+
+  // a header accepted on erx
+  function automatic void model_sent(msg_t m);
+    longint at;
+    int txn;
+    line_t x;
+    logic [7:0] op;
+    at = stamp();
+    txn = int'(hdr_txn(m.hdr));
+    x = hdr_line(m.hdr);
+    op = hdr_op(m.hdr);
+    trace(x, {"erx ", msg_text(m)});
+    // taken while the link domain is in reset: may be dropped
+    if (!link_rst_n) begin
+      if (int'(m.chan) == CR_REQ && mpend.exists(txn)) begin
+        stale[txn] = 1;
+        if (mpend_line.exists(x) && mpend_line[x] == txn) mpend_line.delete(x);
+        mpend.delete(txn);
+      end
+      if (int'(m.chan) == CR_SNP && op == BI_ACK && mbi.exists(txn)) begin
+        stale[txn] = 1;
+        mbi.delete(txn);
+        if (mbi_line.exists(x) && mbi_line[x] == txn) mbi_line.delete(x);
+      end
+      if (int'(m.chan) == CR_RSP) exp_ltx_rsp.push_back('{m: m, seq: 0, at: at, optional: 1, converted: 0});
+      if (int'(m.chan) == CR_REQ && op != FLUSH_ACK) exp_ltx_req.push_back('{m: m, seq: 0, at: at, optional: 1, converted: 0});
+      return;
+    end
+    case (int'(m.chan))
+      CR_REQ: begin
+        if (mpend.exists(txn)) mpend[txn].sent = 1;
+        if (op == FLUSH_ACK) begin
+          flush_ack_at = at;
+          filter.recovery_may_end();
+          recovery_touch();
+        end else begin
+          exp_ltx_req.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0});
+          if (op == CLEAN_EVICT || op == DIRTY_EVICT) hold_state.delete(x);
+        end
+        filter.erx_message(m.hdr, at);
+      end
+      CR_SNP: begin
+        if (op == BI_ACK) begin
+          if (watch_bi_ack_at == 0 && x[7:0] == watch_line[7:0]) watch_bi_ack_at = at;
+          exp_bi_wb.push_back('{m: make_msg(CR_REQ, hdr_data(m.hdr) ? DIRTY_EVICT : CLEAN_EVICT, hdr_txn(m.hdr),
+                                            hdr_addr(m.hdr), hdr_data(m.hdr), '0, m.line),
+                                seq: 0, at: at, optional: 0, converted: 0});
+          hold_state.delete(x);
+        end else begin
+          if (snoop_forwarded(txn)) begin
+            snoops[txn].have_rsp = 1;
+            snoops[txn].rsp = m;
+            snoops[txn].rsp_cycle = link_cycle;
+            snoops[txn].rsp_at = at;
+            exp_answer.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0});
+          end
+          if (op == RSP_I) hold_state.delete(x);
+          if (op == RSP_S && hold_state.exists(x)) hold_state[x] = 1;
+        end
+        filter.erx_message(m.hdr, at);
+      end
+      default: exp_ltx_rsp.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0});
+    endcase
+  endfunction
+
+  task automatic model_transmit();
+    logic [2:0]   typ;
+    logic [127:0] bits;
+    bit           started;
+    msg_t         m;
+    string        err;
+    logic [255:0] data;
+    logic [5:0]   slots;
+    if (erx_valid && erx_ready && erx_presented) begin
+      if (first_erx_pending) begin
+        first_erx_pending = 0;
+        $display("erx took its first beat %0d cycles after emu_rst_n rose", emu_cycle - emu_release_cycle);
+        if (emu_cycle - emu_release_cycle > 6)
+          fail($sformatf("erx took its first beat %0d cycles after emu_rst_n rose", emu_cycle - emu_release_cycle));
+      end
+      if (erx_wait_link) begin
+        erx_wait_link = 0;
+        $display("erx took its first beat %0d emulator cycles after link_rst_n rose", emu_cycle - erx_wait_from);
+        if (emu_cycle - erx_wait_from > 200)
+          fail($sformatf("erx stayed closed %0d cycles after the link reset ended", emu_cycle - erx_wait_from));
+      end
+      if (emu_window) emu_window_end = link_cycle + 50;
+      emu_window = 0;
+      for (int s = 0; s < 2; s++)
+        if (erx_started[s]) model_sent(erx_msg[s]);
+      erx_presented = 0;
+    end
+    if (!erx_presented) begin
+      if ((!model_stalled && model_tx.can_send()) || erx_force) begin
+        for (int s = 0; s < 2; s++) begin
+          model_tx.next_slot(typ, bits, started, m, err);
+          check(err);
+          data[128*s +: 128] = bits;
+          slots[3*s +: 3] = typ;
+          erx_started[s] = started;
+          erx_msg[s] = m;
+        end
+        erx_data <= data;
+        erx_slot <= slots;
+        erx_valid <= 1;
+        erx_presented = 1;
+        erx_force = 0;
+      end else begin
+        erx_valid <= 0;
+      end
+    end
+  endtask
+
+  task automatic model_credits();
+    logic [7:0] crd;
+    int n;
+    while (etx_due.size() > 0 && etx_due[0].due <= emu_cycle) begin
+      etx_owed[etx_due[0].chan]++;
+      if (etx_due[0].data) etx_owed[CR_LINE]++;
+      void'(etx_due.pop_front());
+    end
+    check(etx_pool.give(etx_crd));
+    crd = 0;
+    for (int k = 0; k < 4; k++) begin
+      n = etx_withhold[k] ? 0 : (etx_owed[k] > 2 ? 2 : etx_owed[k]);
+      etx_owed[k] -= n;
+      crd[2*k +: 2] = 2'(n);
+    end
+    etx_crd <= crd;
+    check(erx_pool.give(erx_crd));
+  endtask
+
+  // snoop timer
+  task automatic timer_watch();
+    bit ok;
+    if (csr_irq && !irq_seen) begin
+      irq_seen = 1;
+      $display("csr_irq rose at link cycle %0d", link_cycle);
+      if (!irq_enable && link_cycle > cfg_write_cycle + 40) fail("csr_irq rose with CTRL.irq_enable clear");
+      ok = link_cycle <= cfg_write_cycle + 40;
+      foreach (snoops[t])
+        if (snoops[t].fwd && snoops[t].o_possible && link_cycle - snoops[t].sent_cycle >= threshold) ok = 1;
+      foreach (finished_o[i])
+        if (finished_o[i].done_cycle - finished_o[i].sent_cycle >= threshold) ok = 1;
+      if (!ok) fail("snoop timer flagged with no forwarded snoop of an O line outstanding for SNOOP_THRESHOLD cycles");
+    end
+    if (!csr_irq) irq_seen = 0;
+    while (finished_o.size() > 0 && finished_o[0].done_cycle + 100 < link_cycle) void'(finished_o.pop_front());
+    foreach (snoops[t]) begin
+      if (!snoops[t].fwd || !snoops[t].o_certain || snoops[t].timer_checked || snoops[t].emu_touched) continue;
+      if (snoops[t].have_rsp && snoops[t].rsp_cycle < snoops[t].fwd_cycle + threshold + 64) continue;
+      if (link_cycle < snoops[t].fwd_cycle + threshold + 64) continue;
+      snoops[t].timer_checked = 1;
+      if (irq_enable && !csr_irq && link_cycle > cfg_write_cycle + threshold + 100)
+        fail($sformatf("snoop %s of an O line outstanding %0d cycles, csr_irq low", msg_text(snoops[t].m),
+                       link_cycle - snoops[t].fwd_cycle));
+    end
+  endtask
+
+  // per-cycle processes
+  int   emu_since_link_assert = 0;
+  int   measure_cycles = 0;
+  int   measure_in_wait = 0;
+  int   measure_out_wait = 0;
+  int   measure_snoop_wait = 0;
+  bit   measuring = 0;
+  int   lrx_ready_low = 0;
+  int   lrx_payload = 0;
+  int   ltx_payload = 0;
+
+  always @(posedge link_clk) begin
+    link_cycle++;
+    filter.now = link_cycle;
+    if (!link_rst_n) begin
+      if (link_cycle > 4) begin
+        if (lrx_ready) fail("lrx_ready high during the link reset");
+        if (ltx_valid) fail("ltx_valid high during the link reset");
+      end
+      ltx_crd <= '0;
+    end else begin
+      host_receive();
+      host_credits();
+      host_transmit();
+      host_jobs();
+      host_generate();
+      timer_watch();
+      if (!emu_rst_n) begin
+        lrx_ready_low = lrx_valid && !lrx_ready ? lrx_ready_low + 1 : 0;
+        if (lrx_ready_low == 16) fail("lrx stopped taking beats during the emulator reset");
+      end
+      if (measuring) begin
+        measure_cycles++;
+        if (lrx_valid && lrx_ready && lrx_presented)
+          for (int k = 0; k < 2; k++) if (lrx_slot[3*k +: 3] != SLOT_EMPTY) lrx_payload++;
+        if (ltx_valid && ltx_ready)
+          for (int k = 0; k < 2; k++) if (ltx_slot[3*k +: 3] != SLOT_EMPTY) ltx_payload++;
+        if (host_tx.waiting() > 0) measure_in_wait++;
+        if (model_tx.queued > 0) measure_out_wait++;
+        if (host_tx.snp.size() > 0) measure_snoop_wait++;
+      end
+    end
+  end
+
+  always @(posedge emu_clk) begin
+    emu_cycle++;
+    if (!link_rst_n) emu_since_link_assert++;
+    else emu_since_link_assert = 0;
+    if (!emu_rst_n) begin
+      if (emu_cycle > 4) begin
+        if (erx_ready) fail("erx_ready high during the emulator reset");
+        if (etx_valid) fail("etx_valid high during the emulator reset");
+      end
+      etx_crd <= '0;
+    end else begin
+      if (emu_since_link_assert > 6 && erx_valid && erx_ready) fail("erx took a beat during the link reset");
+      model_receive();
+      model_credits();
+      model_transmit();
+      if (stall_left > 0) begin
+        stall_left--;
+        if (stall_left == 0) model_stalled = 0;
+      end else if (stall_permille > 0 && $urandom_range(999) < stall_permille) begin
+        stall_left = $urandom_range(stall_max, stall_min);
+        model_stalled = 1;
+      end
+      model_process();
+      model_generate();
+    end
+  end
+
+  // AXI4-Lite master
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+  } csr_cmd_t;
+
+  csr_cmd_t    csr_queue[$];
+  int          csr_issued = 0;
+  int          csr_completed = 0;
+  logic [31:0] csr_result_data[int];
+  logic [1:0]  csr_result_resp[int];
+  int          csr_state = 0;
+  bit          csr_aw_done = 0;
+  bit          csr_w_done = 0;
+  int          cfg_release_cycle = -1;
+  bit          first_csr_pending = 0;
+
+  function automatic void csr_complete(logic [31:0] data, logic [1:0] resp);
+    csr_result_data[csr_completed] = data;
+    csr_result_resp[csr_completed] = resp;
+    csr_completed++;
+    void'(csr_queue.pop_front());
+    csr_state = 0;
+  endfunction
+
+  always @(posedge cfg_clk) begin
+    cfg_cycle++;
+    if (!cfg_rst_n) begin
+      if (cfg_cycle > 4) begin
+        if (csr_awready || csr_wready || csr_arready) fail("AXI4-Lite ready high during cfg_rst_n");
+        if (csr_bvalid || csr_rvalid) fail("AXI4-Lite response valid during cfg_rst_n");
+      end
+      csr_awvalid <= 0;
+      csr_wvalid <= 0;
+      csr_arvalid <= 0;
+      csr_bready <= 0;
+      csr_rready <= 0;
+      if (csr_state != 0) csr_complete('0, 2'b11);
+    end else begin
+      if (csr_bvalid && csr_state != 2 && csr_state != 1) fail("csr_bvalid without a write");
+      if (csr_rvalid && csr_state != 4 && csr_state != 3) fail("csr_rvalid without a read");
+      case (csr_state)
+        0: if (csr_queue.size() > 0) begin
+          if (csr_queue[0].write) begin
+            csr_awvalid <= 1;
+            csr_awaddr <= csr_queue[0].addr;
+            csr_wvalid <= 1;
+            csr_wdata <= csr_queue[0].data;
+            csr_wstrb <= csr_queue[0].strb;
+            csr_aw_done = 0;
+            csr_w_done = 0;
+            csr_state = 1;
+          end else begin
+            csr_arvalid <= 1;
+            csr_araddr <= csr_queue[0].addr;
+            csr_state = 3;
+          end
+        end
+        1: begin
+          if (csr_awvalid && csr_awready) begin
+            csr_aw_done = 1;
+            csr_awvalid <= 0;
+          end
+          if (csr_wvalid && csr_wready) begin
+            csr_w_done = 1;
+            csr_wvalid <= 0;
+          end
+          if (csr_aw_done && csr_w_done) begin
+            csr_bready <= 1;
+            csr_state = 2;
+          end
+        end
+        2: if (csr_bvalid && csr_bready) begin
+          csr_bready <= 0;
+          cfg_write_cycle = link_cycle;
+          csr_complete('0, csr_bresp);
+        end
+        3: if (csr_arvalid && csr_arready) begin
+          csr_arvalid <= 0;
+          csr_rready <= 1;
+          csr_state = 4;
+          if (first_csr_pending) begin
+            first_csr_pending = 0;
+            $display("AXI4-Lite took its first read %0d cycles after cfg_rst_n rose", cfg_cycle - cfg_release_cycle);
+            if (cfg_cycle - cfg_release_cycle > 6)
+              fail($sformatf("AXI4-Lite took its first read %0d cycles after cfg_rst_n rose",
+                             cfg_cycle - cfg_release_cycle));
+          end
+        end
+        4: if (csr_rvalid && csr_rready) begin
+          csr_rready <= 0;
+          csr_complete(csr_rdata, csr_rresp);
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  task automatic csr_access(input bit write, input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            output logic [31:0] rdata, output logic [1:0] resp);
+    int ticket;
+    ticket = csr_issued;
+    csr_issued++;
+    csr_queue.push_back('{write: write, addr: addr, data: data, strb: strb});
+    wait (csr_completed > ticket);
+    rdata = csr_result_data[ticket];
+    resp = csr_result_resp[ticket];
+  endtask
+
+  task automatic csr_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
+                           input logic [1:0] expect_resp = 2'b00);
+    logic [31:0] unused;
+    logic [1:0] resp;
+    csr_access(1, addr, data, strb, unused, resp);
+    if (resp != expect_resp) fail($sformatf("write of %03h gave response %0d, expected %0d", addr, resp, expect_resp));
+    if (expect_resp == 0 && addr == REG_CTRL && strb[0]) irq_enable = data[0];
+    if (expect_resp == 0 && addr == REG_THRESHOLD) begin
+      if (strb[0]) threshold[7:0] = data[7:0];
+      if (strb[1]) threshold[15:8] = data[15:8];
+    end
+    cfg_write_cycle = link_cycle;
+  endtask
+
+  task automatic csr_read(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] expect_resp = 2'b00);
+    logic [1:0] resp;
+    csr_access(0, addr, '0, '0, data, resp);
+    if (resp != expect_resp) fail($sformatf("read of %03h gave response %0d, expected %0d", addr, resp, expect_resp));
+  endtask
+
+  task automatic csr_expect(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    csr_read(addr, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", addr, data, value, mask));
+  endtask
+
+  // resets
+  task automatic link_cycles(int n);
+    repeat (n) @(posedge link_clk);
+  endtask
+
+  task automatic emu_cycles(int n);
+    repeat (n) @(posedge emu_clk);
+  endtask
+
+  function automatic void link_reset_asserted();
+    filter.link_reset();
+    lrx_pool.restart();
+    ltx_pool.restart();
+    host_tx.clear();
+    host_rx.clear();
+    lrx_presented = 0;
+    beat_started = '{0, 0};
+    lrx_flit_beat = 0;
+    ltx_beat = 0;
+    foreach (snoops[t])
+      if (snoops[t].sent) abandoned[t] = 1;
+    snoops.delete();
+    snoop_of_line.delete();
+    grants.delete();
+    held_grants.delete();
+    go_wbs.delete();
+    foreach (host_req[t]) host_req_abandoned[t] = 1;
+    host_req.delete();
+    ltx_due.delete();
+    for (int k = 0; k < 4; k++) ltx_owed[k] = 0;
+    exp_ltx_req.delete();
+    exp_ltx_rsp.delete();
+    exp_bi_wb.delete();
+    exp_answer.delete();
+    foreach (exp_etx_req[i]) exp_etx_req[i].optional = 1;
+    foreach (exp_etx_rsp[i]) exp_etx_rsp[i].optional = 1;
+    wb_active.delete();
+    bi_open.delete();
+    ltx_cur_valid = 0;
+    foreach (latest[x]) begin
+      bit keeps;
+      keeps = line_dirty(x);
+      if (mpend_line.exists(x) && mpend.exists(mpend_line[x]))
+        if (!mpend[mpend_line[x]].sent && mpend[mpend_line[x]].op == DIRTY_EVICT) keeps = 1;
+      if (!keeps) loss_ok[x] = 1;
+    end
+    foreach (mpend[t])
+      if (mpend[t].sent) stale[t] = 1;
+    foreach (stale[t])
+      if (mpend.exists(t)) begin
+        if (mpend_line.exists(mpend[t].line) && mpend_line[mpend[t].line] == t) mpend_line.delete(mpend[t].line);
+        mpend.delete(t);
+      end
+    foreach (mbi[t]) stale[t] = 1;
+    mbi.delete();
+    mbi_line.delete();
+    model_quiet = 1;
+    hold_state.delete();
+    go_seq.delete();
+    etx_grace = etx_valid;
+    lrx_flits = 0;
+    ltx_flits = 0;
+    local_answers = 0;
+    forwarded = 0;
+    back_invals = 0;
+    last_local_seq = -1;
+    flush_ack_at = 0;
+  endfunction
+
+  function automatic void link_reset_released();
+    lrx_presented = 0;
+    lrx_force = 1;
+    for (int k = 0; k < 4; k++) ltx_owed[k] = host_places[k];
+    link_release_cycle = link_cycle;
+    first_lrx_pending = 1;
+    flush_expected = 1;
+    flush_allowed = 0;
+    erx_wait_link = 1;
+    erx_wait_from = emu_cycle;
+    erx_force = 1;
+  endfunction
+
+  function automatic void emu_reset_asserted();
+    filter.emu_reset();
+    erx_pool.restart();
+    etx_pool.restart();
+    model_tx.clear();
+    model_rx.clear();
+    erx_presented = 0;
+    erx_started = '{0, 0};
+    etx_due.delete();
+    for (int k = 0; k < 4; k++) etx_owed[k] = 0;
+    minbox.delete();
+    bi_wait.delete();
+    foreach (mpend[t]) stale[t] = 1;
+    foreach (mbi[t]) stale[t] = 1;
+    mpend.delete();
+    mpend_line.delete();
+    mbi.delete();
+    mbi_line.delete();
+    mcache.delete();
+    foreach (latest[x]) loss_ok[x] = 1;
+    hold_state.delete();
+    exp_etx_req.delete();
+    exp_etx_rsp.delete();
+    foreach (exp_ltx_req[i]) exp_ltx_req[i].optional = 1;
+    foreach (exp_ltx_rsp[i]) exp_ltx_rsp[i].optional = 1;
+    foreach (exp_bi_wb[i]) exp_bi_wb[i].optional = 1;
+    bi_open.delete();
+    foreach (exp_answer[i]) exp_answer[i].optional = 1;
+    foreach (snoops[t]) snoops[t].emu_touched = 1;
+    foreach (host_req[t]) host_req_abandoned[t] = 1;
+    host_req.delete();
+    model_quiet = 0;
+    emu_window = 1;
+    emu_reset_seen = 1;
+  endfunction
+
+  function automatic void emu_reset_released();
+    for (int k = 0; k < 4; k++) etx_owed[k] = model_places[k];
+    emu_release_cycle = emu_cycle;
+    first_erx_pending = 1;
+    erx_force = 1;
+  endfunction
+
+  task automatic power_on();
+    link_rst_n = 0;
+    emu_rst_n = 0;
+    cfg_rst_n = 0;
+    link_reset_asserted();
+    emu_reset_asserted();
+    emu_reset_seen = 0;
+    link_cycles(20);
+    #(0.31 * period_ns);
+    link_rst_n = 1;
+    link_reset_released();
+    emu_rst_n = 1;
+    emu_reset_released();
+    cfg_rst_n = 1;
+    first_lrx_pending = 0;
+    first_erx_pending = 0;
+    link_cycles(120);
+    emu_cycles(60);
+    check(lrx_pool.exact());
+    check(erx_pool.exact());
+
+    // FLUSH and recovery are defined for a link reset alone; after both resets either is allowed
+    flush_expected = 0;
+    flush_allowed = 1;
+    filter.recovery_no = 1;
+    recovery_touch();
+    wait_recovery_over();
+  endtask
+
+  task automatic pulse_link_reset(int hold);
+    @(posedge link_clk);
+    #(0.37 * period_ns);
+    link_rst_n = 0;
+    link_reset_asserted();
+    $display("link_rst_n asserted at %.3f ns", $realtime);
+    link_cycles(hold);
+    #(0.21 * period_ns);
+    link_rst_n = 1;
+    link_reset_released();
+    $display("link_rst_n released at %.3f ns", $realtime);
+  endtask
+
+  task automatic pulse_emu_reset(int hold_link_cycles);
+    @(posedge emu_clk);
+    #(0.29 * emu_ns);
+    emu_rst_n = 0;
+    emu_reset_asserted();
+    $display("emu_rst_n asserted at %.3f ns", $realtime);
+    link_cycles(hold_link_cycles);
+    @(posedge emu_clk);
+    #(0.43 * emu_ns);
+    emu_rst_n = 1;
+    emu_reset_released();
+    $display("emu_rst_n released at %.3f ns", $realtime);
+  endtask
+
+  task automatic wait_recovery_over();
+    logic [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      csr_read(REG_STATUS, status);
+      if (!status[2]) begin
+        filter.recovery_over();
+        recovery_touch();
+        return;
+      end
+      link_cycles(20);
+    end
+    fail("STATUS.recovery stays set");
+  endtask
+
+  // draining and final checks
+  function automatic string busy_reason();
+    int n;
+    if (host_tx.waiting() > 0 || host_tx.left > 0) return $sformatf("host holds %0d messages to send", host_tx.waiting());
+    if (model_tx.waiting() > 0 || model_tx.left > 0) return $sformatf("model holds %0d messages to send", model_tx.waiting());
+    if (snoops.num() > 0) begin
+      foreach (snoops[t]) return $sformatf("%0d snoops outstanding, first %s forwarded %0d", snoops.num(),
+                                           msg_text(snoops[t].m), snoops[t].fwd);
+    end
+    if (grants.size() > 0 || held_grants.size() > 0 || go_wbs.size() > 0) return "host grants pending";
+    if (host_req.num() > 0) return $sformatf("%0d host requests unanswered", host_req.num());
+    if (minbox.size() > 0 || bi_wait.size() > 0) return "model inbox not empty";
+    n = 0;
+    foreach (mpend[t]) n++;
+    if (n > 0) begin
+      foreach (mpend[t]) return $sformatf("%0d model requests outstanding, first txn %03h op %02h line %h sent %0d", n, t,
+                                          mpend[t].op, mpend[t].line, mpend[t].sent);
+    end
+    if (mbi.num() > 0) return "back-invalidation write-backs outstanding";
+    foreach (exp_etx_req[i]) if (!exp_etx_req[i].optional) return $sformatf("etx request %s missing", msg_text(exp_etx_req[i].m));
+    foreach (exp_etx_rsp[i]) if (!exp_etx_rsp[i].optional) return $sformatf("etx response %s missing", msg_text(exp_etx_rsp[i].m));
+    foreach (exp_ltx_req[i]) if (!exp_ltx_req[i].optional) return $sformatf("ltx request %s missing", msg_text(exp_ltx_req[i].m));
+    foreach (exp_ltx_rsp[i]) if (!exp_ltx_rsp[i].optional) return $sformatf("ltx response %s missing", msg_text(exp_ltx_rsp[i].m));
+    foreach (exp_bi_wb[i]) if (!exp_bi_wb[i].optional) return $sformatf("write-back %s missing", msg_text(exp_bi_wb[i].m));
+    if (lrx_flit_beat != 0 || ltx_beat != 0) return "flit in progress";
+    return "";
+  endfunction
+
+  task automatic wait_quiet(int limit, string what);
+    string reason;
+    int waited;
+    waited = 0;
+    reason = busy_reason();
+    while (reason != "" && waited < limit) begin
+      link_cycles(10);
+      waited += 10;
+      reason = busy_reason();
+    end
+    if (reason != "") fail($sformatf("%s: traffic did not drain in %0d cycles: %s", what, limit, reason));
+  endtask
+
+  task automatic stop_traffic();
+    host_gen = 0;
+    model_gen = 0;
+    model_stalled = 0;
+    stall_permille = 0;
+    stall_left = 0;
+    model_hold_answers = 0;
+    model_bi_delay = 0;
+    host_hold_grants = 0;
+    release_grants();
+    for (int k = 0; k < 4; k++) begin
+      ltx_withhold[k] = 0;
+      etx_withhold[k] = 0;
+    end
+    ltx_ready_pct = 100;
+    etx_ready_pct = 100;
+  endtask
+
+  task automatic check_counters();
+    csr_expect(REG_LRX_FLITS, lrx_flits);
+    csr_expect(REG_LTX_FLITS, ltx_flits);
+    if (!emu_reset_seen) begin
+      csr_expect(REG_LOCAL, local_answers);
+      csr_expect(REG_FORWARDED, forwarded);
+      csr_expect(REG_BACK_INVAL, back_invals);
+    end
+  endtask
+
+  task automatic finish_run();
+    latency_check = 0;
+    stop_traffic();
+    wait_quiet(20000, "drain");
+    model_evict_all = 1;
+    link_cycles(50);
+    wait_quiet(20000, "write-back of every line");
+    model_evict_all = 0;
+    foreach (latest[x])
+      if (!loss_ok[x] && latest[x] != host_ver[x])
+        fail($sformatf("line %h: the host holds version %0d, the model last wrote %0d", x, host_ver[x], latest[x]));
+
+    // every line has left the filter
+    foreach (pool[i]) host_new_snoop(pool[i], SNP_DATA);
+    wait_quiet(5000, "final snoops");
+    link_cycles(100);
+    check(lrx_pool.exact());
+    check(ltx_pool.exact());
+    check(erx_pool.exact());
+    check(etx_pool.exact());
+    check_counters();
+    $display("counts: %0d lrx flits, %0d ltx flits, %0d own answers, %0d forwarded, %0d back-invalidations, %0d model requests",
+             lrx_flits, ltx_flits, local_answers, forwarded, back_invals, model_requests);
+    $display("lowest credit counts of the senders (request, snoop, response, line): lrx %0d %0d %0d %0d, ltx %0d %0d %0d %0d, erx %0d %0d %0d %0d, etx %0d %0d %0d %0d",
+             lrx_pool.lowest[0], lrx_pool.lowest[1], lrx_pool.lowest[2], lrx_pool.lowest[3],
+             ltx_pool.lowest[0], ltx_pool.lowest[1], ltx_pool.lowest[2], ltx_pool.lowest[3],
+             erx_pool.lowest[0], erx_pool.lowest[1], erx_pool.lowest[2], erx_pool.lowest[3],
+             etx_pool.lowest[0], etx_pool.lowest[1], etx_pool.lowest[2], etx_pool.lowest[3]);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", errors);
+    $finish;
+  endtask
+
+  // directed helpers
+  task automatic model_take(line_t x, logic [7:0] op, bit modify);
+    int limit;
+    model_request(x, op);
+    limit = 0;
+    while ((!mcache.exists(x) || mpend_line.exists(x)) && limit < 4000) begin
+      link_cycles(5);
+      limit += 5;
+    end
+    if (!mcache.exists(x)) fail($sformatf("model never got line %h", x));
+    else if (modify) model_modify(x);
+  endtask
+
+  task automatic snoop_and_wait(line_t x, logic [7:0] op, int limit = 4000);
+    int waited;
+    host_new_snoop(x, op);
+    waited = 0;
+    while (snoop_of_line.exists(x) && waited < limit) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (snoop_of_line.exists(x)) fail($sformatf("snoop of line %h not answered in %0d cycles", x, limit));
+  endtask
+
+  function automatic line_t pool_line(int set_index, int tag);
+    return {30'(tag + 'h100), 8'(set_index)};
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    int lrx0, ltx0, ops0;
+    int window;
+    $display("workload mix per unit: snoops %0d, host writes with a line %0d, host reads %0d; %0d%% of snoops to lines the model uses",
+             mix_snoop, mix_write, mix_read, snoop_hit_pct);
+    $display("model: a request or eviction with %0d/1000 chance a cycle, up to %0d reads outstanding, %0d lines held",
+             model_req_permille, model_max_out, model_cap);
+    host_gen = 1;
+    model_gen = 1;
+    link_cycles(1500);
+
+    window = 8000;
+    lrx0 = lrx_flits;
+    ltx0 = ltx_flits;
+    measure_cycles = 0;
+    measure_in_wait = 0;
+    measure_out_wait = 0;
+    lrx_payload = 0;
+    ltx_payload = 0;
+    measuring = 1;
+    link_cycles(window);
+    measuring = 0;
+    $display("ingress: %0d flits in %0d cycles, %.1f of 16 slots used, host had messages waiting in %0d cycles",
+             lrx_flits - lrx0, window, real'(lrx_payload) / real'(lrx_flits - lrx0), measure_in_wait);
+    $display("egress: %0d flits in %0d cycles, %.1f of 16 slots used, model had slots waiting in %0d cycles",
+             ltx_flits - ltx0, window, real'(ltx_payload) / real'(ltx_flits - ltx0), measure_out_wait);
+    $display("FIGURE ingress_cycles_per_flit %.2f", real'(window) / real'(lrx_flits - lrx0));
+    $display("FIGURE egress_cycles_per_flit %.2f", real'(window) / real'(ltx_flits - ltx0));
+
+    // snoop flood: the filter is the limit, once the egress backlog has gone
+    mix_snoop = 1;
+    mix_write = 0;
+    mix_read = 0;
+    snoop_hit_pct = 20;
+    host_backlog = 64;
+    for (int i = 0; i < 20000 && model_tx.queued > 16; i++) link_cycles(1);
+    link_cycles(300);
+    window = 3000;
+    ops0 = filter_ops;
+    measure_cycles = 0;
+    measure_snoop_wait = 0;
+    measuring = 1;
+    link_cycles(window);
+    measuring = 0;
+    $display("filter: %0d port operations in %0d cycles, snoops waiting for credits in %0d cycles", filter_ops - ops0,
+             window, measure_snoop_wait);
+    $display("FIGURE filter_cycles_per_op %.3f", real'(window) / real'(filter_ops - ops0));
+  endtask
+
+  task automatic run_miss_latency();
+    int slots[$] = '{0, 1, 6, 14, 15, 7, 0, 15};
+    line_t x;
+    latency_check = 1;
+    wait_recovery_over();
+    foreach (slots[i]) begin
+      wait_quiet(2000, "latency");
+      link_cycles(20);
+      for (int k = 0; k < slots[i]; k++) host_tx.push_raw(SLOT_EMPTY, random_slot());
+      x = misses[$urandom_range(misses.size() - 1)];
+      snoop_and_wait(x, random_snoop_op(), 200);
+    end
+    $display("FIGURE snoop_miss_latency_cycles %0d", latency_max);
+    $display("%0d misses, slowest answered %0d link cycles after the first beat of its flit", latency_count, latency_max);
+  endtask
+
+  task automatic run_slow_emu();
+    $display("slow emulator: emu_clk %.1f ns, model stalls of %0d to %0d cycles, etx_ready %0d%%, same-channel pairs",
+             emu_ns, stall_min, stall_max, etx_ready_pct);
+    wait_recovery_over();
+    csr_write(REG_THRESHOLD, 1500);
+    host_gen = 1;
+    model_gen = 1;
+    link_cycles(24000);
+    csr_expect(REG_STATUS, csr_irq, 1);
+  endtask
+
+  function automatic line_t special_line(int set_index, int tag);
+    line_t x;
+    x = {30'(tag + 'h7000), 8'(set_index)};
+    pinned[x] = 1;
+    pool.push_back(x);
+    return x;
+  endfunction
+
+  task automatic run_reset_link();
+    line_t m;
+    wait_recovery_over();
+    host_gen = 1;
+    model_gen = 1;
+    link_cycles(1500);
+    m = special_line(250, 1);
+    model_take(m, RD_OWN, 1);
+    link_cycles(600);
+    if (!line_dirty(m)) fail("the model lost its modified line before the link reset");
+
+    // FLUSH is handled late, so that recovery can be read
+    model_delay = 80;
+    pulse_link_reset(30);
+    host_new_snoop(m, SNP_DATA);
+    csr_expect(REG_STATUS, 32'h4, 32'hC);
+    link_cycles(300);
+    model_delay = 1;
+    wait_recovery_over();
+    for (int i = 0; i < 3000 && snoop_of_line.exists(m); i++) link_cycles(1);
+    link_cycles(400);
+    if (host_ver[m] != latest[m])
+      fail($sformatf("after the link reset the host holds version %0d of the modified line, the model wrote %0d",
+                     host_ver[m], latest[m]));
+    pinned.delete(m);
+    link_cycles(2500);
+  endtask
+
+  task automatic run_reset_emu();
+    line_t held[$];
+    wait_recovery_over();
+    csr_write(REG_THRESHOLD, 300);
+    host_gen = 1;
+    model_gen = 1;
+    link_cycles(1500);
+    for (int i = 0; i < 3; i++) begin
+      held.push_back(special_line(251, i));
+      model_take(held[i], RD_OWN, 1);
+    end
+
+    // snoops wait in the model when the reset comes
+    model_hold_answers = 1;
+    foreach (held[i]) host_new_snoop(held[i], SNP_INV);
+    link_cycles(80);
+    fork
+      pulse_emu_reset(1200);
+      begin
+        link_cycles(100);
+        foreach (snoops[t])
+          if (snoops[t].fwd) fail($sformatf("forwarded snoop %s not answered 100 cycles into the emulator reset",
+                                            msg_text(snoops[t].m)));
+        foreach (held[i]) host_new_snoop(held[i], SNP_DATA);
+        csr_expect(REG_STATUS, 32'h8, 32'h8);
+        link_cycles(200);
+        foreach (held[i])
+          if (snoop_of_line.exists(held[i])) fail($sformatf("snoop of line %h unanswered during the emulator reset", held[i]));
+      end
+    join
+    model_hold_answers = 0;
+    link_cycles(300);
+    csr_expect(REG_STATUS, 32'h0, 32'h9);
+    foreach (held[i]) pinned.delete(held[i]);
+    link_cycles(2500);
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] data;
+    logic [1:0] resp;
+    wait_recovery_over();
+    host_gen = 1;
+    model_gen = 1;
+    csr_write(REG_CTRL, 0);
+    csr_write(REG_THRESHOLD, 32'h1234);
+    link_cycles(800);
+
+    // a read is in flight when the reset comes
+    fork
+      csr_access(0, REG_ID, '0, '0, data, resp);
+      begin
+        @(posedge cfg_clk);
+        @(posedge cfg_clk);
+        #(0.3 * period_ns);
+        cfg_rst_n = 0;
+        threshold = 'hF00;
+        irq_enable = 1;
+        cfg_write_cycle = link_cycle;
+        $display("cfg_rst_n asserted at %.3f ns", $realtime);
+      end
+    join
+    link_cycles(40);
+    @(posedge cfg_clk);
+    #(0.45 * period_ns);
+    cfg_rst_n = 1;
+    cfg_release_cycle = cfg_cycle;
+    first_csr_pending = 1;
+    $display("cfg_rst_n released at %.3f ns", $realtime);
+    csr_expect(REG_CTRL, 1, 1);
+    csr_expect(REG_THRESHOLD, 'hF00, 'hFFFF);
+    csr_expect(REG_STATUS, 0, 3);
+    link_cycles(2000);
+  endtask
+
+  task automatic run_csr();
+    logic [31:0] data;
+    line_t x;
+    line_t y;
+    wait_recovery_over();
+    csr_expect(REG_ID, 32'h43534101);
+    csr_expect(REG_CTRL, 1, 1);
+    csr_expect(REG_STATUS, 0, 32'hF);
+    csr_expect(REG_THRESHOLD, 'hF00, 'hFFFF);
+    check_counters();
+
+    // read and write, byte strobes, read-only
+    csr_write(REG_CTRL, 0);
+    csr_expect(REG_CTRL, 0, 1);
+    csr_write(REG_CTRL, 1, 4'h0);
+    csr_expect(REG_CTRL, 0, 1);
+    csr_write(REG_CTRL, 32'hFFFF_FFFF, 4'h1);
+    csr_expect(REG_CTRL, 1, 1);
+    csr_write(REG_THRESHOLD, 32'hABCD, 4'h1);
+    csr_expect(REG_THRESHOLD, 'h0FCD, 'hFFFF);
+    csr_write(REG_THRESHOLD, 32'h12FF, 4'h2);
+    csr_expect(REG_THRESHOLD, 'h12CD, 'hFFFF);
+    csr_write(REG_THRESHOLD, 32'hFFFF_0000, 4'hC);
+    csr_expect(REG_THRESHOLD, 'h12CD, 'hFFFF);
+    csr_write(REG_ID, 0);
+    csr_expect(REG_ID, 32'h43534101);
+    csr_write(REG_LRX_FLITS, 32'h55);
+    csr_write(REG_STATUS, 32'hC);
+    check_counters();
+
+    // unmapped addresses
+    csr_read(12'h024, data, 2'b10);
+    csr_read(12'h040, data, 2'b10);
+    csr_read(12'hFFC, data, 2'b10);
+    csr_write(12'h024, 1, 4'hF, 2'b10);
+    csr_write(12'h800, 1, 4'hF, 2'b10);
+
+    // bad slots on both ports
+    host_tx.push_raw(3'd5, random_slot());
+    link_cycles(60);
+    csr_expect(REG_STATUS, 2, 2);
+    csr_write(REG_STATUS, 1);
+    csr_expect(REG_STATUS, 2, 2);
+    csr_write(REG_STATUS, 2);
+    csr_expect(REG_STATUS, 0, 2);
+    host_tx.push_raw(SLOT_DATA, random_slot());
+    link_cycles(60);
+    csr_expect(REG_STATUS, 2, 2);
+    csr_write(REG_STATUS, 2);
+    csr_expect(REG_STATUS, 0, 2);
+    model_tx.push_raw(3'd7, random_slot());
+    link_cycles(60);
+    csr_expect(REG_STATUS, 2, 2);
+    csr_write(REG_STATUS, 2);
+    model_tx.push_raw(SLOT_DATA, random_slot());
+    link_cycles(60);
+    csr_expect(REG_STATUS, 2, 2);
+    csr_write(REG_STATUS, 2);
+    csr_expect(REG_STATUS, 0, 2);
+
+    // snoop timer on a forwarded snoop of an O line
+    csr_write(REG_THRESHOLD, 50);
+    x = special_line(252, 1);
+    y = special_line(252, 2);
+    model_take(x, RD_OWN, 1);
+    model_take(y, RD_SHARED, 0);
+    model_hold_answers = 1;
+    host_new_snoop(y, SNP_INV);
+    link_cycles(200);
+    csr_expect(REG_STATUS, 0, 1);
+    if (csr_irq) fail("csr_irq set by a forwarded snoop of an S line");
+    host_new_snoop(x, SNP_DATA);
+    link_cycles(150);
+    csr_expect(REG_STATUS, 1, 1);
+    if (!csr_irq) fail("csr_irq low with snoop_timeout and irq_enable set");
+    csr_write(REG_CTRL, 0);
+    link_cycles(10);
+    if (csr_irq) fail("csr_irq high with irq_enable clear");
+    csr_write(REG_CTRL, 1);
+    link_cycles(10);
+    if (!csr_irq) fail("csr_irq low after irq_enable was set again");
+    csr_write(REG_STATUS, 1);
+    link_cycles(10);
+    csr_expect(REG_STATUS, 0, 1);
+    if (csr_irq) fail("csr_irq high after snoop_timeout was cleared");
+    model_hold_answers = 0;
+    wait_quiet(2000, "timer");
+    csr_write(REG_THRESHOLD, 'hF00);
+    pinned.delete(x);
+    pinned.delete(y);
+    link_cycles(50);
+    check_counters();
+    host_gen = 1;
+    model_gen = 1;
+    link_cycles(1500);
+  endtask
+
+  // brings the adapter's ltx credits of a channel to zero, one header at a time, so that
+  // nothing else waits behind them
+  task automatic exhaust_ltx(int chan);
+    line_t x;
+    int k;
+    int waited;
+    ltx_withhold[chan] = 1;
+    k = 0;
+    while (ltx_pool.count[chan] > 0 && k < 40) begin
+      if (chan == CR_SNP) begin
+        x = misses[k % misses.size()];
+        host_new_snoop(x, SNP_DATA);
+        for (waited = 0; waited < 100 && snoop_of_line.exists(x); waited++) link_cycles(1);
+        if (snoop_of_line.exists(x)) break;
+      end else begin
+        x = special_line(180 + k % 10, 'h100 + k);
+        model_request(x, RD_SHARED);
+        for (waited = 0; waited < 100 && !rd_seen(x); waited++) link_cycles(1);
+        if (!rd_seen(x)) break;
+      end
+      k++;
+    end
+    if (ltx_pool.count[chan] > 0)
+      fail($sformatf("the adapter keeps %0d ltx credits of channel %0d unused while a header of that channel waits to be sent",
+                     ltx_pool.count[chan], chan));
+  endtask
+
+  function automatic bit rd_seen(line_t x);
+    foreach (grants[i])
+      if (hdr_line(grants[i].m.hdr) == x) return 1;
+    foreach (held_grants[i])
+      if (hdr_line(held_grants[i].m.hdr) == x) return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_fwd_answered(line_t x, int limit);
+    int waited;
+    waited = 0;
+    while (snoop_of_line.exists(x) && !(snoops[snoop_of_line[x]].have_rsp) && waited < limit) begin
+      link_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_held_grant(line_t x);
+    bit seen;
+    for (int i = 0; i < 3000; i++) begin
+      seen = 0;
+      foreach (held_grants[k])
+        if (hdr_line(held_grants[k].m.hdr) == x) seen = 1;
+      if (seen) return;
+      link_cycles(1);
+    end
+    fail($sformatf("request for line %h never reached the host", x));
+  endtask
+
+  task automatic expect_forward(line_t x, logic [7:0] op);
+    snoop_and_wait(x, op);
+    if (!last_answer.exists(x) || last_answer[x] != ANS_FWD)
+      fail($sformatf("snoop of line %h, which the model owns, was not forwarded", x));
+  endtask
+
+  task automatic run_order();
+    line_t x;
+    line_t y[4];
+    line_t z;
+    line_t w1;
+    line_t w2;
+    int txn;
+    wait_recovery_over();
+
+    // R1: the model's request follows its own answer, which waits for ltx snoop credits
+    x = special_line(254, 1);
+    model_take(x, RD_OWN, 1);
+    for (int i = 0; i < 4; i++) begin
+      y[i] = special_line(230 + i, 2);
+      model_take(y[i], RD_OWN, i % 2);
+    end
+    exhaust_ltx(CR_SNP);
+    foreach (y[i]) host_new_snoop(y[i], SNP_INV);
+    answer_then_request = x;
+    host_new_snoop(x, SNP_INV);
+    link_cycles(300);
+    ltx_withhold[CR_SNP] = 0;
+    wait_quiet(3000, "R1");
+    if (line_held(x) != 2) fail("R1: the model did not get its line back");
+    expect_forward(x, SNP_DATA);
+
+    // R4: a snoop behind a grant whose emulator response credits are withheld
+    z = special_line(254, 7);
+    host_hold_grants = 1;
+    model_request(z, RD_OWN);
+    wait_held_grant(z);
+    txn = mpend_line[z];
+    etx_withhold[CR_RSP] = 1;
+    for (int i = 0; i < model_places[CR_RSP] + 2; i++)
+      host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'(i), {$urandom, $urandom}, 0, random_attr(), '0));
+    link_cycles(200);
+    host_hold_grants = 0;
+    release_grants();
+    for (int i = 0; i < 3000 && !go_seq.exists(txn); i++) link_cycles(1);
+    host_new_snoop(z, SNP_DATA);
+    link_cycles(300);
+    etx_withhold[CR_RSP] = 0;
+    wait_quiet(3000, "R4");
+
+    // a crossing snoop while RD_OWN is outstanding, from I and from S
+    w1 = special_line(254, 8);
+    w2 = special_line(254, 9);
+    host_hold_grants = 1;
+    model_request(w1, RD_OWN);
+    wait_held_grant(w1);
+    snoop_and_wait(w1, SNP_INV);
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(3000, "crossing from I");
+    expect_forward(w1, SNP_DATA);
+    model_take(w2, RD_SHARED, 0);
+    host_hold_grants = 1;
+    model_request(w2, RD_OWN);
+    wait_held_grant(w2);
+    snoop_and_wait(w2, SNP_INV);
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(3000, "crossing from S");
+    expect_forward(w2, SNP_CUR);
+    expect_forward(w2, SNP_INV);
+
+    foreach (y[i]) pinned.delete(y[i]);
+    pinned.delete(x);
+    pinned.delete(z);
+    pinned.delete(w1);
+    pinned.delete(w2);
+    host_gen = 1;
+    model_gen = 1;
+    link_cycles(4000);
+  endtask
+
+  task automatic run_writeback();
+    line_t x;
+    line_t a[5];
+    line_t b[5];
+    line_t victim;
+    int bi0;
+    wait_recovery_over();
+
+    // R2: eviction while ltx request credits are exhausted
+    x = special_line(240, 1);
+    model_take(x, RD_OWN, 1);
+    host_hold_grants = 1;
+    exhaust_ltx(CR_REQ);
+    model_request(x, DIRTY_EVICT);
+    link_cycles(100);
+    wb_latency_limit = 40;
+    snoop_and_wait(x, SNP_INV, 200);
+    if (!last_answer.exists(x) || last_answer[x] != ANS_WB)
+      fail("R2: snoop of a line with its write-back waiting for credits was not answered from the write-back");
+    wb_latency_limit = 0;
+    ltx_withhold[CR_REQ] = 0;
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(3000, "R2");
+
+    // R3: a full set, a slow back-invalidation, and snoops of both lines meanwhile
+    for (int i = 0; i < 5; i++) a[i] = special_line(241, i);
+    for (int i = 0; i < 4; i++) model_take(a[i], RD_OWN, 1);
+    model_bi_delay = 400;
+    watch_line = a[4];
+    watch_rd_at = 0;
+    watch_bi_ack_at = 0;
+    bi0 = back_invals;
+    model_request(a[4], RD_OWN);
+    for (int i = 0; i < 2000 && back_invals == bi0; i++) link_cycles(1);
+    if (back_invals == bi0) fail("R3: no back-invalidation for a request into a full set");
+    snoop_and_wait(a[4], SNP_DATA, 300);
+    if (watch_rd_at != 0) fail("R3: the request left before its back-invalidation completed");
+    victim = a[0];
+    for (int i = 0; i < 4; i++)
+      if (!mcache.exists(a[i])) victim = a[i];
+    foreach (bi_wait[i]) victim = hdr_line(bi_wait[i].m.hdr);
+    snoop_and_wait(victim, SNP_DATA, 3000);
+    wait_quiet(4000, "R3");
+    model_bi_delay = 0;
+    if (watch_rd_at == 0 || watch_rd_at < watch_bi_ack_at)
+      fail("R3: the request did not follow the back-invalidation's acknowledgement");
+    expect_forward(a[4], SNP_DATA);
+    watch_line = '1;
+
+    // every way tracked: the request waits and no tracked line is invalidated
+    for (int i = 0; i < 5; i++) b[i] = special_line(242, i);
+    host_hold_grants = 1;
+    bi0 = back_invals;
+    for (int i = 0; i < 4; i++) model_request(b[i], RD_SHARED);
+    for (int i = 0; i < 4; i++) wait_held_grant(b[i]);
+    watch_line = b[4];
+    watch_rd_at = 0;
+    model_request(b[4], RD_OWN);
+    link_cycles(400);
+    if (back_invals != bi0) fail("back-invalidation while every way of the set is tracked");
+    if (watch_rd_at != 0) fail("request left while every way of its set was tracked");
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(4000, "tracked set");
+    watch_line = '1;
+
+    foreach (a[i]) pinned.delete(a[i]);
+    foreach (b[i]) pinned.delete(b[i]);
+    pinned.delete(x);
+    host_gen = 1;
+    model_gen = 1;
+    link_cycles(4000);
+  endtask
+
+  task automatic run_stalled_model();
+    line_t held[$];
+    wait_recovery_over();
+    for (int i = 0; i < 12; i++) begin
+      held.push_back(special_line(243 + i % 3, i));
+      model_take(held[i], RD_OWN, i % 2);
+    end
+    for (int round = 0; round < 3; round++) begin
+      model_stalled = 1;
+      foreach (held[i]) host_new_snoop(held[i], round == 1 ? SNP_CUR : SNP_DATA);
+      link_cycles(150);
+      latency_check = 1;
+      for (int k = 0; k < 6; k++) snoop_and_wait(misses[$urandom_range(misses.size() - 1)], random_snoop_op(), 100);
+      latency_check = 0;
+      model_stalled = 0;
+      wait_quiet(3000, "stalled model");
+    end
+    foreach (held[i]) pinned.delete(held[i]);
+    stall_permille = 2;
+    stall_min = 100;
+    stall_max = 600;
+    host_gen = 1;
+    model_gen = 1;
+    link_cycles(5000);
+  endtask
+
+  initial begin
+    lrx_pool = new("lrx", HDR_QUEUE_DEPTH, 16, HDR_QUEUE_DEPTH, 64);
+    erx_pool = new("erx", HDR_QUEUE_DEPTH, HDR_QUEUE_DEPTH, HDR_QUEUE_DEPTH, 64);
+    filter = new();
+    host_rx = new("ltx");
+    model_rx = new("etx");
+    #0;
+    for (int s = 0; s < 12; s++)
+      for (int t = 0; t < 7; t++) pool.push_back(pool_line(s * 21 + 3, t));
+    for (int s = 0; s < 40; s++) misses.push_back({30'($urandom_range(32'h3fff_0000, 32'h0010_0000)), 8'($urandom)});
+
+    case (test)
+      "workload": begin
+        host_backlog = 48;
+        mix_snoop = 3;
+        mix_write = 2;
+        mix_read = 3;
+        void'($value$plusargs("mix_snoop=%d", mix_snoop));
+        void'($value$plusargs("mix_write=%d", mix_write));
+        void'($value$plusargs("mix_read=%d", mix_read));
+        host_places = '{8, 8, 8, 32};
+        model_places = '{16, 16, 16, 32};
+      end
+      "slow_emu": begin
+        host_backlog = 24;
+        mix_snoop = 4;
+        mix_write = 1;
+        mix_read = 1;
+        model_delay = 6;
+        etx_ready_pct = 70;
+        ltx_ready_pct = 80;
+        stall_permille = 3;
+        stall_min = 200;
+        stall_max = 1200;
+      end
+      "miss_latency", "csr": begin
+        host_places = '{8, 8, 8, 32};
+      end
+      default: begin
+        host_backlog = 24;
+        mix_snoop = 4;
+        mix_write = 1;
+        mix_read = 1;
+        ltx_ready_pct = 90;
+        etx_ready_pct = 90;
+        model_delay = 3;
+      end
+    endcase
+    if (test inside {"slow_emu", "order"}) begin
+      host_pairs = 1;
+      model_pairs = 1;
+    end
+
+    begin
+      int places;
+      if ($value$plusargs("host_snoop_places=%d", places)) host_places[CR_SNP] = places;
+    end
+    ltx_pool = new("ltx", host_places[0], host_places[1], host_places[2], host_places[3]);
+    etx_pool = new("etx", model_places[0], model_places[1], model_places[2], model_places[3]);
+    host_tx = new(lrx_pool);
+    model_tx = new(erx_pool);
+    host_tx.pairs = host_pairs;
+    model_tx.pairs = model_pairs;
+    $display("run %s: link_clk %.3f ns, emu_clk %.3f ns, seed %0d", test, period_ns, emu_ns, seed);
+
+    power_on();
+    case (test)
+      "workload": run_workload();
+      "miss_latency": run_miss_latency();
+      "slow_emu": run_slow_emu();
+      "reset_link": run_reset_link();
+      "reset_emu": run_reset_emu();
+      "reset_cfg": run_reset_cfg();
+      "csr": run_csr();
+      "order": run_order();
+      "writeback": run_writeback();
+      "stalled_model": run_stalled_model();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #(120000.0 * period_ns);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
