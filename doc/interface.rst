@@ -259,10 +259,15 @@ A snoop that hits an L line is answered RSP_I with the line's data, taken from
 the pending write-back, and that write-back is then sent without data as a
 CLEAN_EVICT. If the write-back has already started on ltx, the snoop is
 answered RSP_I without data after the write-back's last data slot has been
-sent. Such a snoop never waits for a request credit.
+sent. Such a snoop never waits for a request credit. A snoop of a line that is
+L because its back-invalidation is still waiting for BI_ACK is held by the
+adapter until the BI_ACK has passed the filter; it is then answered as above
+from the write-back that the BI_ACK started, or RSP_I if the BI_ACK carried no
+data. The model never receives a host snoop for such a line.
 
 A forwarded snoop is sent to the model unchanged, and the model's response is
-sent to the host unchanged, with its data if any. When the response passes the
+sent to the host unchanged, with its data if any. This holds also for the answer to a snoop that was
+delivered before a link reset, so that no modified line is lost. When the response passes the
 filter, the way takes the state that the response names (RSP_I to I, RSP_S to
 S, RSP_O to O), except where a model request for the same line was in the
 request tracker when the snoop was forwarded; the way then keeps its state.
