@@ -93,6 +93,7 @@ module csa_tb;
     if (!$value$plusargs("emu_ns=%f", emu_ns)) emu_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($value$plusargs("trace=%h", trace_line));
+    void'($value$plusargs("fail_print=%d", fail_print));
     void'($urandom(seed));
   end
 
@@ -130,10 +131,12 @@ module csa_tb;
     return stamp_count;
   endfunction
 
+  int     fail_print = 60;
+
   function automatic void fail(string what);
     errors++;
-    if (errors <= 60) $display("BENCH FAIL at %.3f ns, link cycle %0d: %s", $realtime, link_cycle, what);
-    if (errors == 60) $display("further failures are only counted");
+    if (errors <= fail_print) $display("BENCH FAIL at %.3f ns, link cycle %0d: %s", $realtime, link_cycle, what);
+    if (errors == fail_print) $display("further failures are only counted");
   endfunction
 
   line_t trace_line = '1;
@@ -334,6 +337,7 @@ module csa_tb;
   // model port state
   bit     erx_presented = 0;
   bit     erx_force = 0;
+  bit     erx_keep_valid = 0;
   bit     erx_started[2];
   msg_t   erx_msg[2];
   int     etx_owed[4] = '{0, 0, 0, 0};
@@ -1402,7 +1406,7 @@ module csa_tb;
       erx_presented = 0;
     end
     if (!erx_presented) begin
-      if ((!model_stalled && model_tx.can_send()) || erx_force) begin
+      if ((!model_stalled && model_tx.can_send()) || erx_force || erx_keep_valid) begin
         for (int s = 0; s < 2; s++) begin
           model_tx.next_slot(typ, bits, started, m, err);
           check(err);
@@ -1836,7 +1840,7 @@ module csa_tb;
     #(0.37 * period_ns);
     link_rst_n = 0;
     link_reset_asserted();
-    $display("link_rst_n asserted at %.3f ns", $realtime);
+    $display("link_rst_n asserted at %.3f ns, lrx_valid %0d held through the reset", $realtime, lrx_valid);
     link_cycles(hold);
     #(0.21 * period_ns);
     link_rst_n = 1;
@@ -1849,7 +1853,7 @@ module csa_tb;
     #(0.29 * emu_ns);
     emu_rst_n = 0;
     emu_reset_asserted();
-    $display("emu_rst_n asserted at %.3f ns", $realtime);
+    $display("emu_rst_n asserted at %.3f ns, erx_valid %0d held through the reset", $realtime, erx_valid);
     link_cycles(hold_link_cycles);
     @(posedge emu_clk);
     #(0.43 * emu_ns);
@@ -2131,6 +2135,8 @@ module csa_tb;
     model_hold_answers = 1;
     foreach (held[i]) host_new_snoop(held[i], SNP_INV);
     link_cycles(80);
+    erx_keep_valid = 1;
+    emu_cycles(2);
     fork
       pulse_emu_reset(1200);
       begin
@@ -2146,6 +2152,7 @@ module csa_tb;
       end
     join
     model_hold_answers = 0;
+    erx_keep_valid = 0;
     link_cycles(300);
     csr_expect(REG_STATUS, 32'h0, 32'h9);
     foreach (held[i]) pinned.delete(held[i]);
@@ -2173,7 +2180,7 @@ module csa_tb;
         threshold = 'hF00;
         irq_enable = 1;
         cfg_write_cycle = link_cycle;
-        $display("cfg_rst_n asserted at %.3f ns", $realtime);
+        $display("cfg_rst_n asserted at %.3f ns, AXI4-Lite state %0d", $realtime, csr_state);
       end
     join
     link_cycles(40);
