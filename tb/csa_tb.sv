@@ -242,6 +242,7 @@ module csa_tb;
   snoop_t snoops[int];
   int     snoop_of_line[line_t];
   bit     abandoned[int];
+  msg_t   late_answers[int];
   int     answered[int];
   int     snoop_txn = 0;
 
@@ -747,6 +748,19 @@ module csa_tb;
     endcase
   endfunction
 
+  function automatic bit bi_ack_seen(line_t x);
+    foreach (exp_bi_wb[i])
+      if (hdr_line(exp_bi_wb[i].m.hdr) == x) return 1;
+    return 0;
+  endfunction
+
+  // the BI_ACK of the line has arrived without data, or its data has gone to an earlier answer
+  function automatic bit bi_ack_clean(line_t x);
+    foreach (exp_bi_wb[i])
+      if (hdr_line(exp_bi_wb[i].m.hdr) == x) return !hdr_data(exp_bi_wb[i].m.hdr) || exp_bi_wb[i].converted;
+    return 0;
+  endfunction
+
   // a pending write-back gives its data to a snoop answer and leaves without it
   function automatic void take_writeback(line_t x, logic [511:0] d);
     foreach (exp_ltx_req[i])
@@ -785,6 +799,10 @@ module csa_tb;
       if (abandoned.exists(txn)) begin
         // an answer to a snoop from before a link reset
         trace(hdr_line(m.hdr), {"ltx late answer ", msg_text(m)});
+        if (late_answers.exists(txn)) begin
+          if (late_answers[txn] != m) fail($sformatf("%s changed on its way to ltx", msg_text(m)));
+          late_answers.delete(txn);
+        end
         filter.unknown(hdr_line(m.hdr));
         if (hdr_data(m.hdr)) host_data_in(hdr_line(m.hdr), m.line, "late snoop answer");
         abandoned.delete(txn);
@@ -858,6 +876,9 @@ module csa_tb;
         end
         if (answer == ANS_MISS && wb_active.exists(x))
           fail($sformatf("snoop %s answered before the write-back's last data slot", msg_text(s.m)));
+        if (answer == ANS_MISS && bi_open.exists(x) && !bi_ack_clean(x))
+          fail($sformatf("snoop %s of a line under back-invalidation answered RSP_I without data %s", msg_text(s.m),
+                         bi_ack_seen(x) ? "while its write-back with data has not started" : "before the BI_ACK"));
 
         // own answers keep the order of their snoops, apart from those held for a write-back
         if (!states[3] && !s.emu_touched) begin
@@ -1369,6 +1390,7 @@ module csa_tb;
             snoops[txn].rsp_at = at;
             exp_answer.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0});
           end
+          if (abandoned.exists(txn)) late_answers[txn] = m;
           if (op == RSP_I) hold_state.delete(x);
           if (op == RSP_S && hold_state.exists(x)) hold_state[x] = 1;
         end
@@ -1895,6 +1917,7 @@ module csa_tb;
                                           mpend[t].op, mpend[t].line, mpend[t].sent);
     end
     if (mbi.num() > 0) return "back-invalidation write-backs outstanding";
+    foreach (late_answers[t]) return $sformatf("answer %s to a snoop from before the link reset never left", msg_text(late_answers[t]));
     foreach (exp_etx_req[i]) if (!exp_etx_req[i].optional) return $sformatf("etx request %s missing", msg_text(exp_etx_req[i].m));
     foreach (exp_etx_rsp[i]) if (!exp_etx_rsp[i].optional) return $sformatf("etx response %s missing", msg_text(exp_etx_rsp[i].m));
     foreach (exp_ltx_req[i]) if (!exp_ltx_req[i].optional) return $sformatf("ltx request %s missing", msg_text(exp_ltx_req[i].m));
