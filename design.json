@@ -23,29 +23,88 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "link_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "emu_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "test_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "link_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "emu_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "link_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "link_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "emu_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "emu_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "csa_tb",
-    "files": ["model/csa_ref.sv", "tb/csa_tb_pkg.sv", "tb/csa_tb.sv"],
+    "files": [
+      "model/csa_ref.sv",
+      "tb/csa_tb_pkg.sv",
+      "tb/csa_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=miss_latency",
+      "+test=slow_emu +emu_ns=4",
+      "+test=reset_link",
+      "+test=reset_emu",
+      "+test=reset_cfg",
+      "+test=csr",
+      "+test=order",
+      "+test=writeback",
+      "+test=stalled_model"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/csa_ref.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/csa_func.sdc", "constraints/csa_shift.sdc", "constraints/csa_capture.sdc"]},
-  "goal": {"figure": "bench_ingress_cycles_per_flit", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/csa_func.sdc",
+      "constraints/csa_shift.sdc",
+      "constraints/csa_capture.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_cycles_per_flit",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
