@@ -1,0 +1,69 @@
+set clocks_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# both neighbours balance their trees to 350 ps at SS; at the other corners
+# the same tree is scaled by the delay ratio of the block's own functional
+# link_clk path (0.777 at TT and 0.664 at FF on the trial tree), because the
+# neighbours build theirs from the same kit's buffers on the same metal
+set corner_role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set corner_role $::env(SIGNOFF_ROLE)
+}
+set neighbour_latency [dict get {slow 350 typical 272 fast 232} $corner_role]
+
+# tree or its estimate
+if {$clocks_built} {
+  set_propagated_clock [all_clocks]
+} else {
+  set_clock_latency $estimated_latency [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the macros have only a typical view, so their arcs take a wider derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+proc interface_ports {direction patterns} {
+  return [get_ports -filter "direction == $direction" $patterns]
+}
+
+# budget against the block's own mean clock arrival
+proc port_budget {clock budget patterns} {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max $budget [interface_ports input $patterns]
+  set_input_delay {*}$outside -min 0 [interface_ports input $patterns]
+  set_output_delay {*}$outside -max $budget [interface_ports output $patterns]
+  set_output_delay {*}$outside -min 0 [interface_ports output $patterns]
+}
+
+# the neighbour's tree is balanced to its own latency, so its registers
+# launch and capture that much later than ours; the difference is added to
+# the input -max and to the output hold side, and never taken off the budget
+proc neighbour_budget {clock budget patterns} {
+  global clocks_built estimated_latency neighbour_latency
+  if {$clocks_built} {
+    set corner ""
+    if {[info exists ::flow_corner]} {
+      set corner $::flow_corner
+    }
+    set block_arrival [mean_clock_arrival $clock $corner]
+  } else {
+    set block_arrival $estimated_latency
+  }
+  set offset [expr {$neighbour_latency - $block_arrival}]
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max [expr {max($budget, $budget + $offset)}] [interface_ports input $patterns]
+  set_input_delay {*}$outside -min [expr {min(0.0, $offset)}] [interface_ports input $patterns]
+  set_output_delay {*}$outside -max [expr {max($budget, $budget - $offset)}] [interface_ports output $patterns]
+  set_output_delay {*}$outside -min [expr {min(0.0, -$offset)}] [interface_ports output $patterns]
+}
