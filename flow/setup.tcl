@@ -1,0 +1,65 @@
+source [file dirname [info script]]/libs.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set top $::env(FLOW_TOP)
+set flow_dir $::env(FLOW_DIR)
+set constraints $::env(FLOW_SDC)
+set flow_corner slow
+
+# libraries
+source $platform_dir/liberty_suppressions.tcl
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [kit_libs [dict get {slow SS typical TT fast FF} $corner]] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+
+proc load_stage {name} {
+  global flow_dir
+  read_db $flow_dir/$name.odb
+  set_design_settings
+}
+
+proc set_design_settings {} {
+  global dont_use_cells
+  set_parasitics_settings
+  set_dont_use $dont_use_cells
+}
+
+# parasitics estimate
+proc set_parasitics_settings {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  # clock wires run on M5 and above, far below the platform's clock resistance
+  set_wire_rc -clock -layer M5
+}
+
+# a constraint that names nothing or a tool warning stops the run
+proc read_constraints {file} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    error "constraints: $message"
+  }
+  if {[regexp -line {^.*(WARNING|Warning).*$} $log line]} {
+    error "constraints: $line"
+  }
+}
+
+proc save_stage {name} {
+  global flow_dir
+  write_db $flow_dir/$name.odb
+}
