@@ -1,0 +1,68 @@
+source [file dirname [info script]]/setup.tcl
+load_stage 4_place
+read_constraints $constraints
+estimate_parasitics -placement
+
+proc logic_depth {path} {
+  set depth 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![catch {get_property $pin lib_pin_name}]} {
+      incr depth
+    }
+  }
+  if {[get_property [get_property $path startpoint] direction] ne "input"} {
+    incr depth -1
+  }
+  return $depth
+}
+
+proc unit_of {name} {
+  if {[string first . $name] < 0} {
+    return top
+  }
+  return [lindex [split $name .] 0]
+}
+
+set mode [file rootname [lindex [split [file tail $constraints] _] end]]
+set summary [open $flow_dir/4_place_${mode}_paths.txt w]
+puts $summary "mode $mode, slow corner, ideal clocks with estimated latency"
+
+# every failing endpoint, and the worst path into each unit; path objects
+# are freed by the next search, so each line is written at once
+set tns 0.0
+set failing 0
+set worst {}
+set count {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+  set tns [expr {$tns + [get_property $path slack]}]
+  incr failing
+  set unit [unit_of [get_full_name [get_property $path endpoint]]]
+  dict incr count $unit
+  if {![dict exists $worst $unit]} {
+    dict set worst $unit [format "%.1f %d %s %s" [get_property $path slack] [logic_depth $path] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+set paths [find_timing_paths -path_delay max -scenes slow -sort_by_slack]
+set wns [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+puts $summary [format "wns %.1f ps, tns %.1f ps, %d failing endpoints" $wns $tns $failing]
+puts $summary "unit failing worst_ps depth startpoint endpoint"
+dict for {unit line} $worst {
+  puts $summary "$unit [dict get $count $unit] $line"
+}
+
+# the worst endpoints
+puts $summary "slack_ps depth clock startpoint endpoint"
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+  puts $summary [format "%.1f %d %s %s %s" [get_property $path slack] [logic_depth $path] \
+    [get_property [get_property $path endpoint_clock] name] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $summary
+
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -scenes fast -group_path_count 3
+report_worst_slack -max
+report_worst_slack -min
+report_tns
