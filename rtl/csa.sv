@@ -150,12 +150,14 @@ module csa #(
   logic [1:0]             ireq_rd_avail;
   msg_t [1:0]             ireq_rd_data;
   logic [1:0]             ireq_rd_take;
+  msg_t [1:0]             ireq_rd_last_data;
   logic [1:0]             isnp_wr_valid;
   msg_t [1:0]             isnp_wr_data;
   logic [FREE_WIDTH-1:0]  isnp_wr_free;
   logic [1:0]             isnp_rd_avail;
   msg_t [1:0]             isnp_rd_data;
   logic [1:0]             isnp_rd_take;
+  msg_t [1:0]             isnp_rd_last_data;
   logic [1:0]             irsp_wr_valid;
   msg_t [1:0]             irsp_wr_data;
   logic [FREE_WIDTH-1:0]  irsp_wr_freed;
@@ -164,6 +166,7 @@ module csa #(
   logic [1:0]             irsp_rd_avail;
   msg_t [1:0]             irsp_rd_data;
   logic [1:0]             irsp_rd_take;
+  msg_t [1:0]             irsp_rd_last_data;
 
   csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_ireq_queue (
     .wr_clk        (link_domain_clk),
@@ -180,7 +183,8 @@ module csa #(
     .rd_hold       (emu_xrst),
     .rd_avail      (ireq_rd_avail),
     .rd_data       (ireq_rd_data),
-    .rd_take       (ireq_rd_take)
+    .rd_take       (ireq_rd_take),
+    .rd_last_data  (ireq_rd_last_data)
   );
 
   csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_isnp_queue (
@@ -198,7 +202,8 @@ module csa #(
     .rd_hold       (emu_xrst),
     .rd_avail      (isnp_rd_avail),
     .rd_data       (isnp_rd_data),
-    .rd_take       (isnp_rd_take)
+    .rd_take       (isnp_rd_take),
+    .rd_last_data  (isnp_rd_last_data)
   );
 
   csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_irsp_queue (
@@ -216,7 +221,8 @@ module csa #(
     .rd_hold       (emu_xrst),
     .rd_avail      (irsp_rd_avail),
     .rd_data       (irsp_rd_data),
-    .rd_take       (irsp_rd_take)
+    .rd_take       (irsp_rd_take),
+    .rd_last_data  (irsp_rd_last_data)
   );
 
   // egress queues, emulator to link
@@ -254,7 +260,8 @@ module csa #(
     .rd_hold       (link_xrst),
     .rd_avail      (ereq_rd_avail),
     .rd_data       (ereq_rd_data),
-    .rd_take       (ereq_rd_take)
+    .rd_take       (ereq_rd_take),
+    .rd_last_data  ()
   );
 
   csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_esnp_queue (
@@ -272,7 +279,8 @@ module csa #(
     .rd_hold       (link_xrst),
     .rd_avail      (esnp_rd_avail),
     .rd_data       (esnp_rd_data),
-    .rd_take       (esnp_rd_take)
+    .rd_take       (esnp_rd_take),
+    .rd_last_data  ()
   );
 
   csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_ersp_queue (
@@ -290,7 +298,8 @@ module csa #(
     .rd_hold       (link_xrst),
     .rd_avail      (ersp_rd_avail),
     .rd_data       (ersp_rd_data),
-    .rd_take       (ersp_rd_take)
+    .rd_take       (ersp_rd_take),
+    .rd_last_data  ()
   );
 
   // line buffers
@@ -505,30 +514,33 @@ module csa #(
 
   // emulator domain units
   csa_emu_tx u_emu_tx (
-    .clk              (emu_domain_clk),
-    .rst              (emu_rst),
-    .xrst             (emu_xrst),
-    .etx_valid        (etx_valid),
-    .etx_ready        (etx_ready),
-    .etx_data         (etx_data),
-    .etx_slot         (etx_slot),
-    .etx_crd          (etx_crd),
-    .ireq_rd_avail    (ireq_rd_avail),
-    .ireq_rd_data     (ireq_rd_data),
-    .ireq_rd_take     (ireq_rd_take),
-    .isnp_rd_avail    (isnp_rd_avail),
-    .isnp_rd_data     (isnp_rd_data),
-    .isnp_rd_take     (isnp_rd_take),
-    .irsp_rd_avail    (irsp_rd_avail),
-    .irsp_rd_data     (irsp_rd_data),
-    .irsp_rd_take     (irsp_rd_take),
-    .ilb_rd_en        (ilb_rd_en),
-    .ilb_rd_idx       (ilb_rd_idx),
-    .ilb_rd_quarter   (ilb_rd_quarter),
-    .ilb_rd_slot_data (ilb_rd_slot_data),
-    .ilb_rd_free      (ilb_rd_free),
-    .ilb_rd_free_line (ilb_rd_free_line),
-    .busy             (emu_busy)
+    .clk               (emu_domain_clk),
+    .rst               (emu_rst),
+    .xrst              (emu_xrst),
+    .etx_valid         (etx_valid),
+    .etx_ready         (etx_ready),
+    .etx_data          (etx_data),
+    .etx_slot          (etx_slot),
+    .etx_crd           (etx_crd),
+    .ireq_rd_avail     (ireq_rd_avail),
+    .ireq_rd_data      (ireq_rd_data),
+    .ireq_rd_take      (ireq_rd_take),
+    .ireq_rd_last_data (ireq_rd_last_data),
+    .isnp_rd_avail     (isnp_rd_avail),
+    .isnp_rd_data      (isnp_rd_data),
+    .isnp_rd_take      (isnp_rd_take),
+    .isnp_rd_last_data (isnp_rd_last_data),
+    .irsp_rd_avail     (irsp_rd_avail),
+    .irsp_rd_data      (irsp_rd_data),
+    .irsp_rd_take      (irsp_rd_take),
+    .irsp_rd_last_data (irsp_rd_last_data),
+    .ilb_rd_en         (ilb_rd_en),
+    .ilb_rd_idx        (ilb_rd_idx),
+    .ilb_rd_quarter    (ilb_rd_quarter),
+    .ilb_rd_slot_data  (ilb_rd_slot_data),
+    .ilb_rd_free       (ilb_rd_free),
+    .ilb_rd_free_line  (ilb_rd_free_line),
+    .busy              (emu_busy)
   );
 
   csa_emu_rx #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_emu_rx (

@@ -14,12 +14,15 @@ module csa_emu_tx (
   input  logic [1:0]            ireq_rd_avail,
   input  csa_pkg::msg_t [1:0]   ireq_rd_data,
   output logic [1:0]            ireq_rd_take,
+  input  csa_pkg::msg_t [1:0]   ireq_rd_last_data,
   input  logic [1:0]            isnp_rd_avail,
   input  csa_pkg::msg_t [1:0]   isnp_rd_data,
   output logic [1:0]            isnp_rd_take,
+  input  csa_pkg::msg_t [1:0]   isnp_rd_last_data,
   input  logic [1:0]            irsp_rd_avail,
   input  csa_pkg::msg_t [1:0]   irsp_rd_data,
   output logic [1:0]            irsp_rd_take,
+  input  csa_pkg::msg_t [1:0]   irsp_rd_last_data,
 
   // ingress line buffer, read side
   output logic [1:0]            ilb_rd_en,
@@ -35,8 +38,9 @@ module csa_emu_tx (
 
   import csa_pkg::*;
 
-  // A beat waits three cycles in its place for the line buffer's two-cycle
-  // read, so four places keep one beat a cycle with a registered count.
+  // A beat waits up to three cycles in its place for the line buffer's
+  // two-cycle read, so four places keep one beat a cycle with a registered
+  // count.
   localparam int PLACES = 4;
 
   typedef struct packed {
@@ -56,6 +60,7 @@ module csa_emu_tx (
   logic [3:1][1:0]   avail;
   msg_t [3:1][1:0]   head;
   logic [3:1][1:0]   take;
+  msg_t [3:1][1:0]   last;
 
   assign avail[1]     = ireq_rd_avail;
   assign avail[2]     = isnp_rd_avail;
@@ -63,6 +68,9 @@ module csa_emu_tx (
   assign head[1]      = ireq_rd_data;
   assign head[2]      = isnp_rd_data;
   assign head[3]      = irsp_rd_data;
+  assign last[1]      = ireq_rd_last_data;
+  assign last[2]      = isnp_rd_last_data;
+  assign last[3]      = irsp_rd_last_data;
   assign ireq_rd_take = take[1];
   assign isnp_rd_take = take[2];
   assign irsp_rd_take = take[3];
@@ -169,7 +177,8 @@ module csa_emu_tx (
   logic [1:0]      rr_next;
   logic            sched;
   logic [1:0][2:0] kind;
-  hdr_t [1:0]      slot_hdr;
+  logic [1:0][1:0] slot_channel;
+  logic [1:0]      slot_entry;
   logic [1:0]      slot_read;
   logic [1:0][5:0] slot_line;
   logic [1:0][1:0] slot_quarter;
@@ -202,7 +211,8 @@ module csa_emu_tx (
     hdr_used_two = '0;
     line_used    = 1'b0;
     kind         = '0;
-    slot_hdr     = '0;
+    slot_channel = '0;
+    slot_entry   = '0;
     slot_read    = '0;
     slot_line    = '0;
     slot_quarter = '0;
@@ -223,7 +233,7 @@ module csa_emu_tx (
       free_now        = rem == 3'd1;
     end else if (first_pick != 2'd0) begin
       kind[0]                  = {1'b0, first_pick};
-      slot_hdr[0]              = head[first_pick][0].hdr;
+      slot_channel[0]          = first_pick;
       take[first_pick][0]      = 1'b1;
       hdr_used_one[first_pick] = 1'b1;
       rr_next                  = next_channel(first_pick);
@@ -245,7 +255,7 @@ module csa_emu_tx (
       free_now        = rem_mid == 3'd1;
     end else if (rem == 3'd1 && after_data_pick != 2'd0) begin
       kind[1]                       = {1'b0, after_data_pick};
-      slot_hdr[1]                   = head[after_data_pick][0].hdr;
+      slot_channel[1]               = after_data_pick;
       take[after_data_pick][0]      = 1'b1;
       hdr_used_one[after_data_pick] = 1'b1;
       rr_next                       = next_channel(after_data_pick);
@@ -259,7 +269,8 @@ module csa_emu_tx (
       kind[1] = {1'b0, after_header_pick};
       rr_next = next_channel(after_header_pick);
       if (after_header_pick == first_pick) begin
-        slot_hdr[1]                     = head[after_header_pick][1].hdr;
+        slot_channel[1]                 = after_header_pick;
+        slot_entry[1]                   = 1'b1;
         take[after_header_pick][1]      = 1'b1;
         hdr_used_one[after_header_pick] = 1'b0;
         hdr_used_two[after_header_pick] = 1'b1;
@@ -269,7 +280,7 @@ module csa_emu_tx (
           line_next = head[after_header_pick][1].line;
         end
       end else begin
-        slot_hdr[1]                     = head[after_header_pick][0].hdr;
+        slot_channel[1]                 = after_header_pick;
         take[after_header_pick][0]      = 1'b1;
         hdr_used_one[after_header_pick] = 1'b1;
         if (hdr_data(head[after_header_pick][0].hdr)) begin
@@ -295,29 +306,44 @@ module csa_emu_tx (
     end
   end
 
-  // Each scheduled beat takes a place at once, with its headers. Its data
-  // slots are filled when the line buffer returns them two cycles after the
-  // read, and the beat then moves to the port register.
+  // Each scheduled beat takes a place at once. Its headers are copied from
+  // the queues in the next cycle (rd_last_data), its data slots when the
+  // line buffer returns them two cycles after the read, and the beat then
+  // moves to the port register.
   beat_t [PLACES-1:0] place;
   logic  [PLACES-1:0] place_full;
   logic  [PLACES-1:0] place_done;
   logic  [1:0]        out_place;
   logic  [1:0]        in_place;
+  logic               s1_valid;
+  logic  [1:0]        s1_copy;
+  logic  [1:0][5:0]   s1_source;
   logic  [1:0]        s1_read;
   logic  [1:0]        s1_place;
+  logic  [PLACES-1:0] s1_place_hot;
   logic  [1:0]        s2_read;
   logic  [1:0]        s2_place;
+  logic  [PLACES-1:0] s2_place_hot;
   logic  [1:0]        s3_read;
   logic  [1:0]        s3_place;
-  beat_t              scheduled;
+  logic  [PLACES-1:0] s3_place_hot;
+  logic  [1:0][5:0]   source;
+  hdr_t  [1:0]        copied;
+
+  // queue entries as one-hot sources, so that the copy is an and-or
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < 6; i++)
+        source[s][i] = kind[s] != SLOT_DATA && kind[s] != SLOT_EMPTY &&
+                       slot_channel[s] == 2'(i / 2 + 1) && slot_entry[s] == i[0];
+  end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      scheduled.slot[3*s +: 3]    = kind[s];
-      scheduled.data[128*s +: 128] = slot_hdr[s];
+      copied[s] = '0;
+      for (int i = 0; i < 6; i++)
+        copied[s] = copied[s] | ({128{s1_source[s][i]}} & last[i / 2 + 1][i % 2].hdr);
     end
-    scheduled.free      = free_now;
-    scheduled.free_line = slot_line[slot_read[1] ? 1 : 0];
   end
 
   always_ff @(posedge clk) begin
@@ -325,6 +351,7 @@ module csa_emu_tx (
       rem      <= '0;
       cur_line <= '0;
       rr       <= 2'd1;
+      s1_valid <= 1'b0;
       s1_read  <= '0;
       s2_read  <= '0;
       s3_read  <= '0;
@@ -334,24 +361,30 @@ module csa_emu_tx (
         cur_line <= line_next;
         rr       <= rr_next;
       end
-      s1_read <= sched ? slot_read : 2'b00;
-      s2_read <= s1_read;
-      s3_read <= s2_read;
+      s1_valid <= sched;
+      s1_read  <= sched ? slot_read : 2'b00;
+      s2_read  <= s1_read;
+      s3_read  <= s2_read;
     end
   end
 
   always_ff @(posedge clk) begin
     ilb_rd_idx     <= slot_line;
     ilb_rd_quarter <= slot_quarter;
+    s1_copy        <= {kind[1] != SLOT_DATA, kind[0] != SLOT_DATA};
+    s1_source      <= source;
     s1_place       <= in_place;
     s2_place       <= s1_place;
     s3_place       <= s2_place;
+    s1_place_hot   <= PLACES'(1) << in_place;
+    s2_place_hot   <= s1_place_hot;
+    s3_place_hot   <= s2_place_hot;
   end
 
   assign ilb_rd_en = s1_read;
   assign busy      = rem != 3'd0 || s1_read != 2'b00;
 
-  // the out_place beat, with the line data that arrives in this cycle
+  // the oldest beat, with the line data that arrives in this cycle
   logic  filling_out;
   logic  out_ready;
   beat_t out_beat;
@@ -360,8 +393,8 @@ module csa_emu_tx (
 
   assign filling_out = s3_read != 2'b00 && s3_place == out_place;
   assign out_ready   = place_full[out_place] && (place_done[out_place] || filling_out);
-  assign pop          = etx_valid && etx_ready;
-  assign move         = out_ready && (!etx_valid || etx_ready);
+  assign pop         = etx_valid && etx_ready;
+  assign move        = out_ready && (!etx_valid || etx_ready);
 
   always_comb begin
     out_beat = place[out_place];
@@ -373,11 +406,20 @@ module csa_emu_tx (
   // The crossing reset returns every line to the pool, so beats still on
   // their way out must not free their lines a second time.
   always_ff @(posedge clk) begin
-    if (sched)
-      place[in_place] <= scheduled;
-    for (int s = 0; s < 2; s++)
-      if (s3_read[s])
-        place[s3_place].data[128*s +: 128] <= ilb_rd_slot_data[s];
+    if (sched) begin
+      for (int s = 0; s < 2; s++)
+        place[in_place].slot[3*s +: 3] <= kind[s];
+      place[in_place].free      <= free_now;
+      place[in_place].free_line <= slot_line[slot_read[1] ? 1 : 0];
+    end
+    for (int i = 0; i < PLACES; i++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (s1_valid && s1_copy[s] && s1_place_hot[i])
+          place[i].data[128*s +: 128] <= copied[s];
+        if (s3_read[s] && s3_place_hot[i])
+          place[i].data[128*s +: 128] <= ilb_rd_slot_data[s];
+      end
+    end
     if (xrst)
       for (int i = 0; i < PLACES; i++)
         place[i].free <= 1'b0;
@@ -387,19 +429,21 @@ module csa_emu_tx (
     if (rst_q) begin
       place_full  <= '0;
       place_done  <= '0;
-      out_place        <= '0;
-      in_place        <= '0;
+      out_place   <= '0;
+      in_place    <= '0;
       places_used <= '0;
     end else begin
       if (s3_read != 2'b00)
         place_done[s3_place] <= 1'b1;
+      if (s1_valid && s1_read == 2'b00)
+        place_done[s1_place] <= 1'b1;
       if (move) begin
         place_full[out_place] <= 1'b0;
         out_place             <= out_place + 2'd1;
       end
       if (sched) begin
         place_full[in_place] <= 1'b1;
-        place_done[in_place] <= slot_read == 2'b00;
+        place_done[in_place] <= 1'b0;
         in_place             <= in_place + 2'd1;
       end
       places_used <= places_used + 3'(sched) - 3'(move);

@@ -19,7 +19,8 @@ module csa_hdr_queue #(
   input  logic                   rd_hold,
   output logic [1:0]             rd_avail,
   output logic [1:0][WIDTH-1:0]  rd_data,
-  input  logic [1:0]             rd_take
+  input  logic [1:0]             rd_take,
+  output logic [1:0][WIDTH-1:0]  rd_last_data
 );
 
   localparam int LANE_DEPTH = DEPTH / 2;
@@ -68,6 +69,7 @@ module csa_hdr_queue #(
   logic [COUNT_WIDTH-1:0] read_total;
   logic [COUNT_WIDTH-1:0] read_bin   [2];
   logic [COUNT_WIDTH-1:0] read_gray  [2];
+  logic [COUNT_WIDTH-1:0] read_shown [2];
   logic [ADDR_WIDTH-1:0]  read_addr  [2];
   logic [COUNT_WIDTH-1:0] write_gray_sync [2];
   logic [1:0]             lane_ready;
@@ -121,7 +123,7 @@ module csa_hdr_queue #(
   for (genvar lane = 0; lane < 2; lane++) begin : g_read_sync
     csa_sync #(.WIDTH(COUNT_WIDTH)) u_sync (
       .clk (wr_clk),
-      .d   (read_gray[lane]),
+      .d   (read_shown[lane]),
       .q   (read_gray_sync[lane])
     );
   end
@@ -179,6 +181,21 @@ module csa_hdr_queue #(
   assign lane_head[1] = lane_mem[1][read_addr[1]];
   assign rd_data[0]   = read_lane ? lane_head[1] : lane_head[0];
   assign rd_data[1]   = read_lane ? lane_head[0] : lane_head[1];
+
+  // The reader may also take an entry's data in the cycle after its take:
+  // the writer learns of the free place only from read_shown, which follows
+  // one cycle later, so the entry cannot be written over before then.
+  logic                  last_lane;
+  logic [ADDR_WIDTH-1:0] last_addr [2];
+
+  always_ff @(posedge rd_clk) begin
+    last_lane    <= read_lane;
+    last_addr[0] <= read_addr[0];
+    last_addr[1] <= read_addr[1];
+  end
+
+  assign rd_last_data[0] = lane_mem[last_lane][last_addr[last_lane]];
+  assign rd_last_data[1] = lane_mem[!last_lane][last_addr[!last_lane]];
   assign read_take   = rd_hold ? 2'b00 : rd_take;
 
   always_comb begin
@@ -192,12 +209,14 @@ module csa_hdr_queue #(
       read_total <= '0;
       for (int lane = 0; lane < 2; lane++) begin
         read_bin[lane]  <= '0;
-        read_gray[lane] <= '0;
+        read_gray[lane]  <= '0;
+        read_shown[lane] <= '0;
         read_addr[lane] <= '0;
       end
     end else begin
       read_total <= read_total + COUNT_WIDTH'(read_take[0]) + COUNT_WIDTH'(read_take[1]);
       for (int lane = 0; lane < 2; lane++) begin
+        read_shown[lane] <= read_gray[lane];
         if (lane_read[lane]) begin
           read_bin[lane]  <= read_bin[lane] + COUNT_WIDTH'(1);
           read_gray[lane] <= to_gray(read_bin[lane] + COUNT_WIDTH'(1));
@@ -228,6 +247,7 @@ module csa_hdr_queue #(
     for (int lane = 0; lane < 2; lane++) begin
       if (!rd_rst_q) begin
         assert (read_gray[lane] == to_gray(read_bin[lane]));
+        assert (one_bit_step(read_shown[lane], read_gray[lane]));
         if (lane_read[lane])
           assert (one_bit_step(read_gray[lane], to_gray(read_bin[lane] + COUNT_WIDTH'(1))));
       end
