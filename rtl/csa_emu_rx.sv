@@ -261,11 +261,12 @@ module csa_emu_rx #(
   assign freed[2]    = 7'(esnp_wr_freed);
   assign freed[3]    = 7'(ersp_wr_freed);
   assign hold_rise   = hold && !hold_q;
-  assign line_return = restart ? 2'd0 : up_to_two(line_owed);
+  // places freed in this cycle may be returned at once
+  assign line_return = restart ? 2'd0 : up_to_two(line_owed + elb_wr_lines_freed);
 
   always_comb begin
     for (int ch = 1; ch <= 3; ch++)
-      hdr_return[ch] = restart ? 2'd0 : up_to_two(owed[ch]);
+      hdr_return[ch] = restart ? 2'd0 : up_to_two(owed[ch] + freed[ch]);
   end
 
   // Places held by the partner's traffic are all given back when the

@@ -128,7 +128,8 @@ module csa_hdr_queue #(
     );
   end
 
-  assign read_total_next = read_bin_seen[0] + read_bin_seen[1];
+  // the freed count is taken straight from the synchronizers, a cycle ahead of wr_free
+  assign read_total_next = from_gray(read_gray_sync[0]) + from_gray(read_gray_sync[1]);
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst_q) begin

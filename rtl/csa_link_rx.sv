@@ -328,11 +328,12 @@ module csa_link_rx #(
     return 7'(flags[0]) + 7'(flags[1]);
   endfunction
 
+  // places freed in this cycle may be returned at once
   assign hold_rise   = hold && !hold_q;
-  assign req_return  = restart ? 2'd0 : up_to_two(req_owed);
-  assign rsp_return  = restart ? 2'd0 : up_to_two(rsp_owed);
-  assign line_return = restart ? 2'd0 : up_to_two(line_owed);
-  assign snp_return  = up_to_two(snp_owed);
+  assign req_return  = restart ? 2'd0 : up_to_two(req_owed + 7'(ireq_wr_freed));
+  assign rsp_return  = restart ? 2'd0 : up_to_two(rsp_owed + 7'(irsp_wr_freed));
+  assign line_return = restart ? 2'd0 : up_to_two(line_owed + ilb_wr_lines_freed);
+  assign snp_return  = up_to_two(snp_owed + 7'(snp_credit));
 
   // Places held by the partner's traffic are all given back when the
   // crossing reset rises, since the reset empties the queues and line buffer.
