@@ -3,18 +3,21 @@ load_stage 4_place
 read_constraints $constraints
 estimate_parasitics -placement
 
+# gates on a path, and of them the buffers and inverters that repair added or abc left
 proc logic_depth {path} {
-  set depth 0
-  foreach point [get_property $path points] {
+  set gates 0
+  set buffers 0
+  foreach point [lrange [get_property $path points] 1 end] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && ![catch {get_property $pin lib_pin_name}]} {
-      incr depth
+    if {[get_property $pin direction] ne "output" || [catch {get_property $pin lib_pin_name}]} {
+      continue
+    }
+    incr gates
+    if {[regexp {^(BUF|HB|INV|CKINV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr buffers
     }
   }
-  if {[get_property [get_property $path startpoint] direction] ne "input"} {
-    incr depth -1
-  }
-  return $depth
+  return "$gates/$buffers"
 }
 
 proc unit_of {name} {
@@ -40,22 +43,30 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
   set unit [unit_of [get_full_name [get_property $path endpoint]]]
   dict incr count $unit
   if {![dict exists $worst $unit]} {
-    dict set worst $unit [format "%.1f %d %s %s" [get_property $path slack] [logic_depth $path] \
+    dict set worst $unit [format "%.1f %s %s %s" [get_property $path slack] [logic_depth $path] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
 set paths [find_timing_paths -path_delay max -scenes slow -sort_by_slack]
 set wns [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
 puts $summary [format "wns %.1f ps, tns %.1f ps, %d failing endpoints" $wns $tns $failing]
-puts $summary "unit failing worst_ps depth startpoint endpoint"
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
+    if {[llength $paths]} {
+      puts $summary [format "worst %s slack at %s: %.1f ps" [dict get {max setup min hold} $side] $corner [get_property [lindex $paths 0] slack]]
+    }
+  }
+}
+puts $summary "unit failing worst_ps gates/buffers startpoint endpoint"
 dict for {unit line} $worst {
   puts $summary "$unit [dict get $count $unit] $line"
 }
 
 # the worst endpoints
-puts $summary "slack_ps depth clock startpoint endpoint"
+puts $summary "slack_ps gates/buffers clock startpoint endpoint"
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
-  puts $summary [format "%.1f %d %s %s %s" [get_property $path slack] [logic_depth $path] \
+  puts $summary [format "%.1f %s %s %s %s" [get_property $path slack] [logic_depth $path] \
     [get_property [get_property $path endpoint_clock] name] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
