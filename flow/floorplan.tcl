@@ -5,8 +5,8 @@ link_design $top
 set_design_settings
 read_constraints $constraints
 
-# abc buffers trees by fanout without knowing the placement, so its buffers
-# go and repair_design buffers the placed netlist instead
+# abc builds its buffer trees without knowing the placement; they are taken
+# out here, and repair_design buffers the placed netlist instead
 remove_buffers
 
 set db [ord::get_db]
@@ -33,6 +33,7 @@ set utilization 0.53
 set aspect 1.5
 set margin 1.08
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# (w - 2m)(1.5w - 2m) = core area, solved for the die width w
 set width [expr {(($aspect + 1) * $margin * 2 + sqrt(pow(($aspect + 1) * $margin * 2, 2) - 4 * $aspect * (4 * $margin * $margin - $core_target))) / (2 * $aspect)}]
 set die_width [expr {round($width / 0.108) * 0.108}]
 set die_height [expr {round($aspect * $die_width / 0.54) * 0.54}]
@@ -61,7 +62,14 @@ proc clock_sources {pin} {
 set ingress {}
 set egress {}
 set filter {}
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [$inst getName] $inst]
+  }
+}
+foreach entry [lsort -index 0 $macros] {
+  set inst [lindex $entry 1]
   set master [[$inst getMaster] getName]
   if {$master eq "fakeram_256x64"} {
     lappend filter $inst
@@ -169,7 +177,7 @@ proc place_edge {names edge from to} {
       north {set location [list $track $die_height]}
       south {set location [list $track 0]}
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.024} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
     set position [expr {$position + $step}]
   }
 }
