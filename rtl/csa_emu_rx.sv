@@ -100,7 +100,6 @@ module csa_emu_rx #(
   logic [1:0][1:0]  lb_quarter;
   logic [3:1][1:0]  taken;
   logic [3:1][1:0]  dropped;
-  logic             line_taken;
   logic [1:0]       line_dropped;
 
   always_comb begin
@@ -118,7 +117,6 @@ module csa_emu_rx #(
     lb_quarter   = '0;
     taken        = '0;
     dropped      = '0;
-    line_taken   = 1'b0;
     line_dropped = '0;
 
     for (int s = 0; s < 2; s++) begin
@@ -164,7 +162,6 @@ module csa_emu_rx #(
             taken[slot_type[1:0]][s] = 1'b1;
             if (content[64]) begin
               alloc      = 1'b1;
-              line_taken = 1'b1;
               count      = 3'd4;
               keep       = 1'b1;
               channel    = slot_type[1:0];
@@ -288,7 +285,7 @@ module csa_emu_rx #(
         owed[ch] <= owed[ch] - 7'(hdr_return[ch]) + freed[ch] + (restart ? 7'd0 : ones(dropped[ch]))
                     + (hold_rise ? held[ch] : 7'd0);
       end
-      line_held <= hold ? 7'd0 : line_held + 7'(line_taken) - elb_wr_lines_freed;
+      line_held <= hold ? 7'd0 : line_held + 7'(alloc) - elb_wr_lines_freed;
       line_owed <= line_owed - 7'(line_return) + elb_wr_lines_freed + (restart ? 7'd0 : ones(line_dropped))
                    + (hold_rise ? line_held : 7'd0);
     end

@@ -118,7 +118,6 @@ module csa_link_rx #(
   logic [1:0][1:0]   lb_quarter;
   logic [1:0]        req_taken;
   logic [1:0]        rsp_taken;
-  logic              line_taken;
   logic [1:0]        req_dropped;
   logic [1:0]        rsp_dropped;
   logic [1:0]        line_dropped;
@@ -144,7 +143,6 @@ module csa_link_rx #(
     lb_quarter   = '0;
     req_taken    = '0;
     rsp_taken    = '0;
-    line_taken   = 1'b0;
     req_dropped  = '0;
     rsp_dropped  = '0;
     line_dropped = '0;
@@ -197,7 +195,6 @@ module csa_link_rx #(
             req_taken[s] = slot_type == SLOT_REQ;
             if (content[64]) begin
               alloc      = 1'b1;
-              line_taken = 1'b1;
               count      = 3'd4;
               keep       = 1'b1;
               to_rsp     = slot_type == SLOT_RSP;
@@ -359,7 +356,7 @@ module csa_link_rx #(
       end else begin
         req_held  <= req_held + ones(req_taken) - 7'(ireq_wr_freed);
         rsp_held  <= rsp_held + ones(rsp_taken) - 7'(irsp_wr_freed);
-        line_held <= line_held + 7'(line_taken) - ilb_wr_lines_freed;
+        line_held <= line_held + 7'(alloc) - ilb_wr_lines_freed;
       end
       req_owed  <= req_owed - 7'(req_return) + 7'(ireq_wr_freed) + (restart ? 7'd0 : ones(req_dropped))
                    + (hold_rise ? req_held : 7'd0);
