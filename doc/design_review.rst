@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it and recomputing its
+budgets. Every fault below was shown with a failing case, and the plan was corrected. Rows R1 to
+R15 come from the first review, C1 to C5 from a second reading of the corrected plan, and M1 to M7
+from the Murphi models of the filter protocol and pipeline (``make -C models model``, with the
+replays of each counterexample in ``make -C models findings``). Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The model answers a forwarded snoop and then requests the same line. The request crosses
+       in its own egress queue, passes the filter first, and the response then sets the way to I
+       while the host grants the line.
+     - high
+     - A model request or eviction for a line with a forwarded snoop outstanding waits until the
+       response has passed the filter.
+     - +test=r1, message model
+   * - R2
+     - A dirty eviction sets the way to I while its write-back waits for request credits, and a
+       host snoop is answered as a miss.
+     - high
+     - State L from the eviction or back-invalidation until the write-back has been sent.
+     - +test=r2, message model
+   * - R3
+     - A request in a full set goes to the host before its victim is freed, and a snoop of the new
+       line misses.
+     - high
+     - The request is held until the allocation completes, and the victim is marked L.
+     - +test=r3, message model
+   * - R4
+     - A snoop overtakes an older grant on its way to the model, which answers that it holds
+       nothing.
+     - medium
+     - A snoop, BI_INV or FLUSH reaches the model after every older response, and the model takes
+       etx in its order across the snoop and response channels.
+     - +test=r4, message model
+   * - R5
+     - A stream of reads and write-backs needs more filter port operations than the flit rate
+       allows.
+     - medium
+     - Port operations per message are stated, one operation every cycle without bubbles, and
+       the flit rate is claimed for a stated mix.
+     - +test=workload, pipeline model
+   * - R6
+     - Two headers of one channel in a beat step a Gray pointer by two.
+     - high
+     - Two lanes per queue, each with its own Gray pointers.
+     - +test=r6_r8, sign-off checks (crossings)
+   * - R7
+     - An emulator reset holds the link side not ready and leaves snoops unanswered.
+     - high
+     - The link side stays ready, the cleared filter and the responder answer misses, and every
+       dropped header returns its credit.
+     - +test=reset_emu
+   * - R8
+     - With the snoop queue full of forwarded snoops, misses wait for a stalled model.
+     - medium
+     - Forwarded snoops leave the pipeline into responder entries, and snoop credits count them.
+     - +test=r6_r8, +test=slow_emu, +test=miss_latency
+   * - R9
+     - The controller's own clock gate passes two or three extra pulses after capture.
+     - medium
+     - The controller's gate has its test enable tied low.
+     - scripts/occ_sim
+   * - R10
+     - A port accepts beats for one or two edges after its reset is asserted.
+     - medium
+     - The valid and ready flops of each port are cleared asynchronously by the reset.
+     - +test=reset_link, +test=reset_emu, +test=reset_cfg
+   * - R11
+     - The capture path through the controller and a tree of this size exceed the 350 ps
+       insertion delay.
+     - high
+     - One multiplexer on the functional path, the controller budgeted at 100 ps and the tree at
+       240 ps.
+     - clock-tree report (trial and routed, func and capture)
+   * - R12
+     - The tag compare sat in the cycle of the macro read.
+     - high
+     - Pipeline F0 to F3 with the compare in F2 and a bypass into every stage.
+     - pipeline model, +test=miss_latency
+   * - R13
+     - The link_clk pin and its controller fell on the filter macros' blockage.
+     - medium
+     - A band of rows along the west edge holds the port registers and the controller.
+     - floorplan check
+   * - R14
+     - IR drop was judged at a corner other than SS.
+     - medium
+     - Power and drop are judged at SS. A share below 3% was not taken, because the block has one
+       level.
+     - sign-off checks (IR drop)
+   * - R15
+     - The register block's single chain cannot be within 5% of the mean chain length.
+     - low
+     - No chain longer than 105% of the mean.
+     - floorplan check (chains), scan shift simulation
+   * - C1
+     - A link reset alone clears the filter while the model still holds a modified line, and a
+       later snoop of that line misses.
+     - high
+     - FLUSH is sent first after a link reset, and every snoop that misses is forwarded until
+       FLUSH_ACK passes the filter.
+     - +test=reset_link, message model (link reset)
+   * - C2
+     - A snoop that hits L waits for a write-back that needs a request credit, while the host
+       returns request credits only after its snoop completes.
+     - high
+     - The snoop is answered with the write-back's data and the write-back is sent as
+       CLEAN_EVICT, or the answer follows the write-back if it has started.
+     - +test=r2, message model (strict host)
+   * - C3
+     - A snoop crosses a model request for the same line, the model answers RSP_I, the way goes to
+       I and the host then grants the line.
+     - high
+     - Request tracker. A tracked line keeps its state on a snoop response and is never a victim.
+     - +test=r1, message model
+   * - C4
+     - Credit counts disagree after a reset of one domain.
+     - medium
+     - Credits restart per port, and dropped headers are credited on the port that was not reset.
+     - +test=reset_link, +test=reset_emu
+   * - C5
+     - Port delays were timed against the block's own mean clock arrival instead of the
+       neighbours' 350 ps insertion delay.
+     - medium
+     - Virtual clocks with the neighbours' latency in the constraints. This is a timing case.
+     - sign-off checks (port budgets)
+   * - M1
+     - A snoop response overtakes the model's own older DIRTY_EVICT of the line, and the host
+       reads memory while the data is still in the egress queue.
+     - high
+     - A response or BI_ACK without data takes the data of an older DIRTY_EVICT of its line still
+       in the egress request queue or held, which is then sent as CLEAN_EVICT.
+     - +test=r2, message model
+   * - M2
+     - An eviction overtakes the model's own snoop response for the line.
+     - medium
+     - The wait of R1 covers evictions.
+     - +test=r1, message model
+   * - M3
+     - A snoop response turns a victim's L way back to I during its back-invalidation.
+     - high
+     - A response never changes an L way. With a write-back pending it is answered from the
+       write-back.
+     - +test=r3, message model
+   * - M4
+     - A snoop hits a victim before BI_ACK, with no write-back to answer from, and the host
+       writes while the model still holds the line.
+     - high
+     - Such a snoop is forwarded.
+     - +test=r3, message model
+   * - M5
+     - A BI_ACK waits for room behind requests that wait for request credits, and the snoop
+       responses behind it wait too.
+     - medium
+     - One place in the packer for the back-invalidation's write-back, and one back-invalidation
+       open at a time. Shown by reasoning, not reached at the model sizes.
+     - +test=r3
+   * - M6
+     - A row write built from the row that its own lookup read overwrites the previous
+       operation's update of the set.
+     - high
+     - The write is built from the newest row, bypassed from F3 into F1, F2 and F3 of the same
+       set, with the hit vector patched without a compare.
+     - pipeline model
+   * - M7
+     - A request that waits in F3 lets a younger request pass, and requests reach the host out of
+       order.
+     - high
+     - A waiting or held request squashes the younger requests in the pipeline, which are issued
+       again in order.
+     - pipeline model, +test=workload
