@@ -260,17 +260,28 @@ the pending write-back, and that write-back is then sent without data as a
 CLEAN_EVICT. If the write-back has already started on ltx, the snoop is
 answered RSP_I without data after the write-back's last data slot has been
 sent. Such a snoop never waits for a request credit. A snoop of a line that is
-L because its back-invalidation is still waiting for BI_ACK is held by the
-adapter until the BI_ACK has passed the filter; it is then answered as above
-from the write-back that the BI_ACK started, or RSP_I if the BI_ACK carried no
-data. The model never receives a host snoop for such a line.
+L because its back-invalidation is still waiting for BI_ACK has no write-back
+to answer from yet, so it is forwarded to the model, which receives it after
+the BI_INV.
 
 A forwarded snoop is sent to the model unchanged, and the model's response is
 sent to the host unchanged, with its data if any. This holds also for the answer to a snoop that was
 delivered before a link reset, so that no modified line is lost. When the response passes the
 filter, the way takes the state that the response names (RSP_I to I, RSP_S to
 S, RSP_O to O), except where a model request for the same line was in the
-request tracker when the snoop was forwarded; the way then keeps its state.
+request tracker when the snoop was forwarded; the way then keeps its state. A
+response never changes a way in L. If that way's write-back is still inside
+the adapter and has not started on ltx, the response is sent as RSP_I with the
+write-back's data, and the write-back is sent without data as CLEAN_EVICT; if
+it has started, the response is sent after its last data slot.
+
+A snoop response or BI_ACK without data can overtake the model's own older
+DIRTY_EVICT of the same line, because the two travel in different egress
+queues. When such a response passes the filter while a DIRTY_EVICT of its line
+is still in the egress request queue or is the held request, the response
+takes the write-back's data and the DIRTY_EVICT is sent without data as
+CLEAN_EVICT. A request-queue entry becomes visible to the filter no later than
+a snoop-channel entry that the model sent after it.
 
 Model requests and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,9 +308,11 @@ BI_INV for it to the model, and holds the request. The model answers with
 BI_ACK. With data, the line is sent to the host as a DIRTY_EVICT carrying the
 BI_ACK's txn, and stays L until that write-back has been sent; without data, it
 is sent as a CLEAN_EVICT and the way becomes I at once. The held request then
-takes the way. If every way is L or tracked, the request waits. Only one
-request is held at a time, and later requests wait behind it. Snoops and
-responses never wait behind a request.
+takes exactly that way. If every way is L or tracked, the request waits. Only
+one request is held and one back-invalidation is open at a time, and later
+requests wait behind it, in order. The back-invalidation's write-back has a
+place of its own in the packer, outside the request output, so a BI_ACK never
+waits for a request credit. Snoops and responses never wait behind a request.
 
 A DIRTY_EVICT stays L until its last data slot has been sent on ltx, and the
 way then becomes I.
@@ -309,8 +322,9 @@ Ordering rules
 
 * A snoop or back-invalidation is delivered to the model only after every
   response that the adapter received on lrx before it.
-* A model request for a line with a forwarded snoop outstanding waits until
-  the model's response to that snoop has passed the filter.
+* A model request or eviction for a line with a forwarded snoop outstanding
+  waits until the model's response to that snoop has passed the filter.
+  FLUSH_ACK never waits.
 * Requests and evictions leave on ltx in the order in which the model sent
   them. Responses leave in the order in which the model sent them. The order
   between channels is free.
@@ -325,10 +339,15 @@ What the model must do
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The model answers every snoop, BI_INV and FLUSH without waiting for any of its
-own requests. It keeps at most one request outstanding for a line. On FLUSH it
-sends DIRTY_EVICT for each modified line, drops every other line, and then
-sends FLUSH_ACK on its request channel. A request that it sent before FLUSH
-arrived may still be granted, and that line is tracked as usual.
+own requests. It keeps at most one request outstanding for a line, and takes
+a message of the etx snoop channel only after every response that arrived on
+etx before it. On FLUSH it sends DIRTY_EVICT for each modified line, drops
+every other line, sends no new request, and then sends FLUSH_ACK on its
+request channel. A request that it sent before FLUSH arrived may still be
+granted, and that line is tracked as usual. A GO_WB that answers a write-back
+of a back-invalidated line is delivered to the model, which drops it. The
+host takes the data of a write-back in its order of arrival on the link,
+before a snoop response that arrives after it.
 
 Snoop responder and timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,290 @@
+Plan of the coherent-link speed adapter
+======================================
+
+The coherent-link speed adapter ``csa`` is one port of the host-link interface
+chip of an emulation system. It terminates a symmetric coherence link of
+256-byte flits on its west edge and feeds the emulator transport on its east
+edge, behind which a device model runs far slower than the link and often
+stalls. The model caches lines of host memory, so the adapter keeps a snoop
+filter of those lines, answers host snoops that miss it or hit a clean line,
+and forwards the others to the model. The block is hardened as one flat level,
+``csa``, on ASAP7 at 1.0 GHz, with eight ``fakeregfile_128x64`` line-buffer
+macros and two ``fakeram_256x64`` snoop-filter macros.
+
+What is seen at the ports and registers is specified in the interface
+document. This plan gives the structure, clocking, floorplan and budgets.
+
+Data flow
+---------
+
+A beat carries two 16-byte slots, and a flit is eight beats on the link. A
+slot holds a request, snoop or response header, or a quarter of a 64-byte
+line. Both edges move one beat per cycle.
+
+============== ============================================================
+Path           Route
+============== ============================================================
+ingress        lrx port registers, unpacker; requests and responses into
+               their header queues, snoops into the snoop filter, data into
+               the ingress line buffer; emulator transmitter, etx port
+               registers
+egress         erx port registers, emulator receiver; header queues per
+               channel and the egress line buffer; model requests and snoop
+               responses through the snoop filter; packer, ltx port
+               registers
+snoop filter   host snoops, model requests, evictions and snoop responses
+               are looked up or updated, one port operation per link cycle;
+               misses and clean hits are answered into the packer directly
+============== ============================================================
+
+Physical addresses have 44 bits. The filter's set index is address bits 13:6
+and its tag bits 43:14.
+
+Units
+-----
+
+=================== ============ ============================================================
+Module              Clock        Contents
+=================== ============ ============================================================
+csa_link_rx         link         lrx port registers, slot decode, header routing, line-buffer
+                                 writes, credit return on lrx_crd
+csa_link_tx         link         packer: slot arbiter over snoop answers, responses and
+                                 requests, line-buffer reads, flits, ltx port registers
+csa_hdr_queue (6)   link, emu    asynchronous header FIFO per channel and direction, two
+                                 lanes written and read in turn, each with its own Gray
+                                 pointers; depth ``HDR_QUEUE_DEPTH``
+csa_line_buffer (2) link, emu    64 lines of 64 bytes in four ``fakeregfile_128x64``; line
+                                 allocator in the writing domain; freed indices return
+                                 through an asynchronous FIFO of indices
+csa_snoop_filter    link         256 sets of four ways in two ``fakeram_256x64``; pipeline
+                                 F0 to F3; input queue; request tracker; back-invalidation
+csa_snoop_responder link         16 entries for forwarded snoops and one for the
+                                 back-invalidation, a timer each
+csa_emu_tx          emu          arbiter over the ingress queues by emulator credits,
+                                 line-buffer reads, etx port registers
+csa_emu_rx          emu          erx port registers, slot decode into egress queues and line
+                                 buffer, credit return on erx_crd
+csa_csr             cfg, link    AXI4-Lite registers, status capture and counters
+csa_occ (2)         link, emu    at-speed clock controllers
+csa_clock_mux       cfg, test    test_clk multiplexer for cfg_clk
+csa_reset_ctrl      link, emu    crossing-reset handshake between the fast domains
+wrappers                         ``csa_rf_128x64``, ``csa_sram_256x64``, ``csa_clock_gate``,
+                                 ``csa_sync``, ``csa_reset_sync``
+=================== ============ ============================================================
+
+Every macro, clock gate and synchronizer is instantiated through a wrapper.
+A header that carries data enters its queue only after its fourth data slot
+has been written to the line buffer, with the index of its line.
+
+Snoop filter
+------------
+
+Each way holds a 30-bit tag and a 2-bit state (I, S, O or L), so a set of four
+ways fills a 128-bit row across the two macros. The macros have no write mask,
+so an update writes the whole row, built from the row that its own lookup read.
+
+======= ==================================================================
+Stage   Work
+======= ==================================================================
+F0      arbitrate between a row write and the waiting operations; drive
+        the macro address
+F1      macro read, registered in flops at the macro pins
+F2      four-way tag compare and hit select, registered
+F3      decide, build the answer and the new row
+======= ==================================================================
+
+A row write takes the next F0 slot after its F3, ahead of new lookups. A
+lookup of a set that has an update in flight takes the newer row from a bypass
+that covers every stage, so back-to-back operations on one set need no
+bubble. A host snoop that misses is answered about 16 link cycles after its
+flit's first beat: 8 cycles to receive the flit, one for the port register,
+one to decode, four for F0 to F3, and two to place the answer in an outgoing
+slot and register it at ltx.
+
+The host's snoop credits count the filter's input queue and the free
+responder entries (16 in all), so a forwarded snoop always finds an entry and
+misses keep being answered while the model is stalled.
+
+Protocol decisions
+------------------
+
+The message rules were checked with two Murphi models, run by
+``make -C models model`` outside CI. The message model holds the host, the
+adapter's link-side tables and queues and the device model; the pipeline
+model holds the filter pipeline cycle by cycle. ``make -C models findings``
+replays each counterexample that led to a rule below, with that rule switched
+off, and fails if it is no longer found.
+
+* A model request or eviction for a line with a forwarded snoop outstanding
+  waits until the response to that snoop has passed the filter. Without the
+  rule for evictions, a response with data meets a line already in L.
+* A snoop, BI_INV or FLUSH reaches the model only after every response that
+  the adapter received on lrx before it.
+* A snoop response or BI_ACK without data that overtakes the model's own
+  DIRTY_EVICT of its line takes that write-back's data, and the eviction is
+  sent as CLEAN_EVICT. The model cannot mend this itself: data in its answer
+  would make the later write-back stale. Ordering responses behind requests
+  instead deadlocks against the held request.
+* A snoop response never changes a way in L, and a snoop of a line whose
+  BI_ACK is still awaited is forwarded behind the BI_INV.
+* The packer keeps one place for the back-invalidation's write-back, so that
+  a BI_ACK never waits for a request credit, and the held request takes
+  exactly its victim's way.
+* A row write is built from the newest row of its set. F3's new row is
+  bypassed into the F1, F2 and F3 registers of the operations behind it that
+  index the same set, and the hit vector entering F3 is patched from the way
+  that F3 allocated, so the four-way compare stays in F2.
+* A request that waits in F3 or becomes the held request squashes the younger
+  requests in F0 to F2, which are issued again in order.
+
+The models are cut to fit five minutes each. The message model has two lines
+in one set of one or two ways, two snoop credits, one or two host accesses
+and queues of one or two entries. It leaves out host requests to the model's
+memory, the model's responses to host requests, the emulator reset (the
+model's data is lost by definition) and credit counts beyond the queues'
+capacities, which the testbench checks. A link reset is taken only where no
+message is on its way. The pipeline model has two lines and abstract
+operations with arbitrary arrival; a victim in a set of more than one way is
+only in the message model.
+
+Clocks, resets and modes
+------------------------
+
+========== ============== ========= ==================================================
+Clock      Pin            Period    Domain
+========== ============== ========= ==================================================
+link_clk   west, middle   1.0 ns    unpacker, packer, filter, responder, link side of
+                                    the queues and line buffers
+emu_clk    east, middle   1.0 ns    emulator transmitter and receiver, emulator side
+                          (timed)   of the queues and line buffers; 1 to 4 ns in use
+cfg_clk    north          2.0 ns    registers; link_clk divided by two in the same
+                                    PLL, rising edges aligned
+test_clk   south          10 ns     every register in shift mode, the register block
+                                    in capture mode
+========== ============== ========= ==================================================
+
+Paths between cfg_clk and link_clk are timed as synchronous, and the cfg_clk
+tree is balanced to the mean link_clk arrival within 50 ps. Crossings between
+link_clk and emu_clk, and between cfg_clk and emu_clk, are asynchronous in
+every mode, because emu_clk comes from another source at any frequency from
+250 MHz to 1.0 GHz. They use Gray-coded pointers and static configuration
+through two-stage synchronizers, and FIFO words qualified by them, each
+bounded by a 1.0 ns maximum delay without clock latency and with the hold
+check removed.
+
+========== =============================== =========================================
+Mode       Case analysis                   Clocks that pulse
+========== =============================== =========================================
+func       test_mode = 0, scan_en = 0      link_clk, emu_clk, cfg_clk
+shift      test_mode = 1, scan_en = 1      test_clk through every controller
+capture    test_mode = 1, scan_en = 0      one launch and one capture pulse of
+                                           link_clk and emu_clk; test_clk held low
+========== =============================== =========================================
+
+Each ``csa_occ`` selects the functional clock, test_clk or the functional
+clock behind its own clock gate. The functional clock passes through one
+multiplexer only, selected by test_mode. The gate's enable is a two-cycle pulse
+that starts after the fall of scan_en has been synchronized into the fast
+clock. The controller's own gate has its test enable tied low, so it passes
+exactly two pulses in every mode, and each multiplexer select changes only
+while both of its inputs are low. The controller's registers run on the raw
+functional clock and are not scanned.
+
+Each domain has its own asynchronous active-low reset pin, released through
+``csa_reset_sync`` and registered again in each unit. Every other register has
+a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+The valid and ready flops of each port take the synchronizer's output as an
+asynchronous clear and stay outside the scan chains, so no port accepts a
+transfer from the edge at which its reset is asserted. ``csa_reset_ctrl``
+holds every structure that crosses between the fast domains in reset while
+either domain is in reset, and releases both sides only after each has seen
+the other. What a reset of each domain alone does is given in the interface
+document.
+
+Test
+----
+
+Scan uses 32 chains, each in one domain (link, emu or cfg), with no chain
+longer than 105% of the mean chain length. Flops are swapped to ``SDFH`` scan
+flops by a script after floorplan and stitched by location after global
+placement, since the platform's scan replacement fails on ASAP7. No chain ends
+on a synchronizer's first stage. Functional clock gates take scan_en on their
+test enable; the controllers' own gates do not.
+
+Floorplan
+---------
+
+The macros take 8 x 8.36 x 33.6 um plus 2 x 16.72 x 42 um, or 3,652 um2. With
+about 7,500 um2 of standard cells after scan insertion, 53% utilization gives a
+core of about 21,000 um2, which at 1.5 times as tall as wide is about
+118 x 177 um.
+
+==================== ================================================================
+Region               Contents
+==================== ================================================================
+north edge, centre   ingress line-buffer row: four ``fakeregfile_128x64`` flush with
+                     the core edge, 5 um apart, pins toward the core centre
+south edge, centre   egress line-buffer row, likewise
+west band            rows about 15 um deep along the west edge for the link port
+                     registers (lrx upper half, ltx lower half) and the link_clk
+                     controller at mid-height; inside it the two ``fakeram_256x64`` at
+                     mid-height with their pins facing east into the filter pipeline
+centre               header-queue storage: ingress in the upper half, egress in the
+                     lower half
+east band            emulator port registers (etx upper half, erx lower half),
+                     emulator transmitter and receiver
+north-east corner    register block below the csr pins and cfg_clk
+south edge           scan and test pins and test_clk, outside the macro row
+==================== ================================================================
+
+The 256-bit buses run west to east between the macro rows and never over a
+macro. The macros' pins lie on their left edge on M4, and M1 to M4 are blocked
+over them. Signals route on M2 to M7.
+
+============ ===================== ======= =========================
+Edge         Ports                 Count   Pitch available
+============ ===================== ======= =========================
+west         lrx, ltx, link clock  548     0.32 um over 177 um
+             and reset
+east         erx, etx, emu clock   548     0.32 um over 177 um
+             and reset
+north        csr, cfg clock and    109     1.1 um over 118 um
+             reset
+south        scan, test            67      1.8 um over 118 um
+============ ===================== ======= =========================
+
+The power grid has M1 rails, M5 and M6 straps, sparse M7 straps for the vias,
+and M8 and M9 straps, which carry the block's supply pins. The macros join the
+grid through their M4 pins by M5 straps over them.
+
+Budgets
+-------
+
+============================= ============================================================
+Item                          Budget
+============================= ============================================================
+setup uncertainty             30 ps (60 ps on cfg_clk); hold 8 ps
+derate                        5% on cells and nets, early and late; 10% on the macros,
+                              which have only a typical view
+insertion delay               at most 350 ps at SS from the link_clk and emu_clk pins to
+                              every flop and macro clock pin, controller included:
+                              controller 100 ps in capture (about 60 ps in func), trunk
+                              and leaves 240 ps
+skew                          80 ps per domain
+west ports                    400 ps input and output delay
+east ports                    500 ps
+north ports                   900 ps against cfg_clk
+south ports                   5 ns against test_clk
+crossings                     1.0 ns maximum delay without clock latency
+threshold voltage             SLVT at most 28% of cells; LVT is the main flavour
+IR drop                       3% per rail at SS (0.63 V), with 3 mW per two-clock macro
+                              and 4 mW per single-port macro, fed over the M9 strap pins
+throughput                    one flit per 8 link cycles each way; one filter port
+                              operation per link cycle
+============================= ============================================================
+
+Both neighbours balance their trees to 350 ps. A west or east port delay that
+counts from the block's own mean clock arrival would be optimistic by the
+difference between 350 ps and that arrival, so the constraints add that
+difference to the maximum input delay and to the hold side of the output
+delay, and never take off more than the budget allows.
