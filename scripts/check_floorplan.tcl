@@ -270,6 +270,17 @@ foreach net [$block getNets] {
 if {$high_wires} {
   fault "$high_wires signal nets are routed above M7"
 }
+foreach script [glob [file join [file dirname [info script]] .. flow *.tcl]] {
+  set stream [open $script]
+  foreach line [split [read $stream] "\n"] {
+    foreach {-> top} [regexp -all -inline {M[0-9]+-M([0-9]+)} [lindex [regexp -inline {^\s*set_routing_layers.*} $line] 0]] {
+      if {$top > 7} {
+        fault "[file tail $script] routes signals up to M$top"
+      }
+    }
+  }
+  close $stream
+}
 
 # scan chains, when stitched: one domain each, none longer than 105% of the mean
 # the next flop on a chain, through any buffers that repair put on the net
