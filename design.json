@@ -81,7 +81,8 @@
       "+test=csr",
       "+test=order",
       "+test=writeback",
-      "+test=stalled_model"
+      "+test=stalled_model",
+      "+test=pipeline"
     ]
   },
   "spec": "doc/interface.rst",
@@ -94,9 +95,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/csa_func.sdc",
-      "constraints/csa_shift.sdc",
-      "constraints/csa_capture.sdc"
+      "constraints/csa_func.sdc"
     ]
   },
   "goal": {

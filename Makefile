@@ -1,0 +1,38 @@
+SHELL   := /bin/bash
+THREADS ?= 8
+FLOW    ?= build/flow
+
+export TMPDIR := /tmp
+
+.PHONY: test ci bench mutants coverage model occ-sim csr-sim xcheck early floorplan-check signoff
+
+# the README's test command, also run by .ci/run
+test: ci
+
+ci: bench occ-sim csr-sim xcheck place early floorplan-check
+
+bench:
+	signoff run signoff/csa.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
+
+coverage:
+	signoff run signoff/csa.toml --only coverage --out build/signoff/coverage -j $(THREADS)
+
+model:
+	$(MAKE) -C models
+
+occ-sim:
+	scripts/occ_sim.sh
+
+csr-sim:
+	scripts/csr_sim.sh
+
+xcheck:
+	scripts/xcheck.sh
+
+early: $(FLOW)/4_place.odb
+	signoff run signoff/csa.toml --early $(FLOW)/4_place.odb --out build/signoff/early -j $(THREADS)
+
+floorplan-check: $(FLOW)/4_place.odb
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+include flow/flow.mk
