@@ -61,7 +61,61 @@ apply {{} {
     incr swapped
   }
 
+  # functional clock gates take scan_en on their test enable, so that they
+  # pass test_clk in shift; the controllers' own gates, clocked straight from
+  # a port, keep theirs tied low
+  set gates 0
+  set kept_gates {}
+  set released {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [scan_clock_root [$inst findITerm CLK]]
+    set skip [string match port:* $root]
+    foreach pattern $scan_skip_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      lappend kept_gates [$inst getName]
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set old_net [$test_enable getNet]
+    if {$old_net ne "NULL" && $old_net ni $released} {
+      lappend released $old_net
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_en_net
+    incr gates
+  }
+
+  # a tie cell left driving nothing goes
+  foreach net $released {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      foreach driver $drivers {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+
   puts "scan_swap: $swapped flops swapped to SDFH, [llength $skipped] left out"
+  puts "scan_swap: $gates clock gates take scan_en, [llength $kept_gates] keep a tied test enable"
+  foreach name $kept_gates {
+    puts "scan_swap: tied test enable kept on $name"
+  }
   foreach name $skipped {
     puts "scan_swap: left out $name"
   }

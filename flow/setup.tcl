@@ -13,9 +13,34 @@ if {[info exists ::env(FLOW_CORNERS)]} {
   set corners $::env(FLOW_CORNERS)
 }
 define_corners {*}$corners
+
+# With SE held at 1 (shift), the condition on the clock gates' falling arc
+# disables their unconditional arc, and OpenSTA passes no rising edge to the
+# registers behind them. A run-time copy of each sequential library drops that
+# condition, as sign-off does.
+proc timer_view {lib} {
+  global flow_dir
+  if {![string match *_SEQ_* [file tail $lib]]} {
+    return $lib
+  }
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+    return $lib
+  }
+  file mkdir $flow_dir/liberty
+  set copy $flow_dir/liberty/[file tail $lib]
+  set stream [open $copy.[pid] w]
+  puts -nonewline $stream $text
+  close $stream
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
 foreach corner $corners {
   foreach lib [concat [kit_libs [dict get {slow SS typical TT fast FF} $corner]] $macro_libs] {
-    read_liberty -corner $corner $lib
+    read_liberty -corner $corner [timer_view $lib]
   }
 }
 read_lef $tech_lef

@@ -22,6 +22,12 @@ setattr -set keep 1 t:*_ASAP7_75t_*
 synth -flatten -noabc -top $top
 opt -purge
 
+# clock gates in place of the enable muxes, their test enable tied low until
+# the scan swap; a gate is used from five registers up, where its clock pin
+# (2.1 fF) loads the tree less than theirs (0.46 fF each) and its area is
+# below that of the muxes it replaces
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 5
+
 # register names survive for equivalence
 splitnets
 yosys rename -wire t:*DFF*
