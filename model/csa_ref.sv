@@ -34,12 +34,14 @@ package csa_ref_pkg;
   localparam int CR_RSP  = 2;
   localparam int CR_LINE = 3;
 
-  // filter states as a set of possibilities
-  localparam logic [3:0] ST_I = 4'b0001;
-  localparam logic [3:0] ST_S = 4'b0010;
-  localparam logic [3:0] ST_O = 4'b0100;
-  localparam logic [3:0] ST_L = 4'b1000;
-  localparam logic [3:0] ST_ANY = 4'b1111;
+  // filter states as a set of possibilities; B is an L way whose BI_ACK has not passed
+  typedef logic [4:0] state_t;
+  localparam state_t ST_I = 5'b00001;
+  localparam state_t ST_S = 5'b00010;
+  localparam state_t ST_O = 5'b00100;
+  localparam state_t ST_L = 5'b01000;
+  localparam state_t ST_B = 5'b10000;
+  localparam state_t ST_ANY = 5'b11111;
 
   // snoop outcomes as a set of possibilities
   localparam logic [3:0] ANS_MISS  = 4'b0001;
@@ -81,13 +83,14 @@ package csa_ref_pkg;
     return h[127:65];
   endfunction
 
-  function automatic string state_name(logic [3:0] m);
+  function automatic string state_name(state_t m);
     string s;
     s = "";
     if (m[0]) s = {s, "I"};
     if (m[1]) s = {s, "S"};
     if (m[2]) s = {s, "O"};
     if (m[3]) s = {s, "L"};
+    if (m[4]) s = {s, "B"};
     if (s == "") s = "-";
     return s;
   endfunction
@@ -175,10 +178,10 @@ package csa_ref_pkg;
       logic [7:0] op;
     } event_t;
 
-    logic [3:0] state[line_t];
+    state_t     state[line_t];
     longint     held_at[line_t];
     event_t     events[$];
-    logic [3:0] window[line_t];
+    state_t     window[line_t];
     bit         window_touched[line_t];
 
     // tracker stamps
@@ -196,47 +199,53 @@ package csa_ref_pkg;
       now = 0;
     endfunction
 
-    function logic [3:0] get(line_t x);
+    function state_t get(line_t x);
       return state.exists(x) ? state[x] : ST_I;
     endfunction
 
     // held_at is the last cycle in which the line may have held a way
-    function void put(line_t x, logic [3:0] m);
+    function void put(line_t x, state_t m);
       if (m != ST_I || get(x) != ST_I) held_at[x] = now;
       if (m != ST_I || state.exists(x)) state[x] = m;
     endfunction
 
-    static function logic [3:0] step(logic [7:0] op, logic [3:0] m, int tracked);
-      logic [3:0] r;
-      logic [3:0] target;
+    static function state_t step(logic [7:0] op, state_t m, int tracked);
+      state_t r;
+      state_t target;
+      state_t leaving;
+      state_t rest;
+      leaving = m & (ST_L | ST_B);
+      rest = m & ~leaving;
       r = 0;
       case (op)
         RD_SHARED: begin
-          if (m[0]) r |= ST_S;
-          if (m[1]) r |= ST_S;
+          if (m[0] || m[1]) r |= ST_S;
           if (m[2]) r |= ST_O;
-          if (m[3]) r |= ST_S | ST_L;
+          if (leaving != 0) r |= ST_S | leaving;
         end
-        RD_OWN: r = (m[3] ? ST_L : 4'b0) | ST_O;
+        RD_OWN: r = leaving | ST_O;
         CLEAN_EVICT: r = ST_I;
         DIRTY_EVICT: r = ST_L;
         RSP_I, RSP_S, RSP_O: begin
+          // a response never changes a leaving way
           target = op == RSP_I ? ST_I : op == RSP_S ? ST_S : ST_O;
-          case (tracked)
-            TRK_NO: r = target;
-            TRK_YES: r = m;
-            default: r = m | target;
-          endcase
+          if (rest != 0)
+            case (tracked)
+              TRK_NO: r = target;
+              TRK_YES: r = rest;
+              default: r = rest | target;
+            endcase
+          r |= leaving;
         end
-        BI_ACK: r = m | ST_I;
+        BI_ACK: r = (m & ~ST_B) | ST_I | (m[4] ? ST_L : 5'b0);
         default: r = m;
       endcase
       return r;
     endfunction
 
     // every state that the line may take while its in-flight messages pass
-    function logic [3:0] closure(line_t x);
-      logic [3:0] m;
+    function state_t closure(line_t x);
+      state_t m;
       m = get(x);
       foreach (events[i])
         if (events[i].line == x) m |= step(events[i].op, m, TRK_MAYBE);
@@ -326,7 +335,7 @@ package csa_ref_pkg;
     function string commit_request(logic [127:0] h, logic [7:0] op, bit optional, longint stamp);
       int k;
       line_t x;
-      logic [3:0] prior;
+      state_t prior;
       string err;
       err = "";
       x = hdr_line(h);
@@ -399,7 +408,7 @@ package csa_ref_pkg;
     // a back-invalidation seen on etx: the victim holds a way, is not tracked, and its set was full
     function string back_invalidate(line_t x, longint stamp);
       string err;
-      logic [3:0] m;
+      state_t m;
       err = "";
       m = closure(x);
       if (m == ST_I && (!held_at.exists(x) || held_at[x] + 400 < now))
@@ -409,7 +418,7 @@ package csa_ref_pkg;
       // the four ways and the held request
       if (set_recent(x, 400) < WAYS + 1)
         err = {err, $sformatf("back-invalidation of line %h while set %02h had a free way (%s)", x, x[7:0], set_text(x))};
-      put(x, ST_L);
+      put(x, ST_B);
       touch(x);
       return err;
     endfunction
@@ -419,8 +428,8 @@ package csa_ref_pkg;
       window_touched[x] = in_flight(x);
     endfunction
 
-    function logic [3:0] close_window(line_t x, output bit touched);
-      logic [3:0] m;
+    function state_t close_window(line_t x, output bit touched);
+      state_t m;
       m = window.exists(x) ? (window[x] | closure(x)) : closure(x);
       touched = window_touched.exists(x) ? window_touched[x] : 1;
       window.delete(x);
@@ -428,11 +437,12 @@ package csa_ref_pkg;
       return m;
     endfunction
 
-    static function logic [3:0] answers(logic [3:0] states, logic [7:0] op, bit rec_yes, bit rec_no);
+    static function logic [3:0] answers(state_t states, logic [7:0] op, bit rec_yes, bit rec_no);
       logic [3:0] a;
       bit keeps;
       keeps = op == SNP_DATA || op == SNP_CUR;
       a = 0;
+      if (states[4]) a |= ANS_FWD;
       if (rec_yes) begin
         a |= ANS_FWD;
         if (states[1] && keeps) a |= ANS_SHARE;
@@ -449,8 +459,8 @@ package csa_ref_pkg;
 
     // narrows a line's state by an answer, when nothing else could have moved it
     function void learn(line_t x, logic [3:0] answer, logic [7:0] op);
-      logic [3:0] m;
-      logic [3:0] keep;
+      state_t m;
+      state_t keep;
       bit keeps;
       if (in_flight(x) || !recovery_no || recovery_yes) return;
       keeps = op == SNP_DATA || op == SNP_CUR;
@@ -459,7 +469,7 @@ package csa_ref_pkg;
       if (answer == ANS_MISS) keep = ST_I | ST_L;
       if (answer == ANS_WB) keep = ST_L;
       if (answer == ANS_SHARE) keep = ST_S;
-      if (answer == ANS_FWD) keep = keeps ? ST_O : ST_S | ST_O;
+      if (answer == ANS_FWD) keep = (keeps ? ST_O : ST_S | ST_O) | ST_B;
       if ((m & keep) != 0) put(x, m & keep);
     endfunction
 

@@ -180,6 +180,9 @@ module csa_tb;
   bit model_stalled = 0;
   int stall_left = 0;
   bit model_hold_answers = 0;
+  bit model_paused = 0;
+  int flush_pause = 0;
+  int snoop_pause_until = 0;
   int model_bi_delay = 0;
   bit model_evict_all = 0;
 
@@ -367,12 +370,17 @@ module csa_tb;
 
   logic [3:0] last_answer[line_t];
   bit     bi_open[line_t];
-  longint bi_done_at[line_t];
-  longint last_request_at[line_t];
+  bit     bi_acked[line_t];
   line_t  watch_line = '1;
   longint watch_rd_at = 0;
   longint watch_bi_ack_at = 0;
   line_t  answer_then_request = '1;
+  line_t  answer_then_evict = '1;
+  bit     last_answer_data[line_t];
+  line_t  stall_wb_line = '1;
+  logic [7:0] stall_wb_snoop = SNP_INV;
+  int     ltx_stall = 0;
+  int     exhaust_count = 0;
 
   // register shadows
   int     threshold = 'hF00;
@@ -410,10 +418,11 @@ module csa_tb;
       fail($sformatf("%s of line %h carries data that the model never wrote", what, x));
       return;
     end
-    if (version > host_ver[x]) begin
-      host_ver[x] = version;
-      host_line[x] = d;
-    end
+    if (version < host_ver[x] && !loss_ok[x])
+      fail($sformatf("%s of line %h brings version %0d after version %0d, so the host loses the newer data", what, x,
+                     version, host_ver[x]));
+    host_ver[x] = version;
+    host_line[x] = d;
   endfunction
 
   function automatic logic [43:0] line_addr(line_t x);
@@ -681,16 +690,20 @@ module csa_tb;
       ltx_cur_valid = 1;
       if (x == watch_line && op inside {RD_SHARED, RD_OWN}) watch_rd_at = stamp();
 
-      // a read waits for the model's earlier answer of a forwarded snoop of its line, so that
-      // answer has passed the filter even if it still waits for ltx credits
-      if (op inside {RD_SHARED, RD_OWN})
+      // a request or eviction waits for the model's answer to a snoop of its line that was forwarded
+      // before it, so that answer has passed the filter even if it still waits for ltx credits
+      if (!e.optional)
         foreach (snoops[t])
-          if (snoops[t].have_rsp && !snoops[t].committed && hdr_line(snoops[t].m.hdr) == x && snoops[t].rsp_at < e.at) begin
-            filter.commit_response(snoops[t].rsp.hdr, snoops[t].tracked);
-            snoops[t].committed = 1;
-            filter_ops += 2;
+          if (snoops[t].fwd && !snoops[t].emu_touched && hdr_line(snoops[t].m.hdr) == x && snoops[t].fwd_at < e.at) begin
+            if (!snoops[t].have_rsp) begin
+              fail($sformatf("%s left on ltx before the model answered snoop %s, forwarded to it before the request was sent",
+                             msg_text(m), msg_text(snoops[t].m)));
+            end else if (!snoops[t].committed) begin
+              filter.commit_response(snoops[t].rsp.hdr, snoops[t].tracked);
+              snoops[t].committed = 1;
+              filter_ops += 2;
+            end
           end
-      last_request_at[x] = e.at;
       check(filter.commit_request(e.m.hdr, hdr_op(e.m.hdr), e.optional, stamp()));
       filter_ops += 2;
       if (e.converted) filter.writeback_done(x);
@@ -700,11 +713,23 @@ module csa_tb;
       end
     end else begin
       foreach (exp_bi_wb[i]) begin
+        int k;
         e = exp_bi_wb[i];
-        if (hdr_txn(e.m.hdr) == hdr_txn(m.hdr) && hdr_line(e.m.hdr) == x &&
-            op == (e.converted || !hdr_data(e.m.hdr) ? CLEAN_EVICT : DIRTY_EVICT) &&
-            hdr_data(m.hdr) == (hdr_data(e.m.hdr) && !e.converted)) begin
+        if (hdr_txn(e.m.hdr) != hdr_txn(m.hdr) || hdr_line(e.m.hdr) != x) continue;
+        // a BI_ACK without data takes the data of the model's own older DIRTY_EVICT of the line
+        k = !hdr_data(e.m.hdr) && !e.converted ? model_writeback(x, e.at) : -1;
+        if (k >= 0 && op == DIRTY_EVICT && hdr_data(m.hdr)) begin
+          exp_ltx_req[k].converted = 1;
+          e.m.line = exp_ltx_req[k].m.line;
           found = 1;
+        end else if (op == (e.converted || !hdr_data(e.m.hdr) ? CLEAN_EVICT : DIRTY_EVICT) &&
+                     hdr_data(m.hdr) == (hdr_data(e.m.hdr) && !e.converted)) begin
+          if (k >= 0)
+            fail($sformatf("%s left without data while the model's older %s of the line waited in the adapter",
+                           msg_text(m), msg_text(exp_ltx_req[k].m)));
+          found = 1;
+        end
+        if (found) begin
           exp_bi_wb.delete(i);
           break;
         end
@@ -713,7 +738,6 @@ module csa_tb;
         ltx_cur = e;
         ltx_cur_valid = 1;
         bi_open.delete(x);
-        bi_done_at[x] = stamp();
         filter.commit_bi(x, hdr_data(m.hdr));
         filter_ops += 2;
       end else begin
@@ -754,10 +778,31 @@ module csa_tb;
     return 0;
   endfunction
 
-  // the BI_ACK of the line has arrived without data, or its data has gone to an earlier answer
+  // the model's DIRTY_EVICT of the line, sent before a stamp and still in the adapter with its data
+  function automatic int model_writeback(line_t x, longint limit);
+    foreach (exp_ltx_req[i])
+      if (!exp_ltx_req[i].optional && !exp_ltx_req[i].converted && hdr_line(exp_ltx_req[i].m.hdr) == x &&
+          hdr_op(exp_ltx_req[i].m.hdr) == DIRTY_EVICT && exp_ltx_req[i].at < limit)
+        return i;
+    return -1;
+  endfunction
+
+  // a write-back of the line with data that has not started on ltx, sent by the model before a stamp
+  function automatic bit writeback_waits(line_t x, longint limit);
+    if (model_writeback(x, limit) >= 0) return 1;
+    foreach (exp_bi_wb[i])
+      if (hdr_line(exp_bi_wb[i].m.hdr) == x && hdr_data(exp_bi_wb[i].m.hdr) && !exp_bi_wb[i].converted &&
+          !exp_bi_wb[i].optional && exp_bi_wb[i].at < limit)
+        return 1;
+    return 0;
+  endfunction
+
+  // the BI_ACK of the line has arrived without data and found no write-back to take, or its data
+  // has gone to an earlier answer
   function automatic bit bi_ack_clean(line_t x);
     foreach (exp_bi_wb[i])
-      if (hdr_line(exp_bi_wb[i].m.hdr) == x) return !hdr_data(exp_bi_wb[i].m.hdr) || exp_bi_wb[i].converted;
+      if (hdr_line(exp_bi_wb[i].m.hdr) == x)
+        return (!hdr_data(exp_bi_wb[i].m.hdr) && model_writeback(x, exp_bi_wb[i].at) < 0) || exp_bi_wb[i].converted;
     return 0;
   endfunction
 
@@ -786,9 +831,10 @@ module csa_tb;
     snoop_t s;
     line_t x;
     logic [3:0] answer;
-    logic [3:0] states;
+    state_t     states;
     logic [3:0] allowed;
     bit touched;
+    bit took;
     int latency;
     txn = int'(hdr_txn(m.hdr));
     if (!snoop_sent(txn)) begin
@@ -817,22 +863,28 @@ module csa_tb;
     if (hdr_addr(m.hdr) != hdr_addr(s.m.hdr)) fail($sformatf("%s does not carry its snoop's address", msg_text(m)));
     latency = ltx_hdr_cycle - s.flit_cycle;
 
-    if (s.fwd && s.have_rsp && m.hdr == s.rsp.hdr) begin
+    // a response without data may leave as RSP_I with the data of a write-back of its line
+    took = s.fwd && s.have_rsp && !hdr_data(s.rsp.hdr) && hdr_data(m.hdr) && hdr_op(m.hdr) == RSP_I &&
+           m.hdr[127:65] == s.rsp.hdr[127:65] && m.hdr[63:8] == s.rsp.hdr[63:8];
+    if (s.fwd && s.have_rsp && (m.hdr == s.rsp.hdr || took)) begin
       // the model's own response
-      if (hdr_data(m.hdr) && m.line != s.rsp.line) fail($sformatf("%s on ltx carries changed data", msg_text(m)));
+      if (took) take_writeback(x, m.line);
+      else if (hdr_data(m.hdr) && m.line != s.rsp.line) fail($sformatf("%s on ltx carries changed data", msg_text(m)));
+      else if (!hdr_data(m.hdr) && !s.emu_touched && writeback_waits(x, s.rsp_at))
+        fail($sformatf("%s left without the data of the write-back of its line that waits in the adapter", msg_text(m)));
       while (exp_answer.size() > 0 && hdr_txn(exp_answer[0].m.hdr) != hdr_txn(m.hdr) && exp_answer[0].optional)
         void'(exp_answer.pop_front());
       if (exp_answer.size() == 0 || hdr_txn(exp_answer[0].m.hdr) != hdr_txn(m.hdr))
         fail($sformatf("%s leaves out of the model's order", msg_text(m)));
       else void'(exp_answer.pop_front());
       if (!s.committed) begin
-        // an eviction sent after this answer may have passed the filter first
-        filter.commit_response(m.hdr, last_request_at.exists(x) && last_request_at[x] > s.rsp_at ? TRK_MAYBE : s.tracked);
+        filter.commit_response(s.rsp.hdr, s.tracked);
         filter_ops += 2;
       end
       if (hdr_data(m.hdr)) host_data_in(x, m.line, "snoop response");
       if (s.o_possible) finished_o.push_back('{sent_cycle: s.sent_cycle, done_cycle: link_cycle});
       last_answer[x] = ANS_FWD;
+      last_answer_data[x] = hdr_data(m.hdr);
     end else begin
       // the adapter's own answer
       if (hdr_attr(m.hdr) != 0 || hdr_txn(m.hdr) != hdr_txn(s.m.hdr))
@@ -891,12 +943,21 @@ module csa_tb;
         if (wb_latency_limit > 0 && answer == ANS_WB && latency > wb_latency_limit)
           fail($sformatf("snoop %s of a leaving line answered after %0d cycles", msg_text(s.m), latency));
         last_answer[x] = answer;
+        last_answer_data[x] = hdr_data(m.hdr);
         if (answer == ANS_MISS) begin
           latency_count++;
           if (latency > latency_max) latency_max = latency;
         end
       end
     end
+    // the model gives the line up, so the host must hold what it last wrote
+    if (!(hdr_op(s.m.hdr) inside {SNP_DATA, SNP_CUR}) && !s.emu_touched) begin
+      line_init(x);
+      if (!loss_ok[x] && host_ver[x] != latest[x])
+        fail($sformatf("snoop %s completed while the host holds version %0d of the line, the model last wrote %0d",
+                       msg_text(s.m), host_ver[x], latest[x]));
+    end
+
     snoops.delete(txn);
     answered[txn] = link_cycle;
     if (snoop_of_line.exists(x) && snoop_of_line[x] == txn) snoop_of_line.delete(x);
@@ -1086,6 +1147,19 @@ module csa_tb;
     mline_t l;
     x = hdr_line(m.hdr);
     op = hdr_op(m.hdr);
+
+    // a flush write-back that has not been sent is answered instead, and the line stays dropped
+    if (mpend_line.exists(x) && mpend.exists(mpend_line[x])) begin
+      mpend_t p;
+      p = mpend[mpend_line[x]];
+      if (p.flush && p.op == DIRTY_EVICT && !p.sent && model_tx.cancel(12'(mpend_line[x]), DIRTY_EVICT)) begin
+        mpend.delete(mpend_line[x]);
+        mpend_line.delete(x);
+        model_tx.push(make_msg(CR_SNP, RSP_I, hdr_txn(m.hdr), hdr_addr(m.hdr), 1, random_attr(), p.saved.data));
+        return;
+      end
+    end
+
     model_cancel_eviction(x);
     rsp = RSP_I;
     data = 0;
@@ -1129,6 +1203,8 @@ module csa_tb;
 
   function automatic void model_flush();
     line_t dirty[$];
+    int withdrawn[$];
+    line_t y;
     foreach (mcache[x])
       if (mcache[x].dirty && line_free(x)) dirty.push_back(x);
     flushing = 1;
@@ -1136,6 +1212,17 @@ module csa_tb;
     flushing = 0;
     mcache.delete();
     hold_state.delete();
+
+    // reads still queued are withdrawn, so that none is sent between FLUSH and FLUSH_ACK
+    foreach (mpend[t])
+      if (!mpend[t].sent && mpend[t].op inside {RD_SHARED, RD_OWN}) withdrawn.push_back(t);
+    foreach (withdrawn[i])
+      if (model_tx.cancel(12'(withdrawn[i]), mpend[withdrawn[i]].op)) begin
+        y = mpend[withdrawn[i]].line;
+        if (mpend_line.exists(y) && mpend_line[y] == withdrawn[i]) mpend_line.delete(y);
+        mpend.delete(withdrawn[i]);
+        model_requests--;
+      end
     model_tx.push(make_msg(CR_REQ, FLUSH_ACK, 12'(next_model_txn()), '0, 0, random_attr(), '0));
     model_quiet = 0;
   endfunction
@@ -1237,7 +1324,7 @@ module csa_tb;
     bit found;
     int txn;
     line_t x;
-    logic [3:0] states;
+    state_t     states;
     logic [3:0] allowed;
     bit touched;
     txn = int'(hdr_txn(m.hdr));
@@ -1279,8 +1366,16 @@ module csa_tb;
         end else if (hdr_op(m.hdr) == BI_INV) begin
           if (hdr_txn(m.hdr) != 0 || hdr_data(m.hdr)) fail($sformatf("%s must carry txn zero and no data", msg_text(m)));
           if (flush_expected) fail($sformatf("%s before FLUSH after a link reset", msg_text(m)));
+          foreach (bi_open[y])
+            if (y != x && !bi_acked.exists(y))
+              fail($sformatf("%s while the back-invalidation of line %h still waits for its BI_ACK", msg_text(m), y));
+          foreach (exp_etx_rsp[i])
+            if (!exp_etx_rsp[i].optional && hdr_line(exp_etx_rsp[i].m.hdr) == x &&
+                hdr_op(exp_etx_rsp[i].m.hdr) inside {GO_S, GO_O})
+              fail($sformatf("%s reached the model ahead of the older grant %s", msg_text(m), msg_text(exp_etx_rsp[i].m)));
           check(filter.back_invalidate(x, stamp()));
           bi_open[x] = 1;
+          bi_acked.delete(x);
           back_invals++;
         end else begin
           if (flush_expected && !etx_grace) fail($sformatf("snoop %s before FLUSH after a link reset", msg_text(m)));
@@ -1297,10 +1392,7 @@ module csa_tb;
               end
             states = filter.close_window(x, touched);
             allowed = csa_filter_ref::answers(states, hdr_op(m.hdr), snoops[txn].rec_yes, snoops[txn].rec_no);
-            if ((allowed & ANS_FWD) == 0 && (bi_open.exists(x) || (bi_done_at.exists(x) && snoops[txn].at < bi_done_at[x])))
-              fail($sformatf("snoop %s of a line under back-invalidation forwarded to the model, expected%s (filter %s)",
-                             msg_text(m), answer_name(allowed), state_name(states)));
-            else if ((allowed & ANS_FWD) == 0)
+            if ((allowed & ANS_FWD) == 0)
               fail($sformatf("snoop %s forwarded, expected%s (filter %s)", msg_text(m), answer_name(allowed),
                              state_name(states)));
             else if (!touched) filter.learn(x, ANS_FWD, hdr_op(m.hdr));
@@ -1378,6 +1470,7 @@ module csa_tb;
       CR_SNP: begin
         if (op == BI_ACK) begin
           if (watch_bi_ack_at == 0 && x[7:0] == watch_line[7:0]) watch_bi_ack_at = at;
+          bi_acked[x] = 1;
           exp_bi_wb.push_back('{m: make_msg(CR_REQ, hdr_data(m.hdr) ? DIRTY_EVICT : CLEAN_EVICT, hdr_txn(m.hdr),
                                             hdr_addr(m.hdr), hdr_data(m.hdr), '0, m.line),
                                 seq: 0, at: at, optional: 0, converted: 0});
@@ -1479,7 +1572,19 @@ module csa_tb;
         if (snoops[t].fwd && snoops[t].o_possible && link_cycle - snoops[t].sent_cycle >= threshold) ok = 1;
       foreach (finished_o[i])
         if (finished_o[i].done_cycle - finished_o[i].sent_cycle >= threshold) ok = 1;
-      if (!ok) fail("snoop timer flagged with no forwarded snoop of an O line outstanding for SNOOP_THRESHOLD cycles");
+      if (!ok) begin
+        string oldest;
+        int age;
+        oldest = "none";
+        age = -1;
+        foreach (snoops[t])
+          if (snoops[t].fwd && link_cycle - snoops[t].sent_cycle > age) begin
+            age = link_cycle - snoops[t].sent_cycle;
+            oldest = $sformatf("%s, %0d cycles, O possible %0d", msg_text(snoops[t].m), age, snoops[t].o_possible);
+          end
+        fail($sformatf("snoop timer flagged with no forwarded snoop of an O line outstanding for SNOOP_THRESHOLD (%0d) cycles; oldest forwarded snoop: %s",
+                       threshold, oldest));
+      end
     end
     if (!csr_irq) irq_seen = 0;
     while (finished_o.size() > 0 && finished_o[0].done_cycle + 100 < link_cycle) void'(finished_o.pop_front());
@@ -1741,6 +1846,7 @@ module csa_tb;
     foreach (exp_etx_rsp[i]) exp_etx_rsp[i].optional = 1;
     wb_active.delete();
     bi_open.delete();
+    bi_acked.delete();
     ltx_cur_valid = 0;
     foreach (latest[x]) begin
       bit keeps;
@@ -1812,6 +1918,7 @@ module csa_tb;
     foreach (exp_ltx_rsp[i]) exp_ltx_rsp[i].optional = 1;
     foreach (exp_bi_wb[i]) exp_bi_wb[i].optional = 1;
     bi_open.delete();
+    bi_acked.delete();
     foreach (exp_answer[i]) exp_answer[i].optional = 1;
     foreach (snoops[t]) snoops[t].emu_touched = 1;
     foreach (host_req[t]) host_req_abandoned[t] = 1;
