@@ -746,6 +746,11 @@ module csa_tb;
       end
     end
     if (hdr_data(m.hdr)) wb_active[x] = 1;
+    if (x == stall_wb_line && op == DIRTY_EVICT && hdr_data(m.hdr)) begin
+      ltx_stall = 40;
+      stall_wb_line = '1;
+      host_new_snoop(x, stall_wb_snoop);
+    end
   endfunction
 
   function automatic void ltx_request(msg_t m);
@@ -1023,7 +1028,8 @@ module csa_tb;
     end else if (ltx_beat != 0 && ltx_ready && !ltx_valid) begin
       fail($sformatf("ltx_valid fell on beat %0d of a flit", ltx_beat));
     end
-    ltx_ready <= $urandom_range(99) < ltx_ready_pct;
+    if (ltx_stall > 0) ltx_stall--;
+    ltx_ready <= ltx_stall == 0 && $urandom_range(99) < ltx_ready_pct;
   endtask
 
   task automatic host_credits();
@@ -1183,6 +1189,11 @@ module csa_tb;
       answer_then_request = '1;
       model_request(x, RD_OWN);
     end
+    if (x == answer_then_evict && mcache.exists(x)) begin
+      answer_then_evict = '1;
+      model_modify(x);
+      model_request(x, DIRTY_EVICT);
+    end
   endfunction
 
   function automatic void model_back_invalidate(msg_t m);
@@ -1303,12 +1314,15 @@ module csa_tb;
   function automatic void model_process();
     int n;
     n = 0;
+    if (model_paused) return;
     while (bi_wait.size() > 0 && bi_wait[0].due <= emu_cycle && !model_stalled) begin
       model_back_invalidate(bi_wait[0].m);
       void'(bi_wait.pop_front());
     end
     while (minbox.size() > 0 && minbox[0].due <= emu_cycle && n < 4 && !model_stalled) begin
       if (int'(minbox[0].m.chan) == CR_SNP && model_hold_answers && hdr_op(minbox[0].m.hdr) != FLUSH) break;
+      if (int'(minbox[0].m.chan) == CR_SNP && emu_cycle < snoop_pause_until) break;
+      if (int'(minbox[0].m.chan) == CR_SNP && hdr_op(minbox[0].m.hdr) == FLUSH) snoop_pause_until = emu_cycle + flush_pause;
       if (int'(minbox[0].m.chan) == CR_SNP && hdr_op(minbox[0].m.hdr) == BI_INV && model_bi_delay > 0)
         bi_wait.push_back('{m: minbox[0].m, due: emu_cycle + model_bi_delay});
       else model_handle(minbox[0].m);
@@ -2223,6 +2237,7 @@ module csa_tb;
 
   task automatic run_reset_link();
     line_t m;
+    line_t q;
     wait_recovery_over();
     host_gen = 1;
     model_gen = 1;
@@ -2247,6 +2262,79 @@ module csa_tb;
                      host_ver[m], latest[m]));
     pinned.delete(m);
     link_cycles(2500);
+
+    // a link reset with nothing on its way while the model holds a modified line; the host snoops
+    // the line at once, the snoop is forwarded behind FLUSH, and the model answers RSP_I only after
+    // its flush write-back has been sent, so the answer must take that write-back's data
+    stop_traffic();
+    wait_quiet(20000, "quiet link reset");
+    q = special_line(249, 1);
+    model_take(q, RD_OWN, 1);
+    wait_quiet(3000, "quiet link reset");
+    model_paused = 1;
+    pulse_link_reset(30);
+    host_new_snoop(q, SNP_DATA);
+    wait_forwarded(q, "quiet link reset");
+    csr_expect(REG_STATUS, 32'h4, 32'hC);
+    flush_pause = 100;
+    model_paused = 0;
+    wait_answered(q, "quiet link reset");
+    flush_pause = 0;
+    if (!answer_was(q, ANS_FWD, 1)) fail("quiet link reset: the answer to the forwarded snoop did not carry the line's data");
+    if (host_ver[q] != latest[q])
+      fail($sformatf("quiet link reset: the host holds version %0d of the modified line, the model wrote %0d",
+                     host_ver[q], latest[q]));
+    wait_recovery_over();
+    pinned.delete(q);
+    host_gen = 1;
+    model_gen = 1;
+    link_cycles(1500);
+  endtask
+
+  task automatic run_pipeline();
+    line_t x[6];
+    line_t w[6];
+    line_t y[16];
+    wait_recovery_over();
+
+    // an eviction and a new read of the same line in consecutive slots, every other time followed
+    // by a read of another line of the set; the read waits for the write-back, order is kept
+    for (int k = 0; k < 6; k++) begin
+      x[k] = special_line(210 + k, 1);
+      w[k] = special_line(210 + k, 2);
+      model_take(x[k], RD_OWN, 1);
+      if (k >= 3) ltx_ready_pct = 30;
+      model_request(x[k], DIRTY_EVICT);
+      model_request(x[k], RD_OWN);
+      if (k % 2) model_request(w[k], RD_SHARED);
+      wait_quiet(3000, "eviction and read");
+      ltx_ready_pct = 100;
+      if (!mcache.exists(x[k])) fail($sformatf("the read of line %h behind its eviction was never granted", x[k]));
+      expect_forward(x[k], SNP_DATA);
+    end
+
+    // a snoop sent zero to fifteen cycles before a RD_OWN of its line, so that some meet it in
+    // the filter pipeline; once the model owns the line, the next snoop is forwarded
+    host_hold_grants = 1;
+    for (int k = 0; k < 16; k++) begin
+      y[k] = special_line(216 + k % 8, 3 + k);
+      host_new_snoop(y[k], SNP_DATA);
+      link_cycles(k);
+      model_request(y[k], RD_OWN);
+      wait_held_grant(y[k]);
+      wait_answered(y[k], "snoop and allocation");
+    end
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(4000, "snoop and allocation");
+    foreach (y[k]) expect_forward(y[k], SNP_DATA);
+
+    foreach (x[k]) pinned.delete(x[k]);
+    foreach (w[k]) pinned.delete(w[k]);
+    foreach (y[k]) pinned.delete(y[k]);
+    host_gen = 1;
+    model_gen = 1;
+    link_cycles(3000);
   endtask
 
   task automatic run_reset_emu();
@@ -2423,6 +2511,83 @@ module csa_tb;
     link_cycles(1500);
   endtask
 
+  // a fresh line in sets 140 to 189, away from the pool and the directed sets
+  function automatic line_t spare_line();
+    int set_index;
+    do begin
+      set_index = 140 + exhaust_count % 50;
+      exhaust_count++;
+    end while ((set_index - 3) % 21 == 0);
+    return special_line(set_index, 'h100 + exhaust_count);
+  endfunction
+
+  function automatic bit request_on_erx(line_t x);
+    int t;
+    if (!mpend_line.exists(x)) return 0;
+    t = mpend_line[x];
+    if (!mpend.exists(t)) return 0;
+    return mpend[t].sent;
+  endfunction
+
+  function automatic bit answer_was(line_t x, logic [3:0] answer, bit data);
+    if (!last_answer.exists(x) || !last_answer_data.exists(x)) return 0;
+    return last_answer[x] == answer && last_answer_data[x] == data;
+  endfunction
+
+  function automatic line_t bi_victim(int set_index);
+    foreach (bi_open[y])
+      if (y[7:0] == set_index) return y;
+    return '1;
+  endfunction
+
+  function automatic void release_grant(line_t x);
+    foreach (held_grants[i])
+      if (hdr_line(held_grants[i].m.hdr) == x) begin
+        host_tx.push(make_grant(held_grants[i].m));
+        held_grants.delete(i);
+        return;
+      end
+  endfunction
+
+  task automatic wait_on_erx(line_t x, string what);
+    for (int i = 0; i < 3000 && !request_on_erx(x); i++) link_cycles(1);
+    if (!request_on_erx(x)) fail($sformatf("%s: the model's request for line %h never reached erx", what, x));
+  endtask
+
+  task automatic wait_back_inval(int count_before, string what);
+    for (int i = 0; i < 3000 && back_invals == count_before; i++) link_cycles(1);
+    if (back_invals == count_before) fail($sformatf("%s: no back-invalidation for a request into a full set", what));
+  endtask
+
+  task automatic wait_forwarded(line_t x, string what);
+    for (int i = 0; i < 400; i++) begin
+      if (!snoop_of_line.exists(x)) break;
+      if (snoop_forwarded(snoop_of_line[x])) return;
+      link_cycles(1);
+    end
+    fail($sformatf("%s: the snoop of line %h was not forwarded to the model", what, x));
+  endtask
+
+  task automatic wait_answered(line_t x, string what);
+    for (int i = 0; i < 3000 && snoop_of_line.exists(x); i++) link_cycles(1);
+    if (snoop_of_line.exists(x)) fail($sformatf("%s: the snoop of line %h was not answered in 3000 cycles", what, x));
+  endtask
+
+  // reads that pass the filter and wait in the request output, one at a time; stops at the first
+  // one whose erx credit does not come back, which then waits in front of the filter
+  task automatic fill_request_output(int most, output int filled);
+    line_t x;
+    filled = 0;
+    for (int k = 0; k < most; k++) begin
+      x = spare_line();
+      model_request(x, RD_SHARED);
+      wait_on_erx(x, "request output");
+      for (int i = 0; i < 60 && erx_pool.count[CR_REQ] < erx_pool.places[CR_REQ]; i++) link_cycles(1);
+      if (erx_pool.count[CR_REQ] < erx_pool.places[CR_REQ]) return;
+      filled++;
+    end
+  endtask
+
   // brings the adapter's ltx credits of a channel to zero, one header at a time, so that
   // nothing else waits behind them
   task automatic exhaust_ltx(int chan);
@@ -2438,7 +2603,7 @@ module csa_tb;
         for (waited = 0; waited < 100 && snoop_of_line.exists(x); waited++) link_cycles(1);
         if (snoop_of_line.exists(x)) break;
       end else begin
-        x = special_line(180 + k % 10, 'h100 + k);
+        x = spare_line();
         model_request(x, RD_SHARED);
         for (waited = 0; waited < 100 && !rd_seen(x); waited++) link_cycles(1);
         if (!rd_seen(x)) break;
@@ -2491,7 +2656,11 @@ module csa_tb;
     line_t z;
     line_t w1;
     line_t w2;
+    line_t v;
+    line_t w[10];
+    line_t r[5];
     int txn;
+    int bi0;
     wait_recovery_over();
 
     // R1: the model's request follows its own answer, which waits for ltx snoop credits
@@ -2551,11 +2720,67 @@ module csa_tb;
     expect_forward(w2, SNP_CUR);
     expect_forward(w2, SNP_INV);
 
+    // R1, eviction form: the model answers RSP_O with data, writes the line again and evicts it
+    // while its answer is still held on its side; the eviction must wait for that answer
+    v = special_line(254, 10);
+    model_take(v, RD_OWN, 1);
+    model_tx.hold[CR_SNP] = 1;
+    answer_then_evict = v;
+    host_new_snoop(v, SNP_CUR);
+    wait_on_erx(v, "R1 eviction");
+    link_cycles(300);
+    if (!snoop_of_line.exists(v)) fail("R1 eviction: the snoop was answered while the model held its answer");
+    model_tx.hold[CR_SNP] = 0;
+    wait_quiet(3000, "R1 eviction");
+    snoop_and_wait(v, SNP_DATA);
+    if (!answer_was(v, ANS_MISS, 0)) fail("R1 eviction: the line is not invalid after its write-back");
+
+    // case 3 at several offsets: the snoop meets the model's RD_OWN around the filter
+    host_hold_grants = 1;
+    for (int k = 0; k < 10; k++) begin
+      w[k] = special_line(200 + k, 1);
+      model_request(w[k], RD_OWN);
+      wait_on_erx(w[k], "crossing sweep");
+      link_cycles(k);
+      host_new_snoop(w[k], SNP_INV);
+      wait_held_grant(w[k]);
+    end
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(4000, "crossing sweep");
+    foreach (w[k]) expect_forward(w[k], SNP_DATA);
+
+    // R4, back-invalidation form: the grant of the only line that can be the victim waits for
+    // emulator response credits, and its BI_INV must not reach the model ahead of it
+    for (int i = 0; i < 5; i++) r[i] = special_line(253, 20 + i);
+    host_hold_grants = 1;
+    for (int i = 0; i < 4; i++) model_request(r[i], RD_SHARED);
+    for (int i = 0; i < 4; i++) wait_held_grant(r[i]);
+    etx_withhold[CR_RSP] = 1;
+    for (int i = 0; i < model_places[CR_RSP] + 2; i++)
+      host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'(i), {$urandom, $urandom}, 0, random_attr(), '0));
+    link_cycles(200);
+    txn = mpend_line[r[3]];
+    release_grant(r[3]);
+    for (int i = 0; i < 3000 && !go_seq.exists(txn); i++) link_cycles(1);
+    bi0 = back_invals;
+    model_request(r[4], RD_OWN);
+    link_cycles(300);
+    etx_withhold[CR_RSP] = 0;
+    wait_back_inval(bi0, "R4 back-invalidation");
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(4000, "R4 back-invalidation");
+    if (!mcache.exists(r[4])) fail("R4 back-invalidation: the held request was never granted");
+
     foreach (y[i]) pinned.delete(y[i]);
+    foreach (w[i]) pinned.delete(w[i]);
+    foreach (r[i]) pinned.delete(r[i]);
     pinned.delete(x);
     pinned.delete(z);
     pinned.delete(w1);
     pinned.delete(w2);
+    pinned.delete(v);
     host_gen = 1;
     model_gen = 1;
     link_cycles(4000);
@@ -2565,8 +2790,16 @@ module csa_tb;
     line_t x;
     line_t a[5];
     line_t b[5];
+    line_t c[5];
+    line_t d;
+    line_t e[5];
+    line_t f[5];
+    line_t g[5];
+    line_t u[4];
+    line_t z;
     line_t victim;
     int bi0;
+    int filled;
     wait_recovery_over();
 
     // R2: eviction while ltx request credits are exhausted
@@ -2628,8 +2861,135 @@ module csa_tb;
     wait_quiet(4000, "tracked set");
     watch_line = '1;
 
+    // New 1: the model's answer overtakes its own DIRTY_EVICT, which waits behind a held request,
+    // and takes that write-back's data
+    for (int i = 0; i < 5; i++) c[i] = special_line(100, i);
+    for (int i = 0; i < 4; i++) model_take(c[i], RD_OWN, 0);
+    d = special_line(101, 1);
+    model_take(d, RD_OWN, 1);
+    model_hold_answers = 1;
+    bi0 = back_invals;
+    model_request(c[4], RD_SHARED);
+    wait_back_inval(bi0, "New 1");
+    model_request(d, DIRTY_EVICT);
+    wait_on_erx(d, "New 1");
+    host_new_snoop(d, SNP_DATA);
+    wait_forwarded(d, "New 1");
+    model_hold_answers = 0;
+    wait_answered(d, "New 1");
+    if (!answer_was(d, ANS_FWD, 1))
+      fail("New 1: the answer that overtook the model's DIRTY_EVICT did not take the write-back's data");
+    wait_quiet(4000, "New 1");
+
+    // case 2 with the write-back started: the host stalls ltx right after the DIRTY_EVICT's header
+    // and snoops the line, which must then be answered RSP_I without data after the last data slot
+    for (int k = 0; k < 4; k++) begin
+      u[k] = special_line(102 + k, 1);
+      model_take(u[k], RD_OWN, 1);
+      stall_wb_snoop = k % 2 ? SNP_DATA : SNP_INV;
+      stall_wb_line = u[k];
+      model_request(u[k], DIRTY_EVICT);
+      for (int i = 0; i < 3000 && stall_wb_line == u[k]; i++) link_cycles(1);
+      wait_answered(u[k], "case 2, started");
+      if (!answer_was(u[k], ANS_MISS, 0))
+        fail("case 2, started: a snoop that arrived after the write-back's header was not answered RSP_I without data");
+    end
+    stall_wb_line = '1;
+    wait_quiet(3000, "case 2, started");
+
+    // New 3: a snoop of the victim while its BI_INV waits in the model is forwarded behind it, and
+    // the model's RSP_I takes the data of the back-invalidation's write-back, which has no credit
+    for (int i = 0; i < 5; i++) e[i] = special_line(110, i);
+    for (int i = 0; i < 4; i++) model_take(e[i], RD_OWN, 1);
+    host_hold_grants = 1;
+    exhaust_ltx(CR_REQ);
+    model_hold_answers = 1;
+    bi0 = back_invals;
+    model_request(e[4], RD_SHARED);
+    wait_back_inval(bi0, "New 3");
+    victim = bi_victim(110);
+    host_new_snoop(victim, SNP_INV);
+    wait_forwarded(victim, "New 3");
+    model_hold_answers = 0;
+    wait_answered(victim, "New 3");
+    if (ltx_pool.count[CR_REQ] == 0 && !answer_was(victim, ANS_FWD, 1))
+      fail("New 3: the answer to the victim's snoop did not take the data of the back-invalidation's write-back");
+    ltx_withhold[CR_REQ] = 0;
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(4000, "New 3");
+
+    // New 2: the answer to a snoop forwarded before its line became the victim leaves the way in
+    // L, so a second snoop before the BI_ACK is forwarded too, and the held request waits
+    for (int i = 0; i < 5; i++) f[i] = special_line(111, i);
+    model_take(f[0], RD_OWN, 1);
+    host_hold_grants = 1;
+    for (int i = 1; i < 4; i++) model_request(f[i], RD_SHARED);
+    for (int i = 1; i < 4; i++) wait_held_grant(f[i]);
+    model_hold_answers = 1;
+    host_new_snoop(f[0], SNP_INV);
+    wait_forwarded(f[0], "New 2");
+    bi0 = back_invals;
+    watch_line = f[4];
+    watch_rd_at = 0;
+    watch_bi_ack_at = 0;
+    model_request(f[4], RD_OWN);
+    wait_back_inval(bi0, "New 2");
+    if (!bi_open.exists(f[0])) fail("New 2: the only untracked line of the set was not the victim");
+    model_bi_delay = 300;
+    model_hold_answers = 0;
+    wait_answered(f[0], "New 2");
+    host_new_snoop(f[0], SNP_DATA);
+    wait_answered(f[0], "New 2");
+    if (!answer_was(f[0], ANS_FWD, 0)) fail("New 2: a snoop of the victim before its BI_ACK was not forwarded");
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(4000, "New 2");
+    model_bi_delay = 0;
+    if (watch_rd_at == 0 || watch_rd_at < watch_bi_ack_at)
+      fail("New 2: the held request did not follow the back-invalidation's acknowledgement");
+    watch_line = '1;
+
+    // New 4: with no ltx request credit and reads filling the request output, the BI_ACK and the
+    // answer to a forwarded snoop behind it still pass
+    for (int i = 0; i < 5; i++) g[i] = special_line(112, i);
+    for (int i = 0; i < 4; i++) model_take(g[i], RD_OWN, 1);
+    z = special_line(113, 1);
+    model_take(z, RD_OWN, 1);
+    host_hold_grants = 1;
+    exhaust_ltx(CR_REQ);
+    fill_request_output(4, filled);
+    model_hold_answers = 1;
+    bi0 = back_invals;
+    model_request(g[4], RD_SHARED);
+    for (int i = 0; i < 400 && back_invals == bi0; i++) link_cycles(1);
+    if (back_invals == bi0) begin
+      $display("New 4: the held request did not reach the filter behind %0d reads in the request output", filled);
+      model_hold_answers = 0;
+    end else begin
+      $display("New 4: back-invalidation open with %0d reads in the request output and %0d ltx request credits",
+               filled, ltx_pool.count[CR_REQ]);
+      host_new_snoop(z, SNP_DATA);
+      wait_forwarded(z, "New 4");
+      model_hold_answers = 0;
+      for (int i = 0; i < 400 && snoop_of_line.exists(z); i++) link_cycles(1);
+      if (snoop_of_line.exists(z) && ltx_pool.count[CR_REQ] == 0)
+        fail("New 4: the answer behind a BI_ACK waited while the adapter had no ltx request credit");
+    end
+    ltx_withhold[CR_REQ] = 0;
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(4000, "New 4");
+
     foreach (a[i]) pinned.delete(a[i]);
     foreach (b[i]) pinned.delete(b[i]);
+    foreach (c[i]) pinned.delete(c[i]);
+    foreach (e[i]) pinned.delete(e[i]);
+    foreach (f[i]) pinned.delete(f[i]);
+    foreach (g[i]) pinned.delete(g[i]);
+    foreach (u[i]) pinned.delete(u[i]);
+    pinned.delete(d);
+    pinned.delete(z);
     pinned.delete(x);
     host_gen = 1;
     model_gen = 1;
@@ -2710,7 +3070,7 @@ module csa_tb;
         model_delay = 3;
       end
     endcase
-    if (test inside {"slow_emu", "order"}) begin
+    if (test inside {"slow_emu", "order", "pipeline"}) begin
       host_pairs = 1;
       model_pairs = 1;
     end
@@ -2739,6 +3099,7 @@ module csa_tb;
       "order": run_order();
       "writeback": run_writeback();
       "stalled_model": run_stalled_model();
+      "pipeline": run_pipeline();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
