@@ -66,6 +66,20 @@ module csa #(
   localparam int COUNT_WIDTH = $clog2(HDR_QUEUE_DEPTH) + 2;
   localparam int FREE_WIDTH  = $clog2(HDR_QUEUE_DEPTH + 1);
 
+  // crossing reset copies, one for each unit that holds on it
+  localparam int HOLD_IREQ   = 0;
+  localparam int HOLD_ISNP   = 1;
+  localparam int HOLD_IRSP   = 2;
+  localparam int HOLD_EREQ   = 3;
+  localparam int HOLD_ESNP   = 4;
+  localparam int HOLD_ERSP   = 5;
+  localparam int HOLD_ILINES = 6;
+  localparam int HOLD_ELINES = 7;
+  localparam int HOLD_PORT   = 8;
+  localparam int HOLD_EMU_TX = 9;
+  localparam int LINK_HOLDS  = 9;
+  localparam int EMU_HOLDS   = 10;
+
   // chains are stitched by the flow
   assign scan_out = '0;
 
@@ -101,11 +115,11 @@ module csa #(
   logic link_rst;
   logic emu_rst;
   logic cfg_rst;
-  logic link_xrst;
+  logic [LINK_HOLDS-1:0] link_xrst;
   logic link_queue_rst;
   logic link_emu_reset;
   logic link_busy;
-  logic emu_xrst;
+  logic [EMU_HOLDS-1:0] emu_xrst;
   logic emu_queue_rst;
   logic emu_link_reset;
   logic emu_busy;
@@ -128,7 +142,7 @@ module csa #(
     .rst   (cfg_rst)
   );
 
-  csa_reset_ctrl u_reset_ctrl (
+  csa_reset_ctrl #(.LINK_COPIES(LINK_HOLDS), .EMU_COPIES(EMU_HOLDS)) u_reset_ctrl (
     .link_clk       (link_domain_clk),
     .link_rst       (link_rst),
     .link_busy      (link_busy),
@@ -145,7 +159,8 @@ module csa #(
 
   // ingress queues, link to emulator
   logic [1:0]             ireq_wr_valid;
-  msg_t [1:0]             ireq_wr_data;
+  logic [1:0]             irsp_wr_valid;
+  msg_t [1:0]             ingress_wr_data;
   logic [FREE_WIDTH-1:0]  ireq_wr_freed;
   logic [1:0]             ireq_rd_avail;
   msg_t [1:0]             ireq_rd_data;
@@ -158,8 +173,6 @@ module csa #(
   msg_t [1:0]             isnp_rd_data;
   logic [1:0]             isnp_rd_take;
   msg_t [1:0]             isnp_rd_last_data;
-  logic [1:0]             irsp_wr_valid;
-  msg_t [1:0]             irsp_wr_data;
   logic [FREE_WIDTH-1:0]  irsp_wr_freed;
   logic [COUNT_WIDTH-1:0] irsp_wr_count;
   logic [COUNT_WIDTH-1:0] irsp_wr_read_count;
@@ -168,29 +181,34 @@ module csa #(
   logic [1:0]             irsp_rd_take;
   msg_t [1:0]             irsp_rd_last_data;
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_ireq_queue (
+  // The request and response queues show a take to their writer at once:
+  // the unpacker refills a place only after a credit round trip over lrx,
+  // which outlasts the emulator transmitter's copy of the header in the
+  // cycle after the take. The filter writes the snoop queue by its free
+  // count, so that queue shows a take one cycle late.
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_ireq_queue (
     .wr_clk        (link_domain_clk),
     .wr_rst        (link_queue_rst),
-    .wr_hold       (link_xrst),
+    .wr_hold       (link_xrst[HOLD_IREQ]),
     .wr_valid      (ireq_wr_valid),
-    .wr_data       (ireq_wr_data),
+    .wr_data       (ingress_wr_data),
     .wr_free       (),
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (ireq_wr_freed),
     .rd_clk        (emu_domain_clk),
     .rd_rst        (emu_queue_rst),
-    .rd_hold       (emu_xrst),
+    .rd_hold       (emu_xrst[HOLD_IREQ]),
     .rd_avail      (ireq_rd_avail),
     .rd_data       (ireq_rd_data),
     .rd_take       (ireq_rd_take),
     .rd_last_data  (ireq_rd_last_data)
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_isnp_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(1)) u_isnp_queue (
     .wr_clk        (link_domain_clk),
     .wr_rst        (link_queue_rst),
-    .wr_hold       (link_xrst),
+    .wr_hold       (link_xrst[HOLD_ISNP]),
     .wr_valid      (isnp_wr_valid),
     .wr_data       (isnp_wr_data),
     .wr_free       (isnp_wr_free),
@@ -199,26 +217,26 @@ module csa #(
     .wr_freed      (),
     .rd_clk        (emu_domain_clk),
     .rd_rst        (emu_queue_rst),
-    .rd_hold       (emu_xrst),
+    .rd_hold       (emu_xrst[HOLD_ISNP]),
     .rd_avail      (isnp_rd_avail),
     .rd_data       (isnp_rd_data),
     .rd_take       (isnp_rd_take),
     .rd_last_data  (isnp_rd_last_data)
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_irsp_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_irsp_queue (
     .wr_clk        (link_domain_clk),
     .wr_rst        (link_queue_rst),
-    .wr_hold       (link_xrst),
+    .wr_hold       (link_xrst[HOLD_IRSP]),
     .wr_valid      (irsp_wr_valid),
-    .wr_data       (irsp_wr_data),
+    .wr_data       (ingress_wr_data),
     .wr_free       (),
     .wr_count      (irsp_wr_count),
     .wr_read_count (irsp_wr_read_count),
     .wr_freed      (irsp_wr_freed),
     .rd_clk        (emu_domain_clk),
     .rd_rst        (emu_queue_rst),
-    .rd_hold       (emu_xrst),
+    .rd_hold       (emu_xrst[HOLD_IRSP]),
     .rd_avail      (irsp_rd_avail),
     .rd_data       (irsp_rd_data),
     .rd_take       (irsp_rd_take),
@@ -227,75 +245,74 @@ module csa #(
 
   // egress queues, emulator to link
   logic [1:0]             ereq_wr_valid;
-  msg_t [1:0]             ereq_wr_data;
+  logic [1:0]             esnp_wr_valid;
+  logic [1:0]             ersp_wr_valid;
+  msg_t [1:0]             egress_wr_data;
   logic [FREE_WIDTH-1:0]  ereq_wr_freed;
   logic [1:0]             ereq_rd_avail;
   msg_t [1:0]             ereq_rd_data;
   logic [1:0]             ereq_rd_take;
-  logic [1:0]             esnp_wr_valid;
-  msg_t [1:0]             esnp_wr_data;
   logic [FREE_WIDTH-1:0]  esnp_wr_freed;
   logic [1:0]             esnp_rd_avail;
   msg_t [1:0]             esnp_rd_data;
   logic [1:0]             esnp_rd_take;
-  logic [1:0]             ersp_wr_valid;
-  msg_t [1:0]             ersp_wr_data;
   logic [FREE_WIDTH-1:0]  ersp_wr_freed;
   logic [1:0]             ersp_rd_avail;
   msg_t [1:0]             ersp_rd_data;
   logic [1:0]             ersp_rd_take;
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_ereq_queue (
+  // their readers copy an entry in the cycle of its take
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_ereq_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
-    .wr_hold       (emu_xrst),
+    .wr_hold       (emu_xrst[HOLD_EREQ]),
     .wr_valid      (ereq_wr_valid),
-    .wr_data       (ereq_wr_data),
+    .wr_data       (egress_wr_data),
     .wr_free       (),
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (ereq_wr_freed),
     .rd_clk        (link_domain_clk),
     .rd_rst        (link_queue_rst),
-    .rd_hold       (link_xrst),
+    .rd_hold       (link_xrst[HOLD_EREQ]),
     .rd_avail      (ereq_rd_avail),
     .rd_data       (ereq_rd_data),
     .rd_take       (ereq_rd_take),
     .rd_last_data  ()
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_esnp_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_esnp_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
-    .wr_hold       (emu_xrst),
+    .wr_hold       (emu_xrst[HOLD_ESNP]),
     .wr_valid      (esnp_wr_valid),
-    .wr_data       (esnp_wr_data),
+    .wr_data       (egress_wr_data),
     .wr_free       (),
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (esnp_wr_freed),
     .rd_clk        (link_domain_clk),
     .rd_rst        (link_queue_rst),
-    .rd_hold       (link_xrst),
+    .rd_hold       (link_xrst[HOLD_ESNP]),
     .rd_avail      (esnp_rd_avail),
     .rd_data       (esnp_rd_data),
     .rd_take       (esnp_rd_take),
     .rd_last_data  ()
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t))) u_ersp_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_ersp_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
-    .wr_hold       (emu_xrst),
+    .wr_hold       (emu_xrst[HOLD_ERSP]),
     .wr_valid      (ersp_wr_valid),
-    .wr_data       (ersp_wr_data),
+    .wr_data       (egress_wr_data),
     .wr_free       (),
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (ersp_wr_freed),
     .rd_clk        (link_domain_clk),
     .rd_rst        (link_queue_rst),
-    .rd_hold       (link_xrst),
+    .rd_hold       (link_xrst[HOLD_ERSP]),
     .rd_avail      (ersp_rd_avail),
     .rd_data       (ersp_rd_data),
     .rd_take       (ersp_rd_take),
@@ -308,6 +325,7 @@ module csa #(
   logic [1:0]        ilb_wr_en;
   logic [1:0][5:0]   ilb_wr_idx;
   logic [1:0][1:0]   ilb_wr_quarter;
+  logic [3:0]        ilb_wr_swap;
   logic [1:0][127:0] ilb_wr_slot_data;
   logic [6:0]        ilb_wr_lines_freed;
   logic [1:0]        ilb_rd_en;
@@ -321,6 +339,7 @@ module csa #(
   logic [1:0]        elb_wr_en;
   logic [1:0][5:0]   elb_wr_idx;
   logic [1:0][1:0]   elb_wr_quarter;
+  logic [3:0]        elb_wr_swap;
   logic [1:0][127:0] elb_wr_slot_data;
   logic [6:0]        elb_wr_lines_freed;
   logic [1:0]        elb_rd_en;
@@ -333,19 +352,20 @@ module csa #(
   csa_line_buffer u_ingress_lines (
     .wr_clk         (link_domain_clk),
     .wr_rst         (link_queue_rst),
-    .wr_hold        (link_xrst),
+    .wr_hold        (link_xrst[HOLD_ILINES]),
     .wr_line_avail  (),
     .wr_line        (ilb_wr_line),
     .wr_alloc       (ilb_wr_alloc),
     .wr_en          (ilb_wr_en),
     .wr_idx         (ilb_wr_idx),
     .wr_quarter     (ilb_wr_quarter),
+    .wr_swap        (ilb_wr_swap),
     .wr_slot_data   (ilb_wr_slot_data),
     .wr_lines_freed (ilb_wr_lines_freed),
     .wr_lines_held  (),
     .rd_clk         (emu_domain_clk),
     .rd_rst         (emu_queue_rst),
-    .rd_hold        (emu_xrst),
+    .rd_hold        (emu_xrst[HOLD_ILINES]),
     .rd_en          (ilb_rd_en),
     .rd_idx         (ilb_rd_idx),
     .rd_quarter     (ilb_rd_quarter),
@@ -357,19 +377,20 @@ module csa #(
   csa_line_buffer u_egress_lines (
     .wr_clk         (emu_domain_clk),
     .wr_rst         (emu_queue_rst),
-    .wr_hold        (emu_xrst),
+    .wr_hold        (emu_xrst[HOLD_ELINES]),
     .wr_line_avail  (),
     .wr_line        (elb_wr_line),
     .wr_alloc       (elb_wr_alloc),
     .wr_en          (elb_wr_en),
     .wr_idx         (elb_wr_idx),
     .wr_quarter     (elb_wr_quarter),
+    .wr_swap        (elb_wr_swap),
     .wr_slot_data   (elb_wr_slot_data),
     .wr_lines_freed (elb_wr_lines_freed),
     .wr_lines_held  (),
     .rd_clk         (link_domain_clk),
     .rd_rst         (link_queue_rst),
-    .rd_hold        (link_xrst),
+    .rd_hold        (link_xrst[HOLD_ELINES]),
     .rd_en          (elb_rd_en),
     .rd_idx         (elb_rd_idx),
     .rd_quarter     (elb_rd_quarter),
@@ -409,7 +430,7 @@ module csa #(
   csa_link_rx #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_link_rx (
     .clk                 (link_domain_clk),
     .rst                 (link_rst),
-    .xrst                (link_xrst),
+    .xrst                (link_xrst[HOLD_PORT]),
     .lrx_valid           (lrx_valid),
     .lrx_ready           (lrx_ready),
     .lrx_data            (lrx_data),
@@ -417,16 +438,16 @@ module csa #(
     .lrx_first           (lrx_first),
     .lrx_crd             (lrx_crd),
     .ireq_wr_valid       (ireq_wr_valid),
-    .ireq_wr_data        (ireq_wr_data),
-    .ireq_wr_freed       (ireq_wr_freed),
     .irsp_wr_valid       (irsp_wr_valid),
-    .irsp_wr_data        (irsp_wr_data),
+    .queue_wr_data       (ingress_wr_data),
+    .ireq_wr_freed       (ireq_wr_freed),
     .irsp_wr_freed       (irsp_wr_freed),
     .ilb_wr_line         (ilb_wr_line),
     .ilb_wr_alloc        (ilb_wr_alloc),
     .ilb_wr_en           (ilb_wr_en),
     .ilb_wr_idx          (ilb_wr_idx),
     .ilb_wr_quarter      (ilb_wr_quarter),
+    .ilb_wr_swap         (ilb_wr_swap),
     .ilb_wr_slot_data    (ilb_wr_slot_data),
     .ilb_wr_lines_freed  (ilb_wr_lines_freed),
     .snp_valid           (snp_valid),
@@ -516,7 +537,7 @@ module csa #(
   csa_emu_tx u_emu_tx (
     .clk               (emu_domain_clk),
     .rst               (emu_rst),
-    .xrst              (emu_xrst),
+    .xrst              (emu_xrst[HOLD_EMU_TX]),
     .etx_valid         (etx_valid),
     .etx_ready         (etx_ready),
     .etx_data          (etx_data),
@@ -546,7 +567,7 @@ module csa #(
   csa_emu_rx #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_emu_rx (
     .clk                (emu_domain_clk),
     .rst                (emu_rst),
-    .xrst               (emu_xrst),
+    .xrst               (emu_xrst[HOLD_PORT]),
     .link_reset         (emu_link_reset),
     .erx_valid          (erx_valid),
     .erx_ready          (erx_ready),
@@ -554,19 +575,18 @@ module csa #(
     .erx_slot           (erx_slot),
     .erx_crd            (erx_crd),
     .ereq_wr_valid      (ereq_wr_valid),
-    .ereq_wr_data       (ereq_wr_data),
-    .ereq_wr_freed      (ereq_wr_freed),
     .esnp_wr_valid      (esnp_wr_valid),
-    .esnp_wr_data       (esnp_wr_data),
-    .esnp_wr_freed      (esnp_wr_freed),
     .ersp_wr_valid      (ersp_wr_valid),
-    .ersp_wr_data       (ersp_wr_data),
+    .queue_wr_data      (egress_wr_data),
+    .ereq_wr_freed      (ereq_wr_freed),
+    .esnp_wr_freed      (esnp_wr_freed),
     .ersp_wr_freed      (ersp_wr_freed),
     .elb_wr_line        (elb_wr_line),
     .elb_wr_alloc       (elb_wr_alloc),
     .elb_wr_en          (elb_wr_en),
     .elb_wr_idx         (elb_wr_idx),
     .elb_wr_quarter     (elb_wr_quarter),
+    .elb_wr_swap        (elb_wr_swap),
     .elb_wr_slot_data   (elb_wr_slot_data),
     .elb_wr_lines_freed (elb_wr_lines_freed),
     .bad_slot_toggle    (emu_bad_slot_toggle)

@@ -14,15 +14,13 @@ module csa_emu_rx #(
   input  logic [5:0]            erx_slot,
   output logic [7:0]            erx_crd,
 
-  // egress request, snoop and response queues, write side
+  // egress request, snoop and response queues, write side, one entry per slot
   output logic [1:0]            ereq_wr_valid,
-  output csa_pkg::msg_t [1:0]   ereq_wr_data,
-  input  logic [FREE_WIDTH-1:0] ereq_wr_freed,
   output logic [1:0]            esnp_wr_valid,
-  output csa_pkg::msg_t [1:0]   esnp_wr_data,
-  input  logic [FREE_WIDTH-1:0] esnp_wr_freed,
   output logic [1:0]            ersp_wr_valid,
-  output csa_pkg::msg_t [1:0]   ersp_wr_data,
+  output csa_pkg::msg_t [1:0]   queue_wr_data,
+  input  logic [FREE_WIDTH-1:0] ereq_wr_freed,
+  input  logic [FREE_WIDTH-1:0] esnp_wr_freed,
   input  logic [FREE_WIDTH-1:0] ersp_wr_freed,
 
   // egress line buffer, write side
@@ -31,6 +29,7 @@ module csa_emu_rx #(
   output logic [1:0]            elb_wr_en,
   output logic [1:0][5:0]       elb_wr_idx,
   output logic [1:0][1:0]       elb_wr_quarter,
+  output logic [3:0]            elb_wr_swap,
   output logic [1:0][127:0]     elb_wr_slot_data,
   input  logic [6:0]            elb_wr_lines_freed,
 
@@ -51,8 +50,12 @@ module csa_emu_rx #(
   logic hold;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst;
-    hold  <= xrst;
+    if (rst || rst_q)
+      rst_q <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    hold <= xrst;
   end
 
   // port registers, closed while the link domain is in reset or in its handshake
@@ -98,6 +101,7 @@ module csa_emu_rx #(
   logic [1:0]       lb_en;
   logic [1:0][5:0]  lb_idx;
   logic [1:0][1:0]  lb_quarter;
+  logic             lb_swap;
   logic [3:1][1:0]  taken;
   logic [3:1][1:0]  dropped;
   logic [1:0]       line_dropped;
@@ -120,9 +124,10 @@ module csa_emu_rx #(
     line_dropped = '0;
 
     for (int s = 0; s < 2; s++) begin
-      slot_type = beat_slot[3*s +: 3];
-      content   = beat_data[128*s +: 128];
-      lb_idx[s] = line;
+      slot_type   = beat_slot[3*s +: 3];
+      content     = beat_data[128*s +: 128];
+      lb_idx[s]   = line;
+      push_msg[s] = {6'd0, content};
 
       case (slot_type)
         SLOT_EMPTY: ;
@@ -169,7 +174,6 @@ module csa_emu_rx #(
               line       = elb_wr_line;
             end else begin
               push_channel[s] = slot_type[1:0];
-              push_msg[s]     = {6'd0, content};
             end
           end
         end
@@ -180,6 +184,9 @@ module csa_emu_rx #(
   end
 
   assign elb_wr_alloc = alloc;
+
+  // slot 0 goes to the odd macro pair, or slot 1 to the even one
+  assign lb_swap = lb_en[0] ? lb_quarter[0][0] : !lb_quarter[1][0];
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -215,20 +222,24 @@ module csa_emu_rx #(
       ersp_wr_valid <= '0;
       elb_wr_en     <= '0;
     end else begin
-      ereq_wr_valid <= {&push[1], |push[1]};
-      esnp_wr_valid <= {&push[2], |push[2]};
-      ersp_wr_valid <= {&push[3], |push[3]};
+      ereq_wr_valid <= push[1];
+      esnp_wr_valid <= push[2];
+      ersp_wr_valid <= push[3];
       elb_wr_en     <= lb_en;
     end
   end
 
+  // The swap steers 256 bits of line data, so it is kept once for every 64
+  // bits. A copy loads on a write and whenever it differs from its input,
+  // which keeps synthesis from merging the copies.
   always_ff @(posedge clk) begin
-    ereq_wr_data[0]  <= push[1][0] ? push_msg[0] : push_msg[1];
-    ereq_wr_data[1]  <= push_msg[1];
-    esnp_wr_data[0]  <= push[2][0] ? push_msg[0] : push_msg[1];
-    esnp_wr_data[1]  <= push_msg[1];
-    ersp_wr_data[0]  <= push[3][0] ? push_msg[0] : push_msg[1];
-    ersp_wr_data[1]  <= push_msg[1];
+    for (int copy = 0; copy < 4; copy++)
+      if (lb_en != 2'b00 || elb_wr_swap[copy] != lb_swap)
+        elb_wr_swap[copy] <= lb_swap;
+  end
+
+  always_ff @(posedge clk) begin
+    queue_wr_data    <= push_msg;
     elb_wr_idx       <= lb_idx;
     elb_wr_quarter   <= lb_quarter;
     elb_wr_slot_data <= beat_data;

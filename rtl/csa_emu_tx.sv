@@ -53,7 +53,8 @@ module csa_emu_tx (
   logic rst_q;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst;
+    if (rst || rst_q)
+      rst_q <= rst;
   end
 
   // queues by channel, numbered as slot types
@@ -471,9 +472,16 @@ module csa_emu_tx (
       port.free <= 1'b0;
   end
 
-  assign etx_data         = port.data;
-  assign etx_slot         = port.slot;
-  assign ilb_rd_free      = pop && port.free;
-  assign ilb_rd_free_line = port.free_line;
+  assign etx_data = port.data;
+  assign etx_slot = port.slot;
+
+  // a line is freed in the cycle after its last beat was accepted, so that etx_ready meets only the port register
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      ilb_rd_free <= 1'b0;
+    else
+      ilb_rd_free <= pop && port.free && !xrst;
+    ilb_rd_free_line <= port.free_line;
+  end
 
 endmodule

@@ -1,6 +1,7 @@
 module csa_hdr_queue #(
   parameter  int DEPTH       = 8,
   parameter  int WIDTH       = 134,
+  parameter  int SHOW_DELAY  = 1,
   localparam int COUNT_WIDTH = $clog2(DEPTH) + 2,
   localparam int FREE_WIDTH  = $clog2(DEPTH + 1)
 ) (
@@ -25,6 +26,8 @@ module csa_hdr_queue #(
 
   localparam int LANE_DEPTH = DEPTH / 2;
   localparam int ADDR_WIDTH = $clog2(LANE_DEPTH);
+  localparam int SLICE      = 45;
+  localparam int SLICES     = (WIDTH + SLICE - 1) / SLICE;
 
   function automatic logic [COUNT_WIDTH-1:0] to_gray(logic [COUNT_WIDTH-1:0] value);
     return value ^ (value >> 1);
@@ -42,8 +45,17 @@ module csa_hdr_queue #(
     return addr == ADDR_WIDTH'(LANE_DEPTH - 1) ? '0 : addr + ADDR_WIDTH'(1);
   endfunction
 
-  // storage, two lanes written in turn
-  logic [WIDTH-1:0] lane_mem [2][LANE_DEPTH];
+  // storage, two lanes written in turn, no reset
+  logic [1:0][LANE_DEPTH-1:0][WIDTH-1:0] lane_mem;
+
+  // The lane and address selects are kept once for every slice of the
+  // entry, so that each copy steers at most 45 bits. Every copy is updated
+  // from its own value, which keeps synthesis from merging the copies.
+  logic [SLICES-1:0]                  write_odd;
+  logic [SLICES-1:0]                  read_odd;
+  logic [SLICES-1:0][1:0][ADDR_WIDTH-1:0] read_addr_copy;
+  logic [SLICES-1:0]                  last_odd;
+  logic [SLICES-1:0][1:0][ADDR_WIDTH-1:0] last_addr_copy;
 
   // write side
   logic                   wr_rst_q;
@@ -56,9 +68,9 @@ module csa_hdr_queue #(
   logic [COUNT_WIDTH-1:0] read_total_seen;
   logic [FREE_WIDTH-1:0]  freed_q;
   logic [1:0]             write_take;
-  logic [1:0]             lane_write;
-  logic [WIDTH-1:0]       lane_write_data [2];
   logic                   write_lane;
+  logic                   write_step;
+  logic [1:0]             lane_write;
   logic [COUNT_WIDTH-1:0] lane_free [2];
   logic [COUNT_WIDTH:0]   free_here;
   logic [COUNT_WIDTH:0]   free_other;
@@ -70,38 +82,49 @@ module csa_hdr_queue #(
   logic [COUNT_WIDTH-1:0] read_bin   [2];
   logic [COUNT_WIDTH-1:0] read_gray  [2];
   logic [COUNT_WIDTH-1:0] read_shown [2];
-  logic [ADDR_WIDTH-1:0]  read_addr  [2];
+  logic [COUNT_WIDTH-1:0] read_sent  [2];
   logic [COUNT_WIDTH-1:0] write_gray_sync [2];
   logic [1:0]             lane_ready;
   logic                   read_lane;
+  logic                   read_step;
   logic [1:0]             read_take;
   logic [1:0]             lane_read;
 
+  // The first valid entry goes to write_lane, a second one to the other
+  // lane. Storage is written whether or not the side is held: the entry
+  // lands in a free place and stays invisible while the pointers stand.
   assign write_take = wr_hold ? 2'b00 : wr_valid;
   assign write_lane = write_total[0];
+  assign write_step = write_take[0] ^ write_take[1];
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (lane == int'(write_lane)) begin
-        lane_write[lane]      = write_take[0];
-        lane_write_data[lane] = wr_data[0];
-      end else begin
-        lane_write[lane]      = write_take[1];
-        lane_write_data[lane] = wr_data[1];
+    for (int lane = 0; lane < 2; lane++)
+      lane_write[lane] = lane == int'(write_lane) ? |write_take : &write_take;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int entry = 0; entry < LANE_DEPTH; entry++) begin
+          if ((lane == int'(write_odd[slice]) ? |wr_valid : &wr_valid) && write_addr[lane] == ADDR_WIDTH'(entry)) begin
+            for (int bit_index = slice * SLICE; bit_index < WIDTH && bit_index < (slice + 1) * SLICE; bit_index++)
+              lane_mem[lane][entry][bit_index] <= lane == int'(write_odd[slice]) && wr_valid[0] ?
+                                                  wr_data[0][bit_index] : wr_data[1][bit_index];
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge wr_clk) begin
-    for (int lane = 0; lane < 2; lane++)
-      if (lane_write[lane])
-        lane_mem[lane][write_addr[lane]] <= lane_write_data[lane];
+    if (wr_rst || wr_rst_q)
+      wr_rst_q <= wr_rst;
   end
 
   always_ff @(posedge wr_clk) begin
-    wr_rst_q <= wr_rst;
     if (wr_rst_q) begin
       write_total <= '0;
+      write_odd   <= '0;
       for (int lane = 0; lane < 2; lane++) begin
         write_bin[lane]  <= '0;
         write_gray[lane] <= '0;
@@ -109,6 +132,9 @@ module csa_hdr_queue #(
       end
     end else begin
       write_total <= write_total + COUNT_WIDTH'(write_take[0]) + COUNT_WIDTH'(write_take[1]);
+      for (int slice = 0; slice < SLICES; slice++)
+        if (write_step)
+          write_odd[slice] <= !write_odd[slice];
       for (int lane = 0; lane < 2; lane++) begin
         if (lane_write[lane]) begin
           write_bin[lane]  <= write_bin[lane] + COUNT_WIDTH'(1);
@@ -121,9 +147,15 @@ module csa_hdr_queue #(
 
   // reader's pointers in the write domain
   for (genvar lane = 0; lane < 2; lane++) begin : g_read_sync
+    if (SHOW_DELAY == 0) begin : g_now
+      assign read_sent[lane] = read_gray[lane];
+    end else begin : g_late
+      assign read_sent[lane] = read_shown[lane];
+    end
+
     csa_sync #(.WIDTH(COUNT_WIDTH)) u_sync (
       .clk (wr_clk),
-      .d   (read_shown[lane]),
+      .d   (read_sent[lane]),
       .q   (read_gray_sync[lane])
     );
   end
@@ -176,28 +208,37 @@ module csa_hdr_queue #(
 
   assign rd_avail[0] = !rd_hold && lane_ready[read_lane] && !lane_ready[!read_lane];
   assign rd_avail[1] = !rd_hold && lane_ready[read_lane] && lane_ready[!read_lane];
-  logic [WIDTH-1:0] lane_head [2];
 
-  assign lane_head[0] = lane_mem[0][read_addr[0]];
-  assign lane_head[1] = lane_mem[1][read_addr[1]];
-  assign rd_data[0]   = read_lane ? lane_head[1] : lane_head[0];
-  assign rd_data[1]   = read_lane ? lane_head[0] : lane_head[1];
+  // head entries, and the entries that were the head in the previous cycle
+  logic [1:0][WIDTH-1:0] lane_head;
+  logic [1:0][WIDTH-1:0] lane_last;
 
-  // The reader may also take an entry's data in the cycle after its take:
-  // the writer learns of the free place only from read_shown, which follows
-  // one cycle later, so the entry cannot be written over before then.
-  logic                  last_lane;
-  logic [ADDR_WIDTH-1:0] last_addr [2];
-
-  always_ff @(posedge rd_clk) begin
-    last_lane    <= read_lane;
-    last_addr[0] <= read_addr[0];
-    last_addr[1] <= read_addr[1];
+  always_comb begin
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_head[lane][bit_index] = lane_mem[lane][read_addr_copy[bit_index / SLICE][lane]][bit_index];
+        lane_last[lane][bit_index] = lane_mem[lane][last_addr_copy[bit_index / SLICE][lane]][bit_index];
+      end
+      rd_data[0][bit_index]      = lane_head[read_odd[bit_index / SLICE]][bit_index];
+      rd_data[1][bit_index]      = lane_head[!read_odd[bit_index / SLICE]][bit_index];
+      rd_last_data[0][bit_index] = lane_last[last_odd[bit_index / SLICE]][bit_index];
+      rd_last_data[1][bit_index] = lane_last[!last_odd[bit_index / SLICE]][bit_index];
+    end
   end
 
-  assign rd_last_data[0] = lane_mem[last_lane][last_addr[last_lane]];
-  assign rd_last_data[1] = lane_mem[!last_lane][last_addr[!last_lane]];
-  assign read_take   = rd_hold ? 2'b00 : rd_take;
+  // The reader may also take an entry's data in the cycle after its take.
+  // With SHOW_DELAY 1 the writer learns of the free place only from
+  // read_shown, one cycle later, so the entry cannot be written over before
+  // then. With SHOW_DELAY 0 the writer must wait for more than one read
+  // clock cycle by itself before it reuses a place, as a writer does that
+  // waits for a credit of the link partner.
+  always_ff @(posedge rd_clk) begin
+    last_odd       <= read_odd;
+    last_addr_copy <= read_addr_copy;
+  end
+
+  assign read_take = rd_hold ? 2'b00 : rd_take;
+  assign read_step = read_take[0] ^ read_take[1];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++)
@@ -205,23 +246,34 @@ module csa_hdr_queue #(
   end
 
   always_ff @(posedge rd_clk) begin
-    rd_rst_q <= rd_rst;
+    if (rd_rst || rd_rst_q)
+      rd_rst_q <= rd_rst;
+  end
+
+  always_ff @(posedge rd_clk) begin
     if (rd_rst_q) begin
-      read_total <= '0;
+      read_total     <= '0;
+      read_odd       <= '0;
+      read_addr_copy <= '0;
       for (int lane = 0; lane < 2; lane++) begin
-        read_bin[lane]  <= '0;
+        read_bin[lane]   <= '0;
         read_gray[lane]  <= '0;
         read_shown[lane] <= '0;
-        read_addr[lane] <= '0;
       end
     end else begin
       read_total <= read_total + COUNT_WIDTH'(read_take[0]) + COUNT_WIDTH'(read_take[1]);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (read_step)
+          read_odd[slice] <= !read_odd[slice];
+        for (int lane = 0; lane < 2; lane++)
+          if (lane_read[lane])
+            read_addr_copy[slice][lane] <= next_addr(read_addr_copy[slice][lane]);
+      end
       for (int lane = 0; lane < 2; lane++) begin
         read_shown[lane] <= read_gray[lane];
         if (lane_read[lane]) begin
           read_bin[lane]  <= read_bin[lane] + COUNT_WIDTH'(1);
           read_gray[lane] <= to_gray(read_bin[lane] + COUNT_WIDTH'(1));
-          read_addr[lane] <= next_addr(read_addr[lane]);
         end
       end
     end

@@ -1,29 +1,34 @@
-module csa_line_buffer (
-  input  logic                  wr_clk,
-  input  logic                  wr_rst,
-  input  logic                  wr_hold,
-  output logic                  wr_line_avail,
-  output logic [5:0]            wr_line,
-  input  logic                  wr_alloc,
-  input  logic [1:0]            wr_en,
-  input  logic [1:0][5:0]       wr_idx,
-  input  logic [1:0][1:0]       wr_quarter,
-  input  logic [1:0][127:0]     wr_slot_data,
-  output logic [6:0]            wr_lines_freed,
-  output logic [6:0]            wr_lines_held,
+module csa_line_buffer #(
+  parameter int SWAP_COPIES = 4
+) (
+  input  logic                   wr_clk,
+  input  logic                   wr_rst,
+  input  logic                   wr_hold,
+  output logic                   wr_line_avail,
+  output logic [5:0]             wr_line,
+  input  logic                   wr_alloc,
+  input  logic [1:0]             wr_en,
+  input  logic [1:0][5:0]        wr_idx,
+  input  logic [1:0][1:0]        wr_quarter,
+  input  logic [SWAP_COPIES-1:0] wr_swap,
+  input  logic [1:0][127:0]      wr_slot_data,
+  output logic [6:0]             wr_lines_freed,
+  output logic [6:0]             wr_lines_held,
 
-  input  logic                  rd_clk,
-  input  logic                  rd_rst,
-  input  logic                  rd_hold,
-  input  logic [1:0]            rd_en,
-  input  logic [1:0][5:0]       rd_idx,
-  input  logic [1:0][1:0]       rd_quarter,
-  output logic [1:0][127:0]     rd_slot_data,
-  input  logic                  rd_free,
-  input  logic [5:0]            rd_free_line
+  input  logic                   rd_clk,
+  input  logic                   rd_rst,
+  input  logic                   rd_hold,
+  input  logic [1:0]             rd_en,
+  input  logic [1:0][5:0]        rd_idx,
+  input  logic [1:0][1:0]        rd_quarter,
+  output logic [1:0][127:0]      rd_slot_data,
+  input  logic                   rd_free,
+  input  logic [5:0]             rd_free_line
 );
 
-  localparam int LINES = csa_pkg::LINES;
+  localparam int LINES      = csa_pkg::LINES;
+  localparam int SWAP_BITS  = 256 / SWAP_COPIES;
+  localparam int READ_PARTS = 2;
 
   function automatic logic [6:0] to_gray(logic [6:0] value);
     return value ^ (value >> 1);
@@ -38,25 +43,23 @@ module csa_line_buffer (
   endfunction
 
   // macro pairs: pair 0 holds even quarters, pair 1 odd quarters, row = line * 2 + quarter / 2
-  logic [1:0]       pair_write;
-  logic [1:0][6:0]  pair_write_row;
-  logic [1:0][127:0] pair_write_data;
-  logic [1:0]       pair_read;
-  logic [1:0][6:0]  pair_read_row;
+  logic [1:0]        pair_write;
+  logic [1:0][6:0]   pair_write_row;
+  logic [255:0]      pair_write_data;
+  logic [1:0]        pair_read;
+  logic [1:0][6:0]   pair_read_row;
   logic [1:0][127:0] pair_read_data;
-  logic [1:0]       read_pair_q;
+  logic [1:0][READ_PARTS-1:0] read_pair_q;
   logic [1:0][127:0] read_slot_q;
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       if (wr_en[0] && wr_quarter[0][0] == pair[0]) begin
-        pair_write[pair]      = 1'b1;
-        pair_write_row[pair]  = {wr_idx[0], wr_quarter[0][1]};
-        pair_write_data[pair] = wr_slot_data[0];
+        pair_write[pair]     = 1'b1;
+        pair_write_row[pair] = {wr_idx[0], wr_quarter[0][1]};
       end else begin
-        pair_write[pair]      = wr_en[1] && wr_quarter[1][0] == pair[0];
-        pair_write_row[pair]  = {wr_idx[1], wr_quarter[1][1]};
-        pair_write_data[pair] = wr_slot_data[1];
+        pair_write[pair]     = wr_en[1] && wr_quarter[1][0] == pair[0];
+        pair_write_row[pair] = {wr_idx[1], wr_quarter[1][1]};
       end
       if (rd_en[0] && rd_quarter[0][0] == pair[0]) begin
         pair_read[pair]     = 1'b1;
@@ -68,12 +71,20 @@ module csa_line_buffer (
     end
   end
 
+  // wr_swap (slot 0 to the odd pair, or slot 1 to the even pair) comes in
+  // one copy for every SWAP_BITS bits of the two pairs
+  always_comb begin
+    for (int bit_index = 0; bit_index < 256; bit_index++)
+      pair_write_data[bit_index] = wr_swap[bit_index / SWAP_BITS] ? wr_slot_data[bit_index < 128][bit_index % 128] :
+                                                                    wr_slot_data[bit_index >= 128][bit_index % 128];
+  end
+
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     csa_rf_128x64 u_rf (
       .wclk       (wr_clk),
       .write_en   (pair_write[macro / 2]),
       .write_addr (pair_write_row[macro / 2]),
-      .write_data (pair_write_data[macro / 2][64 * (macro % 2) +: 64]),
+      .write_data (pair_write_data[128 * (macro / 2) + 64 * (macro % 2) +: 64]),
       .rclk       (rd_clk),
       .read_en    (pair_read[macro / 2]),
       .read_addr  (pair_read_row[macro / 2]),
@@ -81,38 +92,54 @@ module csa_line_buffer (
     );
   end
 
-  // read data registered at the macro pins
+  // Read data is registered at the macro pins. The pair select is kept
+  // once for each half slot. A copy loads on a read and whenever it
+  // differs from its input, which keeps synthesis from merging the copies.
   always_ff @(posedge rd_clk) begin
-    read_pair_q[0] <= rd_quarter[0][0];
-    read_pair_q[1] <= rd_quarter[1][0];
-    read_slot_q[0] <= pair_read_data[read_pair_q[0]];
-    read_slot_q[1] <= pair_read_data[read_pair_q[1]];
+    for (int slot = 0; slot < 2; slot++)
+      for (int part = 0; part < READ_PARTS; part++)
+        if (rd_en[slot] || read_pair_q[slot][part] != rd_quarter[slot][0])
+          read_pair_q[slot][part] <= rd_quarter[slot][0];
+  end
+
+  always_ff @(posedge rd_clk) begin
+    for (int slot = 0; slot < 2; slot++)
+      for (int bit_index = 0; bit_index < 128; bit_index++)
+        read_slot_q[slot][bit_index] <= pair_read_data[read_pair_q[slot][bit_index * READ_PARTS / 128]][bit_index];
   end
 
   assign rd_slot_data = read_slot_q;
 
-  // Freed lines return through an asynchronous FIFO of indices, which is
-  // also the free pool: its reset fills it with every line.
+  // Freed lines return through an asynchronous FIFO of indices. After a
+  // reset the writer first hands out every line from a counter, and only
+  // then from the FIFO, so that the FIFO needs no reset of its own.
   logic [5:0] free_mem [LINES];
   logic       rd_rst_q;
   logic [6:0] push_bin;
   logic [6:0] push_gray;
 
   always_ff @(posedge rd_clk) begin
-    rd_rst_q <= rd_rst;
+    if (rd_rst || rd_rst_q)
+      rd_rst_q <= rd_rst;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_free && !rd_hold)
+      free_mem[push_bin[5:0]] <= rd_free_line;
+  end
+
+  always_ff @(posedge rd_clk) begin
     if (rd_rst_q) begin
-      push_bin  <= 7'(LINES);
-      push_gray <= to_gray(7'(LINES));
-      for (int line = 0; line < LINES; line++)
-        free_mem[line] <= 6'(line);
+      push_bin  <= '0;
+      push_gray <= '0;
     end else if (rd_free && !rd_hold) begin
       push_bin  <= push_bin + 7'd1;
       push_gray <= to_gray(push_bin + 7'd1);
-      free_mem[push_bin[5:0]] <= rd_free_line;
     end
   end
 
   logic       wr_rst_q;
+  logic [6:0] fresh;
   logic [6:0] pop_bin;
   logic [6:0] pop_gray;
   logic [6:0] push_gray_sync;
@@ -126,17 +153,24 @@ module csa_line_buffer (
     .q   (push_gray_sync)
   );
 
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst || wr_rst_q)
+      wr_rst_q <= wr_rst;
+  end
+
   assign take_line = wr_alloc && !wr_hold;
 
   always_ff @(posedge wr_clk) begin
-    wr_rst_q <= wr_rst;
     if (wr_rst_q) begin
+      fresh         <= '0;
       pop_bin       <= '0;
       pop_gray      <= '0;
-      push_bin_seen <= 7'(LINES);
+      push_bin_seen <= '0;
       freed_q       <= '0;
     end else begin
-      if (take_line) begin
+      if (take_line && !fresh[6])
+        fresh <= fresh + 7'd1;
+      if (take_line && fresh[6]) begin
         pop_bin  <= pop_bin + 7'd1;
         pop_gray <= to_gray(pop_bin + 7'd1);
       end
@@ -145,10 +179,10 @@ module csa_line_buffer (
     end
   end
 
-  assign wr_line_avail  = !wr_hold && push_gray_sync != pop_gray;
-  assign wr_line        = free_mem[pop_bin[5:0]];
+  assign wr_line_avail  = !wr_hold && (!fresh[6] || push_gray_sync != pop_gray);
+  assign wr_line        = fresh[6] ? free_mem[pop_bin[5:0]] : fresh[5:0];
   assign wr_lines_freed = wr_hold ? '0 : freed_q;
-  assign wr_lines_held  = 7'(LINES) - (push_bin_seen - pop_bin);
+  assign wr_lines_held  = fresh - (push_bin_seen - pop_bin);
 
   // each Gray pointer steps at most one bit a clock
   always_ff @(posedge rd_clk) begin

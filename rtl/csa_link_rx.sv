@@ -15,14 +15,11 @@ module csa_link_rx #(
   input  logic                        lrx_first,
   output logic [7:0]                  lrx_crd,
 
-  // ingress request queue, write side
+  // ingress request and response queues, write side, one entry per slot
   output logic [1:0]                  ireq_wr_valid,
-  output csa_pkg::msg_t [1:0]         ireq_wr_data,
-  input  logic [FREE_WIDTH-1:0]       ireq_wr_freed,
-
-  // ingress response queue, write side
   output logic [1:0]                  irsp_wr_valid,
-  output csa_pkg::msg_t [1:0]         irsp_wr_data,
+  output csa_pkg::msg_t [1:0]         queue_wr_data,
+  input  logic [FREE_WIDTH-1:0]       ireq_wr_freed,
   input  logic [FREE_WIDTH-1:0]       irsp_wr_freed,
 
   // ingress line buffer, write side
@@ -31,6 +28,7 @@ module csa_link_rx #(
   output logic [1:0]                  ilb_wr_en,
   output logic [1:0][5:0]             ilb_wr_idx,
   output logic [1:0][1:0]             ilb_wr_quarter,
+  output logic [3:0]                  ilb_wr_swap,
   output logic [1:0][127:0]           ilb_wr_slot_data,
   input  logic [6:0]                  ilb_wr_lines_freed,
 
@@ -63,8 +61,12 @@ module csa_link_rx #(
   logic hold;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst;
-    hold  <= xrst;
+    if (rst || rst_q)
+      rst_q <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    hold <= xrst;
   end
 
   // port registers
@@ -116,6 +118,7 @@ module csa_link_rx #(
   logic [1:0]        lb_en;
   logic [1:0][5:0]   lb_idx;
   logic [1:0][1:0]   lb_quarter;
+  logic              lb_swap;
   logic [1:0]        req_taken;
   logic [1:0]        rsp_taken;
   logic [1:0]        req_dropped;
@@ -149,9 +152,10 @@ module csa_link_rx #(
     rsp_seen     = rsp_total;
 
     for (int s = 0; s < 2; s++) begin
-      slot_type = beat_slot[3*s +: 3];
-      content   = beat_data[128*s +: 128];
-      lb_idx[s] = line;
+      slot_type   = beat_slot[3*s +: 3];
+      content     = beat_data[128*s +: 128];
+      lb_idx[s]   = line;
+      push_msg[s] = {6'd0, content};
 
       case (slot_type)
         SLOT_EMPTY: ;
@@ -203,7 +207,6 @@ module csa_link_rx #(
             end else begin
               rsp_push[s] = slot_type == SLOT_RSP;
               req_push[s] = slot_type == SLOT_REQ;
-              push_msg[s] = {6'd0, content};
             end
           end
         end
@@ -240,6 +243,9 @@ module csa_link_rx #(
 
   assign ilb_wr_alloc = alloc;
 
+  // slot 0 goes to the odd macro pair, or slot 1 to the even one
+  assign lb_swap = lb_en[0] ? lb_quarter[0][0] : !lb_quarter[1][0];
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       pend_count <= '0;
@@ -271,8 +277,8 @@ module csa_link_rx #(
       snp_valid     <= '0;
       go_valid      <= '0;
     end else begin
-      ireq_wr_valid <= {&req_push, |req_push};
-      irsp_wr_valid <= {&rsp_push, |rsp_push};
+      ireq_wr_valid <= req_push;
+      irsp_wr_valid <= rsp_push;
       ilb_wr_en     <= lb_en;
       snp_valid     <= {&snp_push, |snp_push};
       go_valid      <= {&go_found, |go_found};
@@ -281,15 +287,21 @@ module csa_link_rx #(
 
   always_comb begin
     for (int entry = 0; entry < 2; entry++)
-      go_found[entry] = irsp_wr_valid[entry] && (hdr_opcode(irsp_wr_data[entry].hdr) == OP_GO_S ||
-                                                 hdr_opcode(irsp_wr_data[entry].hdr) == OP_GO_O);
+      go_found[entry] = irsp_wr_valid[entry] && (hdr_opcode(queue_wr_data[entry].hdr) == OP_GO_S ||
+                                                 hdr_opcode(queue_wr_data[entry].hdr) == OP_GO_O);
+  end
+
+  // The swap steers 256 bits of line data, so it is kept once for every 64
+  // bits. A copy loads on a write and whenever it differs from its input,
+  // which keeps synthesis from merging the copies.
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 4; copy++)
+      if (lb_en != 2'b00 || ilb_wr_swap[copy] != lb_swap)
+        ilb_wr_swap[copy] <= lb_swap;
   end
 
   always_ff @(posedge clk) begin
-    ireq_wr_data[0]  <= req_push[0] ? push_msg[0] : push_msg[1];
-    ireq_wr_data[1]  <= push_msg[1];
-    irsp_wr_data[0]  <= rsp_push[0] ? push_msg[0] : push_msg[1];
-    irsp_wr_data[1]  <= push_msg[1];
+    queue_wr_data    <= push_msg;
     ilb_wr_idx       <= lb_idx;
     ilb_wr_quarter   <= lb_quarter;
     ilb_wr_slot_data <= beat_data;
@@ -297,8 +309,8 @@ module csa_link_rx #(
     snp_hdr[1]       <= snp_msg[1];
     snp_rsp_mark[0]  <= snp_push[0] ? snp_mark[0] : snp_mark[1];
     snp_rsp_mark[1]  <= snp_mark[1];
-    go_addr[0]       <= go_found[0] ? irsp_wr_data[0].hdr[63:26] : irsp_wr_data[1].hdr[63:26];
-    go_addr[1]       <= irsp_wr_data[1].hdr[63:26];
+    go_addr[0]       <= go_found[0] ? queue_wr_data[0].hdr[63:26] : queue_wr_data[1].hdr[63:26];
+    go_addr[1]       <= queue_wr_data[1].hdr[63:26];
   end
 
   // credits

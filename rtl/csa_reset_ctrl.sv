@@ -1,17 +1,20 @@
-module csa_reset_ctrl (
-  input  logic link_clk,
-  input  logic link_rst,
-  input  logic link_busy,
-  output logic link_xrst,
-  output logic link_queue_rst,
-  output logic link_emu_reset,
+module csa_reset_ctrl #(
+  parameter int LINK_COPIES = 1,
+  parameter int EMU_COPIES  = 1
+) (
+  input  logic                   link_clk,
+  input  logic                   link_rst,
+  input  logic                   link_busy,
+  output logic [LINK_COPIES-1:0] link_xrst,
+  output logic                   link_queue_rst,
+  output logic                   link_emu_reset,
 
-  input  logic emu_clk,
-  input  logic emu_rst,
-  input  logic emu_busy,
-  output logic emu_xrst,
-  output logic emu_queue_rst,
-  output logic emu_link_reset
+  input  logic                   emu_clk,
+  input  logic                   emu_rst,
+  input  logic                   emu_busy,
+  output logic [EMU_COPIES-1:0]  emu_xrst,
+  output logic                   emu_queue_rst,
+  output logic                   emu_link_reset
 );
 
 
@@ -35,6 +38,7 @@ module csa_reset_ctrl (
   localparam int EMU_SETTLE   = 3;
 
   logic       link_rst_q;
+  logic       link_xrst_next;
   logic [1:0] link_state;
   logic [1:0] link_state_next;
   logic [2:0] link_dwell;
@@ -44,6 +48,7 @@ module csa_reset_ctrl (
   logic       emu_ack_sync;
 
   logic       emu_rst_q;
+  logic       emu_xrst_next;
   logic [1:0] emu_state;
   logic [1:0] emu_state_next;
   logic [1:0] emu_settle;
@@ -88,7 +93,11 @@ module csa_reset_ctrl (
   // the registered reset, so that the emulator side closes erx soon after
   // link_rst_n falls.
   always_ff @(posedge link_clk) begin
-    link_rst_q <= link_rst;
+    if (link_rst || link_rst_q)
+      link_rst_q <= link_rst;
+  end
+
+  always_ff @(posedge link_clk) begin
     if (link_rst || link_rst_q) begin
       link_req  <= 1'b1;
       link_down <= 1'b1;
@@ -103,17 +112,26 @@ module csa_reset_ctrl (
     if (link_rst || link_rst_q) begin
       link_state     <= LINK_HOLD;
       link_dwell     <= '0;
-      link_xrst      <= 1'b1;
       link_queue_rst <= 1'b0;
     end else begin
       link_state     <= link_state_next;
-      link_xrst      <= link_state_next != LINK_RUN;
       link_queue_rst <= link_state_next == LINK_CLEAR;
       if (link_state_next != LINK_CLEAR)
         link_dwell <= '0;
       else if (link_dwell != 3'(LINK_DWELL))
         link_dwell <= link_dwell + 3'd1;
     end
+  end
+
+  // One crossing reset register for every unit that holds on it, so that
+  // each can be placed beside its unit. A copy loads only while it or its
+  // input is high, which keeps synthesis from merging the copies.
+  assign link_xrst_next = link_rst || link_rst_q || link_state_next != LINK_RUN;
+
+  always_ff @(posedge link_clk) begin
+    for (int copy = 0; copy < LINK_COPIES; copy++)
+      if (link_xrst_next || link_xrst[copy])
+        link_xrst[copy] <= link_xrst_next;
   end
 
   // the emulator's reset is shown also while the link domain is in reset
@@ -157,25 +175,35 @@ module csa_reset_ctrl (
   end
 
   always_ff @(posedge emu_clk) begin
-    emu_rst_q <= emu_rst;
+    if (emu_rst || emu_rst_q)
+      emu_rst_q <= emu_rst;
+  end
+
+  always_ff @(posedge emu_clk) begin
     if (emu_rst_q) begin
       emu_state      <= EMU_WAIT;
       emu_settle     <= '0;
       emu_down       <= 1'b1;
       emu_ack        <= 1'b0;
-      emu_xrst       <= 1'b1;
       emu_queue_rst  <= 1'b0;
     end else begin
       emu_state     <= emu_state_next;
       emu_down      <= emu_state_next == EMU_WAIT;
       emu_ack       <= emu_state_next == EMU_CLEAR || emu_state_next == EMU_RELEASE;
-      emu_xrst      <= emu_state_next != EMU_RUN;
       emu_queue_rst <= emu_state_next == EMU_CLEAR;
       if (emu_state_next != EMU_RELEASE)
         emu_settle <= '0;
       else
         emu_settle <= emu_settle + 2'd1;
     end
+  end
+
+  assign emu_xrst_next = emu_rst_q || emu_state_next != EMU_RUN;
+
+  always_ff @(posedge emu_clk) begin
+    for (int copy = 0; copy < EMU_COPIES; copy++)
+      if (emu_xrst_next || emu_xrst[copy])
+        emu_xrst[copy] <= emu_xrst_next;
   end
 
   // the link domain is in reset or still in the handshake that its reset began
