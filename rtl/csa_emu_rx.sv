@@ -249,6 +249,8 @@ module csa_emu_rx #(
   logic            hold_q;
   logic            restart;
   logic [3:1][6:0] held;
+  logic [3:1][6:0] owed_base;
+  logic [3:1][FREE_WIDTH-1:0] freed_q;
   logic [3:1][6:0] owed;
   logic [3:1][1:0] hdr_return;
   logic [3:1][6:0] freed;
@@ -272,9 +274,15 @@ module csa_emu_rx #(
   // places freed in this cycle may be returned at once
   assign line_return = restart ? 2'd0 : up_to_two(line_owed + elb_wr_lines_freed);
 
+  // The header places owed are kept one cycle behind and completed here
+  // from the last cycle's freed places and returns, so that the freed
+  // counts, which come straight from the queues' synchronizers, pass only
+  // the return logic on their way to erx_crd.
   always_comb begin
-    for (int ch = 1; ch <= 3; ch++)
+    for (int ch = 1; ch <= 3; ch++) begin
+      owed[ch]       = owed_base[ch] + 7'(freed_q[ch]) - 7'(erx_crd[2*(ch-1) +: 2]);
       hdr_return[ch] = restart ? 2'd0 : up_to_two(owed[ch] + freed[ch]);
+    end
   end
 
   // Places held by the partner's traffic are all given back when the
@@ -285,7 +293,8 @@ module csa_emu_rx #(
       restart   <= 1'b1;
       held      <= '0;
       line_held <= '0;
-      owed      <= {3{QUEUE_PLACES}};
+      owed_base <= {3{QUEUE_PLACES}};
+      freed_q   <= '0;
       line_owed <= LINE_PLACES;
     end else begin
       hold_q <= hold;
@@ -293,8 +302,8 @@ module csa_emu_rx #(
         restart <= 1'b0;
       for (int ch = 1; ch <= 3; ch++) begin
         held[ch] <= hold ? 7'd0 : held[ch] + ones(taken[ch]) - freed[ch];
-        owed[ch] <= owed[ch] - 7'(hdr_return[ch]) + freed[ch] + (restart ? 7'd0 : ones(dropped[ch]))
-                    + (hold_rise ? held[ch] : 7'd0);
+        owed_base[ch] <= owed[ch] + (restart ? 7'd0 : ones(dropped[ch])) + (hold_rise ? held[ch] : 7'd0);
+        freed_q[ch]   <= FREE_WIDTH'(freed[ch]);
       end
       line_held <= hold ? 7'd0 : line_held + 7'(alloc) - elb_wr_lines_freed;
       line_owed <= line_owed - 7'(line_return) + elb_wr_lines_freed + (restart ? 7'd0 : ones(line_dropped))

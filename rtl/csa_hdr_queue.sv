@@ -66,7 +66,6 @@ module csa_hdr_queue #(
   logic [COUNT_WIDTH-1:0] read_gray_sync [2];
   logic [COUNT_WIDTH-1:0] read_bin_seen  [2];
   logic [COUNT_WIDTH-1:0] read_total_seen;
-  logic [FREE_WIDTH-1:0]  freed_q;
   logic [1:0]             write_take;
   logic                   write_lane;
   logic                   write_step;
@@ -168,12 +167,10 @@ module csa_hdr_queue #(
       read_bin_seen[0] <= '0;
       read_bin_seen[1] <= '0;
       read_total_seen  <= '0;
-      freed_q          <= '0;
     end else begin
       read_bin_seen[0] <= from_gray(read_gray_sync[0]);
       read_bin_seen[1] <= from_gray(read_gray_sync[1]);
       read_total_seen  <= read_total_next;
-      freed_q          <= FREE_WIDTH'(read_total_next - read_total_seen);
     end
   end
 
@@ -188,7 +185,7 @@ module csa_hdr_queue #(
   assign wr_free       = wr_hold ? '0 : FREE_WIDTH'(free_here < free_other ? free_here : free_other);
   assign wr_count      = write_total;
   assign wr_read_count = read_total_seen;
-  assign wr_freed      = wr_hold ? '0 : freed_q;
+  assign wr_freed      = wr_hold ? '0 : FREE_WIDTH'(read_total_next - read_total_seen);
 
   // read side
   for (genvar lane = 0; lane < 2; lane++) begin : g_write_sync

@@ -319,6 +319,10 @@ module csa_link_rx #(
   logic [6:0] req_held;
   logic [6:0] rsp_held;
   logic [6:0] line_held;
+  logic [6:0] req_owed_base;
+  logic [6:0] rsp_owed_base;
+  logic [FREE_WIDTH-1:0] req_freed_q;
+  logic [FREE_WIDTH-1:0] rsp_freed_q;
   logic [6:0] req_owed;
   logic [6:0] rsp_owed;
   logic [6:0] line_owed;
@@ -337,6 +341,13 @@ module csa_link_rx #(
     return 7'(flags[0]) + 7'(flags[1]);
   endfunction
 
+  // The request and response places owed are kept one cycle behind and
+  // completed here from the last cycle's freed places and returns, so that
+  // the freed counts, which come straight from the queues' synchronizers,
+  // pass only the return logic on their way to lrx_crd.
+  assign req_owed = req_owed_base + 7'(req_freed_q) - 7'(lrx_crd[1:0]);
+  assign rsp_owed = rsp_owed_base + 7'(rsp_freed_q) - 7'(lrx_crd[5:4]);
+
   // places freed in this cycle may be returned at once
   assign hold_rise   = hold && !hold_q;
   assign req_return  = restart ? 2'd0 : up_to_two(req_owed + 7'(ireq_wr_freed));
@@ -353,9 +364,11 @@ module csa_link_rx #(
       req_held  <= '0;
       rsp_held  <= '0;
       line_held <= '0;
-      req_owed  <= QUEUE_PLACES;
-      rsp_owed  <= QUEUE_PLACES;
-      line_owed <= LINE_PLACES;
+      req_owed_base <= QUEUE_PLACES;
+      rsp_owed_base <= QUEUE_PLACES;
+      req_freed_q   <= '0;
+      rsp_freed_q   <= '0;
+      line_owed     <= LINE_PLACES;
       snp_owed  <= 7'(SNOOP_CREDITS);
     end else begin
       hold_q <= hold;
@@ -370,10 +383,10 @@ module csa_link_rx #(
         rsp_held  <= rsp_held + ones(rsp_taken) - 7'(irsp_wr_freed);
         line_held <= line_held + 7'(alloc) - ilb_wr_lines_freed;
       end
-      req_owed  <= req_owed - 7'(req_return) + 7'(ireq_wr_freed) + (restart ? 7'd0 : ones(req_dropped))
-                   + (hold_rise ? req_held : 7'd0);
-      rsp_owed  <= rsp_owed - 7'(rsp_return) + 7'(irsp_wr_freed) + (restart ? 7'd0 : ones(rsp_dropped))
-                   + (hold_rise ? rsp_held : 7'd0);
+      req_owed_base <= req_owed + (restart ? 7'd0 : ones(req_dropped)) + (hold_rise ? req_held : 7'd0);
+      rsp_owed_base <= rsp_owed + (restart ? 7'd0 : ones(rsp_dropped)) + (hold_rise ? rsp_held : 7'd0);
+      req_freed_q   <= ireq_wr_freed;
+      rsp_freed_q   <= irsp_wr_freed;
       line_owed <= line_owed - 7'(line_return) + ilb_wr_lines_freed + (restart ? 7'd0 : ones(line_dropped))
                    + (hold_rise ? line_held : 7'd0);
       snp_owed  <= snp_owed - 7'(snp_return) + 7'(snp_credit);
