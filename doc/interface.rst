@@ -275,13 +275,12 @@ the adapter and has not started on ltx, the response is sent as RSP_I with the
 write-back's data, and the write-back is sent without data as CLEAN_EVICT; if
 it has started, the response is sent after its last data slot.
 
-A snoop response or BI_ACK without data can overtake the model's own older
-DIRTY_EVICT of the same line, because the two travel in different egress
-queues. When such a response passes the filter while a DIRTY_EVICT of its line
-is still in the egress request queue or is the held request, the response
-takes the write-back's data and the DIRTY_EVICT is sent without data as
-CLEAN_EVICT. A request-queue entry becomes visible to the filter no later than
-a snoop-channel entry that the model sent after it.
+A snoop response can overtake the model's own older DIRTY_EVICT of the same
+line, because the two travel in different egress queues. The model therefore
+answers a snoop of a line whose DIRTY_EVICT it has sent, and whose GO_WB it
+has not yet received, with RSP_I and the line's data. When such a DIRTY_EVICT
+then finds its line I outside recovery, its data has already gone with the
+response, so it is sent without data as CLEAN_EVICT.
 
 Model requests and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,7 +291,9 @@ Request       Line not in the filter      Line in the filter
 RD_SHARED     allocate a way as S         S stays S, O stays O
 RD_OWN        allocate a way as O         becomes O
 CLEAN_EVICT   no change                   becomes I
-DIRTY_EVICT   allocate a way as L         becomes L
+DIRTY_EVICT   allocate a way as L in      becomes L
+              recovery; otherwise sent
+              as CLEAN_EVICT
 FLUSH_ACK     ends recovery               ends recovery
 ============= =========================== ===========================================
 

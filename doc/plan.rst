@@ -120,11 +120,13 @@ off, and fails if it is no longer found.
   rule for evictions, a response with data meets a line already in L.
 * A snoop, BI_INV or FLUSH reaches the model only after every response that
   the adapter received on lrx before it.
-* A snoop response or BI_ACK without data that overtakes the model's own
-  DIRTY_EVICT of its line takes that write-back's data, and the eviction is
-  sent as CLEAN_EVICT. The model cannot mend this itself: data in its answer
-  would make the later write-back stale. Ordering responses behind requests
-  instead deadlocks against the held request.
+* A snoop response can overtake the model's own DIRTY_EVICT of its line, and
+  without data the host would read stale memory. The model answers a snoop of
+  a line that it is writing back with RSP_I and the data, and the adapter
+  sends the DIRTY_EVICT that then finds its line I as CLEAN_EVICT, so the
+  data is never written twice. Ordering responses behind requests instead
+  deadlocks against the held request. Because evictions wait for the
+  forwarded snoop's response, the eviction cannot reach the filter first.
 * A snoop response never changes a way in L, and a snoop of a line whose
   BI_ACK is still awaited is forwarded behind the BI_INV.
 * The packer keeps one place for the back-invalidation's write-back, so that
