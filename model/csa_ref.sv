@@ -423,6 +423,13 @@ package csa_ref_pkg;
       return err;
     endfunction
 
+    function bit window_may_hold(line_t x, state_t m);
+      state_t w;
+      w = closure(x);
+      if (window.exists(x)) w |= window[x];
+      return (w & m) != 0;
+    endfunction
+
     function void open_window(line_t x);
       window[x] = closure(x);
       window_touched[x] = in_flight(x);

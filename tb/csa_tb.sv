@@ -1584,6 +1584,11 @@ module csa_tb;
       ok = link_cycle <= cfg_write_cycle + 40;
       foreach (snoops[t])
         if (snoops[t].fwd && snoops[t].o_possible && link_cycle - snoops[t].sent_cycle >= threshold) ok = 1;
+
+      // a snoop that the filter has forwarded may still wait for etx credits
+      foreach (snoops[t])
+        if (snoops[t].sent && !snoops[t].fwd && link_cycle - snoops[t].sent_cycle >= threshold)
+          if (snoops[t].rec_yes || filter.window_may_hold(hdr_line(snoops[t].m.hdr), ST_O)) ok = 1;
       foreach (finished_o[i])
         if (finished_o[i].done_cycle - finished_o[i].sent_cycle >= threshold) ok = 1;
       if (!ok) begin
