@@ -371,6 +371,7 @@ module csa_tb;
   logic [3:0] last_answer[line_t];
   bit     bi_open[line_t];
   bit     bi_acked[line_t];
+  bit     bi_leaving[line_t];
   line_t  watch_line = '1;
   longint watch_rd_at = 0;
   longint watch_bi_ack_at = 0;
@@ -738,6 +739,7 @@ module csa_tb;
         ltx_cur = e;
         ltx_cur_valid = 1;
         bi_open.delete(x);
+        if (hdr_data(m.hdr)) bi_leaving[x] = 1;
         filter.commit_bi(x, hdr_data(m.hdr));
         filter_ops += 2;
       end else begin
@@ -760,6 +762,7 @@ module csa_tb;
     op = hdr_op(m.hdr);
     if (hdr_data(m.hdr)) begin
       wb_active.delete(x);
+      bi_leaving.delete(x);
       if (ltx_cur_valid && m.line != ltx_cur.m.line) fail($sformatf("%s on ltx carries changed data", msg_text(m)));
       if (op == DIRTY_EVICT) begin
         filter.writeback_done(x);
@@ -1380,9 +1383,15 @@ module csa_tb;
         end else if (hdr_op(m.hdr) == BI_INV) begin
           if (hdr_txn(m.hdr) != 0 || hdr_data(m.hdr)) fail($sformatf("%s must carry txn zero and no data", msg_text(m)));
           if (flush_expected) fail($sformatf("%s before FLUSH after a link reset", msg_text(m)));
+          // the held request takes exactly the previous victim's way, and nothing passes it meanwhile
           foreach (bi_open[y])
             if (y != x && !bi_acked.exists(y))
               fail($sformatf("%s while the back-invalidation of line %h still waits for its BI_ACK", msg_text(m), y));
+            else if (y != x && !bi_ack_clean(y))
+              fail($sformatf("%s while the way of the previous victim %h waits for its write-back", msg_text(m), y));
+          foreach (bi_leaving[y])
+            if (y != x)
+              fail($sformatf("%s while the write-back of the previous victim %h is still on ltx", msg_text(m), y));
           foreach (exp_etx_rsp[i])
             if (!exp_etx_rsp[i].optional && hdr_line(exp_etx_rsp[i].m.hdr) == x &&
                 hdr_op(exp_etx_rsp[i].m.hdr) inside {GO_S, GO_O})
@@ -1866,6 +1875,7 @@ module csa_tb;
     wb_active.delete();
     bi_open.delete();
     bi_acked.delete();
+    bi_leaving.delete();
     ltx_cur_valid = 0;
     foreach (latest[x]) begin
       bit keeps;
@@ -1938,6 +1948,7 @@ module csa_tb;
     foreach (exp_bi_wb[i]) exp_bi_wb[i].optional = 1;
     bi_open.delete();
     bi_acked.delete();
+    bi_leaving.delete();
     foreach (exp_answer[i]) exp_answer[i].optional = 1;
     foreach (snoops[t]) snoops[t].emu_touched = 1;
     foreach (host_req[t]) host_req_abandoned[t] = 1;
@@ -2801,6 +2812,7 @@ module csa_tb;
     line_t f[5];
     line_t g[5];
     line_t u[4];
+    line_t h[5];
     line_t z;
     line_t victim;
     int bi0;
@@ -2885,6 +2897,25 @@ module csa_tb;
     if (!answer_was(d, ANS_FWD, 1))
       fail("New 1: the answer that overtook the model's DIRTY_EVICT did not take the write-back's data");
     wait_quiet(4000, "New 1");
+
+    // New 1, BI_ACK form: the model evicts the only line that can be the victim right behind the
+    // read that needs it, so its BI_ACK has no data and must take the queued DIRTY_EVICT's data
+    for (int i = 0; i < 5; i++) h[i] = special_line(114, i);
+    model_take(h[0], RD_OWN, 1);
+    host_hold_grants = 1;
+    for (int i = 1; i < 4; i++) model_request(h[i], RD_SHARED);
+    for (int i = 1; i < 4; i++) wait_held_grant(h[i]);
+    bi0 = back_invals;
+    model_request(h[4], RD_OWN);
+    model_request(h[0], DIRTY_EVICT);
+    wait_back_inval(bi0, "New 1, BI_ACK form");
+    if (!bi_open.exists(h[0])) fail("New 1, BI_ACK form: the only untracked line of the set was not the victim");
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(4000, "New 1, BI_ACK form");
+    if (host_ver[h[0]] != latest[h[0]])
+      fail($sformatf("New 1, BI_ACK form: the host holds version %0d of the evicted line, the model wrote %0d",
+                     host_ver[h[0]], latest[h[0]]));
 
     // case 2 with the write-back started: the host stalls ltx right after the DIRTY_EVICT's header
     // and snoops the line, which must then be answered RSP_I without data after the last data slot
@@ -2993,6 +3024,7 @@ module csa_tb;
     foreach (f[i]) pinned.delete(f[i]);
     foreach (g[i]) pinned.delete(g[i]);
     foreach (u[i]) pinned.delete(u[i]);
+    foreach (h[i]) pinned.delete(h[i]);
     pinned.delete(d);
     pinned.delete(z);
     pinned.delete(x);
