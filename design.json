@@ -82,7 +82,8 @@
       "+test=order",
       "+test=writeback",
       "+test=stalled_model",
-      "+test=pipeline"
+      "+test=pipeline",
+      "+test=writeback +emu_ns=3 +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
