@@ -9,8 +9,10 @@ proc check_constraints {} {
   }
 }
 
-# every supply pin on its net, and each net in one piece from its pins
-proc check_supplies {} {
+# every supply pin on its net, and each net in one piece from its pins; between
+# global and detailed placement the cells' rails miss the grid, so only their
+# pins are judged
+proc check_supplies {{scope grid}} {
   set block [ord::get_db_block]
   set open 0
   foreach inst [$block getInsts] {
@@ -23,6 +25,9 @@ proc check_supplies {} {
   }
   if {$open} {
     error "$open supply pins are not connected"
+  }
+  if {$scope eq "pins"} {
+    return
   }
   foreach net {VDD VSS} {
     check_power_grid -net $net

@@ -8,6 +8,9 @@ export FLOW_TOP FLOW_SOURCES FLOW_SDC
 export FLOW_DIR     = $(FLOW)
 export FLOW_THREADS = $(THREADS)
 
+# a stage whose recipe fails leaves no output behind
+.DELETE_ON_ERROR:
+
 # each stage logs to its own file and prints its time and the log's end on failure
 define run_stage
 	@mkdir -p $(FLOW)
@@ -19,41 +22,99 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place cts_trial flow-check
+# A stage depends on a stamp that holds the checksums of its inputs and the
+# settings it reads. The stamp is rewritten only when these change, so that a
+# checkout with new file dates reuses the stages already built.
+define stamp
+	@mkdir -p $(FLOW)
+	@{ md5sum $(filter-out FORCE,$^); echo "top $(FLOW_TOP) constraints $(FLOW_SDC)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan pdn global place cts_trial flow-check FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb
+global: $(FLOW)/4_1_global.odb
 place: $(FLOW)/4_place.odb $(FLOW)/4_place_func_paths.txt $(FLOW)/4_place_capture_paths.txt
 cts_trial: $(FLOW)/5_cts_trial.odb $(FLOW)/5_clocks_func.txt $(FLOW)/5_clocks_capture.txt
 
-# the flow through global placement, with its checks of constraints, macros and supplies
-flow-check: $(FLOW)/4_1_global.odb
+# the flow through global placement, whose own checks read the func
+# constraints, with those of the test modes checked beside it
+flow-check: $(FLOW)/4_1_global.odb $(FLOW)/4_1_check_shift.txt $(FLOW)/4_1_check_capture.txt
 
-$(FLOW)/1_synth.v: flow/synth.tcl flow/libs.tcl $(FLOW_SOURCES)
+# synthesis
+$(FLOW)/1_synth.inputs: flow/synth.tcl flow/libs.tcl $(FLOW_SOURCES) FORCE
+	$(stamp)
+
+$(FLOW)/1_synth.v: $(FLOW)/1_synth.inputs
 	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
 	@cat $(FLOW)/synth_cells.txt
 
-$(FLOW)/2_floorplan.odb: $(FLOW)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) constraints/csa_func.sdc constraints/csa_common.sdc
+# floorplan with the scan swap, and the power grid
+$(FLOW)/2_floorplan.inputs: $(FLOW)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/scan_common.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+	$(stamp)
+
+$(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.inputs
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 	@grep '^floorplan:' $(FLOW)/2_floorplan.log
 
-$(FLOW)/3_pdn.odb: $(FLOW)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(FLOW)/3_pdn.inputs: $(FLOW)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW)/3_pdn.odb: $(FLOW)/3_pdn.inputs
 	$(call run_stage,3_pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(FLOW)/4_1_global.odb: $(FLOW)/3_pdn.odb flow/place.tcl flow/checks.tcl $(FLOW_COMMON)
-	$(call run_stage,4_1_global,FLOW_STOP=global $(OPENROAD) flow/place.tcl)
+# global placement with the scan chains stitched, and each mode's checks on it
+$(FLOW)/4_1_global.inputs: $(FLOW)/3_pdn.odb flow/place.tcl flow/checks.tcl flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+	$(stamp)
 
-$(FLOW)/4_place.odb: $(FLOW)/3_pdn.odb flow/place.tcl flow/checks.tcl $(FLOW_COMMON)
-	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
+$(FLOW)/4_1_global.odb: $(FLOW)/4_1_global.inputs
+	$(call run_stage,4_1_global,$(OPENROAD) flow/place.tcl)
+	@grep '^scan_stitch: [0-9]' $(FLOW)/4_1_global.log
 
-$(FLOW)/4_place_%_paths.txt: $(FLOW)/4_place.odb flow/report_timing.tcl constraints/csa_%.sdc constraints/csa_common.sdc
+$(FLOW)/4_1_check_%.inputs: $(FLOW)/4_1_global.odb flow/check.tcl flow/checks.tcl $(FLOW_COMMON) constraints/csa_%.sdc constraints/csa_common.sdc FORCE
+	$(stamp)
+
+$(FLOW)/4_1_check_%.txt: $(FLOW)/4_1_check_%.inputs
+	$(call run_stage,4_1_check_$*,FLOW_SDC=constraints/csa_$*.sdc $(OPENROAD) flow/check.tcl)
+
+# electrical repair, timing-driven placement and legalization
+$(FLOW)/4_2_resized.inputs: $(FLOW)/4_1_global.odb flow/resize.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+	$(stamp)
+
+$(FLOW)/4_2_resized.odb: $(FLOW)/4_2_resized.inputs
+	$(call run_stage,4_2_resized,$(OPENROAD) flow/resize.tcl)
+
+# timing repair
+$(FLOW)/4_place.inputs: $(FLOW)/4_2_resized.odb flow/repair_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+	$(stamp)
+
+$(FLOW)/4_place.odb: $(FLOW)/4_place.inputs
+	$(call run_stage,4_place,$(OPENROAD) flow/repair_timing.tcl)
+	@grep '^repair_timing:' $(FLOW)/4_place.log
+
+$(FLOW)/4_place_%.inputs: $(FLOW)/4_place.odb flow/report_timing.tcl $(FLOW_COMMON) constraints/csa_%.sdc constraints/csa_common.sdc FORCE
+	$(stamp)
+
+$(FLOW)/4_place_%_paths.txt: $(FLOW)/4_place_%.inputs
 	$(call run_stage,4_place_$*,FLOW_SDC=constraints/csa_$*.sdc $(OPENROAD) flow/report_timing.tcl)
-	@head -2 $@
+	@head -5 $@
 
-$(FLOW)/5_cts_trial.odb: $(FLOW)/4_place.odb flow/cts_trial.tcl $(FLOW_COMMON)
+# trial clock tree
+$(FLOW)/5_cts_trial.inputs: $(FLOW)/4_place.odb flow/cts_trial.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+	$(stamp)
+
+$(FLOW)/5_cts_trial.odb: $(FLOW)/5_cts_trial.inputs
 	$(call run_stage,5_cts_trial,$(OPENROAD) flow/cts_trial.tcl)
 
-$(FLOW)/5_clocks_%.txt: $(FLOW)/5_cts_trial.odb flow/clock_report.tcl constraints/csa_%.sdc constraints/csa_common.sdc
+$(FLOW)/5_clocks_%.inputs: $(FLOW)/5_cts_trial.odb flow/clock_report.tcl $(FLOW_COMMON) constraints/csa_%.sdc constraints/csa_common.sdc FORCE
+	$(stamp)
+
+$(FLOW)/5_clocks_%.txt: $(FLOW)/5_clocks_%.inputs
 	$(call run_stage,5_clocks_$*,FLOW_CORNERS="slow typical fast" FLOW_SDC=constraints/csa_$*.sdc $(OPENROAD) flow/clock_report.tcl)
 	@grep 'mean arrival' $@
+
+# stamps of pattern rules are kept for the next run
+.NOTINTERMEDIATE: $(FLOW)/4_1_check_%.inputs $(FLOW)/4_place_%.inputs $(FLOW)/5_clocks_%.inputs

@@ -29,17 +29,30 @@ proc unit_of {name} {
 
 set mode [file rootname [lindex [split [file tail $constraints] _] end]]
 set summary [open $flow_dir/4_place_${mode}_paths.txt w]
-puts $summary "mode $mode, slow corner, ideal clocks with estimated latency"
+puts $summary "mode $mode, ideal clocks with estimated latency"
 
-# every failing endpoint, and the worst path into each unit; path objects
-# are freed by the next search, so each line is written at once
-set tns 0.0
-set failing 0
+# worst and total slack per check and corner, over the failing endpoints
+foreach side {max min} {
+  foreach corner {slow fast} {
+    set total 0.0
+    set failing 0
+    set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    foreach path $paths {
+      set total [expr {$total + [get_property $path slack]}]
+      incr failing
+    }
+    set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
+    set wns [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+    puts $summary [format "%s %s: wns %.1f ps, tns %.1f ps, %d failing endpoints" \
+      [dict get {max setup min hold} $side] $corner $wns $total $failing]
+  }
+}
+
+# every failing endpoint at the slow corner, and the worst path into each unit;
+# path objects are freed by the next search, so each line is written at once
 set worst {}
 set count {}
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
-  set tns [expr {$tns + [get_property $path slack]}]
-  incr failing
   set unit [unit_of [get_full_name [get_property $path endpoint]]]
   dict incr count $unit
   if {![dict exists $worst $unit]} {
@@ -47,27 +60,17 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
-set paths [find_timing_paths -path_delay max -scenes slow -sort_by_slack]
-set wns [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
-puts $summary [format "wns %.1f ps, tns %.1f ps, %d failing endpoints" $wns $tns $failing]
-foreach corner {slow fast} {
-  foreach side {max min} {
-    set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
-    if {[llength $paths]} {
-      puts $summary [format "worst %s slack at %s: %.1f ps" [dict get {max setup min hold} $side] $corner [get_property [lindex $paths 0] slack]]
-    }
-  }
-}
 puts $summary "unit failing worst_ps gates/buffers startpoint endpoint"
 dict for {unit line} $worst {
   puts $summary "$unit [dict get $count $unit] $line"
 }
 
-# the worst endpoints
+# the worst endpoints; a port bounded by set_max_delay alone has no clock
 puts $summary "slack_ps gates/buffers clock startpoint endpoint"
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
-  puts $summary [format "%.1f %s %s %s %s" [get_property $path slack] [logic_depth $path] \
-    [get_property [get_property $path endpoint_clock] name] \
+  set clock [get_property $path endpoint_clock]
+  set clock_name [expr {$clock eq "" ? "none" : [get_property $clock name]}]
+  puts $summary [format "%.1f %s %s %s %s" [get_property $path slack] [logic_depth $path] $clock_name \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $summary

@@ -70,6 +70,9 @@ proc set_parasitics_settings {} {
   set_wire_rc -clock -layer M5
 }
 
+# placement density, kept through repair and timing-driven placement
+set place_density 0.60
+
 # a constraint that names nothing or a tool warning stops the run
 proc read_constraints {file} {
   sta::redirect_string_begin
@@ -87,4 +90,11 @@ proc read_constraints {file} {
 proc save_stage {name} {
   global flow_dir
   write_db $flow_dir/$name.odb
+}
+
+# time since the stage began, for the log
+set stage_start [clock seconds]
+proc report_step {name} {
+  global stage_start
+  puts [format "step %s: %d s" $name [expr {[clock seconds] - $stage_start}]]
 }
