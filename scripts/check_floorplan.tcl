@@ -151,10 +151,20 @@ foreach row {north south} {
     }
   }
 }
+# cells over a macro, once detailed placement has put every cell on a row;
+# global placement leaves some there for the legalizer to move
+set row_ys {}
+foreach row [$block getRows] {
+  dict set row_ys [lindex [$row getOrigin] 1] 1
+}
+set off_row 0
 set stray 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
+  }
+  if {![dict exists $row_ys [lindex [$inst getLocation] 1]]} {
+    incr off_row
   }
   foreach macro $macros {
     if {[overlaps [$inst getBBox] [$macro getBBox]]} {
@@ -162,7 +172,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$stray} {
+if {$off_row} {
+  puts "check_floorplan: $off_row cells lie off the rows, so cells over macros are not judged"
+} elseif {$stray} {
   fault "$stray cells overlap a macro"
 }
 
