@@ -225,7 +225,7 @@ package csa_ref_pkg;
         end
         RD_OWN: r = leaving | ST_O;
         CLEAN_EVICT: r = ST_I;
-        DIRTY_EVICT: r = ST_L;
+        DIRTY_EVICT: r = m[0] ? ST_L | ST_I : ST_L;
         RSP_I, RSP_S, RSP_O: begin
           // a response never changes a leaving way
           target = op == RSP_I ? ST_I : op == RSP_S ? ST_S : ST_O;

@@ -209,6 +209,7 @@ module csa_tb;
     longint at;
     bit     optional;
     bit     converted;
+    bit     may_convert;
   } expect_t;
 
   expect_t exp_etx_req[$];
@@ -281,6 +282,8 @@ module csa_tb;
     logic [43:0] addr;
     bit         sent;
     bit         flush;
+    bit         given;
+    bit         in_recovery;
     mline_t     saved;
   } mpend_t;
 
@@ -577,14 +580,14 @@ module csa_tb;
     uncertain = emu_window || !emu_rst_n || link_cycle < emu_window_end;
     case (int'(m.chan))
       CR_REQ: begin
-        exp_etx_req.push_back('{m: m, seq: lrx_seq, at: at, optional: uncertain, converted: 0});
+        exp_etx_req.push_back('{m: m, seq: lrx_seq, at: at, optional: uncertain, converted: 0, may_convert: 0});
         if (uncertain && host_req.exists(txn)) begin
           host_req.delete(txn);
           host_req_abandoned[txn] = 1;
         end
       end
       CR_RSP: begin
-        exp_etx_rsp.push_back('{m: m, seq: lrx_seq, at: at, optional: uncertain, converted: 0});
+        exp_etx_rsp.push_back('{m: m, seq: lrx_seq, at: at, optional: uncertain, converted: 0, may_convert: 0});
         if (hdr_op(m.hdr) == GO_S || hdr_op(m.hdr) == GO_O) begin
           filter.grant(x, at);
           go_seq[txn] = lrx_seq;
@@ -655,10 +658,10 @@ module csa_tb;
   endtask
 
   function automatic bit request_matches(expect_t e, msg_t m);
-    if (e.converted)
-      return hdr_op(m.hdr) == CLEAN_EVICT && hdr_txn(m.hdr) == hdr_txn(e.m.hdr) &&
-             hdr_addr(m.hdr) == hdr_addr(e.m.hdr) && !hdr_data(m.hdr);
-    return m.hdr == e.m.hdr;
+    if ((e.converted || e.may_convert) && hdr_op(m.hdr) == CLEAN_EVICT && hdr_txn(m.hdr) == hdr_txn(e.m.hdr) &&
+        hdr_addr(m.hdr) == hdr_addr(e.m.hdr) && !hdr_data(m.hdr))
+      return 1;
+    return !e.converted && m.hdr == e.m.hdr;
   endfunction
 
   // a request-channel header on ltx: the model's requests in order, or a back-invalidation's write-back
@@ -686,7 +689,18 @@ module csa_tb;
       if (!e.optional) break;
       void'(exp_ltx_req.pop_front());
     end
+
+    // the expected eviction in another form: reported once, and taken so that the order check goes on
+    if (!found && exp_ltx_req.size() > 0 && hdr_txn(exp_ltx_req[0].m.hdr) == hdr_txn(m.hdr) &&
+        hdr_line(exp_ltx_req[0].m.hdr) == x && op inside {CLEAN_EVICT, DIRTY_EVICT}) begin
+      e = exp_ltx_req.pop_front();
+      fail($sformatf("%s on ltx, expected %s%s", msg_text(m), msg_text(e.m),
+                     e.converted ? " sent without data as CLEAN_EVICT" : ""));
+      e.converted = !hdr_data(m.hdr);
+      found = 1;
+    end
     if (found) begin
+      if (e.may_convert && hdr_op(e.m.hdr) == DIRTY_EVICT && !hdr_data(m.hdr)) e.converted = 1;
       ltx_cur = e;
       ltx_cur_valid = 1;
       if (x == watch_line && op inside {RD_SHARED, RD_OWN}) watch_rd_at = stamp();
@@ -714,23 +728,12 @@ module csa_tb;
       end
     end else begin
       foreach (exp_bi_wb[i]) begin
-        int k;
         e = exp_bi_wb[i];
-        if (hdr_txn(e.m.hdr) != hdr_txn(m.hdr) || hdr_line(e.m.hdr) != x) continue;
-        // a BI_ACK without data takes the data of the model's own older DIRTY_EVICT of the line
-        k = !hdr_data(e.m.hdr) && !e.converted ? model_writeback(x, e.at) : -1;
-        if (k >= 0 && op == DIRTY_EVICT && hdr_data(m.hdr)) begin
-          exp_ltx_req[k].converted = 1;
-          e.m.line = exp_ltx_req[k].m.line;
+        if (hdr_txn(e.m.hdr) == hdr_txn(m.hdr) && hdr_line(e.m.hdr) == x &&
+            ((op == (e.converted || !hdr_data(e.m.hdr) ? CLEAN_EVICT : DIRTY_EVICT) &&
+              hdr_data(m.hdr) == (hdr_data(e.m.hdr) && !e.converted)) ||
+             (e.may_convert && op == CLEAN_EVICT && !hdr_data(m.hdr)))) begin
           found = 1;
-        end else if (op == (e.converted || !hdr_data(e.m.hdr) ? CLEAN_EVICT : DIRTY_EVICT) &&
-                     hdr_data(m.hdr) == (hdr_data(e.m.hdr) && !e.converted)) begin
-          if (k >= 0)
-            fail($sformatf("%s left without data while the model's older %s of the line waited in the adapter",
-                           msg_text(m), msg_text(exp_ltx_req[k].m)));
-          found = 1;
-        end
-        if (found) begin
           exp_bi_wb.delete(i);
           break;
         end
@@ -786,18 +789,9 @@ module csa_tb;
     return 0;
   endfunction
 
-  // the model's DIRTY_EVICT of the line, sent before a stamp and still in the adapter with its data
-  function automatic int model_writeback(line_t x, longint limit);
-    foreach (exp_ltx_req[i])
-      if (!exp_ltx_req[i].optional && !exp_ltx_req[i].converted && hdr_line(exp_ltx_req[i].m.hdr) == x &&
-          hdr_op(exp_ltx_req[i].m.hdr) == DIRTY_EVICT && exp_ltx_req[i].at < limit)
-        return i;
-    return -1;
-  endfunction
-
-  // a write-back of the line with data that has not started on ltx, sent by the model before a stamp
+  // a back-invalidation's write-back of the line with data that has not started on ltx, from a
+  // BI_ACK sent before a stamp
   function automatic bit writeback_waits(line_t x, longint limit);
-    if (model_writeback(x, limit) >= 0) return 1;
     foreach (exp_bi_wb[i])
       if (hdr_line(exp_bi_wb[i].m.hdr) == x && hdr_data(exp_bi_wb[i].m.hdr) && !exp_bi_wb[i].converted &&
           !exp_bi_wb[i].optional && exp_bi_wb[i].at < limit)
@@ -805,13 +799,18 @@ module csa_tb;
     return 0;
   endfunction
 
-  // the BI_ACK of the line has arrived without data and found no write-back to take, or its data
-  // has gone to an earlier answer
+  // the BI_ACK of the line has arrived without data, or its data has gone to an earlier answer
   function automatic bit bi_ack_clean(line_t x);
     foreach (exp_bi_wb[i])
-      if (hdr_line(exp_bi_wb[i].m.hdr) == x)
-        return (!hdr_data(exp_bi_wb[i].m.hdr) && model_writeback(x, exp_bi_wb[i].at) < 0) || exp_bi_wb[i].converted;
+      if (hdr_line(exp_bi_wb[i].m.hdr) == x) return !hdr_data(exp_bi_wb[i].m.hdr) || exp_bi_wb[i].converted;
     return 0;
+  endfunction
+
+  // an answer with data meets the back-invalidation's write-back of its line, which may then leave
+  // without its data
+  function automatic void writeback_may_convert(line_t x);
+    foreach (exp_bi_wb[i])
+      if (hdr_line(exp_bi_wb[i].m.hdr) == x && hdr_data(exp_bi_wb[i].m.hdr)) exp_bi_wb[i].may_convert = 1;
   endfunction
 
   // a pending write-back gives its data to a snoop answer and leaves without it
@@ -878,6 +877,7 @@ module csa_tb;
       // the model's own response
       if (took) take_writeback(x, m.line);
       else if (hdr_data(m.hdr) && m.line != s.rsp.line) fail($sformatf("%s on ltx carries changed data", msg_text(m)));
+      else if (hdr_data(m.hdr)) writeback_may_convert(x);
       else if (!hdr_data(m.hdr) && !s.emu_touched && writeback_waits(x, s.rsp_at))
         fail($sformatf("%s left without the data of the write-back of its line that waits in the adapter", msg_text(m)));
       while (exp_answer.size() > 0 && hdr_txn(exp_answer[0].m.hdr) != hdr_txn(m.hdr) && exp_answer[0].optional)
@@ -1064,7 +1064,8 @@ module csa_tb;
     saved = mcache.exists(x) ? mcache[x] : '{st: 0, dirty: 0, data: '0};
     data = op == DIRTY_EVICT;
     m = make_msg(CR_REQ, op, 12'(txn), line_addr(x), data, random_attr(), saved.data);
-    mpend[txn] = '{line: x, op: op, addr: hdr_addr(m.hdr), sent: 0, flush: flushing, saved: saved};
+    mpend[txn] = '{line: x, op: op, addr: hdr_addr(m.hdr), sent: 0, flush: flushing, given: 0, in_recovery: 0,
+                   saved: saved};
     mpend_line[x] = txn;
     if (op == CLEAN_EVICT || op == DIRTY_EVICT) mcache.delete(x);
     if (op == RD_SHARED || op == RD_OWN) model_requests++;
@@ -1148,25 +1149,54 @@ module csa_tb;
     end
   endfunction
 
+  // a DIRTY_EVICT of the line whose GO_WB has not come: one still queued is withdrawn, and the
+  // line comes back unless a flush dropped it; one that has left gives its data to the answer and
+  // is expected as CLEAN_EVICT, apart from recovery, where it may still allocate its line
+  function automatic int model_eviction(line_t x);
+    foreach (mpend[t])
+      if (mpend[t].line == x && mpend[t].op == DIRTY_EVICT) return t;
+    return -1;
+  endfunction
+
+  function automatic bit eviction_answers(line_t x, output logic [511:0] d);
+    int t;
+    mpend_t p;
+    t = model_eviction(x);
+    d = '0;
+    if (t < 0) return 0;
+    p = mpend[t];
+    d = p.saved.data;
+    if (!p.sent && model_tx.cancel(12'(t), DIRTY_EVICT)) begin
+      mpend.delete(t);
+      if (mpend_line.exists(x) && mpend_line[x] == t) mpend_line.delete(x);
+      if (p.flush) return 1;
+      mcache[x] = p.saved;
+      return 0;
+    end
+    mpend[t].given = 1;
+    foreach (exp_ltx_req[i])
+      if (hdr_txn(exp_ltx_req[i].m.hdr) == 12'(t) && hdr_op(exp_ltx_req[i].m.hdr) == DIRTY_EVICT &&
+          !exp_ltx_req[i].optional) begin
+        if (p.in_recovery || filter.recovery_yes) exp_ltx_req[i].may_convert = 1;
+        else exp_ltx_req[i].converted = 1;
+      end
+    return 1;
+  endfunction
+
   function automatic void model_snoop(msg_t m);
     line_t x;
     logic [7:0] op;
     logic [7:0] rsp;
     bit data;
     mline_t l;
+    logic [511:0] d;
     x = hdr_line(m.hdr);
     op = hdr_op(m.hdr);
 
-    // a flush write-back that has not been sent is answered instead, and the line stays dropped
-    if (mpend_line.exists(x) && mpend.exists(mpend_line[x])) begin
-      mpend_t p;
-      p = mpend[mpend_line[x]];
-      if (p.flush && p.op == DIRTY_EVICT && !p.sent && model_tx.cancel(12'(mpend_line[x]), DIRTY_EVICT)) begin
-        mpend.delete(mpend_line[x]);
-        mpend_line.delete(x);
-        model_tx.push(make_msg(CR_SNP, RSP_I, hdr_txn(m.hdr), hdr_addr(m.hdr), 1, random_attr(), p.saved.data));
-        return;
-      end
+    // the line's DIRTY_EVICT gives its data to the answer, up to its GO_WB
+    if (eviction_answers(x, d)) begin
+      model_tx.push(make_msg(CR_SNP, RSP_I, hdr_txn(m.hdr), hdr_addr(m.hdr), 1, random_attr(), d));
+      return;
     end
 
     model_cancel_eviction(x);
@@ -1205,9 +1235,13 @@ module csa_tb;
     bit dirty;
     logic [511:0] d;
     x = hdr_line(m.hdr);
-    model_cancel_eviction(x);
-    dirty = line_dirty(x);
-    d = mcache.exists(x) ? mcache[x].data : '0;
+    if (eviction_answers(x, d)) begin
+      dirty = 1;
+    end else begin
+      model_cancel_eviction(x);
+      dirty = line_dirty(x);
+      d = mcache.exists(x) ? mcache[x].data : '0;
+    end
     mcache.delete(x);
     txn = next_model_txn();
     mbi[txn] = x;
@@ -1473,8 +1507,8 @@ module csa_tb;
         mbi.delete(txn);
         if (mbi_line.exists(x) && mbi_line[x] == txn) mbi_line.delete(x);
       end
-      if (int'(m.chan) == CR_RSP) exp_ltx_rsp.push_back('{m: m, seq: 0, at: at, optional: 1, converted: 0});
-      if (int'(m.chan) == CR_REQ && op != FLUSH_ACK) exp_ltx_req.push_back('{m: m, seq: 0, at: at, optional: 1, converted: 0});
+      if (int'(m.chan) == CR_RSP) exp_ltx_rsp.push_back('{m: m, seq: 0, at: at, optional: 1, converted: 0, may_convert: 0});
+      if (int'(m.chan) == CR_REQ && op != FLUSH_ACK) exp_ltx_req.push_back('{m: m, seq: 0, at: at, optional: 1, converted: 0, may_convert: 0});
       return;
     end
     case (int'(m.chan))
@@ -1485,8 +1519,15 @@ module csa_tb;
           filter.recovery_may_end();
           recovery_touch();
         end else begin
-          exp_ltx_req.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0});
+          exp_ltx_req.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0, may_convert: 0});
           if (op == CLEAN_EVICT || op == DIRTY_EVICT) hold_state.delete(x);
+          if (op == DIRTY_EVICT && mpend.exists(txn)) begin
+            mpend[txn].in_recovery = filter.recovery_yes;
+            if (mpend[txn].given) begin
+              if (filter.recovery_yes) exp_ltx_req[$].may_convert = 1;
+              else exp_ltx_req[$].converted = 1;
+            end
+          end
         end
         filter.erx_message(m.hdr, at);
       end
@@ -1496,7 +1537,7 @@ module csa_tb;
           bi_acked[x] = 1;
           exp_bi_wb.push_back('{m: make_msg(CR_REQ, hdr_data(m.hdr) ? DIRTY_EVICT : CLEAN_EVICT, hdr_txn(m.hdr),
                                             hdr_addr(m.hdr), hdr_data(m.hdr), '0, m.line),
-                                seq: 0, at: at, optional: 0, converted: 0});
+                                seq: 0, at: at, optional: 0, converted: 0, may_convert: 0});
           hold_state.delete(x);
         end else begin
           if (snoop_forwarded(txn)) begin
@@ -1504,7 +1545,7 @@ module csa_tb;
             snoops[txn].rsp = m;
             snoops[txn].rsp_cycle = link_cycle;
             snoops[txn].rsp_at = at;
-            exp_answer.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0});
+            exp_answer.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0, may_convert: 0});
           end
           if (abandoned.exists(txn)) late_answers[txn] = m;
           if (op == RSP_I) hold_state.delete(x);
@@ -1512,7 +1553,7 @@ module csa_tb;
         end
         filter.erx_message(m.hdr, at);
       end
-      default: exp_ltx_rsp.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0});
+      default: exp_ltx_rsp.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0, may_convert: 0});
     endcase
   endfunction
 
@@ -2878,8 +2919,9 @@ module csa_tb;
     wait_quiet(4000, "tracked set");
     watch_line = '1;
 
-    // New 1: the model's answer overtakes its own DIRTY_EVICT, which waits behind a held request,
-    // and takes that write-back's data
+    // New 1: the snoop overtakes the model's DIRTY_EVICT, which waits behind a held request; the
+    // model answers RSP_I with the data, and the eviction, which then finds its line I, leaves as
+    // CLEAN_EVICT
     for (int i = 0; i < 5; i++) c[i] = special_line(100, i);
     for (int i = 0; i < 4; i++) model_take(c[i], RD_OWN, 0);
     d = special_line(101, 1);
@@ -2894,12 +2936,13 @@ module csa_tb;
     wait_forwarded(d, "New 1");
     model_hold_answers = 0;
     wait_answered(d, "New 1");
-    if (!answer_was(d, ANS_FWD, 1))
-      fail("New 1: the answer that overtook the model's DIRTY_EVICT did not take the write-back's data");
+    if (!answer_was(d, ANS_FWD, 1)) fail("New 1: the model's answer did not reach the host with the line's data");
     wait_quiet(4000, "New 1");
+    if (host_ver[d] != latest[d])
+      fail($sformatf("New 1: the host holds version %0d of the evicted line, the model wrote %0d", host_ver[d], latest[d]));
 
-    // New 1, BI_ACK form: the model evicts the only line that can be the victim right behind the
-    // read that needs it, so its BI_ACK has no data and must take the queued DIRTY_EVICT's data
+    // New 1, BI_INV form: the model evicts the only line that can be the victim right behind the
+    // read that needs it; its BI_ACK carries the data, and the eviction leaves as CLEAN_EVICT
     for (int i = 0; i < 5; i++) h[i] = special_line(114, i);
     model_take(h[0], RD_OWN, 1);
     host_hold_grants = 1;
@@ -2908,13 +2951,13 @@ module csa_tb;
     bi0 = back_invals;
     model_request(h[4], RD_OWN);
     model_request(h[0], DIRTY_EVICT);
-    wait_back_inval(bi0, "New 1, BI_ACK form");
-    if (!bi_open.exists(h[0])) fail("New 1, BI_ACK form: the only untracked line of the set was not the victim");
+    wait_back_inval(bi0, "New 1, BI_INV form");
+    if (!bi_open.exists(h[0])) fail("New 1, BI_INV form: the only untracked line of the set was not the victim");
     host_hold_grants = 0;
     release_grants();
-    wait_quiet(4000, "New 1, BI_ACK form");
+    wait_quiet(4000, "New 1, BI_INV form");
     if (host_ver[h[0]] != latest[h[0]])
-      fail($sformatf("New 1, BI_ACK form: the host holds version %0d of the evicted line, the model wrote %0d",
+      fail($sformatf("New 1, BI_INV form: the host holds version %0d of the evicted line, the model wrote %0d",
                      host_ver[h[0]], latest[h[0]]));
 
     // case 2 with the write-back started: the host stalls ltx right after the DIRTY_EVICT's header
