@@ -28,7 +28,12 @@ findings := \
   case1_no_recovery:$(messages):RULE_RECOVERY=false,LINK_RESET=true,HOST_OPS=1 \
   case2_leaving_snoop_waits:$(messages):RULE_LEAVING_ANSWER=false,HOST_STRICT=true,WAY_COUNT=2 \
   case3_no_tracker:$(messages):RULE_TRACKER=false \
-  response_overtakes_write_back:$(messages):RULE_EGRESS_SEARCH=false \
+  response_overtakes_write_back:$(messages):RULE_ANSWER_FROM_EVICTION=false \
+  write_back_after_answer:$(messages):RULE_LATE_EVICTION_CLEAN=false \
+  back_inval_overtakes_write_back:$(messages):RULE_BI_ACK_FROM_EVICTION=false \
+  write_back_data_answered_twice:$(messages):RULE_ANSWER_DATA_ONCE=false \
+  recovery_write_back_after_answer:$(messages):RULE_RECOVERY_DATA_SENT=false,LINK_RESET=true,HOST_OPS=1 \
+  recovery_answer_after_write_back:$(messages):RULE_RECOVERY_LEAVING_UNTIL_GO_WB=false,LINK_RESET=true,HOST_OPS=1 \
   response_on_leaving_line:$(messages):RULE_LEAVING_RESPONSE=false \
   snoop_on_back_invalidated_line:$(messages):RULE_BACK_INVAL_FORWARD=false \
   pipeline_no_bypass_into_f1:$(pipeline):BYPASS_INTO_F1=false \

@@ -27,7 +27,12 @@ const
   RULE_LEAVING_ANSWER: true; -- fix
   RULE_TRACKER: true; -- fix
   RULE_RECOVERY: true; -- fix
-  RULE_EGRESS_SEARCH: true; -- fix
+  RULE_ANSWER_FROM_EVICTION: true; -- fix
+  RULE_BI_ACK_FROM_EVICTION: true; -- fix
+  RULE_ANSWER_DATA_ONCE: true; -- fix
+  RULE_LATE_EVICTION_CLEAN: true; -- fix
+  RULE_RECOVERY_DATA_SENT: true; -- fix
+  RULE_RECOVERY_LEAVING_UNTIL_GO_WB: true; -- fix
   RULE_LEAVING_RESPONSE: true; -- fix
   RULE_BACK_INVAL_FORWARD: true; -- fix
   RULE_BACK_INVAL_PLACE: true; -- fix
@@ -66,7 +71,7 @@ type
   end;
 
   WayState: enum {WAY_I, WAY_S, WAY_O, WAY_L};
-  LeaveStep: enum {AWAIT_BI_ACK, WB_PENDING, WB_SENT};
+  LeaveStep: enum {AWAIT_BI_ACK, WB_PENDING, WB_SENT, WB_DONE};
   Way: record
     state: WayState;
     tag: Addr;
@@ -103,6 +108,9 @@ var
   tracked: array [Addr] of boolean;
   forwarded: array [Addr] of Forward;
   leave_wait: array [Addr] of boolean;
+  -- lines whose data a model answer carried to the host in recovery; each
+  -- mark holds a snoop credit until FLUSH_ACK passes
+  data_sent: array [Addr] of boolean;
   held: Message;
   held_full: boolean;
   held_way: WayIndex;
@@ -113,6 +121,7 @@ var
   cache: array [Addr] of CacheState;
   cache_data: array [Addr] of Data;
   pending: array [Addr] of Pending;
+  evict_data: array [Addr] of Data;
   flush_pending: array [Addr] of boolean;
   flushing: boolean;
 
@@ -231,6 +240,7 @@ begin
   for a: Addr do
     if forwarded[a].active then n := n + 1; endif;
     if leave_wait[a] then n := n + 1; endif;
+    if data_sent[a] then n := n + 1; endif;
   end;
   return n;
 end;
@@ -275,32 +285,6 @@ begin
   endif;
 end;
 
--- a response that overtook the model's own write-back of its line inside the
--- adapter takes that write-back's data, and the eviction goes on as CLEAN_EVICT
-procedure SearchEgress(a: Addr; var has_data: boolean; var d: Data);
-begin
-  has_data := false;
-  undefine d;
-  for i: Slot do
-    if i < egress_req.count then
-      if egress_req.entry[i].opcode = DIRTY_EVICT & egress_req.entry[i].addr = a then
-        has_data := true;
-        d := egress_req.entry[i].data;
-        egress_req.entry[i].opcode := CLEAN_EVICT;
-        egress_req.entry[i].has_data := false;
-        undefine egress_req.entry[i].data;
-      endif;
-    endif;
-  end;
-  if held_full & held.opcode = DIRTY_EVICT & held.addr = a then
-    has_data := true;
-    d := held.data;
-    held.opcode := CLEAN_EVICT;
-    held.has_data := false;
-    undefine held.data;
-  endif;
-end;
-
 procedure ForwardSnoop(m: Message);
 var a: Addr;
 begin
@@ -335,9 +319,6 @@ begin
     SetWay(w, m.addr, WAY_O);
     tracked[m.addr] := tracked[m.addr] | send;
   case DIRTY_EVICT:
-    if ways[w].state = WAY_I & !recovery & RULE_EGRESS_SEARCH then
-      error "write-back of a line that the filter does not hold";
-    endif;
     if RULE_LEAVING_STATE then
       SetWay(w, m.addr, WAY_L);
       ways[w].step := WB_PENDING;
@@ -365,9 +346,11 @@ begin
     forwarded[a].active := false;
     forwarded[a].keep := false;
     leave_wait[a] := false;
+    data_sent[a] := false;
     cache[a] := CACHE_I;
     undefine cache_data[a];
     pending[a] := NONE;
+    undefine evict_data[a];
     flush_pending[a] := false;
   end;
   for w: WayIndex do
@@ -428,6 +411,9 @@ begin
     g := DataMessage(GO_O, m.addr, memory[m.addr]);
     tracked[m.addr] := false;
   case CLEAN_EVICT, DIRTY_EVICT:
+    if m.write_back & Leaving(m.addr, WB_SENT) then
+      ways[WayOf(m.addr)].step := WB_DONE;
+    endif;
     g := NewMessage(GO_WB, m.addr);
     g.from_adapter := m.from_adapter;
   else
@@ -446,7 +432,9 @@ begin
     assert m.has_data "write-back without data";
     memory[m.addr] := m.data;
   endif;
-  m.write_back := false;
+  if !(recovery & RULE_RECOVERY_LEAVING_UNTIL_GO_WB) then
+    m.write_back := false;
+  endif;
   Push(host_requests, m);
 end;
 
@@ -569,7 +557,7 @@ begin
       else
         leave_wait[a] := true;
       endif;
-    case WB_SENT:
+    case WB_SENT, WB_DONE:
       Answer(RSP_I, a);
     endswitch;
   endswitch;
@@ -599,12 +587,8 @@ begin
     error "snoop response without a forwarded snoop";
   endif;
   Pop(egress_snp);
-  if RULE_EGRESS_SEARCH & !m.has_data then
-    SearchEgress(a, has_data, d);
-    if has_data then
-      m.has_data := true;
-      m.data := d;
-    endif;
+  if recovery & m.has_data & RULE_RECOVERY_DATA_SENT then
+    data_sent[a] := true;
   endif;
   if Present(a) then
     w := WayOf(a);
@@ -636,7 +620,7 @@ rule "filter takes a back-invalidation ack"
   egress_snp.count > 0 & egress_snp.entry[0].opcode = BI_ACK
   & (RULE_BACK_INVAL_PLACE | request_out.count < REQ_OUT_CAP)
 ==>
-var m: Message; a: Addr; w: WayIndex; wb: Message; d: Data; has_data: boolean;
+var m: Message; a: Addr; w: WayIndex; wb: Message;
 begin
   m := egress_snp.entry[0];
   a := m.addr;
@@ -644,12 +628,8 @@ begin
     error "BI_ACK that the filter does not expect";
   endif;
   Pop(egress_snp);
-  if RULE_EGRESS_SEARCH & !m.has_data then
-    SearchEgress(a, has_data, d);
-    if has_data then
-      m.has_data := true;
-      m.data := d;
-    endif;
+  if recovery & m.has_data & RULE_RECOVERY_DATA_SENT then
+    data_sent[a] := true;
   endif;
   w := WayOf(a);
   if m.has_data then
@@ -670,9 +650,13 @@ begin
   endif;
 end;
 
+-- in recovery every miss goes to the model, which would answer with the data
+-- of a write-back that already reached the host, so L lasts until the GO_WB
 ruleset w: WayIndex do
   rule "filter ends a write-back"
-    ways[w].state = WAY_L & ways[w].step = WB_SENT
+    ways[w].state = WAY_L
+    & (ways[w].step = WB_DONE
+       | (ways[w].step = WB_SENT & !(recovery & RULE_RECOVERY_LEAVING_UNTIL_GO_WB)))
   ==>
   begin
     ClearWay(w);
@@ -710,7 +694,7 @@ begin
   case RD_SHARED, RD_OWN:
     return true;
   case DIRTY_EVICT:
-    return RULE_LEAVING_STATE;
+    return RULE_LEAVING_STATE & recovery & !data_sent[m.addr];
   else
     return false;
   endswitch;
@@ -731,6 +715,9 @@ begin
       error "FLUSH_ACK outside recovery";
     endif;
     recovery := false;
+    for b: Addr do
+      data_sent[b] := false;
+    end;
   elsif NeedsAllocation(m) then
     PassRequest(m, FreeWay(), true);
   elsif Present(a) then
@@ -752,6 +739,15 @@ begin
   else
     switch m.opcode
     case CLEAN_EVICT:
+      Push(request_out, m);
+    case DIRTY_EVICT:
+      -- the data went to the host with the model's answer to a snoop
+      if RULE_LATE_EVICTION_CLEAN & (!recovery | data_sent[a]) then
+        m.opcode := CLEAN_EVICT;
+        m.has_data := false;
+        undefine m.data;
+      endif;
+      data_sent[a] := false;
       Push(request_out, m);
     else
       error "unexpected request";
@@ -792,6 +788,13 @@ rule "held request takes its victim's way"
 begin
   if held.opcode = CLEAN_EVICT then
     Push(request_out, held);
+  elsif held.opcode = DIRTY_EVICT & data_sent[held.addr] then
+    if RULE_LATE_EVICTION_CLEAN then
+      Push(request_out, NewMessage(CLEAN_EVICT, held.addr));
+    else
+      Push(request_out, held);
+    endif;
+    data_sent[held.addr] := false;
   else
     PassRequest(held, held_way, RULE_HOLD_REQUEST);
   endif;
@@ -847,6 +850,7 @@ ruleset a: Addr do
   ==>
   begin
     pending[a] := DIRTY_OUT;
+    evict_data[a] := cache_data[a];
     Push(egress_req, DataMessage(DIRTY_EVICT, a, cache_data[a]));
     cache[a] := CACHE_I;
     undefine cache_data[a];
@@ -858,6 +862,7 @@ ruleset a: Addr do
   begin
     flush_pending[a] := false;
     pending[a] := DIRTY_OUT;
+    evict_data[a] := cache_data[a];
     Push(egress_req, DataMessage(DIRTY_EVICT, a, cache_data[a]));
     cache[a] := CACHE_I;
     undefine cache_data[a];
@@ -904,6 +909,7 @@ begin
         error "GO_WB that the model does not expect";
       endif;
       pending[a] := NONE;
+      undefine evict_data[a];
     endif;
   else
     error "unexpected message on the response channel";
@@ -932,6 +938,13 @@ begin
     if m.opcode != SNP_INV then
       r.opcode := RSP_S;
     endif;
+  case CACHE_I:
+    -- the answer can overtake the eviction, so it carries the data once
+    if pending[a] = DIRTY_OUT & !isundefined(evict_data[a])
+       & (m.opcode = BI_INV ? RULE_BI_ACK_FROM_EVICTION : RULE_ANSWER_FROM_EVICTION) then
+      r.has_data := true;
+      r.data := evict_data[a];
+    endif;
   endswitch;
   if flush_pending[a] then
     r.opcode := RSP_I;
@@ -955,6 +968,9 @@ begin
     cache[a] := CACHE_I;
     undefine cache_data[a];
     flush_pending[a] := false;
+    if r.has_data & RULE_ANSWER_DATA_ONCE then
+      undefine evict_data[a];
+    endif;
   case RSP_S:
     cache[a] := CACHE_S;
   endswitch;
