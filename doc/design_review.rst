@@ -24,26 +24,26 @@ replays of each counterexample in ``make -C models findings``). Bench runs are n
      - high
      - A model request or eviction for a line with a forwarded snoop outstanding waits until the
        response has passed the filter.
-     - +test=r1, message model
+     - +test=order, message model
    * - R2
      - A dirty eviction sets the way to I while its write-back waits for request credits, and a
        host snoop is answered as a miss.
      - high
      - State L from the eviction or back-invalidation until the write-back has been sent.
-     - +test=r2, message model
+     - +test=writeback, message model
    * - R3
      - A request in a full set goes to the host before its victim is freed, and a snoop of the new
        line misses.
      - high
      - The request is held until the allocation completes, and the victim is marked L.
-     - +test=r3, message model
+     - +test=writeback, message model
    * - R4
      - A snoop overtakes an older grant on its way to the model, which answers that it holds
        nothing.
      - medium
      - A snoop, BI_INV or FLUSH reaches the model after every older response, and the model takes
        etx in its order across the snoop and response channels.
-     - +test=r4, message model
+     - +test=order, message model
    * - R5
      - A stream of reads and write-backs needs more filter port operations than the flit rate
        allows.
@@ -55,7 +55,7 @@ replays of each counterexample in ``make -C models findings``). Bench runs are n
      - Two headers of one channel in a beat step a Gray pointer by two.
      - high
      - Two lanes per queue, each with its own Gray pointers.
-     - +test=r6_r8, sign-off checks (crossings)
+     - +test=slow_emu, +test=order, +test=pipeline, sign-off checks (crossings)
    * - R7
      - An emulator reset holds the link side not ready and leaves snoops unanswered.
      - high
@@ -66,12 +66,12 @@ replays of each counterexample in ``make -C models findings``). Bench runs are n
      - With the snoop queue full of forwarded snoops, misses wait for a stalled model.
      - medium
      - Forwarded snoops leave the pipeline into responder entries, and snoop credits count them.
-     - +test=r6_r8, +test=slow_emu, +test=miss_latency
+     - +test=stalled_model
    * - R9
      - The controller's own clock gate passes two or three extra pulses after capture.
      - medium
      - The controller's gate has its test enable tied low.
-     - scripts/occ_sim
+     - scripts/occ_sim.sh
    * - R10
      - A port accepts beats for one or two edges after its reset is asserted.
      - medium
@@ -88,7 +88,7 @@ replays of each counterexample in ``make -C models findings``). Bench runs are n
      - The tag compare sat in the cycle of the macro read.
      - high
      - Pipeline F0 to F3 with the compare in F2 and a bypass into every stage.
-     - pipeline model, +test=miss_latency
+     - pipeline model, +test=pipeline, +test=miss_latency
    * - R13
      - The link_clk pin and its controller fell on the filter macros' blockage.
      - medium
@@ -118,13 +118,13 @@ replays of each counterexample in ``make -C models findings``). Bench runs are n
      - high
      - The snoop is answered with the write-back's data and the write-back is sent as
        CLEAN_EVICT, or the answer follows the write-back if it has started.
-     - +test=r2, message model (strict host)
+     - +test=writeback, message model (strict host)
    * - C3
      - A snoop crosses a model request for the same line, the model answers RSP_I, the way goes to
        I and the host then grants the line.
      - high
      - Request tracker. A tracked line keeps its state on a snoop response and is never a victim.
-     - +test=r1, message model
+     - +test=order, +test=pipeline, message model
    * - C4
      - Credit counts disagree after a reset of one domain.
      - medium
@@ -140,44 +140,49 @@ replays of each counterexample in ``make -C models findings``). Bench runs are n
      - A snoop response overtakes the model's own older DIRTY_EVICT of the line, and the host
        reads memory while the data is still in the egress queue.
      - high
-     - A response or BI_ACK without data takes the data of an older DIRTY_EVICT of its line still
-       in the egress request queue or held, which is then sent as CLEAN_EVICT.
-     - +test=r2, message model
+     - The model answers a snoop of a line whose DIRTY_EVICT it has sent, and whose GO_WB has not
+       arrived, with RSP_I and the data, and a DIRTY_EVICT that then finds its line I outside
+       recovery is sent as CLEAN_EVICT. The message model also needs rules that the interface
+       specification does not give yet. The BI_ACK carries the data too, and only the first
+       answer carries it. In recovery, a DIRTY_EVICT of a line whose data an answer has carried
+       is sent as CLEAN_EVICT, and a write-back's way stays L until its GO_WB.
+     - message model. +test=writeback and +test=reset_link reach the case but still expect the
+       adapter to take the data from the queued DIRTY_EVICT. The added rules are not covered yet.
    * - M2
      - An eviction overtakes the model's own snoop response for the line.
      - medium
      - The wait of R1 covers evictions.
-     - +test=r1, message model
+     - +test=order, message model
    * - M3
      - A snoop response turns a victim's L way back to I during its back-invalidation.
      - high
      - A response never changes an L way. With a write-back pending it is answered from the
        write-back.
-     - +test=r3, message model
+     - +test=writeback, message model
    * - M4
      - A snoop hits a victim before BI_ACK, with no write-back to answer from, and the host
        writes while the model still holds the line.
      - high
      - Such a snoop is forwarded.
-     - +test=r3, message model
+     - +test=writeback, message model
    * - M5
      - A BI_ACK waits for room behind requests that wait for request credits, and the snoop
        responses behind it wait too.
      - medium
      - One place in the packer for the back-invalidation's write-back, and one back-invalidation
        open at a time. Shown by reasoning, not reached at the model sizes.
-     - +test=r3
+     - +test=writeback, when its reads fill the request output (the run reports it)
    * - M6
      - A row write built from the row that its own lookup read overwrites the previous
        operation's update of the set.
      - high
      - The write is built from the newest row, bypassed from F3 into F1, F2 and F3 of the same
        set, with the hit vector patched without a compare.
-     - pipeline model
+     - pipeline model, +test=pipeline
    * - M7
      - A request that waits in F3 lets a younger request pass, and requests reach the host out of
        order.
      - high
      - A waiting or held request squashes the younger requests in the pipeline, which are issued
        again in order.
-     - pipeline model, +test=workload
+     - pipeline model, +test=pipeline
