@@ -146,8 +146,9 @@ replays of each counterexample in ``make -C models findings``). Bench runs are n
        specification does not give yet. The BI_ACK carries the data too, and only the first
        answer carries it. In recovery, a DIRTY_EVICT of a line whose data an answer has carried
        is sent as CLEAN_EVICT, and a write-back's way stays L until its GO_WB.
-     - message model. +test=writeback and +test=reset_link reach the case but still expect the
-       adapter to take the data from the queued DIRTY_EVICT. The added rules are not covered yet.
+     - message model, +test=writeback (snoop and BI_INV forms), +test=reset_link (in recovery,
+       host read only). The first answer alone carrying the data and the two recovery rules are
+       not covered yet.
    * - M2
      - An eviction overtakes the model's own snoop response for the line.
      - medium
