@@ -277,10 +277,19 @@ it has started, the response is sent after its last data slot.
 
 A snoop response can overtake the model's own older DIRTY_EVICT of the same
 line, because the two travel in different egress queues. The model therefore
-answers a snoop of a line whose DIRTY_EVICT it has sent, and whose GO_WB it
-has not yet received, with RSP_I and the line's data. When such a DIRTY_EVICT
-then finds its line I outside recovery, its data has already gone with the
-response, so it is sent without data as CLEAN_EVICT.
+answers the first snoop or BI_INV of a line whose DIRTY_EVICT it has sent, and
+whose GO_WB it has not yet received, with RSP_I or BI_ACK and the line's data;
+later answers for that line carry no data. When such a DIRTY_EVICT then finds
+its line I outside recovery, its data has already gone with the answer, so it
+is sent without data as CLEAN_EVICT.
+
+In recovery the table does not show whether an answer has carried a line's
+data, so the adapter marks each line whose data a model answer carried, until
+FLUSH_ACK, and sends a DIRTY_EVICT of a marked line as CLEAN_EVICT. The marks
+are held in a table of 16 entries; while it is full, host snoops wait in the
+filter's input queue. In recovery, the way of a write-back stays L until its
+GO_WB arrives on lrx, so that a later snoop cannot fetch the old data from the
+model.
 
 Model requests and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -127,6 +127,11 @@ off, and fails if it is no longer found.
   data is never written twice. Ordering responses behind requests instead
   deadlocks against the held request. Because evictions wait for the
   forwarded snoop's response, the eviction cannot reach the filter first.
+  The BI_ACK carries the data in the same way, and only the first answer
+  after the DIRTY_EVICT carries it, or a host write between two answers is
+  lost. In recovery the cleared table cannot tell whether an answer carried
+  the data, so such lines are marked until FLUSH_ACK, and a recovery
+  write-back keeps its way L until its GO_WB.
 * A snoop response never changes a way in L, and a snoop of a line whose
   BI_ACK is still awaited is forwarded behind the BI_INV.
 * The packer keeps one place for the back-invalidation's write-back, so that
