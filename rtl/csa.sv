@@ -163,30 +163,33 @@ module csa #(
   msg_t [1:0]             ingress_wr_data;
   logic [FREE_WIDTH-1:0]  ireq_wr_freed;
   logic [1:0]             ireq_rd_avail;
-  msg_t [1:0]             ireq_rd_data;
+  msg_t [1:0]             ireq_rd_ahead;
   logic [1:0]             ireq_rd_take;
   msg_t [1:0]             ireq_rd_last_data;
   logic [1:0]             isnp_wr_valid;
   msg_t [1:0]             isnp_wr_data;
   logic [FREE_WIDTH-1:0]  isnp_wr_free;
   logic [1:0]             isnp_rd_avail;
-  msg_t [1:0]             isnp_rd_data;
+  msg_t [1:0]             isnp_rd_ahead;
   logic [1:0]             isnp_rd_take;
   msg_t [1:0]             isnp_rd_last_data;
   logic [FREE_WIDTH-1:0]  irsp_wr_freed;
   logic [COUNT_WIDTH-1:0] irsp_wr_count;
   logic [COUNT_WIDTH-1:0] irsp_wr_read_count;
   logic [1:0]             irsp_rd_avail;
-  msg_t [1:0]             irsp_rd_data;
+  msg_t [1:0]             irsp_rd_ahead;
   logic [1:0]             irsp_rd_take;
   msg_t [1:0]             irsp_rd_last_data;
+
+  // the emulator transmitter schedules on the data flag and line of the head entries
+  localparam msg_t SCHEDULE_BITS = '{line: '1, hdr: 128'(1) << 64};
 
   // The request and response queues show a take to their writer at once:
   // the unpacker refills a place only after a credit round trip over lrx,
   // which outlasts the emulator transmitter's copy of the header in the
   // cycle after the take. The filter writes the snoop queue by its free
   // count, so that queue shows a take one cycle late.
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_ireq_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .AHEAD_BITS(SCHEDULE_BITS)) u_ireq_queue (
     .wr_clk        (link_domain_clk),
     .wr_rst        (link_queue_rst),
     .wr_hold       (link_xrst[HOLD_IREQ]),
@@ -200,12 +203,13 @@ module csa #(
     .rd_rst        (emu_queue_rst),
     .rd_hold       (emu_xrst[HOLD_IREQ]),
     .rd_avail      (ireq_rd_avail),
-    .rd_data       (ireq_rd_data),
+    .rd_data       (),
+    .rd_ahead      (ireq_rd_ahead),
     .rd_take       (ireq_rd_take),
     .rd_last_data  (ireq_rd_last_data)
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(1)) u_isnp_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(1), .AHEAD_BITS(SCHEDULE_BITS)) u_isnp_queue (
     .wr_clk        (link_domain_clk),
     .wr_rst        (link_queue_rst),
     .wr_hold       (link_xrst[HOLD_ISNP]),
@@ -219,12 +223,13 @@ module csa #(
     .rd_rst        (emu_queue_rst),
     .rd_hold       (emu_xrst[HOLD_ISNP]),
     .rd_avail      (isnp_rd_avail),
-    .rd_data       (isnp_rd_data),
+    .rd_data       (),
+    .rd_ahead      (isnp_rd_ahead),
     .rd_take       (isnp_rd_take),
     .rd_last_data  (isnp_rd_last_data)
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_irsp_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .AHEAD_BITS(SCHEDULE_BITS)) u_irsp_queue (
     .wr_clk        (link_domain_clk),
     .wr_rst        (link_queue_rst),
     .wr_hold       (link_xrst[HOLD_IRSP]),
@@ -238,7 +243,8 @@ module csa #(
     .rd_rst        (emu_queue_rst),
     .rd_hold       (emu_xrst[HOLD_IRSP]),
     .rd_avail      (irsp_rd_avail),
-    .rd_data       (irsp_rd_data),
+    .rd_data       (),
+    .rd_ahead      (irsp_rd_ahead),
     .rd_take       (irsp_rd_take),
     .rd_last_data  (irsp_rd_last_data)
   );
@@ -277,6 +283,7 @@ module csa #(
     .rd_hold       (link_xrst[HOLD_EREQ]),
     .rd_avail      (ereq_rd_avail),
     .rd_data       (ereq_rd_data),
+    .rd_ahead      (),
     .rd_take       (ereq_rd_take),
     .rd_last_data  ()
   );
@@ -296,6 +303,7 @@ module csa #(
     .rd_hold       (link_xrst[HOLD_ESNP]),
     .rd_avail      (esnp_rd_avail),
     .rd_data       (esnp_rd_data),
+    .rd_ahead      (),
     .rd_take       (esnp_rd_take),
     .rd_last_data  ()
   );
@@ -315,6 +323,7 @@ module csa #(
     .rd_hold       (link_xrst[HOLD_ERSP]),
     .rd_avail      (ersp_rd_avail),
     .rd_data       (ersp_rd_data),
+    .rd_ahead      (),
     .rd_take       (ersp_rd_take),
     .rd_last_data  ()
   );
@@ -544,15 +553,15 @@ module csa #(
     .etx_slot          (etx_slot),
     .etx_crd           (etx_crd),
     .ireq_rd_avail     (ireq_rd_avail),
-    .ireq_rd_data      (ireq_rd_data),
+    .ireq_rd_ahead     (ireq_rd_ahead),
     .ireq_rd_take      (ireq_rd_take),
     .ireq_rd_last_data (ireq_rd_last_data),
     .isnp_rd_avail     (isnp_rd_avail),
-    .isnp_rd_data      (isnp_rd_data),
+    .isnp_rd_ahead     (isnp_rd_ahead),
     .isnp_rd_take      (isnp_rd_take),
     .isnp_rd_last_data (isnp_rd_last_data),
     .irsp_rd_avail     (irsp_rd_avail),
-    .irsp_rd_data      (irsp_rd_data),
+    .irsp_rd_ahead     (irsp_rd_ahead),
     .irsp_rd_take      (irsp_rd_take),
     .irsp_rd_last_data (irsp_rd_last_data),
     .ilb_rd_en         (ilb_rd_en),

@@ -12,15 +12,15 @@ module csa_emu_tx (
 
   // ingress request, snoop and response queues, read side
   input  logic [1:0]            ireq_rd_avail,
-  input  csa_pkg::msg_t [1:0]   ireq_rd_data,
+  input  csa_pkg::msg_t [1:0]   ireq_rd_ahead,
   output logic [1:0]            ireq_rd_take,
   input  csa_pkg::msg_t [1:0]   ireq_rd_last_data,
   input  logic [1:0]            isnp_rd_avail,
-  input  csa_pkg::msg_t [1:0]   isnp_rd_data,
+  input  csa_pkg::msg_t [1:0]   isnp_rd_ahead,
   output logic [1:0]            isnp_rd_take,
   input  csa_pkg::msg_t [1:0]   isnp_rd_last_data,
   input  logic [1:0]            irsp_rd_avail,
-  input  csa_pkg::msg_t [1:0]   irsp_rd_data,
+  input  csa_pkg::msg_t [1:0]   irsp_rd_ahead,
   output logic [1:0]            irsp_rd_take,
   input  csa_pkg::msg_t [1:0]   irsp_rd_last_data,
 
@@ -42,6 +42,7 @@ module csa_emu_tx (
   // two-cycle read, so four places keep one beat a cycle with a registered
   // count.
   localparam int PLACES = 4;
+  localparam int PARTS  = 4;
 
   typedef struct packed {
     logic [255:0] data;
@@ -66,9 +67,9 @@ module csa_emu_tx (
   assign avail[1]     = ireq_rd_avail;
   assign avail[2]     = isnp_rd_avail;
   assign avail[3]     = irsp_rd_avail;
-  assign head[1]      = ireq_rd_data;
-  assign head[2]      = isnp_rd_data;
-  assign head[3]      = irsp_rd_data;
+  assign head[1]      = ireq_rd_ahead;
+  assign head[2]      = isnp_rd_ahead;
+  assign head[3]      = irsp_rd_ahead;
   assign last[1]      = ireq_rd_last_data;
   assign last[2]      = isnp_rd_last_data;
   assign last[3]      = irsp_rd_last_data;
@@ -311,25 +312,28 @@ module csa_emu_tx (
   // the queues in the next cycle (rd_last_data), its data slots when the
   // line buffer returns them two cycles after the read, and the beat then
   // moves to the port register.
-  beat_t [PLACES-1:0] place;
-  logic  [PLACES-1:0] place_full;
-  logic  [PLACES-1:0] place_done;
-  logic  [1:0]        out_place;
-  logic  [1:0]        in_place;
-  logic               s1_valid;
-  logic  [1:0]        s1_copy;
-  logic  [1:0][5:0]   s1_source;
-  logic  [1:0]        s1_read;
-  logic  [1:0]        s1_place;
-  logic  [PLACES-1:0] s1_place_hot;
-  logic  [1:0]        s2_read;
-  logic  [1:0]        s2_place;
-  logic  [PLACES-1:0] s2_place_hot;
-  logic  [1:0]        s3_read;
-  logic  [1:0]        s3_place;
-  logic  [PLACES-1:0] s3_place_hot;
-  logic  [1:0][5:0]   source;
-  hdr_t  [1:0]        copied;
+  beat_t [PLACES-1:0]             place;
+  logic  [PLACES-1:0]             place_full;
+  logic  [PLACES-1:0]             place_done;
+  logic  [1:0]                    in_place;
+  logic                           s1_valid;
+  logic  [1:0]                    s1_copy;
+  logic  [1:0]                    s1_read;
+  logic  [PLACES-1:0]             s1_place_hot;
+  logic  [1:0]                    s2_read;
+  logic  [PLACES-1:0]             s2_place_hot;
+  logic  [1:0]                    s3_read;
+  logic  [1:0][5:0]               source;
+
+  // The selects of the 256 data bits are kept once for every 64-bit part
+  // (index PARTS steers the rest of the beat). Each copy loads on a change
+  // of its own value, which keeps synthesis from merging the copies.
+  logic  [PARTS-1:0][5:0]         s1_source;
+  logic  [PARTS-1:0][PLACES-1:0]  s3_place_hot;
+  logic  [PARTS:0][PLACES-1:0]    out_hot;
+  logic  [PARTS:0][PLACES-1:0]    out_hot_next;
+  logic  [PARTS:0]                out_match;
+  logic  [PARTS-1:0][63:0]        copied;
 
   // queue entries as one-hot sources, so that the copy is an and-or
   always_comb begin
@@ -340,10 +344,10 @@ module csa_emu_tx (
   end
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      copied[s] = '0;
+    for (int part = 0; part < PARTS; part++) begin
+      copied[part] = '0;
       for (int i = 0; i < 6; i++)
-        copied[s] = copied[s] | ({128{s1_source[s][i]}} & last[i / 2 + 1][i % 2].hdr);
+        copied[part] = copied[part] | ({64{s1_source[part][i]}} & last[i / 2 + 1][i % 2].hdr[64 * (part % 2) +: 64]);
     end
   end
 
@@ -373,36 +377,60 @@ module csa_emu_tx (
     ilb_rd_idx     <= slot_line;
     ilb_rd_quarter <= slot_quarter;
     s1_copy        <= {kind[1] != SLOT_DATA, kind[0] != SLOT_DATA};
-    s1_source      <= source;
-    s1_place       <= in_place;
-    s2_place       <= s1_place;
-    s3_place       <= s2_place;
     s1_place_hot   <= PLACES'(1) << in_place;
     s2_place_hot   <= s1_place_hot;
-    s3_place_hot   <= s2_place_hot;
+    for (int part = 0; part < PARTS; part++) begin
+      if (sched || s1_source[part] != source[part / 2])
+        s1_source[part] <= source[part / 2];
+      if (s2_read != 2'b00 || s3_place_hot[part] != s2_place_hot)
+        s3_place_hot[part] <= s2_place_hot;
+    end
   end
 
   assign ilb_rd_en = s1_read;
   assign busy      = rem != 3'd0 || s1_read != 2'b00;
 
   // the oldest beat, with the line data that arrives in this cycle
-  logic  filling_out;
-  logic  out_ready;
-  beat_t out_beat;
-  logic  move;
-  logic  pop;
+  logic                 taking;
+  logic [PARTS:0]       out_ready;
+  logic [PARTS:0]       load;
+  logic [PARTS-1:0]     fill;
+  logic [PARTS-1:0][63:0] out_data;
+  logic [5:0]           out_slot;
+  logic                 out_free;
+  logic [5:0]           out_free_line;
+  logic                 move;
+  logic                 pop;
 
-  assign filling_out = s3_read != 2'b00 && s3_place == out_place;
-  assign out_ready   = place_full[out_place] && (place_done[out_place] || filling_out);
-  assign pop         = etx_valid && etx_ready;
-  assign move        = out_ready && (!etx_valid || etx_ready);
+  assign pop    = etx_valid && etx_ready;
+  assign taking = !etx_valid || etx_ready;
 
   always_comb begin
-    out_beat = place[out_place];
-    for (int s = 0; s < 2; s++)
-      if (filling_out && s3_read[s])
-        out_beat.data[128*s +: 128] = ilb_rd_slot_data[s];
+    for (int part = 0; part <= PARTS; part++) begin
+      out_ready[part]    = |(out_hot[part] & place_full) &&
+                           (|(out_hot[part] & place_done) || (s3_read != 2'b00 && out_match[part]));
+      load[part]         = out_ready[part] && taking;
+      out_hot_next[part] = load[part] ? {out_hot[part][PLACES-2:0], out_hot[part][PLACES-1]} : out_hot[part];
+    end
+    for (int part = 0; part < PARTS; part++) begin
+      fill[part]     = s3_read[part / 2] && out_match[part];
+      out_data[part] = '0;
+      for (int i = 0; i < PLACES; i++)
+        out_data[part] = out_data[part] | ({64{out_hot[part][i]}} & place[i].data[64 * part +: 64]);
+      if (fill[part])
+        out_data[part] = ilb_rd_slot_data[part / 2][64 * (part % 2) +: 64];
+    end
+    out_slot      = '0;
+    out_free      = 1'b0;
+    out_free_line = '0;
+    for (int i = 0; i < PLACES; i++) begin
+      out_slot      = out_slot | ({6{out_hot[PARTS][i]}} & place[i].slot);
+      out_free      = out_free | (out_hot[PARTS][i] & place[i].free);
+      out_free_line = out_free_line | ({6{out_hot[PARTS][i]}} & place[i].free_line);
+    end
   end
+
+  assign move = load[PARTS];
 
   // The crossing reset returns every line to the pool, so beats still on
   // their way out must not free their lines a second time.
@@ -414,11 +442,11 @@ module csa_emu_tx (
       place[in_place].free_line <= slot_line[slot_read[1] ? 1 : 0];
     end
     for (int i = 0; i < PLACES; i++) begin
-      for (int s = 0; s < 2; s++) begin
-        if (s1_valid && s1_copy[s] && s1_place_hot[i])
-          place[i].data[128*s +: 128] <= copied[s];
-        if (s3_read[s] && s3_place_hot[i])
-          place[i].data[128*s +: 128] <= ilb_rd_slot_data[s];
+      for (int part = 0; part < PARTS; part++) begin
+        if (s1_valid && s1_copy[part / 2] && s1_place_hot[i])
+          place[i].data[64 * part +: 64] <= copied[part];
+        if (s3_read[part / 2] && s3_place_hot[part][i])
+          place[i].data[64 * part +: 64] <= ilb_rd_slot_data[part / 2][64 * (part % 2) +: 64];
       end
     end
     if (xrst)
@@ -430,24 +458,26 @@ module csa_emu_tx (
     if (rst_q) begin
       place_full  <= '0;
       place_done  <= '0;
-      out_place   <= '0;
       in_place    <= '0;
       places_used <= '0;
+      out_match   <= '0;
+      for (int part = 0; part <= PARTS; part++)
+        out_hot[part] <= PLACES'(1);
     end else begin
-      if (s3_read != 2'b00)
-        place_done[s3_place] <= 1'b1;
-      if (s1_valid && s1_read == 2'b00)
-        place_done[s1_place] <= 1'b1;
-      if (move) begin
-        place_full[out_place] <= 1'b0;
-        out_place             <= out_place + 2'd1;
-      end
+      place_done <= place_done | (s3_read != 2'b00 ? s3_place_hot[0] : '0) |
+                    (s1_valid && s1_read == 2'b00 ? s1_place_hot : '0);
+      if (move)
+        place_full <= place_full & ~out_hot[PARTS];
       if (sched) begin
         place_full[in_place] <= 1'b1;
         place_done[in_place] <= 1'b0;
         in_place             <= in_place + 2'd1;
       end
       places_used <= places_used + 3'(sched) - 3'(move);
+      for (int part = 0; part <= PARTS; part++) begin
+        out_hot[part]   <= out_hot_next[part];
+        out_match[part] <= |(s2_place_hot & out_hot_next[part]);
+      end
     end
   end
 
@@ -466,8 +496,14 @@ module csa_emu_tx (
   end
 
   always_ff @(posedge clk) begin
-    if (move)
-      port <= out_beat;
+    for (int part = 0; part < PARTS; part++)
+      if (load[part])
+        port.data[64 * part +: 64] <= out_data[part];
+    if (move) begin
+      port.slot      <= out_slot;
+      port.free      <= out_free;
+      port.free_line <= out_free_line;
+    end
     if (xrst)
       port.free <= 1'b0;
   end

@@ -2,6 +2,7 @@ module csa_hdr_queue #(
   parameter  int DEPTH       = 8,
   parameter  int WIDTH       = 134,
   parameter  int SHOW_DELAY  = 1,
+  parameter  logic [WIDTH-1:0] AHEAD_BITS = '0,
   localparam int COUNT_WIDTH = $clog2(DEPTH) + 2,
   localparam int FREE_WIDTH  = $clog2(DEPTH + 1)
 ) (
@@ -20,6 +21,7 @@ module csa_hdr_queue #(
   input  logic                   rd_hold,
   output logic [1:0]             rd_avail,
   output logic [1:0][WIDTH-1:0]  rd_data,
+  output logic [1:0][WIDTH-1:0]  rd_ahead,
   input  logic [1:0]             rd_take,
   output logic [1:0][WIDTH-1:0]  rd_last_data
 );
@@ -51,10 +53,10 @@ module csa_hdr_queue #(
   // The lane and address selects are kept once for every slice of the
   // entry, so that each copy steers at most 45 bits. Every copy is updated
   // from its own value, which keeps synthesis from merging the copies.
-  logic [SLICES-1:0]                  write_odd;
-  logic [SLICES-1:0]                  read_odd;
+  logic [SLICES-1:0]                      write_odd;
+  logic [SLICES-1:0]                      read_odd;
   logic [SLICES-1:0][1:0][ADDR_WIDTH-1:0] read_addr_copy;
-  logic [SLICES-1:0]                  last_odd;
+  logic [SLICES-1:0]                      last_odd;
   logic [SLICES-1:0][1:0][ADDR_WIDTH-1:0] last_addr_copy;
 
   // write side
@@ -70,6 +72,8 @@ module csa_hdr_queue #(
   logic                   write_lane;
   logic                   write_step;
   logic [1:0]             lane_write;
+  logic [SLICES-1:0][1:0] slice_first;
+  logic [SLICES-1:0][1:0] slice_write;
   logic [COUNT_WIDTH-1:0] lane_free [2];
   logic [COUNT_WIDTH:0]   free_here;
   logic [COUNT_WIDTH:0]   free_other;
@@ -99,22 +103,25 @@ module csa_hdr_queue #(
   always_comb begin
     for (int lane = 0; lane < 2; lane++)
       lane_write[lane] = lane == int'(write_lane) ? |write_take : &write_take;
-  end
-
-  always_ff @(posedge wr_clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int lane = 0; lane < 2; lane++) begin
-        for (int entry = 0; entry < LANE_DEPTH; entry++) begin
-          if ((lane == int'(write_odd[slice]) ? |wr_valid : &wr_valid) && write_addr[lane] == ADDR_WIDTH'(entry)) begin
-            for (int bit_index = slice * SLICE; bit_index < WIDTH && bit_index < (slice + 1) * SLICE; bit_index++)
-              lane_mem[lane][entry][bit_index] <= lane == int'(write_odd[slice]) && wr_valid[0] ?
-                                                  wr_data[0][bit_index] : wr_data[1][bit_index];
-          end
-        end
+        slice_first[slice][lane] = lane == int'(write_odd[slice]);
+        slice_write[slice][lane] = slice_first[slice][lane] ? |wr_valid : &wr_valid;
       end
     end
   end
 
+  always_ff @(posedge wr_clk) begin
+    for (int lane = 0; lane < 2; lane++)
+      for (int entry = 0; entry < LANE_DEPTH; entry++)
+        for (int bit_index = 0; bit_index < WIDTH; bit_index++)
+          if (slice_write[bit_index / SLICE][lane] && write_addr[lane] == ADDR_WIDTH'(entry))
+            lane_mem[lane][entry][bit_index] <= slice_first[bit_index / SLICE][lane] && wr_valid[0] ?
+                                                wr_data[0][bit_index] : wr_data[1][bit_index];
+  end
+
+  // The queue clear is registered again here. Loading only while it or its
+  // input is high keeps synthesis from merging it with other units' copies.
   always_ff @(posedge wr_clk) begin
     if (wr_rst || wr_rst_q)
       wr_rst_q <= wr_rst;
@@ -236,6 +243,32 @@ module csa_hdr_queue #(
 
   assign read_take = rd_hold ? 2'b00 : rd_take;
   assign read_step = read_take[0] ^ read_take[1];
+
+  // The AHEAD_BITS of the two head entries are also kept in registers, for
+  // a reader that decides on them early in its cycle. They are loaded from
+  // the four oldest entries after this cycle's take. An entry is read here
+  // at the earliest in the cycle in which its write reaches rd_avail, so its
+  // bits have been stable since the cycle before.
+  logic [3:0][WIDTH-1:0] ahead_from;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        logic                  lane;
+        logic [ADDR_WIDTH-1:0] addr;
+        lane = read_odd[bit_index / SLICE] ^ entry[0];
+        addr = read_addr_copy[bit_index / SLICE][lane];
+        if (entry >= 2)
+          addr = next_addr(addr);
+        ahead_from[entry][bit_index] = AHEAD_BITS[bit_index] && lane_mem[lane][addr][bit_index];
+      end
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    for (int entry = 0; entry < 2; entry++)
+      rd_ahead[entry] <= ahead_from[entry + int'(read_take[0]) + int'(read_take[1])];
+  end
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++)
