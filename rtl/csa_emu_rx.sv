@@ -93,6 +93,7 @@ module csa_emu_rx #(
   hdr_t             header;
   logic [5:0]       line;
   logic             alloc;
+  logic             alloc_slot;
   logic             bad;
   logic [2:0]       slot_type;
   hdr_t             content;
@@ -113,6 +114,7 @@ module csa_emu_rx #(
     header       = pend_hdr;
     line         = pend_line;
     alloc        = 1'b0;
+    alloc_slot   = 1'b0;
     bad          = 1'b0;
     push_channel = '0;
     push_msg     = '0;
@@ -167,6 +169,7 @@ module csa_emu_rx #(
             taken[slot_type[1:0]][s] = 1'b1;
             if (content[64]) begin
               alloc      = 1'b1;
+              alloc_slot = 1'(s);
               count      = 3'd4;
               keep       = 1'b1;
               channel    = slot_type[1:0];
@@ -203,7 +206,8 @@ module csa_emu_rx #(
   end
 
   always_ff @(posedge clk) begin
-    pend_hdr <= header;
+    if (alloc)
+      pend_hdr <= beat_data[128 * alloc_slot +: 128];
   end
 
   // queue and line buffer outputs

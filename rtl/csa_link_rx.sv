@@ -106,6 +106,7 @@ module csa_link_rx #(
   hdr_t              header;
   logic [5:0]        line;
   logic              alloc;
+  logic              alloc_slot;
   logic              bad;
   logic [2:0]        slot_type;
   hdr_t              content;
@@ -134,6 +135,7 @@ module csa_link_rx #(
     header       = pend_hdr;
     line         = pend_line;
     alloc        = 1'b0;
+    alloc_slot   = 1'b0;
     bad          = 1'b0;
     req_push     = '0;
     rsp_push     = '0;
@@ -199,6 +201,7 @@ module csa_link_rx #(
             req_taken[s] = slot_type == SLOT_REQ;
             if (content[64]) begin
               alloc      = 1'b1;
+              alloc_slot = 1'(s);
               count      = 3'd4;
               keep       = 1'b1;
               to_rsp     = slot_type == SLOT_RSP;
@@ -263,7 +266,8 @@ module csa_link_rx #(
   end
 
   always_ff @(posedge clk) begin
-    pend_hdr <= header;
+    if (alloc)
+      pend_hdr <= beat_data[128 * alloc_slot +: 128];
   end
 
   // queue, line buffer and filter outputs
