@@ -1163,7 +1163,7 @@ module csa_tb;
     mpend_t p;
     t = model_eviction(x);
     d = '0;
-    if (t < 0) return 0;
+    if (t < 0 || mcache.exists(x)) return 0;
     p = mpend[t];
     d = p.saved.data;
     if (!p.sent && model_tx.cancel(12'(t), DIRTY_EVICT)) begin
