@@ -406,7 +406,8 @@ package csa_ref_pkg;
     endfunction
 
     // a back-invalidation seen on etx: the victim holds a way, is not tracked, and its set was full
-    function string back_invalidate(line_t x, longint stamp);
+    // within the last span cycles, which reach back to the oldest request of the set still waiting
+    function string back_invalidate(line_t x, longint stamp, longint span);
       string err;
       state_t m;
       err = "";
@@ -416,7 +417,7 @@ package csa_ref_pkg;
       if (rd_ltx.exists(x) && rd_ltx[x] < stamp && (!go_lrx.exists(x) || go_lrx[x] < rd_ltx[x]))
         err = {err, $sformatf("back-invalidation of line %h, whose request is in the tracker", x)};
       // the four ways and the held request
-      if (set_recent(x, 400) < WAYS + 1)
+      if (set_recent(x, span) < WAYS + 1)
         err = {err, $sformatf("back-invalidation of line %h while set %02h had a free way (%s)", x, x[7:0], set_text(x))};
       put(x, ST_B);
       touch(x);

@@ -375,6 +375,7 @@ module csa_tb;
   bit     bi_open[line_t];
   bit     bi_acked[line_t];
   bit     bi_leaving[line_t];
+  int     req_erx_cycle[line_t];
   line_t  watch_line = '1;
   longint watch_rd_at = 0;
   longint watch_bi_ack_at = 0;
@@ -700,6 +701,7 @@ module csa_tb;
       found = 1;
     end
     if (found) begin
+      req_erx_cycle.delete(x);
       if (e.may_convert && hdr_op(e.m.hdr) == DIRTY_EVICT && !hdr_data(m.hdr)) e.converted = 1;
       ltx_cur = e;
       ltx_cur_valid = 1;
@@ -1378,6 +1380,7 @@ module csa_tb;
     state_t     states;
     logic [3:0] allowed;
     bit touched;
+    int span;
     txn = int'(hdr_txn(m.hdr));
     x = hdr_line(m.hdr);
     trace(x, {"etx ", msg_text(m)});
@@ -1430,7 +1433,10 @@ module csa_tb;
             if (!exp_etx_rsp[i].optional && hdr_line(exp_etx_rsp[i].m.hdr) == x &&
                 hdr_op(exp_etx_rsp[i].m.hdr) inside {GO_S, GO_O})
               fail($sformatf("%s reached the model ahead of the older grant %s", msg_text(m), msg_text(exp_etx_rsp[i].m)));
-          check(filter.back_invalidate(x, stamp()));
+          span = 400;
+          foreach (req_erx_cycle[y])
+            if (y[7:0] == x[7:0] && link_cycle - req_erx_cycle[y] > span) span = link_cycle - req_erx_cycle[y];
+          check(filter.back_invalidate(x, stamp(), span));
           bi_open[x] = 1;
           bi_acked.delete(x);
           back_invals++;
@@ -1521,6 +1527,7 @@ module csa_tb;
         end else begin
           exp_ltx_req.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0, may_convert: 0});
           if (op == CLEAN_EVICT || op == DIRTY_EVICT) hold_state.delete(x);
+          if (op inside {RD_SHARED, RD_OWN, DIRTY_EVICT}) req_erx_cycle[x] = link_cycle;
           if (op == DIRTY_EVICT && mpend.exists(txn)) begin
             mpend[txn].in_recovery = filter.recovery_yes;
             if (mpend[txn].given) begin
@@ -1917,6 +1924,7 @@ module csa_tb;
     bi_open.delete();
     bi_acked.delete();
     bi_leaving.delete();
+    req_erx_cycle.delete();
     ltx_cur_valid = 0;
     foreach (latest[x]) begin
       bit keeps;
@@ -1990,6 +1998,7 @@ module csa_tb;
     bi_open.delete();
     bi_acked.delete();
     bi_leaving.delete();
+    req_erx_cycle.delete();
     foreach (exp_answer[i]) exp_answer[i].optional = 1;
     foreach (snoops[t]) snoops[t].emu_touched = 1;
     foreach (host_req[t]) host_req_abandoned[t] = 1;
