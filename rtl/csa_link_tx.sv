@@ -1,0 +1,882 @@
+module csa_link_tx
+  import csa_pkg::*;
+#(
+  parameter int ANS_DEPTH     = 8,
+  parameter int REQ_OUT_DEPTH = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 emu_reset,
+
+  output logic                 ltx_valid,
+  input  logic                 ltx_ready,
+  output logic [255:0]         ltx_data,
+  output logic [5:0]           ltx_slot,
+  output logic                 ltx_first,
+  input  logic [7:0]           ltx_crd,
+
+  input  logic                 ans_valid,
+  input  msg_t                 ans_msg,
+  input  logic                 ans_from_wb,
+  output logic                 ans_credit,
+
+  input  logic                 rqo_valid,
+  input  msg_t                 rqo_msg,
+  input  logic                 rqo_track,
+  output logic                 rqo_credit,
+  output logic                 wb_done_valid,
+  output logic [37:0]          wb_done_addr,
+
+  input  logic [1:0]           ersp_rd_avail,
+  input  msg_t [1:0]           ersp_rd_data,
+  output logic [1:0]           ersp_rd_take,
+
+  output logic [1:0]           elb_rd_en,
+  output logic [1:0][5:0]      elb_rd_idx,
+  output logic [1:0][1:0]      elb_rd_quarter,
+  input  logic [1:0][127:0]    elb_rd_slot_data,
+  output logic                 elb_rd_free,
+  output logic [5:0]           elb_rd_free_line,
+
+  output logic                 ltx_flit,
+  output logic                 link_busy
+);
+
+  localparam int AW         = $clog2(ANS_DEPTH);
+  localparam int QW         = $clog2(REQ_OUT_DEPTH);
+  localparam int RSP_DEPTH  = 4;
+  localparam int SKID_DEPTH = 4;
+  localparam int PLACES     = SKID_DEPTH + 1;
+
+  // slot sources
+  localparam logic [1:0] SRC_NONE = 2'd0;
+  localparam logic [1:0] SRC_ANS  = 2'd1;
+  localparam logic [1:0] SRC_RSP  = 2'd2;
+  localparam logic [1:0] SRC_REQ  = 2'd3;
+
+  // answers whose line is lost in an emulator reset go without data
+  function automatic msg_t strip(msg_t m);
+    msg_t result;
+    result = m;
+    if (hdr_data(m.hdr)) begin
+      result.hdr[7:0] = OP_RSP_I;
+      result.hdr[64]  = 1'b0;
+    end
+    return result;
+  endfunction
+
+  logic rst_q;
+  logic emu_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+    if (rst_q)
+      emu_q <= 1'b0;
+    else
+      emu_q <= emu_reset;
+  end
+
+  // decision results used by the queues below
+  logic [1:0] pick0;
+  logic [1:0] pick1;
+  logic       decide;
+  logic [1:0] take_ans;
+  logic [1:0] take_rsp;
+  logic [1:0] take_req;
+
+  // answer fifo, with counts, pointers and flags in registers so the decision starts from flops
+  msg_t                 ans_store [ANS_DEPTH];
+  logic [ANS_DEPTH-1:0] ans_wb;
+  logic [ANS_DEPTH-1:0] ans_strip;
+  logic [ANS_DEPTH-1:0] ans_pending;
+  logic [AW-1:0]        ans_wr;
+  logic [AW-1:0]        ans_dec;
+  logic [AW-1:0]        ans_dec1;
+  logic [AW:0]          ans_count;
+  logic [AW:0]          ans_base;
+  logic                 ans_c1;
+  logic                 ans_c2;
+  msg_t                 ans_in;
+  logic                 ans_in_wb;
+  logic [1:0]           ans_have;
+  msg_t [1:0]           ans_view;
+  logic [1:0]           ans_view_wb;
+  logic [1:0]           ans_taken;
+  logic                 resolve;
+  logic                 resolve_found;
+  logic [QW-1:0]        resolve_index;
+  msg_t                 ans_head;
+
+  assign ans_in    = emu_q ? strip(ans_msg) : ans_msg;
+  assign ans_in_wb = ans_from_wb && !emu_q;
+  assign ans_head  = ans_strip[ans_dec] ? strip(ans_store[ans_dec]) : ans_store[ans_dec];
+  assign ans_base  = ans_count + (AW+1)'(ans_valid);
+  assign ans_taken = 2'(take_ans[0]) + 2'(take_ans[1]);
+
+  always_comb begin
+    ans_have[0]    = ans_c1 || ans_valid;
+    ans_view[0]    = ans_c1 ? ans_head : ans_in;
+    ans_view_wb[0] = ans_c1 ? ans_wb[ans_dec] : ans_in_wb;
+    ans_have[1]    = ans_c2 || (ans_c1 && ans_valid);
+    ans_view[1]    = ans_c2 ? (ans_strip[ans_dec1] ? strip(ans_store[ans_dec1]) : ans_store[ans_dec1]) : ans_in;
+    ans_view_wb[1] = ans_c2 ? ans_wb[ans_dec1] : ans_in_wb;
+  end
+
+  // request-out fifo
+  msg_t                     req_store [REQ_OUT_DEPTH];
+  logic [REQ_OUT_DEPTH-1:0] req_track;
+  logic [REQ_OUT_DEPTH-1:0] req_drop;
+  logic [REQ_OUT_DEPTH-1:0] req_pending;
+  logic [QW-1:0]            req_wr;
+  logic [QW-1:0]            req_dec;
+  logic [QW-1:0]            req_dec1;
+  logic [QW:0]              req_count;
+  logic [QW:0]              req_base;
+  logic                     req_c1;
+  logic                     req_c2;
+  logic [1:0]               req_have;
+  msg_t [1:0]               req_view;
+  logic [1:0]               req_view_track;
+  logic [1:0]               req_view_drop;
+  logic [REQ_OUT_DEPTH-1:0] req_match;
+  logic [1:0]               req_taken;
+  logic [QW:0]              req_left;
+
+  assign req_base  = req_count + (QW+1)'(rqo_valid);
+  assign req_taken = 2'(take_req[0]) + 2'(take_req[1]);
+
+  always_comb begin
+    req_have[0]       = req_c1;
+    req_have[1]       = req_c2;
+    req_view[0]       = req_store[req_dec];
+    req_view[1]       = req_store[req_dec1];
+    req_view_track[0] = req_track[req_dec];
+    req_view_track[1] = req_track[req_dec1];
+    req_view_drop[0]  = req_drop[req_dec];
+    req_view_drop[1]  = req_drop[req_dec1];
+    for (int i = 0; i < REQ_OUT_DEPTH; i++)
+      req_match[i] = req_pending[i] && req_track[i] && hdr_data(req_store[i].hdr) &&
+                     req_store[i].hdr[63:26] == ans_head.hdr[63:26];
+    case (req_taken)
+      2'd0:    req_left = req_base;
+      2'd1:    req_left = req_base - (QW+1)'(1);
+      default: req_left = req_base - (QW+1)'(2);
+    endcase
+  end
+
+  // answer that hit L: take the data of a write-back that has not started
+  always_comb begin
+    resolve       = ans_c1 && ans_wb[ans_dec];
+    resolve_found = 1'b0;
+    resolve_index = '0;
+    for (int i = REQ_OUT_DEPTH - 1; i >= 0; i--)
+      if (req_match[i]) begin
+        resolve_found = 1'b1;
+        resolve_index = QW'(i);
+      end
+  end
+
+  // an emulator reset marks the waiting answers, which lose their data when they are read
+  always_ff @(posedge clk) begin
+    if (ans_valid)
+      ans_store[ans_wr] <= ans_in;
+    if (resolve && resolve_found && !emu_q) begin
+      ans_store[ans_dec].hdr[7:0] <= OP_RSP_I;
+      ans_store[ans_dec].hdr[64]  <= 1'b1;
+      ans_store[ans_dec].line     <= req_store[resolve_index].line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      ans_wr      <= '0;
+      ans_dec     <= '0;
+      ans_dec1    <= AW'(1);
+      ans_count   <= '0;
+      ans_c1      <= 1'b0;
+      ans_c2      <= 1'b0;
+      ans_wb      <= '0;
+      ans_strip   <= '0;
+      ans_pending <= '0;
+    end else begin
+      if (emu_q)
+        ans_strip <= ans_strip | ans_pending;
+      if (ans_valid)
+        ans_strip[ans_wr] <= 1'b0;
+      ans_wr <= ans_wr + AW'(ans_valid);
+      case (ans_taken)
+        2'd0: begin
+          ans_count <= ans_base;
+          ans_c1    <= ans_base >= (AW+1)'(1);
+          ans_c2    <= ans_base >= (AW+1)'(2);
+        end
+        2'd1: begin
+          ans_dec   <= ans_dec1;
+          ans_dec1  <= ans_dec1 + AW'(1);
+          ans_count <= ans_base - (AW+1)'(1);
+          ans_c1    <= ans_base >= (AW+1)'(2);
+          ans_c2    <= ans_base >= (AW+1)'(3);
+        end
+        default: begin
+          ans_dec   <= ans_dec1 + AW'(1);
+          ans_dec1  <= ans_dec1 + AW'(2);
+          ans_count <= ans_base - (AW+1)'(2);
+          ans_c1    <= ans_base >= (AW+1)'(3);
+          ans_c2    <= ans_base >= (AW+1)'(4);
+        end
+      endcase
+      if (emu_q)
+        ans_wb <= '0;
+      else if (resolve)
+        ans_wb[ans_dec] <= 1'b0;
+      if (ans_valid)
+        ans_wb[ans_wr] <= ans_in_wb;
+      // an answer taken in its own arrival cycle is never pending
+      if (ans_valid)
+        ans_pending[ans_wr] <= 1'b1;
+      if (take_ans[0])
+        ans_pending[ans_dec] <= 1'b0;
+      if (take_ans[1])
+        ans_pending[ans_dec1] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // a tracked request without data is a write-back whose data has left, so only its line is freed
+    if (rqo_valid && !emu_q) begin
+      req_store[req_wr] <= rqo_msg;
+      req_track[req_wr] <= rqo_track && hdr_data(rqo_msg.hdr);
+      req_drop[req_wr]  <= rqo_track && !hdr_data(rqo_msg.hdr);
+    end
+    if (resolve && resolve_found && !emu_q) begin
+      req_store[resolve_index].hdr[7:0] <= OP_CLEAN_EVICT;
+      req_store[resolve_index].hdr[64]  <= 1'b0;
+    end
+  end
+
+  // an emulator reset drops every request that has not started
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      req_wr      <= '0;
+      req_dec     <= '0;
+      req_dec1    <= QW'(1);
+      req_count   <= '0;
+      req_c1      <= 1'b0;
+      req_c2      <= 1'b0;
+      req_pending <= '0;
+    end else begin
+      case (req_taken)
+        2'd0: ;
+        2'd1: begin
+          req_dec  <= req_dec1;
+          req_dec1 <= req_dec1 + QW'(1);
+        end
+        default: begin
+          req_dec  <= req_dec1 + QW'(1);
+          req_dec1 <= req_dec1 + QW'(2);
+        end
+      endcase
+      if (emu_q) begin
+        case (req_taken)
+          2'd0:    req_wr <= req_dec;
+          2'd1:    req_wr <= req_dec1;
+          default: req_wr <= req_dec1 + QW'(1);
+        endcase
+        req_count   <= '0;
+        req_c1      <= 1'b0;
+        req_c2      <= 1'b0;
+        req_pending <= '0;
+      end else begin
+        req_wr <= req_wr + QW'(rqo_valid);
+        case (req_taken)
+          2'd0: begin
+            req_count <= req_base;
+            req_c1    <= req_base >= (QW+1)'(1);
+            req_c2    <= req_base >= (QW+1)'(2);
+          end
+          2'd1: begin
+            req_count <= req_base - (QW+1)'(1);
+            req_c1    <= req_base >= (QW+1)'(2);
+            req_c2    <= req_base >= (QW+1)'(3);
+          end
+          default: begin
+            req_count <= req_base - (QW+1)'(2);
+            req_c1    <= req_base >= (QW+1)'(3);
+            req_c2    <= req_base >= (QW+1)'(4);
+          end
+        endcase
+        if (rqo_valid)
+          req_pending[req_wr] <= 1'b1;
+        if (take_req[0])
+          req_pending[req_dec] <= 1'b0;
+        if (take_req[1])
+          req_pending[req_dec1] <= 1'b0;
+      end
+    end
+  end
+
+  // response staging from the egress response queue
+  msg_t       rsp_store [RSP_DEPTH];
+  logic [1:0] rsp_wr;
+  logic [1:0] rsp_dec;
+  logic [2:0] rsp_count;
+  logic [2:0] rsp_base;
+  logic       rsp_c1;
+  logic       rsp_c2;
+  logic [1:0] rsp_have;
+  msg_t [1:0] rsp_view;
+  logic [1:0] rsp_take_q;
+  logic [2:0] rsp_arriving;
+  logic [2:0] rsp_offered;
+  logic [2:0] rsp_room;
+  logic [1:0] rsp_taken;
+
+  assign rsp_arriving = 3'(rsp_take_q[0]) + 3'(rsp_take_q[1]);
+  assign rsp_base     = rsp_count + rsp_arriving;
+  assign rsp_taken    = 2'(take_rsp[0]) + 2'(take_rsp[1]);
+
+  // the room for new takes ignores this cycle's departures, so the take flops start from registers
+  always_comb begin
+    rsp_have[0] = rsp_c1 && !emu_q;
+    rsp_have[1] = rsp_c2 && !emu_q;
+    rsp_view[0] = rsp_store[rsp_dec];
+    rsp_view[1] = rsp_store[rsp_dec + 2'd1];
+    rsp_room    = 3'(RSP_DEPTH) - rsp_base;
+    rsp_offered = 3'(ersp_rd_avail) - rsp_arriving;
+    if (rsp_offered[2])
+      rsp_offered = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_take_q[0])
+      rsp_store[rsp_wr] <= ersp_rd_data[0];
+    if (rsp_take_q[1])
+      rsp_store[rsp_wr + 2'd1] <= ersp_rd_data[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q || emu_q) begin
+      rsp_wr     <= '0;
+      rsp_dec    <= '0;
+      rsp_count  <= '0;
+      rsp_c1     <= 1'b0;
+      rsp_c2     <= 1'b0;
+      rsp_take_q <= '0;
+    end else begin
+      rsp_wr  <= rsp_wr + 2'(rsp_arriving);
+      rsp_dec <= rsp_dec + rsp_taken;
+      case (rsp_taken)
+        2'd0: begin
+          rsp_count <= rsp_base;
+          rsp_c1    <= rsp_base >= 3'd1;
+          rsp_c2    <= rsp_base >= 3'd2;
+        end
+        2'd1: begin
+          rsp_count <= rsp_base - 3'd1;
+          rsp_c1    <= rsp_base >= 3'd2;
+          rsp_c2    <= rsp_base >= 3'd3;
+        end
+        default: begin
+          rsp_count <= rsp_base - 3'd2;
+          rsp_c1    <= rsp_base >= 3'd3;
+          rsp_c2    <= rsp_base >= 3'd4;
+        end
+      endcase
+      if (rsp_offered >= 3'd2 && rsp_room >= 3'd2)
+        rsp_take_q <= 2'b11;
+      else if (rsp_offered != '0 && rsp_room != '0)
+        rsp_take_q <= 2'b01;
+      else
+        rsp_take_q <= 2'b00;
+    end
+  end
+
+  assign ersp_rd_take = rsp_take_q;
+
+  // link credits, with the next values prepared before the decision is known
+  logic [7:0]      crd_port;
+  logic [7:0]      crd_q;
+  logic [3:0][7:0] crd;
+  logic [3:0]      crd_ge1;
+  logic [3:0]      crd_ge2;
+  logic [3:0][7:0] crd_base;
+  logic [3:0][1:0] crd_use;
+  logic [1:0]      use_req;
+  logic [1:0]      use_snp;
+  logic [1:0]      use_rsp;
+  logic [1:0]      use_line;
+
+  // The link partner may return credits from the first cycle after link_rst_n rises, while the
+  // synchronized reset is still high. The counts therefore clear on the synchronizer output itself,
+  // and the credits reach them two registers later, after that output has fallen.
+  always_ff @(posedge clk) begin
+    crd_port <= ltx_crd;
+    crd_q    <= crd_port;
+  end
+
+  assign crd_use = {use_line, use_rsp, use_snp, use_req};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      crd_base[k] = crd[k] + 8'(crd_q[2 * k +: 2]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      crd     <= '0;
+      crd_ge1 <= '0;
+      crd_ge2 <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        case (crd_use[k])
+          2'd0: begin
+            crd[k]     <= crd_base[k];
+            crd_ge1[k] <= crd_base[k] >= 8'd1;
+            crd_ge2[k] <= crd_base[k] >= 8'd2;
+          end
+          2'd1: begin
+            crd[k]     <= crd_base[k] - 8'd1;
+            crd_ge1[k] <= crd_base[k] >= 8'd2;
+            crd_ge2[k] <= crd_base[k] >= 8'd3;
+          end
+          default: begin
+            crd[k]     <= crd_base[k] - 8'd2;
+            crd_ge1[k] <= crd_base[k] >= 8'd3;
+            crd_ge2[k] <= crd_base[k] >= 8'd4;
+          end
+        endcase
+      end
+    end
+  end
+
+  // beat pipeline: p1 issues line reads, p3 meets the read data
+  logic              p1_valid;
+  logic              p1_first;
+  logic [1:0][2:0]   p1_type;
+  hdr_t [1:0]        p1_hdr;
+  logic              p1_free;
+  logic [5:0]        p1_free_line;
+  logic              p2_valid;
+  logic              p2_first;
+  logic [1:0][2:0]   p2_type;
+  hdr_t [1:0]        p2_hdr;
+  logic              p2_free;
+  logic [5:0]        p2_free_line;
+  logic              p2_reads;
+  logic              p3_valid;
+  logic              p3_reads;
+  logic              p3_first;
+  logic [1:0][2:0]   p3_type;
+  hdr_t [1:0]        p3_hdr;
+  logic              p3_free;
+  logic [5:0]        p3_free_line;
+
+  // output skid
+  logic [255:0]      skid_data  [SKID_DEPTH];
+  logic [5:0]        skid_slot  [SKID_DEPTH];
+  logic              skid_first [SKID_DEPTH];
+  logic [2:0]        skid_wr;
+  logic [2:0]        skid_rd;
+  logic [2:0]        skid_count;
+  logic              skid_empty;
+  logic [SKID_DEPTH-1:0] skid_slot_one;
+  logic [3:0]        places_used;
+
+  assign skid_count  = skid_wr - skid_rd;
+  assign places_used = 4'(skid_count) + 4'(ltx_valid) + 4'(p1_valid) + 4'(p2_valid) + 4'(p3_valid);
+
+  // flit and line state
+  logic [2:0] beat;
+  logic [2:0] left;
+  logic [1:0] quarter;
+  logic [5:0] line;
+  logic       line_track;
+  logic [37:0] line_addr;
+
+  // beat decision
+  logic        data0;
+  logic        data1;
+  logic        hdr0_ok_ans;
+  logic        hdr0_ok_rsp;
+  logic        hdr0_ok_req;
+  logic        hdr1_ok_ans;
+  logic        hdr1_ok_rsp;
+  logic        hdr1_ok_req;
+  msg_t        msg0;
+  msg_t        msg1;
+  logic        track0;
+  logic        track1;
+  logic        drop0;
+  logic        drop1;
+  logic [2:0]  left0;
+  logic [1:0]  quarter0;
+  logic [5:0]  line0;
+  logic        line_track0;
+  logic [37:0] line_addr0;
+  logic [2:0]  left1;
+  logic [1:0]  quarter1;
+  logic [5:0]  line1;
+  logic        line_track1;
+  logic [37:0] line_addr1;
+  logic        done0;
+  logic        done1;
+  logic [37:0] done_addr;
+  logic        free0;
+  logic        free1;
+  logic [1:0][2:0] slot_type;
+  logic [1:0]  read_en;
+  logic [1:0][5:0] read_line;
+  logic [1:0][1:0] read_quarter;
+  logic        req_block;
+  msg_t        ans_cand1;
+  logic        ans_cand1_ok;
+  msg_t        rsp_cand1;
+  logic        rsp_cand1_ok;
+  msg_t        req_cand1;
+  logic        req_cand1_ok;
+  logic        req_cand1_track;
+  logic        req_cand1_drop;
+  logic        snp_need1;
+  logic        rsp_need1;
+  logic        req_need1;
+  logic        line_need1;
+
+  assign req_block = resolve;
+
+  always_comb begin
+    // slot 0
+    data0       = left != '0;
+    hdr0_ok_ans = ans_have[0] && !ans_view_wb[0] && crd_ge1[1] && (!hdr_data(ans_view[0].hdr) || crd_ge1[3]);
+    hdr0_ok_rsp = rsp_have[0] && crd_ge1[2] && (!hdr_data(rsp_view[0].hdr) || crd_ge1[3]);
+    hdr0_ok_req = req_have[0] && !req_block && crd_ge1[0] && (!hdr_data(req_view[0].hdr) || crd_ge1[3]);
+    pick0 = SRC_NONE;
+    if (!data0) begin
+      if (hdr0_ok_ans)
+        pick0 = SRC_ANS;
+      else if (hdr0_ok_rsp)
+        pick0 = SRC_RSP;
+      else if (hdr0_ok_req)
+        pick0 = SRC_REQ;
+    end
+    case (pick0)
+      SRC_ANS: msg0 = ans_view[0];
+      SRC_RSP: msg0 = rsp_view[0];
+      default: msg0 = req_view[0];
+    endcase
+    track0 = pick0 == SRC_REQ && req_view_track[0];
+    drop0  = pick0 == SRC_REQ && req_view_drop[0];
+
+    left0       = left;
+    quarter0    = quarter;
+    line0       = line;
+    line_track0 = line_track;
+    line_addr0  = line_addr;
+    done0       = 1'b0;
+    free0       = 1'b0;
+    if (data0) begin
+      left0    = left - 3'd1;
+      quarter0 = quarter + 2'd1;
+      done0    = left == 3'd1 && line_track;
+      free0    = left == 3'd1;
+    end else if (pick0 != SRC_NONE && hdr_data(msg0.hdr)) begin
+      left0       = 3'd4;
+      quarter0    = 2'd0;
+      line0       = msg0.line;
+      line_track0 = track0;
+      line_addr0  = msg0.hdr[63:26];
+    end else begin
+      done0 = track0;
+      free0 = drop0;
+    end
+
+    // slot 1
+    data1 = left0 != '0;
+    if (pick0 == SRC_ANS) begin
+      ans_cand1    = ans_view[1];
+      ans_cand1_ok = ans_have[1] && !ans_view_wb[1];
+    end else begin
+      ans_cand1    = ans_view[0];
+      ans_cand1_ok = ans_have[0] && !ans_view_wb[0];
+    end
+    if (pick0 == SRC_RSP) begin
+      rsp_cand1    = rsp_view[1];
+      rsp_cand1_ok = rsp_have[1];
+    end else begin
+      rsp_cand1    = rsp_view[0];
+      rsp_cand1_ok = rsp_have[0];
+    end
+    if (pick0 == SRC_REQ) begin
+      req_cand1       = req_view[1];
+      req_cand1_ok    = req_have[1];
+      req_cand1_track = req_view_track[1];
+      req_cand1_drop  = req_view_drop[1];
+    end else begin
+      req_cand1       = req_view[0];
+      req_cand1_ok    = req_have[0] && !req_block;
+      req_cand1_track = req_view_track[0];
+      req_cand1_drop  = req_view_drop[0];
+    end
+    snp_need1  = pick0 == SRC_ANS ? crd_ge2[1] : crd_ge1[1];
+    rsp_need1  = pick0 == SRC_RSP ? crd_ge2[2] : crd_ge1[2];
+    req_need1  = pick0 == SRC_REQ ? crd_ge2[0] : crd_ge1[0];
+    line_need1 = pick0 != SRC_NONE && hdr_data(msg0.hdr) ? crd_ge2[3] : crd_ge1[3];
+    hdr1_ok_ans = ans_cand1_ok && snp_need1 && (!hdr_data(ans_cand1.hdr) || line_need1);
+    hdr1_ok_rsp = rsp_cand1_ok && rsp_need1 && (!hdr_data(rsp_cand1.hdr) || line_need1);
+    hdr1_ok_req = req_cand1_ok && req_need1 && (!hdr_data(req_cand1.hdr) || line_need1) &&
+                  !(done0 && req_cand1_track) && !(free0 && req_cand1_drop);
+    pick1 = SRC_NONE;
+    if (!data1) begin
+      if (hdr1_ok_ans)
+        pick1 = SRC_ANS;
+      else if (hdr1_ok_rsp)
+        pick1 = SRC_RSP;
+      else if (hdr1_ok_req)
+        pick1 = SRC_REQ;
+    end
+    case (pick1)
+      SRC_ANS: msg1 = ans_cand1;
+      SRC_RSP: msg1 = rsp_cand1;
+      default: msg1 = req_cand1;
+    endcase
+    track1 = pick1 == SRC_REQ && req_cand1_track;
+    drop1  = pick1 == SRC_REQ && req_cand1_drop;
+
+    left1       = left0;
+    quarter1    = quarter0;
+    line1       = line0;
+    line_track1 = line_track0;
+    line_addr1  = line_addr0;
+    done1       = 1'b0;
+    free1       = 1'b0;
+    if (data1) begin
+      left1    = left0 - 3'd1;
+      quarter1 = quarter0 + 2'd1;
+      done1    = left0 == 3'd1 && line_track0;
+      free1    = left0 == 3'd1;
+    end else if (pick1 != SRC_NONE && hdr_data(msg1.hdr)) begin
+      left1       = 3'd4;
+      quarter1    = 2'd0;
+      line1       = msg1.line;
+      line_track1 = track1;
+      line_addr1  = msg1.hdr[63:26];
+    end else begin
+      done1 = track1;
+      free1 = drop1;
+    end
+
+    done_addr = done0 ? (data0 ? line_addr : msg0.hdr[63:26]) : (data1 ? line_addr0 : msg1.hdr[63:26]);
+
+    decide = places_used < 4'(PLACES) && (beat != '0 || data0 || pick0 != SRC_NONE);
+
+    // slot types and line reads
+    for (int s = 0; s < 2; s++) begin
+      slot_type[s] = SLOT_EMPTY;
+      read_en[s]   = 1'b0;
+    end
+    read_line[0]    = line;
+    read_quarter[0] = quarter;
+    read_line[1]    = line0;
+    read_quarter[1] = quarter0;
+    if (data0) begin
+      slot_type[0] = SLOT_DATA;
+      read_en[0]   = 1'b1;
+    end else if (pick0 == SRC_ANS)
+      slot_type[0] = SLOT_SNP;
+    else if (pick0 == SRC_RSP)
+      slot_type[0] = SLOT_RSP;
+    else if (pick0 == SRC_REQ)
+      slot_type[0] = SLOT_REQ;
+    if (data1) begin
+      slot_type[1] = SLOT_DATA;
+      read_en[1]   = 1'b1;
+    end else if (pick1 == SRC_ANS)
+      slot_type[1] = SLOT_SNP;
+    else if (pick1 == SRC_RSP)
+      slot_type[1] = SLOT_RSP;
+    else if (pick1 == SRC_REQ)
+      slot_type[1] = SLOT_REQ;
+
+    take_ans = '0;
+    take_rsp = '0;
+    take_req = '0;
+    use_req  = '0;
+    use_snp  = '0;
+    use_rsp  = '0;
+    use_line = '0;
+    if (decide) begin
+      take_ans = {pick0 == SRC_ANS && pick1 == SRC_ANS, pick0 == SRC_ANS || pick1 == SRC_ANS};
+      take_rsp = {pick0 == SRC_RSP && pick1 == SRC_RSP, pick0 == SRC_RSP || pick1 == SRC_RSP};
+      take_req = {pick0 == SRC_REQ && pick1 == SRC_REQ, pick0 == SRC_REQ || pick1 == SRC_REQ};
+      use_snp  = 2'(pick0 == SRC_ANS) + 2'(pick1 == SRC_ANS);
+      use_rsp  = 2'(pick0 == SRC_RSP) + 2'(pick1 == SRC_RSP);
+      use_req  = 2'(pick0 == SRC_REQ) + 2'(pick1 == SRC_REQ);
+      use_line = 2'(pick0 != SRC_NONE && hdr_data(msg0.hdr)) + 2'(pick1 != SRC_NONE && hdr_data(msg1.hdr));
+    end
+  end
+
+  // decision state
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      beat       <= '0;
+      left       <= '0;
+      quarter    <= '0;
+      line       <= '0;
+      line_track <= 1'b0;
+      line_addr  <= '0;
+    end else if (decide) begin
+      beat       <= beat + 3'd1;
+      left       <= left1;
+      quarter    <= quarter1;
+      line       <= line1;
+      line_track <= line_track1;
+      line_addr  <= line_addr1;
+    end
+  end
+
+  // p1: line reads go out from these flops
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      p1_first       <= beat == '0;
+      p1_type        <= slot_type;
+      p1_hdr[0]      <= pick0 == SRC_NONE ? '0 : msg0.hdr;
+      p1_hdr[1]      <= pick1 == SRC_NONE ? '0 : msg1.hdr;
+      p1_free        <= free0 || free1;
+      p1_free_line   <= free0 ? (data0 ? line : msg0.line) : (data1 ? line0 : msg1.line);
+      elb_rd_idx     <= read_line;
+      elb_rd_quarter <= read_quarter;
+    end
+    if (rst_q) begin
+      p1_valid  <= 1'b0;
+      elb_rd_en <= '0;
+    end else begin
+      p1_valid  <= decide;
+      elb_rd_en <= decide ? read_en : 2'b00;
+    end
+  end
+
+  // p2, p3
+  always_ff @(posedge clk) begin
+    p2_first     <= p1_first;
+    p2_type      <= p1_type;
+    p2_hdr       <= p1_hdr;
+    p2_free      <= p1_free;
+    p2_free_line <= p1_free_line;
+    p3_first     <= p2_first;
+    p3_type      <= p2_type;
+    p3_hdr       <= p2_hdr;
+    p3_free      <= p2_free;
+    p3_free_line <= p2_free_line;
+    if (rst_q) begin
+      p2_valid <= 1'b0;
+      p2_reads <= 1'b0;
+      p3_valid <= 1'b0;
+      p3_reads <= 1'b0;
+    end else begin
+      p2_valid <= p1_valid;
+      p2_reads <= elb_rd_en != '0;
+      p3_valid <= p2_valid;
+      p3_reads <= p2_reads;
+    end
+  end
+
+  // beat assembly
+  logic [255:0] beat_data;
+  logic [5:0]   beat_slot;
+  logic         port_take;
+  logic         skid_push;
+  logic         skid_pop;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      beat_data[128 * s +: 128] = p3_type[s] == SLOT_DATA ? elb_rd_slot_data[s] : p3_hdr[s];
+    beat_slot = {p3_type[1], p3_type[0]};
+    port_take = !ltx_valid || ltx_ready;
+    skid_pop  = port_take && !skid_empty;
+    skid_push = p3_valid && (!skid_empty || !port_take);
+  end
+
+  // ltx_ready arrives late in the cycle, so the skid's write slot and empty flag come from flops
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < SKID_DEPTH; e++)
+      if (skid_push && skid_slot_one[e]) begin
+        skid_data[e]  <= beat_data;
+        skid_slot[e]  <= beat_slot;
+        skid_first[e] <= p3_first;
+      end
+    if (rst_q) begin
+      skid_wr       <= '0;
+      skid_rd       <= '0;
+      skid_empty    <= 1'b1;
+      skid_slot_one <= SKID_DEPTH'(1);
+    end else begin
+      skid_wr    <= skid_wr + 3'(skid_push);
+      skid_rd    <= skid_rd + 3'(skid_pop);
+      skid_empty <= skid_count + 3'(skid_push) - 3'(skid_pop) == '0;
+      if (skid_push)
+        skid_slot_one <= {skid_slot_one[SKID_DEPTH-2:0], skid_slot_one[SKID_DEPTH-1]};
+    end
+  end
+
+  // ltx port
+  always_ff @(posedge clk) begin
+    if (port_take) begin
+      if (!skid_empty) begin
+        ltx_data  <= skid_data[skid_rd[1:0]];
+        ltx_slot  <= skid_slot[skid_rd[1:0]];
+        ltx_first <= skid_first[skid_rd[1:0]];
+      end else begin
+        ltx_data  <= beat_data;
+        ltx_slot  <= beat_slot;
+        ltx_first <= p3_first;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      ltx_valid <= 1'b0;
+    else if (rst_q)
+      ltx_valid <= 1'b0;
+    else if (port_take)
+      ltx_valid <= !skid_empty || p3_valid;
+  end
+
+  // credits back to the filter, line frees, completions
+  logic [AW:0] ans_owed;
+  logic [QW:0] rqo_owed;
+  logic [1:0]  ans_taken_q;
+  logic [1:0]  req_taken_q;
+  logic [QW:0] req_dropped_q;
+
+  always_ff @(posedge clk) begin
+    wb_done_addr     <= done_addr;
+    elb_rd_free_line <= p3_free_line;
+    if (rst_q) begin
+      ans_taken_q   <= '0;
+      req_taken_q   <= '0;
+      req_dropped_q <= '0;
+      ans_owed      <= '0;
+      rqo_owed      <= '0;
+      ans_credit    <= 1'b0;
+      rqo_credit    <= 1'b0;
+      wb_done_valid <= 1'b0;
+      elb_rd_free   <= 1'b0;
+      ltx_flit      <= 1'b0;
+      link_busy     <= 1'b0;
+    end else begin
+      ans_taken_q   <= ans_taken;
+      req_taken_q   <= req_taken;
+      req_dropped_q <= emu_q ? req_left : '0;
+      ans_owed      <= ans_owed + (AW+1)'(ans_taken_q) - (AW+1)'(ans_owed != '0);
+      rqo_owed      <= rqo_owed + (QW+1)'(req_taken_q) + req_dropped_q - (QW+1)'(rqo_owed != '0);
+      ans_credit    <= ans_owed != '0;
+      rqo_credit    <= rqo_owed != '0;
+      wb_done_valid <= decide && (done0 || done1) && !emu_q;
+      elb_rd_free   <= p3_valid && p3_free;
+      ltx_flit      <= ltx_valid && ltx_ready && ltx_first;
+      link_busy     <= left1 != '0 || left != '0 || elb_rd_en != '0 || p2_reads || p3_reads ||
+                       (p1_valid && p1_free) || (p2_valid && p2_free) || (p3_valid && p3_free);
+    end
+  end
+
+endmodule
