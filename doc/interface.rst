@@ -386,7 +386,10 @@ link_rst_n alone
     low until the link domain has been released and the queues are empty.
     Headers already in the etx port register are completed. After the reset,
     the adapter sends FLUSH to the model before any other snoop and enters
-    recovery: every host snoop is forwarded, until FLUSH_ACK passes the filter.
+    recovery, until FLUSH_ACK passes the filter: a host snoop that finds its
+    line I is forwarded instead of answered, and every other snoop is handled
+    as outside recovery. An emulator reset that begins during recovery ends
+    it, since the model then holds nothing.
     lrx and ltx credits restart.
 
 emu_rst_n alone
