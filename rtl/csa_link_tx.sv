@@ -827,7 +827,7 @@ module csa_link_tx
       end else begin
         ltx_data  <= beat_data;
         ltx_slot  <= beat_slot;
-        ltx_first <= p3_first;
+        ltx_first <= p3_valid && p3_first;
       end
     end
   end
