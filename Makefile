@@ -4,7 +4,7 @@ FLOW    ?= build/flow
 
 export TMPDIR := /tmp
 
-.PHONY: test ci bench mutants coverage model occ-sim csr-sim xcheck early floorplan-check signoff
+.PHONY: test ci bench mutants coverage model occ-sim csr-sim xcheck early floorplan-check signoff layout-png
 
 # the README's test command, also run by .ci/run
 test: ci
@@ -34,5 +34,10 @@ early: $(FLOW)/4_place.odb
 
 floorplan-check: $(FLOW)/4_place.odb
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# the README's picture, drawn from the placed database by scripts/layout_png.py
+layout-png: $(FLOW)/4_place.odb
+	LAYOUT_DB=$(FLOW)/4_place.odb LAYOUT_BOXES=$(FLOW)/layout_boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl > $(FLOW)/layout_boxes.log
+	$${PYTHON_EXE:-python3} scripts/layout_png.py $(FLOW)/layout_boxes.txt doc/layout.png
 
 include flow/flow.mk
