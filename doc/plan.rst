@@ -221,10 +221,15 @@ test enable; the controllers' own gates do not.
 Floorplan
 ---------
 
-The macros take 8 x 8.36 x 33.6 um plus 2 x 16.72 x 42 um, or 3,652 um2. With
-about 7,500 um2 of standard cells after scan insertion, 53% utilization gives a
-core of about 21,000 um2, which at 1.5 times as tall as wide is about
-118 x 177 um.
+The macros take 8 x 8.36 x 33.6 um plus 2 x 16.72 x 42 um, or 3,652 um2. The
+plan's first estimate of about 7,500 um2 of standard cells gave a core of
+about 118 x 177 um. The RTL as built needs more: the scan-ready netlist of
+run place_2 has about 16,700 um2 of standard cells (113,480 cells from
+synthesis with clock gates inferred, 24,000 scan flops), so 53% utilization
+gives a core of about 38,000 um2 and a die of 159.192 x 238.680 um
+(1.4993 : 1), with a 1.08 um margin between core and die for the pins. The
+floorplan script derives the die afresh from each netlist until RTL freeze,
+when the outline is frozen.
 
 ==================== ================================================================
 Region               Contents
@@ -248,17 +253,19 @@ The 256-bit buses run west to east between the macro rows and never over a
 macro. The macros' pins lie on their left edge on M4, and M1 to M4 are blocked
 over them. Signals route on M2 to M7.
 
-============ ===================== ======= =========================
-Edge         Ports                 Count   Pitch available
-============ ===================== ======= =========================
-west         lrx, ltx, link clock  548     0.32 um over 177 um
-             and reset
-east         erx, etx, emu clock   548     0.32 um over 177 um
-             and reset
-north        csr, cfg clock and    109     1.1 um over 118 um
-             reset
-south        scan, test            67      1.8 um over 118 um
-============ ===================== ======= =========================
+============ ===================== ======= ===== ===================================
+Edge         Ports                 Count   Layer Placement
+============ ===================== ======= ===== ===================================
+west         lrx, ltx, link clock  548     M4    lrx upper half, ltx lower half,
+             and reset                             clock and reset at mid-height,
+                                                   about 0.46 um apart
+east         etx, erx, emu clock   548     M4    etx upper half, erx lower half,
+             and reset                             clock and reset at mid-height
+north        csr, cfg clock and    109     M5    east of the ingress macro row,
+             reset                                 about 0.52 um apart
+south        scan, test            67      M5    scan inputs and test pins west of
+                                                   the egress row, scan outputs east
+============ ===================== ======= ===== ===================================
 
 The power grid has M1 rails, M5 and M6 straps, sparse M7 straps for the vias,
 and M8 and M9 straps, which carry the block's supply pins. The macros join the
@@ -290,8 +297,25 @@ throughput                    one flit per 8 link cycles each way; one filter po
                               operation per link cycle
 ============================= ============================================================
 
+Before the clock tree is built, the constraints assume 300 ps of clock
+latency in func and 340 ps in capture, the controller's share included.
+
 Both neighbours balance their trees to 350 ps. A west or east port delay that
 counts from the block's own mean clock arrival would be optimistic by the
 difference between 350 ps and that arrival, so the constraints add that
 difference to the maximum input delay and to the hold side of the output
-delay, and never take off more than the budget allows.
+delay, and never take off more than the budget allows. At the fast corner
+the neighbours' latency is taken as 350 ps scaled by the block's own ratio
+of fast to slow functional clock arrival on the trial tree (0.664, so
+232 ps; 272 ps at the typical corner), because a neighbour's tree is a
+buffered tree of the same kit on the same metal.
+
+Sizes
+-----
+
+``HDR_QUEUE_DEPTH`` is 8. Every depth from 4 to 12 gives more than the
+50,000 placed cells first planned, because the storage and pipeline registers
+of the filter, the packer and the queues alone come to about 24,000 flops.
+Depth 8 is kept because the workload's ingress rate already needs the
+request credits that it gives: a header credit takes about 11 link cycles to
+come back, and the workload measures 8.02 link cycles per flit at depth 8.
