@@ -134,8 +134,9 @@ replays of each counterexample in ``make -C models findings``). Bench runs are n
      - Port delays were timed against the block's own mean clock arrival instead of the
        neighbours' 350 ps insertion delay.
      - medium
-     - Virtual clocks with the neighbours' latency in the constraints. This is a timing case.
-     - sign-off checks (port budgets)
+     - The west and east port delays add the neighbours' latency less the block's mean clock
+       arrival (350 ps at SS, 232 ps at FF), clamped so that no delay is easier than its budget.
+     - constraints of each mode, ``signoff run --early`` (sdc), sign-off timing after routing
    * - M1
      - A snoop response overtakes the model's own older DIRTY_EVICT of the line, and the host
        reads memory while the data is still in the egress queue.
@@ -148,7 +149,7 @@ replays of each counterexample in ``make -C models findings``). Bench runs are n
        is sent as CLEAN_EVICT, and a write-back's way stays L until its GO_WB.
      - message model, +test=writeback (snoop and BI_INV forms), +test=reset_link (in recovery,
        host read only). The first answer alone carrying the data and the two recovery rules are
-       not covered yet.
+       not covered yet, and the RTL does not yet build the two recovery rules.
    * - M2
      - An eviction overtakes the model's own snoop response for the line.
      - medium
