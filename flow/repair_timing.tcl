@@ -47,6 +47,8 @@ puts [format "repair_timing: setup wns %.1f to %.1f ps, tns %.0f to %.0f ps in %
   $setup_before [worst_slack -max] $tns_before [total_negative_slack -max] $setup_rounds]
 puts [format "repair_timing: hold wns %.1f ps after %d rounds, design area %.0f um2, utilization %.1f%%" \
   [worst_slack -min] $hold_rounds [expr {1e12 * [rsz::design_area]}] [expr {100 * [rsz::utilization]}]]
+puts [format "repair_timing: %d slew, %d capacitance and %d fanout violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
 # placed cells and the slvt share, which is held to 28% of cells
 set cells 0
