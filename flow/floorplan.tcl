@@ -199,6 +199,47 @@ place_edge [concat {cfg_clk cfg_rst_n} [ports_of csr_*]] north [expr {$row_x1 + 
 place_edge [concat {test_clk test_mode scan_en} [ports_of scan_in*]] south [expr {$row_x0 - 2.0}] [expr {$core_x0 + 1.0}]
 place_edge [ports_of scan_out*] south [expr {$row_x1 + 2.0}] [expr {$core_x1 - 1.0}]
 
+# Each clock controller is kept in a region of 6 x 6 um inside the core beside
+# its clock pin, because the placer otherwise pulls it towards its registers
+# and the port net alone then costs over 100 ps of insertion. Other cells may
+# share the region. The controller is found by the multiplexer that the clock
+# port reaches.
+proc clock_multiplexer {port} {
+  global block
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[string match AO22* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+      return [$iterm getInst]
+    }
+  }
+  error "floorplan: $port reaches no clock multiplexer"
+}
+set side [expr {round(6.0 * $dbu)}]
+set core_box [$block getCoreArea]
+foreach port {link_clk emu_clk cfg_clk} {
+  set multiplexer [clock_multiplexer $port]
+  set prefix [string range [$multiplexer getName] 0 [string last . [$multiplexer getName]]]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [$pin_box xCenter]
+  set pin_y [$pin_box yCenter]
+  switch [dict get {link_clk west emu_clk east cfg_clk north} $port] {
+    west {set box [list [$core_box xMin] [expr {$pin_y - $side / 2}] [expr {[$core_box xMin] + $side}] [expr {$pin_y + $side / 2}]]}
+    east {set box [list [expr {[$core_box xMax] - $side}] [expr {$pin_y - $side / 2}] [$core_box xMax] [expr {$pin_y + $side / 2}]]}
+    north {set box [list $pin_x [expr {[$core_box yMax] - $side}] [expr {$pin_x + $side}] [$core_box yMax]]}
+  }
+  set region [odb::dbRegion_create $block ${port}_controller]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region ${port}_controller]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "floorplan: $members cells of [string trimright $prefix .] beside $port"
+}
+
 # taps, with the rows cut 1 um clear of every macro
 set halo 1.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

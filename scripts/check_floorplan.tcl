@@ -262,6 +262,42 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# clock controllers beside their pins: the multiplexer that each clock port
+# reaches, through any buffers, within 10 um of the pin
+proc clock_multiplexer {net {depth 0}} {
+  if {$net eq "NULL" || $depth > 8} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match AO22* $master] && [[$iterm getMTerm] getName] eq "A1"} {
+      return $inst
+    }
+    if {[regexp {^BUF} $master] && [$iterm isInputSignal]} {
+      set found [clock_multiplexer [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+foreach port {link_clk emu_clk cfg_clk} {
+  set bterm [$block findBTerm $port]
+  set multiplexer [clock_multiplexer [$bterm getNet]]
+  if {$multiplexer eq ""} {
+    fault "$port reaches no clock multiplexer"
+    continue
+  }
+  set pin [pin_box $bterm]
+  set cell [$multiplexer getBBox]
+  set distance [microns [expr {(abs([$cell xMin] + [$cell xMax] - [$pin xMin] - [$pin xMax]) + abs([$cell yMin] + [$cell yMax] - [$pin yMin] - [$pin yMax])) / 2}]]
+  if {$distance > 10.0} {
+    fault [format "%s lies %.1f um from %s" [$multiplexer getName] $distance $port]
+  }
+}
+
 # routing layers: signal wires stay on M2 to M7
 set high_wires 0
 foreach net [$block getNets] {
