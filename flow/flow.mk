@@ -11,11 +11,14 @@ export FLOW_THREADS = $(THREADS)
 # a stage whose recipe fails leaves no output behind
 .DELETE_ON_ERROR:
 
-# each stage logs to its own file and prints its time and the log's end on failure
+# Each stage runs its own copy of the scripts, because the tools read a script
+# as they go and an edit during a run breaks it. Each logs to its own file and
+# prints its time, and the log's end on failure.
 define run_stage
-	@mkdir -p $(FLOW)
+	@mkdir -p $(FLOW)/scripts/$(1)
+	@cp flow/*.tcl $(FLOW)/scripts/$(1)/
 	@start=$$(date +%s); \
-	if $(2) > $(FLOW)/$(1).log 2>&1; then \
+	if $(2) $(FLOW)/scripts/$(1)/$(3) > $(FLOW)/$(1).log 2>&1; then \
 	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
 	else \
 	  tail -30 $(FLOW)/$(1).log; echo "$(1): failed, see $(FLOW)/$(1).log"; exit 1; \
@@ -49,7 +52,7 @@ $(FLOW)/1_synth.inputs: flow/synth.tcl flow/libs.tcl $(FLOW_SOURCES) FORCE
 	$(stamp)
 
 $(FLOW)/1_synth.v: $(FLOW)/1_synth.inputs
-	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
+	$(call run_stage,1_synth,yosys -c,synth.tcl)
 	@cat $(FLOW)/synth_cells.txt
 
 # floorplan with the scan swap, and the power grid
@@ -57,49 +60,50 @@ $(FLOW)/2_floorplan.inputs: $(FLOW)/1_synth.v flow/floorplan.tcl flow/scan_swap.
 	$(stamp)
 
 $(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.inputs
-	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call run_stage,2_floorplan,$(OPENROAD),floorplan.tcl)
 	@grep '^floorplan:' $(FLOW)/2_floorplan.log
 
 $(FLOW)/3_pdn.inputs: $(FLOW)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW)/3_pdn.odb: $(FLOW)/3_pdn.inputs
-	$(call run_stage,3_pdn,$(OPENROAD) flow/pdn.tcl)
+	$(call run_stage,3_pdn,$(OPENROAD),pdn.tcl)
 
 # global placement with the scan chains stitched, and each mode's checks on it
 $(FLOW)/4_1_global.inputs: $(FLOW)/3_pdn.odb flow/place.tcl flow/checks.tcl flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
 	$(stamp)
 
 $(FLOW)/4_1_global.odb: $(FLOW)/4_1_global.inputs
-	$(call run_stage,4_1_global,$(OPENROAD) flow/place.tcl)
+	$(call run_stage,4_1_global,$(OPENROAD),place.tcl)
 	@grep '^scan_stitch: [0-9]' $(FLOW)/4_1_global.log
 
 $(FLOW)/4_1_check_%.inputs: $(FLOW)/4_1_global.odb flow/check.tcl flow/checks.tcl $(FLOW_COMMON) constraints/csa_%.sdc constraints/csa_common.sdc FORCE
 	$(stamp)
 
 $(FLOW)/4_1_check_%.txt: $(FLOW)/4_1_check_%.inputs
-	$(call run_stage,4_1_check_$*,FLOW_SDC=constraints/csa_$*.sdc $(OPENROAD) flow/check.tcl)
+	$(call run_stage,4_1_check_$*,FLOW_SDC=constraints/csa_$*.sdc $(OPENROAD),check.tcl)
 
 # electrical repair, timing-driven placement and legalization
 $(FLOW)/4_2_resized.inputs: $(FLOW)/4_1_global.odb flow/resize.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
 	$(stamp)
 
 $(FLOW)/4_2_resized.odb: $(FLOW)/4_2_resized.inputs
-	$(call run_stage,4_2_resized,$(OPENROAD) flow/resize.tcl)
+	$(call run_stage,4_2_resized,$(OPENROAD),resize.tcl)
+	@grep '^resize:' $(FLOW)/4_2_resized.log
 
 # timing repair
 $(FLOW)/4_place.inputs: $(FLOW)/4_2_resized.odb flow/repair_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
 	$(stamp)
 
 $(FLOW)/4_place.odb: $(FLOW)/4_place.inputs
-	$(call run_stage,4_place,$(OPENROAD) flow/repair_timing.tcl)
+	$(call run_stage,4_place,$(OPENROAD),repair_timing.tcl)
 	@grep '^repair_timing:' $(FLOW)/4_place.log
 
 $(FLOW)/4_place_%.inputs: $(FLOW)/4_place.odb flow/report_timing.tcl $(FLOW_COMMON) constraints/csa_%.sdc constraints/csa_common.sdc FORCE
 	$(stamp)
 
 $(FLOW)/4_place_%_paths.txt: $(FLOW)/4_place_%.inputs
-	$(call run_stage,4_place_$*,FLOW_SDC=constraints/csa_$*.sdc $(OPENROAD) flow/report_timing.tcl)
+	$(call run_stage,4_place_$*,FLOW_SDC=constraints/csa_$*.sdc $(OPENROAD),report_timing.tcl)
 	@head -5 $@
 
 # trial clock tree
@@ -107,13 +111,13 @@ $(FLOW)/5_cts_trial.inputs: $(FLOW)/4_place.odb flow/cts_trial.tcl $(FLOW_COMMON
 	$(stamp)
 
 $(FLOW)/5_cts_trial.odb: $(FLOW)/5_cts_trial.inputs
-	$(call run_stage,5_cts_trial,$(OPENROAD) flow/cts_trial.tcl)
+	$(call run_stage,5_cts_trial,$(OPENROAD),cts_trial.tcl)
 
 $(FLOW)/5_clocks_%.inputs: $(FLOW)/5_cts_trial.odb flow/clock_report.tcl $(FLOW_COMMON) constraints/csa_%.sdc constraints/csa_common.sdc FORCE
 	$(stamp)
 
 $(FLOW)/5_clocks_%.txt: $(FLOW)/5_clocks_%.inputs
-	$(call run_stage,5_clocks_$*,FLOW_CORNERS="slow typical fast" FLOW_SDC=constraints/csa_$*.sdc $(OPENROAD) flow/clock_report.tcl)
+	$(call run_stage,5_clocks_$*,FLOW_CORNERS="slow typical fast" FLOW_SDC=constraints/csa_$*.sdc $(OPENROAD),clock_report.tcl)
 	@grep 'mean arrival' $@
 
 # stamps of pattern rules are kept for the next run

@@ -9,11 +9,16 @@ proc logic_depth {path} {
   set buffers 0
   foreach point [lrange [get_property $path points] 1 end] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [catch {get_property $pin lib_pin_name}]} {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    # an output port ends the path with no cell
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
       continue
     }
     incr gates
-    if {[regexp {^(BUF|HB|INV|CKINV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} [get_property $cell ref_name]]} {
       incr buffers
     }
   }
