@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of the working tree at the time of
+the run, on the flow of the commit named. Slack is at the slow corner (SS) in
+func mode with ideal clocks and estimated parasitics, hold at the fast corner
+(FF). Overflow is that at the end of global placement. Area is the design area
+of cells and macros, and cells are those from Yosys and, after the slash,
+those placed with taps. No run has been routed, so no DRC count exists yet.
+
+=======  ==========  =======  =================  ========  ===========  =======  ========  ==========  ==========  ===============
+run      date        commit   stage reached      WNS (ps)  TNS (ps)     hold     overflow  DRC         area (um2)  cells
+=======  ==========  =======  =================  ========  ===========  =======  ========  ==========  ==========  ===============
+place_1  2026-12-20  5c655dc  global placement   not run   not run      not run  0.099     not routed  19,711      113,036
+place_2a 2026-12-20  36e9ab4  4_1_global failed  not run   not run      not run  not kept  not routed  not run     114,503
+place_2b 2026-12-20  36e9ab4  4_1_global failed  not run   not run      not run  not kept  not routed  not run     not kept
+place_2  2026-12-20  36e9ab4  placement          -0.6      -0.6         +10.0    0.099     not routed  21,136      113,480 / 113,818
+place_3  2026-12-20  36e9ab4  4_place failed     -0.8      -5           +10.0    not kept  not routed  21,447      115,390 / 116,024
+=======  ==========  =======  =================  ========  ===========  =======  ========  ==========  ==========  ===============
