@@ -284,6 +284,7 @@ module csa_tb;
     bit         flush;
     bit         given;
     bit         in_recovery;
+    bit         gone;
     mline_t     saved;
   } mpend_t;
 
@@ -386,6 +387,7 @@ module csa_tb;
   logic [7:0] stall_wb_snoop = SNP_INV;
   int     ltx_stall = 0;
   int     exhaust_count = 0;
+  int     etx_requests = 0;
 
   // register shadows
   int     threshold = 'hF00;
@@ -670,6 +672,8 @@ module csa_tb;
     line_t x;
     logic [7:0] op;
     bit found;
+    bit evicting;
+    int txn;
     expect_t e;
     x = hdr_line(m.hdr);
     op = hdr_op(m.hdr);
@@ -706,15 +710,23 @@ module csa_tb;
       ltx_cur = e;
       ltx_cur_valid = 1;
       if (x == watch_line && op inside {RD_SHARED, RD_OWN}) watch_rd_at = stamp();
+      txn = int'(hdr_txn(e.m.hdr));
+      if (!e.optional && mpend.exists(txn)) mpend[txn].gone = 1;
 
       // a request or eviction waits for the model's answer to a snoop of its line that was forwarded
-      // before it, so that answer has passed the filter even if it still waits for ltx credits
+      // before it, so that answer has passed the filter even if it still waits for ltx credits. An
+      // eviction that passed the filter first leaves its line L or I, and outside recovery a later
+      // snoop of it is then answered by the adapter, so a forwarded snoop binds an eviction however
+      // the two met.
+      evicting = hdr_op(e.m.hdr) inside {CLEAN_EVICT, DIRTY_EVICT};
       if (!e.optional)
         foreach (snoops[t])
-          if (snoops[t].fwd && !snoops[t].emu_touched && hdr_line(snoops[t].m.hdr) == x && snoops[t].fwd_at < e.at) begin
+          if (snoops[t].fwd && !snoops[t].emu_touched && hdr_line(snoops[t].m.hdr) == x &&
+              (snoops[t].fwd_at < e.at || (evicting && !snoops[t].rec_yes))) begin
             if (!snoops[t].have_rsp) begin
-              fail($sformatf("%s left on ltx before the model answered snoop %s, forwarded to it before the request was sent",
-                             msg_text(m), msg_text(snoops[t].m)));
+              fail($sformatf("%s left on ltx before the model answered snoop %s, forwarded to it %s",
+                             msg_text(m), msg_text(snoops[t].m),
+                             snoops[t].fwd_at < e.at ? "before the request was sent" : "after the eviction was sent"));
             end else if (!snoops[t].committed) begin
               filter.commit_response(snoops[t].rsp.hdr, snoops[t].tracked);
               snoops[t].committed = 1;
@@ -1067,7 +1079,7 @@ module csa_tb;
     data = op == DIRTY_EVICT;
     m = make_msg(CR_REQ, op, 12'(txn), line_addr(x), data, random_attr(), saved.data);
     mpend[txn] = '{line: x, op: op, addr: hdr_addr(m.hdr), sent: 0, flush: flushing, given: 0, in_recovery: 0,
-                   saved: saved};
+                   gone: 0, saved: saved};
     mpend_line[x] = txn;
     if (op == CLEAN_EVICT || op == DIRTY_EVICT) mcache.delete(x);
     if (op == RD_SHARED || op == RD_OWN) model_requests++;
@@ -1371,6 +1383,15 @@ module csa_tb;
     end
   endfunction
 
+  // the model's last request for the line is an eviction that has left on ltx and waits for its GO_WB
+  function automatic bit eviction_gone(line_t x);
+    int t;
+    if (!mpend_line.exists(x)) return 0;
+    t = mpend_line[x];
+    if (!mpend.exists(t)) return 0;
+    return mpend[t].gone && mpend[t].op inside {CLEAN_EVICT, DIRTY_EVICT};
+  endfunction
+
   // a message delivered on etx
   function automatic void etx_message(msg_t m);
     expect_t e;
@@ -1410,6 +1431,7 @@ module csa_tb;
         end
         if (!found) fail($sformatf("%s on etx is not the host's next message on its channel (expected %s)",
                                    msg_text(m), msg_text(e.m)));
+        else if (int'(m.chan) == CR_REQ) etx_requests++;
       end
       default: begin
         if (hdr_op(m.hdr) == FLUSH) begin
@@ -1417,6 +1439,11 @@ module csa_tb;
           if (!flush_expected && !flush_allowed) fail("FLUSH without a link reset");
           flush_expected = 0;
           flush_allowed = 0;
+        end else if (hdr_op(m.hdr) == BI_INV && !link_rst_n) begin
+          // taken by the emulator side before the link reset reached it; the filter that chose it has
+          // been cleared since, and so have its counter and its wait for the BI_ACK
+          if (hdr_txn(m.hdr) != 0 || hdr_data(m.hdr)) fail($sformatf("%s must carry txn zero and no data", msg_text(m)));
+          trace(x, "etx BI_INV from before the link reset");
         end else if (hdr_op(m.hdr) == BI_INV) begin
           if (hdr_txn(m.hdr) != 0 || hdr_data(m.hdr)) fail($sformatf("%s must carry txn zero and no data", msg_text(m)));
           if (flush_expected) fail($sformatf("%s before FLUSH after a link reset", msg_text(m)));
@@ -1447,6 +1474,8 @@ module csa_tb;
           end else begin
             if (snoops[txn].m != m) fail($sformatf("snoop %s changed on its way to etx", msg_text(snoops[txn].m)));
             if (snoops[txn].fwd) fail($sformatf("snoop %s forwarded twice", msg_text(m)));
+            if (!snoops[txn].rec_yes && !snoops[txn].emu_touched && eviction_gone(x))
+              fail($sformatf("snoop %s forwarded after the model's eviction of its line had left on ltx", msg_text(m)));
             foreach (exp_etx_rsp[i])
               if (!exp_etx_rsp[i].optional && exp_etx_rsp[i].seq < snoops[txn].seq) begin
                 fail($sformatf("snoop %s reached the model ahead of the older response %s", msg_text(m),
@@ -2212,8 +2241,9 @@ module csa_tb;
     if (snoop_of_line.exists(x)) fail($sformatf("snoop of line %h not answered in %0d cycles", x, limit));
   endtask
 
+  // the upper tag bits are random, so that every address bit of a forwarded snoop changes
   function automatic line_t pool_line(int set_index, int tag);
-    return {30'(tag + 'h100), 8'(set_index)};
+    return {18'($urandom), 12'(tag + 'h100), 8'(set_index)};
   endfunction
 
   // runs
@@ -2304,12 +2334,17 @@ module csa_tb;
   task automatic run_reset_link();
     line_t m;
     line_t q;
+    line_t c;
     wait_recovery_over();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
     m = special_line(250, 1);
     model_take(m, RD_OWN, 1);
+
+    // a clean owned line in the last set, which the model drops without a write-back on FLUSH
+    c = special_line(255, 1);
+    model_take(c, RD_OWN, 0);
     link_cycles(600);
     if (!line_dirty(m)) fail("the model lost its modified line before the link reset");
 
@@ -2326,6 +2361,10 @@ module csa_tb;
     if (host_ver[m] != latest[m])
       fail($sformatf("after the link reset the host holds version %0d of the modified line, the model wrote %0d",
                      host_ver[m], latest[m]));
+    snoop_and_wait(c, SNP_DATA);
+    if (!answer_was(c, ANS_MISS, 0))
+      fail($sformatf("line %h of set ff, owned before the link reset, was not answered RSP_I by the adapter after recovery", c));
+    pinned.delete(c);
     pinned.delete(m);
     link_cycles(2500);
 
@@ -2361,6 +2400,9 @@ module csa_tb;
     line_t x[6];
     line_t w[6];
     line_t y[16];
+    line_t v[30];
+    int lead;
+    logic [7:0] op;
     wait_recovery_over();
 
     // an eviction and a new read of the same line in consecutive slots, every other time followed
@@ -2395,6 +2437,31 @@ module csa_tb;
     wait_quiet(4000, "snoop and allocation");
     foreach (y[k]) expect_forward(y[k], SNP_DATA);
 
+    // a snoop of an owned line and the model's eviction of it, from the eviction twelve cycles
+    // ahead to the snoop eleven cycles ahead, so that some meet in the filter pipeline; leads of
+    // the eviction from eight to three cycles are taken a second time with the other snoop
+    for (int k = 0; k < 30; k++) begin
+      lead = k < 24 ? 12 - k : 32 - k;
+      v[k] = special_line(224 + k % 6, 40 + k);
+      model_take(v[k], RD_OWN, k % 3 != 2);
+      op = (k % 2 == 1) != (k >= 24) ? SNP_INV : SNP_DATA;
+      if (lead > 0) begin
+        model_request(v[k], line_dirty(v[k]) ? DIRTY_EVICT : CLEAN_EVICT);
+        link_cycles(lead);
+        host_new_snoop(v[k], op);
+      end else begin
+        host_new_snoop(v[k], op);
+        link_cycles(-lead);
+        model_request(v[k], line_dirty(v[k]) ? DIRTY_EVICT : CLEAN_EVICT);
+      end
+      wait_answered(v[k], "snoop and eviction");
+      wait_quiet(3000, "snoop and eviction");
+      if (host_ver[v[k]] != latest[v[k]])
+        fail($sformatf("snoop and eviction: the host holds version %0d of line %h, the model wrote %0d", host_ver[v[k]],
+                       v[k], latest[v[k]]));
+    end
+
+    foreach (v[k]) pinned.delete(v[k]);
     foreach (x[k]) pinned.delete(x[k]);
     foreach (w[k]) pinned.delete(w[k]);
     foreach (y[k]) pinned.delete(y[k]);
@@ -2405,6 +2472,8 @@ module csa_tb;
 
   task automatic run_reset_emu();
     line_t held[$];
+    line_t c;
+    int etx_pct;
     wait_recovery_over();
     csr_write(REG_THRESHOLD, 300);
     host_gen = 1;
@@ -2440,7 +2509,44 @@ module csa_tb;
     link_cycles(300);
     csr_expect(REG_STATUS, 32'h0, 32'h9);
     foreach (held[i]) pinned.delete(held[i]);
-    link_cycles(2500);
+    link_cycles(1000);
+
+    // a second reset while the emulator takes no beats, so that every etx beat place is taken, and
+    // with a clean owned line in the last set
+    c = special_line(255, 2);
+    model_take(c, RD_OWN, 0);
+    etx_pct = etx_ready_pct;
+    etx_ready_pct = 0;
+    for (int i = 0; i < 4; i++) host_new_request(1);
+    link_cycles(100);
+    $display("etx_valid %0d, %0d etx request and %0d line credits left before the second emulator reset", etx_valid,
+             etx_pool.count[CR_REQ], etx_pool.count[CR_LINE]);
+    pulse_emu_reset(200);
+    etx_ready_pct = etx_pct;
+    link_cycles(300);
+
+    // the filter is empty after the reset, the last set included
+    snoop_and_wait(c, SNP_CUR);
+    if (!answer_was(c, ANS_MISS, 0))
+      fail($sformatf("line %h of set ff, owned before the emulator reset, was not answered RSP_I by the adapter", c));
+    pinned.delete(c);
+
+    // short resets in quick succession while host writes stream to the model, each taking beats in
+    // their places on the way to etx
+    for (int r = 0; r < 6; r++) begin
+      for (int i = 0; i < 16; i++) host_new_request(1);
+      link_cycles(30 + 7 * r);
+      pulse_emu_reset(20);
+      link_cycles(60);
+    end
+    link_cycles(300);
+
+    // every etx request credit that the emulator advertised again is used
+    host_gen = 0;
+    for (int i = 0; i < 3000 && host_tx.waiting() > 0; i++) link_cycles(1);
+    exhaust_etx_requests();
+    host_gen = 1;
+    link_cycles(1500);
   endtask
 
   task automatic run_reset_cfg();
@@ -2679,6 +2785,26 @@ module csa_tb;
     if (ltx_pool.count[chan] > 0)
       fail($sformatf("the adapter keeps %0d ltx credits of channel %0d unused while a header of that channel waits to be sent",
                      ltx_pool.count[chan], chan));
+  endtask
+
+  // the same for the adapter's etx credits of the request channel
+  task automatic exhaust_etx_requests();
+    int k;
+    int delivered;
+    int waited;
+    etx_withhold[CR_REQ] = 1;
+    k = 0;
+    while (etx_pool.count[CR_REQ] > 0 && k < 40) begin
+      delivered = etx_requests;
+      host_new_request(0);
+      for (waited = 0; waited < 200 && etx_requests == delivered; waited++) link_cycles(1);
+      if (etx_requests == delivered) break;
+      k++;
+    end
+    if (etx_pool.count[CR_REQ] > 0)
+      fail($sformatf("the adapter keeps %0d etx request credits unused while a host request waits to be sent",
+                     etx_pool.count[CR_REQ]));
+    etx_withhold[CR_REQ] = 0;
   endtask
 
   function automatic bit rd_seen(line_t x);
