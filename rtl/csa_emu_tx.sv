@@ -331,7 +331,7 @@ module csa_emu_tx (
   logic  [PARTS-1:0][5:0]         s1_source;
   logic  [PARTS-1:0][PLACES-1:0]  s3_place_hot;
   logic  [PARTS:0][PLACES-1:0]    out_hot;
-  logic  [PARTS:0][PLACES-1:0]    out_hot_next;
+  logic  [PARTS:0][PLACES-1:0]    out_hot_turned;
   logic  [PARTS:0]                out_match;
   logic  [PARTS-1:0][63:0]        copied;
 
@@ -391,7 +391,6 @@ module csa_emu_tx (
   assign busy      = rem != 3'd0 || s1_read != 2'b00;
 
   // the oldest beat, with the line data that arrives in this cycle
-  logic                 taking;
   logic [PARTS:0]       out_ready;
   logic [PARTS:0]       load;
   logic [PARTS-1:0]     fill;
@@ -403,14 +402,13 @@ module csa_emu_tx (
   logic                 pop;
 
   assign pop    = etx_valid && etx_ready;
-  assign taking = !etx_valid || etx_ready;
 
   always_comb begin
     for (int part = 0; part <= PARTS; part++) begin
-      out_ready[part]    = |(out_hot[part] & place_full) &&
-                           (|(out_hot[part] & place_done) || (s3_read != 2'b00 && out_match[part]));
-      load[part]         = out_ready[part] && taking;
-      out_hot_next[part] = load[part] ? {out_hot[part][PLACES-2:0], out_hot[part][PLACES-1]} : out_hot[part];
+      out_ready[part]      = |(out_hot[part] & place_full) &&
+                             (|(out_hot[part] & place_done) || (s3_read != 2'b00 && out_match[part]));
+      load[part]           = etx_ready ? out_ready[part] : out_ready[part] && !etx_valid;
+      out_hot_turned[part] = {out_hot[part][PLACES-2:0], out_hot[part][PLACES-1]};
     end
     for (int part = 0; part < PARTS; part++) begin
       fill[part]     = s3_read[part / 2] && out_match[part];
@@ -473,10 +471,14 @@ module csa_emu_tx (
         place_done[in_place] <= 1'b0;
         in_place             <= in_place + 2'd1;
       end
-      places_used <= places_used + 3'(sched) - 3'(move);
+      case ({sched, move})
+        2'b10:   places_used <= places_used + 3'd1;
+        2'b01:   places_used <= places_used - 3'd1;
+        default: places_used <= places_used;
+      endcase
       for (int part = 0; part <= PARTS; part++) begin
-        out_hot[part]   <= out_hot_next[part];
-        out_match[part] <= |(s2_place_hot & out_hot_next[part]);
+        out_hot[part]   <= load[part] ? out_hot_turned[part] : out_hot[part];
+        out_match[part] <= load[part] ? |(s2_place_hot & out_hot_turned[part]) : |(s2_place_hot & out_hot[part]);
       end
     end
   end
