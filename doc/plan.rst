@@ -316,6 +316,19 @@ Sizes
 ``HDR_QUEUE_DEPTH`` is 8. Every depth from 4 to 12 gives more than the
 50,000 placed cells first planned, because the storage and pipeline registers
 of the filter, the packer and the queues alone come to about 24,000 flops.
-Depth 8 is kept because the workload's ingress rate already needs the
-request credits that it gives: a header credit takes about 11 link cycles to
-come back, and the workload measures 8.02 link cycles per flit at depth 8.
+Depth 8 is kept because the workload's ingress rate needs the request
+credits that it gives: a header credit takes 9.5 link cycles to come back,
+so a shallower queue runs out of credits in a burst of one channel. The
+workload run (seed 1), with only the top's default depth changed in a scratch
+copy, measured:
+
+=================== ========================= =========================
+HDR_QUEUE_DEPTH     ingress cycles per flit   cells from synthesis
+=================== ========================= =========================
+4                   8.29                      not synthesized
+6                   8.11                      not synthesized
+8                   8.02                      114,255
+=================== ========================= =========================
+
+At depth 8 the rate still misses the 8.0 target by 0.02 cycles per flit,
+which stays open.
