@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 # the README's test command, also run by .ci/run
 test: ci
 
-ci: bench occ-sim csr-sim xcheck place early floorplan-check
+ci: bench occ-sim csr-sim xcheck flow-check early floorplan-check
 
 bench:
 	signoff run signoff/csa.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
@@ -29,11 +29,12 @@ csr-sim:
 xcheck:
 	scripts/xcheck.sh
 
-early: $(FLOW)/4_place.odb
-	signoff run signoff/csa.toml --early $(FLOW)/4_place.odb --out build/signoff/early -j $(THREADS)
+# CI takes the flow through global placement, which is where its checks run
+early: $(FLOW)/4_1_global.odb
+	signoff run signoff/csa.toml --early $(FLOW)/4_1_global.odb --out build/signoff/early -j $(THREADS)
 
-floorplan-check: $(FLOW)/4_place.odb
-	openroad -exit -no_init scripts/check_floorplan.tcl
+floorplan-check: $(FLOW)/4_1_global.odb
+	CHECK_ODB=$(FLOW)/4_1_global.odb FLOW_DIR=$(FLOW) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # the README's picture, drawn from the placed database by scripts/layout_png.py
 layout-png: $(FLOW)/4_place.odb
