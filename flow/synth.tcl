@@ -18,8 +18,9 @@ hierarchy -check -top $top
 setattr -set keep 1 t:*_ASAP7_75t_*
 
 # no full-adder map and no coarse abc pass, so that one delay-driven abc run
-# maps all the logic over the three flavours
-synth -flatten -noabc -top $top
+# maps all the logic over the three flavours; registers stay out of the
+# memories' read ports, where they lose their names
+synth -flatten -noabc -nordff -top $top
 opt -purge
 
 # clock gates in place of the enable muxes, their test enable tied low until

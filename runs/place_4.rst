@@ -19,6 +19,9 @@ Yosys):
   the tree, then holds it again.
 * Each stage runs its own copy of the flow scripts (place_3).
 
+The flow was that of commit 57ccdf4, except that its resize stage released
+scan_en alone and gave the outputs no buffer.
+
 Ties
 ----
 

@@ -16,4 +16,7 @@ place_2a 2026-12-20  36e9ab4  4_1_global failed  not run   not run      not run 
 place_2b 2026-12-20  36e9ab4  4_1_global failed  not run   not run      not run  not kept  not routed  not run     not kept
 place_2  2026-12-20  36e9ab4  placement          -0.6      -0.6         +10.0    0.099     not routed  21,136      113,480 / 113,818
 place_3  2026-12-20  36e9ab4  4_place failed     -0.8      -5           +10.0    not kept  not routed  21,447      115,390 / 116,024
+place_4a 2026-12-20  57ccdf4  4_1_global failed  not run   not run      not run  not kept  not routed  not run     113,301
+place_4  2026-12-20  57ccdf4  placement          -0.0      -0.0         +9.8     0.100     not routed  21,231      112,820 / 114,599
+place_5  2026-12-20  ec23a94  placement          -2.7      -12.4        +9.9     0.099     not routed  21,343      113,610 / 115,450
 =======  ==========  =======  =================  ========  ===========  =======  ========  ==========  ==========  ===============
