@@ -2401,6 +2401,8 @@ module csa_tb;
     line_t w[6];
     line_t y[16];
     line_t v[30];
+    line_t p[4];
+    line_t q[4];
     int lead;
     logic [7:0] op;
     wait_recovery_over();
@@ -2437,6 +2439,19 @@ module csa_tb;
     wait_quiet(4000, "snoop and allocation");
     foreach (y[k]) expect_forward(y[k], SNP_DATA);
 
+    // two reads of one set in one beat, the second for the line whose tag differs from the
+    // first's only in bit 0, so that it meets the first's new way in the pipeline; both lines must
+    // then be in the filter
+    for (int k = 0; k < 4; k++) begin
+      p[k] = special_line(200 + k, 'h11);
+      q[k] = special_line(200 + k, 'h10);
+      model_request(p[k], k % 2 ? RD_OWN : RD_SHARED);
+      model_request(q[k], k / 2 ? RD_OWN : RD_SHARED);
+      wait_quiet(3000, "reads of one set");
+      expect_forward(q[k], SNP_INV);
+      expect_forward(p[k], SNP_INV);
+    end
+
     // a snoop of an owned line and the model's eviction of it, from the eviction twelve cycles
     // ahead to the snoop eleven cycles ahead, so that some meet in the filter pipeline; leads of
     // the eviction from eight to three cycles are taken a second time with the other snoop
@@ -2461,6 +2476,8 @@ module csa_tb;
                        v[k], latest[v[k]]));
     end
 
+    foreach (p[k]) pinned.delete(p[k]);
+    foreach (q[k]) pinned.delete(q[k]);
     foreach (v[k]) pinned.delete(v[k]);
     foreach (x[k]) pinned.delete(x[k]);
     foreach (w[k]) pinned.delete(w[k]);
