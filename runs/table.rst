@@ -7,6 +7,9 @@ func mode with ideal clocks and estimated parasitics, hold at the fast corner
 (FF). Overflow is that at the end of global placement. Area is the design area
 of cells and macros, and cells are those from Yosys and, after the slash,
 those placed with taps. No run has been routed, so no DRC count exists yet.
+Row cts_3 is a trial clock tree on the database of place_5, without timing
+repair; its record gives insertion delay and skew (trials 1 and 2 ran on
+scratch copies of earlier placements and have records only).
 
 =======  ==========  =======  =================  ========  ===========  =======  ========  ==========  ==========  ===============
 run      date        commit   stage reached      WNS (ps)  TNS (ps)     hold     overflow  DRC         area (um2)  cells
@@ -19,4 +22,5 @@ place_3  2026-12-20  36e9ab4  4_place failed     -0.8      -5           +10.0   
 place_4a 2026-12-20  57ccdf4  4_1_global failed  not run   not run      not run  not kept  not routed  not run     113,301
 place_4  2026-12-20  57ccdf4  placement          -0.0      -0.0         +9.8     0.100     not routed  21,231      112,820 / 114,599
 place_5  2026-12-20  ec23a94  placement          -2.7      -12.4        +9.9     0.099     not routed  21,343      113,610 / 115,450
+cts_3    2026-12-20  f23571a  trial tree         not run   not run      not run  not run   not routed  not kept    not kept
 =======  ==========  =======  =================  ========  ===========  =======  ========  ==========  ==========  ===============
