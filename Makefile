@@ -36,6 +36,10 @@ early: $(FLOW)/4_1_global.odb
 floorplan-check: $(FLOW)/4_1_global.odb
 	CHECK_ODB=$(FLOW)/4_1_global.odb FLOW_DIR=$(FLOW) openroad -exit -no_init scripts/check_floorplan.tcl
 
+# every result the flow reaches so far, and the whole sign-off; routing and GDS are not in the flow yet
+signoff: cts occ-sim csr-sim xcheck
+	signoff run signoff/csa.toml -j $(THREADS)
+
 # the README's picture, drawn from the placed database by scripts/layout_png.py
 layout-png: $(FLOW)/4_place.odb
 	LAYOUT_DB=$(FLOW)/4_place.odb LAYOUT_BOXES=$(FLOW)/layout_boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl > $(FLOW)/layout_boxes.log

@@ -34,13 +34,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn global place cts_trial flow-check FORCE
+.PHONY: synth floorplan pdn global place cts cts_trial flow-check FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb
 global: $(FLOW)/4_1_global.odb
 place: $(FLOW)/4_place.odb $(FLOW)/4_place_func_paths.txt $(FLOW)/4_place_capture_paths.txt
+cts: $(FLOW)/5_cts.odb
 cts_trial: $(FLOW)/5_cts_trial.odb $(FLOW)/5_clocks_func.txt $(FLOW)/5_clocks_capture.txt
 
 # the flow through global placement, whose own checks read the func
@@ -106,7 +107,14 @@ $(FLOW)/4_place_%_paths.txt: $(FLOW)/4_place_%.inputs
 	$(call run_stage,4_place_$*,FLOW_SDC=constraints/csa_$*.sdc $(OPENROAD),report_timing.tcl)
 	@head -5 $@
 
-# trial clock tree
+# clock tree
+$(FLOW)/5_cts.inputs: $(FLOW)/4_place.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+	$(stamp)
+
+$(FLOW)/5_cts.odb: $(FLOW)/5_cts.inputs
+	$(call run_stage,5_cts,$(OPENROAD),cts.tcl)
+
+# trial clock tree of the stock builder
 $(FLOW)/5_cts_trial.inputs: $(FLOW)/4_place.odb flow/cts_trial.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
 	$(stamp)
 
