@@ -95,9 +95,11 @@ place.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI check (also `.ci/run`): lock, design, bench and mutants by `signoff`, the clock-controller and register simulations, the four-state reset check, the flow through placement, `signoff --early` on the placed database and the floorplan check |
+| `make test` | the CI check (also `.ci/run`, about 20 minutes on 8 threads): lock, design, bench and mutants by `signoff`, the clock-controller and register simulations, the four-state reset check, the flow through global placement with its checks, `signoff --early` on that database and the floorplan check |
 | `make model` | the Murphi models of the messages and of the filter pipeline (outside CI, about 9 minutes) |
-| `make synth floorplan pdn place cts_trial` | the flow's stages, one database each in `build/flow/` |
+| `make synth floorplan pdn global place cts` | the flow's stages, one database each in `build/flow/`, each redone when the content of its inputs changes |
+| `make signoff` | every stage built so far and the whole sign-off; it fails until routing and GDS are in the flow |
+| `make layout-png` | the picture above, from the placed database |
 
 `build/` holds every generated file and is not part of the repository.
 
