@@ -59,5 +59,6 @@ yet.
 Not checked
 -----------
 
-The clock tree, routing, equivalence and the scan shift simulation were not
-run on this database. Slack rests on ideal clocks and estimated parasitics.
+Routing, equivalence and the scan shift simulation were not run on this
+database, and slack rests on ideal clocks and estimated parasitics. The clock
+tree built on it is recorded in Clock tree trial 3.
