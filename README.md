@@ -33,7 +33,7 @@ and every check that needs them stands in `signoff/pending`.
 
 Closed so far: the bench passes its twelve runs on the RTL, the mutant bars
 are met, the controller, register and four-state simulations pass, placed
-setup at SS is within 3 ps of the period in func and capture, and the early
+setup at SS is met in func and capture with ideal clocks, and the early
 sign-off of the constraints passes on the placed database.
 
 Open:
@@ -59,8 +59,8 @@ Each figure names the run that measured it; run records are in `runs/`, and
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement; 0 at sign-off | -2.7 ps in func and capture, 10 endpoints | place_5, ec23a94 |
-| hold at FF after placement | 0 ps or better | +9.9 ps | place_5, ec23a94 |
+| setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement; 0 at sign-off | 0.0 ps in func and capture, no failing endpoint | place_6, 9a5f89c |
+| hold at FF after placement | 0 ps or better | +10.0 ps | place_6, 9a5f89c |
 | insertion delay, link_clk and emu_clk, controller included | at most 350 ps in func and capture | trial tree: mean 296 / 293 ps (func), 324 / 322 ps (capture); maximum 350.2 / 341.7 ps (func), **378.5 / 370.0 ps (capture)** | cts_trial_3 on place_5 |
 | skew per domain | at most 80 ps | trial tree: **129.3 ps** link_clk, **115.6 ps** emu_clk | cts_trial_3 on place_5 |
 | cfg_clk against the mean link_clk arrival | within 50 ps | 5.4 ps | cts_trial_3 on place_5 |
@@ -76,7 +76,7 @@ Each figure names the run that measured it; run records are in `runs/`, and
 | clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns | `scripts/occ_sim.sh`, 3bcde6d |
 | control outputs after reset | never unknown | PASS, 16 outputs | `scripts/xcheck.sh`, 35007ee |
 | mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 80% (16 of 20) | `signoff --only mutants`, 3bcde6d |
-| size | about 50,000 placed cells | **115,450** placed cells with taps, 113,610 from synthesis | place_5, ec23a94 |
+| size | about 50,000 placed cells | **115,634** placed cells with taps, 112,753 from synthesis | place_6, 9a5f89c |
 
 Figures in bold miss their target. The insertion and skew figures come from a
 trial tree without timing repair on a placed database, with parasitics
