@@ -25,6 +25,21 @@ foreach port $held_ports {
 # register that lies far from its pin
 buffer_ports -outputs
 
+# buffer_ports names its cells output1, output2 and so on, which the netlist
+# reader of the scan shift simulation takes for port declarations; each takes
+# the name of its port instead
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^output[0-9]+$} [$inst getName]]} {
+      $inst rename [string map {[ _ ] {}} [$bterm getName]]_buffer
+    }
+  }
+}
+
 # electrical repair and timing-driven placement, with 5% slew margin
 repair_design -slew_margin 5
 report_step "repair_design"

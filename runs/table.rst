@@ -23,5 +23,6 @@ place_4a 2026-12-20  57ccdf4  4_1_global failed  not run   not run      not run 
 place_4  2026-12-20  57ccdf4  placement          -0.0      -0.0         +9.8     0.100     not routed  21,231      112,820 / 114,599
 place_5  2026-12-20  ec23a94  placement          -2.7      -12.4        +9.9     0.099     not routed  21,343      113,610 / 115,450
 place_6  2026-12-20  9a5f89c  placement          0.0       0.0          +10.0    0.100     not routed  21,424      112,753 / 115,634
+place_7  2026-12-20  78e48ec  placement          0.0       0.0          +10.0    0.100     not routed  21,424      112,753 / 115,634
 cts_3    2026-12-20  f23571a  trial tree         not run   not run      not run  not run   not routed  not kept    not kept
 =======  ==========  =======  =================  ========  ===========  =======  ========  ==========  ==========  ===============
