@@ -2,9 +2,13 @@ include = "signoff/csa.limits.toml"
 design = "design.json"
 patience = 4
 
+# the placed database can stand in while working: -D stage=4_place
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
