@@ -4,7 +4,10 @@ FLOW    ?= build/flow
 
 export TMPDIR := /tmp
 
+FINAL   ?= $(FLOW)/6_final.odb
+
 .PHONY: test ci bench mutants coverage model occ-sim csr-sim xcheck early floorplan-check signoff layout-png
+.PHONY: cells-check
 
 # the README's test command, also run by .ci/run
 test: ci
@@ -35,6 +38,10 @@ early: $(FLOW)/4_1_global.odb
 
 floorplan-check: $(FLOW)/4_1_global.odb
 	CHECK_ODB=$(FLOW)/4_1_global.odb FLOW_DIR=$(FLOW) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# own checks of the final database
+cells-check: $(FINAL)
+	CHECK_ODB=$(FINAL) FLOW_DIR=$(FLOW) openroad -exit -no_init scripts/check_cells.tcl
 
 # every result the flow reaches so far, and the whole sign-off; routing and GDS are not in the flow yet
 signoff: cts occ-sim csr-sim xcheck
