@@ -94,3 +94,13 @@ from = ["u_csr.lrx_flits", "u_csr.ltx_flits", "u_csr.snoops_local", "u_csr.snoop
 to = ["csr_rdata", "u_csr.status_timeout", "u_csr.status_bad_slot"]
 reason = "test mode: the register block's flops are clocked by test_clk, which stays low through the capture, so they take nothing from the link domain then; in func both sides are timed as one clock"
 
+# AXI4-Lite responses are OKAY (0) or SLVERR (2) only
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the block answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always low"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[2*]", "csr_wdata[3*]", "csr_wstrb[2]", "csr_wstrb[3]"]
+reason = "no register has a writable bit above bit 15, so the upper two bytes of write data and their strobes are ignored"
