@@ -415,6 +415,8 @@ module csa #(
   logic [1:0]                  snp_credit;
   logic [1:0]                  go_valid;
   logic [1:0][37:0]            go_addr;
+  logic [1:0]                  go_wb_valid;
+  logic [1:0][37:0]            go_wb_addr;
   logic                        emu_bad_slot_toggle;
   logic                        lrx_flit;
   logic                        ltx_flit;
@@ -465,6 +467,8 @@ module csa #(
     .snp_credit          (snp_credit),
     .go_valid            (go_valid),
     .go_addr             (go_addr),
+    .go_wb_valid         (go_wb_valid),
+    .go_wb_addr          (go_wb_addr),
     .emu_bad_slot_toggle (emu_bad_slot_toggle),
     .lrx_flit            (lrx_flit),
     .bad_slot            (bad_slot)
@@ -481,6 +485,8 @@ module csa #(
     .snp_credit         (snp_credit),
     .go_valid           (go_valid),
     .go_addr            (go_addr),
+    .go_wb_valid        (go_wb_valid),
+    .go_wb_addr         (go_wb_addr),
     .ereq_rd_avail      (ereq_rd_avail),
     .ereq_rd_data       (ereq_rd_data),
     .ereq_rd_take       (ereq_rd_take),

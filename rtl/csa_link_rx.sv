@@ -39,6 +39,8 @@ module csa_link_rx #(
   input  logic [1:0]                  snp_credit,
   output logic [1:0]                  go_valid,
   output logic [1:0][37:0]            go_addr,
+  output logic [1:0]                  go_wb_valid,
+  output logic [1:0][37:0]            go_wb_addr,
 
   // bad slots of the emulator receiver, as a toggle in the emulator domain
   input  logic                        emu_bad_slot_toggle,
@@ -272,6 +274,7 @@ module csa_link_rx #(
 
   // queue, line buffer and filter outputs
   logic [1:0] go_found;
+  logic [1:0] go_wb_found;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -280,19 +283,23 @@ module csa_link_rx #(
       ilb_wr_en     <= '0;
       snp_valid     <= '0;
       go_valid      <= '0;
+      go_wb_valid   <= '0;
     end else begin
       ireq_wr_valid <= req_push;
       irsp_wr_valid <= rsp_push;
       ilb_wr_en     <= lb_en;
       snp_valid     <= {&snp_push, |snp_push};
       go_valid      <= {&go_found, |go_found};
+      go_wb_valid   <= go_wb_found;
     end
   end
 
   always_comb begin
-    for (int entry = 0; entry < 2; entry++)
-      go_found[entry] = irsp_wr_valid[entry] && (hdr_opcode(queue_wr_data[entry].hdr) == OP_GO_S ||
-                                                 hdr_opcode(queue_wr_data[entry].hdr) == OP_GO_O);
+    for (int entry = 0; entry < 2; entry++) begin
+      go_found[entry]    = irsp_wr_valid[entry] && (hdr_opcode(queue_wr_data[entry].hdr) == OP_GO_S ||
+                                                    hdr_opcode(queue_wr_data[entry].hdr) == OP_GO_O);
+      go_wb_found[entry] = irsp_wr_valid[entry] && hdr_opcode(queue_wr_data[entry].hdr) == OP_GO_WB;
+    end
   end
 
   // The swap steers 256 bits of line data, so it is kept once for every 64
@@ -315,6 +322,8 @@ module csa_link_rx #(
     snp_rsp_mark[1]  <= snp_mark[1];
     go_addr[0]       <= go_found[0] ? queue_wr_data[0].hdr[63:26] : queue_wr_data[1].hdr[63:26];
     go_addr[1]       <= queue_wr_data[1].hdr[63:26];
+    go_wb_addr[0]    <= queue_wr_data[0].hdr[63:26];
+    go_wb_addr[1]    <= queue_wr_data[1].hdr[63:26];
   end
 
   // credits

@@ -40,6 +40,8 @@ package csa_pkg;
   localparam int SNOOP_CREDITS   = 16;
   localparam int RESP_ENTRIES    = 16;
   localparam int TRACK_ENTRIES   = 16;
+  localparam int MARK_ENTRIES    = 16;
+  localparam int WB_WAIT_ENTRIES = 8;
   localparam int LINES           = 64;
 
   typedef logic [127:0] hdr_t;

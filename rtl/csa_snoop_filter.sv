@@ -18,6 +18,8 @@ module csa_snoop_filter
   output logic [1:0]                  snp_credit,
   input  logic [1:0]                  go_valid,
   input  logic [1:0][37:0]            go_addr,
+  input  logic [1:0]                  go_wb_valid,
+  input  logic [1:0][37:0]            go_wb_addr,
 
   input  logic [1:0]                  ereq_rd_avail,
   input  msg_t [1:0]                  ereq_rd_data,
@@ -56,6 +58,8 @@ module csa_snoop_filter
   localparam int ENTRIES     = RESP_ENTRIES;
   localparam int TRACK       = TRACK_ENTRIES;
   localparam int SNOOP_SLOTS = SNOOP_CREDITS;
+  localparam int MARKS       = MARK_ENTRIES;
+  localparam int WB_WAIT     = WB_WAIT_ENTRIES;
   localparam int ANS_WIDTH   = $clog2(ANS_DEPTH + 1);
   localparam int RQO_WIDTH   = $clog2(REQ_OUT_DEPTH + 1);
 
@@ -314,14 +318,65 @@ module csa_snoop_filter
 
   assign ereq_rd_take = {1'b0, request_take};
 
+  // write-backs of recovery, kept in L until their GO_WB arrives
+  logic [WB_WAIT-1:0]       wb_wait_valid;
+  logic [WB_WAIT-1:0][37:0] wb_wait_line;
+  logic [WB_WAIT-1:0]       wb_wait_go;
+  logic [WB_WAIT-1:0]       wb_wait_go_now;
+  logic                     wb_wait_insert;
+  logic [2:0]               wb_wait_slot;
+  logic [3:0]               wb_wait_used;
+  logic                     wb_wait_room;
+  logic                     wb_done_waits;
+  logic [WB_WAIT-1:0]       release_candidates;
+  logic [2:0]               release_next;
+  logic [2:0]               release_entry;
+  logic [37:0]              release_line;
+  logic                     release_any;
+  logic                     grant_release;
+
+  always_comb begin
+    wb_wait_slot  = '0;
+    wb_wait_used  = 4'(wb_wait_insert);
+    wb_done_waits = 1'b0;
+    for (int i = WB_WAIT - 1; i >= 0; i--)
+      if (!wb_wait_valid[i])
+        wb_wait_slot = 3'(i);
+    for (int i = 0; i < WB_WAIT; i++) begin
+      wb_wait_used      = wb_wait_used + 4'(wb_wait_valid[i]);
+      wb_wait_go_now[i] = wb_wait_valid[i] && ((go_wb_valid[0] && go_wb_addr[0] == wb_wait_line[i]) ||
+                                               (go_wb_valid[1] && go_wb_addr[1] == wb_wait_line[i]));
+      wb_done_waits     = wb_done_waits || (wb_wait_valid[i] && wb_wait_line[i] == wb_done_addr);
+    end
+  end
+
+  // the next entry to release is picked a cycle ahead, leaving out the one going now
+  always_comb begin
+    release_candidates = wb_wait_valid & wb_wait_go;
+    if (grant_release)
+      release_candidates[release_entry] = 1'b0;
+    release_next = '0;
+    for (int i = WB_WAIT - 1; i >= 0; i--)
+      if (release_candidates[i])
+        release_next = 3'(i);
+  end
+
   // write-back completions
   logic [37:0] done_line [4];
   logic [2:0]  done_wr;
   logic [2:0]  done_rd;
   logic        done_pop;
+  logic        done_push;
+  logic        done_waiting;
+  logic [37:0] wb_line;
+
+  // a write-back that waits for its GO_WB leaves L through the release instead
+  assign done_push    = wb_done_valid && !wb_done_waits;
+  assign done_waiting = done_wr != done_rd;
+  assign wb_line      = done_waiting ? done_line[done_rd[1:0]] : release_line;
 
   always_ff @(posedge clk) begin
-    if (wb_done_valid)
+    if (done_push)
       done_line[done_wr[1:0]] <= wb_done_addr;
   end
 
@@ -330,7 +385,7 @@ module csa_snoop_filter
       done_wr <= '0;
       done_rd <= '0;
     end else begin
-      done_wr <= done_wr + 3'(wb_done_valid);
+      done_wr <= done_wr + 3'(done_push);
       done_rd <= done_rd + 3'(done_pop);
     end
   end
@@ -359,6 +414,16 @@ module csa_snoop_filter
 
   assign go_any = |go_valid;
 
+  // recovery marks of lines whose data a model answer carried
+  logic [MARKS-1:0]       mark_valid;
+  logic [MARKS-1:0][37:0] mark_line;
+  logic [4:0]             mark_count;
+  logic [3:0]             mark_slot;
+  logic                   mark_slot_free;
+  logic                   mark_insert;
+  logic [6:0]             mark_claims;
+  logic                   mark_room;
+
   // decision outputs
   logic         d_ans;
   msg_t         d_ans_msg;
@@ -386,6 +451,8 @@ module csa_snoop_filter
   logic [1:0]   d_insert_way;
   logic         d_end_recovery;
   logic         d_bi_done;
+  logic         d_mark;
+  logic         d_wait;
 
   // tracker insert, a cycle after the decision
   logic        insert_valid;
@@ -481,11 +548,11 @@ module csa_snoop_filter
   assign snoop_head_set  = snoop_empty ? snp_hdr[0][33:26] : snoop_set[snoop_rd];
   assign port_free     = !clear_active && !write_valid;
   assign special       = emu_q || clear_active;
-  assign snoop_ready   = (!snoop_empty || snp_valid[0]) && ans_room && (special || port_free);
+  assign snoop_ready   = (!snoop_empty || snp_valid[0]) && ans_room && mark_room && (special || port_free);
   assign model_ready   = model_count != '0 && port_free && !special && (model_head_biack ? rqo_room : ans_room);
   assign request_ready = request_issue != request_wr && port_free && !special && rqo_room_request &&
                          (request_held ? (request_retry && request_issue == request_commit) : 1'b1);
-  assign done_ready    = done_wr != done_rd && port_free && !special;
+  assign done_ready    = (done_waiting || release_any) && port_free && !special;
   assign drain_ready   = drain_any && ans_room;
 
   always_comb begin
@@ -531,10 +598,11 @@ module csa_snoop_filter
   end
 
   assign issue       = grant_snoop || grant_model || grant_request || grant_done || grant_drain;
-  assign snoop_pop   = grant_snoop;
-  assign model_pop   = grant_model;
-  assign request_pop = grant_request;
-  assign done_pop    = grant_done;
+  assign snoop_pop     = grant_snoop;
+  assign model_pop     = grant_model;
+  assign request_pop   = grant_request;
+  assign done_pop      = grant_done && done_waiting;
+  assign grant_release = grant_done && !done_waiting;
 
   always_comb begin
     issue_op         = '0;
@@ -563,7 +631,7 @@ module csa_snoop_filter
       issue_op.msg  = request_head;
     end else begin
       issue_op.kind           = K_WB;
-      issue_op.msg.hdr[63:26] = done_line[done_rd[1:0]];
+      issue_op.msg.hdr[63:26] = wb_line;
     end
   end
 
@@ -578,7 +646,7 @@ module csa_snoop_filter
     else if (grant_request)
       ram_addr = request_head.hdr[33:26];
     else
-      ram_addr = done_line[done_rd[1:0]][7:0];
+      ram_addr = wb_line[7:0];
     ram_write_row = '0;
     if (clear_active)
       ram_addr = clear_addr;
@@ -666,6 +734,14 @@ module csa_snoop_filter
   class_t f2_class;
   class_t f3_class;
   logic   f3_patch;
+  logic   f2_marked;
+  logic   f3_marked;
+
+  always_comb begin
+    f2_marked = mark_insert && insert_line == line_of(f2_op.msg.hdr);
+    for (int i = 0; i < MARKS; i++)
+      f2_marked = f2_marked || (mark_valid[i] && mark_line[i] == line_of(f2_op.msg.hdr));
+  end
 
   always_comb begin
     logic [7:0] code;
@@ -695,6 +771,7 @@ module csa_snoop_filter
     f3_line_ahead <= f3_valid && line_of(f3_op.msg.hdr) == line_of(f2_op.msg.hdr);
     f3_r1_block   <= f2_r1;
     f3_match      <= f2_match;
+    f3_marked     <= f2_marked;
   end
 
   // f3: decide
@@ -720,6 +797,7 @@ module csa_snoop_filter
   logic            match_wb;
   logic            killed;
   logic            bi_hit;
+  logic            marked;
 
   // the held request takes exactly the way that its back-invalidation freed
   logic [3:0] victim_one_hot;
@@ -762,6 +840,7 @@ module csa_snoop_filter
     match_keep = |(f3_match & entry_keep);
     match_wb   = |(f3_match & entry_wb);
     killed     = emu_q && (f3_op.kind == K_REQ || f3_op.kind == K_RESP || f3_op.kind == K_WB);
+    marked     = f3_marked || (f3_line_ahead && mark_insert);
     victim_way_free = victim_ready && request_held && (free_ways & victim_one_hot) != '0;
   end
 
@@ -792,6 +871,8 @@ module csa_snoop_filter
     d_insert_way   = hit_way;
     d_end_recovery = 1'b0;
     d_bi_done      = 1'b0;
+    d_mark         = 1'b0;
+    d_wait         = 1'b0;
 
     if (f3_valid && !killed) begin
       case (f3_op.kind)
@@ -832,6 +913,7 @@ module csa_snoop_filter
         end
 
         K_RESP: begin
+          d_mark = recovery && f3_class.data && (f3_class.rsp_i || f3_class.rsp_s || f3_class.biack) && !marked;
           // a BI_ACK that no back-invalidation expects, after a link reset, still leaves as a write-back
           if (f3_class.biack) begin
             d_rqo                = 1'b1;
@@ -839,6 +921,7 @@ module csa_snoop_filter
             if (f3_class.data) begin
               d_rqo_msg.hdr[7:0] = OP_DIRTY_EVICT;
               d_track            = bi_active;
+              d_wait             = bi_active && recovery;
             end else
               d_rqo_msg.hdr[7:0] = OP_CLEAN_EVICT;
             if (bi_active) begin
@@ -873,7 +956,8 @@ module csa_snoop_filter
             d_commit = 1'b1;
             d_rqo    = 1'b1;
           end else if (r1_block || (hit_any && hit_state == ST_L) ||
-                       ((f3_class.rd_shared || f3_class.rd_own) && track_full)) begin
+                       ((f3_class.rd_shared || f3_class.rd_own) && track_full) ||
+                       (f3_class.dirty && recovery && !wb_wait_room)) begin
             d_hold = 1'b1;
           end else if (f3_class.clean) begin
             d_commit = 1'b1;
@@ -885,6 +969,7 @@ module csa_snoop_filter
             d_rqo    = 1'b1;
             if (f3_class.dirty) begin
               d_track = 1'b1;
+              d_wait  = recovery;
               d_write = 1'b1;
               d_state = ST_L;
             end else begin
@@ -892,7 +977,7 @@ module csa_snoop_filter
               d_state  = f3_class.rd_own ? ST_O : hit_state;
               d_write  = d_state != hit_state;
             end
-          end else if (f3_class.dirty && !recovery) begin
+          end else if (f3_class.dirty && (!recovery || marked)) begin
             // its data left with the model's snoop response, so only its line is freed
             d_commit           = 1'b1;
             d_rqo              = 1'b1;
@@ -908,6 +993,7 @@ module csa_snoop_filter
             d_insert_way = victim_way_free ? bi_way : way_of(free_one);
             d_insert     = !f3_class.dirty;
             d_track      = f3_class.dirty;
+            d_wait       = f3_class.dirty && recovery;
             d_state      = f3_class.rd_shared ? ST_S : (f3_class.rd_own ? ST_O : ST_L);
           end else begin
             d_hold = 1'b1;
@@ -1117,6 +1203,73 @@ module csa_snoop_filter
     end
   end
 
+  // recovery marks, written from the insert registers a cycle after the decision
+  always_comb begin
+    mark_slot      = '0;
+    mark_slot_free = 1'b0;
+    for (int i = MARKS - 1; i >= 0; i--)
+      if (!mark_valid[i]) begin
+        mark_slot      = 4'(i);
+        mark_slot_free = 1'b1;
+      end
+  end
+
+  // Every snoop that may still be forwarded holds a claim on a mark, and one
+  // mark is kept for the back-invalidation. The count is a cycle old and
+  // leaves out the grant of that cycle, so two more marks are kept free.
+  always_comb begin
+    mark_claims = 7'(mark_count) + 7'(mark_insert) + 7'(fill_valid) +
+                  7'(f1_valid && f1_op.kind == K_SNOOP) + 7'(f2_valid && f2_op.kind == K_SNOOP) +
+                  7'(f3_valid && f3_op.kind == K_SNOOP);
+    for (int i = 0; i < ENTRIES; i++)
+      mark_claims = mark_claims + 7'(entry_valid[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_insert && mark_slot_free)
+      mark_line[mark_slot] <= insert_line;
+    if (rst_q || emu_q || !recovery) begin
+      mark_valid  <= '0;
+      mark_count  <= '0;
+      mark_insert <= 1'b0;
+      mark_room   <= 1'b1;
+    end else begin
+      mark_insert <= d_mark;
+      mark_room   <= mark_claims <= 7'(MARKS - 3);
+      if (mark_insert && mark_slot_free) begin
+        mark_valid[mark_slot] <= 1'b1;
+        mark_count            <= mark_count + 5'd1;
+      end
+    end
+  end
+
+  // write-back wait list, with one place kept for the back-invalidation's
+  // write-back and two for the decisions that the count has not seen yet
+  always_ff @(posedge clk) begin
+    if (wb_wait_insert)
+      wb_wait_line[wb_wait_slot] <= insert_line;
+    release_entry <= release_next;
+    release_line  <= wb_wait_line[release_next];
+    if (rst_q || emu_q) begin
+      wb_wait_valid  <= '0;
+      wb_wait_go     <= '0;
+      wb_wait_insert <= 1'b0;
+      wb_wait_room   <= 1'b1;
+      release_any    <= 1'b0;
+    end else begin
+      wb_wait_insert <= d_wait;
+      wb_wait_room   <= wb_wait_used <= 4'(WB_WAIT - 3);
+      release_any    <= release_candidates != '0;
+      wb_wait_go     <= wb_wait_go | wb_wait_go_now;
+      if (grant_release)
+        wb_wait_valid[release_entry] <= 1'b0;
+      if (wb_wait_insert) begin
+        wb_wait_valid[wb_wait_slot] <= 1'b1;
+        wb_wait_go[wb_wait_slot]    <= 1'b0;
+      end
+    end
+  end
+
   // the victim's tag is in the row write that marks it L
   assign bi_line = {write_row[32 * bi_way + 2 +: 30], bi_set};
 
@@ -1130,7 +1283,8 @@ module csa_snoop_filter
     if (victim_pending)
       wake = victim_free;
     else
-      wake = (write_valid && write_set == request_held_set) || go_any || (free_mask & entry_valid) != '0;
+      wake = (write_valid && write_set == request_held_set) || go_any || (free_mask & entry_valid) != '0 ||
+             grant_release;
   end
 
   always_ff @(posedge clk) begin
