@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 FINAL   ?= $(FLOW)/6_final.odb
 
 .PHONY: test ci bench mutants coverage model occ-sim csr-sim xcheck early floorplan-check signoff layout-png
-.PHONY: cells-check
+.PHONY: cells-check scan-sim
 
 # the README's test command, also run by .ci/run
 test: ci
@@ -42,6 +42,9 @@ floorplan-check: $(FLOW)/4_1_global.odb
 # own checks of the final database
 cells-check: $(FINAL)
 	CHECK_ODB=$(FINAL) FLOW_DIR=$(FLOW) openroad -exit -no_init scripts/check_cells.tcl
+
+scan-sim: $(FINAL)
+	scripts/scan_sim.sh $(FINAL)
 
 # every result the flow reaches so far, and the whole sign-off; routing and GDS are not in the flow yet
 signoff: cts occ-sim csr-sim xcheck
