@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 FINAL   ?= $(FLOW)/6_final.odb
 
 .PHONY: test ci bench mutants coverage model occ-sim csr-sim xcheck early floorplan-check signoff layout-png
-.PHONY: cells-check scan-sim
+.PHONY: cells-check scan-sim occ-gate-sim
 
 # the README's test command, also run by .ci/run
 test: ci
@@ -45,6 +45,9 @@ cells-check: $(FINAL)
 
 scan-sim: $(FINAL)
 	scripts/scan_sim.sh $(FINAL)
+
+occ-gate-sim: $(FINAL)
+	scripts/occ_gate_sim.sh $(FINAL)
 
 # every result the flow reaches so far, and the whole sign-off; routing and GDS are not in the flow yet
 signoff: cts occ-sim csr-sim xcheck

@@ -2,11 +2,14 @@
 
 module clock_monitor #(
   parameter real FUNC_PERIOD = 1.0,
-  parameter real TEST_PERIOD = 10.0
+  parameter real TEST_PERIOD = 10.0,
+  parameter real LATENCY = 0.0,
+  parameter real DISTORTION = 0.0
 ) (
   input logic out,
   input logic func_clk,
-  input logic test_clk
+  input logic test_clk,
+  input logic test_side
 );
 
   localparam real SLACK = 0.001;
@@ -21,6 +24,12 @@ module clock_monitor #(
   int  func_pulses;
   int  test_pulses;
   int  errors;
+  real narrowest_pulse = 1.0e9;
+  real narrowest_low = 1.0e9;
+  real latency = 0.0;
+  bit  from_func;
+  bit  from_test;
+  bit  armed;
 
   always @(posedge func_clk) func_rise = $realtime;
   always @(posedge test_clk) test_rise = $realtime;
@@ -30,24 +39,34 @@ module clock_monitor #(
     test_pulses = 0;
   endtask
 
-  // every rise must come from a rise of one source clock
+  // every rise must follow a rise of one source clock within the latency of
+  // the netlist; when both rose that recently, it is taken for the side that
+  // the mode selects
   always @(posedge out) begin
-    if ($realtime == func_rise) begin
+    from_func = $realtime - func_rise <= LATENCY + SLACK;
+    from_test = $realtime - test_rise <= LATENCY + SLACK;
+    if (from_func && !(from_test && test_side)) begin
       source = 0;
+      if ($realtime - func_rise > latency) latency = $realtime - func_rise;
       if (func_pulses == 0) first_func_rise = $realtime;
       last_func_rise = $realtime;
       func_pulses++;
-    end else if ($realtime == test_rise) begin
+    end else if (from_test) begin
       source = 1;
       test_pulses++;
     end else begin
       source = 2;
-      errors++;
-      $display("%0.3f ns %m: rise without a source clock edge", $realtime);
     end
-    if ($realtime - out_fall < FUNC_PERIOD / 2 - SLACK) begin
-      errors++;
-      $display("%0.3f ns %m: low phase of %0.3f ns", $realtime, $realtime - out_fall);
+    if (armed) begin
+      if (source == 2) begin
+        errors++;
+        $display("%0.3f ns %m: rise without a source clock edge", $realtime);
+      end
+      if ($realtime - out_fall < narrowest_low) narrowest_low = $realtime - out_fall;
+      if ($realtime - out_fall < FUNC_PERIOD / 2 - DISTORTION - SLACK) begin
+        errors++;
+        $display("%0.3f ns %m: low phase of %0.3f ns", $realtime, $realtime - out_fall);
+      end
     end
     out_rise = $realtime;
   end
@@ -55,13 +74,13 @@ module clock_monitor #(
   always @(negedge out) begin
     real width;
     width = $realtime - out_rise;
-    if (source == 0) begin
-      if (width < FUNC_PERIOD / 2 - SLACK) begin
+    if (armed) begin
+      if (width < narrowest_pulse) narrowest_pulse = width;
+      if (source == 0 && width < FUNC_PERIOD / 2 - DISTORTION - SLACK) begin
         errors++;
         $display("%0.3f ns %m: functional pulse of %0.3f ns", $realtime, width);
       end
-    end else if (source == 1) begin
-      if (width < TEST_PERIOD / 2 - SLACK) begin
+      if (source == 1 && width < TEST_PERIOD / 2 - DISTORTION - SLACK) begin
         errors++;
         $display("%0.3f ns %m: test pulse of %0.3f ns", $realtime, width);
       end
@@ -75,6 +94,9 @@ module occ_pulses_tb;
 
   parameter real FAST_PERIOD = 1.0;
   parameter real CFG_PERIOD = 2.0;
+  parameter real LATENCY = 0.0;
+  parameter real DISTORTION = 0.0;
+  parameter real SETTLE = 0.0;
   localparam real TEST_PERIOD = 10.0;
   localparam int SHIFT_PULSES = 6;
 
@@ -104,12 +126,14 @@ module occ_pulses_tb;
     .clk_out   (cfg_out)
   );
 
-  clock_monitor #(.FUNC_PERIOD(FAST_PERIOD), .TEST_PERIOD(TEST_PERIOD)) fast_monitor (
-    .out (fast_out), .func_clk (fast_clk), .test_clk (test_clk)
+  clock_monitor #(.FUNC_PERIOD(FAST_PERIOD), .TEST_PERIOD(TEST_PERIOD), .LATENCY(LATENCY),
+                  .DISTORTION(DISTORTION)) fast_monitor (
+    .out (fast_out), .func_clk (fast_clk), .test_clk (test_clk), .test_side (test_mode & scan_en)
   );
 
-  clock_monitor #(.FUNC_PERIOD(CFG_PERIOD), .TEST_PERIOD(TEST_PERIOD)) cfg_monitor (
-    .out (cfg_out), .func_clk (cfg_clk), .test_clk (test_clk)
+  clock_monitor #(.FUNC_PERIOD(CFG_PERIOD), .TEST_PERIOD(TEST_PERIOD), .LATENCY(LATENCY),
+                  .DISTORTION(DISTORTION)) cfg_monitor (
+    .out (cfg_out), .func_clk (cfg_clk), .test_clk (test_clk), .test_side (test_mode)
   );
 
   always #(FAST_PERIOD / 2) fast_clk = ~fast_clk;
@@ -209,11 +233,22 @@ module occ_pulses_tb;
     functional_window("functional again");
 
     failures += fast_monitor.errors + cfg_monitor.errors;
+    $display("narrowest pulse %0.3f ns, low phase %0.3f ns, latency %0.3f ns (fast); %0.3f ns, %0.3f ns, %0.3f ns (cfg)",
+             fast_monitor.narrowest_pulse, fast_monitor.narrowest_low, fast_monitor.latency,
+             cfg_monitor.narrowest_pulse, cfg_monitor.narrowest_low, cfg_monitor.latency);
     if (failures == 0)
       $display("OCC PASS fast period %0.3f ns, %0d captures", FAST_PERIOD, $size(fractions));
     else
       $display("OCC FAIL %0d errors", failures);
     $finish;
+  end
+
+  // a netlist starts with unknown selects, which may let pulses through
+  // before they settle, so pulses are judged from SETTLE on
+  initial begin
+    #(SETTLE);
+    fast_monitor.armed = 1'b1;
+    cfg_monitor.armed = 1'b1;
   end
 
   initial begin
