@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 FINAL   ?= $(FLOW)/6_final.odb
 
 .PHONY: test ci bench mutants coverage model occ-sim csr-sim xcheck early floorplan-check signoff layout-png
-.PHONY: cells-check scan-sim occ-gate-sim
+.PHONY: final-checks cells-check scan-sim occ-gate-sim views
 
 # the README's test command, also run by .ci/run
 test: ci
@@ -39,7 +39,10 @@ early: $(FLOW)/4_1_global.odb
 floorplan-check: $(FLOW)/4_1_global.odb
 	CHECK_ODB=$(FLOW)/4_1_global.odb FLOW_DIR=$(FLOW) openroad -exit -no_init scripts/check_floorplan.tcl
 
-# own checks of the final database
+# own checks of the final database, its netlist beside it and the parasitics
+# of each corner in 6_final_<corner>.spef, estimated where that is missing
+final-checks: cells-check scan-sim occ-gate-sim
+
 cells-check: $(FINAL)
 	CHECK_ODB=$(FINAL) FLOW_DIR=$(FLOW) openroad -exit -no_init scripts/check_cells.tcl
 
@@ -48,6 +51,10 @@ scan-sim: $(FINAL)
 
 occ-gate-sim: $(FINAL)
 	scripts/occ_gate_sim.sh $(FINAL)
+
+# hand-off views in build/views
+views: $(FINAL) $(FINAL:.odb=.gds)
+	scripts/views.sh $(FINAL) $(FINAL:.odb=.gds)
 
 # every result the flow reaches so far, and the whole sign-off; routing and GDS are not in the flow yet
 signoff: cts occ-sim csr-sim xcheck
