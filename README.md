@@ -100,6 +100,8 @@ place.
 | `make synth floorplan pdn global place cts` | the flow's stages, one database each in `build/flow/`, each redone when the content of its inputs changes |
 | `make signoff` | every stage built so far and the whole sign-off; it fails until routing and GDS are in the flow |
 | `make layout-png` | the picture above, from the placed database |
+| `make final-checks` | own checks of `build/flow/6_final.odb`: the slvt share, aspect and starting utilization (`cells-check`), the scan shift through every chain (`scan-sim`), and the controllers' cells with SDF delays at SS and FF (`occ-gate-sim`); `FINAL=` names another database |
+| `make views` | the hand-off views of the final database in `build/views/`: GDS, LEF, Liberty at SS and at FF, SPEF, Verilog and the SDC of each mode |
 
 `build/` holds every generated file and is not part of the repository.
 
@@ -113,7 +115,7 @@ place.
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | one SDC per mode |
 | `flow/` | the flow's Tcl library and make rules |
-| `scripts/` | own checks: controller, register, four-state and scan simulations, floorplan and clock reports |
+| `scripts/` | own checks: controller (RTL and gate-level), register, four-state and scan simulations, floorplan, cell and clock reports, and the hand-off views |
 | `tests/cases/` | test inputs of the own checks |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the table of runs and the records of runs that decided something |
