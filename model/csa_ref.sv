@@ -188,6 +188,7 @@ package csa_ref_pkg;
     longint     rd_erx[line_t];
     longint     rd_ltx[line_t];
     longint     go_lrx[line_t];
+    bit         go_wb_wait[line_t];
 
     bit         recovery_yes;
     bit         recovery_no;
@@ -360,6 +361,11 @@ package csa_ref_pkg;
       return err;
     endfunction
 
+    // a DIRTY_EVICT that leaves with its data holds its way in L
+    function void leaving(line_t x);
+      if (get(x)[3]) put(x, ST_L);
+    endfunction
+
     // a back-invalidation's write-back seen on ltx; a dirty one stays L until its last slot
     function void commit_bi(line_t x, bit dirty);
       int k;
@@ -369,11 +375,27 @@ package csa_ref_pkg;
       touch(x);
     endfunction
 
-    // last data slot of a write-back sent on ltx
-    function void writeback_done(line_t x);
-      if (get(x) == ST_L) put(x, ST_I);
-      else if (get(x)[3]) put(x, get(x) & ~ST_L | ST_I);
+    // last data slot of a write-back sent on ltx, or a write-back sent without its data. In recovery
+    // the way of a DIRTY_EVICT stays L until its GO_WB; for the other write-backs the rule may or may
+    // not apply, and so may recovery itself near its end.
+    function void writeback_done(line_t x, bit dirty);
+      state_t m;
+      m = get(x);
+      if (m[3]) begin
+        if (recovery_yes && !recovery_no && dirty) put(x, m);
+        else if (recovery_yes) put(x, m | ST_I);
+        else put(x, m & ~ST_L | ST_I);
+        if (recovery_yes) go_wb_wait[x] = 1;
+      end
       held_at[x] = now;
+      touch(x);
+    endfunction
+
+    // a GO_WB taken on lrx ends a way that waits for it
+    function void go_wb(line_t x);
+      if (!go_wb_wait.exists(x)) return;
+      go_wb_wait.delete(x);
+      put(x, get(x) | ST_I);
       touch(x);
     endfunction
 
@@ -452,8 +474,9 @@ package csa_ref_pkg;
       a = 0;
       if (states[4]) a |= ANS_FWD;
       if (rec_yes) begin
-        a |= ANS_FWD;
-        if (states[1] && keeps) a |= ANS_SHARE;
+        if (states[0]) a |= ANS_FWD;
+        if (states[1]) a |= keeps ? ANS_SHARE : ANS_FWD;
+        if (states[2]) a |= ANS_FWD;
         if (states[3]) a |= ANS_MISS | ANS_WB;
       end
       if (rec_no) begin
@@ -488,6 +511,7 @@ package csa_ref_pkg;
 
     function void link_reset();
       state.delete();
+      go_wb_wait.delete();
       events.delete();
       rd_erx.delete();
       rd_ltx.delete();
@@ -500,10 +524,13 @@ package csa_ref_pkg;
     function void emu_reset();
       foreach (window[x]) window[x] |= closure(x);
       state.delete();
+      go_wb_wait.delete();
       events.delete();
       rd_erx.delete();
       rd_ltx.delete();
       go_lrx.delete();
+      // an emulator reset that begins during recovery ends it
+      recovery_may_end();
     endfunction
 
     function void recovery_over();

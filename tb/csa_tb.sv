@@ -163,6 +163,7 @@ module csa_tb;
   int host_places[4] = '{8, 8, 8, 32};
   bit ltx_withhold[4] = '{0, 0, 0, 0};
   bit host_hold_grants = 0;
+  bit host_hold_go_wb = 0;
   bit host_pairs = 0;
   bit model_pairs = 0;
 
@@ -185,6 +186,8 @@ module csa_tb;
   int snoop_pause_until = 0;
   int model_bi_delay = 0;
   bit model_evict_all = 0;
+  bit flush_ack_hold = 0;
+  bit flush_ack_owed = 0;
 
   // objects
   csa_credit     lrx_pool;
@@ -334,6 +337,7 @@ module csa_tb;
   int     ltx_hdr_cycle = 0;
   expect_t ltx_cur;
   bit     ltx_cur_valid = 0;
+  bit     ltx_cur_bi = 0;
   bit     wb_active[line_t];
   bit     flush_expected = 0;
   bit     flush_allowed = 0;
@@ -383,6 +387,9 @@ module csa_tb;
   line_t  answer_then_request = '1;
   line_t  answer_then_evict = '1;
   bit     last_answer_data[line_t];
+  logic [7:0] evict_op[line_t];
+  bit     evict_data[line_t];
+  int     go_wb_taken[line_t];
   line_t  stall_wb_line = '1;
   logic [7:0] stall_wb_snoop = SNP_INV;
   int     ltx_stall = 0;
@@ -557,7 +564,7 @@ module csa_tb;
         i++;
       end
     end
-    while (go_wbs.size() > 0 && go_wbs[0].due <= link_cycle) begin
+    while (!host_hold_go_wb && go_wbs.size() > 0 && go_wbs[0].due <= link_cycle) begin
       host_tx.push(go_wbs[0].m);
       void'(go_wbs.pop_front());
     end
@@ -594,6 +601,10 @@ module csa_tb;
         if (hdr_op(m.hdr) == GO_S || hdr_op(m.hdr) == GO_O) begin
           filter.grant(x, at);
           go_seq[txn] = lrx_seq;
+        end
+        if (hdr_op(m.hdr) == GO_WB) begin
+          filter.go_wb(x);
+          go_wb_taken[x] = link_cycle;
         end
       end
       default: begin
@@ -678,6 +689,7 @@ module csa_tb;
     x = hdr_line(m.hdr);
     op = hdr_op(m.hdr);
     ltx_cur_valid = 0;
+    ltx_cur_bi = 0;
     trace(x, {"ltx ", msg_text(m)});
     if (op inside {FLUSH_ACK, BI_INV, FLUSH, BI_ACK}) begin
       fail($sformatf("%s left on the link", msg_text(m)));
@@ -706,6 +718,10 @@ module csa_tb;
     end
     if (found) begin
       req_erx_cycle.delete(x);
+      if (op inside {CLEAN_EVICT, DIRTY_EVICT}) begin
+        evict_op[x] = op;
+        evict_data[x] = hdr_data(m.hdr);
+      end
       if (e.may_convert && hdr_op(e.m.hdr) == DIRTY_EVICT && !hdr_data(m.hdr)) e.converted = 1;
       ltx_cur = e;
       ltx_cur_valid = 1;
@@ -735,7 +751,8 @@ module csa_tb;
           end
       check(filter.commit_request(e.m.hdr, hdr_op(e.m.hdr), e.optional, stamp()));
       filter_ops += 2;
-      if (e.converted) filter.writeback_done(x);
+      if (op == DIRTY_EVICT && hdr_data(m.hdr)) filter.leaving(x);
+      if (e.converted) filter.writeback_done(x, 0);
       if (flush_ack_at > 0 && e.at > flush_ack_at && filter.recovery_yes) begin
         filter.recovery_over();
         recovery_touch();
@@ -755,6 +772,7 @@ module csa_tb;
       if (found) begin
         ltx_cur = e;
         ltx_cur_valid = 1;
+        ltx_cur_bi = 1;
         bi_open.delete(x);
         if (hdr_data(m.hdr)) bi_leaving[x] = 1;
         filter.commit_bi(x, hdr_data(m.hdr));
@@ -782,7 +800,7 @@ module csa_tb;
       bi_leaving.delete(x);
       if (ltx_cur_valid && m.line != ltx_cur.m.line) fail($sformatf("%s on ltx carries changed data", msg_text(m)));
       if (op == DIRTY_EVICT) begin
-        filter.writeback_done(x);
+        filter.writeback_done(x, !ltx_cur_bi);
         filter_ops += 2;
         host_data_in(x, m.line, "write-back");
       end
@@ -1164,15 +1182,16 @@ module csa_tb;
   endfunction
 
   // a DIRTY_EVICT of the line whose GO_WB has not come: one still queued is withdrawn, and the
-  // line comes back unless a flush dropped it; one that has left gives its data to the answer and
-  // is expected as CLEAN_EVICT, apart from recovery, where it may still allocate its line
+  // line comes back unless a flush dropped it; one that has left gives its data to the first answer
+  // alone and is expected as CLEAN_EVICT. In recovery that holds only where the answer certainly
+  // passed the filter first, so that it marked the line; otherwise the eviction may still allocate.
   function automatic int model_eviction(line_t x);
     foreach (mpend[t])
       if (mpend[t].line == x && mpend[t].op == DIRTY_EVICT) return t;
     return -1;
   endfunction
 
-  function automatic bit eviction_answers(line_t x, output logic [511:0] d);
+  function automatic bit eviction_answers(line_t x, longint forwarded_at, output logic [511:0] d);
     int t;
     mpend_t p;
     t = model_eviction(x);
@@ -1187,11 +1206,12 @@ module csa_tb;
       mcache[x] = p.saved;
       return 0;
     end
+    if (p.given) return 0;
     mpend[t].given = 1;
     foreach (exp_ltx_req[i])
       if (hdr_txn(exp_ltx_req[i].m.hdr) == 12'(t) && hdr_op(exp_ltx_req[i].m.hdr) == DIRTY_EVICT &&
           !exp_ltx_req[i].optional) begin
-        if (p.in_recovery || filter.recovery_yes) exp_ltx_req[i].may_convert = 1;
+        if ((p.in_recovery || filter.recovery_yes) && exp_ltx_req[i].at < forwarded_at) exp_ltx_req[i].may_convert = 1;
         else exp_ltx_req[i].converted = 1;
       end
     return 1;
@@ -1204,11 +1224,14 @@ module csa_tb;
     bit data;
     mline_t l;
     logic [511:0] d;
+    longint forwarded_at;
     x = hdr_line(m.hdr);
     op = hdr_op(m.hdr);
 
-    // the line's DIRTY_EVICT gives its data to the answer, up to its GO_WB
-    if (eviction_answers(x, d)) begin
+    // the line's DIRTY_EVICT gives its data to the first answer, up to its GO_WB
+    forwarded_at = stamp_count + 1;
+    if (snoop_forwarded(int'(hdr_txn(m.hdr)))) forwarded_at = snoops[int'(hdr_txn(m.hdr))].fwd_at;
+    if (eviction_answers(x, forwarded_at, d)) begin
       model_tx.push(make_msg(CR_SNP, RSP_I, hdr_txn(m.hdr), hdr_addr(m.hdr), 1, random_attr(), d));
       return;
     end
@@ -1249,7 +1272,7 @@ module csa_tb;
     bit dirty;
     logic [511:0] d;
     x = hdr_line(m.hdr);
-    if (eviction_answers(x, d)) begin
+    if (eviction_answers(x, stamp_count + 1, d)) begin
       dirty = 1;
     end else begin
       model_cancel_eviction(x);
@@ -1285,7 +1308,15 @@ module csa_tb;
         mpend.delete(withdrawn[i]);
         model_requests--;
       end
+    flush_ack_owed = 1;
+    model_flush_ack();
+  endfunction
+
+  // FLUSH_ACK may be held back, which keeps the adapter in recovery; the model stays quiet meanwhile
+  function automatic void model_flush_ack();
+    if (!flush_ack_owed || flush_ack_hold) return;
     model_tx.push(make_msg(CR_REQ, FLUSH_ACK, 12'(next_model_txn()), '0, 0, random_attr(), '0));
+    flush_ack_owed = 0;
     model_quiet = 0;
   endfunction
 
@@ -1366,6 +1397,7 @@ module csa_tb;
     int n;
     n = 0;
     if (model_paused) return;
+    model_flush_ack();
     while (bi_wait.size() > 0 && bi_wait[0].due <= emu_cycle && !model_stalled) begin
       model_back_invalidate(bi_wait[0].m);
       void'(bi_wait.pop_front());
@@ -1973,6 +2005,7 @@ module csa_tb;
     mbi.delete();
     mbi_line.delete();
     model_quiet = 1;
+    flush_ack_owed = 0;
     hold_state.delete();
     go_seq.delete();
     etx_grace = etx_valid;
@@ -2000,6 +2033,7 @@ module csa_tb;
 
   function automatic void emu_reset_asserted();
     filter.emu_reset();
+    recovery_touch();
     erx_pool.restart();
     etx_pool.restart();
     model_tx.clear();
@@ -2033,6 +2067,7 @@ module csa_tb;
     foreach (host_req[t]) host_req_abandoned[t] = 1;
     host_req.delete();
     model_quiet = 0;
+    flush_ack_owed = 0;
     emu_window = 1;
     emu_reset_seen = 1;
   endfunction
@@ -2165,6 +2200,8 @@ module csa_tb;
     model_hold_answers = 0;
     model_bi_delay = 0;
     host_hold_grants = 0;
+    host_hold_go_wb = 0;
+    flush_ack_hold = 0;
     release_grants();
     for (int k = 0; k < 4; k++) begin
       ltx_withhold[k] = 0;
@@ -2333,6 +2370,8 @@ module csa_tb;
 
   task automatic run_reset_link();
     line_t m;
+    line_t marked[16];
+    logic [15:0] held;
     line_t q;
     line_t c;
     wait_recovery_over();
@@ -2370,12 +2409,14 @@ module csa_tb;
 
     // a link reset with nothing on its way while the model holds a modified line; the host snoops
     // the line at once, the snoop is forwarded behind FLUSH, and the model answers RSP_I only after
-    // its flush write-back has been sent, so the answer must take that write-back's data
+    // its flush write-back has been sent, so the answer must take that write-back's data. The
+    // write-back waits for that answer, which marks the line, so it must leave as CLEAN_EVICT.
     stop_traffic();
     wait_quiet(20000, "quiet link reset");
     q = special_line(249, 1);
     model_take(q, RD_OWN, 1);
     wait_quiet(3000, "quiet link reset");
+    evict_op.delete(q);
     model_paused = 1;
     pulse_link_reset(30);
     host_new_snoop(q, SNP_DATA);
@@ -2390,7 +2431,88 @@ module csa_tb;
       fail($sformatf("quiet link reset: the host holds version %0d of the modified line, the model wrote %0d",
                      host_ver[q], latest[q]));
     wait_recovery_over();
+    wait_quiet(3000, "quiet link reset");
+    if (!evict_op.exists(q)) fail("quiet link reset: the flush write-back of the marked line never left on ltx");
+    else if (evict_op[q] != CLEAN_EVICT || evict_data[q])
+      fail($sformatf("quiet link reset: the flush write-back of line %h, whose data the model's answer carried in recovery, left as %02h%s, expected CLEAN_EVICT without data",
+                     q, evict_op[q], with_data(evict_data[q])));
     pinned.delete(q);
+
+    // a flush write-back whose data has left keeps its way L until its GO_WB: with FLUSH_ACK and
+    // the GO_WB held back, snoops after the last data slot are answered RSP_I without data by the
+    // adapter. Once the GO_WB is in, the line is I and, still in recovery, the next snoop is forwarded.
+    q = special_line(248, 1);
+    model_take(q, RD_OWN, 1);
+    wait_quiet(3000, "write-back in recovery");
+    evict_op.delete(q);
+    go_wb_taken.delete(q);
+    flush_ack_hold = 1;
+    host_hold_go_wb = 1;
+    pulse_link_reset(30);
+    for (int i = 0; i < 3000 && !go_wb_due(q); i++) link_cycles(1);
+    if (!go_wb_due(q)) fail("write-back in recovery: the flush write-back never left on ltx");
+    else if (evict_op[q] != DIRTY_EVICT || !evict_data[q])
+      fail($sformatf("write-back in recovery: the flush write-back of line %h left as %02h without data", q, evict_op[q]));
+    link_cycles(40);
+    snoop_and_wait(q, SNP_DATA, 400);
+    if (!answer_was(q, ANS_MISS, 0))
+      fail($sformatf("write-back in recovery: a snoop of line %h after its write-back and before its GO_WB was %s, expected RSP_I without data from the adapter",
+                     q, last_answer_text(q)));
+    snoop_and_wait(q, SNP_INV, 400);
+    if (!answer_was(q, ANS_MISS, 0))
+      fail($sformatf("write-back in recovery: a second snoop of line %h before its GO_WB was %s, expected RSP_I without data from the adapter",
+                     q, last_answer_text(q)));
+    csr_expect(REG_STATUS, 32'h4, 32'h4);
+    host_hold_go_wb = 0;
+    for (int i = 0; i < 400 && !go_wb_taken.exists(q); i++) link_cycles(1);
+    if (!go_wb_taken.exists(q)) fail("write-back in recovery: the GO_WB was not taken on lrx");
+    link_cycles(60);
+    snoop_and_wait(q, SNP_DATA, 400);
+    if (!answer_was(q, ANS_FWD, 0))
+      fail($sformatf("write-back in recovery: a snoop of line %h after its GO_WB was %s, expected to be forwarded and answered without data",
+                     q, last_answer_text(q)));
+    csr_expect(REG_STATUS, 32'h4, 32'h4);
+    flush_ack_hold = 0;
+    wait_recovery_over();
+    pinned.delete(q);
+
+    // sixteen flush write-backs and snoops of their lines in recovery, with FLUSH_ACK held back. A
+    // model answer that overtakes its line's write-back marks the line, and the marks hold until
+    // FLUSH_ACK, so each such write-back leaves as CLEAN_EVICT. Snoops that the adapter holds for
+    // room in the table of marks are answered once FLUSH_ACK has passed.
+    wait_quiet(3000, "table of marks");
+    for (int i = 0; i < 16; i++) begin
+      marked[i] = special_line(120 + i % 8, 1 + i / 8);
+      model_take(marked[i], RD_OWN, 1);
+    end
+    wait_quiet(3000, "table of marks");
+    model_paused = 1;
+    flush_ack_hold = 1;
+    pulse_link_reset(30);
+    foreach (marked[i]) host_new_snoop(marked[i], i % 2 ? SNP_DATA : SNP_INV);
+    link_cycles(300);
+    held = '0;
+    foreach (marked[i])
+      if (snoop_of_line.exists(marked[i])) held[i] = !snoop_forwarded(snoop_of_line[marked[i]]);
+    $display("table of marks: %0d of 16 snoops forwarded in recovery before the adapter held the rest",
+             16 - $countones(held));
+    flush_pause = 100;
+    model_paused = 0;
+    foreach (marked[i])
+      if (!held[i]) begin
+        wait_answered(marked[i], "table of marks");
+        if (!answer_was(marked[i], ANS_FWD, 1))
+          fail($sformatf("table of marks: the forwarded snoop of line %h was %s, expected the model's answer with the line's data",
+                         marked[i], last_answer_text(marked[i])));
+      end
+    flush_pause = 0;
+    link_cycles(200);
+    csr_expect(REG_STATUS, 32'h4, 32'h4);
+    flush_ack_hold = 0;
+    foreach (marked[i]) wait_answered(marked[i], "table of marks");
+    wait_recovery_over();
+    wait_quiet(3000, "table of marks");
+    foreach (marked[i]) pinned.delete(marked[i]);
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
@@ -2721,6 +2843,25 @@ module csa_tb;
   function automatic bit answer_was(line_t x, logic [3:0] answer, bit data);
     if (!last_answer.exists(x) || !last_answer_data.exists(x)) return 0;
     return last_answer[x] == answer && last_answer_data[x] == data;
+  endfunction
+
+  function automatic string with_data(bit data);
+    if (data) return " with data";
+    return "";
+  endfunction
+
+  function automatic string last_answer_text(line_t x);
+    string data;
+    if (!last_answer.exists(x) || !last_answer_data.exists(x)) return "not answered";
+    data = "without data";
+    if (last_answer_data[x]) data = "with data";
+    return $sformatf("answered%s %s", answer_name(last_answer[x]), data);
+  endfunction
+
+  function automatic bit go_wb_due(line_t x);
+    foreach (go_wbs[i])
+      if (hdr_line(go_wbs[i].m.hdr) == x) return 1;
+    return 0;
   endfunction
 
   function automatic line_t bi_victim(int set_index);
@@ -3302,6 +3443,8 @@ module csa_tb;
         model_delay = 3;
       end
     endcase
+    // room for sixteen snoops in a paused model
+    if (test == "reset_link") model_places[CR_SNP] = 24;
     if (test inside {"slow_emu", "order", "pipeline"}) begin
       host_pairs = 1;
       model_pairs = 1;
