@@ -3138,6 +3138,7 @@ module csa_tb;
 
   task automatic run_writeback();
     line_t x;
+    line_t r2[5];
     line_t a[5];
     line_t b[5];
     line_t c[5];
@@ -3169,6 +3170,32 @@ module csa_tb;
     host_hold_grants = 0;
     release_grants();
     wait_quiet(3000, "R2");
+
+    // R2 at every place of the request output: rounds of five evictions wait there for credits,
+    // and each snoop takes the data of its line's write-back
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 5; k++) begin
+        r2[k] = special_line(190 + k, 1 + round);
+        model_take(r2[k], RD_OWN, 1);
+      end
+      host_hold_grants = 1;
+      exhaust_ltx(CR_REQ);
+      foreach (r2[k]) model_request(r2[k], DIRTY_EVICT);
+      link_cycles(100);
+      wb_latency_limit = 40;
+      foreach (r2[k]) begin
+        snoop_and_wait(r2[k], k % 2 ? SNP_DATA : SNP_INV, 200);
+        if (!answer_was(r2[k], ANS_WB, 1))
+          fail($sformatf("R2, place %0d: snoop of line %h with its write-back waiting for credits was %s, expected RSP_I with the write-back's data",
+                         k, r2[k], last_answer_text(r2[k])));
+      end
+      wb_latency_limit = 0;
+      ltx_withhold[CR_REQ] = 0;
+      host_hold_grants = 0;
+      release_grants();
+      wait_quiet(3000, "R2 at every place");
+      foreach (r2[k]) pinned.delete(r2[k]);
+    end
 
     // R3: a full set, a slow back-invalidation, and snoops of both lines meanwhile
     for (int i = 0; i < 5; i++) a[i] = special_line(241, i);
