@@ -3002,6 +3002,7 @@ module csa_tb;
 
   task automatic run_order();
     line_t x;
+    line_t full[16];
     line_t y[4];
     line_t z;
     line_t w1;
@@ -3029,6 +3030,32 @@ module csa_tb;
     wait_quiet(3000, "R1");
     if (line_held(x) != 2) fail("R1: the model did not get its line back");
     expect_forward(x, SNP_DATA);
+
+    // answers of sixteen forwarded snoops fill the answer output and the egress snoop queue while
+    // ltx snoop credits are withheld, and host reads keep erx busy with line data meanwhile; every
+    // answer must reach the host unchanged. Each round first sends a few more answers through the
+    // queue, so that its places are filled from every offset.
+    for (int i = 0; i < 16; i++) begin
+      full[i] = special_line(180 + i % 8, 3 + i / 8);
+      model_take(full[i], RD_OWN, i % 3 == 0);
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 2 * round + 1; k++) expect_forward(full[k], SNP_CUR);
+      exhaust_ltx(CR_SNP);
+      foreach (full[i]) host_new_snoop(full[i], SNP_CUR);
+      link_cycles(150);
+      for (int i = 0; i < 12; i++) begin
+        host_new_request(0);
+        link_cycles(15);
+      end
+      link_cycles(100);
+      ltx_withhold[CR_SNP] = 0;
+      wait_quiet(3000, "full egress snoop queue");
+      foreach (full[i])
+        if (!last_answer.exists(full[i]) || last_answer[full[i]] != ANS_FWD)
+          fail($sformatf("full egress snoop queue: snoop of owned line %h was %s", full[i], last_answer_text(full[i])));
+    end
+    foreach (full[i]) pinned.delete(full[i]);
 
     // R4: a snoop behind a grant whose emulator response credits are withheld
     z = special_line(254, 7);
