@@ -31,9 +31,11 @@ proc clock_multiplexer {port} {
   error "cts: $port reaches no clock multiplexer"
 }
 
-# register, clock gate and macro clock pins behind a net, through buffers,
-# which are taken out so that the tree starts from the bare net
-proc clock_sinks {net} {
+# register and macro clock pins behind a net, through buffers, which are
+# taken out so that the tree starts from the bare net. A register behind a
+# clock gate is a sink of its own, tagged with the gate, so that the gate can
+# be cloned beside each group of its registers.
+proc clock_sinks {net {gate ""}} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -43,14 +45,21 @@ proc clock_sinks {net} {
     set master [$inst getMaster]
     set pin [[$iterm getMTerm] getName]
     if {[$master isBlock]} {
-      lappend sinks [list $iterm macro]
+      if {$gate ne ""} {
+        error "cts: macro pin [$inst getName]/$pin behind clock gate [$gate getName]"
+      }
+      lappend sinks [list $iterm macro ""]
     } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
-      lappend sinks [list $iterm gate]
+      if {$gate ne ""} {
+        error "cts: clock gate [$inst getName] behind clock gate [$gate getName]"
+      }
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet] $inst]
+      $iterm disconnect
     } elseif {$pin eq "CLK"} {
-      lappend sinks [list $iterm register]
+      lappend sinks [list $iterm register $gate]
     } elseif {[string match BUF* [$master getName]] && $pin eq "A"} {
       set output [[$inst findITerm Y] getNet]
-      lappend sinks {*}[clock_sinks $output]
+      lappend sinks {*}[clock_sinks $output $gate]
       $iterm disconnect
       [$inst findITerm Y] disconnect
       odb::dbInst_destroy $inst
@@ -75,12 +84,12 @@ proc halve {sinks} {
   set xs {}
   set ys {}
   foreach sink $sinks {
-    lappend xs [lindex $sink 2]
-    lappend ys [lindex $sink 3]
+    lappend xs [lindex $sink 3]
+    lappend ys [lindex $sink 4]
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 2 : 3}] $sinks]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 3 : 4}] $sinks]
   set half [expr {[llength $sorted] / 2}]
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
@@ -107,8 +116,8 @@ proc tree_point {tree} {
     set x 0.0
     set y 0.0
     foreach sink [lindex $tree 1] {
-      set x [expr {$x + [lindex $sink 2]}]
-      set y [expr {$y + [lindex $sink 3]}]
+      set x [expr {$x + [lindex $sink 3]}]
+      set y [expr {$y + [lindex $sink 4]}]
     }
     set count [llength [lindex $tree 1]]
     return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
@@ -177,19 +186,77 @@ proc clock_net {name} {
   return $net
 }
 
-# one buffer at each branch point and tap; a tap drives its registers, and
-# a second buffer beside it drives the tap's clock gates, so that the gated
-# branches start one tree level earlier than the registers
+# groups of at most a leaf's load and span, split along the longer side
+proc leaf_groups {sinks} {
+  global leaf_size leaf_span
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 3]
+    lappend ys [lindex $sink 4]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $leaf_size && ($span <= $leaf_span || [llength $sinks] == 1)} {
+    return [list $sinks]
+  }
+  set groups {}
+  foreach half [halve $sinks] {
+    lappend groups {*}[leaf_groups $half]
+  }
+  return $groups
+}
+
+proc centre {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 3]}]
+    set y [expr {$y + [lindex $sink 4]}]
+  }
+  return [list [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]]
+}
+
+# a copy of a clock gate with the same enables, for one group of its
+# registers; the first group keeps the original
+proc gate_clone {gate} {
+  global block gate_master gate_copies
+  if {![dict exists $gate_copies [$gate getName]]} {
+    dict set gate_copies [$gate getName] 0
+    [$gate findITerm CLK] disconnect
+    set output [[$gate findITerm GCLK] getNet]
+    [$gate findITerm GCLK] disconnect
+    odb::dbNet_destroy $output
+    $gate swapMaster $gate_master
+    return $gate
+  }
+  set count [dict get $gate_copies [$gate getName]]
+  dict incr gate_copies [$gate getName]
+  set clone [odb::dbInst_create $block $gate_master [$gate getName]_clone_$count]
+  foreach pin {ENA SE} {
+    set net [[$gate findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "cts: clock gate [$gate getName] has no net on $pin"
+    }
+    [$clone findITerm $pin] connect $net
+  }
+  return $clone
+}
+
+# one buffer at each branch point and tap. A tap drives the last level
+# itself: a buffer for each group of free registers and a clone of the clock
+# gate for each group of gated ones, so that every register is the same
+# number of stages from the root.
 proc build_branch {prefix tree input {depth 0}} {
-  global trunk_masters trunk_nets tap_nets gate_nets
+  global trunk_masters trunk_nets tap_nets leaf_master
   lassign [tree_point $tree] x y
   set master [lindex $trunk_masters [expr {min($depth, [llength $trunk_masters] - 1)}]]
   set buffer [place_clock_buffer ${prefix}_buffer $master $x $y]
   [$buffer findITerm A] connect $input
   set output [clock_net $prefix]
   [$buffer findITerm Y] connect $output
-  lappend trunk_nets $output
   if {[lindex $tree 0] eq "node"} {
+    lappend trunk_nets $output
     set index 0
     foreach child [lrange $tree 1 end] {
       build_branch ${prefix}_$index $child $output [expr {$depth + 1}]
@@ -198,38 +265,54 @@ proc build_branch {prefix tree input {depth 0}} {
     return
   }
   lappend tap_nets $output
-  set gate_net ""
+
+  set by_gate {}
   foreach sink [lindex $tree 1] {
-    lassign $sink iterm kind
-    if {$kind eq "gate"} {
-      if {$gate_net eq ""} {
-        set gate_buffer [place_clock_buffer ${prefix}_gate_buffer $master $x $y]
-        [$gate_buffer findITerm A] connect $input
-        set gate_net [clock_net ${prefix}_gate]
-        [$gate_buffer findITerm Y] connect $gate_net
+    set gate [lindex $sink 2]
+    dict lappend by_gate [expr {$gate eq "" ? "" : [$gate getName]}] $sink
+  }
+  set index 0
+  dict for {name sinks} $by_gate {
+    foreach group [leaf_groups $sinks] {
+      lassign [centre $group] gx gy
+      set leaf_net [clock_net ${prefix}_leaf_$index]
+      if {$name eq ""} {
+        set leaf [place_clock_buffer ${prefix}_leaf_${index}_buffer $leaf_master $gx $gy]
+        [$leaf findITerm A] connect $output
+        [$leaf findITerm Y] connect $leaf_net
+      } else {
+        set leaf [gate_clone [lindex $group 0 2]]
+        lassign [legal_point $gx $gy] gx gy
+        $leaf setLocation $gx $gy
+        $leaf setPlacementStatus PLACED
+        [$leaf findITerm CLK] connect $output
+        [$leaf findITerm GCLK] connect $leaf_net
       }
-      $iterm connect $gate_net
-      lappend gate_nets [[[$iterm getInst] findITerm GCLK] getNet]
-    } else {
-      $iterm connect $output
+      foreach sink $group {
+        [lindex $sink 0] connect $leaf_net
+      }
+      incr index
     }
   }
 }
 
-# slvt buffers throughout, one size for each level of the trunk so that
+# slvt cells throughout, one size for each level of the trunk so that
 # every branch of a level has the same delay; the upper levels drive the
 # long wires across the die
 set trunk_masters {}
-foreach name {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+foreach name {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
   lappend trunk_masters [$db findMaster $name]
 }
 set driver_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-set leaf_masters {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+set leaf_size 20
+set leaf_span [expr {16 * $dbu}]
+set gate_copies {}
 
 # h-tree of each fast domain from its controller's output
 set trunk_nets {}
 set tap_nets {}
-set gate_nets {}
 set macro_sinks {}
 set roots {}
 foreach clock {link_clk emu_clk} {
@@ -242,19 +325,26 @@ foreach clock {link_clk emu_clk} {
   $root setSigType CLOCK
   dict set roots $clock $root
   set sinks {}
-  set counts {register 0 gate 0 macro 0}
+  set counts {register 0 gated 0 macro 0}
+  set gates {}
   foreach sink [clock_sinks $root] {
-    lassign $sink iterm kind
-    dict incr counts $kind
+    lassign $sink iterm kind gate
     $iterm disconnect
     if {$kind eq "macro"} {
+      dict incr counts macro
       lappend macro_sinks [list $clock $iterm]
-    } else {
-      lappend sinks [list $iterm $kind {*}[sink_point $iterm]]
+      continue
     }
+    if {$gate ne ""} {
+      dict incr counts gated
+      dict set gates [$gate getName] 1
+    } else {
+      dict incr counts register
+    }
+    lappend sinks [list $iterm $kind $gate {*}[sink_point $iterm]]
   }
   puts "cts: $clock from [$multiplexer getName], [dict get $counts register] registers,\
-    [dict get $counts gate] clock gates, [dict get $counts macro] macro clock pins"
+    [dict get $counts gated] behind [dict size $gates] clock gates, [dict get $counts macro] macro clock pins"
 
   # the multiplexer is too weak for the trunk wire, so a buffer beside it drives the trunk
   set driver [place_clock_buffer ${clock}_trunk_buffer $driver_master $mx $my]
@@ -262,14 +352,16 @@ foreach clock {link_clk emu_clk} {
   set trunk [clock_net ${clock}_trunk]
   [$driver findITerm Y] connect $trunk
   lappend trunk_nets $trunk
-
-  # sixteen taps, or sixty-four where sixteen would hold fewer than 600
-  # sinks each, since such a domain is spread thinly and its taps would
-  # cover too much of the die
-  set tap_levels [expr {[llength $sinks] / 16 < 600 ? 3 : 2}]
-  puts "cts: $clock on [expr {1 << (2 * $tap_levels)}] taps"
-  build_branch ${clock}_tree [split_sinks $sinks $tap_levels] $trunk
+  # a tap buffer drives about 20 leaves well, which is some 150 sinks
+  set levels [expr {[llength $sinks] > 150 * 64 ? 4 : 3}]
+  puts "cts: $clock on [expr {1 << (2 * $levels)}] taps"
+  build_branch ${clock}_tree [split_sinks $sinks $levels] $trunk
 }
+set clones 0
+dict for {name count} $gate_copies {
+  incr clones $count
+}
+puts "cts: [dict size $gate_copies] clock gates, $clones clones"
 
 # test_clk: a buffer at its pin drives one beside each multiplexer that it
 # reaches, so that the long wires from the south edge don't set the slew
@@ -296,43 +388,9 @@ foreach iterm [$test_root getITerms] {
 # cfg_clk gets a plain tree, balanced below against the link domain
 set cfg_root [[[clock_multiplexer cfg_clk] findITerm Y] getNet]
 $cfg_root setSigType CLOCK
-
-# leaf trees below the taps and gates; macro clock pins are left off, since
-# the tree builder would put them on a tree of their own
-set tree_nets {}
-foreach net [concat $tap_nets $gate_nets [list $cfg_root]] {
-  lappend tree_nets [$net getName]
-}
-clock_tree_synthesis -clk_nets [lsort -unique $tree_nets] \
-  -buf_list $leaf_masters -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable \
-  -sink_clustering_size 24 -dont_use_dummy_load
-
-# the tree builder puts a root buffer right beside each tap buffer, which
-# only adds a stage: its loads go back to the tap net
-foreach net $tap_nets {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set root_buffer [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$root_buffer getMaster] getName]]} {
-    continue
-  }
-  set output [[$root_buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {![$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  odb::dbInst_destroy $root_buffer
-  odb::dbNet_destroy $output
-}
+clock_tree_synthesis -clk_nets [$cfg_root getName] \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 20 -dont_use_dummy_load
 
 # double width and spacing on the trunk, which is routed on M5 to M7
 create_ndr -name clock_trunk -width {M5 0.048 M6 0.064 M7 0.064} -spacing {M5 0.048 M6 0.064 M7 0.064}
@@ -340,53 +398,23 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# last-level buffer of each domain's tree: drives registers and no buffer
-proc leaf_buffers {net} {
-  set found {}
-  if {$net eq "NULL"} {
-    return $found
-  }
-  set drives_register 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {[string match BUF* $name] || [string match ICG* $name]} {
-      lappend found {*}[leaf_buffers [[$inst findITerm [expr {[string match ICG* $name] ? "GCLK" : "Y"}]] getNet]]
-    } else {
-      set drives_register 1
-    }
-  }
-  if {$drives_register} {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend found [$driver getInst]
-    }
-  }
-  return $found
-}
-
-# each macro clock pin gets a buffer of its own beside it, fed from the net
-# that feeds the nearest last-level buffer, so that it is clocked at the
-# same depth as the registers around it
-set macro_master [$db findMaster BUFx6f_ASAP7_75t_SL]
-set leaves {}
-foreach clock {link_clk emu_clk} {
-  dict set leaves $clock [leaf_buffers [dict get $roots $clock]]
-}
+# each macro clock pin gets a buffer of its own beside it, fed from the
+# nearest tap, so that it is clocked at the same depth as the registers
+set macro_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set index 0
 foreach entry $macro_sinks {
   lassign $entry clock iterm
   lassign [sink_point $iterm] px py
   set nearest ""
   set best 0
-  foreach leaf [dict get $leaves $clock] {
-    lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+  foreach net $tap_nets {
+    if {![string match ${clock}_* [$net getName]]} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] tx ty
+    set distance [expr {abs($tx - $px) + abs($ty - $py)}]
     if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
+      set nearest $net
       set best $distance
     }
   }
@@ -399,15 +427,16 @@ foreach entry $macro_sinks {
     [list [expr {abs([$box yMax] - $py)}] $px [expr {[$box yMax] + $step}]]]
   lassign [lindex [lsort -integer -index 0 $edges] 0] distance bx by
   set buffer [place_clock_buffer ${clock}_macro_${index}_buffer $macro_master $bx $by]
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $nearest
   set net [clock_net ${clock}_macro_$index]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], fed beside [$nearest getName]"
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], fed from [$nearest getName]"
   incr index
 }
 
 detailed_placement
+global_connect
 set ::clock_tree_built 1
 read_constraints $constraints
 estimate_parasitics -placement
@@ -463,6 +492,52 @@ proc add_cfg_delay {count} {
     [$buffer findITerm Y] connect $net
     lappend cfg_delays $buffer
   }
+  estimate_parasitics -placement
+}
+
+# Taps whose registers see the clock early get delay buffers ahead of the
+# tap buffer, since the branch points sit at the centres of their sinks
+# rather than on a regular H and their wires differ in length.
+proc pad_tap {net count} {
+  global block db pads
+  set tap [[$net getFirstOutput] getInst]
+  set input [[$tap findITerm A] getNet]
+  lassign [$tap getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name [$net getName]_pad_[dict incr pads [$net getName]]
+    set buffer [place_clock_buffer ${name}_buffer [$db findMaster BUFx2_ASAP7_75t_SL] $x $y]
+    set padded [clock_net $name]
+    [$tap findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $padded
+    [$tap findITerm A] connect $padded
+    set input $padded
+  }
+}
+
+set pad_step 14.0
+set pads {}
+foreach round {1 2} {
+  set padded 0
+  foreach clock {link_clk emu_clk} {
+    set means {}
+    foreach net $tap_nets {
+      if {[string match ${clock}_* [$net getName]]} {
+        dict set means $net [late_mean [tree_pins $net]]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {net mean} $means {
+      set count [expr {int(($latest - $mean) / $pad_step)}]
+      if {$count > 0} {
+        pad_tap $net $count
+        incr padded $count
+      }
+    }
+    puts [format "cts: %s round %d, tap means %.1f to %.1f ps" $clock $round \
+      [tcl::mathfunc::min {*}[dict values $means]] $latest]
+  }
+  puts "cts: $padded delay buffers ahead of taps"
   estimate_parasitics -placement
 }
 

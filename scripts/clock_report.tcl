@@ -234,12 +234,21 @@ foreach clock $clocks {
   set tree_values {}
   set other_values {}
   set macros 0
+  set earliest {"" 1e9}
+  set latest {"" -1e9}
   dict for {name pin} [clock_pins $clock] {
     if {![dict exists $tree $name] && [string first $controller $name] == 0} {
       lappend other_values [insertion $pin]
       continue
     }
-    lappend tree_values [insertion $pin]
+    set value [insertion $pin]
+    lappend tree_values $value
+    if {$value < [lindex $earliest 1]} {
+      set earliest [list $name $value]
+    }
+    if {$value > [lindex $latest 1]} {
+      set latest [list $name $value]
+    }
     if {[dict exists $macro_pins $name]} {
       incr macros
     }
@@ -252,6 +261,8 @@ foreach clock $clocks {
   puts [format "clock_report: %s %s behind %s: %d clock pins (%d on macros), insertion %.1f min, %.1f mean, %.1f max, skew %.1f ps" \
     $mode $clock [$multiplexer getName] $count $macros $low $mean $high [expr {$high - $low}]]
   puts "figure $mode $clock tree $count $low $mean $high"
+  puts [format "clock_report: %s %s earliest %s %.1f ps, latest %s %.1f ps" $mode $clock \
+    {*}$earliest {*}$latest]
   if {[llength $other_values]} {
     lassign [summary $other_values] count low mean high
     puts [format "clock_report: %s %s ahead of %s: %d controller registers, insertion %.1f to %.1f ps" \
