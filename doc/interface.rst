@@ -285,11 +285,42 @@ is sent without data as CLEAN_EVICT.
 
 In recovery the table does not show whether an answer has carried a line's
 data, so the adapter marks each line whose data a model answer carried, until
-FLUSH_ACK, and sends a DIRTY_EVICT of a marked line as CLEAN_EVICT. The marks
-are held in a table of 16 entries; while it is full, host snoops wait in the
-filter's input queue. In recovery, the way of a write-back stays L until its
-GO_WB arrives on lrx, so that a later snoop cannot fetch the old data from the
-model.
+FLUSH_ACK, and sends a DIRTY_EVICT of a marked line as CLEAN_EVICT. The rules
+of the marks are these.
+
+- An RSP_I, RSP_S or BI_ACK with data that passes the filter in recovery
+  marks its line, as does a BI_ACK that no open back-invalidation expects. An
+  RSP_O with data marks nothing, because the model still owns the line and
+  can write it again, so that a later DIRTY_EVICT carries newer data.
+- A mark turns only a DIRTY_EVICT that finds no way of its line into a
+  CLEAN_EVICT. One that finds its line S or O takes the way to L and keeps
+  its data, because the model may have taken the line again with RD_OWN and
+  written it after the marked answer.
+- Marks are kept until FLUSH_ACK passes the filter, and a link or emulator
+  reset clears them. The DIRTY_EVICT that uses a mark does not free it.
+- The marks are held in a table of 16 entries. Each forwarded snoop still
+  open in the responder and each host snoop in F1 to F3 reserves an entry,
+  and host snoops wait in the filter's input queue while more than 13
+  entries are valid or reserved. An answer to a snoop forwarded before the
+  link reset has no reservation: it takes a free entry if there is one, and
+  otherwise its line is not marked.
+
+In recovery, the way of a write-back stays L until a GO_WB of the same line
+(addr 43:6, any txn) arrives on lrx, so that a later snoop cannot fetch the
+old data from the model. This holds for every write-back decided in recovery
+(a DIRTY_EVICT that finds a way or allocates L, the data of the open
+back-invalidation, and such a write-back sent as CLEAN_EVICT), also where
+recovery ends before its GO_WB. Until then a host snoop of the line is
+answered RSP_I without data, and a model request of the line waits. The lines
+are held in a list of 8 entries; a DIRTY_EVICT in recovery waits, with the
+requests behind it, while more than 5 are in use, and one entry is kept for
+the back-invalidation's write-back.
+
+A host that returns request credits only after its snoops complete can
+deadlock recovery: snoops wait for a mark, marks are freed only at FLUSH_ACK,
+and FLUSH_ACK can wait behind write-backs that need request credits. The
+message model does not cover this case, and the link's credit rules are
+assumed to return request credits independently of snoops.
 
 Model requests and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

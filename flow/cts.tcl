@@ -515,6 +515,29 @@ proc pad_tap {net count} {
   }
 }
 
+# the slowest taps, mostly those with long wires to their leaves, get the
+# largest buffer first, so that the others need less padding
+foreach clock {link_clk emu_clk} {
+  set means {}
+  foreach net $tap_nets {
+    if {[string match ${clock}_* [$net getName]]} {
+      lappend means [list $net [late_mean [tree_pins $net]]]
+    }
+  }
+  set sorted [lsort -real -index 1 $means]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+  set resized 0
+  foreach entry $sorted {
+    lassign $entry net mean
+    if {$mean > $median + 10.0} {
+      [[$net getFirstOutput] getInst] swapMaster [$db findMaster BUFx24_ASAP7_75t_SL]
+      incr resized
+    }
+  }
+  puts [format "cts: %s tap median %.1f ps, %d taps resized" $clock $median $resized]
+}
+estimate_parasitics -placement
+
 set pad_step 14.0
 set pads {}
 foreach round {1 2} {
@@ -564,6 +587,14 @@ puts [format "cts: late mean arrival cfg_clk %.1f ps after %d delay buffers" $cf
 detailed_placement
 read_constraints $constraints
 estimate_parasitics -placement
+
+# the clones share their gate's enable, whose net now reaches across the
+# die and needs buffering before timing repair
+repair_design
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: after the tree and repair_design, setup wns %.1f ps, tns %.0f ps, hold wns %.1f ps" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 # setup, then hold at both corners
 repair_timing -setup -repair_tns 100

@@ -34,7 +34,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn global place cts cts_trial flow-check FORCE
+.PHONY: synth floorplan pdn global place cts cts_trial grt route final flow-check FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -42,6 +42,9 @@ pdn: $(FLOW)/3_pdn.odb
 global: $(FLOW)/4_1_global.odb
 place: $(FLOW)/4_place.odb $(FLOW)/4_place_func_paths.txt $(FLOW)/4_place_capture_paths.txt
 cts: $(FLOW)/5_cts.odb
+grt: $(FLOW)/5_1_grt.odb
+route: $(FLOW)/5_2_route.odb
+final: $(FLOW)/6_final.odb $(FLOW)/6_final.gds
 cts_trial: $(FLOW)/5_cts_trial.odb $(FLOW)/5_clocks_func.txt $(FLOW)/5_clocks_capture.txt
 
 # the flow through global placement, whose own checks read the func
@@ -113,6 +116,41 @@ $(FLOW)/5_cts.inputs: $(FLOW)/4_place.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC
 
 $(FLOW)/5_cts.odb: $(FLOW)/5_cts.inputs
 	$(call run_stage,5_cts,$(OPENROAD),cts.tcl)
+
+# global route with repair on its parasitics, then detailed route
+$(FLOW)/5_1_grt.inputs: $(FLOW)/5_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+	$(stamp)
+
+$(FLOW)/5_1_grt.odb: $(FLOW)/5_1_grt.inputs
+	$(call run_stage,5_1_grt,$(OPENROAD),global_route.tcl)
+	@grep '^global_route:' $(FLOW)/5_1_grt.log
+
+$(FLOW)/5_2_route.inputs: $(FLOW)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.inputs
+	$(call run_stage,5_2_route,$(OPENROAD),detail_route.tcl)
+	@grep -E 'DRT-0199|DRT-0198|violations' $(FLOW)/5_2_route.log | tail -2
+
+# fill, the final database, and its GDS merged with the cells' layouts;
+# the two macros have no layout of their own
+$(FLOW)/6_final.inputs: $(FLOW)/5_2_route.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW)/6_final.odb: $(FLOW)/6_final.inputs
+	$(call run_stage,6_final,$(OPENROAD),final.tcl)
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(FLOW)/klayout.lyt --reference-dir $(FLOW) \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
+	  $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeram_256x64.lef
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(FLOW_TOP) -rd in_def=$(FLOW)/6_final.def \
+	  -rd in_files="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file= -rd out_file=$@.part -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/6_gds.log 2>&1 || { tail -20 $(FLOW)/6_gds.log; exit 1; }
+	mv $@.part $@
 
 # trial clock tree of the stock builder
 $(FLOW)/5_cts_trial.inputs: $(FLOW)/4_place.odb flow/cts_trial.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE

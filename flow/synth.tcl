@@ -20,7 +20,30 @@ setattr -set keep 1 t:*_ASAP7_75t_*
 # no full-adder map and no coarse abc pass, so that one delay-driven abc run
 # maps all the logic over the three flavours; registers stay out of the
 # memories' read ports, where they lose their names
-synth -flatten -noabc -nordff -top $top
+synth -flatten -noabc -nordff -top $top -run :coarse
+
+# the coarse steps of synth, with memories kept at their own width: widened,
+# a register array's words are renamed (entry 8 becomes entry 1) and no
+# longer match the RTL's registers of the same name
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nordff -nowiden
+opt_clean
+
+synth -flatten -noabc -nordff -top $top -run fine:
 opt -purge
 
 # clock gates in place of the enable muxes, their test enable tied low until

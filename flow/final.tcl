@@ -1,0 +1,13 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/checks.tcl
+load_stage 5_2_route
+
+# fill without decaps, whose M1 can meet the finished wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+check_supplies
+
+save_stage 6_final
+write_def $flow_dir/6_final.def
+write_verilog $flow_dir/6_final.v

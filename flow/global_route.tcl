@@ -1,0 +1,47 @@
+source [file dirname [info script]]/setup.tcl
+load_stage 5_cts
+set ::clock_tree_built 1
+read_constraints $constraints
+
+# signals on M2 to M7; clock leaves from M4 up, since M2 and M3 are twice as
+# resistive; M8 and M9 carry only the grid
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 100 \
+  -congestion_report_file $flow_dir/5_1_congestion.rpt
+report_step "global route"
+
+# repair on the routed estimate, with the changed nets routed again
+proc reroute_changes {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::flow_dir/5_1_congestion_incremental.rpt
+  estimate_parasitics -global_routing
+}
+
+estimate_parasitics -global_routing
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+repair_design
+reroute_changes
+report_step "repair design"
+
+repair_timing -setup -repair_tns 100 -setup_margin 5
+reroute_changes
+report_step "setup repair"
+
+repair_timing -hold -hold_margin 8
+reroute_changes
+report_step "hold repair"
+
+check_placement -verbose
+global_connect
+check_antennas -report_file $flow_dir/5_1_antennas.rpt
+save_stage 5_1_grt
+
+puts [format "global_route: setup wns %.1f to %.1f ps, tns %.0f ps, hold wns %.1f to %.1f ps" \
+  $setup_before [worst_slack -max] [total_negative_slack -max] $hold_before [worst_slack -min]]
+puts [format "global_route: %d slew, %d capacitance and %d fanout violations, design area %.0f um2, utilization %.1f%%" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] \
+  [expr {1e12 * [rsz::design_area]}] [expr {100 * [rsz::utilization]}]]
