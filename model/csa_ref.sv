@@ -189,6 +189,7 @@ package csa_ref_pkg;
     longint     rd_ltx[line_t];
     longint     go_lrx[line_t];
     bit         go_wb_wait[line_t];
+    logic [1:0] wb_recovery[line_t];
 
     bit         recovery_yes;
     bit         recovery_no;
@@ -280,6 +281,7 @@ package csa_ref_pkg;
       e.line = x;
       e.op = op;
       events.push_back(e);
+      if (op == DIRTY_EVICT || op == BI_ACK) wb_recovery[x] = {recovery_yes, 1'b0};
       if (op == RD_SHARED || op == RD_OWN) rd_erx[x] = stamp;
       touch(x);
     endfunction
@@ -375,20 +377,31 @@ package csa_ref_pkg;
       touch(x);
     endfunction
 
-    // last data slot of a write-back sent on ltx, or a write-back sent without its data. In recovery
-    // the way of a DIRTY_EVICT stays L until its GO_WB; for the other write-backs the rule may or may
-    // not apply, and so may recovery itself near its end.
-    function void writeback_done(line_t x, bit dirty);
+    // last data slot of a write-back sent on ltx, or a write-back sent without its data. A write-back
+    // decided in recovery keeps its way L until its GO_WB, also where recovery has ended since. The
+    // decision came between the write-back's arrival on erx and its header on ltx.
+    function void writeback_done(line_t x);
       state_t m;
+      bit maybe;
+      bit surely;
       m = get(x);
+      maybe = wb_recovery.exists(x) ? wb_recovery[x][1] : recovery_yes;
+      surely = wb_recovery.exists(x) ? wb_recovery[x][0] : recovery_yes && !recovery_no;
       if (m[3]) begin
-        if (recovery_yes && !recovery_no && dirty) put(x, m);
-        else if (recovery_yes) put(x, m | ST_I);
+        if (surely) put(x, m);
+        else if (maybe) put(x, m | ST_I);
         else put(x, m & ~ST_L | ST_I);
-        if (recovery_yes) go_wb_wait[x] = 1;
+        if (maybe) go_wb_wait[x] = 1;
       end
+      wb_recovery.delete(x);
       held_at[x] = now;
       touch(x);
+    endfunction
+
+    // recovery as a write-back's header leaves on ltx, after its decision
+    function void writeback_decided(line_t x);
+      if (!wb_recovery.exists(x)) wb_recovery[x] = {recovery_yes, 1'b0};
+      wb_recovery[x][0] = recovery_yes && !recovery_no;
     endfunction
 
     // a GO_WB taken on lrx ends a way that waits for it
@@ -512,6 +525,7 @@ package csa_ref_pkg;
     function void link_reset();
       state.delete();
       go_wb_wait.delete();
+      wb_recovery.delete();
       events.delete();
       rd_erx.delete();
       rd_ltx.delete();
@@ -525,6 +539,7 @@ package csa_ref_pkg;
       foreach (window[x]) window[x] |= closure(x);
       state.delete();
       go_wb_wait.delete();
+      wb_recovery.delete();
       events.delete();
       rd_erx.delete();
       rd_ltx.delete();

@@ -337,7 +337,6 @@ module csa_tb;
   int     ltx_hdr_cycle = 0;
   expect_t ltx_cur;
   bit     ltx_cur_valid = 0;
-  bit     ltx_cur_bi = 0;
   bit     wb_active[line_t];
   bit     flush_expected = 0;
   bit     flush_allowed = 0;
@@ -389,6 +388,8 @@ module csa_tb;
   bit     last_answer_data[line_t];
   logic [7:0] evict_op[line_t];
   bit     evict_data[line_t];
+  longint evict_pos[line_t];
+  longint late_answer_pos[line_t];
   int     go_wb_taken[line_t];
   line_t  stall_wb_line = '1;
   logic [7:0] stall_wb_snoop = SNP_INV;
@@ -689,7 +690,6 @@ module csa_tb;
     x = hdr_line(m.hdr);
     op = hdr_op(m.hdr);
     ltx_cur_valid = 0;
-    ltx_cur_bi = 0;
     trace(x, {"ltx ", msg_text(m)});
     if (op inside {FLUSH_ACK, BI_INV, FLUSH, BI_ACK}) begin
       fail($sformatf("%s left on the link", msg_text(m)));
@@ -721,6 +721,7 @@ module csa_tb;
       if (op inside {CLEAN_EVICT, DIRTY_EVICT}) begin
         evict_op[x] = op;
         evict_data[x] = hdr_data(m.hdr);
+        evict_pos[x] = ltx_pos;
       end
       if (e.may_convert && hdr_op(e.m.hdr) == DIRTY_EVICT && !hdr_data(m.hdr)) e.converted = 1;
       ltx_cur = e;
@@ -752,7 +753,8 @@ module csa_tb;
       check(filter.commit_request(e.m.hdr, hdr_op(e.m.hdr), e.optional, stamp()));
       filter_ops += 2;
       if (op == DIRTY_EVICT && hdr_data(m.hdr)) filter.leaving(x);
-      if (e.converted) filter.writeback_done(x, 0);
+      if (hdr_op(e.m.hdr) == DIRTY_EVICT) filter.writeback_decided(x);
+      if (e.converted) filter.writeback_done(x);
       if (flush_ack_at > 0 && e.at > flush_ack_at && filter.recovery_yes) begin
         filter.recovery_over();
         recovery_touch();
@@ -772,9 +774,9 @@ module csa_tb;
       if (found) begin
         ltx_cur = e;
         ltx_cur_valid = 1;
-        ltx_cur_bi = 1;
         bi_open.delete(x);
         if (hdr_data(m.hdr)) bi_leaving[x] = 1;
+        filter.writeback_decided(x);
         filter.commit_bi(x, hdr_data(m.hdr));
         filter_ops += 2;
       end else begin
@@ -800,7 +802,7 @@ module csa_tb;
       bi_leaving.delete(x);
       if (ltx_cur_valid && m.line != ltx_cur.m.line) fail($sformatf("%s on ltx carries changed data", msg_text(m)));
       if (op == DIRTY_EVICT) begin
-        filter.writeback_done(x, !ltx_cur_bi);
+        filter.writeback_done(x);
         filter_ops += 2;
         host_data_in(x, m.line, "write-back");
       end
@@ -889,6 +891,7 @@ module csa_tb;
           late_answers.delete(txn);
         end
         filter.unknown(hdr_line(m.hdr));
+        late_answer_pos[hdr_line(m.hdr)] = ltx_pos;
         if (hdr_data(m.hdr)) host_data_in(hdr_line(m.hdr), m.line, "late snoop answer");
         abandoned.delete(txn);
         return;
@@ -2360,6 +2363,16 @@ module csa_tb;
     csr_expect(REG_STATUS, csr_irq, 1);
   endtask
 
+  // a line of the set with a random tag, so that every tag bit is seen in some test
+  function automatic line_t fresh_line(int set_index);
+    line_t x;
+    do x = {30'($urandom), 8'(set_index)};
+    while (pinned.exists(x) || latest.exists(x));
+    pinned[x] = 1;
+    pool.push_back(x);
+    return x;
+  endfunction
+
   function automatic line_t special_line(int set_index, int tag);
     line_t x;
     x = {30'(tag + 'h7000), 8'(set_index)};
@@ -2372,6 +2385,7 @@ module csa_tb;
     line_t m;
     line_t marked[16];
     logic [15:0] held;
+    line_t y;
     line_t q;
     line_t c;
     wait_recovery_over();
@@ -2410,38 +2424,43 @@ module csa_tb;
     // a link reset with nothing on its way while the model holds a modified line; the host snoops
     // the line at once, the snoop is forwarded behind FLUSH, and the model answers RSP_I only after
     // its flush write-back has been sent, so the answer must take that write-back's data. The
-    // write-back waits for that answer, which marks the line, so it must leave as CLEAN_EVICT.
+    // write-back waits for that answer, which marks the line, so it must leave as CLEAN_EVICT. The
+    // two rounds take tags that differ in every bit, so that each bit of the first mark is tested.
     stop_traffic();
     wait_quiet(20000, "quiet link reset");
-    q = special_line(249, 1);
-    model_take(q, RD_OWN, 1);
-    wait_quiet(3000, "quiet link reset");
-    evict_op.delete(q);
-    model_paused = 1;
-    pulse_link_reset(30);
-    host_new_snoop(q, SNP_DATA);
-    wait_forwarded(q, "quiet link reset");
-    csr_expect(REG_STATUS, 32'h4, 32'hC);
-    flush_pause = 100;
-    model_paused = 0;
-    wait_answered(q, "quiet link reset");
-    flush_pause = 0;
-    if (!answer_was(q, ANS_FWD, 1)) fail("quiet link reset: the answer to the forwarded snoop did not carry the line's data");
-    if (host_ver[q] != latest[q])
-      fail($sformatf("quiet link reset: the host holds version %0d of the modified line, the model wrote %0d",
-                     host_ver[q], latest[q]));
-    wait_recovery_over();
-    wait_quiet(3000, "quiet link reset");
-    if (!evict_op.exists(q)) fail("quiet link reset: the flush write-back of the marked line never left on ltx");
-    else if (evict_op[q] != CLEAN_EVICT || evict_data[q])
-      fail($sformatf("quiet link reset: the flush write-back of line %h, whose data the model's answer carried in recovery, left as %02h%s, expected CLEAN_EVICT without data",
-                     q, evict_op[q], with_data(evict_data[q])));
-    pinned.delete(q);
+    for (int round = 0; round < 2; round++) begin
+      q = {round ? 30'h1555_5555 : 30'h2aaa_aaaa, 8'd249};
+      pinned[q] = 1;
+      pool.push_back(q);
+      model_take(q, RD_OWN, 1);
+      wait_quiet(3000, "quiet link reset");
+      evict_op.delete(q);
+      model_paused = 1;
+      pulse_link_reset(30);
+      host_new_snoop(q, SNP_DATA);
+      wait_forwarded(q, "quiet link reset");
+      csr_expect(REG_STATUS, 32'h4, 32'hC);
+      flush_pause = 100;
+      model_paused = 0;
+      wait_answered(q, "quiet link reset");
+      flush_pause = 0;
+      if (!answer_was(q, ANS_FWD, 1)) fail("quiet link reset: the answer to the forwarded snoop did not carry the line's data");
+      if (host_ver[q] != latest[q])
+        fail($sformatf("quiet link reset: the host holds version %0d of the modified line, the model wrote %0d",
+                       host_ver[q], latest[q]));
+      wait_recovery_over();
+      wait_quiet(3000, "quiet link reset");
+      if (!evict_op.exists(q)) fail("quiet link reset: the flush write-back of the marked line never left on ltx");
+      else if (evict_op[q] != CLEAN_EVICT || evict_data[q])
+        fail($sformatf("quiet link reset: the flush write-back of line %h, whose data the model's answer carried in recovery, left as %02h%s, expected CLEAN_EVICT without data",
+                       q, evict_op[q], with_data(evict_data[q])));
+      pinned.delete(q);
+    end
 
     // a flush write-back whose data has left keeps its way L until its GO_WB: with FLUSH_ACK and
     // the GO_WB held back, snoops after the last data slot are answered RSP_I without data by the
     // adapter. Once the GO_WB is in, the line is I and, still in recovery, the next snoop is forwarded.
-    q = special_line(248, 1);
+    q = fresh_line(248);
     model_take(q, RD_OWN, 1);
     wait_quiet(3000, "write-back in recovery");
     evict_op.delete(q);
@@ -2482,7 +2501,7 @@ module csa_tb;
     // room in the table of marks are answered once FLUSH_ACK has passed.
     wait_quiet(3000, "table of marks");
     for (int i = 0; i < 16; i++) begin
-      marked[i] = special_line(120 + i % 8, 1 + i / 8);
+      marked[i] = fresh_line(120 + i % 8);
       model_take(marked[i], RD_OWN, 1);
     end
     wait_quiet(3000, "table of marks");
@@ -2494,8 +2513,12 @@ module csa_tb;
     held = '0;
     foreach (marked[i])
       if (snoop_of_line.exists(marked[i])) held[i] = !snoop_forwarded(snoop_of_line[marked[i]]);
+    // snoops wait only while more than 13 marks are valid or reserved, and never past the table's 16
     $display("table of marks: %0d of 16 snoops forwarded in recovery before the adapter held the rest",
              16 - $countones(held));
+    if (16 - $countones(held) < 14)
+      fail($sformatf("table of marks: the adapter held snoops after %0d forwarded ones, with no line marked",
+                     16 - $countones(held)));
     flush_pause = 100;
     model_paused = 0;
     foreach (marked[i])
@@ -2513,6 +2536,33 @@ module csa_tb;
     wait_recovery_over();
     wait_quiet(3000, "table of marks");
     foreach (marked[i]) pinned.delete(marked[i]);
+
+    // the answer to a snoop from before the link reset takes the data of its line's write-back,
+    // which the model sends after the reset. Both wait for the table clear; if the answer passes
+    // first its mark turns the write-back into CLEAN_EVICT, and if the write-back passes first the
+    // answer takes its data, unless the write-back has started on ltx before the answer left.
+    y = fresh_line(247);
+    model_take(y, RD_OWN, 1);
+    wait_quiet(3000, "late answer");
+    evict_op.delete(y);
+    late_answer_pos.delete(y);
+    model_hold_answers = 1;
+    host_new_snoop(y, SNP_INV);
+    wait_forwarded(y, "late answer");
+    model_tx.hold[CR_REQ] = 1;
+    model_request(y, DIRTY_EVICT);
+    pulse_link_reset(30);
+    model_tx.hold[CR_REQ] = 0;
+    wait_on_erx(y, "late answer");
+    model_hold_answers = 0;
+    wait_recovery_over();
+    wait_quiet(3000, "late answer");
+    if (!late_answer_pos.exists(y)) fail($sformatf("late answer: the answer to the snoop of line %h never left on ltx", y));
+    else if (!evict_op.exists(y)) fail($sformatf("late answer: the write-back of line %h never left on ltx", y));
+    else if (evict_data[y] && late_answer_pos[y] < evict_pos[y])
+      fail($sformatf("late answer: the write-back of line %h left with the data that the answer ahead of it on ltx carried, expected CLEAN_EVICT",
+                     y));
+    pinned.delete(y);
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
