@@ -504,7 +504,8 @@ proc pad_tap {net count} {
   set input [[$tap findITerm A] getNet]
   lassign [$tap getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set name [$net getName]_pad_[dict incr pads [$net getName]]
+    dict incr pads [$net getName]
+    set name [$net getName]_pad_[dict get $pads [$net getName]]
     set buffer [place_clock_buffer ${name}_buffer [$db findMaster BUFx2_ASAP7_75t_SL] $x $y]
     set padded [clock_net $name]
     [$tap findITerm A] disconnect
