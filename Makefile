@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 FINAL   ?= $(FLOW)/6_final.odb
 
 .PHONY: test ci bench mutants coverage model occ-sim csr-sim xcheck early floorplan-check signoff layout-png
-.PHONY: final-checks cells-check scan-sim occ-gate-sim views
+.PHONY: final-checks cells-check scan-sim occ-gate-sim views clock-check
 
 # the README's test command, also run by .ci/run
 test: ci
@@ -56,8 +56,12 @@ occ-gate-sim: $(FINAL)
 views: $(FINAL) $(FINAL:.odb=.gds)
 	scripts/views.sh $(FINAL) $(FINAL:.odb=.gds)
 
-# every result the flow reaches so far, and the whole sign-off; routing and GDS are not in the flow yet
-signoff: cts occ-sim csr-sim xcheck
+# insertion delay and skew of the final tree in func and capture
+clock-check: $(FINAL)
+	CLOCK_DB=$(FINAL) CLOCK_SPEF=$(FINAL:.odb=_slow.spef) CLOCK_THREADS=$(THREADS) openroad -no_init -exit scripts/clock_report.tcl
+
+# every stage to GDS, the own checks and the whole sign-off
+signoff: final occ-sim csr-sim xcheck final-checks clock-check views
 	signoff run signoff/csa.toml -j $(THREADS)
 
 # the README's picture, drawn from the placed database by scripts/layout_png.py

@@ -44,7 +44,7 @@ place: $(FLOW)/4_place.odb $(FLOW)/4_place_func_paths.txt $(FLOW)/4_place_captur
 cts: $(FLOW)/5_cts.odb
 grt: $(FLOW)/5_1_grt.odb
 route: $(FLOW)/5_2_route.odb
-final: $(FLOW)/6_final.odb $(FLOW)/6_final.gds
+final: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(FLOW)/6_final_slow.spef
 cts_trial: $(FLOW)/5_cts_trial.odb $(FLOW)/5_clocks_func.txt $(FLOW)/5_clocks_capture.txt
 
 # the flow through global placement, whose own checks read the func
@@ -151,6 +151,10 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 	  -rd seal_file= -rd out_file=$@.part -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/6_gds.log 2>&1 || { tail -20 $(FLOW)/6_gds.log; exit 1; }
 	mv $@.part $@
+
+# parasitics of the final database for the own checks and the views
+$(FLOW)/6_final_slow.spef: $(FLOW)/6_final.odb flow/extract.tcl
+	$(call run_stage,6_extract,$(OPENROAD),extract.tcl)
 
 # trial clock tree of the stock builder
 $(FLOW)/5_cts_trial.inputs: $(FLOW)/4_place.odb flow/cts_trial.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
