@@ -25,4 +25,5 @@ place_5  2026-12-20  ec23a94  placement          -2.7      -12.4        +9.9    
 place_6  2026-12-20  9a5f89c  placement          0.0       0.0          +10.0    0.100     not routed  21,424      112,753 / 115,634
 place_7  2026-12-20  78e48ec  placement          0.0       0.0          +10.0    0.100     not routed  21,424      112,753 / 115,634
 cts_3    2026-12-20  f23571a  trial tree         not run   not run      not run  not run   not routed  not kept    not kept
+place_8  2026-12-20  6e74c7f  placement          -1.7      -10.0        +9.9     0.099     not routed  22,228      117,360 / 120,378
 =======  ==========  =======  =================  ========  ===========  =======  ========  ==========  ==========  ===============
