@@ -750,8 +750,12 @@ module csa_tb;
               filter_ops += 2;
             end
           end
-      check(filter.commit_request(e.m.hdr, hdr_op(e.m.hdr), e.optional, stamp()));
-      filter_ops += 2;
+      if (hdr_op(e.m.hdr) inside {RD_SHARED, RD_OWN, CLEAN_EVICT, DIRTY_EVICT}) begin
+        check(filter.commit_request(e.m.hdr, hdr_op(e.m.hdr), e.optional, stamp()));
+        filter_ops += 2;
+      end else begin
+        filter_ops++;
+      end
       if (op == DIRTY_EVICT && hdr_data(m.hdr)) filter.leaving(x);
       if (hdr_op(e.m.hdr) == DIRTY_EVICT) filter.writeback_decided(x);
       if (e.converted) filter.writeback_done(x);
@@ -3052,6 +3056,7 @@ module csa_tb;
 
   task automatic run_order();
     line_t x;
+    line_t other[4];
     line_t full[16];
     line_t y[4];
     line_t z;
@@ -3106,6 +3111,17 @@ module csa_tb;
           fail($sformatf("full egress snoop queue: snoop of owned line %h was %s", full[i], last_answer_text(full[i])));
     end
     foreach (full[i]) pinned.delete(full[i]);
+
+    // the model's own request-channel messages of other opcodes pass through unchanged, with their
+    // lines, in their places among its requests
+    for (int k = 0; k < 4; k++) begin
+      other[k] = special_line(176 + k, 1);
+      model_request(other[k], k % 2 ? RD_OWN : RD_SHARED);
+      model_tx.push(make_msg(CR_REQ, 8'h07 + 8'(k), 12'(next_model_txn()), line_addr(other[k]), k < 2, random_attr(),
+                             random_line()));
+    end
+    wait_quiet(3000, "other request opcodes");
+    foreach (other[k]) pinned.delete(other[k]);
 
     // R4: a snoop behind a grant whose emulator response credits are withheld
     z = special_line(254, 7);
