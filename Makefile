@@ -15,7 +15,7 @@ test: ci
 ci: bench occ-sim csr-sim xcheck flow-check early floorplan-check
 
 bench:
-	signoff run signoff/csa.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
+	signoff run signoff/csa.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j $(THREADS)
 
 coverage:
 	signoff run signoff/csa.toml --only coverage --out build/signoff/coverage -j $(THREADS)

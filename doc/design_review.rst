@@ -144,12 +144,14 @@ replays of each counterexample in ``make -C models findings``). Bench runs are n
      - The model answers a snoop of a line whose DIRTY_EVICT it has sent, and whose GO_WB has not
        arrived, with RSP_I and the data, and a DIRTY_EVICT that then finds its line I outside
        recovery is sent as CLEAN_EVICT. The message model also needs rules that the interface
-       specification does not give yet. The BI_ACK carries the data too, and only the first
+       specification did not give. The BI_ACK carries the data too, and only the first
        answer carries it. In recovery, a DIRTY_EVICT of a line whose data an answer has carried
        is sent as CLEAN_EVICT, and a write-back's way stays L until its GO_WB.
-     - message model, +test=writeback (snoop and BI_INV forms), +test=reset_link (in recovery,
-       host read only). The first answer alone carrying the data and the two recovery rules are
-       not covered yet, and the RTL does not yet build the two recovery rules.
+     - message model, +test=writeback (snoop and BI_INV forms), +test=reset_link (a flush
+       write-back overtaken by an answer leaves as CLEAN_EVICT, a full table of marks, a late
+       answer just ahead of its line's write-back, and a recovery write-back's way held L until
+       its GO_WB). The bench checks that at least 14 snoops pass a filling table of marks, not
+       the upper bound of 15.
    * - M2
      - An eviction overtakes the model's own snoop response for the line.
      - medium

@@ -301,7 +301,8 @@ of the marks are these.
 - The marks are held in a table of 16 entries. Each forwarded snoop still
   open in the responder and each host snoop in F1 to F3 reserves an entry,
   and host snoops wait in the filter's input queue while more than 13
-  entries are valid or reserved. An answer to a snoop forwarded before the
+  entries are valid or reserved. The count is taken one cycle late, so that
+  up to 15 snoops can pass from an empty table. An answer to a snoop forwarded before the
   link reset has no reservation: it takes a free entry if there is one, and
   otherwise its line is not marked.
 
