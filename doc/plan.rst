@@ -228,8 +228,20 @@ run place_2 has about 16,700 um2 of standard cells (113,480 cells from
 synthesis with clock gates inferred, 24,000 scan flops), so 53% utilization
 gives a core of about 38,000 um2 and a die of 159.192 x 238.680 um
 (1.4993 : 1), with a 1.08 um margin between core and die for the pins. The
-floorplan script derives the die afresh from each netlist until RTL freeze,
-when the outline is frozen.
+floorplan script derives the die afresh from each netlist.
+
+The RTL was frozen at commit 074d476, with the recovery rules built. Its
+scan-ready netlist has 16,868 um2 of cells and taps, and 53% utilization at
+an aspect of 1.5 gives the frozen outline:
+
+=================== =====================
+die                 161.676 x 242.460 um
+core                38,331.7 um2
+starting cells      16,671.7 um2 and 3,651.6 um2 of macros (53.0%)
+=================== =====================
+
+The script still derives the die from the netlist, which gives this outline
+for the frozen RTL; the floorplan check holds the utilization and aspect.
 
 ==================== ================================================================
 Region               Contents
