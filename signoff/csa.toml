@@ -5,14 +5,16 @@ patience = 4
 # cfg_clk is link_clk divided by two in the same PLL, rising edges aligned
 related_clocks = [["cfg_clk", "link_clk"]]
 
-# the placed database can stand in while working: -D stage=4_place
+# the placed database can stand in while working: -D stage=4_place, and
+# another build folder with -D flow=build/NAME
 [vars]
 stage = "6_final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
