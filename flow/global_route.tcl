@@ -7,7 +7,6 @@ read_constraints $constraints
 # resistive; M8 and M9 carry only the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-pin_access
 global_route -congestion_iterations 100 \
   -congestion_report_file $flow_dir/5_1_congestion.rpt
 report_step "global route"
@@ -20,6 +19,10 @@ proc reroute_changes {} {
   estimate_parasitics -global_routing
 }
 
+# the port budgets take the block's mean clock arrival when the constraints
+# are read, so they are read again once the clock nets have parasitics
+estimate_parasitics -global_routing
+read_constraints $constraints
 estimate_parasitics -global_routing
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
