@@ -26,60 +26,75 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**. This is the trial netlist: the RTL, the
-testbench, the protocol models, the constraints and the flow through placement
-and a trial clock tree. Routing, GDS and the whole sign-off have not been run,
-and every check that needs them stands in `signoff/pending`.
+The block is **not signed off**. The RTL is frozen at commit 074d476 (see
+below), and the flow now runs through the clock tree, global and detailed
+routing, fill and GDS. The first routed database is being built; every check
+that needs it stands in `signoff/pending` until the whole sign-off has run on
+it.
 
-Closed so far: the bench passes its twelve runs on the RTL, the mutant bars
-are met, the controller, register and four-state simulations pass, placed
-setup at SS is met in func and capture with ideal clocks, and the early
-sign-off of the constraints passes on the placed database.
+Closed so far: the bench passes its twelve runs on the frozen RTL, with line
+and branch coverage above 90% and the mutant bars met; the controller,
+register and four-state simulations pass; the clock tree meets the insertion
+and skew limits in func and capture on the placed database (run cts_4);
+equivalence with the synthesized netlist, the structure and the crossing
+checks pass on the placed netlist (run place_8).
 
 Open:
 
 - The RTL is 2.3 times the 50,000 placed cells first planned (see the plan,
-  Sizes), so the die is about 1.8 times the planned area.
-- The trial clock tree misses the skew limit in both fast domains and the
-  insertion limit in capture (runs/cts_trial_3.rst).
+  Sizes), so the die is about 1.8 times the planned area, and it is over the
+  specification's ceiling of 100,000 placed cells.
 - Ingress throughput is 8.02 link cycles per flit and the filter rate 1.006
   cycles per operation, against 8 and 1.
-- Two recovery rules of the message model (marks of lines answered with data,
-  and a recovery write-back kept L until its GO_WB) are specified but not yet
-  built in the RTL, and the testbench does not exercise them.
+- The sign-off's comparison of the netlist with the RTL fails on 8,793
+  registers from 6 roots, and 481 registers of the RTL find no partner; the
+  cause has not been found (signoff/pending).
+- A host that returns request credits only after its snoops complete can
+  deadlock recovery (the specification, Write-backs); the message model does
+  not cover it.
 - Placement puts the packer in the south-east, away from the ltx pins on the
   west edge; the floorplan does not yet guide it.
 - The block is one level, so there is no hierarchy to time flat.
+
+## RTL freeze
+
+The RTL was frozen at commit 074d476, which builds the two recovery rules of
+the message model. The frozen outline is in the plan (Floorplan): a die of
+161.676 x 242.460 um. From here on an RTL change needs a reason from a
+report, a review or a failing test, and names it. Coverage runs in CI from
+the freeze on: 98.3% of lines and 97.6% of branches (`make bench`, commit
+1bf4049).
 
 ## Targets and measured results
 
 Each figure names the run that measured it; run records are in `runs/`, and
 `runs/table.rst` lists every flow run. Bench figures are from
-`signoff run signoff/csa.toml --only design,bench` on commit 3bcde6d.
+`signoff run signoff/csa.toml --only lock,design,bench,mutants,coverage` on
+commit 3b8e862 (the frozen RTL).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement; 0 at sign-off | 0.0 ps in func and capture, no failing endpoint | place_6, 9a5f89c |
-| hold at FF after placement | 0 ps or better | +10.0 ps | place_6, 9a5f89c |
-| insertion delay, link_clk and emu_clk, controller included | at most 350 ps in func and capture | trial tree: mean 296 / 293 ps (func), 324 / 322 ps (capture); maximum 350.2 / 341.7 ps (func), **378.5 / 370.0 ps (capture)** | cts_trial_3 on place_5 |
-| skew per domain | at most 80 ps | trial tree: **129.3 ps** link_clk, **115.6 ps** emu_clk | cts_trial_3 on place_5 |
-| cfg_clk against the mean link_clk arrival | within 50 ps | 5.4 ps | cts_trial_3 on place_5 |
-| SLVT share | at most 28% of cells | 5.5% | place_5, ec23a94 |
-| starting utilization, aspect | 53%, 1.5 | 53.0% at floorplan (58.0% placed), die 158.544 x 237.600 um | place_5, ec23a94 |
-| signals to M7, M8 and M9 for power | | routing layers set to M2-M7, supply pins on the M9 straps; not routed yet | flow settings |
+| setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement; 0 at sign-off | -1.7 ps in func and capture, 11 failing endpoints | place_8, 6e74c7f |
+| setup and hold after the clock tree (propagated clocks, estimated parasitics) | 0 ps or better | setup +0.2 ps at SS, hold +4.3 ps at FF | cts_4, 3b8e862 |
+| insertion delay, link_clk and emu_clk, controller included | at most 350 ps in func and capture | 311.3 / 305.1 ps (func), 339.5 / 333.5 ps (capture), estimated parasitics | cts_4, 3b8e862 |
+| skew per domain | at most 80 ps | 34.0 ps link_clk, 33.2 ps emu_clk | cts_4, 3b8e862 |
+| cfg_clk against the mean link_clk arrival | within 50 ps | 4.2 ps | cts_4, 3b8e862 |
+| SLVT share | at most 28% of cells | 6.1% after placement | place_8, 6e74c7f |
+| starting utilization, aspect | 53%, 1.5 | 53.0% at floorplan (58.0% placed), die 161.676 x 242.460 um | place_8, 6e74c7f |
+| signals to M7, M8 and M9 for power | | routing layers M2-M7 for signals, M4-M7 for clocks; supply pins on the M9 straps | flow settings |
 | static IR drop | 3% per rail at SS | not analysed yet | |
-| ingress throughput | at most 8 link cycles per flit | **8.02** | bench +test=workload, 3bcde6d |
-| egress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, 3bcde6d |
-| filter rate | one port operation per link cycle | **1.006** cycles per operation | bench +test=workload, 3bcde6d |
-| snoop miss latency, uncontended | at most 24 link cycles | 17 | bench +test=miss_latency, 3bcde6d |
-| scan | 32 chains, none over 105% of the mean | 32 chains, longest 784 against a limit of 795 | place_3 (stitch), 36e9ab4 |
-| clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns | `scripts/occ_sim.sh`, 3bcde6d |
-| control outputs after reset | never unknown | PASS, 16 outputs | `scripts/xcheck.sh`, 35007ee |
-| mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 80% (16 of 20) | `signoff --only mutants`, 3bcde6d |
-| size | about 50,000 placed cells | **115,634** placed cells with taps, 112,753 from synthesis | place_6, 9a5f89c |
+| ingress throughput | at most 8 link cycles per flit | **8.02** | bench +test=workload, 3b8e862 |
+| egress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, 3b8e862 |
+| filter rate | one port operation per link cycle | **1.006** cycles per operation | bench +test=workload, 3b8e862 |
+| snoop miss latency, uncontended | at most 24 link cycles | 17 | bench +test=miss_latency, 3b8e862 |
+| scan | 32 chains, none over 105% of the mean | 32 chains, longest 817 against a limit of 818 | place_8, 6e74c7f |
+| clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL) | `scripts/occ_sim.sh`, 3bcde6d |
+| control outputs after reset | never unknown | PASS, 16 outputs | `scripts/xcheck.sh`, 074d476 |
+| coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches | `signoff --only coverage`, 3b8e862 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20) | `signoff --only mutants`, 3b8e862 |
+| size | about 50,000 placed cells, at most 100,000 | **120,378** placed cells with taps, 117,360 from synthesis | place_8, 6e74c7f |
 
-Figures in bold miss their target. The insertion and skew figures come from a
-trial tree without timing repair on a placed database, with parasitics
+Figures in bold miss their target. Figures before routing use parasitics
 estimated from placement; the SRAM macros have a typical view only, so every
 figure that involves them is an estimate.
 
@@ -95,10 +110,10 @@ place.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI check (also `.ci/run`, about 20 minutes on 8 threads): lock, design, bench and mutants by `signoff`, the clock-controller and register simulations, the four-state reset check, the flow through global placement with its checks, `signoff --early` on that database and the floorplan check |
+| `make test` | the CI check (also `.ci/run`, about 20 minutes on 8 threads): lock, design, bench, mutants and coverage by `signoff`, the clock-controller and register simulations, the four-state reset check, the flow through global placement with its checks, `signoff --early` on that database and the floorplan check |
 | `make model` | the Murphi models of the messages and of the filter pipeline (outside CI, about 9 minutes) |
-| `make synth floorplan pdn global place cts` | the flow's stages, one database each in `build/flow/`, each redone when the content of its inputs changes |
-| `make signoff` | every stage built so far and the whole sign-off; it fails until routing and GDS are in the flow |
+| `make synth floorplan pdn global place cts grt route final` | the flow's stages, one database each in `build/flow/`, each redone when the content of its inputs changes; `final` also writes the GDS and the extracted parasitics |
+| `make signoff` | every stage to GDS from a clean checkout, the own checks (`final-checks`, `clock-check`), the hand-off views and the whole sign-off |
 | `make layout-png` | the picture above, from the placed database |
 | `make final-checks` | own checks of `build/flow/6_final.odb`: the slvt share, aspect and starting utilization (`cells-check`), the scan shift through every chain (`scan-sim`), and the controllers' cells with SDF delays at SS and FF (`occ-gate-sim`); `FINAL=` names another database |
 | `make views` | the hand-off views of the final database in `build/views/`: GDS, LEF, Liberty at SS and at FF, SPEF, Verilog and the SDC of each mode |
