@@ -34,7 +34,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn global place cts cts_trial grt route final flow-check FORCE
+.PHONY: synth floorplan pdn global place cts cts_trial grt route eco final flow-check FORCE
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -44,6 +44,7 @@ place: $(FLOW)/4_place.odb $(FLOW)/4_place_func_paths.txt $(FLOW)/4_place_captur
 cts: $(FLOW)/5_cts.odb
 grt: $(FLOW)/5_1_grt.odb
 route: $(FLOW)/5_2_route.odb
+eco: $(FLOW)/5_3_eco.odb
 final: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(FLOW)/6_final_slow.spef
 cts_trial: $(FLOW)/5_cts_trial.odb $(FLOW)/5_clocks_func.txt $(FLOW)/5_clocks_capture.txt
 
@@ -131,6 +132,16 @@ $(FLOW)/5_2_route.inputs: $(FLOW)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMO
 $(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.inputs
 	$(call run_stage,5_2_route,$(OPENROAD),detail_route.tcl)
 	@grep -E 'DRT-0199|DRT-0198|violations' $(FLOW)/5_2_route.log | tail -2
+
+# timing and slew repair on the extracted routing, with the changed nets
+# routed again; not yet ahead of the final stage, which reads the routed
+# database until this stage has run once
+$(FLOW)/5_3_eco.inputs: $(FLOW)/5_2_route.odb flow/eco.tcl flow/checks.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+	$(stamp)
+
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.inputs
+	$(call run_stage,5_3_eco,$(OPENROAD),eco.tcl)
+	@grep '^eco:' $(FLOW)/5_3_eco.log
 
 # fill, the final database, and its GDS merged with the cells' layouts;
 # the two macros have no layout of their own
