@@ -589,9 +589,12 @@ detailed_placement
 read_constraints $constraints
 estimate_parasitics -placement
 
-# the clones share their gate's enable, whose net now reaches across the
-# die and needs buffering before timing repair
+# the clones share their gate's enable and test enable, whose nets now
+# reach across the die and need buffering before timing repair; scan_en is
+# freed for it, since repair passes by a net that the constraints hold
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_constraints $constraints
 detailed_placement
 estimate_parasitics -placement
 puts [format "cts: after the tree and repair_design, setup wns %.1f ps, tns %.0f ps, hold wns %.1f ps" \

@@ -22,9 +22,8 @@ setattr -set keep 1 t:*_ASAP7_75t_*
 # memories' read ports, where they lose their names
 synth -flatten -noabc -nordff -top $top -run :coarse
 
-# the coarse steps of synth, with memories kept at their own width: widened,
-# a register array's words are renamed (entry 8 becomes entry 1) and no
-# longer match the RTL's registers of the same name
+# the coarse steps of synth, with memories kept at their own width, so that
+# each word of a register array keeps its own name
 yosys proc
 check
 flatten
@@ -32,7 +31,10 @@ opt_expr
 opt_clean
 check
 opt -nodffe -nosdff
-fsm
+# state machines keep the RTL's codes: recoded to one hot, the snoop filter's
+# turn and the link reset controller's state give their names to bits of
+# another meaning, and the rtl check then pairs little of the link domain
+fsm -norecode
 opt
 wreduce
 peepopt
@@ -43,7 +45,18 @@ opt
 memory -nomap -nordff -nowiden
 opt_clean
 
-synth -flatten -noabc -nordff -top $top -run fine:
+# the fine steps of synth, with the words of the header queues' counters kept
+# apart: merged, the top bit of a binary count and of its Gray copy leaves one
+# of the two without a partner in the rtl check
+opt -fast -full
+memory_map
+setattr -set keep 1 c:*_queue.read_bin* c:*_queue.read_gray* c:*_queue.write_bin* c:*_queue.write_gray* %u %u %u t:$*dff* %i
+opt -full
+techmap
+opt -fast
+hierarchy -check
+stat
+check
 opt -purge
 
 # clock gates in place of the enable muxes, their test enable tied low until
