@@ -28,4 +28,5 @@ cts_3    2026-12-20  f23571a  trial tree         not run   not run      not run 
 place_8  2026-12-20  6e74c7f  placement          -1.7      -10.0        +9.9     0.099     not routed  22,228      117,360 / 120,378
 cts_4    2026-12-20  3b8e862  clock tree         +0.2      0.0          +4.3     not run   not routed  not kept    117,360 / not kept
 grt_1    2026-12-20  6e74c7f  5_1_grt stopped    -13.4     -103.0       -99.9    1 gcell   not routed  not kept    not kept
+grt_2    2026-12-20  4c09ae4  5_1_grt           +2.2      0.0          +7.1     3 gcells  not routed  24,228      117,360 / not kept
 =======  ==========  =======  =================  ========  ===========  =======  ========  ==========  ==========  ===============
