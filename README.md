@@ -27,17 +27,19 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 074d476 (see
-below), and the flow now runs through the clock tree, global and detailed
-routing, fill and GDS. The first routed database is being built; every check
-that needs it stands in `signoff/pending` until the whole sign-off has run on
-it.
+below), and the flow runs through the clock tree, global and detailed
+routing, fill and GDS. The first routed database of the frozen RTL (run
+route_1 in `build/flow2`) was still in detailed routing when this was
+written; every check that needs it stands in `signoff/pending` until the
+whole sign-off has run on it.
 
 Closed so far: the bench passes its twelve runs on the frozen RTL, with line
 and branch coverage above 90% and the mutant bars met; the controller,
 register and four-state simulations pass; the clock tree meets the insertion
-and skew limits in func and capture on the placed database (run cts_4);
-equivalence with the synthesized netlist, the structure and the crossing
-checks pass on the placed netlist (run place_8).
+and skew limits in func and capture (run cts_4); setup and hold are met on
+the global routes' parasitics (run grt_2); on the netlist of the globally
+routed database, which detailed routing does not change, the sign-off's
+gate-level bench, size, structure, crossing and equivalence checks pass.
 
 Open:
 
@@ -46,9 +48,14 @@ Open:
   specification's ceiling of 100,000 placed cells.
 - Ingress throughput is 8.02 link cycles per flit and the filter rate 1.006
   cycles per operation, against 8 and 1.
-- The sign-off's comparison of the netlist with the RTL fails on 8,793
-  registers from 6 roots, and 481 registers of the RTL find no partner; the
-  cause has not been found (signoff/pending).
+- The sign-off's comparison of the netlist with the RTL fails on 8,781
+  registers, because synthesis recoded two state machines and merged counter
+  bits; the synthesis that avoids both is committed and passed the check on a
+  scratch netlist, but has not been through layout.
+- The test enables of the cloned clock gates hang on a few scan_en branches
+  (622 gates on one, 718 ps of slew against 320 ps), which the flow's
+  repairs passed by in route_1; the clock stage now buffers them, and the ECO
+  stage does so on a routed database.
 - A host that returns request credits only after its snoops complete can
   deadlock recovery (the specification, Write-backs); the message model does
   not cover it.
@@ -76,6 +83,7 @@ commit 3b8e862 (the frozen RTL).
 |---|---|---|---|
 | setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement; 0 at sign-off | -1.7 ps in func and capture, 11 failing endpoints | place_8, 6e74c7f |
 | setup and hold after the clock tree (propagated clocks, estimated parasitics) | 0 ps or better | setup +0.2 ps at SS, hold +4.3 ps at FF | cts_4, 3b8e862 |
+| setup and hold after global routing (parasitics of the global routes) | 0 ps or better | setup +2.2 ps at SS, hold +7.1 ps at FF | grt_2, 4c09ae4 |
 | insertion delay, link_clk and emu_clk, controller included | at most 350 ps in func and capture | 311.3 / 305.1 ps (func), 339.5 / 333.5 ps (capture), estimated parasitics | cts_4, 3b8e862 |
 | skew per domain | at most 80 ps | 34.0 ps link_clk, 33.2 ps emu_clk | cts_4, 3b8e862 |
 | cfg_clk against the mean link_clk arrival | within 50 ps | 4.2 ps | cts_4, 3b8e862 |
