@@ -1,5 +1,5 @@
 Plan of the coherent-link speed adapter
-======================================
+=======================================
 
 The coherent-link speed adapter ``csa`` is one port of the host-link interface
 chip of an emulation system. It terminates a symmetric coherence link of

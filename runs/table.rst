@@ -11,22 +11,23 @@ Row cts_3 is a trial clock tree on the database of place_5, without timing
 repair; its record gives insertion delay and skew (trials 1 and 2 ran on
 scratch copies of earlier placements and have records only).
 
-=======  ==========  =======  =================  ========  ===========  =======  ========  ==========  ==========  ===============
-run      date        commit   stage reached      WNS (ps)  TNS (ps)     hold     overflow  DRC         area (um2)  cells
-=======  ==========  =======  =================  ========  ===========  =======  ========  ==========  ==========  ===============
-place_1  2026-12-20  5c655dc  global placement   not run   not run      not run  0.099     not routed  19,711      113,036
-place_2a 2026-12-20  36e9ab4  4_1_global failed  not run   not run      not run  not kept  not routed  not run     114,503
-place_2b 2026-12-20  36e9ab4  4_1_global failed  not run   not run      not run  not kept  not routed  not run     not kept
-place_2  2026-12-20  36e9ab4  placement          -0.6      -0.6         +10.0    0.099     not routed  21,136      113,480 / 113,818
-place_3  2026-12-20  36e9ab4  4_place failed     -0.8      -5           +10.0    not kept  not routed  21,447      115,390 / 116,024
-place_4a 2026-12-20  57ccdf4  4_1_global failed  not run   not run      not run  not kept  not routed  not run     113,301
-place_4  2026-12-20  57ccdf4  placement          -0.0      -0.0         +9.8     0.100     not routed  21,231      112,820 / 114,599
-place_5  2026-12-20  ec23a94  placement          -2.7      -12.4        +9.9     0.099     not routed  21,343      113,610 / 115,450
-place_6  2026-12-20  9a5f89c  placement          0.0       0.0          +10.0    0.100     not routed  21,424      112,753 / 115,634
-place_7  2026-12-20  78e48ec  placement          0.0       0.0          +10.0    0.100     not routed  21,424      112,753 / 115,634
-cts_3    2026-12-20  f23571a  trial tree         not run   not run      not run  not run   not routed  not kept    not kept
-place_8  2026-12-20  6e74c7f  placement          -1.7      -10.0        +9.9     0.099     not routed  22,228      117,360 / 120,378
-cts_4    2026-12-20  3b8e862  clock tree         +0.2      0.0          +4.3     not run   not routed  not kept    117,360 / not kept
-grt_1    2026-12-20  6e74c7f  5_1_grt stopped    -13.4     -103.0       -99.9    1 gcell   not routed  not kept    not kept
-grt_2    2026-12-20  4c09ae4  5_1_grt           +2.2      0.0          +7.1     3 gcells  not routed  24,228      117,360 / not kept
-=======  ==========  =======  =================  ========  ===========  =======  ========  ==========  ==========  ===============
+========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
+run       date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
+========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
+place_1   2026-12-20  5c655dc  global placement   not run   not run   not run  0.099     not routed  19,711      113,036
+place_2a  2026-12-20  36e9ab4  4_1_global failed  not run   not run   not run  not kept  not routed  not run     114,503
+place_2b  2026-12-20  36e9ab4  4_1_global failed  not run   not run   not run  not kept  not routed  not run     not kept
+place_2   2026-12-20  36e9ab4  placement          -0.6      -0.6      +10.0    0.099     not routed  21,136      113,480 / 113,818
+place_3   2026-12-20  36e9ab4  4_place failed     -0.8      -5        +10.0    not kept  not routed  21,447      115,390 / 116,024
+place_4a  2026-12-20  57ccdf4  4_1_global failed  not run   not run   not run  not kept  not routed  not run     113,301
+place_4   2026-12-20  57ccdf4  placement          -0.0      -0.0      +9.8     0.100     not routed  21,231      112,820 / 114,599
+place_5   2026-12-20  ec23a94  placement          -2.7      -12.4     +9.9     0.099     not routed  21,343      113,610 / 115,450
+place_6   2026-12-20  9a5f89c  placement          0.0       0.0       +10.0    0.100     not routed  21,424      112,753 / 115,634
+place_7   2026-12-20  78e48ec  placement          0.0       0.0       +10.0    0.100     not routed  21,424      112,753 / 115,634
+cts_3     2026-12-20  f23571a  trial tree         not run   not run   not run  not run   not routed  not kept    not kept
+place_8   2026-12-20  6e74c7f  placement          -1.7      -10.0     +9.9     0.099     not routed  22,228      117,360 / 120,378
+cts_4     2026-12-20  3b8e862  clock tree         +0.2      0.0       +4.3     not run   not routed  not kept    117,360 / not kept
+grt_1     2026-12-20  6e74c7f  5_1_grt stopped    -13.4     -103.0    -99.9    1 gcell   not routed  not kept    not kept
+grt_2     2026-12-20  4c09ae4  5_1_grt            +2.2      0.0       +7.1     3 gcells  not routed  24,228      117,360 / not kept
+route_1   2026-12-20  cc13697  5_2_route running  not run   not run   not run  3 gcells  42 markers  not kept    not kept
+========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
