@@ -240,8 +240,10 @@ core                38,331.7 um2
 starting cells      16,671.7 um2 and 3,651.6 um2 of macros (53.0%)
 =================== =====================
 
-The script still derives the die from the netlist, which gives this outline
-for the frozen RTL; the floorplan check holds the utilization and aspect.
+The script still derives the die from the netlist. The synthesis that keeps
+the RTL's state codes (commit 5c30647) gives 161.568 x 242.460 um for the
+same RTL, so the frozen outline is to be set in the floorplan script before
+the next full run; the floorplan check holds the utilization and aspect.
 
 ==================== ================================================================
 Region               Contents
