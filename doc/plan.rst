@@ -240,10 +240,10 @@ core                38,331.7 um2
 starting cells      16,671.7 um2 and 3,651.6 um2 of macros (53.0%)
 =================== =====================
 
-The script still derives the die from the netlist. The synthesis that keeps
-the RTL's state codes (commit 5c30647) gives 161.568 x 242.460 um for the
-same RTL, so the frozen outline is to be set in the floorplan script before
-the next full run; the floorplan check holds the utilization and aspect.
+The floorplan script now sets this outline. The synthesis that keeps the
+RTL's state codes (commit 5c30647) has 16,644.1 um2 of cells, which fill
+52.9% of the frozen core with the macros, and 53.5% with the scan flops and
+taps; the floorplan check holds the utilization and aspect.
 
 ==================== ================================================================
 Region               Contents

@@ -86,7 +86,8 @@ puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $flow_dir/5_3_congestion.rpt
 report_step "global route"
 
-detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -or_seed 7 -verbose 1
+detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -or_seed 7 -verbose 1 \
+  -droute_end_iter 20
 report_step "detailed route"
 global_connect
 check_supplies

@@ -28,15 +28,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# die 1.5 times as tall as wide, with 53% of the core in cells and macros
-set utilization 0.53
-set aspect 1.5
+# the outline frozen with the RTL, which 53% of the core in cells and macros
+# and a die 1.5 times as tall as wide gave for its netlist
 set margin 1.08
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-# (w - 2m)(1.5w - 2m) = core area, solved for the die width w
-set width [expr {(($aspect + 1) * $margin * 2 + sqrt(pow(($aspect + 1) * $margin * 2, 2) - 4 * $aspect * (4 * $margin * $margin - $core_target))) / (2 * $aspect)}]
-set die_width [expr {round($width / 0.108) * 0.108}]
-set die_height [expr {round($aspect * $die_width / 0.54) * 0.54}]
+set die_width 161.676
+set die_height 242.460
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
