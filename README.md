@@ -30,8 +30,9 @@ The block is **not signed off**. The RTL is frozen at commit 074d476 (see
 below), and the flow runs through the clock tree, global and detailed
 routing, fill and GDS. The first routed database of the frozen RTL (run
 route_1 in `build/flow2`) was still in detailed routing when this was
-written; every check that needs it stands in `signoff/pending` until the
-whole sign-off has run on it.
+written, at 39 to 71 markers from its eighth iteration on
+(runs/route_1.rst); no routed database, GDS or whole sign-off run exists
+yet, and every check that needs them stands in `signoff/pending`.
 
 Closed so far: the bench passes its twelve runs on the frozen RTL, with line
 and branch coverage above 90% and the mutant bars met; the controller,
@@ -61,6 +62,10 @@ Open:
   not cover it.
 - Placement puts the packer in the south-east, away from the ltx pins on the
   west edge; the floorplan does not yet guide it.
+- The flow changes made after route_1 started (synthesis that keeps state
+  codes, the clock stage's scan_en buffering, the frozen outline in the
+  floorplan script, the router stopped at iteration 20) have passed the flow
+  through global placement and its checks, but not the later stages.
 - The block is one level, so there is no hierarchy to time flat.
 
 ## RTL freeze
