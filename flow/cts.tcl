@@ -392,8 +392,11 @@ clock_tree_synthesis -clk_nets [$cfg_root getName] \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 20 -dont_use_dummy_load
 
-# double width and spacing on the trunk, which is routed on M5 to M7
-create_ndr -name clock_trunk -width {M5 0.048 M6 0.064 M7 0.064} -spacing {M5 0.048 M6 0.064 M7 0.064}
+# double spacing on the trunk, which is routed on M5 to M7, at the layers'
+# own width: M2 to M7 allow rectangles only, and route_1 ended with 39 to 57
+# Rect Only markers on M5 and 3 on M6 where the double-width trunk met vias
+# and narrow segments, which the detailed router never removed
+create_ndr -name clock_trunk -spacing {M5 0.048 M6 0.064 M7 0.064}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
