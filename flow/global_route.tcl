@@ -6,7 +6,14 @@ read_constraints $constraints
 # signals on M2 to M7; clock leaves from M4 up, since M2 and M3 are twice as
 # resistive; M8 and M9 carry only the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# route_1 spent 73 minutes in its first two detailed passes (41,882 and 5,500
+# markers) with M2 and M3 at 43% and 50% of their global capacity and M5 to
+# M7 at 23% and less; these adjustments moved 185,000 and 161,000 units of
+# demand off M2 and M3 on the database of cts_4, with no overflow (runs/grt_adjust.rst)
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.1
 global_route -congestion_iterations 100 \
   -congestion_report_file $flow_dir/5_1_congestion.rpt
 report_step "global route"
