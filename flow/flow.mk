@@ -159,9 +159,9 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 	  $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeram_256x64.lef
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(FLOW_TOP) -rd in_def=$(FLOW)/6_final.def \
 	  -rd in_files="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
-	  -rd seal_file= -rd out_file=$@.part -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
+	  -rd seal_file= -rd out_file=$(FLOW)/6_final.part.gds -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/6_gds.log 2>&1 || { tail -20 $(FLOW)/6_gds.log; exit 1; }
-	mv $@.part $@
+	mv $(FLOW)/6_final.part.gds $@
 
 # parasitics of the final database for the own checks and the views
 $(FLOW)/6_final_slow.spef: $(FLOW)/6_final.odb flow/extract.tcl
