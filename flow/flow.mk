@@ -119,8 +119,14 @@ $(FLOW)/5_cts.odb: $(FLOW)/5_cts.inputs
 	$(call run_stage,5_cts,$(OPENROAD),cts.tcl)
 
 # global route with repair on its parasitics, then detailed route
-$(FLOW)/5_1_grt.inputs: $(FLOW)/5_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+$(FLOW)/5_1_grt.inputs: $(FLOW)/5_cts.odb flow/global_route.tcl flow/rail_vias.tcl $(FLOW)/cell_v1.txt $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
 	$(stamp)
+
+# V1 cuts near the kit cells' edges, from their layouts (flow/cell_v1.py)
+$(FLOW)/cell_v1.txt: flow/cell_v1.py
+	@mkdir -p $(FLOW)
+	$(PYTHON_EXE) flow/cell_v1.py $@ $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds \
+	  $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(FLOW)/5_1_grt.odb: $(FLOW)/5_1_grt.inputs
 	$(call run_stage,5_1_grt,$(OPENROAD),global_route.tcl)

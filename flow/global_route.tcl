@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/rail_vias.tcl
 load_stage 5_cts
 set ::clock_tree_built 1
 read_constraints $constraints
@@ -14,6 +15,10 @@ set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5-M7 0.1
+
+# scan flops whose hidden V1 cuts would stand beside the grid's rail vias
+# are turned before routing, and again after each legalization
+clear_rail_vias $flow_dir/cell_v1.txt
 global_route -congestion_iterations 100 \
   -congestion_report_file $flow_dir/5_1_congestion.rpt
 report_step "global route"
@@ -22,6 +27,7 @@ report_step "global route"
 proc reroute_changes {} {
   global_route -start_incremental
   detailed_placement
+  clear_rail_vias $::flow_dir/cell_v1.txt
   global_route -end_incremental -congestion_report_file $::flow_dir/5_1_congestion_incremental.rpt
   estimate_parasitics -global_routing
 }
