@@ -100,7 +100,14 @@ proc clear_rail_vias {table} {
       incr left
       continue
     }
+    # setOrient turns the cell about its origin: put its box back in place
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
     $inst setOrient $other
+    set box [$inst getBBox]
+    lassign [$inst getLocation] lx ly
+    $inst setLocation [expr {$lx + $x - [$box xMin]}] [expr {$ly + $y - [$box yMin]}]
     incr turned
   }
   puts "clear_rail_vias: $count grid V1 cuts, $checked cells with cuts near their edges, $turned turned, $left still beside a grid cut"
