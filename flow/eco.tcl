@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/rail_vias.tcl
 load_stage 5_2_route
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -69,6 +70,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# legalization sets cells to their row's orientation again
+clear_rail_vias $flow_dir/cell_v1.txt
 check_placement -verbose
 
 # wires of every net whose pins changed or moved go back to the router

@@ -142,7 +142,7 @@ $(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.inputs
 # timing and slew repair on the extracted routing, with the changed nets
 # routed again; not yet ahead of the final stage, which reads the routed
 # database until this stage has run once
-$(FLOW)/5_3_eco.inputs: $(FLOW)/5_2_route.odb flow/eco.tcl flow/checks.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+$(FLOW)/5_3_eco.inputs: $(FLOW)/5_2_route.odb flow/eco.tcl flow/checks.tcl flow/rail_vias.tcl $(FLOW)/cell_v1.txt $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
 	$(stamp)
 
 $(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.inputs

@@ -82,6 +82,7 @@ proc clear_rail_vias {table} {
   }
 
   set turned 0
+  set moved 0
   set left 0
   set checked 0
   foreach inst [$block getInsts] {
@@ -97,7 +98,13 @@ proc clear_rail_vias {table} {
     }
     set other [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
     if {[rail_v1_cell_clash $inst [dict get $cuts $master] $other $rail $nm]} {
-      incr left
+      # turned or not, the cell has a cut beside the grid's: move it along
+      # its row by up to three sites, into free space only
+      if {[rail_v1_shift $inst [dict get $cuts $master] $rail $nm]} {
+        incr moved
+      } else {
+        incr left
+      }
       continue
     }
     # setOrient turns the cell about its origin: put its box back in place
@@ -110,7 +117,7 @@ proc clear_rail_vias {table} {
     $inst setLocation [expr {$lx + $x - [$box xMin]}] [expr {$ly + $y - [$box yMin]}]
     incr turned
   }
-  puts "clear_rail_vias: $count grid V1 cuts, $checked cells with cuts near their edges, $turned turned, $left still beside a grid cut"
+  puts "clear_rail_vias: $count grid V1 cuts, $checked cells with cuts near their edges, $turned turned, $moved moved, $left still beside a grid cut"
   return $left
 }
 
@@ -142,6 +149,95 @@ proc rail_v1_cell_clash {inst boxes orient rail nm} {
           return 1
         }
       }
+    }
+  }
+  return 0
+}
+
+# moves a cell by one to three sites along its row, in either orientation,
+# to a place that is free and clear of the grid's cuts; 1 if it moved
+proc rail_v1_shift {inst boxes rail nm} {
+  set block [ord::get_db_block]
+  set site [[[$inst getMaster] getSite] getWidth]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  # the row that holds the cell bounds the move
+  set row_box ""
+  foreach row [$block getRows] {
+    set rb [$row getBBox]
+    if {[$rb yMin] == $y0 && [$rb xMin] <= $x0 && [$rb xMax] >= $x1} {
+      set row_box $rb
+      break
+    }
+  }
+  if {$row_box eq ""} {
+    return 0
+  }
+  # neighbours on the same row within three sites
+  set reach [expr {3 * $site}]
+  set near {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set ob [$other getBBox]
+    if {[$ob yMax] <= $y0 || [$ob yMin] >= $y1} {
+      continue
+    }
+    if {[$ob xMax] <= $x0 - $reach || [$ob xMin] >= $x1 + $reach} {
+      continue
+    }
+    lappend near [list [$ob xMin] [$ob xMax]]
+  }
+  set orient [$inst getOrient]
+  set other_orient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+  lassign [$inst getLocation] lx ly
+  foreach step {1 -1 2 -2 3 -3} {
+    set dx [expr {$step * $site}]
+    set nx0 [expr {$x0 + $dx}]
+    set nx1 [expr {$x1 + $dx}]
+    if {$nx0 < [$row_box xMin] || $nx1 > [$row_box xMax]} {
+      continue
+    }
+    set free 1
+    foreach span $near {
+      lassign $span ax0 ax1
+      if {$ax1 > $nx0 && $ax0 < $nx1} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    foreach o [list $orient $other_orient] {
+      $inst setLocation [expr {$lx + $dx}] $ly
+      if {$o ne $orient} {
+        set b [$inst getBBox]
+        set bx [$b xMin]
+        set by [$b yMin]
+        $inst setOrient $o
+        set b [$inst getBBox]
+        lassign [$inst getLocation] mx my
+        $inst setLocation [expr {$mx + $bx - [$b xMin]}] [expr {$my + $by - [$b yMin]}]
+      }
+      if {![rail_v1_cell_clash $inst $boxes $o $rail $nm]} {
+        return 1
+      }
+      # back to the start
+      if {$o ne $orient} {
+        set b [$inst getBBox]
+        set bx [$b xMin]
+        set by [$b yMin]
+        $inst setOrient $orient
+        set b [$inst getBBox]
+        lassign [$inst getLocation] mx my
+        $inst setLocation [expr {$mx + $bx - [$b xMin]}] [expr {$my + $by - [$b yMin]}]
+      }
+      $inst setLocation $lx $ly
     }
   }
   return 0
