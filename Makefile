@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 
 FINAL   ?= $(FLOW)/6_final.odb
 
-.PHONY: test ci bench mutants coverage model occ-sim csr-sim xcheck early floorplan-check signoff layout-png
+.PHONY: test ci bench mutants coverage model occ-sim csr-sim xcheck early floorplan-check signoff layout-png layout-gds-png
 .PHONY: final-checks cells-check scan-sim occ-gate-sim views clock-check
 
 # the README's test command, also run by .ci/run
@@ -68,5 +68,9 @@ signoff: final occ-sim csr-sim xcheck final-checks clock-check views
 layout-png: $(FLOW)/4_place.odb
 	LAYOUT_DB=$(FLOW)/4_place.odb LAYOUT_BOXES=$(FLOW)/layout_boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl > $(FLOW)/layout_boxes.log
 	$${PYTHON_EXE:-python3} scripts/layout_png.py $(FLOW)/layout_boxes.txt doc/layout.png
+
+# the routed layout's metal, drawn from the final GDS
+layout-gds-png: $(FLOW)/6_final.gds
+	$${PYTHON_EXE:-python3} scripts/gds_png.py $(FLOW)/6_final.gds doc/layout_routed.png 1200
 
 include flow/flow.mk
