@@ -54,6 +54,10 @@ report_step "repair design"
 
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 5
+
+# grt_3 ended its setup repair at +5.0 ps and its hold repair's 1,609
+# buffers took it to -21.6 ps, so setup is repaired once more
+repair_timing -setup -repair_tns 100 -setup_margin 5
 report_step "timing repair"
 
 # only new and resized cells move in legalization
