@@ -39,7 +39,13 @@ read_constraints $constraints
 estimate_parasitics -global_routing
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
+
+# the cloned clock gates' test enables hang on scan_en, which the functional
+# constraints hold at 0; grt_3 left 644 of them at up to 761 ps of slew
+# (196 loads on one BUFx24), so scan_en is freed for this repair too
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_constraints $constraints
 reroute_changes
 report_step "repair design"
 
@@ -50,6 +56,11 @@ report_step "setup repair"
 repair_timing -hold -hold_margin 8
 reroute_changes
 report_step "hold repair"
+
+# grt_3's 1,609 hold buffers took setup from +5.0 to -21.6 ps
+repair_timing -setup -repair_tns 100 -setup_margin 5
+reroute_changes
+report_step "setup repair after hold"
 
 check_placement -verbose
 global_connect
