@@ -6,7 +6,8 @@ the run, on the flow of the commit named. Slack is at the slow corner (SS) in
 func mode with ideal clocks and estimated parasitics, hold at the fast corner
 (FF). Overflow is that at the end of global placement. Area is the design area
 of cells and macros, and cells are those from Yosys and, after the slash,
-those placed with taps. No run has been routed, so no DRC count exists yet.
+those placed with taps. DRC is the detailed router's own marker count; the
+sign-off's deck results are in the runs' records.
 Row cts_3 is a trial clock tree on the database of place_5, without timing
 repair; its record gives insertion delay and skew (trials 1 and 2 ran on
 scratch copies of earlier placements and have records only).
@@ -29,5 +30,9 @@ place_8   2026-12-20  6e74c7f  placement          -1.7      -10.0     +9.9     0
 cts_4     2026-12-20  3b8e862  clock tree         +0.2      0.0       +4.3     not run   not routed  not kept    117,360 / not kept
 grt_1     2026-12-20  6e74c7f  5_1_grt stopped    -13.4     -103.0    -99.9    1 gcell   not routed  not kept    not kept
 grt_2     2026-12-20  4c09ae4  5_1_grt            +2.2      0.0       +7.1     3 gcells  not routed  24,228      117,360 / not kept
-route_1   2026-12-20  cc13697  5_2_route running  not run   not run   not run  3 gcells  42 markers  not kept    not kept
+route_1   2026-12-20  cc13697  5_2_route stopped  not run   not run   not run  3 gcells  42 markers  not kept    not kept
+place_9   2026-12-20  0be8a55  placement          -1.0      -8        +10.0    0.099     not routed  22,212      117,101 / 119,803
+cts_5     2026-12-20  04053d7  clock tree         +0.1      0.0       +4.8     not run   not routed  not kept    117,101 / not kept
+grt_3     2026-12-20  6278b91  5_1_grt            -21.6     -2,007    +7.5     1 gcell   not routed  24,183      117,101 / not kept
+route_2   2026-12-21  6278b91  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    not kept
 ========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

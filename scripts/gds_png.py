@@ -1,4 +1,5 @@
-"""Draws a GDS's wiring and macros to a PNG.
+"""Draws a GDS's signal wiring (M3 to M7) to a PNG; M2 is left out, since
+the cells' own M2 would hide it, and so are the grid's M8 and M9.
 
 Usage: $PYTHON_EXE scripts/gds_png.py LAYOUT.gds OUT.png [WIDTH]
 """
@@ -7,16 +8,13 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# ASAP7 layers: metal and the macro boundary, drawn bottom up
+# ASAP7 layers, drawn bottom up
 LAYERS = [
-    ("M2", 20, "#4060ff"),
     ("M3", 30, "#20b020"),
     ("M4", 40, "#e08000"),
     ("M5", 50, "#c02020"),
     ("M6", 60, "#8040c0"),
     ("M7", 70, "#00a0a0"),
-    ("M8", 80, "#808080"),
-    ("M9", 90, "#404040"),
 ]
 
 
@@ -38,6 +36,7 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
     index = view.load_layout(path, True)
     view.max_hier()
     view.clear_layers()
@@ -50,8 +49,9 @@ def main():
         props.name = name
         props.fill_color = int(color[1:], 16)
         props.frame_color = int(color[1:], 16)
-        props.dither_pattern = 1
-        props.transparent = True
+        props.dither_pattern = 0
+        props.width = 0
+        props.transparent = False
         view.insert_layer(view.end_layers(), props)
         drawn += 1
     if drawn == 0:
