@@ -35,8 +35,12 @@ a clean detailed route (runs place_9, cts_5, grt_3 and route_2 in
 runs/flow3.rst), fill and GDS, the own checks on the final database
 (runs/final_checks_1.rst), and the whole sign-off on that GDS
 (`signoff run signoff/csa.toml --record`, run signoff_1 on commit 3637a47,
-figures below). The detailed router ended at 0 markers, the GDS matches the database
-in LVS, and the netlist is proved equal to the synthesised one and to the RTL.
+figures below; runs/signoff_1.rst). The detailed router ended at 0 markers and the
+sign-off's routing check found none, the GDS matches the database in LVS,
+and the netlist is proved equal to the synthesised one and to the RTL. The
+run's verdict was SIGNOFF FAIL, every failure of it a pending row written
+before any routed database existed; those rows are removed, and what the
+run left open stands in `signoff/pending`.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -54,7 +58,13 @@ Open, each with its figure in `signoff/pending`:
 - Slew: 584 test-enable pins of cloned clock gates at up to 793 ps against
   320 ps, on scan_en branches that the global route stage's repair passed
   by; 27 ports reach logic without a buffer.
-- Static IR drop is 4.47% on VSS and 4.34% on VDD at SS, against 3%.
+- Static IR drop is 4.47% on VSS and 4.34% on VDD at SS, against 3%, at
+  133.3 mW.
+- Clocks: the clock controllers' own registers hang on the clock ports'
+  nets with no tree buffer, and 30 clock pins of the cfg_clk tree are over
+  the 60 ps clock slew limit at TT.
+- The ECO stage ran out of memory beside the sign-off (runs/eco_1.rst), so
+  no repaired database exists yet.
 - The RTL is 2.3 times the 50,000 placed cells first planned (see the plan,
   Sizes), so the die is about 1.8 times the planned area, and it is over the
   specification's ceiling of 100,000 placed cells (123,630 in the final
@@ -99,7 +109,8 @@ commit 3b8e862 (the frozen RTL).
 | detailed route | no marker | 0 markers of the router | route_2, 6278b91 |
 | DRC (kit deck, no class beyond a stock block's) | none | **73 V1.S.3 markers** in the 85 of 425 windows checked | signoff_1 on route_2, 3637a47 |
 | LVS | every pin on its net | pass | signoff_1 on route_2, 3637a47 |
-| static IR drop | 3% per rail at SS | **4.47%** VSS, **4.34%** VDD | signoff_1 on route_2, 3637a47 |
+| static IR drop | 3% per rail at SS | **4.47%** VSS, **4.34%** VDD, at 133.3 mW | signoff_1 on route_2, 3637a47 |
+| routing | no marker of the router's checker, no open or short | pass | signoff_1 on route_2, 3637a47 |
 | slew | Liberty's and the SDC's limits | **584 pins** over at SS (cloned clock gates' test enables, up to 793 ps against 320 ps) | signoff_1 on route_2, 3637a47 |
 | ingress throughput | at most 8 link cycles per flit | **8.02** | bench +test=workload, 3b8e862 |
 | egress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, 3b8e862 |
