@@ -43,6 +43,18 @@ the extracted parasitics)::
   narrowest pulse 0.502 ns, low phase 0.496 ns, latency 0.038 ns (fast); 1.000 ns, 1.000 ns, 0.016 ns (cfg)
   PASS occ_gate_sim (build/flow/6_final.odb)
 
+``scripts/views.sh`` (as ``make views`` calls it), 23 minutes, each Liberty
+view written in a session with one corner loaded::
+
+  views: wrote build/views/csa_slow.lib
+  views: wrote build/views/csa_fast.lib
+  views: wrote build/views/csa_func.sdc
+  views: wrote build/views/csa_shift.sdc
+  PASS views: build/views
+
+It wrote ``csa.gds``, ``csa.lef``, ``csa.v``, the Liberty and SPEF views at
+SS and FF, and the SDC of func, shift and capture. The views are build
+output and are not committed.
+
 The SLVT share rose from 6.5% after placement to 11.5%, from the repairs of
-the clock and global route stages. The hand-off views (``make views``) were
-not built in this run.
+the clock and global route stages.
