@@ -38,6 +38,9 @@ runs/flow3.rst), fill and GDS, the own checks on the final database
 figures below; runs/signoff_1.rst). The detailed router ended at 0 markers and the
 sign-off's routing check found none, the GDS matches the database in LVS,
 and the netlist is proved equal to the synthesised one and to the RTL. The
+own checks pass on the final database (SLVT share, outline, clock insertion
+and skew, scan shift, clock controllers with extracted delays), and
+`make views` wrote every hand-off view from it. The
 run's verdict was SIGNOFF FAIL, every failure of it a pending row written
 before any routed database existed; those rows are removed, and what the
 run left open stands in `signoff/pending`.
