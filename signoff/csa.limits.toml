@@ -1,7 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 50,000 placed cells
+# twice the first estimate of 50,000 placed cells; the size check holds
+# the synthesised count to 1.5 times this setting
 cells = 100000
 
 [limits]
@@ -100,3 +101,9 @@ max = 1.0
 [[goal]]
 figure = "bench_max_snoop_miss_latency_cycles"
 max = 24
+
+# frozen outline at RTL freeze: 161.676 x 242.460 um, 53% starting
+# utilization at an aspect of 1.5
+[[goal]]
+figure = "die_area_um2"
+max = 39200.0
