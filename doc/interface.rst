@@ -317,11 +317,14 @@ are held in a list of 8 entries; a DIRTY_EVICT in recovery waits, with the
 requests behind it, while more than 5 are in use, and one entry is kept for
 the back-invalidation's write-back.
 
-A host that returns request credits only after its snoops complete can
-deadlock recovery: snoops wait for a mark, marks are freed only at FLUSH_ACK,
-and FLUSH_ACK can wait behind write-backs that need request credits. The
-message model does not cover this case, and the link's credit rules are
-assumed to return request credits independently of snoops.
+Recovery can deadlock where the host makes a write-back wait for one of its
+own snoops: snoops wait for a mark, marks are freed only at FLUSH_ACK, and
+FLUSH_ACK can wait behind write-backs that need request credits or a GO_WB.
+The message model reaches this deadlock with a host that returns request
+credits only after its snoops complete, and also with a host that sends the
+GO_WB of a write-back only after its own snoop of the same line completes. In
+recovery the adapter therefore relies on a host that returns request credits
+and completes write-backs independently of its own snoops.
 
 Model requests and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

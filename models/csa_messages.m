@@ -13,10 +13,15 @@ const
   EGRESS_SNP_CAP: 2;
   REQ_OUT_CAP: 1;
   ANSWER_CAP: 2;
+  -- places of the table of recovery marks, one of them kept for a BI_ACK
+  MARK_ENTRIES: 2;
 
   -- host that takes no request while any of its snoops is open
   HOST_STRICT: false; -- variant
   LINK_RESET: false; -- variant
+  -- proposed marks: only for a DIRTY_EVICT still waiting ahead of the filter,
+  -- freed when it passes, and no host snoop waits for the table
+  MARKS_FOR_WAITING_EVICTIONS: false; -- variant
 
   -- rules of the specification, each can be turned off to replay its counterexample
   RULE_REQUEST_WAITS: true; -- fix
@@ -43,6 +48,7 @@ type
   Data: 0..1;
   Slot: 0..QUEUE_MAX-1;
   Count: 0..QUEUE_MAX;
+  Tally: 0..3 * ADDR_COUNT;
 
   Opcode: enum {
     RD_SHARED, RD_OWN, CLEAN_EVICT, DIRTY_EVICT, FLUSH_ACK,
@@ -108,8 +114,7 @@ var
   tracked: array [Addr] of boolean;
   forwarded: array [Addr] of Forward;
   leave_wait: array [Addr] of boolean;
-  -- lines whose data a model answer carried to the host in recovery; each
-  -- mark holds a snoop credit until FLUSH_ACK passes
+  -- table of marks, lines whose data a model answer carried to the host in recovery
   data_sent: array [Addr] of boolean;
   held: Message;
   held_full: boolean;
@@ -240,9 +245,56 @@ begin
   for a: Addr do
     if forwarded[a].active then n := n + 1; endif;
     if leave_wait[a] then n := n + 1; endif;
+  end;
+  return n;
+end;
+
+function MarkCount(): Tally;
+var n: Tally;
+begin
+  n := 0;
+  for a: Addr do
     if data_sent[a] then n := n + 1; endif;
   end;
   return n;
+end;
+
+-- every snoop that may still be forwarded holds a claim on a mark
+function MarkClaims(): Tally;
+var n: Tally;
+begin
+  n := MarkCount();
+  for a: Addr do
+    if forwarded[a].active then n := n + 1; endif;
+    if leave_wait[a] then n := n + 1; endif;
+  end;
+  return n;
+end;
+
+function EvictionWaits(a: Addr): boolean;
+begin
+  return (exists i: Slot do
+            i < egress_req.count & egress_req.entry[i].opcode = DIRTY_EVICT
+            & egress_req.entry[i].addr = a
+          endexists)
+    | (held_full & held.opcode = DIRTY_EVICT & held.addr = a);
+end;
+
+procedure MarkLine(a: Addr);
+begin
+  if RULE_RECOVERY_DATA_SENT & (!MARKS_FOR_WAITING_EVICTIONS | EvictionWaits(a))
+     & !data_sent[a] then
+    assert MarkCount() < MARK_ENTRIES "recovery mark table overflow";
+    data_sent[a] := true;
+  endif;
+end;
+
+-- the DIRTY_EVICT that uses a mark frees it only in the proposed form
+procedure UseMark(a: Addr);
+begin
+  if MARKS_FOR_WAITING_EVICTIONS then
+    data_sent[a] := false;
+  endif;
 end;
 
 function HostOpsOpen(): Count;
@@ -514,8 +566,10 @@ end;
 
 -- snoop filter
 
+-- in recovery a snoop waits until a mark is free for its answer
 rule "filter looks up a host snoop"
   snoop_in.count > 0 & answers.count < ANSWER_CAP
+  & (recovery & !MARKS_FOR_WAITING_EVICTIONS -> MarkClaims() < MARK_ENTRIES - 1)
 ==>
 var m: Message; a: Addr; d: Data; has_data: boolean;
 begin
@@ -587,8 +641,8 @@ begin
     error "snoop response without a forwarded snoop";
   endif;
   Pop(egress_snp);
-  if recovery & m.has_data & RULE_RECOVERY_DATA_SENT then
-    data_sent[a] := true;
+  if recovery & m.has_data & m.opcode != RSP_O then
+    MarkLine(a);
   endif;
   if Present(a) then
     w := WayOf(a);
@@ -628,8 +682,8 @@ begin
     error "BI_ACK that the filter does not expect";
   endif;
   Pop(egress_snp);
-  if recovery & m.has_data & RULE_RECOVERY_DATA_SENT then
-    data_sent[a] := true;
+  if recovery & m.has_data then
+    MarkLine(a);
   endif;
   w := WayOf(a);
   if m.has_data then
@@ -665,10 +719,12 @@ end;
 
 -- model requests and evictions
 
+-- FLUSH_ACK is consumed by the filter but still waits for a place in the
+-- request output, as every request does
 function RequestMayPass(m: Message): boolean;
 begin
   if m.opcode = FLUSH_ACK then
-    return true;
+    return request_out.count < REQ_OUT_CAP;
   endif;
   if forwarded[m.addr].active then
     if m.opcode = CLEAN_EVICT | m.opcode = DIRTY_EVICT then
@@ -705,10 +761,11 @@ rule "filter passes a request"
   & RequestMayPass(egress_req.entry[0])
   & !(NeedsAllocation(egress_req.entry[0]) & !FreeWayExists())
 ==>
-var m: Message; a: Addr; w: WayIndex;
+var m: Message; a: Addr; w: WayIndex; evicting: boolean;
 begin
   m := egress_req.entry[0];
   a := m.addr;
+  evicting := m.opcode = DIRTY_EVICT;
   Pop(egress_req);
   if m.opcode = FLUSH_ACK then
     if !recovery & RULE_RECOVERY then
@@ -747,11 +804,13 @@ begin
         m.has_data := false;
         undefine m.data;
       endif;
-      data_sent[a] := false;
       Push(request_out, m);
     else
       error "unexpected request";
     endswitch;
+  endif;
+  if evicting then
+    UseMark(a);
   endif;
 end;
 
@@ -794,9 +853,11 @@ begin
     else
       Push(request_out, held);
     endif;
-    data_sent[held.addr] := false;
   else
     PassRequest(held, held_way, RULE_HOLD_REQUEST);
+  endif;
+  if held.opcode = DIRTY_EVICT then
+    UseMark(held.addr);
   endif;
   undefine held;
   held_full := false;
