@@ -92,6 +92,7 @@ module csa_link_tx
   logic [AW-1:0]        ans_wr;
   logic [AW-1:0]        ans_dec;
   logic [AW-1:0]        ans_dec1;
+  logic [ANS_DEPTH-1:0] ans_dec_hot;
   logic [AW:0]          ans_count;
   logic [AW:0]          ans_base;
   logic                 ans_c1;
@@ -104,7 +105,6 @@ module csa_link_tx
   logic [1:0]           ans_taken;
   logic                 resolve;
   logic                 resolve_found;
-  logic [QW-1:0]        resolve_index;
   msg_t                 ans_head;
 
   assign ans_in    = emu_q ? strip(ans_msg) : ans_msg;
@@ -139,11 +139,50 @@ module csa_link_tx
   logic [1:0]               req_view_track;
   logic [1:0]               req_view_drop;
   logic [REQ_OUT_DEPTH-1:0] req_match;
+  logic [REQ_OUT_DEPTH-1:0] head_same;
+  logic [REQ_OUT_DEPTH-1:0] resolve_pick;
+  logic [5:0]               resolve_line;
+  logic                     pair_found [REQ_OUT_DEPTH/2];
+  logic [5:0]               pair_line [REQ_OUT_DEPTH/2];
   logic [1:0]               req_taken;
   logic [QW:0]              req_left;
+  logic                     req_write;
 
+  assign req_write = rqo_valid && !emu_q;
   assign req_base  = req_count + (QW+1)'(rqo_valid);
   assign req_taken = 2'(take_req[0]) + 2'(take_req[1]);
+
+  // The address of every answer entry is compared with that of every request entry when the later
+  // of the two is written, and kept in registers, so the search at the head starts from flops.
+  // Only bits 63:26 are compared, which neither strip nor a resolve changes.
+  logic [ANS_DEPTH-1:0][REQ_OUT_DEPTH-1:0] same_line;
+  logic [REQ_OUT_DEPTH-1:0]                ans_in_same;
+  logic [ANS_DEPTH-1:0]                    rqo_same;
+
+  always_comb begin
+    for (int r = 0; r < REQ_OUT_DEPTH; r++)
+      ans_in_same[r] = ans_in.hdr[63:26] == req_store[r].hdr[63:26];
+    if (req_write)
+      ans_in_same[req_wr] = ans_in.hdr[63:26] == rqo_msg.hdr[63:26];
+    for (int a = 0; a < ANS_DEPTH; a++)
+      rqo_same[a] = rqo_msg.hdr[63:26] == ans_store[a].hdr[63:26];
+  end
+
+  // an answer and a request written together take the answer's compare, which sees the request
+  always_ff @(posedge clk) begin
+    if (req_write)
+      for (int a = 0; a < ANS_DEPTH; a++)
+        same_line[a][req_wr] <= rqo_same[a];
+    if (ans_valid)
+      same_line[ans_wr] <= ans_in_same;
+  end
+
+  always_comb begin
+    head_same = '0;
+    for (int a = 0; a < ANS_DEPTH; a++)
+      if (ans_dec_hot[a])
+        head_same = head_same | same_line[a];
+  end
 
   always_comb begin
     req_have[0]       = req_c1;
@@ -155,8 +194,7 @@ module csa_link_tx
     req_view_drop[0]  = req_drop[req_dec];
     req_view_drop[1]  = req_drop[req_dec1];
     for (int i = 0; i < REQ_OUT_DEPTH; i++)
-      req_match[i] = req_pending[i] && req_track[i] && hdr_data(req_store[i].hdr) &&
-                     req_store[i].hdr[63:26] == ans_head.hdr[63:26];
+      req_match[i] = req_pending[i] && req_track[i] && hdr_data(req_store[i].hdr) && head_same[i];
     case (req_taken)
       2'd0:    req_left = req_base;
       2'd1:    req_left = req_base - (QW+1)'(1);
@@ -166,14 +204,24 @@ module csa_link_tx
 
   // answer that hit L: take the data of a write-back that has not started
   always_comb begin
-    resolve       = ans_c1 && ans_wb[ans_dec];
-    resolve_found = 1'b0;
-    resolve_index = '0;
-    for (int i = REQ_OUT_DEPTH - 1; i >= 0; i--)
-      if (req_match[i]) begin
-        resolve_found = 1'b1;
-        resolve_index = QW'(i);
+    resolve = ans_c1 && (ans_wb & ans_dec_hot) != '0;
+    for (int i = 0; i < REQ_OUT_DEPTH; i++)
+      resolve_pick[i] = req_match[i] && (req_match & REQ_OUT_DEPTH'((1 << i) - 1)) == '0;
+
+    // The line is chosen in a tree that keeps the lower matching entry of each pair, so its depth
+    // grows with log2 of the entries. No node is a plain copy of a register, because synthesis
+    // would then name the register after the node.
+    for (int i = 0; i < REQ_OUT_DEPTH / 2; i++) begin
+      pair_found[i] = req_match[2 * i] || req_match[2 * i + 1];
+      pair_line[i]  = req_match[2 * i] ? req_store[2 * i].line : req_store[2 * i + 1].line;
+    end
+    for (int width = REQ_OUT_DEPTH / 4; width >= 1; width /= 2)
+      for (int i = 0; i < width; i++) begin
+        pair_line[i]  = pair_found[2 * i] ? pair_line[2 * i] : pair_line[2 * i + 1];
+        pair_found[i] = pair_found[2 * i] || pair_found[2 * i + 1];
       end
+    resolve_found = pair_found[0];
+    resolve_line  = pair_line[0];
   end
 
   // an emulator reset marks the waiting answers, which lose their data when they are read
@@ -183,7 +231,7 @@ module csa_link_tx
     if (resolve && resolve_found && !emu_q) begin
       ans_store[ans_dec].hdr[7:0] <= OP_RSP_I;
       ans_store[ans_dec].hdr[64]  <= 1'b1;
-      ans_store[ans_dec].line     <= req_store[resolve_index].line;
+      ans_store[ans_dec].line     <= resolve_line;
     end
   end
 
@@ -192,6 +240,7 @@ module csa_link_tx
       ans_wr      <= '0;
       ans_dec     <= '0;
       ans_dec1    <= AW'(1);
+      ans_dec_hot <= ANS_DEPTH'(1);
       ans_count   <= '0;
       ans_c1      <= 1'b0;
       ans_c2      <= 1'b0;
@@ -211,18 +260,20 @@ module csa_link_tx
           ans_c2    <= ans_base >= (AW+1)'(2);
         end
         2'd1: begin
-          ans_dec   <= ans_dec1;
-          ans_dec1  <= ans_dec1 + AW'(1);
-          ans_count <= ans_base - (AW+1)'(1);
-          ans_c1    <= ans_base >= (AW+1)'(2);
-          ans_c2    <= ans_base >= (AW+1)'(3);
+          ans_dec     <= ans_dec1;
+          ans_dec1    <= ans_dec1 + AW'(1);
+          ans_dec_hot <= {ans_dec_hot[ANS_DEPTH-2:0], ans_dec_hot[ANS_DEPTH-1]};
+          ans_count   <= ans_base - (AW+1)'(1);
+          ans_c1      <= ans_base >= (AW+1)'(2);
+          ans_c2      <= ans_base >= (AW+1)'(3);
         end
         default: begin
-          ans_dec   <= ans_dec1 + AW'(1);
-          ans_dec1  <= ans_dec1 + AW'(2);
-          ans_count <= ans_base - (AW+1)'(2);
-          ans_c1    <= ans_base >= (AW+1)'(3);
-          ans_c2    <= ans_base >= (AW+1)'(4);
+          ans_dec     <= ans_dec1 + AW'(1);
+          ans_dec1    <= ans_dec1 + AW'(2);
+          ans_dec_hot <= {ans_dec_hot[ANS_DEPTH-3:0], ans_dec_hot[ANS_DEPTH-1:ANS_DEPTH-2]};
+          ans_count   <= ans_base - (AW+1)'(2);
+          ans_c1      <= ans_base >= (AW+1)'(3);
+          ans_c2      <= ans_base >= (AW+1)'(4);
         end
       endcase
       if (emu_q)
@@ -241,17 +292,28 @@ module csa_link_tx
     end
   end
 
+  // the one-hot head and the kept compares agree with what they stand for
+  always_ff @(posedge clk) begin
+    if (!rst_q && ans_c1) begin
+      assert (ans_dec_hot == ANS_DEPTH'(1) << ans_dec);
+      for (int r = 0; r < REQ_OUT_DEPTH; r++)
+        if (req_pending[r])
+          assert (same_line[ans_dec][r] == (req_store[r].hdr[63:26] == ans_store[ans_dec].hdr[63:26]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     // a tracked request without data is a write-back whose data has left, so only its line is freed
-    if (rqo_valid && !emu_q) begin
+    if (req_write) begin
       req_store[req_wr] <= rqo_msg;
       req_track[req_wr] <= rqo_track && hdr_data(rqo_msg.hdr);
       req_drop[req_wr]  <= rqo_track && !hdr_data(rqo_msg.hdr);
     end
-    if (resolve && resolve_found && !emu_q) begin
-      req_store[resolve_index].hdr[7:0] <= OP_CLEAN_EVICT;
-      req_store[resolve_index].hdr[64]  <= 1'b0;
-    end
+    for (int i = 0; i < REQ_OUT_DEPTH; i++)
+      if (resolve && resolve_pick[i] && !emu_q) begin
+        req_store[i].hdr[7:0] <= OP_CLEAN_EVICT;
+        req_store[i].hdr[64]  <= 1'b0;
+      end
   end
 
   // an emulator reset drops every request that has not started
