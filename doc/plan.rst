@@ -105,6 +105,13 @@ The host's snoop credits count the filter's input queue and the free
 responder entries (16 in all), so a forwarded snoop always finds an entry and
 misses keep being answered while the model is stalled.
 
+An operation that may give an answer reserves one of the packer's eight
+answer places at F0, and F3 gives back a reservation that it does not use.
+In the cycle after the packer places answers in outgoing slots, it returns
+that many places to the filter, up to two. A place reserved at F0 is free
+for F0 again six cycles later when its answer leaves at once, which leaves
+the packer two cycles of slack before the filter has to wait.
+
 Protocol decisions
 ------------------
 
@@ -346,3 +353,22 @@ HDR_QUEUE_DEPTH     ingress cycles per flit   cells from synthesis
 
 At depth 8 the rate still misses the 8.0 target by 0.02 cycles per flit,
 which stays open.
+
+The 9.5 cycles run from the beat that carries the header to the edge at which
+the host sees the credit again. Eight of them are fixed when the emulator
+clock lags the link clock by 0.36 ns, as in the testbench. They hold the
+decode register, the queue write, two synchronizer stages and the take in the
+emulator domain, two stages back, the ``lrx_crd`` register and the host's own
+sampling edge. The rest is the wait of a header with a line for its data (two
+cycles) and the wait for a slot on etx (0.7 cycles on average). Of these only
+the decode register can go, and only for headers without a line, because a
+header with a line must not enter its queue before its last data slot enters
+the line buffer. A scratch copy that wrote such headers straight from the
+decode shortened the loop by 0.1 cycles only, since they then spent the cycle
+waiting for etx, and the rate did not improve. A loop one cycle shorter for
+every header, which would also need the line-buffer writes a cycle earlier,
+measured 8.01 to 8.02 over seeds 1 to 4. With depth 32, so that the host never
+runs out of credits, the workload still measures 8.00 on three of eight seeds
+and 8.01 on the other five, because its host at times has no message queued
+when a flit could start. At no depth does the workload therefore show the 8.0
+target on every seed.

@@ -424,7 +424,7 @@ module csa #(
   logic                        ans_valid;
   msg_t                        ans_msg;
   logic                        ans_from_wb;
-  logic                        ans_credit;
+  logic [1:0]                  ans_credit;
   logic                        rqo_valid;
   msg_t                        rqo_msg;
   logic                        rqo_track;

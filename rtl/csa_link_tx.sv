@@ -18,7 +18,7 @@ module csa_link_tx
   input  logic                 ans_valid,
   input  msg_t                 ans_msg,
   input  logic                 ans_from_wb,
-  output logic                 ans_credit,
+  output logic [1:0]           ans_credit,
 
   input  logic                 rqo_valid,
   input  msg_t                 rqo_msg,
@@ -842,9 +842,7 @@ module csa_link_tx
   end
 
   // credits back to the filter, line frees, completions
-  logic [AW:0] ans_owed;
   logic [QW:0] rqo_owed;
-  logic [1:0]  ans_taken_q;
   logic [1:0]  req_taken_q;
   logic [QW:0] req_dropped_q;
 
@@ -852,24 +850,20 @@ module csa_link_tx
     wb_done_addr     <= done_addr;
     elb_rd_free_line <= p3_free_line;
     if (rst_q) begin
-      ans_taken_q   <= '0;
       req_taken_q   <= '0;
       req_dropped_q <= '0;
-      ans_owed      <= '0;
       rqo_owed      <= '0;
-      ans_credit    <= 1'b0;
+      ans_credit    <= '0;
       rqo_credit    <= 1'b0;
       wb_done_valid <= 1'b0;
       elb_rd_free   <= 1'b0;
       ltx_flit      <= 1'b0;
       link_busy     <= 1'b0;
     end else begin
-      ans_taken_q   <= ans_taken;
       req_taken_q   <= req_taken;
       req_dropped_q <= emu_q ? req_left : '0;
-      ans_owed      <= ans_owed + (AW+1)'(ans_taken_q) - (AW+1)'(ans_owed != '0);
       rqo_owed      <= rqo_owed + (QW+1)'(req_taken_q) + req_dropped_q - (QW+1)'(rqo_owed != '0);
-      ans_credit    <= ans_owed != '0;
+      ans_credit    <= ans_taken;
       rqo_credit    <= rqo_owed != '0;
       wb_done_valid <= decide && (done0 || done1) && !emu_q;
       elb_rd_free   <= p3_valid && p3_free;

@@ -39,7 +39,7 @@ module csa_snoop_filter
   output logic                        ans_valid,
   output msg_t                        ans_msg,
   output logic                        ans_from_wb,
-  input  logic                        ans_credit,
+  input  logic [1:0]                  ans_credit,
 
   output logic                        rqo_valid,
   output msg_t                        rqo_msg,
