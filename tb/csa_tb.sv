@@ -792,7 +792,7 @@ module csa_tb;
     if (x == stall_wb_line && op == DIRTY_EVICT && hdr_data(m.hdr)) begin
       ltx_stall = 40;
       stall_wb_line = '1;
-      host_new_snoop(x, stall_wb_snoop);
+      if (stall_wb_snoop != 0) host_new_snoop(x, stall_wb_snoop);
     end
   endfunction
 
@@ -2579,7 +2579,14 @@ module csa_tb;
     line_t v[30];
     line_t p[4];
     line_t q[4];
+    line_t busy[20];
+    line_t reads[4];
     int lead;
+    int fwd0;
+    int waited;
+    int saved_delay;
+    int saved_ltx;
+    int saved_etx;
     logic [7:0] op;
     wait_recovery_over();
 
@@ -2652,6 +2659,47 @@ module csa_tb;
                        v[k], latest[v[k]]));
     end
 
+    // the model's reads among a steady stream of host snoops of its owned lines, each forwarded
+    // and answered RSP_O at once, which keeps the filter busy in every cycle; each read must still
+    // pass the filter and leave on ltx while the stream goes on
+    for (int i = 0; i < 20; i++) begin
+      busy[i] = special_line(160 + i % 8, 1 + i / 8);
+      model_take(busy[i], RD_OWN, 0);
+    end
+    saved_delay = model_delay;
+    saved_ltx = ltx_ready_pct;
+    saved_etx = etx_ready_pct;
+    model_delay = 0;
+    ltx_ready_pct = 100;
+    etx_ready_pct = 100;
+    for (int k = 0; k < 4; k++) begin
+      reads[k] = special_line(193 + k, 9);
+      fwd0 = forwarded;
+      for (int i = 0; i < 1200; i++) begin
+        foreach (busy[j]) host_new_snoop(busy[j], SNP_CUR);
+        if (i == 200) begin
+          watch_line = reads[k];
+          watch_rd_at = 0;
+          model_request(reads[k], RD_SHARED);
+          waited = 0;
+        end
+        if (i > 200 && watch_rd_at == 0) waited++;
+        if (i > 300 && watch_rd_at != 0) break;
+        link_cycles(1);
+      end
+      $display("busy filter: read %0d waited %0d cycles, %0d snoops forwarded meanwhile", k, waited, forwarded - fwd0);
+      if (watch_rd_at == 0)
+        fail($sformatf("busy filter: the model's read of line %h did not leave on ltx in %0d cycles of host snoops and model answers",
+                       reads[k], waited));
+      watch_line = '1;
+      wait_quiet(4000, "busy filter");
+    end
+    model_delay = saved_delay;
+    ltx_ready_pct = saved_ltx;
+    etx_ready_pct = saved_etx;
+
+    foreach (busy[k]) pinned.delete(busy[k]);
+    foreach (reads[k]) pinned.delete(reads[k]);
     foreach (p[k]) pinned.delete(p[k]);
     foreach (q[k]) pinned.delete(q[k]);
     foreach (v[k]) pinned.delete(v[k]);
@@ -2666,6 +2714,8 @@ module csa_tb;
   task automatic run_reset_emu();
     line_t held[$];
     line_t c;
+    line_t wb;
+    int version;
     int etx_pct;
     wait_recovery_over();
     csr_write(REG_THRESHOLD, 300);
@@ -2733,6 +2783,30 @@ module csa_tb;
       link_cycles(60);
     end
     link_cycles(300);
+
+    // an emulator reset while a write-back is on ltx: the host stalls ltx right after the
+    // DIRTY_EVICT's header, and the write-back, which has started, must still leave with the
+    // model's data while the adapter is in the emulator reset
+    host_gen = 0;
+    model_gen = 0;
+    wb = special_line(250, 3);
+    model_take(wb, RD_OWN, 1);
+    wait_quiet(3000, "write-back at the emulator reset");
+    version = latest[wb];
+    stall_wb_snoop = 0;
+    stall_wb_line = wb;
+    model_request(wb, DIRTY_EVICT);
+    for (int i = 0; i < 3000 && stall_wb_line == wb; i++) link_cycles(1);
+    if (stall_wb_line == wb) fail("write-back at the emulator reset: the DIRTY_EVICT never started on ltx");
+    pulse_emu_reset(200);
+    link_cycles(300);
+    if (host_ver[wb] != version)
+      fail($sformatf("write-back at the emulator reset: the host holds version %0d of line %h, the write-back that had started carried %0d",
+                     host_ver[wb], wb, version));
+    stall_wb_line = '1;
+    stall_wb_snoop = SNP_INV;
+    pinned.delete(wb);
+    model_gen = 1;
 
     // every etx request credit that the emulator advertised again is used
     host_gen = 0;
@@ -3057,7 +3131,7 @@ module csa_tb;
   task automatic run_order();
     line_t x;
     line_t other[4];
-    line_t full[16];
+    line_t full[12];
     line_t y[4];
     line_t z;
     line_t w1;
@@ -3086,19 +3160,26 @@ module csa_tb;
     if (line_held(x) != 2) fail("R1: the model did not get its line back");
     expect_forward(x, SNP_DATA);
 
-    // answers of sixteen forwarded snoops fill the answer output and the egress snoop queue while
-    // ltx snoop credits are withheld, and host reads keep erx busy with line data meanwhile; every
-    // answer must reach the host unchanged. Each round first sends a few more answers through the
-    // queue, so that its places are filled from every offset.
-    for (int i = 0; i < 16; i++) begin
+    // the egress snoop queue full: the model holds its answers to twelve forwarded snoops while
+    // misses fill the answer output behind withheld ltx snoop credits, then its answers fill the
+    // queue and wait there while host reads keep erx busy with line data. Every answer must reach
+    // the host unchanged. Each round begins with a single answer, so that a round moves the
+    // queue's starting place by thirteen, and the eight rounds fill it from each of its places.
+    for (int i = 0; i < 12; i++) begin
       full[i] = special_line(180 + i % 8, 3 + i / 8);
       model_take(full[i], RD_OWN, i % 3 == 0);
     end
-    for (int round = 0; round < 4; round++) begin
-      for (int k = 0; k < 2 * round + 1; k++) expect_forward(full[k], SNP_CUR);
-      exhaust_ltx(CR_SNP);
+    for (int round = 0; round < 8; round++) begin
+      expect_forward(full[round], SNP_CUR);
+      model_hold_answers = 1;
       foreach (full[i]) host_new_snoop(full[i], SNP_CUR);
-      link_cycles(150);
+      foreach (full[i]) wait_forwarded(full[i], "full egress snoop queue");
+      ltx_withhold[CR_SNP] = 1;
+      for (int k = 0; k < 28; k++) host_new_snoop(misses[(round * 5 + k) % misses.size()], SNP_DATA);
+      link_cycles(200);
+      if (host_tx.size(CR_SNP) == 0)
+        fail("full egress snoop queue: the adapter took every miss, so its answer output never filled");
+      model_hold_answers = 0;
       for (int i = 0; i < 12; i++) begin
         host_new_request(0);
         link_cycles(15);
@@ -3563,8 +3644,8 @@ module csa_tb;
         model_delay = 3;
       end
     endcase
-    // room for sixteen snoops in a paused model
-    if (test == "reset_link") model_places[CR_SNP] = 24;
+    // room for the snoops that a paused model, or one that holds its answers, keeps
+    if (test inside {"reset_link", "order"}) model_places[CR_SNP] = 24;
     if (test inside {"slow_emu", "order", "pipeline"}) begin
       host_pairs = 1;
       model_pairs = 1;
