@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its
-budgets. Every fault below was shown with a failing case, and the plan was corrected except in M8,
-which is open. Rows R1 to R15 come from the first review, C1 to C5 from a second reading of the
-corrected plan, and M1 to M8 from the Murphi models of the filter protocol and pipeline
+budgets. Every fault below was shown with a failing case, and the plan was corrected. Rows R1 to
+R15 come from the first review, C1 to C5 from a second reading of the corrected plan, and M1 to M8
+from the Murphi models of the filter protocol and pipeline
 (``make -C models model``, with the replays of each counterexample in ``make -C models findings``).
 Bench runs are named by their ``+test`` argument.
 
@@ -118,7 +118,7 @@ Bench runs are named by their ``+test`` argument.
      - high
      - The snoop is answered with the write-back's data and the write-back is sent as
        CLEAN_EVICT, or the answer follows the write-back if it has started.
-     - +test=writeback, message model (strict host). In recovery see M8.
+     - +test=writeback, message model (strict host, and with a link reset)
    * - C3
      - A snoop crosses a model request for the same line, the model answers RSP_I, the way goes to
        I and the host then grants the line.
@@ -197,9 +197,8 @@ Bench runs are named by their ``+test`` argument.
        host that completes a write-back only after its own snoop of the line, as the host of C2
        does, sends neither the GO_WB nor the credit while that snoop waits.
      - high
-     - Open. The interface specification (Write-backs) states the limit. A proposed rule marks a
-       line only while a DIRTY_EVICT of that line waits ahead of the filter, frees the mark when
-       that DIRTY_EVICT passes, and holds no snoop for the table. The message model passes with
-       it (``make -C models proposals``).
-     - message model (link reset, with the strict host and without it), which fails. No bench
-       test yet.
+     - No snoop waits for the table. An answer with data marks its line only while a DIRTY_EVICT
+       of that line waits ahead of the filter, and that DIRTY_EVICT frees the mark when it passes,
+       so at most 12 of the 16 entries are in use. The emulator receiver flags an answer written
+       behind a queued DIRTY_EVICT of its line, because the two cross in separate queues.
+     - message model (link reset, with the strict host and without it), +test=reset_link

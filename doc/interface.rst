@@ -284,27 +284,44 @@ its line I outside recovery, its data has already gone with the answer, so it
 is sent without data as CLEAN_EVICT.
 
 In recovery the table does not show whether an answer has carried a line's
-data, so the adapter marks each line whose data a model answer carried, until
-FLUSH_ACK, and sends a DIRTY_EVICT of a marked line as CLEAN_EVICT. The rules
-of the marks are these.
+data. The adapter therefore marks a line whose data a model answer carried
+while a DIRTY_EVICT of that line, sent before the answer, has not yet passed
+the filter, and sends that DIRTY_EVICT as CLEAN_EVICT. The rules of the marks
+are these.
 
 - An RSP_I, RSP_S or BI_ACK with data that passes the filter in recovery
-  marks its line, as does a BI_ACK that no open back-invalidation expects. An
-  RSP_O with data marks nothing, because the model still owns the line and
-  can write it again, so that a later DIRTY_EVICT carries newer data.
+  marks its line if a DIRTY_EVICT of the line is still waiting ahead of the
+  filter, in the egress request queue or among the filter's staged requests
+  (the held request included). The same holds for a BI_ACK that no open
+  back-invalidation expects. An RSP_O with data marks nothing, because the
+  model still owns the line and can write it again, so that a later
+  DIRTY_EVICT carries newer data.
 - A mark turns only a DIRTY_EVICT that finds no way of its line into a
   CLEAN_EVICT. One that finds its line S or O takes the way to L and keeps
   its data, because the model may have taken the line again with RD_OWN and
   written it after the marked answer.
-- Marks are kept until FLUSH_ACK passes the filter, and a link or emulator
-  reset clears them. The DIRTY_EVICT that uses a mark does not free it.
-- The marks are held in a table of 16 entries. Each forwarded snoop still
-  open in the responder and each host snoop in F1 to F3 reserves an entry,
-  and host snoops wait in the filter's input queue while more than 13
-  entries are valid or reserved. The count is taken one cycle late, so that
-  up to 15 snoops can pass from an empty table. An answer to a snoop forwarded before the
-  link reset has no reservation: it takes a free entry if there is one, and
-  otherwise its line is not marked.
+- The DIRTY_EVICT of a marked line frees the mark when it passes the filter.
+  FLUSH_ACK and a link or emulator reset clear every mark.
+- The answer and the DIRTY_EVICT reach the filter through separate queues,
+  so the answer cannot see the queued requests from the link side in time.
+  When an answer is written into the egress snoop queue, the emulator
+  receiver compares its line with every DIRTY_EVICT that the egress request
+  queue still holds, and with one written in the same cycle from the beat's
+  first slot, and the answer carries the result. The filter compares the
+  answer with its staged requests when the answer is in F1.
+- The marks are held in a table of 16 entries, and no snoop waits for it.
+  A model has at most one DIRTY_EVICT of a line outstanding, and the line of
+  every mark below has one waiting in the egress request queue (8 places) or
+  among the staged requests (4 places), so at most 12 entries are in use.
+
+A DIRTY_EVICT that waits ahead of the filter cannot pass before the answer of
+its line. For an answer to a forwarded snoop the snoop's responder entry holds
+it, and for a BI_ACK the victim's way in L. The answer to a snoop delivered
+before a link reset has neither, so its DIRTY_EVICT can pass first. The
+answer then marks a line that no DIRTY_EVICT uses, and that mark stays until
+FLUSH_ACK. It is harmless, because the model no longer holds the line and
+takes it again only through the filter, where a later DIRTY_EVICT finds its
+way. If the table is full, such an answer marks nothing.
 
 In recovery, the way of a write-back stays L until a GO_WB of the same line
 (addr 43:6, any txn) arrives on lrx, so that a later snoop cannot fetch the
@@ -316,15 +333,6 @@ answered RSP_I without data, and a model request of the line waits. The lines
 are held in a list of 8 entries; a DIRTY_EVICT in recovery waits, with the
 requests behind it, while more than 5 are in use, and one entry is kept for
 the back-invalidation's write-back.
-
-Recovery can deadlock where the host makes a write-back wait for one of its
-own snoops: snoops wait for a mark, marks are freed only at FLUSH_ACK, and
-FLUSH_ACK can wait behind write-backs that need request credits or a GO_WB.
-The message model reaches this deadlock with a host that returns request
-credits only after its snoops complete, and also with a host that sends the
-GO_WB of a write-back only after its own snoop of the same line completes. In
-recovery the adapter therefore relies on a host that returns request credits
-and completes write-backs independently of its own snoops.
 
 Model requests and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

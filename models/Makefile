@@ -18,9 +18,7 @@ checks := \
   pipeline_two_sets:$(pipeline):SET_COUNT=2 \
   pipeline_two_ways:$(pipeline):WAY_COUNT=2
 
-# The recovery replays take the proposed marks, because the design's table of
-# marks deadlocks in recovery before their own counterexamples are reached.
-recovery_replay := LINK_RESET=true,HOST_OPS=1,MARKS_FOR_WAITING_EVICTIONS=true
+recovery_replay := LINK_RESET=true,HOST_OPS=1
 
 # each replay switches one rule back to a superseded form and must fail
 findings := \
@@ -38,6 +36,8 @@ findings := \
   write_back_data_answered_twice:$(messages):RULE_ANSWER_DATA_ONCE=false \
   recovery_write_back_after_answer:$(messages):$(recovery_replay),RULE_RECOVERY_DATA_SENT=false \
   recovery_answer_after_write_back:$(messages):$(recovery_replay),RULE_RECOVERY_LEAVING_UNTIL_GO_WB=false \
+  recovery_marks_for_every_answer:$(messages):$(recovery_replay),MARKS_FOR_WAITING_EVICTIONS=false \
+  recovery_marks_for_every_answer_strict_host:$(messages):$(recovery_replay),HOST_STRICT=true,MARKS_FOR_WAITING_EVICTIONS=false \
   response_on_leaving_line:$(messages):RULE_LEAVING_RESPONSE=false \
   snoop_on_back_invalidated_line:$(messages):RULE_BACK_INVAL_FORWARD=false \
   pipeline_no_bypass_into_f1:$(pipeline):BYPASS_INTO_F1=false \
@@ -45,12 +45,7 @@ findings := \
   pipeline_no_bypass_into_f3:$(pipeline):BYPASS_INTO_F3=false \
   pipeline_no_squash:$(pipeline):SQUASH_YOUNGER_REQUESTS=false
 
-# a proposed rule, not in the design, that each run must pass
-proposals := \
-  messages_link_reset_proposed:$(messages):LINK_RESET=true,HOST_OPS=1,MARKS_FOR_WAITING_EVICTIONS=true \
-  messages_link_reset_strict_host_proposed:$(messages):LINK_RESET=true,HOST_OPS=1,HOST_STRICT=true,MARKS_FOR_WAITING_EVICTIONS=true
-
-.PHONY: model findings proposals
+.PHONY: model findings
 .NOTPARALLEL:
 
 model:
@@ -68,14 +63,5 @@ findings:
 	for check in $(findings); do \
 	  name=$${check%%:*}; rest=$${check#*:}; source=$${rest%%:*}; settings=$${rest#*:}; \
 	  ./run_model.sh $(BUILD) $$name $$source fail $$(echo $$settings | tr ',' ' ') || failed=1; \
-	done; \
-	exit $$failed
-
-proposals:
-	@command -v rumur > /dev/null || { echo "rumur is not installed (apt-get install rumur)"; exit 1; }
-	@failed=0; \
-	for check in $(proposals); do \
-	  name=$${check%%:*}; rest=$${check#*:}; source=$${rest%%:*}; settings=$${rest#*:}; \
-	  ./run_model.sh $(BUILD) $$name $$source pass $$(echo $$settings | tr ',' ' ') || failed=1; \
 	done; \
 	exit $$failed

@@ -19,9 +19,9 @@ const
   -- host that takes no request while any of its snoops is open
   HOST_STRICT: false; -- variant
   LINK_RESET: false; -- variant
-  -- proposed marks: only for a DIRTY_EVICT still waiting ahead of the filter,
-  -- freed when it passes, and no host snoop waits for the table
-  MARKS_FOR_WAITING_EVICTIONS: false; -- variant
+  -- marks only for a DIRTY_EVICT still waiting ahead of the filter, freed
+  -- when it passes, and no host snoop waits for the table
+  MARKS_FOR_WAITING_EVICTIONS: true; -- fix
 
   -- rules of the specification, each can be turned off to replay its counterexample
   RULE_REQUEST_WAITS: true; -- fix
@@ -566,7 +566,7 @@ end;
 
 -- snoop filter
 
--- in recovery a snoop waits until a mark is free for its answer
+-- with marks for every answer, a snoop in recovery waits until a mark is free for its answer
 rule "filter looks up a host snoop"
   snoop_in.count > 0 & answers.count < ANSWER_CAP
   & (recovery & !MARKS_FOR_WAITING_EVICTIONS -> MarkClaims() < MARK_ENTRIES - 1)

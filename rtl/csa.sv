@@ -199,6 +199,8 @@ module csa #(
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (ireq_wr_freed),
+    .wr_stored      (),
+    .wr_stored_used (),
     .rd_clk        (emu_domain_clk),
     .rd_rst        (emu_queue_rst),
     .rd_hold       (emu_xrst[HOLD_IREQ]),
@@ -219,6 +221,8 @@ module csa #(
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (),
+    .wr_stored      (),
+    .wr_stored_used (),
     .rd_clk        (emu_domain_clk),
     .rd_rst        (emu_queue_rst),
     .rd_hold       (emu_xrst[HOLD_ISNP]),
@@ -239,6 +243,8 @@ module csa #(
     .wr_count      (irsp_wr_count),
     .wr_read_count (irsp_wr_read_count),
     .wr_freed      (irsp_wr_freed),
+    .wr_stored      (),
+    .wr_stored_used (),
     .rd_clk        (emu_domain_clk),
     .rd_rst        (emu_queue_rst),
     .rd_hold       (emu_xrst[HOLD_IRSP]),
@@ -262,10 +268,25 @@ module csa #(
   logic [1:0]             esnp_rd_avail;
   msg_t [1:0]             esnp_rd_data;
   logic [1:0]             esnp_rd_take;
+  msg_t [HDR_QUEUE_DEPTH-1:0] ereq_wr_stored;
+  logic [HDR_QUEUE_DEPTH-1:0] ereq_wr_used;
+  logic [1:0]             esnp_wr_behind_evict;
+  logic [1:0]             esnp_rd_behind_evict;
+  logic [1:0][$bits(msg_t):0] esnp_wr_entry;
+  logic [1:0][$bits(msg_t):0] esnp_rd_entry;
   logic [FREE_WIDTH-1:0]  ersp_wr_freed;
   logic [1:0]             ersp_rd_avail;
   msg_t [1:0]             ersp_rd_data;
   logic [1:0]             ersp_rd_take;
+
+  // snoop channel entries carry a flag for a DIRTY_EVICT of their line sent ahead of them
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      esnp_wr_entry[slot]        = {esnp_wr_behind_evict[slot], egress_wr_data[slot]};
+      esnp_rd_data[slot]         = esnp_rd_entry[slot][$bits(msg_t)-1:0];
+      esnp_rd_behind_evict[slot] = esnp_rd_entry[slot][$bits(msg_t)];
+    end
+  end
 
   // their readers copy an entry in the cycle of its take
   csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_ereq_queue (
@@ -278,6 +299,8 @@ module csa #(
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (ereq_wr_freed),
+    .wr_stored      (ereq_wr_stored),
+    .wr_stored_used (ereq_wr_used),
     .rd_clk        (link_domain_clk),
     .rd_rst        (link_queue_rst),
     .rd_hold       (link_xrst[HOLD_EREQ]),
@@ -288,21 +311,23 @@ module csa #(
     .rd_last_data  ()
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_esnp_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t) + 1), .SHOW_DELAY(0)) u_esnp_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
     .wr_hold       (emu_xrst[HOLD_ESNP]),
     .wr_valid      (esnp_wr_valid),
-    .wr_data       (egress_wr_data),
+    .wr_data       (esnp_wr_entry),
     .wr_free       (),
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (esnp_wr_freed),
+    .wr_stored      (),
+    .wr_stored_used (),
     .rd_clk        (link_domain_clk),
     .rd_rst        (link_queue_rst),
     .rd_hold       (link_xrst[HOLD_ESNP]),
     .rd_avail      (esnp_rd_avail),
-    .rd_data       (esnp_rd_data),
+    .rd_data       (esnp_rd_entry),
     .rd_ahead      (),
     .rd_take       (esnp_rd_take),
     .rd_last_data  ()
@@ -318,6 +343,8 @@ module csa #(
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (ersp_wr_freed),
+    .wr_stored      (),
+    .wr_stored_used (),
     .rd_clk        (link_domain_clk),
     .rd_rst        (link_queue_rst),
     .rd_hold       (link_xrst[HOLD_ERSP]),
@@ -493,6 +520,7 @@ module csa #(
     .esnp_rd_avail      (esnp_rd_avail),
     .esnp_rd_data       (esnp_rd_data),
     .esnp_rd_take       (esnp_rd_take),
+    .esnp_rd_behind_evict (esnp_rd_behind_evict),
     .irsp_wr_count      (irsp_wr_count),
     .irsp_wr_read_count (irsp_wr_read_count),
     .isnp_wr_valid      (isnp_wr_valid),
@@ -595,6 +623,9 @@ module csa #(
     .queue_wr_data      (egress_wr_data),
     .ereq_wr_freed      (ereq_wr_freed),
     .esnp_wr_freed      (esnp_wr_freed),
+    .ereq_wr_stored     (ereq_wr_stored),
+    .ereq_wr_used       (ereq_wr_used),
+    .esnp_wr_behind_evict (esnp_wr_behind_evict),
     .ersp_wr_freed      (ersp_wr_freed),
     .elb_wr_line        (elb_wr_line),
     .elb_wr_alloc       (elb_wr_alloc),

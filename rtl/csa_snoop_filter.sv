@@ -28,6 +28,7 @@ module csa_snoop_filter
   input  logic [1:0]                  esnp_rd_avail,
   input  msg_t [1:0]                  esnp_rd_data,
   output logic [1:0]                  esnp_rd_take,
+  input  logic [1:0]                  esnp_rd_behind_evict,
 
   input  logic [COUNT_WIDTH-1:0]      irsp_wr_count,
   input  logic [COUNT_WIDTH-1:0]      irsp_wr_read_count,
@@ -76,6 +77,7 @@ module csa_snoop_filter
     logic                   res_ans;
     logic                   res_rqo;
     logic [3:0]             entry;
+    logic                   behind_evict;
     msg_t                   msg;
   } op_t;
 
@@ -258,6 +260,7 @@ module csa_snoop_filter
 
   // egress snoop channel staging
   msg_t       model_msg [2];
+  logic [1:0] model_behind_evict;
   logic       model_rd;
   logic       model_wr;
   logic [1:0] model_count;
@@ -272,8 +275,10 @@ module csa_snoop_filter
   assign model_count_next = model_count + 2'(model_take) - 2'(model_pop);
 
   always_ff @(posedge clk) begin
-    if (model_take)
-      model_msg[model_wr] <= esnp_rd_data[0];
+    if (model_take) begin
+      model_msg[model_wr]          <= esnp_rd_data[0];
+      model_behind_evict[model_wr] <= esnp_rd_behind_evict[0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -417,12 +422,11 @@ module csa_snoop_filter
   // recovery marks of lines whose data a model answer carried
   logic [MARKS-1:0]       mark_valid;
   logic [MARKS-1:0][37:0] mark_line;
-  logic [4:0]             mark_count;
   logic [3:0]             mark_slot;
+  logic [MARKS-1:0]       mark_new;
   logic                   mark_slot_free;
   logic                   mark_insert;
-  logic [6:0]             mark_claims;
-  logic                   mark_room;
+  logic                   mark_use;
 
   // decision outputs
   logic         d_ans;
@@ -548,7 +552,7 @@ module csa_snoop_filter
   assign snoop_head_set  = snoop_empty ? snp_hdr[0][33:26] : snoop_set[snoop_rd];
   assign port_free     = !clear_active && !write_valid;
   assign special       = emu_q || clear_active;
-  assign snoop_ready   = (!snoop_empty || snp_valid[0]) && ans_room && mark_room && (special || port_free);
+  assign snoop_ready   = (!snoop_empty || snp_valid[0]) && ans_room && (special || port_free);
   assign model_ready   = model_count != '0 && port_free && !special && (model_head_biack ? rqo_room : ans_room);
   assign request_ready = request_issue != request_wr && port_free && !special && rqo_room_request &&
                          (request_held ? (request_retry && request_issue == request_commit) : 1'b1);
@@ -622,8 +626,9 @@ module csa_snoop_filter
       issue_op.msg.hdr = snoop_head;
       issue_op.entry   = snoop_head_slot;
     end else if (grant_model) begin
-      issue_op.kind = K_RESP;
-      issue_op.msg  = model_head;
+      issue_op.kind         = K_RESP;
+      issue_op.msg          = model_head;
+      issue_op.behind_evict = model_behind_evict[model_rd];
       if (model_head_biack && bi_active)
         issue_op.msg.hdr[63:26] = bi_line_q;
     end else if (grant_request) begin
@@ -664,6 +669,9 @@ module csa_snoop_filter
   logic [ENTRIES-1:0] f2_match;
   logic [ENTRIES-1:0] f1_match;
   logic               f1_r1_block;
+  logic [3:0]         staged;
+  logic               f1_staged_evict;
+  logic               f2_behind_evict;
 
   always_comb begin
     f1_r1_block = fill_valid && fill_line == line_of(f1_op.msg.hdr);
@@ -675,12 +683,23 @@ module csa_snoop_filter
     f1_match = f1_match & ~(f1_match - ENTRIES'(1)) ;
   end
 
+  // DIRTY_EVICTs of the line among the staged requests, from the oldest one not yet committed
+  always_comb begin
+    f1_staged_evict = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      staged[k]       = {1'b0, 2'(k) - request_commit[1:0]} < request_wr - request_commit;
+      f1_staged_evict = f1_staged_evict || (staged[k] && hdr_opcode(request_msg[k].hdr) == OP_DIRTY_EVICT &&
+                                            line_of(request_msg[k].hdr) == line_of(f1_op.msg.hdr));
+    end
+  end
+
   always_ff @(posedge clk) begin
     f2_raw       <= ram_read_row;
     f2_use_last  <= write_valid && !emu_q && write_set == f1_op.msg.hdr[33:26];
     f2_use_write <= f3_valid && f3_op.msg.hdr[33:26] == f1_op.msg.hdr[33:26] && d_write && !emu_q;
     f2_r1_block  <= f1_r1_block;
     f2_match     <= f1_match;
+    f2_behind_evict <= f1_op.behind_evict || f1_staged_evict;
   end
 
   // f2: newest row, four-way tag compare
@@ -736,11 +755,15 @@ module csa_snoop_filter
   logic   f3_patch;
   logic   f2_marked;
   logic   f3_marked;
+  logic   f3_behind_evict;
+  logic [MARKS-1:0] f2_mark_hit;
+  logic [MARKS-1:0] f3_mark_hit;
 
   always_comb begin
-    f2_marked = mark_insert && insert_line == line_of(f2_op.msg.hdr);
     for (int i = 0; i < MARKS; i++)
-      f2_marked = f2_marked || (mark_valid[i] && mark_line[i] == line_of(f2_op.msg.hdr));
+      f2_mark_hit[i] = (mark_valid[i] && mark_line[i] == line_of(f2_op.msg.hdr)) ||
+                       (mark_new[i] && insert_line == line_of(f2_op.msg.hdr));
+    f2_marked = f2_mark_hit != '0;
   end
 
   always_comb begin
@@ -772,6 +795,8 @@ module csa_snoop_filter
     f3_r1_block   <= f2_r1;
     f3_match      <= f2_match;
     f3_marked     <= f2_marked;
+    f3_mark_hit   <= f2_mark_hit;
+    f3_behind_evict <= f2_behind_evict;
   end
 
   // f3: decide
@@ -913,7 +938,8 @@ module csa_snoop_filter
         end
 
         K_RESP: begin
-          d_mark = recovery && f3_class.data && (f3_class.rsp_i || f3_class.rsp_s || f3_class.biack) && !marked;
+          d_mark = recovery && f3_class.data && (f3_class.rsp_i || f3_class.rsp_s || f3_class.biack) && !marked &&
+                   f3_behind_evict;
           // a BI_ACK that no back-invalidation expects, after a link reset, still leaves as a write-back
           if (f3_class.biack) begin
             d_rqo                = 1'b1;
@@ -1214,15 +1240,14 @@ module csa_snoop_filter
       end
   end
 
-  // Every snoop that may still be forwarded holds a claim on a mark, and one
-  // mark is kept for the back-invalidation. The count is a cycle old and
-  // leaves out the grant of that cycle, so two more marks are kept free.
+  // A DIRTY_EVICT that passes the filter frees the mark of its line. One
+  // that finds its mark being written in this cycle keeps it from being set.
+  assign mark_use = f3_valid && !killed && f3_op.kind == K_REQ && f3_class.dirty && d_commit && marked;
+
   always_comb begin
-    mark_claims = 7'(mark_count) + 7'(mark_insert) + 7'(fill_valid) +
-                  7'(f1_valid && f1_op.kind == K_SNOOP) + 7'(f2_valid && f2_op.kind == K_SNOOP) +
-                  7'(f3_valid && f3_op.kind == K_SNOOP);
-    for (int i = 0; i < ENTRIES; i++)
-      mark_claims = mark_claims + 7'(entry_valid[i]);
+    mark_new = '0;
+    if (mark_insert && mark_slot_free)
+      mark_new[mark_slot] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -1230,16 +1255,15 @@ module csa_snoop_filter
       mark_line[mark_slot] <= insert_line;
     if (rst_q || emu_q || !recovery) begin
       mark_valid  <= '0;
-      mark_count  <= '0;
       mark_insert <= 1'b0;
-      mark_room   <= 1'b1;
     end else begin
       mark_insert <= d_mark;
-      mark_room   <= mark_claims <= 7'(MARKS - 3);
-      if (mark_insert && mark_slot_free) begin
-        mark_valid[mark_slot] <= 1'b1;
-        mark_count            <= mark_count + 5'd1;
-      end
+      if (!mark_use)
+        mark_valid <= mark_valid | mark_new;
+      else if (f3_line_ahead && mark_insert)
+        mark_valid <= mark_valid & ~f3_mark_hit;
+      else
+        mark_valid <= (mark_valid | mark_new) & ~f3_mark_hit;
     end
   end
 
