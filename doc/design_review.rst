@@ -150,8 +150,8 @@ Bench runs are named by their ``+test`` argument.
      - message model, +test=writeback (snoop and BI_INV forms), +test=reset_link (a flush
        write-back overtaken by an answer leaves as CLEAN_EVICT, a full table of marks, a late
        answer just ahead of its line's write-back, and a recovery write-back's way held L until
-       its GO_WB). The bench checks that at least 14 snoops pass a filling table of marks, not
-       the upper bound of 15.
+       its GO_WB). With the marking rule of M8 no snoop waits for the table, and the bench checks
+       that all 16 snoops of its table-of-marks step pass.
    * - M2
      - An eviction overtakes the model's own snoop response for the line.
      - medium

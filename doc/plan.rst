@@ -137,8 +137,10 @@ off, and fails if it is no longer found.
   The BI_ACK carries the data in the same way, and only the first answer
   after the DIRTY_EVICT carries it, or a host write between two answers is
   lost. In recovery the cleared table cannot tell whether an answer carried
-  the data, so such lines are marked until FLUSH_ACK, and a recovery
-  write-back keeps its way L until its GO_WB.
+  the data, so a line is marked while its DIRTY_EVICT still waits ahead of
+  the filter, the mark is freed when that DIRTY_EVICT passes, and a recovery
+  write-back keeps its way L until its GO_WB. No snoop waits for the table of
+  marks, so snoop answers never wait on request credits.
 * A snoop response never changes a way in L, and a snoop of a line whose
   BI_ACK is still awaited is forwarded behind the BI_INV.
 * The packer keeps one place for the back-invalidation's write-back, so that

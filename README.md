@@ -76,9 +76,12 @@ Open, each with its figure in `signoff/pending`:
   setting of 100,000 cells, and passes at 117,101 (signoff_1).
 - Ingress throughput is 8.02 link cycles per flit and the filter rate 1.006
   cycles per operation, against 8 and 1.
-- A host that returns request credits only after its snoops complete can
-  deadlock recovery (the specification, Write-backs); the message model does
-  not cover it.
+- Recovery after a link reset could deadlock with a host that completes a
+  write-back only after its own snoop of the line (the design review, M8,
+  found by the message model). The filter now marks a line only while its
+  DIRTY_EVICT waits ahead of it, so no snoop waits for the table of marks;
+  the model passes in every configuration, and the counterexample is a bench
+  test.
 - Placement puts the packer in the south-east, away from the ltx pins on the
   west edge; the floorplan does not yet guide it.
 - The block is one level, so there is no hierarchy to time flat.
