@@ -356,7 +356,7 @@ HDR_QUEUE_DEPTH     ingress cycles per flit   cells from synthesis
 =================== ========================= =========================
 
 The size check of the specification holds the synthesised count to 1.5
-times its setting of 100,000 cells, which every depth from 4 to 12 meets.
+times its setting of 100,000 cells, which the three depths above meet.
 
 At depth 8 the rate still misses the 8.0 target by 0.02 cycles per flit,
 which stays open.
