@@ -83,7 +83,8 @@
       "+test=writeback",
       "+test=stalled_model",
       "+test=pipeline",
-      "+test=writeback +emu_ns=3 +seed=2"
+      "+test=writeback +emu_ns=3 +seed=2",
+      "+test=recovery_snoop_wait"
     ]
   },
   "spec": "doc/interface.rst",

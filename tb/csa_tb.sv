@@ -1400,16 +1400,30 @@ module csa_tb;
     endcase
   endfunction
 
+  // the model can take its snoop channel late while it goes on with grants and its own requests
+  bit   model_defer_snoops = 0;
+  job_t deferred_snoops[$];
+
   function automatic void model_process();
     int n;
     n = 0;
     if (model_paused) return;
     model_flush_ack();
+    while (!model_defer_snoops && deferred_snoops.size() > 0 && !model_stalled) begin
+      model_handle(deferred_snoops[0].m);
+      etx_due.push_back('{due: emu_cycle, chan: CR_SNP, data: hdr_data(deferred_snoops[0].m.hdr)});
+      void'(deferred_snoops.pop_front());
+    end
     while (bi_wait.size() > 0 && bi_wait[0].due <= emu_cycle && !model_stalled) begin
       model_back_invalidate(bi_wait[0].m);
       void'(bi_wait.pop_front());
     end
     while (minbox.size() > 0 && minbox[0].due <= emu_cycle && n < 4 && !model_stalled) begin
+      if (int'(minbox[0].m.chan) == CR_SNP && model_defer_snoops) begin
+        deferred_snoops.push_back(minbox[0]);
+        void'(minbox.pop_front());
+        continue;
+      end
       if (int'(minbox[0].m.chan) == CR_SNP && model_hold_answers && hdr_op(minbox[0].m.hdr) != FLUSH) break;
       if (int'(minbox[0].m.chan) == CR_SNP && emu_cycle < snoop_pause_until) break;
       if (int'(minbox[0].m.chan) == CR_SNP && hdr_op(minbox[0].m.hdr) == FLUSH) snoop_pause_until = emu_cycle + flush_pause;
@@ -3515,6 +3529,212 @@ module csa_tb;
     link_cycles(5000);
   endtask
 
+  // hosts that tie write-backs to their own snoops. The strict host returns no request credit
+  // and sends no GO_WB while any of its snoops is open. The C2 host sends a line's GO_WB only
+  // after its own snoop of that line has completed, and snoops c2_line when its write-back arrives.
+  bit    host_strict = 0;
+  bit    host_c2 = 0;
+  line_t c2_line = '1;
+  job_t  parked_go_wbs[$];
+
+  function automatic int snoops_open();
+    int n;
+    n = 0;
+    foreach (snoops[t])
+      if (snoops[t].sent) n++;
+    return n;
+  endfunction
+
+  function automatic bit go_wb_waits(line_t x);
+    if (host_strict && snoops_open() > 0) return 1;
+    return host_c2 && snoop_of_line.exists(x);
+  endfunction
+
+  // a GO_WB is parked a few cycles before it falls due, as host_grant_delay is at least one
+  always @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      parked_go_wbs.delete();
+    end else if (host_strict || host_c2 || parked_go_wbs.size() > 0) begin
+      ltx_withhold[CR_REQ] = host_strict && snoops_open() > 0;
+      for (int i = 0; i < go_wbs.size(); ) begin
+        if (host_c2 && hdr_line(go_wbs[i].m.hdr) == c2_line) begin
+          host_new_snoop(c2_line, SNP_INV);
+          $display("C2 host: write-back of line %h arrived at link cycle %0d, snoop of the line queued, GO_WB held",
+                   c2_line, link_cycle);
+          c2_line = '1;
+        end
+        if (go_wb_waits(hdr_line(go_wbs[i].m.hdr))) begin
+          parked_go_wbs.push_back(go_wbs[i]);
+          go_wbs.delete(i);
+        end else begin
+          i++;
+        end
+      end
+      for (int i = 0; i < parked_go_wbs.size(); ) begin
+        if (!go_wb_waits(hdr_line(parked_go_wbs[i].m.hdr))) begin
+          go_wbs.push_back('{m: parked_go_wbs[i].m, due: link_cycle});
+          parked_go_wbs.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    end
+  end
+
+  always @(posedge emu_clk)
+    if (!emu_rst_n) deferred_snoops.delete();
+
+  // every requested line at once, then modified
+  task automatic model_take_all(line_t lines[$], string what);
+    int waited;
+    bit missing;
+    foreach (lines[i]) model_request(lines[i], RD_OWN);
+    waited = 0;
+    do begin
+      link_cycles(5);
+      waited += 5;
+      missing = 0;
+      foreach (lines[i])
+        if (!mcache.exists(lines[i]) || mpend_line.exists(lines[i])) missing = 1;
+    end while (missing && waited < 4000);
+    foreach (lines[i])
+      if (!mcache.exists(lines[i])) fail($sformatf("%s: model never got line %h", what, lines[i]));
+      else model_modify(lines[i]);
+  endtask
+
+  // what is left open when the wait ends, read from the ports and registers
+  task automatic report_stall(string what);
+    logic [31:0] status;
+    logic [31:0] forwarded_count;
+    csr_read(REG_STATUS, status);
+    csr_read(REG_FORWARDED, forwarded_count);
+    $display("%s: at link cycle %0d STATUS %08h (recovery %0d), SNOOP_FORWARDED %0d, FLUSH_ACK %s on erx",
+             what, link_cycle, status, status[2], forwarded_count, flush_ack_at > 0 ? "accepted" : "not yet");
+    foreach (snoops[t])
+      if (snoops[t].sent)
+        $display("%s: open snoop %s, sent at link cycle %0d, %s", what, msg_text(snoops[t].m), snoops[t].sent_cycle,
+                 snoops[t].fwd ? "forwarded to the model" : "never reached etx");
+    $display("%s: lrx credits held by the host (request, snoop, response, line) %0d %0d %0d %0d of %0d %0d %0d %0d",
+             what, lrx_pool.count[0], lrx_pool.count[1], lrx_pool.count[2], lrx_pool.count[3],
+             lrx_pool.places[0], lrx_pool.places[1], lrx_pool.places[2], lrx_pool.places[3]);
+    $display("%s: ltx credits held by the adapter %0d %0d %0d %0d, owed by the host %0d %0d %0d %0d, GO_WBs held %0d",
+             what, ltx_pool.count[0], ltx_pool.count[1], ltx_pool.count[2], ltx_pool.count[3],
+             ltx_owed[0], ltx_owed[1], ltx_owed[2], ltx_owed[3], parked_go_wbs.size());
+    $display("%s: erx request credits held by the model %0d of %0d, model requests waiting to be sent %0d, expected on ltx %0d",
+             what, erx_pool.count[CR_REQ], erx_pool.places[CR_REQ], model_tx.req.size(), exp_ltx_req.size());
+    foreach (exp_ltx_req[i])
+      $display("%s: still expected on ltx: %s", what, msg_text(exp_ltx_req[i].m));
+  endtask
+
+  // the specified outcome: every host snoop answered, its lrx snoop credit back, and STATUS.recovery
+  // low, each within a bound; the wait ends at the bound instead of the watchdog
+  task automatic recovery_outcome(string what, int limit, output bit done);
+    logic [31:0] status;
+    int start;
+    start = link_cycle;
+    done = 0;
+    while (link_cycle - start < limit) begin
+      link_cycles(20);
+      if (snoops.num() > 0 || lrx_pool.count[CR_SNP] != lrx_pool.places[CR_SNP]) continue;
+      csr_read(REG_STATUS, status);
+      if (!status[2]) begin
+        done = 1;
+        break;
+      end
+    end
+    if (!done) csr_read(REG_STATUS, status);
+    if (done) begin
+      $display("%s: every snoop answered and recovery over %0d link cycles after the model took FLUSH", what,
+               link_cycle - start);
+      filter.recovery_over();
+      recovery_touch();
+      return;
+    end
+    report_stall(what);
+    if (snoops.num() > 0) fail($sformatf("%s: %0d host snoops unanswered %0d link cycles after the model took FLUSH",
+                                         what, snoops.num(), limit));
+    if (lrx_pool.count[CR_SNP] != lrx_pool.places[CR_SNP])
+      fail($sformatf("%s: %0d lrx snoop credits not returned", what, lrx_pool.places[CR_SNP] - lrx_pool.count[CR_SNP]));
+    if (status[2]) fail($sformatf("%s: STATUS.recovery still set %0d link cycles after the model took FLUSH", what, limit));
+  endtask
+
+  task automatic credits_home(string what);
+    wait_quiet(4000, what);
+    link_cycles(100);
+    check(lrx_pool.exact());
+    check(ltx_pool.exact());
+    check(erx_pool.exact());
+    check(etx_pool.exact());
+  endtask
+
+  task automatic run_recovery_snoop_wait();
+    line_t marked[$];
+    line_t ways[$];
+    line_t held_request;
+    line_t victim;
+    int count;
+    bit done;
+    wait_recovery_over();
+
+    // C2 host. Thirteen lines are marked in recovery, a back-invalidation's BI_ACK with data takes
+    // the fourteenth mark, and the host snoops the victim when its write-back arrives, holding the
+    // GO_WB until that snoop completes. The held request waits for the victim's way.
+    for (int i = 0; i < 13; i++) marked.push_back(fresh_line(60 + i));
+    model_take_all(marked, "C2 host");
+    wait_quiet(3000, "C2 host");
+    host_c2 = 1;
+    model_defer_snoops = 1;
+    pulse_link_reset(30);
+    for (int k = 0; k < 4; k++) ways.push_back(fresh_line(100));
+    model_take_all(ways, "C2 host");
+    foreach (marked[i]) host_new_snoop(marked[i], SNP_INV);
+    foreach (marked[i]) wait_forwarded(marked[i], "C2 host");
+    count = back_invals;
+    held_request = fresh_line(100);
+    model_request(held_request, RD_SHARED);
+    wait_back_inval(count, "C2 host");
+    victim = bi_victim(100);
+    c2_line = victim;
+    $display("C2 host: %0d snoops forwarded in recovery, RD_SHARED %h held for victim %h, model takes FLUSH at link cycle %0d",
+             marked.size(), held_request, victim, link_cycle);
+    model_defer_snoops = 0;
+    recovery_outcome("C2 host", 2000, done);
+    if (!done) pulse_link_reset(30);
+    host_c2 = 0;
+    c2_line = '1;
+    wait_recovery_over();
+    credits_home("C2 host");
+    foreach (marked[i]) pinned.delete(marked[i]);
+    foreach (ways[i]) pinned.delete(ways[i]);
+    pinned.delete(held_request);
+
+    // strict host with two request places. Sixteen flush write-backs meet snoops of their lines,
+    // the model answers with the data, and the snoops beyond the table's room wait in the adapter.
+    marked.delete();
+    for (int i = 0; i < 16; i++) marked.push_back(fresh_line(120 + i % 8));
+    model_take_all(marked, "strict host");
+    wait_quiet(3000, "strict host");
+    model_paused = 1;
+    host_strict = 1;
+    pulse_link_reset(30);
+    foreach (marked[i]) host_new_snoop(marked[i], i % 2 ? SNP_DATA : SNP_INV);
+    link_cycles(300);
+    count = 0;
+    foreach (marked[i])
+      if (snoop_of_line.exists(marked[i]) && snoop_forwarded(snoop_of_line[marked[i]])) count++;
+    $display("strict host: %0d of 16 snoops forwarded before the model takes FLUSH at link cycle %0d", count, link_cycle);
+    flush_pause = 100;
+    model_paused = 0;
+    recovery_outcome("strict host", 2000, done);
+    flush_pause = 0;
+    if (!done) pulse_link_reset(30);
+    host_strict = 0;
+    ltx_withhold[CR_REQ] = 0;
+    wait_recovery_over();
+    credits_home("strict host");
+    foreach (marked[i]) pinned.delete(marked[i]);
+  endtask
+
   initial begin
     lrx_pool = new("lrx", HDR_QUEUE_DEPTH, 16, HDR_QUEUE_DEPTH, 64);
     erx_pool = new("erx", HDR_QUEUE_DEPTH, HDR_QUEUE_DEPTH, HDR_QUEUE_DEPTH, 64);
@@ -3565,6 +3785,10 @@ module csa_tb;
     endcase
     // room for sixteen snoops in a paused model
     if (test == "reset_link") model_places[CR_SNP] = 24;
+    if (test == "recovery_snoop_wait") begin
+      model_places[CR_SNP] = 24;
+      host_places[CR_REQ] = 2;
+    end
     if (test inside {"slow_emu", "order", "pipeline"}) begin
       host_pairs = 1;
       model_pairs = 1;
@@ -3595,6 +3819,7 @@ module csa_tb;
       "writeback": run_writeback();
       "stalled_model": run_stalled_model();
       "pipeline": run_pipeline();
+      "recovery_snoop_wait": run_recovery_snoop_wait();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
