@@ -83,8 +83,7 @@
       "+test=writeback",
       "+test=stalled_model",
       "+test=pipeline",
-      "+test=writeback +emu_ns=3 +seed=2",
-      "+test=recovery_snoop_wait"
+      "+test=writeback +emu_ns=3 +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

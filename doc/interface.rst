@@ -483,3 +483,19 @@ Filter port operations per message are: one for a host snoop that changes no
 state, and two (a lookup and a row write) for a host snoop that changes state,
 a model request or eviction, a snoop response, a back-invalidation's
 completion and the end of a write-back.
+
+The testbench's workload run measures these rates with a host that keeps
+snoops and requests waiting to be sent in every cycle, so that only
+``lrx_ready`` and the credits that the adapter returns can leave lrx idle. The
+ingress rate is the number of link cycles in a window of 4,000 divided by the
+flits whose first beat lrx accepts in the window, and the egress rate is
+counted in the same way from the flits sent on ltx. The filter rate is taken in
+a later window of 6,000 link cycles in which the host sends only snoops and
+has a snoop waiting for an lrx snoop credit in every cycle, so that operations
+wait at the filter throughout. It is the number of cycles divided by the port
+operations, counted as listed above, of the messages that lrx and erx accept
+in the window, so that operations still on their way out of the adapter at
+either end of the window are counted with the messages they belong to. An
+operation that the filter repeats, such as that of a request squashed and
+issued again, adds nothing to the count, because a message has only its
+listed operations.

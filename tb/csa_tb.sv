@@ -152,6 +152,7 @@ module csa_tb;
 
   // traffic knobs
   bit host_gen = 0;
+  bit host_saturate = 0;
   int host_backlog = 40;
   int mix_snoop = 4;
   int mix_write = 1;
@@ -161,6 +162,7 @@ module csa_tb;
   int host_credit_delay = 1;
   int ltx_ready_pct = 100;
   int host_places[4] = '{8, 8, 8, 32};
+  int next_host_req_places = 0;
   bit ltx_withhold[4] = '{0, 0, 0, 0};
   bit host_hold_grants = 0;
   bit host_hold_go_wb = 0;
@@ -368,6 +370,10 @@ module csa_tb;
   int     back_invals = 0;
   longint last_local_seq = -1;
   int     filter_ops = 0;
+  int     window_ops = 0;
+  int     window_cycles = 0;
+  longint window_from = -1;
+  longint window_to = -1;
   int     latency_max = 0;
   int     latency_count = 0;
   bit     latency_check = 0;
@@ -494,6 +500,12 @@ module csa_tb;
     end
   endfunction
 
+  // filter operations, also summed for the messages taken on lrx or erx inside the filter window
+  function automatic void count_ops(int n, longint at);
+    filter_ops += n;
+    if (window_from >= 0 && at > window_from && (window_to < 0 || at < window_to)) window_ops += n;
+  endfunction
+
   // host
   function automatic void host_new_snoop(line_t x, logic [7:0] op);
     int txn;
@@ -527,22 +539,33 @@ module csa_tb;
     host_tx.push(m);
   endfunction
 
+  function automatic void host_any_snoop();
+    line_t x;
+    x = pool[$urandom_range(pool.size() - 1)];
+    if ($urandom_range(99) < snoop_hit_pct) begin
+      if (!pinned.exists(x)) host_new_snoop(x, random_snoop_op());
+    end
+    else host_new_snoop(misses[$urandom_range(misses.size() - 1)], random_snoop_op());
+  endfunction
+
   function automatic void host_generate();
     int total;
     int r;
-    line_t x;
-    if (!host_gen || host_tx.queued >= host_backlog) return;
+    if (!host_gen) return;
+
+    // a saturated host keeps snoops and requests waiting in every cycle, as far as the mix has them
+    if (host_saturate) begin
+      for (int i = 0; i < 8 && mix_snoop > 0 && host_tx.snp.size() < 2; i++) host_any_snoop();
+      while (mix_write + mix_read > 0 && host_tx.req.size() < 2)
+        host_new_request($urandom_range(mix_write + mix_read - 1) < mix_write);
+      return;
+    end
+
+    if (host_tx.queued >= host_backlog) return;
     total = mix_snoop + mix_write + mix_read;
     r = $urandom_range(total - 1);
-    if (r < mix_snoop) begin
-      x = pool[$urandom_range(pool.size() - 1)];
-      if ($urandom_range(99) < snoop_hit_pct) begin
-        if (!pinned.exists(x)) host_new_snoop(x, random_snoop_op());
-      end
-      else host_new_snoop(misses[$urandom_range(misses.size() - 1)], random_snoop_op());
-    end else begin
-      host_new_request(r < mix_snoop + mix_write);
-    end
+    if (r < mix_snoop) host_any_snoop();
+    else host_new_request(r < mix_snoop + mix_write);
   endfunction
 
   function automatic msg_t make_grant(msg_t request);
@@ -747,14 +770,14 @@ module csa_tb;
             end else if (!snoops[t].committed) begin
               filter.commit_response(snoops[t].rsp.hdr, snoops[t].tracked);
               snoops[t].committed = 1;
-              filter_ops += 2;
+              count_ops(2, snoops[t].rsp_at);
             end
           end
       if (hdr_op(e.m.hdr) inside {RD_SHARED, RD_OWN, CLEAN_EVICT, DIRTY_EVICT}) begin
         check(filter.commit_request(e.m.hdr, hdr_op(e.m.hdr), e.optional, stamp()));
-        filter_ops += 2;
+        count_ops(2, e.at);
       end else begin
-        filter_ops++;
+        count_ops(1, e.at);
       end
       if (op == DIRTY_EVICT && hdr_data(m.hdr)) filter.leaving(x);
       if (hdr_op(e.m.hdr) == DIRTY_EVICT) filter.writeback_decided(x);
@@ -782,7 +805,7 @@ module csa_tb;
         if (hdr_data(m.hdr)) bi_leaving[x] = 1;
         filter.writeback_decided(x);
         filter.commit_bi(x, hdr_data(m.hdr));
-        filter_ops += 2;
+        count_ops(2, e.at);
       end else begin
         fail($sformatf("%s on ltx is not the model's next request (next %s)", msg_text(m),
                        exp_ltx_req.size() > 0 ? msg_text(exp_ltx_req[0].m) : "none"));
@@ -807,7 +830,7 @@ module csa_tb;
       if (ltx_cur_valid && m.line != ltx_cur.m.line) fail($sformatf("%s on ltx carries changed data", msg_text(m)));
       if (op == DIRTY_EVICT) begin
         filter.writeback_done(x);
-        filter_ops += 2;
+        count_ops(2, ltx_cur_valid ? ltx_cur.at : stamp_count);
         host_data_in(x, m.line, "write-back");
       end
     end
@@ -926,7 +949,7 @@ module csa_tb;
       else void'(exp_answer.pop_front());
       if (!s.committed) begin
         filter.commit_response(s.rsp.hdr, s.tracked);
-        filter_ops += 2;
+        count_ops(2, s.rsp_at);
       end
       if (hdr_data(m.hdr)) host_data_in(x, m.line, "snoop response");
       if (s.o_possible) finished_o.push_back('{sent_cycle: s.sent_cycle, done_cycle: link_cycle});
@@ -958,7 +981,7 @@ module csa_tb;
           fail($sformatf("snoop %s answered%s, expected%s (filter %s, recovery %0d)", msg_text(s.m), answer_name(answer),
                          answer_name(allowed), state_name(states), s.rec_yes));
         else if (!touched && !s.emu_touched) filter.learn(x, answer, hdr_op(s.m.hdr));
-        filter_ops += answer == ANS_WB ? 2 : 1;
+        count_ops(answer == ANS_WB ? 2 : 1, s.at);
         local_answers++;
 
         // the model holds the line since a grant that came before the snoop
@@ -1547,7 +1570,7 @@ module csa_tb;
             snoops[txn].tracked = filter.tracked_at_forward(x, snoops[txn].at, snoops[txn].fwd_at);
             snoops[txn].o_possible = states[2] || snoops[txn].rec_yes;
             snoops[txn].o_certain = states == ST_O && !snoops[txn].rec_yes;
-            filter_ops++;
+            count_ops(1, snoops[txn].at);
             forwarded++;
           end
         end
@@ -1763,6 +1786,9 @@ module csa_tb;
   int   measure_in_wait = 0;
   int   measure_out_wait = 0;
   int   measure_snoop_wait = 0;
+  int   measure_lrx_refused = 0;
+  int   measure_lrx_no_credit = 0;
+  int   measure_lrx_empty = 0;
   bit   measuring = 0;
   int   lrx_ready_low = 0;
   int   lrx_payload = 0;
@@ -1797,6 +1823,9 @@ module csa_tb;
         if (host_tx.waiting() > 0) measure_in_wait++;
         if (model_tx.queued > 0) measure_out_wait++;
         if (host_tx.snp.size() > 0) measure_snoop_wait++;
+        if (lrx_valid && !lrx_ready) measure_lrx_refused++;
+        else if (!lrx_valid && host_tx.waiting() > 0) measure_lrx_no_credit++;
+        else if (!lrx_valid) measure_lrx_empty++;
       end
     end
   end
@@ -1977,6 +2006,11 @@ module csa_tb;
 
   function automatic void link_reset_asserted();
     filter.link_reset();
+    if (next_host_req_places > 0) begin
+      host_places[CR_REQ] = next_host_req_places;
+      ltx_pool.places[CR_REQ] = next_host_req_places;
+      next_host_req_places = 0;
+    end
     lrx_pool.restart();
     ltx_pool.restart();
     host_tx.clear();
@@ -2263,6 +2297,10 @@ module csa_tb;
     check(erx_pool.exact());
     check(etx_pool.exact());
     check_counters();
+    if (window_cycles > 0) begin
+      $display("filter: %0d port operations for the messages taken in the %0d-cycle window", window_ops, window_cycles);
+      $display("FIGURE filter_cycles_per_op %.3f", real'(window_cycles) / real'(window_ops));
+    end
     $display("counts: %0d lrx flits, %0d ltx flits, %0d own answers, %0d forwarded, %0d back-invalidations, %0d model requests",
              lrx_flits, ltx_flits, local_answers, forwarded, back_invals, model_requests);
     $display("lowest credit counts of the senders (request, snoop, response, line): lrx %0d %0d %0d %0d, ltx %0d %0d %0d %0d, erx %0d %0d %0d %0d, etx %0d %0d %0d %0d",
@@ -2313,15 +2351,19 @@ module csa_tb;
     $display("model: a request or eviction with %0d/1000 chance a cycle, up to %0d reads outstanding, %0d lines held",
              model_req_permille, model_max_out, model_cap);
     host_gen = 1;
+    host_saturate = 1;
     model_gen = 1;
     link_cycles(1500);
 
-    window = 8000;
+    window = 4000;
     lrx0 = lrx_flits;
     ltx0 = ltx_flits;
     measure_cycles = 0;
     measure_in_wait = 0;
     measure_out_wait = 0;
+    measure_lrx_refused = 0;
+    measure_lrx_no_credit = 0;
+    measure_lrx_empty = 0;
     lrx_payload = 0;
     ltx_payload = 0;
     measuring = 1;
@@ -2331,6 +2373,8 @@ module csa_tb;
              lrx_flits - lrx0, window, real'(lrx_payload) / real'(lrx_flits - lrx0), measure_in_wait);
     $display("egress: %0d flits in %0d cycles, %.1f of 16 slots used, model had slots waiting in %0d cycles",
              ltx_flits - ltx0, window, real'(ltx_payload) / real'(ltx_flits - ltx0), measure_out_wait);
+    $display("ingress: lrx idle in %0d cycles for want of credits and in %0d with nothing queued, lrx_ready low under a beat in %0d",
+             measure_lrx_no_credit, measure_lrx_empty, measure_lrx_refused);
     $display("FIGURE ingress_cycles_per_flit %.2f", real'(window) / real'(lrx_flits - lrx0));
     $display("FIGURE egress_cycles_per_flit %.2f", real'(window) / real'(ltx_flits - ltx0));
 
@@ -2339,19 +2383,21 @@ module csa_tb;
     mix_write = 0;
     mix_read = 0;
     snoop_hit_pct = 20;
-    host_backlog = 64;
     for (int i = 0; i < 20000 && model_tx.queued > 16; i++) link_cycles(1);
     link_cycles(300);
-    window = 3000;
+    // the operations of the window's messages are summed as they are seen, and the figure is
+    // printed once the run has drained
+    window_cycles = 6000;
     ops0 = filter_ops;
     measure_cycles = 0;
     measure_snoop_wait = 0;
     measuring = 1;
-    link_cycles(window);
+    window_from = stamp();
+    link_cycles(window_cycles);
+    window_to = stamp();
     measuring = 0;
-    $display("filter: %0d port operations in %0d cycles, snoops waiting for credits in %0d cycles", filter_ops - ops0,
-             window, measure_snoop_wait);
-    $display("FIGURE filter_cycles_per_op %.3f", real'(window) / real'(filter_ops - ops0));
+    $display("filter: %0d port operations seen in %0d cycles, snoops waiting for credits in %0d cycles", filter_ops - ops0,
+             window_cycles, measure_snoop_wait);
   endtask
 
   task automatic run_miss_latency();
@@ -2581,6 +2627,9 @@ module csa_tb;
       fail($sformatf("late answer: the write-back of line %h left with the data that the answer ahead of it on ltx carried, expected CLEAN_EVICT",
                      y));
     pinned.delete(y);
+
+    // recovery with hosts that complete write-backs only after their own snoops
+    recovery_snoop_wait();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
@@ -3748,13 +3797,14 @@ module csa_tb;
     check(etx_pool.exact());
   endtask
 
-  task automatic run_recovery_snoop_wait();
+  task automatic recovery_snoop_wait();
     line_t marked[$];
     line_t ways[$];
     line_t held_request;
     line_t victim;
     int count;
     bit done;
+    int places;
     wait_recovery_over();
 
     // C2 host. Thirteen lines are marked in recovery, a back-invalidation's BI_ACK with data takes
@@ -3765,6 +3815,11 @@ module csa_tb;
     wait_quiet(3000, "C2 host");
     host_c2 = 1;
     model_defer_snoops = 1;
+
+    // the host offers two request places from this link reset on, so that one write-back takes its
+    // last request credit
+    places = host_places[CR_REQ];
+    next_host_req_places = 2;
     pulse_link_reset(30);
     for (int k = 0; k < 4; k++) ways.push_back(fresh_line(100));
     model_take_all(ways, "C2 host");
@@ -3814,6 +3869,12 @@ module csa_tb;
     wait_recovery_over();
     credits_home("strict host");
     foreach (marked[i]) pinned.delete(marked[i]);
+
+    // the host's own request places again
+    next_host_req_places = places;
+    pulse_link_reset(30);
+    wait_recovery_over();
+    credits_home("request places restored");
   endtask
 
   initial begin
@@ -3829,7 +3890,6 @@ module csa_tb;
 
     case (test)
       "workload": begin
-        host_backlog = 48;
         mix_snoop = 3;
         mix_write = 2;
         mix_read = 3;
@@ -3866,10 +3926,6 @@ module csa_tb;
     endcase
     // room for the snoops that a paused model, or one that holds its answers, keeps
     if (test inside {"reset_link", "order"}) model_places[CR_SNP] = 24;
-    if (test == "recovery_snoop_wait") begin
-      model_places[CR_SNP] = 24;
-      host_places[CR_REQ] = 2;
-    end
     if (test inside {"slow_emu", "order", "pipeline"}) begin
       host_pairs = 1;
       model_pairs = 1;
@@ -3900,7 +3956,6 @@ module csa_tb;
       "writeback": run_writeback();
       "stalled_model": run_stalled_model();
       "pipeline": run_pipeline();
-      "recovery_snoop_wait": run_recovery_snoop_wait();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
