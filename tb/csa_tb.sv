@@ -152,6 +152,7 @@ module csa_tb;
 
   // traffic knobs
   bit host_gen = 0;
+  bit host_saturate = 0;
   int host_backlog = 40;
   int mix_snoop = 4;
   int mix_write = 1;
@@ -161,6 +162,7 @@ module csa_tb;
   int host_credit_delay = 1;
   int ltx_ready_pct = 100;
   int host_places[4] = '{8, 8, 8, 32};
+  int next_host_req_places = 0;
   bit ltx_withhold[4] = '{0, 0, 0, 0};
   bit host_hold_grants = 0;
   bit host_hold_go_wb = 0;
@@ -368,6 +370,10 @@ module csa_tb;
   int     back_invals = 0;
   longint last_local_seq = -1;
   int     filter_ops = 0;
+  int     window_ops = 0;
+  int     window_cycles = 0;
+  longint window_from = -1;
+  longint window_to = -1;
   int     latency_max = 0;
   int     latency_count = 0;
   bit     latency_check = 0;
@@ -494,6 +500,12 @@ module csa_tb;
     end
   endfunction
 
+  // filter operations, also summed for the messages taken on lrx or erx inside the filter window
+  function automatic void count_ops(int n, longint at);
+    filter_ops += n;
+    if (window_from >= 0 && at > window_from && (window_to < 0 || at < window_to)) window_ops += n;
+  endfunction
+
   // host
   function automatic void host_new_snoop(line_t x, logic [7:0] op);
     int txn;
@@ -527,22 +539,33 @@ module csa_tb;
     host_tx.push(m);
   endfunction
 
+  function automatic void host_any_snoop();
+    line_t x;
+    x = pool[$urandom_range(pool.size() - 1)];
+    if ($urandom_range(99) < snoop_hit_pct) begin
+      if (!pinned.exists(x)) host_new_snoop(x, random_snoop_op());
+    end
+    else host_new_snoop(misses[$urandom_range(misses.size() - 1)], random_snoop_op());
+  endfunction
+
   function automatic void host_generate();
     int total;
     int r;
-    line_t x;
-    if (!host_gen || host_tx.queued >= host_backlog) return;
+    if (!host_gen) return;
+
+    // a saturated host keeps snoops and requests waiting in every cycle, as far as the mix has them
+    if (host_saturate) begin
+      for (int i = 0; i < 8 && mix_snoop > 0 && host_tx.snp.size() < 2; i++) host_any_snoop();
+      while (mix_write + mix_read > 0 && host_tx.req.size() < 2)
+        host_new_request($urandom_range(mix_write + mix_read - 1) < mix_write);
+      return;
+    end
+
+    if (host_tx.queued >= host_backlog) return;
     total = mix_snoop + mix_write + mix_read;
     r = $urandom_range(total - 1);
-    if (r < mix_snoop) begin
-      x = pool[$urandom_range(pool.size() - 1)];
-      if ($urandom_range(99) < snoop_hit_pct) begin
-        if (!pinned.exists(x)) host_new_snoop(x, random_snoop_op());
-      end
-      else host_new_snoop(misses[$urandom_range(misses.size() - 1)], random_snoop_op());
-    end else begin
-      host_new_request(r < mix_snoop + mix_write);
-    end
+    if (r < mix_snoop) host_any_snoop();
+    else host_new_request(r < mix_snoop + mix_write);
   endfunction
 
   function automatic msg_t make_grant(msg_t request);
@@ -747,14 +770,14 @@ module csa_tb;
             end else if (!snoops[t].committed) begin
               filter.commit_response(snoops[t].rsp.hdr, snoops[t].tracked);
               snoops[t].committed = 1;
-              filter_ops += 2;
+              count_ops(2, snoops[t].rsp_at);
             end
           end
       if (hdr_op(e.m.hdr) inside {RD_SHARED, RD_OWN, CLEAN_EVICT, DIRTY_EVICT}) begin
         check(filter.commit_request(e.m.hdr, hdr_op(e.m.hdr), e.optional, stamp()));
-        filter_ops += 2;
+        count_ops(2, e.at);
       end else begin
-        filter_ops++;
+        count_ops(1, e.at);
       end
       if (op == DIRTY_EVICT && hdr_data(m.hdr)) filter.leaving(x);
       if (hdr_op(e.m.hdr) == DIRTY_EVICT) filter.writeback_decided(x);
@@ -782,7 +805,7 @@ module csa_tb;
         if (hdr_data(m.hdr)) bi_leaving[x] = 1;
         filter.writeback_decided(x);
         filter.commit_bi(x, hdr_data(m.hdr));
-        filter_ops += 2;
+        count_ops(2, e.at);
       end else begin
         fail($sformatf("%s on ltx is not the model's next request (next %s)", msg_text(m),
                        exp_ltx_req.size() > 0 ? msg_text(exp_ltx_req[0].m) : "none"));
@@ -807,7 +830,7 @@ module csa_tb;
       if (ltx_cur_valid && m.line != ltx_cur.m.line) fail($sformatf("%s on ltx carries changed data", msg_text(m)));
       if (op == DIRTY_EVICT) begin
         filter.writeback_done(x);
-        filter_ops += 2;
+        count_ops(2, ltx_cur_valid ? ltx_cur.at : stamp_count);
         host_data_in(x, m.line, "write-back");
       end
     end
@@ -926,7 +949,7 @@ module csa_tb;
       else void'(exp_answer.pop_front());
       if (!s.committed) begin
         filter.commit_response(s.rsp.hdr, s.tracked);
-        filter_ops += 2;
+        count_ops(2, s.rsp_at);
       end
       if (hdr_data(m.hdr)) host_data_in(x, m.line, "snoop response");
       if (s.o_possible) finished_o.push_back('{sent_cycle: s.sent_cycle, done_cycle: link_cycle});
@@ -958,7 +981,7 @@ module csa_tb;
           fail($sformatf("snoop %s answered%s, expected%s (filter %s, recovery %0d)", msg_text(s.m), answer_name(answer),
                          answer_name(allowed), state_name(states), s.rec_yes));
         else if (!touched && !s.emu_touched) filter.learn(x, answer, hdr_op(s.m.hdr));
-        filter_ops += answer == ANS_WB ? 2 : 1;
+        count_ops(answer == ANS_WB ? 2 : 1, s.at);
         local_answers++;
 
         // the model holds the line since a grant that came before the snoop
@@ -1400,16 +1423,30 @@ module csa_tb;
     endcase
   endfunction
 
+  // the model can take its snoop channel late while it goes on with grants and its own requests
+  bit   model_defer_snoops = 0;
+  job_t deferred_snoops[$];
+
   function automatic void model_process();
     int n;
     n = 0;
     if (model_paused) return;
     model_flush_ack();
+    while (!model_defer_snoops && deferred_snoops.size() > 0 && !model_stalled) begin
+      model_handle(deferred_snoops[0].m);
+      etx_due.push_back('{due: emu_cycle, chan: CR_SNP, data: hdr_data(deferred_snoops[0].m.hdr)});
+      void'(deferred_snoops.pop_front());
+    end
     while (bi_wait.size() > 0 && bi_wait[0].due <= emu_cycle && !model_stalled) begin
       model_back_invalidate(bi_wait[0].m);
       void'(bi_wait.pop_front());
     end
     while (minbox.size() > 0 && minbox[0].due <= emu_cycle && n < 4 && !model_stalled) begin
+      if (int'(minbox[0].m.chan) == CR_SNP && model_defer_snoops) begin
+        deferred_snoops.push_back(minbox[0]);
+        void'(minbox.pop_front());
+        continue;
+      end
       if (int'(minbox[0].m.chan) == CR_SNP && model_hold_answers && hdr_op(minbox[0].m.hdr) != FLUSH) break;
       if (int'(minbox[0].m.chan) == CR_SNP && emu_cycle < snoop_pause_until) break;
       if (int'(minbox[0].m.chan) == CR_SNP && hdr_op(minbox[0].m.hdr) == FLUSH) snoop_pause_until = emu_cycle + flush_pause;
@@ -1533,7 +1570,7 @@ module csa_tb;
             snoops[txn].tracked = filter.tracked_at_forward(x, snoops[txn].at, snoops[txn].fwd_at);
             snoops[txn].o_possible = states[2] || snoops[txn].rec_yes;
             snoops[txn].o_certain = states == ST_O && !snoops[txn].rec_yes;
-            filter_ops++;
+            count_ops(1, snoops[txn].at);
             forwarded++;
           end
         end
@@ -1749,6 +1786,9 @@ module csa_tb;
   int   measure_in_wait = 0;
   int   measure_out_wait = 0;
   int   measure_snoop_wait = 0;
+  int   measure_lrx_refused = 0;
+  int   measure_lrx_no_credit = 0;
+  int   measure_lrx_empty = 0;
   bit   measuring = 0;
   int   lrx_ready_low = 0;
   int   lrx_payload = 0;
@@ -1783,6 +1823,9 @@ module csa_tb;
         if (host_tx.waiting() > 0) measure_in_wait++;
         if (model_tx.queued > 0) measure_out_wait++;
         if (host_tx.snp.size() > 0) measure_snoop_wait++;
+        if (lrx_valid && !lrx_ready) measure_lrx_refused++;
+        else if (!lrx_valid && host_tx.waiting() > 0) measure_lrx_no_credit++;
+        else if (!lrx_valid) measure_lrx_empty++;
       end
     end
   end
@@ -1963,6 +2006,11 @@ module csa_tb;
 
   function automatic void link_reset_asserted();
     filter.link_reset();
+    if (next_host_req_places > 0) begin
+      host_places[CR_REQ] = next_host_req_places;
+      ltx_pool.places[CR_REQ] = next_host_req_places;
+      next_host_req_places = 0;
+    end
     lrx_pool.restart();
     ltx_pool.restart();
     host_tx.clear();
@@ -2249,6 +2297,10 @@ module csa_tb;
     check(erx_pool.exact());
     check(etx_pool.exact());
     check_counters();
+    if (window_cycles > 0) begin
+      $display("filter: %0d port operations for the messages taken in the %0d-cycle window", window_ops, window_cycles);
+      $display("FIGURE filter_cycles_per_op %.3f", real'(window_cycles) / real'(window_ops));
+    end
     $display("counts: %0d lrx flits, %0d ltx flits, %0d own answers, %0d forwarded, %0d back-invalidations, %0d model requests",
              lrx_flits, ltx_flits, local_answers, forwarded, back_invals, model_requests);
     $display("lowest credit counts of the senders (request, snoop, response, line): lrx %0d %0d %0d %0d, ltx %0d %0d %0d %0d, erx %0d %0d %0d %0d, etx %0d %0d %0d %0d",
@@ -2299,15 +2351,19 @@ module csa_tb;
     $display("model: a request or eviction with %0d/1000 chance a cycle, up to %0d reads outstanding, %0d lines held",
              model_req_permille, model_max_out, model_cap);
     host_gen = 1;
+    host_saturate = 1;
     model_gen = 1;
     link_cycles(1500);
 
-    window = 8000;
+    window = 4000;
     lrx0 = lrx_flits;
     ltx0 = ltx_flits;
     measure_cycles = 0;
     measure_in_wait = 0;
     measure_out_wait = 0;
+    measure_lrx_refused = 0;
+    measure_lrx_no_credit = 0;
+    measure_lrx_empty = 0;
     lrx_payload = 0;
     ltx_payload = 0;
     measuring = 1;
@@ -2317,6 +2373,8 @@ module csa_tb;
              lrx_flits - lrx0, window, real'(lrx_payload) / real'(lrx_flits - lrx0), measure_in_wait);
     $display("egress: %0d flits in %0d cycles, %.1f of 16 slots used, model had slots waiting in %0d cycles",
              ltx_flits - ltx0, window, real'(ltx_payload) / real'(ltx_flits - ltx0), measure_out_wait);
+    $display("ingress: lrx idle in %0d cycles for want of credits and in %0d with nothing queued, lrx_ready low under a beat in %0d",
+             measure_lrx_no_credit, measure_lrx_empty, measure_lrx_refused);
     $display("FIGURE ingress_cycles_per_flit %.2f", real'(window) / real'(lrx_flits - lrx0));
     $display("FIGURE egress_cycles_per_flit %.2f", real'(window) / real'(ltx_flits - ltx0));
 
@@ -2325,19 +2383,21 @@ module csa_tb;
     mix_write = 0;
     mix_read = 0;
     snoop_hit_pct = 20;
-    host_backlog = 64;
     for (int i = 0; i < 20000 && model_tx.queued > 16; i++) link_cycles(1);
     link_cycles(300);
-    window = 3000;
+    // the operations of the window's messages are summed as they are seen, and the figure is
+    // printed once the run has drained
+    window_cycles = 6000;
     ops0 = filter_ops;
     measure_cycles = 0;
     measure_snoop_wait = 0;
     measuring = 1;
-    link_cycles(window);
+    window_from = stamp();
+    link_cycles(window_cycles);
+    window_to = stamp();
     measuring = 0;
-    $display("filter: %0d port operations in %0d cycles, snoops waiting for credits in %0d cycles", filter_ops - ops0,
-             window, measure_snoop_wait);
-    $display("FIGURE filter_cycles_per_op %.3f", real'(window) / real'(filter_ops - ops0));
+    $display("filter: %0d port operations seen in %0d cycles, snoops waiting for credits in %0d cycles", filter_ops - ops0,
+             window_cycles, measure_snoop_wait);
   endtask
 
   task automatic run_miss_latency();
@@ -2567,6 +2627,9 @@ module csa_tb;
       fail($sformatf("late answer: the write-back of line %h left with the data that the answer ahead of it on ltx carried, expected CLEAN_EVICT",
                      y));
     pinned.delete(y);
+
+    // recovery with hosts that complete write-backs only after their own snoops
+    recovery_snoop_wait();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
@@ -3596,6 +3659,224 @@ module csa_tb;
     link_cycles(5000);
   endtask
 
+  // hosts that tie write-backs to their own snoops. The strict host returns no request credit
+  // and sends no GO_WB while any of its snoops is open. The C2 host sends a line's GO_WB only
+  // after its own snoop of that line has completed, and snoops c2_line when its write-back arrives.
+  bit    host_strict = 0;
+  bit    host_c2 = 0;
+  line_t c2_line = '1;
+  job_t  parked_go_wbs[$];
+
+  function automatic int snoops_open();
+    int n;
+    n = 0;
+    foreach (snoops[t])
+      if (snoops[t].sent) n++;
+    return n;
+  endfunction
+
+  function automatic bit go_wb_waits(line_t x);
+    if (host_strict && snoops_open() > 0) return 1;
+    return host_c2 && snoop_of_line.exists(x);
+  endfunction
+
+  // a GO_WB is parked a few cycles before it falls due, as host_grant_delay is at least one
+  always @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      parked_go_wbs.delete();
+    end else if (host_strict || host_c2 || parked_go_wbs.size() > 0) begin
+      ltx_withhold[CR_REQ] = host_strict && snoops_open() > 0;
+      for (int i = 0; i < go_wbs.size(); ) begin
+        if (host_c2 && hdr_line(go_wbs[i].m.hdr) == c2_line) begin
+          host_new_snoop(c2_line, SNP_INV);
+          $display("C2 host: write-back of line %h arrived at link cycle %0d, snoop of the line queued, GO_WB held",
+                   c2_line, link_cycle);
+          c2_line = '1;
+        end
+        if (go_wb_waits(hdr_line(go_wbs[i].m.hdr))) begin
+          parked_go_wbs.push_back(go_wbs[i]);
+          go_wbs.delete(i);
+        end else begin
+          i++;
+        end
+      end
+      for (int i = 0; i < parked_go_wbs.size(); ) begin
+        if (!go_wb_waits(hdr_line(parked_go_wbs[i].m.hdr))) begin
+          go_wbs.push_back('{m: parked_go_wbs[i].m, due: link_cycle});
+          parked_go_wbs.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    end
+  end
+
+  always @(posedge emu_clk)
+    if (!emu_rst_n) deferred_snoops.delete();
+
+  // every requested line at once, then modified
+  task automatic model_take_all(line_t lines[$], string what);
+    int waited;
+    bit missing;
+    foreach (lines[i]) model_request(lines[i], RD_OWN);
+    waited = 0;
+    do begin
+      link_cycles(5);
+      waited += 5;
+      missing = 0;
+      foreach (lines[i])
+        if (!mcache.exists(lines[i]) || mpend_line.exists(lines[i])) missing = 1;
+    end while (missing && waited < 4000);
+    foreach (lines[i])
+      if (!mcache.exists(lines[i])) fail($sformatf("%s: model never got line %h", what, lines[i]));
+      else model_modify(lines[i]);
+  endtask
+
+  // what is left open when the wait ends, read from the ports and registers
+  task automatic report_stall(string what);
+    logic [31:0] status;
+    logic [31:0] forwarded_count;
+    csr_read(REG_STATUS, status);
+    csr_read(REG_FORWARDED, forwarded_count);
+    $display("%s: at link cycle %0d STATUS %08h (recovery %0d), SNOOP_FORWARDED %0d, FLUSH_ACK %s on erx",
+             what, link_cycle, status, status[2], forwarded_count, flush_ack_at > 0 ? "accepted" : "not yet");
+    foreach (snoops[t])
+      if (snoops[t].sent)
+        $display("%s: open snoop %s, sent at link cycle %0d, %s", what, msg_text(snoops[t].m), snoops[t].sent_cycle,
+                 snoops[t].fwd ? "forwarded to the model" : "never reached etx");
+    $display("%s: lrx credits held by the host (request, snoop, response, line) %0d %0d %0d %0d of %0d %0d %0d %0d",
+             what, lrx_pool.count[0], lrx_pool.count[1], lrx_pool.count[2], lrx_pool.count[3],
+             lrx_pool.places[0], lrx_pool.places[1], lrx_pool.places[2], lrx_pool.places[3]);
+    $display("%s: ltx credits held by the adapter %0d %0d %0d %0d, owed by the host %0d %0d %0d %0d, GO_WBs held %0d",
+             what, ltx_pool.count[0], ltx_pool.count[1], ltx_pool.count[2], ltx_pool.count[3],
+             ltx_owed[0], ltx_owed[1], ltx_owed[2], ltx_owed[3], parked_go_wbs.size());
+    $display("%s: erx request credits held by the model %0d of %0d, model requests waiting to be sent %0d, expected on ltx %0d",
+             what, erx_pool.count[CR_REQ], erx_pool.places[CR_REQ], model_tx.req.size(), exp_ltx_req.size());
+    foreach (exp_ltx_req[i])
+      $display("%s: still expected on ltx: %s", what, msg_text(exp_ltx_req[i].m));
+  endtask
+
+  // the specified outcome: every host snoop answered, its lrx snoop credit back, and STATUS.recovery
+  // low, each within a bound; the wait ends at the bound instead of the watchdog
+  task automatic recovery_outcome(string what, int limit, output bit done);
+    logic [31:0] status;
+    int start;
+    start = link_cycle;
+    done = 0;
+    while (link_cycle - start < limit) begin
+      link_cycles(20);
+      if (snoops.num() > 0 || lrx_pool.count[CR_SNP] != lrx_pool.places[CR_SNP]) continue;
+      csr_read(REG_STATUS, status);
+      if (!status[2]) begin
+        done = 1;
+        break;
+      end
+    end
+    if (!done) csr_read(REG_STATUS, status);
+    if (done) begin
+      $display("%s: every snoop answered and recovery over %0d link cycles after the model took FLUSH", what,
+               link_cycle - start);
+      filter.recovery_over();
+      recovery_touch();
+      return;
+    end
+    report_stall(what);
+    if (snoops.num() > 0) fail($sformatf("%s: %0d host snoops unanswered %0d link cycles after the model took FLUSH",
+                                         what, snoops.num(), limit));
+    if (lrx_pool.count[CR_SNP] != lrx_pool.places[CR_SNP])
+      fail($sformatf("%s: %0d lrx snoop credits not returned", what, lrx_pool.places[CR_SNP] - lrx_pool.count[CR_SNP]));
+    if (status[2]) fail($sformatf("%s: STATUS.recovery still set %0d link cycles after the model took FLUSH", what, limit));
+  endtask
+
+  task automatic credits_home(string what);
+    wait_quiet(4000, what);
+    link_cycles(100);
+    check(lrx_pool.exact());
+    check(ltx_pool.exact());
+    check(erx_pool.exact());
+    check(etx_pool.exact());
+  endtask
+
+  task automatic recovery_snoop_wait();
+    line_t marked[$];
+    line_t ways[$];
+    line_t held_request;
+    line_t victim;
+    int count;
+    bit done;
+    int places;
+    wait_recovery_over();
+
+    // C2 host. Thirteen lines are marked in recovery, a back-invalidation's BI_ACK with data takes
+    // the fourteenth mark, and the host snoops the victim when its write-back arrives, holding the
+    // GO_WB until that snoop completes. The held request waits for the victim's way.
+    for (int i = 0; i < 13; i++) marked.push_back(fresh_line(60 + i));
+    model_take_all(marked, "C2 host");
+    wait_quiet(3000, "C2 host");
+    host_c2 = 1;
+    model_defer_snoops = 1;
+
+    // the host offers two request places from this link reset on, so that one write-back takes its
+    // last request credit
+    places = host_places[CR_REQ];
+    next_host_req_places = 2;
+    pulse_link_reset(30);
+    for (int k = 0; k < 4; k++) ways.push_back(fresh_line(100));
+    model_take_all(ways, "C2 host");
+    foreach (marked[i]) host_new_snoop(marked[i], SNP_INV);
+    foreach (marked[i]) wait_forwarded(marked[i], "C2 host");
+    count = back_invals;
+    held_request = fresh_line(100);
+    model_request(held_request, RD_SHARED);
+    wait_back_inval(count, "C2 host");
+    victim = bi_victim(100);
+    c2_line = victim;
+    $display("C2 host: %0d snoops forwarded in recovery, RD_SHARED %h held for victim %h, model takes FLUSH at link cycle %0d",
+             marked.size(), held_request, victim, link_cycle);
+    model_defer_snoops = 0;
+    recovery_outcome("C2 host", 2000, done);
+    if (!done) pulse_link_reset(30);
+    host_c2 = 0;
+    c2_line = '1;
+    wait_recovery_over();
+    credits_home("C2 host");
+    foreach (marked[i]) pinned.delete(marked[i]);
+    foreach (ways[i]) pinned.delete(ways[i]);
+    pinned.delete(held_request);
+
+    // strict host with two request places. Sixteen flush write-backs meet snoops of their lines,
+    // the model answers with the data, and the snoops beyond the table's room wait in the adapter.
+    marked.delete();
+    for (int i = 0; i < 16; i++) marked.push_back(fresh_line(120 + i % 8));
+    model_take_all(marked, "strict host");
+    wait_quiet(3000, "strict host");
+    model_paused = 1;
+    host_strict = 1;
+    pulse_link_reset(30);
+    foreach (marked[i]) host_new_snoop(marked[i], i % 2 ? SNP_DATA : SNP_INV);
+    link_cycles(300);
+    count = 0;
+    foreach (marked[i])
+      if (snoop_of_line.exists(marked[i]) && snoop_forwarded(snoop_of_line[marked[i]])) count++;
+    $display("strict host: %0d of 16 snoops forwarded before the model takes FLUSH at link cycle %0d", count, link_cycle);
+    flush_pause = 100;
+    model_paused = 0;
+    recovery_outcome("strict host", 2000, done);
+    flush_pause = 0;
+    if (!done) pulse_link_reset(30);
+    host_strict = 0;
+    ltx_withhold[CR_REQ] = 0;
+    wait_recovery_over();
+    credits_home("strict host");
+    foreach (marked[i]) pinned.delete(marked[i]);
+
+    // the host's own request places again
+    next_host_req_places = places;
+    pulse_link_reset(30);
+    wait_recovery_over();
+    credits_home("request places restored");
+  endtask
+
   initial begin
     lrx_pool = new("lrx", HDR_QUEUE_DEPTH, 16, HDR_QUEUE_DEPTH, 64);
     erx_pool = new("erx", HDR_QUEUE_DEPTH, HDR_QUEUE_DEPTH, HDR_QUEUE_DEPTH, 64);
@@ -3609,7 +3890,6 @@ module csa_tb;
 
     case (test)
       "workload": begin
-        host_backlog = 48;
         mix_snoop = 3;
         mix_write = 2;
         mix_read = 3;
