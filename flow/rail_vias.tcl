@@ -4,7 +4,7 @@
 # kit cells hold V1 cuts near their top or bottom edge that their LEF leaves
 # out (flow/cell_v1.py lists them from the kit's layouts), so the placer and
 # the router cannot see them, and the DRC deck's V1 spacing rules fail where
-# such a cut stands within 30 nm of a rail via's corner. clear_rail_vias turns
+# such a cut stands too near a rail via's corner. clear_rail_vias turns
 # each such cell about its vertical axis (R0 and MY, MX and R180 are both
 # legal in its row), which moves its cuts to other places along the rail, and
 # keeps the turn only where that clears every cut.
@@ -241,54 +241,4 @@ proc rail_v1_shift {inst boxes rail nm} {
     }
   }
   return 0
-}
-
-# The router keeps signal V1 cuts 18 nm from others, as the technology LEF
-# states, while the DRC deck wants 30 nm between the corners of two cuts
-# without M2 end-caps, as the grid's rail vias and most signal vias are.
-# Routed with these keep-outs, 12 nm wider than each grid cut, a signal cut
-# lands at least 30 nm from the grid's. They are for routing only.
-proc add_rail_v1_keepouts {} {
-  set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer V1]
-  set halo [expr {round(0.012 * [$block getDbUnitsPerMicron])}]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} {
-          continue
-        }
-        set via [$sbox getBlockVia]
-        if {$via eq "NULL"} {
-          continue
-        }
-        lassign [$sbox getViaXY] vx vy
-        foreach box [$via getBoxes] {
-          if {[[$box getTechLayer] getName] ne "V1"} {
-            continue
-          }
-          odb::dbObstruction_create $block $layer \
-            [expr {$vx + [$box xMin] - $halo}] [expr {$vy + [$box yMin] - $halo}] \
-            [expr {$vx + [$box xMax] + $halo}] [expr {$vy + [$box yMax] + $halo}]
-          incr count
-        }
-      }
-    }
-  }
-  puts "rail_v1_keepouts: $count added"
-}
-
-proc remove_rail_v1_keepouts {} {
-  set count 0
-  foreach obstruction [[ord::get_db_block] getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "V1" && [$obstruction getInstance] eq "NULL"} {
-      odb::dbObstruction_destroy $obstruction
-      incr count
-    }
-  }
-  puts "rail_v1_keepouts: $count removed"
 }
