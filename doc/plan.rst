@@ -281,6 +281,29 @@ south        scan, test            67      M5    scan inputs and test pins west 
                                                    the egress row, scan outputs east
 ============ ===================== ======= ===== ===================================
 
+Each link, emulator and register port has its first register in the band of
+its edge. The first register is the one at the fewest gates from the pin:
+none for a registered input, one for an output behind the inverter of a QN
+flop. The band is 15 um deep on every edge, as on the west. A register inside
+the band and no further along the edge than the band is deep lies within
+2 x 15 um of its pin, and the margin between die and core adds 1.08 um, so
+the floorplan check allows 31.1 um between the centres of pin and register
+(the x and y distances added) after global placement. It judges 1,177 ports.
+The other 20 reach no register within four gates: ``csr_bresp[0]`` and
+``csr_rresp[0]`` are tied low, and ``csr_wdata[31:16]`` and
+``csr_wstrb[3:2]`` are not read.
+
+Global placement keeps each group's port registers (about 272 each of lrx,
+ltx, etx and erx, and 85 of csr) in a strip along the span of its pins, cut
+into pieces of at most 15 um, each of which holds the registers of its own
+pins. The placer keeps every other cell out of a region, so a strip is made
+only as deep as a quarter of the placement density needs: about 5.7 um on
+the west and east edges and 4.0 um on the north, 2,760 um2 in all. Strips half
+as deep made global placement diverge. A strip stops 1 um short of a clock
+controller's region. The strips are removed after global placement, so that
+legalization and the later stages can put buffers in them, and the registers
+then move only as far as legalization takes them.
+
 The power grid has M1 rails, M5 and M6 straps, sparse M7 straps for the vias,
 and M8 and M9 straps, which carry the block's supply pins. The macros join the
 grid through their M4 pins by M5 straps over them.

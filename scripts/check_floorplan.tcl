@@ -262,6 +262,85 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# port registers beside their pins: for each link, emulator and register
+# port, the nearest of the registers at the fewest gates from its pin (loads
+# of an input, drivers of an output), at most four gates away; nets of over 64
+# pins are controls and are not followed, and a port that reaches no register
+# (tied or unread) is not judged
+proc first_registers {bterm} {
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set frontier [list [$bterm getNet]]
+  set seen {}
+  for {set level 0} {$level <= 4 && [llength $frontier]} {incr level} {
+    set found {}
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [llength [$net getITerms]] > 64} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $seen $inst]} {
+          continue
+        }
+        dict set seen $inst 1
+        if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+          lappend found $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    if {[llength $found]} {
+      return $found
+    }
+    set frontier $next
+  }
+  return {}
+}
+set reach [expr {[microns [expr {[$core xMin] - [$die xMin]}]] + 2 * $band}]
+set judged 0
+set unjudged 0
+set far {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(lrx|ltx|erx|etx|csr)_} [$bterm getName] -> group]} {
+    continue
+  }
+  set registers [first_registers $bterm]
+  if {![llength $registers]} {
+    incr unjudged
+    continue
+  }
+  incr judged
+  set pin [pin_box $bterm]
+  set nearest 1e9
+  foreach inst $registers {
+    set cell [$inst getBBox]
+    set distance [microns [expr {(abs([$cell xMin] + [$cell xMax] - [$pin xMin] - [$pin xMax]) + abs([$cell yMin] + [$cell yMax] - [$pin yMin] - [$pin yMax])) / 2}]]
+    set nearest [expr {min($nearest, $distance)}]
+  }
+  if {$nearest > $reach} {
+    dict lappend far $group [list $nearest [$bterm getName]]
+  }
+}
+if {$judged <= $unjudged} {
+  fault "only $judged of [expr {$judged + $unjudged}] ports reach a register, too few to judge"
+}
+dict for {group ports} $far {
+  lassign [lindex [lsort -real -decreasing -index 0 $ports] 0] worst port
+  fault [format "%d %s ports have their first register over %.1f um from the pin, worst %s at %.1f um" \
+    [llength $ports] $group $reach $port $worst]
+}
+puts [format "check_floorplan: %d ports judged for their first register, %d over %.1f um, %d reach no register" \
+  $judged [tcl::mathop::+ 0 {*}[lmap {group ports} $far {llength $ports}]] $reach $unjudged]
+
 # clock controllers beside their pins: the multiplexer that each clock port
 # reaches, through any buffers, within 10 um of the pin
 proc clock_multiplexer {net {depth 0}} {
