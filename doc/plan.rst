@@ -252,7 +252,9 @@ starting cells      16,671.7 um2 and 3,651.6 um2 of macros (53.0%)
 The floorplan script now sets this outline. The synthesis that keeps the
 RTL's state codes (commit 5c30647) has 16,644.1 um2 of cells, which fill
 52.9% of the frozen core with the macros, and 53.5% with the scan flops and
-taps; the floorplan check holds the utilization and aspect.
+taps. The last RTL changes (commit db3d19c) add 2,767 cells, and fill 53.7%
+of the core, 54.3% with the scan flops and taps. The floorplan check holds
+the die to the frozen outline and reports the starting utilization.
 
 ==================== ================================================================
 Region               Contents
