@@ -164,6 +164,8 @@ module csa_tb;
   int host_places[4] = '{8, 8, 8, 32};
   int next_host_req_places = 0;
   bit ltx_withhold[4] = '{0, 0, 0, 0};
+  // request credits that the host may still return, -1 for no limit
+  int ltx_req_allowance = -1;
   bit host_hold_grants = 0;
   bit host_hold_go_wb = 0;
   bit host_pairs = 0;
@@ -1109,6 +1111,10 @@ module csa_tb;
     crd = 0;
     for (int k = 0; k < 4; k++) begin
       n = ltx_withhold[k] ? 0 : (ltx_owed[k] > 2 ? 2 : ltx_owed[k]);
+      if (k == CR_REQ && ltx_req_allowance >= 0) begin
+        if (n > ltx_req_allowance) n = ltx_req_allowance;
+        ltx_req_allowance -= n;
+      end
       ltx_owed[k] -= n;
       crd[2*k +: 2] = 2'(n);
     end
@@ -2262,6 +2268,7 @@ module csa_tb;
       ltx_withhold[k] = 0;
       etx_withhold[k] = 0;
     end
+    ltx_req_allowance = -1;
     ltx_ready_pct = 100;
     etx_ready_pct = 100;
   endtask
@@ -3228,6 +3235,8 @@ module csa_tb;
     // queue and wait there while host reads keep erx busy with line data. Every answer must reach
     // the host unchanged. Each round begins with a single answer, so that a round moves the
     // queue's starting place by thirteen, and the eight rounds fill it from each of its places.
+    // The model writes every line again before each round, so that every queued answer carries
+    // its line.
     for (int i = 0; i < 12; i++) begin
       full[i] = special_line(180 + i % 8, 3 + i / 8);
       model_take(full[i], RD_OWN, i % 3 == 0);
@@ -3235,6 +3244,7 @@ module csa_tb;
     for (int round = 0; round < 8; round++) begin
       expect_forward(full[round], SNP_CUR);
       model_hold_answers = 1;
+      foreach (full[i]) model_modify(full[i]);
       foreach (full[i]) host_new_snoop(full[i], SNP_CUR);
       foreach (full[i]) wait_forwarded(full[i], "full egress snoop queue");
       ltx_withhold[CR_SNP] = 1;
@@ -3251,8 +3261,9 @@ module csa_tb;
       ltx_withhold[CR_SNP] = 0;
       wait_quiet(3000, "full egress snoop queue");
       foreach (full[i])
-        if (!last_answer.exists(full[i]) || last_answer[full[i]] != ANS_FWD)
-          fail($sformatf("full egress snoop queue: snoop of owned line %h was %s", full[i], last_answer_text(full[i])));
+        if (!answer_was(full[i], ANS_FWD, 1))
+          fail($sformatf("full egress snoop queue: snoop of owned line %h was %s, expected the model's answer with data",
+                         full[i], last_answer_text(full[i])));
     end
     foreach (full[i]) pinned.delete(full[i]);
 
@@ -3387,6 +3398,8 @@ module csa_tb;
     line_t h[5];
     line_t z;
     line_t victim;
+    line_t started;
+    line_t later;
     int bi0;
     int filled;
     wait_recovery_over();
@@ -3533,6 +3546,48 @@ module csa_tb;
     stall_wb_line = '1;
     wait_quiet(3000, "case 2, started");
 
+    // case 2 with the answer held behind two misses for want of ltx snoop credits: the write-back
+    // leaves while the answer waits, seven headers without data follow it through the request
+    // output, and the write-back of another line then takes its place there and waits for a
+    // request credit. The answer must not take that write-back's data.
+    started = special_line(106, 1);
+    later = special_line(107, 1);
+    model_take(started, RD_OWN, 1);
+    model_take(later, RD_OWN, 1);
+    for (int i = 0; i < 500 && ltx_pool.count[CR_REQ] < host_places[CR_REQ]; i++) link_cycles(1);
+    ltx_req_allowance = 0;
+    for (int k = 0; k < host_places[CR_REQ]; k++)
+      model_tx.push(make_msg(CR_REQ, 8'h07, 12'(next_model_txn()), line_addr(misses[k]), 0, random_attr(), '0));
+    for (int i = 0; i < 500 && ltx_pool.count[CR_REQ] > 0; i++) link_cycles(1);
+    exhaust_ltx(CR_SNP);
+    host_new_snoop(misses[30], SNP_DATA);
+    host_new_snoop(misses[31], SNP_DATA);
+    model_request(started, DIRTY_EVICT);
+    wait_on_erx(started, "case 2, place reused");
+    link_cycles(40);
+    host_new_snoop(started, SNP_INV);
+    link_cycles(60);
+    ltx_req_allowance = host_places[CR_REQ];
+    for (int k = 0; k < host_places[CR_REQ] - 1; k++)
+      model_tx.push(make_msg(CR_REQ, 8'h07, 12'(next_model_txn()), line_addr(misses[8 + k]), 0, random_attr(), '0));
+    model_request(later, DIRTY_EVICT);
+    wait_on_erx(later, "case 2, place reused");
+    link_cycles(60);
+    if (ltx_pool.count[CR_REQ] != 0)
+      fail($sformatf("case 2, place reused: the adapter keeps %0d ltx request credits unused while a write-back waits",
+                     ltx_pool.count[CR_REQ]));
+    if (!snoop_of_line.exists(started))
+      fail("case 2, place reused: the answer left without an ltx snoop credit");
+    ltx_withhold[CR_SNP] = 0;
+    wait_answered(started, "case 2, place reused");
+    ltx_req_allowance = -1;
+    wait_quiet(3000, "case 2, place reused");
+    if (!evict_op.exists(later) || evict_op[later] != DIRTY_EVICT || !evict_data[later])
+      fail($sformatf("case 2, place reused: the write-back of line %h did not leave as DIRTY_EVICT with its data", later));
+    if (host_ver[started] != latest[started] || host_ver[later] != latest[later])
+      fail($sformatf("case 2, place reused: the host holds versions %0d and %0d of lines %h and %h, the model wrote %0d and %0d",
+                     host_ver[started], host_ver[later], started, later, latest[started], latest[later]));
+
     // New 3: a snoop of the victim while its BI_INV waits in the model is forwarded behind it, and
     // the model's RSP_I takes the data of the back-invalidation's write-back, which has no credit
     for (int i = 0; i < 5; i++) e[i] = special_line(110, i);
@@ -3625,6 +3680,8 @@ module csa_tb;
     foreach (g[i]) pinned.delete(g[i]);
     foreach (u[i]) pinned.delete(u[i]);
     foreach (h[i]) pinned.delete(h[i]);
+    pinned.delete(started);
+    pinned.delete(later);
     pinned.delete(d);
     pinned.delete(z);
     pinned.delete(x);
