@@ -84,8 +84,19 @@ of a few operations at the window's edges. The mutant check drew anew on the
 changed RTL. Two survivors (u_esnp_queue.wr_hold, u_egress_lines.rd_hold)
 are the ones argued equivalent under the credit rules for the earlier draw,
 and three are new (u_snoop_filter.rst_q in done_rd, u_link_tx.req_write in
-the compare array, u_esnp_queue.slice_write[4]); each is still a survivor
-here.
+the compare array, u_esnp_queue.slice_write[4]).
+
+The bench then got two more checks: a DIRTY_EVICT that lands in a reused
+place of the request output behind an answer waiting for snoop credits (the
+writeback runs), and answers with data in every round of the full egress
+snoop queue (order). The mutant check on that bench (bench of commit 718a3fb,
+``--only lock,design,bench,mutants``) catches the compare array's and the
+queue's mutants: 28 of 30 (93.3%) and 19 of 20 in control (95%). The
+survivors are the two argued equivalent before and u_snoop_filter.rst_q,
+which leaves the filter's completion pointers unchanged across a link reset;
+a completion still waiting then runs on a cleared table, where it finds no
+way in L, and only delays the first operations after the clear by a few
+cycles, which no port rule of the specification bounds.
 
 Not checked in this run: gate-level simulation, equivalence, crossings and
 the size check (they need the flow's netlist), and timing after the clock
