@@ -88,12 +88,21 @@ Open, each with its figure in `signoff/pending`:
 
 ## RTL freeze
 
-The RTL was frozen at commit 074d476, which builds the two recovery rules of
-the message model. The frozen outline is in the plan (Floorplan): a die of
-161.676 x 242.460 um. From here on an RTL change needs a reason from a
-report, a review or a failing test, and names it. Coverage runs in CI from
-the freeze on: 98.3% of lines and 97.6% of branches (`make bench`, commit
-1bf4049).
+The RTL was first frozen at commit 074d476, which builds the two recovery
+rules of the message model. One batch of changes followed, each with its
+reason (runs/rtl_batch_1.rst), and the RTL is frozen again at commit
+db3d19c:
+
+| change | reason |
+|---|---|
+| the packer keeps its answer-to-request address compares in registers | setup -23.5 ps at sign-off on a path of 27 cells (signoff_1) |
+| answer places return to the filter as a count, a cycle after the take | filter rate 1.006 cycles per operation, bubbles on `ans_room` (runs/throughput_2.rst) |
+| recovery marks a line only while its DIRTY_EVICT waits ahead of the filter | recovery deadlock found by the message model (the design review, M8) |
+
+The frozen outline is in the plan (Floorplan): a die of 161.676 x 242.460
+um. From here on an RTL change needs a reason from a report, a review or a
+failing test, and names it. Coverage runs in CI from the freeze on: 98.4% of
+lines and 97.8% of branches on the new freeze (runs/rtl_batch_1.rst).
 
 ## Targets and measured results
 
