@@ -170,7 +170,7 @@ proc legal_point {x y} {
   return [list $x $y]
 }
 
-proc place_clock_buffer {name master x y} {
+proc place_buffer {name master x y} {
   global block
   lassign [legal_point $x $y] x y
   set inst [odb::dbInst_create $block $master $name]
@@ -186,23 +186,53 @@ proc clock_net {name} {
   return $net
 }
 
-# groups of at most a leaf's load and span, split along the longer side
-proc leaf_groups {sinks} {
-  global leaf_size leaf_span
+# the middle of a port's pin, a micron inside the core
+proc port_point {bterm} {
+  global block dbu
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set inset $dbu
+  set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
+  return [list $x $y]
+}
+
+# a buffer at a clock pin takes over every load of the port's net
+proc clock_port_buffer {port master} {
+  global block
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set buffer [place_buffer ${port}_port_buffer $master {*}[port_point $bterm]]
+  set output [clock_net ${port}_port]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+# width plus height of the sinks' box
+proc span {sinks} {
   set xs {}
   set ys {}
   foreach sink $sinks {
     lappend xs [lindex $sink 3]
     lappend ys [lindex $sink 4]
   }
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $leaf_size && ($span <= $leaf_span || [llength $sinks] == 1)} {
+}
+
+# groups of at most size sinks within span, split along the longer side
+proc leaf_groups {sinks size span} {
+  if {[llength $sinks] <= $size && ([span $sinks] <= $span || [llength $sinks] == 1)} {
     return [list $sinks]
   }
   set groups {}
   foreach half [halve $sinks] {
-    lappend groups {*}[leaf_groups $half]
+    lappend groups {*}[leaf_groups $half $size $span]
   }
   return $groups
 }
@@ -248,10 +278,10 @@ proc gate_clone {gate} {
 # gate for each group of gated ones, so that every register is the same
 # number of stages from the root.
 proc build_branch {prefix tree input {depth 0}} {
-  global trunk_masters trunk_nets tap_nets leaf_master
+  global trunk_masters trunk_nets tap_nets leaf_master leaf_size leaf_span
   lassign [tree_point $tree] x y
   set master [lindex $trunk_masters [expr {min($depth, [llength $trunk_masters] - 1)}]]
-  set buffer [place_clock_buffer ${prefix}_buffer $master $x $y]
+  set buffer [place_buffer ${prefix}_buffer $master $x $y]
   [$buffer findITerm A] connect $input
   set output [clock_net $prefix]
   [$buffer findITerm Y] connect $output
@@ -273,11 +303,11 @@ proc build_branch {prefix tree input {depth 0}} {
   }
   set index 0
   dict for {name sinks} $by_gate {
-    foreach group [leaf_groups $sinks] {
+    foreach group [leaf_groups $sinks $leaf_size $leaf_span] {
       lassign [centre $group] gx gy
       set leaf_net [clock_net ${prefix}_leaf_$index]
       if {$name eq ""} {
-        set leaf [place_clock_buffer ${prefix}_leaf_${index}_buffer $leaf_master $gx $gy]
+        set leaf [place_buffer ${prefix}_leaf_${index}_buffer $leaf_master $gx $gy]
         [$leaf findITerm A] connect $output
         [$leaf findITerm Y] connect $leaf_net
       } else {
@@ -296,19 +326,28 @@ proc build_branch {prefix tree input {depth 0}} {
   }
 }
 
-# slvt cells throughout, one size for each level of the trunk so that
-# every branch of a level has the same delay; the upper levels drive the
-# long wires across the die
+# Slvt cells throughout, one size for each level of the trunk so that
+# every branch of a level has the same delay. The top two levels took
+# BUFx24 and BUFx16f before the pin buffers came in; one size smaller each
+# gave about 3 ps less insertion in a trial, since their inputs load the
+# long wire ahead of them.
 set trunk_masters {}
-foreach name {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+foreach name {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
   lappend trunk_masters [$db findMaster $name]
 }
 set driver_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set port_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 set leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set leaf_size 20
 set leaf_span [expr {16 * $dbu}]
 set gate_copies {}
+
+# the controllers' own registers sit beside the pins, and without a buffer
+# there they would hang on the port's net with no tree between
+foreach clock {link_clk emu_clk cfg_clk} {
+  clock_port_buffer $clock $port_master
+}
 
 # h-tree of each fast domain from its controller's output
 set trunk_nets {}
@@ -347,7 +386,7 @@ foreach clock {link_clk emu_clk} {
     [dict get $counts gated] behind [dict size $gates] clock gates, [dict get $counts macro] macro clock pins"
 
   # the multiplexer is too weak for the trunk wire, so a buffer beside it drives the trunk
-  set driver [place_clock_buffer ${clock}_trunk_buffer $driver_master $mx $my]
+  set driver [place_buffer ${clock}_trunk_buffer $driver_master $mx $my]
   [$driver findITerm A] connect $root
   set trunk [clock_net ${clock}_trunk]
   [$driver findITerm Y] connect $trunk
@@ -369,12 +408,12 @@ puts "cts: [dict size $gate_copies] clock gates, $clones clones"
 set test_port [$block findBTerm test_clk]
 set test_root [$test_port getNet]
 lassign [$test_port getFirstPinLocation] found px py
-set driver [place_clock_buffer test_clk_buffer $driver_master $px $py]
+set driver [place_buffer test_clk_buffer $driver_master $px $py]
 set test_trunk [clock_net test_clk_trunk]
 set index 0
 foreach iterm [$test_root getITerms] {
   lassign [[$iterm getInst] getLocation] x y
-  set buffer [place_clock_buffer test_clk_${index}_buffer [$db findMaster BUFx4_ASAP7_75t_SL] $x $y]
+  set buffer [place_buffer test_clk_${index}_buffer [$db findMaster BUFx4_ASAP7_75t_SL] $x $y]
   set net [clock_net test_clk_$index]
   $iterm disconnect
   $iterm connect $net
@@ -385,12 +424,45 @@ foreach iterm [$test_root getITerms] {
 [$driver findITerm A] connect $test_root
 [$driver findITerm Y] connect $test_trunk
 
-# cfg_clk gets a plain tree, balanced below against the link domain
-set cfg_root [[[clock_multiplexer cfg_clk] findITerm Y] getNet]
+# cfg_clk gets a plain tree, balanced below against the link domain. Its
+# multiplexer sits at the north pin, far from the register block, so a
+# buffer beside it drives the wire there.
+set cfg_multiplexer [clock_multiplexer cfg_clk]
+set cfg_root [[$cfg_multiplexer findITerm Y] getNet]
 $cfg_root setSigType CLOCK
-clock_tree_synthesis -clk_nets [$cfg_root getName] \
+lassign [$cfg_multiplexer getLocation] mx my
+set cfg_driver [place_buffer cfg_clk_trunk_buffer $driver_master $mx $my]
+set cfg_trunk [clock_net cfg_clk_trunk]
+foreach iterm [$cfg_root getITerms] {
+  if {![$iterm isOutputSignal]} {
+    $iterm disconnect
+    $iterm connect $cfg_trunk
+  }
+}
+[$cfg_driver findITerm A] connect $cfg_root
+[$cfg_driver findITerm Y] connect $cfg_trunk
+lappend trunk_nets $cfg_trunk
+
+# The tree builder buffers no net behind a clock gate, and the block's own
+# gates drive up to 18 registers each; ICGx1 gave them 97 ps of clock slew
+# at TT on route_2, so they take the cloned gates' cell.
+set cfg_gates 0
+foreach iterm [$cfg_trunk getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    $inst swapMaster $gate_master
+    incr cfg_gates
+  }
+}
+puts "cts: cfg_clk, $cfg_gates clock gates on [$gate_master getName]"
+clock_tree_synthesis -clk_nets [$cfg_trunk getName] \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 20 -dont_use_dummy_load
+
+# the tree builder moves the root net's driver to the top of its tree, and
+# it goes back beside the multiplexer to drive the long wire
+lassign [legal_point $mx $my] x y
+$cfg_driver setLocation [expr {$x - [$driver_master getWidth] / 2}] [expr {$y - [$driver_master getHeight] / 2}]
 
 # double spacing on the trunk, which is routed on M5 to M7, at the layers'
 # own width: M2 to M7 allow rectangles only, and route_1 ended with 39 to 57
@@ -429,7 +501,7 @@ foreach entry $macro_sinks {
     [list [expr {abs($py - [$box yMin])}] $px [expr {[$box yMin] - $step}]] \
     [list [expr {abs([$box yMax] - $py)}] $px [expr {[$box yMax] + $step}]]]
   lassign [lindex [lsort -integer -index 0 $edges] 0] distance bx by
-  set buffer [place_clock_buffer ${clock}_macro_${index}_buffer $macro_master $bx $by]
+  set buffer [place_buffer ${clock}_macro_${index}_buffer $macro_master $bx $by]
   [$buffer findITerm A] connect $nearest
   set net [clock_net ${clock}_macro_$index]
   [$buffer findITerm Y] connect $net
@@ -437,6 +509,122 @@ foreach entry $macro_sinks {
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], fed from [$nearest getName]"
   incr index
 }
+
+# clock gate test enables behind a net, through buffers; a buffer left
+# driving nothing is removed
+proc gate_test_enables {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "SE"} {
+      set point [sink_point $iterm]
+      $iterm disconnect
+      lappend found [list $iterm "" "" {*}$point]
+    } elseif {[string match BUF* $name] && [[$iterm getMTerm] getName] eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend found {*}[gate_test_enables $output]
+      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        $iterm disconnect
+        [$inst findITerm Y] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+  return $found
+}
+
+# one buffer driving the given pins
+proc drive {name master x y pins} {
+  global block location_buffers
+  incr location_buffers
+  set buffer [place_buffer ${name}_buffer $master $x $y]
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# A tree of buffers by location: a buffer at the centre of each group of
+# sinks, up to six neighbouring groups driven from the middle of them, and
+# above that two halves at a time from midway between them. Returns the
+# input pin of the subtree's buffer and its place.
+proc location_tree {name sinks size span leaf_master node_master} {
+  set groups [leaf_groups $sinks $size $span]
+  if {[llength $groups] == 1} {
+    return [drive $name $leaf_master {*}[centre $sinks] [lmap sink $sinks {lindex $sink 0}]]
+  }
+  set children {}
+  set index 0
+  if {[llength $groups] <= 6} {
+    foreach group $groups {
+      lappend children [drive ${name}_$index $leaf_master {*}[centre $group] \
+        [lmap sink $group {lindex $sink 0}]]
+      incr index
+    }
+    set points [lmap child $children {list "" "" "" {*}[lrange $child 1 2]}]
+    return [drive $name $node_master {*}[centre $points] [lmap child $children {lindex $child 0}]]
+  }
+  foreach half [halve $sinks] {
+    lappend children [location_tree ${name}_$index $half $size $span $leaf_master $node_master]
+    incr index
+  }
+  lassign [midpoint [lrange [lindex $children 0] 1 2] [lrange [lindex $children 1] 1 2]] x y
+  return [drive $name $node_master $x $y [lmap child $children {lindex $child 0}]]
+}
+
+# The clones took their gate's test enable net, which left up to 196 gates
+# across the die on one buffer of the scan_en repair (793 ps of slew at SS
+# on route_2). Repair passes by scan_en, which the constraints hold, so the
+# gates get a tree of their own from a buffer at the pin.
+set scan_port [$block findBTerm scan_en]
+set test_enables [gate_test_enables [$scan_port getNet]]
+set location_buffers 0
+lassign [location_tree scan_en_gates_tree $test_enables 24 [expr {30 * $dbu}] \
+  [$db findMaster BUFx4_ASAP7_75t_R] [$db findMaster BUFx8_ASAP7_75t_R]] top
+set buffer [place_buffer scan_en_gates_buffer [$db findMaster BUFx12f_ASAP7_75t_R] \
+  {*}[port_point $scan_port]]
+set net [odb::dbNet_create $block scan_en_gates]
+[$buffer findITerm A] connect [$scan_port getNet]
+[$buffer findITerm Y] connect $net
+$top connect $net
+puts "cts: scan_en to [llength $test_enables] clock gates through [expr {$location_buffers + 1}] buffers"
+
+# A buffer at each input pin that meets logic directly. buffer_ports would
+# pass by held inputs and clocks, and insert_buffer stops unless both names
+# are given.
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set base [string map {[ _ ] {}} [$bterm getName]]
+  lassign [port_point $bterm] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::find_net [$net getName]] \
+    -buffer_name ${base}_buffer -net_name ${base}_buffered \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  lappend buffered [$bterm getName]
+}
+puts "cts: [llength $buffered] input ports buffered: [join $buffered {, }]"
 
 detailed_placement
 global_connect
@@ -483,7 +671,7 @@ proc add_cfg_delay {count} {
   lassign [[[$cfg_root getFirstOutput] getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set name cfg_clk_delay_[llength $cfg_delays]
-    set buffer [place_clock_buffer ${name}_buffer $master $x $y]
+    set buffer [place_buffer ${name}_buffer $master $x $y]
     set net [clock_net $name]
     foreach iterm [$cfg_root getITerms] {
       if {![$iterm isOutputSignal]} {
@@ -509,7 +697,7 @@ proc pad_tap {net count} {
   for {set index 0} {$index < $count} {incr index} {
     dict incr pads [$net getName]
     set name [$net getName]_pad_[dict get $pads [$net getName]]
-    set buffer [place_clock_buffer ${name}_buffer [$db findMaster BUFx2_ASAP7_75t_SL] $x $y]
+    set buffer [place_buffer ${name}_buffer [$db findMaster BUFx2_ASAP7_75t_SL] $x $y]
     set padded [clock_net $name]
     [$tap findITerm A] disconnect
     [$buffer findITerm A] connect $input
@@ -592,11 +780,10 @@ detailed_placement
 read_constraints $constraints
 estimate_parasitics -placement
 
-# the clones share their gate's enable and test enable, whose nets now
-# reach across the die and need buffering before timing repair; scan_en is
-# freed for it, since repair passes by a net that the constraints hold
-unset_case_analysis [get_ports scan_en]
-repair_design
+# The clones share their gate's enable, whose net now reaches across the
+# die. Repair keeps 10% of the slew limit in hand, because the enables of
+# route_2 came out about 7% slower than estimated here (up to 338 ps).
+repair_design -slew_margin 10
 read_constraints $constraints
 detailed_placement
 estimate_parasitics -placement

@@ -12,15 +12,18 @@ set spef [setting CLOCK_SPEF ""]
 set insertion_limit [setting CLOCK_INSERTION_PS 350]
 set skew_limit [setting CLOCK_SKEW_PS 80]
 set cfg_limit [setting CLOCK_CFG_PS 50]
+set slew_limit [setting CLOCK_SLEW_PS 60]
 set threads [setting CLOCK_THREADS 8]
 set mode [setting CLOCK_MODE ""]
+set corner [setting CLOCK_CORNER SS]
 
-# one session for each mode, because the constraints of a mode can't be
-# taken out of a session again
+# one session for each mode and corner, because the constraints of a mode
+# can't be taken out of a session again; insertion at SS, clock pin slew at TT
 if {$mode eq ""} {
   set figures {}
-  foreach mode {func capture} {
-    set failed [catch {exec env CLOCK_MODE=$mode CLOCK_DB=$database openroad -no_init -exit [info script] 2>@1} log]
+  foreach {mode corner} {func SS capture SS func TT} {
+    set failed [catch {exec env CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_DB=$database \
+      openroad -no_init -exit [info script] 2>@1} log]
     foreach line [split $log "\n"] {
       if {[string match "clock_report:*" $line]} {
         puts $line
@@ -49,6 +52,19 @@ if {$mode eq ""} {
   set means {}
   foreach figure $figures {
     lassign $figure mode clock kind count low mean high
+    if {$kind eq "slew"} {
+      judge "$mode clock pin slew at TT, $count pins over," $low $slew_limit
+      continue
+    }
+    if {$kind eq "bare"} {
+      if {$count} {
+        puts "FAIL $mode: $count register clock pins on a port's net"
+        incr misses
+      } else {
+        puts "PASS $mode: no register clock pin on a port's net"
+      }
+      continue
+    }
     if {$kind eq "tree"} {
       dict set means $mode $clock $mean
     }
@@ -85,11 +101,11 @@ if {$mode eq ""} {
   exit 0
 }
 
-# slow corner only
+# one corner
 source $root_dir/flow/libs.tcl
 set_thread_count $threads
 source $platform_dir/liberty_suppressions.tcl
-foreach lib [concat [kit_libs SS] $macro_libs] {
+foreach lib [concat [kit_libs $corner] $macro_libs] {
   read_liberty $lib
 }
 read_db $database
@@ -123,7 +139,7 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set source "parasitics estimated from placement"
 }
-puts "clock_report: $mode mode, [file tail $database], $source"
+puts "clock_report: $mode mode at $corner, [file tail $database], $source"
 
 # the multiplexer that a clock port reaches on its functional input
 proc clock_multiplexer {port} {
@@ -216,6 +232,40 @@ proc clock_pins {clock} {
   }
   return $found
 }
+
+# clock pin slew, judged at TT
+if {$corner eq "TT"} {
+  set pins $macro_pins
+  foreach pin [all_registers -clock_pins] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  set worst {"" 0.0}
+  set over 0
+  dict for {name pin} $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_limit} {
+      incr over
+    }
+    if {$slew > [lindex $worst 1]} {
+      set worst [list $name $slew]
+    }
+  }
+  puts [format "clock_report: %s at TT, %d clock pins, %d over %s ps, worst %s %.1f ps" \
+    $mode [dict size $pins] $over $slew_limit {*}$worst]
+  puts "figure $mode all slew $over [lindex $worst 1]"
+  exit 0
+}
+
+# registers clocked straight from a port's net, with no tree between
+set bare {}
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && [llength [$net getBTerms]]} {
+    lappend bare [get_full_name $pin]
+  }
+}
+puts "clock_report: $mode: [llength $bare] register clock pins on a port's net [lrange $bare 0 3]"
+puts "figure $mode all bare [llength $bare]"
 
 set clocks {link_clk emu_clk}
 if {$mode eq "func"} {
