@@ -50,19 +50,19 @@ proc port_registers {bterm} {
   return {}
 }
 
-# Each group's port registers are kept in a strip along the span of its pins,
-# cut into pieces of at most the band's depth (15 um) so that a register stays
-# beside its own pin. The placer keeps every other cell out of a region, so the
-# strip is only as deep as a quarter of the placement density needs; at half
-# the density global placement diverged. A strip ends 1 um short of a clock
-# controller's region, because with the two abutting the piece beside the
-# link_clk controller never spread and the placer stopped (GPL-0305).
+# Each group's port registers are held in a strip along the span of its pins
+# during global placement, cut into pieces of at most the band's depth (15 um)
+# so that a register stays beside its own pin. The strip is as deep as a
+# quarter of the placement density needs, and ends 1 um short of a clock
+# controller's region, where the placer stopped (GPL-0305) with the two
+# abutting.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set strip_fill [expr {$place_density / 4}]
 set piece [expr {15.0 * $dbu}]
 set channel [expr {round(1.0 * $dbu)}]
+set held {}
 foreach {name pattern edge} {
   lrx_ports lrx_* west
   ltx_ports ltx_* west
@@ -117,28 +117,41 @@ foreach {name pattern edge} {
     }
   }
 
-  # one region per piece, holding the registers of the pins along it
+  # The registers of each piece are spread over it and held while the rest is
+  # placed. Held cells count as blockage only where they stand, where regions
+  # kept all other cells out of the strip, and with the netlist of db3d19c
+  # the placer no longer converged around 39 such regions (overflow 0.87).
   set count [expr {int(ceil(($high - $low) / $piece))}]
   set length [expr {($high - $low) / double($count)}]
-  set groups {}
-  for {set index 0} {$index < $count} {incr index} {
-    set from [expr {round($low + $index * $length)}]
-    set to [expr {round($low + ($index + 1) * $length)}]
-    switch $edge {
-      west {set box [list [$core xMin] $from [expr {[$core xMin] + $depth}] $to]}
-      east {set box [list [expr {[$core xMax] - $depth}] $from [$core xMax] $to]}
-      north {set box [list $from [expr {[$core yMax] - $depth}] $to [$core yMax]]}
-    }
-    set region [odb::dbRegion_create $block ${name}_$index]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}$box
-    lappend groups [odb::dbGroup_create $region ${name}_$index]
-  }
-  foreach port $ports {
+  set pieces [lrepeat $count {}]
+  foreach port [lsort -real -index 0 $ports] {
     lassign $port along registers
     set index [expr {max(0, min($count - 1, int(($along - $low) / $length)))}]
+    lset pieces $index [concat [lindex $pieces $index] $registers]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set registers [lindex $pieces $index]
+    set total [llength $registers]
+    if {$total == 0} {
+      continue
+    }
+    set columns [expr {max(1, int($depth / (1.5 * $dbu)))}]
+    set places [expr {int(ceil($total / double($columns)))}]
+    set from [expr {$low + $index * $length}]
+    set step [expr {$length / $places}]
+    set number 0
     foreach inst $registers {
-      [lindex $groups $index] addInst $inst
+      set at [expr {round($from + ($number / $columns + 0.5) * $step)}]
+      set inward [expr {round(($number % $columns + 0.5) * $depth / $columns)}]
+      switch $edge {
+        west {set x [expr {[$core xMin] + $inward}]; set y $at}
+        east {set x [expr {[$core xMax] - $inward - [[$inst getMaster] getWidth]}]; set y $at}
+        north {set x $at; set y [expr {[$core yMax] - $inward - [[$inst getMaster] getHeight]}]}
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+      incr number
     }
   }
   puts [format "place: %d registers of %s in %d pieces %.1f um deep from %.1f to %.1f um" [dict size $taken] $pattern \
@@ -149,16 +162,9 @@ foreach {name pattern edge} {
 global_placement -density $place_density -skip_io
 report_step "global placement"
 
-# The strips are freed once the registers lie beside their pins. Legalization
-# keeps every other cell out of a region too, so kept strips held only taps
-# after placement, and the hold buffers of the input registers queued along
-# their inner edge.
-foreach group [$block getGroups] {
-  if {[string match *_ports_* [$group getName]]} {
-    set region [$group getRegion]
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
-  }
+# the port registers move again from here on
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
 # scan chains by location
