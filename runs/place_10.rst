@@ -162,3 +162,27 @@ placer's convergence with 39 regions is fragile: strips 2.8 um deep, and
 pieces abutting a controller's region, both broke it, and a changed netlist
 could do so again. Stages at 12 threads were not run. The README's picture
 and its open item on the packer still show place_9.
+
+Held registers in place of regions
+----------------------------------
+
+On the netlist of the new freeze (db3d19c) and the grid of runs/pdn_1.rst,
+the same strips stopped global placement from converging. The main region's
+overflow stayed between 0.86 and 0.90 from iteration 100 on, and at
+iteration 240 the placer gave up::
+
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   Divergence occured in 1 regions.
+   [WARNING GPL-0999] Revert to iter:  228 overflow: 0.249 HPWL: 341101820
+
+Detailed placement in the resize stage then searched for over 30 minutes
+(``dpl::Opendp::diamondSearch``) and was stopped. The strips are no longer
+regions. Each piece's registers are spread over the piece, ordered by their
+pins, and held (FIRM) through global placement, then released. A held cell is
+a blockage only where it stands, so the rest of the design can use the
+strip's free area. Global placement then converged at 8 threads in 254 s::
+
+   413 |   0.0986 |  5.317267e+05 |          |  6.53e-05 |
+
+and the floorplan check finds every judged port's first register within the
+limit (0 of 1,177 over 31.1 um, run flow4 on commit 2003f54).
