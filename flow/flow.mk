@@ -6,6 +6,11 @@ OPENROAD     := openroad -no_init -exit
 
 export FLOW_TOP FLOW_SOURCES FLOW_SDC
 export FLOW_DIR     = $(FLOW)
+
+# port registers held beside their pins in global placement (flow/place.tcl);
+# off, because held registers cost 230 ps of setup (runs/place_10.rst)
+FLOW_PORT_GUIDE ?= 0
+export FLOW_PORT_GUIDE
 export FLOW_THREADS = $(THREADS)
 
 # a stage whose recipe fails leaves no output behind

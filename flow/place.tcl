@@ -63,13 +63,14 @@ set strip_fill [expr {$place_density / 4}]
 set piece [expr {15.0 * $dbu}]
 set channel [expr {round(1.0 * $dbu)}]
 set held {}
-foreach {name pattern edge} {
+set port_guide [expr {[info exists ::env(FLOW_PORT_GUIDE)] ? $::env(FLOW_PORT_GUIDE) : 1}]
+foreach {name pattern edge} [expr {$port_guide ? {
   lrx_ports lrx_* west
   ltx_ports ltx_* west
   etx_ports etx_* east
   erx_ports erx_* east
   csr_ports csr_* north
-} {
+} : {}}] {
   set ports {}
   set low 1e12
   set high -1e12
@@ -158,14 +159,18 @@ foreach {name pattern edge} {
     $count [expr {$depth / double($dbu)}] [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
 }
 
-# global placement
-global_placement -density $place_density -skip_io
-report_step "global placement"
-
-# the port registers move again from here on
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+# global placement, with the port registers held until the cells have spread
+# and free afterwards, so that they settle against their own logic
+if {$held ne ""} {
+  global_placement -density $place_density -skip_io -overflow 0.3
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_placement -density $place_density -skip_io -skip_initial_place
+} else {
+  global_placement -density $place_density -skip_io
 }
+report_step "global placement"
 
 # scan chains by location
 set ::env(SCAN_CHAIN_FILE) $flow_dir/scan_chains.txt

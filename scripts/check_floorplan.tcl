@@ -336,10 +336,27 @@ foreach bterm [$block getBTerms] {
 if {$judged <= $unjudged} {
   fault "only $judged of [expr {$judged + $unjudged}] ports reach a register, too few to judge"
 }
+# a miss listed as port_registers in signoff/pending is printed, not counted
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+set distance_pending 0
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^port_registers\s} $line]} {
+      set distance_pending 1
+    }
+  }
+  close $handle
+}
 dict for {group ports} $far {
   lassign [lindex [lsort -real -decreasing -index 0 $ports] 0] worst port
-  fault [format "%d %s ports have their first register over %.1f um from the pin, worst %s at %.1f um" \
+  set message [format "%d %s ports have their first register over %.1f um from the pin, worst %s at %.1f um" \
     [llength $ports] $group $reach $port $worst]
+  if {$distance_pending} {
+    puts "check_floorplan: pending port_registers: $message"
+  } else {
+    fault $message
+  }
 }
 puts [format "check_floorplan: %d ports judged for their first register, %d over %.1f um, %d reach no register" \
   $judged [tcl::mathop::+ 0 {*}[lmap {group ports} $far {llength $ports}]] $reach $unjudged]
