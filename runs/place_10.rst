@@ -186,3 +186,27 @@ strip's free area. Global placement then converged at 8 threads in 254 s::
 
 and the floorplan check finds every judged port's first register within the
 limit (0 of 1,177 over 31.1 um, run flow4 on commit 2003f54).
+
+Held registers and timing
+-------------------------
+
+The held registers met the distance, but timing did not survive them. The
+placement stage of that database (run flow4, commit 2003f54, 10 threads)
+started setup repair at -1,405 ps (30 ps margin included) and ended its two
+rounds at -231 ps, where the same netlist placed without the guide ended at
+-2 ps::
+
+   repair_timing: setup wns -1405.1 to -231.2 ps, tns -635608 to -83214 ps in 2 rounds
+
+A third form held the registers until the cells had spread (overflow 0.3)
+and then let global placement go on with every cell free (run flow4b). It
+converged at overflow 0.098, but the registers went back to their logic:
+1,131 ports over 31.1 um. A plain ``-incremental`` second pass did nothing
+(GPL-0156, all instances already placed).
+
+Three forms have now missed, so the flow places without the guide
+(FLOW_PORT_GUIDE = 0 in flow/flow.mk) and the distance stands in
+signoff/pending as port_registers, which the floorplan check prints without
+failing. The registers of these ports carry logic that lies deep in their
+units (the credit counters of lrx_crd, for example), so the next attempt
+should move the units, not only their port registers.
