@@ -29,7 +29,7 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 074d476 (see
+The block is **not signed off**. The RTL is frozen at commit db3d19c (see
 below). The first full pass has run: one chain of the flow from synthesis to
 a clean detailed route (runs place_9, cts_5, grt_3 and route_2 in
 runs/flow3.rst), fill and GDS, the own checks on the final database
@@ -45,45 +45,55 @@ run's verdict was SIGNOFF FAIL, every failure of it a pending row written
 before any routed database existed; those rows are removed, and what the
 run left open stands in `signoff/pending`.
 
-Open, each with its figure in `signoff/pending`:
+Since signoff_1 the RTL has had its last batch of changes (see RTL freeze),
+and the flow has new steps for each class that signoff_1 left open. They
+have been judged on copies of route_2's databases and on placement of the
+new freeze, but no chain on the new freeze has yet reached a routed
+database, so the figures of signoff_1 still stand in `signoff/pending`:
 
-- DRC: 73 V1.S.3 markers in the 85 of 425 windows that the deck ran on,
-  each between a signal via and a cut of the grid's rail via stacks. The
-  router keeps V1 cuts 18 nm apart, as the technology LEF says, and the deck
-  wants 30 nm between corners. Before routing, the scan flops whose own V1
-  cuts (missing from their LEF) stood beside the grid's were turned
-  (runs/final_trial.rst); that cleared every marker of a trial GDS.
-- Setup misses by 23.5 ps at SS in func and capture (191 endpoints in
-  `u_link_tx`); hold by 77.8 ps in shift from the scan_in ports, and by
-  4.0 and 0.2 ps at FF in capture and func. The ECO stage, which repairs
-  both on the extracted routing, has not yet been through to a final
-  database.
-- Slew: 584 test-enable pins of cloned clock gates at up to 793 ps against
-  320 ps, on scan_en branches that the global route stage's repair passed
-  by; 27 ports reach logic without a buffer.
-- Static IR drop is 4.47% on VSS and 4.34% on VDD at SS, against 3%, at
-  133.3 mW.
-- Clocks: the clock controllers' own registers hang on the clock ports'
-  nets with no tree buffer, and 30 clock pins of the cfg_clk tree are over
-  the 60 ps clock slew limit at TT.
+- DRC: 73 V1.S.3 markers in signoff_1, each between a router via and a cut
+  of the grid's rail vias, which had no M2 end-cap. The grid now draws M2
+  15 nm past every rail via's end cuts; route_2's GDS with the end-caps drawn
+  in has no V1.S.3 marker, nor has a routed trial window of the new grid
+  (runs/pdn_1.rst).
+- IR drop: 4.47% VSS and 4.34% VDD in signoff_1. M5 straps every 2.7 um in
+  place of 5.4 um give 1.98% and 2.11% on route_2's database with the
+  sign-off's own check (runs/pdn_1.rst). Power by group is in
+  runs/power_1.rst.
+- Setup: -23.5 ps in signoff_1 on a packer path of 27 cells. The RTL path is
+  now 12 cells deep (runs/rtl_batch_1.rst), and placement repairs to 30 ps
+  above zero, the drift measured from placement to routing.
+- Hold: -77.8 ps in shift from the scan_in ports, which no stage repaired,
+  and -4.0 and -0.2 ps at FF in capture and func.
+- Slew and ports: 584 test enables of cloned clock gates over 320 ps, and 27
+  ports without a buffer, in signoff_1. The clock stage now builds the
+  scan_en distribution by location after cloning (worst test-enable slew
+  847 to 72 ps after a global route) and buffers every input that meets
+  logic (runs/cts_6.rst).
+- Clocks: the controllers' registers now hang on a buffer at each clock pin,
+  and the cfg_clk tree's worst clock slew at TT fell from 101.4 to 29.3 ps
+  (runs/cts_6.rst); capture insertion is 341.2 ps estimated against 350.
+- Filter rate: 1.011 cycles per operation against 1.0. The answer-place
+  bubble is gone, and what remains is filter cycles spent on requests that a
+  held request squashes and issues again. The ingress rate is 8.00
+  (runs/rtl_batch_1.rst).
+- Port registers: 1,121 of 1,177 ports have their first register over
+  31.1 um from the pin. Three ways of holding them beside their pins missed
+  (runs/place_10.rst), so the flow places without that guide.
 - The ECO stage ran out of memory beside the sign-off (runs/eco_1.rst), so
   no repaired database exists yet.
-- Size: the plan (Sizes) corrects the first estimate of 50,000 placed
-  cells to the size of the RTL as built, 114,255 cells from synthesis at
+- Size: the plan (Sizes) corrects the first estimate of 50,000 placed cells
+  to the size of the RTL as built, 119,868 cells from synthesis at
   `HDR_QUEUE_DEPTH` 8, because the storage and pipeline registers of the
   filter, the packer and the queues alone come to about 24,000 flops. The
   specification's size check holds the synthesised count to 1.5 times its
-  setting of 100,000 cells, and passes at 117,101 (signoff_1).
-- Ingress throughput is 8.02 link cycles per flit and the filter rate 1.006
-  cycles per operation, against 8 and 1.
+  setting of 100,000 cells.
 - Recovery after a link reset could deadlock with a host that completes a
   write-back only after its own snoop of the line (the design review, M8,
   found by the message model). The filter now marks a line only while its
-  DIRTY_EVICT waits ahead of it, so no snoop waits for the table of marks;
-  the model passes in every configuration, and the counterexample is a bench
-  test.
-- Placement puts the packer in the south-east, away from the ltx pins on the
-  west edge; the floorplan does not yet guide it.
+  DIRTY_EVICT waits ahead of it, so no snoop waits for the table of marks.
+  The model passes in every configuration, and the bench's reset_link run
+  drives both hosts of the counterexample.
 - The block is one level, so there is no hierarchy to time flat.
 
 ## RTL freeze
@@ -108,8 +118,10 @@ lines and 97.8% of branches on the new freeze (runs/rtl_batch_1.rst).
 
 Each figure names the run that measured it; run records are in `runs/`, and
 `runs/table.rst` lists every flow run. Bench figures are from
-`signoff run signoff/csa.toml --only lock,design,bench,mutants,coverage` on
-commit 3b8e862 (the frozen RTL).
+`signoff run signoff/csa.toml --only lock,design,bench,coverage,mutants` on
+the RTL of the new freeze (rtl_batch_1 on commit c24ca7f, the mutants on
+the bench of commit 718a3fb). The layout figures are from the flow of the
+first freeze (route_2, signoff_1) until a chain on the new freeze is routed.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -129,16 +141,16 @@ commit 3b8e862 (the frozen RTL).
 | static IR drop | 3% per rail at SS | **4.47%** VSS, **4.34%** VDD, at 133.3 mW | signoff_1 on route_2, 3637a47 |
 | routing | no marker of the router's checker, no open or short | pass | signoff_1 on route_2, 3637a47 |
 | slew | Liberty's and the SDC's limits | **584 pins** over at SS (cloned clock gates' test enables, up to 793 ps against 320 ps) | signoff_1 on route_2, 3637a47 |
-| ingress throughput | at most 8 link cycles per flit | **8.02** | bench +test=workload, 3b8e862 |
-| egress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, 3b8e862 |
-| filter rate | one port operation per link cycle | **1.006** cycles per operation | bench +test=workload, 3b8e862 |
-| snoop miss latency, uncontended | at most 24 link cycles | 17 | bench +test=miss_latency, 3b8e862 |
+| ingress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, rtl_batch_1, c24ca7f |
+| egress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, rtl_batch_1, c24ca7f |
+| filter rate | one port operation per link cycle | **1.011** cycles per operation | bench +test=workload, rtl_batch_1, c24ca7f |
+| snoop miss latency, uncontended | at most 24 link cycles | 17 | bench +test=miss_latency, rtl_batch_1, c24ca7f |
 | scan | 32 chains, none over 105% of the mean | 32 chains, longest 817 against a limit of 819; shift through every chain of the final netlist passes | place_9; `scripts/scan_sim.sh` on route_2, 3637a47 |
 | clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL); PASS on the final netlist with extracted delays at SS and FF, narrowest pulse 0.502 ns | `scripts/occ_sim.sh`, 3bcde6d; `scripts/occ_gate_sim.sh` on route_2, 3637a47 |
 | control outputs after reset | never unknown | PASS, 16 outputs | `scripts/xcheck.sh`, 074d476 |
-| coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches | `signoff --only coverage`, 3b8e862 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20) | `signoff --only mutants`, 3b8e862 |
-| size | synthesised cells at most 1.5 times the setting of 100,000 | 117,101 from synthesis (pass); 123,630 in the final database, taps, tree and repair buffers included | signoff_1 on route_2, 3637a47 |
+| coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | `signoff --only coverage`, rtl_batch_1, c24ca7f |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | `signoff --only mutants`, bench of 718a3fb on the RTL of db3d19c |
+| size | synthesised cells at most 1.5 times the setting of 100,000 | 119,868 from synthesis of the new freeze; 117,101 (pass) and 123,630 in the final database of route_2 | `make synth`, db3d19c; signoff_1 on route_2, 3637a47 |
 
 Figures in bold miss their target. Figures before routing use parasitics
 estimated from placement; the SRAM macros have a typical view only, so every
