@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/rail_vias.tcl
 load_stage 5_cts
 set ::clock_tree_built 1
+set sdc_dir [file dirname $constraints]
 read_constraints $constraints
 
 # signals on M2 to M7; clock leaves from M4 up, since M2 and M3 are twice as
@@ -49,16 +50,40 @@ read_constraints $constraints
 reroute_changes
 report_step "repair design"
 
-repair_timing -setup -repair_tns 100 -setup_margin 5
+# Setup slack of grt_3's critical endpoints fell by up to 14.4 ps from this
+# estimate to the extraction of route_2 (4.3 ps for 95 of 100), so repair
+# aims 15 ps above zero.
+set setup_margin 15
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 reroute_changes
 report_step "setup repair"
 
-repair_timing -hold -hold_margin 8
+# hold at 8 ps on this estimate left 0.2 ps missing at FF after routing
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 reroute_changes
 report_step "hold repair"
 
+# Hold in the test modes. The scan inputs, and the paths between the link
+# and emulator trees that the shift clock joins, are timed in shift mode
+# alone, and the tester's register ports against test_clk in capture mode.
+# Each repair keeps setup in its own mode only: run last on a copy of grt_3,
+# its buffers on etx_ready took functional setup to -101.6 ps, so the
+# functional setup repair comes after it.
+set mode_hold {}
+foreach mode {shift capture} {
+  read_mode_constraints $sdc_dir/csa_$mode.sdc {estimate_parasitics -global_routing}
+  set before [worst_slack -min]
+  repair_timing -hold -hold_margin $hold_margin
+  reroute_changes
+  lappend mode_hold $mode $before [worst_slack -min]
+  report_step "$mode hold repair"
+}
+set capture_setup [worst_slack -max]
+read_mode_constraints $constraints {estimate_parasitics -global_routing}
+
 # grt_3's 1,609 hold buffers took setup from +5.0 to -21.6 ps
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 reroute_changes
 report_step "setup repair after hold"
 
@@ -69,6 +94,10 @@ save_stage 5_1_grt
 
 puts [format "global_route: setup wns %.1f to %.1f ps, tns %.0f ps, hold wns %.1f to %.1f ps" \
   $setup_before [worst_slack -max] [total_negative_slack -max] $hold_before [worst_slack -min]]
+foreach {mode before after} $mode_hold {
+  puts [format "global_route: %s hold wns %.1f to %.1f ps" $mode $before $after]
+}
+puts [format "global_route: capture setup wns %.1f ps before the last setup repair" $capture_setup]
 puts [format "global_route: %d slew, %d capacitance and %d fanout violations, design area %.0f um2, utilization %.1f%%" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] \
   [expr {1e12 * [rsz::design_area]}] [expr {100 * [rsz::utilization]}]]

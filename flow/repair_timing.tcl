@@ -24,8 +24,10 @@ proc repair_rounds {minutes args} {
   return $rounds
 }
 
-# setup at both corners
-set setup_rounds [repair_rounds 20 -setup -repair_tns 100]
+# Setup at both corners. Critical endpoints of cts_5 lost up to 30.8 ps of
+# setup slack (25.3 ps for 95 of 100) from the placement estimate to the
+# extraction of route_2, so repair aims 30 ps above zero.
+set setup_rounds [repair_rounds 20 -setup -repair_tns 100 -setup_margin 30]
 report_step "setup repair"
 
 # hold, which binds at the fast corner, with a margin for the

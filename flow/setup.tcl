@@ -87,6 +87,18 @@ proc read_constraints {file} {
   }
 }
 
+# Constraints of another mode, in place of those read. OpenSTA can neither
+# replace nor unset an input delay that has a reference pin, so the timer is
+# cleared, parasitics included, and the port-budget helper forgets the delays
+# it has seen. The parasitics are set again by the given command before the
+# constraints are read, because the port budgets take the tree's arrival.
+proc read_mode_constraints {file parasitics} {
+  sta::clear_sta
+  set ::clock_arrival::referenced {}
+  uplevel #0 $parasitics
+  read_constraints $file
+}
+
 proc save_stage {name} {
   global flow_dir
   write_db $flow_dir/$name.odb
