@@ -790,8 +790,9 @@ estimate_parasitics -placement
 puts [format "cts: after the tree and repair_design, setup wns %.1f ps, tns %.0f ps, hold wns %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
-# setup, then hold at both corners
-repair_timing -setup -repair_tns 100
+# Setup, then hold at both corners. Critical endpoints of cts_5 lost up to
+# 30.8 ps from this estimate to route_2's extraction, so setup aims 30 ps up.
+repair_timing -setup -repair_tns 100 -setup_margin 30
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
