@@ -210,3 +210,15 @@ signoff/pending as port_registers, which the floorplan check prints without
 failing. The registers of these ports carry logic that lies deep in their
 units (the credit counters of lrx_crd, for example), so the next attempt
 should move the units, not only their port registers.
+
+Placement of the new freeze without the guide (run flow4a, the flow of
+commit f1b9bbe with FLOW_PORT_GUIDE = 0, 7 threads beside other jobs) spent
+its 20 minutes of setup repair in two rounds and ended at -41.6 ps (166
+endpoints), all but one in the packer, from ``u_link_tx.rsp_dec`` through 41
+cells to ``wb_done_addr`` and ``line_addr``. The same path was at 0.0 ps in
+place_9, which repaired to zero rather than to the new 30 ps margin::
+
+   repair_timing: setup wns -965.6 to -41.6 ps, tns -415448 to -2429 ps in 2 rounds
+   -41.6 41/28 link_clk u_link_tx.rsp_dec[1]$_SDFF_PP0_/QN u_link_tx.wb_done_addr[5]$_DFF_P_/D
+
+The clock tree and the later stages have not run on it.
