@@ -133,18 +133,17 @@ set capture_setup [worst_slack -max]
 eco_mode $constraints
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 5
-report_step "test mode hold repair"
-
-# the setup repairs can undo some of the shift hold, which is repaired once
-# more before the closing functional figures
-eco_mode $sdc_dir/csa_shift.sdc
-set shift_again [worst_slack -min]
-repair_timing -hold -hold_margin 5
-set shift_after [worst_slack -min]
-eco_mode $constraints
 set setup_placed [worst_slack -max]
 set hold_placed [worst_slack -min]
-report_step "second shift hold repair"
+report_step "test mode hold repair"
+
+# The setup repairs take back some of the shift hold. On route_2 one
+# endpoint stayed 5.4 ps short at FF (etx_valid), and one more hold buffer
+# for it took functional setup to -7.3 ps, so shift hold is only measured
+# here and functional setup is kept.
+eco_mode $sdc_dir/csa_shift.sdc
+set shift_after [worst_slack -min]
+report_step "shift hold after the setup repairs"
 
 # only new and resized cells move in legalization
 set locked {}
@@ -176,10 +175,11 @@ puts "eco: [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $flow_dir/5_3_congestion.rpt
 report_step "incremental global route"
 
-# The detailed router takes every net with a guide as its own to route, and
-# in eco_1 it went over the whole die at the pace of a full route and passed
-# 31 GB. Only the changed nets keep their guides, and every other net's wires
-# stay as they are. The timer's graph and parasitics are dropped before it.
+# Every net of the routed database has a guide, and in eco_1 the detailed
+# router went over the whole die at the pace of a full route and passed
+# 31 GB. Only the changed nets keep their guides, so that the router has
+# only them to route, and every other net's wires stay as they are. The
+# timer's graph and parasitics are dropped before it.
 set guided 0
 set changed_set {}
 foreach name $changed {
@@ -218,7 +218,7 @@ puts [format "eco: setup wns %.1f to %.1f ps, hold wns %.1f to %.1f ps, slew vio
   $setup_before [worst_slack -max] $hold_before [worst_slack -min] $slew_before [sta::max_slew_violation_count]]
 puts [format "eco: before routing, setup %.1f ps after the first repair, %.1f ps and hold %.1f ps at the end" \
   $setup_judged $setup_placed $hold_placed]
-puts [format "eco: before routing, shift hold %.1f, %.1f after the setup repairs, %.1f ps at the end" \
-  $shift_before $shift_again $shift_after]
+puts [format "eco: before routing, shift hold %.1f ps, %.1f ps after the setup repairs" \
+  $shift_before $shift_after]
 puts [format "eco: before routing, capture hold %.1f ps and setup %.1f ps after its repairs" \
   $capture_before $capture_setup]
