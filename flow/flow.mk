@@ -124,7 +124,7 @@ $(FLOW)/5_cts.odb: $(FLOW)/5_cts.inputs
 	$(call run_stage,5_cts,$(OPENROAD),cts.tcl)
 
 # global route with repair on its parasitics, then detailed route
-$(FLOW)/5_1_grt.inputs: $(FLOW)/5_cts.odb flow/global_route.tcl flow/rail_vias.tcl $(FLOW)/cell_v1.txt $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+$(FLOW)/5_1_grt.inputs: $(FLOW)/5_cts.odb flow/global_route.tcl flow/rail_vias.tcl $(FLOW)/cell_v1.txt $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc constraints/csa_shift.sdc constraints/csa_capture.sdc FORCE
 	$(stamp)
 
 # V1 cuts near the kit cells' edges, from their layouts (flow/cell_v1.py)
@@ -147,7 +147,7 @@ $(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.inputs
 # timing and slew repair on the extracted routing, with the changed nets
 # routed again; not yet ahead of the final stage, which reads the routed
 # database until this stage has run once
-$(FLOW)/5_3_eco.inputs: $(FLOW)/5_2_route.odb flow/eco.tcl flow/checks.tcl flow/rail_vias.tcl $(FLOW)/cell_v1.txt $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+$(FLOW)/5_3_eco.inputs: $(FLOW)/5_2_route.odb flow/eco.tcl flow/checks.tcl flow/rail_vias.tcl $(FLOW)/cell_v1.txt $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc constraints/csa_shift.sdc constraints/csa_capture.sdc FORCE
 	$(stamp)
 
 $(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.inputs
