@@ -1,0 +1,751 @@
+Integration of the coherent-link speed adapter
+==============================================
+
+The adapter ``csa`` is a hard block of one flat level on ASAP7, and the chip
+places four instances of it side by side, one for each port of its host-link
+interface. Each instance terminates a coherence link on its west edge and
+feeds the emulator transport on its east edge. The register port (AXI4-Lite)
+is on the north edge and the test pins are on the south edge. Eight
+``fakeregfile_128x64`` line-buffer macros and two ``fakeram_256x64``
+snoop-filter macros lie inside the outline. What the ports carry is specified
+in the Interface of the coherent-link speed adapter, and the structure behind
+the layout in the Plan of the coherent-link speed adapter.
+
+The block is not signed off. Its RTL is frozen at commit db3d19c, but no chain
+of the flow on that RTL has reached a routed database yet. The layout figures
+below therefore come from route_2, the routed database of the first freeze
+(RTL of commit 074d476), and from the runs made on it. Each figure names the
+run that made it, and the release run will replace them. A figure that no run
+has measured is marked as not measured.
+
+Outline and pins
+----------------
+
+The outline is set by the floorplan script and does not change with the
+netlist. Cells stand in a core 1.08 um inside the die on each side, and the
+signal pins sit on the die edge.
+
+==================  ==================================================
+Item                Value
+==================  ==================================================
+die                 161.676 x 242.460 um
+core                x from 1.080 to 160.596 um, y from 1.080 to 241.380 um
+signal routing      M2 to M7, clock nets on M4 to M7
+power grid          M1 rails, straps on M5, M6, M7, M8 and M9
+supply pins         VDD and VSS on M9 (see Power)
+==================  ==================================================
+
+Pin map
+~~~~~~~
+
+Each signal pin is a shape 24 nm wide and 84 nm deep on a routing track at the
+die edge, on M4 on the west and east edges and on M5 on the north and south
+edges. The table gives the centres of the first and last pin of each group,
+from south to north on the west and east edges and from west to east on the
+north and south edges. The link and emulator buses have bit 0 nearest the
+middle of their edge, and the csr ports follow in order of name, bit 0
+first. The map is that of route_2's abstract (runs/final_checks_1.rst). The
+grid database of flow4a, on the new freeze, has all pins in the same places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 46 10 10 8
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - From (um)
+     - To (um)
+     - Count
+   * - west
+     - M4
+     - ``ltx_data[255]`` to ``ltx_data[0]``
+     - 2.076
+     - 111.900
+     - 256
+   * -
+     -
+     - ``ltx_valid``, ``ltx_slot[5:0]``, ``ltx_ready``, ``ltx_first``, ``ltx_crd[7:0]``
+     - 112.332
+     - 119.244
+     - 17
+   * -
+     -
+     - ``link_rst_n``, ``link_clk``
+     - 120.252
+     - 121.212
+     - 2
+   * -
+     -
+     - ``lrx_crd[0:7]``, ``lrx_first``, ``lrx_ready``, ``lrx_slot[0:5]``, ``lrx_valid``
+     - 123.228
+     - 130.140
+     - 17
+   * -
+     -
+     - ``lrx_data[0]`` to ``lrx_data[255]``
+     - 130.572
+     - 240.396
+     - 256
+   * - east
+     - M4
+     - ``erx_data[255]`` to ``erx_data[0]``
+     - 2.076
+     - 112.332
+     - 256
+   * -
+     -
+     - ``erx_valid``, ``erx_slot[5:0]``, ``erx_ready``, ``erx_crd[7:0]``
+     - 112.764
+     - 119.244
+     - 16
+   * -
+     -
+     - ``emu_rst_n``, ``emu_clk``
+     - 120.252
+     - 121.212
+     - 2
+   * -
+     -
+     - ``etx_crd[0:7]``, ``etx_ready``, ``etx_slot[0:5]``, ``etx_valid``
+     - 123.228
+     - 129.708
+     - 16
+   * -
+     -
+     - ``etx_data[0]`` to ``etx_data[255]``
+     - 130.140
+     - 240.396
+     - 256
+   * - north
+     - M5
+     - ``cfg_clk``, ``cfg_rst_n``
+     - 107.052
+     - 107.532
+     - 2
+   * -
+     -
+     - ``csr_araddr`` to ``csr_wvalid``
+     - 108.012
+     - 159.612
+     - 107
+   * - south
+     - M5
+     - ``scan_in[31]`` to ``scan_in[0]``
+     - 2.076
+     - 49.980
+     - 32
+   * -
+     -
+     - ``scan_en``, ``test_mode``, ``test_clk``
+     - 51.516
+     - 54.636
+     - 3
+   * -
+     -
+     - ``scan_out[0]`` to ``scan_out[31]``
+     - 107.052
+     - 159.612
+     - 32
+
+Within a group the pins are about 0.43 um apart on the west and east edges,
+0.48 um on the north edge, 1.5 um for ``scan_in`` and 1.7 um for
+``scan_out``. Two outputs are constant (``csr_bresp[0]`` and ``csr_rresp[0]``,
+tied low), and 18 inputs are not read (``csr_wdata[31:16]`` and
+``csr_wstrb[3:2]``).
+
+Macros
+~~~~~~
+
+The macros are placed as follows in route_2 (runs/flow3.rst). Their pins
+face the core, and M1 to M4 are blocked over them.
+
+====================  ==============================  ===================  ===================  ===========
+Macros                Cells                           x (um)               y (um)               Orientation
+====================  ==============================  ===================  ===================  ===========
+ingress line buffer   four ``fakeregfile_128x64``     56.618 to 105.058    207.768 to 241.368   MX
+egress line buffer    four ``fakeregfile_128x64``     56.618 to 105.058    1.104 to 34.704      R0
+snoop filter          two ``fakeram_256x64``          16.080 to 32.800     76.752 to 165.768    MY, R180
+====================  ==============================  ===================  ===================  ===========
+
+Abstract and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract that ``make views`` writes gives the shapes of the final layout
+on each layer as obstructions, merged but not enlarged. It also lists the
+threshold-voltage implant layers of the cells (LVTN, LVTP, RVTN, RVTP, SLVTN
+and SLVTP). On route_2's abstract (runs/final_checks_1.rst) the obstructions
+cover this share of the die:
+
+=====  ===========  ====================================================
+Layer  Die covered  Contents
+=====  ===========  ====================================================
+M1     95.5%        cells, rails and macros
+M2     89.5%        signals and macros
+M3     91.8%        signals and macros
+M4     92.7%        signals and macros
+M5     78.1%        signals and straps
+M6     80.5%        signals and straps
+M7     26.0%        signals and sparse straps
+M8     31.5%        horizontal straps
+M9     33.1%        vertical straps, which are the supply pins
+=====  ===========  ====================================================
+
+The obstructions have no margin, and the shapes on M1 to M7 change with each
+run of the flow. M8 and M9 carry only the grid, whose straps stay in place.
+Each pair of VDD and VSS straps on M8 and M9 takes 3.6 um of a 10.8 um pitch.
+
+The three clock controllers (``u_link_occ``, ``u_emu_occ`` and
+``u_cfg_clock_mux``) are kept in regions of 6 x 6 um inside the core
+beside the link_clk, emu_clk and cfg_clk pins.
+
+Clocks
+------
+
+==========  =======  ===============  ===================================================
+Clock       Edge     Period           Source and relation
+==========  =======  ===============  ===================================================
+link_clk    west     1.0 ns           link-layer neighbour's PLL
+emu_clk     east     1.0 ns (timed)   emulator bridge, 250 MHz to 1.0 GHz in use,
+                                      asynchronous to link_clk and cfg_clk
+cfg_clk     north    2.0 ns           link_clk divided by two in the same PLL, rising
+                                      edges aligned
+test_clk    south    10 ns            tester, asynchronous to the functional clocks
+==========  =======  ===============  ===================================================
+
+The constraints take the rising edges of cfg_clk and link_clk as coincident
+at the block's pins, and time the paths between the two as synchronous. A
+skew between the two pins at chip level therefore comes out of the margin of
+those paths. Inside the block the cfg_clk tree is balanced to the mean
+link_clk arrival within 50 ps, and route_2 measured 2.5 ps
+(runs/final_checks_1.rst). Every path between asynchronous clocks carries a
+Gray-coded pointer or a static control through a two-stage synchronizer, or a
+FIFO word qualified by one. Each is bounded at 1.0 ns without clock latency
+and has no hold check (Plan of the coherent-link speed adapter, Clocks,
+resets and modes).
+
+In functional mode link_clk and emu_clk pass one multiplexer of their
+controller and cfg_clk passes the register block's multiplexer. In shift mode
+test_clk clocks every register through the controllers. In capture mode each
+controller passes one launch and one capture pulse of its functional clock,
+and test_clk, held low, stops the register block. The controllers'
+registers run on the raw functional clocks in all modes (see Test).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Both neighbours balance their trees to 350 ps at SS, the specification's
+limit on the block's insertion delay. The block's west and east port
+budgets count from its mean clock arrival (A) and assume that the
+neighbour's registers are clocked at a latency L of 350 ps at SS, 272 ps at
+TT and 232 ps at FF. The TT and FF figures are 350 ps scaled by the ratio
+of the block's functional link_clk arrival at that corner to its arrival at
+SS on the trial tree (0.777 at TT and 0.664 at FF), because a neighbour's
+tree is built from the same kit's buffers on the same metal (Plan of the
+coherent-link speed adapter, Budgets).
+
+The block presents the following arrivals from the clock pin to its registers
+and macros, controller included. Mean arrivals are those to which the
+sign-off's constraints resolved on route_2, as L less the offset of the
+port budgets (signoff_1, runs/signoff_1.rst). Latest arrival and skew come
+from the clock report on route_2 at SS with extracted parasitics
+(runs/final_checks_1.rst).
+
+=================  =========  =========  =========  ===========  =========
+Clock, mode        Mean, SS   Mean, TT   Mean, FF   Latest, SS   Skew, SS
+=================  =========  =========  =========  ===========  =========
+link_clk, func     283.7 ps   226.0 ps   195.4 ps   305.3 ps     39.7 ps
+emu_clk, func      271.5 ps   217.1 ps   188.3 ps   296.7 ps     48.8 ps
+link_clk, capture  312.1 ps   247.1 ps   212.5 ps   333.7 ps     39.7 ps
+emu_clk, capture   299.4 ps   237.9 ps   205.2 ps   324.6 ps     48.8 ps
+=================  =========  =========  =========  ===========  =========
+
+On route_2 the block's functional arrivals fell less from SS to TT and FF
+than the trial tree's ratios. A neighbour whose tree scales the same way
+arrives later than 272 ps at TT and 232 ps at FF. That takes hold margin
+from the block's outputs at the neighbour, which the block's constraints do
+not see.
+
+The clock pins load the neighbour's driver with the following capacitance,
+read from the Liberty views of route_2 (runs/final_checks_1.rst). In route_2
+the controllers' registers hung on the clock port's net. The clock stage
+now puts a buffer at each functional clock pin (runs/cts_6.rst). These loads
+will change, and the new ones are not yet measured.
+
+==========  ========  ========
+Pin         SS        FF
+==========  ========  ========
+link_clk    7.63 fF   8.84 fF
+emu_clk     8.18 fF   9.38 fF
+cfg_clk     3.71 fF   4.14 fF
+test_clk    2.51 fF   3.00 fF
+==========  ========  ========
+
+Port timing
+-----------
+
+Each data port is registered inside the block, and no combinational path runs
+from an input to an output. The budgets below are those of the constraints
+of each mode. In all modes the constraints drive each input from a
+``BUFx4_ASAP7_75t_L`` and load each output with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 22 20
+
+   * - Interface
+     - Ports
+     - func
+     - capture
+     - shift
+   * - west, link layer
+     - ``lrx_*``, ``ltx_*``
+     - 400 ps on link_clk, against the neighbour's latency
+     - as in func
+     - 5 ns on test_clk
+   * - east, emulator transport
+     - ``erx_*``, ``etx_*``
+     - 500 ps on emu_clk, against the neighbour's latency
+     - as in func
+     - 5 ns on test_clk
+   * - north, registers
+     - ``csr_*``
+     - 900 ps on cfg_clk, against the block's mean arrival
+     - 5 ns on test_clk
+     - 5 ns on test_clk
+   * - south, scan inputs
+     - ``scan_in[31:0]``
+     - constant 0
+     - constant 0
+     - 5 ns on test_clk
+   * - south, scan outputs
+     - ``scan_out[31:0]``
+     - at most 1.0 ns, no clock latency, no hold check
+     - as in func
+     - 5 ns on test_clk
+   * - resets
+     - ``link_rst_n``, ``emu_rst_n``, ``cfg_rst_n``
+     - 0 against the mean arrival of the domain's clock, at most 1.0 ns
+       to the synchronizer, no hold check
+     - as in func, with cfg_rst_n on test_clk
+     - as in func, on test_clk
+   * - test control
+     - ``test_mode``, ``scan_en``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - ``test_mode`` 1, ``scan_en`` 0
+     - ``test_mode`` 1, ``scan_en`` 1
+
+A budget B on test_clk or cfg_clk is the maximum input and output delay
+against the block's mean arrival of that clock, with a minimum of 0. On the
+west and east edges the neighbour's registers are clocked at L, later than
+the block's at A, and the constraints add the difference to the side where
+it costs the block without taking it off a budget. Each delay counts from
+the block's mean arrival A at the corner:
+
+=============  ==============================================
+Delay          Value
+=============  ==============================================
+input, max     B + L - A, at least B
+input, min     L - A where that is negative, otherwise 0
+output, max    B - (L - A), at least B
+output, min    A - L where that is negative, otherwise 0
+=============  ==============================================
+
+The values of L and A are those of the insertion delay table. With A below L
+at all three corners, as on route_2, a neighbour on the west or east edge
+must meet the following at each corner, in func and capture:
+
+- Its tree is balanced to L, counted from the same clock edge at the block's
+  pin, so that its registers are clocked no earlier than A.
+- For each input of the block, the path from its register's clock to the
+  block's pin takes at most B (400 ps west, 500 ps east).
+- For each output of the block, the path from the block's pin to its
+  register, setup included, takes at most B. The block's outputs change no
+  earlier than L after the edge, and its register's hold is met by its path
+  from the pin.
+- It drives each input at least as strongly as a ``BUFx4_ASAP7_75t_L``, and
+  loads each output with at most 5 fF.
+
+The register port's master meets 900 ps on each side against the block's
+mean cfg_clk arrival, without credit for the master's tree.
+
+Resets
+------
+
+Each domain has a separate reset pin, active low. A reset is asserted
+asynchronously and released through a two-stage synchronizer on the
+domain's clock, which must therefore run for the reset to end. The valid and
+ready flops of each port are cleared by the synchronizer's output, and no
+port accepts a transfer from the edge at which its reset is asserted. Every
+port accepts a transfer in the first cycle after its reset ends, as far as
+credits allow. What each reset alone does is given in full in the Interface
+of the coherent-link speed adapter, Resets, and the credit rules in its
+section Credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Reset
+     - Effect of this reset alone
+     - Credits
+   * - ``link_rst_n``
+     - The link domain returns to its reset state and the filter table is
+       cleared in 256 cycles. Traffic that crosses from or to the emulator
+       domain is dropped, and the emulator side holds ``erx_ready`` low until
+       the link domain is released and the queues are empty. After the reset
+       the adapter sends FLUSH to the model and stays in recovery until
+       FLUSH_ACK passes the filter.
+     - lrx and ltx restart. Egress headers and lines dropped by the reset
+       are credited back on ``erx_crd``.
+   * - ``emu_rst_n``
+     - The emulator domain returns to its reset state. The link side stays
+       ready, the filter is cleared, forwarded snoops are answered RSP_I, and
+       every snoop is answered RSP_I until the reset ends.
+     - erx and etx restart. Ingress headers and lines dropped by the reset
+       are credited back on ``lrx_crd``.
+   * - ``cfg_rst_n``
+     - The registers return to their reset values, and the AXI4-Lite port
+       accepts nothing until the reset ends. Traffic continues with the reset
+       value of SNOOP_THRESHOLD.
+     - none
+
+At a restart both ends of the port set their credit counts to zero. After
+the reset ends each end returns all places of its receive resources on
+its credit output, at most two of each kind a cycle. The adapter's places
+are these:
+
+==========  ========  =====  ========  =====
+Port        request   snoop  response  line
+==========  ========  =====  ========  =====
+lrx         8         16     8         64
+erx         8         8      8         64
+==========  ========  =====  ========  =====
+
+The header places are ``HDR_QUEUE_DEPTH``, which is 8 in the delivered
+design.
+
+The testbench drives each reset alone in mid-traffic (``+test=reset_link``,
+``+test=reset_emu`` and ``+test=reset_cfg``) and offers a transfer from the
+first cycle after the reset pin rises. It counts the cycles from that rise to
+the first transfer taken, and fails where a port of the reset's own domain
+takes more than 6. The count includes the two synchronizer stages. On the
+RTL of the new freeze it measured the following (rtl_batch_1,
+runs/rtl_batch_1.rst):
+
+============  =================  ==========================
+Reset         First transfer     Cycles after the pin rose
+============  =================  ==========================
+link_rst_n    beat on lrx        5 link_clk cycles
+link_rst_n    beat on erx        20 to 22 emu_clk cycles
+emu_rst_n     beat on erx        5 emu_clk cycles
+cfg_rst_n     AXI4-Lite read     4 cfg_clk cycles
+============  =================  ==========================
+
+The beat on erx after a link reset waits for the reset handshake between
+the two fast domains.
+
+Rules for the host and the emulator
+-----------------------------------
+
+The design relies on the following behaviour of the link partner (host) and
+of the device model behind the emulator transport. Each rule is stated in the
+section named of the Interface of the coherent-link speed adapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Rule
+     - Section
+   * - A partner never sends more headers or lines than it holds credits for,
+       and returns credits as counts of 0 to 2 of each kind a cycle.
+     - Credits
+   * - A partner sets its counts to zero when the port's domain enters reset,
+       and returns all of its places after the reset ends.
+     - Credits
+   * - A header whose data flag is set is followed by exactly four data slots
+       of its line, in order and with no other slot between them. Slot 0 of a
+       beat comes before slot 1.
+     - Slots and beats
+   * - A flit on the link is eight consecutive beats, the first marked by
+       ``lrx_first``.
+     - Slots and beats
+   * - A snoop response from the model carries the snoop's txn and addr, and
+       the data flag where it returns the line.
+     - Opcodes
+   * - The host grants each RD_SHARED and RD_OWN with a GO_S or GO_O of the
+       same line address, which frees its entry in the request tracker.
+     - Model requests and evictions
+   * - The host completes each write-back with a GO_WB of the same line. In
+       recovery the line stays L until it arrives.
+     - Host snoops
+   * - The model answers the first snoop or BI_INV of a line whose DIRTY_EVICT
+       it has sent, and whose GO_WB it has not yet received, with RSP_I or
+       BI_ACK and the line's data. Later answers for that line carry no data.
+     - Host snoops
+   * - The model answers every snoop, BI_INV and FLUSH without waiting for any
+       of its own requests.
+     - What the model must do
+   * - The model keeps at most one request outstanding for a line.
+     - What the model must do
+   * - The model takes a message of the etx snoop channel only after every
+       response that arrived on etx before it.
+     - What the model must do
+   * - On FLUSH the model sends DIRTY_EVICT for each modified line, drops
+       all other lines, sends no new request, and then sends FLUSH_ACK.
+     - What the model must do
+   * - The model drops a GO_WB that answers the write-back of a
+       back-invalidated line.
+     - What the model must do
+   * - The host takes the data of a write-back in its order of arrival on the
+       link, ahead of a snoop response that arrives after it.
+     - What the model must do
+   * - emu_clk runs between 250 MHz and 1.0 GHz.
+     - Ports
+   * - ``test_mode`` and ``scan_en`` are held low in functional mode.
+     - Ports
+
+Test
+----
+
+Scan uses 32 chains, each within one domain. The controllers' registers and
+the valid and ready flops of the ports are not scanned. Flops are replaced by
+``SDFH`` scan flops and stitched by location after global placement, and the
+order of each chain changes from run to run. The flow writes the chain of each ``scan_in`` index, its domain and its length
+to ``scan_chains.txt`` beside its databases. This list is not among the
+hand-off views.
+
+==========  ======  =======
+Domain      Chains  Flops
+==========  ======  =======
+link_clk    22      17,969
+emu_clk     9       6,908
+cfg_clk     1       100
+==========  ======  =======
+
+These are the chains of route_2, stitched in place_9 (runs/flow3.rst). The
+longest is 817 flops against the specification's limit of 819, 105% of the
+mean. The scan shift simulation passes through all 32 chains of route_2's
+netlist (runs/final_checks_1.rst).
+
+Controller pins
+~~~~~~~~~~~~~~~
+
+Each fast clock has a controller (``csa_occ``), and cfg_clk has the
+register block's multiplexer (``csa_clock_mux``). The controllers have no
+pins on the block boundary. Each takes its functional clock, ``test_clk`` and
+``test_mode`` from the block's pins, and the two fast controllers also take
+``scan_en``. Each synchronizes these controls into its functional clock and
+changes its multiplexer selects on that clock's falling edge. link_clk and
+emu_clk must therefore run through shift and capture, and cfg_clk must run
+around each change of ``test_mode``. The test enable of each controller's
+clock gate is tied low, and ``scan_en`` cannot open it.
+
+Capture sequence
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Step
+     - Pins
+     - Conditions and result
+   * - enter test mode
+     - ``test_mode`` rises
+     - ``test_clk`` low, functional clocks running
+   * - shift
+     - ``scan_en`` high, ``test_clk`` pulsing
+     - all scanned registers on test_clk, with ``scan_in`` and ``scan_out``
+       timed at 5 ns against test_clk
+   * - launch and capture
+     - ``scan_en`` falls
+     - ``test_clk`` low and held low. Each controller passes two pulses of
+       its functional clock, one period apart, at the fourth and fifth rising
+       edges after the fall, or one edge later where the synchronizer takes
+       the fall an edge late. The register block is not clocked.
+   * - back to shift
+     - ``scan_en`` rises
+     - ``test_clk`` low, after both pulses
+   * - leave test mode
+     - ``test_mode`` falls, then ``scan_en`` falls
+     - ``test_clk`` low, functional clocks running
+
+The two domains capture independently, since link_clk and emu_clk are
+asynchronous. The controller simulation (``scripts/occ_sim.sh``) runs this
+sequence at fast clock periods of 1.0, 4.0 and 1.37 ns with 50 ns between
+``test_mode`` and ``scan_en``, and keeps ``scan_en`` low for ten fast periods
+and one test_clk period in each capture. On the RTL of commit 3bcde6d it
+found two full-width pulses in each capture and no pulse shorter than half
+a period. Shorter waits have not been simulated. On route_2's netlist with
+extracted delays at SS and FF, the narrowest pulse of either controller was
+0.502 ns (runs/final_checks_1.rst).
+
+Power
+-----
+
+The block draws its power over two nets, VDD and VSS, at 0.63 V at SS. Its
+supply pins are the M9 straps of the grid, 15 for each net, each 1.6 um wide
+and running the height of the core from y 1.071 to 241.389 um. The VSS
+straps start at x 2.28 um and the VDD straps at x 4.28 um, and both repeat
+at a pitch of 10.8 um.
+
+=====  ==========  =========  ========  ====================================
+Layer  Direction   Width      Pitch     Role
+=====  ==========  =========  ========  ====================================
+M1     horizontal  0.018 um   0.27 um   rails on the cell rows
+M5     vertical    0.12 um    2.7 um    straps, joined to the rails by via
+                                        stacks, and at 2.16 um over the
+                                        macros' M4 supply pins
+M6     horizontal  0.288 um   5.4 um    straps
+M7     vertical    0.544 um   10.8 um   sparse straps for the vias to M8
+M8     horizontal  1.6 um     10.8 um   straps
+M9     vertical    1.6 um     10.8 um   straps and supply pins
+=====  ==========  =========  ========  ====================================
+
+The M5 pitch of 2.7 um and M2 end-caps on the rail vias are new since
+route_2, whose M5 straps were 5.4 um apart (runs/pdn_1.rst).
+
+Power at SS is that of the testbench's workload run with link_clk and emu_clk
+at 1.0 GHz and cfg_clk at 500 MHz. The macros have only a typical view, so
+their figures are estimates. The sign-off adds the specification's stated
+power of each macro (3 mW for each ``fakeregfile_128x64``, 4 mW for each
+``fakeram_256x64``) to what the macros' Liberty gives.
+
+===============================  ==========  ==============================
+Figure                           Value       Run
+===============================  ==========  ==============================
+workload power, total            133.3 mW    signoff_1 (runs/signoff_1.rst)
+leakage, in the total            4.35 mW     power_1 (runs/power_1.rst)
+link_clk tree                    10.9 mW     power_1
+emu_clk tree                     3.6 mW      power_1
+macros from their Liberty        50.08 mW    power_1
+macros at the stated figures     32.00 mW    power_1
+===============================  ==========  ==============================
+
+The static IR drop is judged at SS against the specification's limit of 3%
+per rail. The sign-off's check feeds each net over the whole length of its
+M9 pins, which it holds at the supply voltage. The limit therefore belongs
+to the block alone, and a drop on the chip's grid down to those pins adds to
+it.
+
+==========================================  ==========  ==========  ============================
+Grid and database                           VSS         VDD         Run
+==========================================  ==========  ==========  ============================
+route_2, M5 straps every 5.4 um             4.47%       4.34%       signoff_1 (runs/signoff_1.rst)
+route_2's database, M5 every 2.7 um         1.98%       2.11%       pdn_1 (runs/pdn_1.rst)
+==========================================  ==========  ==========  ============================
+
+The worst pins of route_2 lay at the starts of rows beside the snoop-filter
+macros and the ingress line buffers. With the denser straps they lie in
+the short rows between the egress line buffers. No routed database of the
+new grid exists yet, so its drop after routing is not yet measured.
+
+Known limits and open misses
+----------------------------
+
+The table lists every open miss with its figure. Those of the last whole
+sign-off (signoff_1 on route_2, commit 3637a47) stand in the sign-off's list
+of open items until a run clears them. The flow has a new step for most of
+them, named in the last column, but none has yet been judged on a routed
+database of the new freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 12 40
+
+   * - Item
+     - Figure
+     - Run
+     - Step since
+   * - DRC
+     - 73 V1.S.3 markers in the 85 of 425 windows checked, each between a
+       router via and a cut of the grid's rail vias
+     - signoff_1
+     - M2 end-caps on the rail vias. Route_2's GDS with them drawn in has no
+       V1.S.3 marker (runs/pdn_1.rst).
+   * - IR drop
+     - above 3% on both rails (IR drop table)
+     - signoff_1
+     - M5 straps every 2.7 um (IR drop table)
+   * - setup
+     - -23.5 ps at SS in func and capture, 191 endpoints, on a packer path
+       of 27 cells
+     - signoff_1
+     - The packer's compares are registered (12 cells, runs/rtl_batch_1.rst),
+       and placement repairs to 30 ps above zero.
+   * - hold, shift
+     - -77.8 ps at SS from the ``scan_in`` ports, 213 endpoints
+     - signoff_1
+     - The global route stage repairs hold in shift and capture
+       (runs/mode_repair.rst).
+   * - hold, capture and func
+     - -4.0 ps in capture and -0.2 ps in func, at FF
+     - signoff_1
+     - as above
+   * - hold, shift, ``etx_valid``
+     - -5.4 ps, left by the ECO stage because functional setup has no room
+       for the delay
+     - mode_repair (trial on route_2)
+     - none yet. The shift budget of the emulator ports conflicts with the
+       functional one.
+   * - slew
+     - 584 pins over at SS, test enables of cloned clock gates, worst 793 ps
+       against 320 ps
+     - signoff_1
+     - scan_en to the clock gates by a tree built by location, worst 72 ps
+       after a global route (runs/cts_6.rst)
+   * - port buffers
+     - 27 inputs meet logic with no buffer
+     - signoff_1
+     - a buffer at each input that meets logic (runs/cts_6.rst)
+   * - clocks
+     - 22 controller registers on the clock ports' nets, and 30 cfg_clk
+       clock pins over 60 ps of slew at TT, worst 96.8 ps
+     - signoff_1
+     - a buffer at each clock pin and ICGx4 on the cfg_clk gates
+       (runs/cts_6.rst)
+   * - port registers
+     - 1,121 of 1,177 ports have their first register more than 31.1 um
+       from the pin
+     - flow4a (runs/place_10.rst)
+     - none. Three ways of holding the registers by their pins missed, and
+       the flow places without that guide.
+   * - filter rate
+     - 1.011 cycles per filter operation, against 1.0
+     - rtl_batch_1 (runs/rtl_batch_1.rst)
+     - none. The remainder is filter cycles spent on requests that a held
+       request squashes and issues again.
+   * - ECO stage
+     - no repaired database, the run was stopped for want of memory
+     - eco_1 (runs/eco_1.rst)
+     - The stage now routes again only the nets that it changed, not yet
+       run through detailed routing (runs/mode_repair.rst).
+
+Limits that are not misses:
+
+- The SRAM macros have only a typical view. Their timing carries a 10%
+  derate, and each figure that involves them is an estimate.
+- The kit has no antenna rules, and LVS traces the metal without extracting
+  devices. The DRC deck runs on a sample of windows that the sign-off
+  chooses.
+- The ingress rate of the new freeze is 8.00 link cycles per flit on seed 1
+  of the workload (rtl_batch_1), the only seed recorded. The workload's host
+  offers exactly the link's capacity, and on the first freeze the rate
+  landed on 8.00 or 8.01 by the seed at every queue depth tried (Plan of the
+  coherent-link speed adapter, Sizes).
+- The Liberty views are written in functional mode at SS and FF only.
+- The hand-off views and all layout figures here are of route_2, whose RTL
+  is that of the first freeze.
+
+Not yet measured
+~~~~~~~~~~~~~~~~
+
+- Any routed figure of the new freeze (commit db3d19c), including timing,
+  insertion delay, skew, clock pin loads, power, IR drop and DRC.
+- The block's mean arrivals with the clock stage's new pin buffers, and the
+  port budgets that they resolve to.
+- IR drop and DRC of the grid with M5 straps every 2.7 um on a routed
+  database.
+- A detailed route of the ECO stage, and the sign-off of its database.
