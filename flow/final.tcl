@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
-load_stage 5_2_route
+load_stage 5_3_eco
 
 # fill without decaps, whose M1 can meet the finished wires; each gap takes
 # the fill of its neighbours' threshold voltage (implant), so all three

@@ -145,8 +145,7 @@ $(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.inputs
 	@grep -E 'DRT-0199|DRT-0198|violations' $(FLOW)/5_2_route.log | tail -2
 
 # timing and slew repair on the extracted routing, with the changed nets
-# routed again; not yet ahead of the final stage, which reads the routed
-# database until this stage has run once
+# routed again
 $(FLOW)/5_3_eco.inputs: $(FLOW)/5_2_route.odb flow/eco.tcl flow/checks.tcl flow/rail_vias.tcl $(FLOW)/cell_v1.txt $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc constraints/csa_shift.sdc constraints/csa_capture.sdc FORCE
 	$(stamp)
 
@@ -156,7 +155,7 @@ $(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.inputs
 
 # fill, the final database, and its GDS merged with the cells' layouts;
 # the two macros have no layout of their own
-$(FLOW)/6_final.inputs: $(FLOW)/5_2_route.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
+$(FLOW)/6_final.inputs: $(FLOW)/5_3_eco.odb flow/final.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW)/6_final.odb: $(FLOW)/6_final.inputs
