@@ -11,13 +11,40 @@ set_design_settings
 
 # parasitics before the constraints, whose port budgets follow the mean clock arrival
 set spef $::env(VIEWS_SPEF)
-if {[file exists $spef]} {
-  read_spef $spef
-  puts "views: $corner parasitics from $spef"
-} else {
-  estimate_parasitics -placement
-  puts "views: $corner parasitics estimated from placement, no $spef"
+read_spef $spef
+
+# a driver with loads but no parasitics means a truncated or foreign SPEF;
+# only the nets of unread inputs may be left out
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set block [ord::get_db_block]
+set section ""
+set unloaded 0
+set missing {}
+foreach text [split $annotation \n] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $text -> section]} {
+    continue
+  }
+  set name [string trim $text]
+  if {$name eq ""} {
+    continue
+  }
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    set term [$block findITerm $name]
+  }
+  if {$section eq "unannotated" && $term ne "NULL" && [$term getNet] ne "NULL"
+      && [llength [[$term getNet] getITerms]] + [llength [[$term getNet] getBTerms]] == 1} {
+    incr unloaded
+  } else {
+    lappend missing "$name ($section)"
+  }
 }
+if {[llength $missing]} {
+  error "views: [llength $missing] drivers with loads lack parasitics in $spef: [lrange $missing 0 4]"
+}
+puts "views: $corner parasitics from $spef, $unloaded drivers without loads unannotated"
 read_constraints $constraints
 
 if {[info exists ::env(VIEWS_LIBERTY)]} {
