@@ -54,7 +54,7 @@ occ-gate-sim: $(FINAL)
 
 # hand-off views in build/views
 views: $(FINAL) $(FINAL:.odb=.gds)
-	scripts/views.sh $(FINAL) $(FINAL:.odb=.gds)
+	VIEWS_THREADS=$(THREADS) scripts/views.sh $(FINAL) $(FINAL:.odb=.gds)
 
 # insertion delay and skew of the final tree in func and capture
 clock-check: $(FINAL)

@@ -170,12 +170,12 @@ place.
 |---|---|
 | `make test` | the CI check (also `.ci/run`, about 20 minutes on 8 threads): lock, design, bench, mutants and coverage by `signoff`, the clock-controller and register simulations, the four-state reset check, the flow through global placement with its checks, `signoff --early` on that database and the floorplan check |
 | `make model` | the Murphi models of the messages and of the filter pipeline (outside CI, about 9 minutes) |
-| `make synth floorplan pdn global place cts grt route final` | the flow's stages, one database each in `build/flow/`, each redone when the content of its inputs changes; `final` also writes the GDS and the extracted parasitics |
+| `make synth floorplan pdn global place cts grt route eco final` | the flow's stages, one database each in `build/flow/`, each redone when the content of its inputs changes; `final` also writes the GDS and the extracted parasitics |
 | `make signoff` | every stage to GDS from a clean checkout, the own checks (`final-checks`, `clock-check`), the hand-off views and the whole sign-off |
 | `make layout-png` | the picture above, from the placed database |
 | `make layout-gds-png` | the picture of the routed metal, from the final GDS |
 | `make final-checks` | own checks of `build/flow/6_final.odb`: the slvt share, aspect and starting utilization (`cells-check`), the scan shift through every chain (`scan-sim`), and the controllers' cells with SDF delays at SS and FF (`occ-gate-sim`); `FINAL=` names another database |
-| `make views` | the hand-off views of the final database in `build/views/`: GDS, LEF, Liberty at SS and at FF, SPEF, Verilog and the SDC of each mode |
+| `make views` | the hand-off views of the final database in `build/views/`: GDS, LEF, Liberty at SS and at FF, SPEF, Verilog, the SDC of each mode, and timing reports of each mode at SS and FF with a summary in `reports/` |
 
 `build/` holds every generated file and is not part of the repository.
 
