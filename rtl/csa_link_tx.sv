@@ -102,6 +102,8 @@ module csa_link_tx
   logic [1:0]           ans_have;
   msg_t [1:0]           ans_view;
   logic [1:0]           ans_view_wb;
+  logic [1:0]           ans_view_data;
+  logic [1:0]           ans_head_data;
   logic [1:0]           ans_taken;
   logic                 resolve;
   logic                 resolve_found;
@@ -113,13 +115,24 @@ module csa_link_tx
   assign ans_base  = ans_count + (AW+1)'(ans_valid);
   assign ans_taken = 2'(take_ans[0]) + 2'(take_ans[1]);
 
+  // The beat decision reads the flags of each view through the one-hot head, because the binary
+  // pointers also select the 134-bit words and their fanout would stand in front of the decision.
+  // Each flag is an and-or over the entries, since a plain copy of a register bit would give that
+  // register its name in synthesis.
   always_comb begin
-    ans_have[0]    = ans_c1 || ans_valid;
-    ans_view[0]    = ans_c1 ? ans_head : ans_in;
-    ans_view_wb[0] = ans_c1 ? ans_wb[ans_dec] : ans_in_wb;
-    ans_have[1]    = ans_c2 || (ans_c1 && ans_valid);
-    ans_view[1]    = ans_c2 ? (ans_strip[ans_dec1] ? strip(ans_store[ans_dec1]) : ans_store[ans_dec1]) : ans_in;
-    ans_view_wb[1] = ans_c2 ? ans_wb[ans_dec1] : ans_in_wb;
+    ans_head_data = '0;
+    for (int a = 0; a < ANS_DEPTH; a++) begin
+      ans_head_data[0] = ans_head_data[0] || (ans_dec_hot[a] && hdr_data(ans_store[a].hdr) && !ans_strip[a]);
+      ans_head_data[1] = ans_head_data[1] || (ans_dec_hot[(a + ANS_DEPTH - 1) % ANS_DEPTH] && hdr_data(ans_store[a].hdr) && !ans_strip[a]);
+    end
+    ans_have[0]      = ans_c1 || ans_valid;
+    ans_view[0]      = ans_c1 ? ans_head : ans_in;
+    ans_view_wb[0]   = ans_c1 ? (ans_wb & ans_dec_hot) != '0 : ans_in_wb;
+    ans_view_data[0] = ans_c1 ? ans_head_data[0] : hdr_data(ans_in.hdr);
+    ans_have[1]      = ans_c2 || (ans_c1 && ans_valid);
+    ans_view[1]      = ans_c2 ? (ans_strip[ans_dec1] ? strip(ans_store[ans_dec1]) : ans_store[ans_dec1]) : ans_in;
+    ans_view_wb[1]   = ans_c2 ? (ans_wb & {ans_dec_hot[ANS_DEPTH-2:0], ans_dec_hot[ANS_DEPTH-1]}) != '0 : ans_in_wb;
+    ans_view_data[1] = ans_c2 ? ans_head_data[1] : hdr_data(ans_in.hdr);
   end
 
   // request-out fifo
@@ -130,6 +143,7 @@ module csa_link_tx
   logic [QW-1:0]            req_wr;
   logic [QW-1:0]            req_dec;
   logic [QW-1:0]            req_dec1;
+  logic [REQ_OUT_DEPTH-1:0] req_dec_hot;
   logic [QW:0]              req_count;
   logic [QW:0]              req_base;
   logic                     req_c1;
@@ -138,6 +152,7 @@ module csa_link_tx
   msg_t [1:0]               req_view;
   logic [1:0]               req_view_track;
   logic [1:0]               req_view_drop;
+  logic [1:0]               req_view_data;
   logic [REQ_OUT_DEPTH-1:0] req_match;
   logic [REQ_OUT_DEPTH-1:0] head_same;
   logic [REQ_OUT_DEPTH-1:0] resolve_pick;
@@ -189,10 +204,16 @@ module csa_link_tx
     req_have[1]       = req_c2;
     req_view[0]       = req_store[req_dec];
     req_view[1]       = req_store[req_dec1];
-    req_view_track[0] = req_track[req_dec];
-    req_view_track[1] = req_track[req_dec1];
-    req_view_drop[0]  = req_drop[req_dec];
-    req_view_drop[1]  = req_drop[req_dec1];
+    req_view_track[0] = (req_track & req_dec_hot) != '0;
+    req_view_track[1] = (req_track & {req_dec_hot[REQ_OUT_DEPTH-2:0], req_dec_hot[REQ_OUT_DEPTH-1]}) != '0;
+    req_view_drop[0]  = (req_drop & req_dec_hot) != '0;
+    req_view_drop[1]  = (req_drop & {req_dec_hot[REQ_OUT_DEPTH-2:0], req_dec_hot[REQ_OUT_DEPTH-1]}) != '0;
+    // decision flags by the one-hot head
+    req_view_data     = '0;
+    for (int i = 0; i < REQ_OUT_DEPTH; i++) begin
+      req_view_data[0] = req_view_data[0] || (req_dec_hot[i] && hdr_data(req_store[i].hdr));
+      req_view_data[1] = req_view_data[1] || (req_dec_hot[(i + REQ_OUT_DEPTH - 1) % REQ_OUT_DEPTH] && hdr_data(req_store[i].hdr));
+    end
     for (int i = 0; i < REQ_OUT_DEPTH; i++)
       req_match[i] = req_pending[i] && req_track[i] && hdr_data(req_store[i].hdr) && head_same[i];
     case (req_taken)
@@ -322,6 +343,7 @@ module csa_link_tx
       req_wr      <= '0;
       req_dec     <= '0;
       req_dec1    <= QW'(1);
+      req_dec_hot <= REQ_OUT_DEPTH'(1);
       req_count   <= '0;
       req_c1      <= 1'b0;
       req_c2      <= 1'b0;
@@ -330,12 +352,14 @@ module csa_link_tx
       case (req_taken)
         2'd0: ;
         2'd1: begin
-          req_dec  <= req_dec1;
-          req_dec1 <= req_dec1 + QW'(1);
+          req_dec     <= req_dec1;
+          req_dec1    <= req_dec1 + QW'(1);
+          req_dec_hot <= {req_dec_hot[REQ_OUT_DEPTH-2:0], req_dec_hot[REQ_OUT_DEPTH-1]};
         end
         default: begin
-          req_dec  <= req_dec1 + QW'(1);
-          req_dec1 <= req_dec1 + QW'(2);
+          req_dec     <= req_dec1 + QW'(1);
+          req_dec1    <= req_dec1 + QW'(2);
+          req_dec_hot <= {req_dec_hot[REQ_OUT_DEPTH-3:0], req_dec_hot[REQ_OUT_DEPTH-1:REQ_OUT_DEPTH-2]};
         end
       endcase
       if (emu_q) begin
@@ -381,6 +405,8 @@ module csa_link_tx
   msg_t       rsp_store [RSP_DEPTH];
   logic [1:0] rsp_wr;
   logic [1:0] rsp_dec;
+  logic [3:0] rsp_dec_hot;
+  logic [1:0] rsp_view_data;
   logic [2:0] rsp_count;
   logic [2:0] rsp_base;
   logic       rsp_c1;
@@ -403,6 +429,12 @@ module csa_link_tx
     rsp_have[1] = rsp_c2 && !emu_q;
     rsp_view[0] = rsp_store[rsp_dec];
     rsp_view[1] = rsp_store[rsp_dec + 2'd1];
+    // decision flags by the one-hot head
+    rsp_view_data = '0;
+    for (int e = 0; e < RSP_DEPTH; e++) begin
+      rsp_view_data[0] = rsp_view_data[0] || (rsp_dec_hot[e] && hdr_data(rsp_store[e].hdr));
+      rsp_view_data[1] = rsp_view_data[1] || (rsp_dec_hot[(e + RSP_DEPTH - 1) % RSP_DEPTH] && hdr_data(rsp_store[e].hdr));
+    end
     rsp_room    = 3'(RSP_DEPTH) - rsp_base;
     rsp_offered = 3'(ersp_rd_avail) - rsp_arriving;
     if (rsp_offered[2])
@@ -418,12 +450,13 @@ module csa_link_tx
 
   always_ff @(posedge clk) begin
     if (rst_q || emu_q) begin
-      rsp_wr     <= '0;
-      rsp_dec    <= '0;
-      rsp_count  <= '0;
-      rsp_c1     <= 1'b0;
-      rsp_c2     <= 1'b0;
-      rsp_take_q <= '0;
+      rsp_wr      <= '0;
+      rsp_dec     <= '0;
+      rsp_dec_hot <= RSP_DEPTH'(1);
+      rsp_count   <= '0;
+      rsp_c1      <= 1'b0;
+      rsp_c2      <= 1'b0;
+      rsp_take_q  <= '0;
     end else begin
       rsp_wr  <= rsp_wr + 2'(rsp_arriving);
       rsp_dec <= rsp_dec + rsp_taken;
@@ -434,14 +467,16 @@ module csa_link_tx
           rsp_c2    <= rsp_base >= 3'd2;
         end
         2'd1: begin
-          rsp_count <= rsp_base - 3'd1;
-          rsp_c1    <= rsp_base >= 3'd2;
-          rsp_c2    <= rsp_base >= 3'd3;
+          rsp_dec_hot <= {rsp_dec_hot[RSP_DEPTH-2:0], rsp_dec_hot[RSP_DEPTH-1]};
+          rsp_count   <= rsp_base - 3'd1;
+          rsp_c1      <= rsp_base >= 3'd2;
+          rsp_c2      <= rsp_base >= 3'd3;
         end
         default: begin
-          rsp_count <= rsp_base - 3'd2;
-          rsp_c1    <= rsp_base >= 3'd3;
-          rsp_c2    <= rsp_base >= 3'd4;
+          rsp_dec_hot <= {rsp_dec_hot[RSP_DEPTH-3:0], rsp_dec_hot[RSP_DEPTH-1:RSP_DEPTH-2]};
+          rsp_count   <= rsp_base - 3'd2;
+          rsp_c1      <= rsp_base >= 3'd3;
+          rsp_c2      <= rsp_base >= 3'd4;
         end
       endcase
       if (rsp_offered >= 3'd2 && rsp_room >= 3'd2)
@@ -566,6 +601,8 @@ module csa_link_tx
   logic        hdr1_ok_req;
   msg_t        msg0;
   msg_t        msg1;
+  logic        msg0_data;
+  logic        msg1_data;
   logic        track0;
   logic        track1;
   logic        drop0;
@@ -592,10 +629,13 @@ module csa_link_tx
   logic        req_block;
   msg_t        ans_cand1;
   logic        ans_cand1_ok;
+  logic        ans_cand1_data;
   msg_t        rsp_cand1;
   logic        rsp_cand1_ok;
+  logic        rsp_cand1_data;
   msg_t        req_cand1;
   logic        req_cand1_ok;
+  logic        req_cand1_data;
   logic        req_cand1_track;
   logic        req_cand1_drop;
   logic        snp_need1;
@@ -608,9 +648,9 @@ module csa_link_tx
   always_comb begin
     // slot 0
     data0       = left != '0;
-    hdr0_ok_ans = ans_have[0] && !ans_view_wb[0] && crd_ge1[1] && (!hdr_data(ans_view[0].hdr) || crd_ge1[3]);
-    hdr0_ok_rsp = rsp_have[0] && crd_ge1[2] && (!hdr_data(rsp_view[0].hdr) || crd_ge1[3]);
-    hdr0_ok_req = req_have[0] && !req_block && crd_ge1[0] && (!hdr_data(req_view[0].hdr) || crd_ge1[3]);
+    hdr0_ok_ans = ans_have[0] && !ans_view_wb[0] && crd_ge1[1] && (!ans_view_data[0] || crd_ge1[3]);
+    hdr0_ok_rsp = rsp_have[0] && crd_ge1[2] && (!rsp_view_data[0] || crd_ge1[3]);
+    hdr0_ok_req = req_have[0] && !req_block && crd_ge1[0] && (!req_view_data[0] || crd_ge1[3]);
     pick0 = SRC_NONE;
     if (!data0) begin
       if (hdr0_ok_ans)
@@ -621,9 +661,18 @@ module csa_link_tx
         pick0 = SRC_REQ;
     end
     case (pick0)
-      SRC_ANS: msg0 = ans_view[0];
-      SRC_RSP: msg0 = rsp_view[0];
-      default: msg0 = req_view[0];
+      SRC_ANS: begin
+        msg0      = ans_view[0];
+        msg0_data = ans_view_data[0];
+      end
+      SRC_RSP: begin
+        msg0      = rsp_view[0];
+        msg0_data = rsp_view_data[0];
+      end
+      default: begin
+        msg0      = req_view[0];
+        msg0_data = req_view_data[0];
+      end
     endcase
     track0 = pick0 == SRC_REQ && req_view_track[0];
     drop0  = pick0 == SRC_REQ && req_view_drop[0];
@@ -640,7 +689,7 @@ module csa_link_tx
       quarter0 = quarter + 2'd1;
       done0    = left == 3'd1 && line_track;
       free0    = left == 3'd1;
-    end else if (pick0 != SRC_NONE && hdr_data(msg0.hdr)) begin
+    end else if (pick0 != SRC_NONE && msg0_data) begin
       left0       = 3'd4;
       quarter0    = 2'd0;
       line0       = msg0.line;
@@ -654,37 +703,43 @@ module csa_link_tx
     // slot 1
     data1 = left0 != '0;
     if (pick0 == SRC_ANS) begin
-      ans_cand1    = ans_view[1];
-      ans_cand1_ok = ans_have[1] && !ans_view_wb[1];
+      ans_cand1      = ans_view[1];
+      ans_cand1_ok   = ans_have[1] && !ans_view_wb[1];
+      ans_cand1_data = ans_view_data[1];
     end else begin
-      ans_cand1    = ans_view[0];
-      ans_cand1_ok = ans_have[0] && !ans_view_wb[0];
+      ans_cand1      = ans_view[0];
+      ans_cand1_ok   = ans_have[0] && !ans_view_wb[0];
+      ans_cand1_data = ans_view_data[0];
     end
     if (pick0 == SRC_RSP) begin
-      rsp_cand1    = rsp_view[1];
-      rsp_cand1_ok = rsp_have[1];
+      rsp_cand1      = rsp_view[1];
+      rsp_cand1_ok   = rsp_have[1];
+      rsp_cand1_data = rsp_view_data[1];
     end else begin
-      rsp_cand1    = rsp_view[0];
-      rsp_cand1_ok = rsp_have[0];
+      rsp_cand1      = rsp_view[0];
+      rsp_cand1_ok   = rsp_have[0];
+      rsp_cand1_data = rsp_view_data[0];
     end
     if (pick0 == SRC_REQ) begin
       req_cand1       = req_view[1];
       req_cand1_ok    = req_have[1];
       req_cand1_track = req_view_track[1];
       req_cand1_drop  = req_view_drop[1];
+      req_cand1_data  = req_view_data[1];
     end else begin
       req_cand1       = req_view[0];
       req_cand1_ok    = req_have[0] && !req_block;
       req_cand1_track = req_view_track[0];
       req_cand1_drop  = req_view_drop[0];
+      req_cand1_data  = req_view_data[0];
     end
     snp_need1  = pick0 == SRC_ANS ? crd_ge2[1] : crd_ge1[1];
     rsp_need1  = pick0 == SRC_RSP ? crd_ge2[2] : crd_ge1[2];
     req_need1  = pick0 == SRC_REQ ? crd_ge2[0] : crd_ge1[0];
-    line_need1 = pick0 != SRC_NONE && hdr_data(msg0.hdr) ? crd_ge2[3] : crd_ge1[3];
-    hdr1_ok_ans = ans_cand1_ok && snp_need1 && (!hdr_data(ans_cand1.hdr) || line_need1);
-    hdr1_ok_rsp = rsp_cand1_ok && rsp_need1 && (!hdr_data(rsp_cand1.hdr) || line_need1);
-    hdr1_ok_req = req_cand1_ok && req_need1 && (!hdr_data(req_cand1.hdr) || line_need1) &&
+    line_need1 = pick0 != SRC_NONE && msg0_data ? crd_ge2[3] : crd_ge1[3];
+    hdr1_ok_ans = ans_cand1_ok && snp_need1 && (!ans_cand1_data || line_need1);
+    hdr1_ok_rsp = rsp_cand1_ok && rsp_need1 && (!rsp_cand1_data || line_need1);
+    hdr1_ok_req = req_cand1_ok && req_need1 && (!req_cand1_data || line_need1) &&
                   !(done0 && req_cand1_track) && !(free0 && req_cand1_drop);
     pick1 = SRC_NONE;
     if (!data1) begin
@@ -696,9 +751,18 @@ module csa_link_tx
         pick1 = SRC_REQ;
     end
     case (pick1)
-      SRC_ANS: msg1 = ans_cand1;
-      SRC_RSP: msg1 = rsp_cand1;
-      default: msg1 = req_cand1;
+      SRC_ANS: begin
+        msg1      = ans_cand1;
+        msg1_data = ans_cand1_data;
+      end
+      SRC_RSP: begin
+        msg1      = rsp_cand1;
+        msg1_data = rsp_cand1_data;
+      end
+      default: begin
+        msg1      = req_cand1;
+        msg1_data = req_cand1_data;
+      end
     endcase
     track1 = pick1 == SRC_REQ && req_cand1_track;
     drop1  = pick1 == SRC_REQ && req_cand1_drop;
@@ -715,7 +779,7 @@ module csa_link_tx
       quarter1 = quarter0 + 2'd1;
       done1    = left0 == 3'd1 && line_track0;
       free1    = left0 == 3'd1;
-    end else if (pick1 != SRC_NONE && hdr_data(msg1.hdr)) begin
+    end else if (pick1 != SRC_NONE && msg1_data) begin
       left1       = 3'd4;
       quarter1    = 2'd0;
       line1       = msg1.line;
@@ -772,8 +836,20 @@ module csa_link_tx
       use_snp  = 2'(pick0 == SRC_ANS) + 2'(pick1 == SRC_ANS);
       use_rsp  = 2'(pick0 == SRC_RSP) + 2'(pick1 == SRC_RSP);
       use_req  = 2'(pick0 == SRC_REQ) + 2'(pick1 == SRC_REQ);
-      use_line = 2'(pick0 != SRC_NONE && hdr_data(msg0.hdr)) + 2'(pick1 != SRC_NONE && hdr_data(msg1.hdr));
+      use_line = 2'(pick0 != SRC_NONE && msg0_data) + 2'(pick1 != SRC_NONE && msg1_data);
     end
+  end
+
+  // the flags that steer the decision agree with the words they stand for
+  always_ff @(posedge clk) begin
+    if (!rst_q && req_c1)
+      assert (req_dec_hot == REQ_OUT_DEPTH'(1) << req_dec);
+    if (!rst_q && rsp_c1)
+      assert (rsp_dec_hot == RSP_DEPTH'(1) << rsp_dec);
+    if (!rst_q && pick0 != SRC_NONE)
+      assert (msg0_data == hdr_data(msg0.hdr) && track0 == (pick0 == SRC_REQ && req_track[req_dec]));
+    if (!rst_q && pick1 != SRC_NONE)
+      assert (msg1_data == hdr_data(msg1.hdr));
   end
 
   // decision state

@@ -101,13 +101,15 @@ database, so the figures of signoff_1 still stand in `signoff/pending`:
 The RTL was first frozen at commit 074d476, which builds the two recovery
 rules of the message model. One batch of changes followed, each with its
 reason (runs/rtl_batch_1.rst), and the RTL is frozen again at commit
-db3d19c:
+db3d19c. The last row is a later change for placement timing, with the
+ports unchanged cycle for cycle:
 
 | change | reason |
 |---|---|
 | the packer keeps its answer-to-request address compares in registers | setup -23.5 ps at sign-off on a path of 27 cells (signoff_1) |
 | answer places return to the filter as a count, a cycle after the take | filter rate 1.006 cycles per operation, bubbles on `ans_room` (runs/throughput_2.rst) |
 | recovery marks a line only while its DIRTY_EVICT waits ahead of the filter | recovery deadlock found by the message model (the design review, M8) |
+| the packer's beat decision reads the flags of its sources' views through one-hot heads | placement -41.6 ps on the beat decision, behind the 134-bit selects of the response pointer (runs/rtl_txpath.rst) |
 
 The frozen outline is in the plan (Floorplan): a die of 161.676 x 242.460
 um. From here on an RTL change needs a reason from a report, a review or a
