@@ -6,13 +6,39 @@ export TMPDIR := /tmp
 
 FINAL   ?= $(FLOW)/6_final.odb
 
-.PHONY: test ci bench mutants coverage model occ-sim csr-sim xcheck early floorplan-check signoff layout-png layout-gds-png
+.PHONY: test ci ci-bench ci-flow bench mutants coverage model occ-sim csr-sim xcheck early floorplan-check signoff layout-png layout-gds-png
 .PHONY: final-checks cells-check scan-sim occ-gate-sim views clock-check
 
 # the README's test command, also run by .ci/run
 test: ci
 
-ci: bench occ-sim csr-sim xcheck flow-check early floorplan-check
+# CI's share of the cores
+# The flow through global placement is close to single-threaded, so it gets
+# one core, or two from eight cores on so that the simulations run beside
+# synthesis, and the bench takes the rest. The early sign-off follows on all
+# cores but one, because from seven cores on it audits its three modes side by
+# side instead of one after another.
+CORES       ?= $(shell nproc)
+FLOW_CORES   = $(shell echo $$(( $(CORES) >= 8 ? 2 : 1 )))
+BENCH_CORES  = $(shell echo $$(( $(CORES) > $(FLOW_CORES) ? $(CORES) - $(FLOW_CORES) : 1 )))
+EARLY_CORES  = $(shell echo $$(( $(CORES) > 1 ? $(CORES) - 1 : 1 )))
+LANE_JOBS    = $(shell echo $$(( $(CORES) == 1 ? 1 : $(FLOW_CORES) + 1 )))
+CHECK_JOBS   = $(shell echo $$(( $(CORES) == 1 ? 1 : 2 )))
+
+# the bench beside the flow, then the early sign-off beside the flow's checks
+# The early sign-off and the checks share one make, because two makes that
+# compare the flow's stamps at once would write the same temporary files.
+ci:
+	@echo "ci: $(CORES) cores, bench on $(BENCH_CORES) beside the flow on $(FLOW_CORES), then the early sign-off on $(EARLY_CORES)"
+	+$(MAKE) --no-print-directory --output-sync=target -j $(LANE_JOBS) ci-bench ci-flow
+	+$(MAKE) --no-print-directory --output-sync=target -j $(CHECK_JOBS) early flow-check floorplan-check THREADS=$(EARLY_CORES) FLOW_THREADS=1
+
+ci-bench:
+	+$(MAKE) --no-print-directory bench THREADS=$(BENCH_CORES)
+
+ci-flow:
+	+$(MAKE) --no-print-directory synth occ-sim csr-sim xcheck
+	+$(MAKE) --no-print-directory global THREADS=$(FLOW_CORES)
 
 bench:
 	signoff run signoff/csa.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j $(THREADS)
