@@ -87,7 +87,17 @@ clock-check: $(FINAL)
 	CLOCK_DB=$(FINAL) CLOCK_SPEF=$(FINAL:.odb=_slow.spef) CLOCK_THREADS=$(THREADS) openroad -no_init -exit scripts/clock_report.tcl
 
 # every stage to GDS, the own checks and the whole sign-off
-signoff: final occ-sim csr-sim xcheck final-checks clock-check views
+# The own checks and the views read the final database only, so they run
+# beside the whole sign-off on cores of their own.
+OWN_THREADS ?= 3
+.PHONY: own-checks signoff-run
+signoff: final
+	+$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-run own-checks
+
+own-checks:
+	+$(MAKE) --no-print-directory occ-sim csr-sim xcheck final-checks clock-check views THREADS=$(OWN_THREADS)
+
+signoff-run: $(FINAL) $(FINAL:.odb=.gds)
 	signoff run signoff/csa.toml -j $(THREADS)
 
 # the README's picture, drawn from the placed database by scripts/layout_png.py
