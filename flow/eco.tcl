@@ -196,9 +196,14 @@ puts "eco: $guided of [llength $changed] nets to route have guides"
 sta::clear_sta
 report_step "timer cleared"
 
-detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -or_seed 7 -verbose 1 \
-  -droute_end_iter 20
-report_step "detailed route"
+# The detailed router works over the whole die even with guides on the
+# changed nets alone (on a copy of route_2 it held 29.7 GB a tenth of the way
+# into its first pass), so a round that changed nothing routes nothing.
+if {[llength $changed] > 0} {
+  detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -or_seed 7 -verbose 1 \
+    -droute_end_iter 20
+  report_step "detailed route"
+}
 global_connect
 check_supplies
 check_antennas -report_file $flow_dir/5_3_antennas.rpt
