@@ -181,6 +181,30 @@ place.
 
 `build/` holds every generated file and is not part of the repository.
 
+## Hand-off views
+
+`make views` writes every view from the final database (`build/flow/6_final.odb`,
+its GDS and the SPEF of each corner) into `build/views/`. Each Liberty view
+and each timing report comes from an OpenROAD session with one corner
+loaded, because with both loaded the fast view takes the slow corner's
+delays. The views stop with an error when the SPEF of either corner is
+missing.
+
+| view | file | how it is made |
+|---|---|---|
+| layout | `csa.gds` | the final GDS of the flow (fill and every layer merged) |
+| abstract | `csa.lef` | `write_abstract_lef` on the final database: the signal pins with their layers, the obstructions of each layer, and the supply pins as the grid draws them |
+| netlist | `csa.v` | `write_verilog` on the final database |
+| timing models | `csa_slow.lib`, `csa_fast.lib` | `write_timing_model` at SS and at FF, one corner a session, from the functional constraints without `set_driving_cell` |
+| parasitics | `csa_slow.spef`, `csa_fast.spef` | the final stage's extraction at each corner |
+| constraints | `csa_func.sdc`, `csa_shift.sdc`, `csa_capture.sdc` | `write_sdc` of each mode as the slow session resolves it on the built tree |
+| timing reports | `reports/<mode>_<corner>.rpt`, `reports/summary.txt` | `scripts/views_reports.tcl` for func, shift and capture at SS and FF: worst setup and hold per path group, the port paths of each interface against their budgets, clock latency and skew, and the clock trees from `scripts/clock_report.tcl` |
+
+The scripts are `scripts/views.sh`, `scripts/views_layout.tcl`,
+`scripts/views_timing.tcl` and `scripts/views_reports.tcl` (runs/views_1.rst).
+No views have been built yet from a database of the current RTL freeze; the
+last set, of route_2, is described in runs/views_1.rst.
+
 ## Layout of the repository
 
 | folder | contents |
