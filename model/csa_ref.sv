@@ -441,13 +441,15 @@ package csa_ref_pkg;
     endfunction
 
     // a back-invalidation seen on etx: the victim holds a way, is not tracked, and its set was full
-    // within the last span cycles, which reach back to the oldest request of the set still waiting
+    // within the last span cycles, which reach back to the oldest request of the set still waiting.
+    // The victim is held to the same span, because a stalled model can leave the BI_INV in the
+    // snoop queue for thousands of cycles after the filter chose it.
     function string back_invalidate(line_t x, longint stamp, longint span);
       string err;
       state_t m;
       err = "";
       m = closure(x);
-      if (m == ST_I && (!held_at.exists(x) || held_at[x] + 400 < now))
+      if (m == ST_I && (!held_at.exists(x) || held_at[x] + span < now))
         err = $sformatf("back-invalidation of line %h, which is not in the filter", x);
       if (rd_ltx.exists(x) && rd_ltx[x] < stamp && (!go_lrx.exists(x) || go_lrx[x] < rd_ltx[x]))
         err = {err, $sformatf("back-invalidation of line %h, whose request is in the tracker", x)};

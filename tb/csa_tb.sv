@@ -711,6 +711,7 @@ module csa_tb;
     bit found;
     bit evicting;
     int txn;
+    int head;
     expect_t e;
     x = hdr_line(m.hdr);
     op = hdr_op(m.hdr);
@@ -720,22 +721,24 @@ module csa_tb;
       fail($sformatf("%s left on the link", msg_text(m)));
       return;
     end
+    // Optional requests ahead of the match were dropped by an emulator reset. They are taken off
+    // only when a request matches, because a back-invalidation's write-back has a place of its own
+    // and may leave ahead of them.
     found = 0;
-    while (exp_ltx_req.size() > 0) begin
-      e = exp_ltx_req[0];
-      if (request_matches(e, m)) begin
-        found = 1;
-        void'(exp_ltx_req.pop_front());
-        break;
-      end
-      if (!e.optional) break;
-      void'(exp_ltx_req.pop_front());
+    head = 0;
+    while (head < exp_ltx_req.size() && exp_ltx_req[head].optional && !request_matches(exp_ltx_req[head], m))
+      head++;
+    if (head < exp_ltx_req.size() && request_matches(exp_ltx_req[head], m)) begin
+      found = 1;
+      e = exp_ltx_req[head];
+      repeat (head + 1) void'(exp_ltx_req.pop_front());
     end
 
     // the expected eviction in another form: reported once, and taken so that the order check goes on
-    if (!found && exp_ltx_req.size() > 0 && hdr_txn(exp_ltx_req[0].m.hdr) == hdr_txn(m.hdr) &&
-        hdr_line(exp_ltx_req[0].m.hdr) == x && op inside {CLEAN_EVICT, DIRTY_EVICT}) begin
-      e = exp_ltx_req.pop_front();
+    if (!found && head < exp_ltx_req.size() && hdr_txn(exp_ltx_req[head].m.hdr) == hdr_txn(m.hdr) &&
+        hdr_line(exp_ltx_req[head].m.hdr) == x && op inside {CLEAN_EVICT, DIRTY_EVICT}) begin
+      e = exp_ltx_req[head];
+      repeat (head + 1) void'(exp_ltx_req.pop_front());
       fail($sformatf("%s on ltx, expected %s%s", msg_text(m), msg_text(e.m),
                      e.converted ? " sent without data as CLEAN_EVICT" : ""));
       e.converted = !hdr_data(m.hdr);
@@ -2124,7 +2127,12 @@ module csa_tb;
     bi_leaving.delete();
     req_erx_cycle.delete();
     foreach (exp_answer[i]) exp_answer[i].optional = 1;
-    foreach (snoops[t]) snoops[t].emu_touched = 1;
+    // A model response taken before the reset either passed the filter before the table was
+    // cleared or is dropped, so it changes no state if it leaves on ltx afterwards.
+    foreach (snoops[t]) begin
+      snoops[t].emu_touched = 1;
+      if (snoops[t].have_rsp) snoops[t].committed = 1;
+    end
     foreach (host_req[t]) host_req_abandoned[t] = 1;
     host_req.delete();
     model_quiet = 0;
