@@ -88,10 +88,80 @@ the other ten runs of the bench     1 to 20  not run                         non
 =================================== ======== =============================== ==============
 
 The sign-off's bench (``signoff run signoff/csa.toml --only design,bench``)
-passes its 12 runs after the change.
+passes its 12 runs after the change. The checks that were changed still
+fail on a wrong design: the mutants run below catches three mutants with the
+ltx request order check, and a scratch copy of the RTL that names a wrong tag
+in its BI_INV fails slow_emu at link cycle 1121 with "back-invalidation of
+line 38a1420242, which is not in the filter".
 
 The testbench accepts a model request that was inside the adapter when an
 emulator reset began as optional on ltx, with no limit in time, because the
 specification does not say how soon after the reset such headers are
 dropped. In the seed 9 run the last of them left 5 link cycles after the
 reset reached the link side.
+
+Mutants
+-------
+
+``signoff run signoff/csa.toml --only mutants --out build/signoff/mutants -j 3``
+on commit ba2d7bd took 940 s and left the same three survivors as before::
+
+   PASS  mutants      2 of 2 items passed, 940 s
+        note: survivor 31 (all): rtl/csa_hdr_queue.sv:101: u_esnp_queue.wr_hold stuck at 0 as the condition of 'wr_hold ? 2'b00 : wr_valid', in the logic of u_esnp_queue.write_take
+        note: survivor 34 (all): rtl/csa_snoop_filter.sv:389: u_snoop_filter.rst_q stuck at 0 in 'rst_q || emu_q', in the logic of u_snoop_filter.done_rd
+        note: survivor 98 (control): rtl/csa_line_buffer.sv:127: u_egress_lines.rd_hold stuck at 0 in '!rd_hold', in the logic of u_egress_lines.free_mem
+
+To see what each one changes at the ports, a scratch testbench bound a copy
+of ``csa`` with the mutant beside the design under test, on the same
+inputs, and compared every output at each falling clock edge. Without a
+mutant the two never differed. Survivors 31 and 98 each ran in 72 runs of
+reset_link, reset_emu, slow_emu, stalled_model, writeback and order over
+seeds 1 to 10, some at emu_clk 3 ns, and survivor 34 in reset_link and
+reset_emu at seeds 1 to 6.
+
+Survivor 31 is equivalent. The egress snoop queue takes a write while the
+emulator side is held. The receiver follows the crossing reset one cycle
+late and registers its queue writes once more, so a write meets the hold
+only in the first cycle of a hold. A hold that begins with the receiver
+running is always the start of a link reset's handshake (``EMU_RUN`` to
+``EMU_CLEAR``), and the queue clear rises in the same cycle. Its registered
+copy clears the write pointers at the next edge, so the mutant's write lives
+for one emulator cycle. An emulator reset cannot give such a write, because
+its asynchronous clear empties the receiver's slot register, and the queue
+writes are held low from the first edge of the reset, one edge before the
+hold rises. The Gray pointer that stepped reaches the link side while the link
+side is held from its reset until both sides are back in ``RUN``, which masks
+``rd_avail`` and the take, and the link side clears its read pointers before
+it runs again. ``wr_free`` and ``wr_freed`` read the unchanged hold. The
+condition occurred in reset_link seeds 1 and 6 with no output changed.
+
+Survivor 98 is equivalent for every emulator that keeps the credit rules. A
+line freed on the link side during a hold writes its index into the free-line
+FIFO at ``push_bin``, but the pointer does not move (the pointer's own
+condition is not mutated), so the entry is not published. The emulator side
+reads only published entries, and a partner that keeps the credit rules
+takes a line only when one is free. The unpublished place can hold a
+published entry only when all 64 lines are in the FIFO, and then no line can
+be freed. The next real free writes the place before it publishes it. The
+condition occurred 17 times in 8 runs (lines freed while a reset held the
+link side) with no output changed.
+
+Survivor 34 changes the timing of the filter and nothing else. A link reset
+clears the write pointer of the write-back completion FIFO but not its read
+pointer, so after the reset the FIFO shows up to seven completions from
+before it. The filter issues them first when the 256-cycle table clear ends,
+since completions come before every operation but the responder's drain,
+which is empty after a link reset. Nothing else has passed the filter by
+then, so every such completion finds its line I and writes no row. In
+reset_link seed 1 the first flit after the clear started 6 cycles later on
+ltx, and the snoop credits for the responses that had waited at the filter
+came back later on erx. The specification
+states no latency there: the filter is in recovery, where a snoop of an I
+line is forwarded and the 24-cycle rule does not apply, an emulator reset
+that would end recovery clears the read pointer as well, and the filter rate
+is claimed for the sustained workload. No check from the specification can
+catch it, so no test was added, and it stays a survivor.
+
+The result stands at 28 of 30 mutants and 19 of 20 in control logic
+(bars 26 and 14). No testbench change came from this step, so the bench
+figures above stand.
