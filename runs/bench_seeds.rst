@@ -165,3 +165,39 @@ catch it, so no test was added, and it stays a survivor.
 The result stands at 28 of 30 mutants and 19 of 20 in control logic
 (bars 26 and 14). No testbench change came from this step, so the bench
 figures above stand.
+
+Rates
+-----
+
+The ingress and filter rates come from the workload run. Its entry in the
+design file passes no seed, so the sign-off's figure is that of seed 1. The
+bench built by ``signoff run signoff/csa.toml --only design,bench --out
+build/signoff/bench1 -j 3`` on commit ba2d7bd was run from the project's
+root as::
+
+   build/signoff/bench1/bench/obj/bench +verilator+seed+1 +test=workload +seed=N +period_ns=1
+
+with ``+seed=N`` left out for seed 1. Seed 1 printed::
+
+   ingress: 500 flits in 4000 cycles, 16.0 of 16 slots used, host had messages waiting in 4000 cycles
+   FIGURE ingress_cycles_per_flit 8.00
+   filter: 5935 port operations for the messages taken in the 6000-cycle window
+   FIGURE filter_cycles_per_op 1.011
+
+===== ==================== ======================== ===================== =========================
+seed  lrx flits in 4,000   ingress cycles per flit  operations in 6,000   filter cycles per operation
+===== ==================== ======================== ===================== =========================
+1     500                  8.00                     5,935                 1.011
+2     500                  8.00                     5,952                 1.008
+3     500                  8.00                     5,965                 1.006
+4     500                  8.00                     6,004                 0.999
+===== ==================== ======================== ===================== =========================
+
+The ingress rate meets its goal of 8 link cycles per flit on every seed:
+lrx was never idle in the window, for want of credits or otherwise. The
+filter rate misses its goal of 1.0 on three of the four seeds, the sign-off's
+seed included. The figure counts the operations of the messages taken in the
+window, so operations that run just outside it move it by a few per mille
+either way, and seed 4 counts more operations than cycles. Seeds 5 to 8 gave
+8.00 for the ingress rate on each, and 0.999, 1.004, 1.006 and 1.008 for the
+filter rate. The egress rate was 8.00 on all eight seeds.
