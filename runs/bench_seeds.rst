@@ -74,7 +74,8 @@ answer whose line the reset dropped (``strip`` in ``csa_link_tx``) and keeps
 the rest of the model's header. The specification allows only the model's
 response unchanged, with its data, or the adapter's own RSP_I, which carries
 attr zero (Header format, Opcodes), so the design is wrong here. The RTL is
-frozen, so the case stays open and the testbench keeps its check.
+frozen, so the case stays open, as ``emu_reset_answer`` in the sign-off's
+pending list, and the testbench keeps its check.
 
 Results
 -------
