@@ -45,8 +45,8 @@ no match, threw away every optional request that it passed, so the RD_OWN
 found the list empty. The testbench was wrong, because a back-invalidation's
 write-back has a place of its own in the packer and may leave ahead of the
 requests (Model requests and evictions). Optional requests are now dropped
-only when a later request matches. Seeds 16, 31 and 50 failed in the same
-way.
+only when a later request matches. Seeds 16, 31 and 50 failed with the same
+message and pass after the change.
 
 reset_emu, seed 19::
 
@@ -59,8 +59,9 @@ reset and applied the response afterwards, which set the line to S. An
 emulator reset clears the filter table to I and drops every response that
 has not passed the filter (Resets), so the adapter's RSP_I to the next snoop
 is right and the testbench was wrong. A response taken before an emulator
-reset now changes no state in the testbench. Seeds 37 and 57 failed in the
-same way.
+reset now changes no state in the testbench. Seeds 37 and 57 failed in the same
+way, each with an RSP_S taken before the reset and sent after it, and pass
+after the change.
 
 Open: reset_emu, seed 34::
 
