@@ -442,7 +442,10 @@ emu_rst_n alone
     answered RSP_I, and every later snoop is answered RSP_I until the reset
     ends. Ingress headers and lines for the model are dropped and their
     credits returned on lrx_crd. Egress headers and write-backs that have not
-    started on ltx are dropped. erx and etx credits restart.
+    started on ltx are dropped. A model response with data that has not
+    started on ltx loses its line in the same way, and is sent as the
+    adapter's own RSP_I without data. A model response without data is sent
+    unchanged. erx and etx credits restart.
 
 cfg_rst_n alone
     The registers return to their reset values, and the AXI4-Lite port

@@ -54,13 +54,16 @@ module csa_link_tx
   localparam logic [1:0] SRC_RSP  = 2'd2;
   localparam logic [1:0] SRC_REQ  = 2'd3;
 
-  // answers whose line is lost in an emulator reset go without data
+  // An answer whose line an emulator reset dropped leaves as the adapter's own RSP_I, with the
+  // snoop's txn and addr and no data. Its attr is cleared as well, since only the model's unchanged
+  // response may carry the model's attr.
   function automatic msg_t strip(msg_t m);
     msg_t result;
     result = m;
     if (hdr_data(m.hdr)) begin
-      result.hdr[7:0] = OP_RSP_I;
-      result.hdr[64]  = 1'b0;
+      result.hdr[7:0]    = OP_RSP_I;
+      result.hdr[64]     = 1'b0;
+      result.hdr[127:65] = '0;
     end
     return result;
   endfunction
