@@ -28,7 +28,9 @@ now carries opcode RSP_I, the txn and addr of the model's response, which
 are the snoop's, the data flag clear and attr zero. An answer without data
 is not stripped and leaves unchanged, as the model's own response. The
 interface specification (Resets, emu_rst_n alone) now says what becomes of a
-model response that waits in the adapter when the reset begins.
+model response that waits in the adapter when the reset begins. The open
+item ``emu_reset_answer`` is removed from the sign-off's pending list,
+since its case now passes.
 
 The attr bits feed only the slot headers (``p1_hdr``). The beat decision
 reads the data flag of each answer through the one-hot head, with the strip
