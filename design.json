@@ -76,7 +76,7 @@
       "+test=miss_latency",
       "+test=slow_emu +emu_ns=4",
       "+test=reset_link",
-      "+test=reset_emu",
+      "+test=reset_emu +seed=34",
       "+test=reset_cfg",
       "+test=csr",
       "+test=order",
