@@ -37,4 +37,8 @@ grt_3     2026-12-20  6278b91  5_1_grt            -21.6     -2,007    +7.5     1
 route_2   2026-12-21  6278b91  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    not kept
 flow4     2026-12-21  2003f54  placement          -231.2    -83,214   +9.7     0.099     not routed  22,686      119,868 / 124,731
 flow4a    2026-12-21  f1b9bbe  placement          -41.6     -2,429    +10.1    0.099     not routed  22,646      119,868 / 123,091
+place_11  2026-12-21  321620f  placement          +29.7     0.0       +9.5     0.100     not routed  22,503      120,446 / 121,854
+cts_7     2026-12-21  321620f  clock tree         +1.4      0.0       +4.2     not run   not routed  not kept    120,446 / not kept
+grt_4     2026-12-21  321620f  5_1_grt            -8.9      -32       +10.0    1 gcell   not routed  24,891      120,446 / 130,011
+route_3   2026-12-21  321620f  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    120,446 / 130,011
 ========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

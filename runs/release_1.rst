@@ -1,0 +1,98 @@
+Runs place_11, cts_7, grt_4 and route_3: the chain of release_1
+================================================================
+
+``make signoff THREADS=12`` in ``build/flow``, started at 14:08 on commit
+321620f, on a new machine with an empty build folder, so every stage ran.
+The RTL is that of 85c921a (the packer's beat decision through one-hot
+heads, runs/rtl_txpath.rst); the flow is that of 321620f, with the grid of
+09a4624, the clock and scan_en distribution of 705fd36, the mode repairs of
+f557e1e and the placement and clock-stage margins of cbf53ca and dc5e0e3.
+The RTL changes that landed while the chain ran (rtl_batch_2) are not in it.
+
+Stage times
+-----------
+
+The machine ran other work beside the chain, at a load of 7 to 16 on 15
+cores (``build/release_1.mon``), which the times include.
+
+=========================  ========  ==============================================
+stage                      time      result
+=========================  ========  ==============================================
+synthesis                  400 s     120,446 cells, 5,562 SLVT (4.6%)
+floorplan, grid            148 s     utilization 53.6% at the start, 54.1% with scan cells and taps
+global placement, scan     187 s     32 chains, mean 784.0, longest 822 (limit 823)
+resize                     379 s     no slew, capacitance or fanout violation
+placement, timing repair   667 s     setup -535.7 to +29.7 ps, hold +9.5 ps, 121,854 cells with taps, SLVT 6.1%
+clock tree                 1,367 s   setup -250.0 ps after the tree, +1.42 ps after repair; hold +4.23 ps
+global route and repair    5,717 s   setup -51.9 to -8.9 ps (TNS -32 ps), hold +10.0 ps in func, shift hold -96.3 to +9.0 ps
+=========================  ========  ==============================================
+
+Placement and the clock stage repeat the placement of rtl_txpath exactly
+(+29.7 ps, 121,854 cells) at another thread count. The clock stage took
+1,367 s against 2,002 s for cts_5.
+
+The global route stage's own steps (``report_step``, time since the stage
+began):
+
+=========================  ==========  ===============================================
+step                       ends at     what it changed
+=========================  ==========  ===============================================
+global route               527 s       one gcell one track over its horizontal capacity
+repair design              1,100 s     8 slew violations, 14 buffers
+setup repair               1,388 s     -51.3 to -12.6 ps, 216 endpoints, 60 buffers, 191 cells resized
+hold repair, func          3,672 s     3,329 endpoints under the 10 ps margin
+hold repair, shift         4,916 s     -96.3 to +9.0 ps
+hold repair, capture       5,262 s     +9.6 to +10.0 ps
+setup repair after hold    5,612 s     capture -42.6 ps before it, func -8.9 ps after it
+=========================  ==========  ===============================================
+
+Hold repair is 63% of the stage. A profile of the stage's first steps on a
+copy of the clock stage's database (4 threads) showed each read of the
+functional constraints taking 141 to 173 s, because every port budget
+measures the latency of all 25,089 registers through the sign-off's SDC
+library; the stage reads constraints six times.
+
+Detailed route (route_3)
+------------------------
+
+``flow/detail_route.tcl`` ran on the global route stage's database with 12
+threads and ended clean after 9,771 s for the stage, 2 h 26 min of it in
+the router's passes, at a peak of 34.3 GB::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+
+=============  ===========  ===========  ========  ===========  ===========
+pass           route_3      elapsed      CPU use   route_2      elapsed
+=============  ===========  ===========  ========  ===========  ===========
+pin access                  14 min 37 s  10.7                   13 min 26 s
+0              35,447       41 min 44 s  10.9      30,231       36 min 43 s
+1              4,094        53 min 34 s  10.9      2,522        46 min 18 s
+2              2,614        32 min 3 s   11.2      1,337        20 min 25 s
+3              75           14 min 59 s  11.1      12           7 min 9 s
+4 to 7         6, 3, 3, 0   3 min 25 s             4, 4, 0      under 3 min
+=============  ===========  ===========  ========  ===========  ===========
+
+CPU use is the router's CPU time over its elapsed time. It stays near 11
+of the 12 threads in every pass, so the passes were not waiting on other
+work of the machine, and their length is the router's own. Pass 1 took
+longer than pass 0 although it started from 4,094 markers, which fits a
+router that reworks every clip of the die in its first passes (read from
+the times, not from the router's source). With 130,011 placed cells, 1.45
+million vias at the end (1.36 million in route_2) and 1,003,815 um of wire
+(980,068), passes 0 to 2 cost 2 h 7 min together.
+Iteration 0's markers were mostly on M2 (8,943 end-of-line keep-out, 6,718
+recheck, 1,534 shorts) and M3 (4,044 recheck, 2,784 spacing), where the
+pins' access vias (390,000 from M1, 810,000 from M2) crowd. The router's
+pass time was not changed in this chain; the DRT share of the chain is its
+largest single cost, beside the global route stage's hold repair.
+
+What did not run yet
+--------------------
+
+When this record was written the chain was in its ECO stage, with the final
+stage, the own checks, the views and the whole sign-off still to come. The
+final stage's script was also run by hand on a copy of the detailed route's
+database (fill 136 s, GDS 38 s), for the routed picture and for a sign-off
+of that database ahead of the ECO stage; neither the ECO stage's figures nor
+that sign-off's are in this record.
