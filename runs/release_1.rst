@@ -96,3 +96,25 @@ final stage's script was also run by hand on a copy of the detailed route's
 database (fill 136 s, GDS 38 s), for the routed picture and for a sign-off
 of that database ahead of the ECO stage; neither the ECO stage's figures nor
 that sign-off's are in this record.
+
+Sign-off of the routed database, first lines
+--------------------------------------------
+
+``signoff run signoff/csa.toml -D flow=build/side_flow -j 10``, on the final
+stage's fill and GDS of route_3's database (before the ECO stage), from a
+checkout of commit 6b13d15, whose RTL is the chain's. Its first results::
+
+  PASS  lvs          7 of 7 items passed, 832 s
+  PASS  gatesim      24 of 24 items passed, 1234 s
+  FAIL  crossings    10 of 13 items passed, 564 s
+        fail unlisted/func: 4288 crossings with no [[crossing]] entry: ereq_wr_stored[9] (emu_clk) to u_snoop_filter.request_msg[3][9] (link_clk)
+  FAIL  drc          3 of 4 items passed, 1696 s
+        fail pending/*: nothing fails under the pending row csa:drc: remove the row
+
+The deck found no marker beyond the classes that stock blocks break, so
+the grid's M2 end-caps (09a4624) hold on a full route, and the row
+``csa:drc`` is removed. The crossings are the egress request queue's words,
+which synthesis names after the top-level net ``ereq_wr_stored`` since
+db3d19c exports them to the emulator receiver, so the header queues' entry
+did not match them. With that name in the entry, ``--only crossings`` on
+the same database passes (13 of 13 items, 407 s).
