@@ -87,15 +87,30 @@ pins' access vias (390,000 from M1, 810,000 from M2) crowd. The router's
 pass time was not changed in this chain; the DRT share of the chain is its
 largest single cost, beside the global route stage's hold repair.
 
-What did not run yet
---------------------
+ECO stage, stopped
+------------------
 
-When this record was written the chain was in its ECO stage, with the final
-stage, the own checks, the views and the whole sign-off still to come. The
-final stage's script was also run by hand on a copy of the detailed route's
-database (fill 136 s, GDS 38 s), for the routed picture and for a sign-off
-of that database ahead of the ECO stage; neither the ECO stage's figures nor
-that sign-off's are in this record.
+The ECO stage read the extraction of route_3 (121 s) and repaired on it.
+Setup at SS had one endpoint under the repair's margin, mended by one
+resize (the repair's own table reads 2.582 and then 6.446 ps at
+``isnp_wr_data[11]``), functional hold 149 buffers for 135 endpoints (worst
+-9.9 ps at ``etx_data[200]``, an output whose hold the flow reads with the
+slow corner's port offset, runs/mode_repair.rst), and the test modes 19
+more for 16 endpoints (worst -3.7 ps at ``u_snoop_filter.request_msg[3][102]``),
+after which no mode had a setup or hold miss in the flow's view. It changed
+381 nets, all with guides, in 2,603 s. Reading the start extraction printed
+over 1,000 STA-1651 warnings (a register ``not connected to net`` named in
+the SPEF), which were not looked into.
+
+The stage was stopped at 20:08, as its detailed route began: with the
+sign-off below running beside it, the router's expected 30 GB would not
+have fitted in the machine's 48 GB, and the chain could not have reached
+its own sign-off before the end of the working session. The final stage,
+the own checks, the views and the chain's sign-off did not run.
+
+The final stage's script was run by hand on a copy of the detailed route's
+database (fill 136 s, GDS 38 s, extraction 125 s), for the routed picture
+and for a sign-off of route_3 ahead of the ECO stage.
 
 Sign-off of the routed database, first lines
 --------------------------------------------
@@ -118,3 +133,12 @@ which synthesis names after the top-level net ``ereq_wr_stored`` since
 db3d19c exports them to the emulator receiver, so the header queues' entry
 did not match them. With that name in the entry, ``--only crossings`` on
 the same database passes (13 of 13 items, 407 s).
+
+IR drop passes on route_3 with the grid of 09a4624 (M5 straps every
+2.7 um)::
+
+  FAIL  ir           2 of 3 items passed, 4764 s
+        fail pending/*: nothing fails under the pending row csa:ir: remove the row
+        note: static, with ideal supplies: VSS over its 15 pin shapes on M9; VDD over its 15 pin shapes on M9
+
+so the row ``csa:ir`` is removed.
