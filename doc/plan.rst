@@ -101,6 +101,20 @@ flit's first beat: 8 cycles to receive the flit, one for the port register,
 one to decode, four for F0 to F3, and two to place the answer in an outgoing
 slot and register it at ltx.
 
+A model request that cannot complete in F3 becomes the held request, and the
+younger requests in F0 to F2 are squashed and issued again after it. F0
+therefore gives a request the port while another request is in F1 to F3 only
+when no snoop or response waits, so a squash never takes a cycle that another
+operation could have used. The held request is woken by the event that may
+free it. When that event is a row write of its own set, such as the write
+that frees the victim of its back-invalidation, the request is issued beside
+that write without a macro read, and its F1 register takes the written row
+instead of the macro output. A request that allocates after a
+back-invalidation therefore spends three port cycles instead of four. The
+interface specification (Throughput and latency) credits it with two, so each
+back-invalidation still costs the filter rate one cycle, as does each lookup
+of a request held for a forwarded snoop of its line.
+
 The host's snoop credits count the filter's input queue and the free
 responder entries (16 in all), so a forwarded snoop always finds an entry and
 misses keep being answered while the model is stalled.
@@ -151,7 +165,8 @@ off, and fails if it is no longer found.
   index the same set, and the hit vector entering F3 is patched from the way
   that F3 allocated, so the four-way compare stays in F2.
 * A request that waits in F3 or becomes the held request squashes the younger
-  requests in F0 to F2, which are issued again in order.
+  requests in F0 to F2, which are issued again in order. The held request may
+  be issued beside a row write of its own set, and then takes that row.
 
 The models are cut to fit five minutes each. The message model has two lines
 in one set of one or two ways, two snoop credits, one or two host accesses

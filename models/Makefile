@@ -43,7 +43,8 @@ findings := \
   pipeline_no_bypass_into_f1:$(pipeline):BYPASS_INTO_F1=false \
   pipeline_no_bypass_into_f2:$(pipeline):BYPASS_INTO_F2=false \
   pipeline_no_bypass_into_f3:$(pipeline):BYPASS_INTO_F3=false \
-  pipeline_no_squash:$(pipeline):SQUASH_YOUNGER_REQUESTS=false
+  pipeline_no_squash:$(pipeline):SQUASH_YOUNGER_REQUESTS=false \
+  pipeline_retry_reads_macro:$(pipeline):RETRY_TAKES_WRITTEN_ROW=false
 
 .PHONY: model findings
 .NOTPARALLEL:

@@ -11,6 +11,7 @@ const
   BYPASS_INTO_F2: true; -- fix
   BYPASS_INTO_F3: true; -- fix
   SQUASH_YOUNGER_REQUESTS: true; -- fix
+  RETRY_TAKES_WRITTEN_ROW: true; -- fix
 
 type
   Line: 0..LINE_COUNT-1;
@@ -382,12 +383,14 @@ begin
 end;
 
 -- one link clock; source RD_SHARED stands for the request queue, and an idle
--- port is allowed only for the row write or when nothing waits
+-- port is allowed only for the row write or when nothing waits. The held
+-- request may also go beside a row write of its own set, without a read.
 
 ruleset source: Kind; l: Line; choice: 0..2; idle: boolean do
   rule "clock"
     (idle & source = SNOOP & l = 0 & choice = 0 & (write_valid | !Waiting()))
     | (!idle & !write_valid & Offer(source, l, choice))
+    | (!idle & write_valid & source = HELD_RETRY & SetOf(l) = write_set & Offer(source, l, choice))
   ==>
   var r: Row; outcome: Outcome; changed: boolean; allocated: WayIndex;
       allocates: boolean; s: SetIndex; next1: Stage; next2: Stage; next3: Stage;
@@ -499,7 +502,11 @@ ruleset source: Kind; l: Line; choice: 0..2; idle: boolean do
     if !idle & !(squash & IsRequest(issue.kind)) then
       next1.valid := true;
       next1.op := issue;
-      next1.view := macro[SetOf(l)];
+      if write_valid & RETRY_TAKES_WRITTEN_ROW then
+        next1.view := write_row;
+      else
+        next1.view := macro[SetOf(l)];
+      endif;
       if BYPASS_INTO_F1 & changed & SetOf(l) = s then
         next1.view := r;
       endif;

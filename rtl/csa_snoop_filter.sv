@@ -540,6 +540,9 @@ module csa_snoop_filter
   logic       grant_model;
   logic       grant_request;
   logic       grant_done;
+  logic       grant_beside;
+  logic       request_in_flight;
+  logic       request_first;
   logic       issue;
   op_t        issue_op;
   hdr_t       snoop_head;
@@ -558,6 +561,12 @@ module csa_snoop_filter
                          (request_held ? (request_retry && request_issue == request_commit) : 1'b1);
   assign done_ready    = (done_waiting || release_any) && port_free && !special;
   assign drain_ready   = drain_any && ans_room;
+
+  // A request issued while another is in F1 to F3 is squashed if that one
+  // holds, so it only takes a slot that no snoop or response wants.
+  assign request_in_flight = (f1_valid && f1_op.kind == K_REQ) || (f2_valid && f2_op.kind == K_REQ) ||
+                             (f3_valid && f3_op.kind == K_REQ);
+  assign request_first     = request_ready && !(request_in_flight && (snoop_ready || model_ready));
 
   always_comb begin
     grant_snoop   = 1'b0;
@@ -584,13 +593,13 @@ module csa_snoop_filter
         2'd1: begin
           if (model_ready)
             grant_model = 1'b1;
-          else if (request_ready)
+          else if (request_first)
             grant_request = 1'b1;
           else
             grant_snoop = snoop_ready;
         end
         default: begin
-          if (request_ready)
+          if (request_first)
             grant_request = 1'b1;
           else if (snoop_ready)
             grant_snoop = 1'b1;
@@ -601,18 +610,18 @@ module csa_snoop_filter
     end
   end
 
-  assign issue       = grant_snoop || grant_model || grant_request || grant_done || grant_drain;
+  assign issue       = grant_snoop || grant_model || grant_request || grant_done || grant_drain || grant_beside;
   assign snoop_pop     = grant_snoop;
   assign model_pop     = grant_model;
-  assign request_pop   = grant_request;
+  assign request_pop   = grant_request || grant_beside;
   assign done_pop      = grant_done && done_waiting;
   assign grant_release = grant_done && !done_waiting;
 
   always_comb begin
     issue_op         = '0;
     issue_op.res_ans = grant_snoop || grant_drain || (grant_model && !model_head_biack);
-    issue_op.res_rqo = grant_request || (grant_model && model_head_biack);
-    issue_op.lookup  = !special;
+    issue_op.res_rqo = grant_request || grant_beside || (grant_model && model_head_biack);
+    issue_op.lookup  = !special && !grant_beside;
     if (grant_drain) begin
       issue_op.kind           = K_DRAIN;
       issue_op.lookup         = 1'b0;
@@ -631,7 +640,7 @@ module csa_snoop_filter
       issue_op.behind_evict = model_behind_evict[model_rd];
       if (model_head_biack && bi_active)
         issue_op.msg.hdr[63:26] = bi_line_q;
-    end else if (grant_request) begin
+    end else if (grant_request || grant_beside) begin
       issue_op.kind = K_REQ;
       issue_op.msg  = request_head;
     end else begin
@@ -672,6 +681,7 @@ module csa_snoop_filter
   logic [3:0]         staged;
   logic               f1_staged_evict;
   logic               f2_behind_evict;
+  logic               f1_beside;
 
   always_comb begin
     f1_r1_block = fill_valid && fill_line == line_of(f1_op.msg.hdr);
@@ -694,7 +704,7 @@ module csa_snoop_filter
   end
 
   always_ff @(posedge clk) begin
-    f2_raw       <= ram_read_row;
+    f2_raw       <= f1_beside ? last_row : ram_read_row;
     f2_use_last  <= write_valid && !emu_q && write_set == f1_op.msg.hdr[33:26];
     f2_use_write <= f3_valid && f3_op.msg.hdr[33:26] == f1_op.msg.hdr[33:26] && d_write && !emu_q;
     f2_r1_block  <= f1_r1_block;
@@ -1070,12 +1080,13 @@ module csa_snoop_filter
     f1_op <= issue_op;
     f2_op <= f1_op;
     f3_op <= f2_op;
+    f1_beside <= grant_beside;
     if (rst_q) begin
       f1_valid <= 1'b0;
       f2_valid <= 1'b0;
       f3_valid <= 1'b0;
     end else begin
-      f1_valid <= issue && !(kill_request && grant_request);
+      f1_valid <= issue && !(kill_request && request_pop);
       f2_valid <= f1_valid && !(kill_request && f1_op.kind == K_REQ);
       f3_valid <= f2_valid && !(kill_request && f2_op.kind == K_REQ);
     end
@@ -1092,7 +1103,7 @@ module csa_snoop_filter
   always_comb begin
     rqo_killed = '0;
     if (kill_request) begin
-      rqo_killed = 2'(grant_request) + 2'(f1_valid && f1_op.kind == K_REQ);
+      rqo_killed = 2'(request_pop) + 2'(f1_valid && f1_op.kind == K_REQ);
       rqo_killed = rqo_killed + 2'(f2_valid && f2_op.kind == K_REQ);
     end
   end
@@ -1303,6 +1314,12 @@ module csa_snoop_filter
 
   assign victim_free = write_valid && write_set == bi_set && write_row[32 * bi_way +: 2] == ST_I;
 
+  // A held request woken by a row write of its own set is issued beside that
+  // write, without a macro read, and its F1 register takes the written row.
+  assign grant_beside = request_held && request_issue == request_commit && request_issue != request_wr &&
+                        write_valid && write_set == request_held_set && (!victim_pending || victim_free) &&
+                        !special && !drain_ready && rqo_room_request;
+
   always_comb begin
     if (victim_pending)
       wake = victim_free;
@@ -1334,7 +1351,7 @@ module csa_snoop_filter
         request_held <= 1'b1;
       else if (request_commit_now)
         request_held <= 1'b0;
-      if (d_bi)
+      if (d_bi || grant_beside)
         request_retry <= 1'b0;
       else if (wake)
         request_retry <= 1'b1;
