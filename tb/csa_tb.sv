@@ -879,11 +879,17 @@ module csa_tb;
       if (hdr_line(exp_bi_wb[i].m.hdr) == x && hdr_data(exp_bi_wb[i].m.hdr)) exp_bi_wb[i].may_convert = 1;
   endfunction
 
-  // a pending write-back gives its data to a snoop answer and leaves without it
+  // A pending write-back gives its data to a snoop answer and leaves without it. A DIRTY_EVICT whose
+  // data has already gone with an answer has none left, so the answer took the back-invalidation's.
   function automatic void take_writeback(line_t x, logic [511:0] d);
+    bit spent;
+    spent = 0;
     foreach (exp_ltx_req[i])
       if (hdr_line(exp_ltx_req[i].m.hdr) == x && hdr_op(exp_ltx_req[i].m.hdr) == DIRTY_EVICT) begin
-        if (exp_ltx_req[i].converted) return;
+        if (exp_ltx_req[i].converted) begin
+          spent = 1;
+          break;
+        end
         if (exp_ltx_req[i].m.line != d) fail($sformatf("answer from the write-back of line %h carries other data", x));
         exp_ltx_req[i].converted = 1;
         return;
@@ -895,6 +901,7 @@ module csa_tb;
         exp_bi_wb[i].converted = 1;
         return;
       end
+    if (spent) return;
     if (wb_active.exists(x)) fail($sformatf("snoop of line %h took the data of a write-back already on ltx", x));
     else fail($sformatf("snoop of line %h answered with data but no write-back is pending", x));
   endfunction
