@@ -712,11 +712,6 @@ database of the new freeze.
      - flow4a (runs/place_10.rst)
      - none. Three ways of holding the registers by their pins missed, and
        the flow places without that guide.
-   * - filter rate
-     - 1.011 cycles per filter operation, against 1.0
-     - rtl_batch_1 (runs/rtl_batch_1.rst)
-     - none. The remainder is filter cycles spent on requests that a held
-       request squashes and issues again.
    * - ECO stage
      - no repaired database, the run was stopped for want of memory
      - eco_1 (runs/eco_1.rst)

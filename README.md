@@ -73,10 +73,6 @@ database, so the figures of signoff_1 still stand in `signoff/pending`:
 - Clocks: the controllers' registers now hang on a buffer at each clock pin,
   and the cfg_clk tree's worst clock slew at TT fell from 101.4 to 29.3 ps
   (runs/cts_6.rst); capture insertion is 341.2 ps estimated against 350.
-- Filter rate: 1.011 cycles per operation against 1.0. The answer-place
-  bubble is gone, and what remains is filter cycles spent on requests that a
-  held request squashes and issues again. The ingress rate is 8.00
-  (runs/rtl_batch_1.rst).
 - Port registers: 1,121 of 1,177 ports have their first register over
   31.1 um from the pin. Three ways of holding them beside their pins missed
   (runs/place_10.rst), so the flow places without that guide.
@@ -101,8 +97,9 @@ database, so the figures of signoff_1 still stand in `signoff/pending`:
 The RTL was first frozen at commit 074d476, which builds the two recovery
 rules of the message model. One batch of changes followed, each with its
 reason (runs/rtl_batch_1.rst), and the RTL is frozen again at commit
-db3d19c. The last row is a later change for placement timing, with the
-ports unchanged cycle for cycle:
+db3d19c. The last two rows are later changes, one for placement timing
+with the ports unchanged cycle for cycle, and one for the filter rate, which
+changes only when the filter issues its requests:
 
 | change | reason |
 |---|---|
@@ -110,6 +107,7 @@ ports unchanged cycle for cycle:
 | answer places return to the filter as a count, a cycle after the take | filter rate 1.006 cycles per operation, bubbles on `ans_room` (runs/throughput_2.rst) |
 | recovery marks a line only while its DIRTY_EVICT waits ahead of the filter | recovery deadlock found by the message model (the design review, M8) |
 | the packer's beat decision reads the flags of its sources' views through one-hot heads | placement -41.6 ps on the beat decision, behind the 134-bit selects of the response pointer (runs/rtl_txpath.rst) |
+| the filter gives a request the port behind another request only when no snoop or response waits, and issues the held request beside the row write that wakes it | filter rate 1.011 cycles per operation, 153 port cycles of the window without a listed operation (runs/filter_rate.rst) |
 
 The frozen outline is in the plan (Floorplan): a die of 161.676 x 242.460
 um. From here on an RTL change needs a reason from a report, a review or a
@@ -145,13 +143,13 @@ first freeze (route_2, signoff_1) until a chain on the new freeze is routed.
 | slew | Liberty's and the SDC's limits | **584 pins** over at SS (cloned clock gates' test enables, up to 793 ps against 320 ps) | signoff_1 on route_2, 3637a47 |
 | ingress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, rtl_batch_1, c24ca7f |
 | egress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, rtl_batch_1, c24ca7f |
-| filter rate | one port operation per link cycle | **1.011** cycles per operation | bench +test=workload, rtl_batch_1, c24ca7f |
+| filter rate | one port operation per link cycle | 0.991 cycles per operation (0.990 to 0.995 on seeds 1 to 8) | bench +test=workload, filter_rate, eb25050 |
 | snoop miss latency, uncontended | at most 24 link cycles | 17 | bench +test=miss_latency, rtl_batch_1, c24ca7f |
 | scan | 32 chains, none over 105% of the mean | 32 chains, longest 817 against a limit of 819; shift through every chain of the final netlist passes | place_9; `scripts/scan_sim.sh` on route_2, 3637a47 |
 | clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL); PASS on the final netlist with extracted delays at SS and FF, narrowest pulse 0.502 ns | `scripts/occ_sim.sh`, 3bcde6d; `scripts/occ_gate_sim.sh` on route_2, 3637a47 |
 | control outputs after reset | never unknown | PASS, 16 outputs | `scripts/xcheck.sh`, 074d476 |
-| coverage | 90% of lines and branches | 98.4% of lines, 97.8% of branches | `signoff --only coverage`, rtl_batch_1, c24ca7f |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | `signoff --only mutants`, bench of 718a3fb on the RTL of db3d19c |
+| coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | `signoff --only coverage`, filter_rate, eb25050 |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | `signoff --only mutants`, filter_rate, eb25050 |
 | size | synthesised cells at most 1.5 times the setting of 100,000 | 119,868 from synthesis of the new freeze; 117,101 (pass) and 123,630 in the final database of route_2 | `make synth`, db3d19c; signoff_1 on route_2, 3637a47 |
 
 Figures in bold miss their target. Figures before routing use parasitics
