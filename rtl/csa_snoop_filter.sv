@@ -640,12 +640,12 @@ module csa_snoop_filter
       issue_op.behind_evict = model_behind_evict[model_rd];
       if (model_head_biack && bi_active)
         issue_op.msg.hdr[63:26] = bi_line_q;
-    end else if (grant_done) begin
-      issue_op.kind           = K_WB;
-      issue_op.msg.hdr[63:26] = wb_line;
-    end else begin
+    end else if (grant_request || grant_beside) begin
       issue_op.kind = K_REQ;
       issue_op.msg  = request_head;
+    end else begin
+      issue_op.kind           = K_WB;
+      issue_op.msg.hdr[63:26] = wb_line;
     end
   end
 
