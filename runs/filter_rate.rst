@@ -172,7 +172,8 @@ Checks
 ------
 
 All on commit eb25050 (the change, the bench change and the merge of the
-stripped-answer fix) unless named otherwise.
+stripped-answer fix) unless named otherwise. Its RTL, testbench and models
+are those that this run leaves.
 
 * ``signoff run signoff/csa.toml --only lock,design,bench --out
   build/signoff/bench_f -j 2``: design 14 of 14, bench 18 of 18,
@@ -258,6 +259,31 @@ RTL synthesised again by ``make synth`` in a scratch copy gave 120,446
 cells, as before, so the difference comes from the change. The 128-bit
 select before the F1 register needs about 128 cells, and the rest was not
 traced to a unit.
+
+A second form of the change selected the write-back completion's operation
+by its own grant and gave F1 the staged request otherwise, so that the
+request grants no longer steered the select of the operation that F0 hands
+to F1 (commit 8cdfe3f, on the merged RTL). The ports are the same, and the
+sign-off's bench and the workload on seeds 1 to 8 gave the same figures.
+``make place FLOW=build/flow_f2 THREADS=2`` (46 minutes) gave:
+
+=========================================== ================== ==================
+figure                                      flow_f (kept)      flow_f2
+=========================================== ================== ==================
+cells from synthesis                        121,891            120,117
+setup before repair at placement            -661.1 ps          -712.1 ps
+setup at placement, SS, func and capture    +28.9 ps           +14.6 ps
+rounds of repair                            3                  4
+cells after placement, taps included        122,931            123,292
+SLVT after placement                        6.0%               7.1%
+design area after placement                 22,578 um2         22,690 um2
+=========================================== ================== ==================
+
+The worst path of flow_f2 runs 40 cells from ``u_snoop_filter.snoop_empty``
+into ``f1_op[126]``, and five more F0 paths stay under the repair margin, so
+the first form was kept (commit 82cdbc3 reverts the second). The synthesised
+cells of flow_f2 include the merged packer fix, which run rtl_batch_2
+synthesised at 135 cells above the freeze.
 
 Not checked: gate-level simulation, equivalence, crossings and timing
 after the clock tree (they need the flow's later stages), and the flow on

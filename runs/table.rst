@@ -38,4 +38,5 @@ route_2   2026-12-21  6278b91  5_2_route          not run   not run   not run  1
 flow4     2026-12-21  2003f54  placement          -231.2    -83,214   +9.7     0.099     not routed  22,686      119,868 / 124,731
 flow4a    2026-12-21  f1b9bbe  placement          -41.6     -2,429    +10.1    0.099     not routed  22,646      119,868 / 123,091
 flow_f    2026-12-21  9bb3deb  placement          +28.9     0.0       +9.9     0.099     not routed  22,578      121,891 / 122,931
+flow_f2   2026-12-21  8cdfe3f  placement          +14.6     0.0       +9.9     0.099     not routed  22,690      120,117 / 123,292
 ========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
