@@ -41,4 +41,6 @@ place_11  2026-12-21  321620f  placement          +29.7     0.0       +9.5     0
 cts_7     2026-12-21  321620f  clock tree         +1.4      0.0       +4.2     not run   not routed  not kept    120,446 / not kept
 grt_4     2026-12-21  321620f  5_1_grt            -8.9      -32       +10.0    1 gcell   not routed  24,891      120,446 / 130,011
 route_3   2026-12-21  321620f  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    120,446 / 130,011
+flow_f    2026-12-21  9bb3deb  placement          +28.9     0.0       +9.9     0.099     not routed  22,578      121,891 / 122,931
+flow_f2   2026-12-21  8cdfe3f  placement          +14.6     0.0       +9.9     0.099     not routed  22,690      120,117 / 123,292
 ========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
