@@ -141,4 +141,5 @@ IR drop passes on route_3 with the grid of 09a4624 (M5 straps every
         fail pending/*: nothing fails under the pending row csa:ir: remove the row
         note: static, with ideal supplies: VSS over its 15 pin shapes on M9; VDD over its 15 pin shapes on M9
 
-so the row ``csa:ir`` is removed.
+so the row ``csa:ir`` is removed. The check's own logs read a drop of
+2.02% on VSS (12.7 mV) and 1.94% on VDD (12.2 mV).

@@ -30,7 +30,7 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 6d826b9 (see
+The block is **not signed off**. The RTL is frozen at commit 24a6bc0 (see
 below). The first full pass has run: one chain of the flow from synthesis to
 a clean detailed route (runs place_9, cts_5, grt_3 and route_2 in
 runs/flow3.rst), fill and GDS, the own checks on the final database
@@ -56,17 +56,17 @@ hold repaired in every mode, and 0 markers after the router's 2 h 26 min
 when this was written, so the figures of signoff_1 still stand in
 `signoff/pending`. The chain took 5 h 15 min to the routed database, so
 `make signoff` does not yet fit in six hours. The RTL changes of
-rtl_batch_2 came after the chain's start and are not in it.
+rtl_batch_2 and of the filter rate (runs/filter_rate.rst) came after the
+chain's start and are not in it.
 
 - DRC: 73 V1.S.3 markers in signoff_1, each between a router via and a cut
   of the grid's rail vias, which had no M2 end-cap. The grid now draws M2
-  15 nm past every rail via's end cuts; route_2's GDS with the end-caps drawn
-  in has no V1.S.3 marker, nor has a routed trial window of the new grid
-  (runs/pdn_1.rst).
-- IR drop: 4.47% VSS and 4.34% VDD in signoff_1. M5 straps every 2.7 um in
-  place of 5.4 um give 1.98% and 2.11% on route_2's database with the
-  sign-off's own check (runs/pdn_1.rst). Power by group is in
-  runs/power_1.rst.
+  15 nm past every rail via's end cuts (runs/pdn_1.rst), and the sign-off
+  of route_3 found no marker beyond the classes of a stock block
+  (runs/release_1.rst).
+- IR drop: 4.47% VSS and 4.34% VDD in signoff_1. With M5 straps every
+  2.7 um in place of 5.4 um, the sign-off of route_3 reads 2.02% on VSS and
+  1.94% on VDD (runs/release_1.rst). Power by group is in runs/power_1.rst.
 - Setup: -23.5 ps in signoff_1 on a packer path of 27 cells. The RTL path is
   now 12 cells deep (runs/rtl_batch_1.rst), and placement repairs to 30 ps
   above zero, the drift measured from placement to routing.
@@ -108,7 +108,7 @@ db3d19c. The fourth row is a later change for placement timing, with the
 ports unchanged cycle for cycle (85c921a), the fifth a fix of a fault found
 by the bench (6d826b9), and the last a change for the filter rate, which
 changes only when the filter issues its requests (the merge of the filter
-change), where the RTL is now frozen:
+change, 24a6bc0), where the RTL is now frozen:
 
 | change | reason |
 |---|---|
@@ -147,9 +147,9 @@ those of the first freeze (route_2, signoff_1).
 | starting utilization, aspect | 53%, 1.5 | 52.9% at floorplan (53.5% with scan cells and taps, 63.1% routed), die 161.676 x 242.460 um, aspect 1.500 | place_9, route_2 |
 | signals to M7, M8 and M9 for power | | signals on M2-M7 and clocks on M4-M7; supply pins on the M9 straps | flow settings |
 | detailed route | no marker | 0 markers of the router | route_3, 321620f (release_1) |
-| DRC (kit deck, no class beyond a stock block's) | none | **73 V1.S.3 markers** in the 85 of 425 windows checked | signoff_1 on route_2, 3637a47 |
+| DRC (kit deck, no class beyond a stock block's) | none | none beyond a stock block's classes in the 85 of 425 windows checked | sign-off of route_3 ahead of the ECO stage, 6b13d15 (runs/release_1.rst) |
 | LVS | every pin on its net | pass | signoff_1 on route_2, 3637a47 |
-| static IR drop | 3% per rail at SS | **4.47%** VSS, **4.34%** VDD, at 133.3 mW | signoff_1 on route_2, 3637a47 |
+| static IR drop | 3% per rail at SS | 2.02% VSS, 1.94% VDD | sign-off of route_3 ahead of the ECO stage, 6b13d15 (runs/release_1.rst) |
 | routing | no marker of the router's checker, no open or short | pass | signoff_1 on route_2, 3637a47 |
 | slew | Liberty's and the SDC's limits | **584 pins** over at SS (cloned clock gates' test enables, up to 793 ps against 320 ps) | signoff_1 on route_2, 3637a47 |
 | ingress throughput | at most 8 link cycles per flit | 8.00 on the sign-off seed and seeds 2 to 4 | bench +test=workload, runs/bench_seeds.rst, ccb404e |
