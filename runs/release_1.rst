@@ -143,3 +143,13 @@ IR drop passes on route_3 with the grid of 09a4624 (M5 straps every
 
 so the row ``csa:ir`` is removed. The check's own logs read a drop of
 2.02% on VSS (12.7 mV) and 1.94% on VDD (12.2 mV).
+
+The clock checks pass on route_3, with the controllers' registers on their
+own buffers and the cfg_clk gates on ICGx4 (705fd36), and the exceptions,
+constraint and SDC checks pass::
+
+  PASS  exceptions   3 of 3 items passed, 5502 s
+  FAIL  clocks       27 of 28 items passed, 5508 s
+        fail pending/*: nothing fails under the pending row csa:clocks: remove the row
+
+so the row ``csa:clocks`` is removed.
