@@ -55,9 +55,9 @@ port_budget test_clk 5000 {csr_*}
 
 # resets are asserted asynchronously and released through synchronizers, so
 # each counts from its own domain's clock and is bounded like a crossing
-set_input_delay {*}[at_mean_arrival link_clk] 0 [get_ports link_rst_n]
-set_input_delay {*}[at_mean_arrival emu_clk] 0 [get_ports emu_rst_n]
-set_input_delay {*}[at_mean_arrival test_clk] 0 [get_ports cfg_rst_n]
+set_input_delay {*}[measure_once at_mean_arrival link_clk] 0 [get_ports link_rst_n]
+set_input_delay {*}[measure_once at_mean_arrival emu_clk] 0 [get_ports emu_rst_n]
+set_input_delay {*}[measure_once at_mean_arrival test_clk] 0 [get_ports cfg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {link_rst_n emu_rst_n cfg_rst_n}]
 # asynchronous reset inputs have no hold check
 set_false_path -hold -from [get_ports {link_rst_n emu_rst_n cfg_rst_n}]

@@ -33,13 +33,26 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Each call of the budget library walks every register of every clock (12 to
+# 22 s on the placed block), and the tree cannot change while the
+# constraints are read, so each result is kept for the rest of this read.
+# The next read starts afresh here.
+set measured {}
+proc measure_once {args} {
+  global measured
+  if {![dict exists $measured $args]} {
+    dict set measured $args [{*}$args]
+  }
+  return [dict get $measured $args]
+}
+
 proc interface_ports {direction patterns} {
   return [get_ports -filter "direction == $direction" $patterns]
 }
 
 # budget against the block's own mean clock arrival
 proc port_budget {clock budget patterns} {
-  set outside [at_mean_arrival $clock]
+  set outside [measure_once at_mean_arrival $clock]
   set_input_delay {*}$outside -max $budget [interface_ports input $patterns]
   set_input_delay {*}$outside -min 0 [interface_ports input $patterns]
   set_output_delay {*}$outside -max $budget [interface_ports output $patterns]
@@ -56,12 +69,12 @@ proc neighbour_budget {clock budget patterns} {
     if {[info exists ::flow_corner]} {
       set corner $::flow_corner
     }
-    set block_arrival [mean_clock_arrival $clock $corner]
+    set block_arrival [measure_once mean_clock_arrival $clock $corner]
   } else {
     set block_arrival $estimated_latency
   }
   set offset [expr {$neighbour_latency - $block_arrival}]
-  set outside [at_mean_arrival $clock]
+  set outside [measure_once at_mean_arrival $clock]
   set_input_delay {*}$outside -max [expr {max($budget, $budget + $offset)}] [interface_ports input $patterns]
   set_input_delay {*}$outside -min [expr {min(0.0, $offset)}] [interface_ports input $patterns]
   set_output_delay {*}$outside -max [expr {max($budget, $budget - $offset)}] [interface_ports output $patterns]
