@@ -34,10 +34,10 @@ proc reroute_changes {} {
 }
 
 # the port budgets take the block's mean clock arrival when the constraints
-# are read, so they are read again once the clock nets have parasitics
+# are read, so they are read again once the clock nets have parasitics,
+# which reading them leaves in place
 estimate_parasitics -global_routing
 read_constraints $constraints
-estimate_parasitics -global_routing
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 
@@ -46,7 +46,9 @@ set hold_before [worst_slack -min]
 # (196 loads on one BUFx24), so scan_en is freed for this repair too
 unset_case_analysis [get_ports scan_en]
 repair_design
-read_constraints $constraints
+# held at 0 again as the constraints hold it, since reading them again would
+# only measure the same tree
+set_case_analysis 0 [get_ports scan_en]
 reroute_changes
 report_step "repair design"
 
