@@ -33,6 +33,31 @@ proc reroute_changes {} {
   estimate_parasitics -global_routing
 }
 
+# Hold repair inserts its buffers one at a time, and on global-route
+# parasitics each buffer had FastRoute pass over the whole grid again (0.65 s
+# a buffer, 97% of a 2,274 s functional repair). The repair runs inside
+# an incremental route instead, with its changed nets estimated from
+# placement, and they are routed together after it. Those estimates left
+# hold up to 11 ps short on a few dozen endpoints, which a second repair on
+# the routed estimate takes up.
+proc repair_hold_rerouted {margin} {
+  if {[worst_slack -min] >= $margin} {
+    return
+  }
+  global_route -start_incremental
+  est::set_parasitics_src placement
+  repair_timing -hold -hold_margin $margin
+  detailed_placement
+  clear_rail_vias $::flow_dir/cell_v1.txt
+  global_route -end_incremental -congestion_report_file $::flow_dir/5_1_congestion_incremental.rpt
+  est::set_parasitics_src global_routing
+  estimate_parasitics -global_routing
+  if {[worst_slack -min] < $margin} {
+    repair_timing -hold -hold_margin $margin
+    reroute_changes
+  }
+}
+
 # the port budgets take the block's mean clock arrival when the constraints
 # are read, so they are read again once the clock nets have parasitics,
 # which reading them leaves in place
@@ -62,8 +87,7 @@ report_step "setup repair"
 
 # hold at 8 ps on this estimate left 0.2 ps missing at FF after routing
 set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin
-reroute_changes
+repair_hold_rerouted $hold_margin
 report_step "hold repair"
 
 # Hold in the test modes. The scan inputs, and the paths between the link
@@ -76,8 +100,7 @@ set mode_hold {}
 foreach mode {shift capture} {
   read_mode_constraints $sdc_dir/csa_$mode.sdc {estimate_parasitics -global_routing}
   set before [worst_slack -min]
-  repair_timing -hold -hold_margin $hold_margin
-  reroute_changes
+  repair_hold_rerouted $hold_margin
   lappend mode_hold $mode $before [worst_slack -min]
   report_step "$mode hold repair"
 }
