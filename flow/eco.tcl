@@ -103,7 +103,9 @@ set slew_before [sta::max_slew_violation_count]
 # route_2 it still found 36 slew violations where sign-off counts 584.
 unset_case_analysis [get_ports scan_en]
 repair_design
-read_constraints $constraints
+# held at 0 again as the constraints hold it, since reading them again would
+# only measure the same tree
+set_case_analysis 0 [get_ports scan_en]
 report_step "repair design"
 
 repair_timing -setup -repair_tns 100 -setup_margin 5
