@@ -153,3 +153,49 @@ constraint and SDC checks pass::
         fail pending/*: nothing fails under the pending row csa:clocks: remove the row
 
 so the row ``csa:clocks`` is removed.
+
+The whole run ended after 6,503 s (the routing check last)::
+
+  SIGNOFF FAIL csa (not signed off): 20 passed; failed: crossings, ir, drc, clocks, record; open: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+  OPEN  slack        70 of 72 items passed, 2185 s
+        fail hold/shift/FF: -0.003727 ns (at least 0), ereq_wr_stored[906]$_DFF_P_/QN to u_snoop_filter.request_msg[3][102]$_DFF_P_/D; 11 of 55818 endpoints miss, by 0.02975 ns in all
+        fail hold/capture/FF: -0.00096 ns (at least 0), lrx_data[247] to u_link_rx.beat_data[247]$_DFF_P_/D; 1 of 55646 endpoints miss, by 0.00096 ns in all
+  OPEN  electrical   16 of 19 items passed, 2162 s
+        fail slew/func/SS: 46 pins over; worst u_snoop_filter.f2_op[68]$_DFF_P_/D 0.3864 ns (at most 0.32), _114863_/Y 0.3824 ns (at most 0.32)
+  OPEN  goals        4 of 5 items passed, 0 s
+        fail bench_filter_cycles_per_op: 1.011 (at most 1)
+  FAIL  record       13 of 19 items passed, 0 s
+        fail setup_slack_ns: 0.002582, recorded as -0.023466 (within 0.02)
+  figures: ... power_mw=134.3 period_ns=1 setup_slack_ns=0.002582 hold_slack_ns=-0.003727 ...
+
+Setup is met in every mode and corner at +2.6 ps, against -23.5 ps in
+signoff_1: the packer's path of 27 cells is gone, and the margins of
+placement and the clock stage held through routing. Hold misses by 3.7 ps
+in shift and 1.0 ps in capture at FF on 12 endpoints, which the ECO
+stage's repairs on the extraction had mended in the flow's view before it
+was stopped (19 buffers in the test modes). The 46 slew misses are on
+data pins of the filter, none on a clock gate's test enable, so the scan_en
+distribution by location holds (584 pins in signoff_1). The goal miss is
+the filter rate of this RTL, which the filter change after the chain's
+start (runs/filter_rate.rst) brings to 0.991. The crossings failure is
+mended in the configuration (above), and the ir, drc and clocks failures
+only ask for their pending rows to go. The record check compares with the
+figures recorded from signoff_1 and fails until a run is recorded.
+
+Figures before and after, sign-off at SS and FF:
+
+=====================  ==========================  ===========================
+figure                 signoff_1 (route_2)         route_3, ahead of the ECO
+=====================  ==========================  ===========================
+setup, worst           -23.5 ps, 191 endpoints     +2.6 ps
+hold, shift            -77.8 ps, 213 endpoints     -3.7 ps at FF, 11 endpoints
+hold, capture          -4.0 ps at FF, 9            -1.0 ps at FF, 1
+hold, func             -0.2 ps at FF, 3            met
+slew                   584 pins over               46 pins over
+IR drop, VSS / VDD     4.47% / 4.34%               2.02% / 1.94%
+DRC                    73 V1.S.3 markers           none beyond a stock block's
+clocks                 controllers unbuffered,     pass
+                       cfg_clk slew 96.8 ps
+power                  133.3 mW                    134.3 mW
+=====================  ==========================  ===========================

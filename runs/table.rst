@@ -12,38 +12,6 @@ Row cts_3 is a trial clock tree on the database of place_5, without timing
 repair; its record gives insertion delay and skew (trials 1 and 2 ran on
 scratch copies of earlier placements and have records only).
 
-========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ===========run       date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
-========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
-place_1   2026-12-20  5c655dc  global placement   not run   not run   not run  0.099     not routed  19,711      113,036
-place_2a  2026-12-20  36e9ab4  4_1_global failed  not run   not run   not run  not kept  not routed  not run     114,503
-place_2b  2026-12-20  36e9ab4  4_1_global failed  not run   not run   not run  not kept  not routed  not run     not kept
-place_2   2026-12-20  36e9ab4  placement          -0.6      -0.6      +10.0    0.099     not routed  21,136      113,480 / 113,818
-place_3   2026-12-20  36e9ab4  4_place failed     -0.8      -5        +10.0    not kept  not routed  21,447      115,390 / 116,024
-place_4a  2026-12-20  57ccdf4  4_1_global failed  not run   not run   not run  not kept  not routed  not run     113,301
-place_4   2026-12-20  57ccdf4  placement          -0.0      -0.0      +9.8     0.100     not routed  21,231      112,820 / 114,599
-place_5   2026-12-20  ec23a94  placement          -2.7      -12.4     +9.9     0.099     not routed  21,343      113,610 / 115,450
-place_6   2026-12-20  9a5f89c  placement          0.0       0.0       +10.0    0.100     not routed  21,424      112,753 / 115,634
-place_7   2026-12-20  78e48ec  placement          0.0       0.0       +10.0    0.100     not routed  21,424      112,753 / 115,634
-cts_3     2026-12-20  f23571a  trial tree         not run   not run   not run  not run   not routed  not kept    not kept
-place_8   2026-12-20  6e74c7f  placement          -1.7      -10.0     +9.9     0.099     not routed  22,228      117,360 / 120,378
-cts_4     2026-12-20  3b8e862  clock tree         +0.2      0.0       +4.3     not run   not routed  not kept    117,360 / not kept
-grt_1     2026-12-20  6e74c7f  5_1_grt stopped    -13.4     -103.0    -99.9    1 gcell   not routed  not kept    not kept
-grt_2     2026-12-20  4c09ae4  5_1_grt            +2.2      0.0       +7.1     3 gcells  not routed  24,228      117,360 / not kept
-route_1   2026-12-20  cc13697  5_2_route stopped  not run   not run   not run  3 gcells  42 markers  not kept    not kept
-place_9   2026-12-20  0be8a55  placement          -1.0      -8        +10.0    0.099     not routed  22,212      117,101 / 119,803
-cts_5     2026-12-20  04053d7  clock tree         +0.1      0.0       +4.8     not run   not routed  not kept    117,101 / not kept
-grt_3     2026-12-20  6278b91  5_1_grt            -21.6     -2,007    +7.5     1 gcell   not routed  24,183      117,101 / not kept
-route_2   2026-12-21  6278b91  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    not kept
-flow4     2026-12-21  2003f54  placement          -231.2    -83,214   +9.7     0.099     not routed  22,686      119,868 / 124,731
-flow4a    2026-12-21  f1b9bbe  placement          -41.6     -2,429    +10.1    0.099     not routed  22,646      119,868 / 123,091
-place_11  2026-12-21  321620f  placement          +29.7     0.0       +9.5     0.100     not routed  22,503      120,446 / 121,854
-cts_7     2026-12-21  321620f  clock tree         +1.4      0.0       +4.2     not run   not routed  not kept    120,446 / not kept
-grt_4     2026-12-21  321620f  5_1_grt            -8.9      -32       +10.0    1 gcell   not routed  24,891      120,446 / 130,011
-route_3   2026-12-21  321620f  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    120,446 / 130,011
-flow_f    2026-12-21  9bb3deb  placement          +28.9     0.0       +9.9     0.099     not routed  22,578      121,891 / 122,931
-flow_f2   2026-12-21  8cdfe3f  placement          +14.6     0.0       +9.9     0.099     not routed  22,690      120,117 / 123,292
-========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
-=======
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
@@ -69,5 +37,11 @@ grt_3      2026-12-20  6278b91  5_1_grt            -21.6     -2,007    +7.5     
 route_2    2026-12-21  6278b91  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    not kept
 flow4      2026-12-21  2003f54  placement          -231.2    -83,214   +9.7     0.099     not routed  22,686      119,868 / 124,731
 flow4a     2026-12-21  f1b9bbe  placement          -41.6     -2,429    +10.1    0.099     not routed  22,646      119,868 / 123,091
+place_11   2026-12-21  321620f  placement          +29.7     0.0       +9.5     0.100     not routed  22,503      120,446 / 121,854
+cts_7      2026-12-21  321620f  clock tree         +1.4      0.0       +4.2     not run   not routed  not kept    120,446 / not kept
+grt_4      2026-12-21  321620f  5_1_grt            -8.9      -32       +10.0    1 gcell   not routed  24,891      120,446 / 130,011
+route_3    2026-12-21  321620f  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    120,446 / 130,011
+flow_f     2026-12-21  9bb3deb  placement          +28.9     0.0       +9.9     0.099     not routed  22,578      121,891 / 122,931
+flow_f2    2026-12-21  8cdfe3f  placement          +14.6     0.0       +9.9     0.099     not routed  22,690      120,117 / 123,292
 runtime_1  2026-12-21  0863b2b  5_1_grt            -8.9      -32       +10.0    1 gcell   not routed  24,894      120,446 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
