@@ -175,7 +175,8 @@ placement and the clock stage held through routing. Hold misses by 3.7 ps
 in shift and 1.0 ps in capture at FF on 12 endpoints, which the ECO
 stage's repairs on the extraction had mended in the flow's view before it
 was stopped (19 buffers in the test modes). The 46 slew misses are on
-data pins of the filter, none on a clock gate's test enable, so the scan_en
+data, scan and gate pins, mostly in the filter (the check's report lists
+all 46, none of them a clock gate's test enable), so the scan_en
 distribution by location holds (584 pins in signoff_1). The goal miss is
 the filter rate of this RTL, which the filter change after the chain's
 start (runs/filter_rate.rst) brings to 0.991. The crossings failure is

@@ -52,10 +52,17 @@ chain of `make signoff` on a clean machine (release_1, commit 321620f, the
 RTL of 85c921a) has reached a clean detailed route: placement at +29.7 ps,
 the clock stage at +1.4 ps, the global route stage at -8.9 ps of setup with
 hold repaired in every mode, and 0 markers after the router's 2 h 26 min
-(runs/release_1.rst). Its ECO stage and the whole sign-off had not ended
-when this was written, so the figures of signoff_1 still stand in
-`signoff/pending`. The chain took 5 h 15 min to the routed database, so
-`make signoff` does not yet fit in six hours. The RTL changes of
+(runs/release_1.rst). Its ECO stage was stopped as its router began, to
+leave the machine to a whole sign-off of the routed database, which read
+setup met at +2.6 ps in every mode and corner, hold 3.7 ps short in shift
+and 1.0 ps in capture at FF on 12 endpoints, 46 slew misses, and passed
+IR drop (2.02%), DRC, LVS, clocks and routing. The chain took 5 h 15 min
+to the routed database, so `make signoff` did not fit in six hours. Since
+then the global route stage's hold repairs route their changes once, and
+each read of the constraints measures a clock once, which took that stage
+from 5,973 to 2,704 s on one thread with the same figures
+(runs/runtime_1.rst); the detailed route (2 h 43 min) is now the largest
+stage. The RTL changes of
 rtl_batch_2 and of the filter rate (runs/filter_rate.rst) came after the
 chain's start and are not in it.
 
@@ -69,22 +76,29 @@ chain's start and are not in it.
   1.94% on VDD (runs/release_1.rst). Power by group is in runs/power_1.rst.
 - Setup: -23.5 ps in signoff_1 on a packer path of 27 cells. The RTL path is
   now 12 cells deep (runs/rtl_batch_1.rst), and placement repairs to 30 ps
-  above zero, the drift measured from placement to routing.
+  above zero, the drift measured from placement to routing. The sign-off
+  of route_3 reads +2.6 ps.
 - Hold: -77.8 ps in shift from the scan_in ports, which no stage repaired,
-  and -4.0 and -0.2 ps at FF in capture and func.
+  and -4.0 and -0.2 ps at FF in capture and func, in signoff_1. The global
+  route stage now repairs hold in each mode, and route_3 misses by 3.7 ps
+  in shift and 1.0 ps in capture at FF on 12 endpoints.
 - Slew and ports: 584 test enables of cloned clock gates over 320 ps, and 27
   ports without a buffer, in signoff_1. The clock stage now builds the
   scan_en distribution by location after cloning (worst test-enable slew
   847 to 72 ps after a global route) and buffers every input that meets
-  logic (runs/cts_6.rst).
+  logic (runs/cts_6.rst). route_3 has 46 slew misses on data pins and none
+  on a test enable.
 - Clocks: the controllers' registers now hang on a buffer at each clock pin,
   and the cfg_clk tree's worst clock slew at TT fell from 101.4 to 29.3 ps
   (runs/cts_6.rst); capture insertion is 341.2 ps estimated against 350.
+  The clock checks pass on route_3.
 - Port registers: 1,121 of 1,177 ports have their first register over
   31.1 um from the pin. Three ways of holding them beside their pins missed
   (runs/place_10.rst), so the flow places without that guide.
-- The ECO stage ran out of memory beside the sign-off (runs/eco_1.rst), so
-  no repaired database exists yet.
+- The ECO stage ran out of memory beside the sign-off (runs/eco_1.rst). In
+  release_1 it repaired the extraction (one resize for setup, 168 hold
+  buffers, 381 nets changed) and was stopped as its detailed route began,
+  so no repaired database exists yet.
 - Size: the plan (Sizes) corrects the first estimate of 50,000 placed cells
   to the size of the RTL as built, 119,868 cells from synthesis at
   `HDR_QUEUE_DEPTH` 8, because the storage and pipeline registers of the
@@ -136,7 +150,7 @@ those of the first freeze (route_2, signoff_1).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| setup and hold at sign-off (extracted parasitics, 5% OCV, every mode and corner) | 0 ps or better | **setup -23.5 ps** at SS in func and capture (191 endpoints); **hold -77.8 ps** in shift at SS, **-4.0 ps** in capture and **-0.2 ps** in func at FF | signoff_1 on route_2, 3637a47 |
+| setup and hold at sign-off (extracted parasitics, 5% OCV, every mode and corner) | 0 ps or better | setup +2.6 ps at SS; **hold -3.7 ps** in shift (11 endpoints) and **-1.0 ps** in capture (1) at FF | sign-off of route_3 ahead of the ECO stage, 6b13d15 (runs/release_1.rst) |
 | setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement | +29.7 ps in func | place_11, 321620f (release_1) |
 | setup and hold after the clock tree (propagated clocks, estimated parasitics) | 0 ps or better | setup +1.4 ps at SS, hold +4.2 ps at FF | cts_7, 321620f (release_1) |
 | setup and hold after global routing (parasitics of the global routes) | 0 ps or better | **setup -8.9 ps** at SS (TNS -32 ps), hold +10.0 ps in func, shift hold +9.0 ps | grt_4, 321620f (release_1) |
@@ -151,7 +165,7 @@ those of the first freeze (route_2, signoff_1).
 | LVS | every pin on its net | pass | signoff_1 on route_2, 3637a47 |
 | static IR drop | 3% per rail at SS | 2.02% VSS, 1.94% VDD | sign-off of route_3 ahead of the ECO stage, 6b13d15 (runs/release_1.rst) |
 | routing | no marker of the router's checker, no open or short | pass | signoff_1 on route_2, 3637a47 |
-| slew | Liberty's and the SDC's limits | **584 pins** over at SS (cloned clock gates' test enables, up to 793 ps against 320 ps) | signoff_1 on route_2, 3637a47 |
+| slew | Liberty's and the SDC's limits | **46 pins** over at SS, worst 386.4 ps against 320 ps at a filter register's input; no clock gate's test enable | sign-off of route_3 ahead of the ECO stage, 6b13d15 (runs/release_1.rst) |
 | ingress throughput | at most 8 link cycles per flit | 8.00 on the sign-off seed and seeds 2 to 4 | bench +test=workload, runs/bench_seeds.rst, ccb404e |
 | egress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, rtl_batch_1, c24ca7f |
 | filter rate | one port operation per link cycle | 0.991 cycles per operation (0.990 to 0.995 on seeds 1 to 8) | bench +test=workload, filter_rate, eb25050 |
