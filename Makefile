@@ -97,8 +97,11 @@ signoff: final
 own-checks:
 	+$(MAKE) --no-print-directory occ-sim csr-sim xcheck final-checks clock-check views THREADS=$(OWN_THREADS)
 
+# a release run adds SIGNOFF_ARGS=--record, which writes its figures to
+# runs/signoff.csv; every other run is held within 2% of them
+SIGNOFF_ARGS ?=
 signoff-run: $(FINAL) $(FINAL:.odb=.gds)
-	signoff run signoff/csa.toml -j $(THREADS)
+	signoff run signoff/csa.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # the README's picture, drawn from the placed database by scripts/layout_png.py
 layout-png: $(FLOW)/4_place.odb
