@@ -220,6 +220,21 @@ scratch build measured 0.991, 0.993, 0.992 and 0.992 on seeds 1 to 4 (0.991
 to 0.993 without it), and it passes every run of the bench. No check from the
 specification can catch it, so no test was added, and it stays a survivor.
 
+Run mutant_30 then looked for the mutant at the ports. A copy of ``csa`` with
+the mutant ran beside the design on the same inputs in the twelve runs of the
+sign-off, and in directed scenarios at the corners: an eviction and a read of
+its line behind 0 to 6 reads in the request output, and a drain of forwarded
+snoops after an emulator reset, held up by ltx snoop credits while the held
+read's write-back left. The grant beside the write never lacked request
+places when the write alone could wake the request. It also misses when a
+drain takes the port in the cycle of the write, which the paragraph above
+leaves out. The mutant's request is then woken by the drained entry's
+release and issued 3 cycles later. Every held request was released in the
+same cycle by both copies in the twelve runs, and the only output
+differences (writeback at emu_ns=3, seed 2) were snoop credits returned one
+or two cycles apart after a needless retry took the port. The interface
+specification bounds neither, so survivor 30 stays, with no test added.
+
 Results
 -------
 
