@@ -91,8 +91,8 @@ the write can miss.
   of the adapter's own answers waited for ltx snoop credits when the
   emulator reset came, so the drain of the forwarded snoops stalled. After
   the reset a RD_OWN waited on its line's write-back, and ltx snoop credits
-  were released one at a time every 2 to 7 cycles while the write-back left.
-  In 2 of 12 trials a drain took the port in the cycle of the write. The
+  were given in single cycles, every 2 to 7 cycles, while the write-back
+  left. In 2 of 12 trials a drain took the port in the cycle of the write. The
   mutant then released the held request 3 cycles later (link cycles 27,116
   and 29,093 against 27,113 and 29,090), woken by the drained entry's
   release, and the outputs did not differ, because the request then waited
@@ -117,7 +117,9 @@ fail on this mutant, so no test was added, and it stays a survivor.
 The mutation check on commit ad8d356 (the RTL, bench and design file of this
 run) took 1,367 s and gave 27 of 30 mutants (25 caught, 2 hung, 5 more
 proved equivalent) and 19 of 20 in control logic, with survivors 30, 31, 34
-and 99, as in run filter_rate.
+and 99, as in run filter_rate. Run again with this record in place
+(``--out build/signoff/mut``), it took 1,393 s with the same counts and
+survivors, the bench at 18 of 18 and ``bench_filter_cycles_per_op=0.991``.
 
 Not checked: the two copies were not compared without a mutant (the one
 window of differences was traced to the mutant's grant), the 3-cycle delay of
