@@ -122,6 +122,11 @@ proc swap_hold {margin guard guards} {
   return $count
 }
 
+# Setup is left to the stages before routing. In release_2, repair_timing
+# with VT swaps alone crashed in the global router's callback on the
+# swapped cell's nets (grt::GlobalRouter::addDirtyNet), while replace_cell
+# did not.
+
 # Slew at SS: the driver of each pin over its limit is made one step faster,
 # where it keeps hold slack to spare
 proc slew_pins {} {
@@ -178,11 +183,10 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set slew_before [sta::max_slew_violation_count]
 set slew_swaps [swap_slew 10]
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -setup_margin 2
 set func_slacks [output_slacks]
 set func_hold_swaps [swap_hold 2 30 [list $func_slacks]]
 set setup_judged [worst_slack -max]
-puts [format "eco: func, $slew_swaps slew and $func_hold_swaps hold swaps, setup %.1f ps, hold %.1f ps" $setup_judged [worst_slack -min]]
+puts [format "eco: func, $slew_swaps slew and $func_hold_swaps hold swaps, setup %.1f ps, hold %.1f ps, slew violations %d" $setup_judged [worst_slack -min] [sta::max_slew_violation_count]]
 report_step "functional repair"
 
 # capture, then shift, whose scan and tester paths no other mode times
@@ -190,18 +194,18 @@ eco_mode $sdc_dir/csa_capture.sdc
 set capture_before [worst_slack -min]
 set capture_slacks [output_slacks]
 set capture_hold_swaps [swap_hold 2 30 [list $func_slacks $capture_slacks]]
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -setup_margin 2
 set capture_setup [worst_slack -max]
+puts [format "eco: capture, $capture_hold_swaps hold swaps, hold %.1f ps, setup %.1f ps" [worst_slack -min] $capture_setup]
 set capture_slacks [output_slacks]
 eco_mode $sdc_dir/csa_shift.sdc
 set shift_before [worst_slack -min]
 set shift_swaps [swap_hold 2 30 [list $func_slacks $capture_slacks]]
 set shift_after [worst_slack -min]
+puts [format "eco: shift, $shift_swaps hold swaps, hold %.1f to %.1f ps" $shift_before $shift_after]
 report_step "test mode hold repair"
 
 # functional setup and hold once more after the test modes' swaps
 eco_mode $constraints
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -setup_margin 2
 set setup_placed [worst_slack -max]
 set hold_placed [worst_slack -min]
 report_step "functional check"
@@ -236,5 +240,5 @@ puts [format "eco: setup wns %.1f to %.1f ps, hold wns %.1f to %.1f ps, slew vio
 puts [format "eco: on the start's extraction, setup %.1f ps after the functional swaps, %.1f ps and hold %.1f ps at the end" \
   $setup_judged $setup_placed $hold_placed]
 puts [format "eco: on the start's extraction, shift hold %.1f to %.1f ps" $shift_before $shift_after]
-puts [format "eco: on the start's extraction, capture hold %.1f ps before its swaps and setup %.1f ps after them" \
+puts [format "eco: on the start's extraction, capture hold %.1f ps before its swaps and setup %.1f ps" \
   $capture_before $capture_setup]
