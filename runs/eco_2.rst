@@ -34,9 +34,7 @@ outline, pins and obstructions, and differ only in the implant layers of
 the abstract, which a comparison of all 212 cells of the three LEF files
 showed. The routing therefore stays valid, no net is routed again, and the
 stage has no detailed route. Slew is repaired by making the driver of each
-pin over its limit one step faster where it keeps 10 ps of hold, setup by
-``repair_timing -sequence vt_swap`` with every other move turned off, and
-hold at FF in func, capture and shift by slowing the data-path cell nearest
+pin over its limit one step faster where it keeps 10 ps of hold, and hold at FF in func, capture and shift by slowing the data-path cell nearest
 each failing endpoint, one step a pass, where the cell has 30 ps of setup
 slack in func and capture. The parasitics of the start's extraction serve
 every mode, since no wire changes, and the grid's rail vias are cleared
@@ -71,6 +69,25 @@ through two RVT buffers to an LVT scan flop, and the shift misses run from
 variant. These misses come from the drift between the global route stage's
 placement estimates, where hold is repaired to a 10 ps margin, and the
 extraction; they are to be mended there, ahead of the detailed route.
+
+In the release chain
+--------------------
+
+The first version also repaired setup with ``repair_timing -sequence
+vt_swap`` and every other move turned off. On release_2's routed database
+it crashed at its first swap, after the stage's own slew swaps had taken
+the slew violations from 31 to 4::
+
+  0* | ... | -16.489 | -22113.9 | -150.7 | 24 | _208109_/ENA
+  Signal 11 received
+   2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+   3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+   4# odb::dbInst::swapMaster(odb::dbMaster*)
+   5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+
+On release_1's database the same call had found no setup violation and so
+never swapped. The stage now leaves setup to the stages before routing and
+swaps only through ``replace_cell``, which did not crash in either run.
 
 Not run
 -------
