@@ -44,4 +44,9 @@ route_3    2026-12-21  321620f  5_2_route          not run   not run   not run  
 flow_f     2026-12-21  9bb3deb  placement          +28.9     0.0       +9.9     0.099     not routed  22,578      121,891 / 122,931
 flow_f2    2026-12-21  8cdfe3f  placement          +14.6     0.0       +9.9     0.099     not routed  22,690      120,117 / 123,292
 runtime_1  2026-12-21  0863b2b  5_1_grt            -8.9      -32       +10.0    1 gcell   not routed  24,894      120,446 / not kept
+place_12   2026-12-21  5ffbfc5  placement          +29.5     0.0       +10.0    0.100     not routed  22,581      119,949 / 122,369
+cts_8      2026-12-21  5ffbfc5  clock tree         -15.2     -124      +4.7     not run   not routed  not kept    119,949 / not kept
+grt_5      2026-12-21  5ffbfc5  5_1_grt            -25.8     -445      +10.0    1 gcell   not routed  24,852      119,949 / not kept
+route_4    2026-12-22  ed05e43  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    119,949 / not kept
+eco_3      2026-12-22  0d8a654  5_3_eco            -16.5     not kept  -4.9     1 gcell   0 markers   not kept    119,949 / 130,141
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

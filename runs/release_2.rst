@@ -1,0 +1,155 @@
+Runs place_12, cts_8, grt_5, route_4 and eco_3: the chain of release_2
+======================================================================
+
+``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in a fresh checkout with
+an empty build folder, started at 21:43 on commit 5ffbfc5, the RTL frozen
+at 24a6bc0. The checkout was moved three times while the chain ran, each
+time to a commit that changed only files that no finished stage reads, so
+every stage ran with the files of commit 2c2bdab:
+
+==========  ==========================  =================================================
+time        moved to                    why
+==========  ==========================  =================================================
+00:14       ed05e43 (flow/eco.tcl)      the ECO stage's detailed route needs more than
+                                        43 GB (runs/eco_2.rst); during the detailed route
+01:55       0d8a654 (flow/eco.tcl)      the ECO stage crashed in ``repair_timing``'s VT
+                                        swap; ``make signoff`` was started again and went
+                                        on from the ECO stage, every earlier stamp equal
+02:02       2c2bdab (signoff/pending)   slack and electrical rows from the ECO stage's
+                                        figures, ahead of the sign-off
+==========  ==========================  =================================================
+
+A ``make signoff`` of 2c2bdab from a clean checkout runs the same stages
+with the same inputs. It has not been run in one piece.
+
+Stage times
+-----------
+
+Besides the chain, the machine ran a placement trial on 2 threads and
+timing sessions on 1 to 4 threads (``build/rel2.mon``), which the times
+include.
+
+=========================  ========  ==============================================
+stage                      time      result
+=========================  ========  ==============================================
+synthesis                  362 s     119,949 cells, 5,613 SLVT (4.7%)
+floorplan, grid            147 s     utilization 53.7% at the start, 54.2% with scan cells and taps
+global placement, scan     176 s     32 chains, mean 784.1, longest 822 (limit 823)
+resize                     357 s     no slew, capacitance or fanout violation
+placement, timing repair   951 s     setup -760.4 to +29.5 ps, hold +10.0 ps, 122,369 cells with taps, SLVT 6.7%
+clock tree                 1,485 s   setup -293.7 ps after the tree, -15.2 ps after repair (TNS -124 ps); hold +4.7 ps
+global route and repair    2,477 s   setup -55.8 to -25.8 ps (TNS -445 ps), hold +10.0 ps in func, shift hold -99.9 to +10.0 ps, capture hold +8.6 to +10.0 ps
+detailed route             8,190 s   0 markers, peak 35.5 GB
+ECO, first start           840 s     crashed in repair_timing (runs/eco_2.rst); time read from file dates
+ECO, second start          1,505 s   39 threshold voltage swaps, no net routed again
+final                      130 s     fill and the final database
+GDS                        38 s      merged with the cells' layouts
+extraction                 125 s     SPEF at SS and FF for the own checks and views
+=========================  ========  ==============================================
+
+The chain wrote the final GDS at 02:23, 4 h 40 min after its start, about
+15 min of it in the ECO stage's crashed first start and its restart.
+Placement repaired to +29.5 ps (+28.9 ps in flow_f, a trial on this RTL),
+but the clock stage ended at
+-15.2 ps and the global route stage at -25.8 ps, against +1.4 and -8.9 ps
+in release_1 on the RTL before the filter's issue rules.
+
+Worst path after the global route stage
+---------------------------------------
+
+A timing session on the global route stage's database, with placement
+estimates, reads -8.6 ps at the enables of four cloned clock gates
+(``_208109_``, ``_208101__clone_0``, ``_208106_``, ``_208108_``) and at
+``u_snoop_filter.u_responder.order_wr``. The paths start at the
+responder's ``head_code[1]``, which selects the 128-bit header of one of 16
+slots and the slot's ``reached`` flag. Its net reaches 1,866 loads through
+278 buffers spread over 60 x 115 um of the filter, and on the worst path it
+is a chain of 24 buffers, 385 ps, before the logic of ``send``::
+
+  0.4  316.8 ^ u_snoop_filter.u_responder.head_code[1]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+  69.1  385.9 v u_snoop_filter.u_responder.head_code[1]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+  23.9  409.8 v load_slew5132/Y (BUFx6f_ASAP7_75t_SL)
+  ... 22 more BUFx12f_ASAP7_75t_SL ...
+  17.6  770.7 v wire4942/Y (BUFx12f_ASAP7_75t_SL)
+  ...
+   0.4 1210.9 ^ _208101__clone_0/ENA (ICGx4_ASAP7_75t_SL)
+            -8.6   slack (VIOLATED)
+
+The clock gate's clock arrives at 257.8 ps, 60 ps ahead of the registers,
+and its setup time is 43.6 ps, so the enable has less of the period than a
+register's input. A one-hot head select, loaded beside ``head_code`` from
+the same next state, would bring each select bit to about 130 loads. That
+change has passed the bench, coverage and mutants with the same figures in
+a trial, but it is not in the RTL freeze, and its placement trial moved
+the worst path elsewhere (+3.8 ps, from the register block's
+``emu_reset_link`` into the packer), so it is not yet judged.
+
+Detailed route (route_4)
+------------------------
+
+``flow/detail_route.tcl`` on 14 threads, 8,190 s for the stage and 2 h 4 min
+in the router's passes, peak 35.5 GB::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+
+=============  ========  ============  ========  ===========  =============
+pass           markers   elapsed       CPU use   release_1    elapsed
+=============  ========  ============  ========  ===========  =============
+pin access               10 min 25 s   12.7                   14 min 37 s
+0              34,664    36 min 13 s   12.6      35,447       41 min 44 s
+1              3,737     42 min 53 s   13.0      4,094        53 min 34 s
+2              2,277     29 min 9 s    12.5      2,614        32 min 3 s
+3              50        12 min 50 s   12.1      75           14 min 59 s
+4 to 6         10, 4, 0  under 3 min             6, 3, 3, 0   3 min 25 s
+=============  ========  ============  ========  ===========  =============
+
+At 14 threads each pass took 0.80 to 0.87 of its time at 12, with the same
+number of markers within 10%. The router's own work is 26 CPU hours for
+122,000 cells and 468,000 pins, of which the first three passes take 23; it
+is the largest stage and keeps the chain over six hours.
+
+ECO stage (eco_3)
+-----------------
+
+The stage (runs/eco_2.rst) swaps threshold voltage variants only. Its
+first start crashed in ``repair_timing -sequence vt_swap``; the second,
+without that call::
+
+  eco: 31 pins read from the slew report, 31 counted by the timer
+  eco: 4 pins read from the slew report, 4 counted by the timer
+  eco: func, 16 slew and 23 hold swaps, setup -16.5 ps, hold -4.9 ps, slew violations 3
+  eco: capture, 0 hold swaps, hold -6.6 ps, setup -16.5 ps
+  eco: shift, 0 hold swaps, hold -4.2 to -4.2 ps
+  eco: setup wns -16.5 to -16.5 ps, hold wns -9.4 to -4.9 ps, slew violations 31 to 3
+
+The remaining hold misses lie on paths with no slower variant left or with
+under 30 ps of setup slack to give, and the 3 slew pins' drivers are
+already SLVT. These figures are the flow's timer on the extraction, which
+in release_1 agreed with the sign-off's to 0.01 ps in setup.
+
+Own checks
+----------
+
+``make signoff`` runs the own checks beside the sign-off with 3 threads.
+The cell check failed, which stopped the rest of them::
+
+  check_cells: starting utilization 54.2%, not 53%
+  check_cells: build/flow/6_final.odb: slvt 14954 of 130141 cells (11.5%, limit 28.0%)
+  check_cells: die 161.676 x 242.460 um (aspect 1.500), starting utilization 54.2%, placed utilization 64.8% without fill
+  check_cells: 1 faults
+
+The check allows 1% about the plan's 53%. The outline is frozen, and the
+scan-ready cells with taps have grown from 53.5% of the core in route_2 to
+54.1% in release_1 and 54.2% here with the RTL's batches. The register and
+controller simulations and the reset check had passed before it::
+
+  PASS csr_sim
+  OCC PASS fast period 1.000 ns, 7 captures      (narrowest pulse 0.500 ns)
+  OCC PASS fast period 4.000 ns, 7 captures      (narrowest pulse 2.000 ns)
+  OCC PASS fast period 1.370 ns, 7 captures      (narrowest pulse 0.685 ns)
+  RESET_X PASS 16 outputs known in 600 cycles after reset
+
+The checks that the failure stopped were run by hand on the same final
+database, one after another with 3 threads, beside the sign-off:
+``scripts/scan_sim.sh`` passed (``SCAN PASS 32 chains``, 507 s).
