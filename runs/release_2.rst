@@ -152,4 +152,68 @@ controller simulations and the reset check had passed before it::
 
 The checks that the failure stopped were run by hand on the same final
 database, one after another with 3 threads, beside the sign-off:
-``scripts/scan_sim.sh`` passed (``SCAN PASS 32 chains``, 507 s).
+``scripts/scan_sim.sh`` passed (``SCAN PASS 32 chains``, 507 s),
+``scripts/occ_gate_sim.sh`` passed, and ``scripts/clock_report.tcl``
+failed on capture insertion.
+
+Exit report: clock controllers
+------------------------------
+
+``scripts/occ_sim.sh`` on the RTL and ``scripts/occ_gate_sim.sh`` on the
+final netlist, each controller cut out with its SDF delays from the
+extraction at SS and FF. Each run drives seven captures through shift,
+capture and the return to shift, and checks exactly two full-width pulses
+per capture and no pulse under half a period::
+
+  occ_gate_sim: u_link_occ at slow
+  narrowest pulse 0.505 ns, low phase 0.487 ns, latency 0.077 ns (fast); 1.004 ns, 0.996 ns, 0.038 ns (cfg)
+  OCC PASS fast period 1.000 ns, 7 captures
+  PASS occ_gate_sim (build/flow/6_final.odb)
+
+==========  ==========  ========  ================  ==========  =========  ========
+controller  view        period    narrowest pulse   low phase   latency    result
+==========  ==========  ========  ================  ==========  =========  ========
+both        RTL         1.000 ns  0.500 ns          0.500 ns    0          PASS
+both        RTL         4.000 ns  2.000 ns          2.000 ns    0          PASS
+both        RTL         1.370 ns  0.685 ns          0.685 ns    0          PASS
+u_link_occ  netlist SS  1.000 ns  0.505 ns          0.487 ns    0.077 ns   PASS
+u_link_occ  netlist FF  1.000 ns  0.502 ns          0.495 ns    0.044 ns   PASS
+u_emu_occ   netlist SS  1.000 ns  0.504 ns          0.486 ns    0.078 ns   PASS
+u_emu_occ   netlist FF  1.000 ns  0.502 ns          0.495 ns    0.044 ns   PASS
+==========  ==========  ========  ================  ==========  =========  ========
+
+The cfg_clk multiplexer beside each gives 1.004 and 0.996 ns phases at SS
+and 1.001 and 0.999 ns at FF.
+
+Exit report: insertion delay and skew
+-------------------------------------
+
+``scripts/clock_report.tcl`` on the final database with the extraction at
+SS, controller included, for func and capture::
+
+  clock_report: func link_clk behind u_link_occ.u_func_mux: 18093 clock pins (10 on macros), insertion 283.4 min, 302.0 mean, 340.3 max, skew 57.0 ps
+  clock_report: func emu_clk behind u_emu_occ.u_func_mux: 6952 clock pins (8 on macros), insertion 272.0 min, 298.8 mean, 327.3 max, skew 55.2 ps
+  clock_report: func cfg_clk behind u_cfg_clock_mux.u_mux: 107 clock pins (0 on macros), insertion 304.5 min, 307.7 mean, 314.1 max, skew 9.5 ps
+  clock_report: capture link_clk behind u_link_occ.u_func_mux: 18093 clock pins (10 on macros), insertion 311.9 min, 330.5 mean, 368.8 max, skew 57.0 ps
+  clock_report: capture link_clk latest u_egress_lines.g_macro[0].u_rf.u_macro/rclk 368.8 ps
+  clock_report: capture emu_clk behind u_emu_occ.u_func_mux: 6952 clock pins (8 on macros), insertion 300.2 min, 327.0 mean, 355.5 max, skew 55.2 ps
+  clock_report: capture emu_clk latest u_ingress_lines.g_macro[0].u_rf.u_macro/rclk 355.5 ps
+  FAIL capture link_clk insertion 368.8 ps (limit 350 ps)
+  FAIL capture emu_clk insertion 355.5 ps (limit 350 ps)
+  PASS func cfg_clk mean against link_clk mean 5.7 ps (limit 50 ps)
+  PASS func clock pin slew at TT, 0 pins over, 34.7 ps (limit 60 ps)
+
+===================  =========  =========  =========  ==========  =========
+clock, mode          earliest   mean       latest     limit       skew
+===================  =========  =========  =========  ==========  =========
+link_clk, func       283.4 ps   302.0 ps   340.3 ps   350 ps      57.0 ps
+emu_clk, func        272.0 ps   298.8 ps   327.3 ps   350 ps      55.2 ps
+link_clk, capture    311.9 ps   330.5 ps   **368.8**  350 ps      57.0 ps
+emu_clk, capture     300.2 ps   327.0 ps   **355.5**  350 ps      55.2 ps
+===================  =========  =========  =========  ==========  =========
+
+The latest pins in both domains are the read clocks of the first line
+buffer macros, 38 and 29 ps after the latest register. Capture adds 28 ps
+for the controller's test path. Insertion in capture missed by 18.8 and
+5.5 ps; the clock stage's balance brings the macros' clock pins level with
+the registers' latest, and a macro's pin should instead sit at the mean.
