@@ -212,8 +212,8 @@ link_clk, capture    311.9 ps   330.5 ps   **368.8**  350 ps      57.0 ps
 emu_clk, capture     300.2 ps   327.0 ps   **355.5**  350 ps      55.2 ps
 ===================  =========  =========  =========  ==========  =========
 
-The latest pins in both domains are the read clocks of the first line
-buffer macros, 38 and 29 ps after the latest register. Capture adds 28 ps
-for the controller's test path. Insertion in capture missed by 18.8 and
-5.5 ps; the clock stage's balance brings the macros' clock pins level with
-the registers' latest, and a macro's pin should instead sit at the mean.
+The latest pins in both domains are read clocks of line-buffer macros.
+Capture arrives 28.5 ps (link_clk) and 28.2 ps (emu_clk) later on the mean
+than func, through the controller's test path, and misses 350 ps by 18.8
+and 5.5 ps. How far the macros' pins sit above the latest register was not
+measured.
