@@ -37,10 +37,13 @@ its start, and its whole sign-off was still running at this commit.
 
 Closed on the release database, by the flow's own measures: the detailed
 route, scan shift through all 32 chains of the final netlist, the register
-and clock-controller simulations, the reset check, and 28 of the 31 slew
-misses of the routed database. Open, each in `signoff/pending` or below
+and clock-controller simulations (RTL, and the netlist at SS and FF), the
+reset check, skew and insertion in func, and 28 of the 31 slew misses of
+the routed database. Open, each in `signoff/pending` or below
 with its figure and cause:
 
+- insertion delay in capture, 368.8 ps (link_clk) and 355.5 ps (emu_clk)
+  against 350 ps, at line-buffer read clocks;
 - setup -16.5 ps at SS behind the snoop responder's head select, whose net
   reaches 1,866 loads through a chain of buffers, and hold -4.9, -6.6 and
   -4.2 ps at FF in func, capture and shift, on paths that the ECO stage's
@@ -77,9 +80,9 @@ release chain's sign-off reports.
 | setup and hold after the clock tree (propagated clocks, estimated parasitics) | 0 ps or better | **setup -15.2 ps** at SS (TNS -124 ps), hold +4.7 ps at FF | cts_8, release_2 |
 | setup and hold after global routing (parasitics of the global routes) | 0 ps or better | **setup -25.8 ps** at SS (TNS -445 ps), hold +10.0 ps in func and shift, +8.6 ps in capture | grt_5, release_2 |
 | setup, hold and slew on the extraction of the routed database (the flow's timer) | 0 ps or better, no slew over | **setup -16.5 ps** at SS; **hold -4.9, -6.6 and -4.2 ps** at FF in func, capture and shift; **3 slew pins** (31 before the ECO stage) | eco_3, release_2 |
-| insertion delay, link_clk and emu_clk, controller included | at most 350 ps in func and capture | 305.3 / 296.7 ps (func), 333.7 / 324.6 ps (capture), extracted parasitics at SS | `scripts/clock_report.tcl` on route_2, 3637a47 |
-| skew per domain | at most 80 ps | 39.7 ps link_clk, 48.8 ps emu_clk | `scripts/clock_report.tcl` on route_2, 3637a47 |
-| cfg_clk against the mean link_clk arrival | within 50 ps | 2.5 ps | `scripts/clock_report.tcl` on route_2, 3637a47 |
+| insertion delay, link_clk and emu_clk, controller included | at most 350 ps in func and capture | 340.3 / 327.3 ps (func), **368.8 / 355.5 ps** (capture), at line-buffer read clocks, extracted parasitics at SS | `scripts/clock_report.tcl`, release_2 (runs/release_2.rst) |
+| skew per domain | at most 80 ps | 57.0 ps link_clk, 55.2 ps emu_clk | `scripts/clock_report.tcl`, release_2 |
+| cfg_clk against the mean link_clk arrival | within 50 ps | 5.7 ps | `scripts/clock_report.tcl`, release_2 |
 | SLVT share | at most 28% of cells | 11.5% (14,954 of 130,141) in the final database | `scripts/check_cells.tcl`, release_2 |
 | starting utilization, aspect | 53%, 1.5 | **54.2%** with scan cells and taps (53.7% at floorplan, 64.8% routed), die 161.676 x 242.460 um, aspect 1.500 | `scripts/check_cells.tcl` fails, release_2 |
 | signals to M7, M8 and M9 for power | | signals on M2-M7 and clocks on M4-M7; supply pins on the M9 straps | flow settings |
@@ -94,7 +97,7 @@ release chain's sign-off reports.
 | filter rate | one port operation per link cycle | 0.991 cycles per operation (0.990 to 0.995 on seeds 1 to 8) | bench +test=workload, filter_rate, eb25050 |
 | snoop miss latency, uncontended | at most 24 link cycles | 17 | bench +test=miss_latency, rtl_batch_1, c24ca7f |
 | scan | 32 chains, none over 105% of the mean | 32 chains, mean 784.1, longest 822 against a limit of 823; shift through every chain of the final netlist passes | place_12; `scripts/scan_sim.sh`, release_2 |
-| clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL); PASS on the final netlist with extracted delays at SS and FF, narrowest pulse 0.502 ns | `scripts/occ_sim.sh`, 3bcde6d; `scripts/occ_gate_sim.sh` on route_2, 3637a47 |
+| clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL); PASS on the final netlist with extracted delays at SS and FF, narrowest pulse 0.502 ns (pulse table in runs/release_2.rst) | `scripts/occ_sim.sh` and `scripts/occ_gate_sim.sh`, release_2 |
 | control outputs after reset | never unknown | PASS, 16 outputs known 600 cycles after reset | `scripts/xcheck.sh`, release_2 |
 | coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | `signoff --only coverage`, filter_rate, eb25050 |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors argued in runs/bench_seeds.rst and runs/filter_rate.rst | `signoff --only mutants`, filter_rate, eb25050 |
