@@ -244,21 +244,25 @@ SS on the trial tree (0.777 at TT and 0.664 at FF), because a neighbour's
 tree is built from the same kit's buffers on the same metal (Plan of the
 coherent-link speed adapter, Budgets).
 
-The block presents the following arrivals from the clock pin to its registers
-and macros, controller included. Mean arrivals are those to which the
-sign-off's constraints resolved on route_2, as L less the offset of the
-port budgets (signoff_1, runs/signoff_1.rst). Latest arrival and skew come
-from the clock report on route_2 at SS with extracted parasitics
-(runs/final_checks_1.rst).
+The block presents the following arrivals from the clock pin to its
+registers and macros, controller included, from the clock report on the
+final database of release_2 at SS with extracted parasitics
+(runs/release_2.rst).
 
-=================  =========  =========  =========  ===========  =========
-Clock, mode        Mean, SS   Mean, TT   Mean, FF   Latest, SS   Skew, SS
-=================  =========  =========  =========  ===========  =========
-link_clk, func     283.7 ps   226.0 ps   195.4 ps   305.3 ps     39.7 ps
-emu_clk, func      271.5 ps   217.1 ps   188.3 ps   296.7 ps     48.8 ps
-link_clk, capture  312.1 ps   247.1 ps   212.5 ps   333.7 ps     39.7 ps
-emu_clk, capture   299.4 ps   237.9 ps   205.2 ps   324.6 ps     48.8 ps
-=================  =========  =========  =========  ===========  =========
+=================  =========  =========  =========  =========
+Clock, mode        Earliest   Mean       Latest     Skew
+=================  =========  =========  =========  =========
+link_clk, func     283.4 ps   302.0 ps   340.3 ps   57.0 ps
+emu_clk, func      272.0 ps   298.8 ps   327.3 ps   55.2 ps
+link_clk, capture  311.9 ps   330.5 ps   368.8 ps   57.0 ps
+emu_clk, capture   300.2 ps   327.0 ps   355.5 ps   55.2 ps
+cfg_clk, func      304.5 ps   307.7 ps   314.1 ps   9.5 ps
+=================  =========  =========  =========  =========
+
+The latest pins are the read clocks of line-buffer macros. In capture the
+latest arrivals exceed the 350 ps limit by 18.8 and 5.5 ps. The port
+budgets count from the mean arrival. The TT and FF arrivals of release_2
+were not measured.
 
 On route_2 the block's functional arrivals fell less from SS to TT and FF
 than the trial tree's ratios. A neighbour whose tree scales the same way
