@@ -649,78 +649,49 @@ new grid exists yet, so its drop after routing is not yet measured.
 Known limits and open misses
 ----------------------------
 
-The table lists every open miss with its figure. Those of the last whole
-sign-off (signoff_1 on route_2, commit 3637a47) stand in the sign-off's list
-of open items until a run clears them. The flow has a new step for most of
-them, named in the last column, but none has yet been judged on a routed
-database of the new freeze.
+The table lists every open miss of release 1.0 (the chain release_2,
+runs/release_2.rst) with its figure. Those that the sign-off judges stand
+in its list of open items.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 34 12 40
+   :widths: 14 40 46
 
    * - Item
      - Figure
-     - Run
-     - Step since
-   * - DRC
-     - 73 V1.S.3 markers in the 85 of 425 windows checked, each between a
-       router via and a cut of the grid's rail vias
-     - signoff_1
-     - M2 end-caps on the rail vias. Route_2's GDS with them drawn in has no
-       V1.S.3 marker (runs/pdn_1.rst).
-   * - IR drop
-     - above 3% on both rails (IR drop table)
-     - signoff_1
-     - M5 straps every 2.7 um (IR drop table)
+     - Cause and next step
    * - setup
-     - -23.5 ps at SS in func and capture, 191 endpoints, on a packer path
-       of 27 cells
-     - signoff_1
-     - The packer's compares are registered (12 cells, runs/rtl_batch_1.rst),
-       and placement repairs to 30 ps above zero.
-   * - hold, shift
-     - -77.8 ps at SS from the ``scan_in`` ports, 213 endpoints
-     - signoff_1
-     - The global route stage repairs hold in shift and capture
-       (runs/mode_repair.rst).
-   * - hold, capture and func
-     - -4.0 ps in capture and -0.2 ps in func, at FF
-     - signoff_1
-     - as above
-   * - hold, shift, ``etx_valid``
-     - -5.4 ps, left by the ECO stage because functional setup has no room
-       for the delay
-     - mode_repair (trial on route_2)
-     - none yet. The shift budget of the emulator ports conflicts with the
-       functional one.
+     - -16.5 ps at SS in func and capture on the extraction, at the enables
+       of cloned clock gates
+     - The snoop responder's head select reaches 1,866 loads through a
+       chain of buffers. A one-hot select brings each bit to about 130
+       loads; it is not yet in the RTL freeze.
+   * - hold
+     - -4.9, -6.6 and -4.2 ps at FF in func, capture and shift
+     - The ECO stage's threshold voltage swaps cannot slow the paths
+       further, and a new detailed route does not fit in memory. A larger
+       hold margin in the global route stage is the next step.
    * - slew
-     - 584 pins over at SS, test enables of cloned clock gates, worst 793 ps
-       against 320 ps
-     - signoff_1
-     - scan_en to the clock gates by a tree built by location, worst 72 ps
-       after a global route (runs/cts_6.rst)
-   * - port buffers
-     - 27 inputs meet logic with no buffer
-     - signoff_1
-     - a buffer at each input that meets logic (runs/cts_6.rst)
-   * - clocks
-     - 22 controller registers on the clock ports' nets, and 30 cfg_clk
-       clock pins over 60 ps of slew at TT, worst 96.8 ps
-     - signoff_1
-     - a buffer at each clock pin and ICGx4 on the cfg_clk gates
-       (runs/cts_6.rst)
+     - 3 pins over 320 ps at SS
+     - Their drivers are already the fastest variant. A slew margin in the
+       global route stage is the next step.
+   * - insertion delay, capture
+     - 368.8 ps (link_clk) and 355.5 ps (emu_clk) against 350 ps, at
+       line-buffer read clocks
+     - not yet worked
+   * - starting utilization
+     - 54.2% against 53 +/- 1% in the frozen outline
+     - The scan-ready cells grew with the RTL's batches.
    * - port registers
      - 1,121 of 1,177 ports have their first register more than 31.1 um
-       from the pin
-     - flow4a (runs/place_10.rst)
-     - none. Three ways of holding the registers by their pins missed, and
-       the flow places without that guide.
-   * - ECO stage
-     - no repaired database, the run was stopped for want of memory
-     - eco_1 (runs/eco_1.rst)
-     - The stage now routes again only the nets that it changed, not yet
-       run through detailed routing (runs/mode_repair.rst).
+       from the pin (flow4a, runs/place_10.rst)
+     - Three ways of holding the registers by their pins missed, and the
+       flow places without that guide.
+   * - run time
+     - the chain to the final GDS took 4 h 40 min on 14 threads, and the
+       detailed route alone 2 h 16 min
+     - The router's work, 26 CPU hours for 122,000 cells, keeps
+       ``make signoff`` over six hours.
 
 Limits that are not misses:
 
@@ -729,22 +700,17 @@ Limits that are not misses:
 - The kit has no antenna rules, and LVS traces the metal without extracting
   devices. The DRC deck runs on a sample of windows that the sign-off
   chooses.
-- The ingress rate of the new freeze is 8.00 link cycles per flit on seed 1
-  of the workload (rtl_batch_1), the only seed recorded. The workload's host
-  offers exactly the link's capacity, and on the first freeze the rate
-  landed on 8.00 or 8.01 by the seed at every queue depth tried (Plan of the
-  coherent-link speed adapter, Sizes).
+- The ingress rate is 8.00 link cycles per flit on the sign-off seed of the
+  workload and on three others (runs/bench_seeds.rst). The workload's host
+  offers exactly the link's capacity, so the rate has no margin below 8.
 - The Liberty views are written in functional mode at SS and FF only.
-- The hand-off views and all layout figures here are of route_2, whose RTL
-  is that of the first freeze.
+- The power, IR drop and pin-load figures above are of route_2 or route_3
+  where the table names them.
 
 Not yet measured
 ~~~~~~~~~~~~~~~~
 
-- Any routed figure of the new freeze (commit db3d19c), including timing,
-  insertion delay, skew, clock pin loads, power, IR drop and DRC.
-- The block's mean arrivals with the clock stage's new pin buffers, and the
-  port budgets that they resolve to.
-- IR drop and DRC of the grid with M5 straps every 2.7 um on a routed
+- The clock arrivals of release_2 at TT and FF, and the port budgets that
+  they resolve to.
+- The one-hot head select and the global route stage's margins on a routed
   database.
-- A detailed route of the ECO stage, and the sign-off of its database.
