@@ -271,18 +271,17 @@ from the block's outputs at the neighbour, which the block's constraints do
 not see.
 
 The clock pins load the neighbour's driver with the following capacitance,
-read from the Liberty views of route_2 (runs/final_checks_1.rst). In route_2
-the controllers' registers hung on the clock port's net. The clock stage
-now puts a buffer at each functional clock pin (runs/cts_6.rst). These loads
-will change, and the new ones are not yet measured.
+read from the Liberty views of release_2 (``make views`` on its final
+database). A buffer at each functional clock pin drives the tree and the
+controller's registers.
 
 ==========  ========  ========
 Pin         SS        FF
 ==========  ========  ========
-link_clk    7.63 fF   8.84 fF
-emu_clk     8.18 fF   9.38 fF
-cfg_clk     3.71 fF   4.14 fF
-test_clk    2.51 fF   3.00 fF
+link_clk    1.66 fF   1.90 fF
+emu_clk     1.61 fF   1.86 fF
+cfg_clk     1.49 fF   1.74 fF
+test_clk    2.50 fF   2.99 fF
 ==========  ========  ========
 
 Port timing
