@@ -217,3 +217,36 @@ Capture arrives 28.5 ps (link_clk) and 28.2 ps (emu_clk) later on the mean
 than func, through the controller's test path, and misses 350 ps by 18.8
 and 5.5 ps. How far the macros' pins sit above the latest register was not
 measured.
+
+Timing reports of the hand-off views
+------------------------------------
+
+``scripts/views.sh`` wrote every view from the final database (1,522 s with
+3 threads, ``PASS views: build/views``), each corner in a session of its
+own. Its summary (ps)::
+
+  mode     corner      setup    setup tns  failing       hold     hold tns  failing   port setup    port hold
+  func     slow       -16.49      -149.10       21       8.74         0.00        0         0.98        26.26
+  func     fast       198.05         0.00        0      -5.12        -7.30        2       198.05        -5.12
+  shift    slow       344.23         0.00        0       8.74         0.00        0      4509.69        10.54
+  shift    fast       402.87         0.00        0      -4.36        -6.54        2      4665.42        -4.36
+  capture  slow       -16.49      -149.10       21       8.74         0.00        0        23.54        22.27
+  capture  fast       212.99         0.00        0      -6.96        -9.13        2       212.99        -6.96
+
+The worst path of each mode and corner, from ``reports/<mode>_<corner>.rpt``:
+
+=============  ========  ========================================================  ==========================================================
+mode, corner   slack     startpoint                                                endpoint
+=============  ========  ========================================================  ==========================================================
+func, SS       -16.49    ``u_snoop_filter.u_responder.head_code[1]`` (setup)       clock gate ``_208109_``, clock gating check on link_clk
+capture, SS    -16.49    ``u_snoop_filter.u_responder.head_code[1]`` (setup)       clock gate ``_208109_``
+shift, SS      +8.74     ``u_ersp_queue.lane_mem[665]`` (hold)                     ``u_ersp_queue.lane_mem[933]``
+func, FF       -5.12     input ``lrx_data[252]`` (hold)                            ``u_link_rx.beat_data[252]``
+capture, FF    -6.96     input ``lrx_data[252]`` (hold)                            ``u_link_rx.beat_data[252]``
+shift, FF      -4.36     input ``lrx_data[252]`` (hold)                            ``u_link_rx.beat_data[252]``
+=============  ========  ========================================================  ==========================================================
+
+Every hold miss at FF is on two link receive data inputs, whose budget
+assumes the neighbour's registers at the latency that the plan scales to FF
+(Plan of the coherent-link speed adapter, Budgets), and every setup miss is
+behind the responder's head select.
