@@ -246,7 +246,10 @@ capture, FF    -6.96     input ``lrx_data[252]`` (hold)                         
 shift, FF      -4.36     input ``lrx_data[252]`` (hold)                            ``u_link_rx.beat_data[252]``
 =============  ========  ========================================================  ==========================================================
 
-Every hold miss at FF is on two link receive data inputs, whose budget
-assumes the neighbour's registers at the latency that the plan scales to FF
-(Plan of the coherent-link speed adapter, Budgets), and every setup miss is
-behind the responder's head select.
+The worst hold miss at FF in each mode is the input ``lrx_data[252]``,
+whose budget assumes the neighbour's registers at the latency that the plan
+scales to FF (Plan of the coherent-link speed adapter, Budgets). The other
+miss in func and capture is ``ereq_wr_stored[205]`` to
+``ereq_wr_stored[339]`` at -2.17 ps. The reports list the worst path of
+each group, so the second of the two failing endpoints in shift is not
+shown. Every setup miss is behind the responder's head select.
