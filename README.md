@@ -28,12 +28,19 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is the chain release_2:
-`make signoff THREADS=14 SIGNOFF_ARGS=--record` on a clean checkout of the
-RTL frozen at 24a6bc0, with every stage run on the files of commit 2c2bdab
-(runs/release_2.rst, which says how the checkout moved while it ran). It
-reached a clean detailed route (0 markers) and a final GDS 4 h 42 min after
-its start, and its whole sign-off was still running at this commit.
+The block is **not signed off**, and release 1.0 is not yet declared. Its
+candidate is the chain release_2: `make signoff THREADS=14
+SIGNOFF_ARGS=--record` on a clean checkout of the RTL frozen at 24a6bc0,
+with every stage run on the files of commit 2c2bdab (runs/release_2.rst,
+which says how the checkout moved while it ran). It reached a clean
+detailed route (0 markers) and a final GDS 4 h 40 min after its start. Its
+whole sign-off had not finished 2 h 20 min later, when this was written,
+and its routing check had read 14,817 to 15,138 markers of the router's
+checker in each tiling of the die's left strip (Min Area on M2, Corner
+Spacing on M3), where route_3's sign-off read 36 in the same strip. The
+detailed route ended at 0 and route_3's database went to the sign-off
+without the ECO stage, so that stage, which extracts and then saves the
+routed database, is the first suspect; this is not yet shown.
 
 Closed on the release database, by the flow's own measures: the detailed
 route, scan shift through all 32 chains of the final netlist, the register
@@ -53,8 +60,10 @@ with its figure and cause:
   (`scripts/check_cells.tcl`), since the cells grew with the RTL's batches;
 - the port registers' distance to their pins (three ways tried,
   runs/place_10.rst);
-- the six-hour target for `make signoff`: the detailed route alone takes
-  2 h 16 min on 14 threads, 26 CPU hours for 122,000 cells.
+- the routing check's markers above;
+- the six-hour target for `make signoff`: the chain took 4 h 40 min to the
+  final GDS and its sign-off over 2 h 20 min; the detailed route alone
+  takes 2 h 16 min on 14 threads, 26 CPU hours for 122,000 cells.
 
 The ECO stage no longer routes: a second detailed route after buffer
 repairs needs more than the machine's 48 GB (runs/eco_2.rst), so it mends
