@@ -253,3 +253,36 @@ miss in func and capture is ``ereq_wr_stored[205]`` to
 ``ereq_wr_stored[339]`` at -2.17 ps. The reports list the worst path of
 each group, so the second of the two failing endpoints in shift is not
 shown. Every setup miss is behind the responder's head select.
+
+Sign-off
+--------
+
+``signoff run signoff/csa.toml -j 14 --record`` started at 02:25 on the
+final GDS, beside the own checks. Its routing check reads the database's
+wires back and runs the router's checker over strips of the die in two
+tilings. On release_2 it found, in the left strip::
+
+  tile17.log:MARKERS 14852
+  tile17-1.log:MARKERS 15138
+  tile17-2.log:MARKERS 14928
+  tile21.log:MARKERS 14817
+
+  4785 violation type: Corner Spacing      (3,451 of them on M3)
+    48 violation type: Lef58EolKeepOut
+     6 violation type: Lef58SpacingEndOfLine
+    13 violation type: Metal Spacing
+ 10000 violation type: Min Area            (8,481 of them on M2)
+
+The same check on route_3 (release_1, sign-off ahead of the ECO stage) read
+36, 60, 101 and 18 in those tilings and passed. The detailed route of
+release_2 ended at 0 markers. Route_3's database went from the detailed
+route to the final stage directly, while release_2's passed through the
+ECO stage, which extracts parasitics from the routed database and later
+saves it. Whether the extraction rewrites the wires that it reads, or the
+markers come from elsewhere, is not yet shown: a check of the same strip on
+``5_2_route.odb`` and ``5_3_eco.odb`` with the router's checker was started
+at 04:31 and had not finished when this was written.
+
+The sign-off had not given its verdict 2 h 20 min after its start, so the
+verdict, the figures it records in ``runs/signoff.csv``, IR drop, power,
+DRC and LVS of release_2 are not in this record.
