@@ -674,6 +674,12 @@ in its list of open items.
      - 3 pins over 320 ps at SS
      - Their drivers are already the fastest variant. A slew margin in the
        global route stage is the next step.
+   * - routing
+     - about 15,000 markers of the router's checker in each tiling of the
+       die's left strip in the sign-off's routing check (Min Area on M2,
+       Corner Spacing on M3), against 36 on route_3
+     - The detailed route ended at 0 markers. The ECO stage's extraction
+       ahead of its save is the first suspect, not yet shown.
    * - insertion delay, capture
      - 368.8 ps (link_clk) and 355.5 ps (emu_clk) against 350 ps, at
        line-buffer read clocks
