@@ -257,32 +257,49 @@ shown. Every setup miss is behind the responder's head select.
 Sign-off
 --------
 
-``signoff run signoff/csa.toml -j 14 --record`` started at 02:25 on the
-final GDS, beside the own checks. Its routing check reads the database's
-wires back and runs the router's checker over strips of the die in two
-tilings. On release_2 it found, in the left strip::
+``signoff run signoff/csa.toml -j 14 --record`` ran from 02:25 to 04:52 on
+the final GDS, beside the own checks (2 h 27 min; its longest checks were
+routing, 8,739 s, and the clocks and constraint audits, about 6,920 s)::
 
-  tile17.log:MARKERS 14852
-  tile17-1.log:MARKERS 15138
-  tile17-2.log:MARKERS 14928
-  tile21.log:MARKERS 14817
+  SIGNOFF FAIL csa (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-  4785 violation type: Corner Spacing      (3,451 of them on M3)
-    48 violation type: Lef58EolKeepOut
-     6 violation type: Lef58SpacingEndOfLine
-    13 violation type: Metal Spacing
- 10000 violation type: Min Area            (8,481 of them on M2)
+======================  ==========================================================================
+check                   release_2
+======================  ==========================================================================
+slack (open)            setup -16.489 ps at SS in func and capture (21 endpoints, head_code[1] to
+                        clock gate _208109_); hold -5.124, -4.361 and -6.960 ps at FF in func,
+                        shift and capture (2 endpoints each, worst lrx_data[252])
+electrical (open)       3 pins over 320 ps at SS, worst u_emu_rx.beat_data[157]/D 340.4 ps
+routing (failed)        16,482 Min Area on M2, 10,498 Corner Spacing on M3, 3,132 on M4 and about
+                        3,900 more on M2 to M6
+drc (failed)            29,149 V1.M2.EN.2, 1,202 M3.S.6, 155 M2.S.6, 11 M3.S.2, 11 V1.S.3, 2 M4.S.2;
+                        29 database wires missing from the GDS
+lvs (failed)            the same 29 wires missing from the GDS
+ir                      2.27% VSS, 2.40% VDD (limit 3%)
+power                   133.9 mW, workload, func, SS
+clocks                  pass (port skew 14.3 ps link_clk, 17.7 ps emu_clk at SS; clock slew
+                        34.7 ps at TT)
+goals                   pass (ingress and egress 8, filter 0.991, miss latency 17, die 39,200 um2)
+record                  17 figures written to runs/signoff.csv
+======================  ==========================================================================
 
-The same check on route_3 (release_1, sign-off ahead of the ECO stage) read
-36, 60, 101 and 18 in those tilings and passed. The detailed route of
-release_2 ended at 0 markers. Route_3's database went from the detailed
-route to the final stage directly, while release_2's passed through the
-ECO stage, which extracts parasitics from the routed database and later
-saves it. Whether the extraction rewrites the wires that it reads, or the
-markers come from elsewhere, is not yet shown: a check of the same strip on
-``5_2_route.odb`` and ``5_3_eco.odb`` with the router's checker was started
-at 04:31 and had not finished when this was written.
+The checks of the RTL, bench, coverage, mutants, gate simulation,
+equivalence, crossings, placement, macros, grid and constraints passed.
 
-The sign-off had not given its verdict 2 h 20 min after its start, so the
-verdict, the figures it records in ``runs/signoff.csv``, IR drop, power,
-DRC and LVS of release_2 are not in this record.
+Routing, DRC and LVS fail on route-level geometry that the detailed route
+did not report: it ended at 0 markers, and route_3's database, which went
+from the detailed route to the final stage without the ECO stage, passed
+all three. The markers are of the kinds that missing M2 patches and via
+enclosures give (Min Area, V1 enclosure by M2, corner spacing). Release_2's
+database passed through the ECO stage, which extracts parasitics from the
+routed database and later saves it, so that stage is the first suspect.
+This is not yet shown: a check of the left strip with the router's checker
+on ``5_2_route.odb`` and on ``5_3_eco.odb`` was started at 04:31 and had
+not finished when this record was written.
+
+What was not run
+----------------
+
+``make signoff`` of 2c2bdab in one piece from a clean checkout; the own
+checks after the cell check inside ``make`` (they ran by hand); the clock
+arrivals at TT and FF; any check of the ECO stage's save on its own.
