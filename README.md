@@ -28,19 +28,22 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not yet declared. Its
+The block is **not signed off**, and release 1.0 is not declared. Its
 candidate is the chain release_2: `make signoff THREADS=14
 SIGNOFF_ARGS=--record` on a clean checkout of the RTL frozen at 24a6bc0,
 with every stage run on the files of commit 2c2bdab (runs/release_2.rst,
 which says how the checkout moved while it ran). It reached a clean
-detailed route (0 markers) and a final GDS 4 h 40 min after its start. Its
-whole sign-off had not finished 2 h 20 min later, when this was written,
-and its routing check had read 14,817 to 15,138 markers of the router's
-checker in each tiling of the die's left strip (Min Area on M2, Corner
-Spacing on M3), where route_3's sign-off read 36 in the same strip. The
-detailed route ended at 0 and route_3's database went to the sign-off
-without the ECO stage, so that stage, which extracts and then saves the
-routed database, is the first suspect; this is not yet shown.
+detailed route (0 markers) and a final GDS 4 h 40 min after its start, and
+its whole sign-off took 2 h 27 min more:
+
+    SIGNOFF FAIL csa (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Routing, DRC and LVS fail on about 35,000 router-checker markers (Min Area
+on M2, corner spacing on M3), 29,149 V1 enclosures by M2 and 29 wires
+missing from the GDS, none of which the detailed route reported. Route_3's
+database, which went to the sign-off without the ECO stage, passed all
+three, so that stage, which extracts parasitics from the routed database
+and later saves it, is the first suspect; this is not yet shown.
 
 Closed on the release database, by the flow's own measures: the detailed
 route, scan shift through all 32 chains of the final netlist, the register
@@ -60,7 +63,7 @@ with its figure and cause:
   (`scripts/check_cells.tcl`), since the cells grew with the RTL's batches;
 - the port registers' distance to their pins (three ways tried,
   runs/place_10.rst);
-- the routing check's markers above;
+- the routing, DRC and LVS failures above;
 - the six-hour target for `make signoff`: the chain took 4 h 40 min to the
   final GDS and its sign-off over 2 h 20 min; the detailed route alone
   takes 2 h 16 min on 14 threads, 26 CPU hours for 122,000 cells.
@@ -77,14 +80,12 @@ Each figure names the run that measured it; run records are in `runs/`, and
 `runs/table.rst` lists every flow run. Bench figures are from
 `signoff run signoff/csa.toml --only lock,design,bench,coverage,mutants` on
 the RTL of the new freeze (rtl_batch_1 on commit c24ca7f, the mutants on
-the bench of commit 718a3fb). The stage figures are from the release chain
-release_2 (runs/release_2.rst, every stage on the files of 2c2bdab). Rows
-that name route_3 or route_2 are from earlier chains and are replaced as the
-release chain's sign-off reports.
+the bench of commit 718a3fb). The stage and sign-off figures are from the
+chain release_2 (runs/release_2.rst, every stage on the files of 2c2bdab).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| setup and hold at sign-off (extracted parasitics, 5% OCV, every mode and corner) | 0 ps or better | setup +2.6 ps at SS; **hold -3.7 ps** in shift (11 endpoints) and **-1.0 ps** in capture (1) at FF | sign-off of route_3 ahead of the ECO stage, 6b13d15 (runs/release_1.rst) |
+| setup and hold at sign-off (extracted parasitics, 5% OCV, every mode and corner) | 0 ps or better | **setup -16.5 ps** at SS in func and capture (21 endpoints); **hold -5.1, -4.4 and -7.0 ps** at FF in func, shift and capture (2 endpoints each) | sign-off of release_2 (runs/release_2.rst) |
 | setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement | +29.5 ps in func | place_12, release_2 |
 | setup and hold after the clock tree (propagated clocks, estimated parasitics) | 0 ps or better | **setup -15.2 ps** at SS (TNS -124 ps), hold +4.7 ps at FF | cts_8, release_2 |
 | setup and hold after global routing (parasitics of the global routes) | 0 ps or better | **setup -25.8 ps** at SS (TNS -445 ps), hold +10.0 ps in func and shift, +8.6 ps in capture | grt_5, release_2 |
@@ -96,11 +97,12 @@ release chain's sign-off reports.
 | starting utilization, aspect | 53%, 1.5 | **54.2%** with scan cells and taps (53.7% at floorplan, 64.8% routed), die 161.676 x 242.460 um, aspect 1.500 | `scripts/check_cells.tcl` fails, release_2 |
 | signals to M7, M8 and M9 for power | | signals on M2-M7 and clocks on M4-M7; supply pins on the M9 straps | flow settings |
 | detailed route | no marker | 0 markers of the router | route_4, release_2 |
-| DRC (kit deck, no class beyond a stock block's) | none | none beyond a stock block's classes in the 85 of 425 windows checked | sign-off of route_3 ahead of the ECO stage, 6b13d15 (runs/release_1.rst) |
-| LVS | every pin on its net | pass | signoff_1 on route_2, 3637a47 |
-| static IR drop | 3% per rail at SS | 2.02% VSS, 1.94% VDD | sign-off of route_3 ahead of the ECO stage, 6b13d15 (runs/release_1.rst) |
-| routing | no marker of the router's checker, no open or short | pass | signoff_1 on route_2, 3637a47 |
-| slew | Liberty's and the SDC's limits | **46 pins** over at SS, worst 386.4 ps against 320 ps at a filter register's input; no clock gate's test enable | sign-off of route_3 ahead of the ECO stage, 6b13d15 (runs/release_1.rst) |
+| DRC (kit deck, no class beyond a stock block's) | none | **29,149 V1.M2.EN.2, 1,202 M3.S.6, 155 M2.S.6** and 24 more; 29 database wires missing from the GDS (route_3 ahead of the ECO stage: none beyond a stock block's classes) | sign-off of release_2 |
+| LVS | every pin on its net | **fail**: 29 wires missing from the GDS | sign-off of release_2 |
+| static IR drop | 3% per rail at SS | 2.27% VSS, 2.40% VDD | sign-off of release_2 |
+| power | (reported) | 133.9 mW, workload, func, SS | sign-off of release_2 |
+| routing | no marker of the router's checker, no open or short | **about 35,000 markers** (16,482 Min Area on M2, 10,498 corner spacing on M3); route_3 passed | sign-off of release_2 |
+| slew | Liberty's and the SDC's limits | **3 pins** over at SS, worst 340.4 ps against 320 ps | sign-off of release_2 |
 | ingress throughput | at most 8 link cycles per flit | 8.00 on the sign-off seed and seeds 2 to 4 | bench +test=workload, runs/bench_seeds.rst, ccb404e |
 | egress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, rtl_batch_1, c24ca7f |
 | filter rate | one port operation per link cycle | 0.991 cycles per operation (0.990 to 0.995 on seeds 1 to 8) | bench +test=workload, filter_rate, eb25050 |
