@@ -270,8 +270,8 @@ slack (open)            setup -16.489 ps at SS in func and capture (21 endpoints
                         clock gate _208109_); hold -5.124, -4.361 and -6.960 ps at FF in func,
                         shift and capture (2 endpoints each, worst lrx_data[252])
 electrical (open)       3 pins over 320 ps at SS, worst u_emu_rx.beat_data[157]/D 340.4 ps
-routing (failed)        16,482 Min Area on M2, 10,498 Corner Spacing on M3, 3,132 on M4 and about
-                        3,900 more on M2 to M6
+routing (failed)        16,482 Min Area on M2, 10,498 Corner Spacing on M3, 3,132 on M4 and
+                        4,001 more on M2 to M6
 drc (failed)            29,149 V1.M2.EN.2, 1,202 M3.S.6, 155 M2.S.6, 11 M3.S.2, 11 V1.S.3, 2 M4.S.2;
                         29 database wires missing from the GDS
 lvs (failed)            the same 29 wires missing from the GDS

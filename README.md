@@ -38,7 +38,7 @@ its whole sign-off took 2 h 27 min more:
 
     SIGNOFF FAIL csa (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Routing, DRC and LVS fail on about 35,000 router-checker markers (Min Area
+Routing, DRC and LVS fail on 34,113 router-checker markers (Min Area
 on M2, corner spacing on M3), 29,149 V1 enclosures by M2 and 29 wires
 missing from the GDS, none of which the detailed route reported. Route_3's
 database, which went to the sign-off without the ECO stage, passed all
@@ -101,7 +101,7 @@ chain release_2 (runs/release_2.rst, every stage on the files of 2c2bdab).
 | LVS | every pin on its net | **fail**: 29 wires missing from the GDS | sign-off of release_2 |
 | static IR drop | 3% per rail at SS | 2.27% VSS, 2.40% VDD | sign-off of release_2 |
 | power | (reported) | 133.9 mW, workload, func, SS | sign-off of release_2 |
-| routing | no marker of the router's checker, no open or short | **about 35,000 markers** (16,482 Min Area on M2, 10,498 corner spacing on M3); route_3 passed | sign-off of release_2 |
+| routing | no marker of the router's checker, no open or short | **34,113 markers** (16,482 Min Area on M2, 10,498 corner spacing on M3); route_3 passed | sign-off of release_2 |
 | slew | Liberty's and the SDC's limits | **3 pins** over at SS, worst 340.4 ps against 320 ps | sign-off of release_2 |
 | ingress throughput | at most 8 link cycles per flit | 8.00 on the sign-off seed and seeds 2 to 4 | bench +test=workload, runs/bench_seeds.rst, ccb404e |
 | egress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, rtl_batch_1, c24ca7f |
