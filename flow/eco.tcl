@@ -6,13 +6,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 set sdc_dir [file dirname $constraints]
 
-# parasitics extracted from the routing, the same at both corners; the timer
-# reads them from the SPEF, so the database drops its own copy
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_3_eco_start.spef
-$block destroyParasitics [$block getNets]
-report_step "extraction"
+# parasitics of the routing (flow/eco_extract.tcl), the same at both corners
 
 # The timer is cleared at each change of mode and its parasitics go with it,
 # so the extraction is read again ahead of the constraints, whose port
@@ -63,14 +57,23 @@ proc swap_vt {inst step} {
   return 1
 }
 
-# worst setup slack through each cell output of the mode, the guard of later
-# hold swaps made under another mode's constraints
-proc output_slacks {} {
+# slack of the mode through each cell output and register data pin, the
+# guard of later swaps made under another mode's constraints
+proc pin_slacks {property} {
   set slacks {}
-  foreach pin [get_pins -quiet -filter "direction == output" */*] {
-    dict set slacks [get_full_name $pin] [get_property $pin slack_max]
+  foreach pin [concat [get_pins -quiet -filter "direction == output" */*] [all_registers -data_pins]] {
+    dict set slacks [get_full_name $pin] [get_property $pin $property]
   }
   return $slacks
+}
+
+proc spare_in {name guards guard} {
+  foreach slacks $guards {
+    if {[dict exists $slacks $name] && [dict get $slacks $name] < $guard} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Hold at FF: on each endpoint short of the margin, the data-path cell
@@ -101,13 +104,7 @@ proc swap_hold {margin guard guards} {
         if {[dict exists $done [get_full_name $inst]] || [get_property $pin slack_max] < $guard} {
           continue
         }
-        set spare 1
-        foreach slacks $guards {
-          if {[dict exists $slacks $name] && [dict get $slacks $name] < $guard} {
-            set spare 0
-          }
-        }
-        if {$spare && [swap_vt $inst -1]} {
+        if {[spare_in $name $guards $guard] && [swap_vt $inst -1]} {
           dict set done [get_full_name $inst] 1
           incr moved
           break
@@ -122,10 +119,101 @@ proc swap_hold {margin guard guards} {
   return $count
 }
 
-# Setup is left to the stages before routing. In release_2, repair_timing
-# with VT swaps alone crashed in the global router's callback on the
-# swapped cell's nets (grt::GlobalRouter::addDirtyNet), while replace_cell
-# did not.
+# Setup: the cells of each path short of the margin are made one step
+# faster where their outputs keep hold slack to spare in this mode and the
+# others judged before, and the paths are found again after each pass. In release_2, repair_timing with VT swaps
+# alone crashed in the global router's callback on the swapped cells' nets
+# (grt::GlobalRouter::addDirtyNet), while replace_cell did not.
+proc swap_setup {margin guard guards} {
+  set count 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set outputs {}
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+          dict set outputs [get_full_name $pin] 1
+        }
+      }
+    }
+    set done {}
+    set moved 0
+    foreach name [dict keys $outputs] {
+      set pin [sta::find_pin $name]
+      set inst [get_cells -of_objects $pin]
+      if {[dict exists $done [get_full_name $inst]] || [get_property $pin slack_min] < $guard
+          || ![spare_in $name $guards $guard]} {
+        continue
+      }
+      dict set done [get_full_name $inst] 1
+      incr moved [swap_vt $inst 1]
+    }
+    incr count $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+  return $count
+}
+
+# Hold at an endpoint whose data path has no slower cell left: its register
+# is tried at the other threshold voltages, since the hold time and the
+# clock pin's load differ between them, and a swap is kept only where it
+# raises the endpoint's slack and leaves the register's own setup slacks,
+# in and out, above the guard, and above the spare in the modes judged
+# before
+proc register_setup_slack {inst} {
+  set slack 1e9
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    set value [get_property $pin slack_max]
+    if {[string is double -strict $value] && $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+proc swap_hold_registers {margin guard guards spare} {
+  set count 0
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    set best [get_property $pin slack_min]
+    set choice $master
+    set free 1
+    foreach other [get_pins -quiet -of_objects $inst] {
+      if {![spare_in [get_full_name $other] $guards $spare]} {
+        set free 0
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    foreach step {-1 1} {
+      set variant [vt_variant $master $step]
+      if {$variant eq ""} {
+        continue
+      }
+      replace_cell [get_full_name $inst] $variant
+      set slack [get_property $pin slack_min]
+      if {$slack > $best + 0.1 && [register_setup_slack $inst] >= $guard} {
+        set best $slack
+        set choice $variant
+      }
+      replace_cell [get_full_name $inst] $master
+    }
+    if {$choice ne $master} {
+      replace_cell [get_full_name $inst] $choice
+      lappend ::swaps [list [get_full_name $inst] $master $choice]
+      incr count
+    }
+  }
+  return $count
+}
 
 # Slew at SS: the driver of each pin over its limit is made one step faster,
 # where it keeps hold slack to spare
@@ -183,23 +271,30 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set slew_before [sta::max_slew_violation_count]
 set slew_swaps [swap_slew 10]
-set func_slacks [output_slacks]
+set func_setup_swaps [swap_setup 3 10 {}]
+set func_slacks [pin_slacks slack_max]
 set func_hold_swaps [swap_hold 2 30 [list $func_slacks]]
+incr func_hold_swaps [swap_hold_registers 2 10 {} 30]
+set func_slacks [pin_slacks slack_max]
+set func_hold_slacks [pin_slacks slack_min]
 set setup_judged [worst_slack -max]
-puts [format "eco: func, $slew_swaps slew and $func_hold_swaps hold swaps, setup %.1f ps, hold %.1f ps, slew violations %d" $setup_judged [worst_slack -min] [sta::max_slew_violation_count]]
+puts [format "eco: func, $slew_swaps slew, $func_setup_swaps setup and $func_hold_swaps hold swaps, setup %.1f ps, hold %.1f ps, slew violations %d" $setup_judged [worst_slack -min] [sta::max_slew_violation_count]]
 report_step "functional repair"
 
 # capture, then shift, whose scan and tester paths no other mode times
 eco_mode $sdc_dir/csa_capture.sdc
 set capture_before [worst_slack -min]
-set capture_slacks [output_slacks]
+set capture_setup_swaps [swap_setup 3 10 [list $func_hold_slacks]]
+set capture_slacks [pin_slacks slack_max]
 set capture_hold_swaps [swap_hold 2 30 [list $func_slacks $capture_slacks]]
+incr capture_hold_swaps [swap_hold_registers 2 10 [list $func_slacks] 30]
 set capture_setup [worst_slack -max]
 puts [format "eco: capture, $capture_hold_swaps hold swaps, hold %.1f ps, setup %.1f ps" [worst_slack -min] $capture_setup]
-set capture_slacks [output_slacks]
+set capture_slacks [pin_slacks slack_max]
 eco_mode $sdc_dir/csa_shift.sdc
 set shift_before [worst_slack -min]
 set shift_swaps [swap_hold 2 30 [list $func_slacks $capture_slacks]]
+incr shift_swaps [swap_hold_registers 2 10 [list $func_slacks $capture_slacks] 30]
 set shift_after [worst_slack -min]
 puts [format "eco: shift, $shift_swaps hold swaps, hold %.1f to %.1f ps" $shift_before $shift_after]
 report_step "test mode hold repair"
@@ -210,7 +305,7 @@ set setup_placed [worst_slack -max]
 set hold_placed [worst_slack -min]
 report_step "functional check"
 
-puts "eco: [llength $swaps] threshold voltage swaps ($slew_swaps for slew, $func_hold_swaps, $capture_hold_swaps and $shift_swaps for hold in func, capture and shift), no net routed again"
+puts "eco: [llength $swaps] threshold voltage swaps ($slew_swaps for slew, $func_setup_swaps and $capture_setup_swaps for setup in func and capture, $func_hold_swaps, $capture_hold_swaps and $shift_swaps for hold in func, capture and shift), no net routed again"
 set stream [open $flow_dir/5_3_eco_swaps.txt w]
 foreach swap $swaps {
   puts $stream $swap

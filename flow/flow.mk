@@ -144,9 +144,15 @@ $(FLOW)/5_2_route.odb: $(FLOW)/5_2_route.inputs
 	$(call run_stage,5_2_route,$(OPENROAD),detail_route.tcl)
 	@grep -E 'DRT-0199|DRT-0198|violations' $(FLOW)/5_2_route.log | tail -2
 
-# timing and slew repair on the extracted routing, with the changed nets
-# routed again
-$(FLOW)/5_3_eco.inputs: $(FLOW)/5_2_route.odb flow/eco.tcl flow/checks.tcl flow/rail_vias.tcl $(FLOW)/cell_v1.txt $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc constraints/csa_shift.sdc constraints/csa_capture.sdc FORCE
+# parasitics of the routed database, extracted apart from the repair
+$(FLOW)/5_3_extract.inputs: $(FLOW)/5_2_route.odb flow/eco_extract.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW)/5_3_eco_start.spef: $(FLOW)/5_3_extract.inputs
+	$(call run_stage,5_3_extract,$(OPENROAD),eco_extract.tcl)
+
+# threshold voltage swaps for timing and slew on the extracted routing
+$(FLOW)/5_3_eco.inputs: $(FLOW)/5_2_route.odb $(FLOW)/5_3_eco_start.spef flow/eco.tcl flow/checks.tcl flow/rail_vias.tcl $(FLOW)/cell_v1.txt $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc constraints/csa_shift.sdc constraints/csa_capture.sdc FORCE
 	$(stamp)
 
 $(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.inputs

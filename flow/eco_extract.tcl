@@ -1,0 +1,10 @@
+source [file dirname [info script]]/setup.tcl
+load_stage 5_2_route
+
+# The extractor orders the wires of every net as it goes, and that drops
+# the router's patches (242,812 on release_2's routed database, 3 left), so
+# it runs in a session of its own and the routed database is never saved
+# after it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/5_3_eco_start.spef
