@@ -70,7 +70,9 @@ set hold_before [worst_slack -min]
 # constraints hold at 0; grt_3 left 644 of them at up to 761 ps of slew
 # (196 loads on one BUFx24), so scan_en is freed for this repair too
 unset_case_analysis [get_ports scan_en]
-repair_design
+# release_2 routed with 31 pins over the slew limit at SS, all met on this
+# estimate, so repair keeps 10% of the limit in hand as the clock stage does
+repair_design -slew_margin 10
 # held at 0 again as the constraints hold it, since reading them again would
 # only measure the same tree
 set_case_analysis 0 [get_ports scan_en]
@@ -85,8 +87,11 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 reroute_changes
 report_step "setup repair"
 
-# hold at 8 ps on this estimate left 0.2 ps missing at FF after routing
-set hold_margin 10
+# Hold at FF fell by up to 19.4 ps from this estimate to the extraction of
+# release_2's routing (10.0 ps here, -9.4 ps there in func, -6.6 and -4.2 ps
+# in capture and shift), worst on the lrx_data inputs. The margin takes
+# the drift of all but the worst few, which the ECO stage's swaps take up.
+set hold_margin 18
 repair_hold_rerouted $hold_margin
 report_step "hold repair"
 
