@@ -174,12 +174,17 @@ proc register_setup_slack {inst} {
 }
 
 proc swap_hold_registers {margin guard guards spare} {
-  set count 0
+  # a swap frees the found paths, so their endpoints are listed first
+  set endpoints {}
   foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
     set pin [get_property $end endpoint]
-    if {[get_property $pin is_port]} {
-      continue
+    if {![get_property $pin is_port]} {
+      lappend endpoints [get_full_name $pin]
     }
+  }
+  set count 0
+  foreach name $endpoints {
+    set pin [sta::find_pin $name]
     set inst [get_cells -of_objects $pin]
     set master [get_property $inst ref_name]
     set best [get_property $pin slack_min]
@@ -199,7 +204,7 @@ proc swap_hold_registers {margin guard guards spare} {
         continue
       }
       replace_cell [get_full_name $inst] $variant
-      set slack [get_property $pin slack_min]
+      set slack [get_property [sta::find_pin $name] slack_min]
       if {$slack > $best + 0.1 && [register_setup_slack $inst] >= $guard} {
         set best $slack
         set choice $variant
