@@ -94,8 +94,9 @@ OWN_THREADS ?= 3
 signoff: final
 	+$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-run own-checks
 
+# -k: a failed check leaves the others to run, and the target still fails
 own-checks:
-	+$(MAKE) --no-print-directory occ-sim csr-sim xcheck final-checks clock-check views THREADS=$(OWN_THREADS)
+	+$(MAKE) --no-print-directory -k occ-sim csr-sim xcheck final-checks clock-check views THREADS=$(OWN_THREADS)
 
 # a release run adds SIGNOFF_ARGS=--record, which writes its figures to
 # runs/signoff.csv; every other run is held within 2% of them
