@@ -38,12 +38,17 @@ its whole sign-off took 2 h 27 min more:
 
     SIGNOFF FAIL csa (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Routing, DRC and LVS fail on 34,113 router-checker markers (Min Area
+Routing, DRC and LVS failed on 34,113 router-checker markers (Min Area
 on M2, corner spacing on M3), 29,149 V1 enclosures by M2 and 29 wires
-missing from the GDS, none of which the detailed route reported. Route_3's
-database, which went to the sign-off without the ECO stage, passed all
-three, so that stage, which extracts parasitics from the routed database
-and later saves it, is the first suspect; this is not yet shown.
+missing from the GDS, none of which the detailed route reported. The cause
+is shown in runs/eco_4.rst: the ECO stage extracted parasitics before its
+save, and the extractor's ordering of the wires dropped all but 3 of the
+router's 242,812 patches. The extraction now runs in a session of its own.
+Run again from release_2's routed database with that fix and with setup
+swaps (eco_4), the stage's database passes DRC and LVS at sign-off, with
+setup -0.45 ps on one endpoint and hold -2.4, -4.2 and -2.2 ps at FF in
+func, capture and shift; its routing check was cut short and has not yet
+read the mended database.
 
 Closed on the release database, by the flow's own measures: the detailed
 route, scan shift through all 32 chains of the final netlist, the register
@@ -54,25 +59,28 @@ with its figure and cause:
 
 - insertion delay in capture, 368.8 ps (link_clk) and 355.5 ps (emu_clk)
   against 350 ps, at line-buffer read clocks;
-- setup -16.5 ps at SS behind the snoop responder's head select, whose net
-  reaches 1,866 loads through a chain of buffers, and hold -4.9, -6.6 and
-  -4.2 ps at FF in func, capture and shift, on paths that the ECO stage's
-  threshold voltage swaps cannot slow further (runs/release_2.rst);
+- setup -16.5 ps at SS (-0.45 ps in eco_4) behind the snoop responder's
+  head select, whose net reaches 1,866 loads through 22 buffers in a row,
+  every cell SLVT, and hold -5.1, -7.0 and -4.4 ps at FF in func, capture
+  and shift (-2.4, -4.2 and -2.2 ps in eco_4), on paths that threshold
+  voltage swaps cannot slow further (runs/release_2.rst, runs/eco_4.rst);
 - 3 pins over the slew limit whose drivers are already the fastest variant;
 - the starting utilization, 54.2% against 53 +/- 1% in the frozen outline
   (`scripts/check_cells.tcl`), since the cells grew with the RTL's batches;
 - the port registers' distance to their pins (three ways tried,
   runs/place_10.rst);
-- the routing, DRC and LVS failures above;
+- the routing check on a database saved without the extraction, not yet
+  run to its end;
 - the six-hour target for `make signoff`: the chain took 4 h 40 min to the
   final GDS and its sign-off over 2 h 20 min; the detailed route alone
   takes 2 h 16 min on 14 threads, 26 CPU hours for 122,000 cells.
 
 The ECO stage no longer routes: a second detailed route after buffer
 repairs needs more than the machine's 48 GB (runs/eco_2.rst), so it mends
-only what threshold voltage swaps can. The misses of setup and hold are
-therefore to be mended before routing, by a one-hot head select in the
-responder and a larger hold margin in the global route stage.
+only what threshold voltage swaps can. The misses of hold and slew are
+therefore to be mended before routing: the global route stage now repairs
+hold to 18 ps, from the drift measured between its estimate and release_2's
+extraction, and slew with 10% of margin.
 
 ## Targets and measured results
 
