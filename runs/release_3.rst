@@ -1,0 +1,59 @@
+Runs place_13, cts_9, grt_6, route_5 and eco_5: the chains release_3 and release_4
+==================================================================================
+
+Both chains are ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in a
+fresh checkout with an empty build folder, on the RTL frozen at 24a6bc0.
+They differ from release_2 in the global route stage (hold repaired to
+18 ps, slew repaired with 10% margin, ad31567) and in the ECO stage
+(extraction in a session of its own, setup swaps and register trials,
+d19f77f and d5c6521; runs/eco_4.rst).
+
+release_3
+  Started at 05:35 on 2026-12-22 on commit ad31567. At the ECO stage the
+  checkout was moved to 6bc6e13, whose flow differs from ad31567 only in
+  the ECO stage's fix of a stale path (d5c6521) and in the own checks' make
+  running on after a failure (f92a401), and ``make signoff`` was started
+  again; it went on from the ECO stage with every earlier stamp equal. The
+  chain reached the final database and was in its sign-off when the
+  machine was replaced, which ended the run and took the build folder with
+  it. Its figures below were read from its logs while it ran.
+
+release_4
+  The same chain on commit 6bc6e13 in one piece, started at 13:04 on a new
+  machine of the same kind (15 cores, 48 GB). It is the run whose figures
+  the tables give; runs/table.rst names its stages place_13 to eco_5.
+
+Both chains ran on 14 threads, and release_4 repeated release_3 figure for
+figure in every stage that both finished and that is compared here, on a
+machine about 10% slower. From 14:10 on, a placement trial on one thread
+ran beside release_4 (runs/place_14.rst), which its times include.
+
+Stage times
+-----------
+
+=========================  ===========  ===========  ==============================================
+stage                      release_3    release_4    result (the same in both)
+=========================  ===========  ===========  ==============================================
+synthesis                  358 s        399 s        119,949 cells, 5,613 SLVT (4.7%)
+floorplan, grid            96 s         116 s        utilization 53.7%, 54.2% with scan cells and taps
+power grid                 33 s         40 s
+global placement, scan     168 s        189 s        32 chains, mean 784.1, longest 822 (limit 823)
+resize                     295 s        395 s        no slew, capacitance or fanout violation
+placement, timing repair   835 s        919 s        setup -760.4 to +29.5 ps, hold +10.0 ps, 122,369 cells with taps, SLVT 6.7%
+clock tree                 1,132 s      1,281 s      setup -293.7 ps after the tree, -15.19 ps after repair (TNS -123.6 ps); hold +4.73 ps
+global route and repair    3,288 s      3,642 s      setup -55.8 to -25.8 ps (TNS -445 ps); hold -30.0 to +18.0 ps in func, -100.1 to +18.0 ps in shift, +16.8 to +18.0 ps in capture; 147,096 cells, 26,094 um2, utilization 68.1%; 1 gcell of overflow
+=========================  ===========  ===========  ==============================================
+
+The global route stage's steps in release_4, from the stage's start:
+global route 381 s, slew repair done at 1,302 s, setup repair at 1,623 s,
+hold repair in func at 2,562 s (19,389 endpoints under the 18 ps margin),
+in shift at 2,928 s, in capture at 3,194 s, and the last setup repair at
+3,546 s. The 18 ps margin cost 17,000 cells over release_2's stage
+(147,096 cells against 130,141 in release_2's final database) and 1,242
+um2 of area (26,094 against 24,852 um2 in release_2's stage).
+
+Detailed route and later stages
+-------------------------------
+
+release_4's detailed route started at 15:01; this record is completed as
+its stages end.
