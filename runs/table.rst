@@ -49,4 +49,8 @@ cts_8      2026-12-21  5ffbfc5  clock tree         -15.2     -124      +4.7     
 grt_5      2026-12-21  5ffbfc5  5_1_grt            -25.8     -445      +10.0    1 gcell   not routed  24,852      119,949 / not kept
 route_4    2026-12-22  ed05e43  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    119,949 / not kept
 eco_3      2026-12-22  0d8a654  5_3_eco            -16.5     not kept  -4.9     1 gcell   0 markers   not kept    119,949 / 130,141
+eco_4      2026-12-22  af25695  5_3_eco            -0.4      not kept  -2.2     1 gcell   0 markers   not kept    119,949 / not kept
+place_13   2026-12-22  6bc6e13  placement          +29.5     0.0       +10.0    0.100     not routed  22,581      119,949 / 122,369
+cts_9      2026-12-22  6bc6e13  clock tree         -15.2     -124      +4.7     not run   not routed  not kept    119,949 / not kept
+grt_6      2026-12-22  6bc6e13  5_1_grt            -25.8     -445      +18.0    1 gcell   not routed  26,094      119,949 / 147,096
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
