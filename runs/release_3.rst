@@ -57,3 +57,40 @@ Detailed route and later stages
 
 release_4's detailed route started at 15:01; this record is completed as
 its stages end.
+
+Detailed route (route_5)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/detail_route.tcl`` on 14 threads: 7,558 s for the stage in
+release_4 (7,813 s in release_3), 1 h 52 min 46 s in the router's passes,
+24.2 CPU hours, peak 37.1 GB. Both chains gave the same markers pass for
+pass::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+
+=============  ========  ================  ================
+pass           markers   release_4         release_3
+=============  ========  ================  ================
+pin access               10 min 51 s
+0              35,907    29 min 46 s       35 min 46 s
+1              4,255     37 min 32 s       37 min 25 s
+2              2,598     29 min 1 s        26 min 27 s
+3              66        12 min 51 s       13 min 25 s
+4 to 7         8, 7, 7, 0  under 3 min
+=============  ========  ================  ================
+
+Wire length 1,038,489 um, 1,529,939 vias. The extraction for the ECO
+stage (``flow/eco_extract.tcl``) took 149 s (112 s in release_3).
+
+ECO stage, release_3
+~~~~~~~~~~~~~~~~~~~~
+
+release_3's ECO stage on its routed database (the stage of 6bc6e13),
+read from its log: 51 threshold voltage swaps (15 for slew, 31 for setup
+in func, 4 and 1 for hold in func and shift), setup at SS -14.6 to
++1.5 ps, hold at FF -0.1 to +3.5 ps in func, +1.8 ps in capture, -0.3 to
++2.0 ps in shift, and slew misses 23 to 2. The own check
+``scripts/occ_gate_sim.sh`` passed on its final database (narrowest pulse
+0.501 ns). Its sign-off had started when the run ended, and printed no
+verdict.
