@@ -12,10 +12,12 @@ estimate_parasitics -placement
 set held_ports [get_ports {scan_en test_mode scan_in*}]
 unset_case_analysis $held_ports
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set held_buffers {}
 foreach port $held_ports {
   set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set base [string map {[ _ ] {}} [$bterm getName]]
+  lappend held_buffers ${base}_buffer
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::find_net [[$bterm getNet] getName]] \
     -buffer_name ${base}_buffer -net_name ${base}_buffered \
     -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 1.0}]]
@@ -39,6 +41,53 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
 }
+
+# Data nets of a few hundred loads and more get a tree of buffers by the
+# location of their loads. Slew repair alone buffered them as chains that
+# follow the net's route: release_2's responder head select reached its
+# 1,866 loads through 24 BUFx12f in a row (400 ps at SS).
+source [file dirname [info script]]/location_tree.tcl
+set block [ord::get_db_block]
+load_macro_boxes
+set location_buffers 0
+set fanout_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 200 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  # the held ports' own buffers keep the repair above
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getName] in $held_buffers} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set sinks {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend sinks [list $iterm "" "" $x $y]
+  }
+  if {$sinks eq ""} {
+    continue
+  }
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+  }
+  lassign [location_tree [$net getName]_tree $sinks 24 [expr {30 * $dbu}] \
+    [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]] top
+  $top connect $net
+  incr fanout_nets
+}
+puts "resize: $fanout_nets nets of 200 loads or more on trees of $location_buffers buffers"
+estimate_parasitics -placement
 
 # electrical repair and timing-driven placement, with 5% slew margin
 repair_design -slew_margin 5
