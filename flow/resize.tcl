@@ -45,7 +45,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # Data nets of a few hundred loads and more get a tree of buffers by the
 # location of their loads. Slew repair alone buffered them as chains that
 # follow the net's route: release_2's responder head select reached its
-# 1,866 loads through 24 BUFx12f in a row (400 ps at SS).
+# 1,866 loads through a chain of 22 buffers in a row (391 ps at SS on the
+# routed extraction).
 source [file dirname [info script]]/location_tree.tcl
 set block [ord::get_db_block]
 load_macro_boxes
