@@ -94,7 +94,7 @@ $(FLOW)/4_1_check_%.txt: $(FLOW)/4_1_check_%.inputs
 	$(call run_stage,4_1_check_$*,FLOW_SDC=constraints/csa_$*.sdc $(OPENROAD),check.tcl)
 
 # electrical repair, timing-driven placement and legalization
-$(FLOW)/4_2_resized.inputs: $(FLOW)/4_1_global.odb flow/resize.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+$(FLOW)/4_2_resized.inputs: $(FLOW)/4_1_global.odb flow/resize.tcl flow/location_tree.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
 	$(stamp)
 
 $(FLOW)/4_2_resized.odb: $(FLOW)/4_2_resized.inputs
@@ -117,7 +117,7 @@ $(FLOW)/4_place_%_paths.txt: $(FLOW)/4_place_%.inputs
 	@head -5 $@
 
 # clock tree
-$(FLOW)/5_cts.inputs: $(FLOW)/4_place.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
+$(FLOW)/5_cts.inputs: $(FLOW)/4_place.odb flow/cts.tcl flow/location_tree.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/csa_common.sdc FORCE
 	$(stamp)
 
 $(FLOW)/5_cts.odb: $(FLOW)/5_cts.inputs
