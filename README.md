@@ -50,7 +50,19 @@ setup -0.45 ps on one endpoint and hold -2.4, -4.2 and -2.2 ps at FF in
 func, capture and shift; its routing check was cut short and has not yet
 read the mended database.
 
-Closed on the release database, by the flow's own measures: the detailed
+The chain release_3 (commit 6bc6e13, the global route stage's hold
+margin of 18 ps and the mended ECO stage) reached its final database with
+setup +1.5 ps and hold +1.8 ps or better on the ECO stage's extraction and
+2 slew pins, but its sign-off was ended with the machine and printed no
+verdict. Its repeat, release_4, on the same commit and thread count, gave
+the same figures stage by stage through the detailed route (0 markers,
+7,558 s) and was in its ECO stage when this was written
+(runs/release_3.rst). Since then the resize stage builds buffer trees by
+location on data nets of 200 loads and more, which took the global route
+stage from -25.8 to +14.6 ps of setup (run place_14); it has not yet been
+routed.
+
+Closed on release_2's database, by the flow's own measures: the detailed
 route, scan shift through all 32 chains of the final netlist, the register
 and clock-controller simulations (RTL, and the netlist at SS and FF), the
 reset check, skew and insertion in func, and 28 of the 31 slew misses of
