@@ -94,3 +94,96 @@ in func, 4 and 1 for hold in func and shift), setup at SS -14.6 to
 ``scripts/occ_gate_sim.sh`` passed on its final database (narrowest pulse
 0.501 ns). Its sign-off had started when the run ended, and printed no
 verdict.
+
+ECO stage and final database, release_4 (eco_5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1,591 s, the same swaps and figures as release_3's stage::
+
+  eco: func, 15 slew, 31 setup and 4 hold swaps, setup 1.5 ps, hold 3.5 ps, slew violations 2
+  eco: capture, 0 hold swaps, hold 1.8 ps, setup 1.5 ps
+  eco: shift, 1 hold swaps, hold -0.3 to 2.0 ps
+  eco: setup wns -14.6 to 1.5 ps, hold wns -0.1 to 3.5 ps, slew violations 23 to 2
+
+The final stage (fill and database) took 128 s and the extraction at SS
+and FF for the own checks 135 s. The chain wrote its final database at
+17:41, 4 h 37 min after its start.
+
+Own checks, release_4
+~~~~~~~~~~~~~~~~~~~~~
+
+Run by ``make signoff`` beside the sign-off on 3 threads:
+
+==========================  ======  ==================================================
+check                       result  figure
+==========================  ======  ==================================================
+``csr_sim``                 PASS
+``occ_sim`` (RTL)           PASS    1.0, 4.0 and 1.37 ns, 7 captures each
+``xcheck``                  PASS    16 outputs known 600 cycles after reset
+``check_cells``             FAIL    starting utilization 54.2%, not 53%; SLVT 14,959
+                                    of 147,125 cells (10.2%, limit 28%); placed
+                                    utilization 68.1% without fill
+``scan_shift_sim``          PASS    32 chains
+``occ_gate_sim``            PASS    narrowest pulse 0.501 ns (table below)
+``clock_report``            FAIL    capture insertion 368.2 ps (link_clk) and
+                                    354.9 ps (emu_clk) against 350 ps
+==========================  ======  ==================================================
+
+Exit report: clock controllers, ``scripts/occ_gate_sim.sh`` on the final
+netlist with SDF delays from the extraction at SS and FF::
+
+  occ_gate_sim: u_link_occ at slow
+  narrowest pulse 0.505 ns, low phase 0.487 ns, latency 0.077 ns (fast); 1.004 ns, 0.996 ns, 0.038 ns (cfg)
+  occ_gate_sim: u_link_occ at fast
+  narrowest pulse 0.502 ns, low phase 0.495 ns, latency 0.044 ns (fast); 1.001 ns, 0.999 ns, 0.022 ns (cfg)
+  occ_gate_sim: u_emu_occ at slow
+  narrowest pulse 0.505 ns, low phase 0.486 ns, latency 0.078 ns (fast); 1.004 ns, 0.996 ns, 0.038 ns (cfg)
+  occ_gate_sim: u_emu_occ at fast
+  narrowest pulse 0.501 ns, low phase 0.496 ns, latency 0.045 ns (fast); 1.001 ns, 0.999 ns, 0.022 ns (cfg)
+  PASS occ_gate_sim (build/flow/6_final.odb)
+
+Exit report: insertion delay and skew, ``scripts/clock_report.tcl`` on the
+final database with the extraction at SS::
+
+  clock_report: func link_clk behind u_link_occ.u_func_mux: 18093 clock pins (10 on macros), insertion 285.1 min, 302.1 mean, 339.9 max, skew 54.8 ps
+  clock_report: func emu_clk behind u_emu_occ.u_func_mux: 6952 clock pins (8 on macros), insertion 273.1 min, 299.3 mean, 326.7 max, skew 53.7 ps
+  clock_report: func cfg_clk behind u_cfg_clock_mux.u_mux: 107 clock pins (0 on macros), insertion 304.7 min, 307.5 mean, 314.3 max, skew 9.7 ps
+  clock_report: capture link_clk behind u_link_occ.u_func_mux: 18093 clock pins (10 on macros), insertion 313.4 min, 330.4 mean, 368.2 max, skew 54.8 ps
+  clock_report: capture emu_clk behind u_emu_occ.u_func_mux: 6952 clock pins (8 on macros), insertion 301.2 min, 327.5 mean, 354.9 max, skew 53.7 ps
+  PASS func clock pin slew at TT, 0 pins over, 34.8 ps (limit 60 ps)
+  PASS func cfg_clk mean against link_clk mean 5.4 ps (limit 50 ps)
+  FAIL capture link_clk insertion 368.2 ps (limit 350 ps)
+  FAIL capture emu_clk insertion 354.9 ps (limit 350 ps)
+
+Sign-off, release_4 (not finished)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/csa.toml -j 14 --record`` started at 17:41. Its
+routing check took 8,739 s in release_2, so the run cannot end before
+this working session does, and no verdict was printed while this was
+written. The timing reports that it had written by 18:26
+(``build/signoff/csa/timing/MODE/CORNER/``), read for their worst slack,
+show no mode and corner short in setup or hold:
+
+=======  ======  ===========  ===========================================================
+mode     corner  worst setup  worst hold
+=======  ======  ===========  ===========================================================
+func     SS      +1.5 ps      +24.7 ps
+func     FF      +205.5 ps    +3.4 ps, ``lrx_data[252]`` to ``u_link_rx.beat_data[252]``
+capture  SS      +1.5 ps      +24.7 ps
+capture  FF      +221.0 ps    +1.9 ps, ``lrx_data[252]`` to ``u_link_rx.beat_data[252]``
+capture  TT      +162.4 ps    +15.9 ps
+shift    SS      +347.3 ps    +24.7 ps
+shift    FF      +404.1 ps    +2.6 ps, ``etx_ready`` to ``etx_valid``
+shift    TT      +382.9 ps    +8.8 ps
+=======  ======  ===========  ===========================================================
+
+The worst setup path in func and capture at SS runs from
+``u_snoop_filter.u_responder.head_code[1]`` to the enable of clock gate
+``_208109_`` (+1.5 ps), the path that the resize stage's buffer trees
+(runs/place_14.rst) shorten. Two pins stay over the slew limit at SS, the
+inputs of ``u_emu_rx.beat_data[159]`` (345.9 ps) and ``[150]`` (322.6 ps)
+against 320 ps, so the electrical check will fail on them; the slack
+check's items are the sign-off's to judge, and its pending row
+``csa:slack`` will then have nothing under it. These readings are of the
+sign-off's own reports before its end, not its verdict.
