@@ -100,35 +100,38 @@ Each figure names the run that measured it; run records are in `runs/`, and
 `runs/table.rst` lists every flow run. Bench figures are from
 `signoff run signoff/csa.toml --only lock,design,bench,coverage,mutants` on
 the RTL of the new freeze (rtl_batch_1 on commit c24ca7f, the mutants on
-the bench of commit 718a3fb). The stage and sign-off figures are from the
-chain release_2 (runs/release_2.rst, every stage on the files of 2c2bdab).
+the bench of commit 718a3fb). The stage figures are from the chain
+release_4 (commit 6bc6e13, runs/release_3.rst) where the row names it, and
+the sign-off figures of DRC, LVS, routing, IR drop and power from
+release_2 (runs/release_2.rst, every stage on the files of 2c2bdab) or
+eco_4, since release_4's sign-off had not ended.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| setup and hold at sign-off (extracted parasitics, 5% OCV, every mode and corner) | 0 ps or better | **setup -16.5 ps** at SS in func and capture (21 endpoints); **hold -5.1, -4.4 and -7.0 ps** at FF in func, shift and capture (2 endpoints each) | sign-off of release_2 (runs/release_2.rst) |
+| setup and hold at sign-off (extracted parasitics, 5% OCV, every mode and corner) | 0 ps or better | setup +1.5 ps at SS in func and capture, hold +1.9 ps or better at FF in every mode, read from the sign-off's timing reports before it ended (no verdict yet); release_2's sign-off: **setup -16.5 ps, hold -7.0 ps** | sign-off of release_4 (runs/release_3.rst), release_2 |
 | setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement | +29.5 ps in func | place_12, release_2 |
-| setup and hold after the clock tree (propagated clocks, estimated parasitics) | 0 ps or better | **setup -15.2 ps** at SS (TNS -124 ps), hold +4.7 ps at FF | cts_8, release_2 |
-| setup and hold after global routing (parasitics of the global routes) | 0 ps or better | **setup -25.8 ps** at SS (TNS -445 ps), hold +10.0 ps in func and shift, +8.6 ps in capture | grt_5, release_2 |
-| setup, hold and slew on the extraction of the routed database (the flow's timer) | 0 ps or better, no slew over | **setup -16.5 ps** at SS; **hold -4.9, -6.6 and -4.2 ps** at FF in func, capture and shift; **3 slew pins** (31 before the ECO stage) | eco_3, release_2 |
-| insertion delay, link_clk and emu_clk, controller included | at most 350 ps in func and capture | 340.3 / 327.3 ps (func), **368.8 / 355.5 ps** (capture), at line-buffer read clocks, extracted parasitics at SS | `scripts/clock_report.tcl`, release_2 (runs/release_2.rst) |
-| skew per domain | at most 80 ps | 57.0 ps link_clk, 55.2 ps emu_clk | `scripts/clock_report.tcl`, release_2 |
-| cfg_clk against the mean link_clk arrival | within 50 ps | 5.7 ps | `scripts/clock_report.tcl`, release_2 |
-| SLVT share | at most 28% of cells | 11.5% (14,954 of 130,141) in the final database | `scripts/check_cells.tcl`, release_2 |
-| starting utilization, aspect | 53%, 1.5 | **54.2%** with scan cells and taps (53.7% at floorplan, 64.8% routed), die 161.676 x 242.460 um, aspect 1.500 | `scripts/check_cells.tcl` fails, release_2 |
+| setup and hold after the clock tree (propagated clocks, estimated parasitics) | 0 ps or better | **setup -15.2 ps** at SS (TNS -124 ps), hold +4.7 ps at FF; -9.3 ps (TNS -55 ps) with the resize stage's buffer trees | cts_9, release_4, 6bc6e13; cts_10, c52fd6b |
+| setup and hold after global routing (parasitics of the global routes) | 0 ps or better | **setup -25.8 ps** at SS (TNS -445 ps), hold +18.0 ps in every mode; +14.6 ps setup (TNS 0) with the resize stage's buffer trees, not yet routed | grt_6, release_4, 6bc6e13; grt_7, c52fd6b |
+| setup, hold and slew on the extraction of the routed database (the flow's timer) | 0 ps or better, no slew over | setup +1.5 ps at SS; hold +3.5, +1.8 and +2.0 ps at FF in func, capture and shift; **2 slew pins** (23 before the ECO stage) | eco_5, release_4, 6bc6e13 |
+| insertion delay, link_clk and emu_clk, controller included | at most 350 ps in func and capture | 339.9 / 326.7 ps (func), **368.2 / 354.9 ps** (capture), at line-buffer read clocks, extracted parasitics at SS | `scripts/clock_report.tcl`, release_4, 6bc6e13 (runs/release_3.rst) |
+| skew per domain | at most 80 ps | 54.8 ps link_clk, 53.7 ps emu_clk | `scripts/clock_report.tcl`, release_4 |
+| cfg_clk against the mean link_clk arrival | within 50 ps | 5.4 ps | `scripts/clock_report.tcl`, release_4 |
+| SLVT share | at most 28% of cells | 10.2% (14,959 of 147,125) in the final database | `scripts/check_cells.tcl`, release_4 |
+| starting utilization, aspect | 53%, 1.5 | **54.2%** with scan cells and taps (53.7% at floorplan, 68.1% routed), die 161.676 x 242.460 um, aspect 1.500 | `scripts/check_cells.tcl` fails, release_4 |
 | signals to M7, M8 and M9 for power | | signals on M2-M7 and clocks on M4-M7; supply pins on the M9 straps | flow settings |
-| detailed route | no marker | 0 markers of the router | route_4, release_2 |
+| detailed route | no marker | 0 markers of the router | route_5, release_4 |
 | DRC (kit deck, no class beyond a stock block's) | none | **29,149 V1.M2.EN.2, 1,202 M3.S.6, 155 M2.S.6** and 24 more; 29 database wires missing from the GDS (route_3 ahead of the ECO stage: none beyond a stock block's classes) | sign-off of release_2 |
 | LVS | every pin on its net | **fail**: 29 wires missing from the GDS | sign-off of release_2 |
 | static IR drop | 3% per rail at SS | 2.27% VSS, 2.40% VDD | sign-off of release_2 |
 | power | (reported) | 133.9 mW, workload, func, SS | sign-off of release_2 |
 | routing | no marker of the router's checker, no open or short | **34,113 markers** (16,482 Min Area on M2, 10,498 corner spacing on M3); route_3 passed | sign-off of release_2 |
-| slew | Liberty's and the SDC's limits | **3 pins** over at SS, worst 340.4 ps against 320 ps | sign-off of release_2 |
+| slew | Liberty's and the SDC's limits | **2 pins** over at SS, worst 345.9 ps against 320 ps (`u_emu_rx.beat_data[159]`), in the sign-off's timing reports | sign-off of release_4 (not finished) |
 | ingress throughput | at most 8 link cycles per flit | 8.00 on the sign-off seed and seeds 2 to 4 | bench +test=workload, runs/bench_seeds.rst, ccb404e |
 | egress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, rtl_batch_1, c24ca7f |
 | filter rate | one port operation per link cycle | 0.991 cycles per operation (0.990 to 0.995 on seeds 1 to 8) | bench +test=workload, filter_rate, eb25050 |
 | snoop miss latency, uncontended | at most 24 link cycles | 17 | bench +test=miss_latency, rtl_batch_1, c24ca7f |
 | scan | 32 chains, none over 105% of the mean | 32 chains, mean 784.1, longest 822 against a limit of 823; shift through every chain of the final netlist passes | place_12; `scripts/scan_sim.sh`, release_2 |
-| clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL); PASS on the final netlist with extracted delays at SS and FF, narrowest pulse 0.502 ns (pulse table in runs/release_2.rst) | `scripts/occ_sim.sh` and `scripts/occ_gate_sim.sh`, release_2 |
+| clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL); PASS on the final netlist with extracted delays at SS and FF, narrowest pulse 0.501 ns (runs/release_3.rst) | `scripts/occ_sim.sh` and `scripts/occ_gate_sim.sh`, release_4 |
 | control outputs after reset | never unknown | PASS, 16 outputs known 600 cycles after reset | `scripts/xcheck.sh`, release_2 |
 | coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | `signoff --only coverage`, filter_rate, eb25050 |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors argued in runs/bench_seeds.rst and runs/filter_rate.rst | `signoff --only mutants`, filter_rate, eb25050 |
