@@ -120,8 +120,8 @@ eco_4, since release_4's sign-off had not ended.
 | starting utilization, aspect | 53%, 1.5 | **54.2%** with scan cells and taps (53.7% at floorplan, 68.1% routed), die 161.676 x 242.460 um, aspect 1.500 | `scripts/check_cells.tcl` fails, release_4 |
 | signals to M7, M8 and M9 for power | | signals on M2-M7 and clocks on M4-M7; supply pins on the M9 straps | flow settings |
 | detailed route | no marker | 0 markers of the router | route_5, release_4 |
-| DRC (kit deck, no class beyond a stock block's) | none | **29,149 V1.M2.EN.2, 1,202 M3.S.6, 155 M2.S.6** and 24 more; 29 database wires missing from the GDS (route_3 ahead of the ECO stage: none beyond a stock block's classes) | sign-off of release_2 |
-| LVS | every pin on its net | **fail**: 29 wires missing from the GDS | sign-off of release_2 |
+| DRC (kit deck, no class beyond a stock block's) | none | none beyond a stock block's classes once the ECO stage keeps the router's patches (release_2's stage lost them: 29,149 V1.M2.EN.2 and more) | sign-off of eco_4 (runs/eco_4.rst), release_2 |
+| LVS | every pin on its net | pass (release_2: **fail**, 29 wires missing from the GDS) | sign-off of eco_4, release_2 |
 | static IR drop | 3% per rail at SS | 2.27% VSS, 2.40% VDD | sign-off of release_2 |
 | power | (reported) | 133.9 mW, workload, func, SS | sign-off of release_2 |
 | routing | no marker of the router's checker, no open or short | **34,113 markers** (16,482 Min Area on M2, 10,498 corner spacing on M3); route_3 passed | sign-off of release_2 |
