@@ -16,8 +16,8 @@ The placed cells of the release chain (release_2, run place_12), coloured
 by unit: snoop filter red, packer orange, unpacker olive, emulator
 transmitter green, receiver cyan, header queues blue, line-buffer control
 purple and brown, registers pink, other cells grey, macros dark grey, drawn
-by `make layout-png` from the placed database; release_4 placed the same
-cells in the same places (run place_13). The routed metal of release_4's
+by `make layout-png` from the placed database; release_4's placement gave the
+same figures (run place_13). The routed metal of release_4's
 final GDS (M3 green, M4 orange, M5 red, M6 purple, M7 cyan, grid straps
 included) is in [doc/layout_routed.png](doc/layout_routed.png), drawn by
 `scripts/gds_png.py` as `make layout-gds-png` runs it.
