@@ -30,69 +30,58 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The block is **not signed off**, and release 1.0 is not declared. Its
-candidate is the chain release_2: `make signoff THREADS=14
-SIGNOFF_ARGS=--record` on a clean checkout of the RTL frozen at 24a6bc0,
-with every stage run on the files of commit 2c2bdab (runs/release_2.rst,
-which says how the checkout moved while it ran). It reached a clean
-detailed route (0 markers) and a final GDS 4 h 40 min after its start, and
-its whole sign-off took 2 h 27 min more:
+candidate is the chain release_4: `make signoff THREADS=14
+SIGNOFF_ARGS=--record` in one piece on a clean checkout of commit 6bc6e13
+(the RTL frozen at 24a6bc0), started at 13:04 on 2026-12-22
+(runs/release_3.rst). It wrote its final database 4 h 37 min after its
+start, with a clean detailed route (0 markers, 7,558 s). Its sign-off
+started at 17:41 and had printed no verdict when this was written; its
+routing check alone took 8,739 s in release_2. An earlier run of the same
+commit, release_3, gave the same figures stage by stage and was ended with
+its machine during its sign-off.
 
-    SIGNOFF FAIL csa (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+Read from release_4's sign-off timing reports before its end, setup and
+hold are met in every mode and corner: setup +1.5 ps at SS in func and
+capture, behind the snoop responder's head select, and hold +1.9 ps at
+FF. release_2's sign-off had failed routing, DRC and LVS because its ECO
+stage extracted parasitics before its save and lost all but 3 of the
+router's 242,812 patches; with the extraction in a session of its own the
+ECO stage's rerun (eco_4) passed DRC and LVS at sign-off (runs/eco_4.rst).
 
-Routing, DRC and LVS failed on 34,113 router-checker markers (Min Area
-on M2, corner spacing on M3), 29,149 V1 enclosures by M2 and 29 wires
-missing from the GDS, none of which the detailed route reported. The cause
-is shown in runs/eco_4.rst: the ECO stage extracted parasitics before its
-save, and the extractor's ordering of the wires dropped all but 3 of the
-router's 242,812 patches. The extraction now runs in a session of its own.
-Run again from release_2's routed database with that fix and with setup
-swaps (eco_4), the stage's database passes DRC and LVS at sign-off, with
-setup -0.45 ps on one endpoint and hold -2.4, -4.2 and -2.2 ps at FF in
-func, capture and shift; its routing check was cut short and has not yet
-read the mended database.
-
-The chain release_3 (commit 6bc6e13, the global route stage's hold
-margin of 18 ps and the mended ECO stage) reached its final database with
-setup +1.5 ps and hold +1.8 ps or better on the ECO stage's extraction and
-2 slew pins, but its sign-off was ended with the machine and printed no
-verdict. Its repeat, release_4, on the same commit and thread count, gave
-the same figures stage by stage through the detailed route (0 markers,
-7,558 s) and was in its ECO stage when this was written
-(runs/release_3.rst). Since then the resize stage builds buffer trees by
-location on data nets of 200 loads and more, which took the global route
-stage from -25.8 to +14.6 ps of setup (run place_14); it has not yet been
-routed.
-
-Closed on release_2's database, by the flow's own measures: the detailed
+Closed on release_4's database, by the flow's own measures: the detailed
 route, scan shift through all 32 chains of the final netlist, the register
 and clock-controller simulations (RTL, and the netlist at SS and FF), the
-reset check, skew and insertion in func, and 28 of the 31 slew misses of
-the routed database. Open, each in `signoff/pending` or below
-with its figure and cause:
+reset check, skew in func and capture, insertion in func, clock slew at TT,
+and 21 of the 23 slew misses of the routed database. Open, each in
+`signoff/pending` or below with its figure and cause:
 
-- insertion delay in capture, 368.8 ps (link_clk) and 355.5 ps (emu_clk)
-  against 350 ps, at line-buffer read clocks;
-- setup -16.5 ps at SS (-0.45 ps in eco_4) behind the snoop responder's
-  head select, whose net reaches 1,866 loads through 22 buffers in a row,
-  every cell SLVT, and hold -5.1, -7.0 and -4.4 ps at FF in func, capture
-  and shift (-2.4, -4.2 and -2.2 ps in eco_4), on paths that threshold
-  voltage swaps cannot slow further (runs/release_2.rst, runs/eco_4.rst);
-- 3 pins over the slew limit whose drivers are already the fastest variant;
+- insertion delay in capture, 368.2 ps (link_clk) and 354.9 ps (emu_clk)
+  against 350 ps, at line-buffer read clocks: routed wire delay on the
+  macro branches (runs/cts_trial_5.rst);
+- 2 pins over the slew limit at SS, 345.9 and 322.6 ps against 320 ps,
+  on `u_emu_rx.beat_data` inputs whose drivers are already the fastest
+  variant;
 - the starting utilization, 54.2% against 53 +/- 1% in the frozen outline
   (`scripts/check_cells.tcl`), since the cells grew with the RTL's batches;
 - the port registers' distance to their pins (three ways tried,
   runs/place_10.rst);
 - the routing check on a database saved without the extraction, not yet
   run to its end;
-- the six-hour target for `make signoff`: the chain took 4 h 40 min to the
-  final GDS and its sign-off over 2 h 20 min; the detailed route alone
-  takes 2 h 16 min on 14 threads, 26 CPU hours for 122,000 cells.
+- the six-hour target for `make signoff`: release_4 took 4 h 37 min to the
+  final database, and the sign-off takes about 2 h 30 min more (release_2:
+  2 h 27 min, most of it the routing check); the detailed route alone takes
+  2 h 6 min on 14 threads, 24 CPU hours for 147,000 cells.
 
-The ECO stage no longer routes: a second detailed route after buffer
+Since release_4's commit, the resize stage builds buffer trees by location
+on data nets of 200 loads and more, which took the global route stage from
+-25.8 to +14.6 ps of setup at 0.7% more area (run place_14); it has not
+yet been routed.
+
+The ECO stage does not route: a second detailed route after buffer
 repairs needs more than the machine's 48 GB (runs/eco_2.rst), so it mends
-only what threshold voltage swaps can. The misses of hold and slew are
-therefore to be mended before routing: the global route stage now repairs
-hold to 18 ps, from the drift measured between its estimate and release_2's
+only what threshold voltage swaps can. Hold and slew are therefore
+repaired with margin before routing: the global route stage repairs hold
+to 18 ps, from the drift measured between its estimate and release_2's
 extraction, and slew with 10% of margin.
 
 ## Targets and measured results
