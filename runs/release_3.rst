@@ -155,6 +155,26 @@ final database with the extraction at SS::
   FAIL capture link_clk insertion 368.2 ps (limit 350 ps)
   FAIL capture emu_clk insertion 354.9 ps (limit 350 ps)
 
+Hand-off views, release_4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/views.sh`` on 3 threads, run by ``make signoff`` beside the
+sign-off, wrote every view of the final database into ``build/views``
+(GDS, LEF, Verilog, Liberty and SPEF at SS and FF, the SDC of each mode,
+and the timing reports) and ended ``PASS views: build/views`` at 18:50.
+Its summary, in ps, one OpenROAD session for each mode and corner::
+
+  mode     corner      setup    setup tns  failing       hold     hold tns  failing   port setup    port hold
+  func     slow         1.48         0.00        0      24.65         0.00        0         8.07        39.83
+  func     fast       205.53         0.00        0       3.41         0.00        0       205.53         3.41
+  shift    slow       347.33         0.00        0      24.65         0.00        0      4507.41        26.44
+  shift    fast       404.14         0.00        0       2.59         0.00        0      4664.14         2.59
+  capture  slow         1.48         0.00        0      24.65         0.00        0        32.02        36.38
+  capture  fast       221.00         0.00        0       1.90         0.00        0       221.00         1.90
+
+These agree with the sign-off's own timing reports below to the printed
+digit.
+
 Sign-off, release_4 (not finished)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
