@@ -257,12 +257,10 @@ missing.
 
 The scripts are `scripts/views.sh`, `scripts/views_layout.tcl`,
 `scripts/views_timing.tcl` and `scripts/views_reports.tcl` (runs/views_1.rst).
-The views of release 1.0 were made from release_2's final database
-(runs/release_2.rst, every stage on the files of commit 2c2bdab) by
-`scripts/views.sh` with 3 threads, run by hand on that database because the
-failing cell check stopped `make signoff`'s own checks before them. Their
-timing summary and the worst path of each mode and corner are in the run's
-record. The views are build products and are not in the repository.
+The latest views were made from release_4's final database (commit
+6bc6e13, runs/release_3.rst) by `make signoff`, beside its sign-off, with
+3 threads; their timing summary is in the run's record.
+The views are build products and are not in the repository.
 
 ## Layout of the repository
 
