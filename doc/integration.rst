@@ -246,17 +246,17 @@ coherent-link speed adapter, Budgets).
 
 The block presents the following arrivals from the clock pin to its
 registers and macros, controller included, from the clock report on the
-final database of release_2 at SS with extracted parasitics
-(runs/release_2.rst).
+final database of release_4 at SS with extracted parasitics
+(runs/release_3.rst).
 
 =================  =========  =========  =========  =========
 Clock, mode        Earliest   Mean       Latest     Skew
 =================  =========  =========  =========  =========
-link_clk, func     283.4 ps   302.0 ps   340.3 ps   57.0 ps
-emu_clk, func      272.0 ps   298.8 ps   327.3 ps   55.2 ps
-link_clk, capture  311.9 ps   330.5 ps   368.8 ps   57.0 ps
-emu_clk, capture   300.2 ps   327.0 ps   355.5 ps   55.2 ps
-cfg_clk, func      304.5 ps   307.7 ps   314.1 ps   9.5 ps
+link_clk, func     285.1 ps   302.1 ps   339.9 ps   54.8 ps
+emu_clk, func      273.1 ps   299.3 ps   326.7 ps   53.7 ps
+link_clk, capture  313.4 ps   330.4 ps   368.2 ps   54.8 ps
+emu_clk, capture   301.2 ps   327.5 ps   354.9 ps   53.7 ps
+cfg_clk, func      304.7 ps   307.5 ps   314.3 ps   9.7 ps
 =================  =========  =========  =========  =========
 
 The latest pins are the read clocks of line-buffer macros. In capture the
@@ -648,8 +648,9 @@ new grid exists yet, so its drop after routing is not yet measured.
 Known limits and open misses
 ----------------------------
 
-The table lists every open miss of release 1.0 (the chain release_2,
-runs/release_2.rst) with its figure. Those that the sign-off judges stand
+The table lists every open miss of the release candidate (the chain
+release_4, runs/release_3.rst, whose sign-off had not ended when this was
+written) with its figure. Those that the sign-off judges stand
 in its list of open items.
 
 .. list-table::
@@ -660,30 +661,31 @@ in its list of open items.
      - Figure
      - Cause and next step
    * - setup
-     - -16.5 ps at SS in func and capture on the extraction, at the enables
-       of cloned clock gates
+     - met in release_4's sign-off timing reports (+1.5 ps at SS in func
+       and capture, at the enables of cloned clock gates); no verdict yet
      - The snoop responder's head select reaches 1,866 loads through a
-       chain of buffers. A one-hot select brings each bit to about 130
-       loads; it is not yet in the RTL freeze.
+       chain of buffers. Buffer trees by location on such nets, since
+       release_4, give +14.6 ps after global routing (run place_14).
    * - hold
-     - -4.9, -6.6 and -4.2 ps at FF in func, capture and shift
-     - The ECO stage's threshold voltage swaps cannot slow the paths
-       further, and a new detailed route does not fit in memory. A larger
-       hold margin in the global route stage is the next step.
+     - met in release_4's sign-off timing reports (+1.9 ps at FF in
+       capture, the least); no verdict yet
+     - The global route stage repairs hold to 18 ps, the drift measured
+       to the routed extraction.
    * - slew
-     - 3 pins over 320 ps at SS
-     - Their drivers are already the fastest variant. A slew margin in the
-       global route stage is the next step.
+     - 2 pins over 320 ps at SS in release_4 (345.9 and 322.6 ps, inputs of
+       ``u_emu_rx.beat_data``)
+     - Their drivers are already the fastest variant; the global route
+       stage's 10% slew margin took the routed misses from 31 to 23.
    * - routing
-     - about 15,000 markers of the router's checker in each tiling of the
-       die's left strip in the sign-off's routing check (Min Area on M2,
-       Corner Spacing on M3), against 36 on route_3
-     - The detailed route ended at 0 markers. The ECO stage's extraction
-       ahead of its save is the first suspect, not yet shown.
+     - release_2: 34,113 markers of the router's checker (Min Area on M2,
+       Corner Spacing on M3); release_4's routing check had not ended
+     - The ECO stage's extraction ahead of its save dropped the router's
+       patches (runs/eco_4.rst); it now runs in a session of its own.
    * - insertion delay, capture
-     - 368.8 ps (link_clk) and 355.5 ps (emu_clk) against 350 ps, at
+     - 368.2 ps (link_clk) and 354.9 ps (emu_clk) against 350 ps, at
        line-buffer read clocks
-     - not yet worked
+     - Routed wire delay on the macro branches (52 ps); a buffer beside
+       each macro's tap made it later (runs/cts_trial_5.rst).
    * - starting utilization
      - 54.2% against 53 +/- 1% in the frozen outline
      - The scan-ready cells grew with the RTL's batches.
@@ -693,10 +695,11 @@ in its list of open items.
      - Three ways of holding the registers by their pins missed, and the
        flow places without that guide.
    * - run time
-     - the chain to the final GDS took 4 h 40 min on 14 threads, and the
-       detailed route alone 2 h 16 min
-     - The router's work, 26 CPU hours for 122,000 cells, keeps
-       ``make signoff`` over six hours.
+     - release_4 took 4 h 37 min to the final database on 14 threads, the
+       detailed route alone 2 h 6 min, and the sign-off about 2 h 30 min
+       more
+     - The router's work, 24 CPU hours for 147,000 cells, and the
+       sign-off's routing check keep ``make signoff`` over six hours.
 
 Limits that are not misses:
 
