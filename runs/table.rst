@@ -53,6 +53,8 @@ eco_4      2026-12-22  af25695  5_3_eco            -0.4      not kept  -2.2     
 place_13   2026-12-22  6bc6e13  placement          +29.5     0.0       +10.0    0.100     not routed  22,581      119,949 / 122,369
 cts_9      2026-12-22  6bc6e13  clock tree         -15.2     -124      +4.7     not run   not routed  not kept    119,949 / not kept
 grt_6      2026-12-22  6bc6e13  5_1_grt            -25.8     -445      +18.0    1 gcell   not routed  26,094      119,949 / 147,096
+route_5    2026-12-22  6bc6e13  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    119,949 / 147,096
+eco_5      2026-12-22  6bc6e13  5_3_eco            +1.5      not kept  +1.8     1 gcell   0 markers   not kept    119,949 / 147,125
 place_14   2026-12-22  c52fd6b  placement          +29.4     0.0       +10.0    0.100     not routed  22,777      119,949 / 125,215
 cts_10     2026-12-22  c52fd6b  clock tree         -9.3      -55       +4.8     not run   not routed  not kept    119,949 / not kept
 grt_7      2026-12-22  c52fd6b  5_1_grt            +14.6     0.0       +18.0    1 gcell   not routed  26,273      119,949 / 149,736
