@@ -207,3 +207,11 @@ against 320 ps, so the electrical check will fail on them; the slack
 check's items are the sign-off's to judge, and its pending row
 ``csa:slack`` will then have nothing under it. These readings are of the
 sign-off's own reports before its end, not its verdict.
+
+The machine that ran release_4's sign-off was replaced before the
+sign-off ended, and its build folder went with it: no verdict was
+printed, and the readings above are the last of release_4. Its
+successor is the chain release_5 (runs/release_5.rst), one ``make
+signoff THREADS=14 SIGNOFF_ARGS=--record`` on a clean checkout of
+commit c7f4642, which adds the resize stage's buffer trees
+(runs/place_14.rst).

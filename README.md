@@ -30,15 +30,17 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The block is **not signed off**, and release 1.0 is not declared. Its
-candidate is the chain release_4: `make signoff THREADS=14
-SIGNOFF_ARGS=--record` in one piece on a clean checkout of commit 6bc6e13
-(the RTL frozen at 24a6bc0), started at 13:04 on 2026-12-22
-(runs/release_3.rst). It wrote its final database 4 h 37 min after its
-start, with a clean detailed route (0 markers, 7,558 s). Its sign-off
-started at 17:41 and had printed no verdict when this was written; its
-routing check alone took 8,739 s in release_2. An earlier run of the same
-commit, release_3, gave the same figures stage by stage and was ended with
-its machine during its sign-off.
+candidate is the chain release_5: `make signoff THREADS=14
+SIGNOFF_ARGS=--record` in one piece on a clean checkout of commit c7f4642
+(the RTL frozen at 24a6bc0), started at 19:24 on 2026-12-22
+(runs/release_5.rst); its figures are added as its stages end. The figures
+below are of the previous chain, release_4 (commit 6bc6e13,
+runs/release_3.rst), which wrote its final database 4 h 37 min after its
+start, with a clean detailed route (0 markers, 7,558 s); its sign-off
+started at 17:41 and was ended with its machine before it printed a
+verdict. An earlier run of the same commit, release_3, gave the same
+figures stage by stage and was also ended with its machine during its
+sign-off.
 
 Read from release_4's sign-off timing reports before its end, setup and
 hold are met in every mode and corner: setup +1.5 ps at SS in func and
