@@ -71,8 +71,11 @@ set hold_before [worst_slack -min]
 # (196 loads on one BUFx24), so scan_en is freed for this repair too
 unset_case_analysis [get_ports scan_en]
 # release_2 routed with 31 pins over the slew limit at SS, all met on this
-# estimate, so repair keeps 10% of the limit in hand as the clock stage does
-repair_design -slew_margin 10
+# estimate, so repair kept 10% of the limit in hand. release_5 routed with 2
+# pins over it; scan_out_2_buffer/A read 285.9 ps on this estimate and
+# 320.4 ps on the extraction, 12% more, so the margin is now 20%.
+set slew_margin 20
+repair_design -slew_margin $slew_margin
 # held at 0 again as the constraints hold it, since reading them again would
 # only measure the same tree
 set_case_analysis 0 [get_ports scan_en]
@@ -117,6 +120,19 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 reroute_changes
 report_step "setup repair after hold"
 
+# The other pin of release_5, u_emu_rx.beat_data[134]/D, was already over
+# the limit on this estimate at the end of the stage (365.7 ps, the one slew
+# violation the stage reported): the hold and setup repairs after the slew
+# repair had left it, a BUFx4 at the east edge driving 130 um of wire to its
+# register. Slew is repaired once more after them, with hold kept again.
+unset_case_analysis [get_ports scan_en]
+set slew_before [sta::max_slew_violation_count]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
+reroute_changes
+repair_hold_rerouted $hold_margin
+report_step "last slew repair"
+
 check_placement -verbose
 global_connect
 check_antennas -report_file $flow_dir/5_1_antennas.rpt
@@ -128,6 +144,7 @@ foreach {mode before after} $mode_hold {
   puts [format "global_route: %s hold wns %.1f to %.1f ps" $mode $before $after]
 }
 puts [format "global_route: capture setup wns %.1f ps before the last setup repair" $capture_setup]
+puts [format "global_route: %d slew violations before the last slew repair" $slew_before]
 puts [format "global_route: %d slew, %d capacitance and %d fanout violations, design area %.0f um2, utilization %.1f%%" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] \
   [expr {1e12 * [rsz::design_area]}] [expr {100 * [rsz::utilization]}]]
