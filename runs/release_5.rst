@@ -108,3 +108,119 @@ ICGx2) ahead of its output mux. The latest sinks are, as in release_4,
 line-buffer macros' read clocks, 23.5 and 26.5 ps above their domain's
 mean; against release_4 (368.2 and 354.9 ps) the miss fell to 2.6 and
 3.0 ps.
+
+Sign-off, release_5
+-------------------
+
+The sign-off's pending list was settled before the sign-off started: once
+the ECO stage had printed setup +3.8 ps, hold +3.3 ps and 2 slew pins, the
+rows for slack and routing were taken out, since nothing would fail under
+them, and the electrical row was kept (commit 7ec9eb0). The worktree was
+moved to that commit at 21:47, while the final stage ran; 7ec9eb0 differs
+from c7f4642 only in ``signoff/pending``, the README and two run records,
+none of them an input of a flow stage, so no stage ran again and a clean
+checkout of 7ec9eb0 makes the same database. Release_5 is therefore the
+run of commit 7ec9eb0.
+
+``signoff run signoff/csa.toml -j 14 --record`` ran from 21:51 to 23:05
+(4,413 s; the routing check 3,688 s of it, beside the own checks and the
+views). Its verdict line::
+
+  SIGNOFF OPEN csa (not signed off): 26 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The checks, with the time at which each ended::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   frozen       the configuration freezes nothing
+  PASS  size         2 of 2 items passed, 47 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed, 87 s
+  PASS  design       14 of 14 items passed, 104 s
+  PASS  bench        18 of 18 items passed, 132 s
+  PASS  grid         7 of 7 items passed, 160 s
+  PASS  equiv        6 of 6 items passed, 216 s
+  PASS  coverage     3 of 3 items passed, 217 s
+  PASS  lvs          7 of 7 items passed, 510 s
+  PASS  gatesim      24 of 24 items passed, 753 s
+  PASS  drc          3 of 3 items passed, 873 s
+  PASS  rtl          6 of 6 items passed, 875 s
+  PASS  mutants      2 of 2 items passed, 970 s
+  PASS  power        5 of 5 items passed, 1247 s
+  PASS  crossings    13 of 13 items passed, 1700 s
+  PASS  parasitics   3 of 3 items passed, 1736 s
+  OPEN  electrical   13 of 19 items passed, 1736 s
+  PASS  placement    4 of 4 items passed, 1743 s
+  PASS  slack        72 of 72 items passed, 1745 s
+  PASS  corners      14 of 14 items passed, 1746 s
+  PASS  macros       11 of 11 items passed, 1790 s
+  PASS  routing      6 of 6 items passed, 3688 s
+  PASS  ir           2 of 2 items passed, 3733 s
+  PASS  clocks       27 of 27 items passed, 4411 s
+  PASS  exceptions   3 of 3 items passed, 4411 s
+  PASS  constrained  26 of 26 items passed, 4412 s
+  PASS  sdc          35 of 35 items passed, 4413 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+``lock`` is not applicable in a worktree outside the project's checkout,
+where the locked limits are not beside it; the limits file in
+``signoff/`` is the locked one unchanged.
+
+The open check, as printed (reasons cut)::
+
+  OPEN  electrical   13 of 19 items passed, 1736 s
+        fail slew/func/SS: 2 pins over; worst u_emu_rx.beat_data[134]$_DFF_P_/D 0.3516 ns (at most 0.32), scan_out_2_buffer/A 0.3204 ns (at most 0.32)
+        fail slew/func/TT: 1 pins over; worst u_emu_rx.beat_data[134]$_DFF_P_/D 0.3294 ns (at most 0.32)
+        (the same pins in shift and capture)
+
+Both pins sit at the end of a long wire from one buffer. A timing
+session on the final database (func, SS alone, the flow's extraction)
+traced the first::
+
+  erx_data_134_buffer8624 (BUFx4_ASAP7_75t_SL) at (159.57, 54.27) um, east edge
+    -> u_emu_rx.beat_data[134]$_DFF_P_/D at (33.70, 11.07) um: one net of 49.1 fF
+  scan_out_buffer_2 (BUFx2_ASAP7_75t_SL) at (18.52, 51.84) um
+    -> scan_out_2_buffer/A at (110.48, 1.08) um
+
+On the global route stage's own estimate (``5_1_grt.odb``, func, SS) the
+first pin read 365.7 ps, over the limit at the end of that stage (the one
+slew violation that it reported): the stage repairs slew before its hold
+and setup repairs, and none after them. The second read 285.9 ps there,
+inside the margin of 10%, and 320.4 ps on the extraction, 12% more.
+
+Worst paths of every mode and corner, from the sign-off's timing reports
+(``build/signoff/csa/timing/MODE/CORNER/{setup,hold}.rpt``)::
+
+  mode     corner  check  slack      group     path
+  func     SS      setup    +2.7 ps  emu_clk   erx_data[96] -> u_emu_rx.beat_data[96]
+  func     SS      hold    +19.8 ps  emu_clk   u_emu_rx.owed_base[17] -> u_emu_rx.owed_base[8]
+  func     TT      setup  +143.1 ps  emu_clk   erx_data[96] -> u_emu_rx.beat_data[96]
+  func     TT      hold    +15.2 ps  emu_clk   u_emu_rx.owed_base[17] -> u_emu_rx.owed_base[8]
+  func     FF      setup  +216.5 ps  emu_clk   etx_ready -> clock gate _208392__clone_1
+  func     FF      hold     +3.3 ps  emu_clk   u_egress_lines.pop_bin[5] -> u_egress_lines.pop_bin[2]
+  capture  SS      setup    +5.8 ps  link_clk  u_snoop_filter.u_responder.head_code[3] -> clock gate _208109_
+  capture  SS      hold    +19.8 ps  emu_clk   u_emu_rx.owed_base[17] -> u_emu_rx.owed_base[8]
+  capture  TT      setup  +163.1 ps  emu_clk   erx_data[96] -> u_emu_rx.beat_data[96]
+  capture  TT      hold    +15.2 ps  emu_clk   u_emu_rx.owed_base[17] -> u_emu_rx.owed_base[8]
+  capture  FF      setup  +229.7 ps  emu_clk   etx_ready -> clock gate _208392__clone_1
+  capture  FF      hold     +3.3 ps  emu_clk   u_egress_lines.pop_bin[5] -> u_egress_lines.pop_bin[2]
+  shift    SS      setup  +344.3 ps  link_clk  u_link_occ.mode_sync[1] -> u_link_occ.test_select
+  shift    SS      hold     +5.9 ps  test_clk  scan_in[26] -> ltx_data[99]
+  shift    TT      setup  +381.1 ps  link_clk  u_link_occ.mode_sync[1] -> u_link_occ.test_select
+  shift    TT      hold     +7.8 ps  test_clk  scan_in[26] -> ltx_data[99]
+  shift    FF      setup  +402.9 ps  link_clk  u_link_occ.mode_sync[1] -> u_link_occ.test_select
+  shift    FF      hold     +3.3 ps  test_clk  u_egress_lines.pop_bin[5] -> u_egress_lines.pop_bin[2]
+
+Other figures of the sign-off (``runs/signoff.csv`` and its report):
+static IR drop 2.19% on VSS and 2.22% on VDD (at most 3%); power 134.6 mW
+for the workload at SS (clock 21.2, registers 13.9, logic 17.6, macros
+82.0 mW; leakage 4.5 mW); cell area 22,424 um2 and 149,765 placed cells,
+68.5% of the core; 1,072,585 um of signal wire and 1,567,404 vias; 0
+router markers; coverage 98.4% of lines and 97.7% of branches; mutants
+90% (27 of 30) and 95% (19 of 20) in control.
+
+From the start of ``make signoff`` to its end took 3 h 41 min (19:24 to
+23:05), within the six hours that the requirements allow.
