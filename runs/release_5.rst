@@ -118,9 +118,10 @@ rows for slack and routing were taken out, since nothing would fail under
 them, and the electrical row was kept (commit 7ec9eb0). The worktree was
 moved to that commit at 21:47, while the final stage ran; 7ec9eb0 differs
 from c7f4642 only in ``signoff/pending``, the README and two run records,
-none of them an input of a flow stage, so no stage ran again and a clean
-checkout of 7ec9eb0 makes the same database. Release_5 is therefore the
-run of commit 7ec9eb0.
+none of them an input of a flow stage, so no stage ran again; the stages
+repeat figure for figure on the same inputs at a fixed thread count
+(release_3 and release_4, and place_14 against this run). Release_5 is
+therefore recorded as the run of commit 7ec9eb0.
 
 ``signoff run signoff/csa.toml -j 14 --record`` ran from 21:51 to 23:05
 (4,413 s; the routing check 3,688 s of it, beside the own checks and the
