@@ -225,3 +225,36 @@ router markers; coverage 98.4% of lines and 97.7% of branches; mutants
 
 From the start of ``make signoff`` to its end took 3 h 41 min (19:24 to
 23:05), within the six hours that the requirements allow.
+
+Exit reports and views, release_5
+---------------------------------
+
+The controllers' pulse table, ``scripts/occ_gate_sim.sh`` on the final
+netlist with SDF delays from the extraction (each line also printed
+``OCC PASS fast period 1.000 ns, 7 captures``)::
+
+  controller  corner  narrowest pulse  low phase  latency  cfg_clk mux: pulse, low, latency
+  u_link_occ  SS      0.505 ns         0.487 ns   0.077 ns 1.005, 0.995, 0.037 ns
+  u_link_occ  FF      0.502 ns         0.495 ns   0.044 ns 1.001, 0.999, 0.022 ns
+  u_emu_occ   SS      0.505 ns         0.487 ns   0.078 ns 1.005, 0.995, 0.037 ns
+  u_emu_occ   FF      0.501 ns         0.496 ns   0.045 ns 1.001, 0.999, 0.022 ns
+
+The RTL runs (``scripts/occ_sim.sh``) passed at 1.000, 4.000 and 1.370 ns.
+The low phase between the two capture pulses at SS is 13 ps short of half
+a period; the check judges the pulses, and that figure is given here as
+read.
+
+``make views`` wrote every view (``PASS views: build/views``): GDS, LEF,
+Liberty at SS and FF, SPEF at both corners, the netlist and the SDC of the
+three modes, and their timing summary (ps)::
+
+  mode     corner      setup    setup tns  failing       hold     hold tns  failing   port setup    port hold
+  func     slow         2.72         0.00        0      19.77         0.00        0         2.72        29.17
+  func     fast       216.47         0.00        0       3.33         0.00        0       216.47        11.82
+  shift    slow       344.27         0.00        0       5.86         0.00        0      4470.01         5.86
+  shift    fast       402.93         0.00        0       3.33         0.00        0      4653.98         6.26
+  capture  slow         5.81         0.00        0      19.77         0.00        0        28.27        24.51
+  capture  fast       229.66         0.00        0       3.33         0.00        0       229.66        10.04
+
+The views' figures equal the sign-off's (setup +2.7 ps at SS, hold +3.3 ps
+at FF).

@@ -58,4 +58,9 @@ eco_5      2026-12-22  6bc6e13  5_3_eco            +1.5      not kept  +1.8     
 place_14   2026-12-22  c52fd6b  placement          +29.4     0.0       +10.0    0.100     not routed  22,777      119,949 / 125,215
 cts_10     2026-12-22  c52fd6b  clock tree         -9.3      -55       +4.8     not run   not routed  not kept    119,949 / not kept
 grt_7      2026-12-22  c52fd6b  5_1_grt            +14.6     0.0       +18.0    1 gcell   not routed  26,273      119,949 / 149,736
+place_15   2026-12-22  c7f4642  placement          +29.4     0.0       +10.0    0.100     not routed  22,777      119,949 / 125,215
+cts_11     2026-12-22  c7f4642  clock tree         -9.3      not kept  +4.8     not run   not routed  not kept    119,949 / not kept
+grt_8      2026-12-22  c7f4642  5_1_grt            +14.6     0.0       +18.0    1 gcell   not routed  26,273      119,949 / 149,736
+route_6    2026-12-22  c7f4642  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    119,949 / 149,736
+eco_6      2026-12-22  c7f4642  5_3_eco            +3.8      not kept  +3.3     1 gcell   0 markers   not kept    119,949 / 149,765
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

@@ -12,13 +12,12 @@ modes.
 
 ![placed layout](doc/layout.png)
 
-The placed cells of the release chain (release_2, run place_12), coloured
+The placed cells of release 1.0 (chain release_5, run place_15), coloured
 by unit: snoop filter red, packer orange, unpacker olive, emulator
 transmitter green, receiver cyan, header queues blue, line-buffer control
 purple and brown, registers pink, other cells grey, macros dark grey, drawn
-by `make layout-png` from the placed database; release_4's placement gave the
-same figures (run place_13). The routed metal of release_4's
-final GDS (M3 green, M4 orange, M5 red, M6 purple, M7 cyan, grid straps
+by `make layout-png` from the placed database. The routed metal of the same
+run's final GDS (M3 green, M4 orange, M5 red, M6 purple, M7 cyan, grid straps
 included) is in [doc/layout_routed.png](doc/layout_routed.png), drawn by
 `scripts/gds_png.py` as `make layout-gds-png` runs it.
 
@@ -29,105 +28,95 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not declared. Its
-candidate is the chain release_5: `make signoff THREADS=14
-SIGNOFF_ARGS=--record` in one piece on a clean checkout of commit c7f4642
-(the RTL frozen at 24a6bc0), started at 19:24 on 2026-12-22
-(runs/release_5.rst); its figures are added as its stages end. The figures
-below are of the previous chain, release_4 (commit 6bc6e13,
-runs/release_3.rst), which wrote its final database 4 h 37 min after its
-start, with a clean detailed route (0 markers, 7,558 s); its sign-off
-started at 17:41 and was ended with its machine before it printed a
-verdict. An earlier run of the same commit, release_3, gave the same
-figures stage by stage and was also ended with its machine during its
-sign-off.
+**Release 1.0 is commit 7ec9eb0, and it is not signed off.** Its figures
+come from the chain release_5 (runs/release_5.rst): one `make signoff
+THREADS=14 SIGNOFF_ARGS=--record` on a clean checkout, started at 19:24 on
+2026-12-22 and ended at 23:05, 3 h 41 min in all (final database after
+2 h 25 min, sign-off 1 h 14 min). The chain started on commit c7f4642 and
+was moved to 7ec9eb0 before its sign-off began; the two differ only in the
+pending list, this README and two run records, none of them an input of a
+stage. The RTL is the freeze of 24a6bc0. The tag is `v1.0`.
 
-Read from release_4's sign-off timing reports before its end, setup and
-hold are met in every mode and corner: setup +1.5 ps at SS in func and
-capture, behind the snoop responder's head select, and hold +1.9 ps at
-FF. release_2's sign-off had failed routing, DRC and LVS because its ECO
-stage extracted parasitics before its save and lost all but 3 of the
-router's 242,812 patches; with the extraction in a session of its own the
-ECO stage's rerun (eco_4) passed DRC and LVS at sign-off (runs/eco_4.rst).
+The sign-off's verdict:
 
-Closed on release_4's database, by the flow's own measures: the detailed
-route, scan shift through all 32 chains of the final netlist, the register
-and clock-controller simulations (RTL, and the netlist at SS and FF), the
-reset check, skew in func and capture, insertion in func, clock slew at TT,
-and 21 of the 23 slew misses of the routed database. Open, each in
-`signoff/pending` or below with its figure and cause:
+    SIGNOFF OPEN csa (not signed off): 26 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-- insertion delay in capture, 368.2 ps (link_clk) and 354.9 ps (emu_clk)
-  against 350 ps, at line-buffer read clocks: routed wire delay on the
-  macro branches (runs/cts_trial_5.rst);
-- 2 pins over the slew limit at SS, 345.9 and 322.6 ps against 320 ps,
-  on `u_emu_rx.beat_data` inputs whose drivers are already the fastest
-  variant;
+Closed at sign-off on release 1.0: setup and hold in every mode and corner
+(setup +2.7 ps at SS, hold +3.3 ps at FF), routing (0 markers), DRC, LVS,
+static IR drop (2.22%), clocks, the die area goal, the bench, coverage,
+mutants, equivalence and the gate-level simulation. Closed by the project's
+own checks on the same database: scan shift through all 32 chains, the
+clock controllers in RTL and on the routed netlist at SS and FF, the
+register and reset checks, skew, func insertion, cfg_clk alignment and
+clock slew.
+
+Open, each in `signoff/pending` or below with its figure and cause:
+
+- slew: 2 pins over 320 ps at SS, `u_emu_rx.beat_data[134]` at 351.6 ps
+  and `scan_out_2_buffer/A` at 320.4 ps, each at the end of a long wire
+  from one buffer whose threshold voltage is already the fastest; the
+  first was already over on the global route stage's estimate, after its
+  last repairs (runs/release_5.rst);
+- insertion delay in capture, 352.6 ps (link_clk) and 353.0 ps
+  (emu_clk) against 350 ps, at line-buffer read clocks, 28.4 ps above
+  func because the controller's capture gate is in the path
+  (`scripts/clock_report.tcl`);
 - the starting utilization, 54.2% against 53 +/- 1% in the frozen outline
   (`scripts/check_cells.tcl`), since the cells grew with the RTL's batches;
 - the port registers' distance to their pins (three ways tried,
-  runs/place_10.rst);
-- the routing check on a database saved without the extraction, not yet
-  run to its end;
-- the six-hour target for `make signoff`: release_4 took 4 h 37 min to the
-  final database, and the sign-off takes about 2 h 30 min more (release_2:
-  2 h 27 min, most of it the routing check); the detailed route alone takes
-  2 h 6 min on 14 threads, 24 CPU hours for 147,000 cells.
+  runs/place_10.rst).
 
-Since release_4's commit, the resize stage builds buffer trees by location
-on data nets of 200 loads and more, which took the global route stage from
--25.8 to +14.6 ps of setup at 0.7% more area (run place_14); it has not
-yet been routed.
+Since release 1.0 the global route stage repairs slew with 20% of margin,
+and once more after its last hold and setup repairs (commit 1e464df). A
+chain of that commit, release_6, was started at 22:16 on 2026-12-22; its
+figures are not in this README until it ends.
 
 The ECO stage does not route: a second detailed route after buffer
 repairs needs more than the machine's 48 GB (runs/eco_2.rst), so it mends
 only what threshold voltage swaps can. Hold and slew are therefore
-repaired with margin before routing: the global route stage repairs hold
-to 18 ps, from the drift measured between its estimate and release_2's
-extraction, and slew with 10% of margin.
+repaired with margin before routing.
 
 ## Targets and measured results
 
-Each figure names the run that measured it; run records are in `runs/`, and
-`runs/table.rst` lists every flow run. Bench figures are from
-`signoff run signoff/csa.toml --only lock,design,bench,coverage,mutants` on
-the RTL of the new freeze (rtl_batch_1 on commit c24ca7f, the mutants on
-the bench of commit 718a3fb). The stage figures are from the chain
-release_4 (commit 6bc6e13, runs/release_3.rst) where the row names it, and
-the sign-off figures of DRC, LVS, routing, IR drop and power from
-release_2 (runs/release_2.rst, every stage on the files of 2c2bdab) or
-eco_4, since release_4's sign-off had not ended.
+Every figure is from release 1.0: the chain release_5 of commit 7ec9eb0
+(runs/release_5.rst), its stages, its own checks and its sign-off (`make
+signoff THREADS=14 SIGNOFF_ARGS=--record`, whose figures are in
+`runs/signoff.csv`), unless the row names another run. `runs/table.rst`
+lists every flow run.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| setup and hold at sign-off (extracted parasitics, 5% OCV, every mode and corner) | 0 ps or better | setup +1.5 ps at SS in func and capture, hold +1.9 ps or better at FF in every mode, read from the sign-off's timing reports before it ended (no verdict yet); release_2's sign-off: **setup -16.5 ps, hold -7.0 ps** | sign-off of release_4 (runs/release_3.rst), release_2 |
-| setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement | +29.5 ps in func | place_12, release_2 |
-| setup and hold after the clock tree (propagated clocks, estimated parasitics) | 0 ps or better | **setup -15.2 ps** at SS (TNS -124 ps), hold +4.7 ps at FF; -9.3 ps (TNS -55 ps) with the resize stage's buffer trees | cts_9, release_4, 6bc6e13; cts_10, c52fd6b |
-| setup and hold after global routing (parasitics of the global routes) | 0 ps or better | **setup -25.8 ps** at SS (TNS -445 ps), hold +18.0 ps in every mode; +14.6 ps setup (TNS 0) with the resize stage's buffer trees, not yet routed | grt_6, release_4, 6bc6e13; grt_7, c52fd6b |
-| setup, hold and slew on the extraction of the routed database (the flow's timer) | 0 ps or better, no slew over | setup +1.5 ps at SS; hold +3.5, +1.8 and +2.0 ps at FF in func, capture and shift; **2 slew pins** (23 before the ECO stage) | eco_5, release_4, 6bc6e13 |
-| insertion delay, link_clk and emu_clk, controller included | at most 350 ps in func and capture | 339.9 / 326.7 ps (func), **368.2 / 354.9 ps** (capture), at line-buffer read clocks, extracted parasitics at SS | `scripts/clock_report.tcl`, release_4, 6bc6e13 (runs/release_3.rst) |
-| skew per domain | at most 80 ps | 54.8 ps link_clk, 53.7 ps emu_clk | `scripts/clock_report.tcl`, release_4 |
-| cfg_clk against the mean link_clk arrival | within 50 ps | 5.4 ps | `scripts/clock_report.tcl`, release_4 |
-| SLVT share | at most 28% of cells | 10.2% (14,959 of 147,125) in the final database | `scripts/check_cells.tcl`, release_4 |
-| starting utilization, aspect | 53%, 1.5 | **54.2%** with scan cells and taps (53.7% at floorplan, 68.1% routed), die 161.676 x 242.460 um, aspect 1.500 | `scripts/check_cells.tcl` fails, release_4 |
+| setup and hold at sign-off (extracted parasitics, 5% OCV, every mode and corner) | 0 ps or better | setup +2.7 ps at SS (func, `erx_data[96]`), +5.8 ps in capture; hold +3.3 ps at FF in every mode; PASS (72 of 72 items) | sign-off of release_5, 7ec9eb0 |
+| setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement | +29.4 ps in func | place_15, release_5 |
+| setup and hold after the clock tree (propagated clocks, estimated parasitics) | 0 ps or better | **setup -9.3 ps** at SS, hold +4.8 ps at FF | cts_11, release_5 |
+| setup and hold after global routing (parasitics of the global routes) | 0 ps or better | setup +14.6 ps at SS (TNS 0), hold +18.0 ps in every mode | grt_8, release_5 |
+| setup, hold and slew on the extraction of the routed database (the flow's timer) | 0 ps or better, no slew over | setup +3.8 ps at SS; hold +3.3 ps at FF in func, capture and shift; **2 slew pins** (22 before the ECO stage) | eco_6, release_5 |
+| insertion delay, link_clk and emu_clk, controller included | at most 350 ps in func and capture | 324.2 / 325.0 ps (func), **352.6 / 353.0 ps** (capture), at line-buffer read clocks, extracted parasitics at SS | `scripts/clock_report.tcl`, release_5 |
+| skew per domain | at most 80 ps | 43.2 ps link_clk, 51.8 ps emu_clk | `scripts/clock_report.tcl`, release_5 |
+| cfg_clk against the mean link_clk arrival | within 50 ps | 7.3 ps | `scripts/clock_report.tcl`, release_5 |
+| clock pin slew at TT | at most 60 ps | 36.5 ps, none over | `scripts/clock_report.tcl`, release_5 |
+| SLVT share | at most 28% of cells | 9.8% (14,696 of 149,765) in the final database | `scripts/check_cells.tcl`, release_5 |
+| starting utilization, aspect | 53%, 1.5 | **54.2%** with scan cells and taps (68.5% routed), die 161.676 x 242.460 um, aspect 1.500 | `scripts/check_cells.tcl` fails, release_5 |
+| die area | at most 39,200 um2 | 39,200 um2 (161.676 x 242.460 um); goals PASS | sign-off of release_5 |
 | signals to M7, M8 and M9 for power | | signals on M2-M7 and clocks on M4-M7; supply pins on the M9 straps | flow settings |
-| detailed route | no marker | 0 markers of the router | route_5, release_4 |
-| DRC (kit deck, no class beyond a stock block's) | none | none beyond a stock block's classes once the ECO stage keeps the router's patches (release_2's stage lost them: 29,149 V1.M2.EN.2 and more) | sign-off of eco_4 (runs/eco_4.rst), release_2 |
-| LVS | every pin on its net | pass (release_2: **fail**, 29 wires missing from the GDS) | sign-off of eco_4, release_2 |
-| static IR drop | 3% per rail at SS | 2.27% VSS, 2.40% VDD | sign-off of release_2 |
-| power | (reported) | 133.9 mW, workload, func, SS | sign-off of release_2 |
-| routing | no marker of the router's checker, no open or short | **34,113 markers** (16,482 Min Area on M2, 10,498 corner spacing on M3); route_3 passed | sign-off of release_2 |
-| slew | Liberty's and the SDC's limits | **2 pins** over at SS, worst 345.9 ps against 320 ps (`u_emu_rx.beat_data[159]`), in the sign-off's timing reports | sign-off of release_4 (not finished) |
-| ingress throughput | at most 8 link cycles per flit | 8.00 on the sign-off seed and seeds 2 to 4 | bench +test=workload, runs/bench_seeds.rst, ccb404e |
-| egress throughput | at most 8 link cycles per flit | 8.00 | bench +test=workload, rtl_batch_1, c24ca7f |
-| filter rate | one port operation per link cycle | 0.991 cycles per operation (0.990 to 0.995 on seeds 1 to 8) | bench +test=workload, filter_rate, eb25050 |
-| snoop miss latency, uncontended | at most 24 link cycles | 17 | bench +test=miss_latency, rtl_batch_1, c24ca7f |
-| scan | 32 chains, none over 105% of the mean | 32 chains, mean 784.1, longest 822 against a limit of 823; shift through every chain of the final netlist passes | place_12; `scripts/scan_sim.sh`, release_2 |
-| clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL); PASS on the final netlist with extracted delays at SS and FF, narrowest pulse 0.501 ns (runs/release_3.rst) | `scripts/occ_sim.sh` and `scripts/occ_gate_sim.sh`, release_4 |
-| control outputs after reset | never unknown | PASS, 16 outputs known 600 cycles after reset | `scripts/xcheck.sh`, release_2 |
-| coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | `signoff --only coverage`, filter_rate, eb25050 |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors argued in runs/bench_seeds.rst and runs/filter_rate.rst | `signoff --only mutants`, filter_rate, eb25050 |
-| size | synthesised cells at most 1.5 times the setting of 100,000 | 119,949 from the flow's synthesis; 130,141 cells with taps in the final database | release_2 |
+| detailed route | no marker | 0 markers of the router (4,083 s) | route_6, release_5 |
+| routing | no marker of the router's checker, no open or short | 0 markers; PASS | sign-off of release_5 |
+| DRC (kit deck, no class beyond a stock block's) | none | PASS on 85 of the die's 425 windows; 82,671 markers in 18 rules that stock blocks break too, not judged | sign-off of release_5 |
+| LVS | every pin on its net | PASS (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off of release_5 |
+| static IR drop | 3% per rail at SS | 2.19% VSS, 2.22% VDD | sign-off of release_5 |
+| power | (reported) | 134.6 mW for the workload at SS: clock 21.2, registers 13.9, logic 17.6, macros 82.0 mW | sign-off of release_5 |
+| slew | Liberty's and the SDC's limits | **2 pins** over at SS, worst 351.6 ps against 320 ps (`u_emu_rx.beat_data[134]`), and `scan_out_2_buffer/A` at 320.4 ps | sign-off of release_5 (open) |
+| ingress throughput | at most 8 link cycles per flit | 8.00 (8.00 on seeds 2 to 4 as well, runs/bench_seeds.rst) | sign-off of release_5 |
+| egress throughput | at most 8 link cycles per flit | 8.00 | sign-off of release_5 |
+| filter rate | one port operation per link cycle | 0.991 cycles per operation (0.990 to 0.995 on seeds 1 to 8, runs/filter_rate.rst) | sign-off of release_5 |
+| snoop miss latency, uncontended | at most 24 link cycles | 17 | sign-off of release_5 |
+| scan | 32 chains, none over 105% of the mean | 32 chains, mean 784.1, longest 822 against a limit of 823; shift through every chain of the final netlist passes | place_15; `scripts/scan_sim.sh`, release_5 |
+| clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL); PASS on the final netlist with extracted delays at SS and FF, narrowest pulse 0.501 ns | `scripts/occ_sim.sh` and `scripts/occ_gate_sim.sh`, release_5 |
+| control outputs after reset | never unknown | PASS, 16 outputs known 600 cycles after reset | `scripts/xcheck.sh`, release_5 |
+| coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | sign-off of release_5 |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors argued in runs/bench_seeds.rst and runs/filter_rate.rst | sign-off of release_5 |
+| size | synthesised cells at most 1.5 times the setting of 100,000 | 119,949 from the flow's synthesis; 149,765 placed cells with taps and buffers in the final database | sign-off of release_5 |
+| `make signoff` from a clean checkout | within six hours on this machine | 3 h 41 min (2 h 25 min to the final database) | release_5 |
 
 Figures in bold miss their target. Figures before routing use parasitics
 estimated from placement; the SRAM macros have a typical view only, so every
@@ -259,9 +248,9 @@ missing.
 
 The scripts are `scripts/views.sh`, `scripts/views_layout.tcl`,
 `scripts/views_timing.tcl` and `scripts/views_reports.tcl` (runs/views_1.rst).
-The latest views were made from release_4's final database (commit
-6bc6e13, runs/release_3.rst) by `make signoff`, beside its sign-off, with
-3 threads; their timing summary is in the run's record.
+The latest views were made from release 1.0's final database (release_5,
+commit 7ec9eb0, runs/release_5.rst) by `make signoff`, beside its
+sign-off, with 3 threads.
 The views are build products and are not in the repository.
 
 ## Layout of the repository
