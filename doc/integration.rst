@@ -246,21 +246,23 @@ coherent-link speed adapter, Budgets).
 
 The block presents the following arrivals from the clock pin to its
 registers and macros, controller included, from the clock report on the
-final database of release_4 at SS with extracted parasitics
-(runs/release_3.rst).
+final database of release 1.0 (chain release_5) at SS with extracted
+parasitics (runs/release_5.rst).
 
 =================  =========  =========  =========  =========
 Clock, mode        Earliest   Mean       Latest     Skew
 =================  =========  =========  =========  =========
-link_clk, func     285.1 ps   302.1 ps   339.9 ps   54.8 ps
-emu_clk, func      273.1 ps   299.3 ps   326.7 ps   53.7 ps
-link_clk, capture  313.4 ps   330.4 ps   368.2 ps   54.8 ps
-emu_clk, capture   301.2 ps   327.5 ps   354.9 ps   53.7 ps
-cfg_clk, func      304.7 ps   307.5 ps   314.3 ps   9.7 ps
+link_clk, func     281.0 ps   300.6 ps   324.2 ps   43.2 ps
+emu_clk, func      273.3 ps   298.5 ps   325.0 ps   51.8 ps
+link_clk, capture  309.5 ps   329.1 ps   352.6 ps   43.2 ps
+emu_clk, capture   301.3 ps   326.5 ps   353.0 ps   51.8 ps
+cfg_clk, func      304.9 ps   308.0 ps   315.3 ps   10.4 ps
 =================  =========  =========  =========  =========
 
 The latest pins are the read clocks of line-buffer macros. In capture the
-latest arrivals exceed the 350 ps limit by 18.8 and 5.5 ps. The port
+clock passes the controller's capture gate, 28.4 ps more than in func at
+every sink, and the latest arrivals exceed the 350 ps limit by 2.6 and
+3.0 ps. The port
 budgets count from the mean arrival. The TT and FF arrivals of release_2
 were not measured.
 
@@ -271,17 +273,17 @@ from the block's outputs at the neighbour, which the block's constraints do
 not see.
 
 The clock pins load the neighbour's driver with the following capacitance,
-read from the Liberty views of release_2 (``make views`` on its final
-database). A buffer at each functional clock pin drives the tree and the
+read from the Liberty views of release 1.0 (``make views`` on release_5's
+final database). A buffer at each functional clock pin drives the tree and the
 controller's registers.
 
 ==========  ========  ========
 Pin         SS        FF
 ==========  ========  ========
-link_clk    1.66 fF   1.90 fF
-emu_clk     1.61 fF   1.86 fF
-cfg_clk     1.49 fF   1.74 fF
-test_clk    2.50 fF   2.99 fF
+link_clk    1.69 fF   1.94 fF
+emu_clk     1.62 fF   1.87 fF
+cfg_clk     1.51 fF   1.76 fF
+test_clk    2.50 fF   3.00 fF
 ==========  ========  ========
 
 Port timing
@@ -619,6 +621,12 @@ power of each macro (3 mW for each ``fakeregfile_128x64``, 4 mW for each
 ===============================  ==========  ==============================
 Figure                           Value       Run
 ===============================  ==========  ==============================
+workload power, total            134.6 mW    release_5 (runs/release_5.rst)
+clock, in the total              21.2 mW     release_5
+registers, in the total          13.9 mW     release_5
+logic, in the total              17.6 mW     release_5
+macros, in the total             82.0 mW     release_5
+leakage, in the total            4.5 mW      release_5
 workload power, total            133.3 mW    signoff_1 (runs/signoff_1.rst)
 leakage, in the total            4.35 mW     power_1 (runs/power_1.rst)
 link_clk tree                    10.9 mW     power_1
@@ -638,20 +646,23 @@ Grid and database                           VSS         VDD         Run
 ==========================================  ==========  ==========  ============================
 route_2, M5 straps every 5.4 um             4.47%       4.34%       signoff_1 (runs/signoff_1.rst)
 route_2's database, M5 every 2.7 um         1.98%       2.11%       pdn_1 (runs/pdn_1.rst)
+release_5, M5 every 2.7 um                  2.19%       2.22%       release_5 (runs/release_5.rst)
 ==========================================  ==========  ==========  ============================
 
 The worst pins of route_2 lay at the starts of rows beside the snoop-filter
 macros and the ingress line buffers. With the denser straps they lie in
 the short rows between the egress line buffers. No routed database of the
-new grid exists yet, so its drop after routing is not yet measured.
+new grid was routed first in release_2; release 1.0 (release_5) reads
+2.19% and 2.22%, worst at a buffer at (68.7, 209.5) um and a cell at
+(54.9, 224.9) um.
 
 Known limits and open misses
 ----------------------------
 
-The table lists every open miss of the release candidate (the chain
-release_4, runs/release_3.rst, whose sign-off had not ended when this was
-written) with its figure. Those that the sign-off judges stand
-in its list of open items.
+The table lists every open miss of release 1.0 (the chain release_5,
+runs/release_5.rst, whose sign-off ended SIGNOFF OPEN with only the
+electrical check open) with its figure. Those that the sign-off judges
+stand in its list of open items.
 
 .. list-table::
    :header-rows: 1
@@ -660,32 +671,22 @@ in its list of open items.
    * - Item
      - Figure
      - Cause and next step
-   * - setup
-     - met in release_4's sign-off timing reports (+1.5 ps at SS in func
-       and capture, at the enables of cloned clock gates); no verdict yet
-     - The snoop responder's head select reaches 1,866 loads through a
-       chain of buffers. Buffer trees by location on such nets, since
-       release_4, give +14.6 ps after global routing (run place_14).
-   * - hold
-     - met in release_4's sign-off timing reports (+1.9 ps at FF in
-       capture, the least); no verdict yet
-     - The global route stage repairs hold to 18 ps, the drift measured
-       to the routed extraction.
    * - slew
-     - 2 pins over 320 ps at SS in release_4 (345.9 and 322.6 ps, inputs of
-       ``u_emu_rx.beat_data``)
-     - Their drivers are already the fastest variant; the global route
-       stage's 10% slew margin took the routed misses from 31 to 23.
-   * - routing
-     - release_2: 34,113 markers of the router's checker (Min Area on M2,
-       Corner Spacing on M3); release_4's routing check had not ended
-     - The ECO stage's extraction ahead of its save dropped the router's
-       patches (runs/eco_4.rst); it now runs in a session of its own.
+     - 2 pins over 320 ps at SS: ``u_emu_rx.beat_data[134]`` D at
+       351.6 ps and ``scan_out_2_buffer/A`` at 320.4 ps (1 pin at TT,
+       329.4 ps)
+     - Each is the end of a long wire from one buffer whose threshold
+       voltage is already the fastest. The first was over on the global
+       route stage's estimate after its last repairs; the second was 12%
+       above that estimate. The stage now repairs slew with 20% of margin
+       and again after its last repairs (commit 1e464df, not yet
+       signed off).
    * - insertion delay, capture
-     - 368.2 ps (link_clk) and 354.9 ps (emu_clk) against 350 ps, at
+     - 352.6 ps (link_clk) and 353.0 ps (emu_clk) against 350 ps, at
        line-buffer read clocks
-     - Routed wire delay on the macro branches (52 ps); a buffer beside
-       each macro's tap made it later (runs/cts_trial_5.rst).
+     - The capture gate adds 28.4 ps to every sink, and the macro branches
+       arrive 23.5 and 26.5 ps after their domain's mean (routed wire delay,
+       runs/cts_trial_5.rst).
    * - starting utilization
      - 54.2% against 53 +/- 1% in the frozen outline
      - The scan-ready cells grew with the RTL's batches.
@@ -693,13 +694,14 @@ in its list of open items.
      - 1,121 of 1,177 ports have their first register more than 31.1 um
        from the pin (flow4a, runs/place_10.rst)
      - Three ways of holding the registers by their pins missed, and the
-       flow places without that guide.
-   * - run time
-     - release_4 took 4 h 37 min to the final database on 14 threads, the
-       detailed route alone 2 h 6 min, and the sign-off about 2 h 30 min
-       more
-     - The router's work, 24 CPU hours for 147,000 cells, and the
-       sign-off's routing check keep ``make signoff`` over six hours.
+       flow places without that guide. The slew miss on
+       ``u_emu_rx.beat_data[134]`` is one result: its register stands
+       130 um from its east-edge buffer.
+
+Met at sign-off on release 1.0, and so no longer misses: setup (+2.7 ps
+at SS) and hold (+3.3 ps at FF) in every mode and corner, routing (0
+markers), DRC, LVS and IR drop. ``make signoff`` took 3 h 41 min from a
+clean checkout.
 
 Limits that are not misses:
 
@@ -712,13 +714,11 @@ Limits that are not misses:
   workload and on three others (runs/bench_seeds.rst). The workload's host
   offers exactly the link's capacity, so the rate has no margin below 8.
 - The Liberty views are written in functional mode at SS and FF only.
-- The power, IR drop and pin-load figures above are of route_2 or route_3
-  where the table names them.
+- The power, IR drop and pin-load figures above are of release_5 unless
+  the table names another run.
 
 Not yet measured
 ~~~~~~~~~~~~~~~~
 
-- The clock arrivals of release_2 at TT and FF, and the port budgets that
-  they resolve to.
-- The one-hot head select and the global route stage's margins on a routed
-  database.
+- The clock arrivals of release 1.0 at TT and FF, and the port budgets
+  that they resolve to.
