@@ -16,4 +16,56 @@ here while the final stage ran. This commit differs from 1e464df only in
 ``signoff/pending``, the README, the integration notes, pictures and run
 records, none of them an input of a flow stage.
 
-This record is written as the stages end.
+Stages
+------
+
+Times are the stages' own, as the chain's log prints them. The stages up
+to the clock tree ran beside release_5's sign-off and took longer than in
+release_5; from the global route stage's end the machine was its own.
+
+==================  ========  =========  ===================================================
+stage               release_6 release_5  result in release_6
+==================  ========  =========  ===================================================
+synthesis           207 s     162 s      as release_5
+floorplan           48 s      33 s       54.2%
+grid                22 s      19 s
+global placement    115 s     61 s       32 chains, longest 822 (limit 823)
+resize              226 s     150 s      46 nets on 5,205 buffers
+placement           533 s     365 s      setup +29.4 ps, hold +10.0 ps, 59.4%
+clock tree          689 s     529 s      setup -9.32 ps, hold +4.80 ps
+global route        2,255 s   2,165 s    setup +14.7 ps (TNS 0), hold +18.0 ps, 0 slew
+detailed route      3,784 s   4,083 s    0 markers; 1,073,057 um, 1,568,034 vias
+extraction          80 s      79 s
+ECO stage           888 s     963 s      46 swaps; setup +3.0 ps, hold +8.1 ps, 0 slew
+final               79 s      78 s
+extraction          88 s      101 s
+==================  ========  =========  ===================================================
+
+The global route stage's slew repair with 20% of margin found 203 slew
+violations on its estimate (51 with 10% in release_5) and inserted 396
+buffers on 196 nets (104 on 51), and its repair after the last hold and
+setup repairs found none left::
+
+  global_route: setup wns -17.6 to 14.7 ps, tns 0 ps, hold wns -18.4 to 18.0 ps
+  global_route: shift hold wns -105.2 to 18.0 ps
+  global_route: capture hold wns 16.2 to 18.0 ps
+  global_route: capture setup wns -58.4 ps before the last setup repair
+  global_route: 0 slew violations before the last slew repair
+  global_route: 0 slew, 0 capacitance and 0 fanout violations, design area 26313 um2, utilization 68.6%
+
+Capture setup, -58.4 ps after the test modes' hold repairs, was +14.7 ps
+on the stage's saved database in a timing session with the capture
+constraints and the slow corner alone, after the functional setup repair.
+On that database the two pins of release_5 read 185.4 ps
+(``u_emu_rx.beat_data[134]`` D) and 57.3 ps (``scan_out_2_buffer/A``).
+
+The router's passes: 35,308, 4,157, 2,763, 39 and 0 markers, 56 min 22 s
+and 12 h of CPU in all, peak 37.3 GB. The ECO stage's lines::
+
+  eco: 46 threshold voltage swaps (0 for slew, 45 and 0 for setup in func and capture, 1, 0 and 0 for hold in func, capture and shift), no net routed again
+  eco: setup wns -6.1 to 3.0 ps, hold wns 0.1 to 8.1 ps, slew violations 0 to 0
+  eco: on the start's extraction, shift hold 2.4 to 2.4 ps
+  eco: on the start's extraction, capture hold 8.1 ps before its swaps and setup 3.1 ps
+
+The final database was written at 00:46, 2 h 30 min after the start, and
+the sign-off started at once on this commit.

@@ -67,9 +67,14 @@ Open, each in `signoff/pending` or below with its figure and cause:
   runs/place_10.rst).
 
 Since release 1.0 the global route stage repairs slew with 20% of margin,
-and once more after its last hold and setup repairs (commit 1e464df). A
-chain of that commit, release_6, was started at 22:16 on 2026-12-22; its
-figures are not in this README until it ends.
+and once more after its last hold and setup repairs (commit 1e464df). The
+chain release_6 of that change (runs/release_6.rst) reached its final
+database with no slew violation on the flow's extraction, setup +3.0 ps
+and hold +2.4 ps or better in every mode, and its sign-off started at
+00:47 on 2026-12-23 on commit 715a350, which takes the electrical row out
+of `signoff/pending`; its verdict is not in this README until it ends.
+The slew miss of release 1.0 therefore stands above, not in the pending
+list.
 
 The ECO stage does not route: a second detailed route after buffer
 repairs needs more than the machine's 48 GB (runs/eco_2.rst), so it mends
