@@ -69,3 +69,86 @@ and 12 h of CPU in all, peak 37.3 GB. The ECO stage's lines::
 
 The final database was written at 00:46, 2 h 30 min after the start, and
 the sign-off started at once on this commit.
+
+Sign-off, release_6
+-------------------
+
+``signoff run signoff/csa.toml -j 14 --record`` on commit 715a350 ran from
+00:47 to 02:33 on 2026-12-23 (4,336 s, beside the own checks and the
+views). Its verdict line::
+
+  SIGNOFF PASS csa: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The checks, with the time at which each ended::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  size         2 of 2 items passed, 29 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed, 68 s
+  PASS  design       14 of 14 items passed, 86 s
+  PASS  bench        18 of 18 items passed, 108 s
+  PASS  placement    4 of 4 items passed, 148 s
+  PASS  equiv        6 of 6 items passed, 192 s
+  PASS  coverage     3 of 3 items passed, 197 s
+  PASS  grid         7 of 7 items passed, 431 s
+  PASS  lvs          7 of 7 items passed, 470 s
+  PASS  gatesim      24 of 24 items passed, 684 s
+  PASS  rtl          6 of 6 items passed, 808 s
+  PASS  drc          3 of 3 items passed, 818 s
+  PASS  mutants      2 of 2 items passed, 914 s
+  PASS  crossings    13 of 13 items passed, 1543 s
+  PASS  parasitics   3 of 3 items passed, 1662 s
+  PASS  electrical   19 of 19 items passed, 1663 s
+  PASS  slack        72 of 72 items passed, 1669 s
+  PASS  corners      14 of 14 items passed, 1669 s
+  PASS  power        5 of 5 items passed, 1773 s
+  PASS  macros       11 of 11 items passed, 2899 s
+  PASS  routing      6 of 6 items passed, 2985 s
+  PASS  ir           2 of 2 items passed, 3204 s
+  PASS  constrained  26 of 26 items passed, 4334 s
+  PASS  clocks       27 of 27 items passed, 4334 s
+  PASS  exceptions   3 of 3 items passed, 4335 s
+  PASS  sdc          35 of 35 items passed, 4336 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+``lock`` is not applicable in a worktree outside the project's checkout;
+the limits file in ``signoff/`` is the locked one unchanged.
+
+Worst slack of every mode and corner from the sign-off's timing reports
+(ns), and the count of pins over the slew limit::
+
+  func     SS  setup 0.0031  hold 0.0203  slew 0
+  func     TT  setup 0.1480  hold 0.0158  slew 0
+  func     FF  setup 0.2101  hold 0.0102  slew 0
+  capture  SS  setup 0.0031  hold 0.0203  slew 0
+  capture  TT  setup 0.1646  hold 0.0158  slew 0
+  capture  FF  setup 0.2243  hold 0.0084  slew 0
+  shift    SS  setup 0.3457  hold 0.0089  slew 0
+  shift    TT  setup 0.3819  hold 0.0084  slew 0
+  shift    FF  setup 0.4034  hold 0.0011  slew 0
+
+From the start of ``make signoff`` to the end of its sign-off took 4 h 17
+min (22:16 to 02:33), of which the first 49 min ran beside release_5's
+sign-off.
+
+Own checks, release_6
+---------------------
+
+csr_sim, occ_sim (RTL), xcheck, scan_shift_sim (``SCAN PASS 32 chains``),
+occ_gate_sim and the views passed. Two own checks fail, as in release_5:
+
+- ``scripts/check_cells.tcl``: starting utilization 54.2% against 53%;
+  SLVT 14,715 of 150,057 cells (9.8%); placed utilization 68.6%.
+- ``scripts/clock_report.tcl``: capture insertion 355.7 ps (link_clk)
+  and 354.1 ps (emu_clk) against 350 ps; func 327.3 and 326.1 ps, skew
+  45.4 and 53.1 ps, cfg_clk 7.7 ps from the link_clk mean, clock pin slew
+  at TT 36.0 ps.
+
+The controllers' pulse table on the routed netlist is the same as
+release_5's (narrowest pulse 0.505 and 0.502 ns at SS and FF for
+u_link_occ, 0.505 and 0.501 ns for u_emu_occ).
