@@ -28,6 +28,28 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
+**Release 1.1 is commit 715a350, and it is signed off.** One `make signoff
+THREADS=14 SIGNOFF_ARGS=--record` of the chain release_6
+(runs/release_6.rst), started on a clean checkout of 1e464df at 22:16 on
+2026-12-22 and moved to 715a350 before its sign-off began (the two differ
+only in `signoff/pending` and documents, none an input of a stage), ended
+at 02:33 on 2026-12-23 with:
+
+    SIGNOFF PASS csa: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.1 differs from release 1.0 only in the global route stage's slew
+repair (20% of margin, and again after its last repairs), which closed the
+electrical check: no pin over the slew limit in any mode or corner. Its
+sign-off figures: setup +3.1 ps at SS, hold +1.1 ps at FF (shift), IR drop
+2.19% VSS and 2.22% VDD, 134.7 mW, 150,057 placed cells, 1,073,057 um of
+wire, 0 router markers. The tag is `v1.1`. Two own checks still miss on
+its database: capture insertion 355.7 ps (link_clk) and 354.1 ps (emu_clk)
+against 350 ps, and the starting utilization, 54.2% against 53%; the port
+registers' distance stays as below. The figures in the table below are
+those of release 1.0 unless a row is updated to release 1.1; the records
+of both runs are complete.
+
+
 **Release 1.0 is commit 7ec9eb0, and it is not signed off.** Its figures
 come from the chain release_5 (runs/release_5.rst): one `make signoff
 THREADS=14 SIGNOFF_ARGS=--record` on a clean checkout, started at 19:24 on
