@@ -89,14 +89,9 @@ Open, each in `signoff/pending` or below with its figure and cause:
   runs/place_10.rst).
 
 Since release 1.0 the global route stage repairs slew with 20% of margin,
-and once more after its last hold and setup repairs (commit 1e464df). The
-chain release_6 of that change (runs/release_6.rst) reached its final
-database with no slew violation on the flow's extraction, setup +3.0 ps
-and hold +2.4 ps or better in every mode, and its sign-off started at
-00:47 on 2026-12-23 on commit 715a350, which takes the electrical row out
-of `signoff/pending`; its verdict is not in this README until it ends.
-The slew miss of release 1.0 therefore stands above, not in the pending
-list.
+and once more after its last hold and setup repairs (commit 1e464df);
+release 1.1 above is the signed-off run of that change, and the slew miss
+listed here is release 1.0's only.
 
 The ECO stage does not route: a second detailed route after buffer
 repairs needs more than the machine's 48 GB (runs/eco_2.rst), so it mends
@@ -113,7 +108,7 @@ lists every flow run.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| setup and hold at sign-off (extracted parasitics, 5% OCV, every mode and corner) | 0 ps or better | setup +2.7 ps at SS (func, `erx_data[96]`), +5.8 ps in capture; hold +3.3 ps at FF in every mode; PASS (72 of 72 items) | sign-off of release_5, 7ec9eb0 |
+| setup and hold at sign-off (extracted parasitics, 5% OCV, every mode and corner) | 0 ps or better | setup +2.7 ps at SS (func, `erx_data[96]`), +5.8 ps in capture; hold +3.3 ps at FF in every mode; PASS (72 of 72 items) | sign-off of release_5, 7ec9eb0; release_6 (release 1.1): setup +3.1 ps, hold +1.1 ps, PASS |
 | setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement | +29.4 ps in func | place_15, release_5 |
 | setup and hold after the clock tree (propagated clocks, estimated parasitics) | 0 ps or better | **setup -9.3 ps** at SS, hold +4.8 ps at FF | cts_11, release_5 |
 | setup and hold after global routing (parasitics of the global routes) | 0 ps or better | setup +14.6 ps at SS (TNS 0), hold +18.0 ps in every mode | grt_8, release_5 |
@@ -132,7 +127,7 @@ lists every flow run.
 | LVS | every pin on its net | PASS (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off of release_5 |
 | static IR drop | 3% per rail at SS | 2.19% VSS, 2.22% VDD | sign-off of release_5 |
 | power | (reported) | 134.6 mW for the workload at SS: clock 21.2, registers 13.9, logic 17.6, macros 82.0 mW | sign-off of release_5 |
-| slew | Liberty's and the SDC's limits | **2 pins** over at SS, worst 351.6 ps against 320 ps (`u_emu_rx.beat_data[134]`), and `scan_out_2_buffer/A` at 320.4 ps | sign-off of release_5 (open) |
+| slew | Liberty's and the SDC's limits | release 1.0: **2 pins** over at SS, worst 351.6 ps against 320 ps (`u_emu_rx.beat_data[134]`), and `scan_out_2_buffer/A` at 320.4 ps; release 1.1: 0 pins in every mode and corner, electrical PASS | sign-off of release_5 (open); sign-off of release_6, 715a350 (runs/release_6.rst) |
 | ingress throughput | at most 8 link cycles per flit | 8.00 (8.00 on seeds 2 to 4 as well, runs/bench_seeds.rst) | sign-off of release_5 |
 | egress throughput | at most 8 link cycles per flit | 8.00 | sign-off of release_5 |
 | filter rate | one port operation per link cycle | 0.991 cycles per operation (0.990 to 0.995 on seeds 1 to 8, runs/filter_rate.rst) | sign-off of release_5 |
