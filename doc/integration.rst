@@ -679,8 +679,8 @@ stand in its list of open items.
        voltage is already the fastest. The first was over on the global
        route stage's estimate after its last repairs; the second was 12%
        above that estimate. The stage now repairs slew with 20% of margin
-       and again after its last repairs (commit 1e464df, not yet
-       signed off).
+       and again after its last repairs (commit 1e464df); release 1.1
+       (715a350, chain release_6) signs off with no pin over the limit.
    * - insertion delay, capture
      - 352.6 ps (link_clk) and 353.0 ps (emu_clk) against 350 ps, at
        line-buffer read clocks
@@ -698,7 +698,10 @@ stand in its list of open items.
        ``u_emu_rx.beat_data[134]`` is one result: its register stands
        130 um from its east-edge buffer.
 
-Met at sign-off on release 1.0, and so no longer misses: setup (+2.7 ps
+Release 1.1 (commit 715a350, runs/release_6.rst) differs only in the
+global route stage's slew repair and ends SIGNOFF PASS; its capture
+insertion is 355.7 and 354.1 ps. Met at sign-off on release 1.0, and so
+no longer misses: setup (+2.7 ps
 at SS) and hold (+3.3 ps at FF) in every mode and corner, routing (0
 markers), DRC, LVS and IR drop. ``make signoff`` took 3 h 41 min from a
 clean checkout.
