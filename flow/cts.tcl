@@ -184,7 +184,7 @@ proc gate_clone {gate} {
 # gate for each group of gated ones, so that every register is the same
 # number of stages from the root.
 proc build_branch {prefix tree input {depth 0}} {
-  global trunk_masters trunk_nets tap_nets leaf_master leaf_size leaf_span
+  global trunk_masters trunk_nets tap_nets tap_parent_nets leaf_size leaf_span tap_loads
   lassign [tree_point $tree] x y
   set master [lindex $trunk_masters [expr {min($depth, [llength $trunk_masters] - 1)}]]
   set buffer [place_buffer ${prefix}_buffer $master $x $y]
@@ -193,6 +193,9 @@ proc build_branch {prefix tree input {depth 0}} {
   [$buffer findITerm Y] connect $output
   if {[lindex $tree 0] eq "node"} {
     lappend trunk_nets $output
+    if {[lindex $tree 1 0] eq "leaf"} {
+      lappend tap_parent_nets $output
+    }
     set index 0
     foreach child [lrange $tree 1 end] {
       build_branch ${prefix}_$index $child $output [expr {$depth + 1}]
@@ -200,35 +203,89 @@ proc build_branch {prefix tree input {depth 0}} {
     }
     return
   }
-  lappend tap_nets $output
-
+  # the leaves: a buffer for each group of free registers and a clone of
+  # the clock gate for each group of gated ones
   set by_gate {}
   foreach sink [lindex $tree 1] {
     set gate [lindex $sink 2]
     dict lappend by_gate [expr {$gate eq "" ? "" : [$gate getName]}] $sink
   }
-  set index 0
+  set leaves {}
   dict for {name sinks} $by_gate {
     foreach group [leaf_groups $sinks $leaf_size $leaf_span] {
-      lassign [centre $group] gx gy
-      set leaf_net [clock_net ${prefix}_leaf_$index]
-      if {$name eq ""} {
-        set leaf [place_buffer ${prefix}_leaf_${index}_buffer $leaf_master $gx $gy]
-        [$leaf findITerm A] connect $output
-        [$leaf findITerm Y] connect $leaf_net
-      } else {
-        set leaf [gate_clone [lindex $group 0 2]]
-        lassign [legal_point $gx $gy] gx gy
-        $leaf setLocation $gx $gy
-        $leaf setPlacementStatus PLACED
-        [$leaf findITerm CLK] connect $output
-        [$leaf findITerm GCLK] connect $leaf_net
-      }
-      foreach sink $group {
-        [lindex $sink 0] connect $leaf_net
-      }
-      incr index
+      lappend leaves [list $name $group "" {*}[centre $group]]
     }
+  }
+  # A tap drives at most tap_loads leaves. Where the gated registers are
+  # spread over many gates, a tap of release_6 drove up to 34 leaves, one
+  # clone for each gate, and its stage and wire took 20 to 40 ps more than
+  # a tap of five leaves; those taps set the delay that every other tap was
+  # padded to. Such a tap is split by location into parts, each with a
+  # buffer of its own at the centre of its leaves, all fed from the branch
+  # point.
+  set parts [split_leaves $leaves $tap_loads]
+  if {[llength $parts] == 1} {
+    lappend tap_nets $output
+    build_leaves $prefix [lindex $parts 0] $output
+    return
+  }
+  set tap [[$output getFirstOutput] getInst]
+  [$tap findITerm Y] disconnect
+  odb::dbNet_destroy $output
+  set index 0
+  foreach part $parts {
+    lassign [centre $part] px py
+    if {$index == 0} {
+      set buffer $tap
+      lassign [legal_point $px $py] px py
+      $buffer setLocation [expr {$px - [$master getWidth] / 2}] [expr {$py - [$master getHeight] / 2}]
+    } else {
+      set buffer [place_buffer ${prefix}_part_${index}_buffer $master $px $py]
+      [$buffer findITerm A] connect $input
+    }
+    set net [clock_net ${prefix}_part_$index]
+    [$buffer findITerm Y] connect $net
+    lappend tap_nets $net
+    build_leaves ${prefix}_part_$index $part $net
+    incr index
+  }
+}
+
+# leaves split by location into parts of at most limit
+proc split_leaves {leaves limit} {
+  if {[llength $leaves] <= $limit} {
+    return [list $leaves]
+  }
+  set parts {}
+  foreach half [halve $leaves] {
+    lappend parts {*}[split_leaves $half $limit]
+  }
+  return $parts
+}
+
+# a tap net's leaves: a buffer or a gate clone at the centre of each group
+proc build_leaves {prefix leaves tap_net} {
+  global leaf_master
+  set index 0
+  foreach leaf $leaves {
+    lassign $leaf name group - gx gy
+    set leaf_net [clock_net ${prefix}_leaf_$index]
+    if {$name eq ""} {
+      set cell [place_buffer ${prefix}_leaf_${index}_buffer $leaf_master $gx $gy]
+      [$cell findITerm A] connect $tap_net
+      [$cell findITerm Y] connect $leaf_net
+    } else {
+      set cell [gate_clone [lindex $group 0 2]]
+      lassign [legal_point $gx $gy] gx gy
+      $cell setLocation $gx $gy
+      $cell setPlacementStatus PLACED
+      [$cell findITerm CLK] connect $tap_net
+      [$cell findITerm GCLK] connect $leaf_net
+    }
+    foreach sink $group {
+      [lindex $sink 0] connect $leaf_net
+    }
+    incr index
   }
 }
 
@@ -247,6 +304,7 @@ set leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set leaf_size 20
 set leaf_span [expr {16 * $dbu}]
+set tap_loads 16
 set gate_copies {}
 
 # the controllers' own registers sit beside the pins, and without a buffer
@@ -258,6 +316,7 @@ foreach clock {link_clk emu_clk cfg_clk} {
 # h-tree of each fast domain from its controller's output
 set trunk_nets {}
 set tap_nets {}
+set tap_parent_nets {}
 set macro_sinks {}
 set roots {}
 foreach clock {link_clk emu_clk} {
@@ -302,6 +361,18 @@ foreach clock {link_clk emu_clk} {
   puts "cts: $clock on [expr {1 << (2 * $levels)}] taps"
   build_branch ${clock}_tree [split_sinks $sinks $levels] $trunk
 }
+# a branch point whose taps were split drives more than four of them, and
+# takes a larger buffer for it
+set upsized 0
+foreach net $tap_parent_nets {
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads > 6} {
+    [[$net getFirstOutput] getInst] swapMaster [$db findMaster \
+      [expr {$loads > 10 ? "BUFx24_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]]
+    incr upsized
+  }
+}
+puts "cts: [llength $tap_nets] taps, $upsized branch points upsized for split taps"
 set clones 0
 dict for {name count} $gate_copies {
   incr clones $count
@@ -379,26 +450,25 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# each macro clock pin gets a buffer of its own beside it, fed from the
-# nearest tap, so that it is clocked at the same depth as the registers
+# Each macro clock pin gets a branch of its own, two buffers deep like the
+# registers' tap and leaf: a macro tap fed from the branch point nearest to
+# the macro, and a buffer at the macro's edge nearest the pin. The macro tap
+# stands halfway between the two, so that the wire out to a macro far from
+# its domain's registers is split into two halves, each driven by a strong
+# buffer. On
+# release_6 the macro buffer hung on the nearest register tap instead, at the
+# far end of a 30-load net: 30.6 ps of wire and a slow edge put the
+# line-buffer macros 40 ps behind that tap's registers and made them the
+# latest sinks of both domains (355.7 ps in capture at SS, against a mean
+# of 328.8). The macro taps join the taps, so that the delay buffers ahead
+# of the taps balance them like the rest.
 set macro_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set macro_tap_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set macro_taps {}
 set index 0
 foreach entry $macro_sinks {
   lassign $entry clock iterm
   lassign [sink_point $iterm] px py
-  set nearest ""
-  set best 0
-  foreach net $tap_nets {
-    if {![string match ${clock}_* [$net getName]]} {
-      continue
-    }
-    lassign [[[$net getFirstOutput] getInst] getLocation] tx ty
-    set distance [expr {abs($tx - $px) + abs($ty - $py)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $net
-      set best $distance
-    }
-  }
   set box [[$iterm getInst] getBBox]
   set step [expr {round(2.0 * $dbu)}]
   set edges [list \
@@ -407,12 +477,34 @@ foreach entry $macro_sinks {
     [list [expr {abs($py - [$box yMin])}] $px [expr {[$box yMin] - $step}]] \
     [list [expr {abs([$box yMax] - $py)}] $px [expr {[$box yMax] + $step}]]]
   lassign [lindex [lsort -integer -index 0 $edges] 0] distance bx by
+  set nearest ""
+  set best 0
+  foreach net $tap_parent_nets {
+    if {![string match ${clock}_* [$net getName]]} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] tx ty
+    set distance [expr {abs($tx - $bx) + abs($ty - $by)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $net
+      set best $distance
+    }
+  }
+  lassign [[[$nearest getFirstOutput] getInst] getLocation] tx ty
+  set tap [place_buffer ${clock}_macro_${index}_tap_buffer $macro_tap_master \
+    [expr {($tx + $bx) / 2}] [expr {($ty + $by) / 2}]]
+  [$tap findITerm A] connect $nearest
+  set tap_net [clock_net ${clock}_macro_${index}_tap]
+  [$tap findITerm Y] connect $tap_net
+  lappend tap_nets $tap_net
+  lappend macro_taps $tap_net
   set buffer [place_buffer ${clock}_macro_${index}_buffer $macro_master $bx $by]
-  [$buffer findITerm A] connect $nearest
+  [$buffer findITerm A] connect $tap_net
   set net [clock_net ${clock}_macro_$index]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], fed from [$nearest getName]"
+  puts [format "cts: %s/%s on %s, fed from %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$nearest getName] [expr {$best / double($dbu)}]]
   incr index
 }
 
@@ -607,6 +699,19 @@ foreach round {1 2} {
       }
     }
     set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set order [lsort -real -decreasing -stride 2 -index 1 $means]
+    set named {}
+    foreach {net mean} [lrange $order 0 11] {
+      lappend named [format "%s %.1f" [$net getName] $mean]
+    }
+    puts "cts: $clock round $round, latest taps: [join $named {, }]"
+    set named {}
+    foreach net $macro_taps {
+      if {[dict exists $means $net]} {
+        lappend named [format "%s %.1f" [$net getName] [dict get $means $net]]
+      }
+    }
+    puts "cts: $clock round $round, macro taps: [join $named {, }]"
     dict for {net mean} $means {
       set count [expr {int(($latest - $mean) / $pad_step)}]
       if {$count > 0} {
