@@ -10,7 +10,10 @@ those placed with taps. DRC is the detailed router's own marker count; the
 sign-off's deck results are in the runs' records.
 Row cts_3 is a trial clock tree on the database of place_5, without timing
 repair; its record gives insertion delay and skew (trials 1 and 2 ran on
-scratch copies of earlier placements and have records only).
+scratch copies of earlier placements and have records only). Rows cts_tr_6
+to cts_tr_8 are the clock stage alone on release_6's placed database
+(runs/cts_trial_6.rst): trial 7 ran the clock script of 5fa7543, trials 6
+and 8 a variant of it each, named in the record.
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -63,4 +66,12 @@ cts_11     2026-12-22  c7f4642  clock tree         -9.3      not kept  +4.8     
 grt_8      2026-12-22  c7f4642  5_1_grt            +14.6     0.0       +18.0    1 gcell   not routed  26,273      119,949 / 149,736
 route_6    2026-12-22  c7f4642  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    119,949 / 149,736
 eco_6      2026-12-22  c7f4642  5_3_eco            +3.8      not kept  +3.3     1 gcell   0 markers   not kept    119,949 / 149,765
+place_16   2026-12-22  1e464df  placement          +29.4     0.0       +10.0    0.100     not routed  22,777      119,949 / 125,215
+cts_12     2026-12-22  1e464df  clock tree         -9.3      -55       +4.8     not run   not routed  not kept    119,949 / not kept
+grt_9      2026-12-22  1e464df  5_1_grt            +14.7     0.0       +18.0    2 gcells  not routed  26,313      119,949 / not kept
+route_7    2026-12-23  1e464df  5_2_route          not run   not run   not run  2 gcells  0 markers   not kept    119,949 / not kept
+eco_7      2026-12-23  1e464df  5_3_eco            +3.0      not kept  +8.1     2 gcells  0 markers   not kept    119,949 / 150,057
+cts_tr_6   2026-12-23  5fa7543  trial tree         -25.2     -364      +4.9     not run   not routed  not kept    119,949 / not kept
+cts_tr_7   2026-12-23  5fa7543  trial tree         -12.4     -80       +5.0     not run   not routed  not kept    119,949 / not kept
+cts_tr_8   2026-12-23  5fa7543  trial tree         not run   not run   not run  not run   not routed  not kept    119,949 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

@@ -238,7 +238,7 @@ place.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI check (also `.ci/run`; 42 minutes on 3 cores in runs/ci_1.rst, 1,377 s, or 23 minutes against an aim of 20, in the hosted CI run of commit c7f4642), with the bench beside the flow and the cores split by `CORES`: lock, design, bench, mutants and coverage by `signoff`, the clock-controller and register simulations, the four-state reset check, the flow through global placement with its checks, `signoff --early` on that database and the floorplan check |
+| `make test` | the CI check (also `.ci/run`; 42 minutes on 3 cores in runs/ci_1.rst; 1,377 s, or 23 minutes against an aim of 20, in the hosted CI run of commit c7f4642, and 470 s, within the aim, in the hosted CI run of commit 7936afa, as the CI service reported it), with the bench beside the flow and the cores split by `CORES`: lock, design, bench, mutants and coverage by `signoff`, the clock-controller and register simulations, the four-state reset check, the flow through global placement with its checks, `signoff --early` on that database and the floorplan check |
 | `make model` | the Murphi models of the messages and of the filter pipeline (outside CI, about 9 minutes) |
 | `make synth floorplan pdn global place cts grt route eco final` | the flow's stages, one database each in `build/flow/`, each redone when the content of its inputs changes; `final` also writes the GDS and the extracted parasitics |
 | `make signoff` | every stage to GDS from a clean checkout, the own checks (`final-checks`, `clock-check`), the hand-off views and the whole sign-off; a release run is `make signoff THREADS=14 SIGNOFF_ARGS=--record`, which renews `runs/signoff.csv` |
