@@ -11,12 +11,12 @@ snoop-filter macros lie inside the outline. What the ports carry is specified
 in the Interface of the coherent-link speed adapter, and the structure behind
 the layout in the Plan of the coherent-link speed adapter.
 
-The block is not signed off. Its RTL is frozen at commit db3d19c, but no chain
-of the flow on that RTL has reached a routed database yet. The layout figures
-below therefore come from route_2, the routed database of the first freeze
-(RTL of commit 074d476), and from the runs made on it. Each figure names the
-run that made it, and the release run will replace them. A figure that no run
-has measured is marked as not measured.
+The block is signed off as release 1.2 (commit 5fa7543, tag ``v1.2``):
+one ``make signoff`` from a clean checkout, the chain release_7, ended
+SIGNOFF PASS, and its views are the hand-off views. Its RTL is the freeze
+of commit 24a6bc0. Each figure below names the run that made it; figures
+of earlier runs stay where no later run measured them again. A figure that
+no run has measured is marked as not measured.
 
 Outline and pins
 ----------------
@@ -217,8 +217,8 @@ The constraints take the rising edges of cfg_clk and link_clk as coincident
 at the block's pins, and time the paths between the two as synchronous. A
 skew between the two pins at chip level therefore comes out of the margin of
 those paths. Inside the block the cfg_clk tree is balanced to the mean
-link_clk arrival within 50 ps, and route_2 measured 2.5 ps
-(runs/final_checks_1.rst). Every path between asynchronous clocks carries a
+link_clk arrival within 50 ps, and release_7 measured 10.0 ps
+(runs/release_7.rst). Every path between asynchronous clocks carries a
 Gray-coded pointer or a static control through a two-stage synchronizer, or a
 FIFO word qualified by one. Each is bounded at 1.0 ns without clock latency
 and has no hold check (Plan of the coherent-link speed adapter, Clocks,
@@ -246,25 +246,25 @@ coherent-link speed adapter, Budgets).
 
 The block presents the following arrivals from the clock pin to its
 registers and macros, controller included, from the clock report on the
-final database of release 1.0 (chain release_5) at SS with extracted
-parasitics (runs/release_5.rst).
+final database of release 1.2 (chain release_7) at SS with extracted
+parasitics (runs/release_7.rst).
 
 =================  =========  =========  =========  =========
 Clock, mode        Earliest   Mean       Latest     Skew
 =================  =========  =========  =========  =========
-link_clk, func     281.0 ps   300.6 ps   324.2 ps   43.2 ps
-emu_clk, func      273.3 ps   298.5 ps   325.0 ps   51.8 ps
-link_clk, capture  309.5 ps   329.1 ps   352.6 ps   43.2 ps
-emu_clk, capture   301.3 ps   326.5 ps   353.0 ps   51.8 ps
-cfg_clk, func      304.9 ps   308.0 ps   315.3 ps   10.4 ps
+link_clk, func     285.3 ps   300.5 ps   319.6 ps   34.3 ps
+emu_clk, func      269.7 ps   289.4 ps   307.6 ps   37.9 ps
+link_clk, capture  313.7 ps   328.9 ps   348.0 ps   34.3 ps
+emu_clk, capture   297.7 ps   317.4 ps   335.6 ps   37.9 ps
+cfg_clk, func      287.8 ps   290.5 ps   297.8 ps   10.0 ps
 =================  =========  =========  =========  =========
 
-The latest pins are the read clocks of line-buffer macros. In capture the
-clock passes the controller's capture gate, 28.4 ps more than in func at
-every sink, and the latest arrivals exceed the 350 ps limit by 2.6 and
-3.0 ps. The port
-budgets count from the mean arrival. The TT and FF arrivals of release_2
-were not measured.
+The latest pins are registers; each macro clock pin has a branch of its
+own, balanced with the registers' taps. In capture the clock passes the
+controller's capture gate, about 28.4 ps more than in func at every sink,
+and the latest link_clk arrival meets the 350 ps limit by 2.0 ps. The
+port budgets count from the mean arrival. The TT and FF arrivals of the
+release were not measured.
 
 On route_2 the block's functional arrivals fell less from SS to TT and FF
 than the trial tree's ratios. A neighbour whose tree scales the same way
@@ -273,7 +273,7 @@ from the block's outputs at the neighbour, which the block's constraints do
 not see.
 
 The clock pins load the neighbour's driver with the following capacitance,
-read from the Liberty views of release 1.0 (``make views`` on release_5's
+read from the Liberty views of release 1.2 (``make views`` on release_7's
 final database). A buffer at each functional clock pin drives the tree and the
 controller's registers.
 
@@ -281,8 +281,8 @@ controller's registers.
 Pin         SS        FF
 ==========  ========  ========
 link_clk    1.69 fF   1.94 fF
-emu_clk     1.62 fF   1.87 fF
-cfg_clk     1.51 fF   1.76 fF
+emu_clk     1.63 fF   1.87 fF
+cfg_clk     1.49 fF   1.74 fF
 test_clk    2.50 fF   3.00 fF
 ==========  ========  ========
 
@@ -621,12 +621,13 @@ power of each macro (3 mW for each ``fakeregfile_128x64``, 4 mW for each
 ===============================  ==========  ==============================
 Figure                           Value       Run
 ===============================  ==========  ==============================
+workload power, total            136.3 mW    release_7 (runs/release_7.rst)
+clock, in the total              22.9 mW     release_7
+registers, in the total          13.9 mW     release_7
+logic, in the total              17.5 mW     release_7
+macros, in the total             82.0 mW     release_7
+leakage, in the total            4.6 mW      release_7
 workload power, total            134.6 mW    release_5 (runs/release_5.rst)
-clock, in the total              21.2 mW     release_5
-registers, in the total          13.9 mW     release_5
-logic, in the total              17.6 mW     release_5
-macros, in the total             82.0 mW     release_5
-leakage, in the total            4.5 mW      release_5
 workload power, total            133.3 mW    signoff_1 (runs/signoff_1.rst)
 leakage, in the total            4.35 mW     power_1 (runs/power_1.rst)
 link_clk tree                    10.9 mW     power_1
@@ -647,6 +648,7 @@ Grid and database                           VSS         VDD         Run
 route_2, M5 straps every 5.4 um             4.47%       4.34%       signoff_1 (runs/signoff_1.rst)
 route_2's database, M5 every 2.7 um         1.98%       2.11%       pdn_1 (runs/pdn_1.rst)
 release_5, M5 every 2.7 um                  2.19%       2.22%       release_5 (runs/release_5.rst)
+release_7, M5 every 2.7 um                  2.25%       2.22%       release_7 (runs/release_7.rst)
 ==========================================  ==========  ==========  ============================
 
 The worst pins of route_2 lay at the starts of rows beside the snoop-filter
@@ -654,15 +656,16 @@ macros and the ingress line buffers. With the denser straps they lie in
 the short rows between the egress line buffers. No routed database of the
 new grid was routed first in release_2; release 1.0 (release_5) reads
 2.19% and 2.22%, worst at a buffer at (68.7, 209.5) um and a cell at
-(54.9, 224.9) um.
+(54.9, 224.9) um; release 1.2 (release_7) reads 2.25% and 2.22%, worst at
+a hold buffer at (68.7, 25.9) um and a clock tap at (68.0, 26.2) um,
+between the egress line buffers.
 
 Known limits and open misses
 ----------------------------
 
-The table lists every open miss of release 1.0 (the chain release_5,
-runs/release_5.rst, whose sign-off ended SIGNOFF OPEN with only the
-electrical check open) with its figure. Those that the sign-off judges
-stand in its list of open items.
+The table lists every open miss of release 1.2 (the chain release_7,
+runs/release_7.rst, whose sign-off ended SIGNOFF PASS) with its figure.
+Those that the sign-off judges stand in its list of open items.
 
 .. list-table::
    :header-rows: 1
@@ -671,40 +674,28 @@ stand in its list of open items.
    * - Item
      - Figure
      - Cause and next step
-   * - slew
-     - 2 pins over 320 ps at SS: ``u_emu_rx.beat_data[134]`` D at
-       351.6 ps and ``scan_out_2_buffer/A`` at 320.4 ps (1 pin at TT,
-       329.4 ps)
-     - Each is the end of a long wire from one buffer whose threshold
-       voltage is already the fastest. The first was over on the global
-       route stage's estimate after its last repairs; the second was 12%
-       above that estimate. The stage now repairs slew with 20% of margin
-       and again after its last repairs (commit 1e464df); release 1.1
-       (715a350, chain release_6) signs off with no pin over the limit.
-   * - insertion delay, capture
-     - 352.6 ps (link_clk) and 353.0 ps (emu_clk) against 350 ps, at
-       line-buffer read clocks
-     - The capture gate adds 28.4 ps to every sink, and the macro branches
-       arrive 23.5 and 26.5 ps after their domain's mean (routed wire delay,
-       runs/cts_trial_5.rst).
    * - starting utilization
      - 54.2% against 53 +/- 1% in the frozen outline
-     - The scan-ready cells grew with the RTL's batches.
+     - The die is held at 39,200 um2 by the die area goal, and the
+       scan-ready cells grew with the RTL's batches to 17,129 um2. No way
+       to meet both in this outline has been tried.
    * - port registers
      - 1,121 of 1,177 ports have their first register more than 31.1 um
        from the pin (flow4a, runs/place_10.rst)
      - Three ways of holding the registers by their pins missed, and the
-       flow places without that guide. The slew miss on
-       ``u_emu_rx.beat_data[134]`` is one result: its register stands
-       130 um from its east-edge buffer.
+       flow places without that guide.
+   * - margins
+     - capture insertion of link_clk 348.0 ps against 350 ps; setup
+       +7.1 ps at SS and hold +2.7 ps at FF at sign-off
+     - Met, with little margin. The global route stage left one clock gate
+       enable at -1.7 ps of its estimate (a 900 ps path from the snoop
+       responder), and the ECO stage's swaps closed it after routing.
 
-Release 1.1 (commit 715a350, runs/release_6.rst) differs only in the
-global route stage's slew repair and ends SIGNOFF PASS; its capture
-insertion is 355.7 and 354.1 ps. Met at sign-off on release 1.0, and so
-no longer misses: setup (+2.7 ps
-at SS) and hold (+3.3 ps at FF) in every mode and corner, routing (0
-markers), DRC, LVS and IR drop. ``make signoff`` took 3 h 41 min from a
-clean checkout.
+Release 1.1 (commit 715a350, runs/release_6.rst) and release 1.0 (commit
+7ec9eb0, runs/release_5.rst) are superseded: release 1.1 signed off but
+missed the capture insertion (355.7 and 354.1 ps), and release 1.0 ended
+SIGNOFF OPEN on 2 slew pins. ``make signoff`` took 4 h 18 min from a clean
+checkout for release 1.2.
 
 Limits that are not misses:
 
@@ -717,11 +708,11 @@ Limits that are not misses:
   workload and on three others (runs/bench_seeds.rst). The workload's host
   offers exactly the link's capacity, so the rate has no margin below 8.
 - The Liberty views are written in functional mode at SS and FF only.
-- The power, IR drop and pin-load figures above are of release_5 unless
+- The power, IR drop and pin-load figures above are of release_7 unless
   the table names another run.
 
 Not yet measured
 ~~~~~~~~~~~~~~~~
 
-- The clock arrivals of release 1.0 at TT and FF, and the port budgets
+- The clock arrivals of release 1.2 at TT and FF, and the port budgets
   that they resolve to.

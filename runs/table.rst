@@ -74,4 +74,9 @@ eco_7      2026-12-23  1e464df  5_3_eco            +3.0      not kept  +8.1     
 cts_tr_6   2026-12-23  5fa7543  trial tree         -25.2     -364      +4.9     not run   not routed  not kept    119,949 / not kept
 cts_tr_7   2026-12-23  5fa7543  trial tree         -12.4     -80       +5.0     not run   not routed  not kept    119,949 / not kept
 cts_tr_8   2026-12-23  5fa7543  trial tree         not run   not run   not run  not run   not routed  not kept    119,949 / not kept
+place_17   2026-12-23  5fa7543  placement          +29.4     0.0       +10.0    0.100     not routed  22,777      119,949 / 125,215
+cts_13     2026-12-23  5fa7543  clock tree         -12.4     -80       +5.0     not run   not routed  not kept    119,949 / not kept
+grt_10     2026-12-23  5fa7543  5_1_grt            -1.7      -2        +18.0    1 gcell   not routed  26,298      119,949 / not kept
+route_8    2026-12-23  5fa7543  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    119,949 / not kept
+eco_8      2026-12-23  5fa7543  5_3_eco            +4.9      not kept  +2.2     1 gcell   0 markers   not kept    119,949 / 149,262
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

@@ -12,7 +12,8 @@ modes.
 
 ![placed layout](doc/layout.png)
 
-The placed cells of release 1.0 (chain release_5, run place_15), coloured
+The placed cells of release 1.2 (chain release_7, run place_17; the same
+file as drawn from releases 1.0 and 1.1), coloured
 by unit: snoop filter red, packer orange, unpacker olive, emulator
 transmitter green, receiver cyan, header queues blue, line-buffer control
 purple and brown, registers pink, other cells grey, macros dark grey, drawn
@@ -28,70 +29,48 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Release 1.1 is commit 715a350, and it is signed off.** One `make signoff
-THREADS=14 SIGNOFF_ARGS=--record` of the chain release_6
-(runs/release_6.rst), started on a clean checkout of 1e464df at 22:16 on
-2026-12-22 and moved to 715a350 before its sign-off began (the two differ
-only in `signoff/pending` and documents, none an input of a stage), ended
-at 02:33 on 2026-12-23 with:
+**Release 1.2 is commit 5fa7543, and it is signed off.** One `make signoff
+THREADS=14 SIGNOFF_ARGS=--record` of the chain release_7
+(runs/release_7.rst), started on a clean checkout of 5fa7543 at 03:38 on
+2026-12-23, wrote its final database after 2 h 36 min and ended its
+sign-off at 07:56, 4 h 18 min in all, with:
 
     SIGNOFF PASS csa: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Release 1.1 differs from release 1.0 only in the global route stage's slew
-repair (20% of margin, and again after its last repairs), which closed the
-electrical check: no pin over the slew limit in any mode or corner. Its
-sign-off figures: setup +3.1 ps at SS, hold +1.1 ps at FF (shift), IR drop
-2.19% VSS and 2.22% VDD, 134.7 mW, 150,057 placed cells, 1,073,057 um of
-wire, 0 router markers. The tag is `v1.1`. Two own checks still miss on
-its database: capture insertion 355.7 ps (link_clk) and 354.1 ps (emu_clk)
-against 350 ps, and the starting utilization, 54.2% against 53%; the port
-registers' distance stays as below. The figures in the table below are
-those of release 1.0 unless a row is updated to release 1.1; the records
-of both runs are complete.
+Release 1.2 differs from release 1.1 only in the clock stage: each macro
+clock pin is on a branch of its own, two buffers deep, and every tap of
+more than 16 leaves is split by location (runs/cts_trial_6.rst). That
+closed the capture insertion that release 1.1 missed: 348.0 ps on link_clk
+and 335.6 ps on emu_clk against 350 ps (355.7 and 354.1 ps before), skew
+34.3 and 37.9 ps. The tag is `v1.2`. Every own check passes on its
+database except the starting utilization; the table below gives release
+1.2's figures.
 
+Open:
 
-**Release 1.0 is commit 7ec9eb0, and it is not signed off.** Its figures
-come from the chain release_5 (runs/release_5.rst): one `make signoff
-THREADS=14 SIGNOFF_ARGS=--record` on a clean checkout, started at 19:24 on
-2026-12-22 and ended at 23:05, 3 h 41 min in all (final database after
-2 h 25 min, sign-off 1 h 14 min). The chain started on commit c7f4642 and
-was moved to 7ec9eb0 before its sign-off began; the two differ only in the
-pending list, this README and two run records, none of them an input of a
-stage. The RTL is the freeze of 24a6bc0. The tag is `v1.0`.
-
-The sign-off's verdict:
-
-    SIGNOFF OPEN csa (not signed off): 26 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-Closed at sign-off on release 1.0: setup and hold in every mode and corner
-(setup +2.7 ps at SS, hold +3.3 ps at FF), routing (0 markers), DRC, LVS,
-static IR drop (2.22%), clocks, the die area goal, the bench, coverage,
-mutants, equivalence and the gate-level simulation. Closed by the project's
-own checks on the same database: scan shift through all 32 chains, the
-clock controllers in RTL and on the routed netlist at SS and FF, the
-register and reset checks, skew, func insertion, cfg_clk alignment and
-clock slew.
-
-Open, each in `signoff/pending` or below with its figure and cause:
-
-- slew: 2 pins over 320 ps at SS, `u_emu_rx.beat_data[134]` at 351.6 ps
-  and `scan_out_2_buffer/A` at 320.4 ps, each at the end of a long wire
-  from one buffer whose threshold voltage is already the fastest; the
-  first was already over on the global route stage's estimate, after its
-  last repairs (runs/release_5.rst);
-- insertion delay in capture, 352.6 ps (link_clk) and 353.0 ps
-  (emu_clk) against 350 ps, at line-buffer read clocks, 28.4 ps above
-  func because the controller's capture gate is in the path
-  (`scripts/clock_report.tcl`);
 - the starting utilization, 54.2% against 53 +/- 1% in the frozen outline
-  (`scripts/check_cells.tcl`), since the cells grew with the RTL's batches;
+  (`scripts/check_cells.tcl`): the die is held at 39,200 um2 by the die
+  area goal, and the scan-ready cells grew to 17,129 um2 with the RTL's
+  batches; the floorplan already counts the netlist without the mapper's
+  buffers. No way to meet both in this outline has been tried;
 - the port registers' distance to their pins (three ways tried,
-  runs/place_10.rst).
+  runs/place_10.rst), in `signoff/pending`;
+- the capture insertion of link_clk meets 350 ps by 2.0 ps only, and the
+  global route stage left one clock gate enable at -1.7 ps of its estimate
+  (`_208109_/ENA`, a 900 ps path from the snoop responder), which the ECO
+  stage's swaps closed after routing (runs/release_7.rst).
 
-Since release 1.0 the global route stage repairs slew with 20% of margin,
-and once more after its last hold and setup repairs (commit 1e464df);
-release 1.1 above is the signed-off run of that change, and the slew miss
-listed here is release 1.0's only.
+**Release 1.1 is commit 715a350 (tag `v1.1`), signed off** by the chain
+release_6 (runs/release_6.rst): SIGNOFF PASS, 27 passed; setup +3.1 ps at
+SS, hold +1.1 ps at FF; it missed capture insertion (355.7 and 354.1 ps)
+and the starting utilization in the own checks. It differs from release
+1.0 in the global route stage's slew repair (commit 1e464df).
+
+**Release 1.0 is commit 7ec9eb0 (tag `v1.0`), not signed off.** The chain
+release_5 (runs/release_5.rst) ended SIGNOFF OPEN on electrical, with 2
+pins over 320 ps at SS (`u_emu_rx.beat_data[134]` at 351.6 ps and
+`scan_out_2_buffer/A` at 320.4 ps), which release 1.1 closed. The RTL of
+all three releases is the freeze of 24a6bc0.
 
 The ECO stage does not route: a second detailed route after buffer
 repairs needs more than the machine's 48 GB (runs/eco_2.rst), so it mends
@@ -100,45 +79,46 @@ repaired with margin before routing.
 
 ## Targets and measured results
 
-Every figure is from release 1.0: the chain release_5 of commit 7ec9eb0
-(runs/release_5.rst), its stages, its own checks and its sign-off (`make
+Every figure is from release 1.2: the chain release_7 of commit 5fa7543
+(runs/release_7.rst), its stages, its own checks and its sign-off (`make
 signoff THREADS=14 SIGNOFF_ARGS=--record`, whose figures are in
 `runs/signoff.csv`), unless the row names another run. `runs/table.rst`
 lists every flow run.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| setup and hold at sign-off (extracted parasitics, 5% OCV, every mode and corner) | 0 ps or better | setup +2.7 ps at SS (func, `erx_data[96]`), +5.8 ps in capture; hold +3.3 ps at FF in every mode; PASS (72 of 72 items) | sign-off of release_5, 7ec9eb0; release_6 (release 1.1): setup +3.1 ps, hold +1.1 ps, PASS |
-| setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement | +29.4 ps in func | place_15, release_5 |
-| setup and hold after the clock tree (propagated clocks, estimated parasitics) | 0 ps or better | **setup -9.3 ps** at SS, hold +4.8 ps at FF | cts_11, release_5 |
-| setup and hold after global routing (parasitics of the global routes) | 0 ps or better | setup +14.6 ps at SS (TNS 0), hold +18.0 ps in every mode | grt_8, release_5 |
-| setup, hold and slew on the extraction of the routed database (the flow's timer) | 0 ps or better, no slew over | setup +3.8 ps at SS; hold +3.3 ps at FF in func, capture and shift; **2 slew pins** (22 before the ECO stage) | eco_6, release_5 |
-| insertion delay, link_clk and emu_clk, controller included | at most 350 ps in func and capture | 324.2 / 325.0 ps (func), **352.6 / 353.0 ps** (capture), at line-buffer read clocks, extracted parasitics at SS | `scripts/clock_report.tcl`, release_5 |
-| skew per domain | at most 80 ps | 43.2 ps link_clk, 51.8 ps emu_clk | `scripts/clock_report.tcl`, release_5 |
-| cfg_clk against the mean link_clk arrival | within 50 ps | 7.3 ps | `scripts/clock_report.tcl`, release_5 |
-| clock pin slew at TT | at most 60 ps | 36.5 ps, none over | `scripts/clock_report.tcl`, release_5 |
-| SLVT share | at most 28% of cells | 9.8% (14,696 of 149,765) in the final database | `scripts/check_cells.tcl`, release_5 |
-| starting utilization, aspect | 53%, 1.5 | **54.2%** with scan cells and taps (68.5% routed), die 161.676 x 242.460 um, aspect 1.500 | `scripts/check_cells.tcl` fails, release_5 |
-| die area | at most 39,200 um2 | 39,200 um2 (161.676 x 242.460 um); goals PASS | sign-off of release_5 |
+| setup and hold at sign-off (extracted parasitics, 5% OCV, every mode and corner) | 0 ps or better | setup +7.1 ps at SS (func, `erx_data[155]`), +10.8 ps in capture; hold +2.7 ps at FF (capture), +3.6 ps in shift; PASS (72 of 72 items) | sign-off of release_7, 5fa7543 |
+| setup at 1.0 GHz, SS, after placement (ideal clocks, estimated parasitics, 5% OCV, uncertainty) | WNS no worse than -50 ps at placement | +29.4 ps in func | place_17, release_7 |
+| setup and hold after the clock tree (propagated clocks, estimated parasitics) | 0 ps or better | **setup -12.4 ps** at SS (TNS -80 ps), hold +5.0 ps at FF | cts_13, release_7 |
+| setup and hold after global routing (parasitics of the global routes) | 0 ps or better | **setup -1.7 ps** at SS (TNS -2 ps, one clock gate enable), hold +18.0 ps in every mode | grt_10, release_7 |
+| setup, hold and slew on the extraction of the routed database (the flow's timer) | 0 ps or better, no slew over | setup +4.9 ps at SS (-22.3 ps before the ECO stage's 118 swaps); hold +2.2 ps; no slew pin (4 before) | eco_8, release_7 |
+| insertion delay, link_clk and emu_clk, controller included | at most 350 ps in func and capture | 319.6 / 307.6 ps (func), 348.0 / 335.6 ps (capture), extracted parasitics at SS | `scripts/clock_report.tcl`, release_7 |
+| skew per domain | at most 80 ps | 34.3 ps link_clk, 37.9 ps emu_clk | `scripts/clock_report.tcl`, release_7 |
+| cfg_clk against the mean link_clk arrival | within 50 ps | 10.0 ps | `scripts/clock_report.tcl`, release_7 |
+| clock pin slew at TT | at most 60 ps | 36.1 ps, none over | `scripts/clock_report.tcl`, release_7 |
+| SLVT share | at most 28% of cells | 10.0% (14,999 of 149,262) in the final database | `scripts/check_cells.tcl`, release_7 |
+| starting utilization, aspect | 53%, 1.5 | **54.2%** with scan cells and taps (68.6% routed), die 161.676 x 242.460 um, aspect 1.500 | `scripts/check_cells.tcl` fails, release_7 |
+| die area | at most 39,200 um2 | 39,200 um2 (161.676 x 242.460 um); goals PASS | sign-off of release_7 |
 | signals to M7, M8 and M9 for power | | signals on M2-M7 and clocks on M4-M7; supply pins on the M9 straps | flow settings |
-| detailed route | no marker | 0 markers of the router (4,083 s) | route_6, release_5 |
-| routing | no marker of the router's checker, no open or short | 0 markers; PASS | sign-off of release_5 |
-| DRC (kit deck, no class beyond a stock block's) | none | PASS on 85 of the die's 425 windows; 82,671 markers in 18 rules that stock blocks break too, not judged | sign-off of release_5 |
-| LVS | every pin on its net | PASS (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off of release_5 |
-| static IR drop | 3% per rail at SS | 2.19% VSS, 2.22% VDD | sign-off of release_5 |
-| power | (reported) | 134.6 mW for the workload at SS: clock 21.2, registers 13.9, logic 17.6, macros 82.0 mW | sign-off of release_5 |
-| slew | Liberty's and the SDC's limits | release 1.0: **2 pins** over at SS, worst 351.6 ps against 320 ps (`u_emu_rx.beat_data[134]`), and `scan_out_2_buffer/A` at 320.4 ps; release 1.1: 0 pins in every mode and corner, electrical PASS | sign-off of release_5 (open); sign-off of release_6, 715a350 (runs/release_6.rst) |
-| ingress throughput | at most 8 link cycles per flit | 8.00 (8.00 on seeds 2 to 4 as well, runs/bench_seeds.rst) | sign-off of release_5 |
-| egress throughput | at most 8 link cycles per flit | 8.00 | sign-off of release_5 |
-| filter rate | one port operation per link cycle | 0.991 cycles per operation (0.990 to 0.995 on seeds 1 to 8, runs/filter_rate.rst) | sign-off of release_5 |
-| snoop miss latency, uncontended | at most 24 link cycles | 17 | sign-off of release_5 |
-| scan | 32 chains, none over 105% of the mean | 32 chains, mean 784.1, longest 822 against a limit of 823; shift through every chain of the final netlist passes | place_15; `scripts/scan_sim.sh`, release_5 |
-| clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL); PASS on the final netlist with extracted delays at SS and FF, narrowest pulse 0.501 ns | `scripts/occ_sim.sh` and `scripts/occ_gate_sim.sh`, release_5 |
-| control outputs after reset | never unknown | PASS, 16 outputs known 600 cycles after reset | `scripts/xcheck.sh`, release_5 |
-| coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | sign-off of release_5 |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors argued in runs/bench_seeds.rst and runs/filter_rate.rst | sign-off of release_5 |
-| size | synthesised cells at most 1.5 times the setting of 100,000 | 119,949 from the flow's synthesis; 149,765 placed cells with taps and buffers in the final database | sign-off of release_5 |
-| `make signoff` from a clean checkout | within six hours on this machine | 3 h 41 min (2 h 25 min to the final database) | release_5 |
+| detailed route | no marker | 0 markers of the router (4,272 s) | route_8, release_7 |
+| routing | no marker of the router's checker, no open or short | 0 markers, 0 of 150,553 signal nets open; PASS | sign-off of release_7 |
+| DRC (kit deck, no class beyond a stock block's) | none | PASS on 85 of the die's 425 windows; 82,870 markers in 18 rules that stock blocks break too, not judged | sign-off of release_7 |
+| LVS | every pin on its net | PASS (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off of release_7 |
+| static IR drop | 3% per rail at SS | 2.25% VSS, 2.22% VDD | sign-off of release_7 |
+| power | (reported) | 136.3 mW for the workload at SS: clock 22.9, registers 13.9, logic 17.5, macros 82.0 mW | sign-off of release_7 |
+| slew | Liberty's and the SDC's limits | 0 pins over in every mode and corner; electrical PASS | sign-off of release_7 |
+| ingress throughput | at most 8 link cycles per flit | 8.00 (8.00 on seeds 2 to 4 as well, runs/bench_seeds.rst) | sign-off of release_7 |
+| egress throughput | at most 8 link cycles per flit | 8.00 | sign-off of release_7 |
+| filter rate | one port operation per link cycle | 0.991 cycles per operation (0.990 to 0.995 on seeds 1 to 8, runs/filter_rate.rst) | sign-off of release_7 |
+| snoop miss latency, uncontended | at most 24 link cycles | 17 | sign-off of release_7 |
+| scan | 32 chains, none over 105% of the mean | 32 chains, mean 784.1, longest 822 against a limit of 823; shift through every chain of the final netlist passes | place_17; `scripts/scan_sim.sh`, release_7 |
+| clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL); PASS on the final netlist with extracted delays at SS and FF, narrowest pulse 0.501 ns | `scripts/occ_sim.sh` and `scripts/occ_gate_sim.sh`, release_7 |
+| control outputs after reset | never unknown | PASS, 16 outputs known 600 cycles after reset | `scripts/xcheck.sh`, release_7 |
+| coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | sign-off of release_7 |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors argued in runs/bench_seeds.rst and runs/filter_rate.rst | sign-off of release_7 |
+| size | synthesised cells at most 1.5 times the setting of 100,000 | 119,949 from the flow's synthesis; 149,262 placed cells with taps and buffers in the final database | sign-off of release_7 |
+| `make signoff` from a clean checkout | within six hours on this machine | 4 h 18 min (2 h 36 min to the final database) | release_7 |
+| CI (`make test`) | about 20 minutes | 470 s in the hosted CI run of commit 7936afa, as the CI service reported it | CI |
 
 Figures in bold miss their target. Figures before routing use parasitics
 estimated from placement; the SRAM macros have a typical view only, so every
@@ -270,9 +250,10 @@ missing.
 
 The scripts are `scripts/views.sh`, `scripts/views_layout.tcl`,
 `scripts/views_timing.tcl` and `scripts/views_reports.tcl` (runs/views_1.rst).
-The latest views were made from release 1.0's final database (release_5,
-commit 7ec9eb0, runs/release_5.rst) by `make signoff`, beside its
-sign-off, with 3 threads.
+The latest views were made from release 1.2's final database (release_7,
+commit 5fa7543, runs/release_7.rst) by `make signoff`, beside its
+sign-off, with 3 threads; every view and report passed (`PASS views`), and
+the summary of the timing reports is in the run record.
 The views are build products and are not in the repository.
 
 ## Layout of the repository
