@@ -112,10 +112,20 @@ latest sink, emu_clk        macro rclk   register
 No macro is the latest sink of its domain any more. The capture
 insertion of link_clk meets the target by 2.0 ps only.
 
-The controllers' pulse table on the routed netlist with extracted delays
-(``scripts/occ_gate_sim.sh``): narrowest pulse 0.505 ns (SS) and 0.502 ns
-(FF) for u_link_occ, 0.505 and 0.501 ns for u_emu_occ; low phase at least
-0.487 ns at SS; cfg_clk 1.004 and 1.001 ns.
+The controllers' pulse table, ``scripts/occ_gate_sim.sh`` on the final
+netlist with SDF delays from the extraction (each line also printed
+``OCC PASS fast period 1.000 ns, 7 captures``)::
+
+  controller  corner  narrowest pulse  low phase  latency  cfg_clk mux: pulse, low, latency
+  u_link_occ  SS      0.505 ns         0.487 ns   0.077 ns 1.004, 0.996, 0.038 ns
+  u_link_occ  FF      0.502 ns         0.495 ns   0.044 ns 1.001, 0.999, 0.022 ns
+  u_emu_occ   SS      0.505 ns         0.487 ns   0.079 ns 1.004, 0.996, 0.038 ns
+  u_emu_occ   FF      0.501 ns         0.496 ns   0.045 ns 1.001, 0.999, 0.022 ns
+
+The RTL runs (``scripts/occ_sim.sh``) passed at 1.000, 4.000 and 1.370 ns.
+The low phase between the two capture pulses at SS is 13 ps short of half
+a period; the check judges the pulses, and that figure is given here as
+read.
 
 Sign-off, release_7
 -------------------
@@ -168,18 +178,27 @@ the limits file in ``signoff/`` is the locked one unchanged. The mutants
 check passed with four survivors, 30, 31, 34 and 99, the ones argued in
 runs/bench_seeds.rst and runs/filter_rate.rst.
 
-Worst slack of every mode and corner from the sign-off's report (ns), with
-the worst setup endpoint at SS::
+Worst setup and hold of every mode and corner, with their paths, from the
+sign-off's slack check::
 
-  func     SS  setup 0.0071  hold 0.0166   erx_data[155] to u_emu_rx.beat_data[155]
-  func     TT  setup 0.1437  hold 0.0104
-  func     FF  setup 0.2067  hold 0.0039
-  capture  SS  setup 0.0108  hold 0.0131   u_link_tx.ans_dec[0] to u_link_tx.wb_done_addr[10]
-  capture  TT  setup 0.1630  hold 0.0080
-  capture  FF  setup 0.2220  hold 0.0027
-  shift    SS  setup 0.3443  hold 0.0155
-  shift    TT  setup 0.3812  hold 0.0098
-  shift    FF  setup 0.4029  hold 0.0036
+  func     SS  setup     7.1 ps  erx_data[155] to u_emu_rx.beat_data[155]$_DFF_P_/D
+  func     SS  hold     16.6 ps  lrx_data[253] to u_link_rx.beat_data[253]$_DFF_P_/D
+  func     TT  setup   143.7 ps  erx_data[190] to u_emu_rx.beat_data[190]$_DFF_P_/D
+  func     TT  hold     10.4 ps  lrx_data[253] to u_link_rx.beat_data[253]$_DFF_P_/D
+  func     FF  setup   206.7 ps  etx_ready to _208392__clone_0/ENA
+  func     FF  hold      3.9 ps  lrx_data[253] to u_link_rx.beat_data[253]$_DFF_P_/D
+  shift    SS  setup   344.3 ps  u_link_occ.mode_sync[1]$_DFF_P_/QN to u_link_occ.test_select$_DFF_N_/D
+  shift    SS  hold     15.5 ps  lrx_data[253] to u_link_rx.beat_data[253]$_DFF_P_/D
+  shift    TT  setup   381.2 ps  u_link_occ.mode_sync[1]$_DFF_P_/QN to u_link_occ.test_select$_DFF_N_/D
+  shift    TT  hold      9.8 ps  lrx_data[253] to u_link_rx.beat_data[253]$_DFF_P_/D
+  shift    FF  setup   402.9 ps  u_link_occ.mode_sync[1]$_DFF_P_/QN to u_link_occ.test_select$_DFF_N_/D
+  shift    FF  hold      3.6 ps  lrx_data[253] to u_link_rx.beat_data[253]$_DFF_P_/D
+  capture  SS  setup    10.8 ps  u_link_tx.ans_dec[0]$_SDFFE_PP0N_/QN to u_link_tx.wb_done_addr[10]$_DFF_P_/D
+  capture  SS  hold     13.1 ps  lrx_data[253] to u_link_rx.beat_data[253]$_DFF_P_/D
+  capture  TT  setup   163.0 ps  erx_data[190] to u_emu_rx.beat_data[190]$_DFF_P_/D
+  capture  TT  hold      8.0 ps  lrx_data[253] to u_link_rx.beat_data[253]$_DFF_P_/D
+  capture  FF  setup   222.0 ps  etx_ready to _208392__clone_0/ENA
+  capture  FF  hold      2.7 ps  lrx_data[253] to u_link_rx.beat_data[253]$_DFF_P_/D
 
 Electrical passed with no pin over a slew limit in any mode or corner. The
 sign-off's figures: 149,262 placed cells, cell area 22,449 um2,
