@@ -676,9 +676,14 @@ Those that the sign-off judges stand in its list of open items.
      - Cause and next step
    * - starting utilization
      - 54.2% against 53 +/- 1% in the frozen outline
-     - The die is held at 39,200 um2 by the die area goal, and the
-       scan-ready cells grew with the RTL's batches to 17,129 um2. No way
-       to meet both in this outline has been tried.
+     - The die is held at 39,200 um2 by the die area goal, the RTL is
+       frozen, and the scan-ready cells grew with the RTL's batches to
+       17,129 um2 (53.7% without the taps). Three mappings met the target
+       at 52.0%, 52.8% and 53.4% (the kit's cells of fractional drive
+       only, the same at xp5 and more, the platform's area script), and
+       each left placement further from timing than release 1.2, by
+       309.8, 159.4 and 15.9 ps of setup (runs/start_util.rst). None was
+       taken.
    * - port registers
      - 1,121 of 1,177 ports have their first register more than 31.1 um
        from the pin (flow4a, runs/place_10.rst)

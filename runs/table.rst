@@ -13,7 +13,11 @@ repair; its record gives insertion delay and skew (trials 1 and 2 ran on
 scratch copies of earlier placements and have records only). Rows cts_tr_6
 to cts_tr_8 are the clock stage alone on release_6's placed database
 (runs/cts_trial_6.rst): trial 7 ran the clock script of 5fa7543, trials 6
-and 8 a variant of it each, named in the record.
+and 8 a variant of it each, named in the record. Rows synth_1 to synth_6
+ran the flow of the commit named with one change to synthesis each, and
+place_18 is the chain release_8 of commit e0d4a8f, stopped in placement
+(runs/start_util.rst); the WNS of a stopped placement is that of its last
+repair round.
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -79,4 +83,11 @@ cts_13     2026-12-23  5fa7543  clock tree         -12.4     -80       +5.0     
 grt_10     2026-12-23  5fa7543  5_1_grt            -1.7      -2        +18.0    1 gcell   not routed  26,298      119,949 / not kept
 route_8    2026-12-23  5fa7543  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    119,949 / not kept
 eco_8      2026-12-23  5fa7543  5_3_eco            +4.9      not kept  +2.2     1 gcell   0 markers   not kept    119,949 / 149,262
+synth_1    2026-12-23  30a32b2  4_place stopped    not run   not run   not run  0.100     not routed  not kept    119,217 / not kept
+synth_2    2026-12-23  30a32b2  4_place stopped    not run   not run   not run  0.100     not routed  not kept    112,824 / not kept
+place_18   2026-12-23  e0d4a8f  4_place stopped    -280.4    not kept  not run  0.100     not routed  not kept    114,919 / not kept
+synth_3    2026-12-23  e0d4a8f  4_place stopped    -130.0    not kept  not run  0.100     not routed  not kept    115,986 / not kept
+synth_4    2026-12-23  e0d4a8f  floorplan          not run   not run   not run  not run   not routed  not kept    119,666 / not kept
+synth_5    2026-12-23  30a32b2  placement          +13.5     0.0       +9.9     0.098     not routed  22,407      121,121 / 123,783
+synth_6    2026-12-23  30a32b2  floorplan          not run   not run   not run  not run   not routed  not kept    130,849 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
