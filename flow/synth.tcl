@@ -89,11 +89,8 @@ foreach lib $slow_libs {
   lappend liberty_args -liberty $lib
 }
 # slvt buffers and inverters are kept out of the map, since abc buffers
-# every fanout with the fastest cell and the limit counts cells; the
-# platform's area script (one delay-aware map with area recovery) leaves
-# the scan-ready netlist at 53.4% of the frozen core, where the delay
-# script's five rounds of &nf left 54.2% (runs/start_util.rst, synth_5)
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
+# every fanout with the fastest cell and the limit counts cells
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
   -dont_use BUFx*_ASAP7_75t_SL -dont_use INVx*_ASAP7_75t_SL -constr $constraint_file -D 1000
 
 splitnets
