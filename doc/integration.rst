@@ -682,8 +682,9 @@ Those that the sign-off judges stand in its list of open items.
        at 52.0%, 52.8% and 53.4% (the kit's cells of fractional drive
        only, the same at xp5 and more, the platform's area script), and
        each left placement further from timing than release 1.2, by
-       309.8, 159.4 and 15.9 ps of setup (runs/start_util.rst). None was
-       taken.
+       309.8, 159.4 and 15.9 ps of setup; the nearest reached -29.1 ps at
+       global route, 27.4 ps worse than release 1.2 (runs/start_util.rst).
+       None was taken.
    * - port registers
      - 1,121 of 1,177 ports have their first register more than 31.1 um
        from the pin (flow4a, runs/place_10.rst)

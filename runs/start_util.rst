@@ -1,5 +1,5 @@
-Runs place_18 and synth_1 to synth_6: the starting utilization
-==============================================================
+Runs place_18, synth_1 to synth_6 and release_9: the starting utilization
+========================================================================
 
 Release 1.2 (chain release_7) signed off, but the project's cell check
 failed on the starting utilization, the one own check that missed::
@@ -61,7 +61,7 @@ place_18 the 30 functions of fractional drive only        15,358.8      16,292.4
 synth_3  the same at xp5 and more                         15,673.8      16,586.4        52.8%    -875.8, -145.4, -130.3, -130.0; stopped
 synth_4  the same at xp67 and xp75 only                   16,208.1      17,127.0        54.2%    not run: no gain
 synth_5  the platform's area script (``abc_area.script``) 16,050.2      16,818.0        53.4%    -817.4, -8.5, +13.4, +13.8, then no change;
-                                                                                                 +13.5 at the end, after 21 rounds
+         (and release_9, stopped in global route)                                                +13.5 at the end, after 21 rounds
 synth_6  the delay script on the snoop filter, responder  16,680.9      17,328.4        54.7%    not run: no gain
          and link transmitter, the area script on the
          rest
@@ -96,6 +96,30 @@ in later rounds (19 endpoints under the margin, the worst
 ``u_snoop_filter.f1_op[85]``); it ended at +13.5 ps, 15.9 ps short of
 what release_7 had at this stage and needed afterwards.
 
+Synth_5 was taken on through the clock tree and global route, in its own
+folder (8 threads to placement, 14 after), and the chain release_9 (``make
+signoff THREADS=14`` on a clean checkout of the area script's commit, run
+as 6c0ffd1 and landed as fc11ae7) was started beside it. Release_9's
+placement and clock stage repeated synth_5's figures exactly. The clock
+stage ended better than release_7's, the global route stage much worse::
+
+  synth_5    worst slack max -10.94   tns max -37.75   worst slack min 4.12
+  release_7  worst slack max -12.41   tns max -80.07   worst slack min 4.99
+
+  synth_5    global_route: setup wns -58.4 to -29.1 ps, tns -360 ps, hold wns -12.4 to 18.0 ps
+  release_7  global_route: setup wns -30.3 to -1.7 ps, tns -2 ps, hold wns -10.4 to 18.0 ps
+
+Synth_5's global route left 44 endpoints under zero, the worst
+``u_snoop_filter.f1_op[93]``, and 5 overflowed gcells against release_7's
+one. Release_7 lost another 20.6 ps to detailed routing and got 27.2 ps
+back from the ECO stage's swaps, so -29.1 ps at global route leaves no
+way to sign-off; release_9 was stopped in its global route stage, before
+detailed routing, and the area script was reverted. The worst path at
+placement shows why repair stalls: from ``u_snoop_filter.snoop_empty``
+through two buffer trees of six levels each, already all SLVT and
+BUFx12f, into a chain of five AO21 and OA21 gates, the area script's form
+of the ``f1_op`` select.
+
 Synth_6 kept the delay script on the three units of synth_5's worst
 losses (29,132 gates, selected by their source files) and gave the rest
 (68,031 gates) to the area script, in two mapper runs. It came out larger
@@ -108,9 +132,12 @@ Result
 
 Three changes to the mapping (place_18, synth_3, synth_5) met the starting
 utilization, at 52.0%, 52.8% and 53.4%, and each left placement further
-from timing than release_7, by 309.8 ps, 159.4 ps and 15.9 ps of setup.
+from timing than release_7, by 309.8 ps, 159.4 ps and 15.9 ps of setup;
+the last, the nearest, was 27.4 ps worse than release_7 at global route.
 None was taken. The starting utilization stays at 54.2% (53.7% without
 the taps), a miss of the project's check by 0.2 points, with the die held
 by the die-area goal and the RTL frozen.
 
-What was not tried: a full chain of synth_5 to sign-off.
+What was not tried: detailed routing and sign-off of synth_5, and a
+restructure of the snoop filter's ``f1_op`` select in the RTL, which is
+frozen.

@@ -17,7 +17,10 @@ and 8 a variant of it each, named in the record. Rows synth_1 to synth_6
 ran the flow of the commit named with one change to synthesis each, and
 place_18 is the chain release_8 of commit e0d4a8f, stopped in placement
 (runs/start_util.rst); the WNS of a stopped placement is that of its last
-repair round.
+repair round. Row grt_11 took synth_5 through the clock tree (the same
+figures as cts_14) and global route; place_19 and cts_14 are the chain
+release_9 of the area script (run as commit 6c0ffd1, landed as fc11ae7),
+stopped in global route.
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -90,4 +93,7 @@ synth_3    2026-12-23  e0d4a8f  4_place stopped    -130.0    not kept  not run  
 synth_4    2026-12-23  e0d4a8f  floorplan          not run   not run   not run  not run   not routed  not kept    119,666 / not kept
 synth_5    2026-12-23  30a32b2  placement          +13.5     0.0       +9.9     0.098     not routed  22,407      121,121 / 123,783
 synth_6    2026-12-23  30a32b2  floorplan          not run   not run   not run  not run   not routed  not kept    130,849 / not kept
+grt_11     2026-12-23  30a32b2  5_1_grt            -29.1     -360      +18.0    5 gcells  not routed  26,060      121,121 / not kept
+place_19   2026-12-23  fc11ae7  placement          +13.5     0.0       +9.9     0.098     not routed  22,407      121,121 / 123,783
+cts_14     2026-12-23  fc11ae7  clock tree         -10.9     -38       +4.1     not run   not routed  not kept    121,121 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

@@ -56,7 +56,9 @@ Open:
   target, at 52.0%, 52.8% and 53.4% (the kit's cells of fractional drive
   only, the same at xp5 and more, and the platform's area script), and
   each left placement further from timing than release 1.2, by 309.8,
-  159.4 and 15.9 ps of setup; none was taken (runs/start_util.rst);
+  159.4 and 15.9 ps of setup; the nearest, the area script, was 27.4 ps
+  worse at global route (-29.1 ps) and its chain release_9 was stopped
+  there. None was taken (runs/start_util.rst);
 - the port registers' distance to their pins (three ways tried,
   runs/place_10.rst), in `signoff/pending`;
 - the capture insertion of link_clk meets 350 ps by 2.0 ps only, and the
@@ -101,7 +103,7 @@ lists every flow run.
 | cfg_clk against the mean link_clk arrival | within 50 ps | 10.0 ps | `scripts/clock_report.tcl`, release_7 |
 | clock pin slew at TT | at most 60 ps | 36.1 ps, none over | `scripts/clock_report.tcl`, release_7 |
 | SLVT share | at most 28% of cells | 10.0% (14,999 of 149,262) in the final database | `scripts/check_cells.tcl`, release_7 |
-| starting utilization, aspect | 53%, 1.5 | **54.2%** with scan cells and taps (53.7% without taps; 68.6% routed), die 161.676 x 242.460 um, aspect 1.500; three mappings that met 53% lost 15.9 to 309.8 ps of setup at placement (runs/start_util.rst) | `scripts/check_cells.tcl` fails, release_7; synth_1 to synth_6 and place_18 |
+| starting utilization, aspect | 53%, 1.5 | **54.2%** with scan cells and taps (53.7% without taps; 68.6% routed), die 161.676 x 242.460 um, aspect 1.500; three mappings that met 53% lost 15.9 to 309.8 ps of setup at placement, the nearest -29.1 ps at global route (runs/start_util.rst) | `scripts/check_cells.tcl` fails, release_7; synth_1 to synth_6, place_18, grt_11 |
 | die area | at most 39,200 um2 | 39,200 um2 (161.676 x 242.460 um); goals PASS | sign-off of release_7 |
 | signals to M7, M8 and M9 for power | | signals on M2-M7 and clocks on M4-M7; supply pins on the M9 straps | flow settings |
 | detailed route | no marker | 0 markers of the router (4,272 s) | route_8, release_7 |
