@@ -124,7 +124,7 @@ lists every flow run.
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors argued in runs/bench_seeds.rst and runs/filter_rate.rst | sign-off of release_7 |
 | size | synthesised cells at most 1.5 times the setting of 100,000 | 119,949 from the flow's synthesis; 149,262 placed cells with taps and buffers in the final database | sign-off of release_7 |
 | `make signoff` from a clean checkout | within six hours on this machine | 4 h 18 min (2 h 36 min to the final database) | release_7 |
-| CI (`make test`) | about 20 minutes | 470 s in the hosted CI run of commit 7936afa, as the CI service reported it | CI |
+| CI (`make test`) | about 20 minutes | 439 s in the hosted CI run of commit 30a32b2 (470 s for 7936afa), as the CI service reported it | CI |
 
 Figures in bold miss their target. Figures before routing use parasitics
 estimated from placement; the SRAM macros have a typical view only, so every
@@ -224,7 +224,7 @@ place.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI check (also `.ci/run`; 42 minutes on 3 cores in runs/ci_1.rst; 1,377 s, or 23 minutes against an aim of 20, in the hosted CI run of commit c7f4642, and 470 s, within the aim, in the hosted CI run of commit 7936afa, as the CI service reported it), with the bench beside the flow and the cores split by `CORES`: lock, design, bench, mutants and coverage by `signoff`, the clock-controller and register simulations, the four-state reset check, the flow through global placement with its checks, `signoff --early` on that database and the floorplan check |
+| `make test` | the CI check (also `.ci/run`; 42 minutes on 3 cores in runs/ci_1.rst; 1,377 s, or 23 minutes against an aim of 20, in the hosted CI run of commit c7f4642, 470 s in that of commit 7936afa and 439 s in that of commit 30a32b2, within the aim, as the CI service reported them), with the bench beside the flow and the cores split by `CORES`: lock, design, bench, mutants and coverage by `signoff`, the clock-controller and register simulations, the four-state reset check, the flow through global placement with its checks, `signoff --early` on that database and the floorplan check |
 | `make model` | the Murphi models of the messages and of the filter pipeline (outside CI, about 9 minutes) |
 | `make synth floorplan pdn global place cts grt route eco final` | the flow's stages, one database each in `build/flow/`, each redone when the content of its inputs changes; `final` also writes the GDS and the extracted parasitics |
 | `make signoff` | every stage to GDS from a clean checkout, the own checks (`final-checks`, `clock-check`), the hand-off views and the whole sign-off; a release run is `make signoff THREADS=14 SIGNOFF_ARGS=--record`, which renews `runs/signoff.csv` |
