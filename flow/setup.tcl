@@ -58,6 +58,11 @@ proc set_design_settings {} {
   global dont_use_cells
   set_parasitics_settings
   set_dont_use $dont_use_cells
+  # the ban on SDF* keeps synthesis off the scan flops; once the floorplan
+  # has swapped them in, repair may size them and change their flavour,
+  # since a weak SDFHx1 drove the root of 200-load trees on the worst paths
+  # (runs/scan_sizes.rst)
+  unset_dont_use [get_lib_cells {*/SDFHx1_* */SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 }
 
 # parasitics estimate

@@ -20,7 +20,9 @@ place_18 is the chain release_8 of commit e0d4a8f, stopped in placement
 repair round. Row grt_11 took synth_5 through the clock tree (the same
 figures as cts_14) and global route; place_19 and cts_14 are the chain
 release_9 of the area script (run as commit 6c0ffd1, landed as fc11ae7),
-stopped in global route.
+stopped in global route. Rows place_20 to grt_12 ran the stages of 51b908e
+with scan flops that repair may size, the change that the next commit
+lands (runs/scan_sizes.rst), on release_7's synthesis.
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -96,4 +98,7 @@ synth_6    2026-12-23  30a32b2  floorplan          not run   not run   not run  
 grt_11     2026-12-23  30a32b2  5_1_grt            -29.1     -360      +18.0    5 gcells  not routed  26,060      121,121 / not kept
 place_19   2026-12-23  fc11ae7  placement          +13.5     0.0       +9.9     0.098     not routed  22,407      121,121 / 123,783
 cts_14     2026-12-23  fc11ae7  clock tree         -10.9     -38       +4.1     not run   not routed  not kept    121,121 / not kept
+place_20   2026-12-23  51b908e  placement          +29.9     0.0       +10.0    0.100     not routed  22,669      119,949 / 122,891
+cts_15     2026-12-23  51b908e  clock tree         +27.7     0.0       +5.0     not run   not routed  not kept    119,949 / not kept
+grt_12     2026-12-23  51b908e  5_1_grt            +15.5     0.0       +18.0    2 gcells  not routed  26,178      119,949 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

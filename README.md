@@ -66,6 +66,14 @@ Open:
   (`_208109_/ENA`, a 900 ps path from the snoop responder), which the ECO
   stage's swaps closed after routing (runs/release_7.rst).
 
+The flow after release 1.2 differs from it in one change, not yet in a
+release: repair may size the scan flops and change their flavour, which
+the cell list barred (runs/scan_sizes.rst). On release_7's synthesis its
+stages reached +27.7 ps of setup after the clock tree and +15.5 ps at
+global route (runs cts_15 and grt_12), against -12.4 and -1.7 ps in
+release_7. The figures below stay those of release 1.2 until one `make
+signoff` of that flow has run from a clean checkout.
+
 **Release 1.1 is commit 715a350 (tag `v1.1`), signed off** by the chain
 release_6 (runs/release_6.rst): SIGNOFF PASS, 27 passed; setup +3.1 ps at
 SS, hold +1.1 ps at FF; it missed capture insertion (355.7 and 354.1 ps)
