@@ -71,5 +71,25 @@ and global route 12 minutes longer.
 The change is in the flow from this record's commit on. It is not yet in
 a release: release 1.2 (5fa7543) stays the signed-off design until one
 ``make signoff`` of a commit with this change has run from a clean
-checkout. The trial was taken on through detailed routing and the ECO
-stage after this record was written; its figures are not in this record.
+checkout. The trial was then taken on to the final database, with no sign-off:
+
+==================  ==========================  ==========================
+stage               release_7                   trial
+==================  ==========================  ==========================
+detailed route      4,272 s, 0 markers          3,676 s, 0 markers
+ECO stage           1,235 s; setup -22.3 to     839 s; setup -16.8 to
+                    +4.9 ps (118 swaps), hold   +3.4 ps, hold -3.6 to
+                    +2.2 ps, 0 slew             -0.8 ps (82 swaps), 0 slew
+==================  ==========================  ==========================
+
+::
+
+  eco: setup wns -16.8 to 3.4 ps, hold wns -3.6 to -0.8 ps, slew violations 7 to 0
+  eco: capture, 0 hold swaps, hold -2.4 ps, setup 3.4 ps
+
+Routing took 19.3 ps of setup (release_7: 20.6 ps), and the ECO swaps left
+setup at +3.4 ps but hold missed by 0.8 ps in func and 2.4 ps in capture,
+where release_7 had +2.2 ps. The flow's hold margin before routing, set for
+release_7's flops, does not yet allow for the sized flops' faster
+clock-to-output. That is the next fix, before this change goes into a
+release.
