@@ -87,7 +87,8 @@ ECO stage           1,235 s; setup -22.3 to     839 s; setup -16.8 to
   eco: setup wns -16.8 to 3.4 ps, hold wns -3.6 to -0.8 ps, slew violations 7 to 0
   eco: capture, 0 hold swaps, hold -2.4 ps, setup 3.4 ps
 
-Routing took 19.3 ps of setup (release_7: 20.6 ps), and the ECO swaps left
+Routing took 32.3 ps of setup (release_7: 20.6 ps), so most of the gain at
+global route was lost there; the ECO swaps left
 setup at +3.4 ps but hold missed by 0.8 ps in func and 2.4 ps in capture,
 where release_7 had +2.2 ps. The flow's hold margin before routing, set for
 release_7's flops, does not yet allow for the sized flops' faster
