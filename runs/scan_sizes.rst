@@ -90,7 +90,7 @@ ECO stage           1,235 s; setup -22.3 to     839 s; setup -16.8 to
 Routing took 32.3 ps of setup (release_7: 20.6 ps), so most of the gain at
 global route was lost there; the ECO swaps left
 setup at +3.4 ps but hold missed by 0.8 ps in func and 2.4 ps in capture,
-where release_7 had +2.2 ps. The flow's hold margin before routing, set for
-release_7's flops, does not yet allow for the sized flops' faster
-clock-to-output. That is the next fix, before this change goes into a
-release.
+where release_7 had +2.2 ps. The hold paths were not read in this
+trial; the sized flops' faster clock-to-output against a hold margin set
+for release_7 is a suspected cause, not a finding. Hold must be closed
+before this change goes into a release.

@@ -72,8 +72,8 @@ the cell list barred (runs/scan_sizes.rst). On release_7's synthesis its
 stages reached +27.7 ps of setup after the clock tree and +15.5 ps at
 global route (runs cts_15 and grt_12), against -12.4 and -1.7 ps in
 release_7. Taken on through routing and the ECO stage, it ended with setup
-at +3.4 ps but hold at -0.8 ps (func) and -2.4 ps (capture), so its hold
-margin needs a fix first. The figures below stay those of release 1.2 until one `make
+at +3.4 ps but hold at -0.8 ps (func) and -2.4 ps (capture), so hold must
+be closed before it goes into a release. The figures below stay those of release 1.2 until one `make
 signoff` of that flow has run from a clean checkout.
 
 **Release 1.1 is commit 715a350 (tag `v1.1`), signed off** by the chain
