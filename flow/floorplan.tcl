@@ -31,8 +31,8 @@ foreach inst [$block getInsts] {
 # the outline frozen with the RTL, which 53% of the core in cells and macros
 # and a die 1.5 times as tall as wide gave for its netlist
 set margin 1.08
-set die_width 161.676
-set die_height 242.460
+set die_width 163.512
+set die_height 245.160
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

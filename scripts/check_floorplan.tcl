@@ -56,15 +56,17 @@ set aspect [expr {$die_height / $die_width}]
 if {abs($aspect - 1.5) > 0.01} {
   fault [format "die is %.3f x %.3f um, %.3f times as tall as wide" $die_width $die_height $aspect]
 }
-# The outline was frozen with the RTL at 53% starting utilization. Later RTL
-# changes keep the outline, so the starting utilization is only reported.
-if {abs($die_width - 161.676) > 0.001 || abs($die_height - 242.460) > 0.001} {
-  fault [format "die is %.3f x %.3f um, not the frozen outline of 161.676 x 242.460 um" $die_width $die_height]
+# the outline frozen with the RTL
+if {abs($die_width - 163.512) > 0.001 || abs($die_height - 245.160) > 0.001} {
+  fault [format "die is %.3f x %.3f um, not the frozen outline of 163.512 x 245.160 um" $die_width $die_height]
 }
 set floorplan $flow_dir/2_floorplan.odb
 if {[file exists $floorplan]} {
   set start [utilization [load_block $floorplan]]
   puts [format "check_floorplan: starting utilization %.1f%% in the frozen outline" $start]
+  if {abs($start - 53.0) > 1.0} {
+    fault [format "starting utilization %.1f%%, not 53%%" $start]
+  }
 } else {
   fault "no floorplan database $floorplan"
 }

@@ -102,8 +102,10 @@ max = 1.0
 figure = "bench_max_snoop_miss_latency_cycles"
 max = 24
 
-# frozen outline at RTL freeze: 161.676 x 242.460 um, 53% starting
-# utilization at an aspect of 1.5
+# frozen outline at the final RTL freeze (24a6bc0): 53% starting
+# utilization of the core for 20,781 um2 of scan-ready cells, taps and
+# macros, aspect 1.5, 1.08 um pin margin, about 163.5 x 245.2 um, with
+# one row and one site of rounding
 [[goal]]
 figure = "die_area_um2"
-max = 39200.0
+max = 40120.0
