@@ -352,8 +352,11 @@ FLUSH_ACK     ends recovery               ends recovery
 Every request and eviction is sent to the host on the ltx request channel in
 the order in which the model sent it, except FLUSH_ACK, which is consumed.
 RD_SHARED and RD_OWN enter the request tracker (16 entries) when they pass the
-filter, and leave it when a GO_S or GO_O with the same line address arrives on
-lrx. A request for a line in state L waits until the line has become I.
+filter. A read leaves it once a GO_S or GO_O with the same line address has
+arrived on lrx and the filter has answered or forwarded every host snoop that
+lrx took before that grant. A snoop that the filter decides while the entry is
+still there sees the line as tracked. A request for a line in state L waits
+until the line has become I.
 
 An allocation takes a way in state I. With none, the filter chooses a victim
 way that is neither L nor a line in the request tracker, marks it L, sends

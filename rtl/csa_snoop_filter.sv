@@ -62,6 +62,7 @@ module csa_snoop_filter
   localparam int MARKS       = MARK_ENTRIES;
   localparam int WB_WAIT     = WB_WAIT_ENTRIES;
   localparam int ANS_WIDTH   = $clog2(ANS_DEPTH + 1);
+  localparam int SNOOP_COUNT = $clog2(SNOOP_SLOTS) + 1;
   localparam int RQO_WIDTH   = $clog2(REQ_OUT_DEPTH + 1);
 
   // operation kinds
@@ -100,6 +101,13 @@ module csa_snoop_filter
 
   function automatic logic [1:0] way_of(logic [3:0] one_hot);
     return {one_hot[3] || one_hot[2], one_hot[3] || one_hot[1]};
+  endfunction
+
+  // at most 16 snoops are undecided, so half the count's range tells a stamp ahead from one behind
+  function automatic logic stamp_reached(logic [SNOOP_COUNT-1:0] stamp, logic [SNOOP_COUNT-1:0] count);
+    logic [SNOOP_COUNT-1:0] distance;
+    distance = count - stamp;
+    return !distance[SNOOP_COUNT-1];
   endfunction
 
   // registered resets
@@ -396,28 +404,34 @@ module csa_snoop_filter
   end
 
   // request tracker
-  logic [TRACK-1:0]       track_valid;
-  logic [TRACK-1:0][37:0] track_line;
-  logic [TRACK-1:0][1:0]  track_way;
-  logic [TRACK-1:0]       track_free;
-  logic                   track_full;
-  logic [3:0]             track_slot;
-  logic [4:0]             track_count;
-  logic [1:0]             track_freed;
-  logic [4:0]             track_kept;
-  logic                   go_any;
+  logic [TRACK-1:0]                  track_valid;
+  logic [TRACK-1:0][37:0]            track_line;
+  logic [TRACK-1:0][1:0]             track_way;
+  logic [TRACK-1:0]                  track_granted;
+  logic [TRACK-1:0][SNOOP_COUNT-1:0] track_stamp;
+  logic [TRACK-1:0]                  track_grant;
+  logic [TRACK-1:0]                  track_free;
+  logic                              track_full;
+  logic [3:0]                        track_slot;
+  logic [TRACK-1:0]                  track_insert;
+  logic                              insert_valid;
+
+  // snoops taken from lrx and snoops decided in f3, counted for the grant stamps
+  logic [SNOOP_COUNT-1:0] snoops_taken;
+  logic [SNOOP_COUNT-1:0] snoops_decided;
+  logic                   snoop_deciding;
 
   always_comb begin
-    track_full = track_count == 5'd16;
     track_slot = '0;
     for (int i = TRACK - 1; i >= 0; i--)
       if (!track_valid[i])
         track_slot = 4'(i);
+    track_insert = insert_valid ? TRACK'(1) << track_slot : '0;
+    track_full   = (track_valid | track_insert) == '1;
     for (int i = 0; i < TRACK; i++)
-      track_free[i] = (go_valid[0] && go_addr[0] == track_line[i]) || (go_valid[1] && go_addr[1] == track_line[i]);
+      track_grant[i] = track_valid[i] && !track_granted[i] &&
+                       ((go_valid[0] && go_addr[0] == track_line[i]) || (go_valid[1] && go_addr[1] == track_line[i]));
   end
-
-  assign go_any = |go_valid;
 
   // recovery marks of lines whose data a model answer carried
   logic [MARKS-1:0]       mark_valid;
@@ -459,7 +473,6 @@ module csa_snoop_filter
   logic         d_wait;
 
   // tracker insert, a cycle after the decision
-  logic        insert_valid;
   logic [1:0]  insert_way;
   logic [7:0]  insert_set;
   logic [37:0] insert_line;
@@ -737,7 +750,7 @@ module csa_snoop_filter
       f2_tag_match[w] = f2_row[32 * w + 2 +: 30] == f2_op.msg.hdr[63:34];
     f2_tracked = '0;
     for (int i = 0; i < TRACK; i++)
-      if (track_valid[i] && track_line[i][7:0] == f2_op.msg.hdr[33:26])
+      if (track_valid[i] && !track_free[i] && track_line[i][7:0] == f2_op.msg.hdr[33:26])
         f2_tracked[track_way[i]] = 1'b1;
     if (insert_valid && insert_set == f2_op.msg.hdr[33:26])
       f2_tracked[insert_way] = 1'b1;
@@ -1216,27 +1229,42 @@ module csa_snoop_filter
     end
   end
 
-  // request tracker, written from the insert registers a cycle after the decision
+  // A granted read leaves the tracker once every snoop that lrx took before
+  // its grant has been decided, the one in f3 included. A snoop in f2 that
+  // lrx took after the grant then already sees the line untracked.
+  assign snoop_deciding = f3_valid && f3_op.kind == K_SNOOP;
+
   always_comb begin
-    track_freed = '0;
     for (int i = 0; i < TRACK; i++)
-      track_freed = track_freed + 2'(track_valid[i] && track_free[i]);
-    track_kept = track_count - 5'(track_freed);
+      track_free[i] = track_valid[i] && track_granted[i] &&
+                      stamp_reached(track_stamp[i], snoops_decided + SNOOP_COUNT'(snoop_deciding));
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      snoops_taken   <= '0;
+      snoops_decided <= '0;
+    end else begin
+      snoops_taken   <= snoops_taken + SNOOP_COUNT'(snp_valid[0]) + SNOOP_COUNT'(snp_valid[1]);
+      snoops_decided <= snoops_decided + SNOOP_COUNT'(snoop_deciding);
+    end
+  end
+
+  // request tracker, written from the insert registers a cycle after the decision
   always_ff @(posedge clk) begin
     if (insert_valid) begin
       track_line[track_slot] <= insert_line;
       track_way[track_slot]  <= insert_way;
     end
+    for (int i = 0; i < TRACK; i++)
+      if (track_grant[i])
+        track_stamp[i] <= snoops_taken;
     if (rst_q || emu_q) begin
-      track_valid <= '0;
-      track_count <= '0;
+      track_valid   <= '0;
+      track_granted <= '0;
     end else begin
-      track_valid <= track_valid & ~track_free;
-      if (insert_valid)
-        track_valid[track_slot] <= 1'b1;
-      track_count <= d_insert ? track_kept + 5'd1 : track_kept;
+      track_valid   <= (track_valid & ~track_free) | track_insert;
+      track_granted <= (track_granted | track_grant) & ~track_free & ~track_insert;
     end
   end
 
@@ -1324,7 +1352,7 @@ module csa_snoop_filter
     if (victim_pending)
       wake = victim_free;
     else
-      wake = (write_valid && write_set == request_held_set) || go_any || (free_mask & entry_valid) != '0 ||
+      wake = (write_valid && write_set == request_held_set) || track_free != '0 || (free_mask & entry_valid) != '0 ||
              grant_release;
   end
 
