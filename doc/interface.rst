@@ -177,9 +177,10 @@ Any other opcode on the request or response channel is passed through
 unchanged in its direction, and the snoop filter takes no action on it. Any
 other opcode from the host on the snoop channel is treated as SNP_INV. A snoop
 response from the model carries the host snoop's txn and addr, and the data
-flag where the model returns the line. The adapter's own snoop answers (RSP_I
-and RSP_S) carry the snoop's txn and addr, attr zero and no data. FLUSH and
-BI_INV carry txn zero. BI_INV and FLUSH_ACK never leave on the link.
+flag where the model returns the line. The host grants a read with a GO_S or
+GO_O that carries the read's txn and addr. The adapter's own snoop answers
+(RSP_I and RSP_S) carry the snoop's txn and addr, attr zero and no data. FLUSH
+and BI_INV carry txn zero. BI_INV and FLUSH_ACK never leave on the link.
 
 Credits
 -------
@@ -352,11 +353,11 @@ FLUSH_ACK     ends recovery               ends recovery
 Every request and eviction is sent to the host on the ltx request channel in
 the order in which the model sent it, except FLUSH_ACK, which is consumed.
 RD_SHARED and RD_OWN enter the request tracker (16 entries) when they pass the
-filter. A read leaves it once a GO_S or GO_O with the same line address has
-arrived on lrx and the filter has answered or forwarded every host snoop that
-lrx took before that grant. A snoop that the filter decides while the entry is
-still there sees the line as tracked. A request for a line in state L waits
-until the line has become I.
+filter. A read leaves it once a GO_S or GO_O with the read's txn and line
+address (addr 43:6) has arrived on lrx and the filter has answered or forwarded
+every host snoop that lrx took before that grant. A snoop that the filter
+decides while the entry is still there sees the line as tracked. A request for
+a line in state L waits until the line has become I.
 
 An allocation takes a way in state I. With none, the filter chooses a victim
 way that is neither L nor a line in the request tracker, marks it L, sends

@@ -442,6 +442,7 @@ module csa #(
   logic [1:0]                  snp_credit;
   logic [1:0]                  go_valid;
   logic [1:0][37:0]            go_addr;
+  logic [1:0][11:0]            go_txn;
   logic [1:0]                  go_wb_valid;
   logic [1:0][37:0]            go_wb_addr;
   logic                        emu_bad_slot_toggle;
@@ -494,6 +495,7 @@ module csa #(
     .snp_credit          (snp_credit),
     .go_valid            (go_valid),
     .go_addr             (go_addr),
+    .go_txn              (go_txn),
     .go_wb_valid         (go_wb_valid),
     .go_wb_addr          (go_wb_addr),
     .emu_bad_slot_toggle (emu_bad_slot_toggle),
@@ -512,6 +514,7 @@ module csa #(
     .snp_credit         (snp_credit),
     .go_valid           (go_valid),
     .go_addr            (go_addr),
+    .go_txn             (go_txn),
     .go_wb_valid        (go_wb_valid),
     .go_wb_addr         (go_wb_addr),
     .ereq_rd_avail      (ereq_rd_avail),

@@ -39,6 +39,7 @@ module csa_link_rx #(
   input  logic [1:0]                  snp_credit,
   output logic [1:0]                  go_valid,
   output logic [1:0][37:0]            go_addr,
+  output logic [1:0][11:0]            go_txn,
   output logic [1:0]                  go_wb_valid,
   output logic [1:0][37:0]            go_wb_addr,
 
@@ -322,6 +323,8 @@ module csa_link_rx #(
     snp_rsp_mark[1]  <= snp_mark[1];
     go_addr[0]       <= go_found[0] ? queue_wr_data[0].hdr[63:26] : queue_wr_data[1].hdr[63:26];
     go_addr[1]       <= queue_wr_data[1].hdr[63:26];
+    go_txn[0]        <= go_found[0] ? queue_wr_data[0].hdr[19:8] : queue_wr_data[1].hdr[19:8];
+    go_txn[1]        <= queue_wr_data[1].hdr[19:8];
     go_wb_addr[0]    <= queue_wr_data[0].hdr[63:26];
     go_wb_addr[1]    <= queue_wr_data[1].hdr[63:26];
   end

@@ -18,6 +18,7 @@ module csa_snoop_filter
   output logic [1:0]                  snp_credit,
   input  logic [1:0]                  go_valid,
   input  logic [1:0][37:0]            go_addr,
+  input  logic [1:0][11:0]            go_txn,
   input  logic [1:0]                  go_wb_valid,
   input  logic [1:0][37:0]            go_wb_addr,
 
@@ -406,6 +407,7 @@ module csa_snoop_filter
   // request tracker
   logic [TRACK-1:0]                  track_valid;
   logic [TRACK-1:0][37:0]            track_line;
+  logic [TRACK-1:0][11:0]            track_txn;
   logic [TRACK-1:0][1:0]             track_way;
   logic [TRACK-1:0]                  track_granted;
   logic [TRACK-1:0][SNOOP_COUNT-1:0] track_stamp;
@@ -430,7 +432,8 @@ module csa_snoop_filter
     track_full   = (track_valid | track_insert) == '1;
     for (int i = 0; i < TRACK; i++)
       track_grant[i] = track_valid[i] && !track_granted[i] &&
-                       ((go_valid[0] && go_addr[0] == track_line[i]) || (go_valid[1] && go_addr[1] == track_line[i]));
+                       ((go_valid[0] && go_addr[0] == track_line[i] && go_txn[0] == track_txn[i]) ||
+                        (go_valid[1] && go_addr[1] == track_line[i] && go_txn[1] == track_txn[i]));
   end
 
   // recovery marks of lines whose data a model answer carried
@@ -476,6 +479,7 @@ module csa_snoop_filter
   logic [1:0]  insert_way;
   logic [7:0]  insert_set;
   logic [37:0] insert_line;
+  logic [11:0] insert_txn;
 
   // pipeline state
   logic        f1_valid;
@@ -1206,6 +1210,7 @@ module csa_snoop_filter
     insert_way    <= d_insert_way;
     insert_set    <= f3_op.msg.hdr[33:26];
     insert_line   <= line_of(f3_op.msg.hdr);
+    insert_txn    <= hdr_txn(f3_op.msg.hdr);
     if (rst_q) begin
       write_valid  <= 1'b0;
       insert_valid <= 1'b0;
@@ -1254,6 +1259,7 @@ module csa_snoop_filter
   always_ff @(posedge clk) begin
     if (insert_valid) begin
       track_line[track_slot] <= insert_line;
+      track_txn[track_slot]  <= insert_txn;
       track_way[track_slot]  <= insert_way;
     end
     for (int i = 0; i < TRACK; i++)
