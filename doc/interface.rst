@@ -380,11 +380,16 @@ Ordering rules
 * A snoop or back-invalidation is delivered to the model only after every
   response that the adapter received on lrx before it.
 * A model request or eviction for a line with a forwarded snoop outstanding
-  waits until the model's response to that snoop has passed the filter.
-  FLUSH_ACK never waits.
+  waits until the model's response to that snoop has passed the filter. One
+  that erx took after an answer of the model with data for its line, such as
+  the answer to a snoop delivered before a link reset, waits until that
+  answer has passed the filter. FLUSH_ACK never waits.
 * Requests and evictions leave on ltx in the order in which the model sent
-  them. Responses leave in the order in which the model sent them. The order
-  between channels is free.
+  them. Responses leave in the order in which the model sent them. A request,
+  an eviction or a back-invalidation's write-back of a line leaves after every
+  answer of the model with data for that line that erx took before it, and no
+  answer waits for a request credit. The order between channels is otherwise
+  free.
 * The adapter's own answers to snoops leave in the order in which the snoops
   arrived, among themselves. Forwarded snoops are answered in the order in
   which the model answers them.

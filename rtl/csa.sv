@@ -208,7 +208,9 @@ module csa #(
     .rd_data       (),
     .rd_ahead      (ireq_rd_ahead),
     .rd_take       (ireq_rd_take),
-    .rd_last_data  (ireq_rd_last_data)
+    .rd_last_data  (ireq_rd_last_data),
+    .rd_match_key  ('0),
+    .rd_match      ()
   );
 
   csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(1), .AHEAD_BITS(SCHEDULE_BITS)) u_isnp_queue (
@@ -230,7 +232,9 @@ module csa #(
     .rd_data       (),
     .rd_ahead      (isnp_rd_ahead),
     .rd_take       (isnp_rd_take),
-    .rd_last_data  (isnp_rd_last_data)
+    .rd_last_data  (isnp_rd_last_data),
+    .rd_match_key  ('0),
+    .rd_match      ()
   );
 
   csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .AHEAD_BITS(SCHEDULE_BITS)) u_irsp_queue (
@@ -252,7 +256,9 @@ module csa #(
     .rd_data       (),
     .rd_ahead      (irsp_rd_ahead),
     .rd_take       (irsp_rd_take),
-    .rd_last_data  (irsp_rd_last_data)
+    .rd_last_data  (irsp_rd_last_data),
+    .rd_match_key  ('0),
+    .rd_match      ()
   );
 
   // egress queues, emulator to link
@@ -278,6 +284,11 @@ module csa #(
   logic [1:0]             ersp_rd_avail;
   msg_t [1:0]             ersp_rd_data;
   logic [1:0]             ersp_rd_take;
+  logic [37:0]            filter_line;
+  logic                   esnp_rd_answer;
+
+  // answers with data of the line in the filter's F1, among the snoop channel entries not yet taken
+  localparam msg_t ANSWER_BITS = '{line: '0, hdr: {63'd0, 1'b1, {38{1'b1}}, 26'd0}};
 
   // snoop channel entries carry a flag for a DIRTY_EVICT of their line sent ahead of them
   always_comb begin
@@ -308,10 +319,12 @@ module csa #(
     .rd_data       (ereq_rd_data),
     .rd_ahead      (),
     .rd_take       (ereq_rd_take),
-    .rd_last_data  ()
+    .rd_last_data  (),
+    .rd_match_key  ('0),
+    .rd_match      ()
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t) + 1), .SHOW_DELAY(0)) u_esnp_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t) + 1), .SHOW_DELAY(0), .MATCH_BITS({1'b0, ANSWER_BITS})) u_esnp_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
     .wr_hold       (emu_xrst[HOLD_ESNP]),
@@ -330,7 +343,9 @@ module csa #(
     .rd_data       (esnp_rd_entry),
     .rd_ahead      (),
     .rd_take       (esnp_rd_take),
-    .rd_last_data  ()
+    .rd_last_data  (),
+    .rd_match_key  ({1'b0, 6'd0, 63'd0, 1'b1, filter_line, 26'd0}),
+    .rd_match      (esnp_rd_answer)
   );
 
   csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_ersp_queue (
@@ -352,7 +367,9 @@ module csa #(
     .rd_data       (ersp_rd_data),
     .rd_ahead      (),
     .rd_take       (ersp_rd_take),
-    .rd_last_data  ()
+    .rd_last_data  (),
+    .rd_match_key  ('0),
+    .rd_match      ()
   );
 
   // line buffers
@@ -524,6 +541,8 @@ module csa #(
     .esnp_rd_data       (esnp_rd_data),
     .esnp_rd_take       (esnp_rd_take),
     .esnp_rd_behind_evict (esnp_rd_behind_evict),
+    .esnp_rd_answer     (esnp_rd_answer),
+    .filter_line        (filter_line),
     .irsp_wr_count      (irsp_wr_count),
     .irsp_wr_read_count (irsp_wr_read_count),
     .isnp_wr_valid      (isnp_wr_valid),

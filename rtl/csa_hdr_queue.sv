@@ -3,6 +3,7 @@ module csa_hdr_queue #(
   parameter  int WIDTH       = 134,
   parameter  int SHOW_DELAY  = 1,
   parameter  logic [WIDTH-1:0] AHEAD_BITS = '0,
+  parameter  logic [WIDTH-1:0] MATCH_BITS = '0,
   localparam int COUNT_WIDTH = $clog2(DEPTH) + 2,
   localparam int FREE_WIDTH  = $clog2(DEPTH + 1)
 ) (
@@ -25,7 +26,9 @@ module csa_hdr_queue #(
   output logic [1:0][WIDTH-1:0]  rd_data,
   output logic [1:0][WIDTH-1:0]  rd_ahead,
   input  logic [1:0]             rd_take,
-  output logic [1:0][WIDTH-1:0]  rd_last_data
+  output logic [1:0][WIDTH-1:0]  rd_last_data,
+  input  logic [WIDTH-1:0]       rd_match_key,
+  output logic                   rd_match
 );
 
   localparam int LANE_DEPTH = DEPTH / 2;
@@ -321,6 +324,35 @@ module csa_hdr_queue #(
         end
       end
     end
+  end
+
+  // An entry that the synchronized write pointer shows and that has not been
+  // taken is compared with the reader's key over the MATCH_BITS. The entries
+  // shown are kept a cycle late, so an entry counts from one cycle after it
+  // is shown until one cycle after its take.
+  if (MATCH_BITS != '0) begin : g_match
+    logic [1:0][LANE_DEPTH-1:0] unread;
+
+    always_ff @(posedge rd_clk) begin
+      for (int lane = 0; lane < 2; lane++)
+        for (int entry = 0; entry < LANE_DEPTH; entry++) begin
+          logic [ADDR_WIDTH-1:0]  head;
+          logic [COUNT_WIDTH-1:0] ahead;
+          head  = read_addr_copy[0][lane];
+          ahead = entry >= int'(head) ? COUNT_WIDTH'(entry - int'(head)) : COUNT_WIDTH'(entry + LANE_DEPTH - int'(head));
+          unread[lane][entry] <= !rd_rst_q && !rd_hold && ahead < from_gray(write_gray_sync[lane]) - read_bin[lane];
+        end
+    end
+
+    always_comb begin
+      rd_match = 1'b0;
+      for (int lane = 0; lane < 2; lane++)
+        for (int entry = 0; entry < LANE_DEPTH; entry++)
+          if (unread[lane][entry] && ((lane_mem[lane][entry] ^ rd_match_key) & MATCH_BITS) == '0)
+            rd_match = 1'b1;
+    end
+  end else begin : g_no_match
+    assign rd_match = 1'b0;
   end
 
   // each Gray pointer steps at most one bit a clock

@@ -156,6 +156,7 @@ module csa_link_tx
   logic [1:0]               req_view_track;
   logic [1:0]               req_view_drop;
   logic [1:0]               req_view_data;
+  logic [1:0]               req_view_wait;
   logic [REQ_OUT_DEPTH-1:0] req_match;
   logic [REQ_OUT_DEPTH-1:0] head_same;
   logic [REQ_OUT_DEPTH-1:0] resolve_pick;
@@ -170,6 +171,13 @@ module csa_link_tx
   assign req_base  = req_count + (QW+1)'(rqo_valid);
   assign req_taken = 2'(take_req[0]) + 2'(take_req[1]);
 
+  // A request, an eviction or a write-back that finds an answer with data of
+  // its line in the answer fifo waits until every answer written before it
+  // has been taken. Answers leave in order, so a count of them suffices.
+  logic [REQ_OUT_DEPTH-1:0][AW:0] req_ahead;
+  logic [REQ_OUT_DEPTH-1:0]       req_wait;
+  logic                           rqo_behind;
+
   // The address of every answer entry is compared with that of every request entry when the later
   // of the two is written, and kept in registers, so the search at the head starts from flops.
   // Only bits 63:26 are compared, which neither strip nor a resolve changes.
@@ -182,8 +190,26 @@ module csa_link_tx
       ans_in_same[r] = ans_in.hdr[63:26] == req_store[r].hdr[63:26];
     if (req_write)
       ans_in_same[req_wr] = ans_in.hdr[63:26] == rqo_msg.hdr[63:26];
-    for (int a = 0; a < ANS_DEPTH; a++)
+    rqo_behind = 1'b0;
+    for (int a = 0; a < ANS_DEPTH; a++) begin
       rqo_same[a] = rqo_msg.hdr[63:26] == ans_store[a].hdr[63:26];
+      rqo_behind  = rqo_behind || (rqo_same[a] && ans_pending[a] && hdr_data(ans_store[a].hdr));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < REQ_OUT_DEPTH; r++)
+      if (req_write && req_wr == QW'(r))
+        req_ahead[r] <= rqo_behind ? ans_count - (AW+1)'(ans_taken) : '0;
+      else if (req_ahead[r] > (AW+1)'(ans_taken))
+        req_ahead[r] <= req_ahead[r] - (AW+1)'(ans_taken);
+      else
+        req_ahead[r] <= '0;
+  end
+
+  always_comb begin
+    for (int r = 0; r < REQ_OUT_DEPTH; r++)
+      req_wait[r] = req_ahead[r] != '0;
   end
 
   // an answer and a request written together take the answer's compare, which sees the request
@@ -211,6 +237,8 @@ module csa_link_tx
     req_view_track[1] = (req_track & {req_dec_hot[REQ_OUT_DEPTH-2:0], req_dec_hot[REQ_OUT_DEPTH-1]}) != '0;
     req_view_drop[0]  = (req_drop & req_dec_hot) != '0;
     req_view_drop[1]  = (req_drop & {req_dec_hot[REQ_OUT_DEPTH-2:0], req_dec_hot[REQ_OUT_DEPTH-1]}) != '0;
+    req_view_wait[0]  = (req_wait & req_dec_hot) != '0;
+    req_view_wait[1]  = (req_wait & {req_dec_hot[REQ_OUT_DEPTH-2:0], req_dec_hot[REQ_OUT_DEPTH-1]}) != '0;
     // decision flags by the one-hot head
     req_view_data     = '0;
     for (int i = 0; i < REQ_OUT_DEPTH; i++) begin
@@ -653,7 +681,7 @@ module csa_link_tx
     data0       = left != '0;
     hdr0_ok_ans = ans_have[0] && !ans_view_wb[0] && crd_ge1[1] && (!ans_view_data[0] || crd_ge1[3]);
     hdr0_ok_rsp = rsp_have[0] && crd_ge1[2] && (!rsp_view_data[0] || crd_ge1[3]);
-    hdr0_ok_req = req_have[0] && !req_block && crd_ge1[0] && (!req_view_data[0] || crd_ge1[3]);
+    hdr0_ok_req = req_have[0] && !req_block && !req_view_wait[0] && crd_ge1[0] && (!req_view_data[0] || crd_ge1[3]);
     pick0 = SRC_NONE;
     if (!data0) begin
       if (hdr0_ok_ans)
@@ -725,13 +753,13 @@ module csa_link_tx
     end
     if (pick0 == SRC_REQ) begin
       req_cand1       = req_view[1];
-      req_cand1_ok    = req_have[1];
+      req_cand1_ok    = req_have[1] && !req_view_wait[1];
       req_cand1_track = req_view_track[1];
       req_cand1_drop  = req_view_drop[1];
       req_cand1_data  = req_view_data[1];
     end else begin
       req_cand1       = req_view[0];
-      req_cand1_ok    = req_have[0] && !req_block;
+      req_cand1_ok    = req_have[0] && !req_block && !req_view_wait[0];
       req_cand1_track = req_view_track[0];
       req_cand1_drop  = req_view_drop[0];
       req_cand1_data  = req_view_data[0];

@@ -30,6 +30,8 @@ module csa_snoop_filter
   input  msg_t [1:0]                  esnp_rd_data,
   output logic [1:0]                  esnp_rd_take,
   input  logic [1:0]                  esnp_rd_behind_evict,
+  input  logic                        esnp_rd_answer,
+  output logic [37:0]                 filter_line,
 
   input  logic [COUNT_WIDTH-1:0]      irsp_wr_count,
   input  logic [COUNT_WIDTH-1:0]      irsp_wr_read_count,
@@ -699,6 +701,8 @@ module csa_snoop_filter
   logic               f1_staged_evict;
   logic               f2_behind_evict;
   logic               f1_beside;
+  logic               f1_answer_ahead;
+  logic               f2_answer_ahead;
 
   always_comb begin
     f1_r1_block = fill_valid && fill_line == line_of(f1_op.msg.hdr);
@@ -708,6 +712,19 @@ module csa_snoop_filter
                     entry_txn[i] == hdr_txn(f1_op.msg.hdr);
     end
     f1_match = f1_match & ~(f1_match - ENTRIES'(1)) ;
+  end
+
+  // A request waits for an answer with data of its line that is still ahead of
+  // the filter, in the egress snoop queue or in the staging, because the two
+  // queues can pass each other. An answer already in F2 or F3 passes first.
+  assign filter_line = line_of(f1_op.msg.hdr);
+
+  always_comb begin
+    f1_answer_ahead = esnp_rd_answer;
+    for (int k = 0; k < 2; k++)
+      if ((1'(k) == model_rd ? model_count != '0 : model_count == 2'd2) && hdr_data(model_msg[k].hdr) &&
+          line_of(model_msg[k].hdr) == line_of(f1_op.msg.hdr))
+        f1_answer_ahead = 1'b1;
   end
 
   // DIRTY_EVICTs of the line among the staged requests, from the oldest one not yet committed
@@ -727,6 +744,7 @@ module csa_snoop_filter
     f2_r1_block  <= f1_r1_block;
     f2_match     <= f1_match;
     f2_behind_evict <= f1_op.behind_evict || f1_staged_evict;
+    f2_answer_ahead <= f1_answer_ahead;
   end
 
   // f2: newest row, four-way tag compare
@@ -783,6 +801,7 @@ module csa_snoop_filter
   logic   f2_marked;
   logic   f3_marked;
   logic   f3_behind_evict;
+  logic   f3_answer_ahead;
   logic [MARKS-1:0] f2_mark_hit;
   logic [MARKS-1:0] f3_mark_hit;
 
@@ -824,6 +843,7 @@ module csa_snoop_filter
     f3_marked     <= f2_marked;
     f3_mark_hit   <= f2_mark_hit;
     f3_behind_evict <= f2_behind_evict;
+    f3_answer_ahead <= f2_answer_ahead;
   end
 
   // f3: decide
@@ -1008,7 +1028,7 @@ module csa_snoop_filter
           end else if (!f3_class.line_request) begin
             d_commit = 1'b1;
             d_rqo    = 1'b1;
-          end else if (r1_block || (hit_any && hit_state == ST_L) ||
+          end else if (r1_block || f3_answer_ahead || (hit_any && hit_state == ST_L) ||
                        ((f3_class.rd_shared || f3_class.rd_own) && track_full) ||
                        (f3_class.dirty && recovery && !wb_wait_room)) begin
             d_hold = 1'b1;
@@ -1345,6 +1365,7 @@ module csa_snoop_filter
   // request staging pointers and the held request
   logic victim_free;
   logic wake;
+  logic request_answer_wait;
 
   assign victim_free = write_valid && write_set == bi_set && write_row[32 * bi_way +: 2] == ST_I;
 
@@ -1359,7 +1380,7 @@ module csa_snoop_filter
       wake = victim_free;
     else
       wake = (write_valid && write_set == request_held_set) || track_free != '0 || (free_mask & entry_valid) != '0 ||
-             grant_release;
+             grant_release || (request_answer_wait && f3_valid && f3_op.kind == K_RESP);
   end
 
   always_ff @(posedge clk) begin
@@ -1370,6 +1391,7 @@ module csa_snoop_filter
       request_take   <= 1'b0;
       request_held   <= 1'b0;
       request_retry  <= 1'b0;
+      request_answer_wait <= 1'b0;
       victim_pending <= 1'b0;
       victim_ready   <= 1'b0;
       bi_active      <= 1'b0;
@@ -1385,6 +1407,8 @@ module csa_snoop_filter
         request_held <= 1'b1;
       else if (request_commit_now)
         request_held <= 1'b0;
+      if (request_hold_now)
+        request_answer_wait <= f3_answer_ahead;
       if (d_bi || grant_beside)
         request_retry <= 1'b0;
       else if (wake)
