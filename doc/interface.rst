@@ -272,9 +272,14 @@ filter, the way takes the state that the response names (RSP_I to I, RSP_S to
 S, RSP_O to O), except where a model request for the same line was in the
 request tracker when the snoop was forwarded; the way then keeps its state. A
 response never changes a way in L. If that way's write-back is still inside
-the adapter and has not started on ltx, the response is sent as RSP_I with the
-write-back's data, and the write-back is sent without data as CLEAN_EVICT; if
-it has started, the response is sent after its last data slot.
+the adapter and has not started on ltx, a response without data is sent as
+RSP_I with the write-back's data, and the write-back is sent without data as
+CLEAN_EVICT; if it has started, the response is sent after its last data slot.
+A response with data is sent unchanged, and a write-back of its way that erx
+took before it is sent as CLEAN_EVICT in the same way, because the model
+cannot write a line after its DIRTY_EVICT and both carry the same data. A
+write-back that erx took after the response leaves after it (see Ordering
+rules).
 
 A snoop response can overtake the model's own older DIRTY_EVICT of the same
 line, because the two travel in different egress queues. The model therefore

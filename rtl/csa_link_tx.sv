@@ -245,8 +245,10 @@ module csa_link_tx
       req_view_data[0] = req_view_data[0] || (req_dec_hot[i] && hdr_data(req_store[i].hdr));
       req_view_data[1] = req_view_data[1] || (req_dec_hot[(i + REQ_OUT_DEPTH - 1) % REQ_OUT_DEPTH] && hdr_data(req_store[i].hdr));
     end
+    // an answer with data takes only a write-back that came before it
     for (int i = 0; i < REQ_OUT_DEPTH; i++)
-      req_match[i] = req_pending[i] && req_track[i] && hdr_data(req_store[i].hdr) && head_same[i];
+      req_match[i] = req_pending[i] && req_track[i] && hdr_data(req_store[i].hdr) && head_same[i] &&
+                     !(ans_head_data[0] && req_wait[i]);
     case (req_taken)
       2'd0:    req_left = req_base;
       2'd1:    req_left = req_base - (QW+1)'(1);
@@ -276,11 +278,13 @@ module csa_link_tx
     resolve_line  = pair_line[0];
   end
 
-  // an emulator reset marks the waiting answers, which lose their data when they are read
+  // An emulator reset marks the waiting answers, which lose their data when
+  // they are read. An answer with data keeps its own, which equals that of
+  // the write-back, since the model cannot write a line after evicting it.
   always_ff @(posedge clk) begin
     if (ans_valid)
       ans_store[ans_wr] <= ans_in;
-    if (resolve && resolve_found && !emu_q) begin
+    if (resolve && resolve_found && !emu_q && !ans_head_data[0]) begin
       ans_store[ans_dec].hdr[7:0] <= OP_RSP_I;
       ans_store[ans_dec].hdr[64]  <= 1'b1;
       ans_store[ans_dec].line     <= resolve_line;
@@ -361,10 +365,13 @@ module csa_link_tx
       req_track[req_wr] <= rqo_track && hdr_data(rqo_msg.hdr);
       req_drop[req_wr]  <= rqo_track && !hdr_data(rqo_msg.hdr);
     end
+    // a write-back that an answer with data replaces only frees its line
     for (int i = 0; i < REQ_OUT_DEPTH; i++)
       if (resolve && resolve_pick[i] && !emu_q) begin
         req_store[i].hdr[7:0] <= OP_CLEAN_EVICT;
         req_store[i].hdr[64]  <= 1'b0;
+        if (ans_head_data[0])
+          req_drop[i] <= 1'b1;
       end
   end
 

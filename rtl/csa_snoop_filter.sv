@@ -1007,7 +1007,7 @@ module csa_snoop_filter
             end
           end else if (f3_class.rsp) begin
             d_ans = 1'b1;
-            if (!f3_class.data && (match_wb || (hit_any && hit_state == ST_L)))
+            if (match_wb || (hit_any && hit_state == ST_L))
               d_from_wb = 1'b1;
             if (match_any) begin
               d_credit = 1'b1;
