@@ -308,26 +308,22 @@ are these.
   written it after the marked answer.
 - The DIRTY_EVICT of a marked line frees the mark when it passes the filter.
   FLUSH_ACK and a link or emulator reset clear every mark.
-- The answer and the DIRTY_EVICT reach the filter through separate queues,
-  so the answer cannot see the queued requests from the link side in time.
-  When an answer is written into the egress snoop queue, the emulator
-  receiver compares its line with every DIRTY_EVICT that the egress request
-  queue still holds, and with one written in the same cycle from the beat's
-  first slot, and the answer carries the result. The filter compares the
-  answer with its staged requests when the answer is in F1.
+- The answer and the DIRTY_EVICT reach the filter through separate queues.
+  When the answer is in F1, the filter compares its line with every
+  DIRTY_EVICT that the egress request queue still holds for the link side
+  and with its staged requests. A DIRTY_EVICT that passes the filter ahead of
+  the answer is not counted.
 - The marks are held in a table of 16 entries, and no snoop waits for it.
   A model has at most one DIRTY_EVICT of a line outstanding, and the line of
-  every mark below has one waiting in the egress request queue (8 places) or
-  among the staged requests (4 places), so at most 12 entries are in use.
+  every mark has one waiting in the egress request queue (8 places) or among
+  the staged requests (4 places), so at most 12 entries are in use.
 
 A DIRTY_EVICT that waits ahead of the filter cannot pass before the answer of
 its line. For an answer to a forwarded snoop the snoop's responder entry holds
 it, and for a BI_ACK the victim's way in L. The answer to a snoop delivered
-before a link reset has neither, so its DIRTY_EVICT can pass first. The
-answer then marks a line that no DIRTY_EVICT uses, and that mark stays until
-FLUSH_ACK. It is harmless, because the model no longer holds the line and
-takes it again only through the filter, where a later DIRTY_EVICT finds its
-way. If the table is full, such an answer marks nothing.
+before a link reset has neither, so a DIRTY_EVICT that erx took before it can
+pass first. The answer then marks nothing and finds its line L, which is
+handled as for any response.
 
 In recovery, the way of a write-back stays L until a GO_WB of the same line
 (addr 43:6, any txn) arrives on lrx, so that a later snoop cannot fetch the

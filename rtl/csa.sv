@@ -199,8 +199,6 @@ module csa #(
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (ireq_wr_freed),
-    .wr_stored      (),
-    .wr_stored_used (),
     .rd_clk        (emu_domain_clk),
     .rd_rst        (emu_queue_rst),
     .rd_hold       (emu_xrst[HOLD_IREQ]),
@@ -223,8 +221,6 @@ module csa #(
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (),
-    .wr_stored      (),
-    .wr_stored_used (),
     .rd_clk        (emu_domain_clk),
     .rd_rst        (emu_queue_rst),
     .rd_hold       (emu_xrst[HOLD_ISNP]),
@@ -247,8 +243,6 @@ module csa #(
     .wr_count      (irsp_wr_count),
     .wr_read_count (irsp_wr_read_count),
     .wr_freed      (irsp_wr_freed),
-    .wr_stored      (),
-    .wr_stored_used (),
     .rd_clk        (emu_domain_clk),
     .rd_rst        (emu_queue_rst),
     .rd_hold       (emu_xrst[HOLD_IRSP]),
@@ -274,33 +268,22 @@ module csa #(
   logic [1:0]             esnp_rd_avail;
   msg_t [1:0]             esnp_rd_data;
   logic [1:0]             esnp_rd_take;
-  msg_t [HDR_QUEUE_DEPTH-1:0] ereq_wr_stored;
-  logic [HDR_QUEUE_DEPTH-1:0] ereq_wr_used;
-  logic [1:0]             esnp_wr_behind_evict;
-  logic [1:0]             esnp_rd_behind_evict;
-  logic [1:0][$bits(msg_t):0] esnp_wr_entry;
-  logic [1:0][$bits(msg_t):0] esnp_rd_entry;
   logic [FREE_WIDTH-1:0]  ersp_wr_freed;
   logic [1:0]             ersp_rd_avail;
   msg_t [1:0]             ersp_rd_data;
   logic [1:0]             ersp_rd_take;
   logic [37:0]            filter_line;
+  logic                   ereq_rd_evict;
   logic                   esnp_rd_answer;
 
-  // answers with data of the line in the filter's F1, among the snoop channel entries not yet taken
+  // The filter looks for its F1 line among the egress entries that it has not
+  // yet taken: DIRTY_EVICTs on the request channel, answers with data on the
+  // snoop channel.
+  localparam msg_t EVICT_BITS  = '{line: '0, hdr: {64'd0, {38{1'b1}}, 18'd0, 8'hff}};
   localparam msg_t ANSWER_BITS = '{line: '0, hdr: {63'd0, 1'b1, {38{1'b1}}, 26'd0}};
 
-  // snoop channel entries carry a flag for a DIRTY_EVICT of their line sent ahead of them
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      esnp_wr_entry[slot]        = {esnp_wr_behind_evict[slot], egress_wr_data[slot]};
-      esnp_rd_data[slot]         = esnp_rd_entry[slot][$bits(msg_t)-1:0];
-      esnp_rd_behind_evict[slot] = esnp_rd_entry[slot][$bits(msg_t)];
-    end
-  end
-
   // their readers copy an entry in the cycle of its take
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_ereq_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .MATCH_BITS(EVICT_BITS)) u_ereq_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
     .wr_hold       (emu_xrst[HOLD_EREQ]),
@@ -310,8 +293,6 @@ module csa #(
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (ereq_wr_freed),
-    .wr_stored      (ereq_wr_stored),
-    .wr_stored_used (ereq_wr_used),
     .rd_clk        (link_domain_clk),
     .rd_rst        (link_queue_rst),
     .rd_hold       (link_xrst[HOLD_EREQ]),
@@ -320,31 +301,29 @@ module csa #(
     .rd_ahead      (),
     .rd_take       (ereq_rd_take),
     .rd_last_data  (),
-    .rd_match_key  ('0),
-    .rd_match      ()
+    .rd_match_key  ({6'd0, 64'd0, filter_line, 18'd0, OP_DIRTY_EVICT}),
+    .rd_match      (ereq_rd_evict)
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t) + 1), .SHOW_DELAY(0), .MATCH_BITS({1'b0, ANSWER_BITS})) u_esnp_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .MATCH_BITS(ANSWER_BITS)) u_esnp_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
     .wr_hold       (emu_xrst[HOLD_ESNP]),
     .wr_valid      (esnp_wr_valid),
-    .wr_data       (esnp_wr_entry),
+    .wr_data       (egress_wr_data),
     .wr_free       (),
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (esnp_wr_freed),
-    .wr_stored      (),
-    .wr_stored_used (),
     .rd_clk        (link_domain_clk),
     .rd_rst        (link_queue_rst),
     .rd_hold       (link_xrst[HOLD_ESNP]),
     .rd_avail      (esnp_rd_avail),
-    .rd_data       (esnp_rd_entry),
+    .rd_data       (esnp_rd_data),
     .rd_ahead      (),
     .rd_take       (esnp_rd_take),
     .rd_last_data  (),
-    .rd_match_key  ({1'b0, 6'd0, 63'd0, 1'b1, filter_line, 26'd0}),
+    .rd_match_key  ({6'd0, 63'd0, 1'b1, filter_line, 26'd0}),
     .rd_match      (esnp_rd_answer)
   );
 
@@ -358,8 +337,6 @@ module csa #(
     .wr_count      (),
     .wr_read_count (),
     .wr_freed      (ersp_wr_freed),
-    .wr_stored      (),
-    .wr_stored_used (),
     .rd_clk        (link_domain_clk),
     .rd_rst        (link_queue_rst),
     .rd_hold       (link_xrst[HOLD_ERSP]),
@@ -540,7 +517,7 @@ module csa #(
     .esnp_rd_avail      (esnp_rd_avail),
     .esnp_rd_data       (esnp_rd_data),
     .esnp_rd_take       (esnp_rd_take),
-    .esnp_rd_behind_evict (esnp_rd_behind_evict),
+    .ereq_rd_evict      (ereq_rd_evict),
     .esnp_rd_answer     (esnp_rd_answer),
     .filter_line        (filter_line),
     .irsp_wr_count      (irsp_wr_count),
@@ -645,9 +622,6 @@ module csa #(
     .queue_wr_data      (egress_wr_data),
     .ereq_wr_freed      (ereq_wr_freed),
     .esnp_wr_freed      (esnp_wr_freed),
-    .ereq_wr_stored     (ereq_wr_stored),
-    .ereq_wr_used       (ereq_wr_used),
-    .esnp_wr_behind_evict (esnp_wr_behind_evict),
     .ersp_wr_freed      (ersp_wr_freed),
     .elb_wr_line        (elb_wr_line),
     .elb_wr_alloc       (elb_wr_alloc),

@@ -23,12 +23,6 @@ module csa_emu_rx #(
   input  logic [FREE_WIDTH-1:0] esnp_wr_freed,
   input  logic [FREE_WIDTH-1:0] ersp_wr_freed,
 
-  // request entries that the egress request queue still holds, and the
-  // snoop channel entries written now that follow a DIRTY_EVICT of their line
-  input  csa_pkg::msg_t [HDR_QUEUE_DEPTH-1:0] ereq_wr_stored,
-  input  logic [HDR_QUEUE_DEPTH-1:0]          ereq_wr_used,
-  output logic [1:0]                          esnp_wr_behind_evict,
-
   // egress line buffer, write side
   input  logic [5:0]            elb_wr_line,
   output logic                  elb_wr_alloc,
@@ -236,22 +230,6 @@ module csa_emu_rx #(
       esnp_wr_valid <= push[2];
       ersp_wr_valid <= push[3];
       elb_wr_en     <= lb_en;
-    end
-  end
-
-  // An answer is compared with every request that the request queue may
-  // still hold, and with one from the same beat's first slot. The filter
-  // compares it with the requests that it has already taken.
-  function automatic logic evicts_line(msg_t request, msg_t answer);
-    return hdr_opcode(request.hdr) == OP_DIRTY_EVICT && request.hdr[63:26] == answer.hdr[63:26];
-  endfunction
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      esnp_wr_behind_evict[s] = s == 1 && ereq_wr_valid[0] && evicts_line(queue_wr_data[0], queue_wr_data[1]);
-      for (int i = 0; i < HDR_QUEUE_DEPTH; i++)
-        if (ereq_wr_used[i] && evicts_line(ereq_wr_stored[i], queue_wr_data[s]))
-          esnp_wr_behind_evict[s] = 1'b1;
     end
   end
 

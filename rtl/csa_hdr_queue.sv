@@ -16,8 +16,6 @@ module csa_hdr_queue #(
   output logic [COUNT_WIDTH-1:0] wr_count,
   output logic [COUNT_WIDTH-1:0] wr_read_count,
   output logic [FREE_WIDTH-1:0]  wr_freed,
-  output logic [DEPTH-1:0][WIDTH-1:0] wr_stored,
-  output logic [DEPTH-1:0]       wr_stored_used,
 
   input  logic                   rd_clk,
   input  logic                   rd_rst,
@@ -198,18 +196,6 @@ module csa_hdr_queue #(
   assign wr_count      = write_total;
   assign wr_read_count = read_total_seen;
   assign wr_freed      = wr_hold ? '0 : FREE_WIDTH'(read_total_next - read_total_seen);
-
-  // Stored entries as the writer sees them, used until it learns of their
-  // read. Taken entries may still count as used for a few cycles.
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++)
-      for (int entry = 0; entry < LANE_DEPTH; entry++) begin
-        logic [COUNT_WIDTH-1:0] behind;
-        behind = COUNT_WIDTH'((int'(write_addr[lane]) + LANE_DEPTH - 1 - entry) % LANE_DEPTH);
-        wr_stored[lane * LANE_DEPTH + entry]      = lane_mem[lane][entry];
-        wr_stored_used[lane * LANE_DEPTH + entry] = behind < write_bin[lane] - read_bin_seen[lane];
-      end
-  end
 
   // read side
   for (genvar lane = 0; lane < 2; lane++) begin : g_write_sync

@@ -29,7 +29,7 @@ module csa_snoop_filter
   input  logic [1:0]                  esnp_rd_avail,
   input  msg_t [1:0]                  esnp_rd_data,
   output logic [1:0]                  esnp_rd_take,
-  input  logic [1:0]                  esnp_rd_behind_evict,
+  input  logic                        ereq_rd_evict,
   input  logic                        esnp_rd_answer,
   output logic [37:0]                 filter_line,
 
@@ -81,7 +81,6 @@ module csa_snoop_filter
     logic                   res_ans;
     logic                   res_rqo;
     logic [3:0]             entry;
-    logic                   behind_evict;
     msg_t                   msg;
   } op_t;
 
@@ -271,7 +270,6 @@ module csa_snoop_filter
 
   // egress snoop channel staging
   msg_t       model_msg [2];
-  logic [1:0] model_behind_evict;
   logic       model_rd;
   logic       model_wr;
   logic [1:0] model_count;
@@ -286,10 +284,8 @@ module csa_snoop_filter
   assign model_count_next = model_count + 2'(model_take) - 2'(model_pop);
 
   always_ff @(posedge clk) begin
-    if (model_take) begin
-      model_msg[model_wr]          <= esnp_rd_data[0];
-      model_behind_evict[model_wr] <= esnp_rd_behind_evict[0];
-    end
+    if (model_take)
+      model_msg[model_wr] <= esnp_rd_data[0];
   end
 
   always_ff @(posedge clk) begin
@@ -654,9 +650,8 @@ module csa_snoop_filter
       issue_op.msg.hdr = snoop_head;
       issue_op.entry   = snoop_head_slot;
     end else if (grant_model) begin
-      issue_op.kind         = K_RESP;
-      issue_op.msg          = model_head;
-      issue_op.behind_evict = model_behind_evict[model_rd];
+      issue_op.kind = K_RESP;
+      issue_op.msg  = model_head;
       if (model_head_biack && bi_active)
         issue_op.msg.hdr[63:26] = bi_line_q;
     end else if (grant_request || grant_beside) begin
@@ -703,6 +698,7 @@ module csa_snoop_filter
   logic               f1_beside;
   logic               f1_answer_ahead;
   logic               f2_answer_ahead;
+  logic               dirty_commit;
 
   always_comb begin
     f1_r1_block = fill_valid && fill_line == line_of(f1_op.msg.hdr);
@@ -727,7 +723,8 @@ module csa_snoop_filter
         f1_answer_ahead = 1'b1;
   end
 
-  // DIRTY_EVICTs of the line among the staged requests, from the oldest one not yet committed
+  // DIRTY_EVICTs of the line among the staged requests, from the oldest one not yet committed,
+  // and in the egress request queue
   always_comb begin
     f1_staged_evict = 1'b0;
     for (int k = 0; k < 4; k++) begin
@@ -743,7 +740,8 @@ module csa_snoop_filter
     f2_use_write <= f3_valid && f3_op.msg.hdr[33:26] == f1_op.msg.hdr[33:26] && d_write && !emu_q;
     f2_r1_block  <= f1_r1_block;
     f2_match     <= f1_match;
-    f2_behind_evict <= f1_op.behind_evict || f1_staged_evict;
+    f2_behind_evict <= (ereq_rd_evict || f1_staged_evict) &&
+                       !(dirty_commit && line_of(f3_op.msg.hdr) == line_of(f1_op.msg.hdr));
     f2_answer_ahead <= f1_answer_ahead;
   end
 
@@ -842,7 +840,7 @@ module csa_snoop_filter
     f3_match      <= f2_match;
     f3_marked     <= f2_marked;
     f3_mark_hit   <= f2_mark_hit;
-    f3_behind_evict <= f2_behind_evict;
+    f3_behind_evict <= f2_behind_evict && !(dirty_commit && line_of(f3_op.msg.hdr) == line_of(f2_op.msg.hdr));
     f3_answer_ahead <= f2_answer_ahead;
   end
 
@@ -1307,7 +1305,9 @@ module csa_snoop_filter
 
   // A DIRTY_EVICT that passes the filter frees the mark of its line. One
   // that finds its mark being written in this cycle keeps it from being set.
-  assign mark_use = f3_valid && !killed && f3_op.kind == K_REQ && f3_class.dirty && d_commit && marked;
+  // An answer behind it in F1 or F2 then no longer counts it as waiting.
+  assign dirty_commit = d_commit && f3_class.dirty;
+  assign mark_use     = dirty_commit && marked;
 
   always_comb begin
     mark_new = '0;

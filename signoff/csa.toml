@@ -71,11 +71,9 @@ from = ["link_rst_n", "emu_rst_n", "cfg_rst_n"]
 reason = "outside pin, reset synchronizer: each domain reset is asserted asynchronously and released through csa_reset_sync"
 
 # storage read in the other domain
-# synthesis names the egress request queue's words after the top-level net
-# ereq_wr_stored, which also shows them to the emulator receiver
 [[crossing]]
 scheme = "qualified"
-from = ["u_ireq_queue.lane_mem", "u_isnp_queue.lane_mem", "u_irsp_queue.lane_mem", "ereq_wr_stored", "u_esnp_queue.lane_mem", "u_ersp_queue.lane_mem"]
+from = ["u_ireq_queue.lane_mem", "u_isnp_queue.lane_mem", "u_irsp_queue.lane_mem", "u_ereq_queue.lane_mem", "u_esnp_queue.lane_mem", "u_ersp_queue.lane_mem"]
 reason = "FIFO words of the header queues, read only once the synchronized Gray write pointer shows them written"
 
 [[crossing]]
