@@ -7,6 +7,7 @@ module csa_line_buffer #(
   output logic                   wr_line_avail,
   output logic [5:0]             wr_line,
   input  logic                   wr_alloc,
+  input  logic                   wr_release,
   input  logic [1:0]             wr_en,
   input  logic [1:0][5:0]        wr_idx,
   input  logic [1:0][1:0]        wr_quarter,
@@ -146,6 +147,7 @@ module csa_line_buffer #(
   logic [6:0] push_bin_seen;
   logic [6:0] freed_q;
   logic       take_line;
+  logic       last_pooled;
 
   csa_sync #(.WIDTH(7)) u_push_sync (
     .clk (wr_clk),
@@ -160,20 +162,35 @@ module csa_line_buffer #(
 
   assign take_line = wr_alloc && !wr_hold;
 
+  // A released line goes back to where its allocation took it from, so that
+  // the next allocation hands it out again. An index that is popped again
+  // has not been written over, because its line was never freed.
   always_ff @(posedge wr_clk) begin
     if (wr_rst_q) begin
       fresh         <= '0;
       pop_bin       <= '0;
       pop_gray      <= '0;
+      last_pooled   <= 1'b0;
       push_bin_seen <= '0;
       freed_q       <= '0;
     end else begin
-      if (take_line && !fresh[6])
-        fresh <= fresh + 7'd1;
-      if (take_line && fresh[6]) begin
-        pop_bin  <= pop_bin + 7'd1;
-        pop_gray <= to_gray(pop_bin + 7'd1);
+      if (wr_release) begin
+        if (last_pooled) begin
+          pop_bin  <= pop_bin - 7'd1;
+          pop_gray <= to_gray(pop_bin - 7'd1);
+        end else begin
+          fresh <= fresh - 7'd1;
+        end
+      end else if (take_line) begin
+        if (fresh[6]) begin
+          pop_bin  <= pop_bin + 7'd1;
+          pop_gray <= to_gray(pop_bin + 7'd1);
+        end else begin
+          fresh <= fresh + 7'd1;
+        end
       end
+      if (take_line)
+        last_pooled <= fresh[6];
       push_bin_seen <= from_gray(push_gray_sync);
       freed_q       <= from_gray(push_gray_sync) - push_bin_seen;
     end
@@ -198,6 +215,7 @@ module csa_line_buffer #(
       assert (pop_gray == to_gray(pop_bin));
       if (take_line)
         assert (wr_line_avail);
+      assert (!(wr_release && take_line));
     end
   end
 
