@@ -162,6 +162,8 @@ module csa #(
   logic [1:0]             irsp_wr_valid;
   msg_t [1:0]             ingress_wr_data;
   logic [FREE_WIDTH-1:0]  ireq_wr_freed;
+  logic [COUNT_WIDTH-1:0] ireq_wr_count;
+  logic [COUNT_WIDTH-1:0] ireq_wr_read_count;
   logic [1:0]             ireq_rd_avail;
   msg_t [1:0]             ireq_rd_ahead;
   logic [1:0]             ireq_rd_take;
@@ -196,8 +198,8 @@ module csa #(
     .wr_valid      (ireq_wr_valid),
     .wr_data       (ingress_wr_data),
     .wr_free       (),
-    .wr_count      (),
-    .wr_read_count (),
+    .wr_count      (ireq_wr_count),
+    .wr_read_count (ireq_wr_read_count),
     .wr_freed      (ireq_wr_freed),
     .wr_stored      (),
     .wr_stored_used (),
@@ -364,6 +366,7 @@ module csa #(
   logic [3:0]        ilb_wr_swap;
   logic [1:0][127:0] ilb_wr_slot_data;
   logic [6:0]        ilb_wr_lines_freed;
+  logic [6:0]        ilb_wr_lines_held;
   logic [1:0]        ilb_rd_en;
   logic [1:0][5:0]   ilb_rd_idx;
   logic [1:0][1:0]   ilb_rd_quarter;
@@ -399,7 +402,7 @@ module csa #(
     .wr_swap        (ilb_wr_swap),
     .wr_slot_data   (ilb_wr_slot_data),
     .wr_lines_freed (ilb_wr_lines_freed),
-    .wr_lines_held  (),
+    .wr_lines_held  (ilb_wr_lines_held),
     .rd_clk         (emu_domain_clk),
     .rd_rst         (emu_queue_rst),
     .rd_hold        (emu_xrst[HOLD_ILINES]),
@@ -482,6 +485,10 @@ module csa #(
     .queue_wr_data       (ingress_wr_data),
     .ireq_wr_freed       (ireq_wr_freed),
     .irsp_wr_freed       (irsp_wr_freed),
+    .ireq_wr_count       (ireq_wr_count),
+    .ireq_wr_read_count  (ireq_wr_read_count),
+    .irsp_wr_count       (irsp_wr_count),
+    .irsp_wr_read_count  (irsp_wr_read_count),
     .ilb_wr_line         (ilb_wr_line),
     .ilb_wr_alloc        (ilb_wr_alloc),
     .ilb_wr_en           (ilb_wr_en),
@@ -490,6 +497,7 @@ module csa #(
     .ilb_wr_swap         (ilb_wr_swap),
     .ilb_wr_slot_data    (ilb_wr_slot_data),
     .ilb_wr_lines_freed  (ilb_wr_lines_freed),
+    .ilb_wr_lines_held   (ilb_wr_lines_held),
     .snp_valid           (snp_valid),
     .snp_hdr             (snp_hdr),
     .snp_rsp_mark        (snp_rsp_mark),

@@ -64,7 +64,9 @@ module csa_emu_rx #(
     hold <= xrst;
   end
 
-  // port registers, closed while the link domain is in reset or in its handshake
+  // Port registers. A link reset alone leaves them open, since it leaves the
+  // egress queues as they are. They close only while a link reset takes
+  // part in the reset handshake.
   logic [255:0] beat_data;
   logic [5:0]   beat_slot;
 

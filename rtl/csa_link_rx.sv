@@ -21,6 +21,10 @@ module csa_link_rx #(
   output csa_pkg::msg_t [1:0]         queue_wr_data,
   input  logic [FREE_WIDTH-1:0]       ireq_wr_freed,
   input  logic [FREE_WIDTH-1:0]       irsp_wr_freed,
+  input  logic [COUNT_WIDTH-1:0]      ireq_wr_count,
+  input  logic [COUNT_WIDTH-1:0]      ireq_wr_read_count,
+  input  logic [COUNT_WIDTH-1:0]      irsp_wr_count,
+  input  logic [COUNT_WIDTH-1:0]      irsp_wr_read_count,
 
   // ingress line buffer, write side
   input  logic [5:0]                  ilb_wr_line,
@@ -31,6 +35,7 @@ module csa_link_rx #(
   output logic [3:0]                  ilb_wr_swap,
   output logic [1:0][127:0]           ilb_wr_slot_data,
   input  logic [6:0]                  ilb_wr_lines_freed,
+  input  logic [6:0]                  ilb_wr_lines_held,
 
   // snoop filter
   output logic [1:0]                  snp_valid,
@@ -257,14 +262,18 @@ module csa_link_rx #(
       pend_keep  <= 1'b0;
       pend_rsp   <= 1'b0;
       pend_line  <= '0;
-      rsp_total  <= '0;
     end else begin
       pend_count <= count;
       pend_keep  <= keep;
       pend_rsp   <= to_rsp;
       pend_line  <= line;
-      rsp_total  <= hold ? '0 : rsp_seen;
     end
+  end
+
+  // The response count follows the queue's own write count while the queue
+  // is held, since a link reset alone leaves the queue as it is.
+  always_ff @(posedge clk) begin
+    rsp_total <= hold ? irsp_wr_count : rsp_seen;
   end
 
   always_ff @(posedge clk) begin
@@ -345,6 +354,9 @@ module csa_link_rx #(
   logic [1:0] line_return;
   logic [1:0] snp_return;
   logic       hold_rise;
+  logic       resume;
+  logic [6:0] req_stored;
+  logic [6:0] rsp_stored;
 
   function automatic logic [1:0] up_to_two(logic [6:0] owed);
     return owed > 7'd2 ? 2'd2 : owed[1:0];
@@ -369,7 +381,15 @@ module csa_link_rx #(
   assign snp_return  = up_to_two(snp_owed + 7'(snp_credit));
 
   // Places held by the partner's traffic are all given back when the
-  // crossing reset rises, since the reset empties the queues and line buffer.
+  // crossing reset rises, since that reset empties the queues and line
+  // buffer. A link reset alone leaves them filled, so until the queues are
+  // released the counts are taken from what the queues and line buffer
+  // still hold, as their writers see it. In the first released cycle the
+  // queues' freed counts are live again and are added as usual.
+  assign resume     = restart && hold;
+  assign req_stored = 7'(ireq_wr_count - ireq_wr_read_count);
+  assign rsp_stored = 7'(irsp_wr_count - irsp_wr_read_count);
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       hold_q    <= 1'b1;
@@ -387,7 +407,11 @@ module csa_link_rx #(
       hold_q <= hold;
       if (!hold)
         restart <= 1'b0;
-      if (hold) begin
+      if (resume) begin
+        req_held  <= req_stored - 7'(ireq_wr_freed);
+        rsp_held  <= rsp_stored - 7'(irsp_wr_freed);
+        line_held <= ilb_wr_lines_held;
+      end else if (hold) begin
         req_held  <= '0;
         rsp_held  <= '0;
         line_held <= '0;
@@ -396,12 +420,18 @@ module csa_link_rx #(
         rsp_held  <= rsp_held + ones(rsp_taken) - 7'(irsp_wr_freed);
         line_held <= line_held + 7'(alloc) - ilb_wr_lines_freed;
       end
-      req_owed_base <= req_owed + (restart ? 7'd0 : ones(req_dropped)) + (hold_rise ? req_held : 7'd0);
-      rsp_owed_base <= rsp_owed + (restart ? 7'd0 : ones(rsp_dropped)) + (hold_rise ? rsp_held : 7'd0);
+      if (resume) begin
+        req_owed_base <= QUEUE_PLACES - req_stored;
+        rsp_owed_base <= QUEUE_PLACES - rsp_stored;
+        line_owed     <= LINE_PLACES - ilb_wr_lines_held;
+      end else begin
+        req_owed_base <= req_owed + (restart ? 7'd0 : ones(req_dropped)) + (hold_rise ? req_held : 7'd0);
+        rsp_owed_base <= rsp_owed + (restart ? 7'd0 : ones(rsp_dropped)) + (hold_rise ? rsp_held : 7'd0);
+        line_owed     <= line_owed - 7'(line_return) + ilb_wr_lines_freed + (restart ? 7'd0 : ones(line_dropped))
+                         + (hold_rise ? line_held : 7'd0);
+      end
       req_freed_q   <= ireq_wr_freed;
       rsp_freed_q   <= irsp_wr_freed;
-      line_owed <= line_owed - 7'(line_return) + ilb_wr_lines_freed + (restart ? 7'd0 : ones(line_dropped))
-                   + (hold_rise ? line_held : 7'd0);
       snp_owed  <= snp_owed - 7'(snp_return) + 7'(snp_credit);
     end
   end

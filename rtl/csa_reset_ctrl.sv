@@ -38,6 +38,8 @@ module csa_reset_ctrl #(
   localparam int EMU_SETTLE   = 3;
 
   logic       link_rst_q;
+  logic       link_in_reset;
+  logic       link_join;
   logic       link_xrst_next;
   logic [1:0] link_state;
   logic [1:0] link_state_next;
@@ -65,68 +67,70 @@ module csa_reset_ctrl #(
     .q   ({emu_down_sync, emu_ack_sync})
   );
 
+  // A link reset alone leaves the queues and line buffers as they are. It
+  // joins the handshake only while the emulator side is down or the
+  // handshake is already under way, as at power-up, and the handshake then
+  // runs as for an emulator reset.
+  assign link_in_reset = link_rst || link_rst_q;
+  assign link_join     = emu_down_sync || link_state != LINK_RUN;
+
   always_comb begin
     link_state_next = link_state;
-    case (link_state)
-      LINK_RUN: begin
-        if (emu_down_sync)
-          link_state_next = LINK_HOLD;
-      end
-      LINK_HOLD: begin
-        if (emu_ack_sync)
-          link_state_next = LINK_CLEAR;
-      end
-      LINK_CLEAR: begin
-        if (link_dwell == 3'(LINK_DWELL) && !emu_down_sync && !link_busy)
-          link_state_next = LINK_DROP;
-      end
-      default: begin
-        if (emu_down_sync)
-          link_state_next = LINK_HOLD;
-        else if (!emu_ack_sync)
-          link_state_next = LINK_RUN;
-      end
-    endcase
+    if (link_in_reset)
+      link_state_next = link_join ? LINK_HOLD : LINK_RUN;
+    else begin
+      case (link_state)
+        LINK_RUN: begin
+          if (emu_down_sync)
+            link_state_next = LINK_HOLD;
+        end
+        LINK_HOLD: begin
+          if (emu_ack_sync)
+            link_state_next = LINK_CLEAR;
+        end
+        LINK_CLEAR: begin
+          if (link_dwell == 3'(LINK_DWELL) && !emu_down_sync && !link_busy)
+            link_state_next = LINK_DROP;
+        end
+        default: begin
+          if (emu_down_sync)
+            link_state_next = LINK_HOLD;
+          else if (!emu_ack_sync)
+            link_state_next = LINK_RUN;
+        end
+      endcase
+    end
   end
 
   // The link side acts on the synchronizer output as well, one cycle ahead of
   // the registered reset, so that the emulator side closes erx soon after
-  // link_rst_n falls.
+  // link_rst_n falls when the reset joins the handshake.
   always_ff @(posedge link_clk) begin
     if (link_rst || link_rst_q)
       link_rst_q <= link_rst;
   end
 
   always_ff @(posedge link_clk) begin
-    if (link_rst || link_rst_q) begin
-      link_req  <= 1'b1;
+    link_req <= link_state_next == LINK_HOLD || link_state_next == LINK_CLEAR;
+    if (link_in_reset && link_state_next != LINK_RUN)
       link_down <= 1'b1;
-    end else begin
-      link_req  <= link_state_next == LINK_HOLD || link_state_next == LINK_CLEAR;
-      if (link_state_next == LINK_RUN)
-        link_down <= 1'b0;
-    end
+    else if (link_state_next == LINK_RUN)
+      link_down <= 1'b0;
   end
 
   always_ff @(posedge link_clk) begin
-    if (link_rst || link_rst_q) begin
-      link_state     <= LINK_HOLD;
-      link_dwell     <= '0;
-      link_queue_rst <= 1'b0;
-    end else begin
-      link_state     <= link_state_next;
-      link_queue_rst <= link_state_next == LINK_CLEAR;
-      if (link_state_next != LINK_CLEAR)
-        link_dwell <= '0;
-      else if (link_dwell != 3'(LINK_DWELL))
-        link_dwell <= link_dwell + 3'd1;
-    end
+    link_state     <= link_state_next;
+    link_queue_rst <= link_state_next == LINK_CLEAR;
+    if (link_state_next != LINK_CLEAR)
+      link_dwell <= '0;
+    else if (link_dwell != 3'(LINK_DWELL))
+      link_dwell <= link_dwell + 3'd1;
   end
 
   // One crossing reset register for every unit that holds on it, so that
   // each can be placed beside its unit. A copy loads only while it or its
   // input is high, which keeps synthesis from merging the copies.
-  assign link_xrst_next = link_rst || link_rst_q || link_state_next != LINK_RUN;
+  assign link_xrst_next = link_in_reset || link_state_next != LINK_RUN;
 
   always_ff @(posedge link_clk) begin
     for (int copy = 0; copy < LINK_COPIES; copy++)
@@ -206,7 +210,7 @@ module csa_reset_ctrl #(
         emu_xrst[copy] <= emu_xrst_next;
   end
 
-  // the link domain is in reset or still in the handshake that its reset began
+  // the link domain is in a reset that joined the handshake, or still in that handshake
   assign emu_link_reset = link_down_sync;
 
 endmodule
