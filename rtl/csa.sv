@@ -80,6 +80,10 @@ module csa #(
   localparam int LINK_HOLDS  = 9;
   localparam int EMU_HOLDS   = 10;
 
+  // the ingress writers and the unpacker hold a cycle later on a link reset
+  localparam logic [LINK_HOLDS-1:0] LINK_LATE = LINK_HOLDS'((1 << HOLD_IREQ) | (1 << HOLD_ISNP) | (1 << HOLD_IRSP) |
+                                                            (1 << HOLD_ILINES) | (1 << HOLD_PORT));
+
   // chains are stitched by the flow
   assign scan_out = '0;
 
@@ -142,7 +146,7 @@ module csa #(
     .rst   (cfg_rst)
   );
 
-  csa_reset_ctrl #(.LINK_COPIES(LINK_HOLDS), .EMU_COPIES(EMU_HOLDS)) u_reset_ctrl (
+  csa_reset_ctrl #(.LINK_COPIES(LINK_HOLDS), .EMU_COPIES(EMU_HOLDS), .LINK_LATE(LINK_LATE)) u_reset_ctrl (
     .link_clk       (link_domain_clk),
     .link_rst       (link_rst),
     .link_busy      (link_busy),
@@ -360,6 +364,7 @@ module csa #(
   // line buffers
   logic [5:0]        ilb_wr_line;
   logic              ilb_wr_alloc;
+  logic              ilb_wr_release;
   logic [1:0]        ilb_wr_en;
   logic [1:0][5:0]   ilb_wr_idx;
   logic [1:0][1:0]   ilb_wr_quarter;
@@ -395,7 +400,7 @@ module csa #(
     .wr_line_avail  (),
     .wr_line        (ilb_wr_line),
     .wr_alloc       (ilb_wr_alloc),
-    .wr_release     (1'b0),
+    .wr_release     (ilb_wr_release),
     .wr_en          (ilb_wr_en),
     .wr_idx         (ilb_wr_idx),
     .wr_quarter     (ilb_wr_quarter),
@@ -491,6 +496,7 @@ module csa #(
     .irsp_wr_read_count  (irsp_wr_read_count),
     .ilb_wr_line         (ilb_wr_line),
     .ilb_wr_alloc        (ilb_wr_alloc),
+    .ilb_wr_release      (ilb_wr_release),
     .ilb_wr_en           (ilb_wr_en),
     .ilb_wr_idx          (ilb_wr_idx),
     .ilb_wr_quarter      (ilb_wr_quarter),

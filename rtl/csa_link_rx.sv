@@ -29,6 +29,7 @@ module csa_link_rx #(
   // ingress line buffer, write side
   input  logic [5:0]                  ilb_wr_line,
   output logic                        ilb_wr_alloc,
+  output logic                        ilb_wr_release,
   output logic [1:0]                  ilb_wr_en,
   output logic [1:0][5:0]             ilb_wr_idx,
   output logic [1:0][1:0]             ilb_wr_quarter,
@@ -81,21 +82,22 @@ module csa_link_rx #(
   logic [5:0]   beat_slot;
   logic         beat_first;
 
-  // The slot types stand for the beat's valid: they are cleared without a
-  // beat, so that the decode needs no valid.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       lrx_ready  <= 1'b0;
-      beat_slot  <= '0;
       beat_first <= 1'b0;
     end else begin
       lrx_ready  <= !rst_q;
-      beat_slot  <= lrx_valid && lrx_ready ? lrx_slot : 6'd0;
       beat_first <= lrx_valid && lrx_ready && lrx_first;
     end
   end
 
+  // The slot types stand for the beat's valid: they are cleared without a
+  // beat, so that the decode needs no valid. They are not cleared by the
+  // reset, because a beat taken just before it must still be decoded, and
+  // lrx_ready is low from then on.
   always_ff @(posedge clk) begin
+    beat_slot <= lrx_valid && lrx_ready ? lrx_slot : 6'd0;
     beat_data <= lrx_data;
   end
 
@@ -252,6 +254,10 @@ module csa_link_rx #(
   end
 
   assign ilb_wr_alloc = alloc;
+
+  // A data header whose line has not fully arrived when the reset starts is
+  // dropped, and its line goes back to the allocator.
+  assign ilb_wr_release = rst_q && pend_count != 3'd0 && pend_keep;
 
   // slot 0 goes to the odd macro pair, or slot 1 to the even one
   assign lb_swap = lb_en[0] ? lb_quarter[0][0] : !lb_quarter[1][0];

@@ -1,6 +1,7 @@
 module csa_reset_ctrl #(
-  parameter int LINK_COPIES = 1,
-  parameter int EMU_COPIES  = 1
+  parameter int                     LINK_COPIES = 1,
+  parameter int                     EMU_COPIES  = 1,
+  parameter logic [LINK_COPIES-1:0] LINK_LATE   = '0
 ) (
   input  logic                   link_clk,
   input  logic                   link_rst,
@@ -41,6 +42,7 @@ module csa_reset_ctrl #(
   logic       link_in_reset;
   logic       link_join;
   logic       link_xrst_next;
+  logic       link_xrst_late;
   logic [1:0] link_state;
   logic [1:0] link_state_next;
   logic [2:0] link_dwell;
@@ -130,12 +132,22 @@ module csa_reset_ctrl #(
   // One crossing reset register for every unit that holds on it, so that
   // each can be placed beside its unit. A copy loads only while it or its
   // input is high, which keeps synthesis from merging the copies.
+  // The LINK_LATE copies rise a cycle after the others on a link reset, so
+  // that the queue entries of the last beat that lrx took before the reset
+  // are still written.
   assign link_xrst_next = link_in_reset || link_state_next != LINK_RUN;
+  assign link_xrst_late = link_rst_q || link_state_next != LINK_RUN;
 
   always_ff @(posedge link_clk) begin
-    for (int copy = 0; copy < LINK_COPIES; copy++)
-      if (link_xrst_next || link_xrst[copy])
-        link_xrst[copy] <= link_xrst_next;
+    for (int copy = 0; copy < LINK_COPIES; copy++) begin
+      if (LINK_LATE[copy]) begin
+        if (link_xrst_late || link_xrst[copy])
+          link_xrst[copy] <= link_xrst_late;
+      end else begin
+        if (link_xrst_next || link_xrst[copy])
+          link_xrst[copy] <= link_xrst_next;
+      end
+    end
   end
 
   // the emulator's reset is shown also while the link domain is in reset
