@@ -423,17 +423,32 @@ ends, as far as credits allow.
 link_rst_n alone
     Everything in the link domain returns to its reset state: the filter
     table is cleared to I in 256 cycles, the request tracker and responder are
-    emptied, and every header and line that crosses from or to the emulator
-    domain is dropped. The emulator side drops its queue contents, returns the
-    credits of dropped egress headers and lines on erx_crd, and holds erx_ready
-    low until the link domain has been released and the queues are empty.
-    Headers already in the etx port register are completed. After the reset,
-    the adapter sends FLUSH to the model before any other snoop and enters
-    recovery, until FLUSH_ACK passes the filter: a host snoop that finds its
-    line I is forwarded instead of answered, and every other snoop is handled
-    as outside recovery. An emulator reset that begins during recovery ends
-    it, since the model then holds nothing.
-    lrx and ltx credits restart.
+    emptied, and every header and line that crosses from the emulator domain
+    is dropped. The emulator side returns the credits of dropped egress
+    headers and lines on erx_crd.
+
+    The ingress header queues and line buffer keep their contents. Every host
+    request and response that lrx took before the clock edge at which
+    link_rst_n is asserted reaches the model, with its line if it has one.
+    A forwarded snoop that had entered the ingress snoop queue before that
+    edge also reaches the model, ahead of FLUSH. The host messages that are
+    dropped are the snoops that the filter and responder still hold, and a
+    header with data of which lrx took fewer than its four data slots. The
+    line of such a header is freed.
+
+    The emulator side is not reset. erx stays ready as far as its credits
+    allow, and etx keeps delivering what the ingress queues hold, also while
+    link_rst_n is low. erx and etx credits do not restart.
+
+    After the reset, the adapter sends FLUSH to the model before any snoop
+    that lrx takes after the reset, and enters recovery until FLUSH_ACK passes
+    the filter: a host snoop that finds its line I is forwarded instead of
+    answered, and every other snoop is handled as outside recovery. An
+    emulator reset that begins during recovery ends it, since the model then
+    holds nothing.
+    lrx and ltx credits restart. The adapter first returns the lrx places
+    that ingress headers and lines do not hold, and each of the others when
+    its header or line leaves on etx.
 
 emu_rst_n alone
     Everything in the emulator domain returns to its reset state. The link
