@@ -80,6 +80,10 @@ module csa #(
   localparam int LINK_HOLDS  = 9;
   localparam int EMU_HOLDS   = 10;
 
+  // the ingress writers and the unpacker hold a cycle later on a link reset
+  localparam logic [LINK_HOLDS-1:0] LINK_LATE = LINK_HOLDS'((1 << HOLD_IREQ) | (1 << HOLD_ISNP) | (1 << HOLD_IRSP) |
+                                                            (1 << HOLD_ILINES) | (1 << HOLD_PORT));
+
   // chains are stitched by the flow
   assign scan_out = '0;
 
@@ -142,7 +146,7 @@ module csa #(
     .rst   (cfg_rst)
   );
 
-  csa_reset_ctrl #(.LINK_COPIES(LINK_HOLDS), .EMU_COPIES(EMU_HOLDS)) u_reset_ctrl (
+  csa_reset_ctrl #(.LINK_COPIES(LINK_HOLDS), .EMU_COPIES(EMU_HOLDS), .LINK_LATE(LINK_LATE)) u_reset_ctrl (
     .link_clk       (link_domain_clk),
     .link_rst       (link_rst),
     .link_busy      (link_busy),
@@ -162,6 +166,8 @@ module csa #(
   logic [1:0]             irsp_wr_valid;
   msg_t [1:0]             ingress_wr_data;
   logic [FREE_WIDTH-1:0]  ireq_wr_freed;
+  logic [COUNT_WIDTH-1:0] ireq_wr_count;
+  logic [COUNT_WIDTH-1:0] ireq_wr_read_count;
   logic [1:0]             ireq_rd_avail;
   msg_t [1:0]             ireq_rd_ahead;
   logic [1:0]             ireq_rd_take;
@@ -196,8 +202,8 @@ module csa #(
     .wr_valid      (ireq_wr_valid),
     .wr_data       (ingress_wr_data),
     .wr_free       (),
-    .wr_count      (),
-    .wr_read_count (),
+    .wr_count      (ireq_wr_count),
+    .wr_read_count (ireq_wr_read_count),
     .wr_freed      (ireq_wr_freed),
     .rd_clk        (emu_domain_clk),
     .rd_rst        (emu_queue_rst),
@@ -352,12 +358,14 @@ module csa #(
   // line buffers
   logic [5:0]        ilb_wr_line;
   logic              ilb_wr_alloc;
+  logic              ilb_wr_release;
   logic [1:0]        ilb_wr_en;
   logic [1:0][5:0]   ilb_wr_idx;
   logic [1:0][1:0]   ilb_wr_quarter;
   logic [3:0]        ilb_wr_swap;
   logic [1:0][127:0] ilb_wr_slot_data;
   logic [6:0]        ilb_wr_lines_freed;
+  logic [6:0]        ilb_wr_lines_held;
   logic [1:0]        ilb_rd_en;
   logic [1:0][5:0]   ilb_rd_idx;
   logic [1:0][1:0]   ilb_rd_quarter;
@@ -386,13 +394,14 @@ module csa #(
     .wr_line_avail  (),
     .wr_line        (ilb_wr_line),
     .wr_alloc       (ilb_wr_alloc),
+    .wr_release     (ilb_wr_release),
     .wr_en          (ilb_wr_en),
     .wr_idx         (ilb_wr_idx),
     .wr_quarter     (ilb_wr_quarter),
     .wr_swap        (ilb_wr_swap),
     .wr_slot_data   (ilb_wr_slot_data),
     .wr_lines_freed (ilb_wr_lines_freed),
-    .wr_lines_held  (),
+    .wr_lines_held  (ilb_wr_lines_held),
     .rd_clk         (emu_domain_clk),
     .rd_rst         (emu_queue_rst),
     .rd_hold        (emu_xrst[HOLD_ILINES]),
@@ -411,6 +420,7 @@ module csa #(
     .wr_line_avail  (),
     .wr_line        (elb_wr_line),
     .wr_alloc       (elb_wr_alloc),
+    .wr_release     (1'b0),
     .wr_en          (elb_wr_en),
     .wr_idx         (elb_wr_idx),
     .wr_quarter     (elb_wr_quarter),
@@ -475,14 +485,20 @@ module csa #(
     .queue_wr_data       (ingress_wr_data),
     .ireq_wr_freed       (ireq_wr_freed),
     .irsp_wr_freed       (irsp_wr_freed),
+    .ireq_wr_count       (ireq_wr_count),
+    .ireq_wr_read_count  (ireq_wr_read_count),
+    .irsp_wr_count       (irsp_wr_count),
+    .irsp_wr_read_count  (irsp_wr_read_count),
     .ilb_wr_line         (ilb_wr_line),
     .ilb_wr_alloc        (ilb_wr_alloc),
+    .ilb_wr_release      (ilb_wr_release),
     .ilb_wr_en           (ilb_wr_en),
     .ilb_wr_idx          (ilb_wr_idx),
     .ilb_wr_quarter      (ilb_wr_quarter),
     .ilb_wr_swap         (ilb_wr_swap),
     .ilb_wr_slot_data    (ilb_wr_slot_data),
     .ilb_wr_lines_freed  (ilb_wr_lines_freed),
+    .ilb_wr_lines_held   (ilb_wr_lines_held),
     .snp_valid           (snp_valid),
     .snp_hdr             (snp_hdr),
     .snp_rsp_mark        (snp_rsp_mark),
