@@ -447,6 +447,7 @@ module csa #(
   logic [1:0]                  go_valid;
   logic [1:0][37:0]            go_addr;
   logic [1:0][11:0]            go_txn;
+  logic [1:0]                  go_own;
   logic [1:0]                  go_wb_valid;
   logic [1:0][37:0]            go_wb_addr;
   logic                        emu_bad_slot_toggle;
@@ -506,6 +507,7 @@ module csa #(
     .go_valid            (go_valid),
     .go_addr             (go_addr),
     .go_txn              (go_txn),
+    .go_own              (go_own),
     .go_wb_valid         (go_wb_valid),
     .go_wb_addr          (go_wb_addr),
     .emu_bad_slot_toggle (emu_bad_slot_toggle),
@@ -525,6 +527,7 @@ module csa #(
     .go_valid           (go_valid),
     .go_addr            (go_addr),
     .go_txn             (go_txn),
+    .go_own             (go_own),
     .go_wb_valid        (go_wb_valid),
     .go_wb_addr         (go_wb_addr),
     .ereq_rd_avail      (ereq_rd_avail),

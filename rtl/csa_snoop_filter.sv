@@ -19,6 +19,7 @@ module csa_snoop_filter
   input  logic [1:0]                  go_valid,
   input  logic [1:0][37:0]            go_addr,
   input  logic [1:0][11:0]            go_txn,
+  input  logic [1:0]                  go_own,
   input  logic [1:0]                  go_wb_valid,
   input  logic [1:0][37:0]            go_wb_addr,
 
@@ -81,6 +82,7 @@ module csa_snoop_filter
     logic                   res_ans;
     logic                   res_rqo;
     logic [3:0]             entry;
+    logic                   place;
     msg_t                   msg;
   } op_t;
 
@@ -99,6 +101,10 @@ module csa_snoop_filter
 
   function automatic logic [3:0] first_of(logic [3:0] mask);
     return mask & ~(mask - 4'd1);
+  endfunction
+
+  function automatic logic [15:0] first_of16(logic [15:0] mask);
+    return mask & ~(mask - 16'd1);
   endfunction
 
   function automatic logic [1:0] way_of(logic [3:0] one_hot);
@@ -306,6 +312,12 @@ module csa_snoop_filter
 
   // egress request staging, kept until the request passes the filter
   msg_t       request_msg [4];
+  logic [3:0] request_place;
+  logic       place_take;
+  logic       place_want;
+  logic [3:0] place_entry;
+  logic [TRACK-1:0] place_candidates;
+  msg_t       place_msg;
   logic [2:0] request_wr;
   logic [2:0] request_issue;
   logic [2:0] request_commit;
@@ -321,11 +333,36 @@ module csa_snoop_filter
 
   assign request_head      = request_msg[request_issue[1:0]];
   assign request_held_set  = request_msg[request_commit[1:0]].hdr[33:26];
-  assign request_used_next = request_wr + 3'(request_take) - request_commit - 3'(request_commit_now);
+  assign request_used_next = request_wr + 3'(request_take) + 3'(place_take) - request_commit - 3'(request_commit_now);
+
+  // A placement enters the staging as a read of its line that is not sent, with
+  // the tracker entry in its line field. It goes ahead of the egress request
+  // queue, so it passes the filter before any request that the model can send
+  // for the line after the grant.
+  always_comb begin
+    place_msg             = '0;
+    place_msg.line        = 6'(place_entry);
+    place_msg.hdr[7:0]    = track_own[place_entry] ? OP_RD_OWN : OP_RD_SHARED;
+    place_msg.hdr[19:8]   = track_txn[place_entry];
+    place_msg.hdr[63:26]  = track_line[place_entry];
+  end
 
   always_ff @(posedge clk) begin
-    if (request_take)
-      request_msg[request_wr[1:0]] <= ereq_rd_data[0];
+    if (request_take) begin
+      request_msg[request_wr[1:0]]  <= ereq_rd_data[0];
+      request_place[request_wr[1:0]] <= 1'b0;
+    end
+    if (place_take) begin
+      request_msg[request_wr[1:0]]  <= place_msg;
+      request_place[request_wr[1:0]] <= 1'b1;
+    end
+  end
+
+  // the next fill is picked a cycle ahead, leaving out the one going now
+  always_comb begin
+    place_candidates = track_valid & ~track_placed & ~track_place_sent;
+    if (place_take)
+      place_candidates[place_entry] = 1'b0;
   end
 
   assign ereq_rd_take = {1'b0, request_take};
@@ -415,6 +452,13 @@ module csa_snoop_filter
   logic [3:0]                        track_slot;
   logic [TRACK-1:0]                  track_insert;
   logic                              insert_valid;
+  logic                              insert_place;
+  logic [3:0]                        insert_slot;
+  logic [TRACK-1:0]                  track_placed;
+  logic [TRACK-1:0]                  track_own;
+  logic [TRACK-1:0]                  track_place_sent;
+  logic [1:0]                        go_untracked;
+  logic [1:0][TRACK-1:0]             go_insert;
 
   // snoops taken from lrx and snoops decided in f3, counted for the grant stamps
   logic [SNOOP_COUNT-1:0] snoops_taken;
@@ -426,12 +470,34 @@ module csa_snoop_filter
     for (int i = TRACK - 1; i >= 0; i--)
       if (!track_valid[i])
         track_slot = 4'(i);
-    track_insert = insert_valid ? TRACK'(1) << track_slot : '0;
+    track_insert = insert_valid && !insert_place ? TRACK'(1) << track_slot : '0;
     track_full   = (track_valid | track_insert) == '1;
     for (int i = 0; i < TRACK; i++)
       track_grant[i] = track_valid[i] && !track_granted[i] &&
                        ((go_valid[0] && go_addr[0] == track_line[i] && go_txn[0] == track_txn[i]) ||
                         (go_valid[1] && go_addr[1] == track_line[i] && go_txn[1] == track_txn[i]));
+  end
+
+  // A grant that matches no entry answers a read that a link reset took out of
+  // the tracker, or one that an emulator reset discarded. Its line is entered
+  // as granted but not yet placed, and a placement puts it into the table. The
+  // first free entry is left for the insert of the read in f3.
+  always_comb begin
+    logic [TRACK-1:0] free;
+    for (int k = 0; k < 2; k++) begin
+      go_untracked[k] = go_valid[k] && !emu_q;
+      for (int i = 0; i < TRACK; i++)
+        if (track_valid[i] && go_addr[k] == track_line[i] && go_txn[k] == track_txn[i])
+          go_untracked[k] = 1'b0;
+    end
+    free        = ~track_valid & ~track_insert;
+    free        = free & ~first_of16(free);
+    go_insert   = '0;
+    for (int k = 0; k < 2; k++)
+      if (go_untracked[k]) begin
+        go_insert[k] = first_of16(free);
+        free         = free & ~go_insert[k];
+      end
   end
 
   // recovery marks of lines whose data a model answer carried
@@ -657,6 +723,7 @@ module csa_snoop_filter
     end else if (grant_request || grant_beside) begin
       issue_op.kind = K_REQ;
       issue_op.msg  = request_head;
+      issue_op.place = request_place[request_issue[1:0]];
     end else begin
       issue_op.kind           = K_WB;
       issue_op.msg.hdr[63:26] = wb_line;
@@ -696,6 +763,8 @@ module csa_snoop_filter
   logic               f1_staged_evict;
   logic               f2_behind_evict;
   logic               f1_beside;
+  logic               f1_unplaced;
+  logic               f2_unplaced;
   logic               f1_answer_ahead;
   logic               f2_answer_ahead;
   logic               dirty_commit;
@@ -723,6 +792,16 @@ module csa_snoop_filter
         f1_answer_ahead = 1'b1;
   end
 
+  // A line granted to the model and not yet placed in the table: its snoops
+  // are forwarded. A snoop in F1 to F3 when such a grant arrives was taken
+  // by lrx before it.
+  always_comb begin
+    f1_unplaced = 1'b0;
+    for (int i = 0; i < TRACK; i++)
+      if (track_valid[i] && !track_placed[i] && track_line[i] == line_of(f1_op.msg.hdr))
+        f1_unplaced = 1'b1;
+  end
+
   // DIRTY_EVICTs of the line among the staged requests, from the oldest one not yet committed,
   // and in the egress request queue
   always_comb begin
@@ -739,6 +818,7 @@ module csa_snoop_filter
     f2_use_last  <= write_valid && !emu_q && write_set == f1_op.msg.hdr[33:26];
     f2_use_write <= f3_valid && f3_op.msg.hdr[33:26] == f1_op.msg.hdr[33:26] && d_write && !emu_q;
     f2_r1_block  <= f1_r1_block;
+    f2_unplaced  <= f1_unplaced;
     f2_match     <= f1_match;
     f2_behind_evict <= (ereq_rd_evict || f1_staged_evict) &&
                        !(dirty_commit && line_of(f3_op.msg.hdr) == line_of(f1_op.msg.hdr));
@@ -757,6 +837,7 @@ module csa_snoop_filter
   logic         f3_tag_ahead;
   logic         f3_line_ahead;
   logic         f3_r1_block;
+  logic         f3_unplaced;
   logic [ENTRIES-1:0] f3_match;
 
   always_comb begin
@@ -770,7 +851,7 @@ module csa_snoop_filter
       f2_tag_match[w] = f2_row[32 * w + 2 +: 30] == f2_op.msg.hdr[63:34];
     f2_tracked = '0;
     for (int i = 0; i < TRACK; i++)
-      if (track_valid[i] && !track_free[i] && track_line[i][7:0] == f2_op.msg.hdr[33:26])
+      if (track_valid[i] && track_placed[i] && !track_free[i] && track_line[i][7:0] == f2_op.msg.hdr[33:26])
         f2_tracked[track_way[i]] = 1'b1;
     if (insert_valid && insert_set == f2_op.msg.hdr[33:26])
       f2_tracked[insert_way] = 1'b1;
@@ -837,6 +918,7 @@ module csa_snoop_filter
     f3_tag_ahead  <= f3_op.msg.hdr[63:34] == f2_op.msg.hdr[63:34];
     f3_line_ahead <= f3_valid && line_of(f3_op.msg.hdr) == line_of(f2_op.msg.hdr);
     f3_r1_block   <= f2_r1;
+    f3_unplaced   <= f2_unplaced;
     f3_match      <= f2_match;
     f3_marked     <= f2_marked;
     f3_mark_hit   <= f2_mark_hit;
@@ -953,7 +1035,7 @@ module csa_snoop_filter
             d_credit  = 1'b1;
             d_local   = 1'b1;
           end else if (!f3_op.lookup || !hit_any) begin
-            if (recovery)
+            if (recovery || f3_unplaced)
               d_forward = 1'b1;
             else begin
               d_ans     = 1'b1;
@@ -1020,7 +1102,34 @@ module csa_snoop_filter
         end
 
         K_REQ: begin
-          if (f3_class.flush_ack) begin
+          if (f3_op.place) begin
+            // a granted line that the table lacks: placed like the read, and not sent
+            if (r1_block || (hit_any && hit_state == ST_L)) begin
+              d_hold = 1'b1;
+            end else if (hit_any) begin
+              d_commit = 1'b1;
+              d_insert = 1'b1;
+              d_state  = f3_class.rd_own ? ST_O : hit_state;
+              d_write  = d_state != hit_state;
+            end else if (free_ways != '0) begin
+              d_commit     = 1'b1;
+              d_write      = 1'b1;
+              d_new_tag    = 1'b1;
+              d_way        = victim_way_free ? victim_one_hot : free_one;
+              d_insert_way = victim_way_free ? bi_way : way_of(free_one);
+              d_insert     = 1'b1;
+              d_state      = f3_class.rd_own ? ST_O : ST_S;
+            end else begin
+              d_hold = 1'b1;
+              if (!victim_pending && victim_any) begin
+                d_bi     = 1'b1;
+                d_bi_way = victim_one;
+                d_write  = 1'b1;
+                d_way    = victim_one;
+                d_state  = ST_L;
+              end
+            end
+          end else if (f3_class.flush_ack) begin
             d_commit       = 1'b1;
             d_end_recovery = 1'b1;
           end else if (!f3_class.line_request) begin
@@ -1229,6 +1338,8 @@ module csa_snoop_filter
     insert_set    <= f3_op.msg.hdr[33:26];
     insert_line   <= line_of(f3_op.msg.hdr);
     insert_txn    <= hdr_txn(f3_op.msg.hdr);
+    insert_place   <= f3_op.place;
+    insert_slot   <= f3_op.msg.line[3:0];
     if (rst_q) begin
       write_valid  <= 1'b0;
       insert_valid <= 1'b0;
@@ -1259,7 +1370,7 @@ module csa_snoop_filter
 
   always_comb begin
     for (int i = 0; i < TRACK; i++)
-      track_free[i] = track_valid[i] && track_granted[i] &&
+      track_free[i] = track_valid[i] && track_granted[i] && track_placed[i] &&
                       stamp_reached(track_stamp[i], snoops_decided + SNOOP_COUNT'(snoop_deciding));
   end
 
@@ -1274,23 +1385,60 @@ module csa_snoop_filter
   end
 
   // request tracker, written from the insert registers a cycle after the decision
+  // A link reset keeps the entries whose reads have been granted, because the
+  // model holds or will hold those lines while the table is cleared. They are
+  // placed again. The snoop counts restart with the reset, so their
+  // stamps restart too.
   always_ff @(posedge clk) begin
-    if (insert_valid) begin
+    if (insert_valid && !insert_place) begin
       track_line[track_slot] <= insert_line;
       track_txn[track_slot]  <= insert_txn;
       track_way[track_slot]  <= insert_way;
     end
+    if (insert_valid && insert_place)
+      track_way[insert_slot] <= insert_way;
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < TRACK; i++)
+        if (go_insert[k][i]) begin
+          track_line[i] <= go_addr[k];
+          track_txn[i]  <= go_txn[k];
+          track_own[i]  <= go_own[k];
+        end
     for (int i = 0; i < TRACK; i++)
-      if (track_grant[i])
+      if (rst_q)
+        track_stamp[i] <= '0;
+      else if (track_grant[i] || go_insert[0][i] || go_insert[1][i])
         track_stamp[i] <= snoops_taken;
-    if (rst_q || emu_q) begin
-      track_valid   <= '0;
-      track_granted <= '0;
+    if (emu_q) begin
+      track_valid     <= '0;
+      track_granted   <= '0;
+      track_placed    <= '0;
+      track_place_sent <= '0;
+    end else if (rst_q) begin
+      track_valid     <= track_valid & track_granted;
+      track_placed    <= '0;
+      track_place_sent <= '0;
     end else begin
-      track_valid   <= (track_valid & ~track_free) | track_insert;
-      track_granted <= (track_granted | track_grant) & ~track_free & ~track_insert;
+      track_valid     <= (track_valid & ~track_free) | track_insert | go_insert[0] | go_insert[1];
+      track_granted   <= (track_granted | track_grant | go_insert[0] | go_insert[1]) & ~track_free & ~track_insert;
+      track_placed    <= (track_placed | track_insert) & ~go_insert[0] & ~go_insert[1] & ~track_free;
+      track_place_sent <= track_place_sent & ~go_insert[0] & ~go_insert[1] & ~track_free;
+      if (insert_valid && insert_place)
+        track_placed[insert_slot] <= 1'b1;
+      if (place_take)
+        track_place_sent[place_entry] <= 1'b1;
     end
   end
+
+  // next placement to issue
+  always_ff @(posedge clk) begin
+    place_want <= place_candidates != '0 && !emu_q && !rst_q;
+    place_entry <= '0;
+    for (int i = TRACK - 1; i >= 0; i--)
+      if (place_candidates[i])
+        place_entry <= 4'(i);
+  end
+
 
   // recovery marks, written from the insert registers a cycle after the decision
   always_comb begin
@@ -1389,6 +1537,7 @@ module csa_snoop_filter
       request_issue  <= '0;
       request_commit <= '0;
       request_take   <= 1'b0;
+      place_take      <= 1'b0;
       request_held   <= 1'b0;
       request_retry  <= 1'b0;
       request_answer_wait <= 1'b0;
@@ -1396,8 +1545,10 @@ module csa_snoop_filter
       victim_ready   <= 1'b0;
       bi_active      <= 1'b0;
     end else begin
-      request_wr   <= request_wr + 3'(request_take);
-      request_take <= request_used_next < 3'd4 && (ereq_rd_avail[1] || (ereq_rd_avail[0] && !request_take));
+      request_wr   <= request_wr + 3'(request_take) + 3'(place_take);
+      place_take    <= request_used_next < 3'd4 && place_want && !place_take;
+      request_take <= request_used_next < 3'd4 && !(place_want && !place_take) &&
+                      (ereq_rd_avail[1] || (ereq_rd_avail[0] && !request_take));
       if (request_hold_now)
         request_issue <= request_commit;
       else
