@@ -310,6 +310,27 @@ module csa_snoop_filter
 
   assign esnp_rd_take = {1'b0, model_take};
 
+  // request tracker
+  logic [TRACK-1:0]                  track_valid;
+  logic [TRACK-1:0][37:0]            track_line;
+  logic [TRACK-1:0][11:0]            track_txn;
+  logic [TRACK-1:0][1:0]             track_way;
+  logic [TRACK-1:0]                  track_granted;
+  logic [TRACK-1:0][SNOOP_COUNT-1:0] track_stamp;
+  logic [TRACK-1:0]                  track_grant;
+  logic [TRACK-1:0]                  track_free;
+  logic                              track_full;
+  logic [3:0]                        track_slot;
+  logic [TRACK-1:0]                  track_insert;
+  logic                              insert_valid;
+  logic                              insert_place;
+  logic [3:0]                        insert_slot;
+  logic [TRACK-1:0]                  track_placed;
+  logic [TRACK-1:0]                  track_own;
+  logic [TRACK-1:0]                  track_place_sent;
+  logic [1:0]                        go_untracked;
+  logic [1:0][TRACK-1:0]             go_insert;
+
   // egress request staging, kept until the request passes the filter
   msg_t       request_msg [4];
   logic [3:0] request_place;
@@ -438,27 +459,6 @@ module csa_snoop_filter
       done_rd <= done_rd + 3'(done_pop);
     end
   end
-
-  // request tracker
-  logic [TRACK-1:0]                  track_valid;
-  logic [TRACK-1:0][37:0]            track_line;
-  logic [TRACK-1:0][11:0]            track_txn;
-  logic [TRACK-1:0][1:0]             track_way;
-  logic [TRACK-1:0]                  track_granted;
-  logic [TRACK-1:0][SNOOP_COUNT-1:0] track_stamp;
-  logic [TRACK-1:0]                  track_grant;
-  logic [TRACK-1:0]                  track_free;
-  logic                              track_full;
-  logic [3:0]                        track_slot;
-  logic [TRACK-1:0]                  track_insert;
-  logic                              insert_valid;
-  logic                              insert_place;
-  logic [3:0]                        insert_slot;
-  logic [TRACK-1:0]                  track_placed;
-  logic [TRACK-1:0]                  track_own;
-  logic [TRACK-1:0]                  track_place_sent;
-  logic [1:0]                        go_untracked;
-  logic [1:0][TRACK-1:0]             go_insert;
 
   // snoops taken from lrx and snoops decided in f3, counted for the grant stamps
   logic [SNOOP_COUNT-1:0] snoops_taken;
