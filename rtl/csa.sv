@@ -208,7 +208,17 @@ module csa #(
     .rd_data       (),
     .rd_ahead      (ireq_rd_ahead),
     .rd_take       (ireq_rd_take),
-    .rd_last_data  (ireq_rd_last_data)
+    .rd_last_data  (ireq_rd_last_data),
+    .rd_rewind      (1'b0),
+    .rd_done_valid  ('0),
+    .rd_done_pos    ('0),
+    .rd_give_valid  ('0),
+    .rd_give_pos    ('0),
+    .rd_give_freed  ('0),
+    .rd_pos         (),
+    .rd_done        (),
+    .rd_given       (),
+    .rd_given_freed ()
   );
 
   csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(1), .AHEAD_BITS(SCHEDULE_BITS)) u_isnp_queue (
@@ -230,7 +240,17 @@ module csa #(
     .rd_data       (),
     .rd_ahead      (isnp_rd_ahead),
     .rd_take       (isnp_rd_take),
-    .rd_last_data  (isnp_rd_last_data)
+    .rd_last_data  (isnp_rd_last_data),
+    .rd_rewind      (1'b0),
+    .rd_done_valid  ('0),
+    .rd_done_pos    ('0),
+    .rd_give_valid  ('0),
+    .rd_give_pos    ('0),
+    .rd_give_freed  ('0),
+    .rd_pos         (),
+    .rd_done        (),
+    .rd_given       (),
+    .rd_given_freed ()
   );
 
   csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .AHEAD_BITS(SCHEDULE_BITS)) u_irsp_queue (
@@ -252,7 +272,17 @@ module csa #(
     .rd_data       (),
     .rd_ahead      (irsp_rd_ahead),
     .rd_take       (irsp_rd_take),
-    .rd_last_data  (irsp_rd_last_data)
+    .rd_last_data  (irsp_rd_last_data),
+    .rd_rewind      (1'b0),
+    .rd_done_valid  ('0),
+    .rd_done_pos    ('0),
+    .rd_give_valid  ('0),
+    .rd_give_pos    ('0),
+    .rd_give_freed  ('0),
+    .rd_pos         (),
+    .rd_done        (),
+    .rd_given       (),
+    .rd_given_freed ()
   );
 
   // egress queues, emulator to link
@@ -279,6 +309,47 @@ module csa #(
   msg_t [1:0]             ersp_rd_data;
   logic [1:0]             ersp_rd_take;
 
+  // replay of the egress queues: entries sent whole on ltx, or consumed by
+  // the filter, are released; the rest are taken again after a link reset
+  localparam int POS_WIDTH = $clog2(HDR_QUEUE_DEPTH / 2) + 1;
+  logic                          sent_valid;
+  tag_t [1:0]                    sent_tag;
+  logic                          given_valid;
+  tag_t                          given_tag;
+  logic                          ereq_done_valid;
+  logic [3:0]                    ereq_done_pos;
+  logic                          ereq_give_valid;
+  logic [3:0]                    ereq_give_pos;
+  logic [2:0]                    ereq_rd_done_valid;
+  logic [2:0][POS_WIDTH-1:0]     ereq_rd_done_pos;
+  logic [1:0]                    esnp_rd_done_valid;
+  logic [1:0][POS_WIDTH-1:0]     esnp_rd_done_pos;
+  logic [1:0]                    ersp_rd_done_valid;
+  logic [1:0][POS_WIDTH-1:0]     ersp_rd_done_pos;
+  logic [1:0][POS_WIDTH-1:0]     ereq_rd_pos;
+  logic [1:0][POS_WIDTH-1:0]     esnp_rd_pos;
+  logic [1:0][POS_WIDTH-1:0]     ersp_rd_pos;
+  logic [1:0][3:0]               ersp_rd_pos_wide;
+  logic [1:0]                    ereq_rd_done;
+  logic [1:0]                    ereq_rd_given;
+  logic [1:0]                    ereq_rd_given_freed;
+  logic [1:0]                    esnp_rd_done;
+  logic [1:0]                    esnp_rd_given;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      ereq_rd_done_valid[k] = sent_valid && sent_tag[k].queue == TAG_EREQ;
+      ereq_rd_done_pos[k]   = sent_tag[k].pos[POS_WIDTH-1:0];
+      esnp_rd_done_valid[k] = sent_valid && sent_tag[k].queue == TAG_ESNP;
+      esnp_rd_done_pos[k]   = sent_tag[k].pos[POS_WIDTH-1:0];
+      ersp_rd_done_valid[k] = sent_valid && sent_tag[k].queue == TAG_ERSP;
+      ersp_rd_done_pos[k]   = sent_tag[k].pos[POS_WIDTH-1:0];
+      ersp_rd_pos_wide[k]   = 4'(ersp_rd_pos[k]);
+    end
+    ereq_rd_done_valid[2] = ereq_done_valid;
+    ereq_rd_done_pos[2]   = ereq_done_pos[POS_WIDTH-1:0];
+  end
+
   // snoop channel entries carry a flag for a DIRTY_EVICT of their line sent ahead of them
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -289,7 +360,7 @@ module csa #(
   end
 
   // their readers copy an entry in the cycle of its take
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_ereq_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .REPLAY(1'b1), .DONES(3)) u_ereq_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
     .wr_hold       (emu_xrst[HOLD_EREQ]),
@@ -308,10 +379,20 @@ module csa #(
     .rd_data       (ereq_rd_data),
     .rd_ahead      (),
     .rd_take       (ereq_rd_take),
-    .rd_last_data  ()
+    .rd_last_data  (),
+    .rd_rewind      (link_xrst[HOLD_EREQ]),
+    .rd_done_valid  (ereq_rd_done_valid),
+    .rd_done_pos    (ereq_rd_done_pos),
+    .rd_give_valid  ({given_valid && given_tag.queue == TAG_EREQ, ereq_give_valid}),
+    .rd_give_pos    ({given_tag.pos[POS_WIDTH-1:0], ereq_give_pos[POS_WIDTH-1:0]}),
+    .rd_give_freed  (2'b10),
+    .rd_pos         (ereq_rd_pos),
+    .rd_done        (ereq_rd_done),
+    .rd_given       (ereq_rd_given),
+    .rd_given_freed (ereq_rd_given_freed)
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t) + 1), .SHOW_DELAY(0)) u_esnp_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t) + 1), .SHOW_DELAY(0), .REPLAY(1'b1), .DONES(2), .GIVES(1)) u_esnp_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
     .wr_hold       (emu_xrst[HOLD_ESNP]),
@@ -330,10 +411,20 @@ module csa #(
     .rd_data       (esnp_rd_entry),
     .rd_ahead      (),
     .rd_take       (esnp_rd_take),
-    .rd_last_data  ()
+    .rd_last_data  (),
+    .rd_rewind      (link_xrst[HOLD_ESNP]),
+    .rd_done_valid  (esnp_rd_done_valid),
+    .rd_done_pos    (esnp_rd_done_pos),
+    .rd_give_valid  (given_valid && given_tag.queue == TAG_ESNP),
+    .rd_give_pos    (given_tag.pos[POS_WIDTH-1:0]),
+    .rd_give_freed  (1'b1),
+    .rd_pos         (esnp_rd_pos),
+    .rd_done        (esnp_rd_done),
+    .rd_given       (esnp_rd_given),
+    .rd_given_freed ()
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0)) u_ersp_queue (
+  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .REPLAY(1'b1), .DONES(2), .GIVES(1)) u_ersp_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
     .wr_hold       (emu_xrst[HOLD_ERSP]),
@@ -352,7 +443,17 @@ module csa #(
     .rd_data       (ersp_rd_data),
     .rd_ahead      (),
     .rd_take       (ersp_rd_take),
-    .rd_last_data  ()
+    .rd_last_data  (),
+    .rd_rewind      (link_xrst[HOLD_ERSP]),
+    .rd_done_valid  (ersp_rd_done_valid),
+    .rd_done_pos    (ersp_rd_done_pos),
+    .rd_give_valid  (1'b0),
+    .rd_give_pos    ('0),
+    .rd_give_freed  (1'b0),
+    .rd_pos         (ersp_rd_pos),
+    .rd_done        (),
+    .rd_given       (),
+    .rd_given_freed ()
   );
 
   // line buffers
@@ -426,7 +527,8 @@ module csa #(
     .wr_lines_held  (),
     .rd_clk         (link_domain_clk),
     .rd_rst         (link_queue_rst),
-    .rd_hold        (link_xrst[HOLD_ELINES]),
+    // a line is freed once ltx has taken its last slot, also in the cycles in which a link reset begins
+    .rd_hold        (1'b0),
     .rd_en          (elb_rd_en),
     .rd_idx         (elb_rd_idx),
     .rd_quarter     (elb_rd_quarter),
@@ -450,6 +552,8 @@ module csa #(
   logic                        bad_slot;
   logic                        ans_valid;
   msg_t                        ans_msg;
+  tag_t                        ans_tag;
+  tag_t                        rqo_tag;
   logic                        ans_from_wb;
   logic [1:0]                  ans_credit;
   logic                        rqo_valid;
@@ -516,9 +620,20 @@ module csa #(
     .go_wb_addr         (go_wb_addr),
     .ereq_rd_avail      (ereq_rd_avail),
     .ereq_rd_data       (ereq_rd_data),
+    .ereq_rd_pos        (4'(ereq_rd_pos[0])),
+    .ereq_rd_done       (ereq_rd_done[0]),
+    .ereq_rd_given      (ereq_rd_given[0]),
+    .ereq_rd_given_freed (ereq_rd_given_freed[0]),
     .ereq_rd_take       (ereq_rd_take),
+    .ereq_done_valid    (ereq_done_valid),
+    .ereq_done_pos      (ereq_done_pos),
+    .ereq_give_valid    (ereq_give_valid),
+    .ereq_give_pos      (ereq_give_pos),
     .esnp_rd_avail      (esnp_rd_avail),
     .esnp_rd_data       (esnp_rd_data),
+    .esnp_rd_pos        (4'(esnp_rd_pos[0])),
+    .esnp_rd_done       (esnp_rd_done[0]),
+    .esnp_rd_given      (esnp_rd_given[0]),
     .esnp_rd_take       (esnp_rd_take),
     .esnp_rd_behind_evict (esnp_rd_behind_evict),
     .irsp_wr_count      (irsp_wr_count),
@@ -528,10 +643,12 @@ module csa #(
     .isnp_wr_free       (isnp_wr_free),
     .ans_valid          (ans_valid),
     .ans_msg            (ans_msg),
+    .ans_tag            (ans_tag),
     .ans_from_wb        (ans_from_wb),
     .ans_credit         (ans_credit),
     .rqo_valid          (rqo_valid),
     .rqo_msg            (rqo_msg),
+    .rqo_tag            (rqo_tag),
     .rqo_track          (rqo_track),
     .rqo_credit         (rqo_credit),
     .wb_done_valid      (wb_done_valid),
@@ -555,17 +672,24 @@ module csa #(
     .ltx_crd          (ltx_crd),
     .ans_valid        (ans_valid),
     .ans_msg          (ans_msg),
+    .ans_tag          (ans_tag),
     .ans_from_wb      (ans_from_wb),
     .ans_credit       (ans_credit),
     .rqo_valid        (rqo_valid),
     .rqo_msg          (rqo_msg),
+    .rqo_tag          (rqo_tag),
     .rqo_track        (rqo_track),
     .rqo_credit       (rqo_credit),
     .wb_done_valid    (wb_done_valid),
     .wb_done_addr     (wb_done_addr),
     .ersp_rd_avail    (ersp_rd_avail),
     .ersp_rd_data     (ersp_rd_data),
+    .ersp_rd_pos      (ersp_rd_pos_wide),
     .ersp_rd_take     (ersp_rd_take),
+    .sent_valid       (sent_valid),
+    .sent_tag         (sent_tag),
+    .given_valid      (given_valid),
+    .given_tag        (given_tag),
     .elb_rd_en        (elb_rd_en),
     .elb_rd_idx       (elb_rd_idx),
     .elb_rd_quarter   (elb_rd_quarter),

@@ -3,8 +3,12 @@ module csa_hdr_queue #(
   parameter  int WIDTH       = 134,
   parameter  int SHOW_DELAY  = 1,
   parameter  logic [WIDTH-1:0] AHEAD_BITS = '0,
+  parameter  bit REPLAY      = 1'b0,
+  parameter  int DONES       = 3,
+  parameter  int GIVES       = 2,
   localparam int COUNT_WIDTH = $clog2(DEPTH) + 2,
-  localparam int FREE_WIDTH  = $clog2(DEPTH + 1)
+  localparam int FREE_WIDTH  = $clog2(DEPTH + 1),
+  localparam int POS_WIDTH   = $clog2(DEPTH / 2) + 1
 ) (
   input  logic                   wr_clk,
   input  logic                   wr_rst,
@@ -25,7 +29,20 @@ module csa_hdr_queue #(
   output logic [1:0][WIDTH-1:0]  rd_data,
   output logic [1:0][WIDTH-1:0]  rd_ahead,
   input  logic [1:0]             rd_take,
-  output logic [1:0][WIDTH-1:0]  rd_last_data
+  output logic [1:0][WIDTH-1:0]  rd_last_data,
+
+  // replay: entries are released in order once done, and taken again from
+  // the oldest one not released after a rewind
+  input  logic                   rd_rewind,
+  input  logic [DONES-1:0]       rd_done_valid,
+  input  logic [DONES-1:0][POS_WIDTH-1:0] rd_done_pos,
+  input  logic [GIVES-1:0]       rd_give_valid,
+  input  logic [GIVES-1:0][POS_WIDTH-1:0] rd_give_pos,
+  input  logic [GIVES-1:0]       rd_give_freed,
+  output logic [1:0][POS_WIDTH-1:0] rd_pos,
+  output logic [1:0]             rd_done,
+  output logic [1:0]             rd_given,
+  output logic [1:0]             rd_given_freed
 );
 
   localparam int LANE_DEPTH = DEPTH / 2;
@@ -94,6 +111,17 @@ module csa_hdr_queue #(
   logic                   read_step;
   logic [1:0]             read_take;
   logic [1:0]             lane_read;
+  logic [COUNT_WIDTH-1:0] release_total;
+  logic [ADDR_WIDTH-1:0]  release_addr [2];
+  logic [COUNT_WIDTH-1:0] take_bin     [2];
+  logic [COUNT_WIDTH-1:0] take_gray    [2];
+  logic [1:0][LANE_DEPTH-1:0] entry_done;
+  logic [1:0][LANE_DEPTH-1:0] entry_given;
+  logic [1:0][LANE_DEPTH-1:0] entry_given_freed;
+  logic [1:0]             release_take;
+  logic                   release_lane;
+  logic [1:0]             lane_release;
+  logic [1:0][POS_WIDTH-1:0] release_pos;
 
   // The first valid entry goes to write_lane, a second one to the other
   // lane. Storage is written whether or not the side is held: the entry
@@ -219,9 +247,11 @@ module csa_hdr_queue #(
 
   assign read_lane = read_total[0];
 
+  // A replaying reader takes entries ahead of their release, and the writer
+  // sees a place free only once it is released.
   always_comb begin
     for (int lane = 0; lane < 2; lane++)
-      lane_ready[lane] = write_gray_sync[lane] != read_gray[lane];
+      lane_ready[lane] = write_gray_sync[lane] != (REPLAY ? take_gray[lane] : read_gray[lane]);
   end
 
   assign rd_avail[0] = !rd_hold && lane_ready[read_lane] && !lane_ready[!read_lane];
@@ -284,9 +314,42 @@ module csa_hdr_queue #(
       rd_ahead[entry] <= ahead_from[entry + int'(read_take[0]) + int'(read_take[1])];
   end
 
+  // release of done entries, oldest first, two a cycle at most
+  logic [1:0] done_now;
+
   always_comb begin
-    for (int lane = 0; lane < 2; lane++)
-      lane_read[lane] = lane == int'(read_lane) ? read_take[0] : read_take[1];
+    done_now = '0;
+    for (int event_index = 0; event_index < DONES; event_index++)
+      for (int entry = 0; entry < 2; entry++)
+        if (rd_done_valid[event_index] && rd_done_pos[event_index] == release_pos[entry])
+          done_now[entry] = 1'b1;
+  end
+
+  assign release_lane   = REPLAY ? release_total[0] : read_lane;
+  assign release_pos[0] = {release_addr[release_lane], release_lane};
+  assign release_pos[1] = {release_addr[!release_lane], !release_lane};
+
+  always_comb begin
+    if (REPLAY) begin
+      // an entry done in this cycle is released at once
+      release_take[0] = entry_done[release_lane][release_addr[release_lane]] || done_now[0];
+      release_take[1] = release_take[0] && (entry_done[!release_lane][release_addr[!release_lane]] || done_now[1]);
+    end else
+      release_take = read_take;
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_read[lane]    = lane == int'(read_lane) ? read_take[0] : read_take[1];
+      lane_release[lane] = lane == int'(release_lane) ? release_take[0] : release_take[1];
+    end
+    for (int entry = 0; entry < 2; entry++) begin
+      logic                  lane;
+      logic [ADDR_WIDTH-1:0] addr;
+      lane                  = read_lane ^ entry[0];
+      addr                  = read_addr_copy[0][lane];
+      rd_pos[entry]         = {addr, lane};
+      rd_done[entry]        = entry_done[lane][addr];
+      rd_given[entry]       = entry_given[lane][addr];
+      rd_given_freed[entry] = entry_given_freed[lane][addr];
+    end
   end
 
   always_ff @(posedge rd_clk) begin
@@ -305,21 +368,76 @@ module csa_hdr_queue #(
         read_shown[lane] <= '0;
       end
     end else begin
-      read_total <= read_total + COUNT_WIDTH'(read_take[0]) + COUNT_WIDTH'(read_take[1]);
-      for (int slice = 0; slice < SLICES; slice++) begin
-        if (read_step)
-          read_odd[slice] <= !read_odd[slice];
-        for (int lane = 0; lane < 2; lane++)
-          if (lane_read[lane])
-            read_addr_copy[slice][lane] <= next_addr(read_addr_copy[slice][lane]);
+      if (REPLAY && rd_rewind) begin
+        read_total <= release_total + COUNT_WIDTH'(release_take[0]) + COUNT_WIDTH'(release_take[1]);
+        for (int slice = 0; slice < SLICES; slice++) begin
+          read_odd[slice] <= release_total[0] ^ (release_take[0] ^ release_take[1]);
+          for (int lane = 0; lane < 2; lane++)
+            read_addr_copy[slice][lane] <= lane_release[lane] ? next_addr(release_addr[lane]) : release_addr[lane];
+        end
+      end else begin
+        read_total <= read_total + COUNT_WIDTH'(read_take[0]) + COUNT_WIDTH'(read_take[1]);
+        for (int slice = 0; slice < SLICES; slice++) begin
+          if (read_step)
+            read_odd[slice] <= !read_odd[slice];
+          for (int lane = 0; lane < 2; lane++)
+            if (lane_read[lane])
+              read_addr_copy[slice][lane] <= next_addr(read_addr_copy[slice][lane]);
+        end
       end
       for (int lane = 0; lane < 2; lane++) begin
         read_shown[lane] <= read_gray[lane];
-        if (lane_read[lane]) begin
+        if (lane_release[lane]) begin
           read_bin[lane]  <= read_bin[lane] + COUNT_WIDTH'(1);
           read_gray[lane] <= to_gray(read_bin[lane] + COUNT_WIDTH'(1));
         end
       end
+    end
+  end
+
+  // Take pointers and done flags of a replaying reader. Neither is cleared
+  // by the reader's hold, so that an entry done just before a hold is still
+  // released, and one not done is taken again after it.
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst_q) begin
+      release_total     <= '0;
+      entry_done        <= '0;
+      entry_given       <= '0;
+      entry_given_freed <= '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        release_addr[lane] <= '0;
+        take_bin[lane]     <= '0;
+        take_gray[lane]    <= '0;
+      end
+    end else begin
+      release_total <= release_total + COUNT_WIDTH'(release_take[0]) + COUNT_WIDTH'(release_take[1]);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_release[lane]) begin
+          release_addr[lane]                          <= next_addr(release_addr[lane]);
+          entry_done[lane][release_addr[lane]]        <= 1'b0;
+          entry_given[lane][release_addr[lane]]       <= 1'b0;
+          entry_given_freed[lane][release_addr[lane]] <= 1'b0;
+        end
+        if (rd_rewind) begin
+          take_bin[lane]  <= read_bin[lane] + COUNT_WIDTH'(lane_release[lane]);
+          take_gray[lane] <= to_gray(read_bin[lane] + COUNT_WIDTH'(lane_release[lane]));
+        end else if (lane_read[lane]) begin
+          take_bin[lane]  <= take_bin[lane] + COUNT_WIDTH'(1);
+          take_gray[lane] <= to_gray(take_bin[lane] + COUNT_WIDTH'(1));
+        end
+      end
+      for (int event_index = 0; event_index < DONES; event_index++)
+        if (rd_done_valid[event_index] &&
+            !(rd_done_pos[event_index] == release_pos[0] && release_take[0]) &&
+            !(rd_done_pos[event_index] == release_pos[1] && release_take[1]))
+          entry_done[rd_done_pos[event_index][0]][rd_done_pos[event_index][POS_WIDTH-1:1]] <= 1'b1;
+      for (int event_index = 0; event_index < GIVES; event_index++)
+        if (rd_give_valid[event_index] &&
+            !(rd_give_pos[event_index] == release_pos[0] && release_take[0]) &&
+            !(rd_give_pos[event_index] == release_pos[1] && release_take[1])) begin
+          entry_given[rd_give_pos[event_index][0]][rd_give_pos[event_index][POS_WIDTH-1:1]]       <= 1'b1;
+          entry_given_freed[rd_give_pos[event_index][0]][rd_give_pos[event_index][POS_WIDTH-1:1]] <= rd_give_freed[event_index];
+        end
     end
   end
 
@@ -351,6 +469,14 @@ module csa_hdr_queue #(
     end
     if (!rd_rst_q && !rd_hold)
       assert (rd_take != 2'b10 && (!rd_take[0] || rd_avail != 2'b00) && (!rd_take[1] || rd_avail[1]));
+    // a replaying reader marks done only what it has taken and not released
+    if (REPLAY && !rd_rst_q) begin
+      assert (!rd_rewind || rd_hold);
+      assert (COUNT_WIDTH'(read_total - release_total) <= COUNT_WIDTH'(DEPTH));
+      for (int event_index = 0; event_index < DONES; event_index++)
+        if (rd_done_valid[event_index])
+          assert (!entry_done[rd_done_pos[event_index][0]][rd_done_pos[event_index][POS_WIDTH-1:1]]);
+    end
   end
 
 endmodule

@@ -17,11 +17,13 @@ module csa_link_tx
 
   input  logic                 ans_valid,
   input  msg_t                 ans_msg,
+  input  tag_t                 ans_tag,
   input  logic                 ans_from_wb,
   output logic [1:0]           ans_credit,
 
   input  logic                 rqo_valid,
   input  msg_t                 rqo_msg,
+  input  tag_t                 rqo_tag,
   input  logic                 rqo_track,
   output logic                 rqo_credit,
   output logic                 wb_done_valid,
@@ -29,7 +31,14 @@ module csa_link_tx
 
   input  logic [1:0]           ersp_rd_avail,
   input  msg_t [1:0]           ersp_rd_data,
+  input  logic [1:0][3:0]      ersp_rd_pos,
   output logic [1:0]           ersp_rd_take,
+
+  // messages sent whole on ltx, and write-back data that an answer has taken
+  output logic                 sent_valid,
+  output tag_t [1:0]           sent_tag,
+  output logic                 given_valid,
+  output tag_t                 given_tag,
 
   output logic [1:0]           elb_rd_en,
   output logic [1:0][5:0]      elb_rd_idx,
@@ -89,6 +98,11 @@ module csa_link_tx
 
   // answer fifo, with counts, pointers and flags in registers so the decision starts from flops
   msg_t                 ans_store [ANS_DEPTH];
+  tag_t                 ans_tags  [ANS_DEPTH];
+  tag_t [1:0]           ans_view_tag;
+  tag_t                 ans_in_tag;
+  logic                 head_given;
+  tag_t                 head_given_tag;
   logic [ANS_DEPTH-1:0] ans_wb;
   logic [ANS_DEPTH-1:0] ans_strip;
   logic [ANS_DEPTH-1:0] ans_pending;
@@ -112,7 +126,8 @@ module csa_link_tx
   logic                 resolve_found;
   msg_t                 ans_head;
 
-  assign ans_in    = emu_q ? strip(ans_msg) : ans_msg;
+  assign ans_in     = emu_q ? strip(ans_msg) : ans_msg;
+  assign ans_in_tag = emu_q ? tag_t'('0) : ans_tag;
   assign ans_in_wb = ans_from_wb && !emu_q;
   assign ans_head  = ans_strip[ans_dec] ? strip(ans_store[ans_dec]) : ans_store[ans_dec];
   assign ans_base  = ans_count + (AW+1)'(ans_valid);
@@ -136,10 +151,15 @@ module csa_link_tx
     ans_view[1]      = ans_c2 ? (ans_strip[ans_dec1] ? strip(ans_store[ans_dec1]) : ans_store[ans_dec1]) : ans_in;
     ans_view_wb[1]   = ans_c2 ? (ans_wb & {ans_dec_hot[ANS_DEPTH-2:0], ans_dec_hot[ANS_DEPTH-1]}) != '0 : ans_in_wb;
     ans_view_data[1] = ans_c2 ? ans_head_data[1] : hdr_data(ans_in.hdr);
+    ans_view_tag[0]  = ans_c1 ? ans_tags[ans_dec] : ans_in_tag;
+    ans_view_tag[1]  = ans_c2 ? ans_tags[ans_dec1] : ans_in_tag;
   end
 
   // request-out fifo
   msg_t                     req_store [REQ_OUT_DEPTH];
+  tag_t                     req_tags  [REQ_OUT_DEPTH];
+  tag_t [1:0]               req_view_tag;
+  tag_t                     resolve_tag;
   logic [REQ_OUT_DEPTH-1:0] req_track;
   logic [REQ_OUT_DEPTH-1:0] req_drop;
   logic [REQ_OUT_DEPTH-1:0] req_pending;
@@ -207,6 +227,8 @@ module csa_link_tx
     req_have[1]       = req_c2;
     req_view[0]       = req_store[req_dec];
     req_view[1]       = req_store[req_dec1];
+    req_view_tag[0]   = req_tags[req_dec];
+    req_view_tag[1]   = req_tags[req_dec1];
     req_view_track[0] = (req_track & req_dec_hot) != '0;
     req_view_track[1] = (req_track & {req_dec_hot[REQ_OUT_DEPTH-2:0], req_dec_hot[REQ_OUT_DEPTH-1]}) != '0;
     req_view_drop[0]  = (req_drop & req_dec_hot) != '0;
@@ -246,12 +268,18 @@ module csa_link_tx
       end
     resolve_found = pair_found[0];
     resolve_line  = pair_line[0];
+    resolve_tag   = '0;
+    for (int i = 0; i < REQ_OUT_DEPTH; i++)
+      if (resolve_pick[i])
+        resolve_tag = resolve_tag | req_tags[i];
   end
 
   // an emulator reset marks the waiting answers, which lose their data when they are read
   always_ff @(posedge clk) begin
-    if (ans_valid)
+    if (ans_valid) begin
       ans_store[ans_wr] <= ans_in;
+      ans_tags[ans_wr]  <= ans_in_tag;
+    end
     if (resolve && resolve_found && !emu_q) begin
       ans_store[ans_dec].hdr[7:0] <= OP_RSP_I;
       ans_store[ans_dec].hdr[64]  <= 1'b1;
@@ -316,6 +344,19 @@ module csa_link_tx
     end
   end
 
+  // An answer that took a write-back's data holds the requests until it has
+  // been placed, so that the CLEAN_EVICT left behind never goes ahead of it.
+  always_ff @(posedge clk) begin
+    if (resolve && resolve_found)
+      head_given_tag <= resolve_tag;
+    if (rst_q || emu_q)
+      head_given <= 1'b0;
+    else if (resolve && resolve_found)
+      head_given <= 1'b1;
+    else if (take_ans[0])
+      head_given <= 1'b0;
+  end
+
   // the one-hot head and the kept compares agree with what they stand for
   always_ff @(posedge clk) begin
     if (!rst_q && ans_c1) begin
@@ -330,6 +371,7 @@ module csa_link_tx
     // a tracked request without data is a write-back whose data has left, so only its line is freed
     if (req_write) begin
       req_store[req_wr] <= rqo_msg;
+      req_tags[req_wr]  <= rqo_tag;
       req_track[req_wr] <= rqo_track && hdr_data(rqo_msg.hdr);
       req_drop[req_wr]  <= rqo_track && !hdr_data(rqo_msg.hdr);
     end
@@ -406,6 +448,8 @@ module csa_link_tx
 
   // response staging from the egress response queue
   msg_t       rsp_store [RSP_DEPTH];
+  tag_t       rsp_tags  [RSP_DEPTH];
+  tag_t [1:0] rsp_view_tag;
   logic [1:0] rsp_wr;
   logic [1:0] rsp_dec;
   logic [3:0] rsp_dec_hot;
@@ -432,6 +476,8 @@ module csa_link_tx
     rsp_have[1] = rsp_c2 && !emu_q;
     rsp_view[0] = rsp_store[rsp_dec];
     rsp_view[1] = rsp_store[rsp_dec + 2'd1];
+    rsp_view_tag[0] = rsp_tags[rsp_dec];
+    rsp_view_tag[1] = rsp_tags[rsp_dec + 2'd1];
     // decision flags by the one-hot head
     rsp_view_data = '0;
     for (int e = 0; e < RSP_DEPTH; e++) begin
@@ -445,10 +491,14 @@ module csa_link_tx
   end
 
   always_ff @(posedge clk) begin
-    if (rsp_take_q[0])
+    if (rsp_take_q[0]) begin
       rsp_store[rsp_wr] <= ersp_rd_data[0];
-    if (rsp_take_q[1])
+      rsp_tags[rsp_wr]  <= '{queue: TAG_ERSP, pos: ersp_rd_pos[0]};
+    end
+    if (rsp_take_q[1]) begin
       rsp_store[rsp_wr + 2'd1] <= ersp_rd_data[1];
+      rsp_tags[rsp_wr + 2'd1]  <= '{queue: TAG_ERSP, pos: ersp_rd_pos[1]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -549,30 +599,41 @@ module csa_link_tx
     end
   end
 
+  // what a beat completes once ltx takes it: the messages whose last slot it
+  // carries, write-back data that an answer in it has taken, and a line to free
+  typedef struct packed {
+    tag_t [1:0] sent;
+    logic       given;
+    tag_t       given_tag;
+    logic       free;
+    logic [5:0] free_line;
+  } note_t;
+
   // beat pipeline: p1 issues line reads, p3 meets the read data
   logic              p1_valid;
   logic              p1_first;
   logic [1:0][2:0]   p1_type;
   hdr_t [1:0]        p1_hdr;
-  logic              p1_free;
-  logic [5:0]        p1_free_line;
+  note_t             p1_note;
+  note_t             p2_note;
+  note_t             p3_note;
   logic              p2_valid;
   logic              p2_first;
   logic [1:0][2:0]   p2_type;
   hdr_t [1:0]        p2_hdr;
-  logic              p2_free;
-  logic [5:0]        p2_free_line;
   logic              p2_reads;
   logic              p3_valid;
   logic              p3_reads;
   logic              p3_first;
   logic [1:0][2:0]   p3_type;
   hdr_t [1:0]        p3_hdr;
-  logic              p3_free;
-  logic [5:0]        p3_free_line;
 
   // output skid
   logic [255:0]      skid_data  [SKID_DEPTH];
+  note_t             skid_note  [SKID_DEPTH];
+  note_t             port_note;
+  logic              sent_any;
+  note_t             sent_note;
   logic [5:0]        skid_slot  [SKID_DEPTH];
   logic              skid_first [SKID_DEPTH];
   logic [2:0]        skid_wr;
@@ -592,6 +653,9 @@ module csa_link_tx
   logic [5:0] line;
   logic       line_track;
   logic [37:0] line_addr;
+  tag_t       line_tag;
+  logic       line_given;
+  tag_t       line_given_tag;
 
   // beat decision
   logic        data0;
@@ -615,11 +679,24 @@ module csa_link_tx
   logic [5:0]  line0;
   logic        line_track0;
   logic [37:0] line_addr0;
+  tag_t        line_tag0;
+  logic        line_given0;
+  tag_t        line_given_tag0;
+  tag_t        tag0;
+  tag_t        sent0;
+  logic        given0;
   logic [2:0]  left1;
   logic [1:0]  quarter1;
   logic [5:0]  line1;
   logic        line_track1;
   logic [37:0] line_addr1;
+  tag_t        line_tag1;
+  logic        line_given1;
+  tag_t        line_given_tag1;
+  tag_t        tag1;
+  tag_t        sent1;
+  logic        given1;
+  tag_t        given_at;
   logic        done0;
   logic        done1;
   logic [37:0] done_addr;
@@ -631,6 +708,9 @@ module csa_link_tx
   logic [1:0][1:0] read_quarter;
   logic        req_block;
   msg_t        ans_cand1;
+  tag_t        ans_cand1_tag;
+  tag_t        rsp_cand1_tag;
+  tag_t        req_cand1_tag;
   logic        ans_cand1_ok;
   logic        ans_cand1_data;
   msg_t        rsp_cand1;
@@ -646,7 +726,7 @@ module csa_link_tx
   logic        req_need1;
   logic        line_need1;
 
-  assign req_block = resolve;
+  assign req_block = resolve || head_given;
 
   always_comb begin
     // slot 0
@@ -667,70 +747,95 @@ module csa_link_tx
       SRC_ANS: begin
         msg0      = ans_view[0];
         msg0_data = ans_view_data[0];
+        tag0      = ans_view_tag[0];
       end
       SRC_RSP: begin
         msg0      = rsp_view[0];
         msg0_data = rsp_view_data[0];
+        tag0      = rsp_view_tag[0];
       end
       default: begin
         msg0      = req_view[0];
         msg0_data = req_view_data[0];
+        tag0      = req_view_tag[0];
       end
     endcase
+    if (emu_q)
+      tag0 = '0;
     track0 = pick0 == SRC_REQ && req_view_track[0];
     drop0  = pick0 == SRC_REQ && req_view_drop[0];
 
-    left0       = left;
-    quarter0    = quarter;
-    line0       = line;
-    line_track0 = line_track;
-    line_addr0  = line_addr;
-    done0       = 1'b0;
-    free0       = 1'b0;
+    left0           = left;
+    quarter0        = quarter;
+    line0           = line;
+    line_track0     = line_track;
+    line_addr0      = line_addr;
+    line_tag0       = line_tag;
+    line_given0     = line_given;
+    line_given_tag0 = line_given_tag;
+    done0           = 1'b0;
+    free0           = 1'b0;
+    sent0           = '0;
+    given0          = 1'b0;
     if (data0) begin
       left0    = left - 3'd1;
       quarter0 = quarter + 2'd1;
       done0    = left == 3'd1 && line_track;
       free0    = left == 3'd1;
+      if (left == 3'd1) begin
+        sent0  = line_tag;
+        given0 = line_given;
+      end
     end else if (pick0 != SRC_NONE && msg0_data) begin
-      left0       = 3'd4;
-      quarter0    = 2'd0;
-      line0       = msg0.line;
-      line_track0 = track0;
-      line_addr0  = msg0.hdr[63:26];
+      left0           = 3'd4;
+      quarter0        = 2'd0;
+      line0           = msg0.line;
+      line_track0     = track0;
+      line_addr0      = msg0.hdr[63:26];
+      line_tag0       = tag0;
+      line_given0     = pick0 == SRC_ANS && head_given && !emu_q;
+      line_given_tag0 = head_given_tag;
     end else begin
       done0 = track0;
       free0 = drop0;
+      if (pick0 != SRC_NONE)
+        sent0 = tag0;
     end
 
     // slot 1
     data1 = left0 != '0;
     if (pick0 == SRC_ANS) begin
       ans_cand1      = ans_view[1];
+      ans_cand1_tag  = ans_view_tag[1];
       ans_cand1_ok   = ans_have[1] && !ans_view_wb[1];
       ans_cand1_data = ans_view_data[1];
     end else begin
       ans_cand1      = ans_view[0];
+      ans_cand1_tag  = ans_view_tag[0];
       ans_cand1_ok   = ans_have[0] && !ans_view_wb[0];
       ans_cand1_data = ans_view_data[0];
     end
     if (pick0 == SRC_RSP) begin
       rsp_cand1      = rsp_view[1];
+      rsp_cand1_tag  = rsp_view_tag[1];
       rsp_cand1_ok   = rsp_have[1];
       rsp_cand1_data = rsp_view_data[1];
     end else begin
       rsp_cand1      = rsp_view[0];
+      rsp_cand1_tag  = rsp_view_tag[0];
       rsp_cand1_ok   = rsp_have[0];
       rsp_cand1_data = rsp_view_data[0];
     end
     if (pick0 == SRC_REQ) begin
       req_cand1       = req_view[1];
-      req_cand1_ok    = req_have[1];
+      req_cand1_tag   = req_view_tag[1];
+      req_cand1_ok    = req_have[1] && !head_given;
       req_cand1_track = req_view_track[1];
       req_cand1_drop  = req_view_drop[1];
       req_cand1_data  = req_view_data[1];
     end else begin
       req_cand1       = req_view[0];
+      req_cand1_tag   = req_view_tag[0];
       req_cand1_ok    = req_have[0] && !req_block;
       req_cand1_track = req_view_track[0];
       req_cand1_drop  = req_view_drop[0];
@@ -757,41 +862,61 @@ module csa_link_tx
       SRC_ANS: begin
         msg1      = ans_cand1;
         msg1_data = ans_cand1_data;
+        tag1      = ans_cand1_tag;
       end
       SRC_RSP: begin
         msg1      = rsp_cand1;
         msg1_data = rsp_cand1_data;
+        tag1      = rsp_cand1_tag;
       end
       default: begin
         msg1      = req_cand1;
         msg1_data = req_cand1_data;
+        tag1      = req_cand1_tag;
       end
     endcase
+    if (emu_q)
+      tag1 = '0;
     track1 = pick1 == SRC_REQ && req_cand1_track;
     drop1  = pick1 == SRC_REQ && req_cand1_drop;
 
-    left1       = left0;
-    quarter1    = quarter0;
-    line1       = line0;
-    line_track1 = line_track0;
-    line_addr1  = line_addr0;
-    done1       = 1'b0;
-    free1       = 1'b0;
+    left1           = left0;
+    quarter1        = quarter0;
+    line1           = line0;
+    line_track1     = line_track0;
+    line_addr1      = line_addr0;
+    line_tag1       = line_tag0;
+    line_given1     = line_given0;
+    line_given_tag1 = line_given_tag0;
+    done1           = 1'b0;
+    free1           = 1'b0;
+    sent1           = '0;
+    given1          = 1'b0;
     if (data1) begin
       left1    = left0 - 3'd1;
       quarter1 = quarter0 + 2'd1;
       done1    = left0 == 3'd1 && line_track0;
       free1    = left0 == 3'd1;
+      if (left0 == 3'd1) begin
+        sent1  = line_tag0;
+        given1 = line_given0;
+      end
     end else if (pick1 != SRC_NONE && msg1_data) begin
-      left1       = 3'd4;
-      quarter1    = 2'd0;
-      line1       = msg1.line;
-      line_track1 = track1;
-      line_addr1  = msg1.hdr[63:26];
+      left1           = 3'd4;
+      quarter1        = 2'd0;
+      line1           = msg1.line;
+      line_track1     = track1;
+      line_addr1      = msg1.hdr[63:26];
+      line_tag1       = tag1;
+      line_given1     = pick1 == SRC_ANS && pick0 != SRC_ANS && head_given && !emu_q;
+      line_given_tag1 = head_given_tag;
     end else begin
       done1 = track1;
       free1 = drop1;
+      if (pick1 != SRC_NONE)
+        sent1 = tag1;
     end
+    given_at = given0 ? line_given_tag : line_given_tag0;
 
     done_addr = done0 ? (data0 ? line_addr : msg0.hdr[63:26]) : (data1 ? line_addr0 : msg1.hdr[63:26]);
 
@@ -864,6 +989,8 @@ module csa_link_tx
       line       <= '0;
       line_track <= 1'b0;
       line_addr  <= '0;
+      line_tag   <= '0;
+      line_given <= 1'b0;
     end else if (decide) begin
       beat       <= beat + 3'd1;
       left       <= left1;
@@ -871,7 +998,14 @@ module csa_link_tx
       line       <= line1;
       line_track <= line_track1;
       line_addr  <= line_addr1;
+      line_tag   <= line_tag1;
+      line_given <= line_given1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide)
+      line_given_tag <= line_given_tag1;
   end
 
   // p1: line reads go out from these flops
@@ -881,8 +1015,11 @@ module csa_link_tx
       p1_type        <= slot_type;
       p1_hdr[0]      <= pick0 == SRC_NONE ? '0 : msg0.hdr;
       p1_hdr[1]      <= pick1 == SRC_NONE ? '0 : msg1.hdr;
-      p1_free        <= free0 || free1;
-      p1_free_line   <= free0 ? (data0 ? line : msg0.line) : (data1 ? line0 : msg1.line);
+      p1_note.sent      <= {sent1, sent0};
+      p1_note.given     <= given0 || given1;
+      p1_note.given_tag <= given_at;
+      p1_note.free      <= free0 || free1;
+      p1_note.free_line <= free0 ? (data0 ? line : msg0.line) : (data1 ? line0 : msg1.line);
       elb_rd_idx     <= read_line;
       elb_rd_quarter <= read_quarter;
     end
@@ -900,13 +1037,11 @@ module csa_link_tx
     p2_first     <= p1_first;
     p2_type      <= p1_type;
     p2_hdr       <= p1_hdr;
-    p2_free      <= p1_free;
-    p2_free_line <= p1_free_line;
+    p2_note      <= p1_note;
     p3_first     <= p2_first;
     p3_type      <= p2_type;
     p3_hdr       <= p2_hdr;
-    p3_free      <= p2_free;
-    p3_free_line <= p2_free_line;
+    p3_note      <= p2_note;
     if (rst_q) begin
       p2_valid <= 1'b0;
       p2_reads <= 1'b0;
@@ -943,6 +1078,7 @@ module csa_link_tx
         skid_data[e]  <= beat_data;
         skid_slot[e]  <= beat_slot;
         skid_first[e] <= p3_first;
+        skid_note[e]  <= p3_note;
       end
     if (rst_q) begin
       skid_wr       <= '0;
@@ -965,13 +1101,31 @@ module csa_link_tx
         ltx_data  <= skid_data[skid_rd[1:0]];
         ltx_slot  <= skid_slot[skid_rd[1:0]];
         ltx_first <= skid_first[skid_rd[1:0]];
+        port_note <= skid_note[skid_rd[1:0]];
       end else begin
         ltx_data  <= beat_data;
         ltx_slot  <= beat_slot;
         ltx_first <= p3_valid && p3_first;
+        port_note <= p3_note;
       end
     end
   end
+
+  // What ltx has taken is reported from here. These flops have no reset, so
+  // that a beat taken at the edge before a link reset is still reported.
+  always_ff @(posedge clk) begin
+    sent_any  <= ltx_valid && ltx_ready;
+    sent_note <= port_note;
+  end
+
+  // Entries are released in the cycle in which ltx takes their last slot, which keeps the erx
+  // credit loop a cycle shorter; the write-back data and line frees follow a cycle later.
+  assign sent_valid       = ltx_valid && ltx_ready;
+  assign sent_tag         = port_note.sent;
+  assign given_valid      = sent_any && sent_note.given;
+  assign given_tag        = sent_note.given_tag;
+  assign elb_rd_free      = sent_any && sent_note.free;
+  assign elb_rd_free_line = sent_note.free_line;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -982,6 +1136,19 @@ module csa_link_tx
       ltx_valid <= !skid_empty || p3_valid;
   end
 
+  function automatic logic noted(note_t n);
+    return n.sent[0].queue != TAG_NONE || n.sent[1].queue != TAG_NONE || n.given || n.free;
+  endfunction
+
+  logic skid_noted;
+
+  always_comb begin
+    skid_noted = 1'b0;
+    for (int e = 0; e < SKID_DEPTH; e++)
+      if (2'(e - int'(skid_rd[1:0])) < 2'(skid_count) || skid_count == 3'd4)
+        skid_noted = skid_noted || noted(skid_note[e]);
+  end
+
   // credits back to the filter, line frees, completions
   logic [QW:0] rqo_owed;
   logic [1:0]  req_taken_q;
@@ -989,7 +1156,6 @@ module csa_link_tx
 
   always_ff @(posedge clk) begin
     wb_done_addr     <= done_addr;
-    elb_rd_free_line <= p3_free_line;
     if (rst_q) begin
       req_taken_q   <= '0;
       req_dropped_q <= '0;
@@ -997,7 +1163,6 @@ module csa_link_tx
       ans_credit    <= '0;
       rqo_credit    <= 1'b0;
       wb_done_valid <= 1'b0;
-      elb_rd_free   <= 1'b0;
       ltx_flit      <= 1'b0;
       link_busy     <= 1'b0;
     end else begin
@@ -1007,10 +1172,12 @@ module csa_link_tx
       ans_credit    <= ans_taken;
       rqo_credit    <= rqo_owed != '0;
       wb_done_valid <= decide && (done0 || done1) && !emu_q;
-      elb_rd_free   <= p3_valid && p3_free;
       ltx_flit      <= ltx_valid && ltx_ready && ltx_first;
+      // a beat that releases a queue entry or frees a line is waited for until ltx has taken it
       link_busy     <= left1 != '0 || left != '0 || elb_rd_en != '0 || p2_reads || p3_reads ||
-                       (p1_valid && p1_free) || (p2_valid && p2_free) || (p3_valid && p3_free);
+                       (p1_valid && noted(p1_note)) || (p2_valid && noted(p2_note)) ||
+                       (p3_valid && noted(p3_note)) || skid_noted || (ltx_valid && noted(port_note)) ||
+                       (sent_any && noted(sent_note));
     end
   end
 

@@ -51,6 +51,18 @@ package csa_pkg;
     hdr_t       hdr;
   } msg_t;
 
+  // the egress queue entry that a message on ltx came from, released once
+  // the message has been sent whole
+  localparam logic [1:0] TAG_NONE = 2'd0;
+  localparam logic [1:0] TAG_EREQ = 2'd1;
+  localparam logic [1:0] TAG_ESNP = 2'd2;
+  localparam logic [1:0] TAG_ERSP = 2'd3;
+
+  typedef struct packed {
+    logic [1:0] queue;
+    logic [3:0] pos;
+  } tag_t;
+
   function automatic logic [7:0] hdr_opcode(hdr_t h);
     return h[7:0];
   endfunction

@@ -23,10 +23,21 @@ module csa_snoop_filter
 
   input  logic [1:0]                  ereq_rd_avail,
   input  msg_t [1:0]                  ereq_rd_data,
+  input  logic [3:0]                  ereq_rd_pos,
+  input  logic                        ereq_rd_done,
+  input  logic                        ereq_rd_given,
+  input  logic                        ereq_rd_given_freed,
   output logic [1:0]                  ereq_rd_take,
+  output logic                        ereq_done_valid,
+  output logic [3:0]                  ereq_done_pos,
+  output logic                        ereq_give_valid,
+  output logic [3:0]                  ereq_give_pos,
 
   input  logic [1:0]                  esnp_rd_avail,
   input  msg_t [1:0]                  esnp_rd_data,
+  input  logic [3:0]                  esnp_rd_pos,
+  input  logic                        esnp_rd_done,
+  input  logic                        esnp_rd_given,
   output logic [1:0]                  esnp_rd_take,
   input  logic [1:0]                  esnp_rd_behind_evict,
 
@@ -39,11 +50,13 @@ module csa_snoop_filter
 
   output logic                        ans_valid,
   output msg_t                        ans_msg,
+  output tag_t                        ans_tag,
   output logic                        ans_from_wb,
   input  logic [1:0]                  ans_credit,
 
   output logic                        rqo_valid,
   output msg_t                        rqo_msg,
+  output tag_t                        rqo_tag,
   output logic                        rqo_track,
   input  logic                        rqo_credit,
   input  logic                        wb_done_valid,
@@ -71,6 +84,9 @@ module csa_snoop_filter
   localparam logic [2:0] K_WB    = 3'd3;
   localparam logic [2:0] K_DRAIN = 3'd4;
 
+  // pos is the entry's place in its egress queue; given marks a write-back
+  // entry taken again after a link reset whose data has already gone to the
+  // host with an answer (given_freed: and its line has been freed)
   typedef struct packed {
     logic [2:0]             kind;
     logic                   lookup;
@@ -78,6 +94,9 @@ module csa_snoop_filter
     logic                   res_rqo;
     logic [3:0]             entry;
     logic                   behind_evict;
+    logic [3:0]             pos;
+    logic                   given;
+    logic                   given_freed;
     msg_t                   msg;
   } op_t;
 
@@ -261,6 +280,9 @@ module csa_snoop_filter
   // egress snoop channel staging
   msg_t       model_msg [2];
   logic [1:0] model_behind_evict;
+  logic [3:0] model_pos [2];
+  logic [1:0] model_given;
+  logic       model_keep;
   logic       model_rd;
   logic       model_wr;
   logic [1:0] model_count;
@@ -272,12 +294,17 @@ module csa_snoop_filter
 
   assign model_head       = model_msg[model_rd];
   assign model_head_biack = hdr_opcode(model_head.hdr) == OP_BI_ACK;
-  assign model_count_next = model_count + 2'(model_take) - 2'(model_pop);
+  assign model_count_next = model_count + 2'(model_keep) - 2'(model_pop);
+
+  // an entry taken again after a link reset that has already been sent is passed over
+  assign model_keep       = model_take && !esnp_rd_done;
 
   always_ff @(posedge clk) begin
-    if (model_take) begin
+    if (model_keep) begin
       model_msg[model_wr]          <= esnp_rd_data[0];
       model_behind_evict[model_wr] <= esnp_rd_behind_evict[0];
+      model_pos[model_wr]          <= esnp_rd_pos;
+      model_given[model_wr]        <= esnp_rd_given;
     end
   end
 
@@ -289,7 +316,7 @@ module csa_snoop_filter
       model_take  <= 1'b0;
     end else begin
       model_rd    <= model_rd ^ model_pop;
-      model_wr    <= model_wr ^ model_take;
+      model_wr    <= model_wr ^ model_keep;
       model_count <= model_count_next;
       model_take  <= model_count_next < 2'd2 && (esnp_rd_avail[1] || (esnp_rd_avail[0] && !model_take));
     end
@@ -299,6 +326,10 @@ module csa_snoop_filter
 
   // egress request staging, kept until the request passes the filter
   msg_t       request_msg [4];
+  logic [3:0] request_pos [4];
+  logic [3:0] request_given;
+  logic [3:0] request_given_freed;
+  logic       request_keep;
   logic [2:0] request_wr;
   logic [2:0] request_issue;
   logic [2:0] request_commit;
@@ -314,11 +345,16 @@ module csa_snoop_filter
 
   assign request_head      = request_msg[request_issue[1:0]];
   assign request_held_set  = request_msg[request_commit[1:0]].hdr[33:26];
-  assign request_used_next = request_wr + 3'(request_take) - request_commit - 3'(request_commit_now);
+  assign request_keep      = request_take && !ereq_rd_done;
+  assign request_used_next = request_wr + 3'(request_keep) - request_commit - 3'(request_commit_now);
 
   always_ff @(posedge clk) begin
-    if (request_take)
-      request_msg[request_wr[1:0]] <= ereq_rd_data[0];
+    if (request_keep) begin
+      request_msg[request_wr[1:0]]         <= ereq_rd_data[0];
+      request_pos[request_wr[1:0]]         <= ereq_rd_pos;
+      request_given[request_wr[1:0]]       <= ereq_rd_given;
+      request_given_freed[request_wr[1:0]] <= ereq_rd_given_freed;
+    end
   end
 
   assign ereq_rd_take = {1'b0, request_take};
@@ -457,6 +493,8 @@ module csa_snoop_filter
   logic         d_bi_done;
   logic         d_mark;
   logic         d_wait;
+  logic         d_done;
+  logic         d_give;
 
   // tracker insert, a cycle after the decision
   logic        insert_valid;
@@ -638,11 +676,17 @@ module csa_snoop_filter
       issue_op.kind         = K_RESP;
       issue_op.msg          = model_head;
       issue_op.behind_evict = model_behind_evict[model_rd];
+      issue_op.pos          = model_pos[model_rd];
+      issue_op.given        = model_given[model_rd];
+      issue_op.given_freed  = 1'b1;
       if (model_head_biack && bi_active)
         issue_op.msg.hdr[63:26] = bi_line_q;
     end else if (grant_request || grant_beside) begin
-      issue_op.kind = K_REQ;
-      issue_op.msg  = request_head;
+      issue_op.kind        = K_REQ;
+      issue_op.msg         = request_head;
+      issue_op.pos         = request_pos[request_issue[1:0]];
+      issue_op.given       = request_given[request_issue[1:0]];
+      issue_op.given_freed = request_given_freed[request_issue[1:0]];
     end else begin
       issue_op.kind           = K_WB;
       issue_op.msg.hdr[63:26] = wb_line;
@@ -908,6 +952,8 @@ module csa_snoop_filter
     d_bi_done      = 1'b0;
     d_mark         = 1'b0;
     d_wait         = 1'b0;
+    d_done         = 1'b0;
+    d_give         = 1'b0;
 
     if (f3_valid && !killed) begin
       case (f3_op.kind)
@@ -954,7 +1000,11 @@ module csa_snoop_filter
           if (f3_class.biack) begin
             d_rqo                = 1'b1;
             d_rqo_msg.hdr[25:20] = '0;
-            if (f3_class.data) begin
+            if (f3_op.given) begin
+              // its data went with an answer before a link reset
+              d_rqo_msg.hdr[7:0] = OP_CLEAN_EVICT;
+              d_rqo_msg.hdr[64]  = 1'b0;
+            end else if (f3_class.data) begin
               d_rqo_msg.hdr[7:0] = OP_DIRTY_EVICT;
               d_track            = bi_active;
               d_wait             = bi_active && recovery;
@@ -987,7 +1037,15 @@ module csa_snoop_filter
         K_REQ: begin
           if (f3_class.flush_ack) begin
             d_commit       = 1'b1;
-            d_end_recovery = 1'b1;
+            d_done         = 1'b1;
+            d_end_recovery = flush_acked + 2'd1 == flush_sent;
+          end else if (f3_class.dirty && f3_op.given && !r1_block) begin
+            // taken again after a link reset: its data went with an answer before the reset
+            d_commit           = 1'b1;
+            d_rqo              = 1'b1;
+            d_track            = !f3_op.given_freed;
+            d_rqo_msg.hdr[7:0] = OP_CLEAN_EVICT;
+            d_rqo_msg.hdr[64]  = 1'b0;
           end else if (!f3_class.line_request) begin
             d_commit = 1'b1;
             d_rqo    = 1'b1;
@@ -1017,6 +1075,7 @@ module csa_snoop_filter
             // its data left with the model's snoop response, so only its line is freed
             d_commit           = 1'b1;
             d_rqo              = 1'b1;
+            d_give             = 1'b1;
             d_track            = 1'b1;
             d_rqo_msg.hdr[7:0] = OP_CLEAN_EVICT;
             d_rqo_msg.hdr[64]  = 1'b0;
@@ -1146,9 +1205,13 @@ module csa_snoop_filter
   // outputs towards packer and responder
   always_ff @(posedge clk) begin
     ans_msg      <= d_ans_msg;
+    ans_tag      <= f3_op.kind == K_RESP ? tag_t'{queue: TAG_ESNP, pos: f3_op.pos} : tag_t'('0);
     ans_from_wb  <= d_from_wb;
     rqo_msg      <= d_rqo_msg;
+    rqo_tag      <= '{queue: f3_op.kind == K_RESP ? TAG_ESNP : TAG_EREQ, pos: f3_op.pos};
     rqo_track    <= d_track;
+    ereq_done_pos <= f3_op.pos;
+    ereq_give_pos <= f3_op.pos;
     fill_slot    <= f3_op.entry;
     fill_line    <= line_of(f3_op.msg.hdr);
     fill_owned   <= d_owned;
@@ -1340,7 +1403,7 @@ module csa_snoop_filter
       victim_ready   <= 1'b0;
       bi_active      <= 1'b0;
     end else begin
-      request_wr   <= request_wr + 3'(request_take);
+      request_wr   <= request_wr + 3'(request_keep);
       request_take <= request_used_next < 3'd4 && (ereq_rd_avail[1] || (ereq_rd_avail[0] && !request_take));
       if (request_hold_now)
         request_issue <= request_commit;
@@ -1404,6 +1467,36 @@ module csa_snoop_filter
       if (grant_drain)
         drain_issued[drain_entry] <= 1'b1;
     end
+  end
+
+  // FLUSHes written towards the model and FLUSH_ACKs passed. A link reset
+  // clears neither, since a FLUSH sent before it is still delivered and
+  // answered, and only the answer to the last FLUSH ends recovery.
+  logic [1:0] flush_sent;
+  logic [1:0] flush_acked;
+  logic [1:0] flush_written;
+
+  always_comb begin
+    flush_written = '0;
+    for (int k = 0; k < 2; k++)
+      flush_written = flush_written + 2'(isnp_wr_valid[k] && hdr_opcode(isnp_wr_data[k].hdr) == OP_FLUSH);
+  end
+
+  always_ff @(posedge clk) begin
+    if (emu_q) begin
+      flush_sent  <= '0;
+      flush_acked <= '0;
+    end else begin
+      flush_sent  <= flush_sent + flush_written;
+      flush_acked <= flush_acked + 2'(d_done);
+    end
+  end
+
+  // Events for the egress request queue have no reset, so that a FLUSH_ACK
+  // passed and counted just before a link reset is also released.
+  always_ff @(posedge clk) begin
+    ereq_done_valid <= d_done;
+    ereq_give_valid <= d_give;
   end
 
   // recovery and flush
