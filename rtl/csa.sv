@@ -64,6 +64,12 @@ module csa #(
   import csa_pkg::*;
 
   localparam int COUNT_WIDTH = $clog2(HDR_QUEUE_DEPTH) + 2;
+
+  // The egress queues keep each entry until its message has been sent whole
+  // on ltx, so that a link reset loses none. Two more places than the ingress
+  // queues cover the time that a message spends in the filter and the packer.
+  localparam int EGRESS_DEPTH = HDR_QUEUE_DEPTH + 2;
+  localparam int EGRESS_FREE_WIDTH = $clog2(EGRESS_DEPTH + 1);
   localparam int FREE_WIDTH  = $clog2(HDR_QUEUE_DEPTH + 1);
 
   // crossing reset copies, one for each unit that holds on it
@@ -296,15 +302,15 @@ module csa #(
   logic [1:0]             esnp_wr_valid;
   logic [1:0]             ersp_wr_valid;
   msg_t [1:0]             egress_wr_data;
-  logic [FREE_WIDTH-1:0]  ereq_wr_freed;
+  logic [EGRESS_FREE_WIDTH-1:0] ereq_wr_freed;
   logic [1:0]             ereq_rd_avail;
   msg_t [1:0]             ereq_rd_data;
   logic [1:0]             ereq_rd_take;
-  logic [FREE_WIDTH-1:0]  esnp_wr_freed;
+  logic [EGRESS_FREE_WIDTH-1:0] esnp_wr_freed;
   logic [1:0]             esnp_rd_avail;
   msg_t [1:0]             esnp_rd_data;
   logic [1:0]             esnp_rd_take;
-  logic [FREE_WIDTH-1:0]  ersp_wr_freed;
+  logic [EGRESS_FREE_WIDTH-1:0] ersp_wr_freed;
   logic [1:0]             ersp_rd_avail;
   msg_t [1:0]             ersp_rd_data;
   logic [1:0]             ersp_rd_take;
@@ -320,7 +326,7 @@ module csa #(
 
   // replay of the egress queues: entries sent whole on ltx, or consumed by
   // the filter, are released; the rest are taken again after a link reset
-  localparam int POS_WIDTH = $clog2(HDR_QUEUE_DEPTH / 2) + 1;
+  localparam int POS_WIDTH = $clog2(EGRESS_DEPTH / 2) + 1;
   logic                          sent_valid;
   tag_t [1:0]                    sent_tag;
   logic                          given_valid;
@@ -362,7 +368,7 @@ module csa #(
   end
 
   // their readers copy an entry in the cycle of its take
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .MATCH_BITS(EVICT_BITS), .REPLAY(1'b1), .DONES(3)) u_ereq_queue (
+  csa_hdr_queue #(.DEPTH(EGRESS_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .MATCH_BITS(EVICT_BITS), .REPLAY(1'b1), .DONES(3)) u_ereq_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
     .wr_hold       (emu_xrst[HOLD_EREQ]),
@@ -394,7 +400,7 @@ module csa #(
     .rd_given_freed (ereq_rd_given_freed)
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .MATCH_BITS(ANSWER_BITS), .REPLAY(1'b1), .DONES(2), .GIVES(1)) u_esnp_queue (
+  csa_hdr_queue #(.DEPTH(EGRESS_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .MATCH_BITS(ANSWER_BITS), .REPLAY(1'b1), .DONES(2), .GIVES(1)) u_esnp_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
     .wr_hold       (emu_xrst[HOLD_ESNP]),
@@ -426,7 +432,7 @@ module csa #(
     .rd_given_freed (esnp_rd_given_freed)
   );
 
-  csa_hdr_queue #(.DEPTH(HDR_QUEUE_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .REPLAY(1'b1), .DONES(2), .GIVES(1)) u_ersp_queue (
+  csa_hdr_queue #(.DEPTH(EGRESS_DEPTH), .WIDTH($bits(msg_t)), .SHOW_DELAY(0), .REPLAY(1'b1), .DONES(2), .GIVES(1)) u_ersp_queue (
     .wr_clk        (emu_domain_clk),
     .wr_rst        (emu_queue_rst),
     .wr_hold       (emu_xrst[HOLD_ERSP]),
@@ -551,7 +557,6 @@ module csa #(
   logic [1:0]                  go_valid;
   logic [1:0][37:0]            go_addr;
   logic [1:0][11:0]            go_txn;
-  logic [1:0]                  go_own;
   logic [1:0]                  go_wb_valid;
   logic [1:0][37:0]            go_wb_addr;
   logic                        emu_bad_slot_toggle;
@@ -613,7 +618,6 @@ module csa #(
     .go_valid            (go_valid),
     .go_addr             (go_addr),
     .go_txn              (go_txn),
-    .go_own              (go_own),
     .go_wb_valid         (go_wb_valid),
     .go_wb_addr          (go_wb_addr),
     .emu_bad_slot_toggle (emu_bad_slot_toggle),
@@ -633,7 +637,8 @@ module csa #(
     .go_valid           (go_valid),
     .go_addr            (go_addr),
     .go_txn             (go_txn),
-    .go_own             (go_own),
+    .sent_valid         (sent_valid),
+    .sent_tag           (sent_tag),
     .go_wb_valid        (go_wb_valid),
     .go_wb_addr         (go_wb_addr),
     .ereq_rd_avail      (ereq_rd_avail),
@@ -753,7 +758,7 @@ module csa #(
     .busy              (emu_busy)
   );
 
-  csa_emu_rx #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_emu_rx (
+  csa_emu_rx #(.HDR_QUEUE_DEPTH(EGRESS_DEPTH)) u_emu_rx (
     .clk                (emu_domain_clk),
     .rst                (emu_rst),
     .xrst               (emu_xrst[HOLD_PORT]),

@@ -46,7 +46,6 @@ module csa_link_rx #(
   output logic [1:0]                  go_valid,
   output logic [1:0][37:0]            go_addr,
   output logic [1:0][11:0]            go_txn,
-  output logic [1:0]                  go_own,
   output logic [1:0]                  go_wb_valid,
   output logic [1:0][37:0]            go_wb_addr,
 
@@ -341,8 +340,6 @@ module csa_link_rx #(
     go_addr[1]       <= queue_wr_data[1].hdr[63:26];
     go_txn[0]        <= go_found[0] ? queue_wr_data[0].hdr[19:8] : queue_wr_data[1].hdr[19:8];
     go_txn[1]        <= queue_wr_data[1].hdr[19:8];
-    go_own[0]        <= hdr_opcode(go_found[0] ? queue_wr_data[0].hdr : queue_wr_data[1].hdr) == OP_GO_O;
-    go_own[1]        <= hdr_opcode(queue_wr_data[1].hdr) == OP_GO_O;
     go_wb_addr[0]    <= queue_wr_data[0].hdr[63:26];
     go_wb_addr[1]    <= queue_wr_data[1].hdr[63:26];
   end

@@ -19,7 +19,8 @@ module csa_snoop_filter
   input  logic [1:0]                  go_valid,
   input  logic [1:0][37:0]            go_addr,
   input  logic [1:0][11:0]            go_txn,
-  input  logic [1:0]                  go_own,
+  input  logic                        sent_valid,
+  input  tag_t [1:0]                  sent_tag,
   input  logic [1:0]                  go_wb_valid,
   input  logic [1:0][37:0]            go_wb_addr,
 
@@ -123,9 +124,6 @@ module csa_snoop_filter
     return mask & ~(mask - 4'd1);
   endfunction
 
-  function automatic logic [15:0] first_of16(logic [15:0] mask);
-    return mask & ~(mask - 16'd1);
-  endfunction
 
   function automatic logic [1:0] way_of(logic [3:0] one_hot);
     return {one_hot[3] || one_hot[2], one_hot[3] || one_hot[1]};
@@ -359,8 +357,11 @@ module csa_snoop_filter
   logic [TRACK-1:0]                  track_placed;
   logic [TRACK-1:0]                  track_own;
   logic [TRACK-1:0]                  track_place_sent;
-  logic [1:0]                        go_untracked;
-  logic [1:0][TRACK-1:0]             go_insert;
+  logic [TRACK-1:0][3:0]             track_pos;
+  logic [TRACK-1:0]                  track_sent;
+  logic [TRACK-1:0]                  track_sent_now;
+  logic                              insert_own;
+  logic [3:0]                        insert_pos;
 
   // egress request staging, kept until the request passes the filter
   msg_t       request_msg [4];
@@ -520,26 +521,14 @@ module csa_snoop_filter
                         (go_valid[1] && go_addr[1] == track_line[i] && go_txn[1] == track_txn[i]));
   end
 
-  // A grant that matches no entry answers a read that a link reset took out of
-  // the tracker, or one that an emulator reset discarded. Its line is entered
-  // as granted but not yet placed, and a placement puts it into the table. The
-  // first free entry is left for the insert of the read in f3.
+  // a read is sent once ltx has taken its header
   always_comb begin
-    logic [TRACK-1:0] free;
-    for (int k = 0; k < 2; k++) begin
-      go_untracked[k] = go_valid[k] && !emu_q;
-      for (int i = 0; i < TRACK; i++)
-        if (track_valid[i] && go_addr[k] == track_line[i] && go_txn[k] == track_txn[i])
-          go_untracked[k] = 1'b0;
+    for (int i = 0; i < TRACK; i++) begin
+      track_sent_now[i] = 1'b0;
+      for (int k = 0; k < 2; k++)
+        if (sent_valid && sent_tag[k].queue == TAG_EREQ && sent_tag[k].pos == track_pos[i] && track_valid[i] && !track_sent[i])
+          track_sent_now[i] = 1'b1;
     end
-    free        = ~track_valid & ~track_insert;
-    free        = free & ~first_of16(free);
-    go_insert   = '0;
-    for (int k = 0; k < 2; k++)
-      if (go_untracked[k]) begin
-        go_insert[k] = first_of16(free);
-        free         = free & ~go_insert[k];
-      end
   end
 
   // recovery marks of lines whose data a model answer carried
@@ -1409,6 +1398,8 @@ module csa_snoop_filter
     insert_line   <= line_of(f3_op.msg.hdr);
     insert_txn    <= hdr_txn(f3_op.msg.hdr);
     insert_place   <= f3_op.place;
+    insert_own    <= f3_class.rd_own;
+    insert_pos    <= f3_op.pos;
     insert_slot   <= f3_op.msg.line[3:0];
     if (rst_q) begin
       write_valid  <= 1'b0;
@@ -1455,44 +1446,44 @@ module csa_snoop_filter
   end
 
   // request tracker, written from the insert registers a cycle after the decision
-  // A link reset keeps the entries whose reads have been granted, because the
-  // model holds or will hold those lines while the table is cleared. They are
-  // placed again. The snoop counts restart with the reset, so their
-  // stamps restart too.
+  // A link reset keeps the entries whose reads have been sent on ltx, since
+  // their grants may still come, and the model then holds their lines while
+  // the table is cleared. Each is placed in the table again. A read not yet
+  // sent passes the filter again after the reset. The snoop counts restart
+  // with the reset, so the stamps restart too.
   always_ff @(posedge clk) begin
     if (insert_valid && !insert_place) begin
       track_line[track_slot] <= insert_line;
       track_txn[track_slot]  <= insert_txn;
       track_way[track_slot]  <= insert_way;
+      track_own[track_slot]  <= insert_own;
+      track_pos[track_slot]  <= insert_pos;
     end
     if (insert_valid && insert_place)
       track_way[insert_slot] <= insert_way;
-    for (int k = 0; k < 2; k++)
-      for (int i = 0; i < TRACK; i++)
-        if (go_insert[k][i]) begin
-          track_line[i] <= go_addr[k];
-          track_txn[i]  <= go_txn[k];
-          track_own[i]  <= go_own[k];
-        end
     for (int i = 0; i < TRACK; i++)
       if (rst_q)
         track_stamp[i] <= '0;
-      else if (track_grant[i] || go_insert[0][i] || go_insert[1][i])
+      else if (track_grant[i])
         track_stamp[i] <= snoops_taken;
     if (emu_q) begin
-      track_valid     <= '0;
-      track_granted   <= '0;
-      track_placed    <= '0;
+      track_valid      <= '0;
+      track_granted    <= '0;
+      track_placed     <= '0;
       track_place_sent <= '0;
+      track_sent       <= '0;
     end else if (rst_q) begin
-      track_valid     <= track_valid & track_granted;
-      track_placed    <= '0;
+      track_valid      <= track_valid & (track_sent | track_sent_now);
+      track_granted    <= track_granted & (track_sent | track_sent_now);
+      track_sent       <= track_sent | track_sent_now;
+      track_placed     <= '0;
       track_place_sent <= '0;
     end else begin
-      track_valid     <= (track_valid & ~track_free) | track_insert | go_insert[0] | go_insert[1];
-      track_granted   <= (track_granted | track_grant | go_insert[0] | go_insert[1]) & ~track_free & ~track_insert;
-      track_placed    <= (track_placed | track_insert) & ~go_insert[0] & ~go_insert[1] & ~track_free;
-      track_place_sent <= track_place_sent & ~go_insert[0] & ~go_insert[1] & ~track_free;
+      track_valid      <= (track_valid & ~track_free) | track_insert;
+      track_granted    <= (track_granted | track_grant) & ~track_free & ~track_insert;
+      track_placed     <= (track_placed | track_insert) & ~track_free;
+      track_place_sent <= track_place_sent & ~track_free & ~track_insert;
+      track_sent       <= (track_sent | track_sent_now) & ~track_free & ~track_insert;
       if (insert_valid && insert_place)
         track_placed[insert_slot] <= 1'b1;
       if (place_take)
