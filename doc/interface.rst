@@ -257,12 +257,17 @@ L                    answered from the write-back: see below
 
 A snoop that hits an L line is answered RSP_I with the line's data, taken from
 the pending write-back, and that write-back is then sent without data as a
-CLEAN_EVICT. If the write-back has already started on ltx, the snoop is
+CLEAN_EVICT. Its way stays L until the CLEAN_EVICT has been sent.
+If the write-back has already started on ltx, the snoop is
 answered RSP_I without data after the write-back's last data slot has been
 sent. Such a snoop never waits for a request credit. A snoop of a line that is
 L because its back-invalidation is still waiting for BI_ACK has no write-back
 to answer from yet, so it is forwarded to the model, which receives it after
 the BI_INV.
+
+A message has started on ltx once the packer has placed its header in an
+outgoing beat, and has been sent once its last slot is placed. Placed beats, at
+most five with the one in the ltx port register, wait while ltx_ready is low.
 
 A forwarded snoop is sent to the model unchanged, and the model's response is
 sent to the host unchanged, with its data if any. This holds also for the answer to a snoop that was
@@ -274,6 +279,10 @@ response never changes a way in L. If that way's write-back is still inside
 the adapter and has not started on ltx, the response is sent as RSP_I with the
 write-back's data, and the write-back is sent without data as CLEAN_EVICT; if
 it has started, the response is sent after its last data slot.
+A response to a snoop that was forwarded while its line was L for an open
+back-invalidation takes the BI_ACK's write-back in the same way if that BI_ACK
+has passed the filter by the time the response reaches the head of the
+packer's answers, and is otherwise sent unchanged.
 
 A snoop response can overtake the model's own older DIRTY_EVICT of the same
 line, because the two travel in different egress queues. The model therefore
@@ -330,9 +339,10 @@ old data from the model. This holds for every write-back decided in recovery
 back-invalidation, and such a write-back sent as CLEAN_EVICT), also where
 recovery ends before its GO_WB. Until then a host snoop of the line is
 answered RSP_I without data, and a model request of the line waits. The lines
-are held in a list of 8 entries; a DIRTY_EVICT in recovery waits, with the
-requests behind it, while more than 5 are in use, and one entry is kept for
-the back-invalidation's write-back.
+are held in a list of 8 entries. A DIRTY_EVICT in recovery waits, with the
+requests behind it, while more than 5 are in use. The count lags the decisions
+by a cycle, so a seventh can pass, and the eighth entry is kept for the
+back-invalidation's write-back.
 
 Model requests and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +363,9 @@ Every request and eviction is sent to the host on the ltx request channel in
 the order in which the model sent it, except FLUSH_ACK, which is consumed.
 RD_SHARED and RD_OWN enter the request tracker (16 entries) when they pass the
 filter, and leave it when a GO_S or GO_O with the same line address arrives on
-lrx. A request for a line in state L waits until the line has become I.
+lrx. A read that finds all 16 entries in use waits, with the requests behind
+it, until a grant frees one. A request for a line in state L waits until the
+line has become I.
 
 An allocation takes a way in state I. With none, the filter chooses a victim
 way that is neither L nor a line in the request tracker, marks it L, sends
@@ -407,8 +419,9 @@ Snoop responder and timer
 
 A forwarded snoop holds one of 16 responder entries until its response passes
 the filter. Each entry counts link cycles from the cycle in which it was
-filled. When a forwarded snoop of an O line reaches the count in
-SNOOP_THRESHOLD, STATUS.snoop_timeout is set. The snoop stays outstanding until
+filled. A forwarded snoop of an O line sets STATUS.snoop_timeout once, when
+its count, which stops at 0xFFFF, first equals or exceeds SNOOP_THRESHOLD, also
+when the threshold is lowered below the count. The snoop stays outstanding until
 the model answers it.
 
 Resets
@@ -480,6 +493,9 @@ The counters count in the link domain, wrap at 2^32, and are reset by
 link_rst_n. STATUS.recovery is high from the end of a link reset until
 FLUSH_ACK passes the filter. STATUS.emu_reset is high while the emulator
 domain is in reset or its reset handshake is in progress.
+The handshake ends only once the packer has sent every line that it has begun
+on ltx, so a host that holds ltx_ready low prolongs it. Until STATUS.emu_reset
+falls, host messages for the model are dropped and snoops are answered RSP_I.
 
 Throughput and latency
 ----------------------
@@ -489,6 +505,10 @@ cycle, sends a flit every 8 link cycles on ltx while it has slots to send,
 and performs one filter port operation every link cycle while operations
 wait. A host snoop that misses the filter is answered in an outgoing flit
 within 24 link cycles of its flit's first beat on lrx, without contention.
+A channel with ``HDR_QUEUE_DEPTH`` places moves at most that many headers per
+credit loop of about 10 link cycles, so headers without data of one such
+channel alone travel in part-filled flits. The rate of a flit every 8 link
+cycles is that of the workload below.
 
 Filter port operations per message are: one for a host snoop that changes no
 state, and two (a lookup and a row write) for a host snoop that changes state,
