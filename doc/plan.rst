@@ -398,8 +398,8 @@ HDR_QUEUE_DEPTH     ingress cycles per flit   cells from synthesis
 The size check of the specification holds the synthesised count to 1.5
 times its setting of 100,000 cells, which the three depths above meet.
 
-At depth 8 the rate still misses the 8.0 target by 0.02 cycles per flit,
-which stays open.
+On the RTL of release 1.2 (commit 24a6bc0) the workload at depth 8 measures
+8.00 cycles per flit in the sign-off of run release_7, which meets the target.
 
 The 9.5 cycles run from the beat that carries the header to the edge at which
 the host sees the credit again. Eight of them are fixed when the emulator
