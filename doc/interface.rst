@@ -210,14 +210,16 @@ lrx snoop       16                      the filter answers the snoop, or the
                                         filter
 lrx response    ``HDR_QUEUE_DEPTH``     the header leaves its queue on etx
 lrx line        64                      the line's last slot has left on etx
-erx request     ``HDR_QUEUE_DEPTH``     the header passes the filter, or
-                                        leaves its queue for the packer
-erx snoop       ``HDR_QUEUE_DEPTH``     the response passes the filter
-erx response    ``HDR_QUEUE_DEPTH``     the header leaves its queue
-erx line        64                      the line's last slot has left on ltx
+erx request     ``HDR_QUEUE_DEPTH`` + 2 ltx takes the message's last slot, or
+                                        the filter consumes it (FLUSH_ACK)
+erx snoop       ``HDR_QUEUE_DEPTH`` + 2 ltx takes the message's last slot
+erx response    ``HDR_QUEUE_DEPTH`` + 2 ltx takes the message's last slot
+erx line        64                      ltx takes the line's last slot
 =============== ======================= =====================================
 
-``HDR_QUEUE_DEPTH`` is 8 in the delivered design (see the plan, Sizes).
+``HDR_QUEUE_DEPTH`` is 8 in the delivered design (see the plan, Sizes). A
+message from the model keeps its erx places until it has left whole, so that
+a link reset loses none (see Resets).
 
 Credit restart. When a domain's reset is asserted, both ends of that domain's
 port set their credit counts to zero. After the reset ends, the adapter
@@ -269,6 +271,7 @@ the BI_INV.
 A message has started on ltx once the packer has placed its header in an
 outgoing beat, and has been sent once its last slot is placed. Placed beats, at
 most five with the one in the ltx port register, wait while ltx_ready is low.
+ltx has taken a message whole once it has accepted the beat with its last slot.
 
 A forwarded snoop is sent to the model unchanged, and the model's response is
 sent to the host unchanged, with its data if any. This holds also for the answer to a snoop that was
@@ -366,10 +369,11 @@ the order in which the model sent it, except FLUSH_ACK, which is consumed.
 RD_SHARED and RD_OWN enter the request tracker (16 entries) when they pass the
 filter. A read leaves it once a GO_S or GO_O with the read's txn and line
 address (addr 43:6) has arrived on lrx and the filter has answered or forwarded
-every host snoop that lrx took before that grant. A snoop that the filter
-decides while the entry is still there sees the line as tracked. A read that
-finds all 16 entries in use waits, with the requests behind it, until a grant
-frees one. A request for a line in state L waits until the line has become I.
+every host snoop that lrx took before the grant's last slot. A snoop that the
+filter decides while the entry is still there sees the line as tracked. A read
+that finds all 16 entries in use waits, with the requests behind it, until a
+grant frees one. A request for a line in state L waits until the line has
+become I.
 
 An allocation takes a way in state I. With none, the filter chooses a victim
 way that is neither L nor a line in the request tracker, marks it L, sends
@@ -444,10 +448,19 @@ ends, as far as credits allow.
 
 link_rst_n alone
     Everything in the link domain returns to its reset state: the filter
-    table is cleared to I in 256 cycles, the request tracker and responder are
-    emptied, and every header and line that crosses from the emulator domain
-    is dropped. The emulator side returns the credits of dropped egress
-    headers and lines on erx_crd.
+    table is cleared to I in 256 cycles, and the responder, the filter's
+    staged requests and responses and the packer are emptied. What the ports
+    have taken is kept.
+
+    Every message that erx took and that ltx had not taken whole (up to its
+    last slot) before the clock edge at which link_rst_n is asserted passes
+    the filter again after the reset, in its order on erx, and leaves on ltx
+    as the rules of recovery decide. One that ltx had taken whole is not sent
+    again. A DIRTY_EVICT or back-invalidation write-back whose data an answer
+    had carried to the host before the reset passes again as CLEAN_EVICT. A
+    read that ltx had taken whole stays in the request tracker, and its line
+    is entered in the table again after the reset, as S for RD_SHARED and O
+    for RD_OWN. Until then a snoop of that line is forwarded.
 
     The ingress header queues and line buffer keep their contents. Every host
     request and response that lrx took before the clock edge at which
@@ -456,15 +469,18 @@ link_rst_n alone
     edge also reaches the model, ahead of FLUSH. The host messages that are
     dropped are the snoops that the filter and responder still hold, and a
     header with data of which lrx took fewer than its four data slots. The
-    line of such a header is freed.
+    line of such a header is freed. The adapter's own answers that ltx had not
+    taken whole are dropped with the snoops.
 
     The emulator side is not reset. erx stays ready as far as its credits
     allow, and etx keeps delivering what the ingress queues hold, also while
     link_rst_n is low. erx and etx credits do not restart.
 
     After the reset, the adapter sends FLUSH to the model before any snoop
-    that lrx takes after the reset, and enters recovery until FLUSH_ACK passes
-    the filter: a host snoop that finds its line I is forwarded instead of
+    that lrx takes after the reset, and enters recovery until the FLUSH_ACK
+    that answers the last FLUSH sent passes the filter. A FLUSH_ACK that
+    answers a FLUSH sent before the reset passes without ending recovery. In
+    recovery a host snoop that finds its line I is forwarded instead of
     answered, and every other snoop is handled as outside recovery. An
     emulator reset that begins during recovery ends it, since the model then
     holds nothing.
