@@ -329,6 +329,8 @@ module csa #(
   localparam int POS_WIDTH = $clog2(EGRESS_DEPTH / 2) + 1;
   logic                          sent_valid;
   tag_t [1:0]                    sent_tag;
+  logic                          sent_late_valid;
+  tag_t [1:0]                    sent_late_tag;
   logic                          given_valid;
   tag_t                          given_tag;
   logic                          given_freed;
@@ -637,8 +639,8 @@ module csa #(
     .go_valid           (go_valid),
     .go_addr            (go_addr),
     .go_txn             (go_txn),
-    .sent_valid         (sent_valid),
-    .sent_tag           (sent_tag),
+    .sent_valid         (sent_late_valid),
+    .sent_tag           (sent_late_tag),
     .go_wb_valid        (go_wb_valid),
     .go_wb_addr         (go_wb_addr),
     .ereq_rd_avail      (ereq_rd_avail),
@@ -714,6 +716,8 @@ module csa #(
     .ersp_rd_take     (ersp_rd_take),
     .sent_valid       (sent_valid),
     .sent_tag         (sent_tag),
+    .sent_late_valid  (sent_late_valid),
+    .sent_late_tag    (sent_late_tag),
     .given_valid      (given_valid),
     .given_tag        (given_tag),
     .given_freed      (given_freed),

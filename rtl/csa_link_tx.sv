@@ -37,6 +37,8 @@ module csa_link_tx
   // messages sent whole on ltx, and write-back data that an answer has taken
   output logic                 sent_valid,
   output tag_t [1:0]           sent_tag,
+  output logic                 sent_late_valid,
+  output tag_t [1:0]           sent_late_tag,
   output logic                 given_valid,
   output tag_t                 given_tag,
   output logic                 given_freed,
@@ -1164,16 +1166,19 @@ module csa_link_tx
   end
 
   // What ltx has taken is reported from here. These flops have no reset, so
-  // that a beat taken at the edge before a link reset is still reported.
+  // that a beat taken at the edge before a link reset is still reported, and
+  // its queue entries are released instead of taken again.
   always_ff @(posedge clk) begin
     sent_any  <= ltx_valid && ltx_ready;
     sent_note <= port_note;
   end
 
-  // Entries are released in the cycle in which ltx takes their last slot, which keeps the erx
-  // credit loop a cycle shorter; the write-back data and line frees follow a cycle later.
+  // Queue entries are released in the cycle in which ltx takes their last slot, which keeps
+  // the erx credit loop a cycle shorter. The rest follows from the registered copy.
   assign sent_valid       = ltx_valid && ltx_ready;
   assign sent_tag         = port_note.sent;
+  assign sent_late_valid  = sent_any;
+  assign sent_late_tag    = sent_note.sent;
   assign given_valid      = sent_any && sent_note.given;
   assign given_tag        = sent_note.given_tag;
   assign given_freed      = sent_note.given_freed;
