@@ -612,6 +612,11 @@ module csa_snoop_filter
   logic                 ans_back;
   logic [2:0]           rqo_back;
 
+  // FLUSHes written towards the model and FLUSH_ACKs passed
+  logic [1:0] flush_sent;
+  logic [1:0] flush_acked;
+  logic [1:0] flush_written;
+
   // back-invalidation and held request
   logic        bi_active;
   logic [7:0]  bi_set;
@@ -1679,9 +1684,6 @@ module csa_snoop_filter
   // FLUSHes written towards the model and FLUSH_ACKs passed. A link reset
   // clears neither, since a FLUSH sent before it is still delivered and
   // answered, and only the answer to the last FLUSH ends recovery.
-  logic [1:0] flush_sent;
-  logic [1:0] flush_acked;
-  logic [1:0] flush_written;
 
   always_comb begin
     flush_written = '0;
