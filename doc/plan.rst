@@ -167,6 +167,19 @@ off, and fails if it is no longer found.
 * A request that waits in F3 or becomes the held request squashes the younger
   requests in F0 to F2, which are issued again in order. The held request may
   be issued beside a row write of its own set, and then takes that row.
+* A link reset loses no message that erx took. An egress queue entry is
+  released only once ltx has taken its message whole, or the filter has
+  consumed it, and after a link reset the filter takes every entry not
+  released again, in order, and in recovery. The packer reports each beat
+  that ltx takes, with the queue places of the messages that end in it.
+  Entries released out of order (a FLUSH_ACK consumed, a back-invalidation's
+  write-back sent ahead of older answers) are marked done and passed over when
+  taken again. A write-back whose data an answer carried to the host is
+  marked as given, and passes again as CLEAN_EVICT. Reads that ltx took whole
+  stay in the request tracker and are placed in the table again by the
+  filter, ahead of the model's requests, so that their grants find their
+  lines tracked. Only the FLUSH_ACK of the last FLUSH ends recovery, since a
+  FLUSH sent before the reset is still delivered and answered.
 
 The models are cut to fit five minutes each. The message model has two lines
 in one set of one or two ways, two snoop credits, one or two host accesses
@@ -174,7 +187,8 @@ and queues of one or two entries. It leaves out host requests to the model's
 memory, the model's responses to host requests, the emulator reset (the
 model's data is lost by definition) and credit counts beyond the queues'
 capacities, which the testbench checks. A link reset is taken only where no
-message is on its way. The pipeline model has two lines and abstract
+message is on its way, so the replay of egress messages after a link reset
+and the tracker entries kept across it are checked by the testbench alone. The pipeline model has two lines and abstract
 operations with arbitrary arrival; a victim in a set of more than one way is
 only in the message model.
 
@@ -228,8 +242,12 @@ The valid and ready flops of each port take the synchronizer's output as an
 asynchronous clear and stay outside the scan chains, so no port accepts a
 transfer from the edge at which its reset is asserted. ``csa_reset_ctrl``
 holds every structure that crosses between the fast domains in reset while
-either domain is in reset, and releases both sides only after each has seen
-the other. What a reset of each domain alone does is given in the interface
+the emulator domain is in reset, as at power-up, and releases both sides only
+after each has seen the other. A link reset alone clears none of them. The
+link side then only holds its own side of each while its reset lasts, so the
+ingress queues still deliver to the model, and the egress queues keep every
+entry that ltx has not taken whole, which the filter takes again after the
+reset. What a reset of each domain alone does is given in the interface
 document.
 
 Test
@@ -397,6 +415,13 @@ HDR_QUEUE_DEPTH     ingress cycles per flit   cells from synthesis
 
 The size check of the specification holds the synthesised count to 1.5
 times its setting of 100,000 cells, which the three depths above meet.
+
+The egress queues have ``HDR_QUEUE_DEPTH`` + 2 places, because each entry now
+stays until ltx has taken its message whole, where it used to leave when the
+filter or the packer took it. With 8 places the workload's egress rate fell to
+8.03 to 8.05 cycles per flit on seeds 1 to 3, because the erx credits then
+cover the filter and the wait in the packer as well. With 10 places it is 8.00
+on seeds 1, 3 and 4 and 8.02 on seed 2 (runs/link_reset_replay.rst).
 
 On the RTL of release 1.2 (commit 24a6bc0) the workload at depth 8 measures
 8.00 cycles per flit in the sign-off of run release_7, which meets the target.
