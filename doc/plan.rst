@@ -421,7 +421,7 @@ stays until ltx has taken its message whole, where it used to leave when the
 filter or the packer took it. With 8 places the workload's egress rate fell to
 8.03 to 8.05 cycles per flit on seeds 1 to 3, because the erx credits then
 cover the filter and the wait in the packer as well. With 10 places it is 8.00
-on seeds 1, 3 and 4 and 8.02 on seed 2 (runs/link_reset_replay.rst).
+on seeds 1 to 4 (runs/link_reset_replay.rst).
 
 On the RTL of release 1.2 (commit 24a6bc0) the workload at depth 8 measures
 8.00 cycles per flit in the sign-off of run release_7, which meets the target.
