@@ -483,7 +483,9 @@ link_rst_n alone
     recovery a host snoop that finds its line I is forwarded instead of
     answered, and every other snoop is handled as outside recovery. An
     emulator reset that begins during recovery ends it, since the model then
-    holds nothing.
+    holds nothing. A link reset that ends while the emulator domain is in
+    reset or in its reset handshake, as at power-up, sends no FLUSH and enters
+    no recovery.
     lrx and ltx credits restart. The adapter first returns the lrx places
     that ingress headers and lines do not hold, and each of the others when
     its header or line leaves on etx.
