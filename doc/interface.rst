@@ -322,9 +322,9 @@ are these.
   FLUSH_ACK and a link or emulator reset clear every mark.
 - The answer and the DIRTY_EVICT reach the filter through separate queues.
   When the answer is in F1, the filter compares its line with every
-  DIRTY_EVICT that the egress request queue still holds for the link side
-  and with its staged requests. A DIRTY_EVICT that passes the filter ahead of
-  the answer is not counted.
+  DIRTY_EVICT still in the egress request queue and with its staged
+  requests. A DIRTY_EVICT that passes the filter ahead of the answer is not
+  counted.
 - The marks are held in a table of 16 entries, and no snoop waits for it.
   A model has at most one DIRTY_EVICT of a line outstanding, and the line of
   every mark has one waiting in the egress request queue (8 places) or among

@@ -811,7 +811,7 @@ module csa_snoop_filter
   logic               f2_unplaced;
   logic               f1_answer_ahead;
   logic               f2_answer_ahead;
-  logic               dirty_commit;
+  logic               dirty_passed;
 
   always_comb begin
     f1_r1_block = fill_valid && fill_line == line_of(f1_op.msg.hdr);
@@ -864,8 +864,7 @@ module csa_snoop_filter
     f2_r1_block  <= f1_r1_block;
     f2_unplaced  <= f1_unplaced;
     f2_match     <= f1_match;
-    f2_behind_evict <= (ereq_rd_evict || f1_staged_evict) &&
-                       !(dirty_commit && line_of(f3_op.msg.hdr) == line_of(f1_op.msg.hdr));
+    f2_behind_evict <= ereq_rd_evict || f1_staged_evict;
     f2_answer_ahead <= f1_answer_ahead;
   end
 
@@ -966,7 +965,7 @@ module csa_snoop_filter
     f3_match      <= f2_match;
     f3_marked     <= f2_marked;
     f3_mark_hit   <= f2_mark_hit;
-    f3_behind_evict <= f2_behind_evict && !(dirty_commit && line_of(f3_op.msg.hdr) == line_of(f2_op.msg.hdr));
+    f3_behind_evict <= f2_behind_evict && !(dirty_passed && insert_line == line_of(f2_op.msg.hdr));
     f3_answer_ahead <= f2_answer_ahead;
   end
 
@@ -1112,7 +1111,7 @@ module csa_snoop_filter
 
         K_RESP: begin
           d_mark = recovery && f3_class.data && (f3_class.rsp_i || f3_class.rsp_s || f3_class.biack) && !marked &&
-                   f3_behind_evict;
+                   f3_behind_evict && !(dirty_passed && insert_line == line_of(f3_op.msg.hdr));
           // a BI_ACK that no back-invalidation expects, after a link reset, still leaves as a write-back
           if (f3_class.biack) begin
             d_rqo                = 1'b1;
@@ -1409,9 +1408,11 @@ module csa_snoop_filter
     if (rst_q) begin
       write_valid  <= 1'b0;
       insert_valid <= 1'b0;
+      dirty_passed <= 1'b0;
     end else begin
       write_valid  <= d_write && !emu_q;
       insert_valid <= d_insert && !emu_q;
+      dirty_passed <= d_commit && f3_class.dirty;
     end
   end
 
@@ -1519,9 +1520,9 @@ module csa_snoop_filter
 
   // A DIRTY_EVICT that passes the filter frees the mark of its line. One
   // that finds its mark being written in this cycle keeps it from being set.
-  // An answer behind it in F1 or F2 then no longer counts it as waiting.
-  assign dirty_commit = d_commit && f3_class.dirty;
-  assign mark_use     = dirty_commit && marked;
+  // An answer that followed it into the pipeline no longer counts it as
+  // waiting, by its line in the insert register a cycle later.
+  assign mark_use = f3_valid && !killed && f3_op.kind == K_REQ && f3_class.dirty && d_commit && marked;
 
   always_comb begin
     mark_new = '0;
