@@ -188,6 +188,7 @@ package csa_ref_pkg;
     longint     rd_erx[line_t];
     longint     rd_ltx[line_t];
     longint     go_lrx[line_t];
+    logic [11:0] rd_txn[line_t];
     bit         go_wb_wait[line_t];
     logic [1:0] wb_recovery[line_t];
 
@@ -356,6 +357,7 @@ package csa_ref_pkg;
       put(x, step(op, prior, TRK_NO));
       if (op == RD_SHARED || op == RD_OWN) begin
         rd_ltx[x] = stamp;
+        rd_txn[x] = hdr_txn(h);
         if (tracked_lines() > TRACKER_ENTRIES)
           err = {err, $sformatf("%0d requests tracked at once, more than %0d entries", tracked_lines(), TRACKER_ENTRIES)};
       end
@@ -436,8 +438,24 @@ package csa_ref_pkg;
       return TRK_MAYBE;
     endfunction
 
-    function void grant(line_t x, longint stamp);
-      go_lrx[x] = stamp;
+    // a grant frees only the tracker entry of the read that it answers. One that answers no read of
+    // the table, such as a read from before a reset, may enter its line.
+    function void grant(line_t x, logic [11:0] txn, state_t granted, longint stamp);
+      if (rd_ltx.exists(x) && rd_txn.exists(x) && rd_txn[x] == txn) begin
+        go_lrx[x] = stamp;
+        return;
+      end
+      put(x, get(x) | granted);
+      touch(x);
+    endfunction
+
+    // a request from before a link reset that may still pass the filter
+    function void carry(line_t x, logic [7:0] op);
+      event_t e;
+      e.line = x;
+      e.op = op;
+      events.push_back(e);
+      touch(x);
     endfunction
 
     // a back-invalidation seen on etx: the victim holds a way, is not tracked, and its set was full
@@ -532,6 +550,7 @@ package csa_ref_pkg;
       rd_erx.delete();
       rd_ltx.delete();
       go_lrx.delete();
+      rd_txn.delete();
       foreach (window[x]) window[x] = ST_ANY;
       recovery_yes = 1;
       recovery_no = 0;
@@ -546,6 +565,7 @@ package csa_ref_pkg;
       rd_erx.delete();
       rd_ltx.delete();
       go_lrx.delete();
+      rd_txn.delete();
       // an emulator reset that begins during recovery ends it
       recovery_may_end();
     endfunction

@@ -303,6 +303,8 @@ module csa_tb;
   bit     stale[int];
   int     model_txn = 0;
   bit     model_quiet = 0;
+  // lines whose requests the model keeps outstanding across a link reset, as the message model does
+  bit     keep_over_reset[line_t];
   bit     flushing = 0;
   job_t   minbox[$];
   job_t   bi_wait[$];
@@ -315,6 +317,8 @@ module csa_tb;
   bit           loss_ok[line_t];
   int           host_ver[line_t];
   logic [511:0] host_line[line_t];
+  // lines that the host writes as soon as an RSP_I of them reaches it
+  bit           write_after_answer[line_t];
 
   // what the model certainly holds, from the grant's place on lrx
   int     hold_state[line_t];
@@ -341,6 +345,7 @@ module csa_tb;
   int     ltx_hdr_cycle = 0;
   expect_t ltx_cur;
   bit     ltx_cur_valid = 0;
+  bit     ltx_cur_bi = 0;
   bit     wb_active[line_t];
   bit     flush_expected = 0;
   bit     flush_allowed = 0;
@@ -390,6 +395,9 @@ module csa_tb;
   int     req_erx_cycle[line_t];
   line_t  watch_line = '1;
   longint watch_rd_at = 0;
+  line_t  erx_watch = '1;
+  real    erx_watch_at = 0;
+  real    link_release_at = 0;
   longint watch_bi_ack_at = 0;
   line_t  answer_then_request = '1;
   line_t  answer_then_evict = '1;
@@ -446,6 +454,25 @@ module csa_tb;
                      version, host_ver[x]));
     host_ver[x] = version;
     host_line[x] = d;
+  endfunction
+
+  // a host write of a line that the model has given up
+  function automatic void host_write(line_t x);
+    int version;
+    line_init(x);
+    version = top_ver[x] + 1;
+    top_ver[x] = version;
+    latest[x] = version;
+    loss_ok[x] = 0;
+    host_ver[x] = version;
+    host_line[x] = new_data(x, version);
+  endfunction
+
+  function automatic void written_after_answer(line_t x, logic [7:0] op);
+    if (op != RSP_I || !write_after_answer.exists(x)) return;
+    write_after_answer.delete(x);
+    host_write(x);
+    trace(x, $sformatf("host wrote version %0d", host_ver[x]));
   endfunction
 
   function automatic logic [43:0] line_addr(line_t x);
@@ -625,7 +652,7 @@ module csa_tb;
       CR_RSP: begin
         exp_etx_rsp.push_back('{m: m, seq: lrx_seq, at: at, optional: uncertain, converted: 0, may_convert: 0});
         if (hdr_op(m.hdr) == GO_S || hdr_op(m.hdr) == GO_O) begin
-          filter.grant(x, at);
+          filter.grant(x, hdr_txn(m.hdr), hdr_op(m.hdr) == GO_O ? ST_O : ST_S, at);
           go_seq[txn] = lrx_seq;
         end
         if (hdr_op(m.hdr) == GO_WB) begin
@@ -754,6 +781,7 @@ module csa_tb;
       if (e.may_convert && hdr_op(e.m.hdr) == DIRTY_EVICT && !hdr_data(m.hdr)) e.converted = 1;
       ltx_cur = e;
       ltx_cur_valid = 1;
+      ltx_cur_bi = 0;
       if (x == watch_line && op inside {RD_SHARED, RD_OWN}) watch_rd_at = stamp();
       txn = int'(hdr_txn(e.m.hdr));
       if (!e.optional && mpend.exists(txn)) mpend[txn].gone = 1;
@@ -806,6 +834,7 @@ module csa_tb;
       if (found) begin
         ltx_cur = e;
         ltx_cur_valid = 1;
+        ltx_cur_bi = 1;
         bi_open.delete(x);
         if (hdr_data(m.hdr)) bi_leaving[x] = 1;
         filter.writeback_decided(x);
@@ -932,6 +961,7 @@ module csa_tb;
         filter.unknown(hdr_line(m.hdr));
         late_answer_pos[hdr_line(m.hdr)] = ltx_pos;
         if (hdr_data(m.hdr)) host_data_in(hdr_line(m.hdr), m.line, "late snoop answer");
+        written_after_answer(hdr_line(m.hdr), hdr_op(m.hdr));
         abandoned.delete(txn);
         return;
       end
@@ -1040,6 +1070,7 @@ module csa_tb;
                        msg_text(s.m), host_ver[x], latest[x]));
     end
 
+    written_after_answer(x, hdr_op(m.hdr));
     snoops.delete(txn);
     answered[txn] = link_cycle;
     if (snoop_of_line.exists(x) && snoop_of_line[x] == txn) snoop_of_line.delete(x);
@@ -1531,9 +1562,10 @@ module csa_tb;
           if (!flush_expected && !flush_allowed) fail("FLUSH without a link reset");
           flush_expected = 0;
           flush_allowed = 0;
-        end else if (hdr_op(m.hdr) == BI_INV && !link_rst_n) begin
-          // taken by the emulator side before the link reset reached it; the filter that chose it has
-          // been cleared since, and so have its counter and its wait for the BI_ACK
+        end else if (hdr_op(m.hdr) == BI_INV && (!link_rst_n || flush_expected)) begin
+          // chosen before the link reset and taken by the emulator side before the reset reached it,
+          // or kept across the reset; the filter that chose it has been cleared since, and so have
+          // its counter and its wait for the BI_ACK
           if (hdr_txn(m.hdr) != 0 || hdr_data(m.hdr)) fail($sformatf("%s must carry txn zero and no data", msg_text(m)));
           trace(x, "etx BI_INV from before the link reset");
         end else if (hdr_op(m.hdr) == BI_INV) begin
@@ -1560,7 +1592,8 @@ module csa_tb;
           bi_acked.delete(x);
           back_invals++;
         end else begin
-          if (flush_expected && !etx_grace) fail($sformatf("snoop %s before FLUSH after a link reset", msg_text(m)));
+          if (flush_expected && !etx_grace && !abandoned.exists(txn))
+            fail($sformatf("snoop %s before FLUSH after a link reset", msg_text(m)));
           if (!snoop_sent(txn)) begin
             if (!abandoned.exists(txn)) fail($sformatf("%s on etx is no snoop of the host", msg_text(m)));
           end else begin
@@ -1622,6 +1655,7 @@ module csa_tb;
     x = hdr_line(m.hdr);
     op = hdr_op(m.hdr);
     trace(x, {"erx ", msg_text(m)});
+    if (x == erx_watch && int'(m.chan) == CR_REQ) erx_watch_at = $realtime;
     // taken while the link domain is in reset: may be dropped
     if (!link_rst_n) begin
       if (int'(m.chan) == CR_REQ && mpend.exists(txn)) begin
@@ -2046,9 +2080,20 @@ module csa_tb;
     host_req.delete();
     ltx_due.delete();
     for (int k = 0; k < 4; k++) ltx_owed[k] = 0;
-    exp_ltx_req.delete();
-    exp_ltx_rsp.delete();
-    exp_bi_wb.delete();
+
+    // what the adapter took from the model may still leave after the reset, and a write-back that
+    // had started on ltx then leaves again whole. The filter may still take the requests among it.
+    if (ltx_cur_valid) begin
+      if (ltx_cur_bi) exp_bi_wb.push_front(ltx_cur);
+      else exp_ltx_req.push_front(ltx_cur);
+    end
+    foreach (exp_ltx_req[i]) begin
+      exp_ltx_req[i].optional = 1;
+      if (hdr_op(exp_ltx_req[i].m.hdr) inside {RD_SHARED, RD_OWN, CLEAN_EVICT, DIRTY_EVICT})
+        filter.carry(hdr_line(exp_ltx_req[i].m.hdr), hdr_op(exp_ltx_req[i].m.hdr));
+    end
+    foreach (exp_ltx_rsp[i]) exp_ltx_rsp[i].optional = 1;
+    foreach (exp_bi_wb[i]) exp_bi_wb[i].optional = 1;
     exp_answer.delete();
     foreach (exp_etx_req[i]) exp_etx_req[i].optional = 1;
     foreach (exp_etx_rsp[i]) exp_etx_rsp[i].optional = 1;
@@ -2060,13 +2105,13 @@ module csa_tb;
     ltx_cur_valid = 0;
     foreach (latest[x]) begin
       bit keeps;
-      keeps = line_dirty(x);
+      keeps = line_dirty(x) || keep_over_reset.exists(x);
       if (mpend_line.exists(x) && mpend.exists(mpend_line[x]))
         if (!mpend[mpend_line[x]].sent && mpend[mpend_line[x]].op == DIRTY_EVICT) keeps = 1;
       if (!keeps) loss_ok[x] = 1;
     end
     foreach (mpend[t])
-      if (mpend[t].sent) stale[t] = 1;
+      if (mpend[t].sent && !keep_over_reset.exists(mpend[t].line)) stale[t] = 1;
     foreach (stale[t])
       if (mpend.exists(t)) begin
         if (mpend_line.exists(mpend[t].line) && mpend_line[mpend[t].line] == t) mpend_line.delete(mpend[t].line);
@@ -2194,6 +2239,7 @@ module csa_tb;
     #(0.21 * period_ns);
     link_rst_n = 1;
     link_reset_released();
+    link_release_at = $realtime;
     $display("link_rst_n released at %.3f ns", $realtime);
   endtask
 
@@ -3090,6 +3136,55 @@ module csa_tb;
         held_grants.delete(i);
         return;
       end
+  endfunction
+
+  function automatic void release_grant_txn(int txn);
+    foreach (held_grants[i])
+      if (int'(hdr_txn(held_grants[i].m.hdr)) == txn) begin
+        host_tx.push(make_grant(held_grants[i].m));
+        held_grants.delete(i);
+        return;
+      end
+  endfunction
+
+  function automatic bit grant_held(int txn);
+    foreach (held_grants[i])
+      if (int'(hdr_txn(held_grants[i].m.hdr)) == txn) return 1;
+    return 0;
+  endfunction
+
+  // the model takes the next message of its inbox, for runs that set the order of its answers
+  function automatic bit model_step();
+    if (minbox.size() == 0) return 0;
+    model_handle(minbox[0].m);
+    etx_due.push_back('{due: emu_cycle, chan: int'(minbox[0].m.chan), data: hdr_data(minbox[0].m.hdr)});
+    void'(minbox.pop_front());
+    return 1;
+  endfunction
+
+  task automatic model_steps(int count, string what);
+    for (int k = 0; k < count; k++) begin
+      for (int i = 0; i < 400 && minbox.size() == 0; i++) link_cycles(1);
+      if (!model_step()) begin
+        fail($sformatf("%s: the model's inbox holds %0d of the %0d messages that it should answer", what, k, count));
+        return;
+      end
+    end
+  endtask
+
+  // requests of kept lines that a link reset lost are given up, so that the run can go on
+  function automatic void drop_kept();
+    int lost[$];
+    foreach (mpend[t])
+      if (keep_over_reset.exists(mpend[t].line)) lost.push_back(t);
+    foreach (lost[i]) begin
+      stale[lost[i]] = 1;
+      loss_ok[mpend[lost[i]].line] = 1;
+      if (mpend_line.exists(mpend[lost[i]].line) && mpend_line[mpend[lost[i]].line] == lost[i])
+        mpend_line.delete(mpend[lost[i]].line);
+      mpend.delete(lost[i]);
+    end
+    keep_over_reset.delete();
   endfunction
 
   task automatic wait_on_erx(line_t x, string what);
