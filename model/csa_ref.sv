@@ -432,8 +432,9 @@ package csa_ref_pkg;
       rd_seen = rd_ltx.exists(x) ? rd_ltx[x] : -1;
       rd_sent = rd_erx.exists(x) ? rd_erx[x] : -1;
       go = go_lrx.exists(x) ? go_lrx[x] : -1;
+      // a granted read may stay tracked until the snoops that arrived ahead of its grant have
+      // passed, so only a line that was never read is certainly untracked
       if (rd_seen >= 0 && rd_seen < arrived && go < rd_seen) return TRK_YES;
-      if (rd_sent < go && go < arrived) return TRK_NO;
       if (rd_sent < 0 && go < 0) return TRK_NO;
       return TRK_MAYBE;
     endfunction

@@ -3138,6 +3138,23 @@ module csa_tb;
       end
   endfunction
 
+  // the host grants a read that has reached it at once, also while its own snoop of the line is open
+  function automatic bit grant_now(line_t x);
+    foreach (grants[i])
+      if (hdr_line(grants[i].m.hdr) == x) begin
+        host_tx.push(make_grant(grants[i].m));
+        grants.delete(i);
+        return 1;
+      end
+    foreach (held_grants[i])
+      if (hdr_line(held_grants[i].m.hdr) == x) begin
+        host_tx.push(make_grant(held_grants[i].m));
+        held_grants.delete(i);
+        return 1;
+      end
+    return 0;
+  endfunction
+
   function automatic void release_grant_txn(int txn);
     foreach (held_grants[i])
       if (int'(hdr_txn(held_grants[i].m.hdr)) == txn) begin
@@ -3306,6 +3323,49 @@ module csa_tb;
     snoop_and_wait(x, op);
     if (!last_answer.exists(x) || last_answer[x] != ANS_FWD)
       fail($sformatf("snoop of line %h, which the model owns, was not forwarded", x));
+  endtask
+
+  // a snoop waits at the filter behind misses whose answers have no ltx snoop credit, while the
+  // model's read of its line passes and is granted at once. The grant waits for emulator response
+  // credits, so the snoop reaches the model first and is answered RSP_I. The line must stay in the
+  // filter, so the next snoop is forwarded. The second round reads with RD_OWN and writes the line.
+  task automatic grant_after_snoop();
+    line_t x;
+    int txn;
+    for (int round = 0; round < 2; round++) begin
+      x = fresh_line(160 + round);
+      host_hold_grants = 1;
+      exhaust_ltx(CR_SNP);
+      for (int k = 0; k < 10; k++) host_new_snoop(misses[(12 * round + k) % misses.size()], SNP_DATA);
+      host_new_snoop(x, SNP_INV);
+      for (int i = 0; i < 300 && !snoop_sent(snoop_of_line[x]); i++) link_cycles(1);
+      etx_withhold[CR_RSP] = 1;
+      for (int i = 0; i < model_places[CR_RSP] + 2; i++)
+        host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'(i), {$urandom, $urandom}, 0, random_attr(), '0));
+      model_request(x, round ? RD_OWN : RD_SHARED);
+      txn = mpend_line[x];
+      for (int i = 0; i < 400 && !rd_seen(x); i++) link_cycles(1);
+      if (!grant_now(x)) fail($sformatf("grant after a snoop: the read of line %h never reached the host", x));
+      for (int i = 0; i < 400 && !go_seq.exists(txn); i++) link_cycles(1);
+      if (!go_seq.exists(txn)) fail("grant after a snoop: the grant never reached lrx");
+      ltx_withhold[CR_SNP] = 0;
+      for (int i = 0; i < 600 && snoop_of_line.exists(x); i++) link_cycles(1);
+      link_cycles(40);
+      etx_withhold[CR_RSP] = 0;
+      wait_answered(x, "grant after a snoop");
+      for (int i = 0; i < 400 && mpend.exists(txn); i++) link_cycles(1);
+      if (!mcache.exists(x)) fail($sformatf("grant after a snoop: the model never took the grant of line %h", x));
+      else if (round) model_modify(x);
+      link_cycles(40);
+      snoop_and_wait(x, SNP_INV);
+      if (!answer_was(x, ANS_FWD, round))
+        fail($sformatf("grant after a snoop: the snoop of line %h, which the model holds since its grant, was %s, expected to be forwarded",
+                       x, last_answer_text(x)));
+      host_hold_grants = 0;
+      release_grants();
+      wait_quiet(3000, "grant after a snoop");
+      pinned.delete(x);
+    end
   endtask
 
   task automatic run_order();
@@ -3480,6 +3540,8 @@ module csa_tb;
     release_grants();
     wait_quiet(4000, "R4 back-invalidation");
     if (!mcache.exists(r[4])) fail("R4 back-invalidation: the held request was never granted");
+
+    grant_after_snoop();
 
     foreach (y[i]) pinned.delete(y[i]);
     foreach (w[i]) pinned.delete(w[i]);
