@@ -3368,6 +3368,72 @@ module csa_tb;
     end
   endtask
 
+  // the model's answer with data to a forwarded snoop waits for an ltx snoop credit, and the model
+  // then writes the line back, reads it again or is back-invalidated on it. What follows must leave
+  // on ltx after the answer, so the host ends with the newer data and a grant carries the answer's
+  // data.
+  task automatic answer_before_request();
+    line_t x;
+    line_t y;
+    line_t r[5];
+    int bi0;
+
+    // eviction behind an RSP_O with data
+    x = fresh_line(162);
+    model_take(x, RD_OWN, 1);
+    exhaust_ltx(CR_SNP);
+    answer_then_evict = x;
+    host_new_snoop(x, SNP_CUR);
+    link_cycles(300);
+    ltx_withhold[CR_SNP] = 0;
+    wait_quiet(3000, "eviction behind an answer");
+    if (host_ver[x] != latest[x])
+      fail($sformatf("eviction behind an answer: the host holds version %0d of line %h, the model wrote %0d", host_ver[x],
+                     x, latest[x]));
+    pinned.delete(x);
+
+    // RD_OWN behind an RSP_S with data, granted as soon as it arrives
+    y = fresh_line(163);
+    model_take(y, RD_OWN, 1);
+    exhaust_ltx(CR_SNP);
+    host_hold_grants = 1;
+    answer_then_request = y;
+    host_new_snoop(y, SNP_DATA);
+    for (int i = 0; i < 300 && !rd_seen(y); i++) link_cycles(1);
+    void'(grant_now(y));
+    ltx_withhold[CR_SNP] = 0;
+    for (int i = 0; i < 600 && !rd_seen(y) && mpend_line.exists(y); i++) link_cycles(1);
+    void'(grant_now(y));
+    host_hold_grants = 0;
+    wait_quiet(3000, "read behind an answer");
+    if (line_held(y) != 2) fail($sformatf("read behind an answer: the model does not own line %h", y));
+    pinned.delete(y);
+
+    // back-invalidation of the only untracked line of a full set behind its RSP_O with data
+    for (int i = 0; i < 5; i++) r[i] = fresh_line(164);
+    model_take(r[0], RD_OWN, 1);
+    host_hold_grants = 1;
+    for (int i = 1; i < 4; i++) model_request(r[i], RD_SHARED);
+    for (int i = 1; i < 4; i++) wait_held_grant(r[i]);
+    exhaust_ltx(CR_SNP);
+    host_new_snoop(r[0], SNP_CUR);
+    wait_fwd_answered(r[0], 400);
+    link_cycles(40);
+    model_modify(r[0]);
+    bi0 = back_invals;
+    model_request(r[4], RD_SHARED);
+    wait_back_inval(bi0, "back-invalidation behind an answer");
+    link_cycles(300);
+    ltx_withhold[CR_SNP] = 0;
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(4000, "back-invalidation behind an answer");
+    if (host_ver[r[0]] != latest[r[0]])
+      fail($sformatf("back-invalidation behind an answer: the host holds version %0d of line %h, the model wrote %0d",
+                     host_ver[r[0]], r[0], latest[r[0]]));
+    foreach (r[i]) pinned.delete(r[i]);
+  endtask
+
   task automatic run_order();
     line_t x;
     line_t other[4];
@@ -3542,6 +3608,7 @@ module csa_tb;
     if (!mcache.exists(r[4])) fail("R4 back-invalidation: the held request was never granted");
 
     grant_after_snoop();
+    answer_before_request();
 
     foreach (y[i]) pinned.delete(y[i]);
     foreach (w[i]) pinned.delete(w[i]);
