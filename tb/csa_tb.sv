@@ -2842,6 +2842,52 @@ module csa_tb;
     link_cycles(3000);
   endtask
 
+  // a read that an emulator reset discarded is granted after the model has read the line again and
+  // filled its set with reads. That grant must leave the new read tracked, so a fifth read of the
+  // set takes another victim and the model keeps the line.
+  task automatic grant_after_emu_reset();
+    line_t x;
+    line_t other[4];
+    int old_txn;
+    int new_txn;
+    int bi0;
+    x = fresh_line(140);
+    for (int k = 0; k < 4; k++) other[k] = fresh_line(140);
+    host_hold_grants = 1;
+    model_request(x, RD_OWN);
+    old_txn = mpend_line[x];
+    wait_held_grant(x);
+    pulse_emu_reset(18);
+    link_cycles(100);
+    model_request(x, RD_OWN);
+    new_txn = mpend_line[x];
+    for (int k = 0; k < 3; k++) model_request(other[k], RD_SHARED);
+    for (int i = 0; i < 3000 && !grant_held(new_txn); i++) link_cycles(1);
+    for (int k = 0; k < 3; k++) wait_held_grant(other[k]);
+    release_grant_txn(old_txn);
+    link_cycles(100);
+    bi0 = back_invals;
+    model_request(other[3], RD_SHARED);
+    link_cycles(300);
+    release_grant(other[0]);
+    for (int i = 0; i < 3000 && !rd_seen(other[3]); i++) link_cycles(1);
+    if (!rd_seen(other[3])) fail("grant after an emulator reset: the fifth read of the set never reached the host");
+    release_grant_txn(new_txn);
+    for (int i = 0; i < 3000 && mpend.exists(new_txn); i++) link_cycles(1);
+    if (!mcache.exists(x)) fail($sformatf("grant after an emulator reset: the model never took the grant of line %h", x));
+    else model_modify(x);
+    link_cycles(40);
+    snoop_and_wait(x, SNP_INV);
+    if (!answer_was(x, ANS_FWD, 1))
+      fail($sformatf("grant after an emulator reset: the snoop of line %h, which the model owns, was %s, expected to be forwarded",
+                     x, last_answer_text(x)));
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(3000, "grant after an emulator reset");
+    pinned.delete(x);
+    foreach (other[k]) pinned.delete(other[k]);
+  endtask
+
   task automatic run_reset_emu();
     line_t held[$];
     line_t c;
@@ -2937,6 +2983,7 @@ module csa_tb;
     stall_wb_line = '1;
     stall_wb_snoop = SNP_INV;
     pinned.delete(wb);
+    grant_after_emu_reset();
     model_gen = 1;
 
     // every etx request credit that the emulator advertised again is used
