@@ -2484,6 +2484,38 @@ module csa_tb;
     $display("%0d misses, slowest answered %0d link cycles after the first beat of its flit", latency_count, latency_max);
   endtask
 
+  // a read that left on ltx before a link reset is granted after recovery. The model then owns and
+  // writes the line, so a snoop of it must reach the model.
+  task automatic read_across_reset();
+    line_t x;
+    msg_t read;
+    string what;
+    what = "read across a link reset";
+    x = fresh_line(37);
+    keep_over_reset[x] = 1;
+    host_hold_grants = 1;
+    model_request(x, RD_OWN);
+    wait_held_grant(x);
+    foreach (held_grants[i])
+      if (hdr_line(held_grants[i].m.hdr) == x) read = held_grants[i].m;
+    pulse_link_reset(10);
+    host_hold_grants = 0;
+    wait_recovery_over();
+    link_cycles(100);
+    host_tx.push(make_grant(read));
+    for (int i = 0; i < 1000 && mpend_line.exists(x); i++) link_cycles(1);
+    if (!mcache.exists(x)) fail($sformatf("%s: the model never took the grant of line %h", what, x));
+    else model_modify(x);
+    link_cycles(100);
+    snoop_and_wait(x, SNP_INV);
+    if (!answer_was(x, ANS_FWD, 1))
+      fail($sformatf("%s: the snoop of line %h, which the model owns since its grant, was %s, expected to be forwarded",
+                     what, x, last_answer_text(x)));
+    drop_kept();
+    wait_quiet(3000, what);
+    pinned.delete(x);
+  endtask
+
   task automatic run_slow_emu();
     $display("slow emulator: emu_clk %.1f ns, model stalls of %0d to %0d cycles, etx_ready %0d%%, same-channel pairs",
              emu_ns, stall_min, stall_max, etx_ready_pct);
@@ -2698,6 +2730,7 @@ module csa_tb;
 
     // recovery with hosts that complete write-backs only after their own snoops
     recovery_snoop_wait();
+    read_across_reset();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
