@@ -2516,6 +2516,113 @@ module csa_tb;
     pinned.delete(x);
   endtask
 
+  // a link reset alone, with one message waiting in the adapter and nothing else in flight. The
+  // model's answer with data, its write-back and its read wait for ltx credits, and a grant waits
+  // for an emulator response credit. Each must still arrive.
+  task automatic reset_keeps_taken();
+    line_t x;
+    int txn;
+    int version;
+    string what;
+
+    what = "link reset with an answer waiting for ltx";
+    x = fresh_line(38);
+    model_take(x, RD_OWN, 1);
+    wait_quiet(3000, what);
+    exhaust_ltx(CR_SNP);
+    host_new_snoop(x, SNP_INV);
+    wait_fwd_answered(x, 600);
+    link_cycles(40);
+    version = latest[x];
+    pulse_link_reset(10);
+    ltx_withhold[CR_SNP] = 0;
+    wait_recovery_over();
+    wait_quiet(3000, what);
+    if (host_ver[x] != version)
+      fail($sformatf("%s: the host holds version %0d of line %h, the model's answer carried %0d", what, host_ver[x], x,
+                     version));
+    pinned.delete(x);
+
+    what = "link reset with a write-back waiting for ltx";
+    x = fresh_line(39);
+    model_take(x, RD_OWN, 1);
+    wait_quiet(3000, what);
+    host_hold_grants = 1;
+    exhaust_ltx(CR_REQ);
+    keep_over_reset[x] = 1;
+    model_request(x, DIRTY_EVICT);
+    txn = mpend_line[x];
+    wait_on_erx(x, what);
+    link_cycles(40);
+    version = latest[x];
+    pulse_link_reset(10);
+    ltx_withhold[CR_REQ] = 0;
+    host_hold_grants = 0;
+    wait_recovery_over();
+    for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+    if (host_ver[x] != version)
+      fail($sformatf("%s: the host holds version %0d of line %h, the write-back carried %0d", what, host_ver[x], x,
+                     version));
+    if (mpend.exists(txn)) fail($sformatf("%s: the model never received the GO_WB of its DIRTY_EVICT of line %h", what, x));
+    drop_kept();
+    wait_quiet(3000, what);
+    pinned.delete(x);
+
+    what = "link reset with a read waiting for ltx";
+    x = fresh_line(40);
+    host_hold_grants = 1;
+    exhaust_ltx(CR_REQ);
+    keep_over_reset[x] = 1;
+    model_request(x, RD_OWN);
+    txn = mpend_line[x];
+    wait_on_erx(x, what);
+    link_cycles(40);
+    pulse_link_reset(10);
+    ltx_withhold[CR_REQ] = 0;
+    host_hold_grants = 0;
+    wait_recovery_over();
+    for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+    if (mpend.exists(txn)) begin
+      fail($sformatf("%s: the RD_OWN of line %h that erx took before the reset was never granted", what, x));
+    end else if (mcache.exists(x)) begin
+      model_modify(x);
+      link_cycles(40);
+      snoop_and_wait(x, SNP_INV);
+      if (!answer_was(x, ANS_FWD, 1))
+        fail($sformatf("%s: the snoop of line %h, which the model owns, was %s, expected to be forwarded", what, x,
+                       last_answer_text(x)));
+    end
+    drop_kept();
+    wait_quiet(3000, what);
+    pinned.delete(x);
+
+    what = "link reset with a grant waiting for etx";
+    x = fresh_line(41);
+    keep_over_reset[x] = 1;
+    host_hold_grants = 1;
+    model_request(x, RD_OWN);
+    txn = mpend_line[x];
+    wait_held_grant(x);
+    etx_withhold[CR_RSP] = 1;
+    for (int i = 0; i < 40 && etx_pool.count[CR_RSP] > 0; i++) begin
+      host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'(i), {$urandom, $urandom}, 0, random_attr(), '0));
+      link_cycles(10);
+    end
+    release_grant(x);
+    for (int i = 0; i < 400 && !go_seq.exists(txn); i++) link_cycles(1);
+    link_cycles(20);
+    pulse_link_reset(10);
+    etx_withhold[CR_RSP] = 0;
+    host_hold_grants = 0;
+    wait_recovery_over();
+    for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+    if (mpend.exists(txn))
+      fail($sformatf("%s: the GO_O of line %h that lrx took before the reset never reached the model", what, x));
+    drop_kept();
+    wait_quiet(3000, what);
+    pinned.delete(x);
+  endtask
+
   task automatic run_slow_emu();
     $display("slow emulator: emu_clk %.1f ns, model stalls of %0d to %0d cycles, etx_ready %0d%%, same-channel pairs",
              emu_ns, stall_min, stall_max, etx_ready_pct);
@@ -2731,6 +2838,7 @@ module csa_tb;
     // recovery with hosts that complete write-backs only after their own snoops
     recovery_snoop_wait();
     read_across_reset();
+    reset_keeps_taken();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
