@@ -2484,6 +2484,18 @@ module csa_tb;
     $display("%0d misses, slowest answered %0d link cycles after the first beat of its flit", latency_count, latency_max);
   endtask
 
+  // a request that a link reset lost is given up, so that the run can go on
+  function automatic void give_up_request(line_t x);
+    int t;
+    if (!mpend_line.exists(x)) return;
+    t = mpend_line[x];
+    stale[t] = 1;
+    mpend.delete(t);
+    mpend_line.delete(x);
+    foreach (exp_ltx_req[i])
+      if (int'(hdr_txn(exp_ltx_req[i].m.hdr)) == t) exp_ltx_req[i].optional = 1;
+  endfunction
+
   // a read that left on ltx before a link reset is granted after recovery. The model then owns and
   // writes the line, so a snoop of it must reach the model.
   task automatic read_across_reset();
@@ -2623,10 +2635,40 @@ module csa_tb;
     pinned.delete(x);
   endtask
 
+  // short link resets, with the model offering a read on erx right after link_rst_n rises. What erx
+  // takes then must reach the host.
+  task automatic read_after_short_reset();
+    line_t x;
+    int saved;
+    saved = stall_permille;
+    stall_permille = 0;
+    for (int hold = 1; hold <= 3; hold++) begin
+      wait_quiet(3000, "read after a short link reset");
+      x = fresh_line(50 + hold);
+      erx_watch = x;
+      erx_watch_at = 0;
+      model_tx.hold[CR_REQ] = 1;
+      model_request(x, RD_SHARED);
+      pulse_link_reset(hold);
+      model_tx.hold[CR_REQ] = 0;
+      for (int i = 0; i < 3000 && mpend_line.exists(x); i++) link_cycles(1);
+      if (mpend_line.exists(x)) begin
+        fail($sformatf("read after a short link reset: the RD_SHARED of line %h that erx took %.1f ns after link_rst_n rose never reached the host",
+                       x, erx_watch_at - link_release_at));
+        give_up_request(x);
+      end
+      wait_recovery_over();
+      pinned.delete(x);
+    end
+    erx_watch = '1;
+    stall_permille = saved;
+  endtask
+
   task automatic run_slow_emu();
     $display("slow emulator: emu_clk %.1f ns, model stalls of %0d to %0d cycles, etx_ready %0d%%, same-channel pairs",
              emu_ns, stall_min, stall_max, etx_ready_pct);
     wait_recovery_over();
+    read_after_short_reset();
     csr_write(REG_THRESHOLD, 1500);
     host_gen = 1;
     model_gen = 1;
