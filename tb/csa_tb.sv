@@ -2635,6 +2635,41 @@ module csa_tb;
     pinned.delete(x);
   endtask
 
+  // two snoops reach the model before a link reset. After it the model writes back the second line
+  // and answers both with their data, and the filter takes the write-back between the two answers,
+  // so the second answer finds its line L. The host writes that line once the RSP_I arrives, and
+  // the write-back must not overwrite it.
+  task automatic answer_meets_writeback();
+    line_t x;
+    line_t y;
+    string what;
+    what = "answer with data meets its write-back";
+    y = fresh_line(42);
+    x = fresh_line(43);
+    model_take(y, RD_OWN, 1);
+    model_take(x, RD_OWN, 1);
+    wait_quiet(3000, what);
+    model_paused = 1;
+    host_new_snoop(y, SNP_INV);
+    host_new_snoop(x, SNP_INV);
+    wait_forwarded(y, what);
+    wait_forwarded(x, what);
+    pulse_link_reset(18);
+    write_after_answer[x] = 1;
+    model_request(x, DIRTY_EVICT);
+    wait_on_erx(x, what);
+    model_paused = 0;
+    wait_recovery_over();
+    wait_quiet(3000, what);
+    if (write_after_answer.exists(x)) fail($sformatf("%s: no RSP_I of line %h reached the host", what, x));
+    else if (host_ver[x] != latest[x])
+      fail($sformatf("%s: the host holds version %0d of line %h after its own write of version %0d", what, host_ver[x], x,
+                     latest[x]));
+    write_after_answer.delete(x);
+    pinned.delete(x);
+    pinned.delete(y);
+  endtask
+
   // short link resets, with the model offering a read on erx right after link_rst_n rises. What erx
   // takes then must reach the host.
   task automatic read_after_short_reset();
@@ -2881,6 +2916,7 @@ module csa_tb;
     recovery_snoop_wait();
     read_across_reset();
     reset_keeps_taken();
+    answer_meets_writeback();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
