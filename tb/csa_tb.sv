@@ -2670,6 +2670,79 @@ module csa_tb;
     pinned.delete(y);
   endtask
 
+  // marks that stay until FLUSH_ACK must leave room for those that waiting write-backs need. After
+  // a link reset that finds fifteen snoops in the model, nine clean answers fill the packer's
+  // answer places while the host keeps its snoop credit. Six modified lines are written back, each
+  // right ahead of its answer, so the write-backs fill the list of recovery write-backs and their
+  // answers mark lines that no write-back uses. The eleven write-backs of the flush then wait for
+  // that list, and the answer to the host's snoop of each of their lines must mark it, so that
+  // every one leaves as CLEAN_EVICT.
+  task automatic marks_full();
+    line_t clean[9];
+    line_t evicted[6];
+    line_t flushed[11];
+    string what;
+    what = "marks that stay until FLUSH_ACK";
+    foreach (clean[i]) clean[i] = fresh_line(10 + i);
+    foreach (evicted[i]) evicted[i] = fresh_line(i < 5 ? 19 + i : 25);
+    foreach (flushed[i]) flushed[i] = fresh_line(26 + i);
+    foreach (clean[i]) model_take(clean[i], RD_SHARED, 0);
+    foreach (evicted[i]) model_take(evicted[i], RD_OWN, 1);
+    foreach (flushed[i]) model_take(flushed[i], RD_OWN, 1);
+    wait_quiet(3000, what);
+    foreach (flushed[i]) evict_op.delete(flushed[i]);
+
+    model_paused = 1;
+    foreach (clean[i]) host_new_snoop(clean[i], SNP_INV);
+    foreach (evicted[i]) host_new_snoop(evicted[i], SNP_INV);
+    foreach (clean[i]) wait_forwarded(clean[i], what);
+    foreach (evicted[i]) wait_forwarded(evicted[i], what);
+    host_hold_go_wb = 1;
+    pulse_link_reset(10);
+    ltx_withhold[CR_SNP] = 1;
+
+    // answers once the table is cleared
+    link_cycles(300);
+    model_steps(9, what);
+    link_cycles(100);
+    foreach (evicted[i]) begin
+      model_request(evicted[i], DIRTY_EVICT);
+      wait_on_erx(evicted[i], what);
+      model_steps(1, what);
+      link_cycles(20);
+    end
+    model_steps(1, what);
+    model_paused = 0;
+    foreach (flushed[i]) wait_on_erx(flushed[i], what);
+    link_cycles(100);
+
+    ltx_withhold[CR_SNP] = 0;
+    link_cycles(200);
+    foreach (flushed[i]) begin
+      write_after_answer[flushed[i]] = 1;
+      host_new_snoop(flushed[i], SNP_INV);
+    end
+    foreach (flushed[i]) wait_answered(flushed[i], what);
+    link_cycles(100);
+    host_hold_go_wb = 0;
+    wait_recovery_over();
+    wait_quiet(4000, what);
+    foreach (flushed[i]) begin
+      if (!evict_op.exists(flushed[i]))
+        fail($sformatf("%s: the write-back of line %h never left on ltx", what, flushed[i]));
+      else if (evict_op[flushed[i]] != CLEAN_EVICT || evict_data[flushed[i]])
+        fail($sformatf("%s: the write-back of line %h, whose answer carried its data, left as %02h%s, expected CLEAN_EVICT",
+                       what, flushed[i], evict_op[flushed[i]], with_data(evict_data[flushed[i]])));
+      if (host_ver[flushed[i]] != latest[flushed[i]])
+        fail($sformatf("%s: the host holds version %0d of line %h after its own write of version %0d", what,
+                       host_ver[flushed[i]], flushed[i], latest[flushed[i]]));
+      write_after_answer.delete(flushed[i]);
+    end
+    foreach (clean[i]) pinned.delete(clean[i]);
+    foreach (evicted[i]) pinned.delete(evicted[i]);
+    foreach (flushed[i]) pinned.delete(flushed[i]);
+  endtask
+
   // short link resets, with the model offering a read on erx right after link_rst_n rises. What erx
   // takes then must reach the host.
   task automatic read_after_short_reset();
@@ -2917,6 +2990,7 @@ module csa_tb;
     read_across_reset();
     reset_keeps_taken();
     answer_meets_writeback();
+    marks_full();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
