@@ -303,6 +303,8 @@ module csa_tb;
   bit     stale[int];
   int     model_txn = 0;
   bit     model_quiet = 0;
+  // lines whose requests the model keeps outstanding across a link reset, as the message model does
+  bit     keep_over_reset[line_t];
   bit     flushing = 0;
   job_t   minbox[$];
   job_t   bi_wait[$];
@@ -315,6 +317,8 @@ module csa_tb;
   bit           loss_ok[line_t];
   int           host_ver[line_t];
   logic [511:0] host_line[line_t];
+  // lines that the host writes as soon as an RSP_I of them reaches it
+  bit           write_after_answer[line_t];
 
   // what the model certainly holds, from the grant's place on lrx
   int     hold_state[line_t];
@@ -341,6 +345,7 @@ module csa_tb;
   int     ltx_hdr_cycle = 0;
   expect_t ltx_cur;
   bit     ltx_cur_valid = 0;
+  bit     ltx_cur_bi = 0;
   bit     wb_active[line_t];
   bit     flush_expected = 0;
   bit     flush_allowed = 0;
@@ -390,6 +395,9 @@ module csa_tb;
   int     req_erx_cycle[line_t];
   line_t  watch_line = '1;
   longint watch_rd_at = 0;
+  line_t  erx_watch = '1;
+  real    erx_watch_at = 0;
+  real    link_release_at = 0;
   longint watch_bi_ack_at = 0;
   line_t  answer_then_request = '1;
   line_t  answer_then_evict = '1;
@@ -446,6 +454,25 @@ module csa_tb;
                      version, host_ver[x]));
     host_ver[x] = version;
     host_line[x] = d;
+  endfunction
+
+  // a host write of a line that the model has given up
+  function automatic void host_write(line_t x);
+    int version;
+    line_init(x);
+    version = top_ver[x] + 1;
+    top_ver[x] = version;
+    latest[x] = version;
+    loss_ok[x] = 0;
+    host_ver[x] = version;
+    host_line[x] = new_data(x, version);
+  endfunction
+
+  function automatic void written_after_answer(line_t x, logic [7:0] op);
+    if (op != RSP_I || !write_after_answer.exists(x)) return;
+    write_after_answer.delete(x);
+    host_write(x);
+    trace(x, $sformatf("host wrote version %0d", host_ver[x]));
   endfunction
 
   function automatic logic [43:0] line_addr(line_t x);
@@ -625,7 +652,7 @@ module csa_tb;
       CR_RSP: begin
         exp_etx_rsp.push_back('{m: m, seq: lrx_seq, at: at, optional: uncertain, converted: 0, may_convert: 0});
         if (hdr_op(m.hdr) == GO_S || hdr_op(m.hdr) == GO_O) begin
-          filter.grant(x, at);
+          filter.grant(x, hdr_txn(m.hdr), hdr_op(m.hdr) == GO_O ? ST_O : ST_S, at);
           go_seq[txn] = lrx_seq;
         end
         if (hdr_op(m.hdr) == GO_WB) begin
@@ -754,6 +781,7 @@ module csa_tb;
       if (e.may_convert && hdr_op(e.m.hdr) == DIRTY_EVICT && !hdr_data(m.hdr)) e.converted = 1;
       ltx_cur = e;
       ltx_cur_valid = 1;
+      ltx_cur_bi = 0;
       if (x == watch_line && op inside {RD_SHARED, RD_OWN}) watch_rd_at = stamp();
       txn = int'(hdr_txn(e.m.hdr));
       if (!e.optional && mpend.exists(txn)) mpend[txn].gone = 1;
@@ -806,6 +834,7 @@ module csa_tb;
       if (found) begin
         ltx_cur = e;
         ltx_cur_valid = 1;
+        ltx_cur_bi = 1;
         bi_open.delete(x);
         if (hdr_data(m.hdr)) bi_leaving[x] = 1;
         filter.writeback_decided(x);
@@ -932,6 +961,7 @@ module csa_tb;
         filter.unknown(hdr_line(m.hdr));
         late_answer_pos[hdr_line(m.hdr)] = ltx_pos;
         if (hdr_data(m.hdr)) host_data_in(hdr_line(m.hdr), m.line, "late snoop answer");
+        written_after_answer(hdr_line(m.hdr), hdr_op(m.hdr));
         abandoned.delete(txn);
         return;
       end
@@ -1040,6 +1070,7 @@ module csa_tb;
                        msg_text(s.m), host_ver[x], latest[x]));
     end
 
+    written_after_answer(x, hdr_op(m.hdr));
     snoops.delete(txn);
     answered[txn] = link_cycle;
     if (snoop_of_line.exists(x) && snoop_of_line[x] == txn) snoop_of_line.delete(x);
@@ -1531,9 +1562,10 @@ module csa_tb;
           if (!flush_expected && !flush_allowed) fail("FLUSH without a link reset");
           flush_expected = 0;
           flush_allowed = 0;
-        end else if (hdr_op(m.hdr) == BI_INV && !link_rst_n) begin
-          // taken by the emulator side before the link reset reached it; the filter that chose it has
-          // been cleared since, and so have its counter and its wait for the BI_ACK
+        end else if (hdr_op(m.hdr) == BI_INV && (!link_rst_n || flush_expected)) begin
+          // chosen before the link reset and taken by the emulator side before the reset reached it,
+          // or kept across the reset; the filter that chose it has been cleared since, and so have
+          // its counter and its wait for the BI_ACK
           if (hdr_txn(m.hdr) != 0 || hdr_data(m.hdr)) fail($sformatf("%s must carry txn zero and no data", msg_text(m)));
           trace(x, "etx BI_INV from before the link reset");
         end else if (hdr_op(m.hdr) == BI_INV) begin
@@ -1560,7 +1592,8 @@ module csa_tb;
           bi_acked.delete(x);
           back_invals++;
         end else begin
-          if (flush_expected && !etx_grace) fail($sformatf("snoop %s before FLUSH after a link reset", msg_text(m)));
+          if (flush_expected && !etx_grace && !abandoned.exists(txn))
+            fail($sformatf("snoop %s before FLUSH after a link reset", msg_text(m)));
           if (!snoop_sent(txn)) begin
             if (!abandoned.exists(txn)) fail($sformatf("%s on etx is no snoop of the host", msg_text(m)));
           end else begin
@@ -1622,6 +1655,7 @@ module csa_tb;
     x = hdr_line(m.hdr);
     op = hdr_op(m.hdr);
     trace(x, {"erx ", msg_text(m)});
+    if (x == erx_watch && int'(m.chan) == CR_REQ) erx_watch_at = $realtime;
     // taken while the link domain is in reset: may be dropped
     if (!link_rst_n) begin
       if (int'(m.chan) == CR_REQ && mpend.exists(txn)) begin
@@ -2046,9 +2080,20 @@ module csa_tb;
     host_req.delete();
     ltx_due.delete();
     for (int k = 0; k < 4; k++) ltx_owed[k] = 0;
-    exp_ltx_req.delete();
-    exp_ltx_rsp.delete();
-    exp_bi_wb.delete();
+
+    // what the adapter took from the model may still leave after the reset, and a write-back that
+    // had started on ltx then leaves again whole. The filter may still take the requests among it.
+    if (ltx_cur_valid) begin
+      if (ltx_cur_bi) exp_bi_wb.push_front(ltx_cur);
+      else exp_ltx_req.push_front(ltx_cur);
+    end
+    foreach (exp_ltx_req[i]) begin
+      exp_ltx_req[i].optional = 1;
+      if (hdr_op(exp_ltx_req[i].m.hdr) inside {RD_SHARED, RD_OWN, CLEAN_EVICT, DIRTY_EVICT})
+        filter.carry(hdr_line(exp_ltx_req[i].m.hdr), hdr_op(exp_ltx_req[i].m.hdr));
+    end
+    foreach (exp_ltx_rsp[i]) exp_ltx_rsp[i].optional = 1;
+    foreach (exp_bi_wb[i]) exp_bi_wb[i].optional = 1;
     exp_answer.delete();
     foreach (exp_etx_req[i]) exp_etx_req[i].optional = 1;
     foreach (exp_etx_rsp[i]) exp_etx_rsp[i].optional = 1;
@@ -2060,13 +2105,13 @@ module csa_tb;
     ltx_cur_valid = 0;
     foreach (latest[x]) begin
       bit keeps;
-      keeps = line_dirty(x);
+      keeps = line_dirty(x) || keep_over_reset.exists(x);
       if (mpend_line.exists(x) && mpend.exists(mpend_line[x]))
         if (!mpend[mpend_line[x]].sent && mpend[mpend_line[x]].op == DIRTY_EVICT) keeps = 1;
       if (!keeps) loss_ok[x] = 1;
     end
     foreach (mpend[t])
-      if (mpend[t].sent) stale[t] = 1;
+      if (mpend[t].sent && !keep_over_reset.exists(mpend[t].line)) stale[t] = 1;
     foreach (stale[t])
       if (mpend.exists(t)) begin
         if (mpend_line.exists(mpend[t].line) && mpend_line[mpend[t].line] == t) mpend_line.delete(mpend[t].line);
@@ -2194,6 +2239,7 @@ module csa_tb;
     #(0.21 * period_ns);
     link_rst_n = 1;
     link_reset_released();
+    link_release_at = $realtime;
     $display("link_rst_n released at %.3f ns", $realtime);
   endtask
 
@@ -2438,10 +2484,299 @@ module csa_tb;
     $display("%0d misses, slowest answered %0d link cycles after the first beat of its flit", latency_count, latency_max);
   endtask
 
+  // a request that a link reset lost is given up, so that the run can go on
+  function automatic void give_up_request(line_t x);
+    int t;
+    if (!mpend_line.exists(x)) return;
+    t = mpend_line[x];
+    stale[t] = 1;
+    mpend.delete(t);
+    mpend_line.delete(x);
+    foreach (exp_ltx_req[i])
+      if (int'(hdr_txn(exp_ltx_req[i].m.hdr)) == t) exp_ltx_req[i].optional = 1;
+  endfunction
+
+  // a read that left on ltx before a link reset is granted after recovery. The model then owns and
+  // writes the line, so a snoop of it must reach the model.
+  task automatic read_across_reset();
+    line_t x;
+    msg_t read;
+    string what;
+    what = "read across a link reset";
+    x = fresh_line(37);
+    keep_over_reset[x] = 1;
+    host_hold_grants = 1;
+    model_request(x, RD_OWN);
+    wait_held_grant(x);
+    foreach (held_grants[i])
+      if (hdr_line(held_grants[i].m.hdr) == x) read = held_grants[i].m;
+    pulse_link_reset(10);
+    host_hold_grants = 0;
+    wait_recovery_over();
+    link_cycles(100);
+    host_tx.push(make_grant(read));
+    for (int i = 0; i < 1000 && mpend_line.exists(x); i++) link_cycles(1);
+    if (!mcache.exists(x)) fail($sformatf("%s: the model never took the grant of line %h", what, x));
+    else model_modify(x);
+    link_cycles(100);
+    snoop_and_wait(x, SNP_INV);
+    if (!answer_was(x, ANS_FWD, 1))
+      fail($sformatf("%s: the snoop of line %h, which the model owns since its grant, was %s, expected to be forwarded",
+                     what, x, last_answer_text(x)));
+    drop_kept();
+    wait_quiet(3000, what);
+    pinned.delete(x);
+  endtask
+
+  // a link reset alone, with one message waiting in the adapter and nothing else in flight. The
+  // model's answer with data, its write-back and its read wait for ltx credits, and a grant waits
+  // for an emulator response credit. Each must still arrive.
+  task automatic reset_keeps_taken();
+    line_t x;
+    int txn;
+    int version;
+    string what;
+
+    what = "link reset with an answer waiting for ltx";
+    x = fresh_line(38);
+    model_take(x, RD_OWN, 1);
+    wait_quiet(3000, what);
+    exhaust_ltx(CR_SNP);
+    host_new_snoop(x, SNP_INV);
+    wait_fwd_answered(x, 600);
+    link_cycles(40);
+    version = latest[x];
+    pulse_link_reset(10);
+    ltx_withhold[CR_SNP] = 0;
+    wait_recovery_over();
+    wait_quiet(3000, what);
+    if (host_ver[x] != version)
+      fail($sformatf("%s: the host holds version %0d of line %h, the model's answer carried %0d", what, host_ver[x], x,
+                     version));
+    pinned.delete(x);
+
+    what = "link reset with a write-back waiting for ltx";
+    x = fresh_line(39);
+    model_take(x, RD_OWN, 1);
+    wait_quiet(3000, what);
+    host_hold_grants = 1;
+    exhaust_ltx(CR_REQ);
+    keep_over_reset[x] = 1;
+    model_request(x, DIRTY_EVICT);
+    txn = mpend_line[x];
+    wait_on_erx(x, what);
+    link_cycles(40);
+    version = latest[x];
+    pulse_link_reset(10);
+    ltx_withhold[CR_REQ] = 0;
+    host_hold_grants = 0;
+    wait_recovery_over();
+    for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+    if (host_ver[x] != version)
+      fail($sformatf("%s: the host holds version %0d of line %h, the write-back carried %0d", what, host_ver[x], x,
+                     version));
+    if (mpend.exists(txn)) fail($sformatf("%s: the model never received the GO_WB of its DIRTY_EVICT of line %h", what, x));
+    drop_kept();
+    wait_quiet(3000, what);
+    pinned.delete(x);
+
+    what = "link reset with a read waiting for ltx";
+    x = fresh_line(40);
+    host_hold_grants = 1;
+    exhaust_ltx(CR_REQ);
+    keep_over_reset[x] = 1;
+    model_request(x, RD_OWN);
+    txn = mpend_line[x];
+    wait_on_erx(x, what);
+    link_cycles(40);
+    pulse_link_reset(10);
+    ltx_withhold[CR_REQ] = 0;
+    host_hold_grants = 0;
+    wait_recovery_over();
+    for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+    if (mpend.exists(txn)) begin
+      fail($sformatf("%s: the RD_OWN of line %h that erx took before the reset was never granted", what, x));
+    end else if (mcache.exists(x)) begin
+      model_modify(x);
+      link_cycles(40);
+      snoop_and_wait(x, SNP_INV);
+      if (!answer_was(x, ANS_FWD, 1))
+        fail($sformatf("%s: the snoop of line %h, which the model owns, was %s, expected to be forwarded", what, x,
+                       last_answer_text(x)));
+    end
+    drop_kept();
+    wait_quiet(3000, what);
+    pinned.delete(x);
+
+    what = "link reset with a grant waiting for etx";
+    x = fresh_line(41);
+    keep_over_reset[x] = 1;
+    host_hold_grants = 1;
+    model_request(x, RD_OWN);
+    txn = mpend_line[x];
+    wait_held_grant(x);
+    etx_withhold[CR_RSP] = 1;
+    for (int i = 0; i < 40 && etx_pool.count[CR_RSP] > 0; i++) begin
+      host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'(i), {$urandom, $urandom}, 0, random_attr(), '0));
+      link_cycles(10);
+    end
+    release_grant(x);
+    for (int i = 0; i < 400 && !go_seq.exists(txn); i++) link_cycles(1);
+    link_cycles(20);
+    pulse_link_reset(10);
+    etx_withhold[CR_RSP] = 0;
+    host_hold_grants = 0;
+    wait_recovery_over();
+    for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+    if (mpend.exists(txn))
+      fail($sformatf("%s: the GO_O of line %h that lrx took before the reset never reached the model", what, x));
+    drop_kept();
+    wait_quiet(3000, what);
+    pinned.delete(x);
+  endtask
+
+  // two snoops reach the model before a link reset. After it the model writes back the second line
+  // and answers both with their data, and the filter takes the write-back between the two answers,
+  // so the second answer finds its line L. The host writes that line once the RSP_I arrives, and
+  // the write-back must not overwrite it.
+  task automatic answer_meets_writeback();
+    line_t x;
+    line_t y;
+    string what;
+    what = "answer with data meets its write-back";
+    y = fresh_line(42);
+    x = fresh_line(43);
+    model_take(y, RD_OWN, 1);
+    model_take(x, RD_OWN, 1);
+    wait_quiet(3000, what);
+    model_paused = 1;
+    host_new_snoop(y, SNP_INV);
+    host_new_snoop(x, SNP_INV);
+    wait_forwarded(y, what);
+    wait_forwarded(x, what);
+    pulse_link_reset(18);
+    write_after_answer[x] = 1;
+    model_request(x, DIRTY_EVICT);
+    wait_on_erx(x, what);
+    model_paused = 0;
+    wait_recovery_over();
+    wait_quiet(3000, what);
+    if (write_after_answer.exists(x)) fail($sformatf("%s: no RSP_I of line %h reached the host", what, x));
+    else if (host_ver[x] != latest[x])
+      fail($sformatf("%s: the host holds version %0d of line %h after its own write of version %0d", what, host_ver[x], x,
+                     latest[x]));
+    write_after_answer.delete(x);
+    pinned.delete(x);
+    pinned.delete(y);
+  endtask
+
+  // marks that stay until FLUSH_ACK must leave room for those that waiting write-backs need. After
+  // a link reset that finds fifteen snoops in the model, nine clean answers fill the packer's
+  // answer places while the host keeps its snoop credit. Six modified lines are written back, each
+  // right ahead of its answer, so the write-backs fill the list of recovery write-backs and their
+  // answers mark lines that no write-back uses. The eleven write-backs of the flush then wait for
+  // that list, and the answer to the host's snoop of each of their lines must mark it, so that
+  // every one leaves as CLEAN_EVICT.
+  task automatic marks_full();
+    line_t clean[9];
+    line_t evicted[6];
+    line_t flushed[11];
+    string what;
+    what = "marks that stay until FLUSH_ACK";
+    foreach (clean[i]) clean[i] = fresh_line(10 + i);
+    foreach (evicted[i]) evicted[i] = fresh_line(i < 5 ? 19 + i : 25);
+    foreach (flushed[i]) flushed[i] = fresh_line(26 + i);
+    foreach (clean[i]) model_take(clean[i], RD_SHARED, 0);
+    foreach (evicted[i]) model_take(evicted[i], RD_OWN, 1);
+    foreach (flushed[i]) model_take(flushed[i], RD_OWN, 1);
+    wait_quiet(3000, what);
+    foreach (flushed[i]) evict_op.delete(flushed[i]);
+
+    model_paused = 1;
+    foreach (clean[i]) host_new_snoop(clean[i], SNP_INV);
+    foreach (evicted[i]) host_new_snoop(evicted[i], SNP_INV);
+    foreach (clean[i]) wait_forwarded(clean[i], what);
+    foreach (evicted[i]) wait_forwarded(evicted[i], what);
+    host_hold_go_wb = 1;
+    pulse_link_reset(10);
+    ltx_withhold[CR_SNP] = 1;
+
+    // answers once the table is cleared
+    link_cycles(300);
+    model_steps(9, what);
+    link_cycles(100);
+    foreach (evicted[i]) begin
+      model_request(evicted[i], DIRTY_EVICT);
+      wait_on_erx(evicted[i], what);
+      model_steps(1, what);
+      link_cycles(20);
+    end
+    model_steps(1, what);
+    model_paused = 0;
+    foreach (flushed[i]) wait_on_erx(flushed[i], what);
+    link_cycles(100);
+
+    ltx_withhold[CR_SNP] = 0;
+    link_cycles(200);
+    foreach (flushed[i]) begin
+      write_after_answer[flushed[i]] = 1;
+      host_new_snoop(flushed[i], SNP_INV);
+    end
+    foreach (flushed[i]) wait_answered(flushed[i], what);
+    link_cycles(100);
+    host_hold_go_wb = 0;
+    wait_recovery_over();
+    wait_quiet(4000, what);
+    foreach (flushed[i]) begin
+      if (!evict_op.exists(flushed[i]))
+        fail($sformatf("%s: the write-back of line %h never left on ltx", what, flushed[i]));
+      else if (evict_op[flushed[i]] != CLEAN_EVICT || evict_data[flushed[i]])
+        fail($sformatf("%s: the write-back of line %h, whose answer carried its data, left as %02h%s, expected CLEAN_EVICT",
+                       what, flushed[i], evict_op[flushed[i]], with_data(evict_data[flushed[i]])));
+      if (host_ver[flushed[i]] != latest[flushed[i]])
+        fail($sformatf("%s: the host holds version %0d of line %h after its own write of version %0d", what,
+                       host_ver[flushed[i]], flushed[i], latest[flushed[i]]));
+      write_after_answer.delete(flushed[i]);
+    end
+    foreach (clean[i]) pinned.delete(clean[i]);
+    foreach (evicted[i]) pinned.delete(evicted[i]);
+    foreach (flushed[i]) pinned.delete(flushed[i]);
+  endtask
+
+  // short link resets, with the model offering a read on erx right after link_rst_n rises. What erx
+  // takes then must reach the host.
+  task automatic read_after_short_reset();
+    line_t x;
+    int saved;
+    saved = stall_permille;
+    stall_permille = 0;
+    for (int hold = 1; hold <= 3; hold++) begin
+      wait_quiet(3000, "read after a short link reset");
+      x = fresh_line(50 + hold);
+      erx_watch = x;
+      erx_watch_at = 0;
+      model_tx.hold[CR_REQ] = 1;
+      model_request(x, RD_SHARED);
+      pulse_link_reset(hold);
+      model_tx.hold[CR_REQ] = 0;
+      for (int i = 0; i < 3000 && mpend_line.exists(x); i++) link_cycles(1);
+      if (mpend_line.exists(x)) begin
+        fail($sformatf("read after a short link reset: the RD_SHARED of line %h that erx took %.1f ns after link_rst_n rose never reached the host",
+                       x, erx_watch_at - link_release_at));
+        give_up_request(x);
+      end
+      wait_recovery_over();
+      pinned.delete(x);
+    end
+    erx_watch = '1;
+    stall_permille = saved;
+  endtask
+
   task automatic run_slow_emu();
     $display("slow emulator: emu_clk %.1f ns, model stalls of %0d to %0d cycles, etx_ready %0d%%, same-channel pairs",
              emu_ns, stall_min, stall_max, etx_ready_pct);
     wait_recovery_over();
+    read_after_short_reset();
     csr_write(REG_THRESHOLD, 1500);
     host_gen = 1;
     model_gen = 1;
@@ -2652,6 +2987,10 @@ module csa_tb;
 
     // recovery with hosts that complete write-backs only after their own snoops
     recovery_snoop_wait();
+    read_across_reset();
+    reset_keeps_taken();
+    answer_meets_writeback();
+    marks_full();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
@@ -2796,6 +3135,52 @@ module csa_tb;
     link_cycles(3000);
   endtask
 
+  // a read that an emulator reset discarded is granted after the model has read the line again and
+  // filled its set with reads. That grant must leave the new read tracked, so a fifth read of the
+  // set takes another victim and the model keeps the line.
+  task automatic grant_after_emu_reset();
+    line_t x;
+    line_t other[4];
+    int old_txn;
+    int new_txn;
+    int bi0;
+    x = fresh_line(140);
+    for (int k = 0; k < 4; k++) other[k] = fresh_line(140);
+    host_hold_grants = 1;
+    model_request(x, RD_OWN);
+    old_txn = mpend_line[x];
+    wait_held_grant(x);
+    pulse_emu_reset(18);
+    link_cycles(100);
+    model_request(x, RD_OWN);
+    new_txn = mpend_line[x];
+    for (int k = 0; k < 3; k++) model_request(other[k], RD_SHARED);
+    for (int i = 0; i < 3000 && !grant_held(new_txn); i++) link_cycles(1);
+    for (int k = 0; k < 3; k++) wait_held_grant(other[k]);
+    release_grant_txn(old_txn);
+    link_cycles(100);
+    bi0 = back_invals;
+    model_request(other[3], RD_SHARED);
+    link_cycles(300);
+    release_grant(other[0]);
+    for (int i = 0; i < 3000 && !rd_seen(other[3]); i++) link_cycles(1);
+    if (!rd_seen(other[3])) fail("grant after an emulator reset: the fifth read of the set never reached the host");
+    release_grant_txn(new_txn);
+    for (int i = 0; i < 3000 && mpend.exists(new_txn); i++) link_cycles(1);
+    if (!mcache.exists(x)) fail($sformatf("grant after an emulator reset: the model never took the grant of line %h", x));
+    else model_modify(x);
+    link_cycles(40);
+    snoop_and_wait(x, SNP_INV);
+    if (!answer_was(x, ANS_FWD, 1))
+      fail($sformatf("grant after an emulator reset: the snoop of line %h, which the model owns, was %s, expected to be forwarded",
+                     x, last_answer_text(x)));
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(3000, "grant after an emulator reset");
+    pinned.delete(x);
+    foreach (other[k]) pinned.delete(other[k]);
+  endtask
+
   task automatic run_reset_emu();
     line_t held[$];
     line_t c;
@@ -2891,6 +3276,7 @@ module csa_tb;
     stall_wb_line = '1;
     stall_wb_snoop = SNP_INV;
     pinned.delete(wb);
+    grant_after_emu_reset();
     model_gen = 1;
 
     // every etx request credit that the emulator advertised again is used
@@ -3092,6 +3478,72 @@ module csa_tb;
       end
   endfunction
 
+  // the host grants a read that has reached it at once, also while its own snoop of the line is open
+  function automatic bit grant_now(line_t x);
+    foreach (grants[i])
+      if (hdr_line(grants[i].m.hdr) == x) begin
+        host_tx.push(make_grant(grants[i].m));
+        grants.delete(i);
+        return 1;
+      end
+    foreach (held_grants[i])
+      if (hdr_line(held_grants[i].m.hdr) == x) begin
+        host_tx.push(make_grant(held_grants[i].m));
+        held_grants.delete(i);
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic void release_grant_txn(int txn);
+    foreach (held_grants[i])
+      if (int'(hdr_txn(held_grants[i].m.hdr)) == txn) begin
+        host_tx.push(make_grant(held_grants[i].m));
+        held_grants.delete(i);
+        return;
+      end
+  endfunction
+
+  function automatic bit grant_held(int txn);
+    foreach (held_grants[i])
+      if (int'(hdr_txn(held_grants[i].m.hdr)) == txn) return 1;
+    return 0;
+  endfunction
+
+  // the model takes the next message of its inbox, for runs that set the order of its answers
+  function automatic bit model_step();
+    if (minbox.size() == 0) return 0;
+    model_handle(minbox[0].m);
+    etx_due.push_back('{due: emu_cycle, chan: int'(minbox[0].m.chan), data: hdr_data(minbox[0].m.hdr)});
+    void'(minbox.pop_front());
+    return 1;
+  endfunction
+
+  task automatic model_steps(int count, string what);
+    for (int k = 0; k < count; k++) begin
+      for (int i = 0; i < 400 && minbox.size() == 0; i++) link_cycles(1);
+      if (!model_step()) begin
+        fail($sformatf("%s: the model's inbox holds %0d of the %0d messages that it should answer", what, k, count));
+        return;
+      end
+    end
+  endtask
+
+  // requests of kept lines that a link reset lost are given up, so that the run can go on
+  function automatic void drop_kept();
+    int lost[$];
+    foreach (mpend[t])
+      if (keep_over_reset.exists(mpend[t].line)) lost.push_back(t);
+    foreach (lost[i]) begin
+      stale[lost[i]] = 1;
+      loss_ok[mpend[lost[i]].line] = 1;
+      if (mpend_line.exists(mpend[lost[i]].line) && mpend_line[mpend[lost[i]].line] == lost[i])
+        mpend_line.delete(mpend[lost[i]].line);
+      mpend.delete(lost[i]);
+    end
+    keep_over_reset.delete();
+  endfunction
+
   task automatic wait_on_erx(line_t x, string what);
     for (int i = 0; i < 3000 && !request_on_erx(x); i++) link_cycles(1);
     if (!request_on_erx(x)) fail($sformatf("%s: the model's request for line %h never reached erx", what, x));
@@ -3211,6 +3663,115 @@ module csa_tb;
     snoop_and_wait(x, op);
     if (!last_answer.exists(x) || last_answer[x] != ANS_FWD)
       fail($sformatf("snoop of line %h, which the model owns, was not forwarded", x));
+  endtask
+
+  // a snoop waits at the filter behind misses whose answers have no ltx snoop credit, while the
+  // model's read of its line passes and is granted at once. The grant waits for emulator response
+  // credits, so the snoop reaches the model first and is answered RSP_I. The line must stay in the
+  // filter, so the next snoop is forwarded. The second round reads with RD_OWN and writes the line.
+  task automatic grant_after_snoop();
+    line_t x;
+    int txn;
+    for (int round = 0; round < 2; round++) begin
+      x = fresh_line(160 + round);
+      host_hold_grants = 1;
+      exhaust_ltx(CR_SNP);
+      for (int k = 0; k < 10; k++) host_new_snoop(misses[(12 * round + k) % misses.size()], SNP_DATA);
+      host_new_snoop(x, SNP_INV);
+      for (int i = 0; i < 300 && !snoop_sent(snoop_of_line[x]); i++) link_cycles(1);
+      etx_withhold[CR_RSP] = 1;
+      for (int i = 0; i < model_places[CR_RSP] + 2; i++)
+        host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'(i), {$urandom, $urandom}, 0, random_attr(), '0));
+      model_request(x, round ? RD_OWN : RD_SHARED);
+      txn = mpend_line[x];
+      for (int i = 0; i < 400 && !rd_seen(x); i++) link_cycles(1);
+      if (!grant_now(x)) fail($sformatf("grant after a snoop: the read of line %h never reached the host", x));
+      for (int i = 0; i < 400 && !go_seq.exists(txn); i++) link_cycles(1);
+      if (!go_seq.exists(txn)) fail("grant after a snoop: the grant never reached lrx");
+      ltx_withhold[CR_SNP] = 0;
+      for (int i = 0; i < 600 && snoop_of_line.exists(x); i++) link_cycles(1);
+      link_cycles(40);
+      etx_withhold[CR_RSP] = 0;
+      wait_answered(x, "grant after a snoop");
+      for (int i = 0; i < 400 && mpend.exists(txn); i++) link_cycles(1);
+      if (!mcache.exists(x)) fail($sformatf("grant after a snoop: the model never took the grant of line %h", x));
+      else if (round) model_modify(x);
+      link_cycles(40);
+      snoop_and_wait(x, SNP_INV);
+      if (!answer_was(x, ANS_FWD, round))
+        fail($sformatf("grant after a snoop: the snoop of line %h, which the model holds since its grant, was %s, expected to be forwarded",
+                       x, last_answer_text(x)));
+      host_hold_grants = 0;
+      release_grants();
+      wait_quiet(3000, "grant after a snoop");
+      pinned.delete(x);
+    end
+  endtask
+
+  // the model's answer with data to a forwarded snoop waits for an ltx snoop credit, and the model
+  // then writes the line back, reads it again or is back-invalidated on it. What follows must leave
+  // on ltx after the answer, so the host ends with the newer data and a grant carries the answer's
+  // data.
+  task automatic answer_before_request();
+    line_t x;
+    line_t y;
+    line_t r[5];
+    int bi0;
+
+    // eviction behind an RSP_O with data
+    x = fresh_line(162);
+    model_take(x, RD_OWN, 1);
+    exhaust_ltx(CR_SNP);
+    answer_then_evict = x;
+    host_new_snoop(x, SNP_CUR);
+    link_cycles(300);
+    ltx_withhold[CR_SNP] = 0;
+    wait_quiet(3000, "eviction behind an answer");
+    if (host_ver[x] != latest[x])
+      fail($sformatf("eviction behind an answer: the host holds version %0d of line %h, the model wrote %0d", host_ver[x],
+                     x, latest[x]));
+    pinned.delete(x);
+
+    // RD_OWN behind an RSP_S with data, granted as soon as it arrives
+    y = fresh_line(163);
+    model_take(y, RD_OWN, 1);
+    exhaust_ltx(CR_SNP);
+    host_hold_grants = 1;
+    answer_then_request = y;
+    host_new_snoop(y, SNP_DATA);
+    for (int i = 0; i < 300 && !rd_seen(y); i++) link_cycles(1);
+    void'(grant_now(y));
+    ltx_withhold[CR_SNP] = 0;
+    for (int i = 0; i < 600 && !rd_seen(y) && mpend_line.exists(y); i++) link_cycles(1);
+    void'(grant_now(y));
+    host_hold_grants = 0;
+    wait_quiet(3000, "read behind an answer");
+    if (line_held(y) != 2) fail($sformatf("read behind an answer: the model does not own line %h", y));
+    pinned.delete(y);
+
+    // back-invalidation of the only untracked line of a full set behind its RSP_O with data
+    for (int i = 0; i < 5; i++) r[i] = fresh_line(164);
+    model_take(r[0], RD_OWN, 1);
+    host_hold_grants = 1;
+    for (int i = 1; i < 4; i++) model_request(r[i], RD_SHARED);
+    for (int i = 1; i < 4; i++) wait_held_grant(r[i]);
+    exhaust_ltx(CR_SNP);
+    host_new_snoop(r[0], SNP_CUR);
+    wait_fwd_answered(r[0], 400);
+    link_cycles(40);
+    model_modify(r[0]);
+    bi0 = back_invals;
+    model_request(r[4], RD_SHARED);
+    wait_back_inval(bi0, "back-invalidation behind an answer");
+    link_cycles(300);
+    ltx_withhold[CR_SNP] = 0;
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(4000, "back-invalidation behind an answer");
+    if (host_ver[r[0]] != latest[r[0]])
+      fail($sformatf("back-invalidation behind an answer: the host holds version %0d of line %h, the model wrote %0d",
+                     host_ver[r[0]], r[0], latest[r[0]]));
+    foreach (r[i]) pinned.delete(r[i]);
   endtask
 
   task automatic run_order();
@@ -3385,6 +3946,9 @@ module csa_tb;
     release_grants();
     wait_quiet(4000, "R4 back-invalidation");
     if (!mcache.exists(r[4])) fail("R4 back-invalidation: the held request was never granted");
+
+    grant_after_snoop();
+    answer_before_request();
 
     foreach (y[i]) pinned.delete(y[i]);
     foreach (w[i]) pinned.delete(w[i]);
