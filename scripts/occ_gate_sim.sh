@@ -51,6 +51,11 @@ for model in $(python3 -c 'import sys; sys.path.insert(0, "scripts"); import asa
   models+=("$copy")
 done
 
+# A miss listed as occ_pulses in signoff/pending, with the largest shortfall
+# against half a period in ps, is printed while no phase falls further short.
+# Every other error still fails.
+pending=$(sed -n 's/^occ_pulses[[:space:]].* \([0-9][0-9]*\) ps short of half a period.*$/\1/p' signoff/pending 2>/dev/null | head -n 1)
+
 status=0
 for controller in u_link_occ:link_clk u_emu_occ:emu_clk; do
   instance=${controller%%:*}
@@ -82,11 +87,10 @@ module occ_annotate;
 endmodule
 VERILOG
     # a rise of the output is laid to the source clock that rose less than
-    # LATENCY before it, pulses may lose DISTORTION to unequal rise and fall
-    # delays of the cells, and they are judged once the selects have settled
+    # LATENCY before it, and pulses are judged once the selects have settled
     # in the first functional window
     if ! iverilog -g2012 -gspecify -ginterconnect -o "$work/sim_$corner" \
-        -Pocc_pulses_tb.FAST_PERIOD=$period -Pocc_pulses_tb.LATENCY=0.3 -Pocc_pulses_tb.DISTORTION=${OCC_DISTORTION:-0.02} -Pocc_pulses_tb.SETTLE=40 \
+        -Pocc_pulses_tb.FAST_PERIOD=$period -Pocc_pulses_tb.LATENCY=0.3 -Pocc_pulses_tb.SETTLE=40 \
         tests/cases/occ_pulses_tb.sv "$work/csa_occ.v" "$work/csa_clock_mux.v" "$work/annotate_$corner.v" "${models[@]}" \
         > "$work/compile_$corner.log" 2>&1; then
       grep -v 'ifnone\|Timing checks are not supported' "$work/compile_$corner.log" | head -n 20
@@ -100,7 +104,14 @@ VERILOG
       status=1
     fi
     if ! tail -n 3 "$work/sim_$corner.log" | grep -q "^OCC PASS"; then
-      status=1
+      shortfall=$(sed -n 's/^largest shortfall against half a period \(-\?[0-9]*\) ps (fast), \(-\?[0-9]*\) ps (cfg)$/\1 \2/p' "$work/sim_$corner.log" |
+        awk '{ print ($1 > $2) ? $1 : $2 }')
+      if [ -n "$pending" ] && [ -n "$shortfall" ] && [ "$shortfall" -le "$pending" ] &&
+          tail -n 3 "$work/sim_$corner.log" | grep -q "^OCC FAIL 0 errors, "; then
+        echo "occ_gate_sim: pending occ_pulses: $instance at $corner is $shortfall ps short of half a period (listed: $pending ps)"
+      else
+        status=1
+      fi
     fi
     # a run without delays would pass as well
     if grep -q 'latency 0.000 ns (fast)\|, 0.000 ns (cfg)$' "$work/sim_$corner.log"; then

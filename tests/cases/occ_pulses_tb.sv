@@ -3,8 +3,7 @@
 module clock_monitor #(
   parameter real FUNC_PERIOD = 1.0,
   parameter real TEST_PERIOD = 10.0,
-  parameter real LATENCY = 0.0,
-  parameter real DISTORTION = 0.0
+  parameter real LATENCY = 0.0
 ) (
   input logic out,
   input logic func_clk,
@@ -12,7 +11,11 @@ module clock_monitor #(
   input logic test_side
 );
 
-  localparam real SLACK = 0.001;
+  // widths in whole picoseconds, the simulation's precision, so that the
+  // rounding of real arithmetic fails nothing
+  localparam int FUNC_HALF = int'(FUNC_PERIOD * 500.0);
+  localparam int TEST_HALF = int'(TEST_PERIOD * 500.0);
+  localparam real SOURCE_SLACK = 0.001;
 
   real func_rise = -1.0;
   real test_rise = -1.0;
@@ -24,12 +27,24 @@ module clock_monitor #(
   int  func_pulses;
   int  test_pulses;
   int  errors;
+  int  narrow;
+  int  shortfall = -1000000;
   real narrowest_pulse = 1.0e9;
   real narrowest_low = 1.0e9;
   real latency = 0.0;
   bit  from_func;
   bit  from_test;
   bit  armed;
+
+  function automatic int picoseconds(real time_ns);
+    return int'(time_ns * 1000.0);
+  endfunction
+
+  // a phase under half a period, and the largest amount by which any phase misses it
+  function automatic bit short_of(real width, int half);
+    if (half - picoseconds(width) > shortfall) shortfall = half - picoseconds(width);
+    return picoseconds(width) < half;
+  endfunction
 
   always @(posedge func_clk) func_rise = $realtime;
   always @(posedge test_clk) test_rise = $realtime;
@@ -43,8 +58,8 @@ module clock_monitor #(
   // the netlist; when both rose that recently, it is taken for the side that
   // the mode selects
   always @(posedge out) begin
-    from_func = $realtime - func_rise <= LATENCY + SLACK;
-    from_test = $realtime - test_rise <= LATENCY + SLACK;
+    from_func = $realtime - func_rise <= LATENCY + SOURCE_SLACK;
+    from_test = $realtime - test_rise <= LATENCY + SOURCE_SLACK;
     if (from_func && !(from_test && test_side)) begin
       source = 0;
       if ($realtime - func_rise > latency) latency = $realtime - func_rise;
@@ -63,8 +78,8 @@ module clock_monitor #(
         $display("%0.3f ns %m: rise without a source clock edge", $realtime);
       end
       if ($realtime - out_fall < narrowest_low) narrowest_low = $realtime - out_fall;
-      if ($realtime - out_fall < FUNC_PERIOD / 2 - DISTORTION - SLACK) begin
-        errors++;
+      if (short_of($realtime - out_fall, FUNC_HALF)) begin
+        narrow++;
         $display("%0.3f ns %m: low phase of %0.3f ns", $realtime, $realtime - out_fall);
       end
     end
@@ -76,12 +91,12 @@ module clock_monitor #(
     width = $realtime - out_rise;
     if (armed) begin
       if (width < narrowest_pulse) narrowest_pulse = width;
-      if (source == 0 && width < FUNC_PERIOD / 2 - DISTORTION - SLACK) begin
-        errors++;
+      if (source == 0 && short_of(width, FUNC_HALF)) begin
+        narrow++;
         $display("%0.3f ns %m: functional pulse of %0.3f ns", $realtime, width);
       end
-      if (source == 1 && width < TEST_PERIOD / 2 - DISTORTION - SLACK) begin
-        errors++;
+      if (source == 1 && short_of(width, TEST_HALF)) begin
+        narrow++;
         $display("%0.3f ns %m: test pulse of %0.3f ns", $realtime, width);
       end
     end
@@ -95,7 +110,6 @@ module occ_pulses_tb;
   parameter real FAST_PERIOD = 1.0;
   parameter real CFG_PERIOD = 2.0;
   parameter real LATENCY = 0.0;
-  parameter real DISTORTION = 0.0;
   parameter real SETTLE = 0.0;
   localparam real TEST_PERIOD = 10.0;
   localparam int SHIFT_PULSES = 6;
@@ -126,13 +140,11 @@ module occ_pulses_tb;
     .clk_out   (cfg_out)
   );
 
-  clock_monitor #(.FUNC_PERIOD(FAST_PERIOD), .TEST_PERIOD(TEST_PERIOD), .LATENCY(LATENCY),
-                  .DISTORTION(DISTORTION)) fast_monitor (
+  clock_monitor #(.FUNC_PERIOD(FAST_PERIOD), .TEST_PERIOD(TEST_PERIOD), .LATENCY(LATENCY)) fast_monitor (
     .out (fast_out), .func_clk (fast_clk), .test_clk (test_clk), .test_side (test_mode & scan_en)
   );
 
-  clock_monitor #(.FUNC_PERIOD(CFG_PERIOD), .TEST_PERIOD(TEST_PERIOD), .LATENCY(LATENCY),
-                  .DISTORTION(DISTORTION)) cfg_monitor (
+  clock_monitor #(.FUNC_PERIOD(CFG_PERIOD), .TEST_PERIOD(TEST_PERIOD), .LATENCY(LATENCY)) cfg_monitor (
     .out (cfg_out), .func_clk (cfg_clk), .test_clk (test_clk), .test_side (test_mode)
   );
 
@@ -236,10 +248,13 @@ module occ_pulses_tb;
     $display("narrowest pulse %0.3f ns, low phase %0.3f ns, latency %0.3f ns (fast); %0.3f ns, %0.3f ns, %0.3f ns (cfg)",
              fast_monitor.narrowest_pulse, fast_monitor.narrowest_low, fast_monitor.latency,
              cfg_monitor.narrowest_pulse, cfg_monitor.narrowest_low, cfg_monitor.latency);
-    if (failures == 0)
+    $display("largest shortfall against half a period %0d ps (fast), %0d ps (cfg)",
+             fast_monitor.shortfall, cfg_monitor.shortfall);
+    if (failures == 0 && fast_monitor.narrow + cfg_monitor.narrow == 0)
       $display("OCC PASS fast period %0.3f ns, %0d captures", FAST_PERIOD, $size(fractions));
     else
-      $display("OCC FAIL %0d errors", failures);
+      $display("OCC FAIL %0d errors, %0d pulses or low phases under half a period",
+               failures, fast_monitor.narrow + cfg_monitor.narrow);
     $finish;
   end
 
