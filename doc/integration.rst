@@ -337,7 +337,8 @@ of each mode. In all modes the constraints drive each input from a
    * - test control
      - ``test_mode``, ``scan_en``
      - ``test_mode`` 0, ``scan_en`` 0
-     - ``test_mode`` 1, ``scan_en`` 0
+     - ``test_mode`` 1, and ``scan_en`` at most 1.0 ns to every SE pin, no
+       clock latency, no hold check (see Capture sequence)
      - ``test_mode`` 1, ``scan_en`` 1
 
 A budget B on test_clk or cfg_clk is the maximum input and output delay

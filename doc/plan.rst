@@ -212,6 +212,13 @@ capture    test_mode = 1, scan_en = 0      one launch and one capture pulse of
                                            link_clk and emu_clk; test_clk held low
 ========== =============================== =========================================
 
+The capture constraints hold scan_en low only at the controllers' test
+multiplexers. Elsewhere they time it as the input whose fall ends the shift,
+because every scan flop and functional clock gate must have left its test
+input before the launch pulse, which comes three fast periods after the first
+edge that takes the fall. Its trees to every SE pin are bounded at 1.0 ns
+without clock latency, and have no hold check.
+
 Each ``csa_occ`` selects the functional clock, test_clk or the functional
 clock behind its own clock gate. The functional clock passes through one
 multiplexer only, selected by test_mode. The gate's enable is a two-cycle pulse
