@@ -77,7 +77,9 @@ set_case_analysis 0 [get_ports scan_in*]
 # The scan_en trees to their SE pins (no other cell has one) are bounded at
 # one fast period, the longest bound that the limits allow, which leaves two
 # periods for the setup of those pins and the synchronizer's first stage.
-set_input_delay {*}[measure_once at_mean_arrival test_clk] 0 [get_ports scan_en]
+# The input delay counts from the test_clk edge itself, since a reference pin
+# would add test_clk's own latency to the bound.
+set_input_delay -clock test_clk 0 [get_ports scan_en]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins */SE]
 # scan_en changes only while the fast clocks are stopped at the controllers' gates, so it has no hold check
 set_false_path -hold -from [get_ports scan_en]
