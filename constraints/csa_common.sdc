@@ -1,14 +1,17 @@
 set clocks_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
-# both neighbours balance their trees to 350 ps at SS; at the other corners
-# the same tree is scaled by the delay ratio of the block's own functional
-# link_clk path (0.777 at TT and 0.664 at FF on the trial tree), because the
-# neighbours build theirs from the same kit's buffers on the same metal
+# Both neighbours balance their trees to 350 ps at SS, and build them from
+# the same kit's buffers on the same metal as the block. At TT and FF their
+# latency is bounded from above by 350 ps times 0.81 and 0.70, above every
+# ratio to SS that the block's own trees have shown, because a later
+# neighbour clock is the harder case for the output hold side and the input
+# setup side, and the input hold side stays at 0 while the bound is above
+# the block's own arrival.
 set corner_role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   set corner_role $::env(SIGNOFF_ROLE)
 }
-set neighbour_latency [dict get {slow 350 typical 272 fast 232} $corner_role]
+set neighbour_latency [dict get {slow 350 typical 284 fast 245} $corner_role]
 
 # tree or its estimate
 if {$clocks_built} {

@@ -135,7 +135,7 @@ Bench runs are named by their ``+test`` argument.
        neighbours' 350 ps insertion delay.
      - medium
      - The west and east port delays add the neighbours' latency less the block's mean clock
-       arrival (350 ps at SS, 232 ps at FF), clamped so that no delay is easier than its budget.
+       arrival (350 ps at SS, at most 245 ps at FF), clamped so that no delay is easier than its budget.
      - constraints of each mode, ``signoff run --early`` (sdc), sign-off timing after routing
    * - M1
      - A snoop response overtakes the model's own older DIRTY_EVICT of the line, and the host

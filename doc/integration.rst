@@ -237,12 +237,45 @@ Insertion delay
 Both neighbours balance their trees to 350 ps at SS, the specification's
 limit on the block's insertion delay. The block's west and east port
 budgets count from its mean clock arrival (A) and assume that the
-neighbour's registers are clocked at a latency L of 350 ps at SS, 272 ps at
-TT and 232 ps at FF. The TT and FF figures are 350 ps scaled by the ratio
-of the block's functional link_clk arrival at that corner to its arrival at
-SS on the trial tree (0.777 at TT and 0.664 at FF), because a neighbour's
-tree is built from the same kit's buffers on the same metal (Plan of the
-coherent-link speed adapter, Budgets).
+neighbour's registers are clocked at a latency L of 350 ps at SS, 284 ps at
+TT and 245 ps at FF (Plan of the coherent-link speed adapter, Budgets).
+
+A neighbour's tree is built from the same kit's buffers on the same metal
+as the block's, so it scales from SS to the other corners as the block's
+trees do. L at TT and FF is therefore bounded from above by 350 ps times
+0.81 and 0.70, which lie above every ratio of a corner's mean arrival to
+the SS arrival that the block's trees have shown. An upper bound is the
+safe side, because a later neighbour clock is the harder case for the hold
+side of the outputs and for the setup side of the inputs, and the hold side
+of the inputs stays at 0 while L is above A, which it is at every corner.
+The constraints fix the bound before the tree is built, so that no port
+delay follows a run.
+
+==================  ========  ========  ==================
+Clock, mode         TT / SS   FF / SS   Mean at SS
+==================  ========  ========  ==================
+link_clk, func      0.787     0.674     299.9 ps
+emu_clk, func       0.793     0.683     299.4 ps
+link_clk, capture   0.783     0.667     328.4 ps
+emu_clk, capture    0.789     0.676     327.5 ps
+==================  ========  ========  ==================
+
+These are the clock stage of a trial of commit 2cd109b in the frozen
+outline, with parasitics estimated from placement. The first trial tree
+gave 0.777 and 0.664 for link_clk in func, which the constraints used
+before, and the routed trees of route_2 fell less than that. On the
+trial's database the worst output hold of the west and east ports reads
+as follows against the former latencies (272 and 232 ps) and against the
+bound, with ``etx_data[222]`` the worst port in every case.
+
+===========  ===========  =================  =================
+Mode         Corner       L 272 / 232 ps     L 284 / 245 ps
+===========  ===========  =================  =================
+func         TT           +49.3 ps           +37.3 ps
+func         FF           +34.3 ps           +21.3 ps
+capture      TT           +70.6 ps           +58.6 ps
+capture      FF           +51.1 ps           +38.1 ps
+===========  ===========  =================  =================
 
 The block presents the following arrivals from the clock pin to its
 registers and macros, controller included, from the clock report on the
@@ -265,12 +298,6 @@ controller's capture gate, about 28.4 ps more than in func at every sink,
 and the latest link_clk arrival meets the 350 ps limit by 2.0 ps. The
 port budgets count from the mean arrival. The TT and FF arrivals of the
 release were not measured.
-
-On route_2 the block's functional arrivals fell less from SS to TT and FF
-than the trial tree's ratios. A neighbour whose tree scales the same way
-arrives later than 272 ps at TT and 232 ps at FF. That takes hold margin
-from the block's outputs at the neighbour, which the block's constraints do
-not see.
 
 The clock pins load the neighbour's driver with the following capacitance,
 read from the Liberty views of release 1.2 (``make views`` on release_7's
@@ -357,8 +384,9 @@ output, max    B - (L - A), at least B
 output, min    A - L where that is negative, otherwise 0
 =============  ==============================================
 
-The values of L and A are those of the insertion delay table. With A below L
-at all three corners, as on route_2, a neighbour on the west or east edge
+L is given under Insertion delay, and A is the block's mean arrival at the
+corner. With A below L at all three corners, as on every tree measured, a
+neighbour on the west or east edge
 must meet the following at each corner, in func and capture:
 
 - Its tree is balanced to L, counted from the same clock edge at the block's

@@ -374,11 +374,15 @@ Both neighbours balance their trees to 350 ps. A west or east port delay that
 counts from the block's own mean clock arrival would be optimistic by the
 difference between 350 ps and that arrival, so the constraints add that
 difference to the maximum input delay and to the hold side of the output
-delay, and never take off more than the budget allows. At the fast corner
-the neighbours' latency is taken as 350 ps scaled by the block's own ratio
-of fast to slow functional clock arrival on the trial tree (0.664, so
-232 ps; 272 ps at the typical corner), because a neighbour's tree is a
-buffered tree of the same kit on the same metal.
+delay, and never take off more than the budget allows. At the typical and
+fast corners the neighbours' latency is bounded from above by 350 ps times
+0.81 and 0.70 (284 and 245 ps). A neighbour's tree is a buffered tree of
+the same kit on the same metal, so it scales like the block's own trees,
+whose ratios of arrival to that at SS have all been below these. The bound
+is taken from above because a later neighbour clock is the harder case for
+the hold side of the outputs and the setup side of the inputs, while the
+hold side of the inputs stays at 0 as long as the bound exceeds the
+block's own arrival.
 
 Sizes
 -----
