@@ -610,11 +610,27 @@ The two domains capture independently, since link_clk and emu_clk are
 asynchronous. The controller simulation (``scripts/occ_sim.sh``) runs this
 sequence at fast clock periods of 1.0, 4.0 and 1.37 ns with 50 ns between
 ``test_mode`` and ``scan_en``, and keeps ``scan_en`` low for ten fast periods
-and one test_clk period in each capture. On the RTL of commit 3bcde6d it
-found two full-width pulses in each capture and no pulse shorter than half
-a period. Shorter waits have not been simulated. On route_2's netlist with
-extracted delays at SS and FF, the narrowest pulse of either controller was
-0.502 ns (runs/final_checks_1.rst).
+and one test_clk period in each capture. On the RTL it finds two
+full-width pulses in each capture and every high pulse and low phase at
+exactly half a period. Shorter waits have not been simulated. On the
+netlist (``scripts/occ_gate_sim.sh``), judged to the picosecond with no
+allowance, the low phase between the two capture pulses is 13 ps short of
+half a period at SS. On the clock stage of a trial of commit 2cd109b, with
+delays from parasitics estimated from placement, it reads 0.487 ns for
+``u_emu_occ`` and 0.488 ns for ``u_link_occ`` at SS and 0.495 to 0.496 ns
+at FF, with high pulses of 0.501 to 0.504 ns. Every cell of the capture
+path delays the falling edge more than the rising one at SS, and the
+simulation takes each multiplexer arc at its worst state, so 10 of the
+13 ps come from states with both selects high, which do not occur
+(runs/occ_pulses.rst). The miss stands among the open items.
+
+The fall of ``scan_en`` must reach every scan flop's SE pin and every
+functional clock gate's test enable before the launch pulse, which comes
+three fast periods after the first edge that takes the fall. The capture
+constraints bound those trees at 1.0 ns from the pin, without clock
+latency. On the same trial the worst of the 29,490 SE pins is a clone of a
+clock gate at the end of the gates' own scan_en tree, reached in 746.1 ps
+at SS (slack +220.3 ps after its setup).
 
 Power
 -----
@@ -719,6 +735,14 @@ Those that the sign-off judges stand in its list of open items.
        from the pin (flow4a, runs/place_10.rst)
      - Three ways of holding the registers by their pins missed, and the
        flow places without that guide.
+   * - controller pulses
+     - low phase of 0.487 ns between the two capture pulses at SS, 13 ps
+       short of half a period, in release 1.2 (runs/release_7.rst) and on a
+       trial clock stage (runs/occ_pulses.rst)
+     - The cells of the capture path delay the falling edge more than the
+       rising one at SS and less at FF. Multiplexers of two NAND2 stages
+       left 2 to 4 ps at both corners and added up to 22 ps of insertion,
+       and were not taken.
    * - margins
      - capture insertion of link_clk 348.0 ps against 350 ps; setup
        +7.1 ps at SS and hold +2.7 ps at FF at sign-off

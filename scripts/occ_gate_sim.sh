@@ -57,6 +57,7 @@ done
 pending=$(sed -n 's/^occ_pulses[[:space:]].* \([0-9][0-9]*\) ps short of half a period.*$/\1/p' signoff/pending 2>/dev/null | head -n 1)
 
 status=0
+listed=""
 for controller in u_link_occ:link_clk u_emu_occ:emu_clk; do
   instance=${controller%%:*}
   clock=${controller##*:}
@@ -109,6 +110,7 @@ VERILOG
       if [ -n "$pending" ] && [ -n "$shortfall" ] && [ "$shortfall" -le "$pending" ] &&
           tail -n 3 "$work/sim_$corner.log" | grep -q "^OCC FAIL 0 errors, "; then
         echo "occ_gate_sim: pending occ_pulses: $instance at $corner is $shortfall ps short of half a period (listed: $pending ps)"
+        listed=" with the miss listed as occ_pulses"
       else
         status=1
       fi
@@ -122,7 +124,7 @@ VERILOG
 done
 
 if [ $status -eq 0 ]; then
-  echo "PASS occ_gate_sim ($database)"
+  echo "PASS occ_gate_sim ($database)$listed"
 else
   echo "FAIL occ_gate_sim ($database)"
 fi

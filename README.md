@@ -43,8 +43,9 @@ more than 16 leaves is split by location (runs/cts_trial_6.rst). That
 closed the capture insertion that release 1.1 missed: 348.0 ps on link_clk
 and 335.6 ps on emu_clk against 350 ps (355.7 and 354.1 ps before), skew
 34.3 and 37.9 ps. The tag is `v1.2`. Every own check passes on its
-database except the starting utilization; the table below gives release
-1.2's figures.
+database except the starting utilization and the controllers' pulse
+check, which now judges the netlist without allowance; the table below
+gives release 1.2's figures.
 
 Open:
 
@@ -61,6 +62,11 @@ Open:
   there. None was taken (runs/start_util.rst);
 - the port registers' distance to their pins (three ways tried,
   runs/place_10.rst), in `signoff/pending`;
+- the controllers' low phase between the two capture pulses, 0.487 ns at
+  SS against half a period, in `signoff/pending` as `occ_pulses`: every
+  cell of the capture path delays the falling edge more than the rising
+  one at SS and less at FF, and the simulation takes each multiplexer arc
+  at its worst state (runs/occ_pulses.rst);
 - the capture insertion of link_clk meets 350 ps by 2.0 ps only, and the
   global route stage left one clock gate enable at -1.7 ps of its estimate
   (`_208109_/ENA`, a 900 ps path from the snoop responder), which the ECO
@@ -128,7 +134,7 @@ lists every flow run.
 | filter rate | one port operation per link cycle | 0.991 cycles per operation (0.990 to 0.995 on seeds 1 to 8, runs/filter_rate.rst) | sign-off of release_7 |
 | snoop miss latency, uncontended | at most 24 link cycles | 17 | sign-off of release_7 |
 | scan | 32 chains, none over 105% of the mean | 32 chains, mean 784.1, longest 822 against a limit of 823; shift through every chain of the final netlist passes | place_17; `scripts/scan_sim.sh`, release_7 |
-| clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL); PASS on the final netlist with extracted delays at SS and FF, narrowest pulse 0.501 ns | `scripts/occ_sim.sh` and `scripts/occ_gate_sim.sh`, release_7 |
+| clock controllers | two full-width pulses per capture, no pulse under half a period | PASS at 1.0, 4.0 and 1.37 ns (RTL); on the final netlist with extracted delays, high pulses 0.501 to 0.505 ns and **low phase 0.487 ns** at SS between the two capture pulses, 13 ps short of half a period, judged now without allowance and listed in `signoff/pending` (runs/occ_pulses.rst) | `scripts/occ_sim.sh` and `scripts/occ_gate_sim.sh`, release_7 |
 | control outputs after reset | never unknown | PASS, 16 outputs known 600 cycles after reset | `scripts/xcheck.sh`, release_7 |
 | coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | sign-off of release_7 |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20); survivors argued in runs/bench_seeds.rst and runs/filter_rate.rst | sign-off of release_7 |
