@@ -251,30 +251,35 @@ of the inputs stays at 0 while L is above A, which it is at every corner.
 The constraints fix the bound before the tree is built, so that no port
 delay follows a run.
 
-==================  ========  ========  ==================
-Clock, mode         TT / SS   FF / SS   Mean at SS
-==================  ========  ========  ==================
-link_clk, func      0.787     0.674     299.9 ps
-emu_clk, func       0.793     0.683     299.4 ps
-link_clk, capture   0.783     0.667     328.4 ps
-emu_clk, capture    0.789     0.676     327.5 ps
-==================  ========  ========  ==================
+A trial of commit 2cd109b in the frozen outline, run through global
+route, gave these ratios, with parasitics estimated from placement at the
+clock stage and from the global routes after it:
 
-These are the clock stage of a trial of commit 2cd109b in the frozen
-outline, with parasitics estimated from placement. The first trial tree
-gave 0.777 and 0.664 for link_clk in func, which the constraints used
-before, and the routed trees of route_2 fell less than that. On the
-trial's database the worst output hold of the west and east ports reads
-as follows against the former latencies (272 and 232 ps) and against the
-bound, with ``etx_data[222]`` the worst port in every case.
+==================  ================  ================  ================  ================
+Clock, mode         clock stage, TT   clock stage, FF   global route, TT  global route, FF
+==================  ================  ================  ================  ================
+link_clk, func      0.787             0.674             0.792             0.682
+emu_clk, func       0.793             0.683             0.797             0.690
+link_clk, capture   0.783             0.667             0.788             0.676
+emu_clk, capture    0.789             0.676             0.793             0.683
+==================  ================  ================  ================  ================
+
+At global route the mean arrivals at SS are 314.5 ps (link_clk) and
+310.0 ps (emu_clk) in func and 343.2 and 338.6 ps in capture, and at FF
+231.9 and 231.1 ps in capture, below the bound of 245 ps. The first trial
+tree gave 0.777 and 0.664 for link_clk in func, which the constraints used
+before. On the global route database the worst output hold of the west
+and east ports reads as follows against the former latencies (272 and
+232 ps) and against the bound, with ``etx_data[222]`` the worst port in
+every case.
 
 ===========  ===========  =================  =================
 Mode         Corner       L 272 / 232 ps     L 284 / 245 ps
 ===========  ===========  =================  =================
-func         TT           +49.3 ps           +37.3 ps
-func         FF           +34.3 ps           +21.3 ps
-capture      TT           +70.6 ps           +58.6 ps
-capture      FF           +51.1 ps           +38.1 ps
+func         TT           +60.3 ps           +48.3 ps
+func         FF           +43.8 ps           +30.8 ps
+capture      TT           +81.5 ps           +69.5 ps
+capture      FF           +61.4 ps           +48.4 ps
 ===========  ===========  =================  =================
 
 The block presents the following arrivals from the clock pin to its
@@ -622,15 +627,18 @@ at FF, with high pulses of 0.501 to 0.504 ns. Every cell of the capture
 path delays the falling edge more than the rising one at SS, and the
 simulation takes each multiplexer arc at its worst state, so 10 of the
 13 ps come from states with both selects high, which do not occur
-(runs/occ_pulses.rst). The miss stands among the open items.
+(runs/occ_pulses.rst). The global route database of the same trial reads
+0.487 and 0.488 ns at SS and 0.494 and 0.495 ns at FF. The miss stands
+among the open items.
 
 The fall of ``scan_en`` must reach every scan flop's SE pin and every
 functional clock gate's test enable before the launch pulse, which comes
 three fast periods after the first edge that takes the fall. The capture
 constraints bound those trees at 1.0 ns from the pin, without clock
 latency. On the same trial the worst of the 29,490 SE pins is a clone of a
-clock gate at the end of the gates' own scan_en tree, reached in 746.1 ps
-at SS (slack +220.3 ps after its setup).
+clock gate at the end of the gates' own scan_en tree, reached in 677.5 ps
+at SS with parasitics from the global routes (slack +288.9 ps after its
+setup).
 
 Power
 -----

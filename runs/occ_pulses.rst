@@ -37,7 +37,18 @@ u_emu_occ   FF      0.501 ns         0.496 ns   4 ps        0.999 ns (1 ps)
 
 The narrowest low phase lies between the two capture pulses, as in
 release 1.2 (0.487 ns). Low phases in functional mode read 0.496 to
-0.497 ns at SS.
+0.497 ns at SS. The same trial's global route database, with parasitics
+from its global routes (``OCC_SPEF_SLOW`` and ``OCC_SPEF_FAST``), reads
+alike:
+
+==========  ======  ===============  =========  ==========  =================
+Controller  Corner  Narrowest pulse  Low phase  Shortfall   cfg_clk mux low
+==========  ======  ===============  =========  ==========  =================
+u_link_occ  SS      0.504 ns         0.487 ns   13 ps       0.995 ns (5 ps)
+u_link_occ  FF      0.502 ns         0.494 ns   6 ps        0.999 ns (1 ps)
+u_emu_occ   SS      0.504 ns         0.488 ns   12 ps       0.995 ns (5 ps)
+u_emu_occ   FF      0.501 ns         0.495 ns   5 ps        0.999 ns (1 ps)
+==========  ======  ===============  =========  ==========  =================
 
 Cause
 -----
