@@ -82,6 +82,13 @@ at +3.4 ps but hold at -0.8 ps (func) and -2.4 ps (capture), so hold must
 be closed before it goes into a release. The figures below stay those of release 1.2 until one `make
 signoff` of that flow has run from a clean checkout.
 
+The constraints after release 1.2 take the neighbours' latency at TT and
+FF as at most 284 and 245 ps, in place of 272 and 232 ps, which the built
+trees had passed, and time scan_en in capture mode, bounded at 1.0 ns to
+every SE pin. On a trial of the frozen outline through global route the
+worst output hold at TT and FF is +30.8 ps and the worst scan_en path
+677.5 ps, on parasitics of the global routes (runs/trial_constraints.rst).
+
 **Release 1.1 is commit 715a350 (tag `v1.1`), signed off** by the chain
 release_6 (runs/release_6.rst): SIGNOFF PASS, 27 passed; setup +3.1 ps at
 SS, hold +1.1 ps at FF; it missed capture insertion (355.7 and 354.1 ps)
