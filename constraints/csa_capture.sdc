@@ -23,11 +23,10 @@ set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # capture mode: test_mode high
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is low through both pulses, and is timed below as the input that
-# ends the shift, so only each controller's test multiplexer takes it as a
-# constant: low on the test_clk select, high on the gated clock's
+# scan_en is timed below, so the selects that its low level gives each
+# controller's test multiplexer are set on the multiplexer: test_clk off
 set_case_analysis 0 [get_pins *.u_test_mux/A2]
-# the gated clock's select of each test multiplexer, high while scan_en is low
+# and the gated clock on
 set_case_analysis 1 [get_pins *.u_test_mux/B2]
 
 # each controller's select registers settle on the test side while
@@ -70,15 +69,13 @@ set_false_path -hold -from [get_ports {link_rst_n emu_rst_n cfg_rst_n}]
 # at zero rather than timed against a clock that does not run
 set_case_analysis 0 [get_ports scan_in*]
 
-# The fall of scan_en starts the capture. Each controller passes its launch
-# pulse on the fourth rising edge of its fast clock, counting the first edge
-# that takes the fall, so three periods after that edge, and every scan flop
-# and functional clock gate must be back on its functional input by then.
-# The scan_en trees to their SE pins (no other cell has one) are bounded at
-# one fast period, the longest bound that the limits allow, which leaves two
-# periods for the setup of those pins and the synchronizer's first stage.
-# The input delay counts from the test_clk edge itself, since a reference pin
-# would add test_clk's own latency to the bound.
+# The fall of scan_en starts a capture, and each controller passes its launch
+# pulse three fast periods after the first edge that takes the fall (the
+# fourth rising edge, counting that one). By then every scan flop and
+# functional clock gate must be back on its functional input, so the scan_en
+# trees to the SE pins, which no other cell has, are bounded at one period,
+# the longest bound that the limits allow. The delay counts from the test_clk
+# edge, since a reference pin would add test_clk's own latency.
 set_input_delay -clock test_clk 0 [get_ports scan_en]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins */SE]
 # scan_en changes only while the fast clocks are stopped at the controllers' gates, so it has no hold check
