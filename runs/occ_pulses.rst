@@ -97,7 +97,7 @@ buffer and the gate add 0.20 and 0.24 ps, and the test and functional
 multiplexers take off 0.75 and 0.66 ps. The path's distortion therefore
 changes sign between the corners, and no single choice of the kit's cells
 meets half a period at both. Sizes and flavours of the same cells change
-the sum by about 1 ps at SS in a timer of the bare cells (``AO22x1`` for
+the sum by 2 ps at most at SS in a timer of the bare cells (``AO22x1`` for
 ``AO22x2``, other port buffers and gate sizes).
 
 Trial of another structure
