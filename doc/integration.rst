@@ -237,12 +237,50 @@ Insertion delay
 Both neighbours balance their trees to 350 ps at SS, the specification's
 limit on the block's insertion delay. The block's west and east port
 budgets count from its mean clock arrival (A) and assume that the
-neighbour's registers are clocked at a latency L of 350 ps at SS, 272 ps at
-TT and 232 ps at FF. The TT and FF figures are 350 ps scaled by the ratio
-of the block's functional link_clk arrival at that corner to its arrival at
-SS on the trial tree (0.777 at TT and 0.664 at FF), because a neighbour's
-tree is built from the same kit's buffers on the same metal (Plan of the
-coherent-link speed adapter, Budgets).
+neighbour's registers are clocked at a latency L of 350 ps at SS, 284 ps at
+TT and 245 ps at FF (Plan of the coherent-link speed adapter, Budgets).
+
+A neighbour's tree is built from the same kit's buffers on the same metal
+as the block's, so it scales from SS to the other corners as the block's
+trees do. L at TT and FF is therefore bounded from above by 350 ps times
+0.81 and 0.70, which lie above every ratio of a corner's mean arrival to
+the SS arrival that the block's trees have shown. An upper bound is the
+safe side, because a later neighbour clock is the harder case for the hold
+side of the outputs and for the setup side of the inputs, and the hold side
+of the inputs stays at 0 while L is above A, which it is at every corner.
+The constraints fix the bound before the tree is built, so that no port
+delay follows a run.
+
+A trial of commit 2cd109b in the frozen outline, run through global
+route, gave these ratios, with parasitics estimated from placement at the
+clock stage and from the global routes after it:
+
+==================  ================  ================  ================  ================
+Clock, mode         clock stage, TT   clock stage, FF   global route, TT  global route, FF
+==================  ================  ================  ================  ================
+link_clk, func      0.787             0.674             0.792             0.682
+emu_clk, func       0.793             0.683             0.797             0.690
+link_clk, capture   0.783             0.667             0.788             0.676
+emu_clk, capture    0.789             0.676             0.793             0.683
+==================  ================  ================  ================  ================
+
+At global route the mean arrivals at SS are 314.5 ps (link_clk) and
+310.0 ps (emu_clk) in func and 343.2 and 338.6 ps in capture, and at FF
+231.9 and 231.1 ps in capture, below the bound of 245 ps. The first trial
+tree gave 0.777 and 0.664 for link_clk in func, which the constraints used
+before. On the global route database the worst output hold of the west
+and east ports reads as follows against the former latencies (272 and
+232 ps) and against the bound, with ``etx_data[222]`` the worst port in
+every case.
+
+===========  ===========  =================  =================
+Mode         Corner       L 272 / 232 ps     L 284 / 245 ps
+===========  ===========  =================  =================
+func         TT           +60.3 ps           +48.3 ps
+func         FF           +43.8 ps           +30.8 ps
+capture      TT           +81.5 ps           +69.5 ps
+capture      FF           +61.4 ps           +48.4 ps
+===========  ===========  =================  =================
 
 The block presents the following arrivals from the clock pin to its
 registers and macros, controller included, from the clock report on the
@@ -265,12 +303,6 @@ controller's capture gate, about 28.4 ps more than in func at every sink,
 and the latest link_clk arrival meets the 350 ps limit by 2.0 ps. The
 port budgets count from the mean arrival. The TT and FF arrivals of the
 release were not measured.
-
-On route_2 the block's functional arrivals fell less from SS to TT and FF
-than the trial tree's ratios. A neighbour whose tree scales the same way
-arrives later than 272 ps at TT and 232 ps at FF. That takes hold margin
-from the block's outputs at the neighbour, which the block's constraints do
-not see.
 
 The clock pins load the neighbour's driver with the following capacitance,
 read from the Liberty views of release 1.2 (``make views`` on release_7's
@@ -337,7 +369,8 @@ of each mode. In all modes the constraints drive each input from a
    * - test control
      - ``test_mode``, ``scan_en``
      - ``test_mode`` 0, ``scan_en`` 0
-     - ``test_mode`` 1, ``scan_en`` 0
+     - ``test_mode`` 1, and ``scan_en`` at most 1.0 ns to every SE pin, no
+       clock latency, no hold check (see Capture sequence)
      - ``test_mode`` 1, ``scan_en`` 1
 
 A budget B on test_clk or cfg_clk is the maximum input and output delay
@@ -356,8 +389,9 @@ output, max    B - (L - A), at least B
 output, min    A - L where that is negative, otherwise 0
 =============  ==============================================
 
-The values of L and A are those of the insertion delay table. With A below L
-at all three corners, as on route_2, a neighbour on the west or east edge
+L is given under Insertion delay, and A is the block's mean arrival at the
+corner. With A below L at all three corners, as on every tree measured, a
+neighbour on the west or east edge
 must meet the following at each corner, in func and capture:
 
 - Its tree is balanced to L, counted from the same clock edge at the block's
@@ -581,11 +615,30 @@ The two domains capture independently, since link_clk and emu_clk are
 asynchronous. The controller simulation (``scripts/occ_sim.sh``) runs this
 sequence at fast clock periods of 1.0, 4.0 and 1.37 ns with 50 ns between
 ``test_mode`` and ``scan_en``, and keeps ``scan_en`` low for ten fast periods
-and one test_clk period in each capture. On the RTL of commit 3bcde6d it
-found two full-width pulses in each capture and no pulse shorter than half
-a period. Shorter waits have not been simulated. On route_2's netlist with
-extracted delays at SS and FF, the narrowest pulse of either controller was
-0.502 ns (runs/final_checks_1.rst).
+and one test_clk period in each capture. On the RTL it finds two
+full-width pulses in each capture and every high pulse and low phase at
+exactly half a period. Shorter waits have not been simulated. On the
+netlist (``scripts/occ_gate_sim.sh``), judged to the picosecond with no
+allowance, the low phase between the two capture pulses is 13 ps short of
+half a period at SS. On the clock stage of a trial of commit 2cd109b, with
+delays from parasitics estimated from placement, it reads 0.487 ns for
+``u_emu_occ`` and 0.488 ns for ``u_link_occ`` at SS and 0.495 to 0.496 ns
+at FF, with high pulses of 0.501 to 0.504 ns. Every cell of the capture
+path delays the falling edge more than the rising one at SS, and the
+simulation takes each multiplexer arc at its worst state, so 10 of the
+13 ps come from states with both selects high, which do not occur
+(runs/occ_pulses.rst). The global route database of the same trial reads
+0.487 and 0.488 ns at SS and 0.494 and 0.495 ns at FF. The miss stands
+among the open items.
+
+The fall of ``scan_en`` must reach every scan flop's SE pin and every
+functional clock gate's test enable before the launch pulse, which comes
+three fast periods after the first edge that takes the fall. The capture
+constraints bound those trees at 1.0 ns from the pin, without clock
+latency. On the same trial the worst of the 29,490 SE pins is a clone of a
+clock gate at the end of the gates' own scan_en tree, reached in 677.5 ps
+at SS with parasitics from the global routes (slack +288.9 ps after its
+setup).
 
 Power
 -----
@@ -690,6 +743,14 @@ Those that the sign-off judges stand in its list of open items.
        from the pin (flow4a, runs/place_10.rst)
      - Three ways of holding the registers by their pins missed, and the
        flow places without that guide.
+   * - controller pulses
+     - low phase of 0.487 ns between the two capture pulses at SS, 13 ps
+       short of half a period, in release 1.2 (runs/release_7.rst) and on a
+       trial clock stage (runs/occ_pulses.rst)
+     - The cells of the capture path delay the falling edge more than the
+       rising one at SS and less at FF. Multiplexers of two NAND2 stages
+       left 2 to 4 ps at both corners and added up to 22 ps of insertion,
+       and were not taken.
    * - margins
      - capture insertion of link_clk 348.0 ps against 350 ps; setup
        +7.1 ps at SS and hold +2.7 ps at FF at sign-off
