@@ -29,6 +29,28 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
+**Main is ahead of release 1.2 and has not been laid out.** The RTL on main
+repairs seven coherence faults (the interface specification gives the
+repaired rules): a grant frees only its own read's tracker entry, and only
+once every snoop taken before its last slot is decided; reads that ltx had
+taken whole stay tracked across a link reset and are placed in the table
+again; a link reset alone keeps the emulator side, the ingress queues and
+every message that erx took, which passes the filter again unless ltx had
+taken it whole (runs/link_reset_replay.rst); requests and write-backs of a
+line leave after the model's earlier answers with data; an answer with data
+converts its line's pending write-back; and a needed recovery mark is never
+refused. The constraints bound the neighbours' latency at TT and FF from
+above and time scan_en in capture (runs/trial_constraints.rst). Open on main:
+
+- the link-reset bench run fails (signoff/pending), so the mutants check
+  cannot judge the bench either;
+- the starting utilization of the repaired RTL is 57.4% in the frozen
+  outline (signoff/pending, runs/link_reset_replay.rst);
+- the controllers' pulse check, now without allowance, misses half a period
+  by 13 ps at SS (signoff/pending, runs/occ_pulses.rst).
+
+The figures in the table below are those of release 1.2.
+
 **Release 1.2 is commit 5fa7543, and it is signed off.** One `make signoff
 THREADS=14 SIGNOFF_ARGS=--record` of the chain release_7
 (runs/release_7.rst), started on a clean checkout of 5fa7543 at 03:38 on
