@@ -178,7 +178,9 @@ unchanged in its direction, and the snoop filter takes no action on it. Any
 other opcode from the host on the snoop channel is treated as SNP_INV. A snoop
 response from the model carries the host snoop's txn and addr, and the data
 flag where the model returns the line. The host grants a read with a GO_S or
-GO_O that carries the read's txn and addr. The adapter's own snoop answers
+GO_O that carries the read's txn and addr. It grants every read and
+completes every eviction that it took whole on ltx exactly once, also one
+that it took before a link reset. The adapter's own snoop answers
 (RSP_I and RSP_S) carry the snoop's txn and addr, attr zero and no data. FLUSH
 and BI_INV carry txn zero. BI_INV and FLUSH_ACK never leave on the link.
 
