@@ -430,13 +430,13 @@ section Credits.
      - Credits
    * - ``link_rst_n``
      - The link domain returns to its reset state and the filter table is
-       cleared in 256 cycles. Traffic that crosses from or to the emulator
-       domain is dropped, and the emulator side holds ``erx_ready`` low until
-       the link domain is released and the queues are empty. After the reset
-       the adapter sends FLUSH to the model and stays in recovery until
-       FLUSH_ACK passes the filter.
-     - lrx and ltx restart. Egress headers and lines dropped by the reset
-       are credited back on ``erx_crd``.
+       cleared in 256 cycles. The emulator side is not reset: ``erx`` stays
+       ready and ``etx`` keeps delivering. Every message that ``erx`` took
+       and that ``ltx`` had not taken whole passes the filter again after
+       the reset, and every host request and response that ``lrx`` took
+       reaches the model. The adapter then sends FLUSH to the model and stays
+       in recovery until the FLUSH_ACK of the last FLUSH passes the filter.
+     - lrx and ltx restart. erx and etx do not.
    * - ``emu_rst_n``
      - The emulator domain returns to its reset state. The link side stays
        ready, the filter is cleared, forwarded snoops are answered RSP_I, and
@@ -458,11 +458,13 @@ are these:
 Port        request   snoop  response  line
 ==========  ========  =====  ========  =====
 lrx         8         16     8         64
-erx         8         8      8         64
+erx         10        10     10        64
 ==========  ========  =====  ========  =====
 
-The header places are ``HDR_QUEUE_DEPTH``, which is 8 in the delivered
-design.
+The lrx request and response places are ``HDR_QUEUE_DEPTH``, which is 8 in
+the delivered design, and the erx header places ``HDR_QUEUE_DEPTH`` + 2. An
+erx place is returned once ``ltx`` has taken its message whole, so that a
+link reset loses none.
 
 The testbench drives each reset alone in mid-traffic (``+test=reset_link``,
 ``+test=reset_emu`` and ``+test=reset_cfg``) and offers a transfer from the
@@ -514,8 +516,11 @@ section named of the Interface of the coherent-link speed adapter.
        the data flag where it returns the line.
      - Opcodes
    * - The host grants each RD_SHARED and RD_OWN with a GO_S or GO_O of the
-       same line address, which frees its entry in the request tracker.
-     - Model requests and evictions
+       same txn and line address, which frees its entry in the request
+       tracker. It grants every read and completes every eviction that it
+       took whole on ``ltx`` exactly once, also one taken before a link
+       reset.
+     - Opcodes
    * - The host completes each write-back with a GO_WB of the same line. In
        recovery the line stays L until it arrives.
      - Host snoops

@@ -329,8 +329,9 @@ are these.
   counted.
 - The marks are held in a table of 16 entries, and no snoop waits for it.
   A model has at most one DIRTY_EVICT of a line outstanding, and the line of
-  every mark has one waiting in the egress request queue (8 places) or among
-  the staged requests (4 places), so at most 12 entries are in use.
+  every mark has one waiting in the egress request queue
+  (``HDR_QUEUE_DEPTH`` + 2 places, 10 in the delivered design) or among the
+  staged requests (4 places), so at most 14 entries are in use.
 
 A DIRTY_EVICT that waits ahead of the filter cannot pass before the answer of
 its line. For an answer to a forwarded snoop the snoop's responder entry holds
