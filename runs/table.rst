@@ -22,7 +22,10 @@ figures as cts_14) and global route; place_19 and cts_14 are the chain
 release_9 of the area script (run as commit 6c0ffd1, landed as fc11ae7),
 stopped in global route. Rows place_20 to grt_12 ran the stages of 51b908e
 with scan flops that repair may size, the change that the next commit
-lands (runs/scan_sizes.rst), on release_7's synthesis.
+lands (runs/scan_sizes.rst), on release_7's synthesis. Rows place_21 to
+grt_13 are the trial of 2cd109b in the frozen outline of 163.512 x
+245.160 um, on release 1.2's RTL, through global route
+(runs/trial_constraints.rst).
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -101,4 +104,7 @@ cts_14     2026-12-23  fc11ae7  clock tree         -10.9     -38       +4.1     
 place_20   2026-12-23  51b908e  placement          +29.9     0.0       +10.0    0.100     not routed  22,669      119,949 / 122,891
 cts_15     2026-12-23  51b908e  clock tree         +27.7     0.0       +5.0     not run   not routed  not kept    119,949 / not kept
 grt_12     2026-12-23  51b908e  5_1_grt            +15.5     0.0       +18.0    2 gcells  not routed  26,178      119,949 / not kept
+place_21   2026-12-24  2cd109b  placement          +30.2     0.0       +9.9     0.099     not routed  22,636      119,959 / 122,781
+cts_16     2026-12-24  2cd109b  clock tree         +29.3     0.0       +4.9     not run   not routed  not kept    119,959 / 125,265
+grt_13     2026-12-24  2cd109b  5_1_grt            +13.5     0.0       +18.0    2 gcells  not routed  26,066      119,959 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
