@@ -6,7 +6,8 @@ budgets. Every fault below was shown with a failing case, and the plan was corre
 R15 come from the first review, C1 to C5 from a second reading of the corrected plan, and M1 to M8
 from the Murphi models of the filter protocol and pipeline
 (``make -C models model``, with the replays of each counterexample in ``make -C models findings``).
-Bench runs are named by their ``+test`` argument.
+Rows S1 to S7 were found later by simulating the RTL with legal input, and each has a directed
+test that failed on the RTL before its repair. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +200,57 @@ Bench runs are named by their ``+test`` argument.
      - high
      - No snoop waits for the table. An answer with data marks its line only while a DIRTY_EVICT
        of that line waits ahead of the filter, and that DIRTY_EVICT frees the mark when it passes,
-       so at most 12 of the 16 entries are in use. The emulator receiver flags an answer written
+       so at most 14 of the 16 entries are in use (S7). The emulator receiver flags an answer written
        behind a queued DIRTY_EVICT of its line, because the two cross in separate queues.
      - message model (link reset, with the strict host and without it), +test=reset_link
+   * - S1
+     - A grant freed its read's tracker entry when it arrived on lrx, and an older snoop of the line
+       that waited at the filter was then forwarded with the line untracked. The model, which did
+       not hold the line yet, answered RSP_I and the way became I before the grant reached it.
+     - high
+     - A grant frees its entry only once every snoop that lrx took before the grant's last slot has
+       been decided.
+     - +test=order
+   * - S2
+     - A grant of a read that an emulator reset discarded freed the entry of a later read of the
+       same line, which then became a victim while the host still held it.
+     - high
+     - A grant frees only the entry of the read with its txn and line. The host grants a read with
+       the read's txn (interface specification, Opcodes).
+     - +test=reset_emu
+   * - S3
+     - A read that ltx had sent before a link reset and that the host granted after it was not
+       tracked, so a later snoop was answered RSP_I while the model owned the line.
+     - high
+     - The read stays in the request tracker across the link reset, and its line is placed in the
+       table again after the reset, S or O by the read.
+     - +test=reset_link
+   * - S4
+     - A link reset alone emptied the queues and line buffers of both directions, and erx took beats
+       after the pin rose that were then dropped. An answer with data, a DIRTY_EVICT, a read and a
+       grant were lost.
+     - high
+     - A link reset alone keeps the emulator side and the ingress queues. Every message that erx
+       took and that ltx had not taken whole passes the filter again after the reset, and erx
+       places are returned only when ltx has taken their message whole.
+     - +test=reset_link, +test=slow_emu
+   * - S5
+     - A DIRTY_EVICT or read of a line left on ltx ahead of the model's earlier answer with the
+       line's data, which waited for a snoop credit, so the host took the older data last.
+     - high
+     - A request, an eviction or a back-invalidation's write-back of a line leaves on ltx after
+       every earlier answer of the model with data for that line.
+     - +test=order
+   * - S6
+     - An answer with data that found its line L with the write-back not yet started left the
+       write-back its data, and the host's write after the answer was overwritten.
+     - high
+     - The write-back is sent without data as CLEAN_EVICT, whether or not the answer carries data.
+     - +test=reset_link
+   * - S7
+     - Marks that stayed until FLUSH_ACK filled the table, and a needed mark was refused, so a
+       DIRTY_EVICT with stale data overwrote a host write.
+     - medium
+     - An answer marks its line only while the DIRTY_EVICT that it follows has not passed the
+       filter, so every mark has its DIRTY_EVICT waiting ahead of the filter.
+     - +test=reset_link
