@@ -29,7 +29,7 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Main is ahead of release 1.2 and has not been laid out.** The RTL on main
+**Main is ahead of release 1.2, and its one layout run did not close.** The RTL on main
 repairs seven coherence faults (the interface specification gives the
 repaired rules): a grant frees only its own read's tracker entry, and only
 once every snoop taken before its last slot is decided; reads that ltx had
@@ -40,10 +40,20 @@ taken it whole (runs/link_reset_replay.rst); requests and write-backs of a
 line leave after the model's earlier answers with data; an answer with data
 converts its line's pending write-back; and a needed recovery mark is never
 refused. The constraints bound the neighbours' latency at TT and FF from
-above and time scan_en in capture (runs/trial_constraints.rst). Open on main:
+above and time scan_en in capture (runs/trial_constraints.rst).
 
-- the link-reset bench run fails (signoff/pending), so the mutants check
-  cannot judge the bench either;
+The chain release_10 (`make signoff` of commit 03c4848,
+runs/release_10.rst) was stopped in detailed route with no sign-off.
+Placement missed setup by 69.4 ps, and the clock stage by 59.0 ps, on paths
+from the input `ltx_ready` into the egress queues, which release a replayed
+entry in the cycle in which ltx takes it. Global route ended at -270.8 ps
+setup and -262.6 ps hold after 17,859 hold buffers, at 73.8% utilization.
+Open on main:
+
+- the egress queues' release path from `ltx_ready` (runs/release_10.rst),
+  which needs an RTL change and a new layout;
+- the link-reset bench run fails (signoff/pending), so the mutants and
+  coverage checks cannot judge the bench either;
 - the starting utilization of the repaired RTL is 57.4% in the frozen
   outline (signoff/pending, runs/link_reset_replay.rst);
 - the controllers' pulse check, now without allowance, misses half a period
