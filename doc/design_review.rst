@@ -200,7 +200,7 @@ test that failed on the RTL before its repair. Bench runs are named by their ``+
      - high
      - No snoop waits for the table. An answer with data marks its line only while a DIRTY_EVICT
        of that line waits ahead of the filter, and that DIRTY_EVICT frees the mark when it passes,
-       so at most 14 of the 16 entries are in use (S7). The emulator receiver flags an answer written
+       so at most 10 of the 16 entries are in use (S7). The emulator receiver flags an answer written
        behind a queued DIRTY_EVICT of its line, because the two cross in separate queues.
      - message model (link reset, with the strict host and without it), +test=reset_link
    * - S1

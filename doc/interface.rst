@@ -329,9 +329,10 @@ are these.
   counted.
 - The marks are held in a table of 16 entries, and no snoop waits for it.
   A model has at most one DIRTY_EVICT of a line outstanding, and the line of
-  every mark has one waiting in the egress request queue
-  (``HDR_QUEUE_DEPTH`` + 2 places, 10 in the delivered design) or among the
-  staged requests (4 places), so at most 14 entries are in use.
+  every mark has one waiting in the egress request queue or among the
+  staged requests. Each of them holds one of the ``HDR_QUEUE_DEPTH`` + 2 erx
+  request places until ltx has taken it whole, so at most 10 entries are in
+  use in the delivered design.
 
 A DIRTY_EVICT that waits ahead of the filter cannot pass before the answer of
 its line. For an answer to a forwarded snoop the snoop's responder entry holds
