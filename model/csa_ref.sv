@@ -544,6 +544,14 @@ package csa_ref_pkg;
     endfunction
 
     function void link_reset();
+      longint     kept_ltx[line_t];
+      logic [11:0] kept_txn[line_t];
+      // reads that ltx took whole stay tracked, and their lines are placed again, S or O by the read
+      foreach (rd_ltx[y])
+        if (!go_lrx.exists(y) || go_lrx[y] < rd_ltx[y]) begin
+          kept_ltx[y] = rd_ltx[y];
+          if (rd_txn.exists(y)) kept_txn[y] = rd_txn[y];
+        end
       state.delete();
       go_wb_wait.delete();
       wb_recovery.delete();
@@ -552,6 +560,11 @@ package csa_ref_pkg;
       rd_ltx.delete();
       go_lrx.delete();
       rd_txn.delete();
+      foreach (kept_ltx[y]) begin
+        rd_ltx[y] = kept_ltx[y];
+        if (kept_txn.exists(y)) rd_txn[y] = kept_txn[y];
+        put(y, ST_I | ST_S | ST_O);
+      end
       foreach (window[x]) window[x] = ST_ANY;
       recovery_yes = 1;
       recovery_no = 0;

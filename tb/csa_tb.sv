@@ -305,6 +305,7 @@ module csa_tb;
   bit     model_quiet = 0;
   // lines whose requests the model keeps outstanding across a link reset, as the message model does
   bit     keep_over_reset[line_t];
+  msg_t   resend[$];
   bit     flushing = 0;
   job_t   minbox[$];
   job_t   bi_wait[$];
@@ -1891,7 +1892,7 @@ module csa_tb;
       end
       etx_crd <= '0;
     end else begin
-      if (emu_since_link_assert > 6 && erx_valid && erx_ready) fail("erx took a beat during the link reset");
+      if (emu_since_link_assert > 2 && !emu_window && !erx_ready) fail("erx_ready low during a link reset alone");
       model_receive();
       model_credits();
       model_transmit();
@@ -2054,6 +2055,15 @@ module csa_tb;
     repeat (n) @(posedge emu_clk);
   endtask
 
+  // a response with data whose header lrx took without all four data slots is dropped by the reset
+  function automatic void drop_partial(msg_t m);
+    for (int i = exp_etx_rsp.size() - 1; i >= 0; i--)
+      if (exp_etx_rsp[i].m.hdr == m.hdr) begin
+        exp_etx_rsp.delete(i);
+        return;
+      end
+  endfunction
+
   function automatic void link_reset_asserted();
     filter.link_reset();
     if (next_host_req_places > 0) begin
@@ -2063,6 +2073,18 @@ module csa_tb;
     end
     lrx_pool.restart();
     ltx_pool.restart();
+
+    // grants and completions that lrx has not taken whole are sent again after the reset
+    resend.delete();
+    foreach (host_tx.rsp[i]) resend.push_back(host_tx.rsp[i]);
+    if (host_tx.left > 0 && int'(host_tx.current.chan) == CR_RSP) begin
+      resend.push_front(host_tx.current);
+      drop_partial(host_tx.current);
+    end
+    if (lrx_presented)
+      for (int s = 1; s >= 0; s--)
+        if (beat_started[s] && int'(beat_msg[s].chan) == CR_RSP && !hdr_data(beat_msg[s].hdr))
+          resend.push_front(beat_msg[s]);
     host_tx.clear();
     host_rx.clear();
     lrx_presented = 0;
@@ -2073,9 +2095,6 @@ module csa_tb;
       if (snoops[t].sent) abandoned[t] = 1;
     snoops.delete();
     snoop_of_line.delete();
-    grants.delete();
-    held_grants.delete();
-    go_wbs.delete();
     foreach (host_req[t]) host_req_abandoned[t] = 1;
     host_req.delete();
     ltx_due.delete();
@@ -2096,7 +2115,8 @@ module csa_tb;
     foreach (exp_bi_wb[i]) exp_bi_wb[i].optional = 1;
     exp_answer.delete();
     foreach (exp_etx_req[i]) exp_etx_req[i].optional = 1;
-    foreach (exp_etx_rsp[i]) exp_etx_rsp[i].optional = 1;
+    foreach (exp_etx_rsp[i])
+      if (!(hdr_op(exp_etx_rsp[i].m.hdr) inside {GO_S, GO_O, GO_WB})) exp_etx_rsp[i].optional = 1;
     wb_active.delete();
     bi_open.delete();
     bi_acked.delete();
@@ -2110,16 +2130,7 @@ module csa_tb;
         if (!mpend[mpend_line[x]].sent && mpend[mpend_line[x]].op == DIRTY_EVICT) keeps = 1;
       if (!keeps) loss_ok[x] = 1;
     end
-    foreach (mpend[t])
-      if (mpend[t].sent && !keep_over_reset.exists(mpend[t].line)) stale[t] = 1;
-    foreach (stale[t])
-      if (mpend.exists(t)) begin
-        if (mpend_line.exists(mpend[t].line) && mpend_line[mpend[t].line] == t) mpend_line.delete(mpend[t].line);
-        mpend.delete(t);
-      end
-    foreach (mbi[t]) stale[t] = 1;
-    mbi.delete();
-    mbi_line.delete();
+
     model_quiet = 1;
     flush_ack_owed = 0;
     hold_state.delete();
@@ -2145,6 +2156,8 @@ module csa_tb;
     erx_wait_link = 1;
     erx_wait_from = emu_cycle;
     erx_force = 1;
+    foreach (resend[i]) host_tx.push(resend[i]);
+    resend.delete();
   endfunction
 
   function automatic void emu_reset_asserted();
@@ -2514,7 +2527,7 @@ module csa_tb;
     host_hold_grants = 0;
     wait_recovery_over();
     link_cycles(100);
-    host_tx.push(make_grant(read));
+    release_grants();
     for (int i = 0; i < 1000 && mpend_line.exists(x); i++) link_cycles(1);
     if (!mcache.exists(x)) fail($sformatf("%s: the model never took the grant of line %h", what, x));
     else model_modify(x);
@@ -2570,6 +2583,7 @@ module csa_tb;
     pulse_link_reset(10);
     ltx_withhold[CR_REQ] = 0;
     host_hold_grants = 0;
+    release_grants();
     wait_recovery_over();
     for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
     if (host_ver[x] != version)
@@ -2592,6 +2606,7 @@ module csa_tb;
     pulse_link_reset(10);
     ltx_withhold[CR_REQ] = 0;
     host_hold_grants = 0;
+    release_grants();
     wait_recovery_over();
     for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
     if (mpend.exists(txn)) begin
@@ -2626,6 +2641,7 @@ module csa_tb;
     pulse_link_reset(10);
     etx_withhold[CR_RSP] = 0;
     host_hold_grants = 0;
+    release_grants();
     wait_recovery_over();
     for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
     if (mpend.exists(txn))
@@ -2675,13 +2691,15 @@ module csa_tb;
   // answer places while the host keeps its snoop credit. Six modified lines are written back, each
   // right ahead of its answer, so the write-backs fill the list of recovery write-backs and their
   // answers mark lines that no write-back uses. The eleven write-backs of the flush then wait for
-  // that list, and the answer to the host's snoop of each of their lines must mark it, so that
-  // every one leaves as CLEAN_EVICT.
+  // that list, and the host's snoop of each of their lines is answered with the data, so that
+  // every one must leave as CLEAN_EVICT and no host write after an answer is overwritten.
   task automatic marks_full();
     line_t clean[9];
     line_t evicted[6];
     line_t flushed[11];
     string what;
+    bit    carried;
+    int    carried_count = 0;
     what = "marks that stay until FLUSH_ACK";
     foreach (clean[i]) clean[i] = fresh_line(10 + i);
     foreach (evicted[i]) evicted[i] = fresh_line(i < 5 ? 19 + i : 25);
@@ -2713,7 +2731,19 @@ module csa_tb;
     end
     model_steps(1, what);
     model_paused = 0;
-    foreach (flushed[i]) wait_on_erx(flushed[i], what);
+
+    // An erx place is returned only once ltx has taken its message whole, and the host returns no
+    // request credit while it holds its GO_WBs, so the flush write-backs reach erx only as far as
+    // the places last. The snoops below then meet some of them still in the model.
+    foreach (flushed[i])
+      for (int k = 0; k < 3000 && !request_on_erx(flushed[i]) && erx_pool.can_take(CR_REQ, 1); k++) link_cycles(1);
+    begin
+      int on_erx;
+      on_erx = 0;
+      foreach (flushed[i]) if (request_on_erx(flushed[i])) on_erx++;
+      $display("%s: %0d of the %0d flush write-backs on erx before the snoops", what, on_erx, $size(flushed));
+      if (on_erx == 0) fail($sformatf("%s: no flush write-back reached erx", what));
+    end
     link_cycles(100);
 
     ltx_withhold[CR_SNP] = 0;
@@ -2728,9 +2758,16 @@ module csa_tb;
     wait_recovery_over();
     wait_quiet(4000, what);
     foreach (flushed[i]) begin
+      carried = answer_was(flushed[i], ANS_FWD, 1);
+      if (carried) carried_count++;
       if (!evict_op.exists(flushed[i]))
         fail($sformatf("%s: the write-back of line %h never left on ltx", what, flushed[i]));
-      else if (evict_op[flushed[i]] != CLEAN_EVICT || evict_data[flushed[i]])
+      else if (!carried) begin
+        // the write-back left before the snoop, which the adapter answered from it
+        if (evict_op[flushed[i]] != DIRTY_EVICT || !evict_data[flushed[i]])
+          fail($sformatf("%s: the write-back of line %h, which left before its snoop, left as %02h%s, expected DIRTY_EVICT with data",
+                         what, flushed[i], evict_op[flushed[i]], with_data(evict_data[flushed[i]])));
+      end else if (evict_op[flushed[i]] != CLEAN_EVICT || evict_data[flushed[i]])
         fail($sformatf("%s: the write-back of line %h, whose answer carried its data, left as %02h%s, expected CLEAN_EVICT",
                        what, flushed[i], evict_op[flushed[i]], with_data(evict_data[flushed[i]])));
       if (host_ver[flushed[i]] != latest[flushed[i]])
@@ -2738,6 +2775,8 @@ module csa_tb;
                        host_ver[flushed[i]], flushed[i], latest[flushed[i]]));
       write_after_answer.delete(flushed[i]);
     end
+    $display("%s: %0d of the %0d flush write-backs met an answer with their data", what, carried_count, $size(flushed));
+    if (carried_count == 0) fail($sformatf("%s: no answer carried the data of a waiting flush write-back", what));
     foreach (clean[i]) pinned.delete(clean[i]);
     foreach (evicted[i]) pinned.delete(evicted[i]);
     foreach (flushed[i]) pinned.delete(flushed[i]);
