@@ -470,21 +470,22 @@ The testbench drives each reset alone in mid-traffic (``+test=reset_link``,
 ``+test=reset_emu`` and ``+test=reset_cfg``) and offers a transfer from the
 first cycle after the reset pin rises. It counts the cycles from that rise to
 the first transfer taken, and fails where a port of the reset's own domain
-takes more than 6. The count includes the two synchronizer stages. On the
-RTL of the new freeze it measured the following (rtl_batch_1,
-runs/rtl_batch_1.rst):
+takes more than 6. The count includes the two synchronizer stages. It also
+fails where ``erx_ready`` falls during a link reset alone. The bench runs of
+commit fbfd6ba (``signoff run --only bench``) measured the following:
 
-============  =================  ==========================
-Reset         First transfer     Cycles after the pin rose
-============  =================  ==========================
-link_rst_n    beat on lrx        5 link_clk cycles
-link_rst_n    beat on erx        20 to 22 emu_clk cycles
-emu_rst_n     beat on erx        5 emu_clk cycles
-cfg_rst_n     AXI4-Lite read     4 cfg_clk cycles
-============  =================  ==========================
+=====================  =================  ==========================
+Reset                  First transfer     Cycles after the pin rose
+=====================  =================  ==========================
+link_rst_n             beat on lrx        5 link_clk cycles
+link_rst_n             beat on erx        2 emu_clk cycles (erx stays ready during the reset)
+link_rst_n, emu_rst_n  beat on erx        22 emu_clk cycles
+emu_rst_n              beat on erx        5 emu_clk cycles
+cfg_rst_n              AXI4-Lite read     4 cfg_clk cycles
+=====================  =================  ==========================
 
-The beat on erx after a link reset waits for the reset handshake between
-the two fast domains.
+The beat on erx after both resets waits for the reset handshake between the
+two fast domains.
 
 Rules for the host and the emulator
 -----------------------------------
