@@ -52,8 +52,9 @@ Open on main:
 
 - the egress queues' release path from `ltx_ready` (runs/release_10.rst),
   which needs an RTL change and a new layout;
-- the link-reset bench run fails (signoff/pending), so the mutants and
-  coverage checks cannot judge the bench either;
+- five mutants survive the bench, which passes all 18 runs on main with
+  lines 97.6%, branches 96.7%, mutants 90% and 90% in control
+  (runs/bench_reset_link.rst);
 - the starting utilization of the repaired RTL is 57.4% in the frozen
   outline (signoff/pending, runs/link_reset_replay.rst);
 - the controllers' pulse check, now without allowance, misses half a period
