@@ -188,7 +188,12 @@ package csa_ref_pkg;
     longint     rd_erx[line_t];
     longint     rd_ltx[line_t];
     longint     go_lrx[line_t];
+    longint     go_cycle[line_t];
     logic [11:0] rd_txn[line_t];
+    bit         rd_own[line_t];
+    // tracked reads whose lines a link reset took out of the table; until they are placed again a
+    // snoop of the line is forwarded
+    bit         placing[line_t];
     bit         go_wb_wait[line_t];
     logic [1:0] wb_recovery[line_t];
 
@@ -358,6 +363,7 @@ package csa_ref_pkg;
       if (op == RD_SHARED || op == RD_OWN) begin
         rd_ltx[x] = stamp;
         rd_txn[x] = hdr_txn(h);
+        rd_own[x] = op == RD_OWN;
         if (tracked_lines() > TRACKER_ENTRIES)
           err = {err, $sformatf("%0d requests tracked at once, more than %0d entries", tracked_lines(), TRACKER_ENTRIES)};
       end
@@ -444,6 +450,7 @@ package csa_ref_pkg;
     function void grant(line_t x, logic [11:0] txn, state_t granted, longint stamp);
       if (rd_ltx.exists(x) && rd_txn.exists(x) && rd_txn[x] == txn) begin
         go_lrx[x] = stamp;
+        go_cycle[x] = now;
         return;
       end
       put(x, get(x) | granted);
@@ -456,6 +463,7 @@ package csa_ref_pkg;
       e.line = x;
       e.op = op;
       events.push_back(e);
+      if (op == DIRTY_EVICT || op == BI_ACK) wb_recovery[x] = {recovery_yes, 1'b0};
       touch(x);
     endfunction
 
@@ -527,7 +535,7 @@ package csa_ref_pkg;
       state_t m;
       state_t keep;
       bit keeps;
-      if (in_flight(x) || !recovery_no || recovery_yes) return;
+      if (in_flight(x) || !recovery_no || recovery_yes || placing.exists(x)) return;
       keeps = op == SNP_DATA || op == SNP_CUR;
       m = get(x);
       keep = 0;
@@ -543,15 +551,36 @@ package csa_ref_pkg;
       touch(x);
     endfunction
 
-    function void link_reset();
+    // A read that ltx took whole stays tracked, and its line is placed again as S or O. One whose
+    // grant has arrived may have left the tracker before the reset, and its line then stays I.
+    // A granted read leaves the tracker once the snoops that lrx took ahead of its grant are
+    // decided, so it may still be there if one of them is open (undecided from the stamp on) or
+    // the grant is recent.
+    function void link_reset(longint undecided);
+      state_t placed;
+      line_t gone[$];
       state.delete();
       go_wb_wait.delete();
       wb_recovery.delete();
       events.delete();
-      rd_erx.delete();
-      rd_ltx.delete();
-      go_lrx.delete();
-      rd_txn.delete();
+      placing.delete();
+      foreach (rd_ltx[x]) begin
+        placed = rd_own.exists(x) && rd_own[x] ? ST_O : ST_S | ST_O;
+        if (go_lrx.exists(x) && go_lrx[x] >= rd_ltx[x]) begin
+          if (go_lrx[x] < undecided && go_cycle[x] + 100 < now) begin
+            gone.push_back(x);
+            continue;
+          end
+          placed |= ST_I;
+        end
+        put(x, placed);
+        placing[x] = 1;
+      end
+      foreach (gone[i]) begin
+        rd_ltx.delete(gone[i]);
+        rd_txn.delete(gone[i]);
+        go_lrx.delete(gone[i]);
+      end
       foreach (window[x]) window[x] = ST_ANY;
       recovery_yes = 1;
       recovery_no = 0;
@@ -559,6 +588,8 @@ package csa_ref_pkg;
 
     function void emu_reset();
       foreach (window[x]) window[x] |= closure(x);
+      placing.delete();
+      rd_own.delete();
       state.delete();
       go_wb_wait.delete();
       wb_recovery.delete();

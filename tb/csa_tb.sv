@@ -191,7 +191,7 @@ module csa_tb;
   int model_bi_delay = 0;
   bit model_evict_all = 0;
   bit flush_ack_hold = 0;
-  bit flush_ack_owed = 0;
+  int flush_acks_owed = 0;
 
   // objects
   csa_credit     lrx_pool;
@@ -252,7 +252,9 @@ module csa_tb;
 
   snoop_t snoops[int];
   int     snoop_of_line[line_t];
-  bit     abandoned[int];
+  // snoops of a link reset: 1 forwarded before it, 2 may still reach the model ahead of FLUSH,
+  // 3 dropped
+  int     abandoned[int];
   msg_t   late_answers[int];
   int     answered[int];
   int     snoop_txn = 0;
@@ -303,8 +305,6 @@ module csa_tb;
   bit     stale[int];
   int     model_txn = 0;
   bit     model_quiet = 0;
-  // lines whose requests the model keeps outstanding across a link reset, as the message model does
-  bit     keep_over_reset[line_t];
   bit     flushing = 0;
   job_t   minbox[$];
   job_t   bi_wait[$];
@@ -332,6 +332,8 @@ module csa_tb;
   int     lrx_flit_beat = 0;
   int     lrx_flit_cycle = 0;
   bit     lrx_force = 0;
+  bit     lrx_open = 0;
+  msg_t   lrx_open_msg;
   bit     beat_started[2];
   msg_t   beat_msg[2];
   int     ltx_beat = 0;
@@ -411,6 +413,9 @@ module csa_tb;
   logic [7:0] stall_wb_snoop = SNP_INV;
   int     ltx_stall = 0;
   int     exhaust_count = 0;
+  int     link_resets = 0;
+  int     flush_epoch[$];
+  bit     answer_carried[logic [63:0]];
   int     etx_requests = 0;
 
   // register shadows
@@ -699,6 +704,8 @@ module csa_tb;
       end
       for (int s = 0; s < 2; s++)
         if (beat_started[s]) host_sent(beat_msg[s]);
+      lrx_open = host_tx.left > 0;
+      lrx_open_msg = host_tx.current;
       lrx_flit_beat = (lrx_flit_beat + 1) % 8;
       lrx_presented = 0;
     end
@@ -952,17 +959,37 @@ module csa_tb;
         return;
       end
       if (abandoned.exists(txn)) begin
-        // an answer to a snoop from before a link reset
-        trace(hdr_line(m.hdr), {"ltx late answer ", msg_text(m)});
-        if (late_answers.exists(txn)) begin
-          if (late_answers[txn] != m) fail($sformatf("%s changed on its way to ltx", msg_text(m)));
-          late_answers.delete(txn);
+        // the model's answer to a snoop from before a link reset; the adapter's own are dropped
+        x = hdr_line(m.hdr);
+        trace(x, {"ltx late answer ", msg_text(m)});
+        if (!late_answers.exists(txn)) begin
+          fail($sformatf("%s answers a snoop that the link reset dropped, and the model sent no such answer", msg_text(m)));
+          abandoned.delete(txn);
+          return;
         end
-        filter.unknown(hdr_line(m.hdr));
-        late_answer_pos[hdr_line(m.hdr)] = ltx_pos;
-        if (hdr_data(m.hdr)) host_data_in(hdr_line(m.hdr), m.line, "late snoop answer");
-        written_after_answer(hdr_line(m.hdr), hdr_op(m.hdr));
+        s.rsp = late_answers[txn];
+        took = !hdr_data(s.rsp.hdr) && hdr_data(m.hdr) && hdr_op(m.hdr) == RSP_I &&
+               m.hdr[127:65] == s.rsp.hdr[127:65] && m.hdr[63:8] == s.rsp.hdr[63:8];
+        if (took) take_writeback(x, m.line);
+        else if (s.rsp != m) fail($sformatf("%s changed on its way to ltx, the model sent %s", msg_text(m), msg_text(s.rsp)));
+        else if (hdr_data(m.hdr)) writeback_may_convert(x);
+        while (exp_answer.size() > 0 && hdr_txn(exp_answer[0].m.hdr) != hdr_txn(m.hdr) && exp_answer[0].optional)
+          void'(exp_answer.pop_front());
+        if (exp_answer.size() == 0 || hdr_txn(exp_answer[0].m.hdr) != hdr_txn(m.hdr))
+          fail($sformatf("%s leaves out of the model's order", msg_text(m)));
+        else void'(exp_answer.pop_front());
+        filter.commit_response(s.rsp.hdr, TRK_MAYBE);
+        late_answers.delete(txn);
+        late_answer_pos[x] = ltx_pos;
+        if (hdr_data(m.hdr)) begin
+          answer_carried[m.line[63:0]] = 1;
+          host_data_in(x, m.line, "late snoop answer");
+        end
+        last_answer[x] = ANS_FWD;
+        last_answer_data[x] = hdr_data(m.hdr);
+        written_after_answer(x, hdr_op(m.hdr));
         abandoned.delete(txn);
+        answered[txn] = link_cycle;
         return;
       end
       fail($sformatf("%s answers no outstanding snoop", msg_text(m)));
@@ -993,7 +1020,10 @@ module csa_tb;
         filter.commit_response(s.rsp.hdr, s.tracked);
         count_ops(2, s.rsp_at);
       end
-      if (hdr_data(m.hdr)) host_data_in(x, m.line, "snoop response");
+      if (hdr_data(m.hdr)) begin
+        answer_carried[m.line[63:0]] = 1;
+        host_data_in(x, m.line, "snoop response");
+      end
       if (s.o_possible) finished_o.push_back('{sent_cycle: s.sent_cycle, done_cycle: link_cycle});
       last_answer[x] = ANS_FWD;
       last_answer_data[x] = hdr_data(m.hdr);
@@ -1035,6 +1065,7 @@ module csa_tb;
         end
 
         if (answer == ANS_WB) begin
+          answer_carried[m.line[63:0]] = 1;
           take_writeback(x, m.line);
           host_data_in(x, m.line, "answer from a write-back");
         end
@@ -1385,15 +1416,18 @@ module csa_tb;
         mpend.delete(withdrawn[i]);
         model_requests--;
       end
-    flush_ack_owed = 1;
+    flush_acks_owed++;
+    model_quiet = 1;
     model_flush_ack();
   endfunction
 
   // FLUSH_ACK may be held back, which keeps the adapter in recovery; the model stays quiet meanwhile
   function automatic void model_flush_ack();
-    if (!flush_ack_owed || flush_ack_hold) return;
-    model_tx.push(make_msg(CR_REQ, FLUSH_ACK, 12'(next_model_txn()), '0, 0, random_attr(), '0));
-    flush_ack_owed = 0;
+    if (flush_acks_owed == 0 || flush_ack_hold) return;
+    while (flush_acks_owed > 0) begin
+      model_tx.push(make_msg(CR_REQ, FLUSH_ACK, 12'(next_model_txn()), '0, 0, random_attr(), '0));
+      flush_acks_owed--;
+    end
     model_quiet = 0;
   endfunction
 
@@ -1562,6 +1596,9 @@ module csa_tb;
           if (!flush_expected && !flush_allowed) fail("FLUSH without a link reset");
           flush_expected = 0;
           flush_allowed = 0;
+          flush_epoch.push_back(link_resets);
+          foreach (abandoned[t])
+            if (abandoned[t] == 2) abandoned[t] = 3;
         end else if (hdr_op(m.hdr) == BI_INV && (!link_rst_n || flush_expected)) begin
           // chosen before the link reset and taken by the emulator side before the reset reached it,
           // or kept across the reset; the filter that chose it has been cleared since, and so have
@@ -1596,6 +1633,9 @@ module csa_tb;
             fail($sformatf("snoop %s before FLUSH after a link reset", msg_text(m)));
           if (!snoop_sent(txn)) begin
             if (!abandoned.exists(txn)) fail($sformatf("%s on etx is no snoop of the host", msg_text(m)));
+            else if (abandoned[txn] == 3)
+              fail($sformatf("snoop %s, which the link reset dropped, reached the model after FLUSH", msg_text(m)));
+            else abandoned[txn] = 1;
           end else begin
             if (snoops[txn].m != m) fail($sformatf("snoop %s changed on its way to etx", msg_text(snoops[txn].m)));
             if (snoops[txn].fwd) fail($sformatf("snoop %s forwarded twice", msg_text(m)));
@@ -1656,29 +1696,18 @@ module csa_tb;
     op = hdr_op(m.hdr);
     trace(x, {"erx ", msg_text(m)});
     if (x == erx_watch && int'(m.chan) == CR_REQ) erx_watch_at = $realtime;
-    // taken while the link domain is in reset: may be dropped
-    if (!link_rst_n) begin
-      if (int'(m.chan) == CR_REQ && mpend.exists(txn)) begin
-        stale[txn] = 1;
-        if (mpend_line.exists(x) && mpend_line[x] == txn) mpend_line.delete(x);
-        mpend.delete(txn);
-      end
-      if (int'(m.chan) == CR_SNP && op == BI_ACK && mbi.exists(txn)) begin
-        stale[txn] = 1;
-        mbi.delete(txn);
-        if (mbi_line.exists(x) && mbi_line[x] == txn) mbi_line.delete(x);
-      end
-      if (int'(m.chan) == CR_RSP) exp_ltx_rsp.push_back('{m: m, seq: 0, at: at, optional: 1, converted: 0, may_convert: 0});
-      if (int'(m.chan) == CR_REQ && op != FLUSH_ACK) exp_ltx_req.push_back('{m: m, seq: 0, at: at, optional: 1, converted: 0, may_convert: 0});
-      return;
-    end
     case (int'(m.chan))
       CR_REQ: begin
         if (mpend.exists(txn)) mpend[txn].sent = 1;
         if (op == FLUSH_ACK) begin
-          flush_ack_at = at;
-          filter.recovery_may_end();
-          recovery_touch();
+          // only the answer to the FLUSH of the latest link reset ends recovery
+          if (flush_epoch.size() == 0) begin
+            fail($sformatf("%s taken on erx, but the model has had no FLUSH to answer", msg_text(m)));
+          end else if (flush_epoch.pop_front() == link_resets) begin
+            flush_ack_at = at;
+            filter.recovery_may_end();
+            recovery_touch();
+          end
         end else begin
           exp_ltx_req.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0, may_convert: 0});
           if (op == CLEAN_EVICT || op == DIRTY_EVICT) hold_state.delete(x);
@@ -1709,7 +1738,10 @@ module csa_tb;
             snoops[txn].rsp_at = at;
             exp_answer.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0, may_convert: 0});
           end
-          if (abandoned.exists(txn)) late_answers[txn] = m;
+          if (abandoned.exists(txn)) begin
+            late_answers[txn] = m;
+            exp_answer.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0, may_convert: 0});
+          end
           if (op == RSP_I) hold_state.delete(x);
           if (op == RSP_S && hold_state.exists(x)) hold_state[x] = 1;
         end
@@ -1831,7 +1863,7 @@ module csa_tb;
   endtask
 
   // per-cycle processes
-  int   emu_since_link_assert = 0;
+  int   erx_refused = 0;
   int   measure_cycles = 0;
   int   measure_in_wait = 0;
   int   measure_out_wait = 0;
@@ -1882,8 +1914,6 @@ module csa_tb;
 
   always @(posedge emu_clk) begin
     emu_cycle++;
-    if (!link_rst_n) emu_since_link_assert++;
-    else emu_since_link_assert = 0;
     if (!emu_rst_n) begin
       if (emu_cycle > 4) begin
         if (erx_ready) fail("erx_ready high during the emulator reset");
@@ -1891,7 +1921,11 @@ module csa_tb;
       end
       etx_crd <= '0;
     end else begin
-      if (emu_since_link_assert > 6 && erx_valid && erx_ready) fail("erx took a beat during the link reset");
+      // a link reset alone leaves erx open
+      if (!link_rst_n && !emu_window && link_cycle > emu_window_end && erx_valid && !erx_ready) begin
+        if (erx_refused == 0) fail("erx refused a beat during a link reset alone");
+        erx_refused++;
+      end
       model_receive();
       model_credits();
       model_transmit();
@@ -2054,8 +2088,67 @@ module csa_tb;
     repeat (n) @(posedge emu_clk);
   endtask
 
+  // the data of a write-back reached the host with an answer
+  function automatic bit carried_by_answer(logic [511:0] d);
+    return answer_carried.exists(d[63:0]);
+  endfunction
+
+  // A write-back that passes the filter again after a link reset leaves as CLEAN_EVICT if an
+  // answer has carried its data to the host. If the model gave its data to an answer that is
+  // still inside the adapter, the order in which the two pass the filter again decides.
+  function automatic expect_t replayed_writeback(expect_t e);
+    if (!hdr_data(e.m.hdr)) return e;
+    if (carried_by_answer(e.m.line)) begin
+      e.converted = 1;
+      e.may_convert = 0;
+    end else begin
+      e.may_convert |= e.converted;
+      e.converted = 0;
+    end
+    return e;
+  endfunction
+
+  // a header whose line lrx had not taken whole is dropped, and the host sends it again
+  function automatic void lrx_drop_open();
+    int txn;
+    line_t x;
+    txn = int'(hdr_txn(lrx_open_msg.hdr));
+    x = hdr_line(lrx_open_msg.hdr);
+    if (int'(lrx_open_msg.chan) == CR_REQ) begin
+      for (int i = exp_etx_req.size() - 1; i >= 0; i--)
+        if (exp_etx_req[i].m == lrx_open_msg) begin
+          exp_etx_req.delete(i);
+          break;
+        end
+    end else begin
+      for (int i = exp_etx_rsp.size() - 1; i >= 0; i--)
+        if (exp_etx_rsp[i].m == lrx_open_msg) begin
+          exp_etx_rsp.delete(i);
+          break;
+        end
+      if (hdr_op(lrx_open_msg.hdr) inside {GO_S, GO_O}) begin
+        go_seq.delete(txn);
+        if (filter.rd_txn.exists(x) && filter.rd_txn[x] == 12'(txn)) filter.go_lrx.delete(x);
+      end
+    end
+    trace(x, {"lrx dropped with part of its line ", msg_text(lrx_open_msg)});
+    lrx_open = 0;
+  endfunction
+
   function automatic void link_reset_asserted();
-    filter.link_reset();
+    longint undecided;
+    int sent[$];
+    bit reopen;
+    msg_t reopened;
+
+    // host side: credits restart, and what lrx had not taken whole is offered again
+    undecided = stamp_count + 1;
+    foreach (snoops[t])
+      if (snoops[t].sent && !snoops[t].fwd && snoops[t].at < undecided) undecided = snoops[t].at;
+    reopen = lrx_open;
+    reopened = lrx_open_msg;
+    if (lrx_open) lrx_drop_open();
+    filter.link_reset(undecided);
     if (next_host_req_places > 0) begin
       host_places[CR_REQ] = next_host_req_places;
       ltx_pool.places[CR_REQ] = next_host_req_places;
@@ -2063,68 +2156,64 @@ module csa_tb;
     end
     lrx_pool.restart();
     ltx_pool.restart();
-    host_tx.clear();
+    if (lrx_presented)
+      for (int s = 1; s >= 0; s--)
+        if (beat_started[s]) host_tx.push_front(beat_msg[s]);
+    if (reopen) host_tx.push_front(reopened);
+    host_tx.restart();
     host_rx.clear();
     lrx_presented = 0;
     beat_started = '{0, 0};
     lrx_flit_beat = 0;
     ltx_beat = 0;
-    foreach (snoops[t])
-      if (snoops[t].sent) abandoned[t] = 1;
-    snoops.delete();
-    snoop_of_line.delete();
-    grants.delete();
-    held_grants.delete();
-    go_wbs.delete();
-    foreach (host_req[t]) host_req_abandoned[t] = 1;
-    host_req.delete();
     ltx_due.delete();
     for (int k = 0; k < 4; k++) ltx_owed[k] = 0;
 
-    // what the adapter took from the model may still leave after the reset, and a write-back that
-    // had started on ltx then leaves again whole. The filter may still take the requests among it.
+    // Snoops that lrx took are given up. One that the filter forwarded may still reach the model
+    // ahead of FLUSH, and every answer of the model to one of them reaches the host unchanged.
+    foreach (snoops[t])
+      if (snoops[t].sent) sent.push_back(t);
+    foreach (sent[i]) begin
+      int t;
+      t = sent[i];
+      abandoned[t] = snoops[t].fwd ? 1 : 2;
+      if (snoops[t].have_rsp) begin
+        late_answers[t] = snoops[t].rsp;
+        filter.carry(hdr_line(snoops[t].rsp.hdr), hdr_op(snoops[t].rsp.hdr));
+      end
+      if (snoop_of_line.exists(hdr_line(snoops[t].m.hdr)) && snoop_of_line[hdr_line(snoops[t].m.hdr)] == t)
+        snoop_of_line.delete(hdr_line(snoops[t].m.hdr));
+      snoops.delete(t);
+    end
+
+    // every model message that ltx had not taken whole passes the filter again, in erx order
     if (ltx_cur_valid) begin
       if (ltx_cur_bi) exp_bi_wb.push_front(ltx_cur);
       else exp_ltx_req.push_front(ltx_cur);
+      if (mpend.exists(int'(hdr_txn(ltx_cur.m.hdr)))) mpend[int'(hdr_txn(ltx_cur.m.hdr))].gone = 0;
     end
     foreach (exp_ltx_req[i]) begin
-      exp_ltx_req[i].optional = 1;
       if (hdr_op(exp_ltx_req[i].m.hdr) inside {RD_SHARED, RD_OWN, CLEAN_EVICT, DIRTY_EVICT})
         filter.carry(hdr_line(exp_ltx_req[i].m.hdr), hdr_op(exp_ltx_req[i].m.hdr));
+      if (hdr_op(exp_ltx_req[i].m.hdr) == DIRTY_EVICT) begin
+        exp_ltx_req[i] = replayed_writeback(exp_ltx_req[i]);
+        if (mpend.exists(int'(hdr_txn(exp_ltx_req[i].m.hdr)))) mpend[int'(hdr_txn(exp_ltx_req[i].m.hdr))].in_recovery = 1;
+      end
     end
-    foreach (exp_ltx_rsp[i]) exp_ltx_rsp[i].optional = 1;
-    foreach (exp_bi_wb[i]) exp_bi_wb[i].optional = 1;
-    exp_answer.delete();
-    foreach (exp_etx_req[i]) exp_etx_req[i].optional = 1;
-    foreach (exp_etx_rsp[i]) exp_etx_rsp[i].optional = 1;
+    foreach (exp_bi_wb[i]) begin
+      filter.carry(hdr_line(exp_bi_wb[i].m.hdr), BI_ACK);
+      exp_bi_wb[i] = replayed_writeback(exp_bi_wb[i]);
+    end
     wb_active.delete();
     bi_open.delete();
     bi_acked.delete();
     bi_leaving.delete();
     req_erx_cycle.delete();
     ltx_cur_valid = 0;
-    foreach (latest[x]) begin
-      bit keeps;
-      keeps = line_dirty(x) || keep_over_reset.exists(x);
-      if (mpend_line.exists(x) && mpend.exists(mpend_line[x]))
-        if (!mpend[mpend_line[x]].sent && mpend[mpend_line[x]].op == DIRTY_EVICT) keeps = 1;
-      if (!keeps) loss_ok[x] = 1;
-    end
-    foreach (mpend[t])
-      if (mpend[t].sent && !keep_over_reset.exists(mpend[t].line)) stale[t] = 1;
-    foreach (stale[t])
-      if (mpend.exists(t)) begin
-        if (mpend_line.exists(mpend[t].line) && mpend_line[mpend[t].line] == t) mpend_line.delete(mpend[t].line);
-        mpend.delete(t);
-      end
-    foreach (mbi[t]) stale[t] = 1;
-    mbi.delete();
-    mbi_line.delete();
-    model_quiet = 1;
-    flush_ack_owed = 0;
-    hold_state.delete();
-    go_seq.delete();
     etx_grace = etx_valid;
+    link_resets++;
+
+    // registers of the link domain
     lrx_flits = 0;
     ltx_flits = 0;
     local_answers = 0;
@@ -2135,6 +2224,7 @@ module csa_tb;
   endfunction
 
   function automatic void link_reset_released();
+    erx_refused = 0;
     lrx_presented = 0;
     lrx_force = 1;
     for (int k = 0; k < 4; k++) ltx_owed[k] = host_places[k];
@@ -2188,7 +2278,8 @@ module csa_tb;
     foreach (host_req[t]) host_req_abandoned[t] = 1;
     host_req.delete();
     model_quiet = 0;
-    flush_ack_owed = 0;
+    flush_acks_owed = 0;
+    flush_epoch.delete();
     emu_window = 1;
     emu_reset_seen = 1;
   endfunction
@@ -2484,37 +2575,21 @@ module csa_tb;
     $display("%0d misses, slowest answered %0d link cycles after the first beat of its flit", latency_count, latency_max);
   endtask
 
-  // a request that a link reset lost is given up, so that the run can go on
-  function automatic void give_up_request(line_t x);
-    int t;
-    if (!mpend_line.exists(x)) return;
-    t = mpend_line[x];
-    stale[t] = 1;
-    mpend.delete(t);
-    mpend_line.delete(x);
-    foreach (exp_ltx_req[i])
-      if (int'(hdr_txn(exp_ltx_req[i].m.hdr)) == t) exp_ltx_req[i].optional = 1;
-  endfunction
-
   // a read that left on ltx before a link reset is granted after recovery. The model then owns and
   // writes the line, so a snoop of it must reach the model.
   task automatic read_across_reset();
     line_t x;
-    msg_t read;
     string what;
     what = "read across a link reset";
     x = fresh_line(37);
-    keep_over_reset[x] = 1;
     host_hold_grants = 1;
     model_request(x, RD_OWN);
     wait_held_grant(x);
-    foreach (held_grants[i])
-      if (hdr_line(held_grants[i].m.hdr) == x) read = held_grants[i].m;
     pulse_link_reset(10);
     host_hold_grants = 0;
     wait_recovery_over();
     link_cycles(100);
-    host_tx.push(make_grant(read));
+    release_grant(x);
     for (int i = 0; i < 1000 && mpend_line.exists(x); i++) link_cycles(1);
     if (!mcache.exists(x)) fail($sformatf("%s: the model never took the grant of line %h", what, x));
     else model_modify(x);
@@ -2523,7 +2598,6 @@ module csa_tb;
     if (!answer_was(x, ANS_FWD, 1))
       fail($sformatf("%s: the snoop of line %h, which the model owns since its grant, was %s, expected to be forwarded",
                      what, x, last_answer_text(x)));
-    drop_kept();
     wait_quiet(3000, what);
     pinned.delete(x);
   endtask
@@ -2561,7 +2635,6 @@ module csa_tb;
     wait_quiet(3000, what);
     host_hold_grants = 1;
     exhaust_ltx(CR_REQ);
-    keep_over_reset[x] = 1;
     model_request(x, DIRTY_EVICT);
     txn = mpend_line[x];
     wait_on_erx(x, what);
@@ -2570,13 +2643,13 @@ module csa_tb;
     pulse_link_reset(10);
     ltx_withhold[CR_REQ] = 0;
     host_hold_grants = 0;
+    release_grants();
     wait_recovery_over();
     for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
     if (host_ver[x] != version)
       fail($sformatf("%s: the host holds version %0d of line %h, the write-back carried %0d", what, host_ver[x], x,
                      version));
     if (mpend.exists(txn)) fail($sformatf("%s: the model never received the GO_WB of its DIRTY_EVICT of line %h", what, x));
-    drop_kept();
     wait_quiet(3000, what);
     pinned.delete(x);
 
@@ -2584,7 +2657,6 @@ module csa_tb;
     x = fresh_line(40);
     host_hold_grants = 1;
     exhaust_ltx(CR_REQ);
-    keep_over_reset[x] = 1;
     model_request(x, RD_OWN);
     txn = mpend_line[x];
     wait_on_erx(x, what);
@@ -2592,6 +2664,7 @@ module csa_tb;
     pulse_link_reset(10);
     ltx_withhold[CR_REQ] = 0;
     host_hold_grants = 0;
+    release_grants();
     wait_recovery_over();
     for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
     if (mpend.exists(txn)) begin
@@ -2604,13 +2677,11 @@ module csa_tb;
         fail($sformatf("%s: the snoop of line %h, which the model owns, was %s, expected to be forwarded", what, x,
                        last_answer_text(x)));
     end
-    drop_kept();
     wait_quiet(3000, what);
     pinned.delete(x);
 
     what = "link reset with a grant waiting for etx";
     x = fresh_line(41);
-    keep_over_reset[x] = 1;
     host_hold_grants = 1;
     model_request(x, RD_OWN);
     txn = mpend_line[x];
@@ -2623,14 +2694,22 @@ module csa_tb;
     release_grant(x);
     for (int i = 0; i < 400 && !go_seq.exists(txn); i++) link_cycles(1);
     link_cycles(20);
-    pulse_link_reset(10);
-    etx_withhold[CR_RSP] = 0;
+    fork
+      pulse_link_reset(80);
+      begin
+        link_cycles(10);
+        etx_withhold[CR_RSP] = 0;
+        for (int i = 0; i < 50 && mpend.exists(txn); i++) link_cycles(1);
+        if (mpend.exists(txn))
+          fail($sformatf("%s: etx did not deliver the GO_O of line %h while link_rst_n was low", what, x));
+      end
+    join
     host_hold_grants = 0;
+    release_grants();
     wait_recovery_over();
     for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
     if (mpend.exists(txn))
       fail($sformatf("%s: the GO_O of line %h that lrx took before the reset never reached the model", what, x));
-    drop_kept();
     wait_quiet(3000, what);
     pinned.delete(x);
   endtask
@@ -2763,7 +2842,6 @@ module csa_tb;
       if (mpend_line.exists(x)) begin
         fail($sformatf("read after a short link reset: the RD_SHARED of line %h that erx took %.1f ns after link_rst_n rose never reached the host",
                        x, erx_watch_at - link_release_at));
-        give_up_request(x);
       end
       wait_recovery_over();
       pinned.delete(x);
@@ -3528,21 +3606,6 @@ module csa_tb;
       end
     end
   endtask
-
-  // requests of kept lines that a link reset lost are given up, so that the run can go on
-  function automatic void drop_kept();
-    int lost[$];
-    foreach (mpend[t])
-      if (keep_over_reset.exists(mpend[t].line)) lost.push_back(t);
-    foreach (lost[i]) begin
-      stale[lost[i]] = 1;
-      loss_ok[mpend[lost[i]].line] = 1;
-      if (mpend_line.exists(mpend[lost[i]].line) && mpend_line[mpend[lost[i]].line] == lost[i])
-        mpend_line.delete(mpend[lost[i]].line);
-      mpend.delete(lost[i]);
-    end
-    keep_over_reset.delete();
-  endfunction
 
   task automatic wait_on_erx(line_t x, string what);
     for (int i = 0; i < 3000 && !request_on_erx(x); i++) link_cycles(1);

@@ -96,6 +96,25 @@ package csa_tb_pkg;
       queued += hdr_data(m.hdr) ? 5 : 1;
     endfunction
 
+    function void push_front(msg_t m);
+      case (int'(m.chan))
+        CR_REQ: req.push_front(m);
+        CR_SNP: snp.push_front(m);
+        default: rsp.push_front(m);
+      endcase
+      queued += hdr_data(m.hdr) ? 5 : 1;
+    endfunction
+
+    // credits restart: what was not taken stays queued, a part-sent line is dropped
+    function void restart();
+      raw.delete();
+      left = 0;
+      queued = 0;
+      foreach (req[i]) queued += hdr_data(req[i].hdr) ? 5 : 1;
+      foreach (snp[i]) queued += hdr_data(snp[i].hdr) ? 5 : 1;
+      foreach (rsp[i]) queued += hdr_data(rsp[i].hdr) ? 5 : 1;
+    endfunction
+
     function void push_raw(logic [2:0] typ, logic [127:0] bits);
       raw.push_back({typ, bits});
     endfunction
