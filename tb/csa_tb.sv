@@ -2749,19 +2749,19 @@ module csa_tb;
     pinned.delete(y);
   endtask
 
-  // marks that stay until FLUSH_ACK must leave room for those that waiting write-backs need. After
-  // a link reset that finds fifteen snoops in the model, nine clean answers fill the packer's
-  // answer places while the host keeps its snoop credit. Six modified lines are written back, each
-  // right ahead of its answer, so the write-backs fill the list of recovery write-backs and their
-  // answers mark lines that no write-back uses. The eleven write-backs of the flush then wait for
-  // that list, and the answer to the host's snoop of each of their lines must mark it, so that
-  // every one leaves as CLEAN_EVICT.
+  // flush write-backs held by a full list of recovery write-backs. After a link reset that finds
+  // fifteen snoops in the model, nine clean answers fill the packer's answer places while the host
+  // keeps its snoop credit. Six modified lines are written back, each answered only once its
+  // write-back has left, because a request waits for an answer with data of its line ahead of it.
+  // With their GO_WBs held the write-backs fill the list. The ten write-backs of the flush, as many
+  // as the egress request queue holds, then wait, and the answer to the host's snoop of each of
+  // their lines must mark it, so that every one leaves as CLEAN_EVICT.
   task automatic marks_full();
     line_t clean[9];
     line_t evicted[6];
-    line_t flushed[11];
+    line_t flushed[10];
     string what;
-    what = "marks that stay until FLUSH_ACK";
+    what = "flush write-backs behind a full write-back list";
     foreach (clean[i]) clean[i] = fresh_line(10 + i);
     foreach (evicted[i]) evicted[i] = fresh_line(i < 5 ? 19 + i : 25);
     foreach (flushed[i]) flushed[i] = fresh_line(26 + i);
@@ -2785,8 +2785,10 @@ module csa_tb;
     model_steps(9, what);
     link_cycles(100);
     foreach (evicted[i]) begin
+      evict_op.delete(evicted[i]);
       model_request(evicted[i], DIRTY_EVICT);
-      wait_on_erx(evicted[i], what);
+      for (int k = 0; k < 400 && !evict_op.exists(evicted[i]); k++) link_cycles(1);
+      if (!evict_op.exists(evicted[i])) fail($sformatf("%s: the write-back of line %h never left on ltx", what, evicted[i]));
       model_steps(1, what);
       link_cycles(20);
     end
