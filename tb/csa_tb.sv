@@ -2714,6 +2714,74 @@ module csa_tb;
     pinned.delete(x);
   endtask
 
+  // A grant whose header lrx takes zero to four cycles before a link reset, so that the reset
+  // falls before, at and after its last data slot. Taken whole, the grant reaches the model and
+  // frees the read's tracker entry; taken in part, it is dropped and sent again. The FLUSH then
+  // empties the model. It reads the line again and writes it back, and after a later link reset
+  // the line must be out of the filter, so a snoop of it is answered RSP_I by the adapter once
+  // recovery is over.
+  task automatic grant_at_reset_edge();
+    line_t x;
+    int txn;
+    string what;
+    what = "grant at the link reset";
+    for (int lead = 0; lead < 5; lead++) begin
+      x = fresh_line(44 + lead);
+      host_hold_grants = 1;
+      model_request(x, RD_OWN);
+      txn = mpend_line[x];
+      wait_held_grant(x);
+      host_hold_grants = 0;
+      release_grant(x);
+      for (int i = 0; i < 200 && !go_seq.exists(txn); i++) link_cycles(1);
+      link_cycles(lead);
+      pulse_link_reset(10);
+      wait_recovery_over();
+      for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+      if (mpend.exists(txn)) fail($sformatf("%s: the RD_OWN of line %h was never granted (lead %0d)", what, x, lead));
+      wait_quiet(3000, what);
+      model_take(x, RD_OWN, 1);
+      model_request(x, DIRTY_EVICT);
+      wait_quiet(3000, what);
+      link_cycles(200);
+      pulse_link_reset(10);
+      wait_recovery_over();
+      snoop_and_wait(x, SNP_INV);
+      if (!answer_was(x, ANS_MISS, 0))
+        fail($sformatf("%s: a snoop of line %h after its write-back and a later link reset was %s, expected RSP_I from the adapter (lead %0d)",
+                       what, x, last_answer_text(x), lead));
+      pinned.delete(x);
+    end
+  endtask
+
+  // Two link resets, the second while the FLUSH_ACK that answers the first FLUSH is held back. That
+  // FLUSH_ACK then passes the filter while the second FLUSH waits in the model, and recovery must
+  // go on: STATUS.recovery stays set, and a snoop of a line that the filter does not hold is
+  // forwarded.
+  task automatic flush_ack_of_earlier_flush();
+    line_t x;
+    string what;
+    what = "FLUSH_ACK of an earlier FLUSH";
+    wait_quiet(3000, what);
+    flush_ack_hold = 1;
+    pulse_link_reset(10);
+    for (int i = 0; i < 400 && flush_acks_owed == 0; i++) link_cycles(1);
+    if (flush_acks_owed == 0) fail($sformatf("%s: the first FLUSH never reached the model", what));
+    model_paused = 1;
+    pulse_link_reset(10);
+    link_cycles(100);
+    flush_ack_hold = 0;
+    model_flush_ack();
+    link_cycles(200);
+    csr_expect(REG_STATUS, 32'h4, 32'h4);
+    x = misses[$urandom_range(misses.size() - 1)];
+    host_new_snoop(x, SNP_DATA);
+    wait_forwarded(x, what);
+    model_paused = 0;
+    wait_answered(x, what);
+    wait_recovery_over();
+  endtask
+
   // two snoops reach the model before a link reset. After it the model writes back the second line
   // and answers both with their data, and the filter takes the write-back between the two answers,
   // so the second answer finds its line L. The host writes that line once the RSP_I arrives, and
@@ -3069,6 +3137,8 @@ module csa_tb;
     recovery_snoop_wait();
     read_across_reset();
     reset_keeps_taken();
+    grant_at_reset_edge();
+    flush_ack_of_earlier_flush();
     answer_meets_writeback();
     marks_full();
     host_gen = 1;
