@@ -2754,6 +2754,56 @@ module csa_tb;
     end
   endtask
 
+  // A write-back whose data an answer has carried to the host waits for an ltx request credit when
+  // the link reset comes, so it passes the filter again after the reset and must leave as
+  // CLEAN_EVICT. In the first round the adapter answers a snoop from the write-back's data, in
+  // the second the model answers a snoop forwarded ahead of its DIRTY_EVICT.
+  task automatic carried_writeback_replayed();
+    line_t x;
+    string what;
+    what = "write-back carried by an answer before a link reset";
+    for (int round = 0; round < 2; round++) begin
+      x = fresh_line(49 + round);
+      model_take(x, RD_OWN, 1);
+      wait_quiet(3000, what);
+      evict_op.delete(x);
+      exhaust_ltx(CR_REQ);
+      if (round == 0) begin
+        model_request(x, DIRTY_EVICT);
+        wait_on_erx(x, what);
+        link_cycles(40);
+        snoop_and_wait(x, SNP_INV, 400);
+        if (!answer_was(x, ANS_WB, 1))
+          fail($sformatf("%s: the snoop of line %h, whose write-back waits for ltx, was %s, expected RSP_I with its data",
+                         what, x, last_answer_text(x)));
+      end else begin
+        model_hold_answers = 1;
+        host_new_snoop(x, SNP_INV);
+        wait_forwarded(x, what);
+        model_request(x, DIRTY_EVICT);
+        wait_on_erx(x, what);
+        model_hold_answers = 0;
+        wait_answered(x, what);
+        if (!answer_was(x, ANS_FWD, 1))
+          fail($sformatf("%s: the snoop of line %h was %s, expected the model's answer with the line's data", what, x,
+                         last_answer_text(x)));
+      end
+      link_cycles(40);
+      if (evict_op.exists(x)) fail($sformatf("%s: the write-back of line %h left before the link reset", what, x));
+      pulse_link_reset(10);
+      ltx_withhold[CR_REQ] = 0;
+      wait_recovery_over();
+      wait_quiet(3000, what);
+      if (!evict_op.exists(x)) fail($sformatf("%s: the write-back of line %h never left on ltx", what, x));
+      else if (evict_op[x] != CLEAN_EVICT || evict_data[x])
+        fail($sformatf("%s: the write-back of line %h left as %02h%s after the reset, expected CLEAN_EVICT", what, x,
+                       evict_op[x], with_data(evict_data[x])));
+      if (host_ver[x] != latest[x])
+        fail($sformatf("%s: the host holds version %0d of line %h, the model wrote %0d", what, host_ver[x], x, latest[x]));
+      pinned.delete(x);
+    end
+  endtask
+
   // Two link resets, the second while the FLUSH_ACK that answers the first FLUSH is held back. That
   // FLUSH_ACK then passes the filter while the second FLUSH waits in the model, and recovery must
   // go on: STATUS.recovery stays set, and a snoop of a line that the filter does not hold is
@@ -3139,6 +3189,7 @@ module csa_tb;
     reset_keeps_taken();
     grant_at_reset_edge();
     flush_ack_of_earlier_flush();
+    carried_writeback_replayed();
     answer_meets_writeback();
     marks_full();
     host_gen = 1;
