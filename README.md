@@ -42,7 +42,9 @@ converts its line's pending write-back; and a needed recovery mark is never
 refused. The constraints bound the neighbours' latency at TT and FF from
 above and time scan_en in capture (runs/trial_constraints.rst). Open on main:
 
-- the link-reset bench run fails (signoff/pending), so the mutants check
+- the link-reset bench run fails on a fault of the RTL: a grant that lrx
+  takes just before a link reset never reaches the request tracker
+  (signoff/pending, runs/link_reset_bench.rst), so the mutants check
   cannot judge the bench either;
 - the starting utilization of the repaired RTL is 57.4% in the frozen
   outline (signoff/pending, runs/link_reset_replay.rst);
