@@ -1,6 +1,13 @@
 Bench: the link-reset run on the repaired link reset
 =====================================================
 
+This bench is no longer the one on main. The link-reset run of
+runs/link_reset_bench.rst replaced it. That run expects every replayed
+message on ltx and tracks kept reads by their opcode, and it found a fault
+of the RTL that this bench missed: a grant that lrx takes in the last cycle
+or two before a link reset never reaches the request tracker. This bench
+let a kept read's line be I, S or O, and took replayed messages as optional.
+
 The link-reset run (``+test=reset_link``) was written for the link reset
 that dropped what crossed the clock domains. On the RTL that keeps the
 emulator side and replays egress messages it failed 35 checks on seed 1,

@@ -191,7 +191,7 @@ module csa_tb;
   int model_bi_delay = 0;
   bit model_evict_all = 0;
   bit flush_ack_hold = 0;
-  bit flush_ack_owed = 0;
+  int flush_acks_owed = 0;
 
   // objects
   csa_credit     lrx_pool;
@@ -252,7 +252,9 @@ module csa_tb;
 
   snoop_t snoops[int];
   int     snoop_of_line[line_t];
-  bit     abandoned[int];
+  // snoops of a link reset: 1 forwarded before it, 2 may still reach the model ahead of FLUSH,
+  // 3 dropped
+  int     abandoned[int];
   msg_t   late_answers[int];
   int     answered[int];
   int     snoop_txn = 0;
@@ -303,9 +305,6 @@ module csa_tb;
   bit     stale[int];
   int     model_txn = 0;
   bit     model_quiet = 0;
-  // lines whose requests the model keeps outstanding across a link reset, as the message model does
-  bit     keep_over_reset[line_t];
-  msg_t   resend[$];
   bit     flushing = 0;
   job_t   minbox[$];
   job_t   bi_wait[$];
@@ -333,6 +332,8 @@ module csa_tb;
   int     lrx_flit_beat = 0;
   int     lrx_flit_cycle = 0;
   bit     lrx_force = 0;
+  bit     lrx_open = 0;
+  msg_t   lrx_open_msg;
   bit     beat_started[2];
   msg_t   beat_msg[2];
   int     ltx_beat = 0;
@@ -412,6 +413,9 @@ module csa_tb;
   logic [7:0] stall_wb_snoop = SNP_INV;
   int     ltx_stall = 0;
   int     exhaust_count = 0;
+  int     link_resets = 0;
+  int     flush_epoch[$];
+  bit     answer_carried[logic [63:0]];
   int     etx_requests = 0;
 
   // register shadows
@@ -700,6 +704,8 @@ module csa_tb;
       end
       for (int s = 0; s < 2; s++)
         if (beat_started[s]) host_sent(beat_msg[s]);
+      lrx_open = host_tx.left > 0;
+      lrx_open_msg = host_tx.current;
       lrx_flit_beat = (lrx_flit_beat + 1) % 8;
       lrx_presented = 0;
     end
@@ -953,17 +959,37 @@ module csa_tb;
         return;
       end
       if (abandoned.exists(txn)) begin
-        // an answer to a snoop from before a link reset
-        trace(hdr_line(m.hdr), {"ltx late answer ", msg_text(m)});
-        if (late_answers.exists(txn)) begin
-          if (late_answers[txn] != m) fail($sformatf("%s changed on its way to ltx", msg_text(m)));
-          late_answers.delete(txn);
+        // the model's answer to a snoop from before a link reset; the adapter's own are dropped
+        x = hdr_line(m.hdr);
+        trace(x, {"ltx late answer ", msg_text(m)});
+        if (!late_answers.exists(txn)) begin
+          fail($sformatf("%s answers a snoop that the link reset dropped, and the model sent no such answer", msg_text(m)));
+          abandoned.delete(txn);
+          return;
         end
-        filter.unknown(hdr_line(m.hdr));
-        late_answer_pos[hdr_line(m.hdr)] = ltx_pos;
-        if (hdr_data(m.hdr)) host_data_in(hdr_line(m.hdr), m.line, "late snoop answer");
-        written_after_answer(hdr_line(m.hdr), hdr_op(m.hdr));
+        s.rsp = late_answers[txn];
+        took = !hdr_data(s.rsp.hdr) && hdr_data(m.hdr) && hdr_op(m.hdr) == RSP_I &&
+               m.hdr[127:65] == s.rsp.hdr[127:65] && m.hdr[63:8] == s.rsp.hdr[63:8];
+        if (took) take_writeback(x, m.line);
+        else if (s.rsp != m) fail($sformatf("%s changed on its way to ltx, the model sent %s", msg_text(m), msg_text(s.rsp)));
+        else if (hdr_data(m.hdr)) writeback_may_convert(x);
+        while (exp_answer.size() > 0 && hdr_txn(exp_answer[0].m.hdr) != hdr_txn(m.hdr) && exp_answer[0].optional)
+          void'(exp_answer.pop_front());
+        if (exp_answer.size() == 0 || hdr_txn(exp_answer[0].m.hdr) != hdr_txn(m.hdr))
+          fail($sformatf("%s leaves out of the model's order", msg_text(m)));
+        else void'(exp_answer.pop_front());
+        filter.commit_response(s.rsp.hdr, TRK_MAYBE);
+        late_answers.delete(txn);
+        late_answer_pos[x] = ltx_pos;
+        if (hdr_data(m.hdr)) begin
+          answer_carried[m.line[63:0]] = 1;
+          host_data_in(x, m.line, "late snoop answer");
+        end
+        last_answer[x] = ANS_FWD;
+        last_answer_data[x] = hdr_data(m.hdr);
+        written_after_answer(x, hdr_op(m.hdr));
         abandoned.delete(txn);
+        answered[txn] = link_cycle;
         return;
       end
       fail($sformatf("%s answers no outstanding snoop", msg_text(m)));
@@ -994,7 +1020,10 @@ module csa_tb;
         filter.commit_response(s.rsp.hdr, s.tracked);
         count_ops(2, s.rsp_at);
       end
-      if (hdr_data(m.hdr)) host_data_in(x, m.line, "snoop response");
+      if (hdr_data(m.hdr)) begin
+        answer_carried[m.line[63:0]] = 1;
+        host_data_in(x, m.line, "snoop response");
+      end
       if (s.o_possible) finished_o.push_back('{sent_cycle: s.sent_cycle, done_cycle: link_cycle});
       last_answer[x] = ANS_FWD;
       last_answer_data[x] = hdr_data(m.hdr);
@@ -1036,6 +1065,7 @@ module csa_tb;
         end
 
         if (answer == ANS_WB) begin
+          answer_carried[m.line[63:0]] = 1;
           take_writeback(x, m.line);
           host_data_in(x, m.line, "answer from a write-back");
         end
@@ -1386,15 +1416,18 @@ module csa_tb;
         mpend.delete(withdrawn[i]);
         model_requests--;
       end
-    flush_ack_owed = 1;
+    flush_acks_owed++;
+    model_quiet = 1;
     model_flush_ack();
   endfunction
 
   // FLUSH_ACK may be held back, which keeps the adapter in recovery; the model stays quiet meanwhile
   function automatic void model_flush_ack();
-    if (!flush_ack_owed || flush_ack_hold) return;
-    model_tx.push(make_msg(CR_REQ, FLUSH_ACK, 12'(next_model_txn()), '0, 0, random_attr(), '0));
-    flush_ack_owed = 0;
+    if (flush_acks_owed == 0 || flush_ack_hold) return;
+    while (flush_acks_owed > 0) begin
+      model_tx.push(make_msg(CR_REQ, FLUSH_ACK, 12'(next_model_txn()), '0, 0, random_attr(), '0));
+      flush_acks_owed--;
+    end
     model_quiet = 0;
   endfunction
 
@@ -1563,6 +1596,9 @@ module csa_tb;
           if (!flush_expected && !flush_allowed) fail("FLUSH without a link reset");
           flush_expected = 0;
           flush_allowed = 0;
+          flush_epoch.push_back(link_resets);
+          foreach (abandoned[t])
+            if (abandoned[t] == 2) abandoned[t] = 3;
         end else if (hdr_op(m.hdr) == BI_INV && (!link_rst_n || flush_expected)) begin
           // chosen before the link reset and taken by the emulator side before the reset reached it,
           // or kept across the reset; the filter that chose it has been cleared since, and so have
@@ -1597,6 +1633,9 @@ module csa_tb;
             fail($sformatf("snoop %s before FLUSH after a link reset", msg_text(m)));
           if (!snoop_sent(txn)) begin
             if (!abandoned.exists(txn)) fail($sformatf("%s on etx is no snoop of the host", msg_text(m)));
+            else if (abandoned[txn] == 3)
+              fail($sformatf("snoop %s, which the link reset dropped, reached the model after FLUSH", msg_text(m)));
+            else abandoned[txn] = 1;
           end else begin
             if (snoops[txn].m != m) fail($sformatf("snoop %s changed on its way to etx", msg_text(snoops[txn].m)));
             if (snoops[txn].fwd) fail($sformatf("snoop %s forwarded twice", msg_text(m)));
@@ -1657,29 +1696,18 @@ module csa_tb;
     op = hdr_op(m.hdr);
     trace(x, {"erx ", msg_text(m)});
     if (x == erx_watch && int'(m.chan) == CR_REQ) erx_watch_at = $realtime;
-    // taken while the link domain is in reset: may be dropped
-    if (!link_rst_n) begin
-      if (int'(m.chan) == CR_REQ && mpend.exists(txn)) begin
-        stale[txn] = 1;
-        if (mpend_line.exists(x) && mpend_line[x] == txn) mpend_line.delete(x);
-        mpend.delete(txn);
-      end
-      if (int'(m.chan) == CR_SNP && op == BI_ACK && mbi.exists(txn)) begin
-        stale[txn] = 1;
-        mbi.delete(txn);
-        if (mbi_line.exists(x) && mbi_line[x] == txn) mbi_line.delete(x);
-      end
-      if (int'(m.chan) == CR_RSP) exp_ltx_rsp.push_back('{m: m, seq: 0, at: at, optional: 1, converted: 0, may_convert: 0});
-      if (int'(m.chan) == CR_REQ && op != FLUSH_ACK) exp_ltx_req.push_back('{m: m, seq: 0, at: at, optional: 1, converted: 0, may_convert: 0});
-      return;
-    end
     case (int'(m.chan))
       CR_REQ: begin
         if (mpend.exists(txn)) mpend[txn].sent = 1;
         if (op == FLUSH_ACK) begin
-          flush_ack_at = at;
-          filter.recovery_may_end();
-          recovery_touch();
+          // only the answer to the FLUSH of the latest link reset ends recovery
+          if (flush_epoch.size() == 0) begin
+            fail($sformatf("%s taken on erx, but the model has had no FLUSH to answer", msg_text(m)));
+          end else if (flush_epoch.pop_front() == link_resets) begin
+            flush_ack_at = at;
+            filter.recovery_may_end();
+            recovery_touch();
+          end
         end else begin
           exp_ltx_req.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0, may_convert: 0});
           if (op == CLEAN_EVICT || op == DIRTY_EVICT) hold_state.delete(x);
@@ -1710,7 +1738,10 @@ module csa_tb;
             snoops[txn].rsp_at = at;
             exp_answer.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0, may_convert: 0});
           end
-          if (abandoned.exists(txn)) late_answers[txn] = m;
+          if (abandoned.exists(txn)) begin
+            late_answers[txn] = m;
+            exp_answer.push_back('{m: m, seq: 0, at: at, optional: 0, converted: 0, may_convert: 0});
+          end
           if (op == RSP_I) hold_state.delete(x);
           if (op == RSP_S && hold_state.exists(x)) hold_state[x] = 1;
         end
@@ -1832,7 +1863,7 @@ module csa_tb;
   endtask
 
   // per-cycle processes
-  int   emu_since_link_assert = 0;
+  int   erx_refused = 0;
   int   measure_cycles = 0;
   int   measure_in_wait = 0;
   int   measure_out_wait = 0;
@@ -1883,8 +1914,6 @@ module csa_tb;
 
   always @(posedge emu_clk) begin
     emu_cycle++;
-    if (!link_rst_n) emu_since_link_assert++;
-    else emu_since_link_assert = 0;
     if (!emu_rst_n) begin
       if (emu_cycle > 4) begin
         if (erx_ready) fail("erx_ready high during the emulator reset");
@@ -1892,7 +1921,11 @@ module csa_tb;
       end
       etx_crd <= '0;
     end else begin
-      if (emu_since_link_assert > 2 && !emu_window && !erx_ready) fail("erx_ready low during a link reset alone");
+      // a link reset alone leaves erx open
+      if (!link_rst_n && !emu_window && link_cycle > emu_window_end && erx_valid && !erx_ready) begin
+        if (erx_refused == 0) fail("erx refused a beat during a link reset alone");
+        erx_refused++;
+      end
       model_receive();
       model_credits();
       model_transmit();
@@ -2055,17 +2088,67 @@ module csa_tb;
     repeat (n) @(posedge emu_clk);
   endtask
 
-  // a response with data whose header lrx took without all four data slots is dropped by the reset
-  function automatic void drop_partial(msg_t m);
-    for (int i = exp_etx_rsp.size() - 1; i >= 0; i--)
-      if (exp_etx_rsp[i].m.hdr == m.hdr) begin
-        exp_etx_rsp.delete(i);
-        return;
+  // the data of a write-back reached the host with an answer
+  function automatic bit carried_by_answer(logic [511:0] d);
+    return answer_carried.exists(d[63:0]);
+  endfunction
+
+  // A write-back that passes the filter again after a link reset leaves as CLEAN_EVICT if an
+  // answer has carried its data to the host. If the model gave its data to an answer that is
+  // still inside the adapter, the order in which the two pass the filter again decides.
+  function automatic expect_t replayed_writeback(expect_t e);
+    if (!hdr_data(e.m.hdr)) return e;
+    if (carried_by_answer(e.m.line)) begin
+      e.converted = 1;
+      e.may_convert = 0;
+    end else begin
+      e.may_convert |= e.converted;
+      e.converted = 0;
+    end
+    return e;
+  endfunction
+
+  // a header whose line lrx had not taken whole is dropped, and the host sends it again
+  function automatic void lrx_drop_open();
+    int txn;
+    line_t x;
+    txn = int'(hdr_txn(lrx_open_msg.hdr));
+    x = hdr_line(lrx_open_msg.hdr);
+    if (int'(lrx_open_msg.chan) == CR_REQ) begin
+      for (int i = exp_etx_req.size() - 1; i >= 0; i--)
+        if (exp_etx_req[i].m == lrx_open_msg) begin
+          exp_etx_req.delete(i);
+          break;
+        end
+    end else begin
+      for (int i = exp_etx_rsp.size() - 1; i >= 0; i--)
+        if (exp_etx_rsp[i].m == lrx_open_msg) begin
+          exp_etx_rsp.delete(i);
+          break;
+        end
+      if (hdr_op(lrx_open_msg.hdr) inside {GO_S, GO_O}) begin
+        go_seq.delete(txn);
+        if (filter.rd_txn.exists(x) && filter.rd_txn[x] == 12'(txn)) filter.go_lrx.delete(x);
       end
+    end
+    trace(x, {"lrx dropped with part of its line ", msg_text(lrx_open_msg)});
+    lrx_open = 0;
   endfunction
 
   function automatic void link_reset_asserted();
-    filter.link_reset();
+    longint undecided;
+    int sent[$];
+    bit reopen;
+    msg_t reopened;
+
+    // host side: credits restart, and what lrx had not taken whole is offered again
+    undecided = stamp_count + 1;
+    foreach (snoops[t])
+      if (snoops[t].sent && !snoops[t].fwd && snoops[t].at < undecided) undecided = snoops[t].at;
+    reopen = lrx_open;
+    reopened = lrx_open_msg;
+    if (lrx_open) lrx_drop_open();
+    filter.link_reset(undecided);
     if (next_host_req_places > 0) begin
       host_places[CR_REQ] = next_host_req_places;
       ltx_pool.places[CR_REQ] = next_host_req_places;
@@ -2073,69 +2156,64 @@ module csa_tb;
     end
     lrx_pool.restart();
     ltx_pool.restart();
-
-    // grants and completions that lrx has not taken whole are sent again after the reset
-    resend.delete();
-    foreach (host_tx.rsp[i]) resend.push_back(host_tx.rsp[i]);
-    if (host_tx.left > 0 && int'(host_tx.current.chan) == CR_RSP) begin
-      resend.push_front(host_tx.current);
-      drop_partial(host_tx.current);
-    end
     if (lrx_presented)
       for (int s = 1; s >= 0; s--)
-        if (beat_started[s] && int'(beat_msg[s].chan) == CR_RSP && !hdr_data(beat_msg[s].hdr))
-          resend.push_front(beat_msg[s]);
-    host_tx.clear();
+        if (beat_started[s]) host_tx.push_front(beat_msg[s]);
+    if (reopen) host_tx.push_front(reopened);
+    host_tx.restart();
     host_rx.clear();
     lrx_presented = 0;
     beat_started = '{0, 0};
     lrx_flit_beat = 0;
     ltx_beat = 0;
-    foreach (snoops[t])
-      if (snoops[t].sent) abandoned[t] = 1;
-    snoops.delete();
-    snoop_of_line.delete();
-    foreach (host_req[t]) host_req_abandoned[t] = 1;
-    host_req.delete();
     ltx_due.delete();
     for (int k = 0; k < 4; k++) ltx_owed[k] = 0;
 
-    // what the adapter took from the model may still leave after the reset, and a write-back that
-    // had started on ltx then leaves again whole. The filter may still take the requests among it.
+    // Snoops that lrx took are given up. One that the filter forwarded may still reach the model
+    // ahead of FLUSH, and every answer of the model to one of them reaches the host unchanged.
+    foreach (snoops[t])
+      if (snoops[t].sent) sent.push_back(t);
+    foreach (sent[i]) begin
+      int t;
+      t = sent[i];
+      abandoned[t] = snoops[t].fwd ? 1 : 2;
+      if (snoops[t].have_rsp) begin
+        late_answers[t] = snoops[t].rsp;
+        filter.carry(hdr_line(snoops[t].rsp.hdr), hdr_op(snoops[t].rsp.hdr));
+      end
+      if (snoop_of_line.exists(hdr_line(snoops[t].m.hdr)) && snoop_of_line[hdr_line(snoops[t].m.hdr)] == t)
+        snoop_of_line.delete(hdr_line(snoops[t].m.hdr));
+      snoops.delete(t);
+    end
+
+    // every model message that ltx had not taken whole passes the filter again, in erx order
     if (ltx_cur_valid) begin
       if (ltx_cur_bi) exp_bi_wb.push_front(ltx_cur);
       else exp_ltx_req.push_front(ltx_cur);
+      if (mpend.exists(int'(hdr_txn(ltx_cur.m.hdr)))) mpend[int'(hdr_txn(ltx_cur.m.hdr))].gone = 0;
     end
     foreach (exp_ltx_req[i]) begin
-      exp_ltx_req[i].optional = 1;
       if (hdr_op(exp_ltx_req[i].m.hdr) inside {RD_SHARED, RD_OWN, CLEAN_EVICT, DIRTY_EVICT})
         filter.carry(hdr_line(exp_ltx_req[i].m.hdr), hdr_op(exp_ltx_req[i].m.hdr));
+      if (hdr_op(exp_ltx_req[i].m.hdr) == DIRTY_EVICT) begin
+        exp_ltx_req[i] = replayed_writeback(exp_ltx_req[i]);
+        if (mpend.exists(int'(hdr_txn(exp_ltx_req[i].m.hdr)))) mpend[int'(hdr_txn(exp_ltx_req[i].m.hdr))].in_recovery = 1;
+      end
     end
-    foreach (exp_ltx_rsp[i]) exp_ltx_rsp[i].optional = 1;
-    foreach (exp_bi_wb[i]) exp_bi_wb[i].optional = 1;
-    exp_answer.delete();
-    foreach (exp_etx_req[i]) exp_etx_req[i].optional = 1;
-    foreach (exp_etx_rsp[i])
-      if (!(hdr_op(exp_etx_rsp[i].m.hdr) inside {GO_S, GO_O, GO_WB})) exp_etx_rsp[i].optional = 1;
+    foreach (exp_bi_wb[i]) begin
+      filter.carry(hdr_line(exp_bi_wb[i].m.hdr), BI_ACK);
+      exp_bi_wb[i] = replayed_writeback(exp_bi_wb[i]);
+    end
     wb_active.delete();
     bi_open.delete();
     bi_acked.delete();
     bi_leaving.delete();
     req_erx_cycle.delete();
     ltx_cur_valid = 0;
-    foreach (latest[x]) begin
-      bit keeps;
-      keeps = line_dirty(x) || keep_over_reset.exists(x);
-      if (mpend_line.exists(x) && mpend.exists(mpend_line[x]))
-        if (!mpend[mpend_line[x]].sent && mpend[mpend_line[x]].op == DIRTY_EVICT) keeps = 1;
-      if (!keeps) loss_ok[x] = 1;
-    end
-
-    model_quiet = 1;
-    flush_ack_owed = 0;
-    hold_state.delete();
-    go_seq.delete();
     etx_grace = etx_valid;
+    link_resets++;
+
+    // registers of the link domain
     lrx_flits = 0;
     ltx_flits = 0;
     local_answers = 0;
@@ -2146,6 +2224,7 @@ module csa_tb;
   endfunction
 
   function automatic void link_reset_released();
+    erx_refused = 0;
     lrx_presented = 0;
     lrx_force = 1;
     for (int k = 0; k < 4; k++) ltx_owed[k] = host_places[k];
@@ -2156,8 +2235,6 @@ module csa_tb;
     erx_wait_link = 1;
     erx_wait_from = emu_cycle;
     erx_force = 1;
-    foreach (resend[i]) host_tx.push(resend[i]);
-    resend.delete();
   endfunction
 
   function automatic void emu_reset_asserted();
@@ -2201,7 +2278,8 @@ module csa_tb;
     foreach (host_req[t]) host_req_abandoned[t] = 1;
     host_req.delete();
     model_quiet = 0;
-    flush_ack_owed = 0;
+    flush_acks_owed = 0;
+    flush_epoch.delete();
     emu_window = 1;
     emu_reset_seen = 1;
   endfunction
@@ -2497,37 +2575,21 @@ module csa_tb;
     $display("%0d misses, slowest answered %0d link cycles after the first beat of its flit", latency_count, latency_max);
   endtask
 
-  // a request that a link reset lost is given up, so that the run can go on
-  function automatic void give_up_request(line_t x);
-    int t;
-    if (!mpend_line.exists(x)) return;
-    t = mpend_line[x];
-    stale[t] = 1;
-    mpend.delete(t);
-    mpend_line.delete(x);
-    foreach (exp_ltx_req[i])
-      if (int'(hdr_txn(exp_ltx_req[i].m.hdr)) == t) exp_ltx_req[i].optional = 1;
-  endfunction
-
   // a read that left on ltx before a link reset is granted after recovery. The model then owns and
   // writes the line, so a snoop of it must reach the model.
   task automatic read_across_reset();
     line_t x;
-    msg_t read;
     string what;
     what = "read across a link reset";
     x = fresh_line(37);
-    keep_over_reset[x] = 1;
     host_hold_grants = 1;
     model_request(x, RD_OWN);
     wait_held_grant(x);
-    foreach (held_grants[i])
-      if (hdr_line(held_grants[i].m.hdr) == x) read = held_grants[i].m;
     pulse_link_reset(10);
     host_hold_grants = 0;
     wait_recovery_over();
     link_cycles(100);
-    release_grants();
+    release_grant(x);
     for (int i = 0; i < 1000 && mpend_line.exists(x); i++) link_cycles(1);
     if (!mcache.exists(x)) fail($sformatf("%s: the model never took the grant of line %h", what, x));
     else model_modify(x);
@@ -2536,7 +2598,6 @@ module csa_tb;
     if (!answer_was(x, ANS_FWD, 1))
       fail($sformatf("%s: the snoop of line %h, which the model owns since its grant, was %s, expected to be forwarded",
                      what, x, last_answer_text(x)));
-    drop_kept();
     wait_quiet(3000, what);
     pinned.delete(x);
   endtask
@@ -2574,7 +2635,6 @@ module csa_tb;
     wait_quiet(3000, what);
     host_hold_grants = 1;
     exhaust_ltx(CR_REQ);
-    keep_over_reset[x] = 1;
     model_request(x, DIRTY_EVICT);
     txn = mpend_line[x];
     wait_on_erx(x, what);
@@ -2590,7 +2650,6 @@ module csa_tb;
       fail($sformatf("%s: the host holds version %0d of line %h, the write-back carried %0d", what, host_ver[x], x,
                      version));
     if (mpend.exists(txn)) fail($sformatf("%s: the model never received the GO_WB of its DIRTY_EVICT of line %h", what, x));
-    drop_kept();
     wait_quiet(3000, what);
     pinned.delete(x);
 
@@ -2598,7 +2657,6 @@ module csa_tb;
     x = fresh_line(40);
     host_hold_grants = 1;
     exhaust_ltx(CR_REQ);
-    keep_over_reset[x] = 1;
     model_request(x, RD_OWN);
     txn = mpend_line[x];
     wait_on_erx(x, what);
@@ -2619,13 +2677,11 @@ module csa_tb;
         fail($sformatf("%s: the snoop of line %h, which the model owns, was %s, expected to be forwarded", what, x,
                        last_answer_text(x)));
     end
-    drop_kept();
     wait_quiet(3000, what);
     pinned.delete(x);
 
     what = "link reset with a grant waiting for etx";
     x = fresh_line(41);
-    keep_over_reset[x] = 1;
     host_hold_grants = 1;
     model_request(x, RD_OWN);
     txn = mpend_line[x];
@@ -2638,17 +2694,142 @@ module csa_tb;
     release_grant(x);
     for (int i = 0; i < 400 && !go_seq.exists(txn); i++) link_cycles(1);
     link_cycles(20);
-    pulse_link_reset(10);
-    etx_withhold[CR_RSP] = 0;
+    fork
+      pulse_link_reset(80);
+      begin
+        link_cycles(10);
+        etx_withhold[CR_RSP] = 0;
+        for (int i = 0; i < 50 && mpend.exists(txn); i++) link_cycles(1);
+        if (mpend.exists(txn))
+          fail($sformatf("%s: etx did not deliver the GO_O of line %h while link_rst_n was low", what, x));
+      end
+    join
     host_hold_grants = 0;
     release_grants();
     wait_recovery_over();
     for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
     if (mpend.exists(txn))
       fail($sformatf("%s: the GO_O of line %h that lrx took before the reset never reached the model", what, x));
-    drop_kept();
     wait_quiet(3000, what);
     pinned.delete(x);
+  endtask
+
+  // A grant whose header lrx takes zero to four cycles before a link reset, so that the reset
+  // falls before, at and after its last data slot. Taken whole, the grant reaches the model and
+  // frees the read's tracker entry; taken in part, it is dropped and sent again. The FLUSH then
+  // empties the model. It reads the line again and writes it back, and after a later link reset
+  // the line must be out of the filter, so a snoop of it is answered RSP_I by the adapter once
+  // recovery is over.
+  task automatic grant_at_reset_edge();
+    line_t x;
+    int txn;
+    string what;
+    what = "grant at the link reset";
+    for (int lead = 0; lead < 5; lead++) begin
+      x = fresh_line(44 + lead);
+      host_hold_grants = 1;
+      model_request(x, RD_OWN);
+      txn = mpend_line[x];
+      wait_held_grant(x);
+      host_hold_grants = 0;
+      release_grant(x);
+      for (int i = 0; i < 200 && !go_seq.exists(txn); i++) link_cycles(1);
+      link_cycles(lead);
+      pulse_link_reset(10);
+      wait_recovery_over();
+      for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+      if (mpend.exists(txn)) fail($sformatf("%s: the RD_OWN of line %h was never granted (lead %0d)", what, x, lead));
+      wait_quiet(3000, what);
+      model_take(x, RD_OWN, 1);
+      model_request(x, DIRTY_EVICT);
+      wait_quiet(3000, what);
+      link_cycles(200);
+      pulse_link_reset(10);
+      wait_recovery_over();
+      snoop_and_wait(x, SNP_INV);
+      if (!answer_was(x, ANS_MISS, 0))
+        fail($sformatf("%s: a snoop of line %h after its write-back and a later link reset was %s, expected RSP_I from the adapter (lead %0d)",
+                       what, x, last_answer_text(x), lead));
+      pinned.delete(x);
+    end
+  endtask
+
+  // A write-back whose data an answer has carried to the host waits for an ltx request credit when
+  // the link reset comes, so it passes the filter again after the reset and must leave as
+  // CLEAN_EVICT. In the first round the adapter answers a snoop from the write-back's data, in
+  // the second the model answers a snoop forwarded ahead of its DIRTY_EVICT.
+  task automatic carried_writeback_replayed();
+    line_t x;
+    string what;
+    what = "write-back carried by an answer before a link reset";
+    for (int round = 0; round < 2; round++) begin
+      x = fresh_line(49 + round);
+      model_take(x, RD_OWN, 1);
+      wait_quiet(3000, what);
+      evict_op.delete(x);
+      exhaust_ltx(CR_REQ);
+      if (round == 0) begin
+        model_request(x, DIRTY_EVICT);
+        wait_on_erx(x, what);
+        link_cycles(40);
+        snoop_and_wait(x, SNP_INV, 400);
+        if (!answer_was(x, ANS_WB, 1))
+          fail($sformatf("%s: the snoop of line %h, whose write-back waits for ltx, was %s, expected RSP_I with its data",
+                         what, x, last_answer_text(x)));
+      end else begin
+        model_hold_answers = 1;
+        host_new_snoop(x, SNP_INV);
+        wait_forwarded(x, what);
+        model_request(x, DIRTY_EVICT);
+        wait_on_erx(x, what);
+        model_hold_answers = 0;
+        wait_answered(x, what);
+        if (!answer_was(x, ANS_FWD, 1))
+          fail($sformatf("%s: the snoop of line %h was %s, expected the model's answer with the line's data", what, x,
+                         last_answer_text(x)));
+      end
+      link_cycles(40);
+      if (evict_op.exists(x)) fail($sformatf("%s: the write-back of line %h left before the link reset", what, x));
+      pulse_link_reset(10);
+      ltx_withhold[CR_REQ] = 0;
+      wait_recovery_over();
+      wait_quiet(3000, what);
+      if (!evict_op.exists(x)) fail($sformatf("%s: the write-back of line %h never left on ltx", what, x));
+      else if (evict_op[x] != CLEAN_EVICT || evict_data[x])
+        fail($sformatf("%s: the write-back of line %h left as %02h%s after the reset, expected CLEAN_EVICT", what, x,
+                       evict_op[x], with_data(evict_data[x])));
+      if (host_ver[x] != latest[x])
+        fail($sformatf("%s: the host holds version %0d of line %h, the model wrote %0d", what, host_ver[x], x, latest[x]));
+      pinned.delete(x);
+    end
+  endtask
+
+  // Two link resets, the second while the FLUSH_ACK that answers the first FLUSH is held back. That
+  // FLUSH_ACK then passes the filter while the second FLUSH waits in the model, and recovery must
+  // go on: STATUS.recovery stays set, and a snoop of a line that the filter does not hold is
+  // forwarded.
+  task automatic flush_ack_of_earlier_flush();
+    line_t x;
+    string what;
+    what = "FLUSH_ACK of an earlier FLUSH";
+    wait_quiet(3000, what);
+    flush_ack_hold = 1;
+    pulse_link_reset(10);
+    for (int i = 0; i < 400 && flush_acks_owed == 0; i++) link_cycles(1);
+    if (flush_acks_owed == 0) fail($sformatf("%s: the first FLUSH never reached the model", what));
+    model_paused = 1;
+    pulse_link_reset(10);
+    link_cycles(100);
+    flush_ack_hold = 0;
+    model_flush_ack();
+    link_cycles(200);
+    csr_expect(REG_STATUS, 32'h4, 32'h4);
+    x = misses[$urandom_range(misses.size() - 1)];
+    host_new_snoop(x, SNP_DATA);
+    wait_forwarded(x, what);
+    model_paused = 0;
+    wait_answered(x, what);
+    wait_recovery_over();
   endtask
 
   // two snoops reach the model before a link reset. After it the model writes back the second line
@@ -2686,21 +2867,19 @@ module csa_tb;
     pinned.delete(y);
   endtask
 
-  // marks that stay until FLUSH_ACK must leave room for those that waiting write-backs need. After
-  // a link reset that finds fifteen snoops in the model, nine clean answers fill the packer's
-  // answer places while the host keeps its snoop credit. Six modified lines are written back, each
-  // right ahead of its answer, so the write-backs fill the list of recovery write-backs and their
-  // answers mark lines that no write-back uses. The eleven write-backs of the flush then wait for
-  // that list, and the host's snoop of each of their lines is answered with the data, so that
-  // every one must leave as CLEAN_EVICT and no host write after an answer is overwritten.
+  // flush write-backs held by a full list of recovery write-backs. After a link reset that finds
+  // fifteen snoops in the model, nine clean answers fill the packer's answer places while the host
+  // keeps its snoop credit. Six modified lines are written back, each answered only once its
+  // write-back has left, because a request waits for an answer with data of its line ahead of it.
+  // With their GO_WBs held the write-backs fill the list. The ten write-backs of the flush, as many
+  // as the egress request queue holds, then wait, and the answer to the host's snoop of each of
+  // their lines must mark it, so that every one leaves as CLEAN_EVICT.
   task automatic marks_full();
     line_t clean[9];
     line_t evicted[6];
-    line_t flushed[11];
+    line_t flushed[10];
     string what;
-    bit    carried;
-    int    carried_count = 0;
-    what = "marks that stay until FLUSH_ACK";
+    what = "flush write-backs behind a full write-back list";
     foreach (clean[i]) clean[i] = fresh_line(10 + i);
     foreach (evicted[i]) evicted[i] = fresh_line(i < 5 ? 19 + i : 25);
     foreach (flushed[i]) flushed[i] = fresh_line(26 + i);
@@ -2724,26 +2903,16 @@ module csa_tb;
     model_steps(9, what);
     link_cycles(100);
     foreach (evicted[i]) begin
+      evict_op.delete(evicted[i]);
       model_request(evicted[i], DIRTY_EVICT);
-      wait_on_erx(evicted[i], what);
+      for (int k = 0; k < 400 && !evict_op.exists(evicted[i]); k++) link_cycles(1);
+      if (!evict_op.exists(evicted[i])) fail($sformatf("%s: the write-back of line %h never left on ltx", what, evicted[i]));
       model_steps(1, what);
       link_cycles(20);
     end
     model_steps(1, what);
     model_paused = 0;
-
-    // An erx place is returned only once ltx has taken its message whole, and the host returns no
-    // request credit while it holds its GO_WBs, so the flush write-backs reach erx only as far as
-    // the places last. The snoops below then meet some of them still in the model.
-    foreach (flushed[i])
-      for (int k = 0; k < 3000 && !request_on_erx(flushed[i]) && erx_pool.can_take(CR_REQ, 1); k++) link_cycles(1);
-    begin
-      int on_erx;
-      on_erx = 0;
-      foreach (flushed[i]) if (request_on_erx(flushed[i])) on_erx++;
-      $display("%s: %0d of the %0d flush write-backs on erx before the snoops", what, on_erx, $size(flushed));
-      if (on_erx == 0) fail($sformatf("%s: no flush write-back reached erx", what));
-    end
+    foreach (flushed[i]) wait_on_erx(flushed[i], what);
     link_cycles(100);
 
     ltx_withhold[CR_SNP] = 0;
@@ -2758,16 +2927,9 @@ module csa_tb;
     wait_recovery_over();
     wait_quiet(4000, what);
     foreach (flushed[i]) begin
-      carried = answer_was(flushed[i], ANS_FWD, 1);
-      if (carried) carried_count++;
       if (!evict_op.exists(flushed[i]))
         fail($sformatf("%s: the write-back of line %h never left on ltx", what, flushed[i]));
-      else if (!carried) begin
-        // the write-back left before the snoop, which the adapter answered from it
-        if (evict_op[flushed[i]] != DIRTY_EVICT || !evict_data[flushed[i]])
-          fail($sformatf("%s: the write-back of line %h, which left before its snoop, left as %02h%s, expected DIRTY_EVICT with data",
-                         what, flushed[i], evict_op[flushed[i]], with_data(evict_data[flushed[i]])));
-      end else if (evict_op[flushed[i]] != CLEAN_EVICT || evict_data[flushed[i]])
+      else if (evict_op[flushed[i]] != CLEAN_EVICT || evict_data[flushed[i]])
         fail($sformatf("%s: the write-back of line %h, whose answer carried its data, left as %02h%s, expected CLEAN_EVICT",
                        what, flushed[i], evict_op[flushed[i]], with_data(evict_data[flushed[i]])));
       if (host_ver[flushed[i]] != latest[flushed[i]])
@@ -2775,8 +2937,6 @@ module csa_tb;
                        host_ver[flushed[i]], flushed[i], latest[flushed[i]]));
       write_after_answer.delete(flushed[i]);
     end
-    $display("%s: %0d of the %0d flush write-backs met an answer with their data", what, carried_count, $size(flushed));
-    if (carried_count == 0) fail($sformatf("%s: no answer carried the data of a waiting flush write-back", what));
     foreach (clean[i]) pinned.delete(clean[i]);
     foreach (evicted[i]) pinned.delete(evicted[i]);
     foreach (flushed[i]) pinned.delete(flushed[i]);
@@ -2802,7 +2962,6 @@ module csa_tb;
       if (mpend_line.exists(x)) begin
         fail($sformatf("read after a short link reset: the RD_SHARED of line %h that erx took %.1f ns after link_rst_n rose never reached the host",
                        x, erx_watch_at - link_release_at));
-        give_up_request(x);
       end
       wait_recovery_over();
       pinned.delete(x);
@@ -3028,6 +3187,9 @@ module csa_tb;
     recovery_snoop_wait();
     read_across_reset();
     reset_keeps_taken();
+    grant_at_reset_edge();
+    flush_ack_of_earlier_flush();
+    carried_writeback_replayed();
     answer_meets_writeback();
     marks_full();
     host_gen = 1;
@@ -3567,21 +3729,6 @@ module csa_tb;
       end
     end
   endtask
-
-  // requests of kept lines that a link reset lost are given up, so that the run can go on
-  function automatic void drop_kept();
-    int lost[$];
-    foreach (mpend[t])
-      if (keep_over_reset.exists(mpend[t].line)) lost.push_back(t);
-    foreach (lost[i]) begin
-      stale[lost[i]] = 1;
-      loss_ok[mpend[lost[i]].line] = 1;
-      if (mpend_line.exists(mpend[lost[i]].line) && mpend_line[mpend[lost[i]].line] == lost[i])
-        mpend_line.delete(mpend[lost[i]].line);
-      mpend.delete(lost[i]);
-    end
-    keep_over_reset.delete();
-  endfunction
 
   task automatic wait_on_erx(line_t x, string what);
     for (int i = 0; i < 3000 && !request_on_erx(x); i++) link_cycles(1);

@@ -52,9 +52,12 @@ Open on main:
 
 - the egress queues' release path from `ltx_ready` (runs/release_10.rst),
   which needs an RTL change and a new layout;
-- five mutants survive the bench, which passes all 18 runs on main with
-  lines 97.6%, branches 96.7%, mutants 90% and 90% in control
-  (runs/bench_reset_link.rst);
+- the link-reset bench run fails on a fault of the RTL: a grant that lrx
+  takes just before a link reset never reaches the request tracker
+  (signoff/pending, runs/link_reset_bench.rst), so the mutants and
+  coverage checks cannot judge the bench either. A more lenient bench
+  (commit fbfd6ba, runs/bench_reset_link.rst) passed every run and missed
+  this fault;
 - the starting utilization of the repaired RTL is 57.4% in the frozen
   outline (signoff/pending, runs/link_reset_replay.rst);
 - the controllers' pulse check, now without allowance, misses half a period
