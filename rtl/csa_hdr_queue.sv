@@ -304,25 +304,17 @@ module csa_hdr_queue #(
   end
 
   // release of done entries, oldest first, two a cycle at most
-  logic [1:0] done_now;
-
-  always_comb begin
-    done_now = '0;
-    for (int event_index = 0; event_index < DONES; event_index++)
-      for (int entry = 0; entry < 2; entry++)
-        if (rd_done_valid[event_index] && rd_done_pos[event_index] == release_pos[entry])
-          done_now[entry] = 1'b1;
-  end
-
   assign release_lane   = REPLAY ? release_total[0] : read_lane;
   assign release_pos[0] = {release_addr[release_lane], release_lane};
   assign release_pos[1] = {release_addr[!release_lane], !release_lane};
 
   always_comb begin
     if (REPLAY) begin
-      // an entry done in this cycle is released at once
-      release_take[0] = entry_done[release_lane][release_addr[release_lane]] || done_now[0];
-      release_take[1] = release_take[0] && (entry_done[!release_lane][release_addr[!release_lane]] || done_now[1]);
+      // Only a registered done flag releases an entry, a cycle after its done
+      // event. The packer's events follow ltx_ready, which arrives late, and
+      // the release drives the read, take and Gray pointers.
+      release_take[0] = entry_done[release_lane][release_addr[release_lane]];
+      release_take[1] = release_take[0] && entry_done[!release_lane][release_addr[!release_lane]];
     end else
       release_take = read_take;
     for (int lane = 0; lane < 2; lane++) begin
@@ -415,10 +407,9 @@ module csa_hdr_queue #(
           take_gray[lane] <= to_gray(take_bin[lane] + COUNT_WIDTH'(1));
         end
       end
+      // an entry being released is done already, and is never marked twice
       for (int event_index = 0; event_index < DONES; event_index++)
-        if (rd_done_valid[event_index] &&
-            !(rd_done_pos[event_index] == release_pos[0] && release_take[0]) &&
-            !(rd_done_pos[event_index] == release_pos[1] && release_take[1]))
+        if (rd_done_valid[event_index])
           entry_done[rd_done_pos[event_index][0]][rd_done_pos[event_index][POS_WIDTH-1:1]] <= 1'b1;
       for (int event_index = 0; event_index < GIVES; event_index++)
         if (rd_give_valid[event_index] &&
@@ -477,6 +468,13 @@ module csa_hdr_queue #(
     end
   end
 
+  // A done event in the last cycle of a rewind would release its entry only
+  // after the read pointers were set, and the entry would be taken again.
+  logic rewind_done;
+
+  always_ff @(posedge rd_clk)
+    rewind_done <= REPLAY && rd_rewind && rd_done_valid != '0;
+
   always_ff @(posedge rd_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       if (!rd_rst_q) begin
@@ -491,6 +489,7 @@ module csa_hdr_queue #(
     // a replaying reader marks done only what it has taken and not released
     if (REPLAY && !rd_rst_q) begin
       assert (!rd_rewind || rd_hold);
+      assert (!rewind_done || rd_rewind);
       assert (COUNT_WIDTH'(read_total - release_total) <= COUNT_WIDTH'(DEPTH));
       for (int event_index = 0; event_index < DONES; event_index++)
         if (rd_done_valid[event_index])

@@ -1173,8 +1173,9 @@ module csa_link_tx
     sent_note <= port_note;
   end
 
-  // Queue entries are released in the cycle in which ltx takes their last slot, which keeps
-  // the erx credit loop a cycle shorter. The rest follows from the registered copy.
+  // Queue entries are marked done in the cycle in which ltx takes their last slot, and the
+  // queues release them from their own flags a cycle later. The rest follows from the
+  // registered copy.
   assign sent_valid       = ltx_valid && ltx_ready;
   assign sent_tag         = port_note.sent;
   assign sent_late_valid  = sent_any;
