@@ -172,6 +172,13 @@ off, and fails if it is no longer found.
   consumed it, and after a link reset the filter takes every entry not
   released again, in order, and in recovery. The packer reports each beat
   that ltx takes, with the queue places of the messages that end in it.
+  Such an entry is marked done in that cycle and released in the next one
+  from its done flag, because ltx_ready arrives late in the cycle and the
+  release moves the read, take and Gray pointers. The rewind after a link
+  reset lasts three cycles or more. Its last done event comes in its second
+  cycle, from a FLUSH_ACK that was in the filter's F3 at the reset edge,
+  since ltx takes no beat from that edge on. Every entry marked done is
+  therefore released before the rewind ends.
   Entries released out of order (a FLUSH_ACK consumed, a back-invalidation's
   write-back sent ahead of older answers) are marked done and passed over when
   taken again. A write-back whose data an answer carried to the host is
@@ -431,8 +438,11 @@ The egress queues have ``HDR_QUEUE_DEPTH`` + 2 places, because each entry now
 stays until ltx has taken its message whole, where it used to leave when the
 filter or the packer took it. With 8 places the workload's egress rate fell to
 8.03 to 8.05 cycles per flit on seeds 1 to 3, because the erx credits then
-cover the filter and the wait in the packer as well. With 10 places it is 8.00
-on seeds 1 to 4 (runs/link_reset_replay.rst).
+cover the filter and the wait in the packer as well. With 10 places and the
+release in the cycle in which ltx takes the last slot it was 8.00 on seeds 1
+to 4 (runs/link_reset_replay.rst). The release a cycle later, which keeps
+ltx_ready off the queue pointers, measures 8.00, 8.02, 8.00 and 8.00 on seeds
+1 to 4 (run record Egress release from registered done flags).
 
 On the RTL of release 1.2 (commit 24a6bc0) the workload at depth 8 measures
 8.00 cycles per flit in the sign-off of run release_7, which meets the target.

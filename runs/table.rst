@@ -25,7 +25,9 @@ with scan flops that repair may size, the change that the next commit
 lands (runs/scan_sizes.rst), on release_7's synthesis. Rows place_21 to
 grt_13 are the trial of 2cd109b in the frozen outline of 163.512 x
 245.160 um, on release 1.2's RTL, through global route
-(runs/trial_constraints.rst).
+(runs/trial_constraints.rst). Row place_22 is the placement of the egress
+queues' release from registered done flags, in the same outline (run record
+Egress release from registered done flags).
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -107,4 +109,5 @@ grt_12     2026-12-23  51b908e  5_1_grt            +15.5     0.0       +18.0    
 place_21   2026-12-24  2cd109b  placement          +30.2     0.0       +9.9     0.099     not routed  22,636      119,959 / 122,781
 cts_16     2026-12-24  2cd109b  clock tree         +29.3     0.0       +4.9     not run   not routed  not kept    119,959 / 125,265
 grt_13     2026-12-24  2cd109b  5_1_grt            +13.5     0.0       +18.0    2 gcells  not routed  26,066      119,959 / not kept
+place_22   2026-12-24  87c26cf  placement          +29.7     0.0       +10.0    0.099     not routed  24,591      133,008 / 135,586
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
