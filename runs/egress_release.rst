@@ -92,7 +92,9 @@ workload egress, seeds 5 to 8   8.02 on seed 5   8.02 on seeds 5
                                                  and 8
 ==============================  ===============  ===============
 
-The failures of reset_link are of the same kinds on both, such as
+The sign-off's design and bench groups pass 17 of 18 bench items on both,
+with reset_link open and the workload's egress figure at 8 (seed 1). The
+failures of reset_link are of the same kinds on both, such as
 STATUS.recovery staying set and reads kept across a link reset that are
 never granted. At seed 2 the egress side sends 499 flits in the 4,000-cycle
 window instead of 500. The release a cycle later lengthens the erx credit
