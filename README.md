@@ -50,8 +50,12 @@ entry in the cycle in which ltx takes it. Global route ended at -270.8 ps
 setup and -262.6 ps hold after 17,859 hold buffers, at 73.8% utilization.
 Open on main:
 
-- the egress queues' release path from `ltx_ready` (runs/release_10.rst),
-  which needs an RTL change and a new layout;
+- the egress queues now release an entry a cycle after ltx takes its last
+  slot, which takes `ltx_ready` off the queue pointers: placement of that
+  RTL meets setup by 29.7 ps (run place_23, runs/egress_release.rst), but
+  it has not been taken through the clock tree or routed, and the
+  workload's egress rate is 8.02 cycles per flit on seed 2 (8.00 on seeds
+  1, 3 and 4), over the target of 8;
 - the link-reset bench run fails on a fault of the RTL: a grant that lrx
   takes just before a link reset never reaches the request tracker
   (signoff/pending, runs/link_reset_bench.rst), so the mutants and
