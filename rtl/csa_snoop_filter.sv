@@ -1454,7 +1454,8 @@ module csa_snoop_filter
   // request tracker, written from the insert registers a cycle after the decision
   // A link reset keeps the entries whose reads have been sent on ltx, since
   // their grants may still come, and the model then holds their lines while
-  // the table is cleared. Each is placed in the table again. A read not yet
+  // the table is cleared. Each is placed in the table again, and a grant that
+  // lrx took just before the reset still marks its entry. A read not yet
   // sent passes the filter again after the reset. The snoop counts restart
   // with the reset, so the stamps restart too.
   always_ff @(posedge clk) begin
@@ -1480,7 +1481,7 @@ module csa_snoop_filter
       track_sent       <= '0;
     end else if (rst_q) begin
       track_valid      <= track_valid & (track_sent | track_sent_now);
-      track_granted    <= track_granted & (track_sent | track_sent_now);
+      track_granted    <= (track_granted | track_grant) & (track_sent | track_sent_now);
       track_sent       <= track_sent | track_sent_now;
       track_placed     <= '0;
       track_place_sent <= '0;
