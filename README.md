@@ -38,8 +38,12 @@ again; a link reset alone keeps the emulator side, the ingress queues and
 every message that erx took, which passes the filter again unless ltx had
 taken it whole (runs/link_reset_replay.rst); requests and write-backs of a
 line leave after the model's earlier answers with data; an answer with data
-converts its line's pending write-back; and a needed recovery mark is never
-refused. The constraints bound the neighbours' latency at TT and FF from
+converts its line's pending write-back; a needed recovery mark is never
+refused; and a grant that lrx takes just before a link reset still reaches
+the request tracker (runs/grant_at_reset.rst). The sign-off's bench,
+coverage and mutants checks pass on commit 848492d: every run, 97.5% of
+lines, 96.3% of branches and 90% of mutants, with five survivors.
+The constraints bound the neighbours' latency at TT and FF from
 above and time scan_en in capture (runs/trial_constraints.rst).
 
 The chain release_10 (`make signoff` of commit 03c4848,
@@ -56,13 +60,7 @@ Open on main:
   it has not been taken through the clock tree or routed, and the
   workload's egress rate is 8.02 cycles per flit on seed 2 (8.00 on seeds
   1, 3 and 4), over the target of 8;
-- the link-reset bench run fails on a fault of the RTL: a grant that lrx
-  takes just before a link reset never reaches the request tracker
-  (signoff/pending, runs/link_reset_bench.rst), so the mutants and
-  coverage checks cannot judge the bench either. A more lenient bench
-  (commit fbfd6ba, runs/bench_reset_link.rst) passed every run and missed
-  this fault;
-- the starting utilization of the repaired RTL is 57.4% in the frozen
+- the starting utilization of the repaired RTL is 57.3% in the frozen
   outline (signoff/pending, runs/link_reset_replay.rst);
 - the controllers' pulse check, now without allowance, misses half a period
   by 13 ps at SS (signoff/pending, runs/occ_pulses.rst).
