@@ -29,7 +29,8 @@ grt_13 are the trial of 2cd109b in the frozen outline of 163.512 x
 release_10 of 03c4848, the repaired RTL, stopped in detailed route
 (runs/release_10.rst). Row place_23 is the placement of the egress
 queues' release from registered done flags, in the same outline
-(runs/egress_release.rst).
+(runs/egress_release.rst), and rows cts_18 and grt_15 took that placement
+through the clock tree and global route (runs/grt_egress.rst).
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -115,4 +116,6 @@ place_22   2026-12-24  03c4848  placement          -69.4     -4,083    +9.7     
 cts_17     2026-12-24  03c4848  clock tree         -59.0     -5,234    +3.6     not run   not routed  not kept    132,229 / 141,411
 grt_14     2026-12-24  03c4848  5_1_grt            -270.8    -998      -262.6   2 gcells  not routed  28,951      132,229 / 166,001
 place_23   2026-12-24  87c26cf  placement          +29.7     0.0       +10.0    0.099     not routed  24,591      133,008 / 135,586
+cts_18     2026-12-24  87c26cf  clock tree         +2.4      0.0       +1.3     not run   not routed  not kept    133,008 / 140,257
+grt_15     2026-12-24  87c26cf  5_1_grt            -13.7     -14       +18.0    2 gcells  not routed  28,660      133,008 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
