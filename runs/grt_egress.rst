@@ -28,8 +28,8 @@ global route, time                 5,240 s         6,260 s
 
 The stage itself is sound on this RTL: the setup repair after the hold
 repairs reached +15.3 ps, and the last slew repair, with its 140 buffers
-and the hold repair that follows it, took setup back to -13.7 ps on two
-endpoints. Shift hold was repaired to the margin of 18 ps on the placement
+and the hold repair that follows it, took setup back to -13.7 ps (TNS
+-14 ps). Shift hold was repaired to the margin of 18 ps on the placement
 estimate and read -8.4 ps once the changed nets were routed again. The
 worst shift hold path runs from ``scan_in[21]`` to the first register of
 the register block's chain, whose clock comes through the cfg_clk
@@ -38,8 +38,8 @@ trees. The detailed router and the ECO stage, whose threshold-voltage swaps
 judge the extracted parasitics, were not run on this database.
 
 The first functional hold repair inserts about 19,600 buffers against the
-stage's margin of 18 ps, most of them on scan inputs (SI pins), and adds
-5.3% to the area. That and the starting utilization of 57.3% bring the stage
+stage's margin of 18 ps, against a worst hold of -13.2 ps before it, and
+adds 5.3% to the area. That and the starting utilization of 57.3% bring the stage
 to 73%.
 
 Not checked: detailed route, the ECO stage and the sign-off, on this
