@@ -54,12 +54,15 @@ entry in the cycle in which ltx takes it. Global route ended at -270.8 ps
 setup and -262.6 ps hold after 17,859 hold buffers, at 73.8% utilization.
 Open on main:
 
-- the egress queues now release an entry a cycle after ltx takes its last
-  slot, which takes `ltx_ready` off the queue pointers: placement of that
-  RTL meets setup by 29.7 ps (run place_23, runs/egress_release.rst), but
-  it has not been taken through the clock tree or routed, and the
-  workload's egress rate is 8.02 cycles per flit on seed 2 (8.00 on seeds
-  1, 3 and 4), over the target of 8;
+- the layout of the RTL on main: the egress queues now release an entry a
+  cycle after ltx takes its last slot, which takes `ltx_ready` off the
+  queue pointers. Placement of that RTL meets setup by 29.7 ps (run
+  place_23, runs/egress_release.rst), and the clock tree and global route
+  of the same placement end at -13.7 ps of setup and +18.0 ps of hold
+  (runs cts_18 and grt_15, runs/grt_egress.rst). Neither has been routed
+  in detail or signed off;
+- the workload's egress rate is 8.02 cycles per flit on seed 2 (8.00 on
+  seeds 1, 3 and 4, and in the sign-off's run), over the target of 8;
 - the starting utilization of the repaired RTL is 57.3% in the frozen
   outline (signoff/pending, runs/link_reset_replay.rst);
 - the controllers' pulse check, now without allowance, misses half a period
