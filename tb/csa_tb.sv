@@ -406,6 +406,9 @@ module csa_tb;
   bit     last_answer_data[line_t];
   logic [7:0] evict_op[line_t];
   bit     evict_data[line_t];
+  // the last eviction header of each line on ltx, back-invalidation write-backs included
+  logic [7:0] wb_header_op[line_t];
+  bit     wb_header_data[line_t];
   longint evict_pos[line_t];
   longint late_answer_pos[line_t];
   int     go_wb_taken[line_t];
@@ -751,6 +754,10 @@ module csa_tb;
     op = hdr_op(m.hdr);
     ltx_cur_valid = 0;
     trace(x, {"ltx ", msg_text(m)});
+    if (op inside {CLEAN_EVICT, DIRTY_EVICT}) begin
+      wb_header_op[x] = op;
+      wb_header_data[x] = hdr_data(m.hdr);
+    end
     if (op inside {FLUSH_ACK, BI_INV, FLUSH, BI_ACK}) begin
       fail($sformatf("%s left on the link", msg_text(m)));
       return;
@@ -2804,6 +2811,48 @@ module csa_tb;
     end
   endtask
 
+  // The same for a back-invalidation's write-back. The BI_ACK carries the victim's data, its
+  // write-back waits for an ltx request credit, and the adapter answers a snoop of the victim from
+  // it. After the link reset the BI_ACK passes the filter again with no back-invalidation open, and
+  // its write-back must leave as CLEAN_EVICT.
+  task automatic carried_back_inval_replayed();
+    line_t ways[5];
+    line_t victim;
+    int bi0;
+    string what;
+    what = "back-invalidation write-back carried by an answer before a link reset";
+    foreach (ways[i]) ways[i] = fresh_line(54);
+    for (int i = 0; i < 4; i++) model_take(ways[i], RD_OWN, 1);
+    wait_quiet(3000, what);
+    exhaust_ltx(CR_REQ);
+    bi0 = back_invals;
+    model_request(ways[4], RD_OWN);
+    wait_back_inval(bi0, what);
+    victim = bi_victim(54);
+    for (int i = 0; i < 2000 && !bi_ack_seen(victim); i++) link_cycles(1);
+    if (!bi_ack_seen(victim)) fail($sformatf("%s: the BI_ACK of line %h never reached erx", what, victim));
+    link_cycles(60);
+    wb_header_op.delete(victim);
+    snoop_and_wait(victim, SNP_INV, 400);
+    if (!answer_was(victim, ANS_WB, 1))
+      fail($sformatf("%s: the snoop of line %h, whose write-back waits for ltx, was %s, expected RSP_I with its data",
+                     what, victim, last_answer_text(victim)));
+    link_cycles(40);
+    if (wb_header_op.exists(victim)) fail($sformatf("%s: the write-back of line %h left before the link reset", what, victim));
+    pulse_link_reset(10);
+    ltx_withhold[CR_REQ] = 0;
+    wait_recovery_over();
+    wait_quiet(3000, what);
+    if (!wb_header_op.exists(victim)) fail($sformatf("%s: the write-back of line %h never left on ltx", what, victim));
+    else if (wb_header_op[victim] != CLEAN_EVICT || wb_header_data[victim])
+      fail($sformatf("%s: the write-back of line %h left as %02h%s after the reset, expected CLEAN_EVICT", what, victim,
+                     wb_header_op[victim], with_data(wb_header_data[victim])));
+    if (host_ver[victim] != latest[victim])
+      fail($sformatf("%s: the host holds version %0d of line %h, the model wrote %0d", what, host_ver[victim], victim,
+                     latest[victim]));
+    foreach (ways[i]) pinned.delete(ways[i]);
+  endtask
+
   // Two link resets, the second while the FLUSH_ACK that answers the first FLUSH is held back. That
   // FLUSH_ACK then passes the filter while the second FLUSH waits in the model, and recovery must
   // go on: STATUS.recovery stays set, and a snoop of a line that the filter does not hold is
@@ -3190,6 +3239,7 @@ module csa_tb;
     grant_at_reset_edge();
     flush_ack_of_earlier_flush();
     carried_writeback_replayed();
+    carried_back_inval_replayed();
     answer_meets_writeback();
     marks_full();
     host_gen = 1;
@@ -3960,6 +4010,55 @@ module csa_tb;
     foreach (r[i]) pinned.delete(r[i]);
   endtask
 
+  // Sixteen reads fill the request tracker while the host holds their grants, and a seventeenth
+  // waits at the filter until a grant frees an entry. Every entry must free again, so that the
+  // next round fills all sixteen. The waiting read's txn differs from the tracked reads' in every
+  // upper bit, with the two patterns swapped in the second round, so that an entry which loses a
+  // bit of its txn or line keeps its place and the next round finds only fifteen.
+  task automatic tracker_full();
+    line_t reads[16];
+    line_t waiting;
+    int set_index;
+    int seen;
+    string what;
+    what = "request tracker full";
+    set_index = 56;
+    wait_quiet(3000, what);
+    for (int round = 0; round < 3; round++) begin
+      host_hold_grants = 1;
+      model_txn = round == 1 ? 'ha9f : 'h54f;
+      foreach (reads[k]) begin
+        do set_index++;
+        while ((set_index - 3) % 21 == 0);
+        reads[k] = fresh_line(set_index);
+        model_request(reads[k], RD_SHARED);
+      end
+      seen = 0;
+      for (int i = 0; i < 3000 && seen < 16; i++) begin
+        link_cycles(1);
+        seen = 0;
+        foreach (reads[k]) seen += rd_seen(reads[k]);
+      end
+      if (seen < 16)
+        fail($sformatf("%s, round %0d: %0d of 16 reads reached the host with no other read in the tracker", what, round,
+                       seen));
+      if (round < 2) begin
+        model_txn = round == 1 ? 'h55e : 'haae;
+        do set_index++;
+        while ((set_index - 3) % 21 == 0);
+        waiting = fresh_line(set_index);
+        model_request(waiting, RD_SHARED);
+        link_cycles(300);
+        if (rd_seen(waiting)) fail($sformatf("%s, round %0d: a seventeenth read left while sixteen were tracked", what, round));
+      end
+      host_hold_grants = 0;
+      release_grants();
+      wait_quiet(4000, what);
+      foreach (reads[k]) pinned.delete(reads[k]);
+      if (round < 2) pinned.delete(waiting);
+    end
+  endtask
+
   task automatic run_order();
     line_t x;
     line_t other[4];
@@ -4135,6 +4234,7 @@ module csa_tb;
 
     grant_after_snoop();
     answer_before_request();
+    tracker_full();
 
     foreach (y[i]) pinned.delete(y[i]);
     foreach (w[i]) pinned.delete(w[i]);
