@@ -89,9 +89,12 @@ survivor 103 order        fails at 14,524.25 ns (round 1) and 17,884.25 ns
                           (round 2), 15 of 16 reads
 ============ ============ ==================================================
 
-Survivor 23 is caught only while the write-back is not in place 0 of the
-request output. The place follows from the requests since the last link
-reset, and it was not 0 on seed 1.
+The link-reset and order runs were also run on seeds 2 and 3 in the scratch
+build. They pass on the design, and each of the four survivors fails on them
+with the same message, within 110 ns of its seed 1 time. Survivor 23 is
+caught only while the write-back is not in place 0 of the request output.
+The place follows from the requests since the last link reset, and it was
+not 0 on seeds 1 to 3.
 
 Survivor 33: the wake of the held request
 -----------------------------------------
@@ -204,4 +207,4 @@ csa:coverage in signoff/pending are left as they are, and coverage was not
 run.
 
 Not checked: no gate-level run, survivor 23 at place 0 of the request
-output, and seeds other than 1 for the new cases.
+output, the new cases on seeds above 3, and coverage.
