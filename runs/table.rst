@@ -30,7 +30,8 @@ release_10 of 03c4848, the repaired RTL, stopped in detailed route
 (runs/release_10.rst). Row place_23 is the placement of the egress
 queues' release from registered done flags, in the same outline
 (runs/egress_release.rst), and rows cts_18 and grt_15 took that placement
-through the clock tree and global route (runs/grt_egress.rst).
+through the clock tree and global route (runs/grt_egress.rst). Rows place_24 to grt_16 are
+the chain release_11 of 848492d (runs/release_11.rst).
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -118,4 +119,7 @@ grt_14     2026-12-24  03c4848  5_1_grt            -270.8    -998      -262.6   
 place_23   2026-12-24  87c26cf  placement          +29.7     0.0       +10.0    0.099     not routed  24,591      133,008 / 135,586
 cts_18     2026-12-24  87c26cf  clock tree         +2.4      0.0       +1.3     not run   not routed  not kept    133,008 / 140,257
 grt_15     2026-12-24  87c26cf  5_1_grt            -13.7     -14       +18.0    2 gcells  not routed  28,660      133,008 / not kept
+place_24   2026-12-24  848492d  placement          +29.4     0.0       +10.0    0.100     not routed  24,482      132,143 / 134,416
+cts_19     2026-12-24  848492d  clock tree         +30.1     0.0       +4.2     not run   not routed  not kept    132,143 / 139,091
+grt_16     2026-12-24  848492d  5_1_grt            +15.3     0.0       +18.0    2 gcells  not routed  28,560      132,143 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

@@ -1,0 +1,37 @@
+Chain release_11: make signoff of commit 848492d
+================================================
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on a clean checkout of
+commit 848492d (the RTL with the egress release from registered done flags
+and the grant at the link reset, the frozen outline of 163.512 x
+245.160 um, and the flow of release_10), started at 18:48 on 2026-12-24.
+The checkout was moved to commit 1524912 while synthesis ran; that commit
+changes only the pending rows, the README and run records, none of the
+stages' inputs. This record gives the stages as far as they have run.
+
+Stages
+------
+
+==================  ==========  ===========================================================
+stage               time        result
+==================  ==========  ===========================================================
+synthesis           582 s       132,143 cells, SLVT 5.5%
+floorplan           193 s       57.3% with scan-ready cells and taps
+global placement    194 s       32 chains, longest 873 (limit 887), overflow 0.0995
+resize              1,319 s     49 nets on trees of 5,461 buffers
+placement           1,655 s     setup -530.8 to +29.4 ps in 1 round, hold +10.0 ps, 62.4%
+clock tree          1,530 s     setup -286.3 ps after the tree, +30.1 ps after repair;
+                                hold +4.2 ps after 2,495 buffers
+global route        5,559 s     setup +15.3 ps (TNS 0), hold +18.0 ps, shift hold +17.9 ps,
+                                capture hold +18.0 ps, 5 slew pins, 72.8%
+==================  ==========  ===========================================================
+
+Global route met setup and hold on its own estimate in all three modes,
+where release_10 ended at -270.8 ps of setup and -262.6 ps of hold. The
+difference is the egress release of commit 87c26cf, which took
+``ltx_ready`` off the egress queues' pointers (runs/egress_release.rst);
+the trial of the same flow on 87c26cf ended global route at -13.7 ps
+(runs/grt_egress.rst). The five slew pins are left to the ECO stage and
+the sign-off's electrical check.
+
+Detailed route started at about 21:55.
