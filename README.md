@@ -41,8 +41,11 @@ line leave after the model's earlier answers with data; an answer with data
 converts its line's pending write-back; a needed recovery mark is never
 refused; and a grant that lrx takes just before a link reset still reaches
 the request tracker (runs/grant_at_reset.rst). The sign-off's bench,
-coverage and mutants checks pass on commit 848492d: every run, 97.5% of
-lines, 96.3% of branches and 90% of mutants, with five survivors.
+coverage and mutants checks pass on commit f9b221c: every run, 97.7% of
+lines, 96.5% of branches, and 29 of 30 mutants (20 of 20 in control
+logic). The one survivor changes only when a held request is tried again,
+which the specification leaves free; whether it can leave a request with
+no later wake was not settled (runs/bench_survivors.rst).
 The constraints bound the neighbours' latency at TT and FF from
 above and time scan_en in capture (runs/trial_constraints.rst).
 
@@ -54,13 +57,10 @@ entry in the cycle in which ltx takes it. Global route ended at -270.8 ps
 setup and -262.6 ps hold after 17,859 hold buffers, at 73.8% utilization.
 Open on main:
 
-- the layout of the RTL on main: the egress queues now release an entry a
-  cycle after ltx takes its last slot, which takes `ltx_ready` off the
-  queue pointers. Placement of that RTL meets setup by 29.7 ps (run
-  place_23, runs/egress_release.rst), and the clock tree and global route
-  of the same placement end at -13.7 ps of setup and +18.0 ps of hold
-  (runs cts_18 and grt_15, runs/grt_egress.rst). Neither has been routed
-  in detail or signed off;
+- the layout of the RTL on main: the chain release_11 of commit 848492d
+  (runs/release_11.rst) met setup and hold at global route (+15.3 ps
+  setup, +18.0 ps hold, 72.8%), where release_10 had ended at -270.8 ps.
+  It has not been routed in detail or signed off;
 - the workload's egress rate is 8.02 cycles per flit on seed 2 (8.00 on
   seeds 1, 3 and 4, and in the sign-off's run), over the target of 8;
 - the starting utilization of the repaired RTL is 57.3% in the frozen
