@@ -5,9 +5,10 @@ Chain release_11: make signoff of commit 848492d
 commit 848492d (the RTL with the egress release from registered done flags
 and the grant at the link reset, the frozen outline of 163.512 x
 245.160 um, and the flow of release_10), started at 18:48 on 2026-12-24.
-The checkout was moved to commit 1524912 while synthesis ran; that commit
-changes only the pending rows, the README and run records, none of the
-stages' inputs. This record gives the stages as far as they have run.
+The checkout was moved to commit 1524912 while synthesis ran, and to
+f8826cd in global route; those commits change the pending rows, the README,
+run records and the testbench, none of the stages' inputs, so the sign-off
+at the end of the chain runs the bench of f8826cd. This record gives the stages as far as they have run.
 
 Stages
 ------
