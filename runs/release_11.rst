@@ -35,4 +35,8 @@ the trial of the same flow on 87c26cf ended global route at -13.7 ps
 (runs/grt_egress.rst). The five slew pins are left to the ECO stage and
 the sign-off's electrical check.
 
-Detailed route started at about 21:55.
+Detailed route (12 threads) started at about 21:55. Its pin access took
+about 25 minutes, its first pass about 40 minutes and ended with 28,949
+markers, and the second pass was half done at 23:16 with the router at
+39 GB. The detailed route, the ECO stage, the final stage, the own checks
+and the sign-off had not ended when this record was written.
