@@ -37,6 +37,6 @@ the sign-off's electrical check.
 
 Detailed route (12 threads) started at about 21:55. Its pin access took
 about 25 minutes, its first pass about 40 minutes and ended with 28,949
-markers, and the second pass was half done at 23:16 with the router at
-39 GB. The detailed route, the ECO stage, the final stage, the own checks
+markers, the second (about 35 minutes) with 4,872, and the third was half
+done at 23:56 with the router at 38 to 39 GB. The detailed route, the ECO stage, the final stage, the own checks
 and the sign-off had not ended when this record was written.
