@@ -37,6 +37,8 @@ the sign-off's electrical check.
 
 Detailed route (12 threads) started at about 21:55. Its pin access took
 about 25 minutes, its first pass about 40 minutes and ended with 28,949
-markers, the second (about 35 minutes) with 4,872, and the third was half
-done at 23:56 with the router at 38 to 39 GB. The detailed route, the ECO stage, the final stage, the own checks
+markers, the second (about 35 minutes) with 4,872, the third (about 40
+minutes) with 3,376, and the fourth was under way at 00:16 on 2026-12-25
+with the router at 38 to 39 GB. At that rate the router's 20 passes would
+not end before the run was stopped, so no routed database exists yet. The detailed route, the ECO stage, the final stage, the own checks
 and the sign-off had not ended when this record was written.
