@@ -2853,6 +2853,118 @@ module csa_tb;
     foreach (ways[i]) pinned.delete(ways[i]);
   endtask
 
+  // A read that waits for a way of a full set must go once the set's write-back has left, also when
+  // the request output is full at that moment. Before a link reset the model leaves a BI_INV
+  // unanswered, and its BI_ACK comes after recovery, with no back-invalidation open, so its
+  // CLEAN_EVICT takes a place in the request output. Set 92 holds a modified line and three reads
+  // whose grants the host holds. With no ltx request credit the model evicts the modified line and
+  // six clean ones, and reads a fifth line of the set. The host returns one request credit and lets
+  // one beat of ltx go, so that the write-back's header leaves the request output while its last
+  // data slot waits behind ltx_ready. The read then waits for a way, and the late BI_ACK fills the
+  // seventh place of the output. When ltx_ready rises the write-back frees its way with one place
+  // of the output free, and once the host returns its request credits the read must reach ltx.
+  task automatic read_waits_full_output();
+    line_t bi_set[5];
+    line_t victim;
+    line_t owned;
+    line_t clean[6];
+    line_t reads[3];
+    line_t waiting;
+    job_t  parked;
+    int    bi0;
+    int    returned;
+    string what;
+    what = "read behind a write-back with the request output full";
+
+    // a BI_INV that the model answers after the link reset
+    foreach (bi_set[i]) bi_set[i] = fresh_line(91);
+    for (int i = 0; i < 4; i++) model_take(bi_set[i], RD_SHARED, 0);
+    wait_quiet(3000, what);
+    model_bi_delay = 1000000;
+    bi0 = back_invals;
+    model_request(bi_set[4], RD_SHARED);
+    wait_back_inval(bi0, what);
+    victim = bi_victim(91);
+    for (int i = 0; i < 400 && bi_wait.size() == 0; i++) link_cycles(1);
+    model_bi_delay = 0;
+    if (bi_wait.size() == 0) begin
+      fail($sformatf("%s: the BI_INV of line %h never reached the model", what, victim));
+      return;
+    end
+    parked = bi_wait.pop_front();
+    pulse_link_reset(10);
+    wait_recovery_over();
+    wait_quiet(3000, what);
+
+    // set 92 filled by the owned line and three reads whose grants are held
+    owned = fresh_line(92);
+    model_take(owned, RD_OWN, 1);
+    foreach (clean[i]) begin
+      clean[i] = fresh_line(93 + i);
+      model_take(clean[i], RD_SHARED, 0);
+    end
+    host_hold_grants = 1;
+    foreach (reads[i]) begin
+      reads[i] = fresh_line(92);
+      model_request(reads[i], RD_SHARED);
+    end
+    foreach (reads[i]) wait_held_grant(reads[i]);
+    exhaust_ltx(CR_REQ);
+    link_cycles(40);
+
+    evict_op.delete(owned);
+    model_request(owned, DIRTY_EVICT);
+    foreach (clean[i]) model_request(clean[i], CLEAN_EVICT);
+    waiting = fresh_line(92);
+    model_request(waiting, RD_SHARED);
+    wait_on_erx(waiting, what);
+    link_cycles(60);
+
+    // A miss answer starts a flit with ltx_ready low, and its empty beats fill the packer's places.
+    // Negative edges time the single beat, because host_receive sets ltx_ready on the rising edge.
+    ltx_stall = 1000000;
+    link_cycles(10);
+    host_new_snoop(misses[0], SNP_DATA);
+    link_cycles(60);
+    ltx_withhold[CR_REQ] = 0;
+    ltx_req_allowance = 1;
+    link_cycles(20);
+    @(negedge link_clk);
+    ltx_stall = 1;
+    @(negedge link_clk);
+    ltx_stall = 1000000;
+    link_cycles(40);
+
+    bi_wait.push_back('{m: parked.m, due: emu_cycle});
+    for (int i = 0; i < 400 && !bi_ack_seen(victim); i++) link_cycles(1);
+    if (!bi_ack_seen(victim)) fail($sformatf("%s: the late BI_ACK of line %h never reached erx", what, victim));
+    link_cycles(60);
+    ltx_stall = 0;
+    link_cycles(60);
+    if (!evict_op.exists(owned) || evict_op[owned] != DIRTY_EVICT || !evict_data[owned])
+      fail($sformatf("%s: the write-back of line %h did not leave with its data", what, owned));
+    if (rd_seen(waiting)) fail($sformatf("%s: the read of line %h left without a request credit", what, waiting));
+
+    // request credits back
+    ltx_req_allowance = -1;
+    returned = link_cycle;
+    for (int i = 0; i < 200 && !rd_seen(waiting); i++) link_cycles(1);
+    if (!rd_seen(waiting))
+      fail($sformatf("%s: the read of line %h did not reach ltx within 200 cycles of the request credits, after the write-back of line %h freed its way",
+                     what, waiting, owned));
+    else
+      $display("%s: the read of line %h reached ltx %0d cycles after the request credits", what, waiting,
+               link_cycle - returned);
+    host_hold_grants = 0;
+    release_grants();
+    wait_quiet(4000, what);
+    foreach (bi_set[i]) pinned.delete(bi_set[i]);
+    foreach (clean[i]) pinned.delete(clean[i]);
+    foreach (reads[i]) pinned.delete(reads[i]);
+    pinned.delete(owned);
+    pinned.delete(waiting);
+  endtask
+
   // Two link resets, the second while the FLUSH_ACK that answers the first FLUSH is held back. That
   // FLUSH_ACK then passes the filter while the second FLUSH waits in the model, and recovery must
   // go on: STATUS.recovery stays set, and a snoop of a line that the filter does not hold is
@@ -3242,6 +3354,7 @@ module csa_tb;
     carried_back_inval_replayed();
     answer_meets_writeback();
     marks_full();
+    read_waits_full_output();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
