@@ -120,23 +120,23 @@ scratch copy of the bench. Every output was compared at the falling edge of
 its clock (the data only while valid), and probes counted the held requests
 and how they were issued.
 
-=============================== ========== ============== =========== ============
-run                             output     held requests  grants      retries of a
-                                differences committed     beside      held request
-=============================== ========== ============== =========== ============
-workload                        from 1,070 (diverged)     (diverged)  (diverged)
-miss_latency                    0          0 / 0          0 / 0       0 / 0
-slow_emu, emu_ns=4              0          13 / 13        13 / 13     5 / 6
-reset_link                      0          46 / 46        26 / 26     69 / 70
-reset_emu, seed=34              0          31 / 31        22 / 22     23 / 23
-reset_cfg                       0          19 / 19        16 / 16     15 / 15
-csr                             0          4 / 4          4 / 4       0 / 0
-order                           0          13 / 13        7 / 7       12 / 13
-writeback                       0          7 / 7          7 / 7       1 / 1
-stalled_model                   0          7 / 7          3 / 3       13 / 13
-pipeline                        0          36 / 36        34 / 34     11 / 6
-writeback, emu_ns=3, seed=2     0          9 / 9          10 / 10     1 / 1
-=============================== ========== ============== =========== ============
+=============================== =========== ============== =========== ============
+run                             output      held requests  grants      retries of a
+                                differences committed      beside      held request
+=============================== =========== ============== =========== ============
+workload                        from 1,070  (diverged)     (diverged)  (diverged)
+miss_latency                    0           0 / 0          0 / 0       0 / 0
+slow_emu, emu_ns=4              0           13 / 13        13 / 13     5 / 6
+reset_link                      0           46 / 46        26 / 26     69 / 70
+reset_emu, seed=34              0           31 / 31        22 / 22     23 / 23
+reset_cfg                       0           19 / 19        16 / 16     15 / 15
+csr                             0           4 / 4          4 / 4       0 / 0
+order                           0           13 / 13        7 / 7       12 / 13
+writeback                       0           7 / 7          7 / 7       1 / 1
+stalled_model                   0           7 / 7          3 / 3       13 / 13
+pipeline                        0           36 / 36        34 / 34     11 / 6
+writeback, emu_ns=3, seed=2     0           9 / 9          10 / 10     1 / 1
+=============================== =========== ============== =========== ============
 
 The pairs are design / mutant. In the eleven runs without differences every held request
 was released in the same cycle by both copies. One row write of a held
@@ -169,10 +169,120 @@ snoop decisions, credits and the order between channels by a few cycles.
 The interface specification leaves the order between channels free
 (Ordering rules), bounds only the uncontended miss latency, which has no
 held request, and the rates of the workload, which stay at 8.00 and under
-one port operation per cycle. No check drawn from the specification fails,
-so no test was added and survivor 33 stays. Whether a full request output
-at the own-set write can leave the mutant's request with no later wake was
-not settled beyond the single case above.
+one port operation per cycle. No check drawn from the specification failed
+in these runs. The sequence below, in which the mutant's request gets no
+later wake, was found afterwards from the RTL.
+
+Which refusal of the grant beside can lose the wake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a back-invalidation waits for its victim, the wake is only the
+victim's own way becoming I (``victim_free``), which the mutant leaves as it
+is. A request cannot hold during a reset or the table clear. That leaves
+three refusals:
+
+* A drain that is ready is granted in the same cycle, and its RSP_I frees
+  its responder entry three cycles later, which wakes the request in both
+  copies.
+* A retry in flight was issued before the write and reads the written row
+  through the bypasses of F2 and F3, so it decides on the new row.
+* A full request output. Requests fill at most seven of its eight places,
+  and the held request's own reservation is one of them. When it is issued
+  at most six places are counted for the requests ahead of it, and nothing
+  behind it takes a place while it is held. The places come back one a
+  cycle, from the third cycle after a header is placed. The row write that
+  frees the way comes at least six cycles after the write-back's last data
+  slot, and by then the write-back's own place, or one of a header placed
+  before it, is back. A seventh place at that write therefore needs two
+  things. The read must be issued after the write-back's place is back and
+  before its last data slot, which only a stall of ltx_ready between the two
+  allows. A BI_ACK must also be decided after the read's issue. The BI_ACK
+  of an open back-invalidation belongs to the held request, whose wake is
+  then ``victim_free``, so only a BI_ACK that no back-invalidation expects
+  will do, and only a link reset leaves one.
+
+The directed case ``read_waits_full_output``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case runs in the link-reset run, after ``marks_full``. Set 91 holds four
+clean lines, and a read of a fifth is held for a back-invalidation, whose
+BI_INV the model keeps unanswered across a link reset. After recovery set 92
+is filled by an owned and modified line and three reads whose grants the
+host holds, and the adapter's ltx request credits are used up. The model
+then sends a DIRTY_EVICT of the owned line, CLEAN_EVICTs of six clean lines
+in sets 93 to 98, and a read of a fifth line of set 92. With ltx_ready low,
+the adapter's answer to a snoop miss starts a flit, and its empty beats fill
+the packer's five places. The host returns one request credit and raises
+ltx_ready for one cycle, so the packer places the write-back's header and
+first data slot and stops again. The read is issued once the header's place
+is back and is held, because every way of set 92 is L or tracked. The model
+now answers the old BI_INV, and its CLEAN_EVICT takes the seventh place.
+When ltx_ready rises the last data slot leaves and the row write frees the
+way, with one place of the request output free. The host then returns its
+request credits, and the read must reach ltx within 200 link cycles.
+
+The interface specification (Model requests and evictions) lets a read wait
+while every way of its set is L or tracked, and a DIRTY_EVICT's way becomes I
+once its last data slot has been sent. From then on the read is an operation
+that waits, and the filter performs one port operation every link cycle
+while operations wait (Throughput and latency). The 200 cycles leave room
+for the seven headers ahead of the read to leave. The design needs 18.
+
+A probe in the scratch build showed the held set (5c) and the refused grant
+beside the write, in the design and in the mutant::
+
+   design:  cyc 23900 hold set 5c retry 0 rqo_used 7 room 0
+            cyc 24003 write set 5c held 5c beside 0 room 0 used 7 drain 0 inflight 0 victim 0 wake 1 retry 0
+            cyc 24062 retry issued held 5c used 6
+   mutant:  cyc 23900 hold set 5c retry 0 rqo_used 7 room 0
+            cyc 24003 write set 5c held 5c beside 0 room 0 used 7 drain 0 inflight 0 victim 0 wake 0 retry 0
+            cyc 24262 wake (no write) held 5c
+
+In the mutant the read waits until the grants of the three reads are
+released after the check, whose tracker entries then wake it.
+
+=========== ====== ==========================================================
+Build       Seed   Result of the link-reset run
+=========== ====== ==========================================================
+design      1      BENCH PASS, the read reached ltx 18 cycles after the
+                   request credits
+design      2, 3   BENCH PASS, 18 cycles on each seed
+survivor 33 1      fails at 24,254.25 ns: ``the read of line 124f1ba15c
+                   did not reach ltx within 200 cycles of the request
+                   credits``, and nothing else fails
+survivor 33 2, 3   the same single failure at 24,295.25 ns and 24,353.25 ns
+=========== ====== ==========================================================
+
+Survivor 33 was rebuilt as a change of line 1598 of a scratch copy of the
+RTL in the build folder (``!=`` for ``==``) and the bench was built from it
+with Verilator 5.046 and the sign-off's options at ``-O0``. The design runs
+on seed 1 come from the sign-off's own build, and seeds 2 and 3 from the same
+binary.
+
+The sign-off on commit f5b97f4, with 3 jobs, took 261 s::
+
+   PASS  design       14 of 14 items passed, 10 s
+   PASS  bench        18 of 18 items passed, 258 s
+   figures: bench_ingress_cycles_per_flit=8 bench_egress_cycles_per_flit=8 bench_filter_cycles_per_op=0.991 bench_snoop_miss_latency_cycles=17
+
+The case adds 1,402 ns to the link-reset run. The times are CPU seconds of
+the sign-off's binaries, taken on a machine with a load average of 13, as the
+lowest of five repetitions for the link-reset run and of three for the sum
+of the twelve runs. Runs whose code did not change moved by up to 60%
+between repetitions, so the sums differ mostly by load.
+
+========================== ============ ============
+Item                       6a7d7aa      f5b97f4
+========================== ============ ============
+reset_link, simulated      24,788 ns    26,190 ns
+reset_link, CPU            3.70 s       3.86 s
+twelve runs, CPU           21.5 s       25.6 s
+bench runs passing         12 of 12     12 of 12
+========================== ============ ============
+
+Not checked: the sign-off's mutation check was not run, so survivor 33 as
+the check builds it (in the netlist that Yosys reads) has not met the case
+yet. The case was not run on seeds above 3, and coverage was not run.
 
 Sign-off
 --------
