@@ -7,8 +7,12 @@ and the grant at the link reset, the frozen outline of 163.512 x
 245.160 um, and the flow of release_10), started at 18:48 on 2026-12-24.
 The checkout was moved to commit 1524912 while synthesis ran, and to
 f8826cd in global route; those commits change the pending rows, the README,
-run records and the testbench, none of the stages' inputs, so the sign-off
-at the end of the chain runs the bench of f8826cd. This record gives the stages as far as they have run.
+run records and the testbench, none of the stages' inputs. The run was
+stopped in detailed route and started again at 00:41 on 2026-12-25 with the
+same command on commit 6a7d7aa, whose content stamps took every stage
+through global route from the first run, and the checkout was moved to
+b0650f6 (a new directed case in the testbench) during detailed route. The
+sign-off at the end of the chain therefore runs the bench of b0650f6.
 
 Stages
 ------
@@ -25,6 +29,12 @@ clock tree          1,530 s     setup -286.3 ps after the tree, +30.1 ps after r
                                 hold +4.2 ps after 2,495 buffers
 global route        5,559 s     setup +15.3 ps (TNS 0), hold +18.0 ps, shift hold +17.9 ps,
                                 capture hold +18.0 ps, 5 slew pins, 72.8%
+detailed route      9,887 s     0 markers after 20 passes, 0 antenna violations
+extraction          226 s
+ECO stage           2,258 s     171 swaps; setup -25.6 to +3.1 ps, hold -0.9 to +2.0 ps,
+                                slew pins 39 to 3, shift hold -25.9 to -9.3 ps
+final               140 s       356,763 fill cells
+extraction          218 s
 ==================  ==========  ===========================================================
 
 Global route met setup and hold on its own estimate in all three modes,
@@ -32,13 +42,77 @@ where release_10 ended at -270.8 ps of setup and -262.6 ps of hold. The
 difference is the egress release of commit 87c26cf, which took
 ``ltx_ready`` off the egress queues' pointers (runs/egress_release.rst);
 the trial of the same flow on 87c26cf ended global route at -13.7 ps
-(runs/grt_egress.rst). The five slew pins are left to the ECO stage and
-the sign-off's electrical check.
+(runs/grt_egress.rst).
 
-Detailed route (12 threads) started at about 21:55. Its pin access took
-about 25 minutes, its first pass about 40 minutes and ended with 28,949
-markers, the second (about 35 minutes) with 4,872, the third (about 40
-minutes) with 3,376, and the fourth was under way at 00:16 on 2026-12-25
-with the router at 38 to 39 GB. At that rate the router's 20 passes would
-not end before the run was stopped, so no routed database exists yet. The detailed route, the ECO stage, the final stage, the own checks
-and the sign-off had not ended when this record was written.
+Detailed route
+--------------
+
+The second start ran pin access in 17 minutes and the first three passes
+in 39, 45 and 40 minutes, with the same marker counts as the first start
+(28,949, 4,872 and 3,376), at up to 39.6 GB. The fourth pass took 15
+minutes, and the rest together under 20::
+
+  Completing 100% with 12 violations.
+  Completing 100% with 11 violations.
+  Completing 100% with 11 violations.
+  Completing 100% with 0 violations.
+  [INFO DRT-0198] Complete detail routing.
+
+Misses after routing
+--------------------
+
+The ECO stage ended with three pins over the slew limit at SS and two
+shift-mode hold misses at FF that no threshold voltage swap can mend. The
+sign-off's timing reports read the same figures:
+
+=====================================  ==========  ==========================================
+item                                   sign-off    cause
+=====================================  ==========  ==========================================
+shift hold at FF, ``ilb_rd_free/D``    -10.4 ps    ``etx_ready`` through three RVT hold
+                                                   buffers into an emu_clk register
+shift hold at FF, ``etx_valid/D``      -8.7 ps     the same input and hold buffers
+slew at SS, ``_230582__clone_8/ENA``   331.6 ps    one AND2x2 (SLVT) drives the enables
+                                                   of 16 clock gate copies over 66 um,
+                                                   41 fF of wire
+slew at SS, ``_230582__clone_9/ENA``   328.4 ps    the same net
+slew at SS, ``_230582__clone_11/ENA``  321.7 ps    the same net
+=====================================  ==========  ==========================================
+
+In shift mode at FF, test_clk reaches the test multiplexer of
+``u_emu_occ`` at 116 ps (late) and that of ``u_link_occ`` at 57 ps (early),
+with a 51.9 ps wire buffer (``wire5737``) on the way to the first, and the
+emu_clk tree below it is deeper. The emu_clk registers are therefore
+clocked at about 377 ps, against the 281 ps at which the port budget lets
+the tester change its inputs. Every cell on the ``etx_ready`` path is already RVT. The
+same buffers carry the block's worst functional setup path (+2.9 ps at
+SS), so the path would need 10.4 ps more delay for shift hold where it
+has 2.9 ps to give. A trial on the ECO stage's database that made two of the three
+hold buffers ``HB2xp67`` (the same outline, and pin access on shapes that
+both cells share) met shift hold at +11.7 ps but left functional setup at
+-59.6 ps, so it was not taken.
+
+The clock gate enable net was among the five slew pins of the global route
+stage, whose repair works to a 20 ps margin on the estimate. Its driver is
+already SLVT, and a stronger AND2 or a buffer has another outline, which
+the ECO stage cannot place without routing (runs/eco_2.rst).
+
+The project's clock report on the final database misses three of its own
+bars: capture insertion of link_clk 353.4 ps and of emu_clk 372.3 ps
+against 350 ps (func 325.3 and 344.5 ps), and 14 clock pins over 60 ps of
+slew at TT (65.4 ps at worst, ``u_csr.w_data[10]``). Release 1.2's tree met
+capture insertion at 348.0 and 335.6 ps.
+
+Own checks
+----------
+
+==================  =====================================================
+check               result
+==================  =====================================================
+csr_sim, occ_sim    pass
+xcheck              pass
+cells               starting utilization 57.3% (pending row), SLVT 10.0%
+scan_shift_sim      32 chains pass
+occ_gate_sim        13 ps short at SS, 5 ps at FF (pending row occ_pulses)
+clock report        3 misses, as above
+==================  =====================================================
+

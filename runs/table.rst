@@ -30,7 +30,7 @@ release_10 of 03c4848, the repaired RTL, stopped in detailed route
 (runs/release_10.rst). Row place_23 is the placement of the egress
 queues' release from registered done flags, in the same outline
 (runs/egress_release.rst), and rows cts_18 and grt_15 took that placement
-through the clock tree and global route (runs/grt_egress.rst). Rows place_24 to grt_16 are
+through the clock tree and global route (runs/grt_egress.rst). Rows place_24 to eco_9 are
 the chain release_11 of 848492d (runs/release_11.rst).
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
@@ -122,4 +122,6 @@ grt_15     2026-12-24  87c26cf  5_1_grt            -13.7     -14       +18.0    
 place_24   2026-12-24  848492d  placement          +29.4     0.0       +10.0    0.100     not routed  24,482      132,143 / 134,416
 cts_19     2026-12-24  848492d  clock tree         +30.1     0.0       +4.2     not run   not routed  not kept    132,143 / 139,091
 grt_16     2026-12-24  848492d  5_1_grt            +15.3     0.0       +18.0    2 gcells  not routed  28,560      132,143 / not kept
+route_9    2026-12-25  848492d  5_2_route          not run   not run   not run  2 gcells  0 markers   not kept    132,143 / not kept
+eco_9      2026-12-25  848492d  5_3_eco            +3.1      not kept  +2.0     2 gcells  0 markers   not kept    132,143 / 162,747
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

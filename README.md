@@ -12,13 +12,12 @@ modes.
 
 ![placed layout](doc/layout.png)
 
-The placed cells of release 1.2 (chain release_7, run place_17; the same
-file as drawn from releases 1.0 and 1.1), coloured
-by unit: snoop filter red, packer orange, unpacker olive, emulator
+The placed cells of the layout of main (chain release_11 of commit
+848492d, run place_24), coloured by unit: snoop filter red, packer orange, unpacker olive, emulator
 transmitter green, receiver cyan, header queues blue, line-buffer control
 purple and brown, registers pink, other cells grey, macros dark grey, drawn
 by `make layout-png` from the placed database. The routed metal of the same
-run's final GDS (M3 green, M4 orange, M5 red, M6 purple, M7 cyan, grid straps
+chain's final GDS (M3 green, M4 orange, M5 red, M6 purple, M7 cyan, grid straps
 included) is in [doc/layout_routed.png](doc/layout_routed.png), drawn by
 `scripts/gds_png.py` as `make layout-gds-png` runs it.
 
