@@ -100,7 +100,20 @@ The project's clock report on the final database misses three of its own
 bars: capture insertion of link_clk 353.4 ps and of emu_clk 372.3 ps
 against 350 ps (func 325.3 and 344.5 ps), and 14 clock pins over 60 ps of
 slew at TT (65.4 ps at worst, ``u_csr.w_data[10]``). Release 1.2's tree met
-capture insertion at 348.0 and 335.6 ps.
+capture insertion at 348.0 and 335.6 ps. The clock stage's log shows where
+the emu_clk tree's latency comes from: the read clocks of the four ingress
+macros hang on one branch point 38.9 to 79.0 um away, so their taps arrive
+at 343.4 to 351.0 ps in the first round, and the delay buffers of the
+second round bring every other emu_clk tap up to 336.0 to 357.1 ps::
+
+  cts: u_ingress_lines.g_macro\[0\].u_rf.u_macro/rclk on emu_clk_macro_13_buffer, fed from emu_clk_tree_3_0 79.0 um away
+  cts: emu_clk round 1, tap means 276.0 to 351.0 ps
+  cts: emu_clk round 2, tap means 336.0 to 357.1 ps
+
+The same late emu_clk tree sets the shift-mode hold misses above, so the
+next layout must feed those macro taps from a nearer point of the emu_clk
+tree and aim its taps lower, and repair the clock gate enable net with a
+larger slew margin before routing. Neither was run.
 
 Own checks
 ----------
@@ -116,3 +129,25 @@ occ_gate_sim        13 ps short at SS, 5 ps at FF (pending row occ_pulses)
 clock report        3 misses, as above
 ==================  =====================================================
 
+Sign-off
+--------
+
+The sign-off started at 04:13 with the checkout at commit b0650f6 and had
+not ended at 06:05, two of its timing audits still running, so this record
+gives no verdict. Its timing reports, one corner a session on its own
+extraction, read the same worst slacks as the project's views:
+
+=======  ======  ==========  ==========
+mode     corner  setup (ps)  hold (ps)
+=======  ======  ==========  ==========
+func     SS      +2.9        +24.0
+func     FF      +182.4      +2.6
+shift    SS      +348.1      +23.8
+shift    FF      +404.5      -10.4 (2)
+capture  SS      +4.4        +20.6
+capture  FF      +196.9      +0.4
+=======  ======  ==========  ==========
+
+Its slew report at SS lists the three clock gate enables above. The
+kit deck's markers are in classes that release 1.2's sign-off also left
+unjudged, and whether it judges any of them was not read.

@@ -28,7 +28,8 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Main is ahead of release 1.2, and its one layout run did not close.** The RTL on main
+**Main is ahead of release 1.2, and its layout is routed but not signed
+off.** The RTL on main
 repairs seven coherence faults (the interface specification gives the
 repaired rules): a grant frees only its own read's tracker entry, and only
 once every snoop taken before its last slot is decided; reads that ltx had
@@ -39,33 +40,54 @@ taken it whole (runs/link_reset_replay.rst); requests and write-backs of a
 line leave after the model's earlier answers with data; an answer with data
 converts its line's pending write-back; a needed recovery mark is never
 refused; and a grant that lrx takes just before a link reset still reaches
-the request tracker (runs/grant_at_reset.rst). The sign-off's bench,
-coverage and mutants checks pass on commit f9b221c: every run, 97.7% of
-lines, 96.5% of branches, and 29 of 30 mutants (20 of 20 in control
-logic). The one survivor changes only when a held request is tried again,
-which the specification leaves free; whether it can leave a request with
-no later wake was not settled (runs/bench_survivors.rst).
+the request tracker (runs/grant_at_reset.rst). The bench's directed cases
+for the mutation check's survivors are in runs/bench_survivors.rst.
 The constraints bound the neighbours' latency at TT and FF from
 above and time scan_en in capture (runs/trial_constraints.rst).
 
-The chain release_10 (`make signoff` of commit 03c4848,
-runs/release_10.rst) was stopped in detailed route with no sign-off.
-Placement missed setup by 69.4 ps, and the clock stage by 59.0 ps, on paths
-from the input `ltx_ready` into the egress queues, which release a replayed
-entry in the cycle in which ltx takes it. Global route ended at -270.8 ps
-setup and -262.6 ps hold after 17,859 hold buffers, at 73.8% utilization.
+The chain release_11 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
+commit 848492d, runs/release_11.rst, rows place_24 to eco_9 of
+runs/table.rst) routed with 0 markers and misses timing and slew. Its sign-off (commit
+b0650f6 checked out) had not ended when this was written, so no verdict is
+given here; its timing and slew reports read the figures below.
+
+| target | requirement | release_11, commit 848492d | source |
+|---|---|---|---|
+| setup at sign-off | 0 ps or better | +2.9 ps at SS (func), +4.4 ps (capture) | sign-off's timing reports |
+| hold at sign-off | 0 ps or better | +2.6 ps at FF (func), +0.4 ps (capture), **-10.4 ps (shift, 2 endpoints)** | sign-off's timing reports |
+| slew | Liberty's and the SDC's limits | **3 pins over 320 ps at SS** (331.6 ps at worst) | sign-off's slew report |
+| detailed route | no marker | 0 markers (9,887 s) | route_9 |
+| insertion delay, controller included | at most 350 ps in func and capture | 325.3 / 344.5 ps (func), **353.4 / 372.3 ps (capture)** | `scripts/clock_report.tcl` |
+| skew per domain | at most 80 ps | 41.5 ps link_clk, 36.8 ps emu_clk | `scripts/clock_report.tcl` |
+| clock pin slew at TT | at most 60 ps | **14 pins over, 65.4 ps** | `scripts/clock_report.tcl` |
+| SLVT share | at most 28% of cells | 10.0% (16,294 of 162,747) | `scripts/check_cells.tcl` |
+| starting utilization | 53% | **57.3%** (72.8% routed, without fill) | `scripts/check_cells.tcl` |
+| scan | 32 chains, none over 105% of the mean | 32 chains, longest 873 against a limit of 887; shift through every chain of the final netlist passes | `scripts/scan_sim.sh` |
+| size | synthesised cells at most 1.5 times 100,000 | 132,143 | synthesis |
+
+
 Open on main:
 
-- the layout of the RTL on main: the chain release_11 of commit 848492d
-  (runs/release_11.rst) met setup and hold at global route (+15.3 ps
-  setup, +18.0 ps hold, 72.8%), where release_10 had ended at -270.8 ps.
-  It has not been routed in detail or signed off;
+- shift hold at FF: -10.4 and -8.7 ps from the input `etx_ready` into two
+  emu_clk registers. test_clk reaches the emu_clk controller late and the
+  emu_clk tree is deep, and the same path is the block's worst functional
+  setup path (+2.9 ps at SS), so no threshold voltage swap mends it;
+- slew at SS: three clock gate enables at 321.7 to 331.6 ps against 320 ps,
+  on one net of 16 gate copies driven by an AND2x2 over 66 um;
+- capture insertion 353.4 ps (link_clk) and 372.3 ps (emu_clk) against
+  350 ps, and 14 clock pins over 60 ps of slew at TT (65.4 ps), in the
+  project's clock report. The read clocks of the ingress macros hang on an
+  emu_clk branch point up to 79 um away, and the tree is balanced up to
+  their taps;
 - the workload's egress rate is 8.02 cycles per flit on seed 2 (8.00 on
   seeds 1, 3 and 4, and in the sign-off's run), over the target of 8;
 - the starting utilization of the repaired RTL is 57.3% in the frozen
   outline (signoff/pending, runs/link_reset_replay.rst);
 - the controllers' pulse check, now without allowance, misses half a period
   by 13 ps at SS (signoff/pending, runs/occ_pulses.rst).
+
+The ECO stage mends only what threshold voltage swaps can, so the first
+three items need a new clock stage and slew repair ahead of routing.
 
 The figures in the table below are those of release 1.2.
 
