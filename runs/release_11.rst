@@ -148,6 +148,7 @@ capture  SS      +4.4        +20.6
 capture  FF      +196.9      +0.4
 =======  ======  ==========  ==========
 
-Its slew report at SS lists the three clock gate enables above. The
-kit deck's markers are in classes that release 1.2's sign-off also left
-unjudged, and whether it judges any of them was not read.
+Its slew report at SS lists the three clock gate enables above. The kit
+deck's marker list holds 20 rules, most of them via enclosure and spacing
+classes on M3 to M8; which of them the sign-off judges had not been read
+when this record was written.
