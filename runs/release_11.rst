@@ -148,7 +148,10 @@ capture  SS      +4.4        +20.6
 capture  FF      +196.9      +0.4
 =======  ======  ==========  ==========
 
-Its slew report at SS lists the three clock gate enables above. The kit
+Its slew report at SS lists the three clock gate enables above. Its
+mutation check had ended: of the 54 mutants in its list, 48 are caught, 2
+hang the bench and 4 are equivalent, and mutant 33 (``write_set ==
+request_held_set`` inverted) is caught by the reset_link run. The kit
 deck's marker list holds 20 rules, most of them via enclosure and spacing
 classes on M3 to M8; which of them the sign-off judges had not been read
 when this record was written.

@@ -40,8 +40,11 @@ taken it whole (runs/link_reset_replay.rst); requests and write-backs of a
 line leave after the model's earlier answers with data; an answer with data
 converts its line's pending write-back; a needed recovery mark is never
 refused; and a grant that lrx takes just before a link reset still reaches
-the request tracker (runs/grant_at_reset.rst). The bench's directed cases
-for the mutation check's survivors are in runs/bench_survivors.rst.
+the request tracker (runs/grant_at_reset.rst). In the mutation check of
+release_11's sign-off, on commit b0650f6, no mutant survives: 48 are
+caught, 2 hang the bench and 4 are equivalent, and mutant 33, the last
+survivor before, is caught by the directed case of the link-reset run
+(runs/bench_survivors.rst).
 The constraints bound the neighbours' latency at TT and FF from
 above and time scan_en in capture (runs/trial_constraints.rst).
 
