@@ -303,6 +303,10 @@ set port_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 set leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set leaf_size 20
+set arm_gain [expr {80 * $dbu}]
+set test_arm_distance [expr {150 * $dbu}]
+set enable_span [expr {70 * $dbu}]
+set cfg_gate_loads 10
 set leaf_span [expr {16 * $dbu}]
 set tap_loads 16
 set gate_copies {}
@@ -360,24 +364,61 @@ foreach clock {link_clk emu_clk} {
   set levels [expr {[llength $sinks] > 150 * 64 ? 4 : 3}]
   puts "cts: $clock on [expr {1 << (2 * $levels)}] taps"
   build_branch ${clock}_tree [split_sinks $sinks $levels] $trunk
-}
-# a branch point whose taps were split drives more than four of them, and
-# takes a larger buffer for it
-set upsized 0
-foreach net $tap_parent_nets {
-  set loads [expr {[llength [$net getITerms]] - 1}]
-  if {$loads > 6} {
-    [[$net getFirstOutput] getInst] swapMaster [$db findMaster \
-      [expr {$loads > 10 ? "BUFx24_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]]
-    incr upsized
+
+  # A quadrant whose sinks lie back towards the multiplexer is fed from the
+  # trunk's start by an arm buffer of its own. The root stands at the middle
+  # of the H, and on release_11 the emu_clk quadrant beside the pin took
+  # 111 um out to the root and 189 um back, which put its branch points
+  # 35 ps behind the others and set the domain's latest taps.
+  lassign [[$driver findITerm Y] getAvgXY] found dx dy
+  set root_buffer [[[$block findNet ${clock}_tree] getFirstOutput] getInst]
+  lassign [$root_buffer getLocation] rx ry
+  foreach index {0 1 2 3} {
+    set child [[[$block findNet ${clock}_tree_$index] getFirstOutput] getInst]
+    lassign [$child getLocation] cx cy
+    set through [expr {abs($rx - $dx) + abs($ry - $dy) + abs($cx - $rx) + abs($cy - $ry)}]
+    set direct [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$through - $direct < $arm_gain} {
+      continue
+    }
+    set arm [place_buffer ${clock}_arm_${index}_buffer $driver_master $dx $dy]
+    [$arm findITerm A] connect $trunk
+    set arm_net [clock_net ${clock}_arm_$index]
+    [$arm findITerm Y] connect $arm_net
+    [$child findITerm A] disconnect
+    [$child findITerm A] connect $arm_net
+    lappend trunk_nets $arm_net
+    puts [format "cts: %s quadrant %d fed from the trunk's start, %.1f um against %.1f um through the root" \
+      $clock $index [expr {$direct / double($dbu)}] [expr {$through / double($dbu)}]]
   }
 }
-puts "cts: [llength $tap_nets] taps, $upsized branch points upsized for split taps"
 set clones 0
 dict for {name count} $gate_copies {
   incr clones $count
 }
 puts "cts: [dict size $gate_copies] clock gates, $clones clones"
+
+# the loads behind a net through buffers, which are taken out
+proc unbuffered_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      lappend loads {*}[unbuffered_loads $output]
+      $iterm disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
 
 # test_clk: a buffer at its pin drives one beside each multiplexer that it
 # reaches, so that the long wires from the south edge don't set the slew
@@ -387,15 +428,33 @@ set test_root [$test_port getNet]
 lassign [$test_port getFirstPinLocation] found px py
 set driver [place_buffer test_clk_buffer $driver_master $px $py]
 set test_trunk [clock_net test_clk_trunk]
+# A multiplexer far from the pin gets an arm buffer halfway to it. On
+# release_11 the 270 um to the emu_clk controller on one net took test_clk
+# there 59 ps after the link_clk controller, which left the emulator inputs
+# short of hold in shift mode.
+set test_loads [unbuffered_loads $test_root]
 set index 0
-foreach iterm [$test_root getITerms] {
+foreach iterm $test_loads {
   lassign [[$iterm getInst] getLocation] x y
   set buffer [place_buffer test_clk_${index}_buffer [$db findMaster BUFx4_ASAP7_75t_SL] $x $y]
   set net [clock_net test_clk_$index]
   $iterm disconnect
   $iterm connect $net
-  [$buffer findITerm A] connect $test_trunk
   [$buffer findITerm Y] connect $net
+  set distance [expr {abs($x - $px) + abs($y - $py)}]
+  if {$distance > $test_arm_distance} {
+    set arm [place_buffer test_clk_${index}_arm_buffer $driver_master \
+      [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]]
+    set arm_net [clock_net test_clk_${index}_arm]
+    [$arm findITerm A] connect $test_trunk
+    [$arm findITerm Y] connect $arm_net
+    [$buffer findITerm A] connect $arm_net
+  } else {
+    [$buffer findITerm A] connect $test_trunk
+  }
+  puts [format "cts: test_clk to %s/%s, %.1f um from the pin%s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [expr {$distance / double($dbu)}] \
+    [expr {$distance > $test_arm_distance ? ", through an arm buffer" : ""}]]
   incr index
 }
 [$driver findITerm A] connect $test_root
@@ -423,15 +482,45 @@ lappend trunk_nets $cfg_trunk
 # The tree builder buffers no net behind a clock gate, and the block's own
 # gates drive up to 18 registers each; ICGx1 gave them 97 ps of clock slew
 # at TT on route_2, so they take the cloned gates' cell.
+# A gate of more than cfg_gate_loads registers is split by location into
+# copies with the same enables: on release_11 one ICGx4 drove the 16
+# registers of u_csr.w_data with 68.5 ps of clock slew at TT.
 set cfg_gates 0
+set cfg_copies 0
 foreach iterm [$cfg_trunk getITerms] {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-    $inst swapMaster $gate_master
-    incr cfg_gates
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  $inst swapMaster $gate_master
+  incr cfg_gates
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$gated getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend loads [list $load "" "" {*}[sink_point $load]]
+    }
+  }
+  set groups [leaf_groups $loads $cfg_gate_loads [expr {1000 * $dbu}]]
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block $gate_master [$inst getName]_copy_$cfg_copies]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect $cfg_trunk
+    set net [clock_net [$inst getName]_copy_$cfg_copies]
+    [$copy findITerm GCLK] connect $net
+    lassign [legal_point {*}[centre $group]] gx gy
+    $copy setLocation $gx $gy
+    $copy setPlacementStatus PLACED
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $net
+    }
+    incr cfg_copies
   }
 }
-puts "cts: cfg_clk, $cfg_gates clock gates on [$gate_master getName]"
+puts "cts: cfg_clk, $cfg_gates clock gates on [$gate_master getName], $cfg_copies copies"
 clock_tree_synthesis -clk_nets [$cfg_trunk getName] \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 20 -dont_use_dummy_load
@@ -507,6 +596,49 @@ foreach entry $macro_sinks {
     [[$iterm getMTerm] getName] [$buffer getName] [$nearest getName] [expr {$best / double($dbu)}]]
   incr index
 }
+
+# a branch point whose taps were split, or which feeds macro taps too,
+# drives more than four of them and takes a larger buffer for it
+set upsized 0
+foreach net $tap_parent_nets {
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads > 6} {
+    [[$net getFirstOutput] getInst] swapMaster [$db findMaster \
+      [expr {$loads > 10 ? "BUFx24_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]]
+    incr upsized
+  }
+}
+puts "cts: [llength $tap_nets] taps, $upsized branch points upsized"
+
+# The copies of a clock gate share its enable net, which then spans the
+# gate's registers. On release_11 an AND2x2 drove 16 copies over 66 um:
+# 145 ps of slew estimated here and 331.6 ps at SS on the extraction,
+# against 320 ps, and the repairs at global route left it. An enable net
+# whose copies span more than enable_span gets a buffer tree by location.
+set location_buffers 0
+set enable_trees 0
+dict for {name count} $gate_copies {
+  set gate [$block findInst $name]
+  set net [[$gate findITerm ENA] getNet]
+  set enables {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "ENA" && [string first $name [$inst getName]] == 0} {
+      lappend enables [list $iterm "" "" {*}[sink_point $iterm]]
+    }
+  }
+  if {[llength $enables] < 4 || [span $enables] <= $enable_span} {
+    continue
+  }
+  foreach enable $enables {
+    [lindex $enable 0] disconnect
+  }
+  lassign [location_tree ${name}_enable_tree $enables 12 [expr {40 * $dbu}] \
+    [$db findMaster BUFx4_ASAP7_75t_R] [$db findMaster BUFx8_ASAP7_75t_R]] top
+  $top connect $net
+  incr enable_trees
+}
+puts "cts: $enable_trees clock gate enable nets on trees of $location_buffers buffers"
 
 # clock gate test enables behind a net, through buffers; a buffer left
 # driving nothing is removed
@@ -647,7 +779,7 @@ proc add_cfg_delay {count} {
 # tap buffer, since the branch points sit at the centres of their sinks
 # rather than on a regular H and their wires differ in length.
 proc pad_tap {net count} {
-  global block db pads
+  global block db pads live
   set tap [[$net getFirstOutput] getInst]
   set input [[$tap findITerm A] getNet]
   lassign [$tap getLocation] x y
@@ -661,6 +793,25 @@ proc pad_tap {net count} {
     [$buffer findITerm Y] connect $padded
     [$tap findITerm A] connect $padded
     set input $padded
+    dict incr live [$net getName]
+  }
+}
+
+# the last delay buffers ahead of a tap taken out again
+proc unpad_tap {net count} {
+  global live
+  set tap [[$net getFirstOutput] getInst]
+  for {set index 0} {$index < $count} {incr index} {
+    set padded [[$tap findITerm A] getNet]
+    set buffer [[$padded getFirstOutput] getInst]
+    set input [[$buffer findITerm A] getNet]
+    [$tap findITerm A] disconnect
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $padded
+    [$tap findITerm A] connect $input
+    dict incr live [$net getName] -1
   }
 }
 
@@ -687,10 +838,16 @@ foreach clock {link_clk emu_clk} {
 }
 estimate_parasitics -placement
 
-set pad_step 14.0
+# A BUFx2 pad ahead of a tap buffer took 17 to 18 ps on release_11's
+# estimate, so each round counts 18 ps a pad and stays under its aim.
+set pad_step 18.0
+set unpad_over 2.0
 set pads {}
-foreach round {1 2} {
+set live {}
+set aims {}
+foreach round {1 2 3} {
   set padded 0
+  set removed 0
   foreach clock {link_clk emu_clk} {
     set means {}
     foreach net $tap_nets {
@@ -712,18 +869,44 @@ foreach round {1 2} {
       }
     }
     puts "cts: $clock round $round, macro taps: [join $named {, }]"
+    # Later rounds pad to the first round's latest tap, not to their own,
+    # since the latest tap sets the insertion delay and the skew has room.
+    # On release_11 the pads of the first round overshot by up to 7 ps, and
+    # the second round followed those taps up and padded every other tap
+    # after them. A pad is taken out only where a tap still ends over the
+    # aim, because the tap buffer then loads the branch point again and
+    # delays its other taps.
+    if {$round == 1} {
+      dict set aims $clock $latest
+    }
+    set aim [dict get $aims $clock]
     dict for {net mean} $means {
-      set count [expr {int(($latest - $mean) / $pad_step)}]
+      set count [expr {int(($aim - $mean) / $pad_step)}]
       if {$count > 0} {
         pad_tap $net $count
         incr padded $count
+      } elseif {$mean > $aim + $unpad_over && [dict exists $live [$net getName]]} {
+        set count [expr {min([dict get $live [$net getName]], int(ceil(($mean - $aim) / $pad_step)))}]
+        unpad_tap $net $count
+        incr removed $count
       }
     }
-    puts [format "cts: %s round %d, tap means %.1f to %.1f ps" $clock $round \
-      [tcl::mathfunc::min {*}[dict values $means]] $latest]
+    puts [format "cts: %s round %d, tap means %.1f to %.1f ps, aim %.1f ps" $clock $round \
+      [tcl::mathfunc::min {*}[dict values $means]] $latest $aim]
   }
-  puts "cts: $padded delay buffers ahead of taps"
+  puts "cts: $padded delay buffers ahead of taps, $removed taken out"
   estimate_parasitics -placement
+}
+
+foreach clock {link_clk emu_clk} {
+  set means {}
+  foreach net $tap_nets {
+    if {[string match ${clock}_* [$net getName]]} {
+      lappend means [late_mean [tree_pins $net]]
+    }
+  }
+  puts [format "cts: %s balanced, tap means %.1f to %.1f ps" $clock \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
 # cfg_clk to the mean link_clk arrival: one delay buffer gives the step,
