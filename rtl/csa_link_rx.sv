@@ -370,8 +370,8 @@ module csa_link_rx #(
   logic [1:0] snp_return;
   logic       hold_rise;
   logic       resume;
-  logic [6:0] req_stored;
-  logic [6:0] rsp_stored;
+  logic [COUNT_WIDTH-1:0] req_stored;
+  logic [COUNT_WIDTH-1:0] rsp_stored;
 
   function automatic logic [1:0] up_to_two(logic [6:0] owed);
     return owed > 7'd2 ? 2'd2 : owed[1:0];
@@ -400,10 +400,11 @@ module csa_link_rx #(
   // buffer. A link reset alone leaves them filled, so until the queues are
   // released the counts are taken from what the queues and line buffer
   // still hold, as their writers see it. In the first released cycle the
-  // queues' freed counts are live again and are added as usual.
+  // queues' freed counts are live again and are added as usual. The
+  // difference is taken at the width of the counts, because they wrap.
   assign resume     = restart && hold;
-  assign req_stored = 7'(ireq_wr_count - ireq_wr_read_count);
-  assign rsp_stored = 7'(irsp_wr_count - irsp_wr_read_count);
+  assign req_stored = ireq_wr_count - ireq_wr_read_count;
+  assign rsp_stored = irsp_wr_count - irsp_wr_read_count;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -423,8 +424,8 @@ module csa_link_rx #(
       if (!hold)
         restart <= 1'b0;
       if (resume) begin
-        req_held  <= req_stored - 7'(ireq_wr_freed);
-        rsp_held  <= rsp_stored - 7'(irsp_wr_freed);
+        req_held  <= 7'(req_stored) - 7'(ireq_wr_freed);
+        rsp_held  <= 7'(rsp_stored) - 7'(irsp_wr_freed);
         line_held <= ilb_wr_lines_held;
       end else if (hold) begin
         req_held  <= '0;
@@ -436,8 +437,8 @@ module csa_link_rx #(
         line_held <= line_held + 7'(alloc) - ilb_wr_lines_freed;
       end
       if (resume) begin
-        req_owed_base <= QUEUE_PLACES - req_stored;
-        rsp_owed_base <= QUEUE_PLACES - rsp_stored;
+        req_owed_base <= QUEUE_PLACES - 7'(req_stored);
+        rsp_owed_base <= QUEUE_PLACES - 7'(rsp_stored);
         line_owed     <= LINE_PLACES - ilb_wr_lines_held;
       end else begin
         req_owed_base <= req_owed + (restart ? 7'd0 : ones(req_dropped)) + (hold_rise ? req_held : 7'd0);
