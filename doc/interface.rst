@@ -397,8 +397,8 @@ way then becomes I.
 Ordering rules
 ~~~~~~~~~~~~~~
 
-* A snoop or back-invalidation is delivered to the model only after every
-  response that the adapter received on lrx before it.
+* A snoop, back-invalidation or FLUSH is delivered to the model only after
+  every response that the adapter received on lrx before it.
 * A model request or eviction for a line with a forwarded snoop outstanding
   waits until the model's response to that snoop has passed the filter. One
   that erx took after an answer of the model with data for its line, such as

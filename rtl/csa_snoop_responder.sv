@@ -177,6 +177,23 @@ module csa_snoop_responder
       bi_reached <= bi_reached || mark_reached(bi_mark, irsp_wr_read_count);
   end
 
+  // FLUSH waits for the host responses that the response queue held when
+  // it was issued, so that a grant taken before a link reset reaches the
+  // model ahead of it
+  logic [COUNT_WIDTH-1:0] flush_mark;
+  logic                   flush_reached;
+
+  always_ff @(posedge clk) begin
+    if (flush_valid)
+      flush_mark <= irsp_wr_count;
+    if (rst)
+      flush_reached <= 1'b0;
+    else if (flush_valid)
+      flush_reached <= mark_reached(irsp_wr_count, irsp_wr_read_count);
+    else
+      flush_reached <= flush_reached || mark_reached(flush_mark, irsp_wr_read_count);
+  end
+
   // send order, with the oldest entry held in a register
   logic [4:0] order_code [ORDER];
   logic [4:0] order_wr;
@@ -199,8 +216,8 @@ module csa_snoop_responder
   assign order_push_code = bi_valid ? BI_CODE : {1'b0, fill_slot};
   assign head_ready      = head_valid && (head_code == BI_CODE ? bi_reached : slot_reached[head_code[3:0]]);
   assign room            = isnp_wr_free > FREE_WIDTH'(isnp_wr_valid[0]);
-  assign send_flush      = flush_pending && room && !emu_reset;
-  assign send            = !send_flush && head_ready && room && !emu_reset;
+  assign send_flush      = flush_pending && flush_reached && room && !emu_reset;
+  assign send            = !flush_pending && head_ready && room && !emu_reset;
   assign head_load       = send || !head_valid;
   assign behind_pop      = head_load && order_count != '0;
   assign behind_push     = order_push && !(head_load && order_count == '0);
