@@ -420,6 +420,7 @@ module csa_tb;
   int     flush_epoch[$];
   bit     answer_carried[logic [63:0]];
   int     etx_requests = 0;
+  int     etx_responses = 0;
 
   // register shadows
   int     threshold = 'hF00;
@@ -1596,6 +1597,7 @@ module csa_tb;
         if (!found) fail($sformatf("%s on etx is not the host's next message on its channel (expected %s)",
                                    msg_text(m), msg_text(e.m)));
         else if (int'(m.chan) == CR_REQ) etx_requests++;
+        else etx_responses++;
       end
       default: begin
         if (hdr_op(m.hdr) == FLUSH) begin
@@ -3355,10 +3357,87 @@ module csa_tb;
     answer_meets_writeback();
     marks_full();
     read_waits_full_output();
+    credits_of_wrapped_queues();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
   endtask
+
+  // A link reset while the ingress request and response queues are full of host messages that
+  // etx may not take, each queue having taken a multiple of 64 messages and half its depth more
+  // since power-on emptied it, so that its contents straddle a wrap of its counts. No place is
+  // free, so no request or response credit may come back on lrx until etx takes those messages,
+  // and then exactly one for each.
+  task automatic credits_of_wrapped_queues();
+    string name[2] = '{"request", "response"};
+    int delivered[2];
+    int pad[2];
+    int most[2];
+    int chan[2] = '{CR_REQ, CR_RSP};
+    stop_traffic();
+    wait_quiet(20000, "wrapped queue counts");
+    link_cycles(40);
+    delivered = '{etx_requests, etx_responses};
+    for (int k = 0; k < 2; k++) begin
+      pad[k] = (256 - HDR_QUEUE_DEPTH / 2 - etx_pool.count[chan[k]] - delivered[k] % 64) % 64;
+      repeat (pad[k]) wrapped_queue_message(chan[k]);
+    end
+    wait_quiet(3000, "wrapped queue counts");
+    link_cycles(40);
+
+    // the adapter's etx credits are used up, and the queues then fill
+    for (int k = 0; k < 2; k++) begin
+      etx_withhold[chan[k]] = 1;
+      repeat (etx_pool.count[chan[k]] + HDR_QUEUE_DEPTH) wrapped_queue_message(chan[k]);
+    end
+    for (int i = 0; i < 3000 && host_tx.waiting() > 0; i++) link_cycles(1);
+    link_cycles(60);
+    $display("wrapped queue counts: %0d host requests and %0d host responses taken since power-on, %0d and %0d of them on etx",
+             etx_requests + HDR_QUEUE_DEPTH, etx_responses + HDR_QUEUE_DEPTH, etx_requests, etx_responses);
+    if (host_tx.waiting() > 0 || lrx_pool.count[CR_REQ] > 0 || lrx_pool.count[CR_RSP] > 0)
+      fail("wrapped queue counts: the ingress queues did not fill");
+
+    // the host sends nothing on either channel while it counts what comes back
+    host_tx.hold[CR_REQ] = 1;
+    host_tx.hold[CR_RSP] = 1;
+    pulse_link_reset(30);
+    most = '{0, 0};
+    for (int i = 0; i < 300; i++) begin
+      link_cycles(1);
+      for (int k = 0; k < 2; k++)
+        if (lrx_pool.count[chan[k]] > most[k]) begin
+          if (most[k] == 0)
+            fail($sformatf("wrapped queue counts: lrx returns %s credits after the link reset while the ingress %s queue is full with %0d host messages that etx may not take",
+                           name[k], name[k], HDR_QUEUE_DEPTH));
+          most[k] = lrx_pool.count[chan[k]];
+        end
+    end
+    $display("wrapped queue counts: at most %0d request and %0d response credits returned while the queues were full", most[0],
+             most[1]);
+
+    // once etx takes the messages their places come back, one each
+    for (int k = 0; k < 2; k++) etx_withhold[chan[k]] = 0;
+    for (int i = 0; i < 400 && (lrx_pool.count[CR_REQ] < HDR_QUEUE_DEPTH || lrx_pool.count[CR_RSP] < HDR_QUEUE_DEPTH); i++)
+      link_cycles(1);
+    link_cycles(40);
+    for (int k = 0; k < 2; k++)
+      if (lrx_pool.count[chan[k]] != HDR_QUEUE_DEPTH)
+        fail($sformatf("wrapped queue counts: the host holds %0d lrx %s credits once etx has taken the queued messages, expected %0d",
+                       lrx_pool.count[chan[k]], name[k], HDR_QUEUE_DEPTH));
+    host_tx.hold[CR_REQ] = 0;
+    host_tx.hold[CR_RSP] = 0;
+    wait_recovery_over();
+    wait_quiet(3000, "wrapped queue counts");
+  endtask
+
+  // a host message without a line: a read on the request channel, a note on the response channel
+  function automatic void wrapped_queue_message(int chan);
+    if (chan == CR_REQ) begin
+      host_new_request(0);
+    end else begin
+      host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'($urandom), {$urandom, $urandom}, 0, random_attr(), '0));
+    end
+  endfunction
 
   task automatic run_pipeline();
     line_t x[6];
