@@ -3624,6 +3624,146 @@ module csa_tb;
     foreach (other[k]) pinned.delete(other[k]);
   endtask
 
+  // An emulator reset while the host holds ltx_ready low. The model's answers, a read and a
+  // response from before it wait in the packer behind a flit that the stall keeps open, which
+  // starts with the adapter's own answer to a miss in the first round and with an answer of the
+  // model in the second. The reset that opens each round restarts the egress queues, so the old
+  // messages held their first places, and the host keeps ltx stalled after the second reset while
+  // the model's new read, answers and response take the same places again. Every message of the
+  // model from after the reset must then leave on ltx.
+  function automatic bit read_inside(int txn);
+    if (!mpend.exists(txn)) return 0;
+    return mpend[txn].sent && !mpend[txn].gone;
+  endfunction
+
+  function automatic bit answer_inside(line_t x);
+    if (!snoop_of_line.exists(x)) return 0;
+    if (!snoops.exists(snoop_of_line[x])) return 0;
+    return snoops[snoop_of_line[x]].have_rsp;
+  endfunction
+
+  task automatic emu_reset_under_ltx_stall();
+    line_t old_lines[3];
+    line_t new_lines[4];
+    line_t old_read;
+    int read_txn[4];
+    int write_txn;
+    int released;
+    bit taken;
+    bit open;
+    int held[3];
+    bit over[3];
+    string name[3] = '{"request", "snoop", "response"};
+    logic [31:0] status;
+    for (int round = 0; round < 2; round++) begin
+      over = '{0, 0, 0};
+      host_gen = 0;
+      model_gen = 0;
+      wait_quiet(3000, "emulator reset under an ltx stall");
+      pulse_emu_reset(20);
+      link_cycles(200);
+      foreach (old_lines[k]) begin
+        old_lines[k] = spare_line();
+        model_take(old_lines[k], RD_OWN, 0);
+      end
+      wait_quiet(3000, "emulator reset under an ltx stall");
+
+      // the first answer fills the placed beats, and the rest wait in the packer
+      ltx_stall = 1000000;
+      if (round == 0) host_new_snoop(misses[0], SNP_DATA);
+      else host_new_snoop(old_lines[0], SNP_INV);
+      link_cycles(60);
+      foreach (old_lines[k]) host_new_snoop(old_lines[k], SNP_INV);
+      old_read = spare_line();
+      model_request(old_read, RD_SHARED);
+      host_new_request(1);
+      link_cycles(150);
+      if (ltx_ready || !ltx_valid) fail("emulator reset under an ltx stall: no beat waits on ltx");
+      pulse_emu_reset(20);
+      released = link_cycle;
+      for (int i = 0; i < 100; i++) begin
+        csr_read(REG_STATUS, status);
+        if (!status[3]) break;
+        link_cycles(10);
+      end
+      open = !status[3];
+      if (!open) begin
+        $display("emulator reset under an ltx stall, round %0d: STATUS.emu_reset stays set while ltx is stalled, so ltx is released",
+                 round);
+        ltx_stall = 0;
+      end
+
+      // new messages of the model in the restarted queues
+      foreach (new_lines[k]) begin
+        new_lines[k] = spare_line();
+        model_request(new_lines[k], RD_OWN);
+        read_txn[k] = mpend_line[new_lines[k]];
+        wait_on_erx(new_lines[k], "emulator reset under an ltx stall");
+      end
+
+      // the reads pass the filter once its table has been cleared, and the lines are then O
+      link_cycles(300);
+      foreach (new_lines[k]) host_new_snoop(new_lines[k], SNP_INV);
+      foreach (new_lines[k]) begin
+        wait_forwarded(new_lines[k], "emulator reset under an ltx stall");
+        wait_fwd_answered(new_lines[k], 400);
+      end
+      host_new_request(1);
+      write_txn = host_txn;
+      taken = 0;
+      for (int i = 0; i < 400 && !taken; i++) begin
+        link_cycles(1);
+        foreach (exp_ltx_rsp[j])
+          if (!exp_ltx_rsp[j].optional && int'(hdr_txn(exp_ltx_rsp[j].m.hdr)) == write_txn) taken = 1;
+      end
+      link_cycles(40);
+      if (open) begin
+        if (!ltx_valid || ltx_ready) fail("emulator reset under an ltx stall: ltx no longer stalled after the reset");
+        $display("emulator reset under an ltx stall, round %0d: ltx released %0d link cycles after the reset", round,
+                 link_cycle - released);
+      end
+      ltx_stall = 0;
+
+      // an erx place comes back only once ltx has taken its message whole
+      for (int i = 0; i < 100; i++) begin
+        held = '{0, 0, 0};
+        foreach (new_lines[k]) begin
+          if (read_inside(read_txn[k])) held[CR_REQ]++;
+          if (answer_inside(new_lines[k])) held[CR_SNP]++;
+        end
+        if (taken && host_req.exists(write_txn)) held[CR_RSP]++;
+        for (int c = 0; c < 3; c++)
+          if (erx_pool.count[c] + held[c] > erx_pool.places[c] && !over[c]) begin
+            over[c] = 1;
+            fail($sformatf("emulator reset under an ltx stall, round %0d: erx returned a %s place while %0d messages of the model from after the reset on that channel have not left on ltx",
+                           round, name[c], held[c]));
+          end
+        link_cycles(1);
+      end
+
+      foreach (new_lines[k]) begin
+        for (int i = 0; i < 600 && snoop_of_line.exists(new_lines[k]); i++) link_cycles(1);
+        if (snoop_of_line.exists(new_lines[k]))
+          fail($sformatf("emulator reset under an ltx stall, round %0d: the model's answer to the snoop of line %h, sent after the reset, never left on ltx",
+                         round, new_lines[k]));
+      end
+      foreach (new_lines[k]) begin
+        for (int i = 0; i < 600 && mpend.exists(read_txn[k]); i++) link_cycles(1);
+        if (mpend.exists(read_txn[k]))
+          fail($sformatf("emulator reset under an ltx stall, round %0d: the model's read of line %h, sent after the reset, %s",
+                         round, new_lines[k], mpend[read_txn[k]].gone ? "was never granted" : "never left on ltx"));
+      end
+      for (int i = 0; i < 600 && host_req.exists(write_txn); i++) link_cycles(1);
+      if (host_req.exists(write_txn))
+        fail($sformatf("emulator reset under an ltx stall, round %0d: the model's response to a host write, sent after the reset, never left on ltx",
+                       round));
+      wait_quiet(3000, "emulator reset under an ltx stall");
+      foreach (old_lines[k]) pinned.delete(old_lines[k]);
+      foreach (new_lines[k]) pinned.delete(new_lines[k]);
+      pinned.delete(old_read);
+    end
+  endtask
+
   task automatic run_reset_emu();
     line_t held[$];
     line_t c;
@@ -3720,6 +3860,7 @@ module csa_tb;
     stall_wb_snoop = SNP_INV;
     pinned.delete(wb);
     grant_after_emu_reset();
+    emu_reset_under_ltx_stall();
     model_gen = 1;
 
     // every etx request credit that the emulator advertised again is used
