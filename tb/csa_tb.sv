@@ -2545,6 +2545,7 @@ module csa_tb;
              measure_lrx_no_credit, measure_lrx_empty, measure_lrx_refused);
     $display("FIGURE ingress_cycles_per_flit %.2f", real'(window) / real'(lrx_flits - lrx0));
     $display("FIGURE egress_cycles_per_flit %.2f", real'(window) / real'(ltx_flits - ltx0));
+    egress_rate_check("workload", window, ltx_flits - ltx0);
 
     // snoop flood: the filter is the limit, once the egress backlog has gone
     mix_snoop = 1;
@@ -2566,6 +2567,48 @@ module csa_tb;
     measuring = 0;
     $display("filter: %0d port operations seen in %0d cycles, snoops waiting for credits in %0d cycles", filter_ops - ops0,
              window_cycles, measure_snoop_wait);
+    response_rate();
+  endtask
+
+  function automatic void egress_rate_check(string what, int cycles, int flits);
+    if (cycles > 8 * flits)
+      fail($sformatf("%s: egress rate %.3f link cycles per flit (%0d flits in %0d cycles), over one flit per 8 link cycles",
+                     what, real'(cycles) / real'(flits), flits, cycles));
+  endfunction
+
+  // The host sends reads and writes without pause, three reads to a write, and the model answers
+  // each read with its line, so that the model always has responses waiting on erx and the egress
+  // rate rests on the erx response and line credits alone. The host keeps only as many requests
+  // coming as keep that backlog.
+  task automatic response_rate();
+    int ltx0;
+    int window;
+    int empty;
+    int slots;
+    int starved;
+    host_gen = 0;
+    model_gen = 0;
+    wait_quiet(20000, "response rate");
+    window = 2000;
+    empty = 0;
+    slots = 0;
+    starved = 0;
+    for (int c = -400; c < window; c++) begin
+      while (host_tx.req.size() < 2 && model_tx.rsp.size() < 16) host_new_request($urandom_range(3) == 0);
+      if (c == 0) ltx0 = ltx_flits;
+      if (c >= 0) begin
+        if (model_tx.rsp.size() == 0 && model_tx.left == 0) empty++;
+        if (erx_pool.count[CR_RSP] == 0) starved++;
+        if (ltx_valid && ltx_ready)
+          for (int k = 0; k < 2; k++) if (ltx_slot[3*k +: 3] != SLOT_EMPTY) slots++;
+      end
+      link_cycles(1);
+    end
+    $display("response rate: %0d flits in %0d cycles (%.2f cycles per flit), %.1f of 16 slots used, model had no response waiting in %0d cycles",
+             ltx_flits - ltx0, window, real'(window) / real'(ltx_flits - ltx0), real'(slots) / real'(ltx_flits - ltx0), empty);
+    $display("response rate: the model had no erx response credit in %0d cycles", starved);
+    if (empty > 0) fail($sformatf("response rate: the model had no response waiting on erx in %0d cycles", empty));
+    egress_rate_check("responses with lines", window, ltx_flits - ltx0);
   endtask
 
   task automatic run_miss_latency();
