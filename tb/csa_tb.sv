@@ -420,6 +420,7 @@ module csa_tb;
   int     flush_epoch[$];
   bit     answer_carried[logic [63:0]];
   int     etx_requests = 0;
+  int     etx_responses = 0;
 
   // register shadows
   int     threshold = 'hF00;
@@ -1596,6 +1597,7 @@ module csa_tb;
         if (!found) fail($sformatf("%s on etx is not the host's next message on its channel (expected %s)",
                                    msg_text(m), msg_text(e.m)));
         else if (int'(m.chan) == CR_REQ) etx_requests++;
+        else etx_responses++;
       end
       default: begin
         if (hdr_op(m.hdr) == FLUSH) begin
@@ -2543,6 +2545,7 @@ module csa_tb;
              measure_lrx_no_credit, measure_lrx_empty, measure_lrx_refused);
     $display("FIGURE ingress_cycles_per_flit %.2f", real'(window) / real'(lrx_flits - lrx0));
     $display("FIGURE egress_cycles_per_flit %.2f", real'(window) / real'(ltx_flits - ltx0));
+    egress_rate_check("workload", window, ltx_flits - ltx0);
 
     // snoop flood: the filter is the limit, once the egress backlog has gone
     mix_snoop = 1;
@@ -2564,6 +2567,48 @@ module csa_tb;
     measuring = 0;
     $display("filter: %0d port operations seen in %0d cycles, snoops waiting for credits in %0d cycles", filter_ops - ops0,
              window_cycles, measure_snoop_wait);
+    response_rate();
+  endtask
+
+  function automatic void egress_rate_check(string what, int cycles, int flits);
+    if (cycles > 8 * flits)
+      fail($sformatf("%s: egress rate %.3f link cycles per flit (%0d flits in %0d cycles), over one flit per 8 link cycles",
+                     what, real'(cycles) / real'(flits), flits, cycles));
+  endfunction
+
+  // The host sends reads and writes without pause, three reads to a write, and the model answers
+  // each read with its line, so that the model always has responses waiting on erx and the egress
+  // rate rests on the erx response and line credits alone. The host keeps only as many requests
+  // coming as keep that backlog.
+  task automatic response_rate();
+    int ltx0;
+    int window;
+    int empty;
+    int slots;
+    int starved;
+    host_gen = 0;
+    model_gen = 0;
+    wait_quiet(20000, "response rate");
+    window = 2000;
+    empty = 0;
+    slots = 0;
+    starved = 0;
+    for (int c = -400; c < window; c++) begin
+      while (host_tx.req.size() < 2 && model_tx.rsp.size() < 16) host_new_request($urandom_range(3) == 0);
+      if (c == 0) ltx0 = ltx_flits;
+      if (c >= 0) begin
+        if (model_tx.rsp.size() == 0 && model_tx.left == 0) empty++;
+        if (erx_pool.count[CR_RSP] == 0) starved++;
+        if (ltx_valid && ltx_ready)
+          for (int k = 0; k < 2; k++) if (ltx_slot[3*k +: 3] != SLOT_EMPTY) slots++;
+      end
+      link_cycles(1);
+    end
+    $display("response rate: %0d flits in %0d cycles (%.2f cycles per flit), %.1f of 16 slots used, model had no response waiting in %0d cycles",
+             ltx_flits - ltx0, window, real'(window) / real'(ltx_flits - ltx0), real'(slots) / real'(ltx_flits - ltx0), empty);
+    $display("response rate: the model had no erx response credit in %0d cycles", starved);
+    if (empty > 0) fail($sformatf("response rate: the model had no response waiting on erx in %0d cycles", empty));
+    egress_rate_check("responses with lines", window, ltx_flits - ltx0);
   endtask
 
   task automatic run_miss_latency();
@@ -3355,10 +3400,87 @@ module csa_tb;
     answer_meets_writeback();
     marks_full();
     read_waits_full_output();
+    credits_of_wrapped_queues();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
   endtask
+
+  // A link reset while the ingress request and response queues are full of host messages that
+  // etx may not take, each queue having taken a multiple of 64 messages and half its depth more
+  // since power-on emptied it, so that its contents straddle a wrap of its counts. No place is
+  // free, so no request or response credit may come back on lrx until etx takes those messages,
+  // and then exactly one for each.
+  task automatic credits_of_wrapped_queues();
+    string name[2] = '{"request", "response"};
+    int delivered[2];
+    int pad[2];
+    int most[2];
+    int chan[2] = '{CR_REQ, CR_RSP};
+    stop_traffic();
+    wait_quiet(20000, "wrapped queue counts");
+    link_cycles(40);
+    delivered = '{etx_requests, etx_responses};
+    for (int k = 0; k < 2; k++) begin
+      pad[k] = (256 - HDR_QUEUE_DEPTH / 2 - etx_pool.count[chan[k]] - delivered[k] % 64) % 64;
+      repeat (pad[k]) wrapped_queue_message(chan[k]);
+    end
+    wait_quiet(3000, "wrapped queue counts");
+    link_cycles(40);
+
+    // the adapter's etx credits are used up, and the queues then fill
+    for (int k = 0; k < 2; k++) begin
+      etx_withhold[chan[k]] = 1;
+      repeat (etx_pool.count[chan[k]] + HDR_QUEUE_DEPTH) wrapped_queue_message(chan[k]);
+    end
+    for (int i = 0; i < 3000 && host_tx.waiting() > 0; i++) link_cycles(1);
+    link_cycles(60);
+    $display("wrapped queue counts: %0d host requests and %0d host responses taken since power-on, %0d and %0d of them on etx",
+             etx_requests + HDR_QUEUE_DEPTH, etx_responses + HDR_QUEUE_DEPTH, etx_requests, etx_responses);
+    if (host_tx.waiting() > 0 || lrx_pool.count[CR_REQ] > 0 || lrx_pool.count[CR_RSP] > 0)
+      fail("wrapped queue counts: the ingress queues did not fill");
+
+    // the host sends nothing on either channel while it counts what comes back
+    host_tx.hold[CR_REQ] = 1;
+    host_tx.hold[CR_RSP] = 1;
+    pulse_link_reset(30);
+    most = '{0, 0};
+    for (int i = 0; i < 300; i++) begin
+      link_cycles(1);
+      for (int k = 0; k < 2; k++)
+        if (lrx_pool.count[chan[k]] > most[k]) begin
+          if (most[k] == 0)
+            fail($sformatf("wrapped queue counts: lrx returns %s credits after the link reset while the ingress %s queue is full with %0d host messages that etx may not take",
+                           name[k], name[k], HDR_QUEUE_DEPTH));
+          most[k] = lrx_pool.count[chan[k]];
+        end
+    end
+    $display("wrapped queue counts: at most %0d request and %0d response credits returned while the queues were full", most[0],
+             most[1]);
+
+    // once etx takes the messages their places come back, one each
+    for (int k = 0; k < 2; k++) etx_withhold[chan[k]] = 0;
+    for (int i = 0; i < 400 && (lrx_pool.count[CR_REQ] < HDR_QUEUE_DEPTH || lrx_pool.count[CR_RSP] < HDR_QUEUE_DEPTH); i++)
+      link_cycles(1);
+    link_cycles(40);
+    for (int k = 0; k < 2; k++)
+      if (lrx_pool.count[chan[k]] != HDR_QUEUE_DEPTH)
+        fail($sformatf("wrapped queue counts: the host holds %0d lrx %s credits once etx has taken the queued messages, expected %0d",
+                       lrx_pool.count[chan[k]], name[k], HDR_QUEUE_DEPTH));
+    host_tx.hold[CR_REQ] = 0;
+    host_tx.hold[CR_RSP] = 0;
+    wait_recovery_over();
+    wait_quiet(3000, "wrapped queue counts");
+  endtask
+
+  // a host message without a line: a read on the request channel, a note on the response channel
+  function automatic void wrapped_queue_message(int chan);
+    if (chan == CR_REQ) begin
+      host_new_request(0);
+    end else begin
+      host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'($urandom), {$urandom, $urandom}, 0, random_attr(), '0));
+    end
+  endfunction
 
   task automatic run_pipeline();
     line_t x[6];
@@ -3545,6 +3667,146 @@ module csa_tb;
     foreach (other[k]) pinned.delete(other[k]);
   endtask
 
+  // An emulator reset while the host holds ltx_ready low. The model's answers, a read and a
+  // response from before it wait in the packer behind a flit that the stall keeps open, which
+  // starts with the adapter's own answer to a miss in the first round and with an answer of the
+  // model in the second. The reset that opens each round restarts the egress queues, so the old
+  // messages held their first places, and the host keeps ltx stalled after the second reset while
+  // the model's new read, answers and response take the same places again. Every message of the
+  // model from after the reset must then leave on ltx.
+  function automatic bit read_inside(int txn);
+    if (!mpend.exists(txn)) return 0;
+    return mpend[txn].sent && !mpend[txn].gone;
+  endfunction
+
+  function automatic bit answer_inside(line_t x);
+    if (!snoop_of_line.exists(x)) return 0;
+    if (!snoops.exists(snoop_of_line[x])) return 0;
+    return snoops[snoop_of_line[x]].have_rsp;
+  endfunction
+
+  task automatic emu_reset_under_ltx_stall();
+    line_t old_lines[3];
+    line_t new_lines[4];
+    line_t old_read;
+    int read_txn[4];
+    int write_txn;
+    int released;
+    bit taken;
+    bit open;
+    int held[3];
+    bit over[3];
+    string name[3] = '{"request", "snoop", "response"};
+    logic [31:0] status;
+    for (int round = 0; round < 2; round++) begin
+      over = '{0, 0, 0};
+      host_gen = 0;
+      model_gen = 0;
+      wait_quiet(3000, "emulator reset under an ltx stall");
+      pulse_emu_reset(20);
+      link_cycles(200);
+      foreach (old_lines[k]) begin
+        old_lines[k] = spare_line();
+        model_take(old_lines[k], RD_OWN, 0);
+      end
+      wait_quiet(3000, "emulator reset under an ltx stall");
+
+      // the first answer fills the placed beats, and the rest wait in the packer
+      ltx_stall = 1000000;
+      if (round == 0) host_new_snoop(misses[0], SNP_DATA);
+      else host_new_snoop(old_lines[0], SNP_INV);
+      link_cycles(60);
+      foreach (old_lines[k]) host_new_snoop(old_lines[k], SNP_INV);
+      old_read = spare_line();
+      model_request(old_read, RD_SHARED);
+      host_new_request(1);
+      link_cycles(150);
+      if (ltx_ready || !ltx_valid) fail("emulator reset under an ltx stall: no beat waits on ltx");
+      pulse_emu_reset(20);
+      released = link_cycle;
+      for (int i = 0; i < 100; i++) begin
+        csr_read(REG_STATUS, status);
+        if (!status[3]) break;
+        link_cycles(10);
+      end
+      open = !status[3];
+      if (!open) begin
+        $display("emulator reset under an ltx stall, round %0d: STATUS.emu_reset stays set while ltx is stalled, so ltx is released",
+                 round);
+        ltx_stall = 0;
+      end
+
+      // new messages of the model in the restarted queues
+      foreach (new_lines[k]) begin
+        new_lines[k] = spare_line();
+        model_request(new_lines[k], RD_OWN);
+        read_txn[k] = mpend_line[new_lines[k]];
+        wait_on_erx(new_lines[k], "emulator reset under an ltx stall");
+      end
+
+      // the reads pass the filter once its table has been cleared, and the lines are then O
+      link_cycles(300);
+      foreach (new_lines[k]) host_new_snoop(new_lines[k], SNP_INV);
+      foreach (new_lines[k]) begin
+        wait_forwarded(new_lines[k], "emulator reset under an ltx stall");
+        wait_fwd_answered(new_lines[k], 400);
+      end
+      host_new_request(1);
+      write_txn = host_txn;
+      taken = 0;
+      for (int i = 0; i < 400 && !taken; i++) begin
+        link_cycles(1);
+        foreach (exp_ltx_rsp[j])
+          if (!exp_ltx_rsp[j].optional && int'(hdr_txn(exp_ltx_rsp[j].m.hdr)) == write_txn) taken = 1;
+      end
+      link_cycles(40);
+      if (open) begin
+        if (!ltx_valid || ltx_ready) fail("emulator reset under an ltx stall: ltx no longer stalled after the reset");
+        $display("emulator reset under an ltx stall, round %0d: ltx released %0d link cycles after the reset", round,
+                 link_cycle - released);
+      end
+      ltx_stall = 0;
+
+      // an erx place comes back only once ltx has taken its message whole
+      for (int i = 0; i < 100; i++) begin
+        held = '{0, 0, 0};
+        foreach (new_lines[k]) begin
+          if (read_inside(read_txn[k])) held[CR_REQ]++;
+          if (answer_inside(new_lines[k])) held[CR_SNP]++;
+        end
+        if (taken && host_req.exists(write_txn)) held[CR_RSP]++;
+        for (int c = 0; c < 3; c++)
+          if (erx_pool.count[c] + held[c] > erx_pool.places[c] && !over[c]) begin
+            over[c] = 1;
+            fail($sformatf("emulator reset under an ltx stall, round %0d: erx returned a %s place while %0d messages of the model from after the reset on that channel have not left on ltx",
+                           round, name[c], held[c]));
+          end
+        link_cycles(1);
+      end
+
+      foreach (new_lines[k]) begin
+        for (int i = 0; i < 600 && snoop_of_line.exists(new_lines[k]); i++) link_cycles(1);
+        if (snoop_of_line.exists(new_lines[k]))
+          fail($sformatf("emulator reset under an ltx stall, round %0d: the model's answer to the snoop of line %h, sent after the reset, never left on ltx",
+                         round, new_lines[k]));
+      end
+      foreach (new_lines[k]) begin
+        for (int i = 0; i < 600 && mpend.exists(read_txn[k]); i++) link_cycles(1);
+        if (mpend.exists(read_txn[k]))
+          fail($sformatf("emulator reset under an ltx stall, round %0d: the model's read of line %h, sent after the reset, %s",
+                         round, new_lines[k], mpend[read_txn[k]].gone ? "was never granted" : "never left on ltx"));
+      end
+      for (int i = 0; i < 600 && host_req.exists(write_txn); i++) link_cycles(1);
+      if (host_req.exists(write_txn))
+        fail($sformatf("emulator reset under an ltx stall, round %0d: the model's response to a host write, sent after the reset, never left on ltx",
+                       round));
+      wait_quiet(3000, "emulator reset under an ltx stall");
+      foreach (old_lines[k]) pinned.delete(old_lines[k]);
+      foreach (new_lines[k]) pinned.delete(new_lines[k]);
+      pinned.delete(old_read);
+    end
+  endtask
+
   task automatic run_reset_emu();
     line_t held[$];
     line_t c;
@@ -3641,6 +3903,7 @@ module csa_tb;
     stall_wb_snoop = SNP_INV;
     pinned.delete(wb);
     grant_after_emu_reset();
+    emu_reset_under_ltx_stall();
     model_gen = 1;
 
     // every etx request credit that the emulator advertised again is used
