@@ -3355,6 +3355,7 @@ module csa_tb;
     answer_meets_writeback();
     marks_full();
     read_waits_full_output();
+    writeback_waiting_at_reset();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
@@ -4910,6 +4911,109 @@ module csa_tb;
     pulse_link_reset(30);
     wait_recovery_over();
     credits_home("request places restored");
+  endtask
+
+  // a further snoop of a line whose earlier snoop may still be open
+  function automatic void host_another_snoop(line_t x, logic [7:0] op);
+    int txn;
+    msg_t m;
+    txn = next_snoop_txn();
+    m = make_msg(CR_SNP, op, 12'(txn), line_addr(x), 0, random_attr(), '0);
+    snoops[txn] = '{m: m, default: 0};
+    answered.delete(txn);
+    snoop_of_line[x] = txn;
+    host_tx.push(m);
+    trace(x, {"queued ", msg_text(m)});
+  endfunction
+
+  // A DIRTY_EVICT waits ahead of the filter while the model's answer carries its data to the host,
+  // which then writes the line, and a link reset comes before the DIRTY_EVICT passes. It must pass
+  // again as CLEAN_EVICT. In the first round it waits for the answer to a second snoop of its
+  // line, which the model gives only after the reset. In the second it waits behind a read that
+  // finds the request tracker full, and two link resets pass before the grants free an entry.
+  task automatic writeback_waiting_at_reset();
+    line_t x;
+    line_t reads[16];
+    line_t waiting;
+    int first;
+    int second;
+    int seen;
+    string what;
+    what = "write-back ahead of the filter at a link reset";
+    for (int round = 0; round < 2; round++) begin
+      x = fresh_line(101 + round);
+      model_take(x, RD_OWN, 1);
+      wait_quiet(3000, what);
+      evict_op.delete(x);
+      if (round == 0) begin
+        model_hold_answers = 1;
+        host_new_snoop(x, SNP_INV);
+        first = snoop_of_line[x];
+        host_another_snoop(x, SNP_INV);
+        second = snoop_of_line[x];
+        for (int i = 0; i < 400 && !(snoop_forwarded(first) && snoop_forwarded(second)); i++) link_cycles(1);
+        if (!snoop_forwarded(first) || !snoop_forwarded(second))
+          fail($sformatf("%s: the two snoops of line %h were not both forwarded", what, x));
+        model_request(x, DIRTY_EVICT);
+        wait_on_erx(x, what);
+        link_cycles(40);
+        write_after_answer[x] = 1;
+        model_steps(1, what);
+        for (int i = 0; i < 400 && !answered.exists(first); i++) link_cycles(1);
+      end else begin
+        host_hold_grants = 1;
+        foreach (reads[k]) begin
+          reads[k] = fresh_line(196 + k);
+          model_request(reads[k], RD_SHARED);
+        end
+        seen = 0;
+        for (int i = 0; i < 3000 && seen < 16; i++) begin
+          link_cycles(1);
+          seen = 0;
+          foreach (reads[k]) seen += rd_seen(reads[k]);
+        end
+        if (seen < 16) fail($sformatf("%s: %0d of 16 reads reached the host", what, seen));
+        waiting = fresh_line(212);
+        model_request(waiting, RD_SHARED);
+        model_request(x, DIRTY_EVICT);
+        wait_on_erx(x, what);
+        link_cycles(40);
+        write_after_answer[x] = 1;
+        host_new_snoop(x, SNP_INV);
+        first = snoop_of_line[x];
+        wait_answered(x, what);
+      end
+      if (!answered.exists(first) || !answer_was(x, ANS_FWD, 1))
+        fail($sformatf("%s: the model's answer did not carry the data of line %h to the host before the reset", what, x));
+      if (evict_op.exists(x)) fail($sformatf("%s: the write-back of line %h left before the link reset", what, x));
+      pulse_link_reset(10);
+      if (round == 0) begin
+        model_hold_answers = 0;
+      end else begin
+        link_cycles(400);
+        if (evict_op.exists(x))
+          fail($sformatf("%s: the write-back of line %h left while the read ahead of it waited for the tracker", what, x));
+        pulse_link_reset(10);
+        host_hold_grants = 0;
+        release_grants();
+      end
+      wait_recovery_over();
+      wait_quiet(4000, what);
+      if (!evict_op.exists(x))
+        fail($sformatf("%s: the write-back of line %h never left on ltx", what, x));
+      else if (evict_op[x] != CLEAN_EVICT || evict_data[x])
+        fail($sformatf("%s: the write-back of line %h, whose data the model's answer carried before the reset, left as %02h%s after it, expected CLEAN_EVICT",
+                       what, x, evict_op[x], with_data(evict_data[x])));
+      if (host_ver[x] != latest[x])
+        fail($sformatf("%s: the host holds version %0d of line %h after its own write of version %0d", what, host_ver[x], x,
+                       latest[x]));
+      write_after_answer.delete(x);
+      pinned.delete(x);
+      if (round == 1) begin
+        foreach (reads[k]) pinned.delete(reads[k]);
+        pinned.delete(waiting);
+      end
+    end
   endtask
 
   initial begin
