@@ -194,6 +194,8 @@ package csa_ref_pkg;
     // tracked reads whose lines a link reset took out of the table; until they are placed again a
     // snoop of the line is forwarded
     bit         placing[line_t];
+    // lines whose grant lrx has taken and the model has not, at a link reset
+    bit         grant_inside[line_t];
     bit         go_wb_wait[line_t];
     logic [1:0] wb_recovery[line_t];
 
@@ -551,11 +553,16 @@ package csa_ref_pkg;
       touch(x);
     endfunction
 
+    function void grant_waits(line_t x);
+      grant_inside[x] = 1;
+    endfunction
+
     // A read that ltx took whole stays tracked, and its line is placed again as S or O. One whose
     // grant has arrived may have left the tracker before the reset, and its line then stays I.
     // A granted read leaves the tracker once the snoops that lrx took ahead of its grant are
     // decided, so it may still be there if one of them is open (undecided from the stamp on) or
-    // the grant is recent.
+    // the grant is recent. A grant that has not yet reached the model may also keep its line
+    // tracked, since the model can take it after FLUSH.
     function void link_reset(longint undecided);
       state_t placed;
       line_t gone[$];
@@ -567,7 +574,7 @@ package csa_ref_pkg;
       foreach (rd_ltx[x]) begin
         placed = rd_own.exists(x) && rd_own[x] ? ST_O : ST_S | ST_O;
         if (go_lrx.exists(x) && go_lrx[x] >= rd_ltx[x]) begin
-          if (go_lrx[x] < undecided && go_cycle[x] + 100 < now) begin
+          if (go_lrx[x] < undecided && go_cycle[x] + 100 < now && !grant_inside.exists(x)) begin
             gone.push_back(x);
             continue;
           end
@@ -581,6 +588,7 @@ package csa_ref_pkg;
         rd_txn.delete(gone[i]);
         go_lrx.delete(gone[i]);
       end
+      grant_inside.delete();
       foreach (window[x]) window[x] = ST_ANY;
       recovery_yes = 1;
       recovery_no = 0;

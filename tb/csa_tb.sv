@@ -2155,6 +2155,9 @@ module csa_tb;
     reopen = lrx_open;
     reopened = lrx_open_msg;
     if (lrx_open) lrx_drop_open();
+    foreach (exp_etx_rsp[i])
+      if (!exp_etx_rsp[i].optional && hdr_op(exp_etx_rsp[i].m.hdr) inside {GO_S, GO_O})
+        filter.grant_waits(hdr_line(exp_etx_rsp[i].m.hdr));
     filter.link_reset(undecided);
     if (next_host_req_places > 0) begin
       host_places[CR_REQ] = next_host_req_places;
@@ -3356,6 +3359,7 @@ module csa_tb;
     marks_full();
     read_waits_full_output();
     writeback_waiting_at_reset();
+    grant_behind_flush();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
@@ -5013,6 +5017,57 @@ module csa_tb;
         foreach (reads[k]) pinned.delete(reads[k]);
         pinned.delete(waiting);
       end
+    end
+  endtask
+
+  // A grant that lrx took before a link reset waits for an etx response credit, and its read has
+  // left the request tracker. FLUSH has no such wait. Either the grant reaches the model ahead of
+  // FLUSH, which drops the line, or the model takes it after FLUSH and holds the line, which must
+  // then still be tracked, so that a snoop of it after recovery is forwarded. The first round
+  // reads with RD_OWN and writes the line, the second reads with RD_SHARED.
+  task automatic grant_behind_flush();
+    line_t x;
+    int txn;
+    bit flush_first;
+    string what;
+    what = "grant behind FLUSH";
+    for (int round = 0; round < 2; round++) begin
+      x = fresh_line(103 + round);
+      host_hold_grants = 1;
+      model_request(x, round ? RD_SHARED : RD_OWN);
+      txn = mpend_line[x];
+      wait_held_grant(x);
+      etx_withhold[CR_RSP] = 1;
+      for (int i = 0; i < 40 && etx_pool.count[CR_RSP] > 0; i++) begin
+        host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'(i), {$urandom, $urandom}, 0, random_attr(), '0));
+        link_cycles(10);
+      end
+      host_hold_grants = 0;
+      release_grant(x);
+      for (int i = 0; i < 400 && !go_seq.exists(txn); i++) link_cycles(1);
+      if (!go_seq.exists(txn)) fail($sformatf("%s: lrx did not take the grant of line %h", what, x));
+      link_cycles(100);
+      pulse_link_reset(10);
+      for (int i = 0; i < 300 && flush_expected; i++) link_cycles(1);
+      flush_first = !flush_expected;
+      etx_withhold[CR_RSP] = 0;
+      for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+      if (mpend.exists(txn)) fail($sformatf("%s: the grant of line %h never reached the model", what, x));
+      wait_recovery_over();
+      if (mcache.exists(x)) begin
+        $display("%s: the model took the grant of line %h after FLUSH (FLUSH reached etx while the grant waited: %0d)",
+                 what, x, flush_first);
+        if (round == 0) model_modify(x);
+        link_cycles(40);
+        snoop_and_wait(x, SNP_INV);
+        if (!answer_was(x, ANS_FWD, round == 0))
+          fail($sformatf("%s: the snoop of line %h, which the model holds since a %s that reached it after FLUSH, was %s, expected to be forwarded",
+                         what, x, round ? "GO_S" : "GO_O", last_answer_text(x)));
+      end else begin
+        $display("%s: the grant of line %h reached the model ahead of FLUSH, which dropped the line", what, x);
+      end
+      wait_quiet(3000, what);
+      pinned.delete(x);
     end
   endtask
 
