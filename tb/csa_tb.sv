@@ -3360,6 +3360,7 @@ module csa_tb;
     read_waits_full_output();
     writeback_waiting_at_reset();
     grant_behind_flush();
+    placement_under_snoops();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
@@ -5069,6 +5070,99 @@ module csa_tb;
       wait_quiet(3000, what);
       pinned.delete(x);
     end
+  endtask
+
+  // snoops of one line every 10 to 20 link cycles, issued whatever is still open
+  bit    snoop_storm = 0;
+  line_t storm_line;
+  int    storm_wait = 0;
+
+  always @(posedge link_clk)
+    if (link_rst_n && snoop_storm) begin
+      if (storm_wait > 0) begin
+        storm_wait--;
+      end else begin
+        host_another_snoop(storm_line, SNP_INV);
+        storm_wait = 9 + $urandom_range(10);
+      end
+    end
+
+  // A read that ltx took before a link reset waits for its grant, and from the end of the reset on
+  // the host snoops its line every 10 to 20 link cycles, so that a forwarded snoop of the line is
+  // nearly always open. The FLUSH_ACK, held until the table has been cleared, and a read of
+  // another set behind it must pass meanwhile. Each snoop costs the filter three port operations
+  // (the forward, and the lookup and row write of its response), which leaves at least seven
+  // cycles in ten for the five of the FLUSH_ACK, the line's placement and the read. With the
+  // crossing into the link domain, F0 to F3 and at most two flits in the packer, the read reaches
+  // ltx, and STATUS.recovery reads low, within about 40 link cycles of erx taking them. Both are
+  // held to 100, which leaves room for ltx_ready at 90%. Once the snoops stop, the read's line
+  // must be in the table as S.
+  task automatic placement_under_snoops();
+    localparam int BOUND = 100;
+    line_t x;
+    line_t y;
+    int txn;
+    int acked;
+    int taken;
+    int y_wait;
+    int recovery_wait;
+    logic [31:0] status;
+    string what;
+    what = "placement under snoops";
+    x = fresh_line(105);
+    y = fresh_line(106);
+    host_hold_grants = 1;
+    model_request(x, RD_SHARED);
+    txn = mpend_line[x];
+    wait_held_grant(x);
+    flush_ack_hold = 1;
+    pulse_link_reset(10);
+    storm_line = x;
+    storm_wait = 20;
+    snoop_storm = 1;
+    link_cycles(400);
+
+    flush_ack_hold = 0;
+    model_flush_ack();
+    model_request(y, RD_SHARED);
+    for (int i = 0; i < 400 && flush_ack_at == 0; i++) link_cycles(1);
+    acked = link_cycle;
+    for (int i = 0; i < 400 && !request_on_erx(y); i++) link_cycles(1);
+    taken = link_cycle;
+    fork
+      for (y_wait = 0; y_wait <= BOUND && !rd_seen(y); y_wait++) link_cycles(1);
+      begin
+        status = 32'h4;
+        while (status[2] && link_cycle - acked <= BOUND) csr_read(REG_STATUS, status);
+        recovery_wait = link_cycle - acked;
+      end
+    join
+    if (!rd_seen(y))
+      fail($sformatf("%s: the RD_SHARED of line %h did not reach ltx within %0d link cycles of erx while the host snooped line %h",
+                     what, y, BOUND, x));
+    else
+      $display("%s: the RD_SHARED of line %h reached ltx %0d link cycles after erx took it", what, y, y_wait);
+    if (status[2])
+      fail($sformatf("%s: STATUS.recovery still set %0d link cycles after erx took the FLUSH_ACK while the host snooped line %h",
+                     what, recovery_wait, x));
+    else
+      $display("%s: STATUS.recovery read low %0d link cycles after erx took the FLUSH_ACK", what, recovery_wait);
+    snoop_storm = 0;
+
+    for (int i = 0; i < 3000 && snoops_open() > 0; i++) link_cycles(1);
+    wait_recovery_over();
+    host_hold_grants = 0;
+    release_grants();
+    for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+    if (!mcache.exists(x)) fail($sformatf("%s: the model never took the grant of line %h", what, x));
+    link_cycles(40);
+    snoop_and_wait(x, SNP_DATA);
+    if (!answer_was(x, ANS_SHARE, 0))
+      fail($sformatf("%s: the snoop of line %h, which the model holds shared since its grant, was %s, expected RSP_S from the adapter",
+                     what, x, last_answer_text(x)));
+    wait_quiet(3000, what);
+    pinned.delete(x);
+    pinned.delete(y);
   endtask
 
   initial begin
