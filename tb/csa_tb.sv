@@ -2157,6 +2157,9 @@ module csa_tb;
     reopen = lrx_open;
     reopened = lrx_open_msg;
     if (lrx_open) lrx_drop_open();
+    foreach (exp_etx_rsp[i])
+      if (!exp_etx_rsp[i].optional && hdr_op(exp_etx_rsp[i].m.hdr) inside {GO_S, GO_O})
+        filter.grant_waits(hdr_line(exp_etx_rsp[i].m.hdr));
     filter.link_reset(undecided);
     if (next_host_req_places > 0) begin
       host_places[CR_REQ] = next_host_req_places;
@@ -3401,6 +3404,9 @@ module csa_tb;
     marks_full();
     read_waits_full_output();
     credits_of_wrapped_queues();
+    writeback_waiting_at_reset();
+    grant_behind_flush();
+    placement_under_snoops();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
@@ -5173,6 +5179,253 @@ module csa_tb;
     pulse_link_reset(30);
     wait_recovery_over();
     credits_home("request places restored");
+  endtask
+
+  // a further snoop of a line whose earlier snoop may still be open
+  function automatic void host_another_snoop(line_t x, logic [7:0] op);
+    int txn;
+    msg_t m;
+    txn = next_snoop_txn();
+    m = make_msg(CR_SNP, op, 12'(txn), line_addr(x), 0, random_attr(), '0);
+    snoops[txn] = '{m: m, default: 0};
+    answered.delete(txn);
+    snoop_of_line[x] = txn;
+    host_tx.push(m);
+    trace(x, {"queued ", msg_text(m)});
+  endfunction
+
+  // A DIRTY_EVICT waits ahead of the filter while the model's answer carries its data to the host,
+  // which then writes the line, and a link reset comes before the DIRTY_EVICT passes. It must pass
+  // again as CLEAN_EVICT. In the first round it waits for the answer to a second snoop of its
+  // line, which the model gives only after the reset. In the second it waits behind a read that
+  // finds the request tracker full, and two link resets pass before the grants free an entry.
+  task automatic writeback_waiting_at_reset();
+    line_t x;
+    line_t reads[16];
+    line_t waiting;
+    int first;
+    int second;
+    int seen;
+    string what;
+    what = "write-back ahead of the filter at a link reset";
+    for (int round = 0; round < 2; round++) begin
+      x = fresh_line(101 + round);
+      model_take(x, RD_OWN, 1);
+      wait_quiet(3000, what);
+      evict_op.delete(x);
+      if (round == 0) begin
+        model_hold_answers = 1;
+        host_new_snoop(x, SNP_INV);
+        first = snoop_of_line[x];
+        host_another_snoop(x, SNP_INV);
+        second = snoop_of_line[x];
+        for (int i = 0; i < 400 && !(snoop_forwarded(first) && snoop_forwarded(second)); i++) link_cycles(1);
+        if (!snoop_forwarded(first) || !snoop_forwarded(second))
+          fail($sformatf("%s: the two snoops of line %h were not both forwarded", what, x));
+        model_request(x, DIRTY_EVICT);
+        wait_on_erx(x, what);
+        link_cycles(40);
+        write_after_answer[x] = 1;
+        model_steps(1, what);
+        for (int i = 0; i < 400 && !answered.exists(first); i++) link_cycles(1);
+      end else begin
+        host_hold_grants = 1;
+        foreach (reads[k]) begin
+          reads[k] = fresh_line(196 + k);
+          model_request(reads[k], RD_SHARED);
+        end
+        seen = 0;
+        for (int i = 0; i < 3000 && seen < 16; i++) begin
+          link_cycles(1);
+          seen = 0;
+          foreach (reads[k]) seen += rd_seen(reads[k]);
+        end
+        if (seen < 16) fail($sformatf("%s: %0d of 16 reads reached the host", what, seen));
+        waiting = fresh_line(212);
+        model_request(waiting, RD_SHARED);
+        model_request(x, DIRTY_EVICT);
+        wait_on_erx(x, what);
+        link_cycles(40);
+        write_after_answer[x] = 1;
+        host_new_snoop(x, SNP_INV);
+        first = snoop_of_line[x];
+        wait_answered(x, what);
+      end
+      if (!answered.exists(first) || !answer_was(x, ANS_FWD, 1))
+        fail($sformatf("%s: the model's answer did not carry the data of line %h to the host before the reset", what, x));
+      if (evict_op.exists(x)) fail($sformatf("%s: the write-back of line %h left before the link reset", what, x));
+      pulse_link_reset(10);
+      if (round == 0) begin
+        model_hold_answers = 0;
+      end else begin
+        link_cycles(400);
+        if (evict_op.exists(x))
+          fail($sformatf("%s: the write-back of line %h left while the read ahead of it waited for the tracker", what, x));
+        pulse_link_reset(10);
+        host_hold_grants = 0;
+        release_grants();
+      end
+      wait_recovery_over();
+      wait_quiet(4000, what);
+      if (!evict_op.exists(x))
+        fail($sformatf("%s: the write-back of line %h never left on ltx", what, x));
+      else if (evict_op[x] != CLEAN_EVICT || evict_data[x])
+        fail($sformatf("%s: the write-back of line %h, whose data the model's answer carried before the reset, left as %02h%s after it, expected CLEAN_EVICT",
+                       what, x, evict_op[x], with_data(evict_data[x])));
+      if (host_ver[x] != latest[x])
+        fail($sformatf("%s: the host holds version %0d of line %h after its own write of version %0d", what, host_ver[x], x,
+                       latest[x]));
+      write_after_answer.delete(x);
+      pinned.delete(x);
+      if (round == 1) begin
+        foreach (reads[k]) pinned.delete(reads[k]);
+        pinned.delete(waiting);
+      end
+    end
+  endtask
+
+  // A grant that lrx took before a link reset waits for an etx response credit, and its read has
+  // left the request tracker. FLUSH has no such wait. Either the grant reaches the model ahead of
+  // FLUSH, which drops the line, or the model takes it after FLUSH and holds the line, which must
+  // then still be tracked, so that a snoop of it after recovery is forwarded. The first round
+  // reads with RD_OWN and writes the line, the second reads with RD_SHARED.
+  task automatic grant_behind_flush();
+    line_t x;
+    int txn;
+    bit flush_first;
+    string what;
+    what = "grant behind FLUSH";
+    for (int round = 0; round < 2; round++) begin
+      x = fresh_line(103 + round);
+      host_hold_grants = 1;
+      model_request(x, round ? RD_SHARED : RD_OWN);
+      txn = mpend_line[x];
+      wait_held_grant(x);
+      etx_withhold[CR_RSP] = 1;
+      for (int i = 0; i < 40 && etx_pool.count[CR_RSP] > 0; i++) begin
+        host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'(i), {$urandom, $urandom}, 0, random_attr(), '0));
+        link_cycles(10);
+      end
+      host_hold_grants = 0;
+      release_grant(x);
+      for (int i = 0; i < 400 && !go_seq.exists(txn); i++) link_cycles(1);
+      if (!go_seq.exists(txn)) fail($sformatf("%s: lrx did not take the grant of line %h", what, x));
+      link_cycles(100);
+      pulse_link_reset(10);
+      for (int i = 0; i < 300 && flush_expected; i++) link_cycles(1);
+      flush_first = !flush_expected;
+      etx_withhold[CR_RSP] = 0;
+      for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+      if (mpend.exists(txn)) fail($sformatf("%s: the grant of line %h never reached the model", what, x));
+      wait_recovery_over();
+      if (mcache.exists(x)) begin
+        $display("%s: the model took the grant of line %h after FLUSH (FLUSH reached etx while the grant waited: %0d)",
+                 what, x, flush_first);
+        if (round == 0) model_modify(x);
+        link_cycles(40);
+        snoop_and_wait(x, SNP_INV);
+        if (!answer_was(x, ANS_FWD, round == 0))
+          fail($sformatf("%s: the snoop of line %h, which the model holds since a %s that reached it after FLUSH, was %s, expected to be forwarded",
+                         what, x, round ? "GO_S" : "GO_O", last_answer_text(x)));
+      end else begin
+        $display("%s: the grant of line %h reached the model ahead of FLUSH, which dropped the line", what, x);
+      end
+      wait_quiet(3000, what);
+      pinned.delete(x);
+    end
+  endtask
+
+  // snoops of one line every 10 to 20 link cycles, issued whatever is still open
+  bit    snoop_storm = 0;
+  line_t storm_line;
+  int    storm_wait = 0;
+
+  always @(posedge link_clk)
+    if (link_rst_n && snoop_storm) begin
+      if (storm_wait > 0) begin
+        storm_wait--;
+      end else begin
+        host_another_snoop(storm_line, SNP_INV);
+        storm_wait = 9 + $urandom_range(10);
+      end
+    end
+
+  // A read that ltx took before a link reset waits for its grant, and from the end of the reset on
+  // the host snoops its line every 10 to 20 link cycles, so that a forwarded snoop of the line is
+  // nearly always open. The FLUSH_ACK, held until the table has been cleared, and a read of
+  // another set behind it must pass meanwhile. Each snoop costs the filter three port operations
+  // (the forward, and the lookup and row write of its response), which leaves at least seven
+  // cycles in ten for the five of the FLUSH_ACK, the line's placement and the read. With the
+  // crossing into the link domain, F0 to F3 and at most two flits in the packer, the read reaches
+  // ltx, and STATUS.recovery reads low, within about 40 link cycles of erx taking them. Both are
+  // held to 100, which leaves room for ltx_ready at 90%. Once the snoops stop, the read's line
+  // must be in the table as S.
+  task automatic placement_under_snoops();
+    localparam int BOUND = 100;
+    line_t x;
+    line_t y;
+    int txn;
+    int acked;
+    int taken;
+    int y_wait;
+    int recovery_wait;
+    logic [31:0] status;
+    string what;
+    what = "placement under snoops";
+    x = fresh_line(105);
+    y = fresh_line(106);
+    host_hold_grants = 1;
+    model_request(x, RD_SHARED);
+    txn = mpend_line[x];
+    wait_held_grant(x);
+    flush_ack_hold = 1;
+    pulse_link_reset(10);
+    storm_line = x;
+    storm_wait = 20;
+    snoop_storm = 1;
+    link_cycles(400);
+
+    flush_ack_hold = 0;
+    model_flush_ack();
+    model_request(y, RD_SHARED);
+    for (int i = 0; i < 400 && flush_ack_at == 0; i++) link_cycles(1);
+    acked = link_cycle;
+    for (int i = 0; i < 400 && !request_on_erx(y); i++) link_cycles(1);
+    taken = link_cycle;
+    fork
+      for (y_wait = 0; y_wait <= BOUND && !rd_seen(y); y_wait++) link_cycles(1);
+      begin
+        status = 32'h4;
+        while (status[2] && link_cycle - acked <= BOUND) csr_read(REG_STATUS, status);
+        recovery_wait = link_cycle - acked;
+      end
+    join
+    if (!rd_seen(y))
+      fail($sformatf("%s: the RD_SHARED of line %h did not reach ltx within %0d link cycles of erx while the host snooped line %h",
+                     what, y, BOUND, x));
+    else
+      $display("%s: the RD_SHARED of line %h reached ltx %0d link cycles after erx took it", what, y, y_wait);
+    if (status[2])
+      fail($sformatf("%s: STATUS.recovery still set %0d link cycles after erx took the FLUSH_ACK while the host snooped line %h",
+                     what, recovery_wait, x));
+    else
+      $display("%s: STATUS.recovery read low %0d link cycles after erx took the FLUSH_ACK", what, recovery_wait);
+    snoop_storm = 0;
+
+    for (int i = 0; i < 3000 && snoops_open() > 0; i++) link_cycles(1);
+    wait_recovery_over();
+    host_hold_grants = 0;
+    release_grants();
+    for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+    if (!mcache.exists(x)) fail($sformatf("%s: the model never took the grant of line %h", what, x));
+    link_cycles(40);
+    snoop_and_wait(x, SNP_DATA);
+    if (!answer_was(x, ANS_SHARE, 0))
+      fail($sformatf("%s: the snoop of line %h, which the model holds shared since its grant, was %s, expected RSP_S from the adapter",
+                     what, x, last_answer_text(x)));
+    wait_quiet(3000, what);
+    pinned.delete(x);
+    pinned.delete(y);
   endtask
 
   initial begin
