@@ -461,7 +461,12 @@ link_rst_n alone
     the filter again after the reset, in its order on erx, and leaves on ltx
     as the rules of recovery decide. One that ltx had taken whole is not sent
     again. A DIRTY_EVICT or back-invalidation write-back whose data an answer
-    had carried to the host before the reset passes again as CLEAN_EVICT. A
+    had taken before the reset passes again as CLEAN_EVICT. An answer has
+    taken that data when it took it from the write-back and ltx had taken the
+    answer whole, and, for a DIRTY_EVICT, when an RSP_I, RSP_S or BI_ACK with
+    data passed the filter while the DIRTY_EVICT still waited ahead of it (in
+    the egress request queue or among the filter's staged requests). Such an
+    answer that ltx had not taken whole passes again with its data. A
     read that ltx had taken whole stays in the request tracker, and its line
     is entered in the table again after the reset, as S for RD_SHARED and O
     for RD_OWN. Until then a snoop of that line is forwarded.

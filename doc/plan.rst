@@ -182,10 +182,13 @@ off, and fails if it is no longer found.
   Entries released out of order (a FLUSH_ACK consumed, a back-invalidation's
   write-back sent ahead of older answers) are marked done and passed over when
   taken again. A write-back whose data an answer carried to the host is
-  marked as given, and passes again as CLEAN_EVICT. Reads that ltx took whole
-  stay in the request tracker and are placed in the table again by the
-  filter, ahead of the model's requests, so that their grants find their
-  lines tracked. Only the FLUSH_ACK of the last FLUSH ends recovery, since a
+  marked as given, and passes again as CLEAN_EVICT. So is a DIRTY_EVICT that
+  still waits ahead of the filter when a model answer with the line's data
+  passes it, by the queue place that the filter's compare in F1 finds. The
+  table and the marks that show this until then are cleared by the link
+  reset. Reads that ltx took whole stay in the request tracker and are
+  placed in the table again by the filter, ahead of the model's requests, so
+  that their grants find their lines tracked. Only the FLUSH_ACK of the last FLUSH ends recovery, since a
   FLUSH sent before the reset is still delivered and answered.
 
 The models are cut to fit five minutes each. The message model has two lines

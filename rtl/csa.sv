@@ -221,6 +221,7 @@ module csa #(
     .rd_last_data  (ireq_rd_last_data),
     .rd_match_key  ('0),
     .rd_match      (),
+    .rd_match_pos  (),
     .rd_rewind      (1'b0),
     .rd_done_valid  ('0),
     .rd_done_pos    ('0),
@@ -253,6 +254,7 @@ module csa #(
     .rd_last_data  (isnp_rd_last_data),
     .rd_match_key  ('0),
     .rd_match      (),
+    .rd_match_pos  (),
     .rd_rewind      (1'b0),
     .rd_done_valid  ('0),
     .rd_done_pos    ('0),
@@ -285,6 +287,7 @@ module csa #(
     .rd_last_data  (irsp_rd_last_data),
     .rd_match_key  ('0),
     .rd_match      (),
+    .rd_match_pos  (),
     .rd_rewind      (1'b0),
     .rd_done_valid  ('0),
     .rd_done_pos    ('0),
@@ -347,6 +350,7 @@ module csa #(
   logic [1:0][POS_WIDTH-1:0]     ereq_rd_pos;
   logic [1:0][POS_WIDTH-1:0]     esnp_rd_pos;
   logic [1:0][POS_WIDTH-1:0]     ersp_rd_pos;
+  logic [POS_WIDTH-1:0]          ereq_rd_evict_pos;
   logic [1:0][3:0]               ersp_rd_pos_wide;
   logic [1:0]                    ereq_rd_done;
   logic [1:0]                    ereq_rd_given;
@@ -390,6 +394,7 @@ module csa #(
     .rd_last_data  (),
     .rd_match_key  ({6'd0, 64'd0, filter_line, 18'd0, OP_DIRTY_EVICT}),
     .rd_match      (ereq_rd_evict),
+    .rd_match_pos  (ereq_rd_evict_pos),
     .rd_rewind      (link_xrst[HOLD_EREQ]),
     .rd_done_valid  (ereq_rd_done_valid),
     .rd_done_pos    (ereq_rd_done_pos),
@@ -422,6 +427,7 @@ module csa #(
     .rd_last_data  (),
     .rd_match_key  ({6'd0, 63'd0, 1'b1, filter_line, 26'd0}),
     .rd_match      (esnp_rd_answer),
+    .rd_match_pos  (),
     .rd_rewind      (link_xrst[HOLD_ESNP]),
     .rd_done_valid  (esnp_rd_done_valid),
     .rd_done_pos    (esnp_rd_done_pos),
@@ -454,6 +460,7 @@ module csa #(
     .rd_last_data  (),
     .rd_match_key  ('0),
     .rd_match      (),
+    .rd_match_pos  (),
     .rd_rewind      (link_xrst[HOLD_ERSP]),
     .rd_done_valid  (ersp_rd_done_valid),
     .rd_done_pos    (ersp_rd_done_pos),
@@ -662,6 +669,7 @@ module csa #(
     .esnp_rd_given_freed (esnp_rd_given_freed[0]),
     .esnp_rd_take       (esnp_rd_take),
     .ereq_rd_evict      (ereq_rd_evict),
+    .ereq_rd_evict_pos  (4'(ereq_rd_evict_pos)),
     .esnp_rd_answer     (esnp_rd_answer),
     .filter_line        (filter_line),
     .irsp_wr_count      (irsp_wr_count),

@@ -31,6 +31,7 @@ module csa_hdr_queue #(
   output logic [1:0][WIDTH-1:0]  rd_last_data,
   input  logic [WIDTH-1:0]       rd_match_key,
   output logic                   rd_match,
+  output logic [POS_WIDTH-1:0]   rd_match_pos,
 
   // replay: entries are released in order once done, and taken again from
   // the oldest one not released after a rewind
@@ -424,7 +425,9 @@ module csa_hdr_queue #(
   // An entry that the synchronized write pointer shows and that has not been
   // taken is compared with the reader's key over the MATCH_BITS. The entries
   // shown are kept a cycle late, so an entry counts from one cycle after it
-  // is shown until one cycle after its take.
+  // is shown until one cycle after its take. The place of a match is the OR
+  // of the matching places, which the reader uses only where one entry at
+  // most can match.
   if (MATCH_BITS != '0) begin : g_match
     logic [1:0][LANE_DEPTH-1:0] unread;
 
@@ -441,14 +444,18 @@ module csa_hdr_queue #(
     end
 
     always_comb begin
-      rd_match = 1'b0;
+      rd_match     = 1'b0;
+      rd_match_pos = '0;
       for (int lane = 0; lane < 2; lane++)
         for (int entry = 0; entry < LANE_DEPTH; entry++)
-          if (unread[lane][entry] && ((lane_mem[lane][entry] ^ rd_match_key) & MATCH_BITS) == '0)
-            rd_match = 1'b1;
+          if (unread[lane][entry] && ((lane_mem[lane][entry] ^ rd_match_key) & MATCH_BITS) == '0) begin
+            rd_match     = 1'b1;
+            rd_match_pos = rd_match_pos | {ADDR_WIDTH'(entry), 1'(lane)};
+          end
     end
   end else begin : g_no_match
-    assign rd_match = 1'b0;
+    assign rd_match     = 1'b0;
+    assign rd_match_pos = '0;
   end
 
   // each Gray pointer steps at most one bit a clock

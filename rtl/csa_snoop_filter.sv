@@ -44,6 +44,7 @@ module csa_snoop_filter
   input  logic                        esnp_rd_given_freed,
   output logic [1:0]                  esnp_rd_take,
   input  logic                        ereq_rd_evict,
+  input  logic [3:0]                  ereq_rd_evict_pos,
   input  logic                        esnp_rd_answer,
   output logic [37:0]                 filter_line,
 
@@ -568,6 +569,7 @@ module csa_snoop_filter
   logic         d_end_recovery;
   logic         d_bi_done;
   logic         d_mark;
+  logic         d_carried;
   logic         d_wait;
   logic         d_done;
   logic         d_give;
@@ -805,7 +807,9 @@ module csa_snoop_filter
   logic               f1_r1_block;
   logic [3:0]         staged;
   logic               f1_staged_evict;
+  logic [3:0]         f1_staged_evict_pos;
   logic               f2_behind_evict;
+  logic [3:0]         f2_evict_pos;
   logic               f1_beside;
   logic               f1_unplaced;
   logic               f2_unplaced;
@@ -847,13 +851,17 @@ module csa_snoop_filter
   end
 
   // DIRTY_EVICTs of the line among the staged requests, from the oldest one not yet committed,
-  // and in the egress request queue
+  // and in the egress request queue, with the queue place of the one that the model can have
   always_comb begin
-    f1_staged_evict = 1'b0;
+    logic staged_evict;
+    f1_staged_evict     = 1'b0;
+    f1_staged_evict_pos = '0;
     for (int k = 0; k < 4; k++) begin
-      staged[k]       = {1'b0, 2'(k) - request_commit[1:0]} < request_wr - request_commit;
-      f1_staged_evict = f1_staged_evict || (staged[k] && hdr_opcode(request_msg[k].hdr) == OP_DIRTY_EVICT &&
-                                            line_of(request_msg[k].hdr) == line_of(f1_op.msg.hdr));
+      staged[k]    = {1'b0, 2'(k) - request_commit[1:0]} < request_wr - request_commit;
+      staged_evict = staged[k] && hdr_opcode(request_msg[k].hdr) == OP_DIRTY_EVICT &&
+                     line_of(request_msg[k].hdr) == line_of(f1_op.msg.hdr);
+      f1_staged_evict     = f1_staged_evict || staged_evict;
+      f1_staged_evict_pos = f1_staged_evict_pos | (staged_evict ? request_pos[k] : 4'd0);
     end
   end
 
@@ -865,6 +873,7 @@ module csa_snoop_filter
     f2_unplaced  <= f1_unplaced;
     f2_match     <= f1_match;
     f2_behind_evict <= ereq_rd_evict || f1_staged_evict;
+    f2_evict_pos    <= ereq_rd_evict_pos | f1_staged_evict_pos;
     f2_answer_ahead <= f1_answer_ahead;
   end
 
@@ -923,6 +932,7 @@ module csa_snoop_filter
   logic   f2_marked;
   logic   f3_marked;
   logic   f3_behind_evict;
+  logic [3:0] f3_evict_pos;
   logic   f3_answer_ahead;
   logic [MARKS-1:0] f2_mark_hit;
   logic [MARKS-1:0] f3_mark_hit;
@@ -966,6 +976,7 @@ module csa_snoop_filter
     f3_marked     <= f2_marked;
     f3_mark_hit   <= f2_mark_hit;
     f3_behind_evict <= f2_behind_evict && !(dirty_passed && insert_line == line_of(f2_op.msg.hdr));
+    f3_evict_pos    <= f2_evict_pos;
     f3_answer_ahead <= f2_answer_ahead;
   end
 
@@ -1067,6 +1078,7 @@ module csa_snoop_filter
     d_end_recovery = 1'b0;
     d_bi_done      = 1'b0;
     d_mark         = 1'b0;
+    d_carried      = 1'b0;
     d_wait         = 1'b0;
     d_done         = 1'b0;
     d_give         = 1'b0;
@@ -1110,8 +1122,9 @@ module csa_snoop_filter
         end
 
         K_RESP: begin
-          d_mark = recovery && f3_class.data && (f3_class.rsp_i || f3_class.rsp_s || f3_class.biack) && !marked &&
-                   f3_behind_evict && !(dirty_passed && insert_line == line_of(f3_op.msg.hdr));
+          d_carried = f3_class.data && (f3_class.rsp_i || f3_class.rsp_s || f3_class.biack) && f3_behind_evict &&
+                      !(dirty_passed && insert_line == line_of(f3_op.msg.hdr));
+          d_mark    = recovery && !marked && d_carried;
           // a BI_ACK that no back-invalidation expects, after a link reset, still leaves as a write-back
           if (f3_class.biack) begin
             d_rqo                = 1'b1;
@@ -1183,8 +1196,8 @@ module csa_snoop_filter
             d_commit       = 1'b1;
             d_done         = 1'b1;
             d_end_recovery = flush_acked + 2'd1 == flush_sent;
-          end else if (f3_class.dirty && f3_op.given && !r1_block) begin
-            // taken again after a link reset: its data went with an answer before the reset
+          end else if (f3_class.dirty && f3_op.given && !r1_block && !hit_any) begin
+            // its data has gone with an answer, one that passed while it waited or one sent before a link reset
             d_commit           = 1'b1;
             d_rqo              = 1'b1;
             d_track            = !f3_op.given_freed;
@@ -1355,7 +1368,7 @@ module csa_snoop_filter
     rqo_tag      <= '{queue: f3_op.kind == K_RESP ? TAG_ESNP : TAG_EREQ, pos: f3_op.pos};
     rqo_track    <= d_track;
     ereq_done_pos <= f3_op.pos;
-    ereq_give_pos <= f3_op.pos;
+    ereq_give_pos <= f3_op.kind == K_RESP ? f3_evict_pos : f3_op.pos;
     fill_slot    <= f3_op.entry;
     fill_line    <= line_of(f3_op.msg.hdr);
     fill_owned   <= d_owned;
@@ -1707,7 +1720,7 @@ module csa_snoop_filter
   // passed and counted just before a link reset is also released.
   always_ff @(posedge clk) begin
     ereq_done_valid <= d_done;
-    ereq_give_valid <= d_give;
+    ereq_give_valid <= d_give || d_carried;
   end
 
   // recovery and flush
