@@ -188,8 +188,12 @@ off, and fails if it is no longer found.
   table and the marks that show this until then are cleared by the link
   reset. Reads that ltx took whole stay in the request tracker and are
   placed in the table again by the filter, ahead of the model's requests, so
-  that their grants find their lines tracked. Only the FLUSH_ACK of the last FLUSH ends recovery, since a
-  FLUSH sent before the reset is still delivered and answered.
+  that their grants find their lines tracked. A placement does not wait for
+  a forwarded snoop of its line. Such a snoop is forwarded as one of a
+  tracked line, and its response leaves the way as it is, so a host that
+  keeps snooping the line holds back neither the placement nor the model's
+  requests behind it. Only the FLUSH_ACK of the last FLUSH ends recovery,
+  since a FLUSH sent before the reset is still delivered and answered.
 
 The models are cut to fit five minutes each. The message model has two lines
 in one set of one or two ways, two snoop credits, one or two host accesses

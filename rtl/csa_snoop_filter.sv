@@ -1092,9 +1092,10 @@ module csa_snoop_filter
             d_credit  = 1'b1;
             d_local   = 1'b1;
           end else if (!f3_op.lookup || !hit_any) begin
-            if (recovery || f3_unplaced)
+            if (recovery || f3_unplaced) begin
               d_forward = 1'b1;
-            else begin
+              d_keep    = f3_unplaced;
+            end else begin
               d_ans     = 1'b1;
               d_ans_msg = '{line: '0, hdr: answer(f3_op.msg.hdr, OP_RSP_I)};
               d_credit  = 1'b1;
@@ -1114,7 +1115,7 @@ module csa_snoop_filter
           end else begin
             d_forward = 1'b1;
             d_owned   = hit_state == ST_O;
-            d_keep    = (tracked & hit_one) != '0;
+            d_keep    = (tracked & hit_one) != '0 || f3_unplaced;
             d_wb      = hit_state == ST_L;
           end
           d_fill = d_forward;
@@ -1166,8 +1167,10 @@ module csa_snoop_filter
 
         K_REQ: begin
           if (f3_op.place) begin
-            // a granted line that the table lacks: placed like the read, and not sent
-            if (r1_block || (hit_any && hit_state == ST_L)) begin
+            // A kept read's line is placed like the read and not sent. It does not wait for
+            // forwarded snoops of its line, whose responses keep the way's state, since the
+            // host may keep one outstanding indefinitely.
+            if (hit_any && hit_state == ST_L) begin
               d_hold = 1'b1;
             end else if (hit_any) begin
               d_commit = 1'b1;
