@@ -104,9 +104,31 @@ Release_11's sign-off read the capture insertion 8.3 ps (link_clk) and
 3.9 ps (emu_clk) later than this estimate, which puts trial 16 at about
 343 and 313 ps. Trial 16's script is the clock stage from this commit on.
 
+Chain cts_20 and grt_17
+-----------------------
+
+Trial 11's script, as it stood before commit bb57420, took release_11's
+placed database through the whole clock stage (1,377 s, 6 threads) and
+global route. At the end of global route, against grt_16 of release_11:
+
+=====================================  =============  =============
+global route estimate                  grt_16         grt_17
+=====================================  =============  =============
+func setup / hold (ps)                 +15.3/+18.0    +15.5/+18.0
+shift hold before and after repair     -122.1/+17.9   -51.4/+18.0
+capture setup before the last repair   -117.4         +11.6
+slew violations at the end             5              0
+design area (um2), utilization         28,560         28,496, 72.7%
+=====================================  =============  =============
+
+The enable trees left no slew violation on the stage's estimate, where
+release_11's last repair had left five, and shift hold needed less than
+half the repair (-51.4 ps before it against -122.1 ps), since test_clk now
+reaches both controllers through arm buffers.
+
 Not run
 -------
 
-The trials took no timing repair and were not routed. Shift hold and the
-gate enables' slew are judged only on a routed chain; chain cts_20 (trial
-11's script through the stage's repairs and global route) is the first.
+The trials took no timing repair and were not routed; chain grt_17 was
+not routed either. Shift hold and the gate enables' slew are judged on the
+extraction of a routed chain only.

@@ -31,7 +31,9 @@ release_10 of 03c4848, the repaired RTL, stopped in detailed route
 queues' release from registered done flags, in the same outline
 (runs/egress_release.rst), and rows cts_18 and grt_15 took that placement
 through the clock tree and global route (runs/grt_egress.rst). Rows place_24 to eco_9 are
-the chain release_11 of 848492d (runs/release_11.rst).
+the chain release_11 of 848492d (runs/release_11.rst). Rows cts_20 and
+grt_17 took place_24's database through the clock stage of trial cts_tr_11, the state of the clock script just before bb57420, and
+global route (runs/cts_trial_9.rst).
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -124,4 +126,6 @@ cts_19     2026-12-24  848492d  clock tree         +30.1     0.0       +4.2     
 grt_16     2026-12-24  848492d  5_1_grt            +15.3     0.0       +18.0    2 gcells  not routed  28,560      132,143 / not kept
 route_9    2026-12-25  848492d  5_2_route          not run   not run   not run  2 gcells  0 markers   not kept    132,143 / not kept
 eco_9      2026-12-25  848492d  5_3_eco            +3.1      not kept  +2.0     2 gcells  0 markers   not kept    132,143 / 162,747
+cts_20     2026-12-25  bb57420  clock tree         +28.0     0.0       +4.6     not run   not routed  not kept    132,143 / not kept
+grt_17     2026-12-25  bb57420  5_1_grt            +15.5     0.0       +18.0    1 gcell   not routed  28,496      132,143 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
