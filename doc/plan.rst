@@ -181,7 +181,11 @@ off, and fails if it is no longer found.
   therefore released before the rewind ends.
   Entries released out of order (a FLUSH_ACK consumed, a back-invalidation's
   write-back sent ahead of older answers) are marked done and passed over when
-  taken again. A write-back whose data an answer carried to the host is
+  taken again. An emulator reset restarts the queues. Its handshake waits
+  until ltx has taken every placed beat that names a queue place, and the
+  answers that still wait in the packer lose their places, so no message
+  from before the reset marks an entry of the restarted queues.
+  A write-back whose data an answer carried to the host is
   marked as given, and passes again as CLEAN_EVICT. Reads that ltx took whole
   stay in the request tracker and are placed in the table again by the
   filter, ahead of the model's requests, so that their grants find their

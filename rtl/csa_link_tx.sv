@@ -311,7 +311,12 @@ module csa_link_tx
   // An emulator reset marks the waiting answers, which lose their data when
   // they are read. An answer with data keeps its own, which equals that of
   // the write-back, since the model cannot write a line after evicting it.
+  // The reset also drops the queue places that the waiting answers name,
+  // because the egress queues restart and would take them as new entries.
   always_ff @(posedge clk) begin
+    if (emu_q)
+      for (int a = 0; a < ANS_DEPTH; a++)
+        ans_tags[a].queue <= TAG_NONE;
     if (ans_valid) begin
       ans_store[ans_wr] <= ans_in;
       ans_tags[ans_wr]  <= ans_in_tag;
