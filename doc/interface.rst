@@ -212,10 +212,10 @@ lrx snoop       16                      the filter answers the snoop, or the
                                         filter
 lrx response    ``HDR_QUEUE_DEPTH``     the header leaves its queue on etx
 lrx line        64                      the line's last slot has left on etx
-erx request     ``HDR_QUEUE_DEPTH`` + 2 ltx takes the message's last slot, or
+erx request     ``HDR_QUEUE_DEPTH`` + 6 ltx takes the message's last slot, or
                                         the filter consumes it (FLUSH_ACK)
-erx snoop       ``HDR_QUEUE_DEPTH`` + 2 ltx takes the message's last slot
-erx response    ``HDR_QUEUE_DEPTH`` + 2 ltx takes the message's last slot
+erx snoop       ``HDR_QUEUE_DEPTH`` + 6 ltx takes the message's last slot
+erx response    ``HDR_QUEUE_DEPTH`` + 6 ltx takes the message's last slot
 erx line        64                      ltx takes the line's last slot
 =============== ======================= =====================================
 
@@ -330,8 +330,8 @@ are these.
 - The marks are held in a table of 16 entries, and no snoop waits for it.
   A model has at most one DIRTY_EVICT of a line outstanding, and the line of
   every mark has one waiting in the egress request queue or among the
-  staged requests. Each of them holds one of the ``HDR_QUEUE_DEPTH`` + 2 erx
-  request places until ltx has taken it whole, so at most 10 entries are in
+  staged requests. Each of them holds one of the ``HDR_QUEUE_DEPTH`` + 6 erx
+  request places until ltx has taken it whole, so at most 14 entries are in
   use in the delivered design.
 
 A DIRTY_EVICT that waits ahead of the filter cannot pass before the answer of

@@ -445,15 +445,19 @@ HDR_QUEUE_DEPTH     ingress cycles per flit   cells from synthesis
 The size check of the specification holds the synthesised count to 1.5
 times its setting of 100,000 cells, which the three depths above meet.
 
-The egress queues have ``HDR_QUEUE_DEPTH`` + 2 places, because each entry now
+The egress queues have ``HDR_QUEUE_DEPTH`` + 6 places, because each entry
 stays until ltx has taken its message whole, where it used to leave when the
-filter or the packer took it. With 8 places the workload's egress rate fell to
-8.03 to 8.05 cycles per flit on seeds 1 to 3, because the erx credits then
-cover the filter and the wait in the packer as well. With 10 places and the
-release in the cycle in which ltx takes the last slot it was 8.00 on seeds 1
-to 4 (runs/link_reset_replay.rst). The release a cycle later, which keeps
-ltx_ready off the queue pointers, measures 8.00, 8.02, 8.00 and 8.00 on seeds
-1 to 4 (run record Egress release from registered done flags).
+filter or the packer took it, and is released a cycle after that from a
+registered done flag, which keeps ltx_ready off the queue pointers. The erx
+credits then cover the filter, the wait in the packer, the flit on ltx and
+the release. With 10 places the workload measured 8.00, 8.02, 8.00 and
+8.00 cycles per flit on seeds 1 to 4, and a window in which erx is kept full
+of the model's responses, three in four with lines, measured 8.10. With 12
+places the workload measured 8.00 on seeds 1 to 8 and the response window
+8.03 on seeds 1 and 4, since the model still ran out of erx response credits
+for up to 253 cycles of the window. With 14 places both measure 8.00 on
+seeds 1 to 4 (run record Egress places for the rate). The queues take an
+even number of places.
 
 On the RTL of release 1.2 (commit 24a6bc0) the workload at depth 8 measures
 8.00 cycles per flit in the sign-off of run release_7, which meets the target.

@@ -68,7 +68,7 @@ module csa #(
   // The egress queues keep each entry until its message has been sent whole
   // on ltx, so that a link reset loses none. Two more places than the ingress
   // queues cover the time that a message spends in the filter and the packer.
-  localparam int EGRESS_DEPTH = HDR_QUEUE_DEPTH + 2;
+  localparam int EGRESS_DEPTH = HDR_QUEUE_DEPTH + 6;
   localparam int EGRESS_FREE_WIDTH = $clog2(EGRESS_DEPTH + 1);
   localparam int FREE_WIDTH  = $clog2(HDR_QUEUE_DEPTH + 1);
 

@@ -5430,7 +5430,7 @@ module csa_tb;
 
   initial begin
     lrx_pool = new("lrx", HDR_QUEUE_DEPTH, 16, HDR_QUEUE_DEPTH, 64);
-    erx_pool = new("erx", HDR_QUEUE_DEPTH + 2, HDR_QUEUE_DEPTH + 2, HDR_QUEUE_DEPTH + 2, 64);
+    erx_pool = new("erx", HDR_QUEUE_DEPTH + 6, HDR_QUEUE_DEPTH + 6, HDR_QUEUE_DEPTH + 6, 64);
     filter = new();
     host_rx = new("ltx");
     model_rx = new("etx");
