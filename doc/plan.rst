@@ -455,9 +455,10 @@ the release. With 10 places the workload measured 8.00, 8.02, 8.00 and
 of the model's responses, three in four with lines, measured 8.10. With 12
 places the workload measured 8.00 on seeds 1 to 8 and the response window
 8.03 on seeds 1 and 4, since the model still ran out of erx response credits
-for up to 253 cycles of the window. With 14 places both measure 8.00 on
-seeds 1 to 4 (run record Egress places for the rate). The queues take an
-even number of places.
+for up to 253 cycles of the window. With 14 places the workload
+measures 8.00 on seeds 1 to 8 and the response window 8.00 on seven of
+them, 8.03 on seed 7 (run record Egress places for the rate). The queues
+take an even number of places.
 
 On the RTL of release 1.2 (commit 24a6bc0) the workload at depth 8 measures
 8.00 cycles per flit in the sign-off of run release_7, which meets the target.
