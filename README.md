@@ -28,9 +28,9 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Main is ahead of release 1.2, and its layout is routed but not signed
-off.** The RTL on main
-repairs seven coherence faults (the interface specification gives the
+**Main is ahead of release 1.2 and not signed off; its layout, chain
+release_12, was still being built when this was written.** The RTL on main
+repairs twelve coherence faults (the interface specification gives the
 repaired rules): a grant frees only its own read's tracker entry, and only
 once every snoop taken before its last slot is decided; reads that ltx had
 taken whole stay tracked across a link reset and are placed in the table
@@ -39,20 +39,44 @@ every message that erx took, which passes the filter again unless ltx had
 taken it whole (runs/link_reset_replay.rst); requests and write-backs of a
 line leave after the model's earlier answers with data; an answer with data
 converts its line's pending write-back; a needed recovery mark is never
-refused; and a grant that lrx takes just before a link reset still reaches
-the request tracker (runs/grant_at_reset.rst). In the mutation check of
-release_11's sign-off, on commit b0650f6, no mutant survives: 48 are
-caught, 2 hang the bench and 4 are equivalent, and mutant 33, the last
-survivor before, is caught by the directed case of the link-reset run
-(runs/bench_survivors.rst).
-The constraints bound the neighbours' latency at TT and FF from
-above and time scan_en in capture (runs/trial_constraints.rst).
+refused; a grant that lrx takes just before a link reset still reaches the
+request tracker (runs/grant_at_reset.rst); answers that wait in the packer
+through an emulator reset drop the egress queue places they name; a
+DIRTY_EVICT that still waits ahead of the filter when an answer with its
+line's data passes is marked as given, and passes again after a link reset
+as CLEAN_EVICT; the lrx credits after a link reset count the ingress
+queues' contents at the width of their counts; FLUSH waits for the host
+responses that lrx took before the link reset; and the placement of a kept
+read no longer waits for forwarded snoops of its line. The egress queues
+have 14 places (`HDR_QUEUE_DEPTH` + 6), which brings the workload's egress
+rate to 8.00 cycles per flit on seeds 1 to 8 (runs/egress_places.rst).
 
-The chain release_11 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
-commit 848492d, runs/release_11.rst, rows place_24 to eco_9 of
-runs/table.rst) routed with 0 markers and misses timing and slew. Its sign-off (commit
-b0650f6 checked out) had not ended when this was written, so no verdict is
-given here; its timing and slew reports read the figures below.
+On commit 8314eb8, `signoff run --only lock,design,bench,mutants,coverage`
+passes: the bench's 12 runs in 27.6 s of simulation, 30 of 30 mutants
+caught over all modules and 20 of 20 in control logic (4 proved
+equivalent), 97.9% of lines and 97.0% of branches covered. Each repair has
+a directed case that fails on the RTL before it.
+
+The clock stage was rebuilt (runs/cts_trial_9.rst): the emu_clk quadrant
+beside its pin, and the link_clk one likewise, is fed from the trunk's
+start instead of through the root, the delay buffers aim at the first
+round's latest tap, gate enable nets that span more than 70 um get buffer
+trees, test_clk reaches each controller through an arm buffer, and a
+cfg_clk gate of more than 10 registers is split. On release_11's placement
+the project's clock report estimates capture insertion at 334.7 ps
+(link_clk) and 308.8 ps (emu_clk), against 345.1 and 368.4 ps, with no
+clock pin over 60 ps at TT; taken through global route (run grt_17) it
+left no slew violation and repaired shift hold from -51.4 ps, against
+-122.1 ps on release_11.
+
+The chain release_12 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
+commit 1aed8ec, whose RTL, flow and constraints are main's) started at
+11:26 on 2026-12-25; its floorplan reads a starting utilization of 59.8%
+(signoff/pending). Until it ends, the table below gives release_11, the
+layout of commit 848492d, before the five repairs above, the egress places
+and the new clock stage. Release_11's own sign-off run (commit b0650f6)
+was stopped before its verdict; its timing and slew reports read these
+figures.
 
 | target | requirement | release_11, commit 848492d | source |
 |---|---|---|---|
@@ -67,30 +91,30 @@ given here; its timing and slew reports read the figures below.
 | starting utilization | 53% | **57.3%** (72.8% routed, without fill) | `scripts/check_cells.tcl` |
 | scan | 32 chains, none over 105% of the mean | 32 chains, longest 873 against a limit of 887; shift through every chain of the final netlist passes | `scripts/scan_sim.sh` |
 | size | synthesised cells at most 1.5 times 100,000 | 132,143 | synthesis |
+| egress rate | one flit per 8 link cycles | **8.02 on seed 2** (commit 848492d); 8.00 on seeds 1 to 8 on main | testbench, runs/egress_places.rst |
 
 
 Open on main:
 
-- shift hold at FF: -10.4 and -8.7 ps from the input `etx_ready` into two
-  emu_clk registers. test_clk reaches the emu_clk controller late and the
-  emu_clk tree is deep, and the same path is the block's worst functional
-  setup path (+2.9 ps at SS), so no threshold voltage swap mends it;
-- slew at SS: three clock gate enables at 321.7 to 331.6 ps against 320 ps,
-  on one net of 16 gate copies driven by an AND2x2 over 66 um;
-- capture insertion 353.4 ps (link_clk) and 372.3 ps (emu_clk) against
-  350 ps, and 14 clock pins over 60 ps of slew at TT (65.4 ps), in the
-  project's clock report. The read clocks of the ingress macros hang on an
-  emu_clk branch point up to 79 um away, and the tree is balanced up to
-  their taps;
-- the workload's egress rate is 8.02 cycles per flit on seed 2 (8.00 on
-  seeds 1, 3 and 4, and in the sign-off's run), over the target of 8;
-- the starting utilization of the repaired RTL is 57.3% in the frozen
-  outline (signoff/pending, runs/link_reset_replay.rst);
+- the layout of main: release_12 must route, close and sign off. Release_11
+  missed shift hold at FF (-10.4 ps from `etx_ready` into two emu_clk
+  registers), slew at SS (three clock gate enables on one net of 16 gate
+  copies, 331.6 ps at worst), capture insertion (353.4 and 372.3 ps) and
+  14 clock pins over 60 ps at TT, all of which the new clock stage
+  addresses and only a routed chain can judge;
+- the starting utilization of main's RTL is 59.8% in the frozen outline
+  (signoff/pending, runs/egress_places.rst);
+- the egress window in which erx is kept full of the model's responses,
+  three in four with lines, reads 8.03 cycles per flit on seed 7 (8.00 on
+  the others of seeds 1 to 8, and on seed 1, which the bench runs); its
+  cause was not found;
+- a DIRTY_EVICT of a line that the host keeps snooping waits, as the
+  interface specification requires, for the model's response to each
+  forwarded snoop of the line, so the model's requests and a FLUSH_ACK
+  behind it wait as long as the snoops overlap. This was found by reading
+  the RTL against the rules and was not simulated;
 - the controllers' pulse check, now without allowance, misses half a period
   by 13 ps at SS (signoff/pending, runs/occ_pulses.rst).
-
-The ECO stage mends only what threshold voltage swaps can, so the first
-three items need a new clock stage and slew repair ahead of routing.
 
 The figures in the table below are those of release 1.2.
 
