@@ -420,6 +420,7 @@ module csa_tb;
   int     flush_epoch[$];
   bit     answer_carried[logic [63:0]];
   int     etx_requests = 0;
+  int     etx_responses = 0;
 
   // register shadows
   int     threshold = 'hF00;
@@ -1596,6 +1597,7 @@ module csa_tb;
         if (!found) fail($sformatf("%s on etx is not the host's next message on its channel (expected %s)",
                                    msg_text(m), msg_text(e.m)));
         else if (int'(m.chan) == CR_REQ) etx_requests++;
+        else etx_responses++;
       end
       default: begin
         if (hdr_op(m.hdr) == FLUSH) begin
@@ -2155,6 +2157,9 @@ module csa_tb;
     reopen = lrx_open;
     reopened = lrx_open_msg;
     if (lrx_open) lrx_drop_open();
+    foreach (exp_etx_rsp[i])
+      if (!exp_etx_rsp[i].optional && hdr_op(exp_etx_rsp[i].m.hdr) inside {GO_S, GO_O})
+        filter.grant_waits(hdr_line(exp_etx_rsp[i].m.hdr));
     filter.link_reset(undecided);
     if (next_host_req_places > 0) begin
       host_places[CR_REQ] = next_host_req_places;
@@ -2543,6 +2548,7 @@ module csa_tb;
              measure_lrx_no_credit, measure_lrx_empty, measure_lrx_refused);
     $display("FIGURE ingress_cycles_per_flit %.2f", real'(window) / real'(lrx_flits - lrx0));
     $display("FIGURE egress_cycles_per_flit %.2f", real'(window) / real'(ltx_flits - ltx0));
+    egress_rate_check("workload", window, ltx_flits - ltx0);
 
     // snoop flood: the filter is the limit, once the egress backlog has gone
     mix_snoop = 1;
@@ -2564,6 +2570,48 @@ module csa_tb;
     measuring = 0;
     $display("filter: %0d port operations seen in %0d cycles, snoops waiting for credits in %0d cycles", filter_ops - ops0,
              window_cycles, measure_snoop_wait);
+    response_rate();
+  endtask
+
+  function automatic void egress_rate_check(string what, int cycles, int flits);
+    if (cycles > 8 * flits)
+      fail($sformatf("%s: egress rate %.3f link cycles per flit (%0d flits in %0d cycles), over one flit per 8 link cycles",
+                     what, real'(cycles) / real'(flits), flits, cycles));
+  endfunction
+
+  // The host sends reads and writes without pause, three reads to a write, and the model answers
+  // each read with its line, so that the model always has responses waiting on erx and the egress
+  // rate rests on the erx response and line credits alone. The host keeps only as many requests
+  // coming as keep that backlog.
+  task automatic response_rate();
+    int ltx0;
+    int window;
+    int empty;
+    int slots;
+    int starved;
+    host_gen = 0;
+    model_gen = 0;
+    wait_quiet(20000, "response rate");
+    window = 2000;
+    empty = 0;
+    slots = 0;
+    starved = 0;
+    for (int c = -400; c < window; c++) begin
+      while (host_tx.req.size() < 2 && model_tx.rsp.size() < 16) host_new_request($urandom_range(3) == 0);
+      if (c == 0) ltx0 = ltx_flits;
+      if (c >= 0) begin
+        if (model_tx.rsp.size() == 0 && model_tx.left == 0) empty++;
+        if (erx_pool.count[CR_RSP] == 0) starved++;
+        if (ltx_valid && ltx_ready)
+          for (int k = 0; k < 2; k++) if (ltx_slot[3*k +: 3] != SLOT_EMPTY) slots++;
+      end
+      link_cycles(1);
+    end
+    $display("response rate: %0d flits in %0d cycles (%.2f cycles per flit), %.1f of 16 slots used, model had no response waiting in %0d cycles",
+             ltx_flits - ltx0, window, real'(window) / real'(ltx_flits - ltx0), real'(slots) / real'(ltx_flits - ltx0), empty);
+    $display("response rate: the model had no erx response credit in %0d cycles", starved);
+    if (empty > 0) fail($sformatf("response rate: the model had no response waiting on erx in %0d cycles", empty));
+    egress_rate_check("responses with lines", window, ltx_flits - ltx0);
   endtask
 
   task automatic run_miss_latency();
@@ -3355,10 +3403,90 @@ module csa_tb;
     answer_meets_writeback();
     marks_full();
     read_waits_full_output();
+    credits_of_wrapped_queues();
+    writeback_waiting_at_reset();
+    grant_behind_flush();
+    placement_under_snoops();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
   endtask
+
+  // A link reset while the ingress request and response queues are full of host messages that
+  // etx may not take, each queue having taken a multiple of 64 messages and half its depth more
+  // since power-on emptied it, so that its contents straddle a wrap of its counts. No place is
+  // free, so no request or response credit may come back on lrx until etx takes those messages,
+  // and then exactly one for each.
+  task automatic credits_of_wrapped_queues();
+    string name[2] = '{"request", "response"};
+    int delivered[2];
+    int pad[2];
+    int most[2];
+    int chan[2] = '{CR_REQ, CR_RSP};
+    stop_traffic();
+    wait_quiet(20000, "wrapped queue counts");
+    link_cycles(40);
+    delivered = '{etx_requests, etx_responses};
+    for (int k = 0; k < 2; k++) begin
+      pad[k] = (256 - HDR_QUEUE_DEPTH / 2 - etx_pool.count[chan[k]] - delivered[k] % 64) % 64;
+      repeat (pad[k]) wrapped_queue_message(chan[k]);
+    end
+    wait_quiet(3000, "wrapped queue counts");
+    link_cycles(40);
+
+    // the adapter's etx credits are used up, and the queues then fill
+    for (int k = 0; k < 2; k++) begin
+      etx_withhold[chan[k]] = 1;
+      repeat (etx_pool.count[chan[k]] + HDR_QUEUE_DEPTH) wrapped_queue_message(chan[k]);
+    end
+    for (int i = 0; i < 3000 && host_tx.waiting() > 0; i++) link_cycles(1);
+    link_cycles(60);
+    $display("wrapped queue counts: %0d host requests and %0d host responses taken since power-on, %0d and %0d of them on etx",
+             etx_requests + HDR_QUEUE_DEPTH, etx_responses + HDR_QUEUE_DEPTH, etx_requests, etx_responses);
+    if (host_tx.waiting() > 0 || lrx_pool.count[CR_REQ] > 0 || lrx_pool.count[CR_RSP] > 0)
+      fail("wrapped queue counts: the ingress queues did not fill");
+
+    // the host sends nothing on either channel while it counts what comes back
+    host_tx.hold[CR_REQ] = 1;
+    host_tx.hold[CR_RSP] = 1;
+    pulse_link_reset(30);
+    most = '{0, 0};
+    for (int i = 0; i < 300; i++) begin
+      link_cycles(1);
+      for (int k = 0; k < 2; k++)
+        if (lrx_pool.count[chan[k]] > most[k]) begin
+          if (most[k] == 0)
+            fail($sformatf("wrapped queue counts: lrx returns %s credits after the link reset while the ingress %s queue is full with %0d host messages that etx may not take",
+                           name[k], name[k], HDR_QUEUE_DEPTH));
+          most[k] = lrx_pool.count[chan[k]];
+        end
+    end
+    $display("wrapped queue counts: at most %0d request and %0d response credits returned while the queues were full", most[0],
+             most[1]);
+
+    // once etx takes the messages their places come back, one each
+    for (int k = 0; k < 2; k++) etx_withhold[chan[k]] = 0;
+    for (int i = 0; i < 400 && (lrx_pool.count[CR_REQ] < HDR_QUEUE_DEPTH || lrx_pool.count[CR_RSP] < HDR_QUEUE_DEPTH); i++)
+      link_cycles(1);
+    link_cycles(40);
+    for (int k = 0; k < 2; k++)
+      if (lrx_pool.count[chan[k]] != HDR_QUEUE_DEPTH)
+        fail($sformatf("wrapped queue counts: the host holds %0d lrx %s credits once etx has taken the queued messages, expected %0d",
+                       lrx_pool.count[chan[k]], name[k], HDR_QUEUE_DEPTH));
+    host_tx.hold[CR_REQ] = 0;
+    host_tx.hold[CR_RSP] = 0;
+    wait_recovery_over();
+    wait_quiet(3000, "wrapped queue counts");
+  endtask
+
+  // a host message without a line: a read on the request channel, a note on the response channel
+  function automatic void wrapped_queue_message(int chan);
+    if (chan == CR_REQ) begin
+      host_new_request(0);
+    end else begin
+      host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'($urandom), {$urandom, $urandom}, 0, random_attr(), '0));
+    end
+  endfunction
 
   task automatic run_pipeline();
     line_t x[6];
@@ -3545,6 +3673,146 @@ module csa_tb;
     foreach (other[k]) pinned.delete(other[k]);
   endtask
 
+  // An emulator reset while the host holds ltx_ready low. The model's answers, a read and a
+  // response from before it wait in the packer behind a flit that the stall keeps open, which
+  // starts with the adapter's own answer to a miss in the first round and with an answer of the
+  // model in the second. The reset that opens each round restarts the egress queues, so the old
+  // messages held their first places, and the host keeps ltx stalled after the second reset while
+  // the model's new read, answers and response take the same places again. Every message of the
+  // model from after the reset must then leave on ltx.
+  function automatic bit read_inside(int txn);
+    if (!mpend.exists(txn)) return 0;
+    return mpend[txn].sent && !mpend[txn].gone;
+  endfunction
+
+  function automatic bit answer_inside(line_t x);
+    if (!snoop_of_line.exists(x)) return 0;
+    if (!snoops.exists(snoop_of_line[x])) return 0;
+    return snoops[snoop_of_line[x]].have_rsp;
+  endfunction
+
+  task automatic emu_reset_under_ltx_stall();
+    line_t old_lines[3];
+    line_t new_lines[4];
+    line_t old_read;
+    int read_txn[4];
+    int write_txn;
+    int released;
+    bit taken;
+    bit open;
+    int held[3];
+    bit over[3];
+    string name[3] = '{"request", "snoop", "response"};
+    logic [31:0] status;
+    for (int round = 0; round < 2; round++) begin
+      over = '{0, 0, 0};
+      host_gen = 0;
+      model_gen = 0;
+      wait_quiet(3000, "emulator reset under an ltx stall");
+      pulse_emu_reset(20);
+      link_cycles(200);
+      foreach (old_lines[k]) begin
+        old_lines[k] = spare_line();
+        model_take(old_lines[k], RD_OWN, 0);
+      end
+      wait_quiet(3000, "emulator reset under an ltx stall");
+
+      // the first answer fills the placed beats, and the rest wait in the packer
+      ltx_stall = 1000000;
+      if (round == 0) host_new_snoop(misses[0], SNP_DATA);
+      else host_new_snoop(old_lines[0], SNP_INV);
+      link_cycles(60);
+      foreach (old_lines[k]) host_new_snoop(old_lines[k], SNP_INV);
+      old_read = spare_line();
+      model_request(old_read, RD_SHARED);
+      host_new_request(1);
+      link_cycles(150);
+      if (ltx_ready || !ltx_valid) fail("emulator reset under an ltx stall: no beat waits on ltx");
+      pulse_emu_reset(20);
+      released = link_cycle;
+      for (int i = 0; i < 100; i++) begin
+        csr_read(REG_STATUS, status);
+        if (!status[3]) break;
+        link_cycles(10);
+      end
+      open = !status[3];
+      if (!open) begin
+        $display("emulator reset under an ltx stall, round %0d: STATUS.emu_reset stays set while ltx is stalled, so ltx is released",
+                 round);
+        ltx_stall = 0;
+      end
+
+      // new messages of the model in the restarted queues
+      foreach (new_lines[k]) begin
+        new_lines[k] = spare_line();
+        model_request(new_lines[k], RD_OWN);
+        read_txn[k] = mpend_line[new_lines[k]];
+        wait_on_erx(new_lines[k], "emulator reset under an ltx stall");
+      end
+
+      // the reads pass the filter once its table has been cleared, and the lines are then O
+      link_cycles(300);
+      foreach (new_lines[k]) host_new_snoop(new_lines[k], SNP_INV);
+      foreach (new_lines[k]) begin
+        wait_forwarded(new_lines[k], "emulator reset under an ltx stall");
+        wait_fwd_answered(new_lines[k], 400);
+      end
+      host_new_request(1);
+      write_txn = host_txn;
+      taken = 0;
+      for (int i = 0; i < 400 && !taken; i++) begin
+        link_cycles(1);
+        foreach (exp_ltx_rsp[j])
+          if (!exp_ltx_rsp[j].optional && int'(hdr_txn(exp_ltx_rsp[j].m.hdr)) == write_txn) taken = 1;
+      end
+      link_cycles(40);
+      if (open) begin
+        if (!ltx_valid || ltx_ready) fail("emulator reset under an ltx stall: ltx no longer stalled after the reset");
+        $display("emulator reset under an ltx stall, round %0d: ltx released %0d link cycles after the reset", round,
+                 link_cycle - released);
+      end
+      ltx_stall = 0;
+
+      // an erx place comes back only once ltx has taken its message whole
+      for (int i = 0; i < 100; i++) begin
+        held = '{0, 0, 0};
+        foreach (new_lines[k]) begin
+          if (read_inside(read_txn[k])) held[CR_REQ]++;
+          if (answer_inside(new_lines[k])) held[CR_SNP]++;
+        end
+        if (taken && host_req.exists(write_txn)) held[CR_RSP]++;
+        for (int c = 0; c < 3; c++)
+          if (erx_pool.count[c] + held[c] > erx_pool.places[c] && !over[c]) begin
+            over[c] = 1;
+            fail($sformatf("emulator reset under an ltx stall, round %0d: erx returned a %s place while %0d messages of the model from after the reset on that channel have not left on ltx",
+                           round, name[c], held[c]));
+          end
+        link_cycles(1);
+      end
+
+      foreach (new_lines[k]) begin
+        for (int i = 0; i < 600 && snoop_of_line.exists(new_lines[k]); i++) link_cycles(1);
+        if (snoop_of_line.exists(new_lines[k]))
+          fail($sformatf("emulator reset under an ltx stall, round %0d: the model's answer to the snoop of line %h, sent after the reset, never left on ltx",
+                         round, new_lines[k]));
+      end
+      foreach (new_lines[k]) begin
+        for (int i = 0; i < 600 && mpend.exists(read_txn[k]); i++) link_cycles(1);
+        if (mpend.exists(read_txn[k]))
+          fail($sformatf("emulator reset under an ltx stall, round %0d: the model's read of line %h, sent after the reset, %s",
+                         round, new_lines[k], mpend[read_txn[k]].gone ? "was never granted" : "never left on ltx"));
+      end
+      for (int i = 0; i < 600 && host_req.exists(write_txn); i++) link_cycles(1);
+      if (host_req.exists(write_txn))
+        fail($sformatf("emulator reset under an ltx stall, round %0d: the model's response to a host write, sent after the reset, never left on ltx",
+                       round));
+      wait_quiet(3000, "emulator reset under an ltx stall");
+      foreach (old_lines[k]) pinned.delete(old_lines[k]);
+      foreach (new_lines[k]) pinned.delete(new_lines[k]);
+      pinned.delete(old_read);
+    end
+  endtask
+
   task automatic run_reset_emu();
     line_t held[$];
     line_t c;
@@ -3641,6 +3909,7 @@ module csa_tb;
     stall_wb_snoop = SNP_INV;
     pinned.delete(wb);
     grant_after_emu_reset();
+    emu_reset_under_ltx_stall();
     model_gen = 1;
 
     // every etx request credit that the emulator advertised again is used
@@ -4910,6 +5179,253 @@ module csa_tb;
     pulse_link_reset(30);
     wait_recovery_over();
     credits_home("request places restored");
+  endtask
+
+  // a further snoop of a line whose earlier snoop may still be open
+  function automatic void host_another_snoop(line_t x, logic [7:0] op);
+    int txn;
+    msg_t m;
+    txn = next_snoop_txn();
+    m = make_msg(CR_SNP, op, 12'(txn), line_addr(x), 0, random_attr(), '0);
+    snoops[txn] = '{m: m, default: 0};
+    answered.delete(txn);
+    snoop_of_line[x] = txn;
+    host_tx.push(m);
+    trace(x, {"queued ", msg_text(m)});
+  endfunction
+
+  // A DIRTY_EVICT waits ahead of the filter while the model's answer carries its data to the host,
+  // which then writes the line, and a link reset comes before the DIRTY_EVICT passes. It must pass
+  // again as CLEAN_EVICT. In the first round it waits for the answer to a second snoop of its
+  // line, which the model gives only after the reset. In the second it waits behind a read that
+  // finds the request tracker full, and two link resets pass before the grants free an entry.
+  task automatic writeback_waiting_at_reset();
+    line_t x;
+    line_t reads[16];
+    line_t waiting;
+    int first;
+    int second;
+    int seen;
+    string what;
+    what = "write-back ahead of the filter at a link reset";
+    for (int round = 0; round < 2; round++) begin
+      x = fresh_line(101 + round);
+      model_take(x, RD_OWN, 1);
+      wait_quiet(3000, what);
+      evict_op.delete(x);
+      if (round == 0) begin
+        model_hold_answers = 1;
+        host_new_snoop(x, SNP_INV);
+        first = snoop_of_line[x];
+        host_another_snoop(x, SNP_INV);
+        second = snoop_of_line[x];
+        for (int i = 0; i < 400 && !(snoop_forwarded(first) && snoop_forwarded(second)); i++) link_cycles(1);
+        if (!snoop_forwarded(first) || !snoop_forwarded(second))
+          fail($sformatf("%s: the two snoops of line %h were not both forwarded", what, x));
+        model_request(x, DIRTY_EVICT);
+        wait_on_erx(x, what);
+        link_cycles(40);
+        write_after_answer[x] = 1;
+        model_steps(1, what);
+        for (int i = 0; i < 400 && !answered.exists(first); i++) link_cycles(1);
+      end else begin
+        host_hold_grants = 1;
+        foreach (reads[k]) begin
+          reads[k] = fresh_line(196 + k);
+          model_request(reads[k], RD_SHARED);
+        end
+        seen = 0;
+        for (int i = 0; i < 3000 && seen < 16; i++) begin
+          link_cycles(1);
+          seen = 0;
+          foreach (reads[k]) seen += rd_seen(reads[k]);
+        end
+        if (seen < 16) fail($sformatf("%s: %0d of 16 reads reached the host", what, seen));
+        waiting = fresh_line(212);
+        model_request(waiting, RD_SHARED);
+        model_request(x, DIRTY_EVICT);
+        wait_on_erx(x, what);
+        link_cycles(40);
+        write_after_answer[x] = 1;
+        host_new_snoop(x, SNP_INV);
+        first = snoop_of_line[x];
+        wait_answered(x, what);
+      end
+      if (!answered.exists(first) || !answer_was(x, ANS_FWD, 1))
+        fail($sformatf("%s: the model's answer did not carry the data of line %h to the host before the reset", what, x));
+      if (evict_op.exists(x)) fail($sformatf("%s: the write-back of line %h left before the link reset", what, x));
+      pulse_link_reset(10);
+      if (round == 0) begin
+        model_hold_answers = 0;
+      end else begin
+        link_cycles(400);
+        if (evict_op.exists(x))
+          fail($sformatf("%s: the write-back of line %h left while the read ahead of it waited for the tracker", what, x));
+        pulse_link_reset(10);
+        host_hold_grants = 0;
+        release_grants();
+      end
+      wait_recovery_over();
+      wait_quiet(4000, what);
+      if (!evict_op.exists(x))
+        fail($sformatf("%s: the write-back of line %h never left on ltx", what, x));
+      else if (evict_op[x] != CLEAN_EVICT || evict_data[x])
+        fail($sformatf("%s: the write-back of line %h, whose data the model's answer carried before the reset, left as %02h%s after it, expected CLEAN_EVICT",
+                       what, x, evict_op[x], with_data(evict_data[x])));
+      if (host_ver[x] != latest[x])
+        fail($sformatf("%s: the host holds version %0d of line %h after its own write of version %0d", what, host_ver[x], x,
+                       latest[x]));
+      write_after_answer.delete(x);
+      pinned.delete(x);
+      if (round == 1) begin
+        foreach (reads[k]) pinned.delete(reads[k]);
+        pinned.delete(waiting);
+      end
+    end
+  endtask
+
+  // A grant that lrx took before a link reset waits for an etx response credit, and its read has
+  // left the request tracker. FLUSH has no such wait. Either the grant reaches the model ahead of
+  // FLUSH, which drops the line, or the model takes it after FLUSH and holds the line, which must
+  // then still be tracked, so that a snoop of it after recovery is forwarded. The first round
+  // reads with RD_OWN and writes the line, the second reads with RD_SHARED.
+  task automatic grant_behind_flush();
+    line_t x;
+    int txn;
+    bit flush_first;
+    string what;
+    what = "grant behind FLUSH";
+    for (int round = 0; round < 2; round++) begin
+      x = fresh_line(103 + round);
+      host_hold_grants = 1;
+      model_request(x, round ? RD_SHARED : RD_OWN);
+      txn = mpend_line[x];
+      wait_held_grant(x);
+      etx_withhold[CR_RSP] = 1;
+      for (int i = 0; i < 40 && etx_pool.count[CR_RSP] > 0; i++) begin
+        host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'(i), {$urandom, $urandom}, 0, random_attr(), '0));
+        link_cycles(10);
+      end
+      host_hold_grants = 0;
+      release_grant(x);
+      for (int i = 0; i < 400 && !go_seq.exists(txn); i++) link_cycles(1);
+      if (!go_seq.exists(txn)) fail($sformatf("%s: lrx did not take the grant of line %h", what, x));
+      link_cycles(100);
+      pulse_link_reset(10);
+      for (int i = 0; i < 300 && flush_expected; i++) link_cycles(1);
+      flush_first = !flush_expected;
+      etx_withhold[CR_RSP] = 0;
+      for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+      if (mpend.exists(txn)) fail($sformatf("%s: the grant of line %h never reached the model", what, x));
+      wait_recovery_over();
+      if (mcache.exists(x)) begin
+        $display("%s: the model took the grant of line %h after FLUSH (FLUSH reached etx while the grant waited: %0d)",
+                 what, x, flush_first);
+        if (round == 0) model_modify(x);
+        link_cycles(40);
+        snoop_and_wait(x, SNP_INV);
+        if (!answer_was(x, ANS_FWD, round == 0))
+          fail($sformatf("%s: the snoop of line %h, which the model holds since a %s that reached it after FLUSH, was %s, expected to be forwarded",
+                         what, x, round ? "GO_S" : "GO_O", last_answer_text(x)));
+      end else begin
+        $display("%s: the grant of line %h reached the model ahead of FLUSH, which dropped the line", what, x);
+      end
+      wait_quiet(3000, what);
+      pinned.delete(x);
+    end
+  endtask
+
+  // snoops of one line every 10 to 20 link cycles, issued whatever is still open
+  bit    snoop_storm = 0;
+  line_t storm_line;
+  int    storm_wait = 0;
+
+  always @(posedge link_clk)
+    if (link_rst_n && snoop_storm) begin
+      if (storm_wait > 0) begin
+        storm_wait--;
+      end else begin
+        host_another_snoop(storm_line, SNP_INV);
+        storm_wait = 9 + $urandom_range(10);
+      end
+    end
+
+  // A read that ltx took before a link reset waits for its grant, and from the end of the reset on
+  // the host snoops its line every 10 to 20 link cycles, so that a forwarded snoop of the line is
+  // nearly always open. The FLUSH_ACK, held until the table has been cleared, and a read of
+  // another set behind it must pass meanwhile. Each snoop costs the filter three port operations
+  // (the forward, and the lookup and row write of its response), which leaves at least seven
+  // cycles in ten for the five of the FLUSH_ACK, the line's placement and the read. With the
+  // crossing into the link domain, F0 to F3 and at most two flits in the packer, the read reaches
+  // ltx, and STATUS.recovery reads low, within about 40 link cycles of erx taking them. Both are
+  // held to 100, which leaves room for ltx_ready at 90%. Once the snoops stop, the read's line
+  // must be in the table as S.
+  task automatic placement_under_snoops();
+    localparam int BOUND = 100;
+    line_t x;
+    line_t y;
+    int txn;
+    int acked;
+    int taken;
+    int y_wait;
+    int recovery_wait;
+    logic [31:0] status;
+    string what;
+    what = "placement under snoops";
+    x = fresh_line(105);
+    y = fresh_line(106);
+    host_hold_grants = 1;
+    model_request(x, RD_SHARED);
+    txn = mpend_line[x];
+    wait_held_grant(x);
+    flush_ack_hold = 1;
+    pulse_link_reset(10);
+    storm_line = x;
+    storm_wait = 20;
+    snoop_storm = 1;
+    link_cycles(400);
+
+    flush_ack_hold = 0;
+    model_flush_ack();
+    model_request(y, RD_SHARED);
+    for (int i = 0; i < 400 && flush_ack_at == 0; i++) link_cycles(1);
+    acked = link_cycle;
+    for (int i = 0; i < 400 && !request_on_erx(y); i++) link_cycles(1);
+    taken = link_cycle;
+    fork
+      for (y_wait = 0; y_wait <= BOUND && !rd_seen(y); y_wait++) link_cycles(1);
+      begin
+        status = 32'h4;
+        while (status[2] && link_cycle - acked <= BOUND) csr_read(REG_STATUS, status);
+        recovery_wait = link_cycle - acked;
+      end
+    join
+    if (!rd_seen(y))
+      fail($sformatf("%s: the RD_SHARED of line %h did not reach ltx within %0d link cycles of erx while the host snooped line %h",
+                     what, y, BOUND, x));
+    else
+      $display("%s: the RD_SHARED of line %h reached ltx %0d link cycles after erx took it", what, y, y_wait);
+    if (status[2])
+      fail($sformatf("%s: STATUS.recovery still set %0d link cycles after erx took the FLUSH_ACK while the host snooped line %h",
+                     what, recovery_wait, x));
+    else
+      $display("%s: STATUS.recovery read low %0d link cycles after erx took the FLUSH_ACK", what, recovery_wait);
+    snoop_storm = 0;
+
+    for (int i = 0; i < 3000 && snoops_open() > 0; i++) link_cycles(1);
+    wait_recovery_over();
+    host_hold_grants = 0;
+    release_grants();
+    for (int i = 0; i < 2000 && mpend.exists(txn); i++) link_cycles(1);
+    if (!mcache.exists(x)) fail($sformatf("%s: the model never took the grant of line %h", what, x));
+    link_cycles(40);
+    snoop_and_wait(x, SNP_DATA);
+    if (!answer_was(x, ANS_SHARE, 0))
+      fail($sformatf("%s: the snoop of line %h, which the model holds shared since its grant, was %s, expected RSP_S from the adapter",
+                     what, x, last_answer_text(x)));
+    wait_quiet(3000, what);
+    pinned.delete(x);
+    pinned.delete(y);
   endtask
 
   initial begin
