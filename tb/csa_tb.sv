@@ -351,6 +351,9 @@ module csa_tb;
   bit     wb_active[line_t];
   bit     flush_expected = 0;
   bit     flush_allowed = 0;
+  // link resets after which no FLUSH may come, and the first FLUSH after each link reset
+  string  flush_banned[int];
+  real    first_flush_at[int];
   bit     etx_grace = 0;
   longint flush_ack_at = 0;
   int     link_release_cycle = -1;
@@ -1602,7 +1605,10 @@ module csa_tb;
       default: begin
         if (hdr_op(m.hdr) == FLUSH) begin
           if (hdr_txn(m.hdr) != 0 || hdr_data(m.hdr)) fail($sformatf("%s must carry txn zero and no data", msg_text(m)));
-          if (!flush_expected && !flush_allowed) fail("FLUSH without a link reset");
+          if (!first_flush_at.exists(link_resets)) first_flush_at[link_resets] = $realtime;
+          if (flush_banned.exists(link_resets))
+            fail($sformatf("FLUSH on etx at %.3f ns after %s", $realtime, flush_banned[link_resets]));
+          else if (!flush_expected && !flush_allowed) fail("FLUSH without a link reset");
           flush_expected = 0;
           flush_allowed = 0;
           flush_epoch.push_back(link_resets);
@@ -3209,6 +3215,151 @@ module csa_tb;
     return x;
   endfunction
 
+  // Link resets that end while the emulator domain is in reset: with emu_rst_n still low, right
+  // after emu_rst_n rises while the reset handshake runs, and together with emu_rst_n as at
+  // power-up. None of them may send FLUSH or leave STATUS.recovery set, and a snoop of a line that
+  // the filter does not hold must then be answered by the adapter, since it would be forwarded in
+  // recovery. The power-up of the run itself is checked first.
+  task automatic link_reset_in_emu_reset();
+    string what[3] = '{"a link reset that ended while emu_rst_n was low",
+                       "a link reset that ended during the emulator reset handshake",
+                       "a link reset that ended with an emulator reset, as at power-up"};
+    logic [31:0] status;
+    real link_up_at;
+    real emu_up_at;
+    real erx_open_at;
+    real handshake_over_at;
+    int recovery_reads;
+    line_t x;
+
+    // power-up of this run
+    if (first_flush_at.exists(1))
+      fail($sformatf("power-up: FLUSH on etx at %.3f ns", first_flush_at[1]));
+
+    stop_traffic();
+    wait_quiet(20000, "link reset in an emulator reset");
+    link_cycles(100);
+    for (int round = 0; round < 3; round++) begin
+      // both resets asserted, the emulator reset first in the second round
+      if (round == 1) begin
+        @(posedge emu_clk);
+        #(0.29 * emu_ns);
+        emu_rst_n = 0;
+        emu_reset_asserted();
+        link_cycles(10);
+      end
+      @(posedge link_clk);
+      #(0.37 * period_ns);
+      link_rst_n = 0;
+      link_reset_asserted();
+      if (round == 0) begin
+        link_cycles(10);
+        @(posedge emu_clk);
+        #(0.29 * emu_ns);
+      end
+      if (round != 1) begin
+        emu_rst_n = 0;
+        emu_reset_asserted();
+      end
+      link_cycles(40);
+
+      // release in the order of the round
+      if (round == 0) begin
+        @(posedge link_clk);
+        #(0.21 * period_ns);
+        link_rst_n = 1;
+        link_up_at = $realtime;
+        link_reset_released();
+        link_cycles(60);
+        @(posedge emu_clk);
+        #(0.43 * emu_ns);
+        emu_rst_n = 1;
+        emu_up_at = $realtime;
+        emu_reset_released();
+      end else if (round == 1) begin
+        @(posedge emu_clk);
+        #(0.43 * emu_ns);
+        emu_rst_n = 1;
+        emu_up_at = $realtime;
+        emu_reset_released();
+        link_cycles(2);
+        #(0.21 * period_ns);
+        link_rst_n = 1;
+        link_up_at = $realtime;
+        link_reset_released();
+      end else begin
+        @(posedge link_clk);
+        #(0.31 * period_ns);
+        link_rst_n = 1;
+        link_reset_released();
+        emu_rst_n = 1;
+        emu_reset_released();
+        link_up_at = $realtime;
+        emu_up_at = $realtime;
+      end
+      flush_expected = 0;
+      flush_allowed = 0;
+      flush_banned[link_resets] = what[round];
+      filter.recovery_over();
+      recovery_touch();
+
+      // erx waits for the handshake that the link reset joined, as at power-up
+      first_erx_pending = 0;
+
+      // the handshake is over once erx takes beats again
+      erx_open_at = 0;
+      for (int i = 0; i < 1000 && erx_open_at == 0; i++) begin
+        @(posedge emu_clk);
+        if (erx_ready) erx_open_at = $realtime;
+      end
+      if (erx_open_at == 0) fail($sformatf("%s: erx never opened", what[round]));
+      else if (round == 1 && erx_open_at < link_up_at)
+        fail($sformatf("%s: erx opened at %.3f ns, before link_rst_n rose, so the link reset did not end in the handshake",
+                       what[round], erx_open_at));
+
+      // STATUS.emu_reset falls, and STATUS.recovery is clear from then on
+      handshake_over_at = 0;
+      recovery_reads = 0;
+      for (int i = 0; i < 100 && handshake_over_at == 0; i++) begin
+        csr_read(REG_STATUS, status);
+        if (!status[3]) handshake_over_at = $realtime;
+        else if (status[2]) recovery_reads++;
+      end
+      if (handshake_over_at == 0) fail($sformatf("%s: STATUS.emu_reset stays set", what[round]));
+      $display("%s: link_rst_n rose at %.3f ns, emu_rst_n at %.3f ns, erx_ready at %.3f ns, STATUS.emu_reset read low at %.3f ns",
+               what[round], link_up_at, emu_up_at, erx_open_at, handshake_over_at);
+      if (recovery_reads > 0)
+        $display("%s: STATUS.recovery read set %0d times before STATUS.emu_reset fell at %.3f ns", what[round],
+                 recovery_reads, handshake_over_at);
+      recovery_reads = 0;
+      for (int i = 0; i < 30; i++) begin
+        if (i > 0) begin
+          link_cycles(10);
+          csr_read(REG_STATUS, status);
+        end
+        if (status[2]) begin
+          if (recovery_reads == 0)
+            fail($sformatf("%s: STATUS.recovery set at %.3f ns, after the emulator reset handshake ended at %.3f ns",
+                           what[round], $realtime, handshake_over_at));
+          recovery_reads++;
+        end
+      end
+      if (recovery_reads > 0)
+        $display("%s: STATUS.recovery set in %0d of 30 reads after the handshake, last read %s at %.3f ns", what[round],
+                 recovery_reads, status[2] ? "set" : "clear", $realtime);
+
+      // a snoop of a line that the filter does not hold is not forwarded
+      x = fresh_line(56 + round);
+      snoop_and_wait(x, SNP_DATA);
+      if (!answer_was(x, ANS_MISS, 0))
+        fail($sformatf("%s: a snoop of line %h, which the filter does not hold, was %s, expected RSP_I from the adapter",
+                       what[round], x, last_answer_text(x)));
+      pinned.delete(x);
+      link_cycles(300);
+      wait_quiet(3000, what[round]);
+    end
+  endtask
+
   task automatic run_reset_link();
     line_t m;
     line_t marked[16];
@@ -3407,6 +3558,7 @@ module csa_tb;
     writeback_waiting_at_reset();
     grant_behind_flush();
     placement_under_snoops();
+    link_reset_in_emu_reset();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
