@@ -133,8 +133,9 @@ Sign-off
 --------
 
 The sign-off started at 04:13 with the checkout at commit b0650f6 and had
-not ended at 06:05, two of its timing audits still running, so this record
-gives no verdict. Its timing reports, one corner a session on its own
+not ended at 06:05, two of its timing audits still running. The run was
+stopped before it wrote its report, so there is no verdict and no record
+in runs/signoff.csv. Its timing reports, one corner a session on its own
 extraction, read the same worst slacks as the project's views:
 
 =======  ======  ==========  ==========

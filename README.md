@@ -52,7 +52,8 @@ have 14 places (`HDR_QUEUE_DEPTH` + 6), which brings the workload's egress
 rate to 8.00 cycles per flit on seeds 1 to 8 (runs/egress_places.rst).
 
 On commit 8314eb8, `signoff run --only lock,design,bench,mutants,coverage`
-passes: the bench's 12 runs in 27.6 s of simulation, 30 of 30 mutants
+passes: the bench's 12 runs in 27.6 s of simulation (all 12 pass on
+fb7117e as well, with the case of a link reset inside an emulator reset), 30 of 30 mutants
 caught over all modules and 20 of 20 in control logic (4 proved
 equivalent), 97.9% of lines and 97.0% of branches covered. Each repair has
 a directed case that fails on the RTL before it.
@@ -113,6 +114,12 @@ Open on main:
   forwarded snoop of the line, so the model's requests and a FLUSH_ACK
   behind it wait as long as the snoops overlap. This was found by reading
   the RTL against the rules and was not simulated;
+- when a link reset ends during the emulator reset handshake, erx opens
+  about 22 cycles after emu_rst_n rises, where the interface specification
+  (Resets) has every port accept a transfer in the first cycle after its
+  reset ends. The bench's case of that reset turns off its check of erx's
+  opening there, as its power-up does, and whether the handshake counts as
+  part of the reset is not settled;
 - the controllers' pulse check, now without allowance, misses half a period
   by 13 ps at SS (signoff/pending, runs/occ_pulses.rst).
 
