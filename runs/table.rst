@@ -33,7 +33,8 @@ queues' release from registered done flags, in the same outline
 through the clock tree and global route (runs/grt_egress.rst). Rows place_24 to eco_9 are
 the chain release_11 of 848492d (runs/release_11.rst). Rows cts_20 and
 grt_17 took place_24's database through the clock stage of trial cts_tr_11, the state of the clock script just before bb57420, and
-global route (runs/cts_trial_9.rst).
+global route (runs/cts_trial_9.rst). Rows from place_25 on are the chain release_12 of
+1aed8ec (runs/release_12.rst).
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -128,4 +129,5 @@ route_9    2026-12-25  848492d  5_2_route          not run   not run   not run  
 eco_9      2026-12-25  848492d  5_3_eco            +3.1      not kept  +2.0     2 gcells  0 markers   not kept    132,143 / 162,747
 cts_20     2026-12-25  bb57420  clock tree         +28.0     0.0       +4.6     not run   not routed  not kept    132,143 / not kept
 grt_17     2026-12-25  bb57420  5_1_grt            +15.5     0.0       +18.0    1 gcell   not routed  28,496      132,143 / not kept
+place_25   2026-12-25  1aed8ec  placement          +12.5     0.0       +10.0    0.100     not routed  25,551      137,794 / 140,479
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
