@@ -19,6 +19,8 @@ floorplan           229 s       59.8% with scan-ready cells and taps
 global placement    173 s       32 chains, longest 935 (limit 941), overflow 0.1000
 resize              1,161 s     63 nets on trees of 5,834 buffers
 placement           1,757 s     setup -633.4 to +12.5 ps in 1 round, hold +10.0 ps, 65.2%
+clock tree          1,379 s     setup -304.7 ps after the tree, +26.7 ps after repair;
+                                hold +4.2 ps after 2,799 buffers
 ==================  ==========  ===========================================================
 
 Against release_11, synthesis has 5,651 more cells and the floorplan 2.5
@@ -26,5 +28,27 @@ points more of the core, most of them the four more places of each egress
 queue. Placement ends 16.9 ps closer to the setup limit (+12.5 against
 +29.4 ps) at 65.2% against 62.4%.
 
-The stages after placement were still running when this record was
+The clock stage fed the north-west link_clk quadrant and the north-east
+emu_clk quadrant from the trunk's start (95.3 um against 207.6 um, and
+104.9 um against 298.5 um through the root), put 129 gate enable nets on
+trees of 1,071 buffers and split the three cfg_clk gates, and balanced the
+taps at 311.1 to 329.1 ps (link_clk) and 289.2 to 306.6 ps (emu_clk),
+against 303.2 to 330.8 and 336.0 to 357.1 ps in release_11. The project's
+clock report on the stage's database, with parasitics estimated from
+placement::
+
+  PASS func link_clk insertion 311.5 ps (limit 350 ps)
+  PASS func emu_clk insertion 289.1 ps (limit 350 ps)
+  PASS capture link_clk insertion 340.2 ps (limit 350 ps)
+  PASS capture emu_clk insertion 317.4 ps (limit 350 ps)
+  PASS capture link_clk skew 32.8 ps (limit 80 ps)
+  PASS capture emu_clk skew 26.8 ps (limit 80 ps)
+  PASS func clock pin slew at TT, 0 pins over, 31.9 ps (limit 60 ps)
+  PASS func cfg_clk mean against link_clk mean 15.7 ps (limit 50 ps)
+
+Release_11's sign-off read its capture insertion 8.3 ps later on link_clk
+than the same estimate, which would put this tree at about 348.5 ps, under
+the limit by little; only the extraction of the routed database decides.
+
+The stages after the clock tree were still running when this record was
 written.

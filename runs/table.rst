@@ -130,4 +130,5 @@ eco_9      2026-12-25  848492d  5_3_eco            +3.1      not kept  +2.0     
 cts_20     2026-12-25  bb57420  clock tree         +28.0     0.0       +4.6     not run   not routed  not kept    132,143 / not kept
 grt_17     2026-12-25  bb57420  5_1_grt            +15.5     0.0       +18.0    1 gcell   not routed  28,496      132,143 / not kept
 place_25   2026-12-25  1aed8ec  placement          +12.5     0.0       +10.0    0.100     not routed  25,551      137,794 / 140,479
+cts_21     2026-12-25  1aed8ec  clock tree         +26.7     0.0       +4.2     not run   not routed  not kept    137,794 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
