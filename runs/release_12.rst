@@ -50,5 +50,22 @@ Release_11's sign-off read its capture insertion 8.3 ps later on link_clk
 than the same estimate, which would put this tree at about 348.5 ps, under
 the limit by little; only the extraction of the routed database decides.
 
-The stages after the clock tree were still running when this record was
-written.
+Global route
+------------
+
+Global route took 730 s, its first slew repair ended at 1,733 s and its
+setup repair at 1,950 s. The first hold repair, on placement estimates
+inside an incremental route, found 21,411 endpoints and inserted 21,607
+hold buffers (19,833 in release_11). The second, on the global routes'
+estimate, found 1,245 endpoints (234 in release_11), the worst the egress
+line-buffer macros' write data::
+
+  [INFO RSZ-0046] Found 1245 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -123.931 | -30488.049 | u_egress_lines.g_macro[0].u_rf.u_macro/wdata_in[30]
+
+On the clock stage's database at FF, with parasitics estimated from
+placement, the same pin has 13.0 ps of hold slack: its register's clock
+arrives at 169.6 ps, the macro's write clock at 203.9 ps, two pads behind
+its macro tap, and the macro's hold time is 50.0 ps. The chain was stopped
+in that repair, 1 h 40 min into the stage, so there is no global-routed
+database yet; ``make signoff`` starts again from the clock stage's stamp.

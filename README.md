@@ -29,7 +29,7 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 **Main is ahead of release 1.2 and not signed off; its layout, chain
-release_12, was still being built when this was written.** The RTL on main
+release_12, reached global route and was stopped there.** The RTL on main
 repairs twelve coherence faults (the interface specification gives the
 repaired rules): a grant frees only its own read's tracker entry, and only
 once every snoop taken before its last slot is decided; reads that ltx had
@@ -72,8 +72,13 @@ left no slew violation and repaired shift hold from -51.4 ps, against
 
 The chain release_12 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
 commit 1aed8ec, whose RTL, flow and constraints are main's) started at
-11:26 on 2026-12-25; its floorplan reads a starting utilization of 59.8%
-(signoff/pending). Until it ends, the table below gives release_11, the
+11:26 on 2026-12-25 and reached a starting utilization of 59.8%
+(signoff/pending), setup +12.5 ps after placement and +26.7 ps after the
+clock tree, hold +4.2 ps, and an estimated capture insertion of 340.2 ps
+(link_clk) and 317.4 ps (emu_clk) with no clock pin over 60 ps at TT. It
+was stopped in the second hold repair of global route, where the egress
+macros' write data stood at -123.9 ps of hold on the global routes'
+estimate (runs/release_12.rst). Until a chain routes, the table below gives release_11, the
 layout of commit 848492d, before the five repairs above, the egress places
 and the new clock stage. Release_11's own sign-off run (commit b0650f6)
 was stopped before its verdict; its timing and slew reports read these
