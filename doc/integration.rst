@@ -458,11 +458,11 @@ are these:
 Port        request   snoop  response  line
 ==========  ========  =====  ========  =====
 lrx         8         16     8         64
-erx         10        10     10        64
+erx         14        14     14        64
 ==========  ========  =====  ========  =====
 
 The lrx request and response places are ``HDR_QUEUE_DEPTH``, which is 8 in
-the delivered design, and the erx header places ``HDR_QUEUE_DEPTH`` + 2. An
+the delivered design, and the erx header places ``HDR_QUEUE_DEPTH`` + 6. An
 erx place is returned once ``ltx`` has taken its message whole, so that a
 link reset loses none.
 

@@ -408,8 +408,9 @@ Ordering rules
   them. Responses leave in the order in which the model sent them. A request,
   an eviction or a back-invalidation's write-back of a line leaves after every
   answer of the model with data for that line that erx took before it, and no
-  answer waits for a request credit. The order between channels is otherwise
-  free.
+  answer waits for a request credit. Other opcodes of the request channel are
+  not held for answers, and their order against them is free. The order
+  between channels is otherwise free.
 * The adapter's own answers to snoops leave in the order in which the snoops
   arrived, among themselves. Forwarded snoops are answered in the order in
   which the model answers them.
@@ -469,7 +470,11 @@ link_rst_n alone
     answer that ltx had not taken whole passes again with its data. A
     read that ltx had taken whole stays in the request tracker, and its line
     is entered in the table again after the reset, as S for RD_SHARED and O
-    for RD_OWN. Until then a snoop of that line is forwarded.
+    for RD_OWN. Until then a snoop of that line is forwarded, and its
+    response leaves the way as it is. The read leaves the tracker by the rule
+    of Model requests and evictions, but not before its line has been
+    entered. The placements take no order among themselves or against the
+    requests taken again.
 
     The ingress header queues and line buffer keep their contents. Every host
     request and response that lrx took before the clock edge at which

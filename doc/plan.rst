@@ -191,10 +191,11 @@ off, and fails if it is no longer found.
   passes it, by the queue place that the filter's compare in F1 finds. The
   table and the marks that show this until then are cleared by the link
   reset. Reads that ltx took whole stay in the request tracker and are
-  placed in the table again by the filter, ahead of the model's requests, so
-  that their grants find their lines tracked. A placement does not wait for
-  a forwarded snoop of its line. Such a snoop is forwarded as one of a
-  tracked line, and its response leaves the way as it is, so a host that
+  placed in the table again by the filter, in an order that is free among
+  themselves and against the requests taken again, so that their grants
+  find their lines tracked. A placement does not wait for a forwarded snoop
+  of its line. Such a snoop is forwarded as one of a tracked line, and its
+  response leaves the way as it is, so a host that
   keeps snooping the line holds back neither the placement nor the model's
   requests behind it. Only the FLUSH_ACK of the last FLUSH ends recovery,
   since a FLUSH sent before the reset is still delivered and answered.
