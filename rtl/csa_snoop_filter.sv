@@ -347,6 +347,8 @@ module csa_snoop_filter
   logic [TRACK-1:0][1:0]             track_way;
   logic [TRACK-1:0]                  track_granted;
   logic [TRACK-1:0][SNOOP_COUNT-1:0] track_stamp;
+  logic [TRACK-1:0]                  track_reached;
+  logic [TRACK-1:0]                  stamp_now;
   logic [TRACK-1:0]                  track_grant;
   logic [TRACK-1:0]                  track_free;
   logic                              track_full;
@@ -1451,10 +1453,14 @@ module csa_snoop_filter
   // lrx took after the grant then already sees the line untracked.
   assign snoop_deciding = f3_valid && f3_op.kind == K_SNOOP;
 
+  // The decided count can run on past a stamp by half its range while a kept
+  // read waits for its placement, so reaching the stamp is remembered.
   always_comb begin
-    for (int i = 0; i < TRACK; i++)
-      track_free[i] = track_valid[i] && track_granted[i] && track_placed[i] &&
+    for (int i = 0; i < TRACK; i++) begin
+      stamp_now[i]  = track_granted[i] &&
                       stamp_reached(track_stamp[i], snoops_decided + SNOOP_COUNT'(snoop_deciding));
+      track_free[i] = track_valid[i] && track_placed[i] && (track_reached[i] || stamp_now[i]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1493,6 +1499,7 @@ module csa_snoop_filter
       track_valid      <= '0;
       track_granted    <= '0;
       track_placed     <= '0;
+      track_reached    <= '0;
       track_place_sent <= '0;
       track_sent       <= '0;
     end else if (rst_q) begin
@@ -1500,11 +1507,13 @@ module csa_snoop_filter
       track_granted    <= (track_granted | track_grant) & (track_sent | track_sent_now);
       track_sent       <= track_sent | track_sent_now;
       track_placed     <= '0;
+      track_reached    <= '0;
       track_place_sent <= '0;
     end else begin
       track_valid      <= (track_valid & ~track_free) | track_insert;
       track_granted    <= (track_granted | track_grant) & ~track_free & ~track_insert;
       track_placed     <= (track_placed | track_insert) & ~track_free;
+      track_reached    <= (track_reached | stamp_now) & ~track_free;
       track_place_sent <= track_place_sent & ~track_free & ~track_insert;
       track_sent       <= (track_sent | track_sent_now) & ~track_free & ~track_insert;
       if (insert_valid && insert_place)
