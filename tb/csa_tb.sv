@@ -3558,6 +3558,7 @@ module csa_tb;
     writeback_waiting_at_reset();
     grant_behind_flush();
     placement_under_snoops();
+    kept_reads_leave_tracker();
     link_reset_in_emu_reset();
     host_gen = 1;
     model_gen = 1;
@@ -5578,6 +5579,125 @@ module csa_tb;
     wait_quiet(3000, what);
     pinned.delete(x);
     pinned.delete(y);
+  endtask
+
+  // Four RD_OWN of one set that ltx took whole before a link reset are granted, and 20 host snoops
+  // of other sets are decided before the four lines are entered again after the table clear. In
+  // the first round lrx takes the grants after the reset. In the second it takes them before the
+  // reset, while misses whose answers have no ltx snoop credit keep snoops from ahead of the
+  // grants undecided, so the reads are still tracked at the reset. The reset drops those snoops,
+  // and no snoop is left that could hold the reads. Either way the reads must leave the tracker
+  // once their lines are entered, so the model's read of a fifth line of the set, sent when the
+  // host has gone quiet, back-invalidates one of the four and leaves on ltx.
+  //
+  // The bound runs from erx taking the read. Its BI_INV reaches etx about 20 link cycles later,
+  // after the crossing, F0 to F3 and the ingress snoop queue. The model answers within 3 emulator
+  // cycles, and the CLEAN_EVICT and the held read reach ltx about 20 cycles after erx takes the
+  // BI_ACK, in one or two flits. That is about 45 cycles, and 100 leaves room for etx_ready and
+  // ltx_ready at 90%.
+  task automatic kept_reads_leave_tracker();
+    localparam int BOUND = 100;
+    line_t kept[4];
+    line_t fifth;
+    line_t victim;
+    line_t other;
+    int txn[4];
+    int count;
+    int taken;
+    int waited;
+    bit all_in;
+    bit among;
+    string what;
+    what = "kept reads leave the tracker";
+    stop_traffic();
+    wait_quiet(3000, what);
+    for (int round = 0; round < 2; round++) begin
+      host_hold_grants = 1;
+      foreach (kept[k]) begin
+        kept[k] = fresh_line(round ? 'hd7 : 'hcf);
+        model_request(kept[k], RD_OWN);
+        txn[k] = mpend_line[kept[k]];
+        wait_held_grant(kept[k]);
+      end
+
+      // grants before the reset, behind undecided snoops
+      if (round == 1) begin
+        exhaust_ltx(CR_SNP);
+        for (int k = 0; k < 16; k++) host_new_snoop({30'($urandom), 8'('h40 + k)}, SNP_DATA);
+        for (int i = 0; i < 400 && snoops_open() < 16; i++) link_cycles(1);
+        if (snoops_open() < 16) fail($sformatf("%s: lrx took %0d of the 16 snoops ahead of the grants", what, snoops_open()));
+        foreach (kept[k]) release_grant(kept[k]);
+        all_in = 0;
+        for (int i = 0; i < 400 && !all_in; i++) begin
+          link_cycles(1);
+          all_in = 1;
+          foreach (txn[k]) all_in &= go_seq.exists(txn[k]);
+        end
+        if (!all_in) fail($sformatf("%s: lrx did not take the four grants before the link reset", what));
+        link_cycles(20);
+      end
+      pulse_link_reset(10);
+      ltx_withhold[CR_SNP] = 0;
+
+      // grants after the reset, then snoops of other sets every 4 to 8 link cycles
+      if (round == 0) begin
+        foreach (kept[k]) release_grant(kept[k]);
+        all_in = 0;
+        for (int i = 0; i < 200 && !all_in; i++) begin
+          link_cycles(1);
+          all_in = 1;
+          foreach (txn[k]) all_in &= go_seq.exists(txn[k]);
+        end
+        if (!all_in) fail($sformatf("%s: lrx did not take the four grants after the link reset", what));
+      end
+      for (int k = 0; k < 20; k++) begin
+        other = {30'($urandom), 8'(kept[0][7:0] + 1 + k)};
+        host_new_snoop(other, SNP_INV);
+        link_cycles(4 + $urandom_range(4));
+      end
+      for (int i = 0; i < 1000 && snoops.num() > 0; i++) link_cycles(1);
+      if (snoops.num() > 0) fail($sformatf("%s: %0d snoops of other sets unanswered", what, snoops.num()));
+      wait_recovery_over();
+      while (link_cycle < link_release_cycle + 600) link_cycles(1);
+
+      // the fifth read, with the host quiet
+      count = back_invals;
+      victim = '1;
+      fifth = fresh_line(kept[0][7:0]);
+      model_request(fifth, RD_SHARED);
+      wait_on_erx(fifth, what);
+      taken = link_cycle;
+      for (waited = 0; waited <= BOUND && !rd_seen(fifth); waited++) begin
+        if (victim == '1) victim = bi_victim(kept[0][7:0]);
+        link_cycles(1);
+      end
+      if (victim == '1) victim = bi_victim(kept[0][7:0]);
+      if (!rd_seen(fifth))
+        fail($sformatf("%s: the RD_SHARED of line %h did not reach ltx within %0d link cycles of erx, %0d BI_INV sent (round %0d)",
+                       what, fifth, BOUND, back_invals - count, round));
+      else
+        $display("%s: the RD_SHARED of line %h reached ltx %0d link cycles after erx took it (round %0d)", what, fifth,
+                 link_cycle - taken, round);
+      among = 0;
+      foreach (kept[k]) among |= victim == kept[k];
+      if (back_invals == count)
+        fail($sformatf("%s: no line of set %02h was back-invalidated for the RD_SHARED of line %h (round %0d)", what,
+                       fifth[7:0], fifth, round));
+      else if (!among)
+        fail($sformatf("%s: the BI_INV for the RD_SHARED of line %h went to line %h, expected one of %h %h %h %h (round %0d)",
+                       what, fifth, victim, kept[0], kept[1], kept[2], kept[3], round));
+
+      // a read that never leaves holds every later model request, so an emulator reset empties the tracker
+      if (!rd_seen(fifth)) begin
+        pulse_emu_reset(20);
+        link_cycles(300);
+      end
+      host_hold_grants = 0;
+      release_grants();
+      wait_quiet(3000, what);
+      foreach (kept[k]) pinned.delete(kept[k]);
+      pinned.delete(fifth);
+    end
   endtask
 
   initial begin
