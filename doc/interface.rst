@@ -373,7 +373,8 @@ the order in which the model sent it, except FLUSH_ACK, which is consumed.
 RD_SHARED and RD_OWN enter the request tracker (16 entries) when they pass the
 filter. A read leaves it once a GO_S or GO_O with the read's txn and line
 address (addr 43:6) has arrived on lrx and the filter has answered or forwarded
-every host snoop that lrx took before the grant's last slot. A snoop that the
+every host snoop that lrx took before the grant's last slot, apart from those
+that a link reset dropped. A snoop that the
 filter decides while the entry is still there sees the line as tracked. A read
 that finds all 16 entries in use waits, with the requests behind it, until a
 grant frees one. A request for a line in state L waits until the line has
