@@ -69,3 +69,31 @@ arrives at 169.6 ps, the macro's write clock at 203.9 ps, two pads behind
 its macro tap, and the macro's hold time is 50.0 ps. The chain was stopped
 in that repair, 1 h 40 min into the stage, so there is no global-routed
 database yet; ``make signoff`` starts again from the clock stage's stamp.
+
+
+The stage was run again from the clock stage's database of the same chain,
+with the same result up to the second hold repair (21,607 buffers, then
+1,245 endpoints at -123.931 ps). A copy of the stage's script that saved
+the database at that point and reported the path shows the cause on the
+clock side. The net ``emu_clk_tree_1_1``, a BUFx24 driving 20 delay
+buffers within about 40 x 12 um, carried 29.1 fF on the global routes'
+estimate before the hold repair and 62.0 fF after it, with 133.2 ps of wire
+delay and 400.5 ps of slew at ``emu_clk_macro_17_tap_pad_1_buffer/A``, so
+the egress macro's write clock arrived at 351.8 ps at FF instead of
+212.9 ps::
+
+  155.2 ^ emu_clk_tree_1_1_buffer/Y (BUFx24_ASAP7_75t_SL)    62.0 fF
+  288.4 ^ emu_clk_macro_17_tap_pad_1_buffer/A                 slew 400.5 ps
+  351.8 ^ u_egress_lines.g_macro[0].u_rf.u_macro/wclk
+
+The legalization after the hold repair had moved 17 clock delay buffers,
+that one among them, and 169 registers by a few micrometres; the
+incremental global route then routed the net again, and the new route's
+guides cover about 430 um. The hold repair that followed could not mend a
+late clock with data buffers: it stopped at -64.4 ps after 100 buffers,
+and the chain was stopped for good at 17:43. A run of the same repair on
+the global routes of the clock stage's database, without the slew and
+setup repairs ahead of it, ended at +8.4 ps with no such net, and chain
+release_13 passed the same step with 325 endpoints in its second repair
+(runs/release_13.rst), so the reroute is not repeatable from the flow's
+settings alone; it is not mended in the flow.
