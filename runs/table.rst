@@ -33,8 +33,9 @@ queues' release from registered done flags, in the same outline
 through the clock tree and global route (runs/grt_egress.rst). Rows place_24 to eco_9 are
 the chain release_11 of 848492d (runs/release_11.rst). Rows cts_20 and
 grt_17 took place_24's database through the clock stage of trial cts_tr_11, the state of the clock script just before bb57420, and
-global route (runs/cts_trial_9.rst). Rows from place_25 on are the chain release_12 of
-1aed8ec (runs/release_12.rst).
+global route (runs/cts_trial_9.rst). Rows place_25 and cts_21 are the chain release_12 of
+1aed8ec (runs/release_12.rst), stopped in global route. Rows from place_26 on
+are the chain release_13 of a1a8b22 (runs/release_13.rst).
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -131,4 +132,7 @@ cts_20     2026-12-25  bb57420  clock tree         +28.0     0.0       +4.6     
 grt_17     2026-12-25  bb57420  5_1_grt            +15.5     0.0       +18.0    1 gcell   not routed  28,496      132,143 / not kept
 place_25   2026-12-25  1aed8ec  placement          +12.5     0.0       +10.0    0.100     not routed  25,551      137,794 / 140,479
 cts_21     2026-12-25  1aed8ec  clock tree         +26.7     0.0       +4.2     not run   not routed  not kept    137,794 / not kept
+place_26   2026-12-25  a1a8b22  placement          +29.3     0.0       +9.5     0.100     not routed  25,503      137,379 / 139,563
+cts_22     2026-12-25  a1a8b22  clock tree         +24.4     0.0       +4.1     not run   not routed  not kept    137,379 / not kept
+grt_18     2026-12-25  a1a8b22  5_1_grt            +15.0     0.0       +18.0    1 gcell   not routed  29,755      137,379 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

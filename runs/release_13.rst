@@ -1,0 +1,65 @@
+Chain release_13: make signoff of commit a1a8b22
+================================================
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on a clean checkout of
+commit a1a8b22, started at 15:51 on 2026-12-25 in a build folder of its
+own. Its RTL has every repair of main, the request tracker's remembered
+stamps among them (runs/tracker_stamps.rst); the flow and constraints are
+those of release_12 (runs/release_12.rst), in the frozen outline of
+163.512 x 245.160 um. Later commits of main change the testbench,
+documents and records, none of the stages' inputs.
+
+Stages
+------
+
+==================  ==========  ===========================================================
+stage               time        result
+==================  ==========  ===========================================================
+synthesis           385 s       137,379 cells, SLVT 5.5%
+floorplan           161 s       59.7% with scan-ready cells and taps
+global placement    140 s       32 chains, longest 935 (limit 942), overflow 0.0999
+resize              966 s       66 nets on trees of 5,900 buffers
+placement           1,001 s     setup -495.2 to +29.3 ps in 3 rounds, hold +9.5 ps, 65.0%
+clock tree          1,232 s     setup -302.3 ps after the tree, +24.4 ps after repair;
+                                hold +4.1 ps after 2,860 buffers
+global route        4,300 s     setup +15.0 ps (TNS 0), hold +18.0 ps, shift hold +18.0 ps,
+                                capture hold +18.0 ps, 0 slew pins, 75.9%
+==================  ==========  ===========================================================
+
+The clock stage balanced the link_clk taps at 316.5 to 334.4 ps and the
+emu_clk taps at 294.3 to 311.0 ps. One link_clk tap,
+``link_clk_tree_0_0_0_1``, stood 5.6 ps behind the next in the first round
+and set the aim for every other, which took 1,295 delay buffers in two
+rounds. The project's clock report on the stage's database, with
+parasitics estimated from placement::
+
+  PASS func link_clk insertion 322.5 ps (limit 350 ps)
+  PASS func emu_clk insertion 292.9 ps (limit 350 ps)
+  FAIL capture link_clk insertion 351.1 ps (limit 350 ps)
+  PASS capture emu_clk insertion 321.0 ps (limit 350 ps)
+  PASS capture link_clk skew 37.9 ps (limit 80 ps)
+  PASS capture emu_clk skew 29.4 ps (limit 80 ps)
+  PASS func clock pin slew at TT, 0 pins over, 28.5 ps (limit 60 ps)
+  PASS func cfg_clk mean against link_clk mean 7.2 ps (limit 50 ps)
+
+Capture insertion on link_clk is over the limit already on this estimate,
+and release_11's sign-off read 8.3 ps more than it; the routed database
+decides the figure, and the clock stage is not changed in this chain.
+
+Global route
+------------
+
+Global route met setup and hold on its own estimate in all three modes.
+Its hold repairs, on placement estimates inside an incremental route and
+then on the global routes' estimate::
+
+  func      21,653 endpoints, 16,642 buffers; then 325 endpoints, 329 buffers
+  shift     554 endpoints from -52.5 ps, 1,198 buffers; then 7, 8 buffers
+  capture   none
+  last      10 endpoints, 11 buffers; 2, 2 buffers
+
+The second functional repair started from a few picoseconds short of the
+margin, as in release_11, and not from a late clock as in release_12. The
+last setup repair ran from -27.8 ps in capture mode (measured before it)
+to +15.0 ps in func. The stage's one congestion report line is an overflow
+of one track on one gcell.
