@@ -29,31 +29,33 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 **Main is ahead of release 1.2 and not signed off; its layout, chain
-release_12, reached global route and was stopped there.** The RTL on main
-repairs twelve coherence faults (the interface specification gives the
-repaired rules): a grant frees only its own read's tracker entry, and only
-once every snoop taken before its last slot is decided; reads that ltx had
-taken whole stay tracked across a link reset and are placed in the table
-again; a link reset alone keeps the emulator side, the ingress queues and
-every message that erx took, which passes the filter again unless ltx had
-taken it whole (runs/link_reset_replay.rst); requests and write-backs of a
-line leave after the model's earlier answers with data; an answer with data
-converts its line's pending write-back; a needed recovery mark is never
-refused; a grant that lrx takes just before a link reset still reaches the
-request tracker (runs/grant_at_reset.rst); answers that wait in the packer
-through an emulator reset drop the egress queue places they name; a
-DIRTY_EVICT that still waits ahead of the filter when an answer with its
-line's data passes is marked as given, and passes again after a link reset
-as CLEAN_EVICT; the lrx credits after a link reset count the ingress
-queues' contents at the width of their counts; FLUSH waits for the host
-responses that lrx took before the link reset; and the placement of a kept
-read no longer waits for forwarded snoops of its line. The egress queues
-have 14 places (`HDR_QUEUE_DEPTH` + 6), which brings the workload's egress
-rate to 8.00 cycles per flit on seeds 1 to 8 (runs/egress_places.rst).
+release_13, passed global route and was in detailed route when these
+figures were written.** The RTL on main repairs thirteen coherence faults
+(the interface specification gives the repaired rules): a grant frees only
+its own read's tracker entry, and only once every snoop taken before its
+last slot is decided; reads that ltx had taken whole stay tracked across a
+link reset and are placed in the table again; a link reset alone keeps the
+emulator side, the ingress queues and every message that erx took, which
+passes the filter again unless ltx had taken it whole
+(runs/link_reset_replay.rst); requests and write-backs of a line leave
+after the model's earlier answers with data; an answer with data converts
+its line's pending write-back; a needed recovery mark is never refused; a
+grant that lrx takes just before a link reset still reaches the request
+tracker (runs/grant_at_reset.rst); answers that wait in the packer through
+an emulator reset drop the egress queue places they name; a DIRTY_EVICT
+that still waits ahead of the filter when an answer with its line's data
+passes is marked as given, and passes again after a link reset as
+CLEAN_EVICT; the lrx credits after a link reset count the ingress queues'
+contents at the width of their counts; FLUSH waits for the host responses
+that lrx took before the link reset; the placement of a kept read no
+longer waits for forwarded snoops of its line; and a kept read leaves the
+tracker once placed however many snoops were decided since its grant
+(runs/tracker_stamps.rst). The egress queues have 14 places
+(`HDR_QUEUE_DEPTH` + 6), which brings the workload's egress rate to 8.00
+cycles per flit on seeds 1 to 8 (runs/egress_places.rst).
 
-On commit 8314eb8, `signoff run --only lock,design,bench,mutants,coverage`
-passes: the bench's 12 runs in 27.6 s of simulation (all 12 pass on
-fb7117e as well, with the case of a link reset inside an emulator reset), 30 of 30 mutants
+On commit cacb699, `signoff run --only lock,design,bench,mutants,coverage`
+passes: the bench's 12 runs in 28.2 s of simulation, 30 of 30 mutants
 caught over all modules and 20 of 20 in control logic (4 proved
 equivalent), 97.9% of lines and 97.0% of branches covered. Each repair has
 a directed case that fails on the RTL before it.
@@ -63,25 +65,25 @@ beside its pin, and the link_clk one likewise, is fed from the trunk's
 start instead of through the root, the delay buffers aim at the first
 round's latest tap, gate enable nets that span more than 70 um get buffer
 trees, test_clk reaches each controller through an arm buffer, and a
-cfg_clk gate of more than 10 registers is split. On release_11's placement
-the project's clock report estimates capture insertion at 334.7 ps
-(link_clk) and 308.8 ps (emu_clk), against 345.1 and 368.4 ps, with no
-clock pin over 60 ps at TT; taken through global route (run grt_17) it
-left no slew violation and repaired shift hold from -51.4 ps, against
--122.1 ps on release_11.
+cfg_clk gate of more than 10 registers is split.
 
-The chain release_12 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
-commit 1aed8ec, whose RTL, flow and constraints are main's) started at
-11:26 on 2026-12-25 and reached a starting utilization of 59.8%
-(signoff/pending), setup +12.5 ps after placement and +26.7 ps after the
-clock tree, hold +4.2 ps, and an estimated capture insertion of 340.2 ps
-(link_clk) and 317.4 ps (emu_clk) with no clock pin over 60 ps at TT. It
-was stopped in the second hold repair of global route, where the egress
-macros' write data stood at -123.9 ps of hold on the global routes'
-estimate (runs/release_12.rst). Until a chain routes, the table below gives release_11, the
-layout of commit 848492d, before the five repairs above, the egress places
-and the new clock stage. Release_11's own sign-off run (commit b0650f6)
-was stopped before its verdict; its timing and slew reports read these
+The chain release_13 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
+commit a1a8b22, whose RTL, flow and constraints are main's) started at
+15:51 on 2026-12-25 and reached a starting utilization of 59.7%, setup
++29.3 ps after placement and +24.4 ps after the clock tree, and +15.0 ps of
+setup with +18.0 ps of hold in every mode and no slew violation at global
+route, at 75.9% (runs/release_13.rst, rows place_26 to grt_18). On the
+clock stage's database the clock report estimates capture insertion at
+351.1 ps on link_clk, over the 350 ps limit: one branch of the tree,
+`link_clk_tree_0_0_0`, came out about 10 ps behind the others and the
+delay buffers padded every tap to it. The chain before it, release_12 of
+1aed8ec, was stopped in global route, where a clock net routed again after
+legalization set an egress macro's write clock 139 ps late on the global
+routes' estimate (runs/release_12.rst); its RTL lacks the last repair.
+Until a chain routes, the table below gives release_11, the layout of
+commit 848492d, before the six repairs above, the egress places and the
+new clock stage. Release_11's own sign-off run (commit b0650f6) was
+stopped before its verdict; its timing and slew reports read these
 figures.
 
 | target | requirement | release_11, commit 848492d | source |
@@ -102,14 +104,16 @@ figures.
 
 Open on main:
 
-- the layout of main: release_12 must route, close and sign off. Release_11
+- the layout of main: release_13 must route, close and sign off. Release_11
   missed shift hold at FF (-10.4 ps from `etx_ready` into two emu_clk
   registers), slew at SS (three clock gate enables on one net of 16 gate
   copies, 331.6 ps at worst), capture insertion (353.4 and 372.3 ps) and
-  14 clock pins over 60 ps at TT, all of which the new clock stage
-  addresses and only a routed chain can judge;
-- the starting utilization of main's RTL is 59.8% in the frozen outline
-  (signoff/pending, runs/egress_places.rst);
+  14 clock pins over 60 ps at TT, which the new clock stage addresses;
+  release_13's estimate after the clock stage still misses capture
+  insertion on link_clk (351.1 ps), and only its routed database can judge
+  the rest;
+- the starting utilization of main's RTL is 59.7% in the frozen outline
+  (chain release_13; signoff/pending, runs/egress_places.rst);
 - the egress window in which erx is kept full of the model's responses,
   three in four with lines, reads 8.03 cycles per flit on seed 7 (8.00 on
   the others of seeds 1 to 8, and on seed 1, which the bench runs); its
