@@ -63,3 +63,19 @@ margin, as in release_11, and not from a late clock as in release_12. The
 last setup repair ran from -27.8 ps in capture mode (measured before it)
 to +15.0 ps in func. The stage's one congestion report line is an overflow
 of one track on one gcell.
+
+The late branch
+---------------
+
+Arrivals on the clock stage's database at SS, with parasitics estimated
+from placement, show the H-tree balanced down to its third level: the
+inputs of ``link_clk_tree_0_0_0``, ``_0_0_1`` and ``_0_1_0`` arrive at
+221.2, 220.3 and 216.6 ps. The lateness comes below it.
+``link_clk_tree_0_0_0_buffer`` (BUFx16f, 8 loads spread over about 26 x
+38 um in the south-west corner) takes 34.0 ps where ``_0_0_1`` takes
+25.0 ps, and its tap ``link_clk_tree_0_0_0_1_buffer`` (BUFx24, 15 loads)
+takes 37.5 ps, so that tap leaves at 304.5 ps against 301.4 ps for
+``_0_0_1_1`` and 297.3 ps for ``_0_1_0_0``. The padding then aimed every
+other tap at it. A clock stage that drives that branch harder, or aims
+below a lone latest tap, is a change for a later chain; it is not tried
+here.
