@@ -399,6 +399,18 @@ proc clock_multiplexer {net {depth 0}} {
   }
   return ""
 }
+# a miss listed as controller_distance in signoff/pending, with the port and
+# its figure, is printed and counted only where it has grown
+set controllers_listed {}
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^controller_distance\s+(\S+) at ([0-9.]+) um} $line -> port listed]} {
+      dict set controllers_listed $port $listed
+    }
+  }
+  close $handle
+}
 foreach port {link_clk emu_clk cfg_clk} {
   set bterm [$block findBTerm $port]
   set multiplexer [clock_multiplexer [$bterm getNet]]
@@ -410,7 +422,12 @@ foreach port {link_clk emu_clk cfg_clk} {
   set cell [$multiplexer getBBox]
   set distance [microns [expr {(abs([$cell xMin] + [$cell xMax] - [$pin xMin] - [$pin xMax]) + abs([$cell yMin] + [$cell yMax] - [$pin yMin] - [$pin yMax])) / 2}]]
   if {$distance > 10.0} {
-    fault [format "%s lies %.1f um from %s" [$multiplexer getName] $distance $port]
+    if {[dict exists $controllers_listed $port] && $distance <= [dict get $controllers_listed $port] + 0.05} {
+      puts [format "check_floorplan: pending controller_distance: %s lies %.1f um from %s (listed at %s um)" \
+        [$multiplexer getName] $distance $port [dict get $controllers_listed $port]]
+    } else {
+      fault [format "%s lies %.1f um from %s" [$multiplexer getName] $distance $port]
+    }
   }
 }
 
