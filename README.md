@@ -114,6 +114,11 @@ Open on main:
   the rest;
 - the starting utilization of main's RTL is 59.7% in the frozen outline
   (chain release_13; signoff/pending, runs/egress_places.rst);
+- cfg_clk's multiplexer lies 11.0 um from its pin after global placement,
+  against the floorplan check's 10 um, because the north controller region
+  runs 6 um east of the pin instead of being centred on it
+  (signoff/pending); centring it changes every stage and waits for the next
+  layout;
 - the egress window in which erx is kept full of the model's responses,
   three in four with lines, reads 8.03 cycles per flit on seed 7 (8.00 on
   the others of seeds 1 to 8, and on seed 1, which the bench runs); its
