@@ -3,6 +3,18 @@ source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/rail_vias.tcl
 load_stage 5_2_route
 set block [ord::get_db_block]
+
+# The split cfg_clk gates' copies and their clock nets were given the same
+# names, which the parasitics reader takes for an instance's pin and a
+# netlist for one object, so such nets are renamed as in the extraction
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_clock
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their instances"
 set ::clock_tree_built 1
 set sdc_dir [file dirname $constraints]
 

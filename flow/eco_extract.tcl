@@ -1,5 +1,18 @@
 source [file dirname [info script]]/setup.tcl
 load_stage 5_2_route
+set block [ord::get_db_block]
+
+# The split cfg_clk gates' copies and their clock nets were given the same
+# names, which the parasitics reader takes for an instance's pin and a
+# netlist for one object, so such nets are renamed before the extraction
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_clock
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their instances"
 
 # The extractor orders the wires of every net as it goes, and that drops
 # the router's patches (242,812 on release_2's routed database, 3 left), so
