@@ -24,6 +24,9 @@ clock tree          1,232 s     setup -302.3 ps after the tree, +24.4 ps after r
                                 hold +4.1 ps after 2,860 buffers
 global route        4,300 s     setup +15.0 ps (TNS 0), hold +18.0 ps, shift hold +18.0 ps,
                                 capture hold +18.0 ps, 0 slew pins, 75.9%
+detailed route      9,667 s     0 markers after 8 passes (45,477 after the first),
+                                0 antenna violations
+extraction          165 s       (first run, before commit 58a11fe)
 ==================  ==========  ===========================================================
 
 The clock stage balanced the link_clk taps at 316.5 to 334.4 ps and the
@@ -79,3 +82,27 @@ takes 37.5 ps, so that tap leaves at 304.5 ps against 301.4 ps for
 other tap at it. A clock stage that drives that branch harder, or aims
 below a lone latest tap, is a change for a later chain; it is not tried
 here.
+
+Detailed route and the ECO stage
+--------------------------------
+
+Detailed route ended clean in 2 h 41 min, its passes reading 45,477,
+6,380, 4,703, 80, 15, 14, 14 and 0 violations, against 43,328 to 0 in
+release_11 (9,887 s). Its peak memory was about 41 GB of the machine's
+47 GB.
+
+The ECO stage's first run read 862 warnings from its extraction, each a
+node of one of three nets taken for a pin of an instance of the same name::
+
+  [WARNING STA-1652] build/flow/5_3_eco_start.spef line 384446, pin _239309__copy_0:14 not found.
+
+The clock stage names each copy of a split cfg_clk gate and its output net
+alike (``_239309__copy_0``, ``_239310__copy_1``, ``_239311__copy_2``), so
+those three clock nets lost part of their parasitics, and a Verilog
+netlist cannot declare both. The first run's functional swaps read setup
+-8.0 ps, hold +2.0 ps and no slew violation on that extraction; it was
+stopped there. Commit 58a11fe renames such nets in the extraction's
+session and in the ECO stage before anything is read or written, which
+leaves the routed database and every stage before it unchanged, and the
+chain went on from the extraction at 21:02 on that commit. The clock
+stage still gives the names; a later chain can name the nets apart there.

@@ -135,4 +135,5 @@ cts_21     2026-12-25  1aed8ec  clock tree         +26.7     0.0       +4.2     
 place_26   2026-12-25  a1a8b22  placement          +29.3     0.0       +9.5     0.100     not routed  25,503      137,379 / 139,563
 cts_22     2026-12-25  a1a8b22  clock tree         +24.4     0.0       +4.1     not run   not routed  not kept    137,379 / not kept
 grt_18     2026-12-25  a1a8b22  5_1_grt            +15.0     0.0       +18.0    1 gcell   not routed  29,755      137,379 / not kept
+route_10   2026-12-25  a1a8b22  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    137,379 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
