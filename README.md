@@ -29,7 +29,7 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 **Main is ahead of release 1.2 and not signed off; its layout, chain
-release_13, passed global route and was in detailed route when these
+release_13, routed with no marker and was in its ECO stage when these
 figures were written.** The RTL on main repairs thirteen coherence faults
 (the interface specification gives the repaired rules): a grant frees only
 its own read's tracker entry, and only once every snoop taken before its
@@ -72,7 +72,11 @@ commit a1a8b22, whose RTL, flow and constraints are main's) started at
 15:51 on 2026-12-25 and reached a starting utilization of 59.7%, setup
 +29.3 ps after placement and +24.4 ps after the clock tree, and +15.0 ps of
 setup with +18.0 ps of hold in every mode and no slew violation at global
-route, at 75.9% (runs/release_13.rst, rows place_26 to grt_18). On the
+route, at 75.9%, and detailed route ended with no marker after 9,667 s
+(runs/release_13.rst, rows place_26 to route_10). Its ECO stage was started
+again on commit 58a11fe, which renames three clock nets that shared their
+names with the cfg_clk gate copies driving them, since the extraction's
+reader had taken their nodes for the instances' pins. On the
 clock stage's database the clock report estimates capture insertion at
 351.1 ps on link_clk, over the 350 ps limit: one branch of the tree,
 `link_clk_tree_0_0_0`, came out about 10 ps behind the others and the
