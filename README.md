@@ -12,12 +12,12 @@ modes.
 
 ![placed layout](doc/layout.png)
 
-The placed cells of the layout of main (chain release_11 of commit
-848492d, run place_24), coloured by unit: snoop filter red, packer orange, unpacker olive, emulator
+The placed cells of the layout of main (chain release_13 of commit
+a1a8b22, run place_26), coloured by unit: snoop filter red, packer orange, unpacker olive, emulator
 transmitter green, receiver cyan, header queues blue, line-buffer control
 purple and brown, registers pink, other cells grey, macros dark grey, drawn
-by `make layout-png` from the placed database. The routed metal of the same
-chain's final GDS (M3 green, M4 orange, M5 red, M6 purple, M7 cyan, grid straps
+by `make layout-png` from the placed database. The routed metal of the
+final GDS of release_11 (commit 848492d), the last chain to write one (M3 green, M4 orange, M5 red, M6 purple, M7 cyan, grid straps
 included) is in [doc/layout_routed.png](doc/layout_routed.png), drawn by
 `scripts/gds_png.py` as `make layout-gds-png` runs it.
 
