@@ -106,3 +106,21 @@ session and in the ECO stage before anything is read or written, which
 leaves the routed database and every stage before it unchanged, and the
 chain went on from the extraction at 21:02 on that commit. The clock
 stage still gives the names; a later chain can name the nets apart there.
+
+On the renamed extraction the stage read no STA-1652 warning and came to
+the same functional figures: 5 slew, 61 setup and 89 hold swaps, setup
+-8.0 ps, hold +2.0 ps, no slew violation. The stage was still in its
+capture and shift repairs at landing. On the same extraction before any
+swap, setup at SS is -22.0 ps, worst on the snoop filter's F1 register::
+
+  u_snoop_filter.request_issue[1]/QN   385.6   select tree of 5 buffers, 4 slew buffers
+  _223149_/Y (OA21x2_ASAP7_75t_SL)    1211.1   21.5 fF, 125.7 ps of slew
+  u_snoop_filter.f1_op[112]/D         1243.6   32.5 ps of wire, slack -22.0 ps
+
+Six endpoints miss, five of them ``f1_op`` bits (-22.0 to -1.9 ps) and
+``u_emu_rx.beat_data[20]`` (-0.8 ps). The global routes' estimate had
+these paths above the 15 ps margin, so the detailed routes of their last
+nets came out longer than estimated. Threshold voltage swaps, the only
+repair of the ECO stage, take the last stage no further, since the cell
+is already SLVT; a buffer on that net needs a routed ECO, which the stage
+does not do (runs/eco_2.rst).
