@@ -79,9 +79,12 @@ inputs of ``link_clk_tree_0_0_0``, ``_0_0_1`` and ``_0_1_0`` arrive at
 25.0 ps, and its tap ``link_clk_tree_0_0_0_1_buffer`` (BUFx24, 15 loads)
 takes 37.5 ps, so that tap leaves at 304.5 ps against 301.4 ps for
 ``_0_0_1_1`` and 297.3 ps for ``_0_1_0_0``. The padding then aimed every
-other tap at it. A clock stage that drives that branch harder, or aims
-below a lone latest tap, is a change for a later chain; it is not tried
-here.
+other tap at it. A trial of the clock stage on this placement gave a
+BUFx24 to the branch point of every tap more than 25 ps over the median
+(``link_clk_tree_0_0_0`` and ``_0_0_1``); its first round read the latest
+tap at 336.7 ps, 2.3 ps later, since the larger input loads the wire ahead
+of it, and it was stopped there and not kept. Another way to drive that
+branch, or an aim below a lone latest tap, is left for a later chain.
 
 Detailed route and the ECO stage
 --------------------------------
