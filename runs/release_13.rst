@@ -112,8 +112,13 @@ stage still gives the names; a later chain can name the nets apart there.
 
 On the renamed extraction the stage read no STA-1652 warning and came to
 the same functional figures: 5 slew, 61 setup and 89 hold swaps, setup
--8.0 ps, hold +2.0 ps, no slew violation. The stage was still in its
-capture and shift repairs at landing. On the same extraction before any
+-8.0 ps, hold +2.0 ps, no slew violation. Capture needed no hold swap
+(hold +10.3 ps, setup -8.0 ps) and shift one (hold +1.1 to +4.7 ps)::
+
+  eco: 156 threshold voltage swaps (5 for slew, 61 and 0 for setup in func and capture, 89, 0 and 1 for hold in func, capture and shift), no net routed again
+
+The stage was writing its database at landing; its figures on its own
+extraction, the final database and the sign-off had not come. On the same extraction before any
 swap, setup at SS is -22.0 ps, worst on the snoop filter's F1 register::
 
   u_snoop_filter.request_issue[1]/QN   385.6   select tree of 5 buffers, 4 slew buffers

@@ -79,9 +79,9 @@ names with the cfg_clk gate copies driving them, since the extraction's
 reader had taken their nodes for the instances' pins. On that extraction
 setup at SS read -22.0 ps before the stage's swaps and -8.0 ps after its
 functional ones, worst into the snoop filter's `f1_op` register through a
-long last net that only a routed ECO can buffer, with hold at +2.0 ps; the
-capture and shift repairs, the final database and the sign-off had not run
-at landing. On the
+long last net that only a routed ECO can buffer, with hold at +2.0 ps
+(func), +10.3 ps (capture) and +4.7 ps (shift) after 156 swaps; the final
+database and the sign-off had not run at landing. On the
 clock stage's database the clock report estimates capture insertion at
 351.1 ps on link_clk, over the 350 ps limit: one branch of the tree,
 `link_clk_tree_0_0_0`, came out about 10 ps behind the others and the
