@@ -232,6 +232,105 @@ proc swap_hold_registers {margin guard guards spare} {
   return $count
 }
 
+# Setup misses that no data-path swap mends: the clock buffer that feeds the
+# capturing register's clock pin is made one step slower, which delays that
+# leaf's registers alone and keeps its routed wires. A step is kept only
+# where the endpoint's slack rises, the worst setup slack does not fall, and
+# every register on the leaf keeps the guard of hold slack at its inputs and
+# the margin of setup slack on the paths that it launches; a leaf that feeds
+# anything but register clock pins is left alone
+proc leaf_spare {sinks margin guard} {
+  foreach sink $sinks {
+    foreach pin [get_pins -quiet -of_objects $sink] {
+      set direction [get_property $pin direction]
+      if {$direction eq "input"} {
+        set value [get_property $pin slack_min]
+        set bar $guard
+      } elseif {$direction eq "output"} {
+        set value [get_property $pin slack_max]
+        set bar $margin
+      } else {
+        continue
+      }
+      if {[string is double -strict $value] && $value < $bar} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc swap_clock_leaves {margin guard} {
+  set registers {}
+  foreach inst [all_registers] {
+    dict set registers [get_full_name $inst] 1
+  }
+  set count 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    # leaf buffer name -> endpoints short of the margin that it clocks
+    set leaves {}
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+      set pin [get_property $end endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      foreach clock [get_pins -quiet -of_objects [get_cells -of_objects $pin]] {
+        if {![get_property $clock is_clock]} {
+          continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock] -filter "direction == output"] {
+          dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+        }
+      }
+    }
+    set moved 0
+    dict for {name ends} $leaves {
+      set leaf [get_cells $name]
+      set master [get_property $leaf ref_name]
+      if {![string match BUF* $master]} {
+        continue
+      }
+      set output [get_pins -of_objects $leaf -filter "direction == output"]
+      set sinks [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+      set only_registers 1
+      foreach sink $sinks {
+        if {![dict exists $registers [get_full_name $sink]]} {
+          set only_registers 0
+        }
+      }
+      if {!$only_registers} {
+        continue
+      }
+      set worst [worst_slack -max]
+      set before {}
+      foreach end $ends {
+        lappend before [get_property [sta::find_pin $end] slack_max]
+      }
+      if {![swap_vt $leaf -1]} {
+        continue
+      }
+      set better 1
+      foreach end $ends slack $before {
+        if {[get_property [sta::find_pin $end] slack_max] <= $slack + 0.1} {
+          set better 0
+        }
+      }
+      if {$better && [worst_slack -max] >= $worst - 0.01 && [leaf_spare $sinks $margin $guard]} {
+        incr moved
+        puts [format "eco: clock leaf %s %s to %s, setup %.1f ps" $name $master [get_property $leaf ref_name] [worst_slack -max]]
+      } else {
+        replace_cell $name $master
+        set ::swaps [lrange $::swaps 0 end-1]
+      }
+    }
+    incr count $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+  return $count
+}
+
 # Slew at SS: the driver of each pin over its limit is made one step faster,
 # where it keeps hold slack to spare
 proc slew_pins {} {
@@ -289,13 +388,14 @@ set hold_before [worst_slack -min]
 set slew_before [sta::max_slew_violation_count]
 set slew_swaps [swap_slew 10]
 set func_setup_swaps [swap_setup 3 10 {}]
+set clock_leaf_swaps [swap_clock_leaves 3 10]
 set func_slacks [pin_slacks slack_max]
 set func_hold_swaps [swap_hold 2 30 [list $func_slacks]]
 incr func_hold_swaps [swap_hold_registers 2 10 {} 30]
 set func_slacks [pin_slacks slack_max]
 set func_hold_slacks [pin_slacks slack_min]
 set setup_judged [worst_slack -max]
-puts [format "eco: func, $slew_swaps slew, $func_setup_swaps setup and $func_hold_swaps hold swaps, setup %.1f ps, hold %.1f ps, slew violations %d" $setup_judged [worst_slack -min] [sta::max_slew_violation_count]]
+puts [format "eco: func, $slew_swaps slew, $func_setup_swaps setup, $clock_leaf_swaps clock leaf and $func_hold_swaps hold swaps, setup %.1f ps, hold %.1f ps, slew violations %d" $setup_judged [worst_slack -min] [sta::max_slew_violation_count]]
 report_step "functional repair"
 
 # capture, then shift, whose scan and tester paths no other mode times
@@ -322,7 +422,7 @@ set setup_placed [worst_slack -max]
 set hold_placed [worst_slack -min]
 report_step "functional check"
 
-puts "eco: [llength $swaps] threshold voltage swaps ($slew_swaps for slew, $func_setup_swaps and $capture_setup_swaps for setup in func and capture, $func_hold_swaps, $capture_hold_swaps and $shift_swaps for hold in func, capture and shift), no net routed again"
+puts "eco: [llength $swaps] threshold voltage swaps ($slew_swaps for slew, $func_setup_swaps and $capture_setup_swaps for setup in func and capture, $clock_leaf_swaps of clock leaves for setup in func, $func_hold_swaps, $capture_hold_swaps and $shift_swaps for hold in func, capture and shift), no net routed again"
 set stream [open $flow_dir/5_3_eco_swaps.txt w]
 foreach swap $swaps {
   puts $stream $swap
