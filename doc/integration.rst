@@ -251,58 +251,56 @@ of the inputs stays at 0 while L is above A, which it is at every corner.
 The constraints fix the bound before the tree is built, so that no port
 delay follows a run.
 
-A trial of commit 2cd109b in the frozen outline, run through global
-route, gave these ratios, with parasitics estimated from placement at the
-clock stage and from the global routes after it:
+The final database of chain release_13 (commit fc6e842, runs/release_13.rst)
+gives these ratios of the mean register arrival at TT and FF to that at SS,
+with extracted parasitics, and the mean arrivals at SS, from the timing
+reports of ``make views`` (SS and FF) and of the same report script at TT:
 
-==================  ================  ================  ================  ================
-Clock, mode         clock stage, TT   clock stage, FF   global route, TT  global route, FF
-==================  ================  ================  ================  ================
-link_clk, func      0.787             0.674             0.792             0.682
-emu_clk, func       0.793             0.683             0.797             0.690
-link_clk, capture   0.783             0.667             0.788             0.676
-emu_clk, capture    0.789             0.676             0.793             0.683
-==================  ================  ================  ================  ================
+==================  ==========  ==========  ==========
+Clock, mode         SS mean     TT ratio    FF ratio
+==================  ==========  ==========  ==========
+link_clk, func      296.0 ps    0.783       0.668
+emu_clk, func       274.7 ps    0.793       0.683
+link_clk, capture   324.4 ps    0.780       0.662
+emu_clk, capture    302.7 ps    0.788       0.676
+==================  ==========  ==========  ==========
 
-At global route the mean arrivals at SS are 314.5 ps (link_clk) and
-310.0 ps (emu_clk) in func and 343.2 and 338.6 ps in capture, and at FF
-231.9 and 231.1 ps in capture, below the bound of 245 ps. The first trial
-tree gave 0.777 and 0.664 for link_clk in func, which the constraints used
-before. On the global route database the worst output hold of the west
-and east ports reads as follows against the former latencies (272 and
-232 ps) and against the bound, with ``etx_data[222]`` the worst port in
-every case.
+Every ratio lies below 0.81 and 0.70. On the same database, with the
+bounds of 284 ps at TT and 245 ps at FF, the worst output hold of the west
+and east ports is:
 
-===========  ===========  =================  =================
-Mode         Corner       L 272 / 232 ps     L 284 / 245 ps
-===========  ===========  =================  =================
-func         TT           +60.3 ps           +48.3 ps
-func         FF           +43.8 ps           +30.8 ps
-capture      TT           +81.5 ps           +69.5 ps
-capture      FF           +61.4 ps           +48.4 ps
-===========  ===========  =================  =================
+===========  ===========  ======================  ======================
+Mode         Corner       west (lrx, ltx)         east (erx, etx)
+===========  ===========  ======================  ======================
+func         TT           +65.9 ps, lrx_crd[7]    +36.0 ps, erx_crd[1]
+func         FF           +37.2 ps, lrx_crd[7]    +19.2 ps, etx_data[168]
+capture      TT           +86.2 ps, lrx_crd[7]    +57.5 ps, erx_crd[1]
+capture      FF           +54.8 ps, lrx_crd[7]    +36.6 ps, etx_data[168]
+===========  ===========  ======================  ======================
 
 The block presents the following arrivals from the clock pin to its
 registers and macros, controller included, from the clock report on the
-final database of release 1.2 (chain release_7) at SS with extracted
-parasitics (runs/release_7.rst).
+final database of chain release_13 at SS with extracted parasitics
+(runs/release_13.rst).
 
 =================  =========  =========  =========  =========
 Clock, mode        Earliest   Mean       Latest     Skew
 =================  =========  =========  =========  =========
-link_clk, func     285.3 ps   300.5 ps   319.6 ps   34.3 ps
-emu_clk, func      269.7 ps   289.4 ps   307.6 ps   37.9 ps
-link_clk, capture  313.7 ps   328.9 ps   348.0 ps   34.3 ps
-emu_clk, capture   297.7 ps   317.4 ps   335.6 ps   37.9 ps
-cfg_clk, func      287.8 ps   290.5 ps   297.8 ps   10.0 ps
+link_clk, func     275.5 ps   296.1 ps   326.6 ps   51.1 ps
+emu_clk, func      251.4 ps   274.9 ps   293.6 ps   42.2 ps
+link_clk, capture  304.0 ps   324.5 ps   355.1 ps   51.1 ps
+emu_clk, capture   279.4 ps   303.0 ps   321.6 ps   42.2 ps
+cfg_clk, func      297.0 ps   303.7 ps   308.1 ps   11.0 ps
 =================  =========  =========  =========  =========
 
-The latest pins are registers; each macro clock pin has a branch of its
-own, balanced with the registers' taps. In capture the clock passes the
-controller's capture gate, about 28.4 ps more than in func at every sink,
-and the latest link_clk arrival meets the 350 ps limit by 2.0 ps. The
-port budgets count from the mean arrival. The TT and FF arrivals of the
-release were not measured.
+The latest link_clk pin is a register of the snoop filter
+(``u_snoop_filter.slot_hdr[1773]``) and the latest emu_clk pin an egress
+macro's write clock; each macro clock pin has a branch of its own,
+balanced with the registers' taps. In capture the clock passes the
+controller's capture gate, about 28.5 ps more than in func at every sink,
+and the latest link_clk arrival misses the 350 ps limit by 5.1 ps, one
+branch of the tree coming out about 10 ps behind the others. The port
+budgets count from the mean arrival.
 
 The clock pins load the neighbour's driver with the following capacitance,
 read from the Liberty views of release 1.2 (``make views`` on release_7's

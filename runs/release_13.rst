@@ -3,7 +3,8 @@ Chain release_13: make signoff of commit a1a8b22
 
 ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on a clean checkout of
 commit a1a8b22, started at 15:51 on 2026-12-25 in a build folder of its
-own. Its RTL has every repair of main, the request tracker's remembered
+own; the extraction, the ECO stage and everything after them ran on later
+commits of the flow (58a11fe, fc6e842), as below. Its RTL has every repair of main, the request tracker's remembered
 stamps among them (runs/tracker_stamps.rst); the flow and constraints are
 those of release_12 (runs/release_12.rst), in the frozen outline of
 163.512 x 245.160 um. Later commits of main change the testbench,
@@ -26,7 +27,12 @@ global route        4,300 s     setup +15.0 ps (TNS 0), hold +18.0 ps, shift hol
                                 capture hold +18.0 ps, 0 slew pins, 75.9%
 detailed route      9,667 s     0 markers after 8 passes (45,477 after the first),
                                 0 antenna violations
-extraction          165 s       (first run, before commit 58a11fe)
+extraction          164 s       commit 58a11fe (165 s in the first run, before it)
+ECO stage           2,095 s     commit fc6e842: 158 swaps, setup -22.0 to +3.2 ps, hold -8.6 to
+                                +2.0 ps, slew pins 12 to 0; capture hold +10.3 ps,
+                                shift hold +1.1 to +4.7 ps
+final               114 s       315,383 fill cells
+extraction          222 s       parasitics of the final database
 ==================  ==========  ===========================================================
 
 The clock stage balanced the link_clk taps at 316.5 to 334.4 ps and the
@@ -117,9 +123,8 @@ the same functional figures: 5 slew, 61 setup and 89 hold swaps, setup
 
   eco: 156 threshold voltage swaps (5 for slew, 61 and 0 for setup in func and capture, 89, 0 and 1 for hold in func, capture and shift), no net routed again
 
-The stage was writing its database at landing; its figures on its own
-extraction, the final database and the sign-off had not come. On the same extraction before any
-swap, setup at SS is -22.0 ps, worst on the snoop filter's F1 register::
+On the same extraction before any swap, setup at SS is -22.0 ps, worst on
+the snoop filter's F1 register::
 
   u_snoop_filter.request_issue[1]/QN   385.6   select tree of 5 buffers, 4 slew buffers
   _223149_/Y (OA21x2_ASAP7_75t_SL)    1211.1   21.5 fF, 125.7 ps of slew
@@ -128,7 +133,121 @@ swap, setup at SS is -22.0 ps, worst on the snoop filter's F1 register::
 Six endpoints miss, five of them ``f1_op`` bits (-22.0 to -1.9 ps) and
 ``u_emu_rx.beat_data[20]`` (-0.8 ps). The global routes' estimate had
 these paths above the 15 ps margin, so the detailed routes of their last
-nets came out longer than estimated. Threshold voltage swaps, the only
-repair of the ECO stage, take the last stage no further, since the cell
-is already SLVT; a buffer on that net needs a routed ECO, which the stage
-does not do (runs/eco_2.rst).
+nets came out longer than estimated. Threshold voltage swaps take the
+last stage no further, since the cell is already SLVT, and a buffer on
+that net needs a routed ECO, which the stage does not do (runs/eco_2.rst).
+
+The clock leaf step
+-------------------
+
+After the swaps one endpoint missed, ``u_snoop_filter.f1_op[100]`` at
+-8.0 ps, from ``u_snoop_filter.model_rd`` through the select tree to the
+same kind of last net (20.2 fF, 90.5 ps of slew at the OA21x2). Its launch
+clock arrives at 312.5 ps and its capture clock at 275.1 ps at SS (after
+reconvergence pessimism), the capture leaf ``link_clk_tree_0_0_0_2`` being
+the late branch's early neighbour. A timing session on the ECO database
+(the start's extraction, both corners, each mode read afresh) swapped that
+leaf, ``link_clk_tree_0_0_0_2_part_0_leaf_9_buffer`` (BUFx6f, SLVT, nine
+filter registers), to the slower variants:
+
+==========  ==================  =================  ==============================
+leaf        capture clock, SS   f1_op[100] setup   worst hold at the leaf's nine
+                                                   registers' pins, func / capture / shift
+==========  ==================  =================  ==============================
+SLVT        320.5 ps            -8.0 ps            18.2 / 18.2 / 18.2 ps
+LVT         325.9 ps            -3.1 ps            20.2 ps (func)
+RVT         334.7 ps            +5.0 ps            22.4 / 22.4 / 22.4 ps
+==========  ==================  =================  ==============================
+
+With RVT the worst setup slack in func and capture is +3.2 ps (on
+``u_link_tx.rsp_store[0][100]``), and the paths that the nine registers
+launch keep at least 649.8 ps. The three libraries draw the buffer with
+the same outline and pins, so the clock wires stay as routed.
+
+Commit fc6e842 makes this a step of the ECO stage: after the functional
+setup swaps, each endpoint still short of 3 ps has the buffer that drives
+its register's clock pin slowed one threshold voltage step at a time,
+where that buffer feeds register clock pins only; a step is kept where
+the endpoint's slack rises, the worst slack does not fall, and every
+register on the leaf keeps 10 ps of hold at its pins and 3 ps of setup on
+the paths it launches. The chain went on from the extraction on that
+commit at 22:46, and the stage took the same leaf through both steps::
+
+  eco: clock leaf link_clk_tree_0_0_0_2_part_0_leaf_9_buffer BUFx6f_ASAP7_75t_SL to BUFx6f_ASAP7_75t_L, setup -1108.2 ps
+  eco: clock leaf link_clk_tree_0_0_0_2_part_0_leaf_9_buffer BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_R, setup -1108.2 ps
+  eco: func, 5 slew, 61 setup, 2 clock leaf and 89 hold swaps, setup 3.2 ps, hold 2.0 ps, slew violations 0
+  eco: capture, 0 hold swaps, hold 10.3 ps, setup 3.2 ps
+  eco: shift, 1 hold swaps, hold 1.1 to 4.7 ps
+  eco: 158 threshold voltage swaps (5 for slew, 61 and 0 for setup in func and capture, 2 of clock leaves for setup in func, 89, 0 and 1 for hold in func, capture and shift), no net routed again
+  eco: setup wns -22.0 to 3.2 ps, hold wns -8.6 to 2.0 ps, slew violations 12 to 0
+
+The worst slack printed with each leaf step, -1108.2 ps, is what the
+timer returned inside the step; the mode's next reading, after the hold
+swaps, and the stage's readings with each mode read afresh and on its own
+extraction give +3.2 ps, the same as the timing session. The cause of
+that reading was not found, so the step's guard on the worst slack did
+not act in this run, and whether the pins' slacks that its other guards
+read inside the step were right was not checked; the leaf and steps it
+kept are those that the timing session had chosen and measured. The stage
+took 2,095 s.
+
+Final database and own checks
+-----------------------------
+
+The final stage placed 315,383 fill cells (114 s) and the extraction of
+the final database took 222 s. ``make signoff`` then runs the sign-off and
+the own checks side by side; its make holds two job slots and the own
+checks' make took both, so the sign-off had not started after two
+minutes. The make was stopped and the two were started by hand at 23:30,
+from the same checkout: ``signoff run signoff/csa.toml -j 12 --record``
+and ``make -k own-checks THREADS=3``. The own checks on the final
+database:
+
+==================  =====================================================
+check               result
+==================  =====================================================
+csr_sim, occ_sim    pass
+xcheck              pass
+cells               starting utilization 59.7% (pending row), SLVT 10.2%
+                    (17,357 of 169,922), 75.9% placed without fill
+scan_shift_sim      32 chains pass
+occ_gate_sim        13 ps short at SS, 5 ps at FF (pending row occ_pulses)
+clock report        1 miss: capture insertion of link_clk 355.1 ps
+views               written
+==================  =====================================================
+
+The clock report at SS on the extraction::
+
+  func link_clk: insertion 275.5 min, 296.1 mean, 326.6 max, skew 51.1 ps
+  func emu_clk:  insertion 251.4 min, 274.9 mean, 293.6 max, skew 42.2 ps
+  func cfg_clk:  insertion 297.0 min, 303.7 mean, 308.1 max, skew 11.0 ps
+  capture link_clk: 304.0 min, 324.5 mean, 355.1 max (u_snoop_filter.slot_hdr[1773])
+  capture emu_clk:  279.4 min, 303.0 mean, 321.6 max
+  clock pins at TT: 0 over 60 ps, worst 29.5 ps
+
+The latest link_clk pin is not on the leaf that the ECO stage slowed;
+capture insertion is over by 5.1 ps where the clock stage's estimate read
+351.1 ps.
+
+Interface timing for the integration notes, from the reports of ``make
+views`` at SS and FF and of ``scripts/views_reports.tcl`` run by hand at
+TT (``FLOW_CORNERS=typical``, the final extraction, corner role typical)
+in func and capture:
+
+=========  ======  ==========================  ==========================
+mode       corner  worst west output hold      worst east output hold
+=========  ======  ==========================  ==========================
+func       TT      +65.9 ps (lrx_crd[7])       +36.0 ps (erx_crd[1])
+func       FF      +37.2 ps (lrx_crd[7])       +19.2 ps (etx_data[168])
+capture    TT      +86.2 ps (lrx_crd[7])       +57.5 ps (erx_crd[1])
+capture    FF      +54.8 ps (lrx_crd[7])       +36.6 ps (etx_data[168])
+=========  ======  ==========================  ==========================
+
+Mean register arrivals (func link_clk, emu_clk; capture link_clk,
+emu_clk) are 296.0, 274.7, 324.4 and 302.7 ps at SS, 231.8, 217.8, 252.9
+and 238.6 ps at TT, and 197.8, 187.6, 214.9 and 204.5 ps at FF: ratios of
+0.780 to 0.793 at TT and 0.662 to 0.683 at FF, below the bounds of 0.81
+and 0.70 that the constraints take. The worst scan_en path in capture
+runs through the gates' own scan_en tree to a clock gate copy's test
+enable (``_239440__clone_10/SE``) in 687.5 ps at SS, slack +279.0 ps
+against the 1.0 ns bound.

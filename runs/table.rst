@@ -35,7 +35,8 @@ the chain release_11 of 848492d (runs/release_11.rst). Rows cts_20 and
 grt_17 took place_24's database through the clock stage of trial cts_tr_11, the state of the clock script just before bb57420, and
 global route (runs/cts_trial_9.rst). Rows place_25 and cts_21 are the chain release_12 of
 1aed8ec (runs/release_12.rst), stopped in global route. Rows from place_26 on
-are the chain release_13 of a1a8b22 (runs/release_13.rst).
+are the chain release_13 of a1a8b22 (runs/release_13.rst), whose ECO stage
+and later stages ran on fc6e842.
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -136,4 +137,5 @@ place_26   2026-12-25  a1a8b22  placement          +29.3     0.0       +9.5     
 cts_22     2026-12-25  a1a8b22  clock tree         +24.4     0.0       +4.1     not run   not routed  not kept    137,379 / not kept
 grt_18     2026-12-25  a1a8b22  5_1_grt            +15.0     0.0       +18.0    1 gcell   not routed  29,755      137,379 / not kept
 route_10   2026-12-25  a1a8b22  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    137,379 / not kept
+eco_10     2026-12-25  fc6e842  5_3_eco            +3.2      not kept  +2.0     1 gcell   0 markers   not kept    137,379 / 169,922
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
