@@ -94,9 +94,11 @@ OWN_THREADS ?= 3
 signoff: final
 	+$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-run own-checks
 
-# -k: a failed check leaves the others to run, and the target still fails
+# -k: a failed check leaves the others to run, and the target still fails;
+# -j 1: one at a time, so that the checks do not take the job slot that the
+# sign-off beside them waits for (in release_13 they took both)
 own-checks:
-	+$(MAKE) --no-print-directory -k occ-sim csr-sim xcheck final-checks clock-check views THREADS=$(OWN_THREADS)
+	+$(MAKE) --no-print-directory -j 1 -k occ-sim csr-sim xcheck final-checks clock-check views THREADS=$(OWN_THREADS)
 
 # a release run adds SIGNOFF_ARGS=--record, which writes its figures to
 # runs/signoff.csv; every other run is held within 2% of them
