@@ -184,12 +184,19 @@ commit at 22:46, and the stage took the same leaf through both steps::
 The worst slack printed with each leaf step, -1108.2 ps, is what the
 timer returned inside the step; the mode's next reading, after the hold
 swaps, and the stage's readings with each mode read afresh and on its own
-extraction give +3.2 ps, the same as the timing session. The cause of
-that reading was not found, so the step's guard on the worst slack did
-not act in this run, and whether the pins' slacks that its other guards
-read inside the step were right was not checked; the leaf and steps it
-kept are those that the timing session had chosen and measured. The stage
-took 2,095 s.
+extraction give +3.2 ps, the same as the timing session. A copy of the stage run to
+the end of the step with more prints (fc6e842's script, build folder
+of its own) shows that the timer's ``worst_slack -max`` already read
+-1108.2 ps before the step, right after the functional setup swaps, while
+``report_checks`` in the same session read -8.03 ps on
+``u_snoop_filter.f1_op[100]`` as its worst endpoint. The worst slack that
+the timer keeps is thus wrong after the stage's cell swaps until a later
+search, and the step's guard on it did not act in this run; the endpoint
+guard and the hold guard read pins' slacks, whose values inside the step
+were not checked against a full search. The leaf and steps kept are those
+that the timing session had chosen and measured with each mode read
+afresh, and the stage's closing figures, read after the constraints are
+read again, agree with the sign-off. The stage took 2,095 s.
 
 Final database and own checks
 -----------------------------
@@ -251,3 +258,83 @@ and 0.70 that the constraints take. The worst scan_en path in capture
 runs through the gates' own scan_en tree to a clock gate copy's test
 enable (``_239440__clone_10/SE``) in 687.5 ps at SS, slack +279.0 ps
 against the 1.0 ns bound.
+
+Sign-off
+--------
+
+``signoff run signoff/csa.toml -j 12 --record`` on the checkout of
+fc6e842, 23:30 to 01:58 (routing 8,756 s, the longest check)::
+
+  SIGNOFF FAIL csa (not signed off): 26 passed; failed: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``. Worst slacks of its timing
+reports, one corner a session:
+
+=======  ======  ==========  ==========
+mode     corner  setup (ps)  hold (ps)
+=======  ======  ==========  ==========
+func     SS      +3.2        +19.0
+func     TT      +123.5      +17.7
+func     FF      +177.5      +10.3
+capture  SS      +3.2        +19.0
+capture  FF      +192.2      +10.1
+shift    SS      +344.3      +19.0
+shift    TT      +381.0      +12.6
+shift    FF      +402.8      +4.3
+=======  ======  ==========  ==========
+
+Other figures: IR drop 1.54% on VSS and 1.87% on VDD; 142.8 mW for the
+workload at SS (clock 26.7, registers 15.4, logic 18.7, macros 82.0 mW,
+leakage 5.0 mW); die 40,087 um2 against the goal of 40,120 um2; bench
+8 and 8 cycles per flit, 0.995 cycles per filter operation, 17 cycles of
+snoop miss latency; DRC on 85 of 425 windows with 90,609 markers in the
+20 rules that stock blocks break too; gate-level simulation of the 12
+runs from four starts each on both netlists passes (48 and 48 runs).
+
+The rtl check
+-------------
+
+rtl compares the final netlist with the RTL register by register::
+
+  FAIL  rtl          4 of 6 items passed, 2381 s
+    fail registers: 8691 of 29006 registers' next states differ from the RTL: isnp_wr_valid, snp_credit, u_link_tx.req_wr, u_snoop_filter.f3_tracked, u_snoop_filter.rqo_back and 8686 more
+    fail macros: 170 of 1318 macro inputs differ from the RTL: u_snoop_filter.u_ram_low.u_macro/addr_in[0], ...
+    note: 489 registers of the RTL have no partner: u_snoop_filter.u_responder.free_list[0][2], ...
+    note: 193 registers of the final netlist have no partner: _239577_, _239578_, ans_credit[0], ans_credit[1], elb_rd_en[0] and 188 more
+
+The check's list of points names six registers that differ (the five
+above and ``u_snoop_filter.turn``), 12 undecided (the ``line_owed`` counts
+of both unpackers, as in release_11) and 8,685 unmatched. The equivalence
+check of the final netlist with the synthesis netlist passes, so the
+difference lies between the RTL and the synthesis netlist. Of the 489
+RTL registers without a partner, 298 have no register of their name in
+the netlist: the snoop filter's copies of one F3 message field
+(``fill_line``, ``insert_line``, ``write_set``, ``insert_set`` and
+``write_tag`` are loaded from the same header bits in the same cycle), the
+responder's held line, upper halves of ``go_wb_addr`` and ``rqo_msg``, the
+packer's and the filter's own copies of the synchronized resets, the top
+bits of Gray counts, and constant bits (``snp_credit[1]``, the queue field
+of the packer's response tags). The other 191 have a register of the same
+name in the netlist that the check did not pair.
+
+Two runs of ``signoff run --only rtl``, each with its own ``--out``:
+
+- On release_11's database and checkout (commit 848492d), the check fails
+  on 6 registers, all behind the packer's constant tag bits, with the note
+  that every difference comes through the 8 RTL registers without a
+  partner. Release 1.2's sign-off passed the check.
+- On release_13's database, with the 298 registers listed under
+  ``[[retimed]]`` (a scratch copy of the configuration, not committed),
+  every figure stayed the same, and the check named the reset
+  controller's hold copies as differences that no listed register
+  reaches: ``emu_queue_rst``, ``u_egress_lines.wr_hold``,
+  ``u_emu_rx.xrst``, ``u_emu_tx.xrst``, ``u_ereq_queue.wr_hold`` and 11
+  more.
+
+The synthesis log extracts the same two state machines as in release_11
+(the filter's ``turn``, three codes, and the reset controller's
+``emu_state``, four codes). The cause of the failure was not found, and
+the layout is not signed off. A next layout should keep the registers
+that synthesis now merges or drops under their own names, which the
+check's notes advise, and the unproved reset copies have to be explained
+first.

@@ -17,7 +17,7 @@ a1a8b22, run place_26), coloured by unit: snoop filter red, packer orange, unpac
 transmitter green, receiver cyan, header queues blue, line-buffer control
 purple and brown, registers pink, other cells grey, macros dark grey, drawn
 by `make layout-png` from the placed database. The routed metal of the
-final GDS of release_11 (commit 848492d), the last chain to write one (M3 green, M4 orange, M5 red, M6 purple, M7 cyan, grid straps
+final GDS of release_13 (commit fc6e842; M3 green, M4 orange, M5 red, M6 purple, M7 cyan, grid straps
 included) is in [doc/layout_routed.png](doc/layout_routed.png), drawn by
 `scripts/gds_png.py` as `make layout-gds-png` runs it.
 
@@ -28,9 +28,11 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Main is ahead of release 1.2 and not signed off; its layout, chain
-release_13, routed with no marker and was in its ECO stage when these
-figures were written.** The RTL on main repairs thirteen coherence faults
+**Main is ahead of release 1.2 and not signed off. Its layout, chain
+release_13, is routed, closed in timing and written to GDS, and its whole
+sign-off ended SIGNOFF FAIL on one check, rtl: the comparison of the final
+netlist with the RTL pairs too few registers to prove their next states
+(see below).** The RTL on main repairs thirteen coherence faults
 (the interface specification gives the repaired rules): a grant frees only
 its own read's tracker entry, and only once every snoop taken before its
 last slot is decided; reads that ltx had taken whole stay tracked across a
@@ -68,66 +70,87 @@ trees, test_clk reaches each controller through an arm buffer, and a
 cfg_clk gate of more than 10 registers is split.
 
 The chain release_13 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
-commit a1a8b22, whose RTL, flow and constraints are main's) started at
-15:51 on 2026-12-25 and reached a starting utilization of 59.7%, setup
-+29.3 ps after placement and +24.4 ps after the clock tree, and +15.0 ps of
-setup with +18.0 ps of hold in every mode and no slew violation at global
-route, at 75.9%, and detailed route ended with no marker after 9,667 s
-(runs/release_13.rst, rows place_26 to route_10). Its ECO stage was started
-again on commit 58a11fe, which renames three clock nets that shared their
-names with the cfg_clk gate copies driving them, since the extraction's
-reader had taken their nodes for the instances' pins. On that extraction
-setup at SS read -22.0 ps before the stage's swaps and -8.0 ps after its
-functional ones, worst into the snoop filter's `f1_op` register through a
-long last net that only a routed ECO can buffer, with hold at +2.0 ps
-(func), +10.3 ps (capture) and +4.7 ps (shift) after 156 swaps; the final
-database and the sign-off had not run at landing. On the
-clock stage's database the clock report estimates capture insertion at
-351.1 ps on link_clk, over the 350 ps limit: one branch of the tree,
-`link_clk_tree_0_0_0`, came out about 10 ps behind the others and the
-delay buffers padded every tap to it. The chain before it, release_12 of
-1aed8ec, was stopped in global route, where a clock net routed again after
-legalization set an egress macro's write clock 139 ps late on the global
-routes' estimate (runs/release_12.rst); its RTL lacks the last repair.
-Until a chain routes, the table below gives release_11, the layout of
-commit 848492d, before the six repairs above, the egress places and the
-new clock stage. Release_11's own sign-off run (commit b0650f6) was
-stopped before its verdict; its timing and slew reports read these
-figures.
+commit a1a8b22, whose RTL and constraints are main's) started at 15:51 on
+2026-12-25: 59.7% starting utilization, setup +29.3 ps after placement and
++24.4 ps after the clock tree, +15.0 ps of setup and +18.0 ps of hold in
+every mode with no slew violation at global route (75.9%), and no marker
+after detailed route (9,667 s). Its ECO stage ran again from the
+extraction on commit fc6e842, whose flow is main's: the extraction and the
+stage rename three clock nets that shared their names with the cfg_clk gate
+copies driving them (58a11fe), and a setup miss that no threshold voltage
+swap mends now slows its register's clock leaf, one threshold voltage step
+at a time, with guards on the leaf's hold and launched setup. Setup at SS
+on the routed extraction went from -22.0 ps to +3.2 ps (158 swaps, two of
+them the clock leaf of `u_snoop_filter.f1_op[100]`), hold +2.0 ps in func,
++10.3 ps in capture and +4.7 ps in shift. The final database and GDS
+followed, and the whole sign-off ran on the checkout of fc6e842 from 23:30
+to 01:58 (runs/release_13.rst, rows place_26 to eco_10; its figures are
+in `runs/signoff.csv`):
 
-| target | requirement | release_11, commit 848492d | source |
+    SIGNOFF FAIL csa (not signed off): 26 passed; failed: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The sign-off passed every check but rtl. Its timing reads setup +3.2 ps at
+SS in func and capture, hold +10.3 ps at FF in func, +10.1 ps in capture
+and +4.3 ps in shift, with no slew, capacitance or fanout violation; DRC,
+LVS, routing, IR drop, power, gate-level simulation of all 12 runs on both
+netlists from four starts each, equivalence of the final netlist with the
+synthesis netlist, coverage and mutants pass. The rtl check compares the
+final netlist with the RTL register by register: it finds 489 registers of
+the RTL and 193 of the netlist without a partner, cannot prove 8,691 of
+29,006 registers' next states, and names six that differ (`isnp_wr_valid`,
+`snp_credit`, `u_link_tx.req_wr`, `u_snoop_filter.f3_tracked`,
+`u_snoop_filter.rqo_back`, `u_snoop_filter.turn`). Since the equivalence
+check passes, the difference lies between the RTL and the synthesis
+netlist. A trial that listed the 298 RTL registers that have no register
+of their name in the netlist (merged copies of the filter's F3 fields, the
+units' reset copies, Gray top bits, constant tag bits) as moved left the
+figures unchanged, and the check then named the reset controller's hold
+copies (`emu_queue_rst`, `u_emu_rx.xrst`, the queues' `wr_hold`) as
+differences that no moved register reaches. The same check on release_11's
+database (commit 848492d) fails too, on six registers behind constant tag
+bits, where release 1.2's passed; the cause of the larger failure here is
+not found. It is the open item of this layout.
+
+| target | requirement | release_13, commit fc6e842 | source |
 |---|---|---|---|
-| setup at sign-off | 0 ps or better | +2.9 ps at SS (func), +4.4 ps (capture) | sign-off's timing reports |
-| hold at sign-off | 0 ps or better | +2.6 ps at FF (func), +0.4 ps (capture), **-10.4 ps (shift, 2 endpoints)** | sign-off's timing reports |
-| slew | Liberty's and the SDC's limits | **3 pins over 320 ps at SS** (331.6 ps at worst) | sign-off's slew report |
-| detailed route | no marker | 0 markers (9,887 s) | route_9 |
-| insertion delay, controller included | at most 350 ps in func and capture | 325.3 / 344.5 ps (func), **353.4 / 372.3 ps (capture)** | `scripts/clock_report.tcl` |
-| skew per domain | at most 80 ps | 41.5 ps link_clk, 36.8 ps emu_clk | `scripts/clock_report.tcl` |
-| clock pin slew at TT | at most 60 ps | **14 pins over, 65.4 ps** | `scripts/clock_report.tcl` |
-| SLVT share | at most 28% of cells | 10.0% (16,294 of 162,747) | `scripts/check_cells.tcl` |
-| starting utilization | 53% | **57.3%** (72.8% routed, without fill) | `scripts/check_cells.tcl` |
-| scan | 32 chains, none over 105% of the mean | 32 chains, longest 873 against a limit of 887; shift through every chain of the final netlist passes | `scripts/scan_sim.sh` |
-| size | synthesised cells at most 1.5 times 100,000 | 132,143 | synthesis |
-| egress rate | one flit per 8 link cycles | **8.02 on seed 2** (commit 848492d); 8.00 on seeds 1 to 8 on main | testbench, runs/egress_places.rst |
-
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, rtl only | sign-off of release_13 |
+| setup at sign-off | 0 ps or better | +3.2 ps at SS (func and capture) | sign-off's timing reports |
+| hold at sign-off | 0 ps or better | +10.3 ps at FF (func), +10.1 ps (capture), +4.3 ps (shift) | sign-off's timing reports |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | none over; electrical PASS (19 of 19) | sign-off of release_13 |
+| RTL against the final netlist | every register proved | **8,691 of 29,006 registers not proved, 6 differ**; gate-level simulation PASS (48 of 48 runs on each netlist) | sign-off of release_13 |
+| detailed route | no marker | 0 markers (9,667 s); routing PASS (6 of 6) | route_10; sign-off of release_13 |
+| DRC, LVS | none | PASS, PASS | sign-off of release_13 |
+| static IR drop | 3% per rail at SS | 1.54% VSS, 1.87% VDD | sign-off of release_13 |
+| power | (reported) | 142.8 mW for the workload at SS: clock 26.7, registers 15.4, logic 18.7, macros 82.0 mW | sign-off of release_13 |
+| die area, throughput goals | die at most 40,120 um2; 8 cycles per flit each way, one filter operation per cycle, snoop miss at most 24 cycles | 40,087 um2; 8, 8, 0.995, 17; goals PASS | sign-off of release_13 |
+| insertion delay, controller included | at most 350 ps in func and capture | 326.6 / 293.6 ps (func), **355.1** / 321.6 ps (capture) | `scripts/clock_report.tcl` on the final database |
+| skew per domain | at most 80 ps | 51.1 ps link_clk, 42.2 ps emu_clk | `scripts/clock_report.tcl` |
+| cfg_clk against the mean link_clk arrival | within 50 ps | 7.6 ps | `scripts/clock_report.tcl` |
+| clock pin slew at TT | at most 60 ps | 29.5 ps, none over | `scripts/clock_report.tcl` |
+| SLVT share | at most 28% of cells | 10.2% (17,357 of 169,922) | `scripts/check_cells.tcl` |
+| starting utilization | 53% | **59.7%** (75.9% routed, without fill) | `scripts/check_cells.tcl` |
+| scan | 32 chains, none over 105% of the mean | 32 chains, longest 935 against a limit of 942; shift through every chain of the final netlist passes | `scripts/scan_sim.sh` |
+| size | synthesised cells at most 1.5 times 100,000 | 137,379 | synthesis; size PASS |
+| output hold at TT and FF | 0 ps or better against L of 284 and 245 ps | +36.0 ps at TT and +19.2 ps at FF (func), +57.5 and +36.6 ps (capture) | `make views` and its report script at TT |
+| scan_en to every SE pin in capture | at most 1.0 ns | 687.5 ps at SS (slack +279.0 ps) | `make views`, capture at SS |
 
 Open on main:
 
-- the layout of main: release_13 must route, close and sign off. Release_11
-  missed shift hold at FF (-10.4 ps from `etx_ready` into two emu_clk
-  registers), slew at SS (three clock gate enables on one net of 16 gate
-  copies, 331.6 ps at worst), capture insertion (353.4 and 372.3 ps) and
-  14 clock pins over 60 ps at TT, which the new clock stage addresses;
-  release_13's estimate after the clock stage still misses capture
-  insertion on link_clk (351.1 ps), and only its routed database can judge
-  the rest;
+- the rtl check of the sign-off, as above; the next layout should keep the
+  registers that synthesis now merges or drops under their names, and the
+  cause of the unproved reset copies has to be found first;
+- the capture insertion of link_clk, 355.1 ps against 350 ps on the final
+  database (351.1 ps estimated after the clock stage): one branch,
+  `link_clk_tree_0_0_0`, came out about 10 ps behind the others and the
+  delay buffers padded every tap to it (runs/release_13.rst);
 - the starting utilization of main's RTL is 59.7% in the frozen outline
-  (chain release_13; signoff/pending, runs/egress_places.rst);
+  (signoff/pending, runs/egress_places.rst);
 - cfg_clk's multiplexer lies 11.0 um from its pin after global placement,
   against the floorplan check's 10 um, because the north controller region
   runs 6 um east of the pin instead of being centred on it
   (signoff/pending); centring it changes every stage and waits for the next
-  layout;
+  layout, as does naming the cfg_clk gate copies' nets apart from the
+  copies in the clock stage;
 - the egress window in which erx is kept full of the model's responses,
   three in four with lines, reads 8.03 cycles per flit on seed 7 (8.00 on
   the others of seeds 1 to 8, and on seed 1, which the bench runs); its
@@ -144,7 +167,12 @@ Open on main:
   opening there, as its power-up does, and whether the handshake counts as
   part of the reset is not settled;
 - the controllers' pulse check, now without allowance, misses half a period
-  by 13 ps at SS (signoff/pending, runs/occ_pulses.rst).
+  by 13 ps at SS (signoff/pending, runs/occ_pulses.rst);
+- inside the ECO stage the timer's kept worst slack read -1108.2 ps after
+  the functional setup swaps, where a full path search read -8.0 ps, so
+  the clock leaf step's guard on the worst slack did not act; the stage's
+  closing figures, read afresh, agree with the sign-off
+  (runs/release_13.rst).
 
 The figures in the table below are those of release 1.2.
 
@@ -227,11 +255,13 @@ repaired with margin before routing.
 
 ## Targets and measured results
 
-Every figure is from release 1.2: the chain release_7 of commit 5fa7543
-(runs/release_7.rst), its stages, its own checks and its sign-off (`make
-signoff THREADS=14 SIGNOFF_ARGS=--record`, whose figures are in
-`runs/signoff.csv`), unless the row names another run. `runs/table.rst`
-lists every flow run.
+This table is release 1.2's, the last layout signed off; main's layout,
+release_13, is in the table under Status. Every figure is from the chain
+release_7 of commit 5fa7543 (runs/release_7.rst), its stages, its own
+checks and its sign-off (`make signoff THREADS=14 SIGNOFF_ARGS=--record`,
+whose figures runs/release_7.rst gives; `runs/signoff.csv` now holds
+release_13's), unless the row names another run. `runs/table.rst` lists
+every flow run.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
