@@ -338,3 +338,10 @@ the layout is not signed off. A next layout should keep the registers
 that synthesis now merges or drops under their own names, which the
 check's notes advise, and the unproved reset copies have to be explained
 first.
+
+The miss is listed in ``signoff/pending`` (rows ``csa:rtl:registers`` and
+``csa:rtl:macros``). ``signoff run --only rtl`` on release_13's database
+with those rows, on a checkout of main that holds them, read the same
+figures and printed the check as open::
+
+  OPEN  rtl          4 of 6 items passed, 856 s

@@ -136,9 +136,11 @@ not found. It is the open item of this layout.
 
 Open on main:
 
-- the rtl check of the sign-off, as above; the next layout should keep the
-  registers that synthesis now merges or drops under their names, and the
-  cause of the unproved reset copies has to be found first;
+- the rtl check of the sign-off, as above, now listed in `signoff/pending`
+  (so that a sign-off run with only this miss ends SIGNOFF OPEN, still not
+  signed off); the next layout should keep the registers that synthesis
+  now merges or drops under their names, and the cause of the unproved
+  reset copies has to be found first;
 - the capture insertion of link_clk, 355.1 ps against 350 ps on the final
   database (351.1 ps estimated after the clock stage): one branch,
   `link_clk_tree_0_0_0`, came out about 10 ps behind the others and the
