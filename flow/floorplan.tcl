@@ -220,7 +220,7 @@ foreach port {link_clk emu_clk cfg_clk} {
   switch [dict get {link_clk west emu_clk east cfg_clk north} $port] {
     west {set box [list [$core_box xMin] [expr {$pin_y - $side / 2}] [expr {[$core_box xMin] + $side}] [expr {$pin_y + $side / 2}]]}
     east {set box [list [expr {[$core_box xMax] - $side}] [expr {$pin_y - $side / 2}] [$core_box xMax] [expr {$pin_y + $side / 2}]]}
-    north {set box [list $pin_x [expr {[$core_box yMax] - $side}] [expr {$pin_x + $side}] [$core_box yMax]]}
+    north {set box [list [expr {$pin_x - $side / 2}] [expr {[$core_box yMax] - $side}] [expr {$pin_x + $side / 2}] [$core_box yMax]]}
   }
   set region [odb::dbRegion_create $block ${port}_controller]
   $region setRegionType INCLUSIVE

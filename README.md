@@ -147,12 +147,11 @@ Open on main:
   delay buffers padded every tap to it (runs/release_13.rst);
 - the starting utilization of main's RTL is 59.7% in the frozen outline
   (signoff/pending, runs/egress_places.rst);
-- cfg_clk's multiplexer lies 11.0 um from its pin after global placement,
-  against the floorplan check's 10 um, because the north controller region
-  runs 6 um east of the pin instead of being centred on it
-  (signoff/pending); centring it changes every stage and waits for the next
-  layout, as does naming the cfg_clk gate copies' nets apart from the
-  copies in the clock stage;
+- the north controller region is now centred on the cfg_clk pin, and the
+  floorplan check of a global placement of main's netlist finds the
+  multiplexer within 10 um; the last layout, release_13, still has it at
+  11.0 um. Naming the cfg_clk gate copies' nets apart from the copies in
+  the clock stage waits for the next layout;
 - the egress window in which erx is kept full of the model's responses,
   three in four with lines, reads 8.03 cycles per flit on seed 7 (8.00 on
   the others of seeds 1 to 8, and on seed 1, which the bench runs); its
