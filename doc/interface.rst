@@ -341,17 +341,32 @@ before a link reset has neither, so a DIRTY_EVICT that erx took before it can
 pass first. The answer then marks nothing and finds its line L, which is
 handled as for any response.
 
-In recovery, the way of a write-back stays L until a GO_WB of the same line
-(addr 43:6, any txn) arrives on lrx, so that a later snoop cannot fetch the
-old data from the model. This holds for every write-back decided in recovery
-(a DIRTY_EVICT that finds a way or allocates L, the data of the open
-back-invalidation, and such a write-back sent as CLEAN_EVICT), also where
-recovery ends before its GO_WB. Until then a host snoop of the line is
-answered RSP_I without data, and a model request of the line waits. The lines
-are held in a list of 8 entries. A DIRTY_EVICT in recovery waits, with the
-requests behind it, while more than 5 are in use. The count lags the decisions
-by a cycle, so a seventh can pass, and the eighth entry is kept for the
-back-invalidation's write-back.
+Every write-back that passes the filter with its data enters a list of 8
+entries, and leaves it when a GO_WB of the same line (addr 43:6, any txn)
+arrives on lrx. An entry may hold its line until then, so that a later snoop
+cannot fetch the old data from the model. These entries hold their lines:
+
+- a write-back decided in recovery, that is a DIRTY_EVICT that finds a way or
+  allocates L, or the data of the open back-invalidation. Its way also stays
+  L until the GO_WB.
+- the data of a BI_ACK that no open back-invalidation expects, in or out of
+  recovery (see Model requests and evictions).
+- after a link reset, every write-back whose entry was in the list at the
+  reset and which ltx had taken whole. The entries of the other write-backs
+  are dropped at the reset, since those write-backs pass the filter again.
+
+A held line stays held until its GO_WB, also where recovery ends before it and
+where an answer took the write-back's data, so that it was sent as
+CLEAN_EVICT. While the line is held, a host snoop of it is answered by the
+adapter as for a line in L, with the write-back's data if the write-back is
+still inside the adapter and has not started on ltx, and otherwise RSP_I
+without data. This holds also in recovery and while the table is cleared, and
+also where the table holds no way of the line. A model response of a held line
+takes the write-back's data in the same way, and a model request of the line
+waits. A DIRTY_EVICT waits, with the requests behind it, while more than 5
+entries are in use. The count lags the decisions by a cycle, so a seventh can
+pass, and the eighth entry is kept for the back-invalidation's write-back. A
+write-back that finds no entry free is sent without one and holds nothing.
 
 Model requests and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,8 +407,14 @@ requests wait behind it, in order. The back-invalidation's write-back has a
 place of its own in the packer, outside the request output, so a BI_ACK never
 waits for a request credit. Snoops and responses never wait behind a request.
 
-A DIRTY_EVICT stays L until its last data slot has been sent on ltx, and the
-way then becomes I.
+A BI_ACK with data that no open back-invalidation expects, because a link
+reset took its back-invalidation, is sent as a DIRTY_EVICT with its txn, and
+its line is held until its GO_WB (see Host snoops). If its line is already in
+the list of write-backs or in state L, another write-back of the line carries
+the same data, and the BI_ACK is sent without data as CLEAN_EVICT.
+
+A DIRTY_EVICT decided outside recovery stays L until its last data slot has
+been sent on ltx, and the way then becomes I.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -462,8 +483,10 @@ link_rst_n alone
     last slot) before the clock edge at which link_rst_n is asserted passes
     the filter again after the reset, in its order on erx, and leaves on ltx
     as the rules of recovery decide. One that ltx had taken whole is not sent
-    again. A DIRTY_EVICT or back-invalidation write-back whose data an answer
-    had taken before the reset passes again as CLEAN_EVICT. An answer has
+    again, and a write-back among them whose GO_WB has not arrived holds its
+    line until its GO_WB (see Host snoops). A DIRTY_EVICT or
+    back-invalidation write-back whose data an answer had taken before the
+    reset passes again as CLEAN_EVICT. An answer has
     taken that data when it took it from the write-back and ltx had taken the
     answer whole, and, for a DIRTY_EVICT, when an RSP_I, RSP_S or BI_ACK with
     data passed the filter while the DIRTY_EVICT still waited ahead of it (in

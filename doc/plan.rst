@@ -153,8 +153,12 @@ off, and fails if it is no longer found.
   lost. In recovery the cleared table cannot tell whether an answer carried
   the data, so a line is marked while its DIRTY_EVICT still waits ahead of
   the filter, the mark is freed when that DIRTY_EVICT passes, and a recovery
-  write-back keeps its way L until its GO_WB. No snoop waits for the table of
-  marks, so snoop answers never wait on request credits.
+  write-back keeps its way L until its GO_WB. A write-back that ltx took
+  whole before a link reset holds its line in the same way, because the
+  model still gives the line's data to its next answer, and so does a BI_ACK
+  whose back-invalidation the reset took, so that a later answer cannot leave
+  ahead of its data. No snoop waits for the table of marks, so
+  snoop answers never wait on request credits.
 * A snoop response never changes a way in L, and a snoop of a line whose
   BI_ACK is still awaited is forwarded behind the BI_INV.
 * The packer keeps one place for the back-invalidation's write-back, so that

@@ -198,6 +198,8 @@ package csa_ref_pkg;
     bit         grant_inside[line_t];
     bit         go_wb_wait[line_t];
     logic [1:0] wb_recovery[line_t];
+    // write-backs that have left on ltx and wait for their GO_WB
+    bit         wb_sent[line_t];
 
     bit         recovery_yes;
     bit         recovery_no;
@@ -247,7 +249,8 @@ package csa_ref_pkg;
             endcase
           r |= leaving;
         end
-        BI_ACK: r = (m & ~ST_B) | ST_I | (m[4] ? ST_L : 5'b0);
+        // one that no back-invalidation expects leaves as a write-back held L
+        BI_ACK: r = (m & ~ST_B) | ST_I | ST_L;
         default: r = m;
       endcase
       return r;
@@ -378,11 +381,13 @@ package csa_ref_pkg;
       if (get(x)[3]) put(x, ST_L);
     endfunction
 
-    // a back-invalidation's write-back seen on ltx; a dirty one stays L until its last slot
+    // A back-invalidation's write-back seen on ltx; a dirty one stays L until its last slot. One
+    // whose back-invalidation a link reset took out of the table stays L until its GO_WB.
     function void commit_bi(line_t x, bit dirty);
       int k;
       k = find_event(x, BI_ACK);
       if (k >= 0) events.delete(k);
+      if (dirty && !get(x)[4]) wb_recovery[x] = 2'b11;
       put(x, dirty ? ST_L : ST_I);
       touch(x);
     endfunction
@@ -404,6 +409,7 @@ package csa_ref_pkg;
         if (maybe) go_wb_wait[x] = 1;
       end
       wb_recovery.delete(x);
+      wb_sent[x] = 1;
       held_at[x] = now;
       touch(x);
     endfunction
@@ -416,6 +422,7 @@ package csa_ref_pkg;
 
     // a GO_WB taken on lrx ends a way that waits for it
     function void go_wb(line_t x);
+      wb_sent.delete(x);
       if (!go_wb_wait.exists(x)) return;
       go_wb_wait.delete(x);
       put(x, get(x) | ST_I);
@@ -562,7 +569,8 @@ package csa_ref_pkg;
     // A granted read leaves the tracker once the snoops that lrx took ahead of its grant are
     // decided, so it may still be there if one of them is open (undecided from the stamp on) or
     // the grant is recent. A grant that has not yet reached the model may also keep its line
-    // tracked, since the model can take it after FLUSH.
+    // tracked, since the model can take it after FLUSH. A write-back that has left and waits for
+    // its GO_WB may keep its line L until then.
     function void link_reset(longint undecided);
       state_t placed;
       line_t gone[$];
@@ -571,6 +579,10 @@ package csa_ref_pkg;
       wb_recovery.delete();
       events.delete();
       placing.delete();
+      foreach (wb_sent[x]) begin
+        put(x, ST_L | ST_I);
+        go_wb_wait[x] = 1;
+      end
       foreach (rd_ltx[x]) begin
         placed = rd_own.exists(x) && rd_own[x] ? ST_O : ST_S | ST_O;
         if (go_lrx.exists(x) && go_lrx[x] >= rd_ltx[x]) begin
@@ -601,6 +613,7 @@ package csa_ref_pkg;
       state.delete();
       go_wb_wait.delete();
       wb_recovery.delete();
+      wb_sent.delete();
       events.delete();
       rd_erx.delete();
       rd_ltx.delete();

@@ -298,13 +298,11 @@ module csa_link_rx #(
       irsp_wr_valid <= '0;
       ilb_wr_en     <= '0;
       snp_valid     <= '0;
-      go_wb_valid   <= '0;
     end else begin
       ireq_wr_valid <= req_push;
       irsp_wr_valid <= rsp_push;
       ilb_wr_en     <= lb_en;
       snp_valid     <= {&snp_push, |snp_push};
-      go_wb_valid   <= go_wb_found;
     end
   end
 
@@ -312,8 +310,10 @@ module csa_link_rx #(
   // when the link reset has begun since, because the grant reaches the model
   // and the tracker keeps the reads that ltx took whole. The queue write
   // itself is already cleared by the reset, so nothing else passes here.
+  // The same holds for a GO_WB, which ends a write-back that the filter keeps across the reset.
   always_ff @(posedge clk) begin
-    go_valid <= {&go_found, |go_found};
+    go_valid    <= {&go_found, |go_found};
+    go_wb_valid <= go_wb_found;
   end
 
   always_comb begin

@@ -434,16 +434,26 @@ module csa_snoop_filter
 
   assign ereq_rd_take = {1'b0, request_take};
 
-  // write-backs of recovery, kept in L until their GO_WB arrives
+  // Write-backs with data, kept until their GO_WB arrives. A held entry keeps
+  // its line L for snoops, answers and requests. The others are held from a
+  // link reset on if ltx had taken them whole, since the model then answers
+  // the first snoop of the line with the data that the host already has.
   logic [WB_WAIT-1:0]       wb_wait_valid;
   logic [WB_WAIT-1:0][37:0] wb_wait_line;
   logic [WB_WAIT-1:0]       wb_wait_go;
   logic [WB_WAIT-1:0]       wb_wait_go_now;
+  logic [WB_WAIT-1:0]       wb_wait_hold;
+  logic [WB_WAIT-1:0]       wb_wait_sent;
+  logic [WB_WAIT-1:0]       wb_wait_sent_now;
+  tag_t [WB_WAIT-1:0]       wb_wait_tag;
   logic                     wb_wait_insert;
+  logic                     wb_wait_hold_insert;
+  logic                     wb_wait_slot_free;
   logic [2:0]               wb_wait_slot;
   logic [3:0]               wb_wait_used;
   logic                     wb_wait_room;
   logic                     wb_done_waits;
+  logic                     wb_wait_freed;
   logic [WB_WAIT-1:0]       release_candidates;
   logic [2:0]               release_next;
   logic [2:0]               release_entry;
@@ -452,23 +462,31 @@ module csa_snoop_filter
   logic                     grant_release;
 
   always_comb begin
-    wb_wait_slot  = '0;
-    wb_wait_used  = 4'(wb_wait_insert);
-    wb_done_waits = 1'b0;
+    wb_wait_slot      = '0;
+    wb_wait_slot_free = 1'b0;
+    wb_wait_used      = 4'(wb_wait_insert);
+    wb_done_waits     = 1'b0;
     for (int i = WB_WAIT - 1; i >= 0; i--)
-      if (!wb_wait_valid[i])
-        wb_wait_slot = 3'(i);
+      if (!wb_wait_valid[i]) begin
+        wb_wait_slot      = 3'(i);
+        wb_wait_slot_free = 1'b1;
+      end
     for (int i = 0; i < WB_WAIT; i++) begin
       wb_wait_used      = wb_wait_used + 4'(wb_wait_valid[i]);
       wb_wait_go_now[i] = wb_wait_valid[i] && ((go_wb_valid[0] && go_wb_addr[0] == wb_wait_line[i]) ||
                                                (go_wb_valid[1] && go_wb_addr[1] == wb_wait_line[i]));
-      wb_done_waits     = wb_done_waits || (wb_wait_valid[i] && wb_wait_line[i] == wb_done_addr);
+      wb_done_waits     = wb_done_waits || (wb_wait_valid[i] && wb_wait_hold[i] && wb_wait_line[i] == wb_done_addr);
+      wb_wait_sent_now[i] = 1'b0;
+      for (int k = 0; k < 2; k++)
+        if (sent_valid && sent_tag[k] == wb_wait_tag[i] && wb_wait_valid[i] && !wb_wait_sent[i])
+          wb_wait_sent_now[i] = 1'b1;
     end
+    wb_wait_freed = (wb_wait_go_now & ~wb_wait_hold) != '0;
   end
 
   // the next entry to release is picked a cycle ahead, leaving out the one going now
   always_comb begin
-    release_candidates = wb_wait_valid & wb_wait_go;
+    release_candidates = wb_wait_valid & wb_wait_hold & wb_wait_go;
     if (grant_release)
       release_candidates[release_entry] = 1'b0;
     release_next = '0;
@@ -573,6 +591,7 @@ module csa_snoop_filter
   logic         d_mark;
   logic         d_carried;
   logic         d_wait;
+  logic         d_record;
   logic         d_done;
   logic         d_give;
 
@@ -938,12 +957,29 @@ module csa_snoop_filter
   logic   f3_answer_ahead;
   logic [MARKS-1:0] f2_mark_hit;
   logic [MARKS-1:0] f3_mark_hit;
+  logic   f2_listed;
+  logic   f2_held;
+  logic   f3_listed;
+  logic   f3_held;
 
   always_comb begin
     for (int i = 0; i < MARKS; i++)
       f2_mark_hit[i] = (mark_valid[i] && mark_line[i] == line_of(f2_op.msg.hdr)) ||
                        (mark_new[i] && insert_line == line_of(f2_op.msg.hdr));
     f2_marked = f2_mark_hit != '0;
+  end
+
+  // write-back list, with the entry written in this cycle
+  always_comb begin
+    logic same;
+    same      = wb_wait_insert && insert_line == line_of(f2_op.msg.hdr);
+    f2_listed = same;
+    f2_held   = same && wb_wait_hold_insert;
+    for (int i = 0; i < WB_WAIT; i++)
+      if (wb_wait_valid[i] && wb_wait_line[i] == line_of(f2_op.msg.hdr)) begin
+        f2_listed = 1'b1;
+        f2_held   = f2_held || wb_wait_hold[i];
+      end
   end
 
   always_comb begin
@@ -976,6 +1012,8 @@ module csa_snoop_filter
     f3_unplaced   <= f2_unplaced;
     f3_match      <= f2_match;
     f3_marked     <= f2_marked;
+    f3_listed     <= f2_listed;
+    f3_held       <= f2_held;
     f3_mark_hit   <= f2_mark_hit;
     f3_behind_evict <= f2_behind_evict && !(dirty_passed && insert_line == line_of(f2_op.msg.hdr));
     f3_evict_pos    <= f2_evict_pos;
@@ -1006,6 +1044,8 @@ module csa_snoop_filter
   logic            killed;
   logic            bi_hit;
   logic            marked;
+  logic            listed;
+  logic            held;
 
   // the held request takes exactly the way that its back-invalidation freed
   logic [3:0] victim_one_hot;
@@ -1049,6 +1089,8 @@ module csa_snoop_filter
     match_wb   = |(f3_match & entry_wb);
     killed     = emu_q && (f3_op.kind == K_REQ || f3_op.kind == K_RESP || f3_op.kind == K_WB);
     marked     = f3_marked || (f3_line_ahead && mark_insert);
+    listed     = f3_listed || (f3_line_ahead && wb_wait_insert);
+    held       = f3_held || (f3_line_ahead && wb_wait_insert && wb_wait_hold_insert);
     victim_way_free = victim_ready && request_held && (free_ways & victim_one_hot) != '0;
   end
 
@@ -1093,6 +1135,12 @@ module csa_snoop_filter
             d_ans_msg = '{line: '0, hdr: answer(f3_op.msg.hdr, OP_RSP_I)};
             d_credit  = 1'b1;
             d_local   = 1'b1;
+          end else if (held && !(f3_op.lookup && bi_hit)) begin
+            d_ans     = 1'b1;
+            d_ans_msg = '{line: '0, hdr: answer(f3_op.msg.hdr, OP_RSP_I)};
+            d_from_wb = 1'b1;
+            d_credit  = 1'b1;
+            d_local   = 1'b1;
           end else if (!f3_op.lookup || !hit_any) begin
             if (recovery || f3_unplaced) begin
               d_forward = 1'b1;
@@ -1128,7 +1176,9 @@ module csa_snoop_filter
           d_carried = f3_class.data && (f3_class.rsp_i || f3_class.rsp_s || f3_class.biack) && f3_behind_evict &&
                       !(dirty_passed && insert_line == line_of(f3_op.msg.hdr));
           d_mark    = recovery && !marked && d_carried;
-          // a BI_ACK that no back-invalidation expects, after a link reset, still leaves as a write-back
+          // A BI_ACK that no back-invalidation expects, after a link reset, still leaves as a
+          // write-back, held like one decided in recovery. Its data is already in a write-back
+          // of the line if the line is listed or L, and it then only frees its line.
           if (f3_class.biack) begin
             d_rqo                = 1'b1;
             d_rqo_msg.hdr[25:20] = '0;
@@ -1137,10 +1187,14 @@ module csa_snoop_filter
               d_rqo_msg.hdr[7:0] = OP_CLEAN_EVICT;
               d_rqo_msg.hdr[64]  = 1'b0;
               d_track            = !f3_op.given_freed;
+            end else if (f3_class.data && !bi_active && (listed || (hit_any && hit_state == ST_L))) begin
+              d_rqo_msg.hdr[7:0] = OP_CLEAN_EVICT;
+              d_rqo_msg.hdr[64]  = 1'b0;
+              d_track            = 1'b1;
             end else if (f3_class.data) begin
               d_rqo_msg.hdr[7:0] = OP_DIRTY_EVICT;
-              d_track            = bi_active;
-              d_wait             = bi_active && recovery;
+              d_track            = 1'b1;
+              d_wait             = recovery || !bi_active;
             end else
               d_rqo_msg.hdr[7:0] = OP_CLEAN_EVICT;
             if (bi_active) begin
@@ -1153,7 +1207,7 @@ module csa_snoop_filter
             end
           end else if (f3_class.rsp) begin
             d_ans = 1'b1;
-            if (match_wb || (hit_any && hit_state == ST_L))
+            if (match_wb || (hit_any && hit_state == ST_L) || held)
               d_from_wb = 1'b1;
             if (match_any) begin
               d_credit = 1'b1;
@@ -1211,9 +1265,9 @@ module csa_snoop_filter
           end else if (!f3_class.line_request) begin
             d_commit = 1'b1;
             d_rqo    = 1'b1;
-          end else if (r1_block || f3_answer_ahead || (hit_any && hit_state == ST_L) ||
+          end else if (r1_block || f3_answer_ahead || (hit_any && hit_state == ST_L) || held ||
                        ((f3_class.rd_shared || f3_class.rd_own) && track_full) ||
-                       (f3_class.dirty && recovery && !wb_wait_room)) begin
+                       (f3_class.dirty && !wb_wait_room)) begin
             d_hold = 1'b1;
           end else if (f3_class.clean) begin
             d_commit = 1'b1;
@@ -1278,6 +1332,7 @@ module csa_snoop_filter
     end
   end
 
+  assign d_record           = d_rqo && d_track && hdr_data(d_rqo_msg.hdr);
   assign request_commit_now = d_commit;
   assign request_hold_now   = d_hold;
 
@@ -1573,28 +1628,43 @@ module csa_snoop_filter
     end
   end
 
-  // write-back wait list, with one place kept for the back-invalidation's
+  // write-back list, with one place kept for the back-invalidation's
   // write-back and two for the decisions that the count has not seen yet
   always_ff @(posedge clk) begin
-    if (wb_wait_insert)
+    if (wb_wait_insert && wb_wait_slot_free) begin
       wb_wait_line[wb_wait_slot] <= insert_line;
+      wb_wait_tag[wb_wait_slot]  <= rqo_tag;
+    end
     release_entry <= release_next;
     release_line  <= wb_wait_line[release_next];
-    if (rst_q || emu_q) begin
+    if (emu_q) begin
       wb_wait_valid  <= '0;
       wb_wait_go     <= '0;
       wb_wait_insert <= 1'b0;
       wb_wait_room   <= 1'b1;
       release_any    <= 1'b0;
+    end else if (rst_q) begin
+      wb_wait_valid  <= wb_wait_valid & (wb_wait_sent | wb_wait_sent_now) & ~wb_wait_go & ~wb_wait_go_now;
+      wb_wait_hold   <= '1;
+      wb_wait_sent   <= '1;
+      wb_wait_go     <= '0;
+      wb_wait_insert <= 1'b0;
+      wb_wait_room   <= 1'b0;
+      release_any    <= 1'b0;
     end else begin
-      wb_wait_insert <= d_wait;
-      wb_wait_room   <= wb_wait_used <= 4'(WB_WAIT - 3);
-      release_any    <= release_candidates != '0;
-      wb_wait_go     <= wb_wait_go | wb_wait_go_now;
+      wb_wait_insert      <= d_record;
+      wb_wait_hold_insert <= d_wait;
+      wb_wait_room        <= wb_wait_used <= 4'(WB_WAIT - 3);
+      release_any         <= release_candidates != '0;
+      wb_wait_go          <= wb_wait_go | wb_wait_go_now;
+      wb_wait_sent        <= wb_wait_sent | wb_wait_sent_now;
+      wb_wait_valid       <= wb_wait_valid & ~(wb_wait_go_now & ~wb_wait_hold);
       if (grant_release)
         wb_wait_valid[release_entry] <= 1'b0;
-      if (wb_wait_insert) begin
+      if (wb_wait_insert && wb_wait_slot_free) begin
         wb_wait_valid[wb_wait_slot] <= 1'b1;
+        wb_wait_hold[wb_wait_slot]  <= wb_wait_hold_insert;
+        wb_wait_sent[wb_wait_slot]  <= 1'b0;
         wb_wait_go[wb_wait_slot]    <= 1'b0;
       end
     end
@@ -1621,7 +1691,7 @@ module csa_snoop_filter
       wake = victim_free;
     else
       wake = (write_valid && write_set == request_held_set) || track_free != '0 || (free_mask & entry_valid) != '0 ||
-             grant_release || (request_answer_wait && f3_valid && f3_op.kind == K_RESP);
+             grant_release || wb_wait_freed || (request_answer_wait && f3_valid && f3_op.kind == K_RESP);
   end
 
   always_ff @(posedge clk) begin
