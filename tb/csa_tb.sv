@@ -3360,6 +3360,85 @@ module csa_tb;
     end
   endtask
 
+  // host responses that wait in the ingress queue for etx response credits, which the model withholds
+  task automatic hold_host_responses(string what);
+    etx_withhold[CR_RSP] = 1;
+    for (int i = 0; i < 40 && etx_pool.count[CR_RSP] > 0; i++) begin
+      host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'(i), {$urandom, $urandom}, 0, random_attr(), '0));
+      link_cycles(10);
+    end
+    repeat (2) host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'h0ff, {$urandom, $urandom}, 0, random_attr(), '0));
+    for (int i = 0; i < 200 && host_tx.size(CR_RSP) > 0; i++) link_cycles(1);
+    if (etx_pool.count[CR_RSP] > 0 || host_tx.size(CR_RSP) > 0)
+      fail($sformatf("%s: the host responses did not fill the ingress queue", what));
+  endtask
+
+  // The FLUSH of a link reset waits behind host responses that lrx took before the reset, and the
+  // FLUSH_ACK that answers it reaches erx right before a second link reset, whose FLUSH waits in the
+  // same way. That FLUSH_ACK passes the filter after the second reset and must not end recovery.
+  // The model has taken and written a line between the resets, so a snoop of it must be forwarded.
+  task automatic flush_ack_across_reset();
+    line_t x;
+    int txn;
+    int epochs;
+    logic [31:0] status;
+    string what;
+    what = "FLUSH_ACK taken on erx before a second link reset";
+    wait_quiet(3000, what);
+    x = fresh_line(137);
+
+    // first reset; the model reads the line before the FLUSH and takes its grant after it
+    hold_host_responses(what);
+    pulse_link_reset(10);
+    host_hold_grants = 1;
+    model_request(x, RD_OWN);
+    txn = mpend_line[x];
+    wait_held_grant(x);
+    host_hold_grants = 0;
+    link_cycles(100);
+    if (first_flush_at.exists(link_resets))
+      fail($sformatf("%s: FLUSH reached the model ahead of the host responses that lrx took before the link reset", what));
+    flush_ack_hold = 1;
+    etx_withhold[CR_RSP] = 0;
+    for (int i = 0; i < 1000 && flush_acks_owed == 0; i++) link_cycles(1);
+    if (flush_acks_owed == 0) fail($sformatf("%s: the first FLUSH never reached the model", what));
+    release_grant(x);
+    for (int i = 0; i < 1000 && mpend.exists(txn); i++) link_cycles(1);
+    if (!mcache.exists(x)) fail($sformatf("%s: the model never took the grant of line %h", what, x));
+    else model_modify(x);
+
+    // second reset as soon as erx takes the FLUSH_ACK
+    hold_host_responses(what);
+    epochs = flush_epoch.size();
+    flush_ack_hold = 0;
+    model_flush_ack();
+    for (int i = 0; i < 400 && flush_epoch.size() >= epochs; i++) @(posedge link_clk);
+    if (flush_epoch.size() >= epochs) fail($sformatf("%s: the FLUSH_ACK never reached erx", what));
+    $display("%s: erx took the FLUSH_ACK at %.3f ns", what, $realtime);
+    pulse_link_reset(10);
+    link_cycles(400);
+    csr_read(REG_STATUS, status);
+    if (!status[2])
+      fail($sformatf("%s: STATUS.recovery clear before the FLUSH of the second link reset reached the model", what));
+    host_new_snoop(x, SNP_INV);
+    for (int i = 0; i < 300 && snoop_of_line.exists(x); i++) link_cycles(1);
+    if (!snoop_of_line.exists(x))
+      fail($sformatf("%s: the snoop of line %h, which the model holds modified, was %s before the second FLUSH reached the model; recovery lasts until the FLUSH_ACK that answers the last FLUSH passes the filter (interface specification, Resets)",
+                     what, x, last_answer_text(x)));
+    etx_withhold[CR_RSP] = 0;
+    wait_answered(x, what);
+    if (!answer_was(x, ANS_FWD, 1))
+      fail($sformatf("%s: the snoop of line %h was %s, expected the model's answer with the line's data", what, x,
+                     last_answer_text(x)));
+    wait_recovery_over();
+    wait_quiet(3000, what);
+    if (host_ver[x] != latest[x]) begin
+      fail($sformatf("%s: the host holds version %0d of line %h, the model wrote %0d", what, host_ver[x], x, latest[x]));
+      loss_ok[x] = 1;
+    end
+    pinned.delete(x);
+  endtask
+
   task automatic run_reset_link();
     line_t m;
     line_t marked[16];
@@ -3549,6 +3628,7 @@ module csa_tb;
     reset_keeps_taken();
     grant_at_reset_edge();
     flush_ack_of_earlier_flush();
+    flush_ack_across_reset();
     carried_writeback_replayed();
     carried_back_inval_replayed();
     answer_meets_writeback();
@@ -4784,6 +4864,91 @@ module csa_tb;
     link_cycles(4000);
   endtask
 
+  // The model takes the grant of its RD_OWN, writes the line and sends DIRTY_EVICT before it
+  // answers a snoop that the filter forwarded while the read was tracked, so the snoop's way stays
+  // O. The answer is RSP_I with the line's data, and the host writes the line as soon as it has that
+  // answer. The DIRTY_EVICT carries the same data and must leave as CLEAN_EVICT. Round 0 snoops
+  // right behind the grant, round 1 ahead of it with the model taking its snoops late. In round 2 a
+  // link reset follows the grant, the DIRTY_EVICT is the FLUSH's write-back, and the snoop comes
+  // right after the reset, while the kept read's line is not yet placed.
+  task automatic writeback_behind_kept_answer();
+    line_t x;
+    int txn;
+    string what;
+    for (int round = 0; round < 3; round++) begin
+      what = $sformatf("write-back behind an answer of a kept way, round %0d", round);
+      wait_quiet(3000, what);
+      x = fresh_line(116 + round);
+      evict_op.delete(x);
+      host_hold_grants = 1;
+      model_request(x, RD_OWN);
+      txn = mpend_line[x];
+      wait_held_grant(x);
+      host_hold_grants = 0;
+      if (round == 0) begin
+        model_hold_answers = 1;
+        host_tx.hold[CR_SNP] = 1;
+        host_new_snoop(x, SNP_INV);
+        release_grant(x);
+        for (int i = 0; i < 400 && !go_seq.exists(txn); i++) link_cycles(1);
+        host_tx.hold[CR_SNP] = 0;
+      end else if (round == 1) begin
+        model_defer_snoops = 1;
+        host_new_snoop(x, SNP_INV);
+        for (int i = 0; i < 400 && !snoop_sent(snoop_of_line[x]); i++) link_cycles(1);
+        release_grant(x);
+      end else begin
+        release_grant(x);
+        for (int i = 0; i < 400 && !(go_seq.exists(txn) && !lrx_open); i++) link_cycles(1);
+        model_paused = 1;
+        pulse_link_reset(30);
+        host_new_snoop(x, SNP_INV);
+        for (int i = 0; i < 400 && minbox.size() == 0; i++) link_cycles(1);
+        if (minbox.size() > 0 && hdr_op(minbox[0].m.hdr) == GO_O) void'(model_step());
+      end
+      for (int i = 0; i < 1000 && mpend.exists(txn); i++) link_cycles(1);
+      if (!mcache.exists(x)) begin
+        fail($sformatf("%s: the model did not take the grant of line %h first", what, x));
+        model_paused = 0;
+      end else begin
+        model_modify(x);
+      end
+
+      // the write-back reaches erx ahead of the answer
+      if (round < 2) begin
+        wait_forwarded(x, what);
+        model_request(x, DIRTY_EVICT);
+        wait_on_erx(x, what);
+        link_cycles(20);
+      end
+      write_after_answer[x] = 1;
+      flush_pause = 100;
+      model_hold_answers = 0;
+      model_defer_snoops = 0;
+      model_paused = 0;
+      wait_answered(x, what);
+      flush_pause = 0;
+      if (round == 2) wait_recovery_over();
+      wait_quiet(3000, what);
+      if (!answer_was(x, ANS_FWD, 1))
+        fail($sformatf("%s: the snoop of line %h was %s, expected the model's RSP_I with the line's data", what, x,
+                       last_answer_text(x)));
+      if (!evict_op.exists(x))
+        fail($sformatf("%s: the write-back of line %h never left on ltx", what, x));
+      else if (evict_op[x] != CLEAN_EVICT || evict_data[x])
+        fail($sformatf("%s: the DIRTY_EVICT of line %h left as %02h%s, expected CLEAN_EVICT, because the model's RSP_I with the same data passed the filter after erx took it (interface specification, Host snoops)",
+                       what, x, evict_op[x], with_data(evict_data[x])));
+      // the loss is reported once, and later traffic of the line starts again from what the host holds
+      if (host_ver[x] != latest[x]) begin
+        fail($sformatf("%s: the host holds version %0d of line %h after its own write of version %0d", what, host_ver[x],
+                       x, latest[x]));
+        loss_ok[x] = 1;
+      end
+      write_after_answer.delete(x);
+      pinned.delete(x);
+    end
+  endtask
+
   task automatic run_writeback();
     line_t x;
     line_t r2[5];
@@ -5071,6 +5236,7 @@ module csa_tb;
     host_hold_grants = 0;
     release_grants();
     wait_quiet(4000, "New 4");
+    writeback_behind_kept_answer();
 
     foreach (a[i]) pinned.delete(a[i]);
     foreach (b[i]) pinned.delete(b[i]);
