@@ -198,6 +198,8 @@ package csa_ref_pkg;
     bit         grant_inside[line_t];
     bit         go_wb_wait[line_t];
     logic [1:0] wb_recovery[line_t];
+    // write-backs that ltx has sent, -1 until lrx takes a GO_WB of the line and then that cycle
+    longint     wb_sent[line_t];
 
     bit         recovery_yes;
     bit         recovery_no;
@@ -403,6 +405,7 @@ package csa_ref_pkg;
         else put(x, m & ~ST_L | ST_I);
         if (maybe) go_wb_wait[x] = 1;
       end
+      wb_sent[x] = -1;
       wb_recovery.delete(x);
       held_at[x] = now;
       touch(x);
@@ -416,6 +419,7 @@ package csa_ref_pkg;
 
     // a GO_WB taken on lrx ends a way that waits for it
     function void go_wb(line_t x);
+      if (wb_sent.exists(x)) wb_sent[x] = now;
       if (!go_wb_wait.exists(x)) return;
       go_wb_wait.delete(x);
       put(x, get(x) | ST_I);
@@ -466,6 +470,8 @@ package csa_ref_pkg;
       e.op = op;
       events.push_back(e);
       if (op == DIRTY_EVICT || op == BI_ACK) wb_recovery[x] = {recovery_yes, 1'b0};
+      // with no back-invalidation open, a BI_ACK's write-back keeps its line L in recovery
+      if (op == BI_ACK) put(x, get(x) | ST_L);
       touch(x);
     endfunction
 
@@ -588,6 +594,18 @@ package csa_ref_pkg;
         rd_txn.delete(gone[i]);
         go_lrx.delete(gone[i]);
       end
+
+      // A write-back that ltx sent before the reset keeps its line L until its GO_WB. One whose
+      // GO_WB lrx took in the last cycles may still be held so.
+      gone.delete();
+      foreach (wb_sent[x])
+        if (wb_sent[x] < 0 || wb_sent[x] + 20 >= now) begin
+          put(x, get(x) | ST_L | ST_I);
+          if (wb_sent[x] < 0) go_wb_wait[x] = 1;
+        end else begin
+          gone.push_back(x);
+        end
+      foreach (gone[i]) wb_sent.delete(gone[i]);
       grant_inside.delete();
       foreach (window[x]) window[x] = ST_ANY;
       recovery_yes = 1;
@@ -601,6 +619,7 @@ package csa_ref_pkg;
       state.delete();
       go_wb_wait.delete();
       wb_recovery.delete();
+      wb_sent.delete();
       events.delete();
       rd_erx.delete();
       rd_ltx.delete();

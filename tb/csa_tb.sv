@@ -937,6 +937,8 @@ module csa_tb;
           spent = 1;
           break;
         end
+        // data that the model may have given to a BI_ACK is taken from that BI_ACK's write-back
+        if (exp_ltx_req[i].may_convert && writeback_waits(x, stamp_count + 1)) break;
         if (exp_ltx_req[i].m.line != d) fail($sformatf("answer from the write-back of line %h carries other data", x));
         exp_ltx_req[i].converted = 1;
         return;
@@ -3560,6 +3562,8 @@ module csa_tb;
     placement_under_snoops();
     kept_reads_leave_tracker();
     link_reset_in_emu_reset();
+    back_inval_writeback_at_reset();
+    writeback_go_wb_after_reset();
     host_gen = 1;
     model_gen = 1;
     link_cycles(1500);
@@ -3640,6 +3644,141 @@ module csa_tb;
       host_tx.push(make_msg(CR_RSP, HOST_NOTE, 12'($urandom), {$urandom, $urandom}, 0, random_attr(), '0));
     end
   endfunction
+
+  function automatic bit model_answered(int txn);
+    if (!snoops.exists(txn)) return 0;
+    return snoops[txn].have_rsp;
+  endfunction
+
+  // The filter chooses a modified line y as the victim of a back-invalidation, and the model
+  // writes y back before it takes the BI_INV, so it answers the BI_INV with the line's data. The
+  // answer to a snoop of y, forwarded behind the BI_INV, then carries no data. ltx request
+  // credits are used up, so that the write-back cannot leave, and the host keeps them after the
+  // link reset until the answer has reached it. In the first round the snoop is forwarded before
+  // the link reset, which comes once erx has taken both answers. In the second the BI_ACK is
+  // taken before the link reset and the snoop comes in recovery. Either way the answer must bring
+  // the line's data with it or come after the write-back, since the host takes it as the end of
+  // its snoop.
+  task automatic back_inval_writeback_at_reset();
+    line_t ways[4];
+    line_t y;
+    line_t reader;
+    int bi0;
+    int txn;
+    int version;
+    int held_version;
+    string what;
+    stop_traffic();
+    wait_quiet(20000, "back-invalidation write-back at a link reset");
+    for (int round = 0; round < 2; round++) begin
+      what = round ? "back-invalidation write-back before a link reset" : "back-invalidation write-back at a link reset";
+      foreach (ways[i]) begin
+        ways[i] = fresh_line(224 + round);
+        model_take(ways[i], RD_OWN, 1);
+      end
+      wait_quiet(3000, what);
+
+      // the read of a fifth line of the set back-invalidates y, and y's DIRTY_EVICT waits behind it
+      if (round == 0) exhaust_ltx(CR_SNP);
+      exhaust_ltx(CR_REQ);
+      model_hold_answers = 1;
+      bi0 = back_invals;
+      reader = fresh_line(224 + round);
+      model_request(reader, RD_OWN);
+      wait_back_inval(bi0, what);
+      y = bi_victim(224 + round);
+      if (y == '1) begin
+        stop_traffic();
+        return;
+      end
+      version = latest[y];
+      model_request(y, DIRTY_EVICT);
+      wait_on_erx(y, what);
+      if (round == 0) begin
+        host_new_snoop(y, SNP_INV);
+        txn = snoop_of_line[y];
+        wait_forwarded(y, what);
+        model_hold_answers = 0;
+        wait_fwd_answered(y, 400);
+        if (!model_answered(txn)) fail($sformatf("%s: the model's answer to the snoop of line %h never reached erx", what, y));
+      end else begin
+        model_hold_answers = 0;
+        for (int i = 0; i < 400 && !bi_ack_seen(y); i++) link_cycles(1);
+      end
+      if (!bi_ack_seen(y)) fail($sformatf("%s: the BI_ACK of line %h never reached erx", what, y));
+      flush_ack_hold = 1;
+      pulse_link_reset(10);
+      ltx_withhold[CR_SNP] = 0;
+      if (round == 1) begin
+        host_new_snoop(y, SNP_INV);
+        txn = snoop_of_line[y];
+      end
+
+      // The host's version of y is read at the falling edge, once the answer's beat is taken. A beat
+      // with the answer and the write-back's last data slot has the data first, since no slot
+      // comes between a header and its data.
+      held_version = -1;
+      for (int i = 0; i < 3000 && held_version < 0; i++) begin
+        @(negedge link_clk);
+        if (i == 600) ltx_withhold[CR_REQ] = 0;
+        if (answered.exists(txn)) held_version = host_ver[y];
+      end
+      ltx_withhold[CR_REQ] = 0;
+      if (held_version < 0)
+        fail($sformatf("%s: the answer to the snoop of line %h never reached the host", what, y));
+      else if (held_version != version)
+        fail($sformatf("%s: the host took the RSP_I of line %h holding version %0d while the back-invalidation's write-back with version %0d was still inside, but the answer must take that write-back's data or leave after it",
+                       what, y, held_version, version));
+      flush_ack_hold = 0;
+      wait_recovery_over();
+      wait_quiet(4000, what);
+      foreach (ways[i]) pinned.delete(ways[i]);
+      pinned.delete(reader);
+    end
+  endtask
+
+  // The model's DIRTY_EVICT of u leaves on ltx with its data, and the host holds back its GO_WB.
+  // The adapter answers two snoops of u RSP_I, and the host then writes u. After a link reset the
+  // line must stay L until its GO_WB, so a snoop of u in recovery is answered RSP_I without data
+  // by the adapter. Forwarded, it would fetch the write-back's old data from the model.
+  task automatic writeback_go_wb_after_reset();
+    line_t u;
+    string what;
+    what = "write-back whose GO_WB comes after a link reset";
+    stop_traffic();
+    wait_quiet(20000, what);
+    u = fresh_line(226);
+    model_take(u, RD_OWN, 1);
+    wait_quiet(3000, what);
+    evict_op.delete(u);
+    host_hold_go_wb = 1;
+    model_request(u, DIRTY_EVICT);
+    for (int i = 0; i < 3000 && !go_wb_due(u); i++) link_cycles(1);
+    if (!go_wb_due(u) || evict_op[u] != DIRTY_EVICT || !evict_data[u])
+      fail($sformatf("%s: the DIRTY_EVICT of line %h did not leave on ltx with its data", what, u));
+    snoop_and_wait(u, SNP_CUR, 400);
+    write_after_answer[u] = 1;
+    snoop_and_wait(u, SNP_OTHER, 400);
+    if (!answer_was(u, ANS_MISS, 0) || write_after_answer.exists(u))
+      fail($sformatf("%s: the snoop of line %h after its write-back was %s, expected RSP_I from the adapter", what, u,
+                     last_answer_text(u)));
+    write_after_answer.delete(u);
+
+    flush_ack_hold = 1;
+    pulse_link_reset(10);
+    snoop_and_wait(u, SNP_INV, 3000);
+    if (!answer_was(u, ANS_MISS, 0))
+      fail($sformatf("%s: the snoop of line %h in recovery was %s, expected RSP_I without data from the adapter, because the line stays L until the GO_WB of its write-back",
+                     what, u, last_answer_text(u)));
+    if (host_ver[u] != latest[u])
+      fail($sformatf("%s: the host holds version %0d of line %h after its own write of version %0d", what, host_ver[u], u,
+                     latest[u]));
+    host_hold_go_wb = 0;
+    flush_ack_hold = 0;
+    wait_recovery_over();
+    wait_quiet(3000, what);
+    pinned.delete(u);
+  endtask
 
   task automatic run_pipeline();
     line_t x[6];
