@@ -198,8 +198,8 @@ package csa_ref_pkg;
     bit         grant_inside[line_t];
     bit         go_wb_wait[line_t];
     logic [1:0] wb_recovery[line_t];
-    // write-backs that have left on ltx and wait for their GO_WB
-    bit         wb_sent[line_t];
+    // write-backs that ltx has sent, -1 until lrx takes a GO_WB of the line and then that cycle
+    longint     wb_sent[line_t];
 
     bit         recovery_yes;
     bit         recovery_no;
@@ -249,8 +249,7 @@ package csa_ref_pkg;
             endcase
           r |= leaving;
         end
-        // one that no back-invalidation expects leaves as a write-back held L
-        BI_ACK: r = (m & ~ST_B) | ST_I | ST_L;
+        BI_ACK: r = (m & ~ST_B) | ST_I | (m[4] ? ST_L : 5'b0);
         default: r = m;
       endcase
       return r;
@@ -381,13 +380,11 @@ package csa_ref_pkg;
       if (get(x)[3]) put(x, ST_L);
     endfunction
 
-    // A back-invalidation's write-back seen on ltx; a dirty one stays L until its last slot. One
-    // whose back-invalidation a link reset took out of the table stays L until its GO_WB.
+    // a back-invalidation's write-back seen on ltx; a dirty one stays L until its last slot
     function void commit_bi(line_t x, bit dirty);
       int k;
       k = find_event(x, BI_ACK);
       if (k >= 0) events.delete(k);
-      if (dirty && !get(x)[4]) wb_recovery[x] = 2'b11;
       put(x, dirty ? ST_L : ST_I);
       touch(x);
     endfunction
@@ -408,8 +405,8 @@ package csa_ref_pkg;
         else put(x, m & ~ST_L | ST_I);
         if (maybe) go_wb_wait[x] = 1;
       end
+      wb_sent[x] = -1;
       wb_recovery.delete(x);
-      wb_sent[x] = 1;
       held_at[x] = now;
       touch(x);
     endfunction
@@ -422,7 +419,7 @@ package csa_ref_pkg;
 
     // a GO_WB taken on lrx ends a way that waits for it
     function void go_wb(line_t x);
-      wb_sent.delete(x);
+      if (wb_sent.exists(x)) wb_sent[x] = now;
       if (!go_wb_wait.exists(x)) return;
       go_wb_wait.delete(x);
       put(x, get(x) | ST_I);
@@ -473,6 +470,8 @@ package csa_ref_pkg;
       e.op = op;
       events.push_back(e);
       if (op == DIRTY_EVICT || op == BI_ACK) wb_recovery[x] = {recovery_yes, 1'b0};
+      // with no back-invalidation open, a BI_ACK's write-back keeps its line L in recovery
+      if (op == BI_ACK) put(x, get(x) | ST_L);
       touch(x);
     endfunction
 
@@ -569,8 +568,7 @@ package csa_ref_pkg;
     // A granted read leaves the tracker once the snoops that lrx took ahead of its grant are
     // decided, so it may still be there if one of them is open (undecided from the stamp on) or
     // the grant is recent. A grant that has not yet reached the model may also keep its line
-    // tracked, since the model can take it after FLUSH. A write-back that has left and waits for
-    // its GO_WB may keep its line L until then.
+    // tracked, since the model can take it after FLUSH.
     function void link_reset(longint undecided);
       state_t placed;
       line_t gone[$];
@@ -579,10 +577,6 @@ package csa_ref_pkg;
       wb_recovery.delete();
       events.delete();
       placing.delete();
-      foreach (wb_sent[x]) begin
-        put(x, ST_L | ST_I);
-        go_wb_wait[x] = 1;
-      end
       foreach (rd_ltx[x]) begin
         placed = rd_own.exists(x) && rd_own[x] ? ST_O : ST_S | ST_O;
         if (go_lrx.exists(x) && go_lrx[x] >= rd_ltx[x]) begin
@@ -600,6 +594,18 @@ package csa_ref_pkg;
         rd_txn.delete(gone[i]);
         go_lrx.delete(gone[i]);
       end
+
+      // A write-back that ltx sent before the reset keeps its line L until its GO_WB. One whose
+      // GO_WB lrx took in the last cycles may still be held so.
+      gone.delete();
+      foreach (wb_sent[x])
+        if (wb_sent[x] < 0 || wb_sent[x] + 20 >= now) begin
+          put(x, get(x) | ST_L | ST_I);
+          if (wb_sent[x] < 0) go_wb_wait[x] = 1;
+        end else begin
+          gone.push_back(x);
+        end
+      foreach (gone[i]) wb_sent.delete(gone[i]);
       grant_inside.delete();
       foreach (window[x]) window[x] = ST_ANY;
       recovery_yes = 1;
