@@ -42,6 +42,11 @@ opt_clean
 alumacc
 share
 opt
+# synthesis takes the packer's response tags to start at zero, as the rtl
+# check does for every register without reset: each write sets their queue
+# field to TAG_ERSP, and from an unknown start the field is tied high
+memory_collect
+setundef -zero -params t:\$mem_v2 n:u_link_tx.rsp_tags %i
 memory -nomap -nordff -nowiden
 opt_clean
 

@@ -337,7 +337,9 @@ The synthesis log extracts the same two state machines as in release_11
 the layout is not signed off. A next layout should keep the registers
 that synthesis now merges or drops under their own names, which the
 check's notes advise, and the unproved reset copies have to be explained
-first.
+first. The cause was found later on main's synthesis alone: the queue field
+of the packer's response tags, tied high by synthesis (Runs rtl_1 to
+rtl_8).
 
 The miss is listed in ``signoff/pending`` (rows ``csa:rtl:registers`` and
 ``csa:rtl:macros``). ``signoff run --only rtl`` on release_13's database

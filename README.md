@@ -136,17 +136,17 @@ not found. It is the open item of this layout.
 
 Open on main:
 
-- the rtl check of the sign-off, as above, now listed in `signoff/pending`
-  (so that a sign-off run with only this miss ends SIGNOFF OPEN, still not
-  signed off); the next layout should keep the registers that synthesis
-  now merges or drops under their names, and the cause of the unproved
-  reset copies has to be found first;
+- the rtl check of the sign-off, as above: synthesis had tied the queue
+  field of the packer's response tags high, and now keeps it, with which the
+  check proves every register on the floorplan and global placement
+  databases (runs/rtl_check.rst); no layout has carried the change yet;
 - the capture insertion of link_clk, 355.1 ps against 350 ps on the final
   database (351.1 ps estimated after the clock stage): one branch,
   `link_clk_tree_0_0_0`, came out about 10 ps behind the others and the
   delay buffers padded every tap to it (runs/release_13.rst);
-- the starting utilization of main's RTL is 59.7% in the frozen outline
-  (signoff/pending, runs/egress_places.rst);
+- the starting utilization of main's RTL is 59.9% in the frozen outline,
+  59.7% before the response tags were kept (signoff/pending,
+  runs/egress_places.rst);
 - cfg_clk's multiplexer lies 11.0 um from its pin after global placement,
   against the floorplan check's 10 um, because the north controller region
   runs 6 um east of the pin instead of being centred on it
