@@ -1,5 +1,5 @@
 Runs rtl_1 to rtl_8: the rtl check's unproved registers
-=====================================================
+=======================================================
 
 The sign-off of chain release_13 failed on rtl alone, with 8,691 of 29,006
 registers' next states and 170 of 1,318 macro inputs not proved against the
@@ -50,8 +50,8 @@ that read the field, as in release_11::
   note: every difference comes through those registers
 
 With both state machines extracted, as on main, the same 8 bits left 8,696
-registers unproved, among them every register that synthesis merged with
-another (the filter's F3 field copies, reset copies, Gray top bits). With
+registers unproved, among them the copies that synthesis merged into one
+register (the filter's F3 field copies, reset copies, Gray top bits). With
 the tags kept, the check pairs all of them, the merged ones included, with
 or without the fsm pass (rtl_7, rtl_8).
 
@@ -100,12 +100,25 @@ rtl_8 adds four flops. Synthesis gives 138,104 cells and 18,768.5 um2
 against 137,379 and 18,721.1 um2 on main, and the floorplan's scan-ready
 cells and taps come to 19,844.0 um2 (59.9%) against 19,766.2 um2 (59.7%).
 Every other change in this table moved the synthesised area by a similar
-amount or more (18,834 to 19,015 um2).
+amount or more (18,834 to 19,015 um2). The floorplan check holds the
+starting utilization to the figure listed in ``signoff/pending``, which is
+now 59.9%.
+
+rtl_8 was placed with ``make place THREADS=2`` (row place_27 of the runs
+table), beside a placement of main's own synthesis at 4 threads::
+
+  main:   repair_timing: setup wns -633.4 to 30.0 ps, tns -253991 to 0 ps in 3 rounds
+  main:   repair_timing: hold wns 9.6 ps after 2 rounds, design area 25501 um2, utilization 65.0%
+  rtl_8:  repair_timing: setup wns -557.8 to 30.4 ps, tns -290530 to 0 ps in 2 rounds
+  rtl_8:  repair_timing: hold wns 10.1 ps after 2 rounds, design area 25601 um2, utilization 65.3%
+
+In capture mode main and rtl_8 read the same setup (+30.0 and +30.4 ps)
+and hold (+9.6 and +10.1 ps) as in func.
 
 Not checked
 -----------
 
-No full layout was run with the fix, so the check has not been run on a
-final database, and neither gate-level simulation nor equiv has been run on
-the new netlist. The four added flops start at random in gate-level
-simulation, as the RTL's start is unknown.
+No layout beyond placement was run with the fix, so the check has not been
+run on a final database, and neither gate-level simulation nor equiv has
+been run on the new netlist. The four added flops start at random in
+gate-level simulation, as the RTL's start is unknown.

@@ -36,7 +36,9 @@ grt_17 took place_24's database through the clock stage of trial cts_tr_11, the 
 global route (runs/cts_trial_9.rst). Rows place_25 and cts_21 are the chain release_12 of
 1aed8ec (runs/release_12.rst), stopped in global route. Rows from place_26 on
 are the chain release_13 of a1a8b22 (runs/release_13.rst), whose ECO stage
-and later stages ran on fc6e842.
+and later stages ran on fc6e842. Row place_27 is the placement of the
+synthesis that keeps the packer's response tags, run rtl_8
+(runs/rtl_check.rst).
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -138,4 +140,5 @@ cts_22     2026-12-25  a1a8b22  clock tree         +24.4     0.0       +4.1     
 grt_18     2026-12-25  a1a8b22  5_1_grt            +15.0     0.0       +18.0    1 gcell   not routed  29,755      137,379 / not kept
 route_10   2026-12-25  a1a8b22  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    137,379 / not kept
 eco_10     2026-12-25  fc6e842  5_3_eco            +3.2      not kept  +2.0     1 gcell   0 markers   not kept    137,379 / 169,922
+place_27   2026-12-26  7bba511  placement          +30.4     0.0       +10.1    0.099     not routed  25,601      138,104 / 140,908
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
