@@ -433,7 +433,8 @@ section Credits.
        and that ``ltx`` had not taken whole passes the filter again after
        the reset, and every host request and response that ``lrx`` took
        reaches the model. The adapter then sends FLUSH to the model and stays
-       in recovery until the FLUSH_ACK of the last FLUSH passes the filter.
+       in recovery until the FLUSH_ACK that answers this FLUSH passes the
+       filter.
      - lrx and ltx restart. erx and etx do not.
    * - ``emu_rst_n``
      - The emulator domain returns to its reset state. The link side stays

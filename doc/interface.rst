@@ -321,7 +321,7 @@ are these.
   its data, because the model may have taken the line again with RD_OWN and
   written it after the marked answer.
 - The DIRTY_EVICT of a marked line frees the mark when it passes the filter.
-  FLUSH_ACK and a link or emulator reset clear every mark.
+  The end of recovery and a link or emulator reset clear every mark.
 - The answer and the DIRTY_EVICT reach the filter through separate queues.
   When the answer is in F1, the filter compares its line with every
   DIRTY_EVICT still in the egress request queue and with its staged
@@ -365,7 +365,8 @@ CLEAN_EVICT   no change                   becomes I
 DIRTY_EVICT   allocate a way as L in      becomes L
               recovery; otherwise sent
               as CLEAN_EVICT
-FLUSH_ACK     ends recovery               ends recovery
+FLUSH_ACK     ends recovery if it answers ends recovery if it answers the last
+              the last link reset's FLUSH link reset's FLUSH
 ============= =========================== ===========================================
 
 Every request and eviction is sent to the host on the ltx request channel in
@@ -493,14 +494,19 @@ link_rst_n alone
 
     After the reset, the adapter sends FLUSH to the model before any snoop
     that lrx takes after the reset, and enters recovery until the FLUSH_ACK
-    that answers the last FLUSH sent passes the filter. A FLUSH_ACK that
-    answers a FLUSH sent before the reset passes without ending recovery. In
-    recovery a host snoop that finds its line I is forwarded instead of
-    answered, and every other snoop is handled as outside recovery. An
-    emulator reset that begins during recovery ends it, since the model then
-    holds nothing. A link reset that ends while the emulator domain is in
-    reset or in its reset handshake, as at power-up, sends no FLUSH and enters
-    no recovery.
+    that answers this FLUSH passes the filter. The FLUSH enters the ingress
+    snoop queue only after the host responses that lrx took before the reset
+    have left on etx. A link reset that begins before the FLUSH has entered
+    the queue drops it, so link resets in a row send one FLUSH. Every other
+    FLUSH_ACK passes without ending recovery, also one that answers a FLUSH
+    sent before the reset and passes after it. FLUSHes and FLUSH_ACKs are
+    counted in eight bits, so this holds while at most 255 earlier FLUSHes
+    wait for their FLUSH_ACK at a link reset. In recovery a host snoop that
+    finds its line I is forwarded instead of answered, and every other snoop
+    is handled as outside recovery. An emulator reset that begins during
+    recovery ends it, since the model then holds nothing. A link reset that
+    ends while the emulator domain is in reset or in its reset handshake, as
+    at power-up, sends no FLUSH and enters no recovery.
     lrx and ltx credits restart. The adapter first returns the lrx places
     that ingress headers and lines do not hold, and each of the others when
     its header or line leaves on etx.
@@ -548,8 +554,8 @@ Address  Name                Access Reset        Contents
 csr_irq is high while CTRL.irq_enable and STATUS.snoop_timeout are both set.
 The counters count in the link domain, wrap at 2^32, and are reset by
 link_rst_n. STATUS.recovery is high from the end of a link reset until
-FLUSH_ACK passes the filter. STATUS.emu_reset is high while the emulator
-domain is in reset or its reset handshake is in progress.
+the FLUSH_ACK that ends recovery passes the filter. STATUS.emu_reset is high
+while the emulator domain is in reset or its reset handshake is in progress.
 The handshake ends only once the packer has sent every line that it has begun
 on ltx, so a host that holds ltx_ready low prolongs it. Until STATUS.emu_reset
 falls, host messages for the model are dropped and snoops are answered RSP_I.

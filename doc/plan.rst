@@ -197,8 +197,11 @@ off, and fails if it is no longer found.
   of its line. Such a snoop is forwarded as one of a tracked line, and its
   response leaves the way as it is, so a host that
   keeps snooping the line holds back neither the placement nor the model's
-  requests behind it. Only the FLUSH_ACK of the last FLUSH ends recovery,
-  since a FLUSH sent before the reset is still delivered and answered.
+  requests behind it. Only the FLUSH_ACK of the last link reset's FLUSH ends
+  recovery. A FLUSH sent before that reset is still delivered and answered,
+  possibly before the reset's own FLUSH, which waits for the host responses,
+  has been written. The filter therefore fixes at the reset the count of
+  FLUSH_ACKs that ends recovery.
 
 The models are cut to fit five minutes each. The message model has two lines
 in one set of one or two ways, two snoop credits, one or two host accesses

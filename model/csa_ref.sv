@@ -282,10 +282,9 @@ package csa_ref_pkg;
       logic [7:0] op;
       x = hdr_line(h);
       op = hdr_op(h);
-      if (!(op inside {RD_SHARED, RD_OWN, CLEAN_EVICT, DIRTY_EVICT, RSP_I, RSP_S, RSP_O, BI_ACK})) begin
-        if (op == FLUSH_ACK && recovery_yes) recovery_no = 1;
-        return;
-      end
+      // only the FLUSH_ACK of the last link reset's FLUSH ends recovery, and the caller, which sees
+      // the FLUSHes on etx, tells it with recovery_may_end
+      if (!(op inside {RD_SHARED, RD_OWN, CLEAN_EVICT, DIRTY_EVICT, RSP_I, RSP_S, RSP_O, BI_ACK})) return;
       e.line = x;
       e.op = op;
       events.push_back(e);

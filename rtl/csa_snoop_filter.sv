@@ -84,6 +84,8 @@ module csa_snoop_filter
   localparam int ANS_WIDTH   = $clog2(ANS_DEPTH + 1);
   localparam int SNOOP_COUNT = $clog2(SNOOP_SLOTS) + 1;
   localparam int RQO_WIDTH   = $clog2(REQ_OUT_DEPTH + 1);
+  // up to 255 earlier FLUSHes may wait for their FLUSH_ACK at a link reset
+  localparam int FLUSH_WIDTH = 8;
 
   // operation kinds
   localparam logic [2:0] K_SNOOP = 3'd0;
@@ -617,9 +619,10 @@ module csa_snoop_filter
   logic [2:0]           rqo_back;
 
   // FLUSHes written towards the model and FLUSH_ACKs passed
-  logic [1:0] flush_sent;
-  logic [1:0] flush_acked;
-  logic [1:0] flush_written;
+  logic [FLUSH_WIDTH-1:0] flush_sent;
+  logic [FLUSH_WIDTH-1:0] flush_acked;
+  logic [FLUSH_WIDTH-1:0] flush_last;
+  logic [1:0]             flush_written;
 
   // back-invalidation and held request
   logic        bi_active;
@@ -1200,7 +1203,7 @@ module csa_snoop_filter
           end else if (f3_class.flush_ack) begin
             d_commit       = 1'b1;
             d_done         = 1'b1;
-            d_end_recovery = flush_acked + 2'd1 == flush_sent;
+            d_end_recovery = flush_acked + FLUSH_WIDTH'(1) == flush_last;
           end else if (f3_class.dirty && f3_op.given && !r1_block && !hit_any) begin
             // its data has gone with an answer, one that passed while it waited or one sent before a link reset
             d_commit           = 1'b1;
@@ -1709,8 +1712,12 @@ module csa_snoop_filter
   end
 
   // FLUSHes written towards the model and FLUSH_ACKs passed. A link reset
-  // clears neither, since a FLUSH sent before it is still delivered and
-  // answered, and only the answer to the last FLUSH ends recovery.
+  // clears neither, since a FLUSH written before it is still delivered and
+  // answered. While the reset lasts, flush_last is set to the FLUSH_ACK count
+  // that the answer to the reset's own FLUSH completes. The FLUSHes written
+  // before the reset are answered first, and the reset's FLUSH is the next
+  // one written, however late, because the reset drops any FLUSH that an
+  // earlier reset issued and has not yet written.
 
   always_comb begin
     flush_written = '0;
@@ -1722,9 +1729,12 @@ module csa_snoop_filter
     if (emu_q) begin
       flush_sent  <= '0;
       flush_acked <= '0;
+      flush_last  <= FLUSH_WIDTH'(1);
     end else begin
-      flush_sent  <= flush_sent + flush_written;
-      flush_acked <= flush_acked + 2'(d_done);
+      flush_sent  <= flush_sent + FLUSH_WIDTH'(flush_written);
+      flush_acked <= flush_acked + FLUSH_WIDTH'(d_done);
+      if (rst_q)
+        flush_last <= flush_sent + FLUSH_WIDTH'(flush_written) + FLUSH_WIDTH'(1);
     end
   end
 
