@@ -299,9 +299,12 @@ A snoop response can overtake the model's own older DIRTY_EVICT of the same
 line, because the two travel in different egress queues. The model therefore
 answers the first snoop or BI_INV of a line whose DIRTY_EVICT it has sent, and
 whose GO_WB it has not yet received, with RSP_I or BI_ACK and the line's data;
-later answers for that line carry no data. When such a DIRTY_EVICT then finds
-its line I outside recovery, its data has already gone with the answer, so it
-is sent without data as CLEAN_EVICT.
+later answers for that line carry no data. When such a DIRTY_EVICT then passes
+the filter after the answer, its data has already gone with the answer, so it
+is sent without data as CLEAN_EVICT. If the answer's snoop kept the way S or
+O for a read in the request tracker, the DIRTY_EVICT takes the way to I, and
+in recovery to L until its GO_WB. One that finds its line I outside recovery
+is always sent as CLEAN_EVICT.
 
 In recovery the table does not show whether an answer has carried a line's
 data. The adapter therefore marks a line whose data a model answer carried
@@ -316,10 +319,11 @@ are these.
   back-invalidation expects. An RSP_O with data marks nothing, because the
   model still owns the line and can write it again, so that a later
   DIRTY_EVICT carries newer data.
-- A mark turns only a DIRTY_EVICT that finds no way of its line into a
-  CLEAN_EVICT. One that finds its line S or O takes the way to L and keeps
-  its data, because the model may have taken the line again with RD_OWN and
-  written it after the marked answer.
+- A mark turns the DIRTY_EVICT into a CLEAN_EVICT, whether it finds no way
+  of its line or finds its line S or O. Erx took it before the marked answer,
+  and the model cannot write a line after its DIRTY_EVICT, so it carries no
+  newer data than the answer. An RD_OWN that takes the line again follows it
+  on erx and passes the filter after it.
 - The DIRTY_EVICT of a marked line frees the mark when it passes the filter.
   FLUSH_ACK and a link or emulator reset clear every mark.
 - The answer and the DIRTY_EVICT reach the filter through separate queues.
@@ -362,8 +366,8 @@ Request       Line not in the filter      Line in the filter
 RD_SHARED     allocate a way as S         S stays S, O stays O
 RD_OWN        allocate a way as O         becomes O
 CLEAN_EVICT   no change                   becomes I
-DIRTY_EVICT   allocate a way as L in      becomes L
-              recovery; otherwise sent
+DIRTY_EVICT   allocate a way as L in      becomes L, or I if an answer carried
+              recovery; otherwise sent    its data outside recovery
               as CLEAN_EVICT
 FLUSH_ACK     ends recovery               ends recovery
 ============= =========================== ===========================================

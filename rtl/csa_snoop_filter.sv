@@ -130,6 +130,11 @@ module csa_snoop_filter
     return {one_hot[3] || one_hot[2], one_hot[3] || one_hot[1]};
   endfunction
 
+  // a write-back's copy that a give names
+  function automatic logic given_now(op_t op, logic valid, logic [3:0] pos);
+    return valid && op.kind == K_REQ && !op.place && op.pos == pos;
+  endfunction
+
   // at most 16 snoops are undecided, so half the count's range tells a stamp ahead from one behind
   function automatic logic stamp_reached(logic [SNOOP_COUNT-1:0] stamp, logic [SNOOP_COUNT-1:0] count);
     logic [SNOOP_COUNT-1:0] distance;
@@ -408,12 +413,17 @@ module csa_snoop_filter
     place_msg.hdr[63:26]  = track_line[place_entry];
   end
 
+  // A give reaches the egress request queue a cycle after the answer's
+  // decision, so a copy staged or issued before then takes it here.
   always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++)
+      if (ereq_give_valid && !request_place[k] && request_pos[k] == ereq_give_pos)
+        request_given[k] <= 1'b1;
     if (request_keep) begin
       request_msg[request_wr[1:0]]         <= ereq_rd_data[0];
       request_place[request_wr[1:0]]       <= 1'b0;
       request_pos[request_wr[1:0]]         <= ereq_rd_pos;
-      request_given[request_wr[1:0]]       <= ereq_rd_given;
+      request_given[request_wr[1:0]]       <= ereq_rd_given || (ereq_give_valid && ereq_rd_pos == ereq_give_pos);
       request_given_freed[request_wr[1:0]] <= ereq_rd_given_freed;
     end
     if (place_take) begin
@@ -589,6 +599,7 @@ module csa_snoop_filter
   op_t         f2_op;
   logic        f3_valid;
   op_t         f3_op;
+  logic        f3_given;
 
   // pending row write and the row written in the cycle before
   logic        write_valid;
@@ -770,7 +781,9 @@ module csa_snoop_filter
       issue_op.msg         = request_head;
       issue_op.place       = request_place[request_issue[1:0]];
       issue_op.pos         = request_pos[request_issue[1:0]];
-      issue_op.given       = request_given[request_issue[1:0]];
+      issue_op.given       = request_given[request_issue[1:0]] ||
+                             (ereq_give_valid && !request_place[request_issue[1:0]] &&
+                              request_pos[request_issue[1:0]] == ereq_give_pos);
       issue_op.given_freed = request_given_freed[request_issue[1:0]];
     end else begin
       issue_op.kind           = K_WB;
@@ -1201,7 +1214,7 @@ module csa_snoop_filter
             d_commit       = 1'b1;
             d_done         = 1'b1;
             d_end_recovery = flush_acked + 2'd1 == flush_sent;
-          end else if (f3_class.dirty && f3_op.given && !r1_block && !hit_any) begin
+          end else if (f3_class.dirty && f3_given && !r1_block && !hit_any) begin
             // its data has gone with an answer, one that passed while it waited or one sent before a link reset
             d_commit           = 1'b1;
             d_rqo              = 1'b1;
@@ -1223,7 +1236,16 @@ module csa_snoop_filter
           end else if (hit_any) begin
             d_commit = 1'b1;
             d_rqo    = 1'b1;
-            if (f3_class.dirty) begin
+            if (f3_class.dirty && (f3_given || marked)) begin
+              // its data has gone with an answer, so it frees its way, in recovery once its GO_WB arrives
+              d_track            = !(f3_given && f3_op.given_freed);
+              d_give             = !f3_given;
+              d_wait             = recovery;
+              d_write            = 1'b1;
+              d_state            = recovery ? ST_L : ST_I;
+              d_rqo_msg.hdr[7:0] = OP_CLEAN_EVICT;
+              d_rqo_msg.hdr[64]  = 1'b0;
+            end else if (f3_class.dirty) begin
               d_track = 1'b1;
               d_wait  = recovery;
               d_write = 1'b1;
@@ -1297,10 +1319,22 @@ module csa_snoop_filter
 
   assign kill_request = d_hold;
 
+  // a give reaches the copies in f1 to f3 as they move on
+  op_t f1_pass;
+  op_t f2_pass;
+
+  always_comb begin
+    f1_pass       = f1_op;
+    f1_pass.given = f1_op.given || given_now(f1_op, ereq_give_valid, ereq_give_pos);
+    f2_pass       = f2_op;
+    f2_pass.given = f2_op.given || given_now(f2_op, ereq_give_valid, ereq_give_pos);
+    f3_given      = f3_op.given || given_now(f3_op, ereq_give_valid, ereq_give_pos);
+  end
+
   always_ff @(posedge clk) begin
     f1_op <= issue_op;
-    f2_op <= f1_op;
-    f3_op <= f2_op;
+    f2_op <= f1_pass;
+    f3_op <= f2_pass;
     f1_beside <= grant_beside;
     if (rst_q) begin
       f1_valid <= 1'b0;
