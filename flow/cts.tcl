@@ -484,7 +484,9 @@ lappend trunk_nets $cfg_trunk
 # at TT on route_2, so they take the cloned gates' cell.
 # A gate of more than cfg_gate_loads registers is split by location into
 # copies with the same enables: on release_11 one ICGx4 drove the 16
-# registers of u_csr.w_data with 68.5 ps of clock slew at TT.
+# registers of u_csr.w_data with 68.5 ps of clock slew at TT. A copy's clock
+# net must not take the copy's own name, which the parasitics reader takes
+# for a pin of the instance and a Verilog netlist cannot declare twice.
 set cfg_gates 0
 set cfg_copies 0
 foreach iterm [$cfg_trunk getITerms] {
@@ -508,7 +510,7 @@ foreach iterm [$cfg_trunk getITerms] {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
     [$copy findITerm CLK] connect $cfg_trunk
-    set net [clock_net [$inst getName]_copy_$cfg_copies]
+    set net [clock_net [$inst getName]_copy_${cfg_copies}_clock]
     [$copy findITerm GCLK] connect $net
     lassign [legal_point {*}[centre $group]] gx gy
     $copy setLocation $gx $gy

@@ -4,9 +4,10 @@ source [file dirname [info script]]/rail_vias.tcl
 load_stage 5_2_route
 set block [ord::get_db_block]
 
-# The split cfg_clk gates' copies and their clock nets were given the same
-# names, which the parasitics reader takes for an instance's pin and a
-# netlist for one object, so such nets are renamed as in the extraction
+# A net that shares its name with an instance, as the split cfg_clk gates'
+# copies and their clock nets did on databases of release_13 and before, is
+# taken by the parasitics reader for an instance's pin and by a netlist for
+# one object, so such nets are renamed as in the extraction
 set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
