@@ -840,6 +840,56 @@ foreach clock {link_clk emu_clk} {
 }
 estimate_parasitics -placement
 
+# A branch point whose latest tap is more than branch_lead behind the latest
+# tap of every other branch point is split by location into two buffers
+# fed from its parent, each at the centre of its half of the taps, since
+# the padding would aim every other tap at it. In a sparse corner a branch
+# point's share of the sinks covers a wide area: on the placement of
+# cts_tr_17 the south-west branch point of link_clk drove nine taps over
+# 66 x 41 um in 35 ps, where its neighbour took 27 ps, and its latest tap
+# came out 15.6 ps behind all others.
+set branch_lead 5.0
+foreach clock {link_clk emu_clk} {
+  set latest {}
+  foreach net $tap_nets {
+    if {![string match ${clock}_* [$net getName]]} {
+      continue
+    }
+    set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    set mean [late_mean [tree_pins $net]]
+    if {![dict exists $latest $parent] || $mean > [dict get $latest $parent]} {
+      dict set latest $parent $mean
+    }
+  }
+  lassign [lsort -real -decreasing -stride 2 -index 1 $latest] parent first - second
+  if {$first - $second <= $branch_lead} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$parent getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [list $iterm "" "" {*}[sink_point $iterm]]
+    }
+  }
+  set branch [[$parent getFirstOutput] getInst]
+  set master [$branch getMaster]
+  lassign [halve $loads] kept moved
+  lassign [legal_point {*}[centre $kept]] x y
+  $branch setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  set half [place_buffer [$parent getName]_half_buffer $master {*}[centre $moved]]
+  [$half findITerm A] connect [[$branch findITerm A] getNet]
+  set half_net [clock_net [$parent getName]_half]
+  [$half findITerm Y] connect $half_net
+  foreach load $moved {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $half_net
+  }
+  assign_ndr -ndr clock_trunk -net [$half_net getName]
+  puts [format "cts: %s branch point %s split, latest tap %.1f ps against %.1f ps elsewhere, taps over %.1f um" \
+    $clock [$parent getName] $first $second [expr {[span $loads] / double($dbu)}]]
+}
+estimate_parasitics -placement
+
 # A BUFx2 pad ahead of a tap buffer took 17 to 18 ps on release_11's
 # estimate, so each round counts 18 ps a pad and stays under its aim.
 set pad_step 18.0
