@@ -36,7 +36,11 @@ grt_17 took place_24's database through the clock stage of trial cts_tr_11, the 
 global route (runs/cts_trial_9.rst). Rows place_25 and cts_21 are the chain release_12 of
 1aed8ec (runs/release_12.rst), stopped in global route. Rows from place_26 on
 are the chain release_13 of a1a8b22 (runs/release_13.rst), whose ECO stage
-and later stages ran on fc6e842.
+and later stages ran on fc6e842. Rows cts_tr_17, cts_tr_22 and cts_tr_23
+are the whole clock stage on the placed database of b33e5d5: cts_tr_17 ran
+b33e5d5's script, cts_tr_22 a variant of it with quadrant arms from 10 um
+of gain and the split of a lone late branch point, and cts_tr_23 the split
+alone, the script of 7be3c6f (runs/cts_trial_10.rst).
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -138,4 +142,7 @@ cts_22     2026-12-25  a1a8b22  clock tree         +24.4     0.0       +4.1     
 grt_18     2026-12-25  a1a8b22  5_1_grt            +15.0     0.0       +18.0    1 gcell   not routed  29,755      137,379 / not kept
 route_10   2026-12-25  a1a8b22  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    137,379 / not kept
 eco_10     2026-12-25  fc6e842  5_3_eco            +3.2      not kept  +2.0     1 gcell   0 markers   not kept    137,379 / 169,922
+cts_tr_17  2026-12-26  b33e5d5  clock tree         +16.6     0.0       +4.2     not run   not routed  not kept    137,379 / not kept
+cts_tr_22  2026-12-26  b33e5d5  clock tree         +0.1      0.0       +3.9     not run   not routed  not kept    137,379 / not kept
+cts_tr_23  2026-12-26  7be3c6f  clock tree         +15.0     0.0       +4.2     not run   not routed  not kept    137,379 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
