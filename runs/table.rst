@@ -38,7 +38,11 @@ global route (runs/cts_trial_9.rst). Rows place_25 and cts_21 are the chain rele
 are the chain release_13 of a1a8b22 (runs/release_13.rst), whose ECO stage
 and later stages ran on fc6e842. Row place_27 is the placement of the
 synthesis that keeps the packer's response tags, run rtl_8
-(runs/rtl_check.rst).
+(runs/rtl_check.rst). Rows cts_tr_17, cts_tr_22 and cts_tr_23
+are the whole clock stage on the placed database of b33e5d5: cts_tr_17 ran
+b33e5d5's script, cts_tr_22 a variant of it with quadrant arms from 10 um
+of gain and the split of a lone late branch point, and cts_tr_23 the split
+alone, the script of 7be3c6f (runs/cts_trial_10.rst).
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -141,4 +145,7 @@ grt_18     2026-12-25  a1a8b22  5_1_grt            +15.0     0.0       +18.0    
 route_10   2026-12-25  a1a8b22  5_2_route          not run   not run   not run  1 gcell   0 markers   not kept    137,379 / not kept
 eco_10     2026-12-25  fc6e842  5_3_eco            +3.2      not kept  +2.0     1 gcell   0 markers   not kept    137,379 / 169,922
 place_27   2026-12-26  7bba511  placement          +30.4     0.0       +10.1    0.099     not routed  25,601      138,104 / 140,908
+cts_tr_17  2026-12-26  b33e5d5  clock tree         +16.6     0.0       +4.2     not run   not routed  not kept    137,379 / not kept
+cts_tr_22  2026-12-26  b33e5d5  clock tree         +0.1      0.0       +3.9     not run   not routed  not kept    137,379 / not kept
+cts_tr_23  2026-12-26  7be3c6f  clock tree         +15.0     0.0       +4.2     not run   not routed  not kept    137,379 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
