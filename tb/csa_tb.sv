@@ -2968,6 +2968,9 @@ module csa_tb;
     exhaust_ltx(CR_REQ);
     link_cycles(40);
 
+    // The GO_WBs are held until the read has left, so that only the way that the write-back frees
+    // lets the read go on.
+    host_hold_go_wb = 1;
     evict_op.delete(owned);
     model_request(owned, DIRTY_EVICT);
     foreach (clean[i]) model_request(clean[i], CLEAN_EVICT);
@@ -3011,6 +3014,7 @@ module csa_tb;
     else
       $display("%s: the read of line %h reached ltx %0d cycles after the request credits", what, waiting,
                link_cycle - returned);
+    host_hold_go_wb = 0;
     host_hold_grants = 0;
     release_grants();
     wait_quiet(4000, what);
@@ -3019,6 +3023,159 @@ module csa_tb;
     foreach (reads[i]) pinned.delete(reads[i]);
     pinned.delete(owned);
     pinned.delete(waiting);
+  endtask
+
+  // Three write-backs pass the filter and wait for request credits at a link reset, so that the
+  // list of write-backs has three entries that ltx has not taken whole. The reset drops these
+  // entries, and each write-back passes again in recovery and leaves with its data. An entry kept
+  // would hold its line for a GO_WB that never comes.
+  task automatic writebacks_unsent_at_reset();
+    line_t x[3];
+    string what;
+    what = "write-backs not taken whole at a link reset";
+    foreach (x[i]) begin
+      x[i] = fresh_line(64 + i);
+      model_take(x[i], RD_OWN, 1);
+    end
+    wait_quiet(3000, what);
+    exhaust_ltx(CR_REQ);
+    foreach (x[i]) begin
+      evict_op.delete(x[i]);
+      model_request(x[i], DIRTY_EVICT);
+    end
+    foreach (x[i]) wait_on_erx(x[i], what);
+    link_cycles(100);
+    foreach (x[i])
+      if (evict_op.exists(x[i])) fail($sformatf("%s: the write-back of line %h left without a request credit", what, x[i]));
+    pulse_link_reset(10);
+    ltx_withhold[CR_REQ] = 0;
+    wait_recovery_over();
+    wait_quiet(4000, what);
+    foreach (x[i]) begin
+      if (!evict_op.exists(x[i]))
+        fail($sformatf("%s: the write-back of line %h never left on ltx", what, x[i]));
+      else if (evict_op[x[i]] != DIRTY_EVICT || !evict_data[x[i]])
+        fail($sformatf("%s: the write-back of line %h left as %02h%s, expected DIRTY_EVICT with data", what, x[i],
+                       evict_op[x[i]], with_data(evict_data[x[i]])));
+      pinned.delete(x[i]);
+    end
+  endtask
+
+  // In recovery the answer to a snoop from before the link reset marks line x, whose write-back
+  // waits behind a read held for a forwarded snoop. The write-back then leaves as CLEAN_EVICT and
+  // frees the mark. The flush write-back of line y, whose tag differs from that of x in bit 11
+  // alone, passes the filter after it and must keep its data.
+  task automatic mark_freed_by_writeback();
+    line_t x;
+    line_t y;
+    line_t r;
+    string what;
+    what = "write-back after a freed mark";
+    do begin
+      x = {30'($urandom), 8'd46};
+      x[19] = 1;
+      y = x;
+      y[19] = 0;
+    end while (pinned.exists(x) || latest.exists(x) || pinned.exists(y) || latest.exists(y));
+    pinned[x] = 1;
+    pinned[y] = 1;
+    pool.push_back(x);
+    pool.push_back(y);
+    r = fresh_line(47);
+    model_take(x, RD_OWN, 1);
+    model_take(y, RD_OWN, 1);
+    wait_quiet(3000, what);
+    evict_op.delete(x);
+    evict_op.delete(y);
+
+    model_paused = 1;
+    host_new_snoop(x, SNP_INV);
+    wait_forwarded(x, what);
+    model_tx.hold[CR_REQ] = 1;
+    model_request(r, RD_SHARED);
+    model_request(x, DIRTY_EVICT);
+    flush_ack_hold = 1;
+    pulse_link_reset(30);
+    host_new_snoop(r, SNP_DATA);
+    wait_forwarded(r, what);
+    model_tx.hold[CR_REQ] = 0;
+    wait_on_erx(x, what);
+
+    // the answer for x, then FLUSH with the write-back of y, then the answer that lets the read go
+    link_cycles(40);
+    model_steps(1, what);
+    link_cycles(300);
+    model_steps(1, what);
+    wait_on_erx(y, what);
+    link_cycles(40);
+    model_steps(1, what);
+    model_paused = 0;
+    for (int i = 0; i < 400 && !evict_op.exists(y); i++) link_cycles(1);
+    if (!evict_op.exists(y))
+      fail($sformatf("%s: the write-back of line %h never left on ltx", what, y));
+    else if (evict_op[y] != DIRTY_EVICT || !evict_data[y])
+      fail($sformatf("%s: the write-back of line %h, which no answer carried, left as %02h%s, expected DIRTY_EVICT with data",
+                     what, y, evict_op[y], with_data(evict_data[y])));
+    flush_ack_hold = 0;
+    wait_recovery_over();
+    wait_quiet(4000, what);
+    if (!evict_op.exists(x))
+      fail($sformatf("%s: the write-back of line %h never left on ltx", what, x));
+    else if (evict_op[x] != CLEAN_EVICT || evict_data[x])
+      fail($sformatf("%s: the write-back of line %h, whose data the answer carried, left as %02h%s, expected CLEAN_EVICT",
+                     what, x, evict_op[x], with_data(evict_data[x])));
+    if (host_ver[y] != latest[y])
+      fail($sformatf("%s: the host holds version %0d of line %h, the model wrote %0d", what, host_ver[y], y, latest[y]));
+    pinned.delete(x);
+    pinned.delete(y);
+    pinned.delete(r);
+  endtask
+
+  // The answer to a snoop from before the link reset and the write-back of its line both wait for
+  // the table clear, and pass the filter back to back, so that the write-back finds its mark being
+  // written. It leaves as CLEAN_EVICT, and the mark must go with it. The model takes FLUSH late,
+  // reads the line again, writes it and evicts it in recovery, and that write-back keeps its data.
+  task automatic mark_written_behind_answer();
+    line_t y;
+    string what;
+    what = "write-back right behind the answer that marks it";
+    y = fresh_line(45);
+    model_take(y, RD_OWN, 1);
+    wait_quiet(3000, what);
+    evict_op.delete(y);
+    model_paused = 1;
+    host_new_snoop(y, SNP_INV);
+    wait_forwarded(y, what);
+    model_tx.hold[CR_REQ] = 1;
+    model_request(y, DIRTY_EVICT);
+    pulse_link_reset(30);
+    model_tx.hold[CR_REQ] = 0;
+    wait_on_erx(y, what);
+    model_steps(1, what);
+    model_defer_snoops = 1;
+    model_paused = 0;
+    for (int i = 0; i < 1000 && mpend_line.exists(y); i++) link_cycles(1);
+    if (!evict_op.exists(y) || mpend_line.exists(y))
+      fail($sformatf("%s: the write-back of line %h was not completed", what, y));
+    else if (evict_op[y] != CLEAN_EVICT || evict_data[y])
+      fail($sformatf("%s: the write-back of line %h, whose data the answer carried, left as %02h%s, expected CLEAN_EVICT",
+                     what, y, evict_op[y], with_data(evict_data[y])));
+    evict_op.delete(y);
+    model_take(y, RD_OWN, 1);
+    model_request(y, DIRTY_EVICT);
+    for (int i = 0; i < 1000 && !evict_op.exists(y); i++) link_cycles(1);
+    if (!evict_op.exists(y))
+      fail($sformatf("%s: the second write-back of line %h never left on ltx", what, y));
+    else if (evict_op[y] != DIRTY_EVICT || !evict_data[y])
+      fail($sformatf("%s: the second write-back of line %h, which no answer carried, left as %02h%s, expected DIRTY_EVICT with data",
+                     what, y, evict_op[y], with_data(evict_data[y])));
+    csr_expect(REG_STATUS, 32'h4, 32'h4);
+    model_defer_snoops = 0;
+    wait_recovery_over();
+    wait_quiet(4000, what);
+    if (host_ver[y] != latest[y])
+      fail($sformatf("%s: the host holds version %0d of line %h, the model wrote %0d", what, host_ver[y], y, latest[y]));
+    pinned.delete(y);
   endtask
 
   // Two link resets, the second while the FLUSH_ACK that answers the first FLUSH is held back. That
@@ -3485,7 +3642,7 @@ module csa_tb;
     // the line at once, the snoop is forwarded behind FLUSH, and the model answers RSP_I only after
     // its flush write-back has been sent, so the answer must take that write-back's data. The
     // write-back waits for that answer, which marks the line, so it must leave as CLEAN_EVICT. The
-    // two rounds take tags that differ in every bit, so that each bit of the first mark is tested.
+    // two rounds take tags that differ in every bit.
     stop_traffic();
     wait_quiet(20000, "quiet link reset");
     for (int round = 0; round < 2; round++) begin
@@ -3638,6 +3795,9 @@ module csa_tb;
     read_waits_full_output();
     credits_of_wrapped_queues();
     writeback_waiting_at_reset();
+    writebacks_unsent_at_reset();
+    mark_freed_by_writeback();
+    mark_written_behind_answer();
     grant_behind_flush();
     placement_under_snoops();
     kept_reads_leave_tracker();
