@@ -42,7 +42,8 @@ synthesis that keeps the packer's response tags, run rtl_8
 are the whole clock stage on the placed database of b33e5d5: cts_tr_17 ran
 b33e5d5's script, cts_tr_22 a variant of it with quadrant arms from 10 um
 of gain and the split of a lone late branch point, and cts_tr_23 the split
-alone, the script of 7be3c6f (runs/cts_trial_10.rst).
+alone, the script of 7be3c6f (runs/cts_trial_10.rst). Rows from place_28 on
+are the chain release_14 of ccfd0df (runs/release_14.rst).
 
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================
 run        date        commit   stage reached      WNS (ps)  TNS (ps)  hold     overflow  DRC         area (um2)  cells
@@ -148,4 +149,7 @@ place_27   2026-12-26  7bba511  placement          +30.4     0.0       +10.1    
 cts_tr_17  2026-12-26  b33e5d5  clock tree         +16.6     0.0       +4.2     not run   not routed  not kept    137,379 / not kept
 cts_tr_22  2026-12-26  b33e5d5  clock tree         +0.1      0.0       +3.9     not run   not routed  not kept    137,379 / not kept
 cts_tr_23  2026-12-26  7be3c6f  clock tree         +15.0     0.0       +4.2     not run   not routed  not kept    137,379 / not kept
+place_28   2026-12-26  ccfd0df  placement          +15.7     0.0       +9.6     0.098     not routed  25,674      139,676 / 141,590
+cts_23     2026-12-26  ccfd0df  clock tree         -15.1     -132      -0.6     0.098     not routed  not kept    139,676 / 147,703
+grt_19     2026-12-26  ccfd0df  5_1_grt            -8.9      -9        +18.0    4 gcells  not routed  29,926      139,676 / not kept
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

@@ -12,11 +12,11 @@ modes.
 
 ![placed layout](doc/layout.png)
 
-The placed cells of the layout of main (chain release_13 of commit
-a1a8b22, run place_26), coloured by unit: snoop filter red, packer orange, unpacker olive, emulator
+The placed cells of the layout of main (chain release_14 of commit
+ccfd0df, run place_28), coloured by unit: snoop filter red, packer orange, unpacker olive, emulator
 transmitter green, receiver cyan, header queues blue, line-buffer control
 purple and brown, registers pink, other cells grey, macros dark grey, drawn
-by `make layout-png` from the placed database. The routed metal of the
+by `make layout-png`'s commands from the placed database. The routed metal of the
 final GDS of release_13 (commit fc6e842; M3 green, M4 orange, M5 red, M6 purple, M7 cyan, grid straps
 included) is in [doc/layout_routed.png](doc/layout_routed.png), drawn by
 `scripts/gds_png.py` as `make layout-gds-png` runs it.
@@ -29,16 +29,25 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 **Main is ahead of release 1.2 and not signed off. Its layout, chain
-release_13, is routed, closed in timing and written to GDS, and its whole
-sign-off ended SIGNOFF FAIL on one check, rtl: the comparison of the final
-netlist with the RTL pairs too few registers to prove their next states
-(see below).** The RTL on main repairs thirteen coherence faults
-(the interface specification gives the repaired rules): a grant frees only
-its own read's tracker entry, and only once every snoop taken before its
-last slot is decided; reads that ltx had taken whole stay tracked across a
-link reset and are placed in the table again; a link reset alone keeps the
-emulator side, the ingress queues and every message that erx took, which
-passes the filter again unless ltx had taken it whole
+release_14, is not finished: one `make signoff THREADS=12
+SIGNOFF_ARGS=--record` on a clean checkout of commit ccfd0df, whose RTL,
+constraints and flow are main's, started at 16:31 on 2026-12-26 and had
+reached detailed route, after global route at -8.9 ps of setup (TNS -9
+ps), +18.0 ps of hold in every mode and 14 slew pins, when this was
+written (runs/release_14.rst). The last finished layout is
+release_13 (commit a1a8b22, its ECO stage and sign-off on fc6e842), which
+carries none of the four write-back repairs below and misses two targets:
+the rtl check and the capture insertion of link_clk (355.1 ps against
+350 ps). Both misses, and the unfinished layout, stand in
+`signoff/pending`.**
+
+The RTL on main repairs seventeen coherence faults (the interface
+specification gives the repaired rules). Thirteen are in release_13: a
+grant frees only its own read's tracker entry, and only once every snoop
+taken before its last slot is decided; reads that ltx had taken whole stay
+tracked across a link reset and are placed in the table again; a link
+reset alone keeps the emulator side, the ingress queues and every message
+that erx took, which passes the filter again unless ltx had taken it whole
 (runs/link_reset_replay.rst); requests and write-backs of a line leave
 after the model's earlier answers with data; an answer with data converts
 its line's pending write-back; a needed recovery mark is never refused; a
@@ -56,18 +65,41 @@ tracker once placed however many snoops were decided since its grant
 (`HDR_QUEUE_DEPTH` + 6), which brings the workload's egress rate to 8.00
 cycles per flit on seeds 1 to 8 (runs/egress_places.rst).
 
-On commit cacb699, `signoff run --only lock,design,bench,mutants,coverage`
-passes: the bench's 12 runs in 28.2 s of simulation, 30 of 30 mutants
-caught over all modules and 20 of 20 in control logic (4 proved
-equivalent), 97.9% of lines and 97.0% of branches covered. Each repair has
-a directed case that fails on the RTL before it.
+Four more are on main only (runs/writeback_faults.rst). A DIRTY_EVICT that
+erx took before an answer with its line's data leaves as CLEAN_EVICT also
+when the answer's snoop kept the way S or O, and the give reaches copies
+already staged or in the pipeline. Recovery lasts until the FLUSH_ACK of
+the last link reset's own FLUSH passes the filter. The write-back list
+records every write-back that leaves with data, so that a write-back sent
+before a link reset, and a BI_ACK that no back-invalidation expects after
+one, hold their line L until the GO_WB and a snoop or answer of the line
+cannot overtake the data. Each has a directed case that fails on the RTL
+before it.
 
-The clock stage was rebuilt (runs/cts_trial_9.rst): the emu_clk quadrant
-beside its pin, and the link_clk one likewise, is fed from the trunk's
-start instead of through the root, the delay buffers aim at the first
-round's latest tap, gate enable nets that span more than 70 um get buffer
-trees, test_clk reaches each controller through an arm buffer, and a
-cfg_clk gate of more than 10 registers is split.
+On commit ccfd0df, `signoff run --only lock,design,bench,mutants,coverage`
+passes: the bench's 18 runs in 19.9 s of simulation, 97.6% of lines and
+96.9% of branches covered, and 27 of 30 mutants caught over all modules
+and 19 of 20 in control logic (4 proved equivalent). Four mutants survive,
+in the filter's recovery marks (two), its write-back list and its wake of a
+held request, and wait for better tests.
+
+The flow on main mends the two misses of release_13, on trial databases
+and not yet on a finished layout. Synthesis had tied the queue field of the
+packer's response tags high, because every write sets it and the tags have
+no reset, while the rtl check starts such registers at zero; with state
+machines extracted, those 8 bits left 8,696 registers unproved. Synthesis
+now keeps the field (4 flops), and the rtl check proves all 29,329
+registers, 1,318 macro inputs and 587 outputs on a stitched global
+placement (runs/rtl_check.rst). The clock stage splits a branch point whose
+latest tap stands more than 5 ps behind every other branch point, each half
+driven from its own buffer at its taps' centre; on the placement of
+b33e5d5 the capture insertion of link_clk reads 337.4 ps at the clock stage
+against 344.7 ps before (runs/cts_trial_10.rst), and release_14's clock
+stage reads 337.2 ps for link_clk and 341.3 ps for emu_clk. The north controller
+region is centred on the cfg_clk pin, and the cfg_clk gate copies drive
+nets named apart from them.
+
+The table below is that of release_13, the last finished layout.
 
 The chain release_13 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
 commit a1a8b22, whose RTL and constraints are main's) started at 15:51 on
@@ -108,8 +140,8 @@ figures unchanged, and the check then named the reset controller's hold
 copies (`emu_queue_rst`, `u_emu_rx.xrst`, the queues' `wr_hold`) as
 differences that no moved register reaches. The same check on release_11's
 database (commit 848492d) fails too, on six registers behind constant tag
-bits, where release 1.2's passed; the cause of the larger failure here is
-not found. It is the open item of this layout.
+bits, where release 1.2's passed. The cause, found since, is those tag bits
+(above and runs/rtl_check.rst).
 
 | target | requirement | release_13, commit fc6e842 | source |
 |---|---|---|---|
@@ -136,22 +168,20 @@ not found. It is the open item of this layout.
 
 Open on main:
 
-- the rtl check of the sign-off, as above: synthesis had tied the queue
-  field of the packer's response tags high, and now keeps it, with which the
-  check proves every register on the floorplan and global placement
-  databases (runs/rtl_check.rst); no layout has carried the change yet;
-- the capture insertion of link_clk, 355.1 ps against 350 ps on the final
-  database (351.1 ps estimated after the clock stage): one branch,
-  `link_clk_tree_0_0_0`, came out about 10 ps behind the others and the
-  delay buffers padded every tap to it (runs/release_13.rst);
-- the starting utilization of main's RTL is 59.9% in the frozen outline,
-  59.7% before the response tags were kept (signoff/pending,
-  runs/egress_places.rst);
-- the north controller region is now centred on the cfg_clk pin, and the
-  floorplan check of a global placement of main's netlist finds the
-  multiplexer within 10 um; the last layout, release_13, still has it at
-  11.0 um. Naming the cfg_clk gate copies' nets apart from the copies in
-  the clock stage waits for the next layout;
+- the layout of main's RTL, chain release_14, has not finished (above), so
+  the four write-back repairs, the kept response tags and the split of the
+  late clock branch are not yet in a signed-off or routed layout;
+- release_13's rtl check and capture insertion of link_clk, 355.1 ps
+  against 350 ps, as above; both are mended on trial databases of main;
+- the starting utilization of main's RTL is 60.1% in the frozen outline
+  (signoff/pending, runs/egress_places.rst, runs/writeback_faults.rst);
+- a DIRTY_EVICT now waits while more than five write-backs wait for their
+  GO_WB, in and out of recovery, so a host that holds its GO_WBs slows the
+  model's write-backs; a write-back that finds the write-back list full
+  holds nothing; and any BI_ACK that passes while a back-invalidation is
+  open is taken as its answer, also one whose back-invalidation a link
+  reset dropped. The last was found by reading the RTL and was not
+  simulated (runs/writeback_faults.rst);
 - the egress window in which erx is kept full of the model's responses,
   three in four with lines, reads 8.03 cycles per flit on seed 7 (8.00 on
   the others of seeds 1 to 8, and on seed 1, which the bench runs); its
