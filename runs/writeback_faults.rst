@@ -97,6 +97,22 @@ runs, with 8 cycles per flit each way, 0.995 cycles per filter operation
 and a 17-cycle snoop miss. The reset_link run passed on seeds 1 to 30 with
 the FLUSH mend alone, and on seeds 2 to 9 with the list mend alone.
 
+Mutants
+-------
+
+On ccfd0df the mutants check caught 27 of 30 mutants over all modules and
+19 of 20 in control logic. The survivors were bit 19 of a recovery mark's
+line stuck at 0, bit 2 of the write-back list's sent flags stuck at 1, the
+wake of a held request on a table write of its set inverted, and the mark
+inserted a cycle ahead for the same line left out. Commit 050a3a9 adds
+four cases to the reset_link run, each checking what leaves on ltx:
+write-backs held for credits at a link reset pass again with their data, a
+mark freed by a CLEAN_EVICT leaves a second line whose tag differs in that
+bit with its data, a write-back right behind a late answer is converted
+and a later one of the same line keeps its data, and a held read goes on
+within 200 cycles once its way is freed. Each failed with its mutant made
+by hand, and the mutants check on 050a3a9 catches 30 of 30 and 20 of 20.
+
 Not settled
 -----------
 

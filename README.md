@@ -76,12 +76,13 @@ one, hold their line L until the GO_WB and a snoop or answer of the line
 cannot overtake the data. Each has a directed case that fails on the RTL
 before it.
 
-On commit ccfd0df, `signoff run --only lock,design,bench,mutants,coverage`
-passes: the bench's 18 runs in 19.9 s of simulation, 97.6% of lines and
-96.9% of branches covered, and 27 of 30 mutants caught over all modules
-and 19 of 20 in control logic (4 proved equivalent). Four mutants survive,
-in the filter's recovery marks (two), its write-back list and its wake of a
-held request, and wait for better tests.
+On commit 050a3a9, `signoff run --only lock,design,bench,mutants,coverage`
+passes: the bench's 18 runs in 16.5 s of simulation, 97.6% of lines and
+96.9% of branches covered, and 30 of 30 mutants caught over all modules
+and 20 of 20 in control logic (4 proved equivalent). On ccfd0df four
+mutants had survived, in the filter's recovery marks (two), its
+write-back list and its wake of a held request, and the reset_link run
+has a case for each since (runs/writeback_faults.rst).
 
 The flow on main mends the two misses of release_13, on trial databases
 and not yet on a finished layout. Synthesis had tied the queue field of the
