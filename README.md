@@ -183,6 +183,11 @@ Open on main:
   open is taken as its answer, also one whose back-invalidation a link
   reset dropped. The last was found by reading the RTL and was not
   simulated (runs/writeback_faults.rst);
+- `make signoff` from a clean checkout no longer fits in six hours: the
+  stages of release_13 took 5 h 41 min to the final database and its
+  sign-off 2 h 28 min, and release_14 took 1 h 38 min to reach detailed
+  route, which took 2 h 41 min in release_13 at 76% utilization
+  (runs/release_13.rst, runs/release_14.rst);
 - the egress window in which erx is kept full of the model's responses,
   three in four with lines, reads 8.03 cycles per flit on seed 7 (8.00 on
   the others of seeds 1 to 8, and on seed 1, which the bench runs); its
@@ -287,8 +292,9 @@ repaired with margin before routing.
 
 ## Targets and measured results
 
-This table is release 1.2's, the last layout signed off; main's layout,
-release_13, is in the table under Status. Every figure is from the chain
+This table is release 1.2's, the last layout signed off; the last finished
+layout, release_13, is in the table under Status, and main's, release_14,
+has not finished. Every figure is from the chain
 release_7 of commit 5fa7543 (runs/release_7.rst), its stages, its own
 checks and its sign-off (`make signoff THREADS=14 SIGNOFF_ARGS=--record`,
 whose figures runs/release_7.rst gives; `runs/signoff.csv` now holds
