@@ -28,7 +28,14 @@ clock tree          704 s       setup -295.0 ps after the tree, -15.1 ps (TNS -1
                                 legalization
 global route        2,747 s     setup -8.9 ps (TNS -9 ps), hold +18.0 ps in every mode,
                                 14 slew pins, 76.3%; 4 gcells over by one track
-detailed route      running     started at 18:09
+detailed route      5,595 s     0 markers after 9 passes (46,148 after the first), 0 antenna
+                                violations
+extraction          128 s
+ECO stage           1,290 s     342 swaps, setup -50.9 to +3.1 ps, hold -2.6 to +2.0 ps,
+                                slew pins 30 to 5; capture hold +5.2 ps, shift hold -1.2 to
+                                +4.3 ps
+final               90 s        309,800 fill cells
+extraction          144 s       parasitics of the final database
 ==================  ==========  ===========================================================
 
 Placement met the repair's 30 ps margin on all but seven endpoints of the
@@ -82,8 +89,79 @@ registers, 1,318 macro inputs and 587 outputs against the RTL, equiv all
 28,873 registers against the synthesis netlist, and gatesim passes the 12
 runs on both netlists from four starts each.
 
+Detailed route and the ECO stage
+--------------------------------
+
+Detailed route ended clean in 1 h 33 min, its passes reading 46,148, 6,448,
+4,595, 92, 22, 22, 7, 7, 6 and 0 violations, against 2 h 41 min in
+release_13 on the same thread count. The machine had about 40 GB of its
+47 GB in use while it ran.
+
+The ECO stage read setup -50.9 ps at SS on the routed extraction, hold
+-2.6 ps at FF and 30 pins over their slew limit. Its threshold voltage
+swaps brought setup to +3.1 ps in func and capture, hold to +2.0 ps (func),
++5.2 ps (capture) and +4.3 ps (shift), 17 of them for slew, 293 for setup,
+28 and 2 for hold, and two clock leaves of link_clk stepped from SLVT to
+LVT. Five pins stay over their slew limit, which a swap of their drivers
+does not mend; the stage routes no net again, so these need a sized driver
+or a buffer on the routed database. The clock leaf step again printed a
+worst slack of -1120.5 ps where the stage's full reads give +3.1 ps, as
+release_13's did.
+
+Final database
+--------------
+
+The chain's sign-off was stopped after its lock check, because it would not
+have ended before the machine's session did. The own checks ran as the
+chain started them, and ``signoff run --only
+corners,parasitics,slack,clocks,electrical -j 9`` ran on the final database
+beside them::
+
+  PASS  parasitics   3 of 3 items passed, 1543 s
+  FAIL  electrical   10 of 19 items passed, 1543 s
+          fail slew/func/SS: 5 pins over; worst elb_wr_slot_data[194]$_DFF_P_/D 0.5075 ns (at most 0.32), _215530_/A 0.503 ns (at most 0.32)
+  PASS  slack        72 of 72 items passed, 1549 s
+  PASS  corners      14 of 14 items passed, 1549 s
+
+The same five pins are over in every mode at SS, and three of them at TT
+and FF. Their net, ``u_emu_rx.beat_data[194]``, is driven by an INVx1 at
+(56.2, 3.5) um near the south edge and reaches a register at (68.0, 5.1)
+and two gates at (68.0, 45.6) um. The driver is SLVT, so no threshold
+voltage swap can mend it, and global route's last slew repair had left 14
+such pins. A larger driver or a buffer on the routed database is needed.
+
+The project's clock report on the final database with its extraction::
+
+  PASS func link_clk insertion 311.1 ps (limit 350 ps)
+  PASS func emu_clk insertion 341.5 ps (limit 350 ps)
+  PASS capture link_clk insertion 339.2 ps (limit 350 ps)
+  FAIL capture emu_clk insertion 369.7 ps (limit 350 ps)
+  PASS capture emu_clk skew 76.0 ps (limit 80 ps)
+  PASS func clock pin slew at TT, 0 pins over, 44.7 ps (limit 60 ps)
+  PASS func cfg_clk mean against link_clk mean 15.6 ps (limit 50 ps)
+
+Capture insertion on link_clk is met (release_13: 355.1 ps). emu_clk's
+latest pin, ``egress_wr_data[239]``, read 312.9 ps in func at the clock
+stage and 341.5 ps now, where link_clk's latest moved by 2.2 ps. A timing
+session on the final database shows its clock path through the tap
+``emu_clk_tree_1_1_1_part_3``, which the padding gave three BUFx2 delay
+buffers, each driving 4.3 to 5.5 fF, most of it wire, and taking 27.0 to
+32.8 ps. The pads therefore stand apart, and on the routed database their
+chain comes out later than the clock stage's estimate. Where they stand was
+not looked at.
+
+Other own checks: scan shift passes through all 32 chains (28,811 flops);
+the four-state reset check, the register block and the clock controllers'
+RTL simulations pass; SLVT is 10.6% (18,282 of 171,917 cells); starting
+utilization 60.1% (a listed miss); the controllers' gate-level pulse check
+reads a low phase of 0.486 ns at SS for u_emu_occ, 14 ps short of half a
+period, 1 ps more than the listed figure. The hand-off views were being
+written when this record was made.
+
 Not run
 -------
 
-Detailed route, the ECO stage, the final database, the own checks and the
-sign-off had not finished when this record was written.
+The whole sign-off of this database, with the bench cases added after
+ccfd0df, has not run. Its stages are kept in the chain's build folder, and
+their inputs are unchanged on main, so a ``make signoff`` that finds them
+starts at the sign-off.

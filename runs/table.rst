@@ -152,4 +152,6 @@ cts_tr_23  2026-12-26  7be3c6f  clock tree         +15.0     0.0       +4.2     
 place_28   2026-12-26  ccfd0df  placement          +15.7     0.0       +9.6     0.098     not routed  25,674      139,676 / 141,590
 cts_23     2026-12-26  ccfd0df  clock tree         -15.1     -132      -0.6     0.098     not routed  not kept    139,676 / 147,703
 grt_19     2026-12-26  ccfd0df  5_1_grt            -8.9      -9        +18.0    4 gcells  not routed  29,926      139,676 / not kept
+route_11   2026-12-26  ccfd0df  5_2_route          not run   not run   not run  4 gcells  0 markers   not kept    139,676 / not kept
+eco_11     2026-12-26  ccfd0df  5_3_eco            +3.1      not kept  +2.0     4 gcells  0 markers   not kept    139,676 / 171,917
 =========  ==========  =======  =================  ========  ========  =======  ========  ==========  ==========  ==================

@@ -29,17 +29,18 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 **Main is ahead of release 1.2 and not signed off. Its layout, chain
-release_14, is not finished: one `make signoff THREADS=12
-SIGNOFF_ARGS=--record` on a clean checkout of commit ccfd0df, whose RTL,
-constraints and flow are main's, started at 16:31 on 2026-12-26 and had
-reached detailed route, after global route at -8.9 ps of setup (TNS -9
-ps), +18.0 ps of hold in every mode and 14 slew pins, when this was
-written (runs/release_14.rst). The last finished layout is
-release_13 (commit a1a8b22, its ECO stage and sign-off on fc6e842), which
-carries none of the four write-back repairs below and misses two targets:
-the rtl check and the capture insertion of link_clk (355.1 ps against
-350 ps). Both misses, and the unfinished layout, stand in
-`signoff/pending`.**
+release_14 (one `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a clean
+checkout of commit ccfd0df, whose RTL, constraints and flow are main's),
+was written to its final database and GDS in 3 h 39 min, but its whole
+sign-off has not run (runs/release_14.rst). The timing checks alone pass
+setup and hold in every mode and corner and fail electrical on five pins
+of one net over the slew limit, and the project's clock report finds the
+capture insertion of emu_clk at 369.7 ps against 350 ps; link_clk's, the
+miss of release_13, is met at 339.2 ps. The last layout with a whole
+sign-off is release_13 (commit a1a8b22, its ECO stage and sign-off on
+fc6e842), which carries none of the four write-back repairs below and
+misses the rtl check and link_clk's capture insertion (355.1 ps). Each
+miss stands in `signoff/pending`.**
 
 The RTL on main repairs seventeen coherence faults (the interface
 specification gives the repaired rules). Thirteen are in release_13: a
@@ -84,23 +85,25 @@ mutants had survived, in the filter's recovery marks (two), its
 write-back list and its wake of a held request, and the reset_link run
 has a case for each since (runs/writeback_faults.rst).
 
-The flow on main mends the two misses of release_13, on trial databases
-and not yet on a finished layout. Synthesis had tied the queue field of the
+The flow on main mends the two misses of release_13, and release_14
+carries both mends. Synthesis had tied the queue field of the
 packer's response tags high, because every write sets it and the tags have
 no reset, while the rtl check starts such registers at zero; with state
 machines extracted, those 8 bits left 8,696 registers unproved. Synthesis
 now keeps the field (4 flops), and the rtl check proves all 29,329
 registers, 1,318 macro inputs and 587 outputs on a stitched global
-placement (runs/rtl_check.rst). The clock stage splits a branch point whose
+placement (runs/rtl_check.rst), as it does all 29,416 on release_14's
+(runs/release_14.rst). The clock stage splits a branch point whose
 latest tap stands more than 5 ps behind every other branch point, each half
 driven from its own buffer at its taps' centre; on the placement of
 b33e5d5 the capture insertion of link_clk reads 337.4 ps at the clock stage
 against 344.7 ps before (runs/cts_trial_10.rst), and release_14's clock
-stage reads 337.2 ps for link_clk and 341.3 ps for emu_clk. The north controller
+stage reads 337.2 ps for link_clk and 341.3 ps for emu_clk, and its final
+database 339.2 and 369.7 ps (above). The north controller
 region is centred on the cfg_clk pin, and the cfg_clk gate copies drive
 nets named apart from them.
 
-The table below is that of release_13, the last finished layout.
+The table below is that of release_13, the last layout with a whole sign-off.
 
 The chain release_13 (`make signoff THREADS=12 SIGNOFF_ARGS=--record` of
 commit a1a8b22, whose RTL and constraints are main's) started at 15:51 on
@@ -169,9 +172,13 @@ bits, where release 1.2's passed. The cause, found since, is those tag bits
 
 Open on main:
 
-- the layout of main's RTL, chain release_14, has not finished (above), so
-  the four write-back repairs, the kept response tags and the split of the
-  late clock branch are not yet in a signed-off or routed layout;
+- the layout of main's RTL, chain release_14, has no whole sign-off yet;
+  on its final database five pins of `u_emu_rx.beat_data[194]`, driven by
+  an INVx1 over about 55 um, are up to 507.5 ps against the 320 ps slew
+  limit, and the capture insertion of emu_clk is 369.7 ps, its latest tap
+  behind three delay buffers that came out later than the clock stage's
+  estimate (runs/release_14.rst). Both need a change on the routed
+  database;
 - release_13's rtl check and capture insertion of link_clk, 355.1 ps
   against 350 ps, as above; both are mended on trial databases of main;
 - the starting utilization of main's RTL is 60.1% in the frozen outline
@@ -185,9 +192,9 @@ Open on main:
   simulated (runs/writeback_faults.rst);
 - `make signoff` from a clean checkout no longer fits in six hours: the
   stages of release_13 took 5 h 41 min to the final database and its
-  sign-off 2 h 28 min, and release_14 took 1 h 38 min to reach detailed
-  route, which took 2 h 41 min in release_13 at 76% utilization
-  (runs/release_13.rst, runs/release_14.rst);
+  sign-off 2 h 28 min; release_14 took 3 h 39 min to its final database,
+  detailed route 1 h 33 min of it (runs/release_13.rst,
+  runs/release_14.rst);
 - the egress window in which erx is kept full of the model's responses,
   three in four with lines, reads 8.03 cycles per flit on seed 7 (8.00 on
   the others of seeds 1 to 8, and on seed 1, which the bench runs); its
@@ -292,9 +299,9 @@ repaired with margin before routing.
 
 ## Targets and measured results
 
-This table is release 1.2's, the last layout signed off; the last finished
-layout, release_13, is in the table under Status, and main's, release_14,
-has not finished. Every figure is from the chain
+This table is release 1.2's, the last layout signed off; the last
+layout with a whole sign-off, release_13, is in the table under Status, and
+main's, release_14, has none yet. Every figure is from the chain
 release_7 of commit 5fa7543 (runs/release_7.rst), its stages, its own
 checks and its sign-off (`make signoff THREADS=14 SIGNOFF_ARGS=--record`,
 whose figures runs/release_7.rst gives; `runs/signoff.csv` now holds
