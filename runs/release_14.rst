@@ -123,12 +123,16 @@ beside them::
   PASS  slack        72 of 72 items passed, 1549 s
   PASS  corners      14 of 14 items passed, 1549 s
 
-The same five pins are over in every mode at SS, and three of them at TT
-and FF. Their net, ``u_emu_rx.beat_data[194]``, is driven by an INVx1 at
-(56.2, 3.5) um near the south edge and reaches a register at (68.0, 5.1)
-and two gates at (68.0, 45.6) um. The driver is SLVT, so no threshold
-voltage swap can mend it, and global route's last slew repair had left 14
-such pins. A larger driver or a buffer on the routed database is needed.
+Four of the five pins are on one net, ``u_emu_rx.beat_data[194]``, driven
+by an INVx1 at (56.2, 3.5) um near the south edge to a register at
+(68.0, 5.1) and two gates at (68.0, 45.6) um (the fifth, ``_232952_/A2``,
+is 7.3 ps over). On the global route stage's database, with parasitics
+estimated from placement, the net carries 9.6 fF of wire and its pins
+146 ps of slew; on the routed extraction it carries 38.0 fF and 507.5 ps,
+so the detailed route took a path about four times the estimate. The ECO
+stage swapped the driver to SLVT, the fastest, and routes no net again,
+and a routed repair with larger cells was found earlier to take the
+detailed router over the whole die (see the ECO stage's script).
 
 The project's clock report on the final database with its extraction::
 
@@ -146,9 +150,12 @@ stage and 341.5 ps now, where link_clk's latest moved by 2.2 ps. A timing
 session on the final database shows its clock path through the tap
 ``emu_clk_tree_1_1_1_part_3``, which the padding gave three BUFx2 delay
 buffers, each driving 4.3 to 5.5 fF, most of it wire, and taking 27.0 to
-32.8 ps. The pads therefore stand apart, and on the routed database their
-chain comes out later than the clock stage's estimate. Where they stand was
-not looked at.
+32.8 ps. On the ECO stage's database the pads stand at (68.3, 18.9),
+(66.6, 37.0) and (68.5, 18.4) um, so the chain runs about 18 um south to
+north and back before it reaches the tap's buffer at (68.8, 29.4) um. The
+clock stage places delay buffers without keeping a chain together, and
+legalization moved them apart. The padding aimed at the first round's
+latest tap as estimated, and the detour of the routed chain comes on top.
 
 Other own checks: scan shift passes through all 32 chains (28,811 flops);
 the four-state reset check, the register block and the clock controllers'
