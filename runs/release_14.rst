@@ -153,8 +153,8 @@ buffers, each driving 4.3 to 5.5 fF, most of it wire, and taking 27.0 to
 32.8 ps. On the ECO stage's database the pads stand at (68.3, 18.9),
 (66.6, 37.0) and (68.5, 18.4) um, so the chain runs about 18 um south to
 north and back before it reaches the tap's buffer at (68.8, 29.4) um. The
-clock stage places delay buffers without keeping a chain together, and
-legalization moved them apart. The padding aimed at the first round's
+clock stage puts every delay buffer of a tap at the tap buffer's place,
+and legalization, at 65% utilization and more, moved them apart. The padding aimed at the first round's
 latest tap as estimated, and the detour of the routed chain comes on top.
 
 Other own checks: scan shift passes through all 32 chains (28,811 flops);
