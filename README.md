@@ -177,8 +177,9 @@ Open on main:
   an INVx1 over about 55 um, are up to 507.5 ps against the 320 ps slew
   limit, and the capture insertion of emu_clk is 369.7 ps, its latest tap
   behind three delay buffers that came out later than the clock stage's
-  estimate (runs/release_14.rst). Both need a change on the routed
-  database;
+  estimate, because legalization spread them about 18 um apart
+  (runs/release_14.rst). The net's route came out four times longer than
+  its estimate, and the ECO stage's swaps cannot mend either;
 - release_13's rtl check and capture insertion of link_clk, 355.1 ps
   against 350 ps, as above; both are mended on trial databases of main;
 - the starting utilization of main's RTL is 60.1% in the frozen outline
