@@ -1006,4 +1006,22 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# The tree's buffers are locked where they stand, which the rail via
+# clearance may still turn or nudge. Left placed, the pads of release_14's
+# latest emu_clk tap were spread 18 um apart by global route's hold repair,
+# and its pins came out 28.6 ps later than this estimate.
+set fixed 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      incr fixed
+    }
+  }
+}
+puts "cts: $fixed clock buffers locked in place"
+
 save_stage 5_cts

@@ -172,3 +172,22 @@ The whole sign-off of this database, with the bench cases added after
 ccfd0df, has not run. Its stages are kept in the chain's build folder, and
 their inputs are unchanged on main, so a ``make signoff`` that finds them
 starts at the sign-off.
+
+Trial: clock buffers locked after the clock stage
+-------------------------------------------------
+
+The pads of the late tap stood 3 to 5 um from the tap buffer on the
+clock stage's database and 8 to 11 um on global route's, where the hold
+repair had legalized 21,642 new buffers around them. The clock stage now
+ends by locking every buffer that drives a clock net (2,820 of them), which the rail via clearance may still
+turn or nudge. Run from release_14's placed database with 8 threads, the
+clock stage read the same timing, and global route kept the pads where the
+clock stage put them::
+
+  global_route: setup wns -97.1 to 13.0 ps, tns 0 ps, hold wns -12.2 to 18.0 ps
+  global_route: 7 slew, 0 capacitance and 0 fanout violations, design area 29918 um2, utilization 76.3%
+
+against -8.9 ps and 14 slew pins in release_14. Detailed route, the ECO
+stage (whose clock leaf step swaps locked buffers) and the clock report on
+a routed database have not run with the change.
+
