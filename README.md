@@ -30,7 +30,7 @@ and its tests are in [doc/design_review.rst](doc/design_review.rst).
 
 **Main is ahead of release 1.2 and not signed off. Its layout, chain
 release_14 (one `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a clean
-checkout of commit ccfd0df, whose RTL, constraints and flow are main's),
+checkout of commit ccfd0df, whose RTL and constraints are main's),
 was written to its final database and GDS in 3 h 39 min, but its whole
 sign-off has not run (runs/release_14.rst). The timing checks alone pass
 setup and hold in every mode and corner and fail electrical on five pins
@@ -179,7 +179,10 @@ Open on main:
   behind three delay buffers that came out later than the clock stage's
   estimate, because legalization spread them about 18 um apart
   (runs/release_14.rst). The net's route came out four times longer than
-  its estimate, and the ECO stage's swaps cannot mend either;
+  its estimate, and the ECO stage's swaps cannot mend either. The clock
+  stage of main now locks the tree's buffers, and global route from
+  release_14's placement then reads +13.0 ps of setup and 7 slew pins
+  (-8.9 ps and 14 before), not yet routed;
 - release_13's rtl check and capture insertion of link_clk, 355.1 ps
   against 350 ps, as above; both are mended on trial databases of main;
 - the starting utilization of main's RTL is 60.1% in the frozen outline
